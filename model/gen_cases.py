@@ -11,7 +11,9 @@ Record format (whitespace separated, byte strings encoded as by encode()):
   T keylen flags vallen errbeat   key text, value text
   P phase slice conn open gate_conn wait_replies wait_punts wait_lifts mark beats
     then per beat: bytes, text
-  K phase slice hit keylen   key text
+  K phase slice hit keylen packet offset same_packet   key text
+    (packet and offset of the key's last byte among the slice's packets of the
+    phase; same_packet: the byte that ends the key is in that packet)
   R phase slice conn seq error bytes   text
   U phase slice conn seq wait clear bytes   text
   E
@@ -163,7 +165,9 @@ class Case:
                     offset += size
             for model in phase.models:
                 for lookup in model.lookups:
-                    lines.append("K %d %d %d %d" % (number, model.index, int(lookup.hit), len(lookup.key)))
+                    lines.append("K %d %d %d %d %d %d %d" % (
+                        number, model.index, int(lookup.hit), len(lookup.key), lookup.packet,
+                        lookup.offset, int(lookup.same_packet)))
                     lines += chunk_lines(lookup.key)
                 for conn in sorted(model.replies):
                     for reply in model.replies[conn]:

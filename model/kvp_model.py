@@ -59,6 +59,9 @@ class Lookup:
     conn: int
     key: bytes
     hit: bool
+    packet: int = -1
+    offset: int = -1
+    same_packet: bool = False
 
 
 def value_block(key: bytes, entry: Entry) -> bytes:
@@ -90,6 +93,7 @@ class Connection:
     line_keys: int = 0
     token: bytearray = field(default_factory=bytearray)
     token_start: int = -1
+    token_end: tuple = (-1, -1)
     first_token_start: int = -1
     tokens: list = field(default_factory=list)
     kind: str | None = None
@@ -122,6 +126,8 @@ class SliceModel:
         self.replies: dict[int, list[Reply]] = {}
         self.punts: dict[int, list[Punt]] = {}
         self.lookups: list[Lookup] = []
+        self.packet_count = 0
+        self.offset = 0
 
     def connection(self, conn: int) -> Connection:
         if conn not in self.connections:
@@ -133,8 +139,10 @@ class SliceModel:
         if open_flag:
             self.connections[conn] = Connection()
         state = self.connection(conn)
-        for byte in data:
+        for offset, byte in enumerate(data):
+            self.offset = offset
             self._feed_byte(conn, state, byte)
+        self.packet_count += 1
 
     def lift_fence(self, conn: int) -> Punt:
         """A clear with the recorded sequence number lands; returns that punt."""
@@ -171,6 +179,7 @@ class SliceModel:
             if state.first_token_start < 0:
                 state.first_token_start = state.token_start
         state.token.append(byte)
+        state.token_end = (self.packet_count, self.offset)
 
     def _end_token(self, conn: int, state: Connection) -> None:
         token = bytes(state.token)
@@ -191,7 +200,9 @@ class SliceModel:
             state.overlong = True
             return
         entry = self.table.get(token)
-        self.lookups.append(Lookup(conn, token, entry is not None))
+        packet, offset = state.token_end
+        self.lookups.append(Lookup(conn, token, entry is not None, packet, offset,
+                                   packet == self.packet_count))
         state.keys.append(token)
 
     def _end_line(self, conn: int, state: Connection) -> None:

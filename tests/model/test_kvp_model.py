@@ -213,6 +213,12 @@ def test_split_points_refuse_long_carry_and_leading_blanks():
 def test_key_split_across_packets_is_looked_up_once_after_the_other_connection():
     model = run([(1, b"get aa"), (2, b"get bb\r\n"), (1, b"a\r\n")])
     assert [(l.conn, l.key) for l in model.lookups] == [(2, b"bb"), (1, b"aaa")]
+    assert [(l.packet, l.offset, l.same_packet) for l in model.lookups] == [(1, 5, True), (2, 0, True)]
+
+
+def test_key_ended_by_the_next_packet_is_marked():
+    model = run([(1, b"get aa"), (1, b" bb\r\n")])
+    assert [(l.packet, l.offset, l.same_packet) for l in model.lookups] == [(0, 5, False), (1, 2, True)]
 
 
 # ----------------------------------------------------------------------------
