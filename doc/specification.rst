@@ -1,0 +1,534 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst  Design, sizes and rules of Ballast-KVP
+   ----------------------------------------------------------------------------
+
+=========================
+Ballast-KVP specification
+=========================
+
+1 Design
+========
+
+Ballast-KVP is the key-value offload engine of an 800G SmartNIC. It terminates the memcached text protocol for the
+NIC's key-value offload. Commands arrive from the classifier on two 512-bit AXI4-Stream ingress streams, steered by
+connection hash to eight identical slices. A slice answers `get` commands itself, through the hash engine and the
+memory fabric, and returns the replies on two egress streams to the packet builder. Every other command is punted to
+the host through host DMA, intact and with its data block. Each slice serves 64 active connections at 16 bytes per
+cycle.
+
+The engine is built in ASAP7 for a core clock of 1.06 GHz (943 ps). The customer's targets are quoted below, and the
+rest of this document derives the design's sizes and margins from them.
+
+==============================  ====================================================================================
+Target                          Value
+==============================  ====================================================================================
+Core clock                      1.06 GHz (943 ps) at SS, 0.63 V, 100 C with OCV, and hold also at FF
+APB clock and scan shift clock  100 MHz each, asynchronous to the core clock
+Setup and hold uncertainty      28 ps and 8 ps
+Connections                     64 active connections per slice
+Throughput                      16 bytes per cycle into every slice
+Key rate                        one key every two cycles per slice (0.5 keys per cycle)
+Scanner                         first line end of a beat, including a CR carried from the previous beat, found in
+                                one cycle
+Lookup latency                  request leaves the slice at most 8 cycles after the key's last byte reaches the
+                                scanner, without contention
+Size                            about 223,000 placed cells and 40 SRAMs
+Clock                           insertion delay of at most 595 ps from the corner pin to any flop, skew of at most
+                                100 ps across the hierarchy
+Slice outline                   1:2 rectangle at 54% utilization, routing on M1 to M6
+Top outline                     rectangle with the slices in two rows of four, channels no wider than 12 um, routing
+                                on M1 to M7
+Power layers                    M8 and M9 carry power only
+Threshold voltage               SLVT at most 28% of the cells of each slice and of the top, LVT unrestricted
+Static IR drop                  at most 3% per rail at 1.25 times the power-virus power, bumps at 50 um pitch over
+                                the whole die
+Power virus                     at most 50,000 cycles, every slice at line rate with back-to-back multi-key gets on
+                                short keys and values
+Test                            full scan and clock gating throughout, modes functional and scan shift
+==============================  ====================================================================================
+
+The protocol that the engine implements at its ports, with every port and register, is given in the interface
+specification. The notes for the neighbouring blocks are in the integration notes.
+
+2 Levels, names and sizes
+=========================
+
+2.1 Levels
+----------
+
+The design has two levels, and the sign-off configurations and locked limits use the names below.
+
+=====  ===========  ======================  ===============================
+Level  Module       Instances               Limits file
+=====  ===========  ======================  ===============================
+slice  kvp_slice    u_slice_0 to u_slice_7  signoff/kvp_slice.limits.toml
+top    ballast_kvp  one                     signoff/ballast_kvp.limits.toml
+=====  ===========  ======================  ===============================
+
+Slices 0 to 3 form row 0 (south) and slices 4 to 7 form row 1 (north). The column of a slice is its index modulo 4,
+counted from the west. The only sizing parameter is `PENDING_ENTRIES` of `kvp_slice`, set to 28 (section 8.2).
+
+2.2 Cell counts
+---------------
+
+The customer's estimate leaves out the lane stages, the ingress beat buffer and the hold buffers on the SRAM inputs,
+which this design adds to every slice. The lanes also replace the crossbar that the top would otherwise hold. The
+estimates below size the floorplan until the first synthesis corrects them.
+
+===========================  ================  ================  ================
+Source                       Slice, each       Top, own cells    Whole design
+===========================  ================  ================  ================
+customer's requirements      26,000            15,000            223,000
+design estimate              about 36,000      about 10,000      about 298,000
+measured at first synthesis  not yet measured  not yet measured  not yet measured
+===========================  ================  ================  ================
+
+The design estimate of a slice adds about 6,500 cells of lane stages and five hold buffers on each of about 590 SRAM
+inputs to the customer's 26,000. That gives 26,000 + 6,500 + 2,950 = 35,450 cells, rounded up to about 36,000 for the
+ingress buffer and the pending entries.
+
+2.3 Clocks, modes and resets
+----------------------------
+
+The clocks, modes and resets are listed below.
+
+===========  =======================================  ==============================================================
+Name         Kind                                     Value
+===========  =======================================  ==============================================================
+clk          core clock port at the southwest corner  943 ps in mode func, 10 ns in mode shift (the tester drives
+                                                      the same pin)
+pclk         APB clock port on the south edge         10 ns in both modes, asynchronous to clk
+rst_n        core reset, active low                   asserted asynchronously, released through a synchronizer on
+                                                      clk
+presetn      APB reset, active low                    asserted asynchronously, released through a synchronizer on
+                                                      pclk
+func, shift  modes                                    scan_en and test_mode are 0 in func and 1 in shift
+===========  =======================================  ==============================================================
+
+Timing holds at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAMs have a typical view only, so they carry
+a 10% derate, and every figure that rests on them is an estimate. LVT is the main threshold flavour.
+
+3 Data flow and lanes
+=====================
+
+3.1 Rows and lanes
+------------------
+
+Each row has its own ingress stream, egress stream and value channel, so no wide bus crosses between the rows. Ingress
+stream r carries the packets of the four slices of row r, and the top steers each beat to its slice by `tdest`. A
+stream interleaves beats of packets for different slices, while the packets of one slice arrive whole and in order.
+The classifier holds a credit for every beat of a slice's four-beat ingress buffer, and the top returns a credit when a
+beat leaves that buffer. The ingress lane therefore never stalls. The two rows merge only in the punt stream, at the
+southwest corner.
+
+The east-west traffic runs through the slices as lanes. Each row has four lanes, and every slice holds one stage of
+each, so a lane is a chain of four stages from the west edge of the die. Every stage is registered on both sides. A
+beat carries a two-bit hop count, so the slices need no identity strap. The lanes are listed below with the signals that
+cross each slice boundary.
+
++---------+--------------+-----------------------------------+---------+-------------------------------------------+
+| Lane    | Direction    | Payload (bits)                    | Signals | Flow control                              |
++=========+==============+===================================+=========+===========================================+
+| ingress | west to east | data 512, byte count 7, last 1,   | 529     | register, credit-controlled, never stalls |
+|         |              | open 1, connection 6, hops 2      |         |                                           |
++---------+--------------+-----------------------------------+---------+-------------------------------------------+
+| value   | west to east | data 512, last 1, error 1, hops 2 | 517     | ready and valid, two-entry skid buffer    |
++---------+--------------+-----------------------------------+---------+-------------------------------------------+
+| egress  | east to west | data 512, byte count 7, last 1,   | 546     | ready and valid, two-entry skid buffer    |
+|         |              | error 1, connection 6, sequence   |         |                                           |
+|         |              | 16, hops 2                        |         |                                           |
++---------+--------------+-----------------------------------+---------+-------------------------------------------+
+| punt    | east to west | data 256, byte count 6, last 1,   | 288     | ready and valid, two-entry skid buffer    |
+|         |              | connection 6, sequence 16, hops 2 |         |                                           |
++---------+--------------+-----------------------------------+---------+-------------------------------------------+
+
+Ingress and value beats are injected by the top with the destination column as the hop count. A stage takes a beat
+whose count is zero and passes any other beat east with the count decremented. Egress and punt beats are injected by a
+slice with a count of zero, and each stage that passes a beat west increments it, so the top reads the source column
+from the count. An egress or punt stage gives its own slice's beat at least one slot in four and otherwise passes
+through traffic first, so every column gets at least a quarter of the lane. With a two-entry skid buffer `ready` is
+registered at every slice boundary.
+
+3.2 Lane widths
+---------------
+
+At 800 Gb/s the NIC moves 100 GB/s, which is 94.3 bytes per cycle at 1.06 GHz. Eight slices at 16 bytes per cycle take
+128 bytes per cycle, a margin of 1.36 over the line. A row's four slices take 64 bytes per cycle, so the ingress,
+egress and value lanes carry 512 bits of data. The punt lane carries 256 bits, which holds the row 1 punt lane, the only
+lane that crosses between the rows, to 288 wires. The punt port then carries at most 32 bytes per beat.
+
+A horizontal channel of 12 um holds 250 tracks of M4 (48 nm pitch) and 187 of M6 (64 nm pitch), about 440 in all.
+The ingress lane alone needs 529 wires, so no broadcast bus of a row fits in a channel, and the lanes must run through
+the slices. Each side edge of a slice carries 1,880 lane signals. At one pin on every second track of M4 and M6, a
+226 um edge offers about 4,100 pin places, of which the lanes use 46%.
+
+4 Slice units and ordering
+==========================
+
+4.1 Units
+---------
+
+The slice contains the units below. Each unit has its own file, and SRAMs, clock gates and synchronizers stand behind
+wrappers.
+
+======================  ============================================================================================
+Unit                    Job
+======================  ============================================================================================
+kvp_scanner             finds spaces, CR and LF in the 16 byte lanes of a word, and the first line end with a CR
+                        carried from the previous word, in one cycle
+kvp_line_carry          keeps the unfinished token of each connection (up to 128 bytes) in the two line-carry SRAMs
+                        and prepends it to the connection's next packet
+kvp_token_align         aligns tokens to byte 0, decodes the command and hands each key to the lookup port and the
+                        key store in the same cycles
+kvp_decimal_length      converts the byte count of a storage command, so that its data block is punted whole even
+                        where it holds CR or LF
+kvp_parse_context       reads and writes the 28-bit parse state of each connection in the 64x28 SRAM, with a valid
+                        bit per connection in flops
+kvp_get_fanout          splits a multi-key get into ordered lookups and holds the pending lookups
+kvp_lookup_port         sends lookup requests from a small key FIFO of flops and takes the lookup responses
+kvp_value_gather        writes value beats from the value lane into the reorder buffer, used as a ring
+kvp_response_assembler  generates the VALUE headers, merges header, value and CRLF in the merge funnel, and closes
+                        each reply
+kvp_punt_path           sends every other command with its data block to the punt lane and keeps the fences
+kvp_ingress_gearbox     holds the four-beat ingress buffer and cuts lane beats into 16-byte words
+kvp_egress_gearbox      packs reply bytes into 64-byte egress beats of one connection each
+kvp_punt_gearbox        packs punted bytes into 32-byte punt beats of one command each
+kvp_lane_stage          one stage of a lane, with its take or inject logic
+======================  ============================================================================================
+
+The top contains the port registers (`kvp_ingress_port`, `kvp_egress_port`, `kvp_value_port`, `kvp_lookup_regs`),
+the punt merge (`kvp_punt_merge`), the APB registers with their crossing to the core clock (`kvp_apb_regs`) and the
+reset synchronizers.
+
+4.2 Ordering
+------------
+
+The hash engine answers the lookups of a slice in request order. Every value read of a slice uses the slice's number as
+its read ID, so the memory fabric returns the values of a slice in the same order. Values therefore arrive in lookup
+order, and the reorder buffer is a ring that the head reply drains. A value longer than the ring streams through it. A
+pending entry is freed when its lookup response arrives, not when its value arrives.
+
+Replies leave in lookup order. The value blocks of different connections interleave on the egress stream by `tid`, and
+a reply's `END` leaves when its line ends. Every egress reply and every punted command carries the connection's 16-bit
+command sequence number, so the packet builder can order the host's replies among the engine's.
+
+Every punted command fences its connection, and the slice records its sequence number. While the fence stands, every
+command on the connection is punted, `get` included. The host lifts the fence through an APB register that names the
+slice, the connection and the sequence number it has completed, and the fence lifts only when that number matches the
+recorded one. The clear crosses to the core clock by request and acknowledge, so neither reset alone can lose a
+clear or invent one.
+
+5 Rules for the second review's cases
+=====================================
+
+A second review worked six cases through the interfaces, and each was settled by the rule below. The design review
+record lists the run that covers each.
+
+=============================  =====================================================================================
+Case                           Rule
+=============================  =====================================================================================
+1 Interleaved replies          Value blocks are sent in lookup order, whatever their connection, and replies of
+                               different connections interleave on egress by tid. A reply's END goes out when its
+                               line ends, so an unfinished get line of one connection never holds back the values of
+                               another.
+2 Open flag                    The open flag (tuser) on a packet clears the connection's parse state, carried bytes,
+                               sequence number and fence before the packet is parsed. The classifier reuses a
+                               connection index only after the old connection's replies and punted commands have
+                               left.
+3 Credits across a core reset  The classifier takes rst_n, holds 4 credits per slice after it and reloads them when
+                               rst_n is released. No credit is returned while rst_n is asserted.
+4 Punt after a get             A punted command leaves the slice only after every key of every earlier get of the
+                               slice has completed, that is its miss response or its value's last beat has arrived.
+                               One count per slice is used, not one per connection.
+5 Unfinished line              At a packet end only the unfinished token is carried, at most 128 bytes, and an open
+                               get stays in the parse state. Keys already looked up are never looked up again. A key
+                               over 128 bytes discards the rest of the line, and the reply ends with CLIENT_ERROR in
+                               place of END.
+6 Power-virus key rate         The power virus pads every key of up to 16 bytes with spaces to 32 bytes of line, so
+                               that 16 bytes per cycle gives exactly 0.5 keys per cycle, with one hit in two lookups
+                               and values of 1 to 16 bytes.
+=============================  =====================================================================================
+
+6 Memories
+==========
+
+6.1 Macros
+----------
+
+Each slice holds five single-port SRAMs, forty in the design. Each reads or writes one row per cycle, with 218 ps from
+clock to output in the kit's typical view.
+
+==============  ===============  =========  ============  =================================================
+Memory          Macro            Per slice  Size (um)     Use
+==============  ===============  =========  ============  =================================================
+parse state     fakeram7_64x28   1          14.63 x 6.0   parse state of each connection
+line carry      fakeram_256x128  2          16.72 x 84.0  unfinished token, 64 bytes per connection in each
+key store       fakeram_256x128  1          16.72 x 84.0  keys of pending gets, for the VALUE headers
+reorder buffer  fakeram_256x128  1          16.72 x 84.0  value segments until their reply is due
+==============  ===============  =========  ============  =================================================
+
+The kit ships no model for `fakeram7_64x28`, and its model for `fakeram_256x128` ORs a write into the old word, so the
+project has its own models behind the wrappers. Every SRAM output is registered before further logic. The reorder
+buffer read into the merge funnel is the macro path that the M5 and M6 straps crowd, so its register sits at the
+macro's pins.
+
+6.2 Port budgets
+----------------
+
+The accesses per cycle at the key-rate target are given below, for keys of one row (16 bytes or less) and one hit in
+two lookups.
+
+==============  ==================================================================================================
+Memory          Accesses per cycle
+==============  ==================================================================================================
+key store       0.5 writes (one per key) and 0.25 reads (one per hit, for its header), 0.75 in all
+reorder buffer  0.25 writes and 0.25 reads for values of one row, one write and one read per row for longer values
+line carry      one write or read per 16-byte word of carried token, alternating between the two macros
+parse state     one read at a packet's start and one write at its end
+==============  ==================================================================================================
+
+The lookup request takes its key from the token aligner through a key FIFO of flops, not from the key store. A key
+store read for each request would bring the store to 1.25 accesses per cycle and cap the key rate at 0.40.
+
+7 Ports and budgets
+===================
+
+The top's ports are grouped by interface below, with the side of the die and the external delay. The interface
+specification gives every port and its protocol.
+
++-------------------------------+----------------------------------+------------------------------+----------------+
+| Interface                     | Ports                            | Side                         | Delay (ps)     |
++===============================+==================================+==============================+================+
+| ingress, two AXI4-Stream of   | ingress0_*, ingress1_*,          | west, each stream beside its | 377            |
+| 512 bits, and the credits     | ingress_credit                   | row                          |                |
++-------------------------------+----------------------------------+------------------------------+----------------+
+| egress, two AXI4-Stream of    | egress0_*, egress1_*             | west, each stream beside its | 377            |
+| 512 bits                      |                                  | row                          |                |
++-------------------------------+----------------------------------+------------------------------+----------------+
+| lookup, one request and one   | lookup_*                         | north                        | 472            |
+| response channel per slice    |                                  |                              |                |
++-------------------------------+----------------------------------+------------------------------+----------------+
+| value read, two AXI4          | value0_*, value1_*               | north, above column 0        | 424            |
+| read-data channels of 512     |                                  |                              |                |
+| bits                          |                                  |                              |                |
++-------------------------------+----------------------------------+------------------------------+----------------+
+| punt, AXI4-Stream of 512 bits | punt_*                           | south, near the southwest    | 519            |
+|                               |                                  | corner                       |                |
++-------------------------------+----------------------------------+------------------------------+----------------+
+| APB                           | apb_*                            | south                        | 5,000          |
++-------------------------------+----------------------------------+------------------------------+----------------+
+| scan and test                 | scan_en, test_mode, scan_in,     | south                        | 5,000 in shift |
+|                               | scan_out                         |                              |                |
++-------------------------------+----------------------------------+------------------------------+----------------+
+
+Port delays count from the mean clock arrival at the port registers. Ports without a delay above, the resets among them,
+take 472 ps in func, and every port takes 5 ns in shift. Every input is driven by `BUFx4_ASAP7_75t_L` and every output
+drives 5 fF. The clock ports are driven by `BUFx8_ASAP7_75t_L`. Each top port has a register next to its pin.
+
+The slice ports are the ends of the lane stages, the lookup and fence signals on the inner edge, and the scan pins. Every
+slice input goes straight into a register and every slice output comes from a register, so each boundary path is one
+register, a 12 um channel and the next register. The slice's port budgets split the cycle on that basis and are held
+in its sign-off configuration.
+
+8 Latency and throughput
+========================
+
+8.1 Targets
+-----------
+
+The testbench measures the targets below.
+
++--------------------+----------------------------------------+----------------------------------------------------+
+| Target             | Value                                  | Measured by                                        |
++====================+========================================+====================================================+
+| scanner            | first line end of a word, with a       | assertion on the scanner in every run              |
+|                    | carried CR, in one cycle               |                                                    |
++--------------------+----------------------------------------+----------------------------------------------------+
+| lookup latency     | at most 8 cycles from the word holding | assertion in every run                             |
+|                    | the key's last byte entering the       |                                                    |
+|                    | scanner to the slice's lookup request  |                                                    |
+|                    | with last                              |                                                    |
++--------------------+----------------------------------------+----------------------------------------------------+
+| key rate           | 0.5 lookups per cycle for every slice, | FIGURE slice_keys_per_cycle (the lowest slice) on  |
+|                    | slices 3 and 7 included, in steady     | test=workload                                      |
+|                    | state                                  |                                                    |
++--------------------+----------------------------------------+----------------------------------------------------+
+| line rate          | 16 bytes per cycle into every slice,   | test=linerate                                      |
+|                    | with packets up to 1,536 bytes to      |                                                    |
+|                    | random slices of a row                 |                                                    |
++--------------------+----------------------------------------+----------------------------------------------------+
+| power virus length | at most 50,000 cycles                  | FIGURE cycles on test=workload                     |
++--------------------+----------------------------------------+----------------------------------------------------+
+
+The punt port carries one lane beat of at most 32 bytes per cycle for both rows together. No target is set for
+punted traffic, and a load made only of punted commands is held to 32 bytes per cycle by the punt port.
+
+8.2 Pending entries
+-------------------
+
+A pending entry lives from the request leaving the slice to its response. That is about 4 cycles of slice and top
+registers each way and the hash engine's 48-cycle round trip, about 56 cycles in all. By Little's law a slice needs
+0.5 x 56 = 28 entries to sustain 0.5 keys per cycle, so `PENDING_ENTRIES` is 28, inside the accepted range of 16 to
+32. The customer's 24 entries would give 24 / 56 = 0.43 keys per cycle. A slice never has more than
+`PENDING_ENTRIES` keys awaiting a response.
+
+8.3 Values
+----------
+
+Value channel r carries the values of row r only. The two channels deliver at most two short values per cycle to the
+engine, and eight slices at 0.5 keys per cycle with one hit in two lookups ask for exactly two. The key rate of 0.5
+therefore holds for at most one hit in two lookups with values of one beat.
+
+9 Floorplan
+===========
+
+9.1 Slice
+---------
+
+A slice is a 1:2 rectangle at 54% utilization, taller than wide. The design estimate of 36,000 cells takes about
+8,000 um2 after scan insertion and repair, and the five macros take 5,706 um2 (four of 1,404.5 um2 and one of
+87.8 um2). At 54% the core is (8,000 + 5,706) / 0.54 = 25,380 um2, and a 1:2 rectangle of that area is
+112.7 x 225.3 um, rounded to 113 x 226 um. The outline is fixed again from the first synthesis.
+
+In the slice's own orientation the north edge is the inner edge, facing the middle channel. Row 1 is placed mirrored
+about the x axis (MX), so every slice faces the middle channel with its north edge. The slice's pins are assigned to
+its edges as follows.
+
+=============  =====================================================================================================
+Edge           Pins
+=============  =====================================================================================================
+west           ingress and value lanes in, egress and punt lanes out, spread over the whole height on M4 and M6
+east           the same lanes in the other direction, at the same heights
+north (inner)  clk at mid-width, lookup request and response, fence clear, and the second value-lane input that only
+               slice 0 uses
+south (outer)  scan and test
+=============  =====================================================================================================
+
+The four 256x128 macros stand in the south part of the slice in two facing pairs, each pair with its pins toward a
+shared logic channel. The line-carry pair serves the scanner and token aligner, and the key store and reorder buffer
+serve the response assembler. The 64x28 macro sits beside the parse-context logic. The lanes cross the slice
+horizontally above the macros and over them on M6. Every SRAM input has room for about five hold buffers at its pin.
+
+9.2 Top
+-------
+
+The top is a rectangle holding the slices in two rows of four, with every channel 12 um wide, the outer ones included.
+It measures 4 x 113 + 5 x 12 = 512 um by 2 x 226 + 3 x 12 = 488 um. The west channel beside each row holds that row's
+port registers and lane ends. Only the punt lane of row 1 (288 wires) crosses between the rows there, because a
+channel of 12 um offers 770 vertical tracks (333 on M3, 250 on M5 and 187 on M7). Value channel 0 comes down over
+slice 4 on M7 into slice 0's inner edge, and value channel 1 enters slice 4's west edge from the northwest corner. The
+lookup registers are in the north channel, and the APB, punt and scan logic in the south channel.
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+10 Clock
+========
+
+The clock enters at the southwest corner. A trunk runs up the west channel to the middle channel and east to the die
+centre, and an H-tree in the middle channel feeds each column's pair of slices at the middle of their inner edges.
+Each group of top registers is clocked from a tap on the nearest leg of that H-tree, the port registers of the west
+channel from the column 0 leg. The latency of the top registers then follows that of the slices at every corner,
+which buffer padding would not do (design review, R9).
+
+The budget is 380 ps from the pin to a slice's clock pin and 150 ps inside a slice. Their sum of 530 ps leaves 65 ps
+against the 595 ps insertion limit. The farthest slice clock pin is about 650 um of trunk from the corner, of which
+about 110 ps at SS is wire. Skew is held to 100 ps over every register of the design. The clock buffers in the middle
+channel sit beside the slices' scanners and merge funnels, where the power virus switches hardest.
+
+11 Power
+========
+
+Static IR drop is at most 3% per rail at 1.25 times the power-virus power. Drop is linear in current, so the limit is
+3% / 1.25 = 2.4% at the virus power that the IR analysis applies. The drops of the two levels add, and the limit is
+shared as 1.6% for the top and 0.8% for each slice, 2.4% in all.
+
+The bumps form an array of 50 um pitch over the whole die with VDD and VSS alternating, so the bumps of one rail are
+50 x 1.414 = 70.7 um apart on the diagonal. The top's share of 1.6% is sized for that spacing, the stricter reading of
+the bump pitch (design review, R10). Each bump is modelled on the M9 straps under its 16 um pad. M8 and M9 carry the
+grid, and M7 straps drop onto each slice's M6 power pins. A slice has M1 and M2 rails and M5 and M6 straps, with a
+macro grid over each SRAM. The grid is densest in the middle channel, where the clock buffers meet the scanners.
+
+The IR analysis takes the SRAM power below in place of the kit's Liberty values.
+
+===============  ====================  =========  ===========
+Macro            Power at full access  Per slice  Design
+===============  ====================  =========  ===========
+fakeram_256x128  1.4 mW                4, 5.6 mW  32, 44.8 mW
+fakeram7_64x28   0.3 mW                1, 0.3 mW  8, 2.4 mW
+===============  ====================  =========  ===========
+
+The activity comes from the power virus (test=workload), which accesses every SRAM each cycle (section 5, case 6).
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+Every register is a scan register, and every clock gate has a test enable driven by `scan_en`. ASAP7 scan registers
+have no asynchronous reset, so the resets are synchronous behind the synchronizers, which are bypassed in test mode.
+Chains stay in one clock domain, end on no synchronizer and hold at most 1,200 registers. The chains are brought to top
+pins as follows.
+
+======================  ============================  ======
+Chains                  Bits of scan_in and scan_out  Domain
+======================  ============================  ======
+8 per slice, 64 in all  8s to 8s+7 for slice s        clk
+8 of the top            64 to 71                      clk
+1 of the top            72                            pclk
+======================  ============================  ======
+
+That gives 73 scan inputs and 73 scan outputs. A slice holds at most 9,600 scan registers in its 8 chains, and a
+chain of 1,200 registers shifts in 12 us at 100 MHz. The scan outputs are tied to 0 in the RTL, and the chains are
+stitched by location after placement.
+
+12.2 Testbench runs
+-------------------
+
+The self-checking testbench drives the top at its ports against the reference model. Its runs are listed below.
+
+==========================  ========================================================================================
+Run                         Content
+==========================  ========================================================================================
+test=workload               the power virus of section 5, case 6, with the key rate and the cycle count
+test=linerate               packets up to 1,536 bytes to random slices of each row, bytes per cycle into every slice
+test=fabric                 a row's slices interleaved on a value channel with a 5,000-byte head value
+test=misses                 slices 3 and 7 with all misses and with one hit in two, and the entry occupancy
+test=fence                  set k, set k, get k and delete k, get k, with the fence clear written while the later
+                            command is in flight, and presetn then rst_n pulsed during a clear
+test=core_reset             rst_n in a data block, with lookups outstanding and beats in the ingress buffer, an
+                            access in the first cycle after release, and the credits afterwards
+test=apb_reset              presetn alone in mid traffic, the register defaults, and an access in the first pclk
+                            after release
+test=edge                   commands split across packets and beats, data blocks holding CR and LF, over-long lines,
+                            unknown commands, keys of 128 and 129 bytes, get with no key, value errors, and cases 1,
+                            2 and 4 of section 5
+test=random, seeds 1 and 2  a random mix of commands with random ready throttling
+==========================  ========================================================================================
+
+In every run the testbench checks that no port accepts or offers a transfer during a reset. A scan shift simulation
+through every chain and a four-state simulation, in which no control output is unknown after reset, run beside the
+testbench.
+
+13 Resets
+=========
+
+Each clock domain has its own reset, and either can be pulsed alone while the other domain runs. A reset is asserted
+asynchronously and released through a two-flop synchronizer, so the logic behind a port leaves reset a few clock edges
+after the pin is released. The interface specification, section 5, gives the number of edges and the first transfer
+that is accepted.
+
+A core reset (`rst_n`) alone clears the slices, the lanes, the parse-state valid bits, the fences, the sequence
+numbers and the top's core registers. Every beat in the ingress buffers and lanes is dropped, and every reply or punted
+command still in the engine is lost. The APB registers keep their values. A fence clear pending in the core when
+`rst_n` is asserted is answered as dropped once the core is out of reset, and FENCE_STATUS bit 2 records it. The hash
+engine and the fabric's read path for the engine share `rst_n`, so no lookup response or value beat from before a
+core reset arrives after it. The classifier also takes `rst_n` and reloads 4 credits per slice after it.
+
+An APB reset (`presetn`) alone returns the APB registers to their defaults while traffic continues. A fence clear in
+flight is either completed in the slice or dropped, never done in part, and its answer is not reported after the
+reset. The fences themselves stand in the core and are not touched.
+
+While the logic behind a port is in reset the port accepts no transfer and offers none. The signals
+`ingress0_tready`, `ingress1_tready`, `value0_rready` and `value1_rready` are low, no credit is returned, and the
+egress, punt and lookup request `valid` signals are low.
