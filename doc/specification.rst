@@ -118,14 +118,14 @@ a 10% derate, and every figure that rests on them is an estimate. LVT is the mai
 Each row has its own ingress stream, egress stream and value channel, so no wide bus crosses between the rows. Ingress
 stream r carries the packets of the four slices of row r, and the top steers each beat to its slice by `tdest`. A
 stream interleaves beats of packets for different slices, while the packets of one slice arrive whole and in order.
-The classifier holds a credit for every beat of a slice's four-beat ingress buffer, and the top returns a credit when a
-beat leaves that buffer. The ingress lane therefore never stalls. The two rows merge only in the punt stream, at the
+The classifier holds a credit for every beat of a slice's four-beat ingress buffer, and the top returns a credit when
+a beat leaves that buffer. The ingress lane therefore never stalls. The two rows merge only in the punt stream, at the
 southwest corner.
 
 The east-west traffic runs through the slices as lanes. Each row has four lanes, and every slice holds one stage of
 each, so a lane is a chain of four stages from the west edge of the die. Every stage is registered on both sides. A
-beat carries a two-bit hop count, so the slices need no identity strap. The lanes are listed below with the signals that
-cross each slice boundary.
+beat carries a two-bit hop count, so the slices need no identity strap. The lanes are listed below with the signals
+that cross each slice boundary.
 
 +---------+--------------+-----------------------------------+---------+-------------------------------------------+
 | Lane    | Direction    | Payload (bits)                    | Signals | Flow control                              |
@@ -155,13 +155,13 @@ registered at every slice boundary.
 
 At 800 Gb/s the NIC moves 100 GB/s, which is 94.3 bytes per cycle at 1.06 GHz. Eight slices at 16 bytes per cycle take
 128 bytes per cycle, a margin of 1.36 over the line. A row's four slices take 64 bytes per cycle, so the ingress,
-egress and value lanes carry 512 bits of data. The punt lane carries 256 bits, which holds the row 1 punt lane, the only
-lane that crosses between the rows, to 288 wires. The punt port then carries at most 32 bytes per beat.
+egress and value lanes carry 512 bits of data. The punt lane carries 256 bits, which holds the row 1 punt lane, the
+only lane that crosses between the rows, to 288 wires. The punt port then carries at most 32 bytes per beat.
 
-A horizontal channel of 12 um holds 250 tracks of M4 (48 nm pitch) and 187 of M6 (64 nm pitch), about 440 in all.
-The ingress lane alone needs 529 wires, so no broadcast bus of a row fits in a channel, and the lanes must run through
-the slices. Each side edge of a slice carries 1,880 lane signals. At one pin on every second track of M4 and M6, a
-226 um edge offers about 4,100 pin places, of which the lanes use 46%.
+A horizontal channel of 12 um holds 250 tracks of M4 (48 nm pitch) and 187 of M6 (64 nm pitch), about 440 in all. The
+ingress lane alone needs 529 wires, so no broadcast bus of a row fits in a channel, and the lanes must run through the
+slices. Each side edge of a slice carries 1,880 lane signals. At one pin on every second track of M4 and M6, a 226 um
+edge offers about 4,100 pin places, of which the lanes use 46%.
 
 4 Slice units and ordering
 ==========================
@@ -197,17 +197,17 @@ kvp_punt_gearbox        packs punted bytes into 32-byte punt beats of one comman
 kvp_lane_stage          one stage of a lane, with its take or inject logic
 ======================  ============================================================================================
 
-The top contains the port registers (`kvp_ingress_port`, `kvp_egress_port`, `kvp_value_port`, `kvp_lookup_regs`),
-the punt merge (`kvp_punt_merge`), the APB registers with their crossing to the core clock (`kvp_apb_regs`) and the
-reset synchronizers.
+The top contains the port registers (`kvp_ingress_port`, `kvp_egress_port`, `kvp_value_port`, `kvp_lookup_regs`), the
+punt merge (`kvp_punt_merge`), the APB registers with their crossing to the core clock (`kvp_apb_regs`) and the reset
+synchronizers.
 
 4.2 Ordering
 ------------
 
-The hash engine answers the lookups of a slice in request order. Every value read of a slice uses the slice's number as
-its read ID, so the memory fabric returns the values of a slice in the same order. Values therefore arrive in lookup
-order, and the reorder buffer is a ring that the head reply drains. A value longer than the ring streams through it. A
-pending entry is freed when its lookup response arrives, not when its value arrives.
+The hash engine answers the lookups of a slice in request order. Every value read of a slice uses the slice's number
+as its read ID, so the memory fabric returns the values of a slice in the same order. Values therefore arrive in
+lookup order, and the reorder buffer is a ring that the head reply drains. A value longer than the ring streams
+through it. A pending entry is freed when its lookup response arrives, not when its value arrives.
 
 Replies leave in lookup order. The value blocks of different connections interleave on the egress stream by `tid`, and
 a reply's `END` leaves when its line ends. Every egress reply and every punted command carries the connection's 16-bit
@@ -216,14 +216,14 @@ command sequence number, so the packet builder can order the host's replies amon
 Every punted command fences its connection, and the slice records its sequence number. While the fence stands, every
 command on the connection is punted, `get` included. The host lifts the fence through an APB register that names the
 slice, the connection and the sequence number it has completed, and the fence lifts only when that number matches the
-recorded one. The clear crosses to the core clock by request and acknowledge, so neither reset alone can lose a
-clear or invent one.
+recorded one. The clear crosses to the core clock by request and acknowledge, so neither reset alone can lose a clear
+or invent one.
 
 5 Rules for the second review's cases
 =====================================
 
-A second review worked six cases through the interfaces, and each was settled by the rule below. The design review
-record lists the run that covers each.
+A second review raised six further cases, and each was settled by the rule below. The design review record lists the
+run that covers each.
 
 =============================  =====================================================================================
 Case                           Rule
@@ -322,14 +322,14 @@ specification gives every port and its protocol.
 |                               | scan_out                         |                              |                |
 +-------------------------------+----------------------------------+------------------------------+----------------+
 
-Port delays count from the mean clock arrival at the port registers. Ports without a delay above, the resets among them,
-take 472 ps in func, and every port takes 5 ns in shift. Every input is driven by `BUFx4_ASAP7_75t_L` and every output
-drives 5 fF. The clock ports are driven by `BUFx8_ASAP7_75t_L`. Each top port has a register next to its pin.
+Port delays count from the mean clock arrival at the port registers. Ports without a delay above, the resets among
+them, take 472 ps in func, and every port takes 5 ns in shift. Every input is driven by `BUFx4_ASAP7_75t_L` and every
+output drives 5 fF. The clock ports are driven by `BUFx8_ASAP7_75t_L`. Each top port has a register next to its pin.
 
-The slice ports are the ends of the lane stages, the lookup and fence signals on the inner edge, and the scan pins. Every
-slice input goes straight into a register and every slice output comes from a register, so each boundary path is one
-register, a 12 um channel and the next register. The slice's port budgets split the cycle on that basis and are held
-in its sign-off configuration.
+The slice ports are the ends of the lane stages, the lookup and fence signals on the inner edge, and the scan pins.
+Every slice input goes straight into a register and every slice output comes from a register, so each boundary path is
+one register, a 12 um channel and the next register. The slice's port budgets split the cycle on that basis and are
+held in its sign-off configuration.
 
 8 Latency and throughput
 ========================
@@ -361,8 +361,8 @@ The testbench measures the targets below.
 | power virus length | at most 50,000 cycles                  | FIGURE cycles on test=workload                     |
 +--------------------+----------------------------------------+----------------------------------------------------+
 
-The punt port carries one lane beat of at most 32 bytes per cycle for both rows together. No target is set for
-punted traffic, and a load made only of punted commands is held to 32 bytes per cycle by the punt port.
+The punt port carries one lane beat of at most 32 bytes per cycle for both rows together. No target is set for punted
+traffic, and a load made only of punted commands is held to 32 bytes per cycle by the punt port.
 
 8.2 Pending entries
 -------------------
@@ -370,8 +370,8 @@ punted traffic, and a load made only of punted commands is held to 32 bytes per 
 A pending entry lives from the request leaving the slice to its response. That is about 4 cycles of slice and top
 registers each way and the hash engine's 48-cycle round trip, about 56 cycles in all. By Little's law a slice needs
 0.5 x 56 = 28 entries to sustain 0.5 keys per cycle, so `PENDING_ENTRIES` is 28, inside the accepted range of 16 to
-32. The customer's 24 entries would give 24 / 56 = 0.43 keys per cycle. A slice never has more than
-`PENDING_ENTRIES` keys awaiting a response.
+32. The customer's 24 entries would give 24 / 56 = 0.43 keys per cycle. A slice never has more than `PENDING_ENTRIES`
+keys awaiting a response.
 
 8.3 Values
 ----------
@@ -386,10 +386,10 @@ therefore holds for at most one hit in two lookups with values of one beat.
 9.1 Slice
 ---------
 
-A slice is a 1:2 rectangle at 54% utilization, taller than wide. The design estimate of 36,000 cells takes about
-8,000 um2 after scan insertion and repair, and the five macros take 5,706 um2 (four of 1,404.5 um2 and one of
-87.8 um2). At 54% the core is (8,000 + 5,706) / 0.54 = 25,380 um2, and a 1:2 rectangle of that area is
-112.7 x 225.3 um, rounded to 113 x 226 um. The outline is fixed again from the first synthesis.
+A slice is a 1:2 rectangle at 54% utilization, taller than wide. The design estimate of 36,000 cells takes about 8,000
+um2 after scan insertion and repair, and the five macros take 5,706 um2 (four of 1,404.5 um2 and one of 87.8 um2). At
+54% the core is (8,000 + 5,706) / 0.54 = 25,380 um2, and a 1:2 rectangle of that area is 112.7 x 225.3 um, rounded to
+113 x 226 um. The outline is fixed again from the first synthesis.
 
 In the slice's own orientation the north edge is the inner edge, facing the middle channel. Row 1 is placed mirrored
 about the x axis (MX), so every slice faces the middle channel with its north edge. The slice's pins are assigned to
@@ -418,8 +418,8 @@ It measures 4 x 113 + 5 x 12 = 512 um by 2 x 226 + 3 x 12 = 488 um. The west cha
 port registers and lane ends. Only the punt lane of row 1 (288 wires) crosses between the rows there, because a
 channel of 12 um offers 770 vertical tracks (333 on M3, 250 on M5 and 187 on M7). Value channel 0 comes down over
 slice 4 on M7 into slice 0's inner edge, and value channel 1 enters slice 4's west edge from the northwest corner. The
-lookup registers are in the north channel, and the APB, punt and scan logic in the south channel.
-Signals route on M1 to M7, and M8 and M9 carry power only.
+lookup registers are in the north channel, and the APB, punt and scan logic in the south channel. Signals route on M1
+to M7, and M8 and M9 carry power only.
 
 10 Clock
 ========
@@ -427,8 +427,8 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
 The clock enters at the southwest corner. A trunk runs up the west channel to the middle channel and east to the die
 centre, and an H-tree in the middle channel feeds each column's pair of slices at the middle of their inner edges.
 Each group of top registers is clocked from a tap on the nearest leg of that H-tree, the port registers of the west
-channel from the column 0 leg. The latency of the top registers then follows that of the slices at every corner,
-which buffer padding would not do (design review, R9).
+channel from the column 0 leg. The latency of the top registers then follows that of the slices at every corner, which
+buffer padding would not do (design review, R9).
 
 The budget is 380 ps from the pin to a slice's clock pin and 150 ps inside a slice. Their sum of 530 ps leaves 65 ps
 against the 595 ps insertion limit. The farthest slice clock pin is about 650 um of trunk from the corner, of which
@@ -467,8 +467,8 @@ The activity comes from the power virus (test=workload), which accesses every SR
 
 Every register is a scan register, and every clock gate has a test enable driven by `scan_en`. ASAP7 scan registers
 have no asynchronous reset, so the resets are synchronous behind the synchronizers, which are bypassed in test mode.
-Chains stay in one clock domain, end on no synchronizer and hold at most 1,200 registers. The chains are brought to top
-pins as follows.
+Chains stay in one clock domain, end on no synchronizer and hold at most 1,200 registers. The chains are brought to
+top pins as follows.
 
 ======================  ============================  ======
 Chains                  Bits of scan_in and scan_out  Domain
@@ -478,9 +478,9 @@ Chains                  Bits of scan_in and scan_out  Domain
 1 of the top            72                            pclk
 ======================  ============================  ======
 
-That gives 73 scan inputs and 73 scan outputs. A slice holds at most 9,600 scan registers in its 8 chains, and a
-chain of 1,200 registers shifts in 12 us at 100 MHz. The scan outputs are tied to 0 in the RTL, and the chains are
-stitched by location after placement.
+That gives 73 scan inputs and 73 scan outputs. A slice holds at most 9,600 scan registers in its 8 chains, and a chain
+of 1,200 registers shifts in 12 us at 100 MHz. The scan outputs are tied to 0 in the RTL, and the chains are stitched
+by location after placement.
 
 12.2 Testbench runs
 -------------------
@@ -515,20 +515,20 @@ testbench.
 
 Each clock domain has its own reset, and either can be pulsed alone while the other domain runs. A reset is asserted
 asynchronously and released through a two-flop synchronizer, so the logic behind a port leaves reset a few clock edges
-after the pin is released. The interface specification, section 5, gives the number of edges and the first transfer
+after the pin is released. The interface specification, section 6, gives the number of edges and the first transfer
 that is accepted.
 
 A core reset (`rst_n`) alone clears the slices, the lanes, the parse-state valid bits, the fences, the sequence
-numbers and the top's core registers. Every beat in the ingress buffers and lanes is dropped, and every reply or punted
-command still in the engine is lost. The APB registers keep their values. A fence clear pending in the core when
-`rst_n` is asserted is answered as dropped once the core is out of reset, and FENCE_STATUS bit 2 records it. The hash
-engine and the fabric's read path for the engine share `rst_n`, so no lookup response or value beat from before a
+numbers and the top's core registers. Every beat in the ingress buffers and lanes is dropped, and every reply or
+punted command still in the engine is lost. The APB registers keep their values. A fence clear pending in the core
+when `rst_n` is asserted is answered as dropped once the core is out of reset, and FENCE_STATUS bit 2 records it. The
+hash engine and the fabric's read path for the engine share `rst_n`, so no lookup response or value beat from before a
 core reset arrives after it. The classifier also takes `rst_n` and reloads 4 credits per slice after it.
 
 An APB reset (`presetn`) alone returns the APB registers to their defaults while traffic continues. A fence clear in
 flight is either completed in the slice or dropped, never done in part, and its answer is not reported after the
 reset. The fences themselves stand in the core and are not touched.
 
-While the logic behind a port is in reset the port accepts no transfer and offers none. The signals
-`ingress0_tready`, `ingress1_tready`, `value0_rready` and `value1_rready` are low, no credit is returned, and the
-egress, punt and lookup request `valid` signals are low.
+While the logic behind a port is in reset the port accepts no transfer and offers none. The signals `ingress0_tready`,
+`ingress1_tready`, `value0_rready` and `value1_rready` are low, no credit is returned, and the egress, punt and lookup
+request `valid` signals are low.
