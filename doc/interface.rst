@@ -179,9 +179,9 @@ FENCE_STATUS  2      dropped     the last clear was dropped by a core reset
 FENCE_STATUS  31:16  completed   number of clears ended since the APB reset, wrapping
 ============  =====  ==========  ==========================================================
 
-A write of FENCE_CLEAR starts a clear, and busy reads 1 from the next transfer on. When the slice has answered, busy
-returns to 0, lifted and dropped give the answer, and completed counts up by one. A write of FENCE_CLEAR while busy is
-1 is ignored and sets `pslverr`.
+A write of FENCE_CLEAR starts a clear and sets busy. When the slice's answer has come back, busy returns to 0, lifted
+and dropped give the answer, and completed counts up by one, all in the same pclk cycle. A write of FENCE_CLEAR while
+busy is 1 is ignored and sets `pslverr`.
 
 3 Command handling
 ==================
