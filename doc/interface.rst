@@ -164,8 +164,8 @@ Address  Name          Access          Reset       Content
 =======  ============  ==============  ==========  ====================================
 
 Every other address, an unaligned one included, returns 0 on a read with `pslverr` set, and a write to it changes
-nothing and also sets `pslverr`. The fields of FENCE_CLEAR and FENCE_STATUS are given below. Bits not listed are
-ignored on a write and read as 0.
+nothing and also sets `pslverr`. A write to ID or FENCE_STATUS changes nothing and completes without `pslverr`. The
+fields of FENCE_CLEAR and FENCE_STATUS are given below. Bits not listed are ignored on a write and read as 0.
 
 ============  =====  ==========  ==========================================================
 Register      Bits   Field       Meaning
@@ -439,9 +439,9 @@ free, any order is correct, and the testbench must accept every one.
 | transfer after an APB reset          | presetn fell is completed in the slice or dropped, never done in part, and   |
 |                                      | its answer neither ends the new clear nor shows in FENCE_STATUS.             |
 +--------------------------------------+------------------------------------------------------------------------------+
-| A fence clear against a core reset   | A clear pending in the core when rst_n falls ends, once the core is out of   |
-|                                      | reset, with dropped 1 and lifted 0. The core reset removes every fence in    |
-|                                      | any case.                                                                    |
+| A fence clear against a core reset   | A clear pending in the core when rst_n falls, or written while the core is   |
+|                                      | in reset, ends once the core is out of reset, with dropped 1 and lifted 0.   |
+|                                      | Busy stays 1 until then. The core reset removes every fence in any case.     |
 +--------------------------------------+------------------------------------------------------------------------------+
 | Credits against a core reset         | No credit is returned while the core is in reset, and a pulse in the last    |
 |                                      | cycles before the reset may be lost. The classifier takes rst_n, drops its   |
