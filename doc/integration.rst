@@ -11,9 +11,9 @@ Ballast-KVP integration notes
 ============
 
 Ballast-KVP sits between the NIC's classifier and packet builder on the west side, the hash engine and the memory
-fabric on the north side, and host DMA and the host's APB on the south side. Each neighbour has a contract with the
-engine, and the notes below give what each must do and what it can rely on. The ports and their exact behaviour are in
-the interface specification, and the external delays of each interface in the specification, section 7.
+fabric on the north side, and host DMA and the host's APB on the south side. Each neighbour has a contract with
+Ballast-KVP, and the notes below give what each must do and what it can rely on. The ports and their exact behaviour
+are in the interface specification, and the external delays of each interface in the specification, section 7.
 
 The neighbours and their ports are listed below.
 
@@ -47,9 +47,9 @@ spends one credit of slice s, and each cycle in which `ingress_credit[s]` is hig
 when its slice has a credit and `ingress{r}_tready` is high. With credits the ready signal stays high outside a reset,
 so the stream never stalls for a slice that is busy.
 
-The classifier takes the core reset `rst_n`. While it is low the engine returns no credit, and when it is released the
-classifier sets every count back to 4, whatever pulses it saw before. The beats in the ingress buffers are lost with
-the reset, and the rest of a packet that the reset cut is not sent. The first beat for a slice after the release
+The classifier takes the core reset `rst_n`. While it is low Ballast-KVP returns no credit, and when it is released
+the classifier sets every count back to 4, whatever pulses it saw before. The beats in the ingress buffers are lost
+with the reset, and the rest of a packet that the reset cut is not sent. The first beat for a slice after the release
 starts a packet.
 
 2.3 Open flag
@@ -58,19 +58,19 @@ starts a packet.
 The classifier sets `tuser` on the first packet of a newly opened connection. The flag clears the connection's parse
 state, carried bytes, sequence number and fence before the packet is parsed, so the new connection starts with
 sequence number 0. A connection index may be reused only after every reply and punted command of the old connection
-has left the egress and punt ports. The engine does not define the framing of an old reply that is still open when the
-flag arrives.
+has left the egress and punt ports. Ballast-KVP does not define the framing of an old reply that is still open when
+the flag arrives.
 
 3 Hash engine
 =============
 
 Each slice has its own request and response channel. A key arrives as ceil(length / 16) request beats, with 16 bytes
 in every beat but the last and `lookup_req_last` on the last. The hash engine must answer each key exactly once, in
-request order per slice, with one response per cycle at most. The response has no ready, and the engine takes it in
+request order per slice, with one response per cycle at most. The response has no ready, and Ballast-KVP takes it in
 any cycle. A slice never has more than 28 keys awaiting a response, so the hash engine needs no more than 28 responses
 of buffering per slice.
 
-The key rate of 0.5 keys per cycle per slice rests on a round trip of 48 cycles from the request leaving the engine's
+The key rate of 0.5 keys per cycle per slice rests on a round trip of 48 cycles from the request leaving Ballast-KVP's
 port to the response arriving. A longer round trip lowers the key rate in proportion once all 28 entries are in use
 (specification, section 8.2).
 
@@ -90,12 +90,13 @@ channel.
 5 Shared core reset
 ===================
 
-The hash engine and the fabric's read path for the engine share `rst_n` with Ballast-KVP. No lookup response or value
-beat that belongs to a request from before a core reset may arrive after it, because the engine has forgotten the
-request and would match the beat to a new one. The classifier takes the same reset for its credits (section 2.2).
+The hash engine, and the memory fabric's read path that serves Ballast-KVP, share `rst_n` with it. No lookup response
+or value beat that belongs to a request from before a core reset may arrive after it, because Ballast-KVP has
+forgotten the request and would match the beat to a new one. The classifier takes the same reset for its credits
+(section 2.2).
 
-A core reset ends every reply and punted command that is still in the engine. A packet cut this way ends without
-`tlast`, so the packet builder and host DMA discard any open packet of the engine when `rst_n` falls. After the reset
+A core reset ends every reply and punted command that is still in Ballast-KVP. A packet cut this way ends without
+`tlast`, so the packet builder and host DMA discard any open packet of Ballast-KVP when `rst_n` falls. After the reset
 every connection starts from sequence number 0 without a fence. The APB registers keep their values.
 
 6 Packet builder
@@ -107,7 +108,7 @@ because the value blocks of a slice leave in lookup order whatever their connect
 when its line has ended. The packet builder therefore reassembles replies by `tid`. Within one `tid` the beats stay in
 order and a beat never holds bytes of two replies.
 
-`tuser[15:0]` holds the command's sequence number on every beat. The packet builder orders the engine's replies and
+`tuser[15:0]` holds the command's sequence number on every beat. The packet builder orders Ballast-KVP's replies and
 the host's replies of one connection by it, since punted commands and replies leave on different ports. `tuser[16]` is
 the error flag and is meaningful on the `tlast` beat only. When it is set the reply holds data from a value read that
 failed, and the packet builder can close the connection.
@@ -121,7 +122,7 @@ failed, and the packet builder can close the connection.
 The punt port carries the punted commands of both rows, one command per packet, with `tid` holding the slice and
 connection and `tuser` the sequence number. A beat holds at most 32 bytes, from byte 0, so `tkeep[63:32]` is always 0.
 Punted commands of different connections interleave, and the beats of one connection stay in order. The port carries
-at most 32 bytes per cycle for the whole engine, and a burst of storage commands is limited to that rate.
+at most 32 bytes per cycle for all eight slices together, and a burst of storage commands is limited to that rate.
 
 A punted command fences its connection. While the fence stands, every command on that connection is punted, `get`
 included, so the host sees every command of the connection until it lifts the fence.
@@ -129,18 +130,17 @@ included, so the host sees every command of the connection until it lifts the fe
 7.2 Fence clear
 ---------------
 
-When the host has completed a punted command, it lifts the fence with the APB sequence below. The host is the only
-writer of these registers. The write names the slice in bits 26 to 24, the connection in bits 21 to 16 and the
-completed sequence number in bits 15 to 0. For slice 5, connection 9 and sequence number 0x0123 the value is
-0x05090123.
+When the host has completed a punted command, it lifts the fence with the APB sequence below. The write names the
+slice in bits 26 to 24, the connection in bits 21 to 16 and the completed sequence number in bits 15 to 0. For slice
+5, connection 9 and sequence number 0x0123 the value is 0x05090123.
 
 ====  =========================  ===================================================================================
 Step  Transfer                   Expected result
 ====  =========================  ===================================================================================
-1     read FENCE_STATUS (0x014)  repeat until busy (bit 0) is 0
+1     read FENCE_STATUS (0x014)  repeat until busy (bit 0) is 0, and keep completed (bits 31 to 16)
 2     write FENCE_CLEAR (0x010)  pslverr 0. A pslverr of 1 means that a clear was still busy, so return to step 1.
-3     read FENCE_STATUS (0x014)  repeat until busy is 0 and completed (bits 31 to 16) has counted up by one, then
-                                 read lifted (bit 1) and dropped (bit 2)
+3     read FENCE_STATUS (0x014)  repeat until busy is 0 and completed is one more than in step 1, then read lifted
+                                 (bit 1) and dropped (bit 2)
 ====  =========================  ===================================================================================
 
 The answers in step 3 are read as follows.
@@ -162,7 +162,7 @@ after the third rising edge of `pclk` that follows the release of `presetn`.
 8 Test access
 =============
 
-The engine has 73 scan chains on `scan_in` and `scan_out`: 8 for each slice (bits 8s to 8s+7), 8 for the top's core
+Ballast-KVP has 73 scan chains on `scan_in` and `scan_out`: 8 for each slice (bits 8s to 8s+7), 8 for the top's core
 clock domain (bits 64 to 71) and 1 for the APB domain (bit 72). No chain holds more than 1,200 registers. In shift
 mode `scan_en` and `test_mode` are 1, the chains shift at 100 MHz on `clk` and `pclk`, and `test_mode` drives the
 resets straight from their pins, past the synchronizers.
