@@ -64,8 +64,8 @@ the flag arrives.
 3 Hash engine
 =============
 
-Each slice has its own request and response channel. A key arrives as ceil(length / 16) request beats, with 16 bytes
-in every beat but the last and `lookup_req_last` on the last. The hash engine must answer each key exactly once, in
+Each slice has its own request and response channel. A key arrives as ceil(length/16) request beats, with 16 bytes in
+every beat but the last and `lookup_req_last` on the last. The hash engine must answer each key exactly once, in
 request order per slice, with one response per cycle at most. The response has no ready, and Ballast-KVP takes it in
 any cycle. A slice never has more than 28 keys awaiting a response, so the hash engine needs no more than 28 responses
 of buffering per slice.
@@ -79,7 +79,7 @@ port to the response arriving. A longer round trip lowers the key rate in propor
 
 Value channel c carries only the values of row c's slices. Every value read for slice s uses read ID s, and the fabric
 returns the values of one slice in the order of that slice's hits. Values of different slices of a row may interleave
-in any order. A hit of length L returns ceil(max(L, 1) / 64) beats, the data from byte 0, the last beat partial and
+in any order. A hit of length L returns ceil(max(L,1)/64) beats, the data from byte 0, the last beat partial and
 `rlast` on it, so a value of length 0 still takes one beat. A nonzero `rresp` marks the beat as an error. The data is
 still forwarded, and the reply carries the error on its last beat.
 

@@ -201,12 +201,12 @@ line decides how the line is handled.
 3.2 Get
 -------
 
-A line whose first token is exactly `get` and which holds at least one key is handled in the slice. Keys are 1 to 128
-bytes long. Each key goes to the hash engine as ceil(length / 16) request beats, of which every beat but the last
-carries 16 bytes. The hash engine answers each key once, in request order, and a slice never has more than 28 keys
-(`PENDING_ENTRIES`) awaiting a response. A hit of length L comes back as ceil(max(L, 1) / 64) beats on the row's value
-channel, with `rid` equal to the slice, the last beat partial and `rlast` on it. The values of one slice arrive in the
-order of its hits.
+A line whose first token is exactly `get` and which holds at least one key is handled in the slice, unless its
+connection is fenced (section 3.5). Keys are 1 to 128 bytes long. Each key goes to the hash engine as ceil(length/16)
+request beats, of which every beat but the last carries 16 bytes. The hash engine answers each key once, in request
+order, and a slice never has more than 28 keys (`PENDING_ENTRIES`) awaiting a response. A hit of length L comes back
+as ceil(max(L,1)/64) beats on the row's value channel, with `rid` equal to the slice, the last beat partial and
+`rlast` on it. The values of one slice arrive in the order of its hits.
 
 The reply holds, for each key in order that hits, the block below, followed by `END\r\n`. Flags and length are written
 in decimal without leading zeros. A key that misses adds nothing to the reply.
@@ -215,20 +215,21 @@ in decimal without leading zeros. A key that misses adds nothing to the reply.
 
    VALUE <key> <flags> <bytes>\r\n<data>\r\n
 
-A key longer than 128 bytes discards the rest of its line, and the reply ends with `CLIENT_ERROR bad command line
-format\r\n` in place of `END\r\n`. The keys before it are still answered. A `get` without a key gets the reply
-`ERROR\r\n`. A reply leaves on the row's egress stream as one packet, with `tid` set to the slice and connection and
-`tuser` holding the command's sequence number on every beat. A beat holds the bytes of one reply only.
+A key longer than 128 bytes discards the rest of its line, and the reply ends with
+`CLIENT_ERROR bad command line format\r\n` in place of `END\r\n`. The keys before it are still answered. A `get`
+without a key gets the reply `ERROR\r\n`. A reply leaves on the row's egress stream as one packet, with `tid` set to
+the slice and connection and `tuser` holding the command's sequence number on every beat. A beat holds the bytes of
+one reply only.
 
 A value beat with a nonzero `rresp` is still sent as data, and the error bit is set on the last beat of its reply.
 
 3.3 Punt
 --------
 
-A line is punted intact unless its first token is exactly `get` and a key follows. That covers `gets`, the storage and
-delete commands, unknown commands and lines without a token. The punted bytes run from the first byte of the first
-token through the LF. A line without a token, made only of spaces and CR, is punted from its first byte through the
-LF.
+A line is punted intact unless its first token is exactly `get` and a key follows, and every line of a fenced
+connection is punted. That covers `gets`, the storage and delete commands, unknown commands and lines without a token.
+The punted bytes run from the first byte of the first token through the LF. A line without a token, made only of
+spaces and CR, is punted from its first byte through the LF.
 
 For `set`, `add`, `replace`, `append`, `prepend` and `cas`, a data block follows the line when the line's fifth token
 is a decimal number of 1 to 7 digits whose value N is at most 1,048,576. The data block is the next N + 2 bytes after
@@ -403,7 +404,7 @@ free, any order is correct, and the testbench must accept every one.
 | Two keys in one get, the same key or | Both are looked up, in the order of the line, and answered in that order. A  |
 | different ones                       | key given twice is looked up twice and, when it hits, gets two VALUE blocks. |
 +--------------------------------------+------------------------------------------------------------------------------+
-| Gets of different connections in one | Lookups follow the order in which the lines reach the slice. Value blocks    |
+| Gets of different connections in one | Lookups follow the order in which the keys reach the slice. Value blocks     |
 | slice                                | leave in lookup order whatever their connection, and each reply's END leaves |
 |                                      | when its line has ended, so beats of different connections interleave on     |
 |                                      | egress by tid.                                                               |
