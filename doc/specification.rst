@@ -10,15 +10,15 @@ Ballast-KVP specification
 1 Design
 ========
 
-Ballast-KVP is the key-value offload engine of an 800G SmartNIC. It terminates the memcached text protocol for the
-NIC's key-value offload. Commands arrive from the classifier on two 512-bit AXI4-Stream ingress streams, steered by
-connection hash to eight identical slices. A slice answers `get` commands itself, through the hash engine and the
-memory fabric, and returns the replies on two egress streams to the packet builder. Every other command is punted to
-the host through host DMA, intact and with its data block. Each slice serves 64 active connections at 16 bytes per
-cycle.
+Ballast-KVP terminates the memcached text protocol for the key-value offload of an 800G SmartNIC. Commands arrive from
+the classifier on two 512-bit AXI4-Stream ingress streams, steered by connection hash to eight identical slices. A
+slice answers `get` commands itself, through the hash engine and the memory fabric, and returns the replies on two
+egress streams to the packet builder. Every other command is punted to the host through host DMA, intact and with its
+data block. Each slice serves 64 active connections at 16 bytes per cycle.
 
 The engine is built in ASAP7 for a core clock of 1.06 GHz (943 ps). The customer's targets are quoted below, and the
-rest of this document derives the design's sizes and margins from them.
+rest of this document derives the design's sizes and margins from them. Every figure here is a target or an estimate
+derived from the targets. Measured results are recorded with the runs that made them.
 
 ==============================  ====================================================================================
 Target                          Value
@@ -44,7 +44,7 @@ Threshold voltage               SLVT at most 28% of the cells of each slice and 
 Static IR drop                  at most 3% per rail at 1.25 times the power-virus power, bumps at 50 um pitch over
                                 the whole die
 Power virus                     at most 50,000 cycles, every slice at line rate with back-to-back multi-key gets on
-                                short keys and values
+                                short keys and values, so that every SRAM is accessed each cycle
 Test                            full scan and clock gating throughout, modes functional and scan shift
 ==============================  ====================================================================================
 
@@ -106,8 +106,9 @@ presetn      APB reset, active low                    asserted asynchronously, r
 func, shift  modes                                    scan_en and test_mode are 0 in func and 1 in shift
 ===========  =======================================  ==============================================================
 
-Timing holds at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAMs have a typical view only, so they carry
-a 10% derate, and every figure that rests on them is an estimate. LVT is the main threshold flavour.
+No port runs on a divided clock. Timing holds at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAMs have a
+typical view only, so they carry a 10% derate, and every figure that rests on them is an estimate. LVT is the main
+threshold flavour.
 
 3 Data flow and lanes
 =====================
@@ -389,7 +390,7 @@ therefore holds for at most one hit in two lookups with values of one beat.
 A slice is a 1:2 rectangle at 54% utilization, taller than wide. The design estimate of 36,000 cells takes about 8,000
 um2 after scan insertion and repair, and the five macros take 5,706 um2 (four of 1,404.5 um2 and one of 87.8 um2). At
 54% the core is (8,000 + 5,706) / 0.54 = 25,380 um2, and a 1:2 rectangle of that area is 112.7 x 225.3 um, rounded to
-113 x 226 um. The outline is fixed again from the first synthesis.
+113 x 226 um (53.7% utilization). The outline is fixed again from the first synthesis.
 
 In the slice's own orientation the north edge is the inner edge, facing the middle channel. Row 1 is placed mirrored
 about the x axis (MX), so every slice faces the middle channel with its north edge. The slice's pins are assigned to
