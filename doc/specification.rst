@@ -523,13 +523,13 @@ A core reset (`rst_n`) alone clears the slices, the lanes, the parse-state valid
 numbers and the top's core registers. Every beat in the ingress buffers and lanes is dropped, and every reply or
 punted command still in the engine is lost. The APB registers keep their values. A fence clear pending in the core
 when `rst_n` is asserted is answered as dropped once the core is out of reset, and FENCE_STATUS bit 2 records it. The
-hash engine and the fabric's read path for the engine share `rst_n`, so no lookup response or value beat from before a
-core reset arrives after it. The classifier also takes `rst_n` and reloads 4 credits per slice after it.
+hash engine, and the memory fabric's read path that serves Ballast-KVP, share `rst_n` with it, so no lookup response
+or value beat from before a core reset arrives after it. The classifier also takes `rst_n` and reloads 4 credits per
+slice after it.
 
 An APB reset (`presetn`) alone returns the APB registers to their defaults while traffic continues. A fence clear in
 flight is either completed in the slice or dropped, never done in part, and its answer is not reported after the
 reset. The fences themselves stand in the core and are not touched.
 
-While the logic behind a port is in reset the port accepts no transfer and offers none. The signals `ingress0_tready`,
-`ingress1_tready`, `value0_rready` and `value1_rready` are low, no credit is returned, and the egress, punt and lookup
-request `valid` signals are low.
+While the logic behind a port is in reset the port accepts no transfer and offers none, as the interface
+specification, section 6, details.
