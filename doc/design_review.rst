@@ -12,9 +12,9 @@ Ballast-KVP design review
 
 Before any design work the plan was reviewed by reviewers who had no part in it and were given only the customer's
 requirements and the plan. They worked concrete cases through it and reported the faults that they could show, each
-with its failing case. The plan was then fixed, and the specification holds every fix. A second review raised six
-further cases, and a rule was chosen for each. A later change to the architecture is reviewed in the same way and
-added here.
+with its failing case. The plan was then fixed. It is now the specification, which holds every fix. A second review
+raised six further cases, and a rule was chosen for each. A later change to the architecture is reviewed in the same
+way and added here.
 
 The Status column records the result of the covering test or run. It reads "not run yet" until that run has been made.
 
