@@ -1,0 +1,188 @@
+// ----------------------------------------------------------------------------
+// kvp_egress_gearbox.sv  Reply words packed into 64-byte egress beats
+// ----------------------------------------------------------------------------
+module kvp_egress_gearbox (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         rep_valid,
+  output logic         rep_ready,
+  input  logic [127:0] rep_data,
+  input  logic [4:0]   rep_bytes,
+  input  logic         rep_last,
+  input  logic         rep_error,
+  input  logic [5:0]   rep_conn,
+  input  logic [15:0]  rep_seq,
+
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [511:0] beat_data,
+  output logic [6:0]   beat_bytes,
+  output logic         beat_last,
+  output logic         beat_error,
+  output logic [5:0]   beat_conn,
+  output logic [15:0]  beat_seq
+);
+
+  // --------------------------------------------------------------------------
+  // Input skid buffer
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [127:0] data;
+    logic [4:0]   bytes;
+    logic         last;
+    logic         error;
+    logic [5:0]   conn;
+    logic [15:0]  seq;
+    logic         same;
+  } word_t;
+
+  word_t       incoming;
+  word_t       main_word;
+  word_t       skid_word;
+  logic        main_valid;
+  logic        skid_valid;
+  logic        push;
+  logic        pop;
+  logic [5:0]  previous_conn;
+  logic [15:0] previous_seq;
+
+  // Compare with the previous word on entry, so the packing loop
+  // holds no 22-bit compare.
+  assign incoming.data  = rep_data;
+  assign incoming.bytes = rep_bytes;
+  assign incoming.last  = rep_last;
+  assign incoming.error = rep_error;
+  assign incoming.conn  = rep_conn;
+  assign incoming.seq   = rep_seq;
+  assign incoming.same  = (rep_conn == previous_conn) && (rep_seq == previous_seq);
+
+  assign rep_ready = ~skid_valid;
+  assign push      = rep_valid & ~skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!main_valid || pop) begin
+        main_valid <= skid_valid | push;
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_valid || pop) begin
+      if (skid_valid) begin
+        main_word <= skid_word;
+      end else if (push) begin
+        main_word <= incoming;
+      end
+    end
+    if (push && main_valid && !pop) begin
+      skid_word <= incoming;
+    end
+    if (push) begin
+      previous_conn <= rep_conn;
+      previous_seq  <= rep_seq;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Placement of a word behind the bytes already held
+  // --------------------------------------------------------------------------
+  logic [511:0] held_data;
+  logic [5:0]   held_bytes;
+  logic         held_error;
+  logic [5:0]   held_conn;
+  logic [15:0]  held_seq;
+  logic         tail_pending;
+
+  logic [639:0] shifted;
+  logic [511:0] merged;
+  logic [127:0] overflow;
+  logic [6:0]   total;
+
+  assign shifted  = {512'b0, main_word.data} << {held_bytes, 3'b000};
+  assign overflow = shifted[639:512];
+  assign total    = {1'b0, held_bytes} + {2'b00, main_word.bytes};
+
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++) begin
+      merged[lane*8 +: 8] = (6'(lane) < held_bytes) ? held_data[lane*8 +: 8] : shifted[lane*8 +: 8];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat decisions
+  // --------------------------------------------------------------------------
+  logic beat_free;
+  logic send_tail;
+  logic send_flush;
+  logic place;
+  logic place_sends;
+  logic place_spills;
+  logic emit;
+
+  // A held tail goes out first, then a change of reply flushes what is held.
+  assign beat_free    = ~beat_valid | beat_ready;
+  assign send_tail    = tail_pending;
+  assign send_flush   = ~tail_pending & main_valid & (held_bytes != 6'd0) & ~main_word.same;
+  assign place        = ~tail_pending & main_valid & ~send_flush;
+  assign place_sends  = main_word.last | total[6];
+  assign place_spills = total > 7'd64;
+  assign emit         = beat_free & (send_tail | send_flush | (place & place_sends));
+  assign pop          = place & (~place_sends | beat_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_bytes   <= '0;
+      tail_pending <= 1'b0;
+      beat_valid   <= 1'b0;
+    end else begin
+      if (beat_free) begin
+        beat_valid <= emit;
+      end
+      if (beat_free && (send_tail || send_flush)) begin
+        held_bytes   <= '0;
+        tail_pending <= 1'b0;
+      end else if (pop) begin
+        held_bytes   <= total[6] ? total[5:0] : (main_word.last ? 6'd0 : total[5:0]);
+        tail_pending <= main_word.last & place_spills;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      held_data  <= total[6] ? {384'b0, overflow} : merged;
+      held_error <= total[6] ? main_word.error : (held_error & (held_bytes != 6'd0)) | main_word.error;
+      held_conn  <= main_word.conn;
+      held_seq   <= main_word.seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      if (send_tail || send_flush) begin
+        beat_data  <= held_data;
+        beat_bytes <= {1'b0, held_bytes};
+        beat_last  <= send_tail;
+        beat_error <= held_error;
+        beat_conn  <= held_conn;
+        beat_seq   <= held_seq;
+      end else begin
+        beat_data  <= merged;
+        beat_bytes <= place_spills ? 7'd64 : total;
+        beat_last  <= main_word.last & ~place_spills;
+        beat_error <= (held_error & (held_bytes != 6'd0)) | main_word.error;
+        beat_conn  <= main_word.conn;
+        beat_seq   <= main_word.seq;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,189 @@
+// ----------------------------------------------------------------------------
+// kvp_ingress_gearbox.sv  Four-beat ingress buffer and 16-byte word split
+// ----------------------------------------------------------------------------
+module kvp_ingress_gearbox (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         beat_valid,
+  input  logic [511:0] beat_data,
+  input  logic [6:0]   beat_bytes,
+  input  logic         beat_last,
+  input  logic         beat_open,
+  input  logic [5:0]   beat_conn,
+
+  output logic         word_valid,
+  input  logic         word_ready,
+  output logic [127:0] word_data,
+  output logic [4:0]   word_bytes,
+  output logic         word_first,
+  output logic         word_last,
+  output logic [5:0]   word_conn,
+
+  output logic         pkt_valid,
+  input  logic         pkt_ready,
+  output logic [5:0]   pkt_conn,
+  output logic         pkt_open,
+
+  output logic         credit
+);
+
+  localparam int ENTRIES = 4;
+
+  // --------------------------------------------------------------------------
+  // Beat buffer
+  // --------------------------------------------------------------------------
+  logic [511:0] entry_data       [ENTRIES];
+  logic [5:0]   entry_conn       [ENTRIES];
+  logic         entry_open       [ENTRIES];
+  logic         entry_first      [ENTRIES];
+  logic         entry_last       [ENTRIES];
+  logic [1:0]   entry_final_word [ENTRIES];
+  logic [4:0]   entry_tail_bytes [ENTRIES];
+  logic [ENTRIES-1:0] occupied;
+  logic [ENTRIES-1:0] header_pending;
+
+  logic [1:0]   write_index;
+  logic [1:0]   read_index;
+  logic [1:0]   word_index;
+  logic         packet_start;
+  logic [6:0]   bytes_minus_one;
+
+  assign bytes_minus_one = beat_bytes - 7'd1;
+
+  // write side
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index  <= '0;
+      packet_start <= 1'b1;
+    end else if (beat_valid) begin
+      write_index  <= write_index + 2'd1;
+      packet_start <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      entry_data[write_index]       <= beat_data;
+      entry_conn[write_index]       <= beat_conn;
+      entry_open[write_index]       <= beat_open;
+      entry_first[write_index]      <= packet_start;
+      entry_last[write_index]       <= beat_last;
+      entry_final_word[write_index] <= bytes_minus_one[5:4];
+      entry_tail_bytes[write_index] <= {1'b0, bytes_minus_one[3:0]} + 5'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header selection
+  // --------------------------------------------------------------------------
+  logic       header_load;
+  logic       header_found;
+  logic [1:0] header_index;
+
+  // oldest pending header, searched from the read index
+  always_comb begin
+    header_found = 1'b0;
+    header_index = read_index;
+    for (int step = ENTRIES - 1; step >= 0; step--) begin
+      if (header_pending[read_index + 2'(step)]) begin
+        header_found = 1'b1;
+        header_index = read_index + 2'(step);
+      end
+    end
+  end
+
+  assign header_load = header_found & (~pkt_valid | pkt_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pkt_valid <= 1'b0;
+    end else if (!pkt_valid || pkt_ready) begin
+      pkt_valid <= header_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_load) begin
+      pkt_conn <= entry_conn[header_index];
+      pkt_open <= entry_open[header_index];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Word split
+  // --------------------------------------------------------------------------
+  logic word_load;
+  logic word_final;
+  logic release_beat;
+
+  // A beat's words wait until its header has left, so headers stay ahead.
+  assign word_load    = occupied[read_index] & ~header_pending[read_index] & (~word_valid | word_ready);
+  assign word_final   = (word_index == entry_final_word[read_index]);
+  assign release_beat = word_load & word_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      word_index <= '0;
+      word_valid <= 1'b0;
+    end else begin
+      if (!word_valid || word_ready) begin
+        word_valid <= word_load;
+      end
+      if (release_beat) begin
+        read_index <= read_index + 2'd1;
+        word_index <= '0;
+      end else if (word_load) begin
+        word_index <= word_index + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_load) begin
+      word_data  <= entry_data[read_index][word_index*128 +: 128];
+      word_bytes <= word_final ? entry_tail_bytes[read_index] : 5'd16;
+      word_first <= entry_first[read_index] & (word_index == 2'd0);
+      word_last  <= entry_last[read_index] & word_final;
+      word_conn  <= entry_conn[read_index];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Occupancy and credits
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied       <= '0;
+      header_pending <= '0;
+      credit         <= 1'b0;
+    end else begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (beat_valid && write_index == 2'(index)) begin
+          occupied[index]       <= 1'b1;
+          header_pending[index] <= packet_start;
+        end else begin
+          if (release_beat && read_index == 2'(index)) begin
+            occupied[index] <= 1'b0;
+          end
+          if (header_load && header_index == 2'(index)) begin
+            header_pending[index] <= 1'b0;
+          end
+        end
+      end
+      credit <= release_beat;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // The classifier sends only against a credit, so a full buffer never gets a beat.
+  beat_has_credit : assert property (@(posedge clk) disable iff (!rst_n)
+    beat_valid |-> !occupied[write_index]);
+
+  logic unused_bytes;
+  assign unused_bytes = &{1'b0, bytes_minus_one[6]};
+
+endmodule

@@ -1,0 +1,242 @@
+// ----------------------------------------------------------------------------
+// kvp_lane_stage.sv  One slice stage of a take or inject lane
+// ----------------------------------------------------------------------------
+module kvp_lane_stage #(
+  parameter int WIDTH        = 512,
+  parameter bit INJECT       = 1'b0,
+  parameter bit FLOW_CONTROL = 1'b1,
+  parameter int LOCAL_PERIOD = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  input  logic [1:0]       in_hops,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic [1:0]       out_hops,
+
+  output logic             take_valid,
+  input  logic             take_ready,
+  output logic [WIDTH-1:0] take_data,
+
+  input  logic             local_valid,
+  output logic             local_ready,
+  input  logic [WIDTH-1:0] local_data
+);
+
+  localparam int WAIT_W = $clog2(LOCAL_PERIOD);
+
+  // --------------------------------------------------------------------------
+  // Take lane without flow control
+  // --------------------------------------------------------------------------
+  if (!INJECT && !FLOW_CONTROL) begin : g_take_no_stall
+
+    logic             beat_valid;
+    logic             beat_local;
+    logic [1:0]       beat_hops;
+    logic [WIDTH-1:0] beat_data;
+
+    // single register serves both edges
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        beat_valid <= 1'b0;
+      end else begin
+        beat_valid <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        beat_local <= (in_hops == 2'd0);
+        beat_hops  <= in_hops - 2'd1;
+        beat_data  <= in_data;
+      end
+    end
+
+    assign in_ready    = 1'b1;
+    assign take_valid  = beat_valid & beat_local;
+    assign take_data   = beat_data;
+    assign out_valid   = beat_valid & ~beat_local;
+    assign out_data    = beat_data;
+    assign out_hops    = beat_hops;
+    assign local_ready = 1'b0;
+
+    // Ingress runs on credits, so neither the buffer behind the take port nor
+    // the next stage east can refuse a beat.
+    logic unused_no_stall;
+    assign unused_no_stall = &{1'b0, take_ready, out_ready, local_valid, local_data};
+
+  // --------------------------------------------------------------------------
+  // Take lane with a two-entry skid buffer
+  // --------------------------------------------------------------------------
+  end else if (!INJECT) begin : g_take_skid
+
+    logic             main_valid;
+    logic             main_local;
+    logic [1:0]       main_hops;
+    logic [WIDTH-1:0] main_data;
+    logic             skid_valid;
+    logic             skid_local;
+    logic [1:0]       skid_hops;
+    logic [WIDTH-1:0] skid_data;
+    logic             push;
+    logic             pop;
+
+    // head goes to the slice or on east
+    assign pop  = main_valid & (main_local ? take_ready : out_ready);
+    assign push = in_valid & ~skid_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        main_valid <= 1'b0;
+        skid_valid <= 1'b0;
+      end else begin
+        if (!main_valid || pop) begin
+          main_valid <= skid_valid | push;
+          skid_valid <= 1'b0;
+        end else if (push) begin
+          skid_valid <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!main_valid || pop) begin
+        if (skid_valid) begin
+          main_local <= skid_local;
+          main_hops  <= skid_hops;
+          main_data  <= skid_data;
+        end else if (push) begin
+          main_local <= (in_hops == 2'd0);
+          main_hops  <= in_hops - 2'd1;
+          main_data  <= in_data;
+        end
+      end
+      if (push && main_valid && !pop) begin
+        skid_local <= (in_hops == 2'd0);
+        skid_hops  <= in_hops - 2'd1;
+        skid_data  <= in_data;
+      end
+    end
+
+    assign in_ready    = ~skid_valid;
+    assign take_valid  = main_valid & main_local;
+    assign take_data   = main_data;
+    assign out_valid   = main_valid & ~main_local;
+    assign out_data    = main_data;
+    assign out_hops    = main_hops;
+    assign local_ready = 1'b0;
+
+    logic unused_take;
+    assign unused_take = &{1'b0, local_valid, local_data};
+
+  // --------------------------------------------------------------------------
+  // Inject lane
+  // --------------------------------------------------------------------------
+  end else begin : g_inject
+
+    logic              main_valid;
+    logic [1:0]        main_hops;
+    logic [WIDTH-1:0]  main_data;
+    logic              skid_valid;
+    logic [1:0]        skid_hops;
+    logic [WIDTH-1:0]  skid_data;
+    logic              push;
+    logic              pop;
+
+    logic              beat_valid;
+    logic [1:0]        beat_hops;
+    logic [WIDTH-1:0]  beat_data;
+    logic              load;
+    logic              grant_local;
+    logic              grant_through;
+    logic [WAIT_W-1:0] local_waits;
+
+    // through traffic, hops counted on entry
+    assign push = in_valid & ~skid_valid;
+    assign pop  = grant_through;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        main_valid <= 1'b0;
+        skid_valid <= 1'b0;
+      end else begin
+        if (!main_valid || pop) begin
+          main_valid <= skid_valid | push;
+          skid_valid <= 1'b0;
+        end else if (push) begin
+          skid_valid <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!main_valid || pop) begin
+        if (skid_valid) begin
+          main_hops <= skid_hops;
+          main_data <= skid_data;
+        end else if (push) begin
+          main_hops <= in_hops + 2'd1;
+          main_data <= in_data;
+        end
+      end
+      if (push && main_valid && !pop) begin
+        skid_hops <= in_hops + 2'd1;
+        skid_data <= in_data;
+      end
+    end
+
+    // Through beats go first, but once the local beat has lost
+    // LOCAL_PERIOD-1 slots in a row it takes the next one.
+    assign load          = ~beat_valid | out_ready;
+    assign grant_local   = load & local_valid & (~main_valid | (local_waits == WAIT_W'(LOCAL_PERIOD - 1)));
+    assign grant_through = load & main_valid & ~grant_local;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        local_waits <= '0;
+      end else if (grant_local) begin
+        local_waits <= '0;
+      end else if (grant_through && local_valid) begin
+        local_waits <= local_waits + WAIT_W'(1);
+      end
+    end
+
+    // output register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        beat_valid <= 1'b0;
+      end else if (load) begin
+        beat_valid <= grant_local | grant_through;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant_local) begin
+        beat_hops <= 2'd0;
+        beat_data <= local_data;
+      end else if (grant_through) begin
+        beat_hops <= main_hops;
+        beat_data <= main_data;
+      end
+    end
+
+    assign in_ready    = ~skid_valid;
+    assign local_ready = grant_local;
+    assign out_valid   = beat_valid;
+    assign out_data    = beat_data;
+    assign out_hops    = beat_hops;
+    assign take_valid  = 1'b0;
+    assign take_data   = '0;
+
+    logic unused_inject;
+    assign unused_inject = &{1'b0, take_ready};
+
+  end
+
+endmodule

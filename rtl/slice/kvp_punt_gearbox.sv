@@ -1,0 +1,111 @@
+// ----------------------------------------------------------------------------
+// kvp_punt_gearbox.sv  Punt chunks packed into 32-byte punt beats
+// ----------------------------------------------------------------------------
+module kvp_punt_gearbox (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         pch_valid,
+  output logic         pch_ready,
+  input  logic [127:0] pch_data,
+  input  logic [4:0]   pch_bytes,
+  input  logic         pch_last,
+  input  logic [5:0]   pch_conn,
+  input  logic [15:0]  pch_seq,
+
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [255:0] beat_data,
+  output logic [5:0]   beat_bytes,
+  output logic         beat_last,
+  output logic [5:0]   beat_conn,
+  output logic [15:0]  beat_seq
+);
+
+  // --------------------------------------------------------------------------
+  // Placement of a chunk behind the bytes already held
+  // --------------------------------------------------------------------------
+  logic [255:0] held_data;
+  logic [4:0]   held_bytes;
+  logic [5:0]   held_conn;
+  logic [15:0]  held_seq;
+  logic         tail_pending;
+
+  logic [383:0] shifted;
+  logic [255:0] merged;
+  logic [127:0] overflow;
+  logic [5:0]   total;
+
+  assign shifted  = {256'b0, pch_data} << {held_bytes, 3'b000};
+  assign overflow = shifted[383:256];
+  assign total    = {1'b0, held_bytes} + {1'b0, pch_bytes};
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      merged[lane*8 +: 8] = (5'(lane) < held_bytes) ? held_data[lane*8 +: 8] : shifted[lane*8 +: 8];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat decisions
+  // --------------------------------------------------------------------------
+  logic beat_free;
+  logic place;
+  logic place_sends;
+  logic place_spills;
+  logic emit;
+
+  // Commands arrive whole and in order, so only a command end closes a beat early.
+  assign beat_free    = ~beat_valid | beat_ready;
+  assign place        = ~tail_pending & pch_valid;
+  assign place_sends  = pch_last | total[5];
+  assign place_spills = total > 6'd32;
+  assign emit         = beat_free & (tail_pending | (place & place_sends));
+  assign pch_ready    = place & (~place_sends | beat_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_bytes   <= '0;
+      tail_pending <= 1'b0;
+      beat_valid   <= 1'b0;
+    end else begin
+      if (beat_free) begin
+        beat_valid <= emit;
+      end
+      if (beat_free && tail_pending) begin
+        held_bytes   <= '0;
+        tail_pending <= 1'b0;
+      end else if (pch_ready) begin
+        held_bytes   <= total[5] ? total[4:0] : (pch_last ? 5'd0 : total[4:0]);
+        tail_pending <= pch_last & place_spills;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pch_ready) begin
+      held_data <= total[5] ? {128'b0, overflow} : merged;
+      held_conn <= pch_conn;
+      held_seq  <= pch_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      if (tail_pending) begin
+        beat_data  <= held_data;
+        beat_bytes <= {1'b0, held_bytes};
+        beat_last  <= 1'b1;
+        beat_conn  <= held_conn;
+        beat_seq   <= held_seq;
+      end else begin
+        beat_data  <= merged;
+        beat_bytes <= place_spills ? 6'd32 : total;
+        beat_last  <= pch_last & ~place_spills;
+        beat_conn  <= pch_conn;
+        beat_seq   <= pch_seq;
+      end
+    end
+  end
+
+endmodule
