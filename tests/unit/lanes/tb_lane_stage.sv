@@ -1,7 +1,6 @@
 // ----------------------------------------------------------------------------
 // tb_lane_stage.sv  Unit test of the lane stage in its three forms
 // ----------------------------------------------------------------------------
-`timescale 1ns/1ps
 module tb_lane_stage;
 
   localparam int WIDTH = 24;

@@ -1,7 +1,6 @@
 // ----------------------------------------------------------------------------
 // tb_wrappers.sv  Unit test of SRAM, clock gate and sync wrappers
 // ----------------------------------------------------------------------------
-`timescale 1ns/1ps
 module tb_wrappers;
 
   logic clk;
