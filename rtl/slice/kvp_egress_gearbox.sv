@@ -128,14 +128,17 @@ module kvp_egress_gearbox (
   logic emit;
 
   // A held tail goes out first, then a change of reply flushes what is held.
+  // A word that closes a beat waits for an empty output register rather than
+  // for beat_ready, so the lane's ready does not reach the word buffer and the
+  // packing registers in the same cycle.
   assign beat_free    = ~beat_valid | beat_ready;
   assign send_tail    = tail_pending;
   assign send_flush   = ~tail_pending & main_valid & (held_bytes != 6'd0) & ~main_word.same;
   assign place        = ~tail_pending & main_valid & ~send_flush;
   assign place_sends  = main_word.last | total[6];
   assign place_spills = total > 7'd64;
-  assign emit         = beat_free & (send_tail | send_flush | (place & place_sends));
-  assign pop          = place & (~place_sends | beat_free);
+  assign pop          = place & (~place_sends | ~beat_valid);
+  assign emit         = (beat_free & (send_tail | send_flush)) | (pop & place_sends);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

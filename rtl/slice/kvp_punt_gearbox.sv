@@ -55,13 +55,16 @@ module kvp_punt_gearbox (
   logic place_spills;
   logic emit;
 
-  // Commands arrive whole and in order, so only a command end closes a beat early.
+  // Commands arrive whole and in order, so only a command end closes a beat
+  // early. A chunk that closes a beat waits for an empty output register
+  // rather than for beat_ready, so the lane's ready does not reach the punt
+  // path in the same cycle.
   assign beat_free    = ~beat_valid | beat_ready;
   assign place        = ~tail_pending & pch_valid;
   assign place_sends  = pch_last | total[5];
   assign place_spills = total > 6'd32;
-  assign emit         = beat_free & (tail_pending | (place & place_sends));
-  assign pch_ready    = place & (~place_sends | beat_free);
+  assign pch_ready    = place & (~place_sends | ~beat_valid);
+  assign emit         = (beat_free & tail_pending) | (pch_ready & place_sends);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

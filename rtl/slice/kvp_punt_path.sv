@@ -155,10 +155,12 @@ module kvp_punt_path (
   logic        clear_valid;
   logic [5:0]  clear_conn;
   logic [15:0] clear_seq;
-  logic        compare_valid;
-  logic [5:0]  compare_conn;
-  logic        compare_match;
-  logic        compare_raced;
+  logic        read_valid;
+  logic [5:0]  read_conn;
+  logic [15:0] read_seq;
+  logic [15:0] read_recorded;
+  logic        read_fenced;
+  logic        read_raced;
   logic        lift;
 
   // request register
@@ -177,26 +179,29 @@ module kvp_punt_path (
     end
   end
 
-  // Compare against the table, and note a set for the same connection in
-  // this cycle, because the table read here does not show it yet.
+  // Read the table entry, and note a set for the same connection in this
+  // cycle, because the entry read here does not show it yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      compare_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
-      compare_valid <= clear_valid;
+      read_valid <= clear_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear_valid) begin
-      compare_conn  <= clear_conn;
-      compare_match <= fenced[clear_conn] && (recorded_seq[clear_conn] == clear_seq);
-      compare_raced <= fence_set && (fence_set_conn == clear_conn);
+      read_conn     <= clear_conn;
+      read_seq      <= clear_seq;
+      read_recorded <= recorded_seq[clear_conn];
+      read_fenced   <= fenced[clear_conn];
+      read_raced    <= fence_set && (fence_set_conn == clear_conn);
     end
   end
 
-  // a set in the apply cycle wins as well
-  assign lift = compare_valid & compare_match & ~compare_raced & ~(fence_set && fence_set_conn == compare_conn);
+  // compare and lift, a set in this cycle wins as well
+  assign lift = read_valid & read_fenced & (read_recorded == read_seq) & ~read_raced &
+                ~(fence_set && fence_set_conn == read_conn);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,7 +210,7 @@ module kvp_punt_path (
       for (int conn = 0; conn < 64; conn++) begin
         if (fence_set && fence_set_conn == 6'(conn)) begin
           fenced[conn] <= 1'b1;
-        end else if ((conn_open && conn_open_conn == 6'(conn)) || (lift && compare_conn == 6'(conn))) begin
+        end else if ((conn_open && conn_open_conn == 6'(conn)) || (lift && read_conn == 6'(conn))) begin
           fenced[conn] <= 1'b0;
         end
       end
@@ -226,7 +231,7 @@ module kvp_punt_path (
       fence_clear_done   <= 1'b0;
       fence_clear_lifted <= 1'b0;
     end else begin
-      fence_clear_done   <= compare_valid;
+      fence_clear_done   <= read_valid;
       fence_clear_lifted <= lift;
     end
   end

@@ -197,9 +197,17 @@ module tb_ingress_gearbox;
     pkt_ready_percent  = 50;
 
     // random packets, beats and stalls
-    for (int packet = 1; packet < PACKETS; packet++) begin
+    for (int packet = 1; packet < PACKETS / 2; packet++) begin
       send_packet(packet, 6'($urandom), ($urandom_range(7) == 0), $urandom_range(($urandom_range(3) == 0) ? 1536 : 100, 1));
     end
+
+    // short packets while headers stall, so words could overtake them
+    word_ready_percent = 100;
+    pkt_ready_percent  = 5;
+    for (int packet = PACKETS / 2; packet < PACKETS; packet++) begin
+      send_packet(packet, 6'($urandom), 1'b0, $urandom_range(40, 1));
+    end
+    pkt_ready_percent  = 50;
 
     // line rate: words never stall, packets of full beats
     word_ready_percent = 100;
