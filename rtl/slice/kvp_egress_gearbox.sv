@@ -25,7 +25,7 @@ module kvp_egress_gearbox (
 );
 
   // --------------------------------------------------------------------------
-  // Input skid buffer
+  // Input register
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic [127:0] data;
@@ -37,57 +37,35 @@ module kvp_egress_gearbox (
     logic         same;
   } word_t;
 
-  word_t       incoming;
   word_t       main_word;
-  word_t       skid_word;
   logic        main_valid;
-  logic        skid_valid;
-  logic        push;
   logic        pop;
   logic [5:0]  previous_conn;
   logic [15:0] previous_seq;
 
-  // Compare with the previous word on entry, so the packing loop
-  // holds no 22-bit compare.
-  assign incoming.data  = rep_data;
-  assign incoming.bytes = rep_bytes;
-  assign incoming.last  = rep_last;
-  assign incoming.error = rep_error;
-  assign incoming.conn  = rep_conn;
-  assign incoming.seq   = rep_seq;
-  assign incoming.same  = (rep_conn == previous_conn) && (rep_seq == previous_seq);
-
-  assign rep_ready = ~skid_valid;
-  assign push      = rep_valid & ~skid_valid;
+  assign rep_ready = ~main_valid | pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (!main_valid || pop) begin
-        main_valid <= skid_valid | push;
-        skid_valid <= 1'b0;
-      end else if (push) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (rep_ready) begin
+      main_valid <= rep_valid;
     end
   end
 
+  // Compare with the previous word on entry, so the packing loop
+  // holds no 22-bit compare.
   always_ff @(posedge clk) begin
-    if (!main_valid || pop) begin
-      if (skid_valid) begin
-        main_word <= skid_word;
-      end else if (push) begin
-        main_word <= incoming;
-      end
-    end
-    if (push && main_valid && !pop) begin
-      skid_word <= incoming;
-    end
-    if (push) begin
-      previous_conn <= rep_conn;
-      previous_seq  <= rep_seq;
+    if (rep_valid && rep_ready) begin
+      main_word.data  <= rep_data;
+      main_word.bytes <= rep_bytes;
+      main_word.last  <= rep_last;
+      main_word.error <= rep_error;
+      main_word.conn  <= rep_conn;
+      main_word.seq   <= rep_seq;
+      main_word.same  <= (rep_conn == previous_conn) && (rep_seq == previous_seq);
+      previous_conn   <= rep_conn;
+      previous_seq    <= rep_seq;
     end
   end
 

@@ -140,14 +140,11 @@ module kvp_lane_stage #(
   // --------------------------------------------------------------------------
   end else begin : g_inject
 
-    logic              main_valid;
-    logic [1:0]        main_hops;
-    logic [WIDTH-1:0]  main_data;
     logic              skid_valid;
     logic [1:0]        skid_hops;
     logic [WIDTH-1:0]  skid_data;
     logic              push;
-    logic              pop;
+    logic              through_valid;
 
     logic              beat_valid;
     logic [1:0]        beat_hops;
@@ -157,45 +154,34 @@ module kvp_lane_stage #(
     logic              grant_through;
     logic [WAIT_W-1:0] local_waits;
 
-    // through traffic, hops counted on entry
-    assign push = in_valid & ~skid_valid;
-    assign pop  = grant_through;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        main_valid <= 1'b0;
-        skid_valid <= 1'b0;
-      end else begin
-        if (!main_valid || pop) begin
-          main_valid <= skid_valid | push;
-          skid_valid <= 1'b0;
-        end else if (push) begin
-          skid_valid <= 1'b1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!main_valid || pop) begin
-        if (skid_valid) begin
-          main_hops <= skid_hops;
-          main_data <= skid_data;
-        end else if (push) begin
-          main_hops <= in_hops + 2'd1;
-          main_data <= in_data;
-        end
-      end
-      if (push && main_valid && !pop) begin
-        skid_hops <= in_hops + 2'd1;
-        skid_data <= in_data;
-      end
-    end
+    // A through beat goes to the output register directly, or waits in the
+    // skid register while a local beat takes the slot. The output register
+    // and the skid register give a registered in_ready at full rate.
+    assign push          = in_valid & ~skid_valid;
+    assign through_valid = skid_valid | push;
 
     // Through beats go first, but once the local beat has lost
     // LOCAL_PERIOD-1 slots in a row it takes the next one.
     assign load          = ~beat_valid | out_ready;
-    assign grant_local   = load & local_valid & (~main_valid | (local_waits == WAIT_W'(LOCAL_PERIOD - 1)));
-    assign grant_through = load & main_valid & ~grant_local;
+    assign grant_local   = load & local_valid & (~through_valid | (local_waits == WAIT_W'(LOCAL_PERIOD - 1)));
+    assign grant_through = load & through_valid & ~grant_local;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_valid <= 1'b0;
+      end else if (skid_valid) begin
+        skid_valid <= ~grant_through;
+      end else begin
+        skid_valid <= push & ~grant_through;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push && !grant_through) begin
+        skid_hops <= in_hops + 2'd1;
+        skid_data <= in_data;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -221,8 +207,8 @@ module kvp_lane_stage #(
         beat_hops <= 2'd0;
         beat_data <= local_data;
       end else if (grant_through) begin
-        beat_hops <= main_hops;
-        beat_data <= main_data;
+        beat_hops <= skid_valid ? skid_hops : in_hops + 2'd1;
+        beat_data <= skid_valid ? skid_data : in_data;
       end
     end
 

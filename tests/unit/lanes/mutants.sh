@@ -9,7 +9,10 @@ work=${BUILD_DIR:-$root/build}/unit_lanes_mutants
 
 # file @ sed expression @ test
 mutants=(
-  "rtl/slice/kvp_lane_stage.sv@s/main_hops <= in_hops + 2'd1;/main_hops <= in_hops;/@tb_lane_stage"
+  "rtl/slice/kvp_lane_stage.sv@s/skid_hops <= in_hops + 2'd1;/skid_hops <= in_hops;/@tb_lane_stage"
+  "rtl/slice/kvp_lane_stage.sv@s/beat_hops <= skid_valid ? skid_hops : in_hops + 2'd1;/beat_hops <= skid_valid ? skid_hops : in_hops;/@tb_lane_stage"
+  "rtl/slice/kvp_lane_stage.sv@s/skid_valid <= push \& ~grant_through;/skid_valid <= 1'b0;/@tb_lane_stage"
+  "rtl/slice/kvp_lane_stage.sv@s/main_hops  <= in_hops - 2'd1;/main_hops  <= in_hops;/@tb_lane_stage"
   "rtl/slice/kvp_lane_stage.sv@s/(local_waits == WAIT_W'(LOCAL_PERIOD - 1))/(local_waits == WAIT_W'(LOCAL_PERIOD - 2))/@tb_lane_stage"
   "rtl/slice/kvp_lane_stage.sv@s/assign in_ready    = ~skid_valid;/assign in_ready    = 1'b1;/@tb_lane_stage"
   "rtl/slice/kvp_lane_stage.sv@s/beat_local <= (in_hops == 2'd0);/beat_local <= (in_hops == 2'd1);/@tb_lane_stage"
