@@ -4,6 +4,7 @@
 module kvp_egress_gearbox (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         rep_valid,
   output logic         rep_ready,
@@ -55,18 +56,25 @@ module kvp_egress_gearbox (
 
   // Compare with the previous word on entry, so the packing loop
   // holds no 22-bit compare.
-  always_ff @(posedge clk) begin
-    if (rep_valid && rep_ready) begin
-      main_word.data  <= rep_data;
-      main_word.bytes <= rep_bytes;
-      main_word.last  <= rep_last;
-      main_word.error <= rep_error;
-      main_word.conn  <= rep_conn;
-      main_word.seq   <= rep_seq;
-      main_word.same  <= (rep_conn == previous_conn) && (rep_seq == previous_seq);
-      previous_conn   <= rep_conn;
-      previous_seq    <= rep_seq;
-    end
+  logic main_clk;
+
+  kvp_clock_gate u_main_gate (
+    .clk     (clk),
+    .enable  (rep_valid & rep_ready),
+    .scan_en (scan_en),
+    .gclk    (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_word.data  <= rep_data;
+    main_word.bytes <= rep_bytes;
+    main_word.last  <= rep_last;
+    main_word.error <= rep_error;
+    main_word.conn  <= rep_conn;
+    main_word.seq   <= rep_seq;
+    main_word.same  <= (rep_conn == previous_conn) && (rep_seq == previous_seq);
+    previous_conn   <= rep_conn;
+    previous_seq    <= rep_seq;
   end
 
   // --------------------------------------------------------------------------
@@ -137,32 +145,45 @@ module kvp_egress_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      held_data  <= total[6] ? {384'b0, overflow} : merged;
-      held_error <= total[6] ? main_word.error : (held_error & (held_bytes != 6'd0)) | main_word.error;
-      held_conn  <= main_word.conn;
-      held_seq   <= main_word.seq;
-    end
+  logic held_clk;
+  logic beat_clk;
+
+  kvp_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (pop),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  kvp_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (emit),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data  <= total[6] ? {384'b0, overflow} : merged;
+    held_error <= total[6] ? main_word.error : (held_error & (held_bytes != 6'd0)) | main_word.error;
+    held_conn  <= main_word.conn;
+    held_seq   <= main_word.seq;
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      if (send_tail || send_flush) begin
-        beat_data  <= held_data;
-        beat_bytes <= {1'b0, held_bytes};
-        beat_last  <= send_tail;
-        beat_error <= held_error;
-        beat_conn  <= held_conn;
-        beat_seq   <= held_seq;
-      end else begin
-        beat_data  <= merged;
-        beat_bytes <= place_spills ? 7'd64 : total;
-        beat_last  <= main_word.last & ~place_spills;
-        beat_error <= (held_error & (held_bytes != 6'd0)) | main_word.error;
-        beat_conn  <= main_word.conn;
-        beat_seq   <= main_word.seq;
-      end
+  always_ff @(posedge beat_clk) begin
+    if (send_tail || send_flush) begin
+      beat_data  <= held_data;
+      beat_bytes <= {1'b0, held_bytes};
+      beat_last  <= send_tail;
+      beat_error <= held_error;
+      beat_conn  <= held_conn;
+      beat_seq   <= held_seq;
+    end else begin
+      beat_data  <= merged;
+      beat_bytes <= place_spills ? 7'd64 : total;
+      beat_last  <= main_word.last & ~place_spills;
+      beat_error <= (held_error & (held_bytes != 6'd0)) | main_word.error;
+      beat_conn  <= main_word.conn;
+      beat_seq   <= main_word.seq;
     end
   end
 

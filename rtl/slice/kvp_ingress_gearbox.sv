@@ -4,6 +4,7 @@
 module kvp_ingress_gearbox (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic [511:0] beat_data,
@@ -62,16 +63,42 @@ module kvp_ingress_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      entry_data[write_index]       <= beat_data;
-      entry_conn[write_index]       <= beat_conn;
-      entry_open[write_index]       <= beat_open;
-      entry_first[write_index]      <= packet_start;
-      entry_last[write_index]       <= beat_last;
-      entry_final_word[write_index] <= bytes_minus_one[5:4];
-      entry_tail_bytes[write_index] <= {1'b0, bytes_minus_one[3:0]} + 5'd1;
+  // one clock gate per entry
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic entry_clk;
+
+    kvp_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (beat_valid && write_index == 2'(index)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [511:0] data;
+    logic [5:0]   conn;
+    logic         open;
+    logic         first;
+    logic         last;
+    logic [1:0]   final_word;
+    logic [4:0]   tail_bytes;
+
+    always_ff @(posedge entry_clk) begin
+      data       <= beat_data;
+      conn       <= beat_conn;
+      open       <= beat_open;
+      first      <= packet_start;
+      last       <= beat_last;
+      final_word <= bytes_minus_one[5:4];
+      tail_bytes <= {1'b0, bytes_minus_one[3:0]} + 5'd1;
     end
+
+    assign entry_data[index]       = data;
+    assign entry_conn[index]       = conn;
+    assign entry_open[index]       = open;
+    assign entry_first[index]      = first;
+    assign entry_last[index]       = last;
+    assign entry_final_word[index] = final_word;
+    assign entry_tail_bytes[index] = tail_bytes;
   end
 
   // --------------------------------------------------------------------------
@@ -140,14 +167,21 @@ module kvp_ingress_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_load) begin
-      word_data  <= entry_data[read_index][word_index*128 +: 128];
-      word_bytes <= word_final ? entry_tail_bytes[read_index] : 5'd16;
-      word_first <= entry_first[read_index] & (word_index == 2'd0);
-      word_last  <= entry_last[read_index] & word_final;
-      word_conn  <= entry_conn[read_index];
-    end
+  logic word_clk;
+
+  kvp_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (word_load),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data  <= entry_data[read_index][word_index*128 +: 128];
+    word_bytes <= word_final ? entry_tail_bytes[read_index] : 5'd16;
+    word_first <= entry_first[read_index] & (word_index == 2'd0);
+    word_last  <= entry_last[read_index] & word_final;
+    word_conn  <= entry_conn[read_index];
   end
 
   // --------------------------------------------------------------------------

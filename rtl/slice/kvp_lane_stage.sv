@@ -9,6 +9,7 @@ module kvp_lane_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -50,12 +51,19 @@ module kvp_lane_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        beat_local <= (in_hops == 2'd0);
-        beat_hops  <= in_hops - 2'd1;
-        beat_data  <= in_data;
-      end
+    logic beat_clk;
+
+    kvp_clock_gate u_beat_gate (
+      .clk     (clk),
+      .enable  (in_valid),
+      .scan_en (scan_en),
+      .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_local <= (in_hops == 2'd0);
+      beat_hops  <= in_hops - 2'd1;
+      beat_data  <= in_data;
     end
 
     assign in_ready    = 1'b1;
@@ -105,23 +113,44 @@ module kvp_lane_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!main_valid || pop) begin
-        if (skid_valid) begin
-          main_local <= skid_local;
-          main_hops  <= skid_hops;
-          main_data  <= skid_data;
-        end else if (push) begin
-          main_local <= (in_hops == 2'd0);
-          main_hops  <= in_hops - 2'd1;
-          main_data  <= in_data;
-        end
+    logic main_load;
+    logic skid_load;
+    logic main_clk;
+    logic skid_clk;
+
+    assign main_load = (~main_valid | pop) & (skid_valid | push);
+    assign skid_load = push & main_valid & ~pop;
+
+    kvp_clock_gate u_main_gate (
+      .clk     (clk),
+      .enable  (main_load),
+      .scan_en (scan_en),
+      .gclk    (main_clk)
+    );
+
+    kvp_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (skid_load),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      if (skid_valid) begin
+        main_local <= skid_local;
+        main_hops  <= skid_hops;
+        main_data  <= skid_data;
+      end else begin
+        main_local <= (in_hops == 2'd0);
+        main_hops  <= in_hops - 2'd1;
+        main_data  <= in_data;
       end
-      if (push && main_valid && !pop) begin
-        skid_local <= (in_hops == 2'd0);
-        skid_hops  <= in_hops - 2'd1;
-        skid_data  <= in_data;
-      end
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_local <= (in_hops == 2'd0);
+      skid_hops  <= in_hops - 2'd1;
+      skid_data  <= in_data;
     end
 
     assign in_ready    = ~skid_valid;
@@ -176,11 +205,26 @@ module kvp_lane_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push && !grant_through) begin
-        skid_hops <= in_hops + 2'd1;
-        skid_data <= in_data;
-      end
+    logic skid_clk;
+    logic beat_clk;
+
+    kvp_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (push & ~grant_through),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    kvp_clock_gate u_beat_gate (
+      .clk     (clk),
+      .enable  (grant_local | grant_through),
+      .scan_en (scan_en),
+      .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_hops <= in_hops + 2'd1;
+      skid_data <= in_data;
     end
 
     always_ff @(posedge clk) begin
@@ -202,11 +246,11 @@ module kvp_lane_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge beat_clk) begin
       if (grant_local) begin
         beat_hops <= 2'd0;
         beat_data <= local_data;
-      end else if (grant_through) begin
+      end else begin
         beat_hops <= skid_valid ? skid_hops : in_hops + 2'd1;
         beat_data <= skid_valid ? skid_data : in_data;
       end

@@ -4,6 +4,7 @@
 module kvp_punt_gearbox (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pch_valid,
   output logic         pch_ready,
@@ -85,29 +86,42 @@ module kvp_punt_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pch_ready) begin
-      held_data <= total[5] ? {128'b0, overflow} : merged;
-      held_conn <= pch_conn;
-      held_seq  <= pch_seq;
-    end
+  logic held_clk;
+  logic beat_clk;
+
+  kvp_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (pch_ready),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  kvp_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (emit),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= total[5] ? {128'b0, overflow} : merged;
+    held_conn <= pch_conn;
+    held_seq  <= pch_seq;
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      if (tail_pending) begin
-        beat_data  <= held_data;
-        beat_bytes <= {1'b0, held_bytes};
-        beat_last  <= 1'b1;
-        beat_conn  <= held_conn;
-        beat_seq   <= held_seq;
-      end else begin
-        beat_data  <= merged;
-        beat_bytes <= place_spills ? 6'd32 : total;
-        beat_last  <= pch_last & ~place_spills;
-        beat_conn  <= pch_conn;
-        beat_seq   <= pch_seq;
-      end
+  always_ff @(posedge beat_clk) begin
+    if (tail_pending) begin
+      beat_data  <= held_data;
+      beat_bytes <= {1'b0, held_bytes};
+      beat_last  <= 1'b1;
+      beat_conn  <= held_conn;
+      beat_seq   <= held_seq;
+    end else begin
+      beat_data  <= merged;
+      beat_bytes <= place_spills ? 6'd32 : total;
+      beat_last  <= pch_last & ~place_spills;
+      beat_conn  <= pch_conn;
+      beat_seq   <= pch_seq;
     end
   end
 

@@ -4,6 +4,7 @@
 module kvp_punt_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         punt_valid,
   output logic         punt_ready,
@@ -86,16 +87,28 @@ module kvp_punt_path (
     end
   end
 
+  logic main_clk;
+
+  kvp_clock_gate u_main_gate (
+    .clk     (clk),
+    .enable  (push),
+    .scan_en (scan_en),
+    .gclk    (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_chunk.data       <= punt_data;
+    main_chunk.bytes      <= punt_bytes;
+    main_chunk.last       <= punt_last;
+    main_chunk.conn       <= punt_conn;
+    main_chunk.seq        <= punt_seq;
+    main_chunk.wait_count <= punt_wait;
+  end
+
   // release flag follows keys_done while the chunk waits
   always_ff @(posedge clk) begin
     if (push) begin
-      main_chunk.data       <= punt_data;
-      main_chunk.bytes      <= punt_bytes;
-      main_chunk.last       <= punt_last;
-      main_chunk.conn       <= punt_conn;
-      main_chunk.seq        <= punt_seq;
-      main_chunk.wait_count <= punt_wait;
-      main_released         <= incoming_released;
+      main_released <= incoming_released;
     end else begin
       main_released <= main_released | main_reached;
     end
@@ -110,14 +123,21 @@ module kvp_punt_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      pch_data  <= main_chunk.data;
-      pch_bytes <= main_chunk.bytes;
-      pch_last  <= main_chunk.last;
-      pch_conn  <= main_chunk.conn;
-      pch_seq   <= main_chunk.seq;
-    end
+  logic pch_clk;
+
+  kvp_clock_gate u_pch_gate (
+    .clk     (clk),
+    .enable  (pop),
+    .scan_en (scan_en),
+    .gclk    (pch_clk)
+  );
+
+  always_ff @(posedge pch_clk) begin
+    pch_data  <= main_chunk.data;
+    pch_bytes <= main_chunk.bytes;
+    pch_last  <= main_chunk.last;
+    pch_conn  <= main_chunk.conn;
+    pch_seq   <= main_chunk.seq;
   end
 
   // ==========================================================================
@@ -145,11 +165,18 @@ module kvp_punt_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fence_clear_valid) begin
-      clear_conn <= fence_clear_conn;
-      clear_seq  <= fence_clear_seq;
-    end
+  logic clear_clk;
+
+  kvp_clock_gate u_clear_gate (
+    .clk     (clk),
+    .enable  (fence_clear_valid),
+    .scan_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    clear_conn <= fence_clear_conn;
+    clear_seq  <= fence_clear_seq;
   end
 
   // Read the table entry, and note a set for the same connection in this
@@ -162,14 +189,21 @@ module kvp_punt_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear_valid) begin
-      read_conn     <= clear_conn;
-      read_seq      <= clear_seq;
-      read_recorded <= recorded_seq[clear_conn];
-      read_fenced   <= fenced[clear_conn];
-      read_raced    <= fence_set && (fence_set_conn == clear_conn);
-    end
+  logic read_clk;
+
+  kvp_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (clear_valid),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_conn     <= clear_conn;
+    read_seq      <= clear_seq;
+    read_recorded <= recorded_seq[clear_conn];
+    read_fenced   <= fenced[clear_conn];
+    read_raced    <= fence_set && (fence_set_conn == clear_conn);
   end
 
   // compare and lift, a set in this cycle wins as well
@@ -190,12 +224,24 @@ module kvp_punt_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int conn = 0; conn < 64; conn++) begin
-      if (fence_set && fence_set_conn == 6'(conn)) begin
-        recorded_seq[conn] <= fence_set_seq;
-      end
+  // one clock gate per recorded sequence number
+  for (genvar conn = 0; conn < 64; conn++) begin : g_recorded
+    logic recorded_clk;
+
+    kvp_clock_gate u_recorded_gate (
+      .clk     (clk),
+      .enable  (fence_set && fence_set_conn == 6'(conn)),
+      .scan_en (scan_en),
+      .gclk    (recorded_clk)
+    );
+
+    logic [15:0] seq;
+
+    always_ff @(posedge recorded_clk) begin
+      seq <= fence_set_seq;
     end
+
+    assign recorded_seq[conn] = seq;
   end
 
   // answer

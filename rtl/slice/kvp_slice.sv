@@ -131,6 +131,7 @@ module kvp_slice #(
   ) u_ingress_stage (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (ing_w_valid),
     .in_ready    (ingress_in_ready),
     .in_data     ({ing_w_data, ing_w_bytes, ing_w_last, ing_w_open, ing_w_conn}),
@@ -162,6 +163,7 @@ module kvp_slice #(
   kvp_ingress_gearbox u_ingress_gearbox (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .beat_valid (ingress_take_valid),
     .beat_data  (ingress_take[INGRESS_W-1 -: 512]),
     .beat_bytes (ingress_take[14:8]),
@@ -283,6 +285,7 @@ module kvp_slice #(
   ) u_value_stage (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (value_in_valid),
     .in_ready    (value_in_ready),
     .in_data     (value_in),
@@ -363,6 +366,7 @@ module kvp_slice #(
   kvp_egress_gearbox u_egress_gearbox (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .rep_valid  (rep_valid),
     .rep_ready  (rep_ready),
     .rep_data   (rep_data),
@@ -390,6 +394,7 @@ module kvp_slice #(
   ) u_egress_stage (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (eg_e_valid),
     .in_ready    (eg_e_ready),
     .in_data     ({eg_e_data, eg_e_bytes, eg_e_last, eg_e_error, eg_e_conn, eg_e_seq}),
@@ -421,6 +426,7 @@ module kvp_slice #(
   kvp_punt_path u_punt_path (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .punt_valid         (punt_valid),
     .punt_ready         (punt_ready),
     .punt_data          (punt_data),
@@ -462,6 +468,7 @@ module kvp_slice #(
   kvp_punt_gearbox u_punt_gearbox (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .pch_valid  (pch_valid),
     .pch_ready  (pch_ready),
     .pch_data   (pch_data),
@@ -487,6 +494,7 @@ module kvp_slice #(
   ) u_punt_stage (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (pu_e_valid),
     .in_ready    (pu_e_ready),
     .in_data     ({pu_e_data, pu_e_bytes, pu_e_last, pu_e_conn, pu_e_seq}),

@@ -18,7 +18,7 @@ passed=0
 failed=0
 for test in $tests; do
   log="$out/$test.log"
-  if verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 2 --quiet-build --top-module "$test" -Mdir "$out/$test" \
+  if verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -Werror-IMPLICIT -j 2 --quiet-build --top-module "$test" -Mdir "$out/$test" \
        $common $slice "$here/$test.sv" >"$log" 2>&1 &&
      "$out/$test/V$test" >>"$log" 2>&1 &&
      grep -q "^$test: 1 passed, 0 failed" "$log"; then

@@ -40,6 +40,9 @@ module tb_egress_gearbox;
   logic [5:0]   beat_conn;
   logic [15:0]  beat_seq;
 
+  logic scan_en;
+  assign scan_en = 1'b0;
+
   kvp_egress_gearbox u_dut (.*);
 
   // ==========================================================================

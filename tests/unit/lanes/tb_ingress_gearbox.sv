@@ -42,6 +42,9 @@ module tb_ingress_gearbox;
   logic         pkt_open;
   logic         credit;
 
+  logic scan_en;
+  assign scan_en = 1'b0;
+
   kvp_ingress_gearbox u_dut (.*);
 
   // ==========================================================================

@@ -43,6 +43,7 @@ module tb_lane_stage;
   kvp_lane_stage #(.WIDTH(WIDTH), .INJECT(1'b0), .FLOW_CONTROL(1'b0)) u_ingress (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (ing_in_valid),
     .in_ready    (ing_in_ready),
     .in_data     (ing_in_data),
@@ -110,6 +111,7 @@ module tb_lane_stage;
   kvp_lane_stage #(.WIDTH(WIDTH), .INJECT(1'b0), .FLOW_CONTROL(1'b1)) u_value (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (val_in_valid),
     .in_ready    (val_in_ready),
     .in_data     (val_in_data),
@@ -184,6 +186,7 @@ module tb_lane_stage;
   kvp_lane_stage #(.WIDTH(WIDTH), .INJECT(1'b1)) u_inject (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (inj_in_valid),
     .in_ready    (inj_in_ready),
     .in_data     (inj_in_data),

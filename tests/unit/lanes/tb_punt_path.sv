@@ -52,6 +52,9 @@ module tb_punt_path;
   logic         fence_clear_done;
   logic         fence_clear_lifted;
 
+  logic scan_en;
+  assign scan_en = 1'b0;
+
   kvp_punt_path u_dut (.*);
 
   // ==========================================================================
