@@ -217,6 +217,7 @@ module kvp_ingress_gearbox (
   beat_has_credit : assert property (@(posedge clk) disable iff (!rst_n)
     beat_valid |-> !occupied[write_index]);
 
+  // beats hold 1 to 64 bytes, so bit 6 of bytes-1 is always clear
   logic unused_bytes;
   assign unused_bytes = &{1'b0, bytes_minus_one[6]};
 

@@ -4,8 +4,7 @@
 module kvp_lane_stage #(
   parameter int WIDTH        = 512,
   parameter bit INJECT       = 1'b0,
-  parameter bit FLOW_CONTROL = 1'b1,
-  parameter int LOCAL_PERIOD = 4
+  parameter bit FLOW_CONTROL = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -29,8 +28,6 @@ module kvp_lane_stage #(
   output logic             local_ready,
   input  logic [WIDTH-1:0] local_data
 );
-
-  localparam int WAIT_W = $clog2(LOCAL_PERIOD);
 
   // --------------------------------------------------------------------------
   // Take lane without flow control
@@ -161,6 +158,7 @@ module kvp_lane_stage #(
     assign out_hops    = main_hops;
     assign local_ready = 1'b0;
 
+    // a take lane has no local beats
     logic unused_take;
     assign unused_take = &{1'b0, local_valid, local_data};
 
@@ -181,7 +179,8 @@ module kvp_lane_stage #(
     logic              load;
     logic              grant_local;
     logic              grant_through;
-    logic [WAIT_W-1:0] local_waits;
+    logic [1:0]        local_waits;
+    logic [1:0]        upstream_hops;
 
     // A through beat goes to the output register directly, or waits in the
     // skid register while a local beat takes the slot. The output register
@@ -189,10 +188,12 @@ module kvp_lane_stage #(
     assign push          = in_valid & ~skid_valid;
     assign through_valid = skid_valid | push;
 
-    // Through beats go first, but once the local beat has lost
-    // LOCAL_PERIOD-1 slots in a row it takes the next one.
+    // Through beats go first, but the local beat takes the slot after it
+    // has lost one more slot in a row than the farthest hops seen so far.
+    // At column c that is 3-c slots, so each column keeps a quarter of a
+    // full lane and no column gets less than one slot in four.
     assign load          = ~beat_valid | out_ready;
-    assign grant_local   = load & local_valid & (~through_valid | (local_waits == WAIT_W'(LOCAL_PERIOD - 1)));
+    assign grant_local   = load & local_valid & (~through_valid | (local_waits > upstream_hops) | (&local_waits));
     assign grant_through = load & through_valid & ~grant_local;
 
     always_ff @(posedge clk) begin
@@ -233,7 +234,15 @@ module kvp_lane_stage #(
       end else if (grant_local) begin
         local_waits <= '0;
       end else if (grant_through && local_valid) begin
-        local_waits <= local_waits + WAIT_W'(1);
+        local_waits <= local_waits + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upstream_hops <= '0;
+      end else if (push && in_hops > upstream_hops) begin
+        upstream_hops <= in_hops;
       end
     end
 
@@ -264,6 +273,7 @@ module kvp_lane_stage #(
     assign take_valid  = 1'b0;
     assign take_data   = '0;
 
+    // an inject lane takes nothing
     logic unused_inject;
     assign unused_inject = &{1'b0, take_ready};
 

@@ -110,7 +110,8 @@ module kvp_slice #(
   localparam int EGRESS_W  = 512 + 7 + 1 + 1 + 6 + 16;
   localparam int PUNT_W    = 256 + 6 + 1 + 6 + 16;
 
-  // chains are stitched after synthesis
+  // Chains are stitched after synthesis, and rst_n arrives synchronized,
+  // so test_mode has no use inside the slice.
   assign scan_out = '0;
 
   logic unused_test;

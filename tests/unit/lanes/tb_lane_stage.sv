@@ -242,6 +242,74 @@ module tb_lane_stage;
   end
 
   // ==========================================================================
+  // Four inject stages in a row
+  // ==========================================================================
+  // Column c injects data tagged with c; column 0 drives the west end.
+  logic             row_valid [5];
+  logic             row_ready [5];
+  logic [WIDTH-1:0] row_data  [5];
+  logic [1:0]       row_hops  [5];
+  logic             row_local_valid [4];
+  logic             row_local_ready [4];
+  logic [WIDTH-1:0] row_local_data  [4];
+  int               row_sent [4];
+  int               row_seen [4];
+  int               row_out_percent;
+
+  assign row_valid[4] = 1'b0;
+  assign row_data[4]  = '0;
+  assign row_hops[4]  = '0;
+
+  for (genvar column = 0; column < 4; column++) begin : g_row
+    logic             take_valid;
+    logic [WIDTH-1:0] take_data;
+
+    kvp_lane_stage #(.WIDTH(WIDTH), .INJECT(1'b1)) u_stage (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (1'b0),
+      .in_valid    (row_valid[column + 1]),
+      .in_ready    (row_ready[column + 1]),
+      .in_data     (row_data[column + 1]),
+      .in_hops     (row_hops[column + 1]),
+      .out_valid   (row_valid[column]),
+      .out_ready   (row_ready[column]),
+      .out_data    (row_data[column]),
+      .out_hops    (row_hops[column]),
+      .take_valid  (take_valid),
+      .take_ready  (1'b1),
+      .take_data   (take_data),
+      .local_valid (row_local_valid[column]),
+      .local_ready (row_local_ready[column]),
+      .local_data  (row_local_data[column])
+    );
+
+    // every column always has a beat, numbered in order
+    assign row_local_valid[column] = rst_n;
+    assign row_local_data[column]  = {2'(column), (WIDTH-2)'(row_sent[column])};
+
+    always @(posedge clk) begin
+      if (!rst_n) row_sent[column] <= 0;
+      else if (row_local_ready[column]) row_sent[column] <= row_sent[column] + 1;
+    end
+  end
+
+  always @(negedge clk) row_ready[0] <= ($urandom_range(99) < row_out_percent);
+
+  // order and hops per column at the west end
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int column = 0; column < 4; column++) row_seen[column] <= 0;
+    end else if (row_valid[0] && row_ready[0]) begin
+      int column;
+      column = int'(row_data[0][WIDTH-1 -: 2]);
+      if (row_hops[0] !== 2'(column)) fail($sformatf("row beat of column %0d has hops %0d", column, row_hops[0]));
+      if (int'(row_data[0][WIDTH-3:0]) != row_seen[column]) fail($sformatf("row beat of column %0d out of order", column));
+      row_seen[column] <= row_seen[column] + 1;
+    end
+  end
+
+  // ==========================================================================
   // Stimulus
   // ==========================================================================
   int through_percent;
@@ -315,6 +383,7 @@ module tb_lane_stage;
     inj_local_out   = 0;
     through_percent = 60;
     local_percent   = 50;
+    row_out_percent = 100;
     ready_percent   = 60;
     take_ready_percent = 60;
     repeat (4) @(posedge clk);
@@ -366,6 +435,27 @@ module tb_lane_stage;
     window_local = inj_local_out - window_local;
     if (window_local < 99) fail($sformatf("local alone got %0d of 100 slots", window_local));
     drain();
+
+    // a full row: every column keeps a quarter of the west end
+    begin
+      int row_start [4];
+      int share;
+      repeat (50) @(posedge clk);
+      for (int column = 0; column < 4; column++) row_start[column] = row_seen[column];
+      repeat (1200) @(posedge clk);
+      for (int column = 0; column < 4; column++) begin
+        share = row_seen[column] - row_start[column];
+        $display("row share of column %0d: %0d of 1200", column, share);
+        if (share < 290) fail($sformatf("column %0d got %0d of 1200 slots", column, share));
+      end
+    end
+
+    // a row that stalls at random still delivers every column in order
+    row_out_percent = 50;
+    repeat (2000) @(posedge clk);
+    for (int column = 0; column < 4; column++) begin
+      if (row_seen[column] < 100) fail($sformatf("column %0d starved behind random stalls", column));
+    end
 
     if (errors == 0) begin
       $display("tb_lane_stage: 1 passed, 0 failed");
