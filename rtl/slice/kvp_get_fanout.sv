@@ -1,0 +1,586 @@
+// ----------------------------------------------------------------------------
+// kvp_get_fanout.sv  Key store, pending keys and ordered reply items
+// ----------------------------------------------------------------------------
+module kvp_get_fanout #(
+  parameter int PENDING_ENTRIES = 28,
+  parameter int LOOKUP_CREDITS  = 11,
+  parameter int ITEM_CREDITS    = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // get stream
+  input  logic         get_valid,
+  output logic         get_ready,
+  input  logic [1:0]   get_kind,
+  input  logic [127:0] get_data,
+  input  logic [4:0]   get_bytes,
+  input  logic         get_last,
+  input  logic [5:0]   get_conn,
+  input  logic [15:0]  get_seq,
+  input  logic [15:0]  keys_emitted,
+
+  // lookup rows and responses
+  output logic         chunk_valid,
+  output logic [127:0] chunk_data,
+  output logic [4:0]   chunk_bytes,
+  output logic         chunk_last,
+  input  logic         chunk_credit,
+  input  logic         rsp_valid,
+  input  logic         rsp_hit,
+  input  logic [31:0]  rsp_flags,
+  input  logic [19:0]  rsp_length,
+
+  // hit lengths to the value gather
+  output logic         hit_valid,
+  input  logic         hit_ready,
+  output logic [19:0]  hit_length,
+  input  logic         value_done,
+  input  logic         value_error,
+
+  // reply items to the assembler
+  output logic         item_valid,
+  output logic         item_end,
+  output logic [1:0]   item_kind,
+  output logic [127:0] item_key,
+  output logic [4:0]   item_bytes,
+  output logic         item_first,
+  output logic         item_last,
+  output logic [5:0]   item_conn,
+  output logic [15:0]  item_seq,
+  output logic         item_error,
+  output logic [39:0]  item_flags_text,
+  output logic [3:0]   item_flags_digits,
+  output logic [27:0]  item_length_text,
+  output logic [2:0]   item_length_digits,
+  output logic [19:0]  item_length,
+  input  logic         item_credit,
+
+  output logic [15:0]  keys_done
+);
+
+  // The key table holds every key from its last chunk until both its reply
+  // item has left and its completion is counted. It is deeper than
+  // PENDING_ENTRIES so that hits waiting for their values do not throttle
+  // the lookup loop.
+  localparam int KEYS      = 32;
+  localparam int ENDS      = 16;
+  localparam int FEED_AHEAD = 4;
+
+  localparam logic [1:0] KIND_KEY = 2'd0;
+
+  // ---------------------------------------------------------------------------
+  // Get stream register
+  // ---------------------------------------------------------------------------
+  logic         get_xfer;
+  logic         get_is_key;
+  logic         s1_key;
+  logic         s1_end;
+  logic [1:0]   s1_kind;
+  logic [127:0] s1_data;
+  logic [4:0]   s1_bytes;
+  logic         s1_last;
+  logic [5:0]   s1_conn;
+  logic [15:0]  s1_seq;
+
+  assign get_xfer   = get_valid && get_ready;
+  assign get_is_key = (get_kind == KIND_KEY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_key <= 1'b0;
+      s1_end <= 1'b0;
+    end else begin
+      s1_key <= get_xfer && get_is_key;
+      s1_end <= get_xfer && !get_is_key;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (get_xfer) begin
+      s1_kind  <= get_kind;
+      s1_data  <= get_data;
+      s1_bytes <= get_bytes;
+      s1_last  <= get_last;
+      s1_conn  <= get_conn;
+      s1_seq   <= get_seq;
+    end
+  end
+
+  assign chunk_valid = s1_key;
+  assign chunk_data  = s1_data;
+  assign chunk_bytes = s1_bytes;
+  assign chunk_last  = s1_last;
+
+  // ---------------------------------------------------------------------------
+  // Key table and end queue
+  // ---------------------------------------------------------------------------
+  logic [5:0]  table_conn   [KEYS];
+  logic [15:0] table_seq    [KEYS];
+  logic [2:0]  table_rows   [KEYS];
+  logic [4:0]  table_bytes  [KEYS];
+  logic        table_hit    [KEYS];
+  logic [19:0] table_length [KEYS];
+  logic [39:0] table_flags  [KEYS];
+  logic [3:0]  table_fdigits[KEYS];
+  logic [27:0] table_ltext  [KEYS];
+  logic [2:0]  table_ldigits[KEYS];
+
+  logic [1:0]  end_kind  [ENDS];
+  logic [5:0]  end_conn  [ENDS];
+  logic [15:0] end_seq   [ENDS];
+  logic [5:0]  end_key   [ENDS];
+  logic        end_error [ENDS];
+
+  // table pointers carry one wrap bit
+  logic [5:0]  key_write;
+  logic [5:0]  key_response;
+  logic [5:0]  key_converted;
+  logic [5:0]  key_walk;
+  logic [5:0]  key_feed;
+  logic [5:0]  key_filter;
+  logic [4:0]  end_write;
+  logic [4:0]  end_walk;
+  logic [4:0]  end_filter;
+  logic [2:0]  row_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_write <= '0;
+      end_write <= '0;
+      row_count <= '0;
+    end else begin
+      if (s1_key) begin
+        row_count <= s1_last ? 3'd0 : row_count + 3'd1;
+      end
+      if (s1_key && s1_last) begin
+        key_write <= key_write + 6'd1;
+      end
+      if (s1_end) begin
+        end_write <= end_write + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_key && s1_last) begin
+      table_conn[key_write[4:0]]  <= s1_conn;
+      table_seq[key_write[4:0]]   <= s1_seq;
+      table_rows[key_write[4:0]]  <= row_count;
+      table_bytes[key_write[4:0]] <= s1_bytes;
+    end
+    if (s1_end) begin
+      end_kind[end_write[3:0]] <= s1_kind;
+      end_conn[end_write[3:0]] <= s1_conn;
+      end_seq[end_write[3:0]]  <= s1_seq;
+      end_key[end_write[3:0]]  <= key_write;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Key store
+  // ---------------------------------------------------------------------------
+  logic [8:0]   store_write;
+  logic [8:0]   store_read;
+  logic         store_ce;
+  logic [7:0]   store_addr;
+  logic [127:0] store_rdata;
+  logic         filter_row;
+
+  assign store_ce   = s1_key || filter_row;
+  assign store_addr = s1_key ? store_write[7:0] : store_read[7:0];
+
+  kvp_sram_256x128 u_key_store (
+    .clk   (clk),
+    .ce    (store_ce),
+    .we    (s1_key),
+    .addr  (store_addr),
+    .wdata (s1_data),
+    .rdata (store_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Responses and decimal conversion
+  // ---------------------------------------------------------------------------
+  localparam int STAGES = 8;
+
+  // add three to every digit of five or more, then shift in the next bit;
+  // the top digit never reaches five, so its carry-out bit is dropped
+  function automatic logic [39:0] dabble(input logic [39:0] bcd, input logic bit_in);
+    logic [38:0] adjusted;
+    for (int d = 0; d < 9; d++) begin
+      adjusted[4*d +: 4] = (bcd[4*d +: 4] >= 4'd5) ? bcd[4*d +: 4] + 4'd3 : bcd[4*d +: 4];
+    end
+    adjusted[38:36] = bcd[38:36];
+    return {adjusted, bit_in};
+  endfunction
+
+  function automatic logic [3:0] digit_count(input logic [39:0] bcd);
+    logic [3:0] count;
+    count = 4'd1;
+    for (int d = 1; d < 10; d++) begin
+      if (bcd[4*d +: 4] != 4'd0) begin
+        count = 4'(d + 1);
+      end
+    end
+    return count;
+  endfunction
+
+  logic        convert_valid [STAGES];
+  logic [4:0]  convert_slot  [STAGES];
+  logic [31:0] convert_flags [STAGES];
+  logic [39:0] convert_fbcd  [STAGES];
+  logic [19:0] convert_length[STAGES];
+  logic [39:0] convert_lbcd  [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_response <= '0;
+      for (int s = 0; s < STAGES; s++) begin
+        convert_valid[s] <= 1'b0;
+      end
+    end else begin
+      if (rsp_valid) begin
+        key_response <= key_response + 6'd1;
+      end
+      convert_valid[0] <= rsp_valid;
+      for (int s = 1; s < STAGES; s++) begin
+        convert_valid[s] <= convert_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid) begin
+      table_hit[key_response[4:0]]    <= rsp_hit;
+      table_length[key_response[4:0]] <= rsp_length;
+    end
+  end
+
+  // four binary digits per stage, most significant first
+  always_ff @(posedge clk) begin
+    logic [39:0] fbcd;
+    logic [39:0] lbcd;
+    fbcd = '0;
+    lbcd = '0;
+    for (int b = 0; b < 4; b++) begin
+      fbcd = dabble(fbcd, rsp_flags[31-b]);
+      lbcd = dabble(lbcd, rsp_length[19-b]);
+    end
+    convert_slot[0]   <= key_response[4:0];
+    convert_flags[0]  <= {rsp_flags[27:0], 4'd0};
+    convert_fbcd[0]   <= fbcd;
+    convert_length[0] <= {rsp_length[15:0], 4'd0};
+    convert_lbcd[0]   <= lbcd;
+    for (int s = 1; s < STAGES; s++) begin
+      fbcd = convert_fbcd[s-1];
+      lbcd = convert_lbcd[s-1];
+      for (int b = 0; b < 4; b++) begin
+        fbcd = dabble(fbcd, convert_flags[s-1][31-b]);
+        if (s < 5) begin
+          lbcd = dabble(lbcd, convert_length[s-1][19-b]);
+        end
+      end
+      convert_slot[s]   <= convert_slot[s-1];
+      convert_flags[s]  <= {convert_flags[s-1][27:0], 4'd0};
+      convert_fbcd[s]   <= fbcd;
+      convert_length[s] <= {convert_length[s-1][15:0], 4'd0};
+      convert_lbcd[s]   <= lbcd;
+    end
+  end
+
+  // count digits and align the text to its most significant digit
+  logic [3:0]  flags_digits;
+  logic [3:0]  length_digits;
+  logic [39:0] flags_aligned;
+  logic [27:0] length_aligned;
+
+  assign flags_digits   = digit_count(convert_fbcd[STAGES-1]);
+  assign length_digits  = digit_count(convert_lbcd[STAGES-1]);
+  assign flags_aligned  = convert_fbcd[STAGES-1] << (4 * (10 - flags_digits));
+  assign length_aligned = convert_lbcd[STAGES-1][27:0] << (4 * (7 - length_digits));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_converted <= '0;
+    end else if (convert_valid[STAGES-1]) begin
+      key_converted <= key_converted + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (convert_valid[STAGES-1]) begin
+      table_flags[convert_slot[STAGES-1]]   <= flags_aligned;
+      table_fdigits[convert_slot[STAGES-1]] <= flags_digits;
+      table_ltext[convert_slot[STAGES-1]]   <= length_aligned;
+      table_ldigits[convert_slot[STAGES-1]] <= length_digits[2:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hit feed to the value gather
+  // ---------------------------------------------------------------------------
+  logic       feed_room;
+  logic       feed_ready;
+  logic       feed_hit;
+  logic       feed_out_free;
+  logic       feed_skip;
+  logic       feed_push;
+  logic [5:0] feed_ahead;
+
+  assign feed_ahead    = key_feed - key_walk;
+  assign feed_room     = (feed_ahead < 6'(FEED_AHEAD));
+  assign feed_ready    = (key_feed != key_response) && feed_room;
+  assign feed_hit      = table_hit[key_feed[4:0]];
+  assign feed_out_free = !hit_valid || hit_ready;
+  assign feed_skip     = feed_ready && !feed_hit;
+  assign feed_push     = feed_ready && feed_hit && feed_out_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_feed  <= '0;
+      hit_valid <= 1'b0;
+    end else begin
+      if (feed_skip || feed_push) begin
+        key_feed <= key_feed + 6'd1;
+      end
+      if (feed_out_free) begin
+        hit_valid <= feed_push;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_push) begin
+      hit_length <= table_length[key_feed[4:0]];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion walk
+  // ---------------------------------------------------------------------------
+  // Keys complete in key order: a miss when its response is in, a hit when
+  // the gather reports its value. The walk stays behind the feed, and ends
+  // capture the reply's error flag here.
+  logic [FEED_AHEAD-1:0] done_errors;
+  logic [2:0]            done_count;
+  logic                  walk_end;
+  logic                  walk_key;
+  logic                  walk_hit;
+  logic                  walk_go;
+  logic                  walk_take;
+  logic [63:0]           reply_error;
+  logic [3:0]            walk_end_slot;
+
+  assign walk_end_slot = end_walk[3:0];
+  assign walk_end      = (end_walk != end_write) && (end_key[walk_end_slot] == key_walk);
+  assign walk_key      = !walk_end && (key_walk != key_feed);
+  assign walk_hit      = table_hit[key_walk[4:0]];
+  assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
+  assign walk_take     = walk_go && walk_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_walk    <= '0;
+      end_walk    <= '0;
+      keys_done   <= '0;
+      done_count  <= '0;
+      reply_error <= '0;
+    end else begin
+      done_count <= done_count + 3'(value_done) - 3'(walk_take);
+      if (walk_go) begin
+        key_walk  <= key_walk + 6'd1;
+        keys_done <= keys_done + 16'd1;
+      end
+      if (walk_take && done_errors[0]) begin
+        reply_error[table_conn[key_walk[4:0]]] <= 1'b1;
+      end
+      if (walk_end) begin
+        end_walk                               <= end_walk + 5'd1;
+        reply_error[end_conn[walk_end_slot]]   <= 1'b0;
+      end
+    end
+  end
+
+  // completion errors in order, head at bit 0
+  always_ff @(posedge clk) begin
+    logic [FEED_AHEAD-1:0] errors;
+    errors = walk_take ? (done_errors >> 1) : done_errors;
+    if (value_done) begin
+      errors[2'(done_count - 3'(walk_take))] = value_error;
+    end
+    done_errors <= errors;
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_end) begin
+      end_error[walk_end_slot] <= reply_error[end_conn[walk_end_slot]];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reply item filter
+  // ---------------------------------------------------------------------------
+  logic [3:0] item_credits;
+  logic       credit_ok;
+  logic [3:0] filter_end_slot;
+  logic       filter_end_here;
+  logic       filter_end_go;
+  logic       filter_key_ready;
+  logic       filter_hit;
+  logic       filter_skip;
+  logic [2:0] filter_row_index;
+  logic       filter_row_last;
+  logic [8:0] store_free;
+
+  assign credit_ok        = (item_credits != 4'd0);
+  assign filter_end_slot  = end_filter[3:0];
+  assign filter_end_here  = (end_filter != end_write) && (end_key[filter_end_slot] == key_filter);
+  assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
+  assign filter_key_ready = !filter_end_here && (key_filter != key_converted);
+  assign filter_hit       = table_hit[key_filter[4:0]];
+  assign filter_skip      = filter_key_ready && !filter_hit;
+  assign filter_row       = filter_key_ready && filter_hit && credit_ok && !s1_key;
+  assign filter_row_last  = (filter_row_index == table_rows[key_filter[4:0]]);
+  assign store_free       = filter_skip ? 9'(table_rows[key_filter[4:0]]) + 9'd1 : 9'(filter_row);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_filter       <= '0;
+      end_filter       <= '0;
+      filter_row_index <= '0;
+      store_read       <= '0;
+      store_write      <= '0;
+      item_credits     <= 4'(ITEM_CREDITS);
+    end else begin
+      if (filter_end_go) begin
+        end_filter <= end_filter + 5'd1;
+      end
+      if (filter_skip || (filter_row && filter_row_last)) begin
+        key_filter <= key_filter + 6'd1;
+      end
+      if (filter_row) begin
+        filter_row_index <= filter_row_last ? 3'd0 : filter_row_index + 3'd1;
+      end
+      store_read   <= store_read + store_free;
+      if (s1_key) begin
+        store_write <= store_write + 9'd1;
+      end
+      item_credits <= item_credits - 4'(filter_end_go || filter_row) + 4'(item_credit);
+    end
+  end
+
+  // item pipeline: one stage while the key store reads
+  logic       p1_valid;
+  logic       p1_end;
+  logic [4:0] p1_key_slot;
+  logic [3:0] p1_end_slot;
+  logic       p1_first;
+  logic       p1_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid   <= 1'b0;
+      item_valid <= 1'b0;
+    end else begin
+      p1_valid   <= filter_end_go || filter_row;
+      item_valid <= p1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p1_end      <= filter_end_go;
+    p1_key_slot <= key_filter[4:0];
+    p1_end_slot <= filter_end_slot;
+    p1_first    <= (filter_row_index == 3'd0);
+    p1_last     <= filter_row_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_valid) begin
+      item_key           <= store_rdata;
+      item_end           <= p1_end;
+      item_kind          <= end_kind[p1_end_slot];
+      item_first         <= p1_first;
+      item_last          <= p1_last;
+      item_bytes         <= p1_last ? table_bytes[p1_key_slot] : 5'd16;
+      item_conn          <= p1_end ? end_conn[p1_end_slot] : table_conn[p1_key_slot];
+      item_seq           <= p1_end ? end_seq[p1_end_slot] : table_seq[p1_key_slot];
+      item_error         <= end_error[p1_end_slot];
+      item_flags_text    <= table_flags[p1_key_slot];
+      item_flags_digits  <= table_fdigits[p1_key_slot];
+      item_length_text   <= table_ltext[p1_key_slot];
+      item_length_digits <= table_ldigits[p1_key_slot];
+      item_length        <= table_length[p1_key_slot];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Get stream flow control
+  // ---------------------------------------------------------------------------
+  // Every count is reserved when the chunk is accepted and released a cycle
+  // late, so the registered ready never admits a chunk without room.
+  logic [8:0] store_reserved;
+  logic [4:0] lookup_credits;
+  logic [5:0] pending;
+  logic [5:0] key_accepted;
+  logic [4:0] end_accepted;
+  logic       accept_key;
+  logic       accept_last;
+  logic       accept_end;
+  logic [8:0] store_reserved_next;
+  logic [4:0] lookup_credits_next;
+  logic [5:0] pending_next;
+  logic [5:0] key_accepted_next;
+  logic [4:0] end_accepted_next;
+  logic [5:0] walk_span;
+  logic [5:0] filter_span;
+  logic [4:0] end_span;
+
+  assign accept_key          = get_xfer && get_is_key;
+  assign accept_last         = accept_key && get_last;
+  assign accept_end          = get_xfer && !get_is_key;
+  assign store_reserved_next = store_reserved + 9'(accept_key);
+  assign lookup_credits_next = lookup_credits - 5'(accept_key);
+  assign pending_next        = pending + 6'(accept_last);
+  assign key_accepted_next   = key_accepted + 6'(accept_last);
+  assign end_accepted_next   = end_accepted + 5'(accept_end);
+  assign walk_span           = key_accepted_next - key_walk;
+  assign filter_span         = key_accepted_next - key_filter;
+  assign end_span            = end_accepted_next - end_filter;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_reserved <= '0;
+      lookup_credits <= 5'(LOOKUP_CREDITS);
+      pending        <= '0;
+      key_accepted   <= '0;
+      end_accepted   <= '0;
+      get_ready      <= 1'b0;
+    end else begin
+      store_reserved <= store_reserved_next - store_free;
+      lookup_credits <= lookup_credits_next + 5'(chunk_credit);
+      pending        <= pending_next - 6'(rsp_valid);
+      key_accepted   <= key_accepted_next;
+      end_accepted   <= end_accepted_next;
+      get_ready      <= (store_reserved_next < 9'd256) && (lookup_credits_next != 5'd0) &&
+                        (pending_next < 6'(PENDING_ENTRIES)) && (walk_span < 6'(KEYS)) &&
+                        (filter_span < 6'(KEYS)) && (end_span < 5'(ENDS));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  full_chunks : assert property (@(posedge clk) disable iff (!rst_n)
+    (get_xfer && get_is_key && !get_last) |-> (get_bytes == 5'd16));
+  key_rows : assert property (@(posedge clk) disable iff (!rst_n)
+    (s1_key && !s1_last) |-> (row_count != 3'd7));
+  no_early_done : assert property (@(posedge clk) disable iff (!rst_n)
+    $signed(16'(keys_emitted - keys_done)) >= 0);
+  response_expected : assert property (@(posedge clk) disable iff (!rst_n)
+    rsp_valid |-> (key_response != key_write));
+  completion_expected : assert property (@(posedge clk) disable iff (!rst_n)
+    value_done |-> (done_count != 3'(FEED_AHEAD)));
+
+endmodule
