@@ -2,12 +2,12 @@
 // kvp_get_fanout.sv  Key store, pending keys and ordered reply items
 // ----------------------------------------------------------------------------
 module kvp_get_fanout #(
-  parameter int PENDING_ENTRIES = 28,
-  parameter int LOOKUP_CREDITS  = 11,
-  parameter int ITEM_CREDITS    = 4
+  parameter int LOOKUP_CREDITS = 10,
+  parameter int ITEM_CREDITS   = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // get stream
   input  logic         get_valid,
@@ -60,12 +60,14 @@ module kvp_get_fanout #(
 );
 
   // The key table holds every key from its last chunk until both its reply
-  // item has left and its completion is counted. It is deeper than
-  // PENDING_ENTRIES so that hits waiting for their values do not throttle
+  // item has left and its completion is counted. It is deeper than the
+  // pending lookups so that hits waiting for their values do not throttle
   // the lookup loop.
-  localparam int KEYS      = 32;
-  localparam int ENDS      = 16;
+  localparam int KEYS       = 64;
+  localparam int KEY_W      = 6;
+  localparam int ENDS       = 16;
   localparam int FEED_AHEAD = 4;
+  localparam int TEXTS      = 8;
 
   localparam logic [1:0] KIND_KEY = 2'd0;
 
@@ -121,24 +123,21 @@ module kvp_get_fanout #(
   logic [4:0]  table_bytes  [KEYS];
   logic        table_hit    [KEYS];
   logic [19:0] table_length [KEYS];
-  logic [39:0] table_flags  [KEYS];
-  logic [3:0]  table_fdigits[KEYS];
-  logic [27:0] table_ltext  [KEYS];
-  logic [2:0]  table_ldigits[KEYS];
+  logic [31:0] table_flags  [KEYS];
 
   logic [1:0]  end_kind  [ENDS];
   logic [5:0]  end_conn  [ENDS];
   logic [15:0] end_seq   [ENDS];
-  logic [5:0]  end_key   [ENDS];
+  logic [KEY_W:0] end_key [ENDS];
   logic        end_error [ENDS];
 
   // table pointers carry one wrap bit
-  logic [5:0]  key_write;
-  logic [5:0]  key_response;
-  logic [5:0]  key_converted;
-  logic [5:0]  key_walk;
-  logic [5:0]  key_feed;
-  logic [5:0]  key_filter;
+  logic [KEY_W:0] key_write;
+  logic [KEY_W:0] key_response;
+  logic [KEY_W:0] key_convert;
+  logic [KEY_W:0] key_walk;
+  logic [KEY_W:0] key_feed;
+  logic [KEY_W:0] key_filter;
   logic [4:0]  end_write;
   logic [4:0]  end_walk;
   logic [4:0]  end_filter;
@@ -154,7 +153,7 @@ module kvp_get_fanout #(
         row_count <= s1_last ? 3'd0 : row_count + 3'd1;
       end
       if (s1_key && s1_last) begin
-        key_write <= key_write + 6'd1;
+        key_write <= key_write + 1'b1;
       end
       if (s1_end) begin
         end_write <= end_write + 5'd1;
@@ -162,13 +161,56 @@ module kvp_get_fanout #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_key && s1_last) begin
-      table_conn[key_write[4:0]]  <= s1_conn;
-      table_seq[key_write[4:0]]   <= s1_seq;
-      table_rows[key_write[4:0]]  <= row_count;
-      table_bytes[key_write[4:0]] <= s1_bytes;
+  // table rows on gated clocks, one gate per row and writer
+  for (genvar k = 0; k < KEYS; k++) begin : g_table_row
+    logic key_clock;
+    logic response_clock;
+
+    kvp_clock_gate u_key_gate (
+      .clk     (clk),
+      .enable  (s1_key && s1_last && (key_write[KEY_W-1:0] == KEY_W'(k))),
+      .scan_en (scan_en),
+      .gclk    (key_clock)
+    );
+
+    kvp_clock_gate u_response_gate (
+      .clk     (clk),
+      .enable  (rsp_valid && (key_response[KEY_W-1:0] == KEY_W'(k))),
+      .scan_en (scan_en),
+      .gclk    (response_clock)
+    );
+
+    logic [5:0]  conn;
+    logic [15:0] seq;
+    logic [2:0]  rows;
+    logic [4:0]  bytes;
+    logic        hit;
+    logic [19:0] length;
+    logic [31:0] flags;
+
+    always_ff @(posedge key_clock) begin
+      conn  <= s1_conn;
+      seq   <= s1_seq;
+      rows  <= row_count;
+      bytes <= s1_bytes;
     end
+
+    always_ff @(posedge response_clock) begin
+      hit    <= rsp_hit;
+      length <= rsp_length;
+      flags  <= rsp_flags;
+    end
+
+    assign table_conn[k]   = conn;
+    assign table_seq[k]    = seq;
+    assign table_rows[k]   = rows;
+    assign table_bytes[k]  = bytes;
+    assign table_hit[k]    = hit;
+    assign table_length[k] = length;
+    assign table_flags[k]  = flags;
+  end
+
+  always_ff @(posedge clk) begin
     if (s1_end) begin
       end_kind[end_write[3:0]] <= s1_kind;
       end_conn[end_write[3:0]] <= s1_conn;
@@ -226,62 +268,73 @@ module kvp_get_fanout #(
     return count;
   endfunction
 
-  logic        convert_valid [STAGES];
-  logic [4:0]  convert_slot  [STAGES];
-  logic [31:0] convert_flags [STAGES];
-  logic [39:0] convert_fbcd  [STAGES];
-  logic [19:0] convert_length[STAGES];
-  logic [39:0] convert_lbcd  [STAGES];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_response <= '0;
-      for (int s = 0; s < STAGES; s++) begin
+    end else if (rsp_valid) begin
+      key_response <= key_response + 1'b1;
+    end
+  end
+
+  // hits enter the conversion while the text queue has room
+  logic       convert_ready;
+  logic       convert_skip;
+  logic       convert_start;
+  logic [3:0] text_reserved;
+  logic       text_pop;
+
+  assign convert_ready = (key_convert != key_response);
+  assign convert_skip  = convert_ready && !table_hit[key_convert[KEY_W-1:0]];
+  assign convert_start = convert_ready && table_hit[key_convert[KEY_W-1:0]] && (text_reserved != 4'(TEXTS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_convert   <= '0;
+      text_reserved <= '0;
+    end else begin
+      if (convert_skip || convert_start) begin
+        key_convert <= key_convert + 1'b1;
+      end
+      text_reserved <= text_reserved + 4'(convert_start) - 4'(text_pop);
+    end
+  end
+
+  logic        convert_valid  [STAGES+1];
+  logic [31:0] convert_flags  [STAGES+1];
+  logic [39:0] convert_fbcd   [STAGES+1];
+  logic [19:0] convert_length [STAGES+1];
+  logic [39:0] convert_lbcd   [STAGES+1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s <= STAGES; s++) begin
         convert_valid[s] <= 1'b0;
       end
     end else begin
-      if (rsp_valid) begin
-        key_response <= key_response + 6'd1;
-      end
-      convert_valid[0] <= rsp_valid;
-      for (int s = 1; s < STAGES; s++) begin
+      convert_valid[0] <= convert_start;
+      for (int s = 1; s <= STAGES; s++) begin
         convert_valid[s] <= convert_valid[s-1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      table_hit[key_response[4:0]]    <= rsp_hit;
-      table_length[key_response[4:0]] <= rsp_length;
-    end
-  end
-
-  // four binary digits per stage, most significant first
+  // table read, then four binary digits per stage, most significant first
   always_ff @(posedge clk) begin
     logic [39:0] fbcd;
     logic [39:0] lbcd;
-    fbcd = '0;
-    lbcd = '0;
-    for (int b = 0; b < 4; b++) begin
-      fbcd = dabble(fbcd, rsp_flags[31-b]);
-      lbcd = dabble(lbcd, rsp_length[19-b]);
-    end
-    convert_slot[0]   <= key_response[4:0];
-    convert_flags[0]  <= {rsp_flags[27:0], 4'd0};
-    convert_fbcd[0]   <= fbcd;
-    convert_length[0] <= {rsp_length[15:0], 4'd0};
-    convert_lbcd[0]   <= lbcd;
-    for (int s = 1; s < STAGES; s++) begin
+    convert_flags[0]  <= table_flags[key_convert[KEY_W-1:0]];
+    convert_fbcd[0]   <= '0;
+    convert_length[0] <= table_length[key_convert[KEY_W-1:0]];
+    convert_lbcd[0]   <= '0;
+    for (int s = 1; s <= STAGES; s++) begin
       fbcd = convert_fbcd[s-1];
       lbcd = convert_lbcd[s-1];
       for (int b = 0; b < 4; b++) begin
         fbcd = dabble(fbcd, convert_flags[s-1][31-b]);
-        if (s < 5) begin
+        if (s <= 5) begin
           lbcd = dabble(lbcd, convert_length[s-1][19-b]);
         end
       end
-      convert_slot[s]   <= convert_slot[s-1];
       convert_flags[s]  <= {convert_flags[s-1][27:0], 4'd0};
       convert_fbcd[s]   <= fbcd;
       convert_length[s] <= {convert_length[s-1][15:0], 4'd0};
@@ -295,25 +348,42 @@ module kvp_get_fanout #(
   logic [39:0] flags_aligned;
   logic [27:0] length_aligned;
 
-  assign flags_digits   = digit_count(convert_fbcd[STAGES-1]);
-  assign length_digits  = digit_count(convert_lbcd[STAGES-1]);
-  assign flags_aligned  = convert_fbcd[STAGES-1] << (4 * (10 - flags_digits));
-  assign length_aligned = convert_lbcd[STAGES-1][27:0] << (4 * (7 - length_digits));
+  assign flags_digits   = digit_count(convert_fbcd[STAGES]);
+  assign length_digits  = digit_count(convert_lbcd[STAGES]);
+  assign flags_aligned  = convert_fbcd[STAGES] << (4 * (10 - flags_digits));
+  assign length_aligned = convert_lbcd[STAGES][27:0] << (4 * (7 - length_digits));
+
+  // text queue, one entry per hit in key order
+  logic [39:0] text_flags   [TEXTS];
+  logic [3:0]  text_fdigits [TEXTS];
+  logic [27:0] text_length  [TEXTS];
+  logic [2:0]  text_ldigits [TEXTS];
+  logic [2:0]  text_head;
+  logic [2:0]  text_tail;
+  logic [3:0]  text_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_converted <= '0;
-    end else if (convert_valid[STAGES-1]) begin
-      key_converted <= key_converted + 6'd1;
+      text_head  <= '0;
+      text_tail  <= '0;
+      text_count <= '0;
+    end else begin
+      if (convert_valid[STAGES]) begin
+        text_tail <= text_tail + 3'd1;
+      end
+      if (text_pop) begin
+        text_head <= text_head + 3'd1;
+      end
+      text_count <= text_count + 4'(convert_valid[STAGES]) - 4'(text_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (convert_valid[STAGES-1]) begin
-      table_flags[convert_slot[STAGES-1]]   <= flags_aligned;
-      table_fdigits[convert_slot[STAGES-1]] <= flags_digits;
-      table_ltext[convert_slot[STAGES-1]]   <= length_aligned;
-      table_ldigits[convert_slot[STAGES-1]] <= length_digits[2:0];
+    if (convert_valid[STAGES]) begin
+      text_flags[text_tail]   <= flags_aligned;
+      text_fdigits[text_tail] <= flags_digits;
+      text_length[text_tail]  <= length_aligned;
+      text_ldigits[text_tail] <= length_digits[2:0];
     end
   end
 
@@ -326,12 +396,12 @@ module kvp_get_fanout #(
   logic       feed_out_free;
   logic       feed_skip;
   logic       feed_push;
-  logic [5:0] feed_ahead;
+  logic [KEY_W:0] feed_ahead;
 
   assign feed_ahead    = key_feed - key_walk;
-  assign feed_room     = (feed_ahead < 6'(FEED_AHEAD));
+  assign feed_room     = (feed_ahead < (KEY_W+1)'(FEED_AHEAD));
   assign feed_ready    = (key_feed != key_response) && feed_room;
-  assign feed_hit      = table_hit[key_feed[4:0]];
+  assign feed_hit      = table_hit[key_feed[KEY_W-1:0]];
   assign feed_out_free = !hit_valid || hit_ready;
   assign feed_skip     = feed_ready && !feed_hit;
   assign feed_push     = feed_ready && feed_hit && feed_out_free;
@@ -342,7 +412,7 @@ module kvp_get_fanout #(
       hit_valid <= 1'b0;
     end else begin
       if (feed_skip || feed_push) begin
-        key_feed <= key_feed + 6'd1;
+        key_feed <= key_feed + 1'b1;
       end
       if (feed_out_free) begin
         hit_valid <= feed_push;
@@ -352,7 +422,7 @@ module kvp_get_fanout #(
 
   always_ff @(posedge clk) begin
     if (feed_push) begin
-      hit_length <= table_length[key_feed[4:0]];
+      hit_length <= table_length[key_feed[KEY_W-1:0]];
     end
   end
 
@@ -375,7 +445,7 @@ module kvp_get_fanout #(
   assign walk_end_slot = end_walk[3:0];
   assign walk_end      = (end_walk != end_write) && (end_key[walk_end_slot] == key_walk);
   assign walk_key      = !walk_end && (key_walk != key_feed);
-  assign walk_hit      = table_hit[key_walk[4:0]];
+  assign walk_hit      = table_hit[key_walk[KEY_W-1:0]];
   assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
   assign walk_take     = walk_go && walk_hit;
 
@@ -389,11 +459,11 @@ module kvp_get_fanout #(
     end else begin
       done_count <= done_count + 3'(value_done) - 3'(walk_take);
       if (walk_go) begin
-        key_walk  <= key_walk + 6'd1;
+        key_walk  <= key_walk + 1'b1;
         keys_done <= keys_done + 16'd1;
       end
       if (walk_take && done_errors[0]) begin
-        reply_error[table_conn[key_walk[4:0]]] <= 1'b1;
+        reply_error[table_conn[key_walk[KEY_W-1:0]]] <= 1'b1;
       end
       if (walk_end) begin
         end_walk                               <= end_walk + 5'd1;
@@ -437,12 +507,13 @@ module kvp_get_fanout #(
   assign filter_end_slot  = end_filter[3:0];
   assign filter_end_here  = (end_filter != end_write) && (end_key[filter_end_slot] == key_filter);
   assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
-  assign filter_key_ready = !filter_end_here && (key_filter != key_converted);
-  assign filter_hit       = table_hit[key_filter[4:0]];
+  assign filter_key_ready = !filter_end_here && (key_filter != key_convert);
+  assign filter_hit       = table_hit[key_filter[KEY_W-1:0]];
   assign filter_skip      = filter_key_ready && !filter_hit;
-  assign filter_row       = filter_key_ready && filter_hit && credit_ok && !s1_key;
-  assign filter_row_last  = (filter_row_index == table_rows[key_filter[4:0]]);
-  assign store_free       = filter_skip ? 9'(table_rows[key_filter[4:0]]) + 9'd1 : 9'(filter_row);
+  assign filter_row       = filter_key_ready && filter_hit && (text_count != 4'd0) && credit_ok && !s1_key;
+  assign text_pop         = filter_row && filter_row_last;
+  assign filter_row_last  = (filter_row_index == table_rows[key_filter[KEY_W-1:0]]);
+  assign store_free       = filter_skip ? 9'(table_rows[key_filter[KEY_W-1:0]]) + 9'd1 : 9'(filter_row);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -457,7 +528,7 @@ module kvp_get_fanout #(
         end_filter <= end_filter + 5'd1;
       end
       if (filter_skip || (filter_row && filter_row_last)) begin
-        key_filter <= key_filter + 6'd1;
+        key_filter <= key_filter + 1'b1;
       end
       if (filter_row) begin
         filter_row_index <= filter_row_last ? 3'd0 : filter_row_index + 3'd1;
@@ -473,10 +544,11 @@ module kvp_get_fanout #(
   // item pipeline: one stage while the key store reads
   logic       p1_valid;
   logic       p1_end;
-  logic [4:0] p1_key_slot;
+  logic [KEY_W-1:0] p1_key_slot;
   logic [3:0] p1_end_slot;
   logic       p1_first;
   logic       p1_last;
+  logic [2:0] p1_text_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -490,10 +562,11 @@ module kvp_get_fanout #(
 
   always_ff @(posedge clk) begin
     p1_end      <= filter_end_go;
-    p1_key_slot <= key_filter[4:0];
+    p1_key_slot <= key_filter[KEY_W-1:0];
     p1_end_slot <= filter_end_slot;
     p1_first    <= (filter_row_index == 3'd0);
     p1_last     <= filter_row_last;
+    p1_text_slot <= text_head;
   end
 
   always_ff @(posedge clk) begin
@@ -507,10 +580,10 @@ module kvp_get_fanout #(
       item_conn          <= p1_end ? end_conn[p1_end_slot] : table_conn[p1_key_slot];
       item_seq           <= p1_end ? end_seq[p1_end_slot] : table_seq[p1_key_slot];
       item_error         <= end_error[p1_end_slot];
-      item_flags_text    <= table_flags[p1_key_slot];
-      item_flags_digits  <= table_fdigits[p1_key_slot];
-      item_length_text   <= table_ltext[p1_key_slot];
-      item_length_digits <= table_ldigits[p1_key_slot];
+      item_flags_text    <= text_flags[p1_text_slot];
+      item_flags_digits  <= text_fdigits[p1_text_slot];
+      item_length_text   <= text_length[p1_text_slot];
+      item_length_digits <= text_ldigits[p1_text_slot];
       item_length        <= table_length[p1_key_slot];
     end
   end
@@ -520,30 +593,27 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Every count is reserved when the chunk is accepted and released a cycle
   // late, so the registered ready never admits a chunk without room.
-  logic [8:0] store_reserved;
-  logic [4:0] lookup_credits;
-  logic [5:0] pending;
-  logic [5:0] key_accepted;
-  logic [4:0] end_accepted;
-  logic       accept_key;
-  logic       accept_last;
-  logic       accept_end;
-  logic [8:0] store_reserved_next;
-  logic [4:0] lookup_credits_next;
-  logic [5:0] pending_next;
-  logic [5:0] key_accepted_next;
-  logic [4:0] end_accepted_next;
-  logic [5:0] walk_span;
-  logic [5:0] filter_span;
-  logic [4:0] end_span;
+  logic [8:0]     store_reserved;
+  logic [4:0]     lookup_credits;
+  logic [KEY_W:0] key_accepted;
+  logic [4:0]     end_accepted;
+  logic           accept_key;
+  logic           accept_last;
+  logic           accept_end;
+  logic [8:0]     store_reserved_next;
+  logic [4:0]     lookup_credits_next;
+  logic [KEY_W:0] key_accepted_next;
+  logic [4:0]     end_accepted_next;
+  logic [KEY_W:0] walk_span;
+  logic [KEY_W:0] filter_span;
+  logic [4:0]     end_span;
 
   assign accept_key          = get_xfer && get_is_key;
   assign accept_last         = accept_key && get_last;
   assign accept_end          = get_xfer && !get_is_key;
   assign store_reserved_next = store_reserved + 9'(accept_key);
   assign lookup_credits_next = lookup_credits - 5'(accept_key);
-  assign pending_next        = pending + 6'(accept_last);
-  assign key_accepted_next   = key_accepted + 6'(accept_last);
+  assign key_accepted_next   = key_accepted + (KEY_W+1)'(accept_last);
   assign end_accepted_next   = end_accepted + 5'(accept_end);
   assign walk_span           = key_accepted_next - key_walk;
   assign filter_span         = key_accepted_next - key_filter;
@@ -553,19 +623,17 @@ module kvp_get_fanout #(
     if (!rst_n) begin
       store_reserved <= '0;
       lookup_credits <= 5'(LOOKUP_CREDITS);
-      pending        <= '0;
       key_accepted   <= '0;
       end_accepted   <= '0;
       get_ready      <= 1'b0;
     end else begin
       store_reserved <= store_reserved_next - store_free;
       lookup_credits <= lookup_credits_next + 5'(chunk_credit);
-      pending        <= pending_next - 6'(rsp_valid);
       key_accepted   <= key_accepted_next;
       end_accepted   <= end_accepted_next;
       get_ready      <= (store_reserved_next < 9'd256) && (lookup_credits_next != 5'd0) &&
-                        (pending_next < 6'(PENDING_ENTRIES)) && (walk_span < 6'(KEYS)) &&
-                        (filter_span < 6'(KEYS)) && (end_span < 5'(ENDS));
+                        (walk_span < (KEY_W+1)'(KEYS)) && (filter_span < (KEY_W+1)'(KEYS)) &&
+                        (end_span < 5'(ENDS));
     end
   end
 
@@ -580,6 +648,8 @@ module kvp_get_fanout #(
     $signed(16'(keys_emitted - keys_done)) >= 0);
   response_expected : assert property (@(posedge clk) disable iff (!rst_n)
     rsp_valid |-> (key_response != key_write));
+  text_room : assert property (@(posedge clk) disable iff (!rst_n)
+    convert_valid[STAGES] |-> (text_count != 4'(TEXTS)));
   completion_expected : assert property (@(posedge clk) disable iff (!rst_n)
     value_done |-> (done_count != 3'(FEED_AHEAD)));
 

@@ -2,7 +2,8 @@
 // kvp_lookup_port.sv  Lookup request queue and response register
 // ----------------------------------------------------------------------------
 module kvp_lookup_port #(
-  parameter int QUEUE_ROWS = 10
+  parameter int QUEUE_ROWS      = 10,
+  parameter int PENDING_ENTRIES = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,15 +46,22 @@ module kvp_lookup_port #(
   logic [INDEX_W-1:0] read_index;
   logic [COUNT_W-1:0] queue_count;
 
-  logic out_load;
-  logic from_queue;
-  logic bypass;
-  logic push;
+  logic       out_free;
+  logic       out_load;
+  logic       from_queue;
+  logic       bypass;
+  logic       push;
+  logic [5:0] pending;
+  logic [5:0] pending_next;
 
-  assign out_load   = !lookup_req_valid || lookup_req_ready;
-  assign from_queue = out_load && (queue_count != '0);
-  assign bypass     = out_load && (queue_count == '0) && chunk_valid;
-  assign push       = chunk_valid && !bypass;
+  // Keys awaiting a response are counted from their last beat leaving to
+  // their registered response. No beat is loaded while all entries are in use.
+  assign pending_next = pending + 6'(lookup_req_valid && lookup_req_ready && lookup_req_last) - 6'(rsp_valid);
+  assign out_free     = !lookup_req_valid || lookup_req_ready;
+  assign out_load     = out_free && (pending_next < 6'(PENDING_ENTRIES));
+  assign from_queue   = out_load && (queue_count != '0);
+  assign bypass       = out_load && (queue_count == '0) && chunk_valid;
+  assign push         = chunk_valid && !bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,10 +94,12 @@ module kvp_lookup_port #(
     if (!rst_n) begin
       lookup_req_valid <= 1'b0;
       chunk_credit     <= 1'b0;
+      pending          <= '0;
     end else begin
-      if (out_load) begin
+      if (out_free) begin
         lookup_req_valid <= from_queue || bypass;
       end
+      pending <= pending_next;
       chunk_credit <= lookup_req_valid && lookup_req_ready;
     end
   end
@@ -122,5 +132,13 @@ module kvp_lookup_port #(
     rsp_flags  <= lookup_rsp_flags;
     rsp_length <= lookup_rsp_length;
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> ((queue_count != COUNT_W'(QUEUE_ROWS)) || from_queue));
+  pending_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    pending <= 6'(PENDING_ENTRIES));
 
 endmodule

@@ -98,12 +98,12 @@ module kvp_reply_path #(
   // Fan-out
   // ---------------------------------------------------------------------------
   kvp_get_fanout #(
-    .PENDING_ENTRIES (PENDING_ENTRIES),
-    .LOOKUP_CREDITS  (QUEUE_ROWS + 1),
-    .ITEM_CREDITS    (ITEM_DEPTH)
+    .LOOKUP_CREDITS (QUEUE_ROWS),
+    .ITEM_CREDITS   (ITEM_DEPTH)
   ) u_get_fanout (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .get_valid          (get_valid),
     .get_ready          (get_ready),
     .get_kind           (get_kind),
@@ -150,7 +150,8 @@ module kvp_reply_path #(
   // Lookup port
   // ---------------------------------------------------------------------------
   kvp_lookup_port #(
-    .QUEUE_ROWS (QUEUE_ROWS)
+    .QUEUE_ROWS      (QUEUE_ROWS),
+    .PENDING_ENTRIES (PENDING_ENTRIES)
   ) u_lookup_port (
     .clk               (clk),
     .rst_n             (rst_n),

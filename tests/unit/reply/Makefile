@@ -12,7 +12,8 @@ RTL := $(ROOT)/rtl/slice/kvp_lookup_port.sv \
        $(ROOT)/rtl/slice/kvp_reply_path.sv
 
 # wrappers from rtl/common once they exist, the local models until then
-SRAM := $(firstword $(wildcard $(ROOT)/rtl/common/kvp_sram_256x128.sv) stubs/kvp_sram_256x128.sv)
+SRAM := $(firstword $(wildcard $(ROOT)/rtl/common/kvp_sram_256x128.sv) stubs/kvp_sram_256x128.sv) \
+        $(firstword $(wildcard $(ROOT)/rtl/common/kvp_clock_gate.sv) stubs/kvp_clock_gate.sv)
 
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 

@@ -22,7 +22,9 @@ for seed in 1 2 3 4 5 6 7 8; do
   run "random seed $seed" +mode=0 +seed=$seed +lines=300
 done
 run "random, short lookup loop" +mode=0 +seed=11 +lines=300 +lookup_latency=3 +value_latency=0
-run "workload" +mode=1 +seed=21 +lines=600
+run "workload at line rate" +mode=1 +seed=21 +lines=600
+run "workload, saturated input" +mode=1 +seed=22 +lines=600 +saturate
+run "workload, short lookup loop" +mode=1 +seed=23 +lines=600 +saturate +lookup_latency=10
 run "idle latency" +mode=2 +seed=31 +lines=40
 
 exit $failed

@@ -24,6 +24,7 @@ module tb_reply_path;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 400000;
     big_values = $test$plusargs("big");
     trace      = $test$plusargs("trace");
+    saturate   = $test$plusargs("saturate");
   end
 
   // xorshift generator
@@ -330,6 +331,8 @@ module tb_reply_path;
   longint last_key_cycle;
   int     window_keys;
   longint window_start;
+  int     line_budget;
+  bit     saturate;
 
   task automatic fail(input string message);
     errors++;
@@ -378,6 +381,8 @@ module tb_reply_path;
   always @(posedge clk) begin
     cycle++;
     if (cycle == 5) rst_n <= 1'b1;
+    if (saturate) line_budget = 64;
+    else if (line_budget < 48) line_budget += 16;
     if (rst_n) begin
       if (trace && get_valid && get_ready)
         $display("%0d get kind %0d bytes %0d last %0d data %h", cycle, get_kind, get_bytes, get_last, get_data);
@@ -401,6 +406,16 @@ module tb_reply_path;
         offer = (item_next < item_kind.size());
         if (mode == 0) offer &= (range(0, 3) != 0);
         if (mode == 2) offer &= (cycle % 90 == 0) || (item_kind[item_next] != 0);
+        // workload line rate: 16 bytes a cycle, a key padded to 32 bytes,
+        // "get " and the line end charged to the end item
+        if (mode == 1 && offer) begin
+          int cost;
+          if (item_kind[item_next] != 0) cost = 6;
+          else if (16 * (item_chunk[item_next] + 1) >= key_length[item_key[item_next]]) cost = 32;
+          else cost = 16;
+          offer = (line_budget >= cost);
+          if (offer) line_budget -= cost;
+        end
         if (offer) begin
           int key;
           int chunk;
@@ -451,7 +466,7 @@ module tb_reply_path;
           if (lookup_req_last != (request_chunk == chunks - 1)) fail("lookup last flag");
           if (lookup_req_last) begin
             int latency;
-            latency = int'(cycle) - last_chunk_cycle[request_key] - 1;
+            latency = int'(cycle) - last_chunk_cycle[request_key];
             if (latency > latency_worst) latency_worst = latency;
             if (mode == 2 && latency > 2) fail($sformatf("key %0d left %0d cycles after its last chunk", request_key, latency));
             response_due.push_back(int'(cycle) + lookup_latency);
