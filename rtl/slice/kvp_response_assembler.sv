@@ -406,7 +406,9 @@ module kvp_response_assembler #(
   // Merge funnel
   // ---------------------------------------------------------------------------
   // Four 16-byte words, each holding one reply. A piece of another reply
-  // starts on the next word boundary.
+  // starts on the next word boundary. The open reply is known by its
+  // connection alone, because a connection's next reply always follows the
+  // end line that closed the last one.
   logic [511:0] funnel_data;
   logic [4:0]   word_fill  [4];
   logic [5:0]   word_conn  [4];
@@ -416,7 +418,6 @@ module kvp_response_assembler #(
   logic [6:0]   funnel_count;
   logic         open_valid;
   logic [5:0]   open_conn;
-  logic [15:0]  open_seq;
   logic         out_space;
 
   logic         word_out;
@@ -430,7 +431,7 @@ module kvp_response_assembler #(
   assign word_out      = out_space && (word_fill[0] != 5'd0) && ((funnel_count >= 7'd16) || word_last[0]);
   assign shifted_data  = word_out ? {128'd0, funnel_data[511:128]} : funnel_data;
   assign shifted_count = !word_out ? funnel_count : (funnel_count > 7'd16) ? funnel_count - 7'd16 : 7'd0;
-  assign same_reply    = open_valid && (open_conn == piece_conn) && (open_seq == piece_seq);
+  assign same_reply    = open_valid && (open_conn == piece_conn);
   assign place         = (same_reply || (shifted_count[3:0] == 4'd0)) ? shifted_count
                                                                       : {shifted_count[6:4] + 3'd1, 4'd0};
   assign place_end     = place + 7'(piece_bytes);
@@ -492,7 +493,6 @@ module kvp_response_assembler #(
       if (funnel_accept) begin
         open_valid <= !piece_last;
         open_conn  <= piece_conn;
-        open_seq   <= piece_seq;
       end
     end
   end

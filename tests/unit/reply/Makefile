@@ -17,7 +17,7 @@ SRAM := $(firstword $(wildcard $(ROOT)/rtl/common/kvp_sram_256x128.sv) stubs/kvp
 
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all lint test clean
+.PHONY: all lint test mutants clean
 
 all: lint test
 
@@ -31,6 +31,10 @@ $(BUILD)/reply/Vtb_reply_path: tb_reply_path.sv $(RTL) $(SRAM)
 # random traffic on several seeds, the workload rate and the idle latency
 test: $(BUILD)/reply/Vtb_reply_path
 	./run_tests.sh $(BUILD)/reply/Vtb_reply_path
+
+# seeded faults that the testbench must catch
+mutants:
+	./run_mutants.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -26,5 +26,8 @@ run "workload at line rate" +mode=1 +seed=21 +lines=600
 run "workload, saturated input" +mode=1 +seed=22 +lines=600 +saturate
 run "workload, short lookup loop" +mode=1 +seed=23 +lines=600 +saturate +lookup_latency=10
 run "idle latency" +mode=2 +seed=31 +lines=40
+run "reset in mid-traffic" +mode=0 +seed=41 +lines=300 +reset_at=2500
+run "reset with lookups queued" +mode=1 +seed=42 +lines=300 +saturate +reset_at=1500
+run "values up to one megabyte" +mode=0 +seed=44 +lines=40 +big +max_cycles=4000000
 
 exit $failed

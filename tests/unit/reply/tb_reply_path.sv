@@ -13,6 +13,7 @@ module tb_reply_path;
   int          value_latency;
   int          max_cycles;
   bit          big_values;
+  int          reset_at;
   bit          trace;
 
   initial begin
@@ -23,6 +24,7 @@ module tb_reply_path;
     if (!$value$plusargs("value_latency=%d", value_latency)) value_latency = 8;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 400000;
     big_values = $test$plusargs("big");
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     trace      = $test$plusargs("trace");
     saturate   = $test$plusargs("saturate");
   end
@@ -339,19 +341,66 @@ module tb_reply_path;
     if (errors < 20) $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
-  initial begin
-    errors         = 0;
-    rng_state      = seed * 2654435761 + 12345;
-    if (rng_state == 0) rng_state = 1;
-    void'(rnd());
+  task automatic prepare();
     build_stream();
     foreach (reply_start[r]) begin
       reply_position.push_back(0);
       reply_finished.push_back(0);
     end
     foreach (key_start[k]) key_complete.push_back(0);
-    $display("stream: %0d items, %0d keys, %0d replies, %0d reply bytes",
-             item_kind.size(), key_start.size(), reply_start.size(), expect_pool.size());
+    begin
+      int longest;
+      longest = 0;
+      foreach (key_value[k]) if (key_hit[k] && key_value[k] > longest) longest = key_value[k];
+      $display("stream: %0d items, %0d keys, %0d replies, %0d reply bytes, longest value %0d",
+               item_kind.size(), key_start.size(), reply_start.size(), expect_pool.size(), longest);
+    end
+  endtask
+
+  // a core reset drops every get in flight, with the lookups and values
+  function automatic void clear_state();
+    item_kind.delete();
+    item_key.delete();
+    item_chunk.delete();
+    item_conn.delete();
+    item_seq.delete();
+    key_start.delete();
+    key_length.delete();
+    key_pool.delete();
+    key_hit.delete();
+    key_flags.delete();
+    key_value.delete();
+    key_error.delete();
+    reply_start.delete();
+    reply_length.delete();
+    reply_error.delete();
+    expect_pool.delete();
+    reply_of.delete();
+    order_key.delete();
+    last_chunk_cycle.delete();
+    response_due.delete();
+    value_key.delete();
+    value_order.delete();
+    value_due.delete();
+    key_complete.delete();
+    reply_position.delete();
+    reply_finished.delete();
+    item_next      = 0;
+    keys_sent      = 0;
+    request_key    = 0;
+    request_chunk  = 0;
+    response_next  = 0;
+    value_beat     = 0;
+    completed_keys = 0;
+    replies_done   = 0;
+  endfunction
+
+  initial begin
+    errors         = 0;
+    rng_state      = seed * 2654435761 + 12345;
+    if (rng_state == 0) rng_state = 1;
+    void'(rnd());
+    prepare();
   end
 
   // ---------------------------------------------------------------------------
@@ -376,6 +425,51 @@ module tb_reply_path;
     replies_done     = 0;
     latency_worst    = 0;
     window_keys      = 0;
+  end
+
+  // reset in mid-traffic, then a new stream from the first cycle after it
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst_n) begin
+      if (get_ready || lookup_req_valid || rep_valid || val_ready)
+        fail("a port is open during reset");
+    end
+    reset_seen = !rst_n;
+    if (reset_at != 0 && cycle == longint'(reset_at)) begin
+      rst_n            <= 1'b0;
+      lookup_rsp_valid <= 1'b0;
+      val_valid        <= 1'b0;
+      $display("reset at cycle %0d with %0d of %0d replies done", cycle, replies_done, reply_start.size());
+    end
+    if (reset_at != 0 && cycle == longint'(reset_at) + 4) begin
+      rst_n            <= 1'b1;
+      keys_emitted     <= '0;
+      lookup_rsp_valid <= 1'b0;
+      val_valid        <= 1'b0;
+      clear_state();
+      prepare();
+      get_valid    <= 1'b1;
+      get_kind     <= 2'(item_kind[0]);
+      get_conn     <= 6'(item_conn[0]);
+      get_seq      <= 16'(item_seq[0]);
+      if (item_kind[0] == 0) begin
+        logic [127:0] data;
+        int           key;
+        key  = item_key[0];
+        data = '0;
+        for (int b = 0; b < 16; b++) begin
+          if (b < key_length[key]) data[8*b +: 8] = key_pool[key_start[key] + b];
+        end
+        get_data  <= data;
+        get_bytes <= 5'(key_length[key] > 16 ? 16 : key_length[key]);
+        get_last  <= (key_length[key] <= 16);
+      end else begin
+        get_data  <= '0;
+        get_bytes <= 5'd1;
+        get_last  <= 1'b1;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -470,6 +564,7 @@ module tb_reply_path;
             if (latency > latency_worst) latency_worst = latency;
             if (mode == 2 && latency > 2) fail($sformatf("key %0d left %0d cycles after its last chunk", request_key, latency));
             response_due.push_back(int'(cycle) + lookup_latency);
+            if (response_due.size() > 28) fail($sformatf("%0d lookups awaiting a response", response_due.size()));
             request_key++;
             request_chunk = 0;
           end else begin
@@ -585,7 +680,7 @@ module tb_reply_path;
         repeat (20) @(posedge clk);
         if (int'(keys_done) != (key_start.size() % 65536))
           fail($sformatf("keys_done %0d at the end, expected %0d", keys_done, key_start.size()));
-        if (mode == 1) begin
+        if (mode == 1 && reset_at == 0) begin
           $display("FIGURE keys_per_cycle %0.3f (%0d keys in %0d cycles after the first 200)",
                    real'(window_keys) / real'(last_key_cycle - window_start), window_keys,
                    last_key_cycle - window_start);
