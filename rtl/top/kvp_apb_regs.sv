@@ -61,6 +61,8 @@ module kvp_apb_regs
   logic [SLICE_W-1:0]   request_slice;
   logic [CONN_W-1:0]    request_conn;
   logic [SEQ_W-1:0]     request_seq;
+  logic                 request_drop;
+  logic                 core_rst_last_n;
   logic                 ack_sync;
   logic                 ack_tag_sync;
   logic                 ack_lifted_sync;
@@ -156,6 +158,18 @@ module kvp_apb_regs
     end
   end
 
+  // A core reset that starts between the write and the rising request can end
+  // before the core side sees the request. The request then carries a mark so
+  // that the core side drops it. Later resets meet the raised request.
+  always_ff @(posedge pclk) begin
+    core_rst_last_n <= core_rst_pclk_n;
+    if (apb_rst_n & start_clear) begin
+      request_drop <= 1'b0;
+    end else if (busy & ~request & ~core_rst_pclk_n & core_rst_last_n) begin
+      request_drop <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Core side
   // ==========================================================================
@@ -233,7 +247,12 @@ module kvp_apb_regs
           end
         end
         CLEAR_IDLE: begin
-          if (request_sync) begin
+          if (request_sync & request_drop) begin
+            ack_tag     <= request_tag_sync;
+            ack_lifted  <= 1'b0;
+            ack_dropped <= 1'b1;
+            state       <= CLEAR_RAISE;
+          end else if (request_sync) begin
             ack_tag <= request_tag_sync;
             state   <= CLEAR_SEND;
           end
