@@ -25,7 +25,7 @@ SIM_FLAGS := --binary --timing -j $(THREADS) --timescale 1ps/1ps -Wno-fatal --as
 
 TESTS     := tb_fence_clear tb_ports
 
-.PHONY: all lint test $(TESTS)
+.PHONY: all lint test mutants $(TESTS)
 
 all: lint test
 
@@ -39,3 +39,6 @@ $(TESTS):
 	  --Mdir $(BUILD)/$@ -o $@ > $(BUILD)/$@.build.log 2>&1 || (cat $(BUILD)/$@.build.log; exit 1)
 	$(BUILD)/$@/$@ | tee $(BUILD)/$@.log
 	grep -q "$@: PASS" $(BUILD)/$@.log
+
+mutants:
+	./mutate.sh

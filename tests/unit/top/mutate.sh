@@ -1,0 +1,86 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# mutate.sh  Faulty top units that the unit testbenches must reject
+# ----------------------------------------------------------------------------
+# Each mutant edits a copy of one unit in the build folder and runs one
+# testbench on it. The script fails if any mutant passes.
+set -u
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+WORK=$ROOT/build/unit-top/mutants
+mkdir -p "$WORK"
+STUBS=$ROOT/tests/unit/top/stubs
+if [ -f "$ROOT/rtl/common/kvp_sync.sv" ]; then
+  SYNC="$ROOT/rtl/common/kvp_sync.sv $ROOT/rtl/common/kvp_reset_sync.sv"
+else
+  SYNC="$STUBS/kvp_sync.sv $STUBS/kvp_reset_sync.sv"
+fi
+
+# run_mutant NAME UNIT TESTBENCH SED-SCRIPT
+run_mutant() {
+  name=$1
+  unit=$2
+  bench=$3
+  script=$4
+  mkdir -p "$WORK/$name/rtl"
+  for file in "$ROOT"/rtl/top/*.sv; do
+    cp "$file" "$WORK/$name/rtl/"
+  done
+  sed "$script" "$ROOT/rtl/top/$unit.sv" > "$WORK/$name/rtl/$unit.sv"
+  if cmp -s "$WORK/$name/rtl/$unit.sv" "$ROOT/rtl/top/$unit.sv"; then
+    echo "mutant $name: edit did not apply"
+    return 1
+  fi
+  verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal --assert \
+    "$ROOT/rtl/common/kvp_pkg.sv" $SYNC "$WORK/$name"/rtl/*.sv \
+    "$ROOT/tests/unit/top/$bench.sv" --top-module "$bench" \
+    --Mdir "$WORK/$name/obj" -o sim > "$WORK/$name.build.log" 2>&1 || { echo "mutant $name: build failed"; return 1; }
+  "$WORK/$name/obj/sim" > "$WORK/$name.log" 2>&1
+  if grep -q "$bench: PASS" "$WORK/$name.log"; then
+    echo "mutant $name: SURVIVED"
+    return 1
+  fi
+  echo "mutant $name: killed: $(grep -m1 '%Error' "$WORK/$name.log" | cut -c1-110)"
+  return 0
+}
+
+status=0
+
+# fence clear crossing
+run_mutant tag_reset kvp_apb_regs tb_fence_clear \
+  's/if (!core_rst_pclk_n) begin/if (1) begin/' || status=1
+run_mutant no_drain kvp_apb_regs tb_fence_clear \
+  '/CLEAR_DRAIN: begin/,/end else begin/ s/if (request_sync) begin/if (1'"'"'b0) begin/' || status=1
+run_mutant no_drop_mark kvp_apb_regs tb_fence_clear \
+  's/if (request_sync \& request_drop) begin/if (1'"'"'b0) begin/' || status=1
+run_mutant no_tag_check kvp_apb_regs tb_fence_clear \
+  's/assign ack_match = request \& ack_sync \& (ack_tag_sync == request_tag);/assign ack_match = request \& ack_sync;/' || status=1
+run_mutant busy_ignored kvp_apb_regs tb_fence_clear \
+  's/write_clear_q   <= setup \& pwrite \& hit_clear \& ~busy;/write_clear_q   <= setup \& pwrite \& hit_clear;/' || status=1
+run_mutant gated_setup kvp_apb_regs tb_fence_clear \
+  's/write_clear_q   <= setup/write_clear_q   <= apb_rst_n \& setup/' || status=1
+
+# ports
+run_mutant keep_count kvp_ingress_port tb_ports \
+  's/keep_count\[j\] = keep_count\[j\] | pin_keep\[k \* (1 << j) - 1\];/keep_count[j] = keep_count[j];/' || status=1
+run_mutant credit_in_reset kvp_ingress_port tb_ports \
+  's/credit <= .0;/credit <= slice_credit;/' || status=1
+run_mutant egress_row kvp_egress_port tb_ports \
+  's/lane_last, ROW, lane_hops/lane_last, 1'"'"'b0, lane_hops/' || status=1
+run_mutant egress_keep kvp_egress_port tb_ports \
+  's/lane_bytes > LANE_COUNT_W/lane_bytes >= LANE_COUNT_W/' || status=1
+run_mutant value_error kvp_value_port tb_ports \
+  's/|rresp/rresp[0]/' || status=1
+run_mutant punt_fixed_priority kvp_punt_merge tb_ports \
+  's/prefer <= ~grant;/prefer <= 1'"'"'b0;/' || status=1
+run_mutant punt_upper_keep kvp_punt_merge tb_ports \
+  's/grant_bytes > PUNT_COUNT_W/grant_bytes >= PUNT_COUNT_W/' || status=1
+run_mutant skid_lost kvp_skid_buffer tb_ports \
+  's/skid_valid <= skid_valid | take;/skid_valid <= skid_valid;/' || status=1
+run_mutant skid_ready_in_reset kvp_skid_buffer tb_ports \
+  's/in_ready   <= 1.b0;/in_ready   <= 1'"'"'b1;/' || status=1
+run_mutant skid_stale kvp_skid_buffer tb_ports \
+  's/out_data <= skid_valid ? skid_data : in_data;/out_data <= in_data;/' || status=1
+run_mutant lookup_reset kvp_lookup_regs tb_ports \
+  's/slice_rsp_valid <= 1.b0;/slice_rsp_valid <= rsp_valid;/' || status=1
+
+exit $status
