@@ -6,36 +6,41 @@ BUILD     := $(ROOT)/build/unit-top
 VERILATOR ?= verilator
 THREADS   ?= 2
 
-# kvp_slice and the synchronizers come from tests/unit/top/stubs until the
-# real ones are on this branch
-SLICE     ?= $(wildcard $(ROOT)/rtl/slice/kvp_slice.sv)
-ifeq ($(SLICE),)
-SLICE_SRC := $(ROOT)/tests/unit/top/stubs/kvp_slice.sv
+# synchronizers from rtl/common once they are on this branch
+ifneq ($(wildcard $(ROOT)/rtl/common/kvp_sync.sv),)
+SYNC      := $(ROOT)/rtl/common/kvp_sync.sv $(ROOT)/rtl/common/kvp_reset_sync.sv
 else
-SLICE_SRC := $(wildcard $(ROOT)/rtl/slice/*.sv) $(wildcard $(ROOT)/rtl/models/*.sv)
+SYNC      := $(ROOT)/tests/unit/top/stubs/kvp_sync.sv $(ROOT)/tests/unit/top/stubs/kvp_reset_sync.sv
 endif
-COMMON    := $(ROOT)/rtl/common/kvp_pkg.sv
-COMMON    += $(if $(wildcard $(ROOT)/rtl/common/kvp_sync.sv), \
-               $(filter-out %/kvp_pkg.sv,$(wildcard $(ROOT)/rtl/common/*.sv)), \
-               $(ROOT)/tests/unit/top/stubs/kvp_sync.sv $(ROOT)/tests/unit/top/stubs/kvp_reset_sync.sv)
+PKG       := $(ROOT)/rtl/common/kvp_pkg.sv
 TOP_SRC   := $(wildcard $(ROOT)/rtl/top/*.sv)
 WAIVERS   := $(ROOT)/rtl/top/ballast_kvp.vlt
 
+# the whole design once kvp_slice is on this branch, else the port-only slice
+ifneq ($(wildcard $(ROOT)/rtl/slice/kvp_slice.sv),)
+LINT_SRC  := $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/models/*.sv) $(wildcard $(ROOT)/rtl/slice/*.sv)
+else
+LINT_SRC  := $(PKG) $(SYNC) $(ROOT)/tests/unit/top/stubs/kvp_slice.sv
+endif
+
 SIM_FLAGS := --binary --timing -j $(THREADS) --timescale 1ps/1ps -Wno-fatal --assert
 
-TESTS     := tb_fence_clear tb_ports
+TESTS     := tb_fence_clear tb_ports tb_wiring
+
+EXTRA_tb_wiring := $(ROOT)/tests/unit/top/stubs/wiring/kvp_slice.sv
 
 .PHONY: all lint test mutants $(TESTS)
 
 all: lint test
 
 lint:
-	$(VERILATOR) --lint-only -Wall $(WAIVERS) $(COMMON) $(SLICE_SRC) $(TOP_SRC) --top-module ballast_kvp
+	$(VERILATOR) --lint-only -Wall $(WAIVERS) $(LINT_SRC) $(TOP_SRC) --top-module ballast_kvp
 
 test: $(TESTS)
 
 $(TESTS):
-	$(VERILATOR) $(SIM_FLAGS) $(COMMON) $(TOP_SRC) $@.sv --top-module $@ \
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(SIM_FLAGS) $(PKG) $(SYNC) $(EXTRA_$@) $(TOP_SRC) $@.sv --top-module $@ \
 	  --Mdir $(BUILD)/$@ -o $@ > $(BUILD)/$@.build.log 2>&1 || (cat $(BUILD)/$@.build.log; exit 1)
 	$(BUILD)/$@/$@ | tee $(BUILD)/$@.log
 	grep -q "$@: PASS" $(BUILD)/$@.log

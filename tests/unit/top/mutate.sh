@@ -30,8 +30,12 @@ run_mutant() {
     echo "mutant $name: edit did not apply"
     return 1
   fi
+  extra=""
+  if [ "$bench" = tb_wiring ]; then
+    extra=$ROOT/tests/unit/top/stubs/wiring/kvp_slice.sv
+  fi
   verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal --assert \
-    "$ROOT/rtl/common/kvp_pkg.sv" $SYNC "$WORK/$name"/rtl/*.sv \
+    "$ROOT/rtl/common/kvp_pkg.sv" $SYNC $extra "$WORK/$name"/rtl/*.sv \
     "$ROOT/tests/unit/top/$bench.sv" --top-module "$bench" \
     --Mdir "$WORK/$name/obj" -o sim > "$WORK/$name.build.log" 2>&1 || { echo "mutant $name: build failed"; return 1; }
   "$WORK/$name/obj/sim" > "$WORK/$name.log" 2>&1
@@ -82,5 +86,17 @@ run_mutant skid_stale kvp_skid_buffer tb_ports \
   's/out_data <= skid_valid ? skid_data : in_data;/out_data <= in_data;/' || status=1
 run_mutant lookup_reset kvp_lookup_regs tb_ports \
   's/slice_rsp_valid <= 1.b0;/slice_rsp_valid <= rsp_valid;/' || status=1
+
+# lane chaining and port mapping
+run_mutant punt_rows_swapped ballast_kvp tb_wiring \
+  "s/.lane_data  ('{pu_w_data\[0\], pu_w_data\[COLUMNS\]})/.lane_data  ('{pu_w_data[COLUMNS], pu_w_data[0]})/" || status=1
+run_mutant value_channel_crossed ballast_kvp tb_wiring \
+  's/assign val_w_valid\[s\] = port_val_valid\[1\];/assign val_w_valid[s] = port_val_valid[0];/' || status=1
+run_mutant egress_hops_lost ballast_kvp tb_wiring \
+  's/assign eg_e_hops\[s\]   = eg_w_hops\[s+1\];/assign eg_e_hops[s]   = 2'"'"'d0;/' || status=1
+run_mutant credit_rows_crossed ballast_kvp tb_wiring \
+  's/.slice_credit (slice_credit\[7:4\]),/.slice_credit (slice_credit[3:0]),/' || status=1
+run_mutant ingress_chain_skips ballast_kvp tb_wiring \
+  's/assign ing_w_hops\[s\]  = ing_e_hops\[s-1\];/assign ing_w_hops[s]  = 2'"'"'d0;/' || status=1
 
 exit $status
