@@ -6,28 +6,26 @@ BUILD     := $(ROOT)/build/unit-top
 VERILATOR ?= verilator
 THREADS   ?= 2
 
-# synchronizers from rtl/common once they are on this branch
-ifneq ($(wildcard $(ROOT)/rtl/common/kvp_sync.sv),)
 SYNC      := $(ROOT)/rtl/common/kvp_sync.sv $(ROOT)/rtl/common/kvp_reset_sync.sv
-else
-SYNC      := $(ROOT)/tests/unit/top/stubs/kvp_sync.sv $(ROOT)/tests/unit/top/stubs/kvp_reset_sync.sv
-endif
 PKG       := $(ROOT)/rtl/common/kvp_pkg.sv
 TOP_SRC   := $(wildcard $(ROOT)/rtl/top/*.sv)
-WAIVERS   := $(ROOT)/rtl/top/ballast_kvp.vlt
+WAIVERS   := $(ROOT)/rtl/top/ballast_kvp.vlt $(wildcard $(ROOT)/rtl/slice/*.vlt)
 
-# the whole design once kvp_slice is on this branch, else the port-only slice
-ifneq ($(wildcard $(ROOT)/rtl/slice/kvp_slice.sv),)
+# the slice's parser and reply path come from the lanes' stand-ins until
+# they are on this branch
 LINT_SRC  := $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/models/*.sv) $(wildcard $(ROOT)/rtl/slice/*.sv)
-else
-LINT_SRC  := $(PKG) $(SYNC) $(ROOT)/tests/unit/top/stubs/kvp_slice.sv
+ifeq ($(wildcard $(ROOT)/rtl/slice/kvp_parser.sv),)
+LINT_SRC  += $(ROOT)/tests/unit/lanes/stubs/kvp_parser.sv
+endif
+ifeq ($(wildcard $(ROOT)/rtl/slice/kvp_reply_path.sv),)
+LINT_SRC  += $(ROOT)/tests/unit/lanes/stubs/kvp_reply_path.sv
 endif
 
 SIM_FLAGS := --binary --timing -j $(THREADS) --timescale 1ps/1ps -Wno-fatal --assert
 
 TESTS     := tb_fence_clear tb_ports tb_wiring
 
-EXTRA_tb_wiring := $(ROOT)/tests/unit/top/stubs/wiring/kvp_slice.sv
+EXTRA_tb_wiring := $(ROOT)/tests/unit/top/wiring/kvp_slice.sv
 
 .PHONY: all lint test mutants $(TESTS)
 

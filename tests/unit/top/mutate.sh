@@ -8,12 +8,7 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 WORK=$ROOT/build/unit-top/mutants
 mkdir -p "$WORK"
-STUBS=$ROOT/tests/unit/top/stubs
-if [ -f "$ROOT/rtl/common/kvp_sync.sv" ]; then
-  SYNC="$ROOT/rtl/common/kvp_sync.sv $ROOT/rtl/common/kvp_reset_sync.sv"
-else
-  SYNC="$STUBS/kvp_sync.sv $STUBS/kvp_reset_sync.sv"
-fi
+SYNC="$ROOT/rtl/common/kvp_sync.sv $ROOT/rtl/common/kvp_reset_sync.sv"
 
 # run_mutant NAME UNIT TESTBENCH SED-SCRIPT
 run_mutant() {
@@ -32,7 +27,7 @@ run_mutant() {
   fi
   extra=""
   if [ "$bench" = tb_wiring ]; then
-    extra=$ROOT/tests/unit/top/stubs/wiring/kvp_slice.sv
+    extra=$ROOT/tests/unit/top/wiring/kvp_slice.sv
   fi
   verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal --assert \
     "$ROOT/rtl/common/kvp_pkg.sv" $SYNC $extra "$WORK/$name"/rtl/*.sv \
