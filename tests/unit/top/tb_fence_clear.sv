@@ -110,7 +110,7 @@ module tb_fence_clear;
   logic [5:0]  last_conn;
   logic [15:0] last_seq;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     fence_clear_done   <= '0;
     fence_clear_lifted <= '0;
     if (!fence_rst_n) begin

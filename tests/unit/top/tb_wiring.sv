@@ -183,6 +183,7 @@ module tb_wiring;
   int           sent_value [2] = '{0, 0};
   int           sent_response = 0;
   bit           traffic = 1'b0;
+  logic [7:0]   expected_target = '0;
 
   // ingress streams
   for (genvar row = 0; row < 2; row++) begin : g_ingress
@@ -317,11 +318,20 @@ module tb_wiring;
     end
   end
 
+  // no control output is unknown once the resets have been applied
+  always @(posedge clk) begin
+    if (rst_n && presetn) begin
+      if ($isunknown({ingress_tready[0], ingress_tready[1], ingress_credit, egress_tvalid[0], egress_tvalid[1],
+                      lookup_req_valid, value_rready[0], value_rready[1], punt_tvalid, apb_pready, apb_pslverr,
+                      apb_prdata, scan_out})) begin
+        fail("a control output is unknown after reset");
+      end
+    end
+  end
+
   // ==========================================================================
   // APB
   // ==========================================================================
-
-  logic [7:0] expected_target = '0;
 
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
