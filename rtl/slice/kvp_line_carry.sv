@@ -1,0 +1,508 @@
+// ----------------------------------------------------------------------------
+// kvp_line_carry.sv  Carried token rows and contiguous word stream
+// ----------------------------------------------------------------------------
+module kvp_line_carry (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // scanned words
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  input  logic [4:0]   in_bytes,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [5:0]   in_conn,
+  input  logic [15:0]  in_sep,
+  input  logic [15:0]  in_lf,
+  input  logic         in_accept,
+  output logic         word_ready,
+
+  // packet context
+  input  logic         ctx_valid,
+  output logic         ctx_ready,
+  input  logic [5:0]   ctx_conn,
+  input  logic [2:0]   ctx_mode,
+  input  logic [24:0]  ctx_payload,
+  input  logic [15:0]  ctx_seq,
+
+  // two-word window
+  output logic         w0_valid,
+  output logic [127:0] w0_data,
+  output logic [15:0]  w0_sep,
+  output logic [15:0]  w0_lf,
+  output logic [4:0]   w0_bytes,
+  output logic         w0_first,
+  output logic         w0_last,
+  output logic [5:0]   w0_conn,
+  output logic [2:0]   w0_mode,
+  output logic [24:0]  w0_payload,
+  output logic [15:0]  w0_seq,
+  output logic         w1_valid,
+  output logic [127:0] w1_data,
+  output logic [15:0]  w1_sep,
+  output logic [15:0]  w1_lf,
+  output logic [4:0]   w1_bytes,
+  output logic         w1_last,
+  input  logic [1:0]   window_pop,
+
+  // row writes
+  input  logic         row_write_valid,
+  input  logic [5:0]   row_write_conn,
+  input  logic [2:0]   row_write_index,
+  input  logic [127:0] row_write_data,
+
+  // row reads for long keys
+  input  logic         readback_request,
+  input  logic [5:0]   readback_conn,
+  input  logic [2:0]   readback_index,
+  output logic         readback_grant,
+  output logic         readback_valid,
+  output logic [127:0] readback_data,
+  input  logic         readback_take
+);
+
+  localparam logic [2:0] MODE_COMMAND = 3'd0;
+  localparam logic [2:0] MODE_KEYS    = 3'd1;
+  localparam logic [2:0] MODE_WALK    = 3'd4;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  sep;
+    logic [15:0]  lf;
+    logic [4:0]   bytes;
+    logic         first;
+    logic         last;
+    logic [5:0]   conn;
+  } word_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  sep;
+    logic [15:0]  lf;
+    logic [4:0]   bytes;
+    logic         first;
+    logic         last;
+    logic [5:0]   conn;
+    logic [2:0]   mode;
+    logic [24:0]  payload;
+    logic [15:0]  seq;
+  } entry_t;
+
+  // ---------------------------------------------------------------------------
+  // Input queue behind the scanner
+  // ---------------------------------------------------------------------------
+  // The scanner register never stalls, so word_ready is given only while the
+  // queue can take both the word in the scanner and one more.
+  word_t      scanned;
+  word_t      queue [2];
+  logic [1:0] queue_count;
+  logic [1:0] queue_count_next;
+  logic       head_valid;
+  word_t      head;
+  logic       head_pop;
+  logic       queue_push;
+  logic       queue_pop;
+
+  assign scanned    = '{in_data, in_sep, in_lf, in_bytes, in_first, in_last, in_conn};
+  assign head_valid = queue_count != 2'd0 || in_valid;
+  assign head       = queue_count != 2'd0 ? queue[0] : scanned;
+  assign queue_pop  = head_pop && queue_count != 2'd0;
+  assign queue_push = in_valid && !(queue_count == 2'd0 && head_pop);
+  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      word_ready  <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      word_ready  <= 3'(queue_count_next) + 3'(in_accept) <= 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+    end
+    if (queue_push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue[0] <= scanned;
+      end else begin
+        queue[1] <= scanned;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Carry memories and port arbitration
+  // ---------------------------------------------------------------------------
+  // Row r of a connection sits in macro r[0] at {connection, r[2:1]}. Writes
+  // win, then long-key reads, then the reads of carried rows.
+  typedef enum logic [1:0] {OWNER_NONE, OWNER_FEED, OWNER_READBACK} owner_t;
+
+  logic [1:0]   macro_ce;
+  logic [1:0]   macro_we;
+  logic [7:0]   macro_addr [2];
+  logic [127:0] macro_rdata [2];
+  owner_t       read_owner [2];
+  owner_t       read_owner_next [2];
+  logic [1:0]   feed_issue_ok;
+  logic         feed_wants_read;
+  logic [3:0]   issue_index;
+  logic [5:0]   feed_conn;
+  logic [1:0]   feed_row_valid;
+  logic [127:0] feed_row_data [2];
+  logic [127:0] readback_row [2];
+  logic         readback_macro;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      macro_ce[m]        = 1'b0;
+      macro_we[m]        = 1'b0;
+      macro_addr[m]      = {feed_conn, issue_index[2:1]};
+      read_owner_next[m] = OWNER_NONE;
+      feed_issue_ok[m]   = 1'b0;
+      if (row_write_valid && row_write_index[0] == 1'(m)) begin
+        macro_ce[m]   = 1'b1;
+        macro_we[m]   = 1'b1;
+        macro_addr[m] = {row_write_conn, row_write_index[2:1]};
+      end else if (readback_request && readback_index[0] == 1'(m)) begin
+        macro_ce[m]        = 1'b1;
+        macro_addr[m]      = {readback_conn, readback_index[2:1]};
+        read_owner_next[m] = OWNER_READBACK;
+      end else if (feed_wants_read && issue_index[0] == 1'(m) && !feed_row_valid[m]
+                   && read_owner[m] != OWNER_FEED) begin
+        macro_ce[m]        = 1'b1;
+        read_owner_next[m] = OWNER_FEED;
+        feed_issue_ok[m]   = 1'b1;
+      end
+    end
+    readback_grant = readback_request
+                  && !(row_write_valid && row_write_index[0] == readback_index[0]);
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    kvp_sram_256x128 u_carry (
+      .clk   (clk),
+      .ce    (macro_ce[m]),
+      .we    (macro_we[m]),
+      .addr  (macro_addr[m]),
+      .wdata (row_write_data),
+      .rdata (macro_rdata[m])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_owner[0] <= OWNER_NONE;
+      read_owner[1] <= OWNER_NONE;
+    end else begin
+      read_owner <= read_owner_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (read_owner[m] == OWNER_FEED) begin
+        feed_row_data[m] <= macro_rdata[m];
+      end
+      if (read_owner[m] == OWNER_READBACK) begin
+        readback_row[m] <= macro_rdata[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_valid <= 1'b0;
+      readback_macro <= 1'b0;
+    end else if (read_owner[0] == OWNER_READBACK || read_owner[1] == OWNER_READBACK) begin
+      readback_valid <= 1'b1;
+      readback_macro <= read_owner[1] == OWNER_READBACK;
+    end else if (readback_take) begin
+      readback_valid <= 1'b0;
+    end
+  end
+
+  assign readback_data = readback_row[readback_macro];
+
+  // ---------------------------------------------------------------------------
+  // Feed: carried rows, then the packet words
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {FEED_IDLE, FEED_ROWS, FEED_PASS} feed_state_t;
+
+  feed_state_t  feed_state;
+  logic [3:0]   rows_total;
+  logic [4:0]   last_row_bytes;
+  logic [3:0]   present_index;
+  logic [2:0]   feed_mode;
+  logic [24:0]  feed_payload;
+  logic [15:0]  feed_seq;
+  logic [7:0]   carry_length;
+  logic         feed_valid;
+  entry_t       feed_entry;
+  logic         packer_take;
+  logic         present_macro;
+
+  assign carry_length = (ctx_mode == MODE_COMMAND || ctx_mode == MODE_KEYS || ctx_mode == MODE_WALK)
+                      ? ctx_payload[7:0] : 8'd0;
+  assign feed_wants_read = feed_state == FEED_ROWS && issue_index < rows_total;
+  assign present_macro   = present_index[0];
+
+  // carried separators need their classes again
+  logic [15:0] row_sep;
+  logic [15:0] row_lf;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [7:0] row_byte;
+      row_byte      = feed_row_data[present_macro][8*lane +: 8];
+      row_lf[lane]  = row_byte == 8'h0a;
+      row_sep[lane] = row_byte == 8'h20 || row_byte == 8'h0d || row_byte == 8'h0a;
+    end
+  end
+
+  always_comb begin
+    feed_valid = 1'b0;
+    feed_entry = '{head.data, head.sep, head.lf, head.bytes, 1'b0, head.last, head.conn,
+                   ctx_mode, ctx_payload, ctx_seq};
+    ctx_ready  = 1'b0;
+    head_pop   = 1'b0;
+    case (feed_state)
+      FEED_IDLE: begin
+        if (head_valid && ctx_valid && carry_length == 8'd0) begin
+          feed_valid       = 1'b1;
+          feed_entry.first = 1'b1;
+          ctx_ready        = packer_take;
+          head_pop         = packer_take;
+        end else if (head_valid && ctx_valid) begin
+          ctx_ready = 1'b1;
+        end
+      end
+      FEED_ROWS: begin
+        feed_valid = feed_row_valid[present_macro];
+        feed_entry = '{feed_row_data[present_macro], row_sep, row_lf,
+                       (present_index == rows_total - 4'd1) ? last_row_bytes : 5'd16,
+                       present_index == 4'd0, 1'b0, feed_conn,
+                       feed_mode, feed_payload, feed_seq};
+      end
+      default: begin
+        feed_valid = head_valid;
+        head_pop   = packer_take;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feed_state     <= FEED_IDLE;
+      feed_row_valid <= 2'b00;
+      issue_index    <= 4'd0;
+      present_index  <= 4'd0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (read_owner[m] == OWNER_FEED) begin
+          feed_row_valid[m] <= 1'b1;
+        end
+      end
+      if (feed_issue_ok != 2'b00) begin
+        issue_index <= issue_index + 4'd1;
+      end
+      case (feed_state)
+        FEED_IDLE: begin
+          if (head_valid && ctx_valid && carry_length == 8'd0) begin
+            if (packer_take && !head.last) begin
+              feed_state <= FEED_PASS;
+            end
+          end else if (head_valid && ctx_valid) begin
+            feed_state    <= FEED_ROWS;
+            issue_index   <= 4'd0;
+            present_index <= 4'd0;
+          end
+        end
+        FEED_ROWS: begin
+          if (packer_take) begin
+            feed_row_valid[present_macro] <= 1'b0;
+            present_index                 <= present_index + 4'd1;
+            if (present_index == rows_total - 4'd1) begin
+              feed_state <= FEED_PASS;
+            end
+          end
+        end
+        default: begin
+          if (packer_take && head.last) begin
+            feed_state <= FEED_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_state == FEED_IDLE && ctx_valid && ctx_ready) begin
+      feed_conn      <= ctx_conn;
+      feed_mode      <= ctx_mode;
+      feed_payload   <= ctx_payload;
+      feed_seq       <= ctx_seq;
+      rows_total     <= 4'((9'(carry_length) + 9'd15) >> 4);
+      last_row_bytes <= 5'(4'(carry_length - 8'd1)) + 5'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Packer: joins partial words into full words
+  // ---------------------------------------------------------------------------
+  logic [1:0]   window_count;
+  logic         window_space;
+  logic [127:0] hold_data;
+  logic [15:0]  hold_sep;
+  logic [15:0]  hold_lf;
+  logic [3:0]   fill;
+  logic [5:0]   hold_conn;
+  logic         flush_pending;
+  logic         pending_first;
+  logic [2:0]   pending_mode;
+  logic [24:0]  pending_payload;
+  logic [15:0]  pending_seq;
+  logic [255:0] wide_data;
+  logic [31:0]  wide_sep;
+  logic [31:0]  wide_lf;
+  logic [15:0]  hold_mask;
+  logic [127:0] hold_byte_mask;
+  logic [5:0]   total;
+  logic         emit;
+  logic         push_valid;
+  entry_t       push_entry;
+
+  assign window_space = window_count != 2'd3;
+  assign packer_take  = feed_valid && window_space && !flush_pending;
+  assign total        = 6'(fill) + 6'(feed_entry.bytes);
+  assign emit         = total >= 6'd16 || feed_entry.last;
+
+  always_comb begin
+    wide_data = {128'd0, feed_entry.data} << (8 * fill);
+    wide_sep  = {16'd0, feed_entry.sep} << fill;
+    wide_lf   = {16'd0, feed_entry.lf} << fill;
+    hold_mask = ~(16'hffff << fill);
+    for (int lane = 0; lane < 16; lane++) begin
+      hold_byte_mask[8*lane +: 8] = {8{hold_mask[lane]}};
+    end
+  end
+
+  always_comb begin
+    push_valid = 1'b0;
+    push_entry = '{hold_data, hold_sep, hold_lf, 5'(fill), 1'b0, 1'b1, hold_conn,
+                   pending_mode, pending_payload, pending_seq};
+    if (flush_pending) begin
+      push_valid = window_space;
+    end else if (packer_take && emit) begin
+      push_valid         = 1'b1;
+      push_entry.data    = wide_data[127:0] | (hold_data & hold_byte_mask);
+      push_entry.sep     = wide_sep[15:0] | (hold_sep & hold_mask);
+      push_entry.lf      = wide_lf[15:0] | (hold_lf & hold_mask);
+      push_entry.bytes   = total >= 6'd16 ? 5'd16 : 5'(total);
+      push_entry.first   = pending_first || feed_entry.first;
+      push_entry.last    = feed_entry.last && total <= 6'd16;
+      push_entry.conn    = feed_entry.conn;
+      push_entry.mode    = feed_entry.first ? feed_entry.mode : pending_mode;
+      push_entry.payload = feed_entry.first ? feed_entry.payload : pending_payload;
+      push_entry.seq     = feed_entry.first ? feed_entry.seq : pending_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill          <= 4'd0;
+      flush_pending <= 1'b0;
+      pending_first <= 1'b0;
+    end else if (flush_pending) begin
+      if (window_space) begin
+        fill          <= 4'd0;
+        flush_pending <= 1'b0;
+      end
+    end else if (packer_take) begin
+      if (emit) begin
+        fill          <= total >= 6'd16 ? 4'(total - 6'd16) : 4'd0;
+        flush_pending <= feed_entry.last && total > 6'd16;
+        pending_first <= 1'b0;
+      end else begin
+        fill          <= 4'(total);
+        pending_first <= pending_first || feed_entry.first;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packer_take) begin
+      hold_conn <= feed_entry.conn;
+      if (emit) begin
+        hold_data <= wide_data[255:128];
+        hold_sep  <= wide_sep[31:16];
+        hold_lf   <= wide_lf[31:16];
+      end else begin
+        hold_data <= wide_data[127:0] | (hold_data & hold_byte_mask);
+        hold_sep  <= wide_sep[15:0] | (hold_sep & hold_mask);
+        hold_lf   <= wide_lf[15:0] | (hold_lf & hold_mask);
+      end
+      if (feed_entry.first) begin
+        pending_mode    <= feed_entry.mode;
+        pending_payload <= feed_entry.payload;
+        pending_seq     <= feed_entry.seq;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window queue
+  // ---------------------------------------------------------------------------
+  entry_t     window [3];
+  entry_t     window_next [3];
+  logic [1:0] kept;
+
+  always_comb begin
+    kept = window_count - window_pop;
+    for (int i = 0; i < 3; i++) begin
+      window_next[i] = window[i];
+      if (window_pop == 2'd1 && i < 2) begin
+        window_next[i] = window[i + 1];
+      end
+      if (window_pop == 2'd2 && i < 1) begin
+        window_next[i] = window[i + 2];
+      end
+      if (push_valid && 2'(i) == kept) begin
+        window_next[i] = push_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_count <= 2'd0;
+    end else begin
+      window_count <= kept + 2'(push_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window <= window_next;
+  end
+
+  assign w0_valid   = window_count != 2'd0;
+  assign w0_data    = window[0].data;
+  assign w0_sep     = window[0].sep;
+  assign w0_lf      = window[0].lf;
+  assign w0_bytes   = window[0].bytes;
+  assign w0_first   = window[0].first;
+  assign w0_last    = window[0].last;
+  assign w0_conn    = window[0].conn;
+  assign w0_mode    = window[0].mode;
+  assign w0_payload = window[0].payload;
+  assign w0_seq     = window[0].seq;
+  assign w1_valid   = window_count[1];
+  assign w1_data    = window[1].data;
+  assign w1_sep     = window[1].sep;
+  assign w1_lf      = window[1].lf;
+  assign w1_bytes   = window[1].bytes;
+  assign w1_last    = window[1].last;
+
+endmodule

@@ -1,0 +1,199 @@
+// ----------------------------------------------------------------------------
+// kvp_parse_context.sv  Per-connection parse state and sequence numbers
+// ----------------------------------------------------------------------------
+module kvp_parse_context (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // packet headers
+  input  logic        pkt_valid,
+  output logic        pkt_ready,
+  input  logic [5:0]  pkt_conn,
+  input  logic        pkt_open,
+
+  // prefetched context, one per packet in order
+  output logic        ctx_valid,
+  input  logic        ctx_ready,
+  output logic [5:0]  ctx_conn,
+  output logic [2:0]  ctx_mode,
+  output logic [24:0] ctx_payload,
+  output logic [15:0] ctx_seq,
+
+  // write-back at packet end
+  input  logic        wb_valid,
+  input  logic [5:0]  wb_conn,
+  input  logic [2:0]  wb_mode,
+  input  logic [24:0] wb_payload,
+  input  logic [15:0] wb_seq,
+
+  output logic        conn_open,
+  output logic [5:0]  conn_open_conn
+);
+
+  // ---------------------------------------------------------------------------
+  // Header slot
+  // ---------------------------------------------------------------------------
+  logic       header_valid;
+  logic [5:0] header_conn;
+  logic       header_open;
+  logic       issue;
+
+  assign pkt_ready = !header_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_valid <= 1'b0;
+    end else if (pkt_valid && pkt_ready) begin
+      header_valid <= 1'b1;
+    end else if (issue) begin
+      header_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pkt_valid && pkt_ready) begin
+      header_conn <= pkt_conn;
+      header_open <= pkt_open;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Connection flags
+  // ---------------------------------------------------------------------------
+  // A connection stays busy from its context read to its write-back, so the
+  // next packet of the same connection reads the state after it was written.
+  logic [63:0] state_valid;
+  logic [63:0] busy;
+  logic [15:0] sequence_number [64];
+
+  // ---------------------------------------------------------------------------
+  // Context read pipeline
+  // ---------------------------------------------------------------------------
+  logic        stage1_valid;
+  logic [5:0]  stage1_conn;
+  logic        stage1_use_sram;
+  logic [15:0] stage1_seq;
+  logic        stage2_valid;
+  logic [5:0]  stage2_conn;
+  logic        stage2_use_sram;
+  logic [15:0] stage2_seq;
+  logic [27:0] stage2_state;
+  logic [27:0] sram_rdata;
+  logic [1:0]  queue_count;
+  logic        push;
+  logic        pop;
+  logic [2:0]  queued_or_pending;
+
+  assign queued_or_pending = 3'(queue_count) + 3'(stage1_valid) + 3'(stage2_valid);
+  assign issue = header_valid && !busy[header_conn] && !wb_valid && queued_or_pending < 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      stage1_conn     <= header_conn;
+      stage1_use_sram <= !header_open && state_valid[header_conn];
+      stage1_seq      <= (header_open || !state_valid[header_conn]) ? 16'd0 : sequence_number[header_conn];
+    end
+    if (stage1_valid) begin
+      stage2_conn     <= stage1_conn;
+      stage2_use_sram <= stage1_use_sram;
+      stage2_seq      <= stage1_seq;
+      stage2_state    <= sram_rdata;
+    end
+  end
+
+  kvp_sram_64x28 u_state (
+    .clk   (clk),
+    .ce    (wb_valid || issue),
+    .we    (wb_valid),
+    .addr  (wb_valid ? wb_conn : header_conn),
+    .wdata ({wb_mode, wb_payload}),
+    .rdata (sram_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Flags and sequence numbers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_valid <= '0;
+      busy        <= '0;
+    end else begin
+      if (wb_valid) begin
+        state_valid[wb_conn] <= 1'b1;
+        busy[wb_conn]        <= 1'b0;
+      end
+      if (issue) begin
+        busy[header_conn] <= 1'b1;
+        if (header_open) begin
+          state_valid[header_conn] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_valid) begin
+      sequence_number[wb_conn] <= wb_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      conn_open <= 1'b0;
+    end else begin
+      conn_open <= issue && header_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      conn_open_conn <= header_conn;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Context queue
+  // ---------------------------------------------------------------------------
+  logic [49:0] queue_entry [2];
+  logic [49:0] push_entry;
+
+  assign push       = stage2_valid;
+  assign pop        = ctx_valid && ctx_ready;
+  assign push_entry = stage2_use_sram ? {stage2_conn, stage2_state, stage2_seq}
+                                      : {stage2_conn, 28'd0, stage2_seq};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue_entry[0] <= queue_entry[1];
+    end
+    if (push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
+        queue_entry[0] <= push_entry;
+      end else begin
+        queue_entry[1] <= push_entry;
+      end
+    end
+  end
+
+  assign ctx_valid = queue_count != 2'd0;
+  assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_entry[0];
+
+endmodule

@@ -1,0 +1,896 @@
+// ----------------------------------------------------------------------------
+// kvp_token_align.sv  Token walk, command decode and chunk output
+// ----------------------------------------------------------------------------
+module kvp_token_align (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // two-word window
+  input  logic         w0_valid,
+  input  logic [127:0] w0_data,
+  input  logic [15:0]  w0_sep,
+  input  logic [15:0]  w0_lf,
+  input  logic [4:0]   w0_bytes,
+  input  logic         w0_first,
+  input  logic         w0_last,
+  input  logic [5:0]   w0_conn,
+  input  logic [2:0]   w0_mode,
+  input  logic [24:0]  w0_payload,
+  input  logic [15:0]  w0_seq,
+  input  logic         w1_valid,
+  input  logic [127:0] w1_data,
+  input  logic [15:0]  w1_sep,
+  input  logic [15:0]  w1_lf,
+  input  logic [4:0]   w1_bytes,
+  input  logic         w1_last,
+  output logic [1:0]   window_pop,
+
+  // carry rows
+  output logic         row_write_valid,
+  output logic [5:0]   row_write_conn,
+  output logic [2:0]   row_write_index,
+  output logic [127:0] row_write_data,
+  output logic         readback_request,
+  output logic [5:0]   readback_conn,
+  output logic [2:0]   readback_index,
+  input  logic         readback_grant,
+  input  logic         readback_valid,
+  input  logic [127:0] readback_data,
+  output logic         readback_take,
+
+  // data-block length
+  output logic         decimal_valid,
+  output logic [55:0]  decimal_digits,
+  output logic [4:0]   decimal_length,
+  input  logic         decimal_done,
+  input  logic         decimal_ok,
+  input  logic [20:0]  decimal_block_bytes,
+
+  // get stream
+  output logic         get_valid,
+  input  logic         get_ready,
+  output logic [1:0]   get_kind,
+  output logic [127:0] get_data,
+  output logic [4:0]   get_bytes,
+  output logic         get_last,
+  output logic [5:0]   get_conn,
+  output logic [15:0]  get_seq,
+  output logic [15:0]  keys_emitted,
+
+  // punt stream
+  output logic         punt_valid,
+  input  logic         punt_ready,
+  output logic [127:0] punt_data,
+  output logic [4:0]   punt_bytes,
+  output logic         punt_first,
+  output logic         punt_last,
+  output logic [5:0]   punt_conn,
+  output logic [15:0]  punt_seq,
+  output logic [15:0]  punt_wait,
+
+  // fence
+  input  logic [63:0]  fenced,
+  output logic         fence_set,
+  output logic [5:0]   fence_set_conn,
+  output logic [15:0]  fence_set_seq,
+
+  // context write-back
+  output logic         wb_valid,
+  output logic [5:0]   wb_conn,
+  output logic [2:0]   wb_mode,
+  output logic [24:0]  wb_payload,
+  output logic [15:0]  wb_seq
+);
+
+  localparam logic [2:0] MODE_COMMAND = 3'd0;
+  localparam logic [2:0] MODE_KEYS    = 3'd1;
+  localparam logic [2:0] MODE_DISCARD = 3'd2;
+  localparam logic [2:0] MODE_PLAIN   = 3'd3;
+  localparam logic [2:0] MODE_WALK    = 3'd4;
+  localparam logic [2:0] MODE_LENGTH  = 3'd5;
+  localparam logic [2:0] MODE_DATA    = 3'd6;
+
+  localparam logic [1:0] KIND_KEY          = 2'd0;
+  localparam logic [1:0] KIND_END          = 2'd1;
+  localparam logic [1:0] KIND_CLIENT_ERROR = 2'd2;
+  localparam logic [1:0] KIND_ERROR        = 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Parse context registers
+  // ---------------------------------------------------------------------------
+  logic        active;
+  logic [2:0]  mode;
+  logic        has_key;
+  logic [7:0]  key_length;
+  logic [2:0]  token_count;
+  logic        in_token;
+  logic [20:0] remaining;
+  logic        length_ok;
+  logic        decimal_pending;
+  logic [15:0] seq;
+  logic [5:0]  conn;
+  logic [3:0]  offset;
+  logic        readback_done;
+
+  logic       readback_waiting;
+  logic [2:0] readback_count;
+  logic       readback_start;
+  logic       readback_load;
+  logic       readback_finish;
+  logic       get_free;
+  logic       readback_active;
+
+  // current context, from the registers or from a packet's first word
+  logic [2:0]  cur_mode;
+  logic        cur_has_key;
+  logic [7:0]  cur_key_length;
+  logic [2:0]  cur_token_count;
+  logic        cur_in_token;
+  logic [20:0] cur_remaining;
+  logic        cur_length_ok;
+  logic        cur_decimal_pending;
+  logic [15:0] cur_seq;
+  logic [5:0]  cur_conn;
+  logic        cur_readback_done;
+
+  always_comb begin
+    if (active) begin
+      cur_mode            = mode;
+      cur_has_key         = has_key;
+      cur_key_length      = key_length;
+      cur_token_count     = token_count;
+      cur_in_token        = in_token;
+      cur_remaining       = remaining;
+      cur_length_ok       = length_ok;
+      cur_decimal_pending = decimal_pending;
+      cur_seq             = seq;
+      cur_conn            = conn;
+      cur_readback_done   = readback_done;
+    end else begin
+      cur_mode            = w0_mode;
+      cur_has_key         = w0_payload[8];
+      cur_key_length      = 8'd0;
+      cur_token_count     = w0_payload[11:9];
+      cur_in_token        = w0_payload[12];
+      cur_remaining       = w0_payload[20:0];
+      cur_length_ok       = w0_payload[21];
+      cur_decimal_pending = 1'b0;
+      cur_seq             = w0_seq;
+      cur_conn            = w0_conn;
+      cur_readback_done   = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window masks and positions
+  // ---------------------------------------------------------------------------
+  logic         next_in_window;
+  logic [15:0]  cur_lanes;
+  logic [15:0]  next_lanes;
+  logic [31:0]  sep_mask;
+  logic [31:0]  lf_mask;
+  logic [31:0]  text_mask;
+  logic [31:0]  from_offset;
+  logic [31:0]  after_start;
+  logic [255:0] window_data;
+  logic [5:0]   window_end;
+  logic         packet_end_here;
+  logic [5:0]   start;
+  logic         start_found;
+  logic [5:0]   stop;
+  logic         stop_found;
+  logic [5:0]   line_end;
+  logic         line_end_found;
+  logic [5:0]   here;
+
+  assign next_in_window  = w1_valid && !w0_last;
+  assign window_data     = {w1_data, w0_data};
+  assign window_end      = 6'(w0_bytes) + (next_in_window ? 6'(w1_bytes) : 6'd0);
+  assign packet_end_here = w0_last || (next_in_window && w1_last);
+  assign here            = 6'(offset);
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      cur_lanes[lane]  = 5'(lane) < w0_bytes;
+      next_lanes[lane] = next_in_window && 5'(lane) < w1_bytes;
+    end
+    sep_mask    = {w1_sep & next_lanes, w0_sep & cur_lanes};
+    lf_mask     = {w1_lf & next_lanes, w0_lf & cur_lanes};
+    text_mask   = {next_lanes, cur_lanes} & ~sep_mask;
+    from_offset = {16'hffff, 16'hffff << offset};
+  end
+
+  // first text byte at or after the offset, and the first LF
+  always_comb begin
+    start_found    = 1'b0;
+    start          = 6'd0;
+    line_end_found = 1'b0;
+    line_end       = 6'd0;
+    for (int lane = 31; lane >= 0; lane--) begin
+      if (text_mask[lane] && from_offset[lane]) begin
+        start_found = 1'b1;
+        start       = 6'(lane);
+      end
+      if (lf_mask[lane] && from_offset[lane]) begin
+        line_end_found = 1'b1;
+        line_end       = 6'(lane);
+      end
+    end
+  end
+
+  // first separator after the token start
+  always_comb begin
+    after_start = 32'hffff_fffe << start[4:0];
+    stop_found  = 1'b0;
+    stop        = 6'd0;
+    for (int lane = 31; lane >= 0; lane--) begin
+      if (sep_mask[lane] && after_start[lane]) begin
+        stop_found = 1'b1;
+        stop       = 6'(lane);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command patterns at each lane of the current word
+  // ---------------------------------------------------------------------------
+  logic [15:0] is_get_at;
+  logic [15:0] is_short_store_at;
+  logic [15:0] is_append_at;
+  logic [15:0] is_long_store_at;
+
+  // patterns hold byte 0 in their low bits
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      is_get_at[lane]         = window_data[8*lane +: 24] == "teg";
+      is_short_store_at[lane] = window_data[8*lane +: 24] == "tes" || window_data[8*lane +: 24] == "dda"
+                             || window_data[8*lane +: 24] == "sac";
+      is_append_at[lane]      = window_data[8*lane +: 48] == "dneppa";
+      is_long_store_at[lane]  = window_data[8*lane +: 56] == "dneperp"
+                             || window_data[8*lane +: 56] == "ecalper";
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fence check with bypass of recent sets
+  // ---------------------------------------------------------------------------
+  logic       stage_valid;
+  logic       stage_fence;
+  logic [5:0] stage_conn;
+  logic [1:0] fence_hold;
+  logic [5:0] fence_hold_conn;
+  logic       fenced_now;
+
+  assign fenced_now = fenced[cur_conn]
+                   || (stage_valid && stage_fence && stage_conn == cur_conn)
+                   || (fence_set && fence_set_conn == cur_conn)
+                   || (fence_hold != 2'd0 && fence_hold_conn == cur_conn);
+
+  // ---------------------------------------------------------------------------
+  // Step decision
+  // ---------------------------------------------------------------------------
+  logic        step_ok;
+  logic [5:0]  consume;
+  logic        want_readback;
+  logic        put_get;
+  logic [1:0]  put_kind;
+  logic        put_key_last;
+  logic        put_punt;
+  logic        put_first;
+  logic        put_last;
+  logic        put_row;
+  logic [2:0]  put_row_index;
+  logic        put_decimal;
+  logic        put_fence;
+  logic [5:0]  put_shift;
+  logic [5:0]  put_end;
+  logic [7:0]  carry_length;
+
+  logic [2:0]  new_mode;
+  logic        new_has_key;
+  logic [7:0]  new_key_length;
+  logic [2:0]  new_token_count;
+  logic        new_in_token;
+  logic [20:0] new_remaining;
+  logic        new_length_ok;
+  logic        new_decimal_pending;
+  logic [15:0] new_seq;
+  logic        new_readback_done;
+
+  logic        line_first;
+  logic [5:0]  raw_end;
+  logic        raw_has_lf;
+  logic [5:0]  token_length;
+  logic [5:0]  visible;
+  logic        is_get;
+  logic        is_store;
+  logic        new_token;
+  logic [5:0]  chunk_end;
+  logic [5:0]  token_end;
+  logic [5:0]  available;
+  logic [4:0]  take;
+
+  always_comb begin
+    line_first   = line_end_found && (!start_found || line_end < start);
+    raw_has_lf   = line_end_found && line_end < here + 6'd16;
+    raw_end      = raw_has_lf ? line_end + 6'd1
+                 : (here + 6'd16 < window_end ? here + 6'd16 : window_end);
+    token_length = stop - start;
+    visible      = window_end - start;
+    is_get       = stop_found && token_length == 6'd3 && is_get_at[start[3:0]];
+    is_store     = stop_found && ((token_length == 6'd3 && is_short_store_at[start[3:0]])
+                               || (token_length == 6'd6 && is_append_at[start[3:0]])
+                               || (token_length == 6'd7 && is_long_store_at[start[3:0]]));
+    new_token    = !(cur_in_token && start == here);
+    token_end    = stop_found ? stop : window_end;
+    available    = window_end - here;
+
+    step_ok       = 1'b0;
+    consume       = here;
+    want_readback = 1'b0;
+    put_get       = 1'b0;
+    put_kind      = KIND_KEY;
+    put_key_last  = 1'b0;
+    put_punt      = 1'b0;
+    put_first     = 1'b0;
+    put_last      = 1'b0;
+    put_row       = 1'b0;
+    put_row_index = cur_key_length[6:4];
+    put_decimal   = 1'b0;
+    put_fence     = 1'b0;
+    put_shift     = here;
+    put_end       = raw_end;
+    carry_length  = 8'd0;
+    chunk_end     = raw_end;
+    take          = 5'd16;
+
+    new_mode            = cur_mode;
+    new_has_key         = cur_has_key;
+    new_key_length      = cur_key_length;
+    new_token_count     = cur_token_count;
+    new_in_token        = cur_in_token;
+    new_remaining       = cur_remaining;
+    new_length_ok       = cur_length_ok;
+    new_decimal_pending = cur_decimal_pending;
+    new_seq             = cur_seq;
+    new_readback_done   = cur_readback_done;
+
+    case (cur_mode)
+
+      // line start: find and decode the command token
+      MODE_COMMAND: begin
+        if (line_first) begin
+          // A line without tokens is punted from its first byte.
+          step_ok   = 1'b1;
+          put_punt  = 1'b1;
+          put_first = 1'b1;
+          put_last  = raw_has_lf;
+          put_fence = 1'b1;
+          consume   = raw_end;
+          if (raw_has_lf) begin
+            new_seq = cur_seq + 16'd1;
+          end else begin
+            new_mode = MODE_PLAIN;
+          end
+        end else if (!start_found && packet_end_here && window_end - here <= 6'd16) begin
+          // Separators at a packet end are carried, as they may form a line.
+          step_ok       = 1'b1;
+          put_row       = 1'b1;
+          put_row_index = 3'd0;
+          put_end       = window_end;
+          carry_length  = 8'(window_end - here);
+          consume      = window_end;
+        end else if (!start_found || start >= 6'd16) begin
+          // Wait for the next word while a line of separators may still end.
+          step_ok = start_found || next_in_window || w0_last;
+          consume = 6'(w0_bytes);
+        end else if (!stop_found && visible < 6'd8) begin
+          if (packet_end_here) begin
+            step_ok       = 1'b1;
+            put_row       = 1'b1;
+            put_row_index = 3'd0;
+            put_shift     = start;
+            put_end      = window_end;
+            carry_length = 8'(visible);
+            consume      = window_end;
+          end
+        end else if (is_get && !fenced_now) begin
+          step_ok        = 1'b1;
+          new_mode       = MODE_KEYS;
+          new_has_key    = 1'b0;
+          new_key_length = 8'd0;
+          consume        = stop;
+        end else begin
+          step_ok   = 1'b1;
+          put_punt  = 1'b1;
+          put_first = 1'b1;
+          put_fence = 1'b1;
+          put_shift = start;
+          if (is_store) begin
+            put_end         = stop;
+            new_mode        = MODE_WALK;
+            new_token_count = 3'd1;
+            new_in_token    = 1'b0;
+            consume         = stop;
+          end else begin
+            chunk_end = start + 6'd16;
+            if (window_end < chunk_end) begin
+              chunk_end = window_end;
+            end
+            put_last = 1'b0;
+            if (line_end_found && line_end < chunk_end) begin
+              chunk_end = line_end + 6'd1;
+              put_last  = 1'b1;
+            end
+            put_end = chunk_end;
+            consume = chunk_end;
+            if (put_last) begin
+              new_seq = cur_seq + 16'd1;
+            end else begin
+              new_mode = MODE_PLAIN;
+            end
+          end
+        end
+      end
+
+      // get line: one key or key chunk per step
+      MODE_KEYS: begin
+        if (line_first && line_end >= 6'd16) begin
+          step_ok = 1'b1;
+          consume = 6'(w0_bytes);
+        end else if (line_first) begin
+          step_ok  = 1'b1;
+          put_get  = 1'b1;
+          put_kind = cur_has_key ? KIND_END : KIND_ERROR;
+          consume  = line_end + 6'd1;
+          new_seq  = cur_seq + 16'd1;
+          new_mode = MODE_COMMAND;
+        end else if (!start_found || start >= 6'd16) begin
+          step_ok = 1'b1;
+          consume = 6'(w0_bytes);
+        end else if (stop_found && stop <= start + 6'd16) begin
+          if (cur_key_length == 8'd0 || cur_readback_done) begin
+            step_ok           = 1'b1;
+            put_get           = 1'b1;
+            put_key_last      = 1'b1;
+            put_shift         = start;
+            put_end           = stop;
+            new_has_key       = 1'b1;
+            new_key_length    = 8'd0;
+            new_readback_done = 1'b0;
+            consume           = stop;
+          end else begin
+            want_readback = 1'b1;
+          end
+        end else if (stop_found || start + 6'd16 < window_end) begin
+          step_ok = 1'b1;
+          consume = start + 6'd16;
+          if (cur_key_length == 8'd112) begin
+            new_mode = MODE_DISCARD;
+          end else begin
+            put_row        = 1'b1;
+            put_shift      = start;
+            put_end        = start + 6'd16;
+            new_key_length = cur_key_length + 8'd16;
+          end
+        end else if (packet_end_here) begin
+          step_ok      = 1'b1;
+          put_row      = 1'b1;
+          put_shift    = start;
+          put_end      = window_end;
+          carry_length = cur_key_length + 8'(visible);
+          consume      = window_end;
+        end
+      end
+
+      // key over 128 bytes: drop the rest of the line
+      MODE_DISCARD: begin
+        step_ok = 1'b1;
+        if (line_end_found && line_end < 6'd16) begin
+          put_get  = 1'b1;
+          put_kind = KIND_CLIENT_ERROR;
+          consume  = line_end + 6'd1;
+          new_seq  = cur_seq + 16'd1;
+          new_mode = MODE_COMMAND;
+        end else begin
+          consume = 6'(w0_bytes);
+        end
+      end
+
+      // punted line after its decision
+      MODE_PLAIN, MODE_LENGTH: begin
+        if (!(cur_mode == MODE_LENGTH && raw_has_lf && cur_decimal_pending)) begin
+          step_ok  = 1'b1;
+          put_punt = 1'b1;
+          consume  = raw_end;
+          if (raw_has_lf) begin
+            if (cur_mode == MODE_LENGTH && cur_length_ok) begin
+              new_mode = MODE_DATA;
+            end else begin
+              put_last = 1'b1;
+              new_seq  = cur_seq + 16'd1;
+              new_mode = MODE_COMMAND;
+            end
+          end
+        end
+      end
+
+      // storage command line up to its fifth token
+      MODE_WALK: begin
+        if (line_first || !start_found) begin
+          step_ok      = 1'b1;
+          put_punt     = 1'b1;
+          put_last     = raw_has_lf;
+          consume      = raw_end;
+          new_in_token = 1'b0;
+          if (raw_has_lf) begin
+            new_seq  = cur_seq + 16'd1;
+            new_mode = MODE_COMMAND;
+          end
+        end else if (cur_token_count == 3'd4 && new_token) begin
+          if (start > here) begin
+            step_ok      = 1'b1;
+            put_punt     = 1'b1;
+            chunk_end    = start < here + 6'd16 ? start : here + 6'd16;
+            put_end      = chunk_end;
+            consume      = chunk_end;
+            new_in_token = 1'b0;
+          end else if (stop_found) begin
+            step_ok   = 1'b1;
+            put_punt  = 1'b1;
+            put_shift = start;
+            if (token_length <= 6'd16) begin
+              put_end             = stop;
+              put_decimal         = 1'b1;
+              consume             = stop;
+              new_token_count     = 3'd5;
+              new_mode            = MODE_LENGTH;
+              new_decimal_pending = 1'b1;
+            end else begin
+              put_end  = start + 6'd16;
+              consume  = start + 6'd16;
+              new_mode = MODE_PLAIN;
+            end
+          end else if (visible >= 6'd8) begin
+            step_ok   = 1'b1;
+            put_punt  = 1'b1;
+            put_shift = start;
+            chunk_end = start + 6'd16 < window_end ? start + 6'd16 : window_end;
+            put_end   = chunk_end;
+            consume   = chunk_end;
+            new_mode  = MODE_PLAIN;
+          end else if (packet_end_here) begin
+            step_ok       = 1'b1;
+            put_row       = 1'b1;
+            put_row_index = 3'd0;
+            put_shift     = start;
+            put_end      = window_end;
+            carry_length = 8'(visible);
+            consume      = window_end;
+          end
+        end else begin
+          step_ok   = 1'b1;
+          put_punt  = 1'b1;
+          chunk_end = here + 6'd16 < token_end ? here + 6'd16 : token_end;
+          put_end   = chunk_end;
+          consume   = chunk_end;
+          if (new_token && start < chunk_end) begin
+            new_token_count = cur_token_count + 3'd1;
+          end
+          new_in_token = start < chunk_end && (!stop_found || stop > chunk_end);
+        end
+      end
+
+      // data block: raw bytes by count
+      default: begin
+        step_ok  = 1'b1;
+        put_punt = 1'b1;
+        take     = available < 6'd16 ? 5'(available) : 5'd16;
+        if (cur_remaining < 21'(take)) begin
+          take = 5'(cur_remaining);
+        end
+        put_end       = here + 6'(take);
+        consume       = here + 6'(take);
+        new_remaining = cur_remaining - 21'(take);
+        if (cur_remaining == 21'(take)) begin
+          put_last = 1'b1;
+          new_seq  = cur_seq + 16'd1;
+          new_mode = MODE_COMMAND;
+        end
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Step control
+  // ---------------------------------------------------------------------------
+  logic        stage_go;
+  logic        stage_free;
+  logic        packet_done;
+  logic        step;
+  logic [24:0] new_payload;
+
+  assign stage_free  = !stage_valid || stage_go;
+  assign packet_done = packet_end_here && consume == window_end;
+  assign step        = w0_valid && step_ok && stage_free && !readback_active
+                    && !(packet_done && new_decimal_pending);
+
+  always_comb begin
+    if (!step) begin
+      window_pop = 2'd0;
+    end else if (packet_done) begin
+      window_pop = next_in_window ? 2'd2 : 2'd1;
+    end else begin
+      window_pop = consume >= 6'd16 ? 2'd1 : 2'd0;
+    end
+  end
+
+  always_comb begin
+    case (new_mode)
+      MODE_COMMAND: new_payload = {17'd0, carry_length};
+      MODE_KEYS:    new_payload = {16'd0, new_has_key, carry_length};
+      MODE_WALK:    new_payload = {12'd0, new_in_token, new_token_count, 1'b0, carry_length};
+      MODE_LENGTH:  new_payload = {3'd0, new_length_ok, new_remaining};
+      MODE_DATA:    new_payload = {4'd0, new_remaining};
+      default:      new_payload = 25'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active          <= 1'b0;
+      offset          <= 4'd0;
+      decimal_pending <= 1'b0;
+      readback_done   <= 1'b0;
+    end else begin
+      if (step) begin
+        active          <= !packet_done;
+        offset          <= packet_done ? 4'd0 : consume[3:0];
+        decimal_pending <= new_decimal_pending;
+        readback_done   <= new_readback_done;
+      end
+      if (decimal_done) begin
+        decimal_pending <= 1'b0;
+      end
+      if (readback_finish) begin
+        readback_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      mode        <= new_mode;
+      has_key     <= new_has_key;
+      key_length  <= new_key_length;
+      token_count <= new_token_count;
+      in_token    <= new_in_token;
+      remaining   <= new_remaining;
+      length_ok   <= new_length_ok;
+      seq         <= new_seq;
+      conn        <= cur_conn;
+    end
+    if (decimal_done) begin
+      remaining <= decimal_block_bytes;
+      length_ok <= decimal_ok;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Long-key readback
+  // ---------------------------------------------------------------------------
+  // A key longer than 16 bytes is sent only once its end is seen, so its
+  // earlier chunks are read back from the carry rows in front of the last one.
+
+  assign readback_start  = want_readback && w0_valid && !readback_active && !stage_valid
+                        && !row_write_valid && !readback_done;
+  assign readback_request = readback_active && !readback_waiting;
+  assign readback_conn    = conn;
+  assign readback_load    = readback_active && readback_waiting && readback_valid && get_free;
+  assign readback_take    = readback_load;
+  assign readback_finish  = readback_load && readback_index + 3'd1 == readback_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_active  <= 1'b0;
+      readback_waiting <= 1'b0;
+    end else if (readback_start) begin
+      readback_active  <= 1'b1;
+      readback_waiting <= 1'b0;
+    end else if (readback_request && readback_grant) begin
+      readback_waiting <= 1'b1;
+    end else if (readback_load) begin
+      readback_waiting <= 1'b0;
+      if (readback_finish) begin
+        readback_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readback_start) begin
+      readback_index <= 3'd0;
+      readback_count <= key_length[6:4];
+    end else if (readback_load) begin
+      readback_index <= readback_index + 3'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output stage
+  // ---------------------------------------------------------------------------
+  logic         stage_get;
+  logic [1:0]   stage_kind;
+  logic         stage_key_last;
+  logic         stage_punt;
+  logic         stage_first;
+  logic         stage_last;
+  logic         stage_row;
+  logic [2:0]   stage_row_index;
+  logic         stage_decimal;
+  logic         stage_writeback;
+  logic [2:0]   stage_wb_mode;
+  logic [24:0]  stage_wb_payload;
+  logic [15:0]  stage_wb_seq;
+  logic [15:0]  stage_seq;
+  logic [3:0]   stage_shift;
+  logic [4:0]   stage_length;
+  logic [255:0] stage_window;
+  logic         punt_free;
+
+  assign get_free  = !get_valid || get_ready;
+  assign punt_free = !punt_valid || punt_ready;
+  assign stage_go  = stage_valid && (!stage_get || get_free) && (!stage_punt || punt_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (step && (put_get || put_punt || put_row || put_decimal || packet_done)) begin
+      stage_valid <= 1'b1;
+    end else if (stage_go) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      stage_get        <= put_get;
+      stage_kind       <= put_kind;
+      stage_key_last   <= put_key_last;
+      stage_punt       <= put_punt;
+      stage_first      <= put_first;
+      stage_last       <= put_last;
+      stage_row        <= put_row;
+      stage_row_index  <= put_row_index;
+      stage_decimal    <= put_decimal;
+      stage_fence      <= put_fence;
+      stage_writeback  <= packet_done;
+      stage_wb_mode    <= new_mode;
+      stage_wb_payload <= new_payload;
+      stage_wb_seq     <= new_seq;
+      stage_seq        <= cur_seq;
+      stage_conn       <= cur_conn;
+      stage_shift      <= put_shift[3:0];
+      stage_length     <= 5'(put_end - put_shift);
+      stage_window     <= window_data;
+    end
+  end
+
+  // chunk aligned to byte 0
+  logic [255:0] shifted;
+  logic [127:0] chunk;
+
+  always_comb begin
+    shifted = stage_window >> (8 * stage_shift);
+    for (int lane = 0; lane < 16; lane++) begin
+      chunk[8*lane +: 8] = 5'(lane) < stage_length ? shifted[8*lane +: 8] : 8'h00;
+    end
+  end
+
+  // get stream
+  logic [15:0] keys_made;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      get_valid    <= 1'b0;
+      keys_made    <= 16'd0;
+      keys_emitted <= 16'd0;
+    end else begin
+      if (stage_go && stage_get) begin
+        get_valid <= 1'b1;
+        if (stage_kind == KIND_KEY) begin
+          keys_made <= keys_made + 16'd1;
+        end
+      end else if (readback_load) begin
+        get_valid <= 1'b1;
+      end else if (get_ready) begin
+        get_valid <= 1'b0;
+      end
+      if (get_valid && get_ready && get_kind == KIND_KEY && get_last) begin
+        keys_emitted <= keys_emitted + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_go && stage_get) begin
+      get_kind  <= stage_kind;
+      get_data  <= chunk;
+      get_bytes <= stage_kind == KIND_KEY ? stage_length : 5'd0;
+      get_last  <= stage_key_last;
+      get_conn  <= stage_conn;
+      get_seq   <= stage_seq;
+    end else if (readback_load) begin
+      get_kind  <= KIND_KEY;
+      get_data  <= readback_data;
+      get_bytes <= 5'd16;
+      get_last  <= 1'b0;
+      get_conn  <= conn;
+      get_seq   <= seq;
+    end
+  end
+
+  // punt stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      punt_valid <= 1'b0;
+    end else if (stage_go && stage_punt) begin
+      punt_valid <= 1'b1;
+    end else if (punt_ready) begin
+      punt_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_go && stage_punt) begin
+      punt_data  <= chunk;
+      punt_bytes <= stage_length;
+      punt_first <= stage_first;
+      punt_last  <= stage_last;
+      punt_conn  <= stage_conn;
+      punt_seq   <= stage_seq;
+      punt_wait  <= keys_made;
+    end
+  end
+
+  // carry row writes, length conversion, fence and write-back
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write_valid <= 1'b0;
+      decimal_valid   <= 1'b0;
+      fence_set       <= 1'b0;
+      wb_valid        <= 1'b0;
+      fence_hold      <= 2'd0;
+    end else begin
+      row_write_valid <= stage_go && stage_row;
+      decimal_valid   <= stage_go && stage_decimal;
+      fence_set       <= stage_go && stage_fence;
+      wb_valid        <= stage_go && stage_writeback;
+      if (fence_set) begin
+        fence_hold <= 2'd2;
+      end else if (fence_hold != 2'd0) begin
+        fence_hold <= fence_hold - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_go) begin
+      row_write_conn  <= stage_conn;
+      row_write_index <= stage_row_index;
+      row_write_data  <= chunk;
+      decimal_digits  <= chunk[55:0];
+      decimal_length  <= stage_length;
+      fence_set_conn  <= stage_conn;
+      fence_set_seq   <= stage_seq;
+      wb_conn         <= stage_conn;
+      wb_mode         <= stage_wb_mode;
+      wb_payload      <= stage_wb_payload;
+      wb_seq          <= stage_wb_seq;
+    end
+    if (fence_set) begin
+      fence_hold_conn <= fence_set_conn;
+    end
+  end
+
+endmodule

@@ -1,0 +1,764 @@
+// ----------------------------------------------------------------------------
+// tb_parser.sv  Self-checking testbench of the slice parser
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tb_parser;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and the parser
+  // ---------------------------------------------------------------------------
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #0.5 clk = ~clk;
+
+  logic         word_valid;
+  logic         word_ready;
+  logic [127:0] word_data;
+  logic [4:0]   word_bytes;
+  logic         word_first;
+  logic         word_last;
+  logic [5:0]   word_conn;
+  logic         pkt_valid;
+  logic         pkt_ready;
+  logic [5:0]   pkt_conn;
+  logic         pkt_open;
+  logic         get_valid;
+  logic         get_ready;
+  logic [1:0]   get_kind;
+  logic [127:0] get_data;
+  logic [4:0]   get_bytes;
+  logic         get_last;
+  logic [5:0]   get_conn;
+  logic [15:0]  get_seq;
+  logic [15:0]  keys_emitted;
+  logic         punt_valid;
+  logic         punt_ready;
+  logic [127:0] punt_data;
+  logic [4:0]   punt_bytes;
+  logic         punt_first;
+  logic         punt_last;
+  logic [5:0]   punt_conn;
+  logic [15:0]  punt_seq;
+  logic [15:0]  punt_wait;
+  logic [63:0]  fenced;
+  logic         fence_set;
+  logic [5:0]   fence_set_conn;
+  logic [15:0]  fence_set_seq;
+  logic         conn_open;
+  logic [5:0]   conn_open_conn;
+
+  kvp_parser u_dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .word_valid     (word_valid),
+    .word_ready     (word_ready),
+    .word_data      (word_data),
+    .word_bytes     (word_bytes),
+    .word_first     (word_first),
+    .word_last      (word_last),
+    .word_conn      (word_conn),
+    .pkt_valid      (pkt_valid),
+    .pkt_ready      (pkt_ready),
+    .pkt_conn       (pkt_conn),
+    .pkt_open       (pkt_open),
+    .get_valid      (get_valid),
+    .get_ready      (get_ready),
+    .get_kind       (get_kind),
+    .get_data       (get_data),
+    .get_bytes      (get_bytes),
+    .get_last       (get_last),
+    .get_conn       (get_conn),
+    .get_seq        (get_seq),
+    .keys_emitted   (keys_emitted),
+    .punt_valid     (punt_valid),
+    .punt_ready     (punt_ready),
+    .punt_data      (punt_data),
+    .punt_bytes     (punt_bytes),
+    .punt_first     (punt_first),
+    .punt_last      (punt_last),
+    .punt_conn      (punt_conn),
+    .punt_seq       (punt_seq),
+    .punt_wait      (punt_wait),
+    .fenced         (fenced),
+    .fence_set      (fence_set),
+    .fence_set_conn (fence_set_conn),
+    .fence_set_seq  (fence_set_seq),
+    .conn_open      (conn_open),
+    .conn_open_conn (conn_open_conn)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bookkeeping
+  // ---------------------------------------------------------------------------
+  int errors = 0;
+  int cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR at cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  // ingress stream of each connection, with the cycle each byte was accepted
+  byte unsigned stream [64][$];
+  int           accepted_at [64][$];
+  int           parsed_to [64];
+  bit           model_fenced [64];
+  int           model_seq [64];
+  string        expected [64][$];
+  int           expected_key_end [64][$];
+  string        received [64][$];
+  int           received_cycle [64][$];
+
+  // ---------------------------------------------------------------------------
+  // Reference model
+  // ---------------------------------------------------------------------------
+  function automatic bit is_sep(byte unsigned b);
+    /* verilator no_inline_task */
+    return b == 8'h20 || b == 8'h0d || b == 8'h0a;
+  endfunction
+
+  function automatic string bytes_text(int conn, int from, int to);
+    string text = "";
+    for (int i = from; i < to; i++) begin
+      text = {text, string'(stream[conn][i])};
+    end
+    return text;
+  endfunction
+
+  // parse the complete commands of a connection up to stream position limit
+  function automatic void model_parse(int conn, int limit);
+    int position = parsed_to[conn];
+    while (position < limit) begin
+      int line_end = -1;
+      int starts[$];
+      int ends[$];
+      int i;
+      for (i = position; i < limit; i++) begin
+        if (stream[conn][i] == 8'h0a) begin
+          line_end = i;
+          break;
+        end
+      end
+      if (line_end < 0) begin
+        $display("model: unfinished line on connection %0d", conn);
+        errors++;
+        break;
+      end
+      i = position;
+      while (i < line_end) begin
+        if (is_sep(stream[conn][i])) begin
+          i++;
+        end else begin
+          starts.push_back(i);
+          while (i < line_end && !is_sep(stream[conn][i])) i++;
+          ends.push_back(i);
+        end
+      end
+      if (starts.size() == 0) begin
+        expected[conn].push_back($sformatf("P%0d:%s", model_seq[conn] & 16'hffff,
+                                           bytes_text(conn, position, line_end + 1)));
+        expected_key_end[conn].push_back(-1);
+        model_fenced[conn] = 1'b1;
+        position = line_end + 1;
+      end else if (bytes_text(conn, starts[0], ends[0]) == "get" && !model_fenced[conn]) begin
+        bit error = 1'b0;
+        for (int k = 1; k < starts.size(); k++) begin
+          if (ends[k] - starts[k] > 128) begin
+            error = 1'b1;
+            break;
+          end
+          expected[conn].push_back($sformatf("G%0d:K:%s", model_seq[conn] & 16'hffff,
+                                             bytes_text(conn, starts[k], ends[k])));
+          expected_key_end[conn].push_back(ends[k]);
+        end
+        expected[conn].push_back($sformatf("G%0d:E%0d", model_seq[conn] & 16'hffff,
+                                           error ? 2 : (starts.size() == 1 ? 3 : 1)));
+        expected_key_end[conn].push_back(-1);
+        position = line_end + 1;
+      end else begin
+        string command = bytes_text(conn, starts[0], ends[0]);
+        int block = 0;
+        if ((command == "set" || command == "add" || command == "replace" || command == "append"
+             || command == "prepend" || command == "cas") && starts.size() >= 5) begin
+          int digits = ends[4] - starts[4];
+          bit ok = digits >= 1 && digits <= 7;
+          int value = 0;
+          for (int d = starts[4]; d < ends[4]; d++) begin
+            if (stream[conn][d] < 8'h30 || stream[conn][d] > 8'h39) ok = 1'b0;
+            value = value * 10 + (stream[conn][d] - 8'h30);
+          end
+          if (ok && value <= 1048576) block = value + 2;
+        end
+        expected[conn].push_back($sformatf("P%0d:%s", model_seq[conn] & 16'hffff,
+                                           bytes_text(conn, starts[0], line_end + 1 + block)));
+        expected_key_end[conn].push_back(-1);
+        model_fenced[conn] = 1'b1;
+        position = line_end + 1 + block;
+      end
+      model_seq[conn]++;
+    end
+    parsed_to[conn] = position;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Fence model of the punt path
+  // ---------------------------------------------------------------------------
+  bit clear_fences = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || clear_fences) begin
+      fenced <= '0;
+    end else begin
+      if (conn_open) fenced[conn_open_conn] <= 1'b0;
+      if (fence_set) fenced[fence_set_conn] <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output monitor
+  // ---------------------------------------------------------------------------
+  int    get_ready_percent = 100;
+  int    punt_ready_percent = 100;
+  string key_text [64];
+  int    key_seq [64];
+  bit    key_open [64];
+  string punt_text [64];
+  int    punt_seq_open [64];
+  bit    punt_open [64];
+  int    keys_seen = 0;
+  int    last_output_cycle = 0;
+
+  always @(posedge clk) begin
+    get_ready  <= rst_n && ($urandom_range(99) < get_ready_percent);
+    punt_ready <= rst_n && ($urandom_range(99) < punt_ready_percent);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && get_valid && get_ready) begin
+      last_output_cycle = cycle;
+      if (get_kind == 2'd0) begin
+        if (get_bytes == 0 || get_bytes > 16) fail("get chunk with a bad byte count");
+        if (!get_last && get_bytes != 16) fail("short get chunk before the last");
+        if (key_open[get_conn] && key_seq[get_conn] != get_seq) fail("sequence changed within a key");
+        if (!key_open[get_conn]) key_text[get_conn] = "";
+        for (int i = 0; i < get_bytes; i++) key_text[get_conn] = {key_text[get_conn], string'(get_data[8*i +: 8])};
+        key_open[get_conn] = !get_last;
+        key_seq[get_conn] = get_seq;
+        if (get_last) begin
+          received[get_conn].push_back($sformatf("G%0d:K:%s", get_seq, key_text[get_conn]));
+          received_cycle[get_conn].push_back(cycle);
+          keys_seen++;
+        end
+      end else begin
+        if (key_open[get_conn]) fail("line end inside a key");
+        received[get_conn].push_back($sformatf("G%0d:E%0d", get_seq, get_kind));
+        received_cycle[get_conn].push_back(cycle);
+      end
+    end
+    if (rst_n && punt_valid && punt_ready) begin
+      last_output_cycle = cycle;
+      if (punt_bytes == 0 || punt_bytes > 16) fail("punt chunk with a bad byte count");
+      if (punt_first && punt_open[punt_conn]) fail("punt first inside a command");
+      if (!punt_first && !punt_open[punt_conn]) fail("punt chunk without a first chunk");
+      if (punt_first) begin
+        punt_text[punt_conn] = "";
+        punt_seq_open[punt_conn] = punt_seq;
+        if (punt_wait > keys_emitted + 16'(get_valid && get_last && get_kind == 2'd0))
+          fail("punt wait counts keys not yet made");
+      end
+      if (punt_seq_open[punt_conn] != punt_seq) fail("sequence changed within a punt");
+      for (int i = 0; i < punt_bytes; i++) punt_text[punt_conn] = {punt_text[punt_conn], string'(punt_data[8*i +: 8])};
+      punt_open[punt_conn] = !punt_last;
+      if (punt_last) begin
+        received[punt_conn].push_back($sformatf("P%0d:%s", punt_seq, punt_text[punt_conn]));
+        received_cycle[punt_conn].push_back(cycle);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stimulus: packets, words and headers
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    int conn;
+    bit open;
+    int from;
+    int to;
+  } packet_t;
+
+  typedef struct {
+    logic [127:0] data;
+    int           bytes;
+    bit           first;
+    bit           last;
+    int           conn;
+    int           from;
+  } word_t;
+
+  packet_t packets [$];
+  packet_t headers [$];
+  word_t   words [$];
+  int      word_gap_percent = 0;
+  bit      partial_words = 1'b0;
+
+  function automatic void add_packet(int conn, bit open, int from, int to);
+    packet_t packet;
+    int position = from;
+    packet.conn = conn;
+    packet.open = open;
+    packet.from = from;
+    packet.to = to;
+    headers.push_back(packet);
+    while (position < to) begin
+      word_t word;
+      int size = to - position < 16 ? to - position : 16;
+      if (partial_words && $urandom_range(7) == 0) size = $urandom_range(size, 1);
+      word.data = '0;
+      for (int i = 0; i < size; i++) word.data[8*i +: 8] = stream[conn][position + i];
+      word.bytes = size;
+      word.first = position == from;
+      word.last = position + size == to;
+      word.conn = conn;
+      word.from = position;
+      words.push_back(word);
+      position += size;
+    end
+  endfunction
+
+  initial begin
+    word_valid = 1'b0;
+    pkt_valid = 1'b0;
+  end
+
+  // header driver: offered ahead of the words
+  always @(posedge clk) begin
+    if (rst_n && pkt_valid && pkt_ready) begin
+      void'(headers.pop_front());
+    end
+  end
+
+  always @(negedge clk) begin
+    pkt_valid <= headers.size() != 0;
+    if (headers.size() != 0) begin
+      pkt_conn <= 6'(headers[0].conn);
+      pkt_open <= headers[0].open;
+    end
+  end
+
+  // word driver
+  bit offer;
+
+  always @(posedge clk) begin
+    if (rst_n && word_valid && word_ready) begin
+      word_t word;
+      word = words.pop_front();
+      for (int i = 0; i < word.bytes; i++) accepted_at[word.conn][word.from + i] = cycle;
+    end
+  end
+
+  always @(negedge clk) begin
+    offer = words.size() != 0 && $urandom_range(99) >= word_gap_percent;
+    word_valid <= offer;
+    if (offer) begin
+      word_data  <= words[0].data;
+      word_bytes <= 5'(words[0].bytes);
+      word_first <= words[0].first;
+      word_last  <= words[0].last;
+      word_conn  <= 6'(words[0].conn);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command generator
+  // ---------------------------------------------------------------------------
+  function automatic void put_text(int conn, string text);
+    for (int i = 0; i < text.len(); i++) stream[conn].push_back(text[i]);
+  endfunction
+
+  function automatic string random_word(int length);
+    /* verilator no_inline_task */
+    string text = "";
+    for (int i = 0; i < length; i++) text = {text, string'(8'($urandom_range(8'h7e, 8'h21)))};
+    return text;
+  endfunction
+
+  function automatic string spaces(int count);
+    /* verilator no_inline_task */
+    string text = "";
+    for (int i = 0; i < count; i++) text = {text, " "};
+    return text;
+  endfunction
+
+  function automatic string line_end();
+    /* verilator no_inline_task */
+    return $urandom_range(3) == 0 ? "\n" : "\r\n";
+  endfunction
+
+  function automatic int key_size();
+    /* verilator no_inline_task */
+    int pick = $urandom_range(99);
+    if (pick < 70) return $urandom_range(16, 1);
+    if (pick < 95) return $urandom_range(128, 17);
+    return $urandom_range(150, 129);
+  endfunction
+
+  function automatic void put_random_command(int conn);
+    int pick = $urandom_range(99);
+    string text;
+    if (pick < 40) begin
+      int keys = $urandom_range(5, 1);
+      text = {spaces($urandom_range(1) * $urandom_range(3)), "get"};
+      for (int k = 0; k < keys; k++) text = {text, spaces($urandom_range(3, 1)), random_word(key_size())};
+      text = {text, spaces($urandom_range(2)), line_end()};
+      put_text(conn, text);
+    end else if (pick < 45) begin
+      put_text(conn, {"get", spaces($urandom_range(3)), line_end()});
+    end else if (pick < 65) begin
+      string names [6] = '{"set", "add", "replace", "append", "prepend", "cas"};
+      string name = names[$urandom_range(5)];
+      int size = $urandom_range(9) == 0 ? $urandom_range(300, 40) : $urandom_range(20);
+      string data = "";
+      for (int i = 0; i < size; i++) begin
+        int b = $urandom_range(9);
+        data = {data, b == 0 ? "\n" : b == 1 ? "\r" : b == 2 ? " " : string'(8'($urandom_range(8'h7e, 8'h21)))};
+      end
+      text = {name, " ", random_word($urandom_range(20, 1)), " ", $sformatf("%0d", $urandom_range(99)),
+              spaces($urandom_range(2, 1)), "0 ", $sformatf("%0d", size)};
+      if (name == "cas") text = {text, " ", $sformatf("%0d", $urandom_range(999))};
+      if ($urandom_range(3) == 0) text = {text, " noreply"};
+      put_text(conn, {text, "\r\n", data, "\r\n"});
+    end else if (pick < 70) begin
+      string bad [4] = '{"set k 0 0 00000001\r\n", "set k 0 0 2000000\r\n", "set k 0\r\n", "set k 0 0 1x\r\n"};
+      put_text(conn, bad[$urandom_range(3)]);
+    end else if (pick < 80) begin
+      string other [6] = '{"delete ", "gets ", "incr ", "getx ", "ge ", "verbosity "};
+      put_text(conn, {other[$urandom_range(5)], random_word($urandom_range(30, 1)), line_end()});
+    end else if (pick < 85) begin
+      put_text(conn, {random_word($urandom_range(40, 8)), " x", line_end()});
+    end else if (pick < 90) begin
+      put_text(conn, line_end());
+    end else if (pick < 93) begin
+      put_text(conn, {spaces($urandom_range(6, 1)), line_end()});
+    end else begin
+      put_text(conn, {"get ", random_word($urandom_range(12, 1)), line_end()});
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Phases
+  // ---------------------------------------------------------------------------
+  // cut each connection's new bytes into packets and interleave them
+  task automatic send_phase(int conns[$], int max_packet, bit allow_open);
+    int cursor [64];
+    int ends [64];
+    int left[$];
+    foreach (conns[i]) begin
+      cursor[conns[i]] = parsed_to[conns[i]];
+      ends[conns[i]] = stream[conns[i]].size();
+      left.push_back(conns[i]);
+    end
+    foreach (conns[i]) begin
+      if (allow_open && $urandom_range(3) == 0) begin
+        // The open flag restarts the connection at this packet.
+        model_parse(conns[i], cursor[conns[i]]);
+        model_seq[conns[i]] = 0;
+        model_fenced[conns[i]] = 1'b0;
+        cursor[conns[i]] = -1 - cursor[conns[i]];
+      end
+    end
+    while (left.size() != 0) begin
+      int index = $urandom_range(left.size() - 1);
+      int conn = left[index];
+      bit open = cursor[conn] < 0;
+      int from = open ? -1 - cursor[conn] : cursor[conn];
+      int size = $urandom_range(max_packet, 1);
+      int to = from + size > ends[conn] ? ends[conn] : from + size;
+      add_packet(conn, open, from, to);
+      cursor[conn] = to;
+      if (to == ends[conn]) left.delete(index);
+    end
+  endtask
+
+  task automatic drain(int limit);
+    int start = cycle;
+    while ((words.size() != 0 || headers.size() != 0 || cycle - last_output_cycle < 100)
+           && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (words.size() != 0 || headers.size() != 0) fail("stimulus not taken before the time limit");
+  endtask
+
+  function automatic string escaped(string text);
+    string out = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == 8'h0d) out = {out, "\\r"};
+      else if (text[i] == 8'h0a) out = {out, "\\n"};
+      else if (text[i] == 8'h20) out = {out, "_"};
+      else out = {out, string'(text[i])};
+    end
+    return out;
+  endfunction
+
+  task automatic check_phase(string name);
+    int mismatches = 0;
+    for (int conn = 0; conn < 64; conn++) begin
+      model_parse(conn, stream[conn].size());
+      if (expected[conn].size() != received[conn].size()) begin
+        fail($sformatf("%s: connection %0d expected %0d items, received %0d", name, conn,
+                       expected[conn].size(), received[conn].size()));
+      end
+      for (int i = 0; i < expected[conn].size() && i < received[conn].size(); i++) begin
+        if (expected[conn][i] != received[conn][i]) begin
+          mismatches++;
+          fail($sformatf("%s: connection %0d item %0d\n  expected %s\n  received %s", name, conn, i,
+                         escaped(expected[conn][i]), escaped(received[conn][i])));
+          break;
+        end
+      end
+    end
+    $display("%s: %0d errors so far", name, errors);
+  endtask
+
+  task automatic clear_all();
+    for (int conn = 0; conn < 64; conn++) begin
+      expected[conn].delete();
+      expected_key_end[conn].delete();
+      received[conn].delete();
+      received_cycle[conn].delete();
+      model_fenced[conn] = 1'b0;
+    end
+    clear_fences = 1'b1;
+    repeat (2) @(posedge clk);
+    clear_fences = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Latency of the last chunk of each key
+  // ---------------------------------------------------------------------------
+  function automatic int worst_key_latency(int conn);
+    int worst = 0;
+    for (int i = 0; i < expected_key_end[conn].size() && i < received_cycle[conn].size(); i++) begin
+      int last_byte = expected_key_end[conn][i] - 1;
+      if (expected_key_end[conn][i] >= 0) begin
+        int latency = received_cycle[conn][i] - accepted_at[conn][last_byte];
+        if (latency > worst) worst = latency;
+      end
+    end
+    return worst;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scanner line-end assertion
+  // ---------------------------------------------------------------------------
+  logic         scan_check_valid;
+  logic [127:0] scan_check_data;
+  logic [4:0]   scan_check_bytes;
+  logic         scan_check_first;
+  logic         previous_cr;
+  logic         scan_previous_cr;
+
+  always @(posedge clk) begin
+    scan_check_valid <= rst_n && word_valid && word_ready;
+    scan_check_data  <= word_data;
+    scan_check_bytes <= word_bytes;
+    scan_check_first <= word_first;
+    if (rst_n && word_valid && word_ready) begin
+      scan_previous_cr <= previous_cr;
+      previous_cr      <= word_data[8*(word_bytes - 1) +: 8] == 8'h0d;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (scan_check_valid) begin
+      int lane;
+      bit cr;
+      lane = -1;
+      for (int i = scan_check_bytes - 1; i >= 0; i--) begin
+        if (scan_check_data[8*i +: 8] == 8'h0a) lane = i;
+      end
+      cr = lane == 0 ? scan_previous_cr && !scan_check_first
+         : lane > 0 ? scan_check_data[8*(lane - 1) +: 8] == 8'h0d : 1'b0;
+      if (u_dut.u_scanner.first_eol_valid != (lane >= 0)) fail("scanner line-end valid");
+      if (lane >= 0 && u_dut.u_scanner.first_eol_lane != 4'(lane)) fail("scanner line-end lane");
+      if (lane >= 0 && u_dut.u_scanner.first_eol_cr != cr) fail("scanner carried CR");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Step trace for debugging (+trace)
+  // ---------------------------------------------------------------------------
+  bit trace = 1'b0;
+
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge clk) begin
+    if (trace && u_dut.u_line_carry.push_valid)
+      $display("%0d: push c%0d %h/%0d f%0d l%0d fill=%0d fs=%0d", cycle, u_dut.u_line_carry.push_entry.conn,
+               u_dut.u_line_carry.push_entry.data, u_dut.u_line_carry.push_entry.bytes,
+               u_dut.u_line_carry.push_entry.first, u_dut.u_line_carry.push_entry.last,
+               u_dut.u_line_carry.fill, u_dut.u_line_carry.feed_state);
+    if (trace && fence_set) $display("%0d: fence_set conn %0d seq %0d", cycle, fence_set_conn, fence_set_seq);
+    if (trace && u_dut.u_token_align.w0_valid) begin
+      $display("%0d: c%0d w0=%h/%0d l%0d w1v%0d=%h off=%0d mode=%0d step=%0d ok=%0d s=%0d e=%0d lf=%0d cons=%0d pop=%0d",
+               cycle, u_dut.u_token_align.cur_conn, u_dut.u_token_align.w0_data, u_dut.u_token_align.w0_bytes, u_dut.u_token_align.w0_last,
+               u_dut.u_token_align.w1_valid, u_dut.u_token_align.w1_data, u_dut.u_token_align.offset,
+               u_dut.u_token_align.cur_mode, u_dut.u_token_align.step, u_dut.u_token_align.step_ok,
+               u_dut.u_token_align.start, u_dut.u_token_align.stop, u_dut.u_token_align.line_end,
+               u_dut.u_token_align.consume, u_dut.u_token_align.window_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test sequence
+  // ---------------------------------------------------------------------------
+  localparam int PHASES = 17;
+  localparam int PHASE_LATENCY = 15;
+  localparam int PHASE_WORKLOAD = 16;
+
+  int    conns[$];
+  int    max_packet;
+  bit    allow_open;
+  string phase_name;
+
+  // stimulus of one phase
+  task automatic build_phase(int phase);
+    conns.delete();
+    max_packet = 2000;
+    allow_open = 1'b0;
+    partial_words = 1'b0;
+    word_gap_percent = 0;
+    get_ready_percent = 100;
+    punt_ready_percent = 100;
+    case (phase)
+      0: begin
+        phase_name = "get lines";
+        put_text(1, "get foo\r\nget a bb ccc\r\n  get   k1\n");
+        put_text(1, "get\r\nget   \r\n\r\n\n   \r\n");
+        conns = '{1};
+      end
+      1: begin
+        phase_name = "punted lines";
+        put_text(2, "set key 0 0 5\r\nab\ncd\r\nget x\r\n");
+        put_text(3, "delete k\r\nget x\r\nappend k 1 2 3\r\nxyz\r\nprepend k 1 2 0\r\n\r\n");
+        put_text(4, "cas k 1 2 4 99\r\n\n\n\n\n\r\nset k 0 0 00000001\r\nget z\r\n");
+        conns = '{2, 3, 4};
+      end
+      2: begin
+        phase_name = "long keys";
+        put_text(5, {"get ", random_word(17), " ", random_word(32), " ", random_word(128), "\r\n"});
+        put_text(5, {"get a ", random_word(129), " b\r\n"});
+        put_text(5, {"get ", random_word(100), "\r\n"});
+        conns = '{5};
+      end
+      3: begin
+        phase_name = "one-byte packets";
+        put_text(6, "get abc defghijklmnopqrstuvwxyz0123\r\nset k 0 0 3\r\nabc\r\nget q\r\n");
+        put_text(7, {"replace k 0 0 12\r\n0123456789ab\r\nget ", random_word(40), " z\r\n"});
+        conns = '{6, 7};
+        max_packet = 1;
+      end
+      PHASE_LATENCY: begin
+        phase_name = "latency";
+        for (int n = 0; n < 40; n++) begin
+          put_text(9, {"get ", random_word($urandom_range(16, 1)), spaces($urandom_range(20, 1)),
+                       random_word($urandom_range(16, 1)), "\r\n"});
+        end
+        conns = '{9};
+        max_packet = 1536;
+      end
+      PHASE_WORKLOAD: begin
+        phase_name = "workload";
+        for (int c = 10; c < 18; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 12; n++) begin
+            string text = "get";
+            for (int k = 0; k < 8; k++) begin
+              string key = random_word($urandom_range(16, 4));
+              text = {text, " ", key, spaces(31 - key.len())};
+            end
+            put_text(c, {text, "\r\n"});
+          end
+        end
+        max_packet = 1536;
+      end
+      default: begin
+        int round = phase - 4;
+        phase_name = $sformatf("random round %0d", round);
+        for (int c = 0; c < 10; c++) begin
+          int conn = 8 + $urandom_range(55);
+          bit seen = 1'b0;
+          foreach (conns[j]) if (conns[j] == conn) seen = 1'b1;
+          if (!seen) begin
+            conns.push_back(conn);
+            for (int n = 0; n < 8; n++) put_random_command(conn);
+          end
+        end
+        partial_words = round % 3 == 1;
+        word_gap_percent = round % 4 == 2 ? 30 : 0;
+        get_ready_percent = round % 4 == 3 ? 60 : 100;
+        punt_ready_percent = round % 4 == 3 ? 50 : 100;
+        max_packet = round % 2 == 0 ? 64 : 700;
+        allow_open = 1'b1;
+      end
+    endcase
+  endtask
+
+  initial begin
+    int seed;
+    int figure_start;
+    int figure_words;
+    int worst;
+    real rate;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    for (int conn = 0; conn < 64; conn++) begin
+      parsed_to[conn] = 0;
+      model_seq[conn] = 0;
+      model_fenced[conn] = 1'b0;
+    end
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+
+    for (int phase = 0; phase < PHASES; phase++) begin
+      build_phase(phase);
+      send_phase(conns, max_packet, allow_open);
+      figure_start = cycle;
+      figure_words = words.size();
+      keys_seen = 0;
+      while (words.size() != 0 && cycle - figure_start < 40000) @(posedge clk);
+      rate = real'(figure_words) / real'(cycle - figure_start);
+      drain(40000);
+      check_phase(phase_name);
+      if (phase == PHASE_LATENCY) begin
+        worst = worst_key_latency(9);
+        $display("FIGURE key_latency_cycles %0d", worst);
+        if (worst > 5) fail($sformatf("key latency %0d cycles over 5", worst));
+      end
+      if (phase == PHASE_WORKLOAD) begin
+        $display("FIGURE words_per_cycle %0.3f", rate);
+        $display("FIGURE keys_per_cycle %0.3f", real'(keys_seen) / real'(figure_words) * rate);
+        if (rate < 0.9) fail("workload below 0.9 words per cycle");
+      end
+      clear_all();
+    end
+
+    $display("tb_parser: %0d errors", errors);
+    if (errors == 0) $display("PASS tb_parser");
+    else $display("FAIL tb_parser");
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL tb_parser: time-out");
+    $finish;
+  end
+
+endmodule
