@@ -92,13 +92,16 @@ module kvp_line_carry (
   // Input queue behind the scanner
   // ---------------------------------------------------------------------------
   // The scanner register never stalls, so word_ready is given only while the
-  // queue can take both the word in the scanner and one more.
+  // queue can take both the word in the scanner and one more. The third entry
+  // keeps a single-cycle stall from costing an input bubble.
   word_t      scanned;
-  word_t      queue [2];
+  word_t      queue [3];
   logic [1:0] queue_count;
   logic [1:0] queue_count_next;
   logic       head_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   word_t      head;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       head_pop;
   logic       queue_push;
   logic       queue_pop;
@@ -116,20 +119,17 @@ module kvp_line_carry (
       word_ready  <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      word_ready  <= 3'(queue_count_next) + 3'(in_accept) <= 3'd1;
+      word_ready  <= 3'(queue_count_next) + 3'(in_accept) <= 3'd2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       queue[0] <= queue[1];
+      queue[1] <= queue[2];
     end
     if (queue_push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue[0] <= scanned;
-      end else begin
-        queue[1] <= scanned;
-      end
+      queue[queue_count - 2'(queue_pop)] <= scanned;
     end
   end
 

@@ -68,9 +68,12 @@ module kvp_parser (
   logic [5:0]   scan_conn;
   logic [15:0]  scan_sep;
   logic [15:0]  scan_lf;
+  // The line-end outputs are observed by the testbench through the hierarchy.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic         first_eol_valid;
   logic [3:0]   first_eol_lane;
   logic         first_eol_cr;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign word_accept = word_valid && word_ready;
 

@@ -15,7 +15,9 @@ module kvp_token_align (
   input  logic         w0_last,
   input  logic [5:0]   w0_conn,
   input  logic [2:0]   w0_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [24:0]  w0_payload,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  w0_seq,
   input  logic         w1_valid,
   input  logic [127:0] w1_data,
@@ -215,6 +217,18 @@ module kvp_token_align (
         line_end_found = 1'b1;
         line_end       = 6'(lane);
       end
+    end
+  end
+
+  // positions from which the window holds only spaces and CRs
+  logic [31:0] quiet_from;
+
+  always_comb begin
+    logic quiet;
+    quiet = 1'b1;
+    for (int lane = 31; lane >= 0; lane--) begin
+      quiet            = quiet && !(text_mask[lane] || lf_mask[lane]);
+      quiet_from[lane] = quiet;
     end
   end
 
@@ -458,7 +472,8 @@ module kvp_token_align (
             new_has_key       = 1'b1;
             new_key_length    = 8'd0;
             new_readback_done = 1'b0;
-            consume           = stop;
+            // Padding after the key is skipped in the same step.
+            consume           = quiet_from[stop[4:0]] ? window_end : stop;
           end else begin
             want_readback = 1'b1;
           end
@@ -612,7 +627,7 @@ module kvp_token_align (
 
   assign stage_free  = !stage_valid || stage_go;
   assign packet_done = packet_end_here && consume == window_end;
-  assign step        = w0_valid && step_ok && stage_free && !readback_active
+  assign step        = w0_valid && (active || w0_first) && step_ok && stage_free && !readback_active
                     && !(packet_done && new_decimal_pending);
 
   always_comb begin
@@ -620,6 +635,8 @@ module kvp_token_align (
       window_pop = 2'd0;
     end else if (packet_done) begin
       window_pop = next_in_window ? 2'd2 : 2'd1;
+    end else if (consume >= 6'd32) begin
+      window_pop = 2'd2;
     end else begin
       window_pop = consume >= 6'd16 ? 2'd1 : 2'd0;
     end

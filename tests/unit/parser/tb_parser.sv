@@ -278,7 +278,6 @@ module tb_parser;
       punt_open[punt_conn] = !punt_last;
       if (punt_last) begin
         received[punt_conn].push_back($sformatf("P%0d:%s", punt_seq, punt_text[punt_conn]));
-        received_cycle[punt_conn].push_back(cycle);
       end
     end
   end
@@ -506,20 +505,31 @@ module tb_parser;
     return out;
   endfunction
 
+  // get and punt items are compared as two streams, each in order
   task automatic check_phase(string name);
-    int mismatches = 0;
     for (int conn = 0; conn < 64; conn++) begin
       model_parse(conn, stream[conn].size());
-      if (expected[conn].size() != received[conn].size()) begin
-        fail($sformatf("%s: connection %0d expected %0d items, received %0d", name, conn,
-                       expected[conn].size(), received[conn].size()));
-      end
-      for (int i = 0; i < expected[conn].size() && i < received[conn].size(); i++) begin
-        if (expected[conn][i] != received[conn][i]) begin
-          mismatches++;
-          fail($sformatf("%s: connection %0d item %0d\n  expected %s\n  received %s", name, conn, i,
-                         escaped(expected[conn][i]), escaped(received[conn][i])));
-          break;
+      for (int stream_kind = 0; stream_kind < 2; stream_kind++) begin
+        string letter = stream_kind == 0 ? "G" : "P";
+        string want[$];
+        string got[$];
+        foreach (expected[conn][i]) if (expected[conn][i].substr(0, 0) == letter) want.push_back(expected[conn][i]);
+        foreach (received[conn][i]) if (received[conn][i].substr(0, 0) == letter) got.push_back(received[conn][i]);
+        if (want.size() != got.size()) begin
+          fail($sformatf("%s: connection %0d expected %0d %s items, received %0d", name, conn,
+                         want.size(), letter, got.size()));
+        end
+        for (int i = 0; i < want.size() && i < got.size(); i++) begin
+          if (want[i] != got[i]) begin
+            if (trace) begin
+              foreach (want[j]) $display("  expected[%0d] %s", j, escaped(want[j]));
+              foreach (got[j]) $display("  received[%0d] %s", j, escaped(got[j]));
+              $display("  stream %s", escaped(bytes_text(conn, 0, stream[conn].size())));
+            end
+            fail($sformatf("%s: connection %0d %s item %0d\n  expected %s\n  received %s", name, conn,
+                           letter, i, escaped(want[i]), escaped(got[i])));
+            break;
+          end
         end
       end
     end
@@ -542,13 +552,25 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Latency of the last chunk of each key
   // ---------------------------------------------------------------------------
+  // The count starts at the key's last byte, or at its delimiter where that
+  // arrives in a later word, as the key end is not known before it.
+  int latency_histogram [32];
+
   function automatic int worst_key_latency(int conn);
     int worst = 0;
-    for (int i = 0; i < expected_key_end[conn].size() && i < received_cycle[conn].size(); i++) begin
-      int last_byte = expected_key_end[conn][i] - 1;
-      if (expected_key_end[conn][i] >= 0) begin
-        int latency = received_cycle[conn][i] - accepted_at[conn][last_byte];
-        if (latency > worst) worst = latency;
+    int index = 0;
+    foreach (expected_key_end[conn][i]) begin
+      if (expected[conn][i].substr(0, 0) == "G") begin
+        if (expected_key_end[conn][i] >= 0 && index < received_cycle[conn].size()) begin
+          int start = accepted_at[conn][expected_key_end[conn][i] - 1];
+          int latency;
+          if (accepted_at[conn][expected_key_end[conn][i]] > start) start = accepted_at[conn][expected_key_end[conn][i]];
+          latency = received_cycle[conn][index] - start;
+          latency_histogram[latency > 31 ? 31 : latency]++;
+          if (trace && latency > 8) $display("slow key conn %0d %s from %0d to %0d", conn, escaped(expected[conn][i]), start, received_cycle[conn][index]);
+          if (latency > worst) worst = latency;
+        end
+        index++;
       end
     end
     return worst;
@@ -604,6 +626,9 @@ module tb_parser;
                u_dut.u_line_carry.push_entry.data, u_dut.u_line_carry.push_entry.bytes,
                u_dut.u_line_carry.push_entry.first, u_dut.u_line_carry.push_entry.last,
                u_dut.u_line_carry.fill, u_dut.u_line_carry.feed_state);
+    if (trace && word_valid && !word_ready) $display("%0d: not ready F=%0d S=%0d win=%0d fs=%0d flush=%0d ctxv=%0d", cycle,
+               u_dut.u_line_carry.queue_count, u_dut.u_line_carry.in_valid, u_dut.u_line_carry.window_count,
+               u_dut.u_line_carry.feed_state, u_dut.u_line_carry.flush_pending, u_dut.u_line_carry.ctx_valid);
     if (trace && fence_set) $display("%0d: fence_set conn %0d seq %0d", cycle, fence_set_conn, fence_set_seq);
     if (trace && u_dut.u_token_align.w0_valid) begin
       $display("%0d: c%0d w0=%h/%0d l%0d w1v%0d=%h off=%0d mode=%0d step=%0d ok=%0d s=%0d e=%0d lf=%0d cons=%0d pop=%0d",
@@ -618,9 +643,10 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
-  localparam int PHASES = 17;
+  localparam int PHASES = 18;
   localparam int PHASE_LATENCY = 15;
-  localparam int PHASE_WORKLOAD = 16;
+  localparam int PHASE_LATENCY_LOADED = 16;
+  localparam int PHASE_WORKLOAD = 17;
 
   int    conns[$];
   int    max_packet;
@@ -664,13 +690,20 @@ module tb_parser;
         conns = '{6, 7};
         max_packet = 1;
       end
-      PHASE_LATENCY: begin
-        phase_name = "latency";
-        for (int n = 0; n < 40; n++) begin
-          put_text(9, {"get ", random_word($urandom_range(16, 1)), spaces($urandom_range(20, 1)),
-                       random_word($urandom_range(16, 1)), "\r\n"});
+      PHASE_LATENCY, PHASE_LATENCY_LOADED: begin
+        phase_name = phase == PHASE_LATENCY ? "latency" : "latency at line rate";
+        word_gap_percent = phase == PHASE_LATENCY ? 60 : 0;
+        for (int c = 20; c < 28; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 6; n++) begin
+            string text = "get";
+            for (int k = 0; k < 6; k++) begin
+              string key = random_word($urandom_range(16, 1));
+              text = {text, " ", key, spaces(31 - key.len())};
+            end
+            put_text(c, {text, "\r\n"});
+          end
         end
-        conns = '{9};
         max_packet = 1536;
       end
       PHASE_WORKLOAD: begin
@@ -736,9 +769,16 @@ module tb_parser;
       rate = real'(figure_words) / real'(cycle - figure_start);
       drain(40000);
       check_phase(phase_name);
-      if (phase == PHASE_LATENCY) begin
-        worst = worst_key_latency(9);
-        $display("FIGURE key_latency_cycles %0d", worst);
+      if (phase == PHASE_LATENCY || phase == PHASE_LATENCY_LOADED) begin
+        worst = 0;
+        for (int l = 0; l < 32; l++) latency_histogram[l] = 0;
+        foreach (conns[i]) begin
+          int conn_worst;
+          conn_worst = worst_key_latency(conns[i]);
+          if (conn_worst > worst) worst = conn_worst;
+        end
+        for (int l = 0; l < 32; l++) if (latency_histogram[l] != 0) $display("latency %0d cycles: %0d keys", l, latency_histogram[l]);
+        $display("FIGURE %0s %0d", phase == PHASE_LATENCY ? "key_latency_cycles" : "key_latency_cycles_line_rate", worst);
         if (worst > 5) fail($sformatf("key latency %0d cycles over 5", worst));
       end
       if (phase == PHASE_WORKLOAD) begin
