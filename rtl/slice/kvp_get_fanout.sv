@@ -2,8 +2,9 @@
 // kvp_get_fanout.sv  Key store, pending keys and ordered reply items
 // ----------------------------------------------------------------------------
 module kvp_get_fanout #(
-  parameter int LOOKUP_CREDITS = 10,
-  parameter int ITEM_CREDITS   = 4
+  parameter int LOOKUP_CREDITS = 8,
+  parameter int ITEM_CREDITS   = 4,
+  parameter int TEXT_CREDITS   = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,12 +50,16 @@ module kvp_get_fanout #(
   output logic [5:0]   item_conn,
   output logic [15:0]  item_seq,
   output logic         item_error,
-  output logic [39:0]  item_flags_text,
-  output logic [3:0]   item_flags_digits,
-  output logic [27:0]  item_length_text,
-  output logic [2:0]   item_length_digits,
   output logic [19:0]  item_length,
   input  logic         item_credit,
+
+  // decimal text of each hit's flags and length, in key order
+  output logic         text_valid,
+  output logic [39:0]  text_flags,
+  output logic [3:0]   text_flags_digits,
+  output logic [27:0]  text_length,
+  output logic [2:0]   text_length_digits,
+  input  logic         text_credit,
 
   output logic [15:0]  keys_done
 );
@@ -67,7 +72,6 @@ module kvp_get_fanout #(
   localparam int KEY_W      = 6;
   localparam int ENDS       = 16;
   localparam int FEED_AHEAD = 4;
-  localparam int TEXTS      = 8;
 
   localparam logic [1:0] KIND_KEY = 2'd0;
 
@@ -98,15 +102,22 @@ module kvp_get_fanout #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (get_xfer) begin
-      s1_kind  <= get_kind;
-      s1_data  <= get_data;
-      s1_bytes <= get_bytes;
-      s1_last  <= get_last;
-      s1_conn  <= get_conn;
-      s1_seq   <= get_seq;
-    end
+  logic s1_clock;
+
+  kvp_clock_gate u_s1_gate (
+    .clk     (clk),
+    .enable  (get_xfer),
+    .scan_en (scan_en),
+    .gclk    (s1_clock)
+  );
+
+  always_ff @(posedge s1_clock) begin
+    s1_kind  <= get_kind;
+    s1_data  <= get_data;
+    s1_bytes <= get_bytes;
+    s1_last  <= get_last;
+    s1_conn  <= get_conn;
+    s1_seq   <= get_seq;
   end
 
   assign chunk_valid = s1_key;
@@ -210,13 +221,31 @@ module kvp_get_fanout #(
     assign table_flags[k]  = flags;
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_end) begin
-      end_kind[end_write[3:0]] <= s1_kind;
-      end_conn[end_write[3:0]] <= s1_conn;
-      end_seq[end_write[3:0]]  <= s1_seq;
-      end_key[end_write[3:0]]  <= key_write;
+  for (genvar e = 0; e < ENDS; e++) begin : g_end_row
+    logic           row_clock;
+    logic [1:0]     kind;
+    logic [5:0]     conn;
+    logic [15:0]    seq;
+    logic [KEY_W:0] key;
+
+    kvp_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (s1_end && (end_write[3:0] == 4'(e))),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      kind <= s1_kind;
+      conn <= s1_conn;
+      seq  <= s1_seq;
+      key  <= key_write;
     end
+
+    assign end_kind[e] = kind;
+    assign end_conn[e] = conn;
+    assign end_seq[e]  = seq;
+    assign end_key[e]  = key;
   end
 
   // ---------------------------------------------------------------------------
@@ -244,7 +273,8 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Responses and decimal conversion
   // ---------------------------------------------------------------------------
-  localparam int STAGES = 8;
+  localparam int STAGE_BITS = 3;
+  localparam int STAGES     = (32 + STAGE_BITS - 1) / STAGE_BITS;
 
   // add three to every digit of five or more, then shift in the next bit;
   // the top digit never reaches five, so its carry-out bit is dropped
@@ -276,16 +306,15 @@ module kvp_get_fanout #(
     end
   end
 
-  // hits enter the conversion while the text queue has room
+  // hits enter the conversion while the assembler has text rows free
   logic       convert_ready;
   logic       convert_skip;
   logic       convert_start;
   logic [3:0] text_reserved;
-  logic       text_pop;
 
   assign convert_ready = (key_convert != key_response);
   assign convert_skip  = convert_ready && !table_hit[key_convert[KEY_W-1:0]];
-  assign convert_start = convert_ready && table_hit[key_convert[KEY_W-1:0]] && (text_reserved != 4'(TEXTS));
+  assign convert_start = convert_ready && table_hit[key_convert[KEY_W-1:0]] && (text_reserved != 4'(TEXT_CREDITS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,7 +324,7 @@ module kvp_get_fanout #(
       if (convert_skip || convert_start) begin
         key_convert <= key_convert + 1'b1;
       end
-      text_reserved <= text_reserved + 4'(convert_start) - 4'(text_pop);
+      text_reserved <= text_reserved + 4'(convert_start) - 4'(text_credit);
     end
   end
 
@@ -318,7 +347,8 @@ module kvp_get_fanout #(
     end
   end
 
-  // table read, then four binary digits per stage, most significant first
+  // Table read, then three binary digits per stage, most significant first.
+  // The length starts 12 bits later so that both end in the last stage.
   always_ff @(posedge clk) begin
     logic [39:0] fbcd;
     logic [39:0] lbcd;
@@ -329,15 +359,17 @@ module kvp_get_fanout #(
     for (int s = 1; s <= STAGES; s++) begin
       fbcd = convert_fbcd[s-1];
       lbcd = convert_lbcd[s-1];
-      for (int b = 0; b < 4; b++) begin
-        fbcd = dabble(fbcd, convert_flags[s-1][31-b]);
-        if (s <= 5) begin
-          lbcd = dabble(lbcd, convert_length[s-1][19-b]);
+      for (int b = 0; b < STAGE_BITS; b++) begin
+        if (STAGE_BITS * (s - 1) + b < 32) begin
+          fbcd = dabble(fbcd, convert_flags[s-1][31-b]);
+          if (STAGE_BITS * (s - 1) + b >= 12) begin
+            lbcd = dabble(lbcd, convert_length[s-1][19-b]);
+          end
         end
       end
-      convert_flags[s]  <= {convert_flags[s-1][27:0], 4'd0};
+      convert_flags[s]  <= convert_flags[s-1] << STAGE_BITS;
       convert_fbcd[s]   <= fbcd;
-      convert_length[s] <= {convert_length[s-1][15:0], 4'd0};
+      convert_length[s] <= (STAGE_BITS * s > 12) ? convert_length[s-1] << STAGE_BITS : convert_length[s-1];
       convert_lbcd[s]   <= lbcd;
     end
   end
@@ -353,38 +385,19 @@ module kvp_get_fanout #(
   assign flags_aligned  = convert_fbcd[STAGES] << (4 * (10 - flags_digits));
   assign length_aligned = convert_lbcd[STAGES][27:0] << (4 * (7 - length_digits));
 
-  // text queue, one entry per hit in key order
-  logic [39:0] text_flags   [TEXTS];
-  logic [3:0]  text_fdigits [TEXTS];
-  logic [27:0] text_length  [TEXTS];
-  logic [2:0]  text_ldigits [TEXTS];
-  logic [2:0]  text_head;
-  logic [2:0]  text_tail;
-  logic [3:0]  text_count;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      text_head  <= '0;
-      text_tail  <= '0;
-      text_count <= '0;
+      text_valid <= 1'b0;
     end else begin
-      if (convert_valid[STAGES]) begin
-        text_tail <= text_tail + 3'd1;
-      end
-      if (text_pop) begin
-        text_head <= text_head + 3'd1;
-      end
-      text_count <= text_count + 4'(convert_valid[STAGES]) - 4'(text_pop);
+      text_valid <= convert_valid[STAGES];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (convert_valid[STAGES]) begin
-      text_flags[text_tail]   <= flags_aligned;
-      text_fdigits[text_tail] <= flags_digits;
-      text_length[text_tail]  <= length_aligned;
-      text_ldigits[text_tail] <= length_digits[2:0];
-    end
+    text_flags         <= flags_aligned;
+    text_flags_digits  <= flags_digits;
+    text_length        <= length_aligned;
+    text_length_digits <= length_digits[2:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -507,11 +520,10 @@ module kvp_get_fanout #(
   assign filter_end_slot  = end_filter[3:0];
   assign filter_end_here  = (end_filter != end_write) && (end_key[filter_end_slot] == key_filter);
   assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
-  assign filter_key_ready = !filter_end_here && (key_filter != key_convert);
+  assign filter_key_ready = !filter_end_here && (key_filter != key_response);
   assign filter_hit       = table_hit[key_filter[KEY_W-1:0]];
   assign filter_skip      = filter_key_ready && !filter_hit;
-  assign filter_row       = filter_key_ready && filter_hit && (text_count != 4'd0) && credit_ok && !s1_key;
-  assign text_pop         = filter_row && filter_row_last;
+  assign filter_row       = filter_key_ready && filter_hit && credit_ok && !s1_key;
   assign filter_row_last  = (filter_row_index == table_rows[key_filter[KEY_W-1:0]]);
   assign store_free       = filter_skip ? 9'(table_rows[key_filter[KEY_W-1:0]]) + 9'd1 : 9'(filter_row);
 
@@ -548,7 +560,6 @@ module kvp_get_fanout #(
   logic [3:0] p1_end_slot;
   logic       p1_first;
   logic       p1_last;
-  logic [2:0] p1_text_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -566,26 +577,29 @@ module kvp_get_fanout #(
     p1_end_slot <= filter_end_slot;
     p1_first    <= (filter_row_index == 3'd0);
     p1_last     <= filter_row_last;
-    p1_text_slot <= text_head;
   end
 
-  always_ff @(posedge clk) begin
-    if (p1_valid) begin
-      item_key           <= store_rdata;
-      item_end           <= p1_end;
-      item_kind          <= end_kind[p1_end_slot];
-      item_first         <= p1_first;
-      item_last          <= p1_last;
-      item_bytes         <= p1_last ? table_bytes[p1_key_slot] : 5'd16;
-      item_conn          <= p1_end ? end_conn[p1_end_slot] : table_conn[p1_key_slot];
-      item_seq           <= p1_end ? end_seq[p1_end_slot] : table_seq[p1_key_slot];
-      item_error         <= end_error[p1_end_slot];
-      item_flags_text    <= text_flags[p1_text_slot];
-      item_flags_digits  <= text_fdigits[p1_text_slot];
-      item_length_text   <= text_length[p1_text_slot];
-      item_length_digits <= text_ldigits[p1_text_slot];
-      item_length        <= table_length[p1_key_slot];
-    end
+  logic item_clock;
+
+  kvp_clock_gate u_item_gate (
+    .clk     (clk),
+    .enable  (p1_valid),
+    .scan_en (scan_en),
+    .gclk    (item_clock)
+  );
+
+  // key store read data is registered here, at the macro
+  always_ff @(posedge item_clock) begin
+    item_key           <= store_rdata;
+    item_end           <= p1_end;
+    item_kind          <= end_kind[p1_end_slot];
+    item_first         <= p1_first;
+    item_last          <= p1_last;
+    item_bytes         <= p1_last ? table_bytes[p1_key_slot] : 5'd16;
+    item_conn          <= p1_end ? end_conn[p1_end_slot] : table_conn[p1_key_slot];
+    item_seq           <= p1_end ? end_seq[p1_end_slot] : table_seq[p1_key_slot];
+    item_error         <= end_error[p1_end_slot];
+    item_length        <= table_length[p1_key_slot];
   end
 
   // ---------------------------------------------------------------------------
@@ -606,6 +620,7 @@ module kvp_get_fanout #(
   logic [4:0]     end_accepted_next;
   logic [KEY_W:0] walk_span;
   logic [KEY_W:0] filter_span;
+  logic [KEY_W:0] convert_span;
   logic [4:0]     end_span;
 
   assign accept_key          = get_xfer && get_is_key;
@@ -617,6 +632,7 @@ module kvp_get_fanout #(
   assign end_accepted_next   = end_accepted + 5'(accept_end);
   assign walk_span           = key_accepted_next - key_walk;
   assign filter_span         = key_accepted_next - key_filter;
+  assign convert_span        = key_accepted_next - key_convert;
   assign end_span            = end_accepted_next - end_filter;
 
   always_ff @(posedge clk) begin
@@ -633,6 +649,7 @@ module kvp_get_fanout #(
       end_accepted   <= end_accepted_next;
       get_ready      <= (store_reserved_next < 9'd256) && (lookup_credits_next != 5'd0) &&
                         (walk_span < (KEY_W+1)'(KEYS)) && (filter_span < (KEY_W+1)'(KEYS)) &&
+                        (convert_span < (KEY_W+1)'(KEYS)) &&
                         (end_span < 5'(ENDS));
     end
   end
@@ -648,8 +665,8 @@ module kvp_get_fanout #(
     $signed(16'(keys_emitted - keys_done)) >= 0);
   response_expected : assert property (@(posedge clk) disable iff (!rst_n)
     rsp_valid |-> (key_response != key_write));
-  text_room : assert property (@(posedge clk) disable iff (!rst_n)
-    convert_valid[STAGES] |-> (text_count != 4'(TEXTS)));
+  text_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    text_reserved <= 4'(TEXT_CREDITS));
   completion_expected : assert property (@(posedge clk) disable iff (!rst_n)
     value_done |-> (done_count != 3'(FEED_AHEAD)));
 

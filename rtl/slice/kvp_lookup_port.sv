@@ -2,11 +2,12 @@
 // kvp_lookup_port.sv  Lookup request queue and response register
 // ----------------------------------------------------------------------------
 module kvp_lookup_port #(
-  parameter int QUEUE_ROWS      = 10,
+  parameter int QUEUE_ROWS      = 8,
   parameter int PENDING_ENTRIES = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // key rows from the fan-out
   input  logic         chunk_valid,
@@ -33,6 +34,7 @@ module kvp_lookup_port #(
   output logic [19:0]  rsp_length
 );
 
+  // QUEUE_ROWS is a power of two, so the indexes wrap by themselves
   localparam int INDEX_W = $clog2(QUEUE_ROWS);
   localparam int COUNT_W = $clog2(QUEUE_ROWS + 1);
 
@@ -70,21 +72,37 @@ module kvp_lookup_port #(
       queue_count <= '0;
     end else begin
       if (push) begin
-        write_index <= (write_index == INDEX_W'(QUEUE_ROWS - 1)) ? '0 : write_index + 1'b1;
+        write_index <= write_index + 1'b1;
       end
       if (from_queue) begin
-        read_index <= (read_index == INDEX_W'(QUEUE_ROWS - 1)) ? '0 : read_index + 1'b1;
+        read_index <= read_index + 1'b1;
       end
       queue_count <= queue_count + COUNT_W'(push) - COUNT_W'(from_queue);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_data[write_index]  <= chunk_data;
-      queue_bytes[write_index] <= chunk_bytes;
-      queue_last[write_index]  <= chunk_last;
+  for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_queue_row
+    logic         row_clock;
+    logic [127:0] data;
+    logic [4:0]   bytes;
+    logic         last;
+
+    kvp_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (push && (write_index == INDEX_W'(r))),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      data  <= chunk_data;
+      bytes <= chunk_bytes;
+      last  <= chunk_last;
     end
+
+    assign queue_data[r]  = data;
+    assign queue_bytes[r] = bytes;
+    assign queue_last[r]  = last;
   end
 
   // ---------------------------------------------------------------------------
@@ -104,16 +122,19 @@ module kvp_lookup_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_queue) begin
-      lookup_req_key   <= queue_data[read_index];
-      lookup_req_bytes <= queue_bytes[read_index];
-      lookup_req_last  <= queue_last[read_index];
-    end else if (bypass) begin
-      lookup_req_key   <= chunk_data;
-      lookup_req_bytes <= chunk_bytes;
-      lookup_req_last  <= chunk_last;
-    end
+  logic request_clock;
+
+  kvp_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (from_queue || bypass),
+    .scan_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    lookup_req_key   <= from_queue ? queue_data[read_index]  : chunk_data;
+    lookup_req_bytes <= from_queue ? queue_bytes[read_index] : chunk_bytes;
+    lookup_req_last  <= from_queue ? queue_last[read_index]  : chunk_last;
   end
 
   // ---------------------------------------------------------------------------

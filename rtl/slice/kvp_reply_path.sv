@@ -50,8 +50,9 @@ module kvp_reply_path #(
   output logic [15:0]  keys_done
 );
 
-  localparam int QUEUE_ROWS = 10;
+  localparam int QUEUE_ROWS = 8;
   localparam int ITEM_DEPTH = 4;
+  localparam int TEXT_DEPTH = 8;
 
   // ---------------------------------------------------------------------------
   // Unit connections
@@ -82,12 +83,14 @@ module kvp_reply_path #(
   logic [5:0]   item_conn;
   logic [15:0]  item_seq;
   logic         item_error;
-  logic [39:0]  item_flags_text;
-  logic [3:0]   item_flags_digits;
-  logic [27:0]  item_length_text;
-  logic [2:0]   item_length_digits;
   logic [19:0]  item_length;
   logic         item_credit;
+  logic         text_valid;
+  logic [39:0]  text_flags;
+  logic [3:0]   text_flags_digits;
+  logic [27:0]  text_length;
+  logic [2:0]   text_length_digits;
+  logic         text_credit;
 
   logic         ring_row_written;
   logic         ring_read;
@@ -99,7 +102,8 @@ module kvp_reply_path #(
   // ---------------------------------------------------------------------------
   kvp_get_fanout #(
     .LOOKUP_CREDITS (QUEUE_ROWS),
-    .ITEM_CREDITS   (ITEM_DEPTH)
+    .ITEM_CREDITS   (ITEM_DEPTH),
+    .TEXT_CREDITS   (TEXT_DEPTH)
   ) u_get_fanout (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -137,12 +141,14 @@ module kvp_reply_path #(
     .item_conn          (item_conn),
     .item_seq           (item_seq),
     .item_error         (item_error),
-    .item_flags_text    (item_flags_text),
-    .item_flags_digits  (item_flags_digits),
-    .item_length_text   (item_length_text),
-    .item_length_digits (item_length_digits),
     .item_length        (item_length),
     .item_credit        (item_credit),
+    .text_valid         (text_valid),
+    .text_flags         (text_flags),
+    .text_flags_digits  (text_flags_digits),
+    .text_length        (text_length),
+    .text_length_digits (text_length_digits),
+    .text_credit        (text_credit),
     .keys_done          (keys_done)
   );
 
@@ -155,6 +161,7 @@ module kvp_reply_path #(
   ) u_lookup_port (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .chunk_valid       (chunk_valid),
     .chunk_data        (chunk_data),
     .chunk_bytes       (chunk_bytes),
@@ -181,6 +188,7 @@ module kvp_reply_path #(
   kvp_value_gather u_value_gather (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .val_valid        (val_valid),
     .val_ready        (val_ready),
     .val_data         (val_data),
@@ -201,10 +209,12 @@ module kvp_reply_path #(
   // Response assembler
   // ---------------------------------------------------------------------------
   kvp_response_assembler #(
-    .ITEM_DEPTH (ITEM_DEPTH)
+    .ITEM_DEPTH (ITEM_DEPTH),
+    .TEXT_DEPTH (TEXT_DEPTH)
   ) u_response_assembler (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .item_valid         (item_valid),
     .item_end           (item_end),
     .item_kind          (item_kind),
@@ -215,12 +225,14 @@ module kvp_reply_path #(
     .item_conn          (item_conn),
     .item_seq           (item_seq),
     .item_error         (item_error),
-    .item_flags_text    (item_flags_text),
-    .item_flags_digits  (item_flags_digits),
-    .item_length_text   (item_length_text),
-    .item_length_digits (item_length_digits),
     .item_length        (item_length),
     .item_credit        (item_credit),
+    .text_valid         (text_valid),
+    .text_flags         (text_flags),
+    .text_flags_digits  (text_flags_digits),
+    .text_length        (text_length),
+    .text_length_digits (text_length_digits),
+    .text_credit        (text_credit),
     .ring_row_written   (ring_row_written),
     .ring_read          (ring_read),
     .ring_read_valid    (ring_read_valid),

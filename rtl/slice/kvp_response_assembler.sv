@@ -2,10 +2,12 @@
 // kvp_response_assembler.sv  VALUE headers, value rows and merge funnel
 // ----------------------------------------------------------------------------
 module kvp_response_assembler #(
-  parameter int ITEM_DEPTH = 4
+  parameter int ITEM_DEPTH = 4,
+  parameter int TEXT_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // reply items from the fan-out
   input  logic         item_valid,
@@ -18,12 +20,16 @@ module kvp_response_assembler #(
   input  logic [5:0]   item_conn,
   input  logic [15:0]  item_seq,
   input  logic         item_error,
-  input  logic [39:0]  item_flags_text,
-  input  logic [3:0]   item_flags_digits,
-  input  logic [27:0]  item_length_text,
-  input  logic [2:0]   item_length_digits,
   input  logic [19:0]  item_length,
   output logic         item_credit,
+
+  // decimal text of each hit's flags and length
+  input  logic         text_valid,
+  input  logic [39:0]  text_flags,
+  input  logic [3:0]   text_flags_digits,
+  input  logic [27:0]  text_length,
+  input  logic [2:0]   text_length_digits,
+  output logic         text_credit,
 
   // reorder buffer ring
   input  logic         ring_row_written,
@@ -49,21 +55,26 @@ module kvp_response_assembler #(
   localparam logic [7:0] LF    = 8'h0a;
   localparam logic [7:0] SPACE = 8'h20;
 
-  // strings with the first character in byte 0
+  // Strings with the first character in byte 0. Line ends are added as
+  // bytes, because tools read escapes in string literals differently.
   function automatic logic [8*PIECE_BYTES-1:0] text(input logic [8*PIECE_BYTES-1:0] literal,
-                                                    input int length);
+                                                    input int length, input bit line_end);
     logic [8*PIECE_BYTES-1:0] bytes;
     bytes = '0;
     for (int i = 0; i < length; i++) begin
       bytes[8*i +: 8] = literal[8*(length-1-i) +: 8];
     end
+    if (line_end) begin
+      bytes[8*length +: 8]     = CR;
+      bytes[8*(length+1) +: 8] = LF;
+    end
     return bytes;
   endfunction
 
-  localparam logic [8*PIECE_BYTES-1:0] VALUE_TEXT  = text("VALUE ", 6);
-  localparam logic [8*PIECE_BYTES-1:0] END_TEXT    = text("END\r\n", 5);
-  localparam logic [8*PIECE_BYTES-1:0] CLIENT_TEXT = text("CLIENT_ERROR bad command line format\r\n", 38);
-  localparam logic [8*PIECE_BYTES-1:0] ERROR_TEXT  = text("ERROR\r\n", 7);
+  localparam logic [8*PIECE_BYTES-1:0] VALUE_TEXT  = text("VALUE ", 6, 1'b0);
+  localparam logic [8*PIECE_BYTES-1:0] END_TEXT    = text("END", 3, 1'b1);
+  localparam logic [8*PIECE_BYTES-1:0] CLIENT_TEXT = text("CLIENT_ERROR bad command line format", 36, 1'b1);
+  localparam logic [8*PIECE_BYTES-1:0] ERROR_TEXT  = text("ERROR", 5, 1'b1);
 
   // ---------------------------------------------------------------------------
   // Item queue
@@ -79,10 +90,6 @@ module kvp_response_assembler #(
   logic [5:0]   queue_conn   [ITEM_DEPTH];
   logic [15:0]  queue_seq    [ITEM_DEPTH];
   logic         queue_error  [ITEM_DEPTH];
-  logic [39:0]  queue_ftext  [ITEM_DEPTH];
-  logic [3:0]   queue_fdigits[ITEM_DEPTH];
-  logic [27:0]  queue_ltext  [ITEM_DEPTH];
-  logic [2:0]   queue_ldigits[ITEM_DEPTH];
   logic [19:0]  queue_length [ITEM_DEPTH];
 
   logic [ITEM_W-1:0] queue_head;
@@ -108,23 +115,108 @@ module kvp_response_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (item_valid) begin
-      queue_end[queue_tail]     <= item_end;
-      queue_kind[queue_tail]    <= item_kind;
-      queue_key[queue_tail]     <= item_key;
-      queue_bytes[queue_tail]   <= item_bytes;
-      queue_first[queue_tail]   <= item_first;
-      queue_last[queue_tail]    <= item_last;
-      queue_conn[queue_tail]    <= item_conn;
-      queue_seq[queue_tail]     <= item_seq;
-      queue_error[queue_tail]   <= item_error;
-      queue_ftext[queue_tail]   <= item_flags_text;
-      queue_fdigits[queue_tail] <= item_flags_digits;
-      queue_ltext[queue_tail]   <= item_length_text;
-      queue_ldigits[queue_tail] <= item_length_digits;
-      queue_length[queue_tail]  <= item_length;
+  for (genvar r = 0; r < ITEM_DEPTH; r++) begin : g_queue_row
+    logic         row_clock;
+    logic         row_end;
+    logic [1:0]   row_kind;
+    logic [127:0] row_key;
+    logic [4:0]   row_bytes;
+    logic         row_first;
+    logic         row_last;
+    logic [5:0]   row_conn;
+    logic [15:0]  row_seq;
+    logic         row_error;
+    logic [19:0]  row_length;
+
+    kvp_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (item_valid && (queue_tail == ITEM_W'(r))),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_end     <= item_end;
+      row_kind    <= item_kind;
+      row_key     <= item_key;
+      row_bytes   <= item_bytes;
+      row_first   <= item_first;
+      row_last    <= item_last;
+      row_conn    <= item_conn;
+      row_seq     <= item_seq;
+      row_error   <= item_error;
+      row_length  <= item_length;
     end
+
+    assign queue_end[r]     = row_end;
+    assign queue_kind[r]    = row_kind;
+    assign queue_key[r]     = row_key;
+    assign queue_bytes[r]   = row_bytes;
+    assign queue_first[r]   = row_first;
+    assign queue_last[r]    = row_last;
+    assign queue_conn[r]    = row_conn;
+    assign queue_seq[r]     = row_seq;
+    assign queue_error[r]   = row_error;
+    assign queue_length[r]  = row_length;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Text queue
+  // ---------------------------------------------------------------------------
+  localparam int TEXT_W = $clog2(TEXT_DEPTH);
+
+  logic [39:0]       text_queue_flags   [TEXT_DEPTH];
+  logic [3:0]        text_queue_fdigits [TEXT_DEPTH];
+  logic [27:0]       text_queue_length  [TEXT_DEPTH];
+  logic [2:0]        text_queue_ldigits [TEXT_DEPTH];
+  logic [TEXT_W-1:0] text_head;
+  logic [TEXT_W-1:0] text_tail;
+  logic [TEXT_W:0]   text_count;
+  logic              text_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      text_head   <= '0;
+      text_tail   <= '0;
+      text_count  <= '0;
+      text_credit <= 1'b0;
+    end else begin
+      if (text_valid) begin
+        text_tail <= text_tail + 1'b1;
+      end
+      if (text_pop) begin
+        text_head <= text_head + 1'b1;
+      end
+      text_count  <= text_count + (TEXT_W+1)'(text_valid) - (TEXT_W+1)'(text_pop);
+      text_credit <= text_pop;
+    end
+  end
+
+  for (genvar r = 0; r < TEXT_DEPTH; r++) begin : g_text_row
+    logic        row_clock;
+    logic [39:0] row_flags;
+    logic [3:0]  row_fdigits;
+    logic [27:0] row_length;
+    logic [2:0]  row_ldigits;
+
+    kvp_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (text_valid && (text_tail == TEXT_W'(r))),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_flags   <= text_flags;
+      row_fdigits <= text_flags_digits;
+      row_length  <= text_length;
+      row_ldigits <= text_length_digits;
+    end
+
+    assign text_queue_flags[r]   = row_flags;
+    assign text_queue_fdigits[r] = row_fdigits;
+    assign text_queue_length[r]  = row_length;
+    assign text_queue_ldigits[r] = row_ldigits;
   end
 
   // ---------------------------------------------------------------------------
@@ -140,13 +232,13 @@ module kvp_response_assembler #(
   logic [8*TAIL_BYTES-1:0] tail_text;
   logic [4:0]              tail_bytes;
 
-  assign head_fdigits     = queue_fdigits[queue_head];
-  assign head_ldigits     = queue_ldigits[queue_head];
+  assign head_fdigits     = text_queue_fdigits[text_head];
+  assign head_ldigits     = text_queue_ldigits[text_head];
   assign head_empty_value = (queue_length[queue_head] == 20'd0);
 
   always_comb begin
     for (int j = 0; j < 10; j++) begin
-      flags_chars[8*j +: 8] = {4'h3, queue_ftext[queue_head][4*(9-j) +: 4]};
+      flags_chars[8*j +: 8] = {4'h3, text_queue_flags[text_head][4*(9-j) +: 4]};
     end
   end
 
@@ -155,7 +247,7 @@ module kvp_response_assembler #(
     length_part[7:0] = SPACE;
     for (int i = 1; i < 12; i++) begin
       if (i <= 32'(head_ldigits)) begin
-        length_part[8*i +: 8] = {4'h3, queue_ltext[queue_head][4*(7-((i-1)%7)) - 1 -: 4]};
+        length_part[8*i +: 8] = {4'h3, text_queue_length[text_head][4*(7-((i-1)%7)) - 1 -: 4]};
       end else if ((i - 32'(head_ldigits)) % 2 == 1) begin
         length_part[8*i +: 8] = CR;
       end else begin
@@ -197,32 +289,46 @@ module kvp_response_assembler #(
   logic                    prep_take;
   logic                    prep_load;
 
-  assign prep_load = (!prep_valid || prep_take) && (queue_count != '0);
-  assign queue_pop = prep_load;
+  // the last row of a hit waits for its text
+  logic head_needs_text;
+  logic head_ready;
+
+  assign head_needs_text = !queue_end[queue_head] && queue_last[queue_head];
+  assign head_ready      = (queue_count != '0) && (!head_needs_text || (text_count != '0));
+  assign prep_load       = (!prep_valid || prep_take) && head_ready;
+  assign queue_pop       = prep_load;
+  assign text_pop        = prep_load && head_needs_text;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prep_valid <= 1'b0;
     end else if (!prep_valid || prep_take) begin
-      prep_valid <= (queue_count != '0);
+      prep_valid <= head_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prep_load) begin
-      prep_end        <= queue_end[queue_head];
-      prep_kind       <= queue_kind[queue_head];
-      prep_key        <= queue_key[queue_head];
-      prep_bytes      <= queue_bytes[queue_head];
-      prep_first      <= queue_first[queue_head];
-      prep_last       <= queue_last[queue_head];
-      prep_conn       <= queue_conn[queue_head];
-      prep_seq        <= queue_seq[queue_head];
-      prep_error      <= queue_error[queue_head];
-      prep_tail       <= tail_text;
-      prep_tail_bytes <= tail_bytes;
-      prep_length     <= queue_length[queue_head];
-    end
+  logic prep_clock;
+
+  kvp_clock_gate u_prep_gate (
+    .clk     (clk),
+    .enable  (prep_load),
+    .scan_en (scan_en),
+    .gclk    (prep_clock)
+  );
+
+  always_ff @(posedge prep_clock) begin
+    prep_end        <= queue_end[queue_head];
+    prep_kind       <= queue_kind[queue_head];
+    prep_key        <= queue_key[queue_head];
+    prep_bytes      <= queue_bytes[queue_head];
+    prep_first      <= queue_first[queue_head];
+    prep_last       <= queue_last[queue_head];
+    prep_conn       <= queue_conn[queue_head];
+    prep_seq        <= queue_seq[queue_head];
+    prep_error      <= queue_error[queue_head];
+    prep_tail       <= tail_text;
+    prep_tail_bytes <= tail_bytes;
+    prep_length     <= queue_length[queue_head];
   end
 
   // ---------------------------------------------------------------------------
@@ -241,7 +347,7 @@ module kvp_response_assembler #(
 
   assign rows_available_now = rows_available + 9'(ring_row_written);
   assign value_reserved_now = value_reserved - 3'(value_pop);
-  assign read_next          = (rows_available_now != 9'd0) && (value_reserved_now < 3'(VALUE_DEPTH));
+  assign read_next          = (rows_available_now != 9'd0) && (value_reserved < 3'(VALUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,10 +371,22 @@ module kvp_response_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_read_valid) begin
-      value_rows[value_tail] <= ring_read_data;
+  for (genvar r = 0; r < VALUE_DEPTH; r++) begin : g_value_row
+    logic         row_clock;
+    logic [127:0] row_data;
+
+    kvp_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (ring_read_valid && (value_tail == 2'(r))),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_data <= ring_read_data;
     end
+
+    assign value_rows[r] = row_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -384,7 +502,16 @@ module kvp_response_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic piece_clock;
+
+  kvp_clock_gate u_piece_gate (
+    .clk     (clk),
+    .enable  (take_value || take_item),
+    .scan_en (scan_en),
+    .gclk    (piece_clock)
+  );
+
+  always_ff @(posedge piece_clock) begin
     if (take_value) begin
       piece_data  <= value_piece;
       piece_bytes <= value_final ? 6'(value_bytes) + 6'd2 : 6'd16;
@@ -392,7 +519,7 @@ module kvp_response_assembler #(
       piece_error <= 1'b0;
       piece_conn  <= value_conn;
       piece_seq   <= value_seq;
-    end else if (take_item) begin
+    end else begin
       piece_data  <= prep_end ? end_piece : key_piece;
       piece_bytes <= prep_end ? end_bytes : (prep_last ? key_end + 6'(prep_tail_bytes) : key_end);
       piece_last  <= prep_end;
@@ -562,6 +689,8 @@ module kvp_response_assembler #(
   // ---------------------------------------------------------------------------
   item_room : assert property (@(posedge clk) disable iff (!rst_n)
     item_valid |-> (queue_count != (ITEM_W+1)'(ITEM_DEPTH)));
+  text_room : assert property (@(posedge clk) disable iff (!rst_n)
+    text_valid |-> (text_count != (TEXT_W+1)'(TEXT_DEPTH)));
   value_room : assert property (@(posedge clk) disable iff (!rst_n)
     ring_read_valid |-> (value_count != 3'(VALUE_DEPTH)));
 

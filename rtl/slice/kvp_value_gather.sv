@@ -4,6 +4,7 @@
 module kvp_value_gather (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // value beats
   input  logic         val_valid,
@@ -109,13 +110,20 @@ module kvp_value_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data  <= val_data;
-      beat_last  <= val_last;
-      beat_error <= val_error;
-      remaining  <= (remaining_now >= 20'd64) ? remaining_now - 20'd64 : 20'd0;
-    end
+  logic beat_clock;
+
+  kvp_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data  <= val_data;
+    beat_last  <= val_last;
+    beat_error <= val_error;
+    remaining  <= (remaining_now >= 20'd64) ? remaining_now - 20'd64 : 20'd0;
   end
 
   always_ff @(posedge clk) begin
