@@ -374,22 +374,38 @@ module kvp_get_fanout #(
     end
   end
 
-  // count digits and align the text to its most significant digit
+  // count digits, then align the text to its most significant digit
+  logic        count_valid;
+  logic [39:0] count_flags;
+  logic [27:0] count_length;
   logic [3:0]  flags_digits;
   logic [3:0]  length_digits;
   logic [39:0] flags_aligned;
   logic [27:0] length_aligned;
 
-  assign flags_digits   = digit_count(convert_fbcd[STAGES]);
-  assign length_digits  = digit_count(convert_lbcd[STAGES]);
-  assign flags_aligned  = convert_fbcd[STAGES] << (4 * (10 - flags_digits));
-  assign length_aligned = convert_lbcd[STAGES][27:0] << (4 * (7 - length_digits));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= convert_valid[STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_flags   <= convert_fbcd[STAGES];
+    count_length  <= convert_lbcd[STAGES][27:0];
+    flags_digits  <= digit_count(convert_fbcd[STAGES]);
+    length_digits <= digit_count(convert_lbcd[STAGES]);
+  end
+
+  assign flags_aligned  = count_flags << (4 * (10 - flags_digits));
+  assign length_aligned = count_length << (4 * (7 - length_digits));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       text_valid <= 1'b0;
     end else begin
-      text_valid <= convert_valid[STAGES];
+      text_valid <= count_valid;
     end
   end
 
@@ -453,36 +469,80 @@ module kvp_get_fanout #(
   logic                  walk_go;
   logic                  walk_take;
   logic [63:0]           reply_error;
-  logic [3:0]            walk_end_slot;
 
-  assign walk_end_slot = end_walk[3:0];
-  assign walk_end      = (end_walk != end_write) && (end_key[walk_end_slot] == key_walk);
+  // end queue entry at the walk, registered
+  logic                  walk_head_valid;
+  logic [KEY_W:0]        walk_head_key;
+  logic [5:0]            walk_head_conn;
+  logic [4:0]            walk_next;
+  logic [4:0]            end_write_next;
+  logic                  walk_head_new;
+
+  assign walk_end      = walk_head_valid && (walk_head_key == key_walk);
   assign walk_key      = !walk_end && (key_walk != key_feed);
   assign walk_hit      = table_hit[key_walk[KEY_W-1:0]];
   assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
   assign walk_take     = walk_go && walk_hit;
 
+  assign end_write_next = end_write + 5'(s1_end);
+  assign walk_next      = end_walk + 5'(walk_end);
+  assign walk_head_new  = s1_end && (end_write == walk_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_walk    <= '0;
-      end_walk    <= '0;
-      keys_done   <= '0;
-      done_count  <= '0;
-      reply_error <= '0;
+      key_walk        <= '0;
+      end_walk        <= '0;
+      done_count      <= '0;
+      walk_head_valid <= 1'b0;
     end else begin
       done_count <= done_count + 3'(value_done) - 3'(walk_take);
       if (walk_go) begin
-        key_walk  <= key_walk + 1'b1;
-        keys_done <= keys_done + 16'd1;
-      end
-      if (walk_take && done_errors[0]) begin
-        reply_error[table_conn[key_walk[KEY_W-1:0]]] <= 1'b1;
+        key_walk <= key_walk + 1'b1;
       end
       if (walk_end) begin
-        end_walk                               <= end_walk + 5'd1;
-        reply_error[end_conn[walk_end_slot]]   <= 1'b0;
+        end_walk <= end_walk + 5'd1;
+      end
+      walk_head_valid <= (walk_next != end_write_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_head_key  <= walk_head_new ? key_write : end_key[walk_next[3:0]];
+    walk_head_conn <= walk_head_new ? s1_conn : end_conn[walk_next[3:0]];
+  end
+
+  // The walk's effects on the counts and error flags follow one cycle
+  // later, in the walk's order, to keep them off the decision path.
+  logic       effect_go;
+  logic       effect_error;
+  logic       effect_end;
+  logic [5:0] effect_conn;
+  logic [3:0] effect_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      effect_go    <= 1'b0;
+      effect_error <= 1'b0;
+      effect_end   <= 1'b0;
+      keys_done    <= '0;
+      reply_error  <= '0;
+    end else begin
+      effect_go    <= walk_go;
+      effect_error <= walk_take && done_errors[0];
+      effect_end   <= walk_end;
+      keys_done    <= keys_done + 16'(effect_go);
+      if (effect_error) begin
+        reply_error[effect_conn] <= 1'b1;
+      end
+      if (effect_end) begin
+        reply_error[effect_conn] <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    effect_conn <= walk_end ? walk_head_conn : table_conn[key_walk[KEY_W-1:0]];
+    effect_slot <= end_walk[3:0];
   end
 
   // completion errors in order, head at bit 0
@@ -496,8 +556,8 @@ module kvp_get_fanout #(
   end
 
   always_ff @(posedge clk) begin
-    if (walk_end) begin
-      end_error[walk_end_slot] <= reply_error[end_conn[walk_end_slot]];
+    if (effect_end) begin
+      end_error[effect_slot] <= reply_error[effect_conn];
     end
   end
 
@@ -517,8 +577,27 @@ module kvp_get_fanout #(
   logic [8:0] store_free;
 
   assign credit_ok        = (item_credits != 4'd0);
+  // end queue entry at the filter, registered
+  logic           filter_head_valid;
+  logic [KEY_W:0] filter_head_key;
+  logic [4:0]     filter_next;
+
+  assign filter_next = end_filter + 5'(filter_end_go);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filter_head_valid <= 1'b0;
+    end else begin
+      filter_head_valid <= (filter_next != end_write_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    filter_head_key <= (s1_end && (end_write == filter_next)) ? key_write : end_key[filter_next[3:0]];
+  end
+
   assign filter_end_slot  = end_filter[3:0];
-  assign filter_end_here  = (end_filter != end_write) && (end_key[filter_end_slot] == key_filter);
+  assign filter_end_here  = filter_head_valid && (filter_head_key == key_filter);
   assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
   assign filter_key_ready = !filter_end_here && (key_filter != key_response);
   assign filter_hit       = table_hit[key_filter[KEY_W-1:0]];
@@ -608,6 +687,7 @@ module kvp_get_fanout #(
   // Every count is reserved when the chunk is accepted and released a cycle
   // late, so the registered ready never admits a chunk without room.
   logic [8:0]     store_reserved;
+  logic [8:0]     store_freed;
   logic [4:0]     lookup_credits;
   logic [KEY_W:0] key_accepted;
   logic [4:0]     end_accepted;
@@ -638,13 +718,15 @@ module kvp_get_fanout #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_reserved <= '0;
+      store_freed    <= '0;
       lookup_credits <= 5'(LOOKUP_CREDITS);
       key_accepted   <= '0;
       end_accepted   <= '0;
       get_ready      <= 1'b0;
     end else begin
-      store_reserved <= store_reserved_next - store_free;
+      store_reserved <= store_reserved_next - store_freed;
       lookup_credits <= lookup_credits_next + 5'(chunk_credit);
+      store_freed    <= store_free;
       key_accepted   <= key_accepted_next;
       end_accepted   <= end_accepted_next;
       get_ready      <= (store_reserved_next < 9'd256) && (lookup_credits_next != 5'd0) &&

@@ -91,6 +91,7 @@ module kvp_response_assembler #(
   logic [15:0]  queue_seq    [ITEM_DEPTH];
   logic         queue_error  [ITEM_DEPTH];
   logic [19:0]  queue_length [ITEM_DEPTH];
+  logic         queue_empty  [ITEM_DEPTH];
 
   logic [ITEM_W-1:0] queue_head;
   logic [ITEM_W-1:0] queue_tail;
@@ -127,6 +128,7 @@ module kvp_response_assembler #(
     logic [15:0]  row_seq;
     logic         row_error;
     logic [19:0]  row_length;
+    logic         row_empty;
 
     kvp_clock_gate u_row_gate (
       .clk     (clk),
@@ -146,6 +148,7 @@ module kvp_response_assembler #(
       row_seq     <= item_seq;
       row_error   <= item_error;
       row_length  <= item_length;
+      row_empty   <= (item_length == 20'd0);
     end
 
     assign queue_end[r]     = row_end;
@@ -158,6 +161,7 @@ module kvp_response_assembler #(
     assign queue_seq[r]     = row_seq;
     assign queue_error[r]   = row_error;
     assign queue_length[r]  = row_length;
+    assign queue_empty[r]   = row_empty;
   end
 
   // ---------------------------------------------------------------------------
@@ -174,21 +178,41 @@ module kvp_response_assembler #(
   logic [TEXT_W:0]   text_count;
   logic              text_pop;
 
+  // head register in front of the rows
+  logic              head_text_valid;
+  logic [39:0]       head_text_flags;
+  logic [3:0]        head_text_fdigits;
+  logic [27:0]       head_text_length;
+  logic [2:0]        head_text_ldigits;
+  logic              head_text_load;
+  logic              text_from_rows;
+  logic              text_bypass;
+  logic              text_push;
+
+  assign head_text_load = !head_text_valid || text_pop;
+  assign text_from_rows = head_text_load && (text_count != '0);
+  assign text_bypass    = head_text_load && (text_count == '0) && text_valid;
+  assign text_push      = text_valid && !text_bypass;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      text_head   <= '0;
-      text_tail   <= '0;
-      text_count  <= '0;
-      text_credit <= 1'b0;
+      text_head       <= '0;
+      text_tail       <= '0;
+      text_count      <= '0;
+      text_credit     <= 1'b0;
+      head_text_valid <= 1'b0;
     end else begin
-      if (text_valid) begin
+      if (text_push) begin
         text_tail <= text_tail + 1'b1;
       end
-      if (text_pop) begin
+      if (text_from_rows) begin
         text_head <= text_head + 1'b1;
       end
-      text_count  <= text_count + (TEXT_W+1)'(text_valid) - (TEXT_W+1)'(text_pop);
+      text_count  <= text_count + (TEXT_W+1)'(text_push) - (TEXT_W+1)'(text_from_rows);
       text_credit <= text_pop;
+      if (head_text_load) begin
+        head_text_valid <= text_from_rows || text_bypass;
+      end
     end
   end
 
@@ -201,7 +225,7 @@ module kvp_response_assembler #(
 
     kvp_clock_gate u_row_gate (
       .clk     (clk),
-      .enable  (text_valid && (text_tail == TEXT_W'(r))),
+      .enable  (text_push && (text_tail == TEXT_W'(r))),
       .scan_en (scan_en),
       .gclk    (row_clock)
     );
@@ -219,6 +243,22 @@ module kvp_response_assembler #(
     assign text_queue_ldigits[r] = row_ldigits;
   end
 
+  logic head_text_clock;
+
+  kvp_clock_gate u_head_text_gate (
+    .clk     (clk),
+    .enable  (text_from_rows || text_bypass),
+    .scan_en (scan_en),
+    .gclk    (head_text_clock)
+  );
+
+  always_ff @(posedge head_text_clock) begin
+    head_text_flags   <= text_from_rows ? text_queue_flags[text_head]   : text_flags;
+    head_text_fdigits <= text_from_rows ? text_queue_fdigits[text_head] : text_flags_digits;
+    head_text_length  <= text_from_rows ? text_queue_length[text_head]  : text_length;
+    head_text_ldigits <= text_from_rows ? text_queue_ldigits[text_head] : text_length_digits;
+  end
+
   // ---------------------------------------------------------------------------
   // Header tail " <flags> <bytes>\r\n"
   // ---------------------------------------------------------------------------
@@ -232,13 +272,13 @@ module kvp_response_assembler #(
   logic [8*TAIL_BYTES-1:0] tail_text;
   logic [4:0]              tail_bytes;
 
-  assign head_fdigits     = text_queue_fdigits[text_head];
-  assign head_ldigits     = text_queue_ldigits[text_head];
-  assign head_empty_value = (queue_length[queue_head] == 20'd0);
+  assign head_fdigits     = head_text_fdigits;
+  assign head_ldigits     = head_text_ldigits;
+  assign head_empty_value = queue_empty[queue_head];
 
   always_comb begin
     for (int j = 0; j < 10; j++) begin
-      flags_chars[8*j +: 8] = {4'h3, text_queue_flags[text_head][4*(9-j) +: 4]};
+      flags_chars[8*j +: 8] = {4'h3, head_text_flags[4*(9-j) +: 4]};
     end
   end
 
@@ -247,7 +287,7 @@ module kvp_response_assembler #(
     length_part[7:0] = SPACE;
     for (int i = 1; i < 12; i++) begin
       if (i <= 32'(head_ldigits)) begin
-        length_part[8*i +: 8] = {4'h3, text_queue_length[text_head][4*(7-((i-1)%7)) - 1 -: 4]};
+        length_part[8*i +: 8] = {4'h3, head_text_length[4*(7-((i-1)%7)) - 1 -: 4]};
       end else if ((i - 32'(head_ldigits)) % 2 == 1) begin
         length_part[8*i +: 8] = CR;
       end else begin
@@ -294,7 +334,7 @@ module kvp_response_assembler #(
   logic head_ready;
 
   assign head_needs_text = !queue_end[queue_head] && queue_last[queue_head];
-  assign head_ready      = (queue_count != '0) && (!head_needs_text || (text_count != '0));
+  assign head_ready      = (queue_count != '0) && (!head_needs_text || head_text_valid);
   assign prep_load       = (!prep_valid || prep_take) && head_ready;
   assign queue_pop       = prep_load;
   assign text_pop        = prep_load && head_needs_text;
@@ -345,9 +385,11 @@ module kvp_response_assembler #(
   logic         value_pop;
   logic         read_next;
 
+  // a row written this cycle is read from the next one, to keep the
+  // request off the write pulse
   assign rows_available_now = rows_available + 9'(ring_row_written);
   assign value_reserved_now = value_reserved - 3'(value_pop);
-  assign read_next          = (rows_available_now != 9'd0) && (value_reserved < 3'(VALUE_DEPTH));
+  assign read_next          = (rows_available != 9'd0) && (value_reserved < 3'(VALUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -690,7 +732,7 @@ module kvp_response_assembler #(
   item_room : assert property (@(posedge clk) disable iff (!rst_n)
     item_valid |-> (queue_count != (ITEM_W+1)'(ITEM_DEPTH)));
   text_room : assert property (@(posedge clk) disable iff (!rst_n)
-    text_valid |-> (text_count != (TEXT_W+1)'(TEXT_DEPTH)));
+    text_push |-> (text_count != (TEXT_W+1)'(TEXT_DEPTH)));
   value_room : assert property (@(posedge clk) disable iff (!rst_n)
     ring_read_valid |-> (value_count != 3'(VALUE_DEPTH)));
 

@@ -76,37 +76,46 @@ module kvp_value_gather (
   logic [1:0]   beat_row;
   logic         beat_last;
   logic         beat_error;
-  logic         in_value;
-  logic [19:0]  remaining;
   logic         value_sticky_error;
 
+  // bytes still to come of the current value, loaded from the length queue
+  logic         remaining_valid;
+  logic [19:0]  remaining;
+  logic         remaining_large;
+
   logic         accept;
-  logic [19:0]  remaining_now;
   logic [2:0]   rows_now;
   logic         write_row;
   logic         beat_finish;
   logic         beat_valid_next;
-  logic         in_value_next;
+  logic         remaining_valid_next;
 
-  assign accept        = val_valid && val_ready;
-  assign remaining_now = in_value ? remaining : length_queue[length_head];
-  assign rows_now      = (remaining_now >= 20'd64) ? 3'd4
-                                                   : 3'(remaining_now[5:4]) + 3'(remaining_now[3:0] != 4'd0);
-  assign length_pop    = accept && val_last;
+  assign accept          = val_valid && val_ready;
+  assign remaining_large = (remaining[19:6] != 14'd0);
+  assign rows_now        = remaining_large ? 3'd4 : 3'(remaining[5:4]) + 3'(remaining[3:0] != 4'd0);
+  assign length_pop      = !remaining_valid && (length_count != 2'd0);
 
-  assign beat_finish     = beat_valid && ((beat_rows == 3'd0) || ((beat_rows == 3'd1) && write_row));
-  assign beat_valid_next = (beat_valid && !beat_finish) || accept;
-  assign in_value_next   = accept ? !val_last : in_value;
+  assign beat_finish          = beat_valid && ((beat_rows == 3'd0) || ((beat_rows == 3'd1) && write_row));
+  assign beat_valid_next      = (beat_valid && !beat_finish) || accept;
+  assign remaining_valid_next = length_pop || (remaining_valid && !(accept && val_last));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
-      in_value   <= 1'b0;
-      val_ready  <= 1'b0;
+      beat_valid      <= 1'b0;
+      remaining_valid <= 1'b0;
+      val_ready       <= 1'b0;
     end else begin
-      beat_valid <= beat_valid_next;
-      in_value  <= in_value_next;
-      val_ready <= !beat_valid_next && (in_value_next || (length_count_next != 2'd0));
+      beat_valid      <= beat_valid_next;
+      remaining_valid <= remaining_valid_next;
+      val_ready       <= !beat_valid_next && remaining_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (length_pop) begin
+      remaining <= length_queue[length_head];
+    end else if (accept) begin
+      remaining <= remaining_large ? {remaining[19:6] - 14'd1, remaining[5:0]} : 20'd0;
     end
   end
 
@@ -123,7 +132,6 @@ module kvp_value_gather (
     beat_data  <= val_data;
     beat_last  <= val_last;
     beat_error <= val_error;
-    remaining  <= (remaining_now >= 20'd64) ? remaining_now - 20'd64 : 20'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -160,7 +168,8 @@ module kvp_value_gather (
   // assembler knows the return cycle. Writes use every other cycle.
   logic [8:0]   write_pointer;
   logic [8:0]   read_pointer;
-  logic         ring_full;
+  logic         ring_room;
+  logic [8:0]   ring_count_next;
   logic         ram_ce;
   logic         ram_we;
   logic [7:0]   ram_addr;
@@ -168,8 +177,9 @@ module kvp_value_gather (
   logic [127:0] ram_rdata;
   logic         read_stage;
 
-  assign ring_full = (write_pointer[8] != read_pointer[8]) && (write_pointer[7:0] == read_pointer[7:0]);
-  assign write_row = beat_valid && (beat_rows != 3'd0) && !ring_read && !ring_full;
+  // room is registered from the next pointers, so it never overstates
+  assign write_row       = beat_valid && (beat_rows != 3'd0) && !ring_read && ring_room;
+  assign ring_count_next = write_pointer - read_pointer + 9'(write_row) - 9'(ring_read);
 
   assign ram_ce    = ring_read || write_row;
   assign ram_we    = !ring_read;
@@ -189,6 +199,7 @@ module kvp_value_gather (
     if (!rst_n) begin
       write_pointer    <= '0;
       read_pointer     <= '0;
+      ring_room        <= 1'b0;
       read_stage       <= 1'b0;
       ring_read_valid  <= 1'b0;
       ring_row_written <= 1'b0;
@@ -199,6 +210,7 @@ module kvp_value_gather (
       if (ring_read) begin
         read_pointer <= read_pointer + 9'd1;
       end
+      ring_room        <= (ring_count_next != 9'd256);
       read_stage       <= ring_read;
       ring_read_valid  <= read_stage;
       ring_row_written <= write_row;
@@ -218,6 +230,6 @@ module kvp_value_gather (
   ring_read_not_empty : assert property (@(posedge clk) disable iff (!rst_n)
     ring_read |-> (write_pointer != read_pointer));
   beat_has_length : assert property (@(posedge clk) disable iff (!rst_n)
-    accept |-> (in_value || (length_count != 2'd0)));
+    accept |-> remaining_valid);
 
 endmodule
