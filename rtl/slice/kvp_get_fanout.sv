@@ -379,9 +379,16 @@ module kvp_get_fanout #(
   logic [39:0] count_flags;
   logic [27:0] count_length;
   logic [3:0]  flags_digits;
-  logic [3:0]  length_digits;
+  logic [2:0]  length_digits;
+  logic [9:0]  flags_select;
+  logic [6:0]  length_select;
   logic [39:0] flags_aligned;
   logic [27:0] length_aligned;
+  logic [3:0]  flags_count;
+  logic [3:0]  length_count;
+
+  assign flags_count  = digit_count(convert_fbcd[STAGES]);
+  assign length_count = digit_count(convert_lbcd[STAGES]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -394,12 +401,27 @@ module kvp_get_fanout #(
   always_ff @(posedge clk) begin
     count_flags   <= convert_fbcd[STAGES];
     count_length  <= convert_lbcd[STAGES][27:0];
-    flags_digits  <= digit_count(convert_fbcd[STAGES]);
-    length_digits <= digit_count(convert_lbcd[STAGES]);
+    flags_digits  <= flags_count;
+    length_digits <= length_count[2:0];
+    for (int d = 1; d <= 10; d++) begin
+      flags_select[d-1] <= (flags_count == 4'(d));
+    end
+    for (int d = 1; d <= 7; d++) begin
+      length_select[d-1] <= (length_count == 4'(d));
+    end
   end
 
-  assign flags_aligned  = count_flags << (4 * (10 - flags_digits));
-  assign length_aligned = count_length << (4 * (7 - length_digits));
+  // one-hot selects of the shifts
+  always_comb begin
+    flags_aligned  = '0;
+    length_aligned = '0;
+    for (int d = 1; d <= 10; d++) begin
+      flags_aligned = flags_aligned | ({40{flags_select[d-1]}} & (count_flags << (4 * (10 - d))));
+    end
+    for (int d = 1; d <= 7; d++) begin
+      length_aligned = length_aligned | ({28{length_select[d-1]}} & (count_length << (4 * (7 - d))));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -413,7 +435,7 @@ module kvp_get_fanout #(
     text_flags         <= flags_aligned;
     text_flags_digits  <= flags_digits;
     text_length        <= length_aligned;
-    text_length_digits <= length_digits[2:0];
+    text_length_digits <= length_digits;
   end
 
   // ---------------------------------------------------------------------------
@@ -506,9 +528,26 @@ module kvp_get_fanout #(
     end
   end
 
+  // both candidates are read before the walk decides
+  logic [3:0]     walk_after;
+  logic [KEY_W:0] walk_key_after;
+  logic [5:0]     walk_conn_after;
+
+  assign walk_after      = end_walk[3:0] + 4'd1;
+  assign walk_key_after  = end_key[walk_after];
+  assign walk_conn_after = end_conn[walk_after];
+
   always_ff @(posedge clk) begin
-    walk_head_key  <= walk_head_new ? key_write : end_key[walk_next[3:0]];
-    walk_head_conn <= walk_head_new ? s1_conn : end_conn[walk_next[3:0]];
+    if (walk_head_new) begin
+      walk_head_key  <= key_write;
+      walk_head_conn <= s1_conn;
+    end else if (walk_end) begin
+      walk_head_key  <= walk_key_after;
+      walk_head_conn <= walk_conn_after;
+    end else begin
+      walk_head_key  <= end_key[end_walk[3:0]];
+      walk_head_conn <= end_conn[end_walk[3:0]];
+    end
   end
 
   // The walk's effects on the counts and error flags follow one cycle
@@ -592,8 +631,18 @@ module kvp_get_fanout #(
     end
   end
 
+  logic [KEY_W:0] filter_key_after;
+
+  assign filter_key_after = end_key[4'(end_filter[3:0] + 4'd1)];
+
   always_ff @(posedge clk) begin
-    filter_head_key <= (s1_end && (end_write == filter_next)) ? key_write : end_key[filter_next[3:0]];
+    if (s1_end && (end_write == filter_next)) begin
+      filter_head_key <= key_write;
+    end else if (filter_end_go) begin
+      filter_head_key <= filter_key_after;
+    end else begin
+      filter_head_key <= end_key[end_filter[3:0]];
+    end
   end
 
   assign filter_end_slot  = end_filter[3:0];

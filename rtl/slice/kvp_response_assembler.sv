@@ -184,6 +184,8 @@ module kvp_response_assembler #(
   logic [3:0]        head_text_fdigits;
   logic [27:0]       head_text_length;
   logic [2:0]        head_text_ldigits;
+  logic [9:0]        head_text_fselect;
+  logic [6:0]        head_text_lselect;
   logic              head_text_load;
   logic              text_from_rows;
   logic              text_bypass;
@@ -252,11 +254,24 @@ module kvp_response_assembler #(
     .gclk    (head_text_clock)
   );
 
+  logic [3:0] next_fdigits;
+  logic [2:0] next_ldigits;
+
+  assign next_fdigits = text_from_rows ? text_queue_fdigits[text_head] : text_flags_digits;
+  assign next_ldigits = text_from_rows ? text_queue_ldigits[text_head] : text_length_digits;
+
+  // digit counts also kept one-hot, as selects of the tail below
   always_ff @(posedge head_text_clock) begin
-    head_text_flags   <= text_from_rows ? text_queue_flags[text_head]   : text_flags;
-    head_text_fdigits <= text_from_rows ? text_queue_fdigits[text_head] : text_flags_digits;
-    head_text_length  <= text_from_rows ? text_queue_length[text_head]  : text_length;
-    head_text_ldigits <= text_from_rows ? text_queue_ldigits[text_head] : text_length_digits;
+    head_text_flags   <= text_from_rows ? text_queue_flags[text_head]  : text_flags;
+    head_text_length  <= text_from_rows ? text_queue_length[text_head] : text_length;
+    head_text_fdigits <= next_fdigits;
+    head_text_ldigits <= next_ldigits;
+    for (int d = 1; d <= 10; d++) begin
+      head_text_fselect[d-1] <= (next_fdigits == 4'(d));
+    end
+    for (int d = 1; d <= 7; d++) begin
+      head_text_lselect[d-1] <= (next_ldigits == 3'(d));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -285,26 +300,43 @@ module kvp_response_assembler #(
   // space, length digits, line end and, for an empty value, its line end
   always_comb begin
     length_part[7:0] = SPACE;
-    for (int i = 1; i < 12; i++) begin
-      if (i <= 32'(head_ldigits)) begin
-        length_part[8*i +: 8] = {4'h3, head_text_length[4*(7-((i-1)%7)) - 1 -: 4]};
-      end else if ((i - 32'(head_ldigits)) % 2 == 1) begin
-        length_part[8*i +: 8] = CR;
+    for (int k = 1; k < 12; k++) begin
+      logic digit;
+      logic line_cr;
+      digit   = 1'b0;
+      line_cr = 1'b0;
+      for (int l = 1; l <= 7; l++) begin
+        if (l >= k) begin
+          digit = digit | head_text_lselect[l-1];
+        end else if ((k - l) % 2 == 1) begin
+          line_cr = line_cr | head_text_lselect[l-1];
+        end
+      end
+      if (digit) begin
+        length_part[8*k +: 8] = {4'h3, head_text_length[4*(7-((k-1)%7)) - 1 -: 4]};
+      end else if (line_cr) begin
+        length_part[8*k +: 8] = CR;
       end else begin
-        length_part[8*i +: 8] = LF;
+        length_part[8*k +: 8] = LF;
       end
     end
   end
 
+  // flags digits, then the length part after them
   always_comb begin
     tail_text = '0;
     tail_text[7:0] = SPACE;
     for (int i = 1; i < TAIL_BYTES; i++) begin
-      if (i <= 32'(head_fdigits)) begin
-        tail_text[8*i +: 8] = flags_chars[8*((i-1)%10) +: 8];
-      end else if (i - 1 - 32'(head_fdigits) < 12) begin
-        tail_text[8*i +: 8] = length_part[8*(i-1-32'(head_fdigits)) +: 8];
+      logic [7:0] byte_value;
+      byte_value = 8'h00;
+      for (int f = 1; f <= 10; f++) begin
+        if (i <= f) begin
+          byte_value = byte_value | ({8{head_text_fselect[f-1]}} & flags_chars[8*((i-1)%10) +: 8]);
+        end else if (i - 1 - f < 12) begin
+          byte_value = byte_value | ({8{head_text_fselect[f-1]}} & length_part[8*((i-1-f)%12) +: 8]);
+        end
       end
+      tail_text[8*i +: 8] = byte_value;
     end
   end
 
