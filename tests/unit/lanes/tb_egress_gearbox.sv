@@ -92,6 +92,11 @@ module tb_egress_gearbox;
     if (last) model_emit(held.size(), 1'b1);
   endtask
 
+  // no control output is unknown once reset has been applied
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({rep_ready, beat_valid})) fail("gearbox control output unknown");
+  end
+
   // ==========================================================================
   // Monitor
   // ==========================================================================

@@ -76,6 +76,11 @@ module tb_ingress_gearbox;
   bit      full_beats;
   logic [127:0] byte_mask;
 
+  // no control output is unknown once reset has been applied
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({word_valid, pkt_valid, credit})) fail("gearbox control output unknown");
+  end
+
   // words and headers leave in order and match the beats
   always @(posedge clk) begin
     if (rst_n) begin

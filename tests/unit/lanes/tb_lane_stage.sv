@@ -65,6 +65,14 @@ module tb_lane_stage;
   int    ing_taken;
   int    ing_passed;
 
+  // no control output is unknown once reset has been applied
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({ing_in_ready, ing_out_valid, ing_take_valid, ing_local_ready, val_in_ready, val_out_valid,
+                             val_take_valid, val_local_ready, inj_in_ready, inj_out_valid, inj_take_valid, inj_local_ready})) begin
+      fail("lane stage control output unknown");
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
       if (ing_in_valid) begin

@@ -108,6 +108,13 @@ module tb_punt_path;
     if (keys_done != keys_emitted && $urandom_range(99) < keys_percent) keys_done <= keys_done + 16'd1;
   end
 
+  // no control output is unknown once reset has been applied
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({punt_ready, pch_valid, fenced, fence_clear_done, fence_clear_lifted})) begin
+      fail("punt path control output unknown");
+    end
+  end
+
   // order, content, and the hold of first chunks
   always @(posedge clk) begin
     if (rst_n) begin
