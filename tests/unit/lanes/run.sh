@@ -13,13 +13,22 @@ common="$root/rtl/common/kvp_pkg.sv $root/rtl/common/kvp_sram_256x128.sv $root/r
         $root/rtl/models/fakeram_256x128.sv $root/rtl/models/fakeram7_64x28.sv $root/rtl/models/ICGx1_ASAP7_75t_R.sv"
 slice=$(ls "$root"/rtl/slice/kvp_lane_stage.sv "$root"/rtl/slice/kvp_*_gearbox.sv "$root"/rtl/slice/kvp_punt_path.sv 2>/dev/null)
 
+# The slice test takes every slice unit, and a port-only stand-in for any
+# unit that is not in rtl/slice yet.
+whole_slice=$(ls "$root"/rtl/slice/*.sv)
+for stub in "$here"/stubs/*.sv; do
+  [ -e "$root/rtl/slice/$(basename "$stub")" ] || whole_slice="$whole_slice $stub"
+done
+
 tests=${*:-$(cd "$here" && ls tb_*.sv | sed 's/\.sv$//')}
 passed=0
 failed=0
 for test in $tests; do
   log="$out/$test.log"
+  sources=$slice
+  [ "$test" = tb_slice ] && sources=$whole_slice
   if verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -Werror-IMPLICIT -j 2 --quiet-build --top-module "$test" -Mdir "$out/$test" \
-       $common $slice "$here/$test.sv" >"$log" 2>&1 &&
+       $common $sources "$here/$test.sv" >"$log" 2>&1 &&
      "$out/$test/V$test" >>"$log" 2>&1 &&
      grep -q "^$test: 1 passed, 0 failed" "$log"; then
     passed=$((passed + 1))
