@@ -28,34 +28,7 @@ module kvp_ingress_port
   output logic [COLUMNS-1:0]        credit
 );
 
-  logic                    pin_valid;
-  logic [LANE_BYTES*8-1:0] pin_data;
-  logic [LANE_BYTES-1:0]   pin_keep;
-  logic                    pin_last;
-  logic [HOPS_W-1:0]       pin_column;
-  logic [CONN_W-1:0]       pin_conn;
-  logic                    pin_open;
   logic [LANE_COUNT_W-1:0] keep_count;
-
-  // pin registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tready    <= 1'b0;
-      pin_valid <= 1'b0;
-    end else begin
-      tready    <= 1'b1;
-      pin_valid <= tvalid & tready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pin_data   <= tdata;
-    pin_keep   <= tkeep;
-    pin_last   <= tlast;
-    pin_column <= tdest_column;
-    pin_conn   <= tid;
-    pin_open   <= tuser;
-  end
 
   // byte count from a contiguous keep
   // Bit j of the count is set when the keep ends inside an odd multiple of
@@ -65,30 +38,32 @@ module kvp_ingress_port
       keep_count[j] = 1'b0;
       for (int k = 1; k * (1 << j) <= LANE_BYTES; k += 2) begin
         if ((k + 1) * (1 << j) > LANE_BYTES) begin
-          keep_count[j] = keep_count[j] | pin_keep[k * (1 << j) - 1];
+          keep_count[j] = keep_count[j] | tkeep[k * (1 << j) - 1];
         end else begin
-          keep_count[j] = keep_count[j] | (pin_keep[k * (1 << j) - 1] & ~pin_keep[(k + 1) * (1 << j) - 1]);
+          keep_count[j] = keep_count[j] | (tkeep[k * (1 << j) - 1] & ~tkeep[(k + 1) * (1 << j) - 1]);
         end
       end
     end
   end
 
-  // lane registers
+  // pin registers, which drive the lane into the row's first slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tready     <= 1'b0;
       lane_valid <= 1'b0;
     end else begin
-      lane_valid <= pin_valid;
+      tready     <= 1'b1;
+      lane_valid <= tvalid & tready;
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_data  <= pin_data;
+    lane_data  <= tdata;
     lane_bytes <= keep_count;
-    lane_last  <= pin_last;
-    lane_open  <= pin_open;
-    lane_conn  <= pin_conn;
-    lane_hops  <= pin_column;
+    lane_last  <= tlast;
+    lane_open  <= tuser;
+    lane_conn  <= tid;
+    lane_hops  <= tdest_column;
   end
 
   // credits, none while in reset

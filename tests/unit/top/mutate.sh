@@ -60,7 +60,7 @@ run_mutant gated_setup kvp_apb_regs tb_fence_clear \
 
 # ports
 run_mutant keep_count kvp_ingress_port tb_ports \
-  's/keep_count\[j\] = keep_count\[j\] | pin_keep\[k \* (1 << j) - 1\];/keep_count[j] = keep_count[j];/' || status=1
+  's/keep_count\[j\] = keep_count\[j\] | tkeep\[k \* (1 << j) - 1\];/keep_count[j] = keep_count[j];/' || status=1
 run_mutant credit_in_reset kvp_ingress_port tb_ports \
   's/credit <= .0;/credit <= slice_credit;/' || status=1
 run_mutant egress_row kvp_egress_port tb_ports \
