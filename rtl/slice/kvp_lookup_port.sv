@@ -1,0 +1,165 @@
+// ----------------------------------------------------------------------------
+// kvp_lookup_port.sv  Lookup request queue and response register
+// ----------------------------------------------------------------------------
+module kvp_lookup_port #(
+  parameter int QUEUE_ROWS      = 8,
+  parameter int PENDING_ENTRIES = 28
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // key rows from the fan-out
+  input  logic         chunk_valid,
+  input  logic [127:0] chunk_data,
+  input  logic [4:0]   chunk_bytes,
+  input  logic         chunk_last,
+  output logic         chunk_credit,
+
+  // slice lookup port
+  output logic         lookup_req_valid,
+  input  logic         lookup_req_ready,
+  output logic [127:0] lookup_req_key,
+  output logic [4:0]   lookup_req_bytes,
+  output logic         lookup_req_last,
+  input  logic         lookup_rsp_valid,
+  input  logic         lookup_rsp_hit,
+  input  logic [31:0]  lookup_rsp_flags,
+  input  logic [19:0]  lookup_rsp_length,
+
+  // registered response
+  output logic         rsp_valid,
+  output logic         rsp_hit,
+  output logic [31:0]  rsp_flags,
+  output logic [19:0]  rsp_length
+);
+
+  // QUEUE_ROWS is a power of two, so the indexes wrap by themselves
+  localparam int INDEX_W = $clog2(QUEUE_ROWS);
+  localparam int COUNT_W = $clog2(QUEUE_ROWS + 1);
+
+  // ---------------------------------------------------------------------------
+  // Row queue
+  // ---------------------------------------------------------------------------
+  logic [127:0]       queue_data  [QUEUE_ROWS];
+  logic [4:0]         queue_bytes [QUEUE_ROWS];
+  logic               queue_last  [QUEUE_ROWS];
+  logic [INDEX_W-1:0] write_index;
+  logic [INDEX_W-1:0] read_index;
+  logic [COUNT_W-1:0] queue_count;
+
+  logic       out_free;
+  logic       out_load;
+  logic       from_queue;
+  logic       bypass;
+  logic       push;
+  logic [5:0] pending;
+  logic [5:0] pending_next;
+
+  // Keys awaiting a response are counted from their last beat leaving to
+  // their registered response. No beat is loaded while all entries are in use.
+  assign pending_next = pending + 6'(lookup_req_valid && lookup_req_ready && lookup_req_last) - 6'(rsp_valid);
+  assign out_free     = !lookup_req_valid || lookup_req_ready;
+  assign out_load     = out_free && (pending_next < 6'(PENDING_ENTRIES));
+  assign from_queue   = out_load && (queue_count != '0);
+  assign bypass       = out_load && (queue_count == '0) && chunk_valid;
+  assign push         = chunk_valid && !bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (from_queue) begin
+        read_index <= read_index + 1'b1;
+      end
+      queue_count <= queue_count + COUNT_W'(push) - COUNT_W'(from_queue);
+    end
+  end
+
+  for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_queue_row
+    logic         row_clock;
+    logic [127:0] data;
+    logic [4:0]   bytes;
+    logic         last;
+
+    kvp_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (push && (write_index == INDEX_W'(r))),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      data  <= chunk_data;
+      bytes <= chunk_bytes;
+      last  <= chunk_last;
+    end
+
+    assign queue_data[r]  = data;
+    assign queue_bytes[r] = bytes;
+    assign queue_last[r]  = last;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_req_valid <= 1'b0;
+      chunk_credit     <= 1'b0;
+      pending          <= '0;
+    end else begin
+      if (out_free) begin
+        lookup_req_valid <= from_queue || bypass;
+      end
+      pending <= pending_next;
+      chunk_credit <= lookup_req_valid && lookup_req_ready;
+    end
+  end
+
+  logic request_clock;
+
+  kvp_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (from_queue || bypass),
+    .scan_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    lookup_req_key   <= from_queue ? queue_data[read_index]  : chunk_data;
+    lookup_req_bytes <= from_queue ? queue_bytes[read_index] : chunk_bytes;
+    lookup_req_last  <= from_queue ? queue_last[read_index]  : chunk_last;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= lookup_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_hit    <= lookup_rsp_hit;
+    rsp_flags  <= lookup_rsp_flags;
+    rsp_length <= lookup_rsp_length;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> ((queue_count != COUNT_W'(QUEUE_ROWS)) || from_queue));
+  pending_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    pending <= 6'(PENDING_ENTRIES));
+
+endmodule
