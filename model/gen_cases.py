@@ -563,16 +563,15 @@ def build_core_reset() -> Case:
             keys[s].append(key)
     case.entry(b"after", 3, b"value-after-reset")
 
-    # before: a long data block on slice 2 connection 9, gets elsewhere
+    # before: a long data block on slice 2 connection 9 between gets, gets elsewhere
     block = printable(rng, 3000, True)
     stream = b"set big 0 0 3000\r\n" + block + b"\r\n"
     pieces = [stream[i:i + 512] for i in range(0, len(stream), 512)]
     for s in range(SLICES):
-        for line in range(4):
-            case.packet(s, 3, get_line(keys[s][line * 10:(line + 1) * 10]))
-        if s == 2:
-            for number, piece in enumerate(pieces):
-                case.packet(2, 9, piece, mark=MARK_CORE_RESET if number == 3 else 0)
+        for line in range(12):
+            case.packet(s, 3, get_line(keys[s][line % 4 * 10:(line % 4 + 1) * 10]))
+            if s == 2 and line < len(pieces):
+                case.packet(2, 9, pieces[line], mark=MARK_CORE_RESET if line == 3 else 0)
 
     # after: the same connection starts clean
     case.new_phase()
@@ -690,7 +689,7 @@ def build_edge() -> Case:
     case.entry(b"bad", 1, printable(rng, 150), 1)
     case.entry(b"bad1", 1, printable(rng, 10), 0)
     case.entry(b"long1", 11, printable(rng, 2600, True))
-    case.entry(b"huge", 12, printable(rng, 3000, True))
+    case.entry(b"huge", 12, printable(rng, 6000, True))
     many = [key_bytes(rng, 10, "n%d." % i) for i in range(40)]
     for key in many[::3]:
         case.entry(key, 3, printable(rng, 20))
@@ -756,7 +755,8 @@ def build_edge() -> Case:
     case.packet(s, 2, b"\r\nget bb\r\n")
     case.packet(s, 2, b"get bb\r\n", open_flag=True)
 
-    # a punted write waits for the earlier get's long value, with egress blocked
+    # a punted write waits for the earlier get's long value, with egress blocked;
+    # the value is longer than the reorder buffer, so its last beat waits for egress
     s = 1
     case.packet(s, 5, get_line([b"huge", b"a"]), mark=MARK_EGRESS_BLOCK)
     case.packet(s, 6, storage_line(b"set", b"huge", b"new"))

@@ -533,6 +533,7 @@ module kvp_tb;
   int     beat_sizes [SLICES][$];
   longint packet_times [SLICES][$];
   bit     mark_seen [8];
+  int     credit_starved [SLICES];
 
   function automatic bit gate_open(int s, int index);
     packet_t packet;
@@ -560,6 +561,7 @@ module kvp_tb;
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
+        if (phase_active && packet_queue[s].size() != 0 && credits[s] == 0) credit_starved[s]++;
         if (ingress_credit[s]) begin
           credits[s]++;
           if (credits[s] > 4) fail($sformatf("slice %0d returned a credit with none outstanding", s));
@@ -1395,8 +1397,8 @@ module kvp_tb;
         continue;
       end
       keys = key_rate(s, first, last, bytes);
-      $display("slice %0d: packets %0d to %0d, %0d cycles, %.4f keys per cycle, %.3f bytes per cycle", s, first,
-               last, packet_times[s][last] - packet_times[s][first], keys, bytes);
+      $display("slice %0d: packets %0d to %0d, %0d cycles, %.4f keys per cycle, %.3f bytes per cycle, %0d cycles without a credit",
+               s, first, last, packet_times[s][last] - packet_times[s][first], keys, bytes, credit_starved[s]);
       if (keys < lowest_keys) lowest_keys = keys;
       if (bytes < lowest_bytes) lowest_bytes = bytes;
       if (bytes < 16.0) fail($sformatf("slice %0d took %.3f bytes per cycle, below 16", s, bytes));
@@ -1455,8 +1457,8 @@ module kvp_tb;
       bytes = 0;
       for (int i = first; i < last; i++) bytes += beat_sizes[s][i];
       rate = real'(bytes) / real'(beat_times[s][last] - beat_times[s][first]);
-      $display("slice %0d: beats %0d to %0d, %0d bytes in %0d cycles, %.3f bytes per cycle", s, first, last, bytes,
-               beat_times[s][last] - beat_times[s][first], rate);
+      $display("slice %0d: beats %0d to %0d, %0d bytes in %0d cycles, %.3f bytes per cycle, %0d cycles without a credit",
+               s, first, last, bytes, beat_times[s][last] - beat_times[s][first], rate, credit_starved[s]);
       if (rate < lowest) lowest = rate;
       if (rate < 16.0) fail($sformatf("slice %0d took %.3f bytes per cycle, below 16", s, rate));
     end
@@ -1497,10 +1499,10 @@ module kvp_tb;
     int polls;
     bit busy_in_reset;
 
-    pclk_edge();
-    apb_write(ADDR_SCRATCH, 32'h0f0f_1234, error);
     run_phase(0);
     if (!core_reset_clear_ready) fail("the punt whose clear meets a core reset never left");
+    pclk_edge();
+    apb_write(ADDR_SCRATCH, 32'h0f0f_1234, error);
 
     // write the clear, then pull rst_n before it can reach the core
     host_pause = 1;
