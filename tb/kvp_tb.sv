@@ -1240,6 +1240,7 @@ module kvp_tb;
   // ==========================================================================
   // Phase completion and watchdog
   // ==========================================================================
+  event   run_ending;
   longint watchdog_limit;
   longint last_progress;
   longint run_start;
@@ -1384,7 +1385,7 @@ module kvp_tb;
   endfunction
 
   task automatic report_key_rates(input int first_slice, input int step, input int first, input int last,
-                                  input string figure);
+                                  input string figure, input string byte_figure);
     real lowest_keys;
     real lowest_bytes;
     lowest_keys = 1.0e9;
@@ -1405,7 +1406,7 @@ module kvp_tb;
       if (keys < 0.5) fail($sformatf("slice %0d issued %.4f keys per cycle, below 0.5", s, keys));
     end
     $display("FIGURE %s %.4f", figure, lowest_keys);
-    $display("FIGURE %s_bytes_per_cycle %.3f", figure, lowest_bytes);
+    $display("FIGURE %s %.3f", byte_figure, lowest_bytes);
   endtask
 
   // ==========================================================================
@@ -1418,7 +1419,7 @@ module kvp_tb;
     drain(200);
     first = get_setting("window_first", 4);
     last = get_setting("window_last", 28);
-    report_key_rates(0, 1, first, last, "slice_keys_per_cycle");
+    report_key_rates(0, 1, first, last, "slice_keys_per_cycle", "slice_bytes_per_cycle");
   endtask
 
   task automatic test_misses();
@@ -1432,9 +1433,9 @@ module kvp_tb;
     last = get_setting("window_last", 20);
     part = get_setting("part_packets", 32);
     $display("all misses:");
-    report_key_rates(3, 4, first, last, "misses_all_keys_per_cycle");
+    report_key_rates(3, 4, first, last, "misses_all_keys_per_cycle", "misses_all_bytes_per_cycle");
     $display("one hit in two:");
-    report_key_rates(3, 4, part + first, part + last, "misses_half_keys_per_cycle");
+    report_key_rates(3, 4, part + first, part + last, "misses_half_keys_per_cycle", "misses_half_bytes_per_cycle");
     $display("FIGURE lookup_occupancy_max %0d", outstanding_max);
   endtask
 
@@ -1670,6 +1671,8 @@ module kvp_tb;
 
     for (int s = 0; s < SLICES; s++)
       if (credits[s] != 4) fail($sformatf("slice %0d holds %0d credits at the end", s, credits[s]));
+    -> run_ending;
+    #1.0;
     $display("egress beats %0d, punt beats %0d, clears %0d, lookup occupancy max %0d", egress_beats, punt_beats,
              clears_done, outstanding_max);
     $display("FIGURE cycles %0d", cycle - run_start);
