@@ -1623,14 +1623,65 @@ module kvp_tb;
   endtask
 
   // ==========================================================================
+  // Start state of the testbench's own variables
+  // ==========================================================================
+  // Set explicitly, because netlist runs may start every variable at random.
+  function automatic void init_state();
+    errors = 0;
+    cycle = 0;
+    reset_edges = 0;
+    phase = 0;
+    phase_active = 0;
+    ingress_hold = 0;
+    random_ready = 0;
+    host_pause = 0;
+    apb_lock = 0;
+    apb_core_reset_after = 0;
+    core_reset_clear_ready = 0;
+    core_resets = 0;
+    clears_done = 0;
+    egress_beats = 0;
+    punt_beats = 0;
+    outstanding_max = 0;
+    reply_latency_max = 0;
+    reply_latency_bound = 0;
+    value_stall_max = 0;
+    value_stall_check = 0;
+    value_stall_bound = 0;
+    last_progress = 0;
+    punt_held = 0;
+    for (int i = 0; i < 8; i++) mark_seen[i] = 0;
+    for (int r = 0; r < 2; r++) begin
+      presenting[r] = 0;
+      presented_slice[r] = 0;
+      round[r] = 0;
+      value_presenting[r] = 0;
+      value_slice[r] = 0;
+      value_round[r] = 0;
+      value_stall_run[r] = 0;
+      egress_block[r] = 0;
+      egress_block_until[r] = 0;
+      egress_held[r] = 0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      credits[s] = 4;
+      beat_index[s] = 0;
+      credit_starved[s] = 0;
+      outstanding[s] = 0;
+      key_done_prefix[s] = 0;
+      keys_issued[s] = 0;
+      value_beat[s] = 0;
+    end
+  endfunction
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
     string case_name;
     string path;
-    errors = 0;
+    init_state();
     max_errors = 1;
-    cycle = 0;
     seed = 1;
     rst_n = 1'b0;
     presetn = 1'b0;

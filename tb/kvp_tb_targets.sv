@@ -8,10 +8,10 @@ module kvp_tb_targets;
   localparam int SLICES        = 8;
   localparam int LATENCY_LIMIT = 8;
 
-  int latency_max;
-  int latency_max_any;
-  int keys_checked;
-  int words_checked;
+  int latency_max = 0;
+  int latency_max_any = 0;
+  int keys_checked = 0;
+  int words_checked = 0;
 
   for (genvar n = 0; n < SLICES; n++) begin : g_slice
 
@@ -55,6 +55,18 @@ module kvp_tb_targets;
     longint last_issue;
     longint ready_low;
     longint word_stall;
+
+    initial begin
+      pending = 0;
+      previous_cr = 0;
+      tracked_phase = -1;
+      issued = 0;
+      seen = 0;
+      first_seen = 0;
+      last_issue = -10;
+      ready_low = -10;
+      word_stall = -10;
+    end
 
     function automatic void track_phase();
       tracked_phase = kvp_tb.phase;
