@@ -1,12 +1,8 @@
 # ----------------------------------------------------------------------------
 # kvp_model.py  Reference model of the Ballast-KVP engine
 # ----------------------------------------------------------------------------
-"""Expected replies, punts and lookups of one slice, from its ingress packets.
-
-The model works on each connection's byte stream and is exact about bytes,
-sequence numbers, error flags and the slice's lookup order. It knows nothing of
-cycles, so a fence lifts only where the caller says that a clear has landed.
-"""
+"""The model has no notion of cycles, so a fence lifts only where the caller
+says that a clear has landed (SliceModel.lift_fence)."""
 
 from __future__ import annotations
 

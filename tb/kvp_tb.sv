@@ -1398,7 +1398,7 @@ module kvp_tb;
         continue;
       end
       keys = key_rate(s, first, last, bytes);
-      $display("slice %0d: packets %0d to %0d, %0d cycles, %.4f keys per cycle, %.3f bytes per cycle, %0d cycles without a credit",
+      $display("slice %0d: packets %0d to %0d, %0d cycles, %.4f keys per cycle, %.3f bytes per cycle, %0d cycles with a beat waiting for a credit",
                s, first, last, packet_times[s][last] - packet_times[s][first], keys, bytes, credit_starved[s]);
       if (keys < lowest_keys) lowest_keys = keys;
       if (bytes < lowest_bytes) lowest_bytes = bytes;
@@ -1458,7 +1458,7 @@ module kvp_tb;
       bytes = 0;
       for (int i = first; i < last; i++) bytes += beat_sizes[s][i];
       rate = real'(bytes) / real'(beat_times[s][last] - beat_times[s][first]);
-      $display("slice %0d: beats %0d to %0d, %0d bytes in %0d cycles, %.3f bytes per cycle, %0d cycles without a credit",
+      $display("slice %0d: beats %0d to %0d, %0d bytes in %0d cycles, %.3f bytes per cycle, %0d cycles with a beat waiting for a credit",
                s, first, last, bytes, beat_times[s][last] - beat_times[s][first], rate, credit_starved[s]);
       if (rate < lowest) lowest = rate;
       if (rate < 16.0) fail($sformatf("slice %0d took %.3f bytes per cycle, below 16", s, rate));
