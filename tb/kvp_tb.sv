@@ -453,6 +453,7 @@ module kvp_tb;
   int  punts_done   [SLICES][CONNS];
   int  lifts_done   [SLICES][CONNS];
   int  last_punt    [SLICES][CONNS];
+  int  clears_open  [SLICES][CONNS];
   longint last_packet_end [SLICES][CONNS];
   int  phase_packets [SLICES];
   int  phase_keys    [SLICES];
@@ -474,6 +475,7 @@ module kvp_tb;
         lifts_done[s][c] = 0;
         last_punt[s][c] = -1;
         last_packet_end[s][c] = 0;
+        clears_open[s][c] = 0;
       end
     end
     foreach (packets[i]) if (packets[i].phase == number) packet_queue[packets[i].slice].push_back(i);
@@ -538,6 +540,10 @@ module kvp_tb;
   function automatic bit gate_open(int s, int index);
     packet_t packet;
     packet = packets[index];
+
+    // the host ends every clear of a connection before its index is reused,
+    // or a late clear could meet the new connection's fence
+    if (packet.open != 0 && clears_open[s][packet.conn] != 0) return 0;
     return replies_done[s][packet.gate_conn] >= packet.wait_replies
         && punts_done[s][packet.gate_conn] >= packet.wait_punts
         && lifts_done[s][packet.gate_conn] >= packet.wait_lifts;
@@ -945,6 +951,7 @@ module kvp_tb;
     item.seq = seq;
     item.code = code;
     item.not_before = cycle + (random_ready ? $urandom_range(200) : $urandom_range(8));
+    clears_open[s][c]++;
     if (code == CLEAR_CORE_RESET) begin
       core_reset_clear = item;
       core_reset_clear_ready = 1;
@@ -1198,6 +1205,11 @@ module kvp_tb;
     if (item.code == CLEAR_LIFT || item.code == CLEAR_APB_RESET) lifts_done[item.slice][item.conn]++;
   endtask
 
+  task automatic host_clear(input clear_t item);
+    fence_clear(item, item.code == CLEAR_APB_RESET);
+    if (clears_open[item.slice][item.conn] > 0) clears_open[item.slice][item.conn]--;
+  endtask
+
   initial begin
     host_idle = 1;
     forever begin
@@ -1206,7 +1218,7 @@ module kvp_tb;
         clear_t item;
         item = clear_queue.pop_front();
         host_idle = 0;
-        fence_clear(item, item.code == CLEAR_APB_RESET);
+        host_clear(item);
         host_idle = 1;
       end
     end
