@@ -227,7 +227,7 @@ def chunk_lines(data: bytes) -> list[str]:
 
 
 # ----------------------------------------------------------------------------
-# Stream helpers
+# Stream cutting
 # ----------------------------------------------------------------------------
 def split_points(stream: bytes) -> list[bool]:
     """ok[i]: a packet may end before byte i of a connection's stream.
