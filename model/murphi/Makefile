@@ -9,13 +9,13 @@ LIMIT   ?= 300
 MODELS  := kvp_messages kvp_pipeline
 
 RUMUR       ?= rumur
-RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuttering --counterexample-trace diff
+RUMUR_FLAGS := --threads $(THREADS) --pack-state off --deadlock-detection stuttering --counterexample-trace diff
 CC          ?= cc
 CFLAGS      := -O2 -mcx16
 LDLIBS      := -lpthread
 
 # planted faults, one per property, with the verifier message each must raise
-FAULTS_kvp_messages := 1 2 3 4 5 6 7 8 9 10
+FAULTS_kvp_messages := 1 2 3 4 5 6 7 8 9 10 11
 FAULTS_kvp_pipeline := 1 2 3 4 5 6 7 8
 
 .PHONY: model faults clean
@@ -54,7 +54,7 @@ $(BUILD)/%_gen.c: $(BUILD)/%.m
 $(BUILD)/%.fail: $(BUILD)/%_gen
 	! timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1
 	! grep -q "No error found" $(BUILD)/$*.log
-	grep -E "^(error|Deadlock|Invariant|Assertion).*|failed" $(BUILD)/$*.log | head -3
+	grep -A2 "error trace for" $(BUILD)/$*.log | tail -1
 	touch $@
 
 # ============================================================================

@@ -13,8 +13,8 @@ const
   QUEUE        : 3;
   COMMANDS     : 3;
   TOTAL        : 3;
-  LINE_KEYS    : 2;
-  BEATS        : 2;
+  LINE_KEYS    : 1;
+  BEATS        : 1;
   PUNT_DEPTH   : 2;
   KEY_TOTAL    : 12;
   CORE_RESETS  : 1;

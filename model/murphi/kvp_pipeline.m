@@ -9,13 +9,13 @@
 const
   CONNS      : 2;
   PENDING    : 2;
-  KEYSTORE   : 2;
+  KEYSTORE   : 3;
   RING       : 2;
   QUEUE      : 3;
   KEY_FIFO   : 2;
   ROWS       : 3;
-  CHUNKS     : 2;
-  KEY_TOTAL  : 4;
+  CHUNKS     : 3;
+  KEY_TOTAL  : 3;
   LINES      : 2;
 
   -- planted fault, 0 for the design
@@ -36,7 +36,7 @@ type
   chunk_kind_t : enum { CHUNK_HEADER, CHUNK_ROW, CHUNK_END };
   phase_t      : enum { PHASE_HEADER, PHASE_READING, PHASE_ROWS };
   input_t      : enum { INPUT_NONE, INPUT_KEY, INPUT_END };
-  answer_in_t  : enum { RSP_NONE, RSP_MISS, RSP_HIT_1, RSP_HIT_2, RSP_HIT_3 };
+  answer_in_t  : enum { RSP_NONE, RSP_MISS, RSP_HIT_1, RSP_HIT_3 };
 
   item_t : record
     kind    : item_kind_t;
@@ -502,8 +502,6 @@ begin
     n.response.hit := answer != RSP_MISS;
     if answer = RSP_HIT_1 then
       n.response.rows := 1;
-    elsif answer = RSP_HIT_2 then
-      n.response.rows := 2;
     elsif answer = RSP_HIT_3 then
       n.response.rows := 3;
     else
