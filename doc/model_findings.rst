@@ -39,7 +39,7 @@ Size                          kvp_messages.m    kvp_pipeline.m
 connections                   2                 2
 pending entries               2                 2
 reorder ring rows             2                 2
-key store ring rows           not modelled      2
+key store ring rows           not modelled      3
 reply queue items             3                 3
 keys per get line             1                 up to 3
 value length in ring rows     1                 1 or 3
@@ -197,17 +197,53 @@ The runs below were made with ``make -C model/murphi model`` on 4 threads.
 Model            States        Rules fired      Time (s)    Result
 ===============  ============  ===============  ==========  ==============
 kvp_messages.m   35,549,216    161,920,636      180         No error found
-kvp_pipeline.m   189,255       9,592,176        25          No error found
+kvp_pipeline.m   175,790       8,752,320        28          No error found
 ===============  ============  ===============  ==========  ==============
 
 7 Planted faults
 ================
 
-Each property was seen to fail on one planted fault, run with
-``make -C model/murphi faults``. The faults and the errors that the verifiers
+Each property was seen to fail on at least one planted fault, run with
+``make -C model/murphi faults``, which runs every fault listed below except the
+two that survive. The faults and the errors that the verifiers
 reported are listed below.
 
-FAULT_TABLE
+===========  ======  ==============================================================  =============================================
+Model        Fault   Change                                                          Error reported
+===========  ======  ==============================================================  =============================================
+messages     1       value gather writes while the ring is full                      none, see below
+messages     2       fabric may return a later hit's value first                     value beat matched to another key
+messages     3       a line end may overtake the keys ahead of it                    reply out of sequence order on its connection
+messages     4       ``keys_done`` counts completions out of key order               punt released before an earlier key's value arrived
+messages     5       a clear lifts the fence whatever its sequence number            connection with punts in flight stays fenced (invariant)
+messages     6       the APB side takes an acknowledge of any tag                    clear completed without reaching the slice
+messages     7       core reset drops only requests whose level it saw high          connection with punts in flight stays fenced (invariant)
+messages     8       APB reset clears the sequence field of FENCE_CLEAR              core took a clear that was never written
+messages     9       value blocks wait until their line's END is queued              deadlock
+messages     10      a connection is reopened while a clear of it is in flight       connection with punts in flight stays fenced (invariant)
+messages     11      the reset capture of the tag is kept past the next tag          clear reported dropped without a core reset
+pipeline     1       a key is written in the cycle of a header read                  key store read and written in one cycle
+pipeline     2       a key store row is freed as soon as it is written               key store row freed twice
+pipeline     3       the get stream ignores the pending entry count                  pending entries within the limit (invariant)
+pipeline     4       the ring is read in the cycle of a value write                  reorder ring read and written in one cycle
+pipeline     5       the egress gearbox does not flush on a change of connection     egress beat holds bytes of two replies
+pipeline     6       the egress gearbox does not flush on a change of sequence       none, see below
+pipeline     7       a lookup response frees the youngest pending entry              lookup response matched to another key
+pipeline     8       a value is read only when all its rows are in the ring          deadlock
+pipeline     9       value gather writes while the ring is full                      reorder ring row written while still owned
+===========  ======  ==============================================================  =============================================
+
+Message fault 1 survives. At one key per line the reply queue of three items
+holds at most two keys, so the two-row ring of the message model cannot
+overflow. Ring ownership is therefore shown by pipeline fault 9, where values
+of three rows meet a ring of two. Pipeline fault 6 survives as well. Every reply ends with an END or error line, which
+sets the beat's last flag and flushes it, so a change of sequence number on one
+connection always falls on a beat boundary. The flush on a sequence change is
+kept in the design as a guard, and the property that it serves fails on fault
+5. Pipeline fault 3 first survived with a key store of two rows, because the
+key store then also held the keys in flight to two. The key store was widened
+to three rows, which is closer to the design, where keys stay in it until
+their header has been read.
 
 8 Bench cases
 =============
@@ -215,7 +251,36 @@ FAULT_TABLE
 Every counterexample above is a test case that the testbench must carry. The
 cases and their expected outcomes are listed below.
 
-BENCH_TABLE
+=====  ==================================================================  ===============================================================
+Case   Stimulus                                                            Expected outcome
+=====  ==================================================================  ===============================================================
+B1     Three gets on two connections, each one hit of one beat, egress     Every value is sent once under its own header, none is lost
+       held off until all values have arrived                              or overwritten, and the value lane resumes when egress does
+B2     ``get a b`` and ``get c`` on two connections, all hits, with the    Values leave in lookup order and each under its own key
+       fabric returning in read-ID order
+B3     ``get a b`` with both hits and a slow value for ``a``               ``END`` follows the value of ``b``
+B4     ``get a`` (hit, long value), ``set``, ``get b`` (miss), one         The punt of ``set`` leaves after the last beat of ``a``'s value
+       connection                                                          has arrived, although the miss of ``b`` arrives first
+B5     ``set`` (10), ``set`` (11), clear of 10 written while 11 is in      The clear of 10 changes nothing, the get is punted, and only a
+       the punt path, then ``get k`` (12)                                  clear of 11 lifts the fence (status bit 1)
+B6     A clear written, ``presetn`` pulsed before its acknowledge, a new   The new clear completes with its own result, and the late
+       clear written at once                                               acknowledge of the first is ignored
+B7     A clear written, ``rst_n`` pulsed before the request level rises    The clear completes as dropped (status bit 2), and a ``set``
+       (within one ``pclk`` of the write), then ``set`` (0) and ``get``    (0) punted after the release keeps its fence
+       on the same connection
+B8     ``presetn`` pulsed during a clear                                   No clear with other fields reaches the slice, and FENCE_STATUS
+                                                                           returns to its defaults
+B9     Connection 0 sends ``get a`` without the line end and stops,        Connection 1's reply is complete while connection 0's line
+       connection 1 sends ``get b\r\n``                                    stays open
+B10    A connection is opened again while a clear of its previous user     The classifier holds the open flag until FENCE_STATUS busy is
+       is in flight                                                        low, and no clear of the previous user lifts a new fence
+B11    After ``rst_n``, a clear written, ``presetn`` before its request    The second clear completes normally (not dropped)
+       rises, a second clear written
+B12    A key arrives in the cycle of a header read                         The header read takes the key store and ``get_ready`` is low
+                                                                           for that cycle, with no access lost
+B13    Replies of two connections alternating on one slice                 Every egress beat holds bytes of one reply only
+B14    A value of more than 4,096 bytes (longer than the reorder ring)     The value streams through the ring and the reply ends with END
+=====  ==================================================================  ===============================================================
 
 9 What the models leave out
 ===========================

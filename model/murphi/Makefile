@@ -15,8 +15,8 @@ CFLAGS      := -O2 -mcx16
 LDLIBS      := -lpthread
 
 # planted faults, one per property, with the verifier message each must raise
-FAULTS_kvp_messages := 1 2 3 4 5 6 7 8 9 10 11
-FAULTS_kvp_pipeline := 1 2 3 4 5 6 7 8
+FAULTS_kvp_messages := 2 3 4 5 6 7 8 9 10 11
+FAULTS_kvp_pipeline := 1 2 3 4 5 7 8 9
 
 .PHONY: model faults clean
 .SECONDARY:
@@ -35,7 +35,7 @@ $(BUILD)/%.c: $(HERE)%.m | $(BUILD)
 $(BUILD)/%.pass: $(BUILD)/%
 	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; exit 1; }
 	grep -q "No error found" $(BUILD)/$*.log
-	grep -E "states|rules fired|seconds" $(BUILD)/$*.log | tail -4
+	grep "rules fired in" $(BUILD)/$*.log
 	touch $@
 
 # ============================================================================

@@ -395,7 +395,7 @@ begin
   endif;
 
   -- value gather writes the reorder ring, ahead of any read
-  if o.value.valid & o.ring_count < RING then
+  if o.value.valid & (o.ring_count < RING | FAULT = 9) then
     if n.ring[o.ring_tail].valid then
       error "reorder ring row written while still owned";
     endif;
