@@ -160,9 +160,10 @@ registers and are not reset. The core latches them when it takes a request.
 
 A clear written for the previous user of a connection index can lift a fence
 of the new user when both have the same sequence number, because the open flag
-restarts the sequence at 0. The classifier reopens an index only after its
-replies and punts have left and no clear of that index is in flight
-(FENCE_STATUS busy low, or a clear of another connection in progress).
+restarts the sequence at 0. An index is therefore reopened only after its
+replies and punts have left and no clear of that index is in flight. The host
+keeps this rule, because FENCE_STATUS does not name the connection of the clear
+that it reports busy.
 
 5.6 Key store port
 ------------------
