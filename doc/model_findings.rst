@@ -192,13 +192,15 @@ the reply queue.
 6 Results
 =========
 
-The runs below were made with ``make -C model/murphi model`` on 4 threads.
+The runs below were made with ``make -C model/murphi model`` on 4 threads with
+rumur v2025.02.02. The whole target, generation and compilation included, took
+3 min 5 s.
 
 ===============  ============  ===============  ==========  ==============
 Model            States        Rules fired      Time (s)    Result
 ===============  ============  ===============  ==========  ==============
-kvp_messages.m   35,549,216    161,920,636      180         No error found
-kvp_pipeline.m   175,790       8,752,320        28          No error found
+kvp_messages.m   35,549,216    161,920,636      147         No error found
+kvp_pipeline.m   175,790       8,752,320        24          No error found
 ===============  ============  ===============  ==========  ==============
 
 7 Planted faults
