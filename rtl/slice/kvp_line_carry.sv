@@ -30,6 +30,7 @@ module kvp_line_carry (
   output logic [127:0] w0_data,
   output logic [15:0]  w0_sep,
   output logic [15:0]  w0_lf,
+  output logic [15:0]  w0_text,
   output logic [4:0]   w0_bytes,
   output logic         w0_first,
   output logic         w0_last,
@@ -41,6 +42,7 @@ module kvp_line_carry (
   output logic [127:0] w1_data,
   output logic [15:0]  w1_sep,
   output logic [15:0]  w1_lf,
+  output logic [15:0]  w1_text,
   output logic [4:0]   w1_bytes,
   output logic         w1_last,
   input  logic [1:0]   window_pop,
@@ -455,54 +457,67 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Window queue
   // ---------------------------------------------------------------------------
-  entry_t     window [3];
-  entry_t     window_next [3];
-  logic [1:0] kept;
+  // Entries stay in place and a read pointer moves, so the late pop of the
+  // token walk loads two pointer bits instead of every entry. The class
+  // masks are cut to the valid lanes before they are stored.
+  entry_t      window [3];
+  logic [15:0] window_text [3];
+  logic [1:0]  read_pointer;
+  logic [1:0]  second_pointer;
+  logic [2:0]  write_sum;
+  logic [1:0]  write_slot;
+  logic [15:0] push_lanes;
 
   always_comb begin
-    kept = window_count - window_pop;
-    for (int i = 0; i < 3; i++) begin
-      window_next[i] = window[i];
-      if (window_pop == 2'd1 && i < 2) begin
-        window_next[i] = window[i + 1];
-      end
-      if (window_pop == 2'd2 && i < 1) begin
-        window_next[i] = window[i + 2];
-      end
-      if (push_valid && 2'(i) == kept) begin
-        window_next[i] = push_entry;
-      end
+    for (int lane = 0; lane < 16; lane++) begin
+      push_lanes[lane] = 5'(lane) < push_entry.bytes;
     end
+    write_sum  = 3'(read_pointer) + 3'(window_count);
+    write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
+    second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_count <= 2'd0;
+      read_pointer <= 2'd0;
     end else begin
-      window_count <= kept + 2'(push_valid);
+      window_count <= window_count - window_pop + 2'(push_valid);
+      if (window_pop == 2'd1) begin
+        read_pointer <= second_pointer;
+      end else if (window_pop == 2'd2) begin
+        read_pointer <= read_pointer == 2'd0 ? 2'd2 : read_pointer - 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    window <= window_next;
+    if (push_valid) begin
+      window[write_slot]      <= push_entry;
+      window[write_slot].sep  <= push_entry.sep & push_lanes;
+      window[write_slot].lf   <= push_entry.lf & push_lanes;
+      window_text[write_slot] <= ~push_entry.sep & push_lanes;
+    end
   end
 
   assign w0_valid   = window_count != 2'd0;
-  assign w0_data    = window[0].data;
-  assign w0_sep     = window[0].sep;
-  assign w0_lf      = window[0].lf;
-  assign w0_bytes   = window[0].bytes;
-  assign w0_first   = window[0].first;
-  assign w0_last    = window[0].last;
-  assign w0_conn    = window[0].conn;
-  assign w0_mode    = window[0].mode;
-  assign w0_payload = window[0].payload;
-  assign w0_seq     = window[0].seq;
+  assign w0_data    = window[read_pointer].data;
+  assign w0_sep     = window[read_pointer].sep;
+  assign w0_lf      = window[read_pointer].lf;
+  assign w0_text    = window_text[read_pointer];
+  assign w0_bytes   = window[read_pointer].bytes;
+  assign w0_first   = window[read_pointer].first;
+  assign w0_last    = window[read_pointer].last;
+  assign w0_conn    = window[read_pointer].conn;
+  assign w0_mode    = window[read_pointer].mode;
+  assign w0_payload = window[read_pointer].payload;
+  assign w0_seq     = window[read_pointer].seq;
   assign w1_valid   = window_count[1];
-  assign w1_data    = window[1].data;
-  assign w1_sep     = window[1].sep;
-  assign w1_lf      = window[1].lf;
-  assign w1_bytes   = window[1].bytes;
-  assign w1_last    = window[1].last;
+  assign w1_data    = window[second_pointer].data;
+  assign w1_sep     = window[second_pointer].sep;
+  assign w1_lf      = window[second_pointer].lf;
+  assign w1_text    = window_text[second_pointer];
+  assign w1_bytes   = window[second_pointer].bytes;
+  assign w1_last    = window[second_pointer].last;
 
 endmodule

@@ -56,6 +56,13 @@ module kvp_parser (
   logic unused_scan_en;
   assign unused_scan_en = scan_en;
 
+  // reset copy for fan-out
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // ---------------------------------------------------------------------------
   // Scanner
   // ---------------------------------------------------------------------------
@@ -79,7 +86,7 @@ module kvp_parser (
 
   kvp_scanner u_scanner (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (word_accept),
     .in_data         (word_data),
     .in_bytes        (word_bytes),
@@ -116,7 +123,7 @@ module kvp_parser (
 
   kvp_parse_context u_context (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .pkt_valid      (pkt_valid),
     .pkt_ready      (pkt_ready),
     .pkt_conn       (pkt_conn),
@@ -143,6 +150,7 @@ module kvp_parser (
   logic [127:0] w0_data;
   logic [15:0]  w0_sep;
   logic [15:0]  w0_lf;
+  logic [15:0]  w0_text;
   logic [4:0]   w0_bytes;
   logic         w0_first;
   logic         w0_last;
@@ -154,6 +162,7 @@ module kvp_parser (
   logic [127:0] w1_data;
   logic [15:0]  w1_sep;
   logic [15:0]  w1_lf;
+  logic [15:0]  w1_text;
   logic [4:0]   w1_bytes;
   logic         w1_last;
   logic [1:0]   window_pop;
@@ -171,7 +180,7 @@ module kvp_parser (
 
   kvp_line_carry u_line_carry (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .in_valid         (scan_valid),
     .in_data          (scan_data),
     .in_bytes         (scan_bytes),
@@ -192,6 +201,7 @@ module kvp_parser (
     .w0_data          (w0_data),
     .w0_sep           (w0_sep),
     .w0_lf            (w0_lf),
+    .w0_text          (w0_text),
     .w0_bytes         (w0_bytes),
     .w0_first         (w0_first),
     .w0_last          (w0_last),
@@ -203,6 +213,7 @@ module kvp_parser (
     .w1_data          (w1_data),
     .w1_sep           (w1_sep),
     .w1_lf            (w1_lf),
+    .w1_text          (w1_text),
     .w1_bytes         (w1_bytes),
     .w1_last          (w1_last),
     .window_pop       (window_pop),
@@ -231,11 +242,12 @@ module kvp_parser (
 
   kvp_token_align u_token_align (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .w0_valid            (w0_valid),
     .w0_data             (w0_data),
     .w0_sep              (w0_sep),
     .w0_lf               (w0_lf),
+    .w0_text             (w0_text),
     .w0_bytes            (w0_bytes),
     .w0_first            (w0_first),
     .w0_last             (w0_last),
@@ -247,6 +259,7 @@ module kvp_parser (
     .w1_data             (w1_data),
     .w1_sep              (w1_sep),
     .w1_lf               (w1_lf),
+    .w1_text             (w1_text),
     .w1_bytes            (w1_bytes),
     .w1_last             (w1_last),
     .window_pop          (window_pop),
@@ -298,7 +311,7 @@ module kvp_parser (
 
   kvp_decimal_length u_decimal_length (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (decimal_valid),
     .in_digits       (decimal_digits),
     .in_length       (decimal_length),

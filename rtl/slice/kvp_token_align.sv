@@ -10,6 +10,7 @@ module kvp_token_align (
   input  logic [127:0] w0_data,
   input  logic [15:0]  w0_sep,
   input  logic [15:0]  w0_lf,
+  input  logic [15:0]  w0_text,
   input  logic [4:0]   w0_bytes,
   input  logic         w0_first,
   input  logic         w0_last,
@@ -23,6 +24,7 @@ module kvp_token_align (
   input  logic [127:0] w1_data,
   input  logic [15:0]  w1_sep,
   input  logic [15:0]  w1_lf,
+  input  logic [15:0]  w1_text,
   input  logic [4:0]   w1_bytes,
   input  logic         w1_last,
   output logic [1:0]   window_pop,
@@ -167,8 +169,6 @@ module kvp_token_align (
   // Window masks and positions
   // ---------------------------------------------------------------------------
   logic         next_in_window;
-  logic [15:0]  cur_lanes;
-  logic [15:0]  next_lanes;
   logic [31:0]  sep_mask;
   logic [31:0]  lf_mask;
   logic [31:0]  text_mask;
@@ -187,18 +187,15 @@ module kvp_token_align (
 
   assign next_in_window  = w1_valid && !w0_last;
   assign window_data     = {w1_data, w0_data};
-  assign window_end      = 6'(w0_bytes) + (next_in_window ? 6'(w1_bytes) : 6'd0);
+  // a word followed by one of the same packet is always full
+  assign window_end      = next_in_window ? 6'd16 + 6'(w1_bytes) : 6'(w0_bytes);
   assign packet_end_here = w0_last || (next_in_window && w1_last);
   assign here            = 6'(offset);
 
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      cur_lanes[lane]  = 5'(lane) < w0_bytes;
-      next_lanes[lane] = next_in_window && 5'(lane) < w1_bytes;
-    end
-    sep_mask    = {w1_sep & next_lanes, w0_sep & cur_lanes};
-    lf_mask     = {w1_lf & next_lanes, w0_lf & cur_lanes};
-    text_mask   = {next_lanes, cur_lanes} & ~sep_mask;
+    sep_mask    = {next_in_window ? w1_sep : 16'd0, w0_sep};
+    lf_mask     = {next_in_window ? w1_lf : 16'd0, w0_lf};
+    text_mask   = {next_in_window ? w1_text : 16'd0, w0_text};
     from_offset = {16'hffff, 16'hffff << offset};
   end
 
