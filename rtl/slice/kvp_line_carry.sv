@@ -24,6 +24,9 @@ module kvp_line_carry (
   input  logic [2:0]   ctx_mode,
   input  logic [24:0]  ctx_payload,
   input  logic [15:0]  ctx_seq,
+  input  logic         merge_valid,
+  input  logic [5:0]   merge_conn,
+  output logic         merge_take,
 
   // two-word window
   output logic         w0_valid,
@@ -231,9 +234,12 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Feed: carried rows, then the packet words
   // ---------------------------------------------------------------------------
+  // The context of the next packet is taken while the current one passes,
+  // so that its carried rows are read before its first word is due.
   typedef enum logic [1:0] {FEED_IDLE, FEED_ROWS, FEED_PASS} feed_state_t;
 
   feed_state_t  feed_state;
+  logic         next_valid;
   logic [3:0]   rows_total;
   logic [4:0]   last_row_bytes;
   logic [3:0]   present_index;
@@ -241,15 +247,28 @@ module kvp_line_carry (
   logic [24:0]  feed_payload;
   logic [15:0]  feed_seq;
   logic [7:0]   carry_length;
+  logic         direct;
+  logic         latch;
   logic         feed_valid;
   entry_t       feed_entry;
   logic         packer_take;
   logic         present_macro;
+  logic         last_row;
 
   assign carry_length = (ctx_mode == MODE_COMMAND || ctx_mode == MODE_KEYS || ctx_mode == MODE_WALK)
                       ? ctx_payload[7:0] : 8'd0;
-  assign feed_wants_read = feed_state == FEED_ROWS && issue_index < rows_total;
+  assign direct          = feed_state == FEED_IDLE && !next_valid && ctx_valid && carry_length == 8'd0;
+  assign latch           = feed_state != FEED_ROWS && !next_valid && ctx_valid && !direct;
+  assign feed_wants_read = next_valid && issue_index < rows_total;
   assign present_macro   = present_index[0];
+  assign last_row        = present_index == rows_total - 4'd1;
+
+  // A next packet of the same connection continues the word stream, so it
+  // needs no write-back, context read or carried rows.
+  logic merge;
+
+  assign merge      = feed_state == FEED_PASS && !next_valid && merge_valid && merge_conn == head.conn;
+  assign merge_take = merge && head_valid && head.last && packer_take;
 
   // carried separators need their classes again
   logic [15:0] row_sep;
@@ -267,30 +286,38 @@ module kvp_line_carry (
   always_comb begin
     feed_valid = 1'b0;
     feed_entry = '{head.data, head.sep, head.lf, head.bytes, 1'b0, head.last, head.conn,
-                   ctx_mode, ctx_payload, ctx_seq};
-    ctx_ready  = 1'b0;
+                   feed_mode, feed_payload, feed_seq};
+    ctx_ready  = latch;
     head_pop   = 1'b0;
     case (feed_state)
       FEED_IDLE: begin
-        if (head_valid && ctx_valid && carry_length == 8'd0) begin
-          feed_valid       = 1'b1;
+        if (direct) begin
+          feed_valid         = head_valid;
+          feed_entry.first   = 1'b1;
+          feed_entry.mode    = ctx_mode;
+          feed_entry.payload = ctx_payload;
+          feed_entry.seq     = ctx_seq;
+          ctx_ready          = packer_take;
+          head_pop           = packer_take;
+        end else if (next_valid && rows_total == 4'd0) begin
+          feed_valid       = head_valid;
           feed_entry.first = 1'b1;
-          ctx_ready        = packer_take;
           head_pop         = packer_take;
-        end else if (head_valid && ctx_valid) begin
-          ctx_ready = 1'b1;
         end
       end
       FEED_ROWS: begin
         feed_valid = feed_row_valid[present_macro];
         feed_entry = '{feed_row_data[present_macro], row_sep, row_lf,
-                       (present_index == rows_total - 4'd1) ? last_row_bytes : 5'd16,
+                       last_row ? last_row_bytes : 5'd16,
                        present_index == 4'd0, 1'b0, feed_conn,
                        feed_mode, feed_payload, feed_seq};
       end
       default: begin
         feed_valid = head_valid;
         head_pop   = packer_take;
+        if (head.last && merge) begin
+          feed_entry.last = 1'b0;
+        end
       end
     endcase
   end
@@ -298,6 +325,7 @@ module kvp_line_carry (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feed_state     <= FEED_IDLE;
+      next_valid     <= 1'b0;
       feed_row_valid <= 2'b00;
       issue_index    <= 4'd0;
       present_index  <= 4'd0;
@@ -310,30 +338,41 @@ module kvp_line_carry (
       if (feed_issue_ok != 2'b00) begin
         issue_index <= issue_index + 4'd1;
       end
+      if (latch) begin
+        next_valid    <= 1'b1;
+        issue_index   <= 4'd0;
+        present_index <= 4'd0;
+      end
       case (feed_state)
         FEED_IDLE: begin
-          if (head_valid && ctx_valid && carry_length == 8'd0) begin
+          if (direct) begin
             if (packer_take && !head.last) begin
               feed_state <= FEED_PASS;
             end
-          end else if (head_valid && ctx_valid) begin
-            feed_state    <= FEED_ROWS;
-            issue_index   <= 4'd0;
-            present_index <= 4'd0;
+          end else if (next_valid && rows_total == 4'd0) begin
+            if (packer_take) begin
+              next_valid <= 1'b0;
+              if (!head.last) begin
+                feed_state <= FEED_PASS;
+              end
+            end
+          end else if (next_valid) begin
+            feed_state <= FEED_ROWS;
           end
         end
         FEED_ROWS: begin
           if (packer_take) begin
             feed_row_valid[present_macro] <= 1'b0;
             present_index                 <= present_index + 4'd1;
-            if (present_index == rows_total - 4'd1) begin
+            if (last_row) begin
               feed_state <= FEED_PASS;
+              next_valid <= 1'b0;
             end
           end
         end
         default: begin
-          if (packer_take && head.last) begin
-            feed_state <= FEED_IDLE;
+          if (packer_take && head.last && !merge) begin
+            feed_state <= next_valid && rows_total != 4'd0 ? FEED_ROWS : FEED_IDLE;
           end
         end
       endcase
@@ -341,7 +380,7 @@ module kvp_line_carry (
   end
 
   always_ff @(posedge clk) begin
-    if (feed_state == FEED_IDLE && ctx_valid && ctx_ready) begin
+    if (latch) begin
       feed_conn      <= ctx_conn;
       feed_mode      <= ctx_mode;
       feed_payload   <= ctx_payload;

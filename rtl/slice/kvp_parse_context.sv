@@ -26,6 +26,11 @@ module kvp_parse_context (
   input  logic [24:0] wb_payload,
   input  logic [15:0] wb_seq,
 
+  // joining a packet to the previous one of its connection
+  output logic        merge_valid,
+  output logic [5:0]  merge_conn,
+  input  logic        merge_take,
+
   output logic        conn_open,
   output logic [5:0]  conn_open_conn
 );
@@ -45,7 +50,7 @@ module kvp_parse_context (
       header_valid <= 1'b0;
     end else if (pkt_valid && pkt_ready) begin
       header_valid <= 1'b1;
-    end else if (issue) begin
+    end else if (issue || merge_take) begin
       header_valid <= 1'b0;
     end
   end
@@ -85,6 +90,11 @@ module kvp_parse_context (
   logic [2:0]  queued_or_pending;
 
   assign queued_or_pending = 3'(queue_count) + 3'(stage1_valid) + 3'(stage2_valid);
+
+  // A header of a connection that is still being parsed, with no other
+  // packet before it, may continue that packet without a context read.
+  assign merge_valid = header_valid && !header_open && busy[header_conn] && queued_or_pending == 3'd0;
+  assign merge_conn  = header_conn;
   assign issue = header_valid && !busy[header_conn] && !wb_valid && queued_or_pending < 3'd2;
 
   always_ff @(posedge clk) begin

@@ -120,6 +120,9 @@ module kvp_parser (
   logic [2:0]  wb_mode;
   logic [24:0] wb_payload;
   logic [15:0] wb_seq;
+  logic        merge_valid;
+  logic [5:0]  merge_conn;
+  logic        merge_take;
 
   kvp_parse_context u_context (
     .clk            (clk),
@@ -139,6 +142,9 @@ module kvp_parser (
     .wb_mode        (wb_mode),
     .wb_payload     (wb_payload),
     .wb_seq         (wb_seq),
+    .merge_valid    (merge_valid),
+    .merge_conn     (merge_conn),
+    .merge_take     (merge_take),
     .conn_open      (conn_open),
     .conn_open_conn (conn_open_conn)
   );
@@ -197,6 +203,9 @@ module kvp_parser (
     .ctx_mode         (ctx_mode),
     .ctx_payload      (ctx_payload),
     .ctx_seq          (ctx_seq),
+    .merge_valid      (merge_valid),
+    .merge_conn       (merge_conn),
+    .merge_take       (merge_take),
     .w0_valid         (w0_valid),
     .w0_data          (w0_data),
     .w0_sep           (w0_sep),
