@@ -62,6 +62,10 @@ module kvp_parse_context (
     end
   end
 
+  // The busy flag of the waiting header is kept in its own register, so the
+  // issue does not wait on a 64-way lookup.
+  logic header_blocked;
+
   // ---------------------------------------------------------------------------
   // Connection flags
   // ---------------------------------------------------------------------------
@@ -76,8 +80,7 @@ module kvp_parse_context (
   // ---------------------------------------------------------------------------
   logic        stage1_valid;
   logic [5:0]  stage1_conn;
-  logic        stage1_use_sram;
-  logic [15:0] stage1_seq;
+  logic        stage1_open;
   logic        stage2_valid;
   logic [5:0]  stage2_conn;
   logic        stage2_use_sram;
@@ -93,9 +96,17 @@ module kvp_parse_context (
 
   // A header of a connection that is still being parsed, with no other
   // packet before it, may continue that packet without a context read.
-  assign merge_valid = header_valid && !header_open && busy[header_conn] && queued_or_pending == 3'd0;
+  assign merge_valid = header_valid && !header_open && header_blocked && queued_or_pending == 3'd0;
   assign merge_conn  = header_conn;
-  assign issue = header_valid && !busy[header_conn] && !wb_valid && queued_or_pending < 3'd2;
+  assign issue = header_valid && !header_blocked && !wb_valid && queued_or_pending < 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (pkt_valid && pkt_ready) begin
+      header_blocked <= busy[pkt_conn] && !(wb_valid && wb_conn == pkt_conn);
+    end else if (wb_valid && wb_conn == header_conn) begin
+      header_blocked <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,16 +118,17 @@ module kvp_parse_context (
     end
   end
 
+  // The flags and the sequence number are read one cycle after the issue,
+  // which is safe because the connection stays busy until its write-back.
   always_ff @(posedge clk) begin
     if (issue) begin
-      stage1_conn     <= header_conn;
-      stage1_use_sram <= !header_open && state_valid[header_conn];
-      stage1_seq      <= (header_open || !state_valid[header_conn]) ? 16'd0 : sequence_number[header_conn];
+      stage1_conn <= header_conn;
+      stage1_open <= header_open;
     end
     if (stage1_valid) begin
       stage2_conn     <= stage1_conn;
-      stage2_use_sram <= stage1_use_sram;
-      stage2_seq      <= stage1_seq;
+      stage2_use_sram <= !stage1_open && state_valid[stage1_conn];
+      stage2_seq      <= (stage1_open || !state_valid[stage1_conn]) ? 16'd0 : sequence_number[stage1_conn];
       stage2_state    <= sram_rdata;
     end
   end

@@ -173,7 +173,6 @@ module kvp_token_align (
   logic [31:0]  lf_mask;
   logic [31:0]  text_mask;
   logic [31:0]  from_offset;
-  logic [31:0]  after_start;
   logic [255:0] window_data;
   logic [5:0]   window_end;
   logic         packet_end_here;
@@ -217,25 +216,34 @@ module kvp_token_align (
     end
   end
 
-  // positions from which the window holds only spaces and CRs
-  logic [31:0] quiet_from;
+  // Whether anything but spaces and CRs follows the first token is found
+  // from the runs of text, in parallel with the search for the token end.
+  logic [31:0] text_from_offset;
+  logic [31:0] text_before;
+  logic        second_token;
+  logic        quiet_after_token;
 
   always_comb begin
-    logic quiet;
-    quiet = 1'b1;
-    for (int lane = 31; lane >= 0; lane--) begin
-      quiet            = quiet && !(text_mask[lane] || lf_mask[lane]);
-      quiet_from[lane] = quiet;
+    logic seen;
+    text_from_offset = text_mask & from_offset;
+    seen             = 1'b0;
+    second_token     = 1'b0;
+    for (int lane = 0; lane < 32; lane++) begin
+      text_before[lane] = seen;
+      if (text_from_offset[lane] && seen && !text_from_offset[(lane + 31) % 32]) begin
+        second_token = 1'b1;
+      end
+      seen = seen || text_from_offset[lane];
     end
+    quiet_after_token = !second_token && !line_end_found;
   end
 
-  // first separator after the token start
+  // first separator after the token start, that is after any text
   always_comb begin
-    after_start = 32'hffff_fffe << start[4:0];
     stop_found  = 1'b0;
     stop        = 6'd0;
     for (int lane = 31; lane >= 0; lane--) begin
-      if (sep_mask[lane] && after_start[lane]) begin
+      if (sep_mask[lane] && text_before[lane]) begin
         stop_found = 1'b1;
         stop       = 6'(lane);
       end
@@ -470,7 +478,7 @@ module kvp_token_align (
             new_key_length    = 8'd0;
             new_readback_done = 1'b0;
             // Padding after the key is skipped in the same step.
-            consume           = quiet_from[stop[4:0]] ? window_end : stop;
+            consume           = quiet_after_token ? window_end : stop;
           end else begin
             want_readback = 1'b1;
           end
