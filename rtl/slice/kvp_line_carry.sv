@@ -497,10 +497,8 @@ module kvp_line_carry (
   // Window queue
   // ---------------------------------------------------------------------------
   // Entries stay in place and a read pointer moves, so the late pop of the
-  // token walk loads two pointer bits instead of every entry. The class
-  // masks are cut to the valid lanes before they are stored.
+  // token walk loads two pointer bits instead of every entry.
   entry_t      window [3];
-  logic [15:0] window_text [3];
   logic [1:0]  read_pointer;
   logic [1:0]  second_pointer;
   logic [2:0]  write_sum;
@@ -532,31 +530,65 @@ module kvp_line_carry (
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      window[write_slot]      <= push_entry;
-      window[write_slot].sep  <= push_entry.sep & push_lanes;
-      window[write_slot].lf   <= push_entry.lf & push_lanes;
-      window_text[write_slot] <= ~push_entry.sep & push_lanes;
+      window[write_slot] <= push_entry;
     end
+  end
+
+  // The class masks, lengths and ends that start the token walk also sit in
+  // a shifting copy, which the walk reads without the pointer multiplexer.
+  typedef struct packed {
+    logic [15:0] sep;
+    logic [15:0] lf;
+    logic [15:0] text;
+    logic [4:0]  bytes;
+    logic        last;
+  } shape_t;
+
+  shape_t     shape [3];
+  shape_t     shape_next [3];
+  shape_t     push_shape;
+  logic [1:0] push_slot;
+
+  always_comb begin
+    push_shape = '{push_entry.sep & push_lanes, push_entry.lf & push_lanes, ~push_entry.sep & push_lanes,
+                   push_entry.bytes, push_entry.last};
+    push_slot  = window_count - window_pop;
+    for (int i = 0; i < 3; i++) begin
+      shape_next[i] = shape[i];
+      if (window_pop == 2'd1 && i < 2) begin
+        shape_next[i] = shape[i + 1];
+      end
+      if (window_pop == 2'd2 && i < 1) begin
+        shape_next[i] = shape[i + 2];
+      end
+      if (push_valid && push_slot == 2'(i)) begin
+        shape_next[i] = push_shape;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shape <= shape_next;
   end
 
   assign w0_valid   = window_count != 2'd0;
   assign w0_data    = window[read_pointer].data;
-  assign w0_sep     = window[read_pointer].sep;
-  assign w0_lf      = window[read_pointer].lf;
-  assign w0_text    = window_text[read_pointer];
-  assign w0_bytes   = window[read_pointer].bytes;
+  assign w0_sep     = shape[0].sep;
+  assign w0_lf      = shape[0].lf;
+  assign w0_text    = shape[0].text;
+  assign w0_bytes   = shape[0].bytes;
   assign w0_first   = window[read_pointer].first;
-  assign w0_last    = window[read_pointer].last;
+  assign w0_last    = shape[0].last;
   assign w0_conn    = window[read_pointer].conn;
   assign w0_mode    = window[read_pointer].mode;
   assign w0_payload = window[read_pointer].payload;
   assign w0_seq     = window[read_pointer].seq;
   assign w1_valid   = window_count[1];
   assign w1_data    = window[second_pointer].data;
-  assign w1_sep     = window[second_pointer].sep;
-  assign w1_lf      = window[second_pointer].lf;
-  assign w1_text    = window_text[second_pointer];
-  assign w1_bytes   = window[second_pointer].bytes;
-  assign w1_last    = window[second_pointer].last;
+  assign w1_sep     = shape[1].sep;
+  assign w1_lf      = shape[1].lf;
+  assign w1_text    = shape[1].text;
+  assign w1_bytes   = shape[1].bytes;
+  assign w1_last    = shape[1].last;
 
 endmodule

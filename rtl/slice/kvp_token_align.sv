@@ -774,8 +774,10 @@ module kvp_token_align (
     end
   end
 
+  // The stage loads whenever it is free, not only on a step, so the late
+  // step decision drives only the valid bit and the context.
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (stage_free) begin
       stage_get        <= put_get;
       stage_kind       <= put_kind;
       stage_key_last   <= put_key_last;
