@@ -43,15 +43,25 @@ module kvp_parse_context (
   logic       header_open;
   logic       issue;
 
-  assign pkt_ready = !header_valid;
+  // pkt_ready is a register of its own, low in reset
+  logic header_valid_next;
+
+  always_comb begin
+    header_valid_next = header_valid;
+    if (pkt_valid && pkt_ready) begin
+      header_valid_next = 1'b1;
+    end else if (issue || merge_take) begin
+      header_valid_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
-    end else if (pkt_valid && pkt_ready) begin
-      header_valid <= 1'b1;
-    end else if (issue || merge_take) begin
-      header_valid <= 1'b0;
+      pkt_ready    <= 1'b0;
+    end else begin
+      header_valid <= header_valid_next;
+      pkt_ready    <= !header_valid_next;
     end
   end
 

@@ -240,6 +240,16 @@ module tb_parser;
     punt_ready <= rst_n && ($urandom_range(99) < punt_ready_percent);
   end
 
+  // Outputs stay idle from the third cycle of a reset, as the parser copies
+  // its reset once for fan-out.
+  logic [1:0] reset_seen;
+
+  always @(posedge clk) begin
+    reset_seen <= {reset_seen[0], !rst_n};
+    if (!rst_n && reset_seen == 2'b11 && (get_valid || punt_valid || fence_set || word_ready || pkt_ready))
+      fail("output active during reset");
+  end
+
   always @(posedge clk) begin
     if (rst_n && get_valid && get_ready) begin
       last_output_cycle = cycle;
@@ -788,6 +798,30 @@ module tb_parser;
       end
       clear_all();
     end
+
+    // core reset in mid-traffic, then traffic from the first cycle after it
+    build_phase(4);
+    send_phase(conns, max_packet, allow_open);
+    repeat (150) @(posedge clk);
+    if (words.size() == 0) fail("reset test: traffic ended before the reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    words.delete();
+    headers.delete();
+    for (int conn = 0; conn < 64; conn++) begin
+      parsed_to[conn] = stream[conn].size();
+      model_seq[conn] = 0;
+      key_open[conn] = 1'b0;
+      punt_open[conn] = 1'b0;
+    end
+    clear_all();
+    build_phase(5);
+    send_phase(conns, max_packet, allow_open);
+    @(negedge clk);
+    rst_n = 1'b1;
+    drain(40000);
+    check_phase("after reset");
 
     $display("tb_parser: %0d errors", errors);
     if (errors == 0) $display("PASS tb_parser");
