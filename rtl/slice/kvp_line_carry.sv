@@ -98,7 +98,8 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // The scanner register never stalls, so word_ready is given only while the
   // queue can take both the word in the scanner and one more. The third entry
-  // keeps a single-cycle stall from costing an input bubble.
+  // keeps a single-cycle stall from costing an input bubble, and two words
+  // can leave at once, so that the queue drains after a stall.
   word_t      scanned;
   word_t      queue [3];
   logic [1:0] queue_count;
@@ -108,15 +109,24 @@ module kvp_line_carry (
   word_t      head;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       head_pop;
+  logic       pair_take;
+  logic       second_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t      second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] taken;
+  logic [1:0] queue_pop;
   logic       queue_push;
-  logic       queue_pop;
 
-  assign scanned    = '{in_data, in_sep, in_lf, in_bytes, in_first, in_last, in_conn};
-  assign head_valid = queue_count != 2'd0 || in_valid;
-  assign head       = queue_count != 2'd0 ? queue[0] : scanned;
-  assign queue_pop  = head_pop && queue_count != 2'd0;
-  assign queue_push = in_valid && !(queue_count == 2'd0 && head_pop);
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+  assign scanned      = '{in_data, in_sep, in_lf, in_bytes, in_first, in_last, in_conn};
+  assign head_valid   = queue_count != 2'd0 || in_valid;
+  assign head         = queue_count != 2'd0 ? queue[0] : scanned;
+  assign second_valid = queue_count[1] || (queue_count == 2'd1 && in_valid);
+  assign second       = queue_count[1] ? queue[1] : scanned;
+  assign taken        = pair_take ? 2'd2 : 2'(head_pop);
+  assign queue_pop    = taken > queue_count ? queue_count : taken;
+  assign queue_push   = in_valid && taken <= queue_count;
+  assign queue_count_next = queue_count + 2'(queue_push) - queue_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,12 +139,14 @@ module kvp_line_carry (
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (queue_pop == 2'd1) begin
       queue[0] <= queue[1];
       queue[1] <= queue[2];
+    end else if (queue_pop == 2'd2) begin
+      queue[0] <= queue[2];
     end
     if (queue_push) begin
-      queue[queue_count - 2'(queue_pop)] <= scanned;
+      queue[queue_count - queue_pop] <= scanned;
     end
   end
 
@@ -270,6 +282,15 @@ module kvp_line_carry (
   assign merge      = feed_state == FEED_PASS && !next_valid && merge_valid && merge_conn == head.conn;
   assign merge_take = merge && head_valid && head.last && packer_take;
 
+  // Two full words of a packet pass at once while the window has room for
+  // both and the packer holds nothing.
+  logic pair;
+
+  assign pair = feed_state == FEED_PASS && fill == 4'd0 && !window_count[1] && second_valid
+             && head.bytes == 5'd16 && !head.last && (second.bytes == 5'd16 || second.last)
+             && !(second.last && merge_valid);
+  assign pair_take = pair && packer_take;
+
   // carried separators need their classes again
   logic [15:0] row_sep;
   logic [15:0] row_lf;
@@ -371,7 +392,7 @@ module kvp_line_carry (
           end
         end
         default: begin
-          if (packer_take && head.last && !merge) begin
+          if ((packer_take && head.last && !merge) || (pair_take && second.last)) begin
             feed_state <= next_valid && rows_total != 4'd0 ? FEED_ROWS : FEED_IDLE;
           end
         end
@@ -504,11 +525,16 @@ module kvp_line_carry (
   logic [2:0]  write_sum;
   logic [1:0]  write_slot;
   logic [15:0] push_lanes;
+  logic [15:0] pair_lanes;
+  entry_t      pair_entry;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       push_lanes[lane] = 5'(lane) < push_entry.bytes;
+      pair_lanes[lane] = 5'(lane) < second.bytes;
     end
+    pair_entry = '{second.data, second.sep, second.lf, second.bytes, 1'b0, second.last, second.conn,
+                   feed_mode, feed_payload, feed_seq};
     write_sum  = 3'(read_pointer) + 3'(window_count);
     write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
     second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
@@ -519,7 +545,7 @@ module kvp_line_carry (
       window_count <= 2'd0;
       read_pointer <= 2'd0;
     end else begin
-      window_count <= window_count - window_pop + 2'(push_valid);
+      window_count <= window_count - window_pop + 2'(push_valid) + 2'(pair_take);
       if (window_pop == 2'd1) begin
         read_pointer <= second_pointer;
       end else if (window_pop == 2'd2) begin
@@ -531,6 +557,9 @@ module kvp_line_carry (
   always_ff @(posedge clk) begin
     if (push_valid) begin
       window[write_slot] <= push_entry;
+    end
+    if (pair_take) begin
+      window[write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1] <= pair_entry;
     end
   end
 
@@ -563,6 +592,10 @@ module kvp_line_carry (
       end
       if (push_valid && push_slot == 2'(i)) begin
         shape_next[i] = push_shape;
+      end
+      if (pair_take && push_slot + 2'd1 == 2'(i)) begin
+        shape_next[i] = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
+                          second.bytes, second.last};
       end
     end
   end

@@ -465,8 +465,9 @@ module kvp_token_align (
           new_seq  = cur_seq + 16'd1;
           new_mode = MODE_COMMAND;
         end else if (!start_found || start >= 6'd16) begin
+          // A window of padding alone is passed in one step.
           step_ok = 1'b1;
-          consume = 6'(w0_bytes);
+          consume = !start_found && !line_end_found ? window_end : 6'(w0_bytes);
         end else if (stop_found && stop <= start + 6'd16) begin
           if (cur_key_length == 8'd0 || cur_readback_done) begin
             step_ok           = 1'b1;
@@ -513,7 +514,7 @@ module kvp_token_align (
           new_seq  = cur_seq + 16'd1;
           new_mode = MODE_COMMAND;
         end else begin
-          consume = 6'(w0_bytes);
+          consume = line_end_found ? 6'(w0_bytes) : window_end;
         end
       end
 

@@ -794,7 +794,7 @@ module tb_parser;
       if (phase == PHASE_WORKLOAD) begin
         $display("FIGURE words_per_cycle %0.3f", rate);
         $display("FIGURE keys_per_cycle %0.3f", real'(keys_seen) / real'(figure_words) * rate);
-        if (rate < 0.9) fail("workload below 0.9 words per cycle");
+        if (rate < 0.99) fail($sformatf("workload at %0.3f words per cycle, under one", rate));
       end
       clear_all();
     end
