@@ -41,6 +41,7 @@ module kvp_line_carry (
   output logic [2:0]   w0_mode,
   output logic [24:0]  w0_payload,
   output logic [15:0]  w0_seq,
+  output logic [3:0]   w0_offset,
   output logic         w1_valid,
   output logic [127:0] w1_data,
   output logic [15:0]  w1_sep,
@@ -91,6 +92,7 @@ module kvp_line_carry (
     logic [2:0]   mode;
     logic [24:0]  payload;
     logic [15:0]  seq;
+    logic [3:0]   offset;
   } entry_t;
 
   // ---------------------------------------------------------------------------
@@ -254,6 +256,7 @@ module kvp_line_carry (
   logic         next_valid;
   logic [3:0]   rows_total;
   logic [4:0]   last_row_bytes;
+  logic [3:0]   row_offset;
   logic [3:0]   present_index;
   logic [2:0]   feed_mode;
   logic [24:0]  feed_payload;
@@ -307,7 +310,7 @@ module kvp_line_carry (
   always_comb begin
     feed_valid = 1'b0;
     feed_entry = '{head.data, head.sep, head.lf, head.bytes, 1'b0, head.last, head.conn,
-                   feed_mode, feed_payload, feed_seq};
+                   feed_mode, feed_payload, feed_seq, 4'd0};
     ctx_ready  = latch;
     head_pop   = 1'b0;
     case (feed_state)
@@ -331,7 +334,7 @@ module kvp_line_carry (
         feed_entry = '{feed_row_data[present_macro], row_sep, row_lf,
                        last_row ? last_row_bytes : 5'd16,
                        present_index == 4'd0, 1'b0, feed_conn,
-                       feed_mode, feed_payload, feed_seq};
+                       feed_mode, feed_payload, feed_seq, row_offset};
       end
       default: begin
         feed_valid = head_valid;
@@ -407,7 +410,9 @@ module kvp_line_carry (
       feed_payload   <= ctx_payload;
       feed_seq       <= ctx_seq;
       rows_total     <= 4'((9'(carry_length) + 9'd15) >> 4);
-      last_row_bytes <= 5'(4'(carry_length - 8'd1)) + 5'd1;
+      // One carried row ends in lane 15, longer carries start in lane 0.
+      last_row_bytes <= carry_length <= 8'd16 ? 5'd16 : 5'(4'(carry_length - 8'd1)) + 5'd1;
+      row_offset     <= carry_length <= 8'd16 ? 4'(8'd16 - carry_length) : 4'd0;
     end
   end
 
@@ -454,7 +459,7 @@ module kvp_line_carry (
   always_comb begin
     push_valid = 1'b0;
     push_entry = '{hold_data, hold_sep, hold_lf, 5'(fill), 1'b0, 1'b1, hold_conn,
-                   pending_mode, pending_payload, pending_seq};
+                   pending_mode, pending_payload, pending_seq, 4'd0};
     if (flush_pending) begin
       push_valid = window_space;
     end else if (packer_take && emit) begin
@@ -469,6 +474,7 @@ module kvp_line_carry (
       push_entry.mode    = feed_entry.first ? feed_entry.mode : pending_mode;
       push_entry.payload = feed_entry.first ? feed_entry.payload : pending_payload;
       push_entry.seq     = feed_entry.first ? feed_entry.seq : pending_seq;
+      push_entry.offset  = feed_entry.first ? feed_entry.offset : 4'd0;
     end
   end
 
@@ -534,7 +540,7 @@ module kvp_line_carry (
       pair_lanes[lane] = 5'(lane) < second.bytes;
     end
     pair_entry = '{second.data, second.sep, second.lf, second.bytes, 1'b0, second.last, second.conn,
-                   feed_mode, feed_payload, feed_seq};
+                   feed_mode, feed_payload, feed_seq, 4'd0};
     write_sum  = 3'(read_pointer) + 3'(window_count);
     write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
     second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
@@ -571,6 +577,7 @@ module kvp_line_carry (
     logic [15:0] text;
     logic [4:0]  bytes;
     logic        last;
+    logic [3:0]  offset;
   } shape_t;
 
   shape_t     shape [3];
@@ -580,7 +587,7 @@ module kvp_line_carry (
 
   always_comb begin
     push_shape = '{push_entry.sep & push_lanes, push_entry.lf & push_lanes, ~push_entry.sep & push_lanes,
-                   push_entry.bytes, push_entry.last};
+                   push_entry.bytes, push_entry.last, push_entry.offset};
     push_slot  = window_count - window_pop;
     for (int i = 0; i < 3; i++) begin
       shape_next[i] = shape[i];
@@ -595,7 +602,7 @@ module kvp_line_carry (
       end
       if (pair_take && push_slot + 2'd1 == 2'(i)) begin
         shape_next[i] = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
-                          second.bytes, second.last};
+                          second.bytes, second.last, 4'd0};
       end
     end
   end
@@ -616,6 +623,7 @@ module kvp_line_carry (
   assign w0_mode    = window[read_pointer].mode;
   assign w0_payload = window[read_pointer].payload;
   assign w0_seq     = window[read_pointer].seq;
+  assign w0_offset  = shape[0].offset;
   assign w1_valid   = window_count[1];
   assign w1_data    = window[second_pointer].data;
   assign w1_sep     = shape[1].sep;

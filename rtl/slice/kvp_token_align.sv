@@ -20,6 +20,7 @@ module kvp_token_align (
   input  logic [24:0]  w0_payload,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  w0_seq,
+  input  logic [3:0]   w0_offset,
   input  logic         w1_valid,
   input  logic [127:0] w1_data,
   input  logic [15:0]  w1_sep,
@@ -189,13 +190,14 @@ module kvp_token_align (
   // a word followed by one of the same packet is always full
   assign window_end      = next_in_window ? 6'd16 + 6'(w1_bytes) : 6'(w0_bytes);
   assign packet_end_here = w0_last || (next_in_window && w1_last);
-  assign here            = 6'(offset);
+  // a packet starts at the offset of its carried row
+  assign here            = active ? 6'(offset) : 6'(w0_offset);
 
   always_comb begin
     sep_mask    = {next_in_window ? w1_sep : 16'd0, w0_sep};
     lf_mask     = {next_in_window ? w1_lf : 16'd0, w0_lf};
     text_mask   = {next_in_window ? w1_text : 16'd0, w0_text};
-    from_offset = {16'hffff, 16'hffff << offset};
+    from_offset = {16'hffff, 16'hffff << here[3:0]};
   end
 
   // first text byte at or after the offset, and the first LF
@@ -315,6 +317,7 @@ module kvp_token_align (
   logic        new_decimal_pending;
   logic [15:0] new_seq;
   logic        new_readback_done;
+  logic        carry_right;
 
   logic        line_first;
   logic [5:0]  raw_end;
@@ -622,6 +625,12 @@ module kvp_token_align (
     endcase
   end
 
+  // A carry of one row is written with its last byte in lane 15, so the next
+  // packet follows it without a shift.
+  always_comb begin
+    carry_right = put_row && carry_length != 8'd0 && carry_length <= 8'd16;
+  end
+
   // ---------------------------------------------------------------------------
   // Step control
   // ---------------------------------------------------------------------------
@@ -798,6 +807,18 @@ module kvp_token_align (
       stage_shift      <= put_shift[3:0];
       stage_length     <= 5'(put_end - put_shift);
       stage_window     <= window_data;
+      if (carry_right) begin
+        stage_length <= 5'd16;
+        if (window_end == 6'd32) begin
+          stage_shift  <= 4'd0;
+          stage_window <= {w1_data, w1_data};
+        end else if (window_end >= 6'd16) begin
+          stage_shift <= 4'(window_end - 6'd16);
+        end else begin
+          stage_shift  <= 4'(window_end);
+          stage_window <= {w0_data, 128'd0};
+        end
+      end
     end
   end
 
