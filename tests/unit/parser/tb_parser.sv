@@ -653,10 +653,11 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
-  localparam int PHASES = 18;
+  localparam int PHASES = 19;
   localparam int PHASE_LATENCY = 15;
   localparam int PHASE_LATENCY_LOADED = 16;
   localparam int PHASE_WORKLOAD = 17;
+  localparam int PHASE_PUNT_RATE = 18;
 
   int    conns[$];
   int    max_packet;
@@ -712,6 +713,19 @@ module tb_parser;
               text = {text, " ", key, spaces(31 - key.len())};
             end
             put_text(c, {text, "\r\n"});
+          end
+        end
+        max_packet = 1536;
+      end
+      PHASE_PUNT_RATE: begin
+        phase_name = "punt rate";
+        for (int c = 30; c < 38; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 8; n++) begin
+            string data;
+            data = random_word(200);
+            put_text(c, {"set ", random_word(10), " 0 0 200\r\n", data, "\r\n"});
+            put_text(c, {"delete ", random_word(40), "\r\n"});
           end
         end
         max_packet = 1536;
@@ -790,6 +804,10 @@ module tb_parser;
         for (int l = 0; l < 32; l++) if (latency_histogram[l] != 0) $display("latency %0d cycles: %0d keys", l, latency_histogram[l]);
         $display("FIGURE %0s %0d", phase == PHASE_LATENCY ? "key_latency_cycles" : "key_latency_cycles_line_rate", worst);
         if (worst > 5) fail($sformatf("key latency %0d cycles over 5", worst));
+      end
+      if (phase == PHASE_PUNT_RATE) begin
+        $display("FIGURE punt_words_per_cycle %0.3f", rate);
+        if (rate < 0.99) fail($sformatf("punted traffic at %0.3f words per cycle, under one", rate));
       end
       if (phase == PHASE_WORKLOAD) begin
         $display("FIGURE words_per_cycle %0.3f", rate);
