@@ -145,9 +145,10 @@ module kvp_token_align (
       cur_key_length      = key_length;
       cur_token_count     = token_count;
       cur_in_token        = in_token;
-      cur_remaining       = remaining;
-      cur_length_ok       = length_ok;
-      cur_decimal_pending = decimal_pending;
+      // a length that arrives now is used in the same cycle
+      cur_remaining       = decimal_done ? decimal_block_bytes : remaining;
+      cur_length_ok       = decimal_done ? decimal_ok : length_ok;
+      cur_decimal_pending = decimal_pending && !decimal_done;
       cur_seq             = seq;
       cur_conn            = conn;
       cur_readback_done   = readback_done;
