@@ -187,6 +187,7 @@ module kvp_apb_regs
   logic                 request_sync;
   logic                 request_tag_sync;
   logic [SLICES-1:0]    target;
+  logic                 clear_drop;
   logic [SLICES-1:0]    done_q;
   logic [SLICES-1:0]    lifted_q;
   logic                 target_done;
@@ -221,8 +222,9 @@ module kvp_apb_regs
   assign target_done   = |(done_q & target);
   assign target_lifted = |(done_q & lifted_q & target);
 
-  // Fields are captured from the APB side only while the synchronized request
-  // is high, and the APB side holds them stable for that whole time. The tag
+  // Fields and the drop mark are captured from the APB side only while the
+  // synchronized request is high, and the APB side holds them stable for that
+  // whole time. The tag
   // and result change only while ack is low and ack rises a cycle later, so
   // the APB side never samples a new tag with an old acknowledge.
   always_ff @(posedge clk) begin
@@ -247,19 +249,20 @@ module kvp_apb_regs
           end
         end
         CLEAR_IDLE: begin
-          if (request_sync & request_drop) begin
-            ack_tag     <= request_tag_sync;
-            ack_lifted  <= 1'b0;
-            ack_dropped <= 1'b1;
-            state       <= CLEAR_RAISE;
-          end else if (request_sync) begin
+          if (request_sync) begin
             ack_tag <= request_tag_sync;
             state   <= CLEAR_SEND;
           end
         end
         CLEAR_SEND: begin
-          fence_clear_valid <= target;
-          state             <= CLEAR_WAIT;
+          if (clear_drop) begin
+            ack_lifted  <= 1'b0;
+            ack_dropped <= 1'b1;
+            state       <= CLEAR_RAISE;
+          end else begin
+            fence_clear_valid <= target;
+            state             <= CLEAR_WAIT;
+          end
         end
         CLEAR_WAIT: begin
           if (target_done) begin
@@ -291,6 +294,7 @@ module kvp_apb_regs
       target           <= SLICES'(1) << request_slice;
       fence_clear_conn <= request_conn;
       fence_clear_seq  <= request_seq;
+      clear_drop       <= request_drop;
     end
   end
 

@@ -50,7 +50,7 @@ run_mutant tag_reset kvp_apb_regs tb_fence_clear \
 run_mutant no_drain kvp_apb_regs tb_fence_clear \
   '/CLEAR_DRAIN: begin/,/end else begin/ s/if (request_sync) begin/if (1'"'"'b0) begin/' || status=1
 run_mutant no_drop_mark kvp_apb_regs tb_fence_clear \
-  's/if (request_sync \& request_drop) begin/if (1'"'"'b0) begin/' || status=1
+  's/if (clear_drop) begin/if (1'"'"'b0) begin/' || status=1
 run_mutant no_tag_check kvp_apb_regs tb_fence_clear \
   's/assign ack_match = request \& ack_sync \& (ack_tag_sync == request_tag);/assign ack_match = request \& ack_sync;/' || status=1
 run_mutant busy_ignored kvp_apb_regs tb_fence_clear \
