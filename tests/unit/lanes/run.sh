@@ -13,12 +13,7 @@ common="$root/rtl/common/kvp_pkg.sv $root/rtl/common/kvp_sram_256x128.sv $root/r
         $root/rtl/models/fakeram_256x128.sv $root/rtl/models/fakeram7_64x28.sv $root/rtl/models/ICGx1_ASAP7_75t_R.sv"
 slice=$(ls "$root"/rtl/slice/kvp_lane_stage.sv "$root"/rtl/slice/kvp_*_gearbox.sv "$root"/rtl/slice/kvp_punt_path.sv 2>/dev/null)
 
-# The slice test takes every slice unit, and a port-only stand-in for any
-# unit that is not in rtl/slice yet.
 whole_slice=$(ls "$root"/rtl/slice/*.sv)
-for stub in "$here"/stubs/*.sv; do
-  [ -e "$root/rtl/slice/$(basename "$stub")" ] || whole_slice="$whole_slice $stub"
-done
 
 tests=${*:-$(cd "$here" && ls tb_*.sv | sed 's/\.sv$//')}
 passed=0

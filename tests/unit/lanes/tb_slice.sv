@@ -222,6 +222,7 @@ module tb_slice;
   // ==========================================================================
   int punt_local_beats;
   int punt_through_beats;
+  int punt_commands [64];
 
   typedef struct {
     logic [255:0] data;
@@ -246,6 +247,11 @@ module tb_slice;
             fail($sformatf("punted byte %0d on connection %0d", index, pu_w_conn));
           end
         end
+        // each command takes the connection's next sequence number from 0
+        if (pu_w_seq !== 16'(punt_commands[pu_w_conn])) begin
+          fail($sformatf("punt on connection %0d has sequence %0d, expected %0d", pu_w_conn, pu_w_seq, punt_commands[pu_w_conn]));
+        end
+        if (pu_w_last) punt_commands[pu_w_conn]++;
         punt_local_beats++;
       end else begin
         punt_t expected;
@@ -305,6 +311,9 @@ module tb_slice;
   } value_t;
 
   value_t value_expected [$];
+  logic [511:0] value_local_data;
+  logic   value_local_error;
+  bit     value_local_pending;
   bit     value_taken;
   int     value_count;
   int     value_seen;
@@ -317,7 +326,14 @@ module tb_slice;
     if (!(val_w_valid || val_n_valid) || value_taken) begin
       val_w_valid <= 1'b0;
       val_n_valid <= 1'b0;
-      if (rst_n && value_count > 0 && $urandom_range(1) == 0) begin
+      if (rst_n && value_local_pending) begin
+        val_w_valid <= 1'b1;
+        val_w_data  <= value_local_data;
+        val_w_last  <= 1'b1;
+        val_w_error <= value_local_error;
+        val_w_hops  <= 2'd0;
+        value_local_pending = 1'b0;
+      end else if (rst_n && value_count > 0 && $urandom_range(1) == 0) begin
         value_t beat;
         for (int word = 0; word < 16; word++) beat.data[word*32 +: 32] = $urandom;
         beat.last  = $urandom_range(1);
@@ -402,8 +418,26 @@ module tb_slice;
     end
   end
 
+  // replies of this slice leave with hops 0
+  string   reply_text [64];
+  int      replies_done [64];
+  logic    reply_error [64];
+
   always @(posedge clk) begin
-    if (rst_n && eg_w_valid && eg_w_ready) begin
+    if (rst_n && eg_w_valid && eg_w_ready && eg_w_hops == 2'd0) begin
+      for (int index = 0; index < int'(eg_w_bytes); index++) begin
+        reply_text[eg_w_conn] = {reply_text[eg_w_conn], string'(eg_w_data[index*8 +: 8])};
+      end
+      if (eg_w_seq !== 16'(replies_done[eg_w_conn])) fail($sformatf("reply on connection %0d has sequence %0d", eg_w_conn, eg_w_seq));
+      if (eg_w_last) begin
+        reply_error[eg_w_conn] = eg_w_error;
+        replies_done[eg_w_conn]++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && eg_w_valid && eg_w_ready && eg_w_hops != 2'd0) begin
       egress_t expected;
       if (egress_expected.size() == 0) fail("egress beat without a source");
       else begin
@@ -417,6 +451,63 @@ module tb_slice;
   end
 
   // ==========================================================================
+  // Lookup: keys are collected, answers are given by the sequence
+  // ==========================================================================
+  string keys_requested [$];
+  string key_building;
+
+  always @(posedge clk) begin
+    if (rst_n && lookup_req_valid && lookup_req_ready) begin
+      for (int index = 0; index < int'(lookup_req_bytes); index++) begin
+        key_building = {key_building, string'(lookup_req_key[index*8 +: 8])};
+      end
+      if (lookup_req_last) begin
+        keys_requested.push_back(key_building);
+        key_building = "";
+      end
+    end
+  end
+
+  task automatic answer_lookup(input logic hit, input logic [31:0] flags, input logic [19:0] length);
+    @(negedge clk);
+    lookup_rsp_valid  = 1'b1;
+    lookup_rsp_hit    = hit;
+    lookup_rsp_flags  = flags;
+    lookup_rsp_length = length;
+    @(negedge clk);
+    lookup_rsp_valid  = 1'b0;
+  endtask
+
+  // one value beat for this slice, on the west value input
+  task automatic send_value(input string text, input logic error);
+    value_local_data = '0;
+    for (int index = 0; index < text.len(); index++) value_local_data[index*8 +: 8] = text[index];
+    value_local_error = error;
+    value_local_pending = 1'b1;
+    while (value_local_pending) @(posedge clk);
+  endtask
+
+  task automatic send_line(input logic [5:0] conn, input string line);
+    ingress_t beat;
+    beat.data  = '0;
+    beat.bytes = 7'(line.len());
+    for (int index = 0; index < line.len(); index++) beat.data[index*8 +: 8] = line[index];
+    beat.last  = 1'b1;
+    beat.open  = 1'b0;
+    beat.conn  = conn;
+    beat.hops  = 2'd0;
+    ingress_pending.push_back(beat);
+  endtask
+
+  task automatic wait_for(input int limit, ref int waited);
+    waited = 0;
+    repeat (limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // ==========================================================================
   // Quiet ports and unknown checks
   // ==========================================================================
   always @(posedge clk) begin
@@ -425,7 +516,6 @@ module tb_slice;
                       pu_e_ready, pu_w_valid, lookup_req_valid, fence_clear_done, fence_clear_lifted, scan_out})) begin
         fail("slice control output unknown");
       end
-      if (lookup_req_valid) fail("lookup request without a get");
       if (scan_out !== 8'd0) fail("scan_out not tied low");
     end
   end
@@ -444,6 +534,7 @@ module tb_slice;
     punt_local_beats    = 0;
     punt_through_beats  = 0;
     punt_east_count     = 0;
+    for (int conn = 0; conn < 64; conn++) punt_commands[conn] = 0;
     value_count         = 0;
     value_seen          = 0;
     egress_count        = 0;
@@ -451,6 +542,7 @@ module tb_slice;
     ingress_credit_seen = 1'b0;
     punt_east_taken     = 1'b0;
     value_taken         = 1'b0;
+    value_local_pending = 1'b0;
     egress_taken        = 1'b0;
     rst_n               = 1'b0;
     scan_en             = 1'b0;
@@ -493,6 +585,12 @@ module tb_slice;
     lookup_rsp_hit      = 1'b0;
     lookup_rsp_flags    = '0;
     lookup_rsp_length   = '0;
+    key_building        = "";
+    for (int conn = 0; conn < 64; conn++) begin
+      reply_text[conn]   = "";
+      replies_done[conn] = 0;
+      reply_error[conn]  = 1'b0;
+    end
     fence_clear_valid   = 1'b0;
     fence_clear_conn    = '0;
     fence_clear_seq     = '0;
@@ -528,6 +626,56 @@ module tb_slice;
     if (punt_local_beats == 0 || punt_through_beats == 0 || value_seen == 0 || egress_seen == 0) fail("a lane saw no traffic");
     $display("slice: %0d local beats, %0d local and %0d through punt beats, %0d value and %0d egress beats passed",
              local_beats, punt_local_beats, punt_through_beats, value_seen, egress_seen);
+
+    // ------------------------------------------------------------------------
+    // A miss and a hit through the whole slice
+    // ------------------------------------------------------------------------
+    send_line(6'd20, "get alpha\r\n");
+    wait_cycles = 0;
+    while (keys_requested.size() == 0 && wait_cycles < 200) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    if (keys_requested.size() == 0 || keys_requested[0] != "alpha") fail("no lookup for alpha");
+    else void'(keys_requested.pop_front());
+    answer_lookup(1'b0, '0, '0);
+    repeat (100) @(posedge clk);
+    if (reply_text[20] != "END\r\n" || replies_done[20] != 1) fail($sformatf("miss reply is '%s'", reply_text[20]));
+
+    send_line(6'd21, "get beta\r\n");
+    wait_cycles = 0;
+    while (keys_requested.size() == 0 && wait_cycles < 200) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    if (keys_requested.size() == 0 || keys_requested[0] != "beta") fail("no lookup for beta");
+    else void'(keys_requested.pop_front());
+    answer_lookup(1'b1, 32'd7, 20'd5);
+    send_value("hello", 1'b0);
+    repeat (100) @(posedge clk);
+    if (reply_text[21] != "VALUE beta 7 5\r\nhello\r\nEND\r\n" || reply_error[21] !== 1'b0) begin
+      fail($sformatf("hit reply is '%s'", reply_text[21]));
+    end
+
+    // ------------------------------------------------------------------------
+    // A punted command waits for the keys of an earlier get
+    // ------------------------------------------------------------------------
+    send_line(6'd22, "get gamma\r\n");
+    send_line(6'd23, "delete x\r\n");
+    punt_expected[23] = '{"d", "e", "l", "e", "t", "e", " ", "x", "\r", "\n"};
+    wait_cycles = 0;
+    while (keys_requested.size() == 0 && wait_cycles < 200) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    if (keys_requested.size() == 0 || keys_requested[0] != "gamma") fail("no lookup for gamma");
+    else void'(keys_requested.pop_front());
+    repeat (150) @(posedge clk);
+    if (punt_expected[23].size() != 10) fail("delete punted before the earlier get's key completed");
+    answer_lookup(1'b0, '0, '0);
+    repeat (100) @(posedge clk);
+    if (punt_expected[23].size() != 0) fail("delete not punted after the get's key completed");
+    if (reply_text[22] != "END\r\n") fail($sformatf("gamma reply is '%s'", reply_text[22]));
 
     // a clear with no fence standing answers done, not lifted
     @(negedge clk);
