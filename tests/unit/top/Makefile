@@ -23,9 +23,11 @@ endif
 
 SIM_FLAGS := --binary --timing -j $(THREADS) --timescale 1ps/1ps -Wno-fatal --assert
 
-TESTS     := tb_fence_clear tb_ports tb_wiring
+TESTS     := tb_fence_clear tb_ports tb_wiring tb_smoke
 
 EXTRA_tb_wiring := $(ROOT)/tests/unit/top/wiring/kvp_slice.sv
+EXTRA_tb_smoke  := $(filter-out $(PKG) $(SYNC),$(wildcard $(ROOT)/rtl/common/*.sv)) \
+                   $(wildcard $(ROOT)/rtl/models/*.sv) $(wildcard $(ROOT)/rtl/slice/*.sv)
 
 .PHONY: all lint test mutants $(TESTS)
 

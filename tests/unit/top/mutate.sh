@@ -29,6 +29,10 @@ run_mutant() {
   if [ "$bench" = tb_wiring ]; then
     extra=$ROOT/tests/unit/top/wiring/kvp_slice.sv
   fi
+  if [ "$bench" = tb_smoke ]; then
+    extra="$ROOT/rtl/common/kvp_clock_gate.sv $ROOT/rtl/common/kvp_sram_256x128.sv $ROOT/rtl/common/kvp_sram_64x28.sv"
+    extra="$extra $(ls "$ROOT"/rtl/models/*.sv "$ROOT"/rtl/slice/*.sv)"
+  fi
   verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal --assert \
     "$ROOT/rtl/common/kvp_pkg.sv" $SYNC $extra "$WORK/$name"/rtl/*.sv \
     "$ROOT/tests/unit/top/$bench.sv" --top-module "$bench" \
@@ -93,5 +97,9 @@ run_mutant credit_rows_crossed ballast_kvp tb_wiring \
   's/.slice_credit (slice_credit\[7:4\]),/.slice_credit (slice_credit[3:0]),/' || status=1
 run_mutant ingress_chain_skips ballast_kvp tb_wiring \
   's/assign ing_w_hops\[s\]  = ing_e_hops\[s-1\];/assign ing_w_hops[s]  = 2'"'"'d0;/' || status=1
+
+# the same wiring fault with the real slices
+run_mutant smoke_egress_hops_lost ballast_kvp tb_smoke \
+  's/assign eg_e_hops\[s\]   = eg_w_hops\[s+1\];/assign eg_e_hops[s]   = 2'"'"'d0;/' || status=1
 
 exit $status
