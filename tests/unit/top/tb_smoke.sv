@@ -197,6 +197,13 @@ module tb_smoke;
 
   always @(posedge clk) begin
     lookup_rsp_valid <= '0;
+    if (!rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        answers[s].delete();
+      end
+      values_due[0].delete();
+      values_due[1].delete();
+    end
     for (int s = 0; s < 8; s++) begin
       if (lookup_req_valid[s] && lookup_req_ready[s]) begin
         if (lookup_req_last[s]) begin
@@ -221,10 +228,10 @@ module tb_smoke;
 
   for (genvar row = 0; row < 2; row++) begin : g_value
     always @(posedge clk) begin
-      if (value_rvalid[row] && value_rready[row]) begin
+      if ((value_rvalid[row] && value_rready[row]) || !rst_n) begin
         value_rvalid[row] <= 1'b0;
       end
-      if ((!value_rvalid[row] || value_rready[row]) && values_due[row].size() != 0) begin
+      if ((!value_rvalid[row] || value_rready[row]) && values_due[row].size() != 0 && rst_n) begin
         value_rvalid[row] <= 1'b1;
         value_rdata[row]  <= {488'd0, "cba"};
         value_rid[row]    <= 3'(values_due[row].pop_front());
@@ -323,6 +330,34 @@ module tb_smoke;
   endtask
 
   // ==========================================================================
+  // Ports quiet while the logic behind them is in reset
+  // ==========================================================================
+
+  // The core reset reaches the port registers two clk edges after rst_n falls
+  // and leaves them two edges after the synchronizer releases.
+  logic [2:0] rst_history = '0;
+
+  always @(posedge clk) begin
+    rst_history <= {rst_history[1:0], rst_n};
+    if (rst_history == 3'b000 && rst_n == 1'b0) begin
+      if (ingress_tready[0] || ingress_tready[1] || value_rready[0] || value_rready[1]) begin
+        fail("a ready is high while the core is in reset");
+      end
+      if (egress_tvalid[0] || egress_tvalid[1] || punt_tvalid || lookup_req_valid != '0 || ingress_credit != '0) begin
+        fail("a valid or credit is high while the core is in reset");
+      end
+    end
+  end
+
+  task automatic forget_replies();
+    egress_text.delete();
+    egress_done.delete();
+    egress_user.delete();
+    punt_text.delete();
+    punt_done.delete();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -347,8 +382,48 @@ module tb_smoke;
       expect_punt(s, 6'd3, "set k 0 0 1\r\nx\r\n");
     end
 
+    // core reset in mid-traffic, then the same commands on new connections
+    forget_replies();
+    fork
+      begin
+        for (int s = 0; s < 8; s++) begin
+          send(s, 6'd1, "get foo\r\n");
+          send(s, 6'd2, "get bar\r\n");
+        end
+      end
+      begin
+        repeat (30) @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        repeat (5) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+      end
+    join
+    repeat (300) @(posedge clk);
+    forget_replies();
+
+    // first sends as soon as the ingress ports accept again
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    repeat (5) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      send(s, 6'd4, "get foo\r\n");
+      send(s, 6'd5, "get bar\r\n");
+      send(s, 6'd6, "set k 0 0 1\r\nx\r\n");
+    end
+    repeat (1500) @(posedge clk);
+    for (int s = 0; s < 8; s++) begin
+      expect_reply(s, 6'd4, "END\r\n");
+      expect_reply(s, 6'd5, "VALUE bar 7 3\r\nabc\r\nEND\r\n");
+      expect_punt(s, 6'd6, "set k 0 0 1\r\nx\r\n");
+    end
+
     if (errors == 0) begin
-      $display("tb_smoke: 16 replies and 8 punted commands checked");
+      $display("tb_smoke: 32 replies and 16 punted commands checked, around two core resets");
       $display("tb_smoke: PASS");
     end else begin
       $display("tb_smoke: FAIL (%0d errors)", errors);
