@@ -26,7 +26,7 @@ module kvp_egress_gearbox (
 );
 
   // --------------------------------------------------------------------------
-  // Input register
+  // Input skid buffer
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic [127:0] data;
@@ -38,43 +38,85 @@ module kvp_egress_gearbox (
     logic         same;
   } word_t;
 
+  word_t       incoming;
   word_t       main_word;
+  word_t       skid_word;
   logic        main_valid;
+  logic        skid_valid;
+  logic        push;
   logic        pop;
+  logic        main_load;
+  logic        skid_load;
   logic [5:0]  previous_conn;
   logic [15:0] previous_seq;
 
-  assign rep_ready = ~main_valid | pop;
+  // Compare with the previous word on entry, so the packing loop
+  // holds no 22-bit compare.
+  assign incoming.data  = rep_data;
+  assign incoming.bytes = rep_bytes;
+  assign incoming.last  = rep_last;
+  assign incoming.error = rep_error;
+  assign incoming.conn  = rep_conn;
+  assign incoming.seq   = rep_seq;
+  assign incoming.same  = (rep_conn == previous_conn) && (rep_seq == previous_seq);
+
+  // Two entries keep rep_ready registered, so the lane's ready and the
+  // packing decision do not reach the reply path in the same cycle.
+  assign rep_ready = ~skid_valid;
+  assign push      = rep_valid & ~skid_valid;
+  assign main_load = (~main_valid | pop) & (skid_valid | push);
+  assign skid_load = push & main_valid & ~pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-    end else if (rep_ready) begin
-      main_valid <= rep_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!main_valid || pop) begin
+        main_valid <= skid_valid | push;
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
-  // Compare with the previous word on entry, so the packing loop
-  // holds no 22-bit compare.
   logic main_clk;
+  logic skid_clk;
+  logic previous_clk;
 
   kvp_clock_gate u_main_gate (
     .clk     (clk),
-    .enable  (rep_valid & rep_ready),
+    .enable  (main_load),
     .scan_en (scan_en),
     .gclk    (main_clk)
   );
 
+  kvp_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  kvp_clock_gate u_previous_gate (
+    .clk     (clk),
+    .enable  (push),
+    .scan_en (scan_en),
+    .gclk    (previous_clk)
+  );
+
   always_ff @(posedge main_clk) begin
-    main_word.data  <= rep_data;
-    main_word.bytes <= rep_bytes;
-    main_word.last  <= rep_last;
-    main_word.error <= rep_error;
-    main_word.conn  <= rep_conn;
-    main_word.seq   <= rep_seq;
-    main_word.same  <= (rep_conn == previous_conn) && (rep_seq == previous_seq);
-    previous_conn   <= rep_conn;
-    previous_seq    <= rep_seq;
+    main_word <= skid_valid ? skid_word : incoming;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= incoming;
+  end
+
+  always_ff @(posedge previous_clk) begin
+    previous_conn <= rep_conn;
+    previous_seq  <= rep_seq;
   end
 
   // --------------------------------------------------------------------------

@@ -51,66 +51,105 @@ module kvp_punt_path (
     logic [15:0]  wait_count;
   } chunk_t;
 
+  chunk_t incoming;
   chunk_t main_chunk;
+  chunk_t skid_chunk;
   logic   main_valid;
+  logic   skid_valid;
   logic   main_released;
+  logic   skid_released;
   logic   push;
   logic   pop;
+  logic   main_load;
+  logic   skid_load;
   logic   output_load;
 
   logic [15:0] incoming_lag;
   logic [15:0] main_lag;
+  logic [15:0] skid_lag;
   logic        incoming_released;
   logic        main_reached;
+  logic        skid_reached;
+
+  assign incoming.data       = punt_data;
+  assign incoming.bytes      = punt_bytes;
+  assign incoming.last       = punt_last;
+  assign incoming.conn       = punt_conn;
+  assign incoming.seq        = punt_seq;
+  assign incoming.wait_count = punt_wait;
 
   // Only a command's first chunk waits for earlier keys. The difference is
   // taken as signed 16 bits, so the counters may wrap.
   assign incoming_lag      = keys_done - punt_wait;
   assign main_lag          = keys_done - main_chunk.wait_count;
+  assign skid_lag          = keys_done - skid_chunk.wait_count;
   assign incoming_released = ~punt_first | ~incoming_lag[15];
   assign main_reached      = ~main_lag[15];
+  assign skid_reached      = ~skid_lag[15];
 
   // only the sign of each difference is used
   logic unused_lag;
-  assign unused_lag = &{1'b0, incoming_lag[14:0], main_lag[14:0]};
+  assign unused_lag = &{1'b0, incoming_lag[14:0], main_lag[14:0], skid_lag[14:0]};
 
+  // Two entries keep punt_ready registered, so the gearbox's ready does not
+  // reach the parser in the same cycle.
+  assign punt_ready  = ~skid_valid;
+  assign push        = punt_valid & ~skid_valid;
   assign output_load = ~pch_valid | pch_ready;
   assign pop         = main_valid & main_released & output_load;
-  assign punt_ready  = ~main_valid | pop;
-  assign push        = punt_valid & punt_ready;
+  assign main_load   = (~main_valid | pop) & (skid_valid | push);
+  assign skid_load   = push & main_valid & ~pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-    end else if (punt_ready) begin
-      main_valid <= punt_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!main_valid || pop) begin
+        main_valid <= skid_valid | push;
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
   logic main_clk;
+  logic skid_clk;
 
   kvp_clock_gate u_main_gate (
     .clk     (clk),
-    .enable  (push),
+    .enable  (main_load),
     .scan_en (scan_en),
     .gclk    (main_clk)
   );
 
+  kvp_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
   always_ff @(posedge main_clk) begin
-    main_chunk.data       <= punt_data;
-    main_chunk.bytes      <= punt_bytes;
-    main_chunk.last       <= punt_last;
-    main_chunk.conn       <= punt_conn;
-    main_chunk.seq        <= punt_seq;
-    main_chunk.wait_count <= punt_wait;
+    main_chunk <= skid_valid ? skid_chunk : incoming;
   end
 
-  // release flag follows keys_done while the chunk waits
+  always_ff @(posedge skid_clk) begin
+    skid_chunk <= incoming;
+  end
+
+  // release flags follow keys_done while a chunk waits
   always_ff @(posedge clk) begin
-    if (push) begin
-      main_released <= incoming_released;
+    if (main_load) begin
+      main_released <= skid_valid ? (skid_released | skid_reached) : incoming_released;
     end else begin
       main_released <= main_released | main_reached;
+    end
+    if (skid_load) begin
+      skid_released <= incoming_released;
+    end else begin
+      skid_released <= skid_released | skid_reached;
     end
   end
 
