@@ -501,8 +501,31 @@ module kvp_get_fanout #(
   logic                  walk_head_new;
 
   assign walk_end      = walk_head_valid && (walk_head_key == key_walk);
-  assign walk_key      = !walk_end && (key_walk != key_feed);
-  assign walk_hit      = table_hit[key_walk[KEY_W-1:0]];
+  // hit flags of the keys between walk and feed, in key order
+  logic [FEED_AHEAD-1:0] walk_hits;
+  logic [2:0]            walk_hit_count;
+  logic                  feed_pass;
+
+  assign feed_pass = feed_skip || feed_push;
+  assign walk_key  = !walk_end && (walk_hit_count != 3'd0);
+  assign walk_hit  = walk_hits[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_hit_count <= '0;
+    end else begin
+      walk_hit_count <= walk_hit_count + 3'(feed_pass) - 3'(walk_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [FEED_AHEAD-1:0] hits;
+    hits = walk_go ? (walk_hits >> 1) : walk_hits;
+    if (feed_pass) begin
+      hits[2'(walk_hit_count - 3'(walk_go))] = feed_push;
+    end
+    walk_hits <= hits;
+  end
   assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
   assign walk_take     = walk_go && walk_hit;
 
@@ -649,15 +672,36 @@ module kvp_get_fanout #(
   assign filter_end_here  = filter_head_valid && (filter_head_key == key_filter);
   assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
   assign filter_key_ready = !filter_end_here && (key_filter != key_response);
-  assign filter_hit       = table_hit[key_filter[KEY_W-1:0]];
   assign filter_skip      = filter_key_ready && !filter_hit;
   assign filter_row       = filter_key_ready && filter_hit && credit_ok && !s1_key;
-  assign filter_row_last  = (filter_row_index == table_rows[key_filter[KEY_W-1:0]]);
-  assign store_free       = filter_skip ? 9'(table_rows[key_filter[KEY_W-1:0]]) + 9'd1 : 9'(filter_row);
+  assign filter_row_last  = (filter_row_index == filter_rows);
+  assign store_free       = filter_skip ? 9'(filter_rows) + 9'd1 : 9'(filter_row);
+
+  // Table entry at the filter, registered. Both candidates are read before
+  // the filter decides, and a response arriving for it is taken directly.
+  logic             filter_advance;
+  logic [KEY_W-1:0] filter_slot_after;   // key_filter + 1, kept in its own register
+  logic [KEY_W:0]   filter_key_next;
+  logic [2:0]       filter_rows;
+
+  assign filter_advance    = filter_skip || (filter_row && filter_row_last);
+  assign filter_key_next   = key_filter + (KEY_W+1)'(filter_advance);
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid && (key_response == filter_key_next)) begin
+      filter_hit <= rsp_hit;
+    end else if (filter_advance) begin
+      filter_hit <= table_hit[filter_slot_after];
+    end else begin
+      filter_hit <= table_hit[key_filter[KEY_W-1:0]];
+    end
+    filter_rows <= filter_advance ? table_rows[filter_slot_after] : table_rows[key_filter[KEY_W-1:0]];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_filter       <= '0;
+      key_filter        <= '0;
+      filter_slot_after <= KEY_W'(1);
       end_filter       <= '0;
       filter_row_index <= '0;
       store_read       <= '0;
@@ -667,8 +711,9 @@ module kvp_get_fanout #(
       if (filter_end_go) begin
         end_filter <= end_filter + 5'd1;
       end
-      if (filter_skip || (filter_row && filter_row_last)) begin
-        key_filter <= key_filter + 1'b1;
+      if (filter_advance) begin
+        key_filter        <= key_filter + 1'b1;
+        filter_slot_after <= filter_slot_after + 1'b1;
       end
       if (filter_row) begin
         filter_row_index <= filter_row_last ? 3'd0 : filter_row_index + 3'd1;

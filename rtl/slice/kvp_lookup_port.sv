@@ -57,10 +57,15 @@ module kvp_lookup_port #(
   logic [5:0] pending_next;
 
   // Keys awaiting a response are counted from their last beat leaving to
-  // their registered response. No beat is loaded while all entries are in use.
-  assign pending_next = pending + 6'(lookup_req_valid && lookup_req_ready && lookup_req_last) - 6'(rsp_valid);
-  assign out_free     = !lookup_req_valid || lookup_req_ready;
-  assign out_load     = out_free && (pending_next < 6'(PENDING_ENTRIES));
+  // their registered response. No beat is loaded while all entries are in
+  // use. The load check counts the beat in the register as gone, which is
+  // exact whenever the register is free, and keeps ready off the count.
+  logic [5:0] pending_if_sent;
+
+  assign pending_next    = pending + 6'(lookup_req_valid && lookup_req_ready && lookup_req_last) - 6'(rsp_valid);
+  assign pending_if_sent = pending + 6'(lookup_req_valid && lookup_req_last) - 6'(rsp_valid);
+  assign out_free        = !lookup_req_valid || lookup_req_ready;
+  assign out_load        = out_free && (pending_if_sent < 6'(PENDING_ENTRIES));
   assign from_queue   = out_load && (queue_count != '0);
   assign bypass       = out_load && (queue_count == '0) && chunk_valid;
   assign push         = chunk_valid && !bypass;

@@ -55,6 +55,16 @@ module kvp_reply_path #(
   localparam int TEXT_DEPTH = 8;
 
   // ---------------------------------------------------------------------------
+  // Reset register
+  // ---------------------------------------------------------------------------
+  // The reset is registered once here, for fan-out into the four units.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Unit connections
   // ---------------------------------------------------------------------------
   logic         chunk_valid;
@@ -106,7 +116,7 @@ module kvp_reply_path #(
     .TEXT_CREDITS   (TEXT_DEPTH)
   ) u_get_fanout (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .get_valid          (get_valid),
     .get_ready          (get_ready),
@@ -160,7 +170,7 @@ module kvp_reply_path #(
     .PENDING_ENTRIES (PENDING_ENTRIES)
   ) u_lookup_port (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .chunk_valid       (chunk_valid),
     .chunk_data        (chunk_data),
@@ -187,7 +197,7 @@ module kvp_reply_path #(
   // ---------------------------------------------------------------------------
   kvp_value_gather u_value_gather (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .val_valid        (val_valid),
     .val_ready        (val_ready),
@@ -213,7 +223,7 @@ module kvp_reply_path #(
     .TEXT_DEPTH (TEXT_DEPTH)
   ) u_response_assembler (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .item_valid         (item_valid),
     .item_end           (item_end),

@@ -479,6 +479,7 @@ module kvp_response_assembler #(
   logic                     piece_error;
   logic [5:0]               piece_conn;
   logic [15:0]              piece_seq;
+  logic                     piece_same;
 
   logic [8*PIECE_BYTES-1:0] key_text;
   logic [8*PIECE_BYTES-1:0] tail_shifted;
@@ -585,7 +586,16 @@ module kvp_response_assembler #(
     .gclk    (piece_clock)
   );
 
+  // The piece's match with the open reply is found when it is loaded, from
+  // the open reply as it stands after this cycle's accept.
+  logic       open_valid_next;
+  logic [5:0] open_conn_next;
+
+  assign open_valid_next = funnel_accept ? !piece_last : open_valid;
+  assign open_conn_next  = funnel_accept ? piece_conn : open_conn;
+
   always_ff @(posedge piece_clock) begin
+    piece_same <= open_valid_next && (open_conn_next == (take_value ? value_conn : prep_conn));
     if (take_value) begin
       piece_data  <= value_piece;
       piece_bytes <= value_final ? 6'(value_bytes) + 6'd2 : 6'd16;
@@ -629,14 +639,31 @@ module kvp_response_assembler #(
   logic [6:0]   place_end;
   logic [511:0] piece_placed;
 
-  assign word_out      = out_space && (word_fill[0] != 5'd0) && ((funnel_count >= 7'd16) || word_last[0]);
+  // The fit of the piece is worked out for both outcomes of the word
+  // output at once, so that the accept is a late select.
+  logic [6:0] count_kept;
+  logic [6:0] count_after_out;
+  logic [6:0] place_kept;
+  logic [6:0] place_after_out;
+  logic       fits_kept;
+  logic       fits_after_out;
+
+  assign word_out        = out_space && (word_fill[0] != 5'd0) && ((funnel_count >= 7'd16) || word_last[0]);
+  assign count_kept      = funnel_count;
+  assign count_after_out = (funnel_count > 7'd16) ? funnel_count - 7'd16 : 7'd0;
+  assign same_reply      = piece_same;
+  assign place_kept      = (same_reply || (count_kept[3:0] == 4'd0)) ? count_kept
+                                                                     : {count_kept[6:4] + 3'd1, 4'd0};
+  assign place_after_out = (same_reply || (count_after_out[3:0] == 4'd0)) ? count_after_out
+                                                                          : {count_after_out[6:4] + 3'd1, 4'd0};
+  assign fits_kept       = (place_kept + 7'(piece_bytes)) <= 7'd64;
+  assign fits_after_out  = (place_after_out + 7'(piece_bytes)) <= 7'd64;
+
   assign shifted_data  = word_out ? {128'd0, funnel_data[511:128]} : funnel_data;
-  assign shifted_count = !word_out ? funnel_count : (funnel_count > 7'd16) ? funnel_count - 7'd16 : 7'd0;
-  assign same_reply    = open_valid && (open_conn == piece_conn);
-  assign place         = (same_reply || (shifted_count[3:0] == 4'd0)) ? shifted_count
-                                                                      : {shifted_count[6:4] + 3'd1, 4'd0};
+  assign shifted_count = word_out ? count_after_out : count_kept;
+  assign place         = word_out ? place_after_out : place_kept;
   assign place_end     = place + 7'(piece_bytes);
-  assign funnel_accept = piece_valid && (place_end <= 7'd64);
+  assign funnel_accept = piece_valid && (word_out ? fits_after_out : fits_kept);
   assign piece_placed  = {128'd0, piece_data} << (8 * place[5:0]);
 
   always_ff @(posedge clk) begin

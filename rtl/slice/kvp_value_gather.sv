@@ -91,7 +91,6 @@ module kvp_value_gather (
   logic         remaining_valid_next;
 
   assign accept          = val_valid && val_ready;
-  assign remaining_large = (remaining[19:6] != 14'd0);
   assign rows_now        = remaining_large ? 3'd4 : 3'(remaining[5:4]) + 3'(remaining[3:0] != 4'd0);
   assign length_pop      = !remaining_valid && (length_count != 2'd0);
 
@@ -111,11 +110,14 @@ module kvp_value_gather (
     end
   end
 
+  // whether 64 bytes or more remain is registered beside the count
   always_ff @(posedge clk) begin
     if (length_pop) begin
-      remaining <= length_queue[length_head];
+      remaining       <= length_queue[length_head];
+      remaining_large <= (length_queue[length_head][19:6] != 14'd0);
     end else if (accept) begin
-      remaining <= remaining_large ? {remaining[19:6] - 14'd1, remaining[5:0]} : 20'd0;
+      remaining       <= remaining_large ? {remaining[19:6] - 14'd1, remaining[5:0]} : 20'd0;
+      remaining_large <= (remaining[19:6] > 14'd1);
     end
   end
 
@@ -217,11 +219,10 @@ module kvp_value_gather (
     end
   end
 
-  // Read data register at the macro
+  // Read data register at the macro, loaded every cycle with no logic in
+  // front of it; ring_read_valid marks the cycles that carry a read.
   always_ff @(posedge clk) begin
-    if (read_stage) begin
-      ring_read_data <= ram_rdata;
-    end
+    ring_read_data <= ram_rdata;
   end
 
   // ---------------------------------------------------------------------------

@@ -49,12 +49,12 @@ mutant() {
 }
 
 mutant crlf_swapped   kvp_response_assembler.sv 's/value_piece\[8\*value_bytes +: 8\]          = CR;/value_piece[8*value_bytes +: 8] = LF;/'
-mutant reply_any_conn kvp_response_assembler.sv 's/open_valid \&\& (open_conn == piece_conn)/open_valid/'
+mutant reply_any_conn kvp_response_assembler.sv 's/open_valid_next \&\& (open_conn_next == (take_value ? value_conn : prep_conn))/open_valid_next/'
 mutant digits_short   kvp_get_fanout.sv         's/for (int d = 1; d < 10; d++) begin/for (int d = 2; d < 10; d++) begin/'
 mutant early_done     kvp_get_fanout.sv         's/      if (walk_go) begin/      if (walk_key) begin/'
-mutant error_kept     kvp_get_fanout.sv         's/reply_error\[end_conn\[walk_end_slot\]\]   <= 1'"'"'b0;/reply_error[end_conn[walk_end_slot]] <= reply_error[end_conn[walk_end_slot]];/'
-mutant rows_truncated kvp_value_gather.sv       's/ + 3'"'"'(remaining_now\[3:0\] != 4'"'"'d0)//'
-mutant pending_over   kvp_lookup_port.sv        's/(pending_next < 6'"'"'(PENDING_ENTRIES))/(pending_next <= 6'"'"'(PENDING_ENTRIES))/'
+mutant error_kept     kvp_get_fanout.sv         's/reply_error\[effect_conn\] <= 1'"'"'b0;/reply_error[effect_conn] <= reply_error[effect_conn];/'
+mutant rows_truncated kvp_value_gather.sv       's/ + 3'"'"'(remaining\[3:0\] != 4'"'"'d0)//'
+mutant pending_over   kvp_lookup_port.sv        's/(pending_if_sent < 6'"'"'(PENDING_ENTRIES))/(pending_if_sent <= 6'"'"'(PENDING_ENTRIES))/'
 mutant last_row_bytes kvp_get_fanout.sv         's/item_bytes         <= p1_last ? table_bytes\[p1_key_slot\] : 5'"'"'d16;/item_bytes <= 5'"'"'d16;/'
 
 exit $survived

@@ -427,15 +427,17 @@ module tb_reply_path;
     window_keys      = 0;
   end
 
-  // reset in mid-traffic, then a new stream from the first cycle after it
-  bit reset_seen;
+  // Reset in mid-traffic, then a new stream from the first cycle after it.
+  // The reply path registers rst_n once, so its ports close from the second
+  // cycle of the reset on.
+  int reset_cycles;
 
   always @(posedge clk) begin
-    if (reset_seen && !rst_n) begin
+    if (reset_cycles >= 2 && !rst_n) begin
       if (get_ready || lookup_req_valid || rep_valid || val_ready)
         fail("a port is open during reset");
     end
-    reset_seen = !rst_n;
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
     if (reset_at != 0 && cycle == longint'(reset_at)) begin
       rst_n            <= 1'b0;
       lookup_rsp_valid <= 1'b0;
