@@ -680,28 +680,28 @@ module kvp_get_fanout #(
   // Table entry at the filter, registered. Both candidates are read before
   // the filter decides, and a response arriving for it is taken directly.
   logic             filter_advance;
-  logic [KEY_W-1:0] filter_slot_after;   // key_filter + 1, kept in its own register
-  logic [KEY_W:0]   filter_key_next;
+  logic [KEY_W:0]   filter_after;   // key_filter + 1, kept in its own register
+  logic             response_here;
+  logic             response_after;
   logic [2:0]       filter_rows;
 
   assign filter_advance    = filter_skip || (filter_row && filter_row_last);
-  assign filter_key_next   = key_filter + (KEY_W+1)'(filter_advance);
+  assign response_here     = rsp_valid && (key_response == key_filter);
+  assign response_after    = rsp_valid && (key_response == filter_after);
 
   always_ff @(posedge clk) begin
-    if (rsp_valid && (key_response == filter_key_next)) begin
-      filter_hit <= rsp_hit;
-    end else if (filter_advance) begin
-      filter_hit <= table_hit[filter_slot_after];
+    if (filter_advance) begin
+      filter_hit <= response_after ? rsp_hit : table_hit[filter_after[KEY_W-1:0]];
     end else begin
-      filter_hit <= table_hit[key_filter[KEY_W-1:0]];
+      filter_hit <= response_here ? rsp_hit : table_hit[key_filter[KEY_W-1:0]];
     end
-    filter_rows <= filter_advance ? table_rows[filter_slot_after] : table_rows[key_filter[KEY_W-1:0]];
+    filter_rows <= filter_advance ? table_rows[filter_after[KEY_W-1:0]] : table_rows[key_filter[KEY_W-1:0]];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_filter        <= '0;
-      filter_slot_after <= KEY_W'(1);
+      filter_after      <= (KEY_W+1)'(1);
       end_filter       <= '0;
       filter_row_index <= '0;
       store_read       <= '0;
@@ -713,7 +713,7 @@ module kvp_get_fanout #(
       end
       if (filter_advance) begin
         key_filter        <= key_filter + 1'b1;
-        filter_slot_after <= filter_slot_after + 1'b1;
+        filter_after      <= filter_after + 1'b1;
       end
       if (filter_row) begin
         filter_row_index <= filter_row_last ? 3'd0 : filter_row_index + 3'd1;
@@ -779,7 +779,9 @@ module kvp_get_fanout #(
   // Get stream flow control
   // ---------------------------------------------------------------------------
   // Every count is reserved when the chunk is accepted and released a cycle
-  // late, so the registered ready never admits a chunk without room.
+  // late, so the registered ready never admits a chunk without room. Each
+  // count and the ready are worked out for every outcome of the get stream
+  // beforehand, and the transfer only selects among them.
   logic [8:0]     store_reserved;
   logic [8:0]     store_freed;
   logic [4:0]     lookup_credits;
@@ -788,26 +790,42 @@ module kvp_get_fanout #(
   logic           accept_key;
   logic           accept_last;
   logic           accept_end;
-  logic [8:0]     store_reserved_next;
-  logic [4:0]     lookup_credits_next;
-  logic [KEY_W:0] key_accepted_next;
-  logic [4:0]     end_accepted_next;
+  logic [8:0]     store_base;
+  logic [4:0]     credit_base;
   logic [KEY_W:0] walk_span;
   logic [KEY_W:0] filter_span;
   logic [KEY_W:0] convert_span;
   logic [4:0]     end_span;
+  logic           keys_room;
+  logic           keys_room_after_last;
+  logic           ready_idle;
+  logic           ready_after_key;
+  logic           ready_after_last;
+  logic           ready_after_end;
 
-  assign accept_key          = get_xfer && get_is_key;
-  assign accept_last         = accept_key && get_last;
-  assign accept_end          = get_xfer && !get_is_key;
-  assign store_reserved_next = store_reserved + 9'(accept_key);
-  assign lookup_credits_next = lookup_credits - 5'(accept_key);
-  assign key_accepted_next   = key_accepted + (KEY_W+1)'(accept_last);
-  assign end_accepted_next   = end_accepted + 5'(accept_end);
-  assign walk_span           = key_accepted_next - key_walk;
-  assign filter_span         = key_accepted_next - key_filter;
-  assign convert_span        = key_accepted_next - key_convert;
-  assign end_span            = end_accepted_next - end_filter;
+  assign accept_key  = get_xfer && get_is_key;
+  assign accept_last = accept_key && get_last;
+  assign accept_end  = get_xfer && !get_is_key;
+  assign store_base  = store_reserved - store_freed;
+  assign credit_base = lookup_credits + 5'(chunk_credit);
+
+  assign walk_span            = key_accepted - key_walk;
+  assign filter_span          = key_accepted - key_filter;
+  assign convert_span         = key_accepted - key_convert;
+  assign end_span             = end_accepted - end_filter;
+  assign keys_room            = (walk_span < (KEY_W+1)'(KEYS)) && (filter_span < (KEY_W+1)'(KEYS)) &&
+                                (convert_span < (KEY_W+1)'(KEYS));
+  assign keys_room_after_last = (walk_span < (KEY_W+1)'(KEYS - 1)) && (filter_span < (KEY_W+1)'(KEYS - 1)) &&
+                                (convert_span < (KEY_W+1)'(KEYS - 1));
+
+  assign ready_idle       = (store_reserved < 9'd256) && (lookup_credits != 5'd0) && keys_room &&
+                            (end_span < 5'(ENDS));
+  assign ready_after_key  = (store_reserved < 9'd255) && (lookup_credits > 5'd1) && keys_room &&
+                            (end_span < 5'(ENDS));
+  assign ready_after_last = (store_reserved < 9'd255) && (lookup_credits > 5'd1) && keys_room_after_last &&
+                            (end_span < 5'(ENDS));
+  assign ready_after_end  = (store_reserved < 9'd256) && (lookup_credits != 5'd0) && keys_room &&
+                            (end_span < 5'(ENDS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -818,15 +836,24 @@ module kvp_get_fanout #(
       end_accepted   <= '0;
       get_ready      <= 1'b0;
     end else begin
-      store_reserved <= store_reserved_next - store_freed;
-      lookup_credits <= lookup_credits_next + 5'(chunk_credit);
+      store_reserved <= accept_key ? store_base + 9'd1 : store_base;
+      lookup_credits <= accept_key ? credit_base - 5'd1 : credit_base;
       store_freed    <= store_free;
-      key_accepted   <= key_accepted_next;
-      end_accepted   <= end_accepted_next;
-      get_ready      <= (store_reserved_next < 9'd256) && (lookup_credits_next != 5'd0) &&
-                        (walk_span < (KEY_W+1)'(KEYS)) && (filter_span < (KEY_W+1)'(KEYS)) &&
-                        (convert_span < (KEY_W+1)'(KEYS)) &&
-                        (end_span < 5'(ENDS));
+      if (accept_last) begin
+        key_accepted <= key_accepted + 1'b1;
+      end
+      if (accept_end) begin
+        end_accepted <= end_accepted + 5'd1;
+      end
+      if (!get_xfer) begin
+        get_ready <= ready_idle;
+      end else if (!get_is_key) begin
+        get_ready <= ready_after_end;
+      end else if (get_last) begin
+        get_ready <= ready_after_last;
+      end else begin
+        get_ready <= ready_after_key;
+      end
     end
   end
 
