@@ -2,8 +2,9 @@
 // kvp_get_fanout.sv  Key store, pending keys and ordered reply items
 // ----------------------------------------------------------------------------
 module kvp_get_fanout #(
-  parameter int LOOKUP_CREDITS = 10,
-  parameter int ITEM_CREDITS   = 4
+  parameter int LOOKUP_CREDITS = 8,
+  parameter int ITEM_CREDITS   = 4,
+  parameter int TEXT_CREDITS   = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,12 +50,16 @@ module kvp_get_fanout #(
   output logic [5:0]   item_conn,
   output logic [15:0]  item_seq,
   output logic         item_error,
-  output logic [39:0]  item_flags_text,
-  output logic [3:0]   item_flags_digits,
-  output logic [27:0]  item_length_text,
-  output logic [2:0]   item_length_digits,
   output logic [19:0]  item_length,
   input  logic         item_credit,
+
+  // decimal text of each hit's flags and length, in key order
+  output logic         text_valid,
+  output logic [39:0]  text_flags,
+  output logic [3:0]   text_flags_digits,
+  output logic [27:0]  text_length,
+  output logic [2:0]   text_length_digits,
+  input  logic         text_credit,
 
   output logic [15:0]  keys_done
 );
@@ -67,7 +72,6 @@ module kvp_get_fanout #(
   localparam int KEY_W      = 6;
   localparam int ENDS       = 16;
   localparam int FEED_AHEAD = 4;
-  localparam int TEXTS      = 8;
 
   localparam logic [1:0] KIND_KEY = 2'd0;
 
@@ -98,15 +102,22 @@ module kvp_get_fanout #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (get_xfer) begin
-      s1_kind  <= get_kind;
-      s1_data  <= get_data;
-      s1_bytes <= get_bytes;
-      s1_last  <= get_last;
-      s1_conn  <= get_conn;
-      s1_seq   <= get_seq;
-    end
+  logic s1_clock;
+
+  kvp_clock_gate u_s1_gate (
+    .clk     (clk),
+    .enable  (get_xfer),
+    .scan_en (scan_en),
+    .gclk    (s1_clock)
+  );
+
+  always_ff @(posedge s1_clock) begin
+    s1_kind  <= get_kind;
+    s1_data  <= get_data;
+    s1_bytes <= get_bytes;
+    s1_last  <= get_last;
+    s1_conn  <= get_conn;
+    s1_seq   <= get_seq;
   end
 
   assign chunk_valid = s1_key;
@@ -210,13 +221,31 @@ module kvp_get_fanout #(
     assign table_flags[k]  = flags;
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_end) begin
-      end_kind[end_write[3:0]] <= s1_kind;
-      end_conn[end_write[3:0]] <= s1_conn;
-      end_seq[end_write[3:0]]  <= s1_seq;
-      end_key[end_write[3:0]]  <= key_write;
+  for (genvar e = 0; e < ENDS; e++) begin : g_end_row
+    logic           row_clock;
+    logic [1:0]     kind;
+    logic [5:0]     conn;
+    logic [15:0]    seq;
+    logic [KEY_W:0] key;
+
+    kvp_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (s1_end && (end_write[3:0] == 4'(e))),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      kind <= s1_kind;
+      conn <= s1_conn;
+      seq  <= s1_seq;
+      key  <= key_write;
     end
+
+    assign end_kind[e] = kind;
+    assign end_conn[e] = conn;
+    assign end_seq[e]  = seq;
+    assign end_key[e]  = key;
   end
 
   // ---------------------------------------------------------------------------
@@ -244,7 +273,8 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Responses and decimal conversion
   // ---------------------------------------------------------------------------
-  localparam int STAGES = 8;
+  localparam int STAGE_BITS = 3;
+  localparam int STAGES     = (32 + STAGE_BITS - 1) / STAGE_BITS;
 
   // add three to every digit of five or more, then shift in the next bit;
   // the top digit never reaches five, so its carry-out bit is dropped
@@ -276,16 +306,15 @@ module kvp_get_fanout #(
     end
   end
 
-  // hits enter the conversion while the text queue has room
+  // hits enter the conversion while the assembler has text rows free
   logic       convert_ready;
   logic       convert_skip;
   logic       convert_start;
   logic [3:0] text_reserved;
-  logic       text_pop;
 
   assign convert_ready = (key_convert != key_response);
   assign convert_skip  = convert_ready && !table_hit[key_convert[KEY_W-1:0]];
-  assign convert_start = convert_ready && table_hit[key_convert[KEY_W-1:0]] && (text_reserved != 4'(TEXTS));
+  assign convert_start = convert_ready && table_hit[key_convert[KEY_W-1:0]] && (text_reserved != 4'(TEXT_CREDITS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,7 +324,7 @@ module kvp_get_fanout #(
       if (convert_skip || convert_start) begin
         key_convert <= key_convert + 1'b1;
       end
-      text_reserved <= text_reserved + 4'(convert_start) - 4'(text_pop);
+      text_reserved <= text_reserved + 4'(convert_start) - 4'(text_credit);
     end
   end
 
@@ -318,7 +347,8 @@ module kvp_get_fanout #(
     end
   end
 
-  // table read, then four binary digits per stage, most significant first
+  // Table read, then three binary digits per stage, most significant first.
+  // The length starts 12 bits later so that both end in the last stage.
   always_ff @(posedge clk) begin
     logic [39:0] fbcd;
     logic [39:0] lbcd;
@@ -329,62 +359,83 @@ module kvp_get_fanout #(
     for (int s = 1; s <= STAGES; s++) begin
       fbcd = convert_fbcd[s-1];
       lbcd = convert_lbcd[s-1];
-      for (int b = 0; b < 4; b++) begin
-        fbcd = dabble(fbcd, convert_flags[s-1][31-b]);
-        if (s <= 5) begin
-          lbcd = dabble(lbcd, convert_length[s-1][19-b]);
+      for (int b = 0; b < STAGE_BITS; b++) begin
+        if (STAGE_BITS * (s - 1) + b < 32) begin
+          fbcd = dabble(fbcd, convert_flags[s-1][31-b]);
+          if (STAGE_BITS * (s - 1) + b >= 12) begin
+            lbcd = dabble(lbcd, convert_length[s-1][19-b]);
+          end
         end
       end
-      convert_flags[s]  <= {convert_flags[s-1][27:0], 4'd0};
+      convert_flags[s]  <= convert_flags[s-1] << STAGE_BITS;
       convert_fbcd[s]   <= fbcd;
-      convert_length[s] <= {convert_length[s-1][15:0], 4'd0};
+      convert_length[s] <= (STAGE_BITS * s > 12) ? convert_length[s-1] << STAGE_BITS : convert_length[s-1];
       convert_lbcd[s]   <= lbcd;
     end
   end
 
-  // count digits and align the text to its most significant digit
+  // count digits, then align the text to its most significant digit
+  logic        count_valid;
+  logic [39:0] count_flags;
+  logic [27:0] count_length;
   logic [3:0]  flags_digits;
-  logic [3:0]  length_digits;
+  logic [2:0]  length_digits;
+  logic [9:0]  flags_select;
+  logic [6:0]  length_select;
   logic [39:0] flags_aligned;
   logic [27:0] length_aligned;
+  logic [3:0]  flags_count;
+  logic [3:0]  length_count;
 
-  assign flags_digits   = digit_count(convert_fbcd[STAGES]);
-  assign length_digits  = digit_count(convert_lbcd[STAGES]);
-  assign flags_aligned  = convert_fbcd[STAGES] << (4 * (10 - flags_digits));
-  assign length_aligned = convert_lbcd[STAGES][27:0] << (4 * (7 - length_digits));
-
-  // text queue, one entry per hit in key order
-  logic [39:0] text_flags   [TEXTS];
-  logic [3:0]  text_fdigits [TEXTS];
-  logic [27:0] text_length  [TEXTS];
-  logic [2:0]  text_ldigits [TEXTS];
-  logic [2:0]  text_head;
-  logic [2:0]  text_tail;
-  logic [3:0]  text_count;
+  assign flags_count  = digit_count(convert_fbcd[STAGES]);
+  assign length_count = digit_count(convert_lbcd[STAGES]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      text_head  <= '0;
-      text_tail  <= '0;
-      text_count <= '0;
+      count_valid <= 1'b0;
     end else begin
-      if (convert_valid[STAGES]) begin
-        text_tail <= text_tail + 3'd1;
-      end
-      if (text_pop) begin
-        text_head <= text_head + 3'd1;
-      end
-      text_count <= text_count + 4'(convert_valid[STAGES]) - 4'(text_pop);
+      count_valid <= convert_valid[STAGES];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (convert_valid[STAGES]) begin
-      text_flags[text_tail]   <= flags_aligned;
-      text_fdigits[text_tail] <= flags_digits;
-      text_length[text_tail]  <= length_aligned;
-      text_ldigits[text_tail] <= length_digits[2:0];
+    count_flags   <= convert_fbcd[STAGES];
+    count_length  <= convert_lbcd[STAGES][27:0];
+    flags_digits  <= flags_count;
+    length_digits <= length_count[2:0];
+    for (int d = 1; d <= 10; d++) begin
+      flags_select[d-1] <= (flags_count == 4'(d));
     end
+    for (int d = 1; d <= 7; d++) begin
+      length_select[d-1] <= (length_count == 4'(d));
+    end
+  end
+
+  // one-hot selects of the shifts
+  always_comb begin
+    flags_aligned  = '0;
+    length_aligned = '0;
+    for (int d = 1; d <= 10; d++) begin
+      flags_aligned = flags_aligned | ({40{flags_select[d-1]}} & (count_flags << (4 * (10 - d))));
+    end
+    for (int d = 1; d <= 7; d++) begin
+      length_aligned = length_aligned | ({28{length_select[d-1]}} & (count_length << (4 * (7 - d))));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      text_valid <= 1'b0;
+    end else begin
+      text_valid <= count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    text_flags         <= flags_aligned;
+    text_flags_digits  <= flags_digits;
+    text_length        <= length_aligned;
+    text_length_digits <= length_digits;
   end
 
   // ---------------------------------------------------------------------------
@@ -440,36 +491,120 @@ module kvp_get_fanout #(
   logic                  walk_go;
   logic                  walk_take;
   logic [63:0]           reply_error;
-  logic [3:0]            walk_end_slot;
 
-  assign walk_end_slot = end_walk[3:0];
-  assign walk_end      = (end_walk != end_write) && (end_key[walk_end_slot] == key_walk);
-  assign walk_key      = !walk_end && (key_walk != key_feed);
-  assign walk_hit      = table_hit[key_walk[KEY_W-1:0]];
-  assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
-  assign walk_take     = walk_go && walk_hit;
+  // end queue entry at the walk, registered
+  logic                  walk_head_valid;
+  logic [KEY_W:0]        walk_head_key;
+  logic [5:0]            walk_head_conn;
+  logic [4:0]            walk_next;
+  logic [4:0]            end_write_next;
+  logic                  walk_head_new;
+
+  assign walk_end      = walk_head_valid && (walk_head_key == key_walk);
+  // hit flags of the keys between walk and feed, in key order
+  logic [FEED_AHEAD-1:0] walk_hits;
+  logic [2:0]            walk_hit_count;
+  logic                  feed_pass;
+
+  assign feed_pass = feed_skip || feed_push;
+  assign walk_key  = !walk_end && (walk_hit_count != 3'd0);
+  assign walk_hit  = walk_hits[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_walk    <= '0;
-      end_walk    <= '0;
-      keys_done   <= '0;
-      done_count  <= '0;
-      reply_error <= '0;
+      walk_hit_count <= '0;
+    end else begin
+      walk_hit_count <= walk_hit_count + 3'(feed_pass) - 3'(walk_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [FEED_AHEAD-1:0] hits;
+    hits = walk_go ? (walk_hits >> 1) : walk_hits;
+    if (feed_pass) begin
+      hits[2'(walk_hit_count - 3'(walk_go))] = feed_push;
+    end
+    walk_hits <= hits;
+  end
+  assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
+  assign walk_take     = walk_go && walk_hit;
+
+  assign end_write_next = end_write + 5'(s1_end);
+  assign walk_next      = end_walk + 5'(walk_end);
+  assign walk_head_new  = s1_end && (end_write == walk_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_walk        <= '0;
+      end_walk        <= '0;
+      done_count      <= '0;
+      walk_head_valid <= 1'b0;
     end else begin
       done_count <= done_count + 3'(value_done) - 3'(walk_take);
       if (walk_go) begin
-        key_walk  <= key_walk + 1'b1;
-        keys_done <= keys_done + 16'd1;
-      end
-      if (walk_take && done_errors[0]) begin
-        reply_error[table_conn[key_walk[KEY_W-1:0]]] <= 1'b1;
+        key_walk <= key_walk + 1'b1;
       end
       if (walk_end) begin
-        end_walk                               <= end_walk + 5'd1;
-        reply_error[end_conn[walk_end_slot]]   <= 1'b0;
+        end_walk <= end_walk + 5'd1;
+      end
+      walk_head_valid <= (walk_next != end_write_next);
+    end
+  end
+
+  // both candidates are read before the walk decides
+  logic [3:0]     walk_after;
+  logic [KEY_W:0] walk_key_after;
+  logic [5:0]     walk_conn_after;
+
+  assign walk_after      = end_walk[3:0] + 4'd1;
+  assign walk_key_after  = end_key[walk_after];
+  assign walk_conn_after = end_conn[walk_after];
+
+  always_ff @(posedge clk) begin
+    if (walk_head_new) begin
+      walk_head_key  <= key_write;
+      walk_head_conn <= s1_conn;
+    end else if (walk_end) begin
+      walk_head_key  <= walk_key_after;
+      walk_head_conn <= walk_conn_after;
+    end else begin
+      walk_head_key  <= end_key[end_walk[3:0]];
+      walk_head_conn <= end_conn[end_walk[3:0]];
+    end
+  end
+
+  // The walk's effects on the counts and error flags follow one cycle
+  // later, in the walk's order, to keep them off the decision path.
+  logic       effect_go;
+  logic       effect_error;
+  logic       effect_end;
+  logic [5:0] effect_conn;
+  logic [3:0] effect_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      effect_go    <= 1'b0;
+      effect_error <= 1'b0;
+      effect_end   <= 1'b0;
+      keys_done    <= '0;
+      reply_error  <= '0;
+    end else begin
+      effect_go    <= walk_go;
+      effect_error <= walk_take && done_errors[0];
+      effect_end   <= walk_end;
+      keys_done    <= keys_done + 16'(effect_go);
+      if (effect_error) begin
+        reply_error[effect_conn] <= 1'b1;
+      end
+      if (effect_end) begin
+        reply_error[effect_conn] <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    effect_conn <= walk_end ? walk_head_conn : table_conn[key_walk[KEY_W-1:0]];
+    effect_slot <= end_walk[3:0];
   end
 
   // completion errors in order, head at bit 0
@@ -483,8 +618,8 @@ module kvp_get_fanout #(
   end
 
   always_ff @(posedge clk) begin
-    if (walk_end) begin
-      end_error[walk_end_slot] <= reply_error[end_conn[walk_end_slot]];
+    if (effect_end) begin
+      end_error[effect_slot] <= reply_error[effect_conn];
     end
   end
 
@@ -504,20 +639,69 @@ module kvp_get_fanout #(
   logic [8:0] store_free;
 
   assign credit_ok        = (item_credits != 4'd0);
-  assign filter_end_slot  = end_filter[3:0];
-  assign filter_end_here  = (end_filter != end_write) && (end_key[filter_end_slot] == key_filter);
-  assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
-  assign filter_key_ready = !filter_end_here && (key_filter != key_convert);
-  assign filter_hit       = table_hit[key_filter[KEY_W-1:0]];
-  assign filter_skip      = filter_key_ready && !filter_hit;
-  assign filter_row       = filter_key_ready && filter_hit && (text_count != 4'd0) && credit_ok && !s1_key;
-  assign text_pop         = filter_row && filter_row_last;
-  assign filter_row_last  = (filter_row_index == table_rows[key_filter[KEY_W-1:0]]);
-  assign store_free       = filter_skip ? 9'(table_rows[key_filter[KEY_W-1:0]]) + 9'd1 : 9'(filter_row);
+  // end queue entry at the filter, registered
+  logic           filter_head_valid;
+  logic [KEY_W:0] filter_head_key;
+  logic [4:0]     filter_next;
+
+  assign filter_next = end_filter + 5'(filter_end_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_filter       <= '0;
+      filter_head_valid <= 1'b0;
+    end else begin
+      filter_head_valid <= (filter_next != end_write_next);
+    end
+  end
+
+  logic [KEY_W:0] filter_key_after;
+
+  assign filter_key_after = end_key[4'(end_filter[3:0] + 4'd1)];
+
+  always_ff @(posedge clk) begin
+    if (s1_end && (end_write == filter_next)) begin
+      filter_head_key <= key_write;
+    end else if (filter_end_go) begin
+      filter_head_key <= filter_key_after;
+    end else begin
+      filter_head_key <= end_key[end_filter[3:0]];
+    end
+  end
+
+  assign filter_end_slot  = end_filter[3:0];
+  assign filter_end_here  = filter_head_valid && (filter_head_key == key_filter);
+  assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
+  assign filter_key_ready = !filter_end_here && (key_filter != key_response);
+  assign filter_skip      = filter_key_ready && !filter_hit;
+  assign filter_row       = filter_key_ready && filter_hit && credit_ok && !s1_key;
+  assign filter_row_last  = (filter_row_index == filter_rows);
+  assign store_free       = filter_skip ? 9'(filter_rows) + 9'd1 : 9'(filter_row);
+
+  // Table entry at the filter, registered. Both candidates are read before
+  // the filter decides, and a response arriving for it is taken directly.
+  logic             filter_advance;
+  logic [KEY_W:0]   filter_after;   // key_filter + 1, kept in its own register
+  logic             response_here;
+  logic             response_after;
+  logic [2:0]       filter_rows;
+
+  assign filter_advance    = filter_skip || (filter_row && filter_row_last);
+  assign response_here     = rsp_valid && (key_response == key_filter);
+  assign response_after    = rsp_valid && (key_response == filter_after);
+
+  always_ff @(posedge clk) begin
+    if (filter_advance) begin
+      filter_hit <= response_after ? rsp_hit : table_hit[filter_after[KEY_W-1:0]];
+    end else begin
+      filter_hit <= response_here ? rsp_hit : table_hit[key_filter[KEY_W-1:0]];
+    end
+    filter_rows <= filter_advance ? table_rows[filter_after[KEY_W-1:0]] : table_rows[key_filter[KEY_W-1:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_filter        <= '0;
+      filter_after      <= (KEY_W+1)'(1);
       end_filter       <= '0;
       filter_row_index <= '0;
       store_read       <= '0;
@@ -527,8 +711,9 @@ module kvp_get_fanout #(
       if (filter_end_go) begin
         end_filter <= end_filter + 5'd1;
       end
-      if (filter_skip || (filter_row && filter_row_last)) begin
-        key_filter <= key_filter + 1'b1;
+      if (filter_advance) begin
+        key_filter        <= key_filter + 1'b1;
+        filter_after      <= filter_after + 1'b1;
       end
       if (filter_row) begin
         filter_row_index <= filter_row_last ? 3'd0 : filter_row_index + 3'd1;
@@ -548,7 +733,6 @@ module kvp_get_fanout #(
   logic [3:0] p1_end_slot;
   logic       p1_first;
   logic       p1_last;
-  logic [2:0] p1_text_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -566,74 +750,110 @@ module kvp_get_fanout #(
     p1_end_slot <= filter_end_slot;
     p1_first    <= (filter_row_index == 3'd0);
     p1_last     <= filter_row_last;
-    p1_text_slot <= text_head;
   end
 
-  always_ff @(posedge clk) begin
-    if (p1_valid) begin
-      item_key           <= store_rdata;
-      item_end           <= p1_end;
-      item_kind          <= end_kind[p1_end_slot];
-      item_first         <= p1_first;
-      item_last          <= p1_last;
-      item_bytes         <= p1_last ? table_bytes[p1_key_slot] : 5'd16;
-      item_conn          <= p1_end ? end_conn[p1_end_slot] : table_conn[p1_key_slot];
-      item_seq           <= p1_end ? end_seq[p1_end_slot] : table_seq[p1_key_slot];
-      item_error         <= end_error[p1_end_slot];
-      item_flags_text    <= text_flags[p1_text_slot];
-      item_flags_digits  <= text_fdigits[p1_text_slot];
-      item_length_text   <= text_length[p1_text_slot];
-      item_length_digits <= text_ldigits[p1_text_slot];
-      item_length        <= table_length[p1_key_slot];
-    end
+  logic item_clock;
+
+  kvp_clock_gate u_item_gate (
+    .clk     (clk),
+    .enable  (p1_valid),
+    .scan_en (scan_en),
+    .gclk    (item_clock)
+  );
+
+  // key store read data is registered here, at the macro
+  always_ff @(posedge item_clock) begin
+    item_key           <= store_rdata;
+    item_end           <= p1_end;
+    item_kind          <= end_kind[p1_end_slot];
+    item_first         <= p1_first;
+    item_last          <= p1_last;
+    item_bytes         <= p1_last ? table_bytes[p1_key_slot] : 5'd16;
+    item_conn          <= p1_end ? end_conn[p1_end_slot] : table_conn[p1_key_slot];
+    item_seq           <= p1_end ? end_seq[p1_end_slot] : table_seq[p1_key_slot];
+    item_error         <= end_error[p1_end_slot];
+    item_length        <= table_length[p1_key_slot];
   end
 
   // ---------------------------------------------------------------------------
   // Get stream flow control
   // ---------------------------------------------------------------------------
   // Every count is reserved when the chunk is accepted and released a cycle
-  // late, so the registered ready never admits a chunk without room.
+  // late, so the registered ready never admits a chunk without room. Each
+  // count and the ready are worked out for every outcome of the get stream
+  // beforehand, and the transfer only selects among them.
   logic [8:0]     store_reserved;
+  logic [8:0]     store_freed;
   logic [4:0]     lookup_credits;
   logic [KEY_W:0] key_accepted;
   logic [4:0]     end_accepted;
   logic           accept_key;
   logic           accept_last;
   logic           accept_end;
-  logic [8:0]     store_reserved_next;
-  logic [4:0]     lookup_credits_next;
-  logic [KEY_W:0] key_accepted_next;
-  logic [4:0]     end_accepted_next;
+  logic [8:0]     store_base;
+  logic [4:0]     credit_base;
   logic [KEY_W:0] walk_span;
   logic [KEY_W:0] filter_span;
+  logic [KEY_W:0] convert_span;
   logic [4:0]     end_span;
+  logic           keys_room;
+  logic           keys_room_after_last;
+  logic           ready_idle;
+  logic           ready_after_key;
+  logic           ready_after_last;
+  logic           ready_after_end;
 
-  assign accept_key          = get_xfer && get_is_key;
-  assign accept_last         = accept_key && get_last;
-  assign accept_end          = get_xfer && !get_is_key;
-  assign store_reserved_next = store_reserved + 9'(accept_key);
-  assign lookup_credits_next = lookup_credits - 5'(accept_key);
-  assign key_accepted_next   = key_accepted + (KEY_W+1)'(accept_last);
-  assign end_accepted_next   = end_accepted + 5'(accept_end);
-  assign walk_span           = key_accepted_next - key_walk;
-  assign filter_span         = key_accepted_next - key_filter;
-  assign end_span            = end_accepted_next - end_filter;
+  assign accept_key  = get_xfer && get_is_key;
+  assign accept_last = accept_key && get_last;
+  assign accept_end  = get_xfer && !get_is_key;
+  assign store_base  = store_reserved - store_freed;
+  assign credit_base = lookup_credits + 5'(chunk_credit);
+
+  assign walk_span            = key_accepted - key_walk;
+  assign filter_span          = key_accepted - key_filter;
+  assign convert_span         = key_accepted - key_convert;
+  assign end_span             = end_accepted - end_filter;
+  assign keys_room            = (walk_span < (KEY_W+1)'(KEYS)) && (filter_span < (KEY_W+1)'(KEYS)) &&
+                                (convert_span < (KEY_W+1)'(KEYS));
+  assign keys_room_after_last = (walk_span < (KEY_W+1)'(KEYS - 1)) && (filter_span < (KEY_W+1)'(KEYS - 1)) &&
+                                (convert_span < (KEY_W+1)'(KEYS - 1));
+
+  assign ready_idle       = (store_reserved < 9'd256) && (lookup_credits != 5'd0) && keys_room &&
+                            (end_span < 5'(ENDS));
+  assign ready_after_key  = (store_reserved < 9'd255) && (lookup_credits > 5'd1) && keys_room &&
+                            (end_span < 5'(ENDS));
+  assign ready_after_last = (store_reserved < 9'd255) && (lookup_credits > 5'd1) && keys_room_after_last &&
+                            (end_span < 5'(ENDS));
+  assign ready_after_end  = (store_reserved < 9'd256) && (lookup_credits != 5'd0) && keys_room &&
+                            (end_span < 5'(ENDS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_reserved <= '0;
+      store_freed    <= '0;
       lookup_credits <= 5'(LOOKUP_CREDITS);
       key_accepted   <= '0;
       end_accepted   <= '0;
       get_ready      <= 1'b0;
     end else begin
-      store_reserved <= store_reserved_next - store_free;
-      lookup_credits <= lookup_credits_next + 5'(chunk_credit);
-      key_accepted   <= key_accepted_next;
-      end_accepted   <= end_accepted_next;
-      get_ready      <= (store_reserved_next < 9'd256) && (lookup_credits_next != 5'd0) &&
-                        (walk_span < (KEY_W+1)'(KEYS)) && (filter_span < (KEY_W+1)'(KEYS)) &&
-                        (end_span < 5'(ENDS));
+      store_reserved <= accept_key ? store_base + 9'd1 : store_base;
+      lookup_credits <= accept_key ? credit_base - 5'd1 : credit_base;
+      store_freed    <= store_free;
+      if (accept_last) begin
+        key_accepted <= key_accepted + 1'b1;
+      end
+      if (accept_end) begin
+        end_accepted <= end_accepted + 5'd1;
+      end
+      if (!get_xfer) begin
+        get_ready <= ready_idle;
+      end else if (!get_is_key) begin
+        get_ready <= ready_after_end;
+      end else if (get_last) begin
+        get_ready <= ready_after_last;
+      end else begin
+        get_ready <= ready_after_key;
+      end
     end
   end
 
@@ -648,8 +868,8 @@ module kvp_get_fanout #(
     $signed(16'(keys_emitted - keys_done)) >= 0);
   response_expected : assert property (@(posedge clk) disable iff (!rst_n)
     rsp_valid |-> (key_response != key_write));
-  text_room : assert property (@(posedge clk) disable iff (!rst_n)
-    convert_valid[STAGES] |-> (text_count != 4'(TEXTS)));
+  text_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    text_reserved <= 4'(TEXT_CREDITS));
   completion_expected : assert property (@(posedge clk) disable iff (!rst_n)
     value_done |-> (done_count != 3'(FEED_AHEAD)));
 

@@ -24,12 +24,16 @@ module kvp_line_carry (
   input  logic [2:0]   ctx_mode,
   input  logic [24:0]  ctx_payload,
   input  logic [15:0]  ctx_seq,
+  input  logic         merge_valid,
+  input  logic [5:0]   merge_conn,
+  output logic         merge_take,
 
   // two-word window
   output logic         w0_valid,
   output logic [127:0] w0_data,
   output logic [15:0]  w0_sep,
   output logic [15:0]  w0_lf,
+  output logic [15:0]  w0_text,
   output logic [4:0]   w0_bytes,
   output logic         w0_first,
   output logic         w0_last,
@@ -41,6 +45,7 @@ module kvp_line_carry (
   output logic [127:0] w1_data,
   output logic [15:0]  w1_sep,
   output logic [15:0]  w1_lf,
+  output logic [15:0]  w1_text,
   output logic [4:0]   w1_bytes,
   output logic         w1_last,
   input  logic [1:0]   window_pop,
@@ -92,13 +97,16 @@ module kvp_line_carry (
   // Input queue behind the scanner
   // ---------------------------------------------------------------------------
   // The scanner register never stalls, so word_ready is given only while the
-  // queue can take both the word in the scanner and one more.
+  // queue can take both the word in the scanner and one more. The third entry
+  // keeps a single-cycle stall from costing an input bubble.
   word_t      scanned;
-  word_t      queue [2];
+  word_t      queue [3];
   logic [1:0] queue_count;
   logic [1:0] queue_count_next;
   logic       head_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   word_t      head;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       head_pop;
   logic       queue_push;
   logic       queue_pop;
@@ -116,20 +124,17 @@ module kvp_line_carry (
       word_ready  <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      word_ready  <= 3'(queue_count_next) + 3'(in_accept) <= 3'd1;
+      word_ready  <= 3'(queue_count_next) + 3'(in_accept) <= 3'd2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       queue[0] <= queue[1];
+      queue[1] <= queue[2];
     end
     if (queue_push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue[0] <= scanned;
-      end else begin
-        queue[1] <= scanned;
-      end
+      queue[queue_count - 2'(queue_pop)] <= scanned;
     end
   end
 
@@ -229,9 +234,12 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Feed: carried rows, then the packet words
   // ---------------------------------------------------------------------------
+  // The context of the next packet is taken while the current one passes,
+  // so that its carried rows are read before its first word is due.
   typedef enum logic [1:0] {FEED_IDLE, FEED_ROWS, FEED_PASS} feed_state_t;
 
   feed_state_t  feed_state;
+  logic         next_valid;
   logic [3:0]   rows_total;
   logic [4:0]   last_row_bytes;
   logic [3:0]   present_index;
@@ -239,15 +247,28 @@ module kvp_line_carry (
   logic [24:0]  feed_payload;
   logic [15:0]  feed_seq;
   logic [7:0]   carry_length;
+  logic         direct;
+  logic         latch;
   logic         feed_valid;
   entry_t       feed_entry;
   logic         packer_take;
   logic         present_macro;
+  logic         last_row;
 
   assign carry_length = (ctx_mode == MODE_COMMAND || ctx_mode == MODE_KEYS || ctx_mode == MODE_WALK)
                       ? ctx_payload[7:0] : 8'd0;
-  assign feed_wants_read = feed_state == FEED_ROWS && issue_index < rows_total;
+  assign direct          = feed_state == FEED_IDLE && !next_valid && ctx_valid && carry_length == 8'd0;
+  assign latch           = feed_state != FEED_ROWS && !next_valid && ctx_valid && !direct;
+  assign feed_wants_read = next_valid && issue_index < rows_total;
   assign present_macro   = present_index[0];
+  assign last_row        = present_index == rows_total - 4'd1;
+
+  // A next packet of the same connection continues the word stream, so it
+  // needs no write-back, context read or carried rows.
+  logic merge;
+
+  assign merge      = feed_state == FEED_PASS && !next_valid && merge_valid && merge_conn == head.conn;
+  assign merge_take = merge && head_valid && head.last && packer_take;
 
   // carried separators need their classes again
   logic [15:0] row_sep;
@@ -265,30 +286,38 @@ module kvp_line_carry (
   always_comb begin
     feed_valid = 1'b0;
     feed_entry = '{head.data, head.sep, head.lf, head.bytes, 1'b0, head.last, head.conn,
-                   ctx_mode, ctx_payload, ctx_seq};
-    ctx_ready  = 1'b0;
+                   feed_mode, feed_payload, feed_seq};
+    ctx_ready  = latch;
     head_pop   = 1'b0;
     case (feed_state)
       FEED_IDLE: begin
-        if (head_valid && ctx_valid && carry_length == 8'd0) begin
-          feed_valid       = 1'b1;
+        if (direct) begin
+          feed_valid         = head_valid;
+          feed_entry.first   = 1'b1;
+          feed_entry.mode    = ctx_mode;
+          feed_entry.payload = ctx_payload;
+          feed_entry.seq     = ctx_seq;
+          ctx_ready          = packer_take;
+          head_pop           = packer_take;
+        end else if (next_valid && rows_total == 4'd0) begin
+          feed_valid       = head_valid;
           feed_entry.first = 1'b1;
-          ctx_ready        = packer_take;
           head_pop         = packer_take;
-        end else if (head_valid && ctx_valid) begin
-          ctx_ready = 1'b1;
         end
       end
       FEED_ROWS: begin
         feed_valid = feed_row_valid[present_macro];
         feed_entry = '{feed_row_data[present_macro], row_sep, row_lf,
-                       (present_index == rows_total - 4'd1) ? last_row_bytes : 5'd16,
+                       last_row ? last_row_bytes : 5'd16,
                        present_index == 4'd0, 1'b0, feed_conn,
                        feed_mode, feed_payload, feed_seq};
       end
       default: begin
         feed_valid = head_valid;
         head_pop   = packer_take;
+        if (head.last && merge) begin
+          feed_entry.last = 1'b0;
+        end
       end
     endcase
   end
@@ -296,6 +325,7 @@ module kvp_line_carry (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feed_state     <= FEED_IDLE;
+      next_valid     <= 1'b0;
       feed_row_valid <= 2'b00;
       issue_index    <= 4'd0;
       present_index  <= 4'd0;
@@ -308,30 +338,41 @@ module kvp_line_carry (
       if (feed_issue_ok != 2'b00) begin
         issue_index <= issue_index + 4'd1;
       end
+      if (latch) begin
+        next_valid    <= 1'b1;
+        issue_index   <= 4'd0;
+        present_index <= 4'd0;
+      end
       case (feed_state)
         FEED_IDLE: begin
-          if (head_valid && ctx_valid && carry_length == 8'd0) begin
+          if (direct) begin
             if (packer_take && !head.last) begin
               feed_state <= FEED_PASS;
             end
-          end else if (head_valid && ctx_valid) begin
-            feed_state    <= FEED_ROWS;
-            issue_index   <= 4'd0;
-            present_index <= 4'd0;
+          end else if (next_valid && rows_total == 4'd0) begin
+            if (packer_take) begin
+              next_valid <= 1'b0;
+              if (!head.last) begin
+                feed_state <= FEED_PASS;
+              end
+            end
+          end else if (next_valid) begin
+            feed_state <= FEED_ROWS;
           end
         end
         FEED_ROWS: begin
           if (packer_take) begin
             feed_row_valid[present_macro] <= 1'b0;
             present_index                 <= present_index + 4'd1;
-            if (present_index == rows_total - 4'd1) begin
+            if (last_row) begin
               feed_state <= FEED_PASS;
+              next_valid <= 1'b0;
             end
           end
         end
         default: begin
-          if (packer_take && head.last) begin
-            feed_state <= FEED_IDLE;
+          if (packer_take && head.last && !merge) begin
+            feed_state <= next_valid && rows_total != 4'd0 ? FEED_ROWS : FEED_IDLE;
           end
         end
       endcase
@@ -339,7 +380,7 @@ module kvp_line_carry (
   end
 
   always_ff @(posedge clk) begin
-    if (feed_state == FEED_IDLE && ctx_valid && ctx_ready) begin
+    if (latch) begin
       feed_conn      <= ctx_conn;
       feed_mode      <= ctx_mode;
       feed_payload   <= ctx_payload;
@@ -455,54 +496,67 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Window queue
   // ---------------------------------------------------------------------------
-  entry_t     window [3];
-  entry_t     window_next [3];
-  logic [1:0] kept;
+  // Entries stay in place and a read pointer moves, so the late pop of the
+  // token walk loads two pointer bits instead of every entry. The class
+  // masks are cut to the valid lanes before they are stored.
+  entry_t      window [3];
+  logic [15:0] window_text [3];
+  logic [1:0]  read_pointer;
+  logic [1:0]  second_pointer;
+  logic [2:0]  write_sum;
+  logic [1:0]  write_slot;
+  logic [15:0] push_lanes;
 
   always_comb begin
-    kept = window_count - window_pop;
-    for (int i = 0; i < 3; i++) begin
-      window_next[i] = window[i];
-      if (window_pop == 2'd1 && i < 2) begin
-        window_next[i] = window[i + 1];
-      end
-      if (window_pop == 2'd2 && i < 1) begin
-        window_next[i] = window[i + 2];
-      end
-      if (push_valid && 2'(i) == kept) begin
-        window_next[i] = push_entry;
-      end
+    for (int lane = 0; lane < 16; lane++) begin
+      push_lanes[lane] = 5'(lane) < push_entry.bytes;
     end
+    write_sum  = 3'(read_pointer) + 3'(window_count);
+    write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
+    second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_count <= 2'd0;
+      read_pointer <= 2'd0;
     end else begin
-      window_count <= kept + 2'(push_valid);
+      window_count <= window_count - window_pop + 2'(push_valid);
+      if (window_pop == 2'd1) begin
+        read_pointer <= second_pointer;
+      end else if (window_pop == 2'd2) begin
+        read_pointer <= read_pointer == 2'd0 ? 2'd2 : read_pointer - 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    window <= window_next;
+    if (push_valid) begin
+      window[write_slot]      <= push_entry;
+      window[write_slot].sep  <= push_entry.sep & push_lanes;
+      window[write_slot].lf   <= push_entry.lf & push_lanes;
+      window_text[write_slot] <= ~push_entry.sep & push_lanes;
+    end
   end
 
   assign w0_valid   = window_count != 2'd0;
-  assign w0_data    = window[0].data;
-  assign w0_sep     = window[0].sep;
-  assign w0_lf      = window[0].lf;
-  assign w0_bytes   = window[0].bytes;
-  assign w0_first   = window[0].first;
-  assign w0_last    = window[0].last;
-  assign w0_conn    = window[0].conn;
-  assign w0_mode    = window[0].mode;
-  assign w0_payload = window[0].payload;
-  assign w0_seq     = window[0].seq;
+  assign w0_data    = window[read_pointer].data;
+  assign w0_sep     = window[read_pointer].sep;
+  assign w0_lf      = window[read_pointer].lf;
+  assign w0_text    = window_text[read_pointer];
+  assign w0_bytes   = window[read_pointer].bytes;
+  assign w0_first   = window[read_pointer].first;
+  assign w0_last    = window[read_pointer].last;
+  assign w0_conn    = window[read_pointer].conn;
+  assign w0_mode    = window[read_pointer].mode;
+  assign w0_payload = window[read_pointer].payload;
+  assign w0_seq     = window[read_pointer].seq;
   assign w1_valid   = window_count[1];
-  assign w1_data    = window[1].data;
-  assign w1_sep     = window[1].sep;
-  assign w1_lf      = window[1].lf;
-  assign w1_bytes   = window[1].bytes;
-  assign w1_last    = window[1].last;
+  assign w1_data    = window[second_pointer].data;
+  assign w1_sep     = window[second_pointer].sep;
+  assign w1_lf      = window[second_pointer].lf;
+  assign w1_text    = window_text[second_pointer];
+  assign w1_bytes   = window[second_pointer].bytes;
+  assign w1_last    = window[second_pointer].last;
 
 endmodule

@@ -56,6 +56,13 @@ module kvp_parser (
   logic unused_scan_en;
   assign unused_scan_en = scan_en;
 
+  // reset copy for fan-out
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // ---------------------------------------------------------------------------
   // Scanner
   // ---------------------------------------------------------------------------
@@ -68,15 +75,18 @@ module kvp_parser (
   logic [5:0]   scan_conn;
   logic [15:0]  scan_sep;
   logic [15:0]  scan_lf;
+  // The line-end outputs are observed by the testbench through the hierarchy.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic         first_eol_valid;
   logic [3:0]   first_eol_lane;
   logic         first_eol_cr;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign word_accept = word_valid && word_ready;
 
   kvp_scanner u_scanner (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (word_accept),
     .in_data         (word_data),
     .in_bytes        (word_bytes),
@@ -110,10 +120,13 @@ module kvp_parser (
   logic [2:0]  wb_mode;
   logic [24:0] wb_payload;
   logic [15:0] wb_seq;
+  logic        merge_valid;
+  logic [5:0]  merge_conn;
+  logic        merge_take;
 
   kvp_parse_context u_context (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .pkt_valid      (pkt_valid),
     .pkt_ready      (pkt_ready),
     .pkt_conn       (pkt_conn),
@@ -129,6 +142,9 @@ module kvp_parser (
     .wb_mode        (wb_mode),
     .wb_payload     (wb_payload),
     .wb_seq         (wb_seq),
+    .merge_valid    (merge_valid),
+    .merge_conn     (merge_conn),
+    .merge_take     (merge_take),
     .conn_open      (conn_open),
     .conn_open_conn (conn_open_conn)
   );
@@ -140,6 +156,7 @@ module kvp_parser (
   logic [127:0] w0_data;
   logic [15:0]  w0_sep;
   logic [15:0]  w0_lf;
+  logic [15:0]  w0_text;
   logic [4:0]   w0_bytes;
   logic         w0_first;
   logic         w0_last;
@@ -151,6 +168,7 @@ module kvp_parser (
   logic [127:0] w1_data;
   logic [15:0]  w1_sep;
   logic [15:0]  w1_lf;
+  logic [15:0]  w1_text;
   logic [4:0]   w1_bytes;
   logic         w1_last;
   logic [1:0]   window_pop;
@@ -168,7 +186,7 @@ module kvp_parser (
 
   kvp_line_carry u_line_carry (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .in_valid         (scan_valid),
     .in_data          (scan_data),
     .in_bytes         (scan_bytes),
@@ -185,10 +203,14 @@ module kvp_parser (
     .ctx_mode         (ctx_mode),
     .ctx_payload      (ctx_payload),
     .ctx_seq          (ctx_seq),
+    .merge_valid      (merge_valid),
+    .merge_conn       (merge_conn),
+    .merge_take       (merge_take),
     .w0_valid         (w0_valid),
     .w0_data          (w0_data),
     .w0_sep           (w0_sep),
     .w0_lf            (w0_lf),
+    .w0_text          (w0_text),
     .w0_bytes         (w0_bytes),
     .w0_first         (w0_first),
     .w0_last          (w0_last),
@@ -200,6 +222,7 @@ module kvp_parser (
     .w1_data          (w1_data),
     .w1_sep           (w1_sep),
     .w1_lf            (w1_lf),
+    .w1_text          (w1_text),
     .w1_bytes         (w1_bytes),
     .w1_last          (w1_last),
     .window_pop       (window_pop),
@@ -228,11 +251,12 @@ module kvp_parser (
 
   kvp_token_align u_token_align (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .w0_valid            (w0_valid),
     .w0_data             (w0_data),
     .w0_sep              (w0_sep),
     .w0_lf               (w0_lf),
+    .w0_text             (w0_text),
     .w0_bytes            (w0_bytes),
     .w0_first            (w0_first),
     .w0_last             (w0_last),
@@ -244,6 +268,7 @@ module kvp_parser (
     .w1_data             (w1_data),
     .w1_sep              (w1_sep),
     .w1_lf               (w1_lf),
+    .w1_text             (w1_text),
     .w1_bytes            (w1_bytes),
     .w1_last             (w1_last),
     .window_pop          (window_pop),
@@ -295,7 +320,7 @@ module kvp_parser (
 
   kvp_decimal_length u_decimal_length (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (decimal_valid),
     .in_digits       (decimal_digits),
     .in_length       (decimal_length),
