@@ -10,17 +10,21 @@ module kvp_token_align (
   input  logic [127:0] w0_data,
   input  logic [15:0]  w0_sep,
   input  logic [15:0]  w0_lf,
+  input  logic [15:0]  w0_text,
   input  logic [4:0]   w0_bytes,
   input  logic         w0_first,
   input  logic         w0_last,
   input  logic [5:0]   w0_conn,
   input  logic [2:0]   w0_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [24:0]  w0_payload,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  w0_seq,
   input  logic         w1_valid,
   input  logic [127:0] w1_data,
   input  logic [15:0]  w1_sep,
   input  logic [15:0]  w1_lf,
+  input  logic [15:0]  w1_text,
   input  logic [4:0]   w1_bytes,
   input  logic         w1_last,
   output logic [1:0]   window_pop,
@@ -165,13 +169,10 @@ module kvp_token_align (
   // Window masks and positions
   // ---------------------------------------------------------------------------
   logic         next_in_window;
-  logic [15:0]  cur_lanes;
-  logic [15:0]  next_lanes;
   logic [31:0]  sep_mask;
   logic [31:0]  lf_mask;
   logic [31:0]  text_mask;
   logic [31:0]  from_offset;
-  logic [31:0]  after_start;
   logic [255:0] window_data;
   logic [5:0]   window_end;
   logic         packet_end_here;
@@ -185,18 +186,15 @@ module kvp_token_align (
 
   assign next_in_window  = w1_valid && !w0_last;
   assign window_data     = {w1_data, w0_data};
-  assign window_end      = 6'(w0_bytes) + (next_in_window ? 6'(w1_bytes) : 6'd0);
+  // a word followed by one of the same packet is always full
+  assign window_end      = next_in_window ? 6'd16 + 6'(w1_bytes) : 6'(w0_bytes);
   assign packet_end_here = w0_last || (next_in_window && w1_last);
   assign here            = 6'(offset);
 
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      cur_lanes[lane]  = 5'(lane) < w0_bytes;
-      next_lanes[lane] = next_in_window && 5'(lane) < w1_bytes;
-    end
-    sep_mask    = {w1_sep & next_lanes, w0_sep & cur_lanes};
-    lf_mask     = {w1_lf & next_lanes, w0_lf & cur_lanes};
-    text_mask   = {next_lanes, cur_lanes} & ~sep_mask;
+    sep_mask    = {next_in_window ? w1_sep : 16'd0, w0_sep};
+    lf_mask     = {next_in_window ? w1_lf : 16'd0, w0_lf};
+    text_mask   = {next_in_window ? w1_text : 16'd0, w0_text};
     from_offset = {16'hffff, 16'hffff << offset};
   end
 
@@ -218,13 +216,34 @@ module kvp_token_align (
     end
   end
 
-  // first separator after the token start
+  // Whether anything but spaces and CRs follows the first token is found
+  // from the runs of text, in parallel with the search for the token end.
+  logic [31:0] text_from_offset;
+  logic [31:0] text_before;
+  logic        second_token;
+  logic        quiet_after_token;
+
   always_comb begin
-    after_start = 32'hffff_fffe << start[4:0];
+    logic seen;
+    text_from_offset = text_mask & from_offset;
+    seen             = 1'b0;
+    second_token     = 1'b0;
+    for (int lane = 0; lane < 32; lane++) begin
+      text_before[lane] = seen;
+      if (text_from_offset[lane] && seen && !text_from_offset[(lane + 31) % 32]) begin
+        second_token = 1'b1;
+      end
+      seen = seen || text_from_offset[lane];
+    end
+    quiet_after_token = !second_token && !line_end_found;
+  end
+
+  // first separator after the token start, that is after any text
+  always_comb begin
     stop_found  = 1'b0;
     stop        = 6'd0;
     for (int lane = 31; lane >= 0; lane--) begin
-      if (sep_mask[lane] && after_start[lane]) begin
+      if (sep_mask[lane] && text_before[lane]) begin
         stop_found = 1'b1;
         stop       = 6'(lane);
       end
@@ -458,7 +477,8 @@ module kvp_token_align (
             new_has_key       = 1'b1;
             new_key_length    = 8'd0;
             new_readback_done = 1'b0;
-            consume           = stop;
+            // Padding after the key is skipped in the same step.
+            consume           = quiet_after_token ? window_end : stop;
           end else begin
             want_readback = 1'b1;
           end
@@ -612,7 +632,7 @@ module kvp_token_align (
 
   assign stage_free  = !stage_valid || stage_go;
   assign packet_done = packet_end_here && consume == window_end;
-  assign step        = w0_valid && step_ok && stage_free && !readback_active
+  assign step        = w0_valid && (active || w0_first) && step_ok && stage_free && !readback_active
                     && !(packet_done && new_decimal_pending);
 
   always_comb begin
@@ -620,6 +640,8 @@ module kvp_token_align (
       window_pop = 2'd0;
     end else if (packet_done) begin
       window_pop = next_in_window ? 2'd2 : 2'd1;
+    end else if (consume >= 6'd32) begin
+      window_pop = 2'd2;
     end else begin
       window_pop = consume >= 6'd16 ? 2'd1 : 2'd0;
     end
