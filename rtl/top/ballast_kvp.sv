@@ -365,11 +365,11 @@ module ballast_kvp
   // Slice instances
   // ==========================================================================
 
-  // Instances are written out so that their names are u_slice_0 to u_slice_7
+  // Instances are written out so that their names are u_slice_0 to u_slice_7.
+  // They take the slice's own PENDING_ENTRIES, so the netlist names no
+  // parameter on the hardened block.
 
-  kvp_slice #(
-    .PENDING_ENTRIES (28)
-  ) u_slice_0 (
+  kvp_slice u_slice_0 (
     .clk                (clk),
     .rst_n              (slice_rst_n[0]),
     .scan_en            (scan_en),
@@ -465,9 +465,7 @@ module ballast_kvp
     .fence_clear_lifted (fence_clear_lifted[0])
   );
 
-  kvp_slice #(
-    .PENDING_ENTRIES (28)
-  ) u_slice_1 (
+  kvp_slice u_slice_1 (
     .clk                (clk),
     .rst_n              (slice_rst_n[1]),
     .scan_en            (scan_en),
@@ -563,9 +561,7 @@ module ballast_kvp
     .fence_clear_lifted (fence_clear_lifted[1])
   );
 
-  kvp_slice #(
-    .PENDING_ENTRIES (28)
-  ) u_slice_2 (
+  kvp_slice u_slice_2 (
     .clk                (clk),
     .rst_n              (slice_rst_n[2]),
     .scan_en            (scan_en),
@@ -661,9 +657,7 @@ module ballast_kvp
     .fence_clear_lifted (fence_clear_lifted[2])
   );
 
-  kvp_slice #(
-    .PENDING_ENTRIES (28)
-  ) u_slice_3 (
+  kvp_slice u_slice_3 (
     .clk                (clk),
     .rst_n              (slice_rst_n[3]),
     .scan_en            (scan_en),
@@ -759,9 +753,7 @@ module ballast_kvp
     .fence_clear_lifted (fence_clear_lifted[3])
   );
 
-  kvp_slice #(
-    .PENDING_ENTRIES (28)
-  ) u_slice_4 (
+  kvp_slice u_slice_4 (
     .clk                (clk),
     .rst_n              (slice_rst_n[4]),
     .scan_en            (scan_en),
@@ -857,9 +849,7 @@ module ballast_kvp
     .fence_clear_lifted (fence_clear_lifted[4])
   );
 
-  kvp_slice #(
-    .PENDING_ENTRIES (28)
-  ) u_slice_5 (
+  kvp_slice u_slice_5 (
     .clk                (clk),
     .rst_n              (slice_rst_n[5]),
     .scan_en            (scan_en),
@@ -955,9 +945,7 @@ module ballast_kvp
     .fence_clear_lifted (fence_clear_lifted[5])
   );
 
-  kvp_slice #(
-    .PENDING_ENTRIES (28)
-  ) u_slice_6 (
+  kvp_slice u_slice_6 (
     .clk                (clk),
     .rst_n              (slice_rst_n[6]),
     .scan_en            (scan_en),
@@ -1053,9 +1041,7 @@ module ballast_kvp
     .fence_clear_lifted (fence_clear_lifted[6])
   );
 
-  kvp_slice #(
-    .PENDING_ENTRIES (28)
-  ) u_slice_7 (
+  kvp_slice u_slice_7 (
     .clk                (clk),
     .rst_n              (slice_rst_n[7]),
     .scan_en            (scan_en),
