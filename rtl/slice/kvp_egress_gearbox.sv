@@ -124,6 +124,9 @@ module kvp_egress_gearbox (
   // --------------------------------------------------------------------------
   logic [511:0] held_data;
   logic [5:0]   held_bytes;
+  logic [63:0]  held_lanes;
+  logic [5:0]   held_next;
+  logic [63:0]  lanes_next;
   logic         held_error;
   logic [5:0]   held_conn;
   logic [15:0]  held_seq;
@@ -140,7 +143,7 @@ module kvp_egress_gearbox (
 
   always_comb begin
     for (int lane = 0; lane < 64; lane++) begin
-      merged[lane*8 +: 8] = (6'(lane) < held_bytes) ? held_data[lane*8 +: 8] : shifted[lane*8 +: 8];
+      merged[lane*8 +: 8] = held_lanes[lane] ? held_data[lane*8 +: 8] : shifted[lane*8 +: 8];
     end
   end
 
@@ -168,9 +171,20 @@ module kvp_egress_gearbox (
   assign pop          = place & (~place_sends | ~beat_valid);
   assign emit         = (beat_free & (send_tail | send_flush)) | (pop & place_sends);
 
+  // The lanes already held are kept as a mask beside the count, so the
+  // merge does not decode the count behind its wide fan-out.
+  assign held_next = (total[6] || !main_word.last) ? total[5:0] : 6'd0;
+
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++) begin
+      lanes_next[lane] = (6'(lane) < held_next);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_bytes   <= '0;
+      held_lanes   <= '0;
       tail_pending <= 1'b0;
       beat_valid   <= 1'b0;
     end else begin
@@ -179,9 +193,11 @@ module kvp_egress_gearbox (
       end
       if (beat_free && (send_tail || send_flush)) begin
         held_bytes   <= '0;
+        held_lanes   <= '0;
         tail_pending <= 1'b0;
       end else if (pop) begin
-        held_bytes   <= total[6] ? total[5:0] : (main_word.last ? 6'd0 : total[5:0]);
+        held_bytes   <= held_next;
+        held_lanes   <= lanes_next;
         tail_pending <= main_word.last & place_spills;
       end
     end
