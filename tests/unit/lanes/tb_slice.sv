@@ -5,6 +5,10 @@ module tb_slice;
 
   localparam int COMMANDS = 120;
 
+  // Line ends are built from their codes, because simulators differ on the
+  // escape for CR in a string literal.
+  localparam string CRLF = {8'h0d, 8'h0a};
+
   logic clk;
   logic rst_n;
   int   errors;
@@ -138,7 +142,7 @@ module tb_slice;
     int         offset;
     line = "delete ";
     while (line.len() < length - 2) line = {line, string'(8'h61 + 8'($urandom_range(25)))};
-    line = {line, "\r\n"};
+    line = {line, CRLF};
     for (int index = 0; index < line.len(); index++) punt_expected[conn].push_back(line[index]);
     remaining = line.len();
     offset    = 0;
@@ -630,7 +634,7 @@ module tb_slice;
     // ------------------------------------------------------------------------
     // A miss and a hit through the whole slice
     // ------------------------------------------------------------------------
-    send_line(6'd20, "get alpha\r\n");
+    send_line(6'd20, {"get alpha", CRLF});
     wait_cycles = 0;
     while (keys_requested.size() == 0 && wait_cycles < 200) begin
       @(posedge clk);
@@ -640,9 +644,9 @@ module tb_slice;
     else void'(keys_requested.pop_front());
     answer_lookup(1'b0, '0, '0);
     repeat (100) @(posedge clk);
-    if (reply_text[20] != "END\r\n" || replies_done[20] != 1) fail($sformatf("miss reply is '%s'", reply_text[20]));
+    if (reply_text[20] != {"END", CRLF} || replies_done[20] != 1) fail($sformatf("miss reply is '%s'", reply_text[20]));
 
-    send_line(6'd21, "get beta\r\n");
+    send_line(6'd21, {"get beta", CRLF});
     wait_cycles = 0;
     while (keys_requested.size() == 0 && wait_cycles < 200) begin
       @(posedge clk);
@@ -653,16 +657,16 @@ module tb_slice;
     answer_lookup(1'b1, 32'd7, 20'd5);
     send_value("hello", 1'b0);
     repeat (100) @(posedge clk);
-    if (reply_text[21] != "VALUE beta 7 5\r\nhello\r\nEND\r\n" || reply_error[21] !== 1'b0) begin
+    if (reply_text[21] != {"VALUE beta 7 5", CRLF, "hello", CRLF, "END", CRLF} || reply_error[21] !== 1'b0) begin
       fail($sformatf("hit reply is '%s'", reply_text[21]));
     end
 
     // ------------------------------------------------------------------------
     // A punted command waits for the keys of an earlier get
     // ------------------------------------------------------------------------
-    send_line(6'd22, "get gamma\r\n");
-    send_line(6'd23, "delete x\r\n");
-    punt_expected[23] = '{"d", "e", "l", "e", "t", "e", " ", "x", "\r", "\n"};
+    send_line(6'd22, {"get gamma", CRLF});
+    send_line(6'd23, {"delete x", CRLF});
+    punt_expected[23] = '{"d", "e", "l", "e", "t", "e", " ", "x", 8'h0d, 8'h0a};
     wait_cycles = 0;
     while (keys_requested.size() == 0 && wait_cycles < 200) begin
       @(posedge clk);
@@ -675,7 +679,7 @@ module tb_slice;
     answer_lookup(1'b0, '0, '0);
     repeat (100) @(posedge clk);
     if (punt_expected[23].size() != 0) fail("delete not punted after the get's key completed");
-    if (reply_text[22] != "END\r\n") fail($sformatf("gamma reply is '%s'", reply_text[22]));
+    if (reply_text[22] != {"END", CRLF}) fail($sformatf("gamma reply is '%s'", reply_text[22]));
 
     // a clear with no fence standing answers done, not lifted
     @(negedge clk);
