@@ -70,7 +70,8 @@ module kvp_get_fanout #(
   // the lookup loop.
   localparam int KEYS       = 64;
   localparam int KEY_W      = 6;
-  localparam int ENDS       = 16;
+  localparam int ENDS       = 32;
+  localparam int END_W      = 5;
   localparam int FEED_AHEAD = 4;
 
   localparam logic [1:0] KIND_KEY = 2'd0;
@@ -149,9 +150,9 @@ module kvp_get_fanout #(
   logic [KEY_W:0] key_walk;
   logic [KEY_W:0] key_feed;
   logic [KEY_W:0] key_filter;
-  logic [4:0]  end_write;
-  logic [4:0]  end_walk;
-  logic [4:0]  end_filter;
+  logic [END_W:0] end_write;
+  logic [END_W:0] end_walk;
+  logic [END_W:0] end_filter;
   logic [2:0]  row_count;
 
   always_ff @(posedge clk) begin
@@ -167,7 +168,7 @@ module kvp_get_fanout #(
         key_write <= key_write + 1'b1;
       end
       if (s1_end) begin
-        end_write <= end_write + 5'd1;
+        end_write <= end_write + 1'b1;
       end
     end
   end
@@ -230,7 +231,7 @@ module kvp_get_fanout #(
 
     kvp_clock_gate u_row_gate (
       .clk     (clk),
-      .enable  (s1_end && (end_write[3:0] == 4'(e))),
+      .enable  (s1_end && (end_write[END_W-1:0] == END_W'(e))),
       .scan_en (scan_en),
       .gclk    (row_clock)
     );
@@ -496,8 +497,8 @@ module kvp_get_fanout #(
   logic                  walk_head_valid;
   logic [KEY_W:0]        walk_head_key;
   logic [5:0]            walk_head_conn;
-  logic [4:0]            walk_next;
-  logic [4:0]            end_write_next;
+  logic [END_W:0]        walk_next;
+  logic [END_W:0]        end_write_next;
   logic                  walk_head_new;
 
   assign walk_end      = walk_head_valid && (walk_head_key == key_walk);
@@ -529,8 +530,8 @@ module kvp_get_fanout #(
   assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
   assign walk_take     = walk_go && walk_hit;
 
-  assign end_write_next = end_write + 5'(s1_end);
-  assign walk_next      = end_walk + 5'(walk_end);
+  assign end_write_next = end_write + (END_W+1)'(s1_end);
+  assign walk_next      = end_walk + (END_W+1)'(walk_end);
   assign walk_head_new  = s1_end && (end_write == walk_next);
 
   always_ff @(posedge clk) begin
@@ -545,18 +546,18 @@ module kvp_get_fanout #(
         key_walk <= key_walk + 1'b1;
       end
       if (walk_end) begin
-        end_walk <= end_walk + 5'd1;
+        end_walk <= end_walk + 1'b1;
       end
       walk_head_valid <= (walk_next != end_write_next);
     end
   end
 
   // both candidates are read before the walk decides
-  logic [3:0]     walk_after;
+  logic [END_W-1:0] walk_after;
   logic [KEY_W:0] walk_key_after;
   logic [5:0]     walk_conn_after;
 
-  assign walk_after      = end_walk[3:0] + 4'd1;
+  assign walk_after      = end_walk[END_W-1:0] + 1'b1;
   assign walk_key_after  = end_key[walk_after];
   assign walk_conn_after = end_conn[walk_after];
 
@@ -568,8 +569,8 @@ module kvp_get_fanout #(
       walk_head_key  <= walk_key_after;
       walk_head_conn <= walk_conn_after;
     end else begin
-      walk_head_key  <= end_key[end_walk[3:0]];
-      walk_head_conn <= end_conn[end_walk[3:0]];
+      walk_head_key  <= end_key[end_walk[END_W-1:0]];
+      walk_head_conn <= end_conn[end_walk[END_W-1:0]];
     end
   end
 
@@ -579,7 +580,7 @@ module kvp_get_fanout #(
   logic       effect_error;
   logic       effect_end;
   logic [5:0] effect_conn;
-  logic [3:0] effect_slot;
+  logic [END_W-1:0] effect_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -604,7 +605,7 @@ module kvp_get_fanout #(
 
   always_ff @(posedge clk) begin
     effect_conn <= walk_end ? walk_head_conn : table_conn[key_walk[KEY_W-1:0]];
-    effect_slot <= end_walk[3:0];
+    effect_slot <= end_walk[END_W-1:0];
   end
 
   // completion errors in order, head at bit 0
@@ -628,7 +629,7 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   logic [3:0] item_credits;
   logic       credit_ok;
-  logic [3:0] filter_end_slot;
+  logic [END_W-1:0] filter_end_slot;
   logic       filter_end_here;
   logic       filter_end_go;
   logic       filter_key_ready;
@@ -642,9 +643,9 @@ module kvp_get_fanout #(
   // end queue entry at the filter, registered
   logic           filter_head_valid;
   logic [KEY_W:0] filter_head_key;
-  logic [4:0]     filter_next;
+  logic [END_W:0] filter_next;
 
-  assign filter_next = end_filter + 5'(filter_end_go);
+  assign filter_next = end_filter + (END_W+1)'(filter_end_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -656,7 +657,7 @@ module kvp_get_fanout #(
 
   logic [KEY_W:0] filter_key_after;
 
-  assign filter_key_after = end_key[4'(end_filter[3:0] + 4'd1)];
+  assign filter_key_after = end_key[END_W'(end_filter[END_W-1:0] + 1'b1)];
 
   always_ff @(posedge clk) begin
     if (s1_end && (end_write == filter_next)) begin
@@ -664,11 +665,11 @@ module kvp_get_fanout #(
     end else if (filter_end_go) begin
       filter_head_key <= filter_key_after;
     end else begin
-      filter_head_key <= end_key[end_filter[3:0]];
+      filter_head_key <= end_key[end_filter[END_W-1:0]];
     end
   end
 
-  assign filter_end_slot  = end_filter[3:0];
+  assign filter_end_slot  = end_filter[END_W-1:0];
   assign filter_end_here  = filter_head_valid && (filter_head_key == key_filter);
   assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
   assign filter_key_ready = !filter_end_here && (key_filter != key_response);
@@ -709,7 +710,7 @@ module kvp_get_fanout #(
       item_credits     <= 4'(ITEM_CREDITS);
     end else begin
       if (filter_end_go) begin
-        end_filter <= end_filter + 5'd1;
+        end_filter <= end_filter + 1'b1;
       end
       if (filter_advance) begin
         key_filter        <= key_filter + 1'b1;
@@ -730,7 +731,7 @@ module kvp_get_fanout #(
   logic       p1_valid;
   logic       p1_end;
   logic [KEY_W-1:0] p1_key_slot;
-  logic [3:0] p1_end_slot;
+  logic [END_W-1:0] p1_end_slot;
   logic       p1_first;
   logic       p1_last;
 
@@ -786,7 +787,7 @@ module kvp_get_fanout #(
   logic [8:0]     store_freed;
   logic [4:0]     lookup_credits;
   logic [KEY_W:0] key_accepted;
-  logic [4:0]     end_accepted;
+  logic [END_W:0] end_accepted;
   logic           accept_key;
   logic           accept_last;
   logic           accept_end;
@@ -795,7 +796,7 @@ module kvp_get_fanout #(
   logic [KEY_W:0] walk_span;
   logic [KEY_W:0] filter_span;
   logic [KEY_W:0] convert_span;
-  logic [4:0]     end_span;
+  logic [END_W:0] end_span;
   logic           keys_room;
   logic           keys_room_after_last;
   logic           ready_idle;
@@ -819,13 +820,13 @@ module kvp_get_fanout #(
                                 (convert_span < (KEY_W+1)'(KEYS - 1));
 
   assign ready_idle       = (store_reserved < 9'd256) && (lookup_credits != 5'd0) && keys_room &&
-                            (end_span < 5'(ENDS));
+                            (end_span < (END_W+1)'(ENDS));
   assign ready_after_key  = (store_reserved < 9'd255) && (lookup_credits > 5'd1) && keys_room &&
-                            (end_span < 5'(ENDS));
+                            (end_span < (END_W+1)'(ENDS));
   assign ready_after_last = (store_reserved < 9'd255) && (lookup_credits > 5'd1) && keys_room_after_last &&
-                            (end_span < 5'(ENDS));
+                            (end_span < (END_W+1)'(ENDS));
   assign ready_after_end  = (store_reserved < 9'd256) && (lookup_credits != 5'd0) && keys_room &&
-                            (end_span < 5'(ENDS - 1));
+                            (end_span < (END_W+1)'(ENDS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -843,7 +844,7 @@ module kvp_get_fanout #(
         key_accepted <= key_accepted + 1'b1;
       end
       if (accept_end) begin
-        end_accepted <= end_accepted + 5'd1;
+        end_accepted <= end_accepted + 1'b1;
       end
       if (!get_xfer) begin
         get_ready <= ready_idle;

@@ -23,6 +23,8 @@ for seed in 1 2 3 4 5 6 7 8; do
 done
 run "random, short lookup loop" +mode=0 +seed=11 +lines=300 +lookup_latency=3 +value_latency=0
 run "workload at line rate" +mode=1 +seed=21 +lines=600
+run "workload, one key a get" +mode=1 +seed=24 +lines=1200 +keys_low=1 +keys_high=1
+run "workload, two keys a get" +mode=1 +seed=25 +lines=800 +keys_low=2 +keys_high=2
 run "workload, saturated input" +mode=1 +seed=22 +lines=600 +saturate
 run "workload, short lookup loop" +mode=1 +seed=23 +lines=600 +saturate +lookup_latency=10
 run "idle latency" +mode=2 +seed=31 +lines=40

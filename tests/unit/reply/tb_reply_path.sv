@@ -14,6 +14,8 @@ module tb_reply_path;
   int          max_cycles;
   bit          big_values;
   int          reset_at;
+  int          keys_low;
+  int          keys_high;
   bit          trace;
 
   initial begin
@@ -25,6 +27,8 @@ module tb_reply_path;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 400000;
     big_values = $test$plusargs("big");
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("keys_low=%d", keys_low)) keys_low = 2;
+    if (!$value$plusargs("keys_high=%d", keys_high)) keys_high = 6;
     trace      = $test$plusargs("trace");
     saturate   = $test$plusargs("saturate");
   end
@@ -261,7 +265,7 @@ module tb_reply_path;
           foreach (active_conn[a]) used |= (active_conn[a] == conn);
         end while (used);
         if (mode == 1) begin
-          key_count = range(2, 6);
+          key_count = range(keys_low, keys_high);
           end_kind  = 1;
         end else if (mode == 2) begin
           key_count = 1;
