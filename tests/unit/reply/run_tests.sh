@@ -28,6 +28,9 @@ run "workload, two keys a get" +mode=1 +seed=25 +lines=800 +keys_low=2 +keys_hig
 run "workload, saturated input" +mode=1 +seed=22 +lines=600 +saturate
 run "workload, short lookup loop" +mode=1 +seed=23 +lines=600 +saturate +lookup_latency=10
 run "idle latency" +mode=2 +seed=31 +lines=40
+run "egress stalled for 1,500 cycles in 3,000" +mode=0 +seed=51 +lines=400 +stall_egress
+run "workload with egress stalls" +mode=1 +seed=52 +lines=600 +saturate +stall_egress
+run "values 200 cycles behind responses" +mode=0 +seed=53 +lines=300 +value_latency=200
 run "reset in mid-traffic" +mode=0 +seed=41 +lines=300 +reset_at=2500
 run "reset with lookups queued" +mode=1 +seed=42 +lines=300 +saturate +reset_at=1500
 run "values up to one megabyte" +mode=0 +seed=44 +lines=40 +big +max_cycles=4000000

@@ -15,6 +15,7 @@ module tb_reply_path;
   bit          big_values;
   int          reset_at;
   int          keys_low;
+  bit          stall_egress;
   int          keys_high;
   bit          trace;
 
@@ -31,6 +32,7 @@ module tb_reply_path;
     if (!$value$plusargs("keys_high=%d", keys_high)) keys_high = 6;
     trace      = $test$plusargs("trace");
     saturate   = $test$plusargs("saturate");
+    stall_egress = $test$plusargs("stall_egress");
   end
 
   // xorshift generator
@@ -160,9 +162,15 @@ module tb_reply_path;
     return byte'(h[7:0]);
   endfunction
 
-  function automatic void push_text(input string text);
+  // Line ends are pushed as bytes, because simulators read escapes in
+  // string literals differently.
+  function automatic void push_text(input string text, input bit line_end);
     for (int i = 0; i < text.len(); i++) begin
       expect_pool.push_back(byte'(text[i]));
+    end
+    if (line_end) begin
+      expect_pool.push_back(8'h0d);
+      expect_pool.push_back(8'h0a);
     end
   endfunction
 
@@ -220,22 +228,22 @@ module tb_reply_path;
       key_error.push_back((mode == 0) && (range(0, 30) == 0));
       key_items.push_back(index);
       if (key_hit[index]) begin
-        push_text("VALUE ");
+        push_text("VALUE ", 0);
         for (int b = 0; b < length; b++) begin
           expect_pool.push_back(key_pool[key_start[index] + b]);
         end
-        push_text($sformatf(" %0d %0d\r\n", key_flags[index], key_value[index]));
+        push_text($sformatf(" %0d %0d", key_flags[index], key_value[index]), 1);
         for (int b = 0; b < key_value[index]; b++) begin
           expect_pool.push_back(value_byte(index, b));
         end
-        push_text("\r\n");
+        push_text("", 1);
         error_any |= key_error[index];
       end
     end
     case (end_kind)
-      2: push_text("CLIENT_ERROR bad command line format\r\n");
-      3: push_text("ERROR\r\n");
-      default: push_text("END\r\n");
+      2: push_text("CLIENT_ERROR bad command line format", 1);
+      3: push_text("ERROR", 1);
+      default: push_text("END", 1);
     endcase
     reply_length.push_back(expect_pool.size() - reply_start[reply]);
     reply_error.push_back(error_any);
@@ -679,7 +687,9 @@ module tb_reply_path;
           end
         end
       end
-      rep_ready <= (mode != 0) || (range(0, 5) != 0);
+      // long egress stalls fill every queue of the reply path
+      if (stall_egress && (cycle % 3000) >= 1500) rep_ready <= 1'b0;
+      else rep_ready <= (mode != 0) || (range(0, 5) != 0);
 
       // end of run
       if (replies_done == reply_start.size() && item_next == item_kind.size()) begin
