@@ -627,19 +627,20 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Reply item filter
   // ---------------------------------------------------------------------------
-  logic [3:0] item_credits;
-  logic       credit_ok;
+  logic [3:0]       item_credits;
+  logic             credit_ok;
   logic [END_W-1:0] filter_end_slot;
-  logic       filter_end_here;
-  logic       filter_end_go;
-  logic       filter_key_ready;
-  logic       filter_hit;
-  logic       filter_skip;
-  logic [2:0] filter_row_index;
-  logic       filter_row_last;
-  logic [8:0] store_free;
+  logic             filter_end_here;
+  logic             filter_end_go;
+  logic             filter_key_ready;
+  logic             filter_hit;
+  logic             filter_skip;
+  logic [2:0]       filter_row_index;
+  logic             filter_row_last;
+  logic [8:0]       store_free;
 
-  assign credit_ok        = (item_credits != 4'd0);
+  assign credit_ok = (item_credits != 4'd0);
+
   // end queue entry at the filter, registered
   logic           filter_head_valid;
   logic [KEY_W:0] filter_head_key;
@@ -686,9 +687,9 @@ module kvp_get_fanout #(
   logic             response_after;
   logic [2:0]       filter_rows;
 
-  assign filter_advance    = filter_skip || (filter_row && filter_row_last);
-  assign response_here     = rsp_valid && (key_response == key_filter);
-  assign response_after    = rsp_valid && (key_response == filter_after);
+  assign filter_advance = filter_skip || (filter_row && filter_row_last);
+  assign response_here  = rsp_valid && (key_response == key_filter);
+  assign response_after = rsp_valid && (key_response == filter_after);
 
   always_ff @(posedge clk) begin
     if (filter_advance) begin
@@ -701,8 +702,8 @@ module kvp_get_fanout #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_filter        <= '0;
-      filter_after      <= (KEY_W+1)'(1);
+      key_filter       <= '0;
+      filter_after     <= (KEY_W+1)'(1);
       end_filter       <= '0;
       filter_row_index <= '0;
       store_read       <= '0;
@@ -713,8 +714,8 @@ module kvp_get_fanout #(
         end_filter <= end_filter + 1'b1;
       end
       if (filter_advance) begin
-        key_filter        <= key_filter + 1'b1;
-        filter_after      <= filter_after + 1'b1;
+        key_filter   <= key_filter + 1'b1;
+        filter_after <= filter_after + 1'b1;
       end
       if (filter_row) begin
         filter_row_index <= filter_row_last ? 3'd0 : filter_row_index + 3'd1;
@@ -728,12 +729,12 @@ module kvp_get_fanout #(
   end
 
   // item pipeline: one stage while the key store reads
-  logic       p1_valid;
-  logic       p1_end;
+  logic             p1_valid;
+  logic             p1_end;
   logic [KEY_W-1:0] p1_key_slot;
   logic [END_W-1:0] p1_end_slot;
-  logic       p1_first;
-  logic       p1_last;
+  logic             p1_first;
+  logic             p1_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
