@@ -348,8 +348,12 @@ module kvp_get_fanout #(
     end
   end
 
-  // Table read, then three binary digits per stage, most significant first.
-  // The length starts 12 bits later so that both end in the last stage.
+  // Table read, then three flags bits and two length bits per stage, most
+  // significant first. The length starts one stage later, so that both end
+  // in the last stage.
+  localparam int LENGTH_BITS  = 2;
+  localparam int LENGTH_START = STAGES - 20 / LENGTH_BITS + 1;
+
   always_ff @(posedge clk) begin
     logic [39:0] fbcd;
     logic [39:0] lbcd;
@@ -363,14 +367,16 @@ module kvp_get_fanout #(
       for (int b = 0; b < STAGE_BITS; b++) begin
         if (STAGE_BITS * (s - 1) + b < 32) begin
           fbcd = dabble(fbcd, convert_flags[s-1][31-b]);
-          if (STAGE_BITS * (s - 1) + b >= 12) begin
-            lbcd = dabble(lbcd, convert_length[s-1][19-b]);
-          end
+        end
+      end
+      if (s >= LENGTH_START) begin
+        for (int b = 0; b < LENGTH_BITS; b++) begin
+          lbcd = dabble(lbcd, convert_length[s-1][19-b]);
         end
       end
       convert_flags[s]  <= convert_flags[s-1] << STAGE_BITS;
       convert_fbcd[s]   <= fbcd;
-      convert_length[s] <= (STAGE_BITS * s > 12) ? convert_length[s-1] << STAGE_BITS : convert_length[s-1];
+      convert_length[s] <= (s >= LENGTH_START) ? convert_length[s-1] << LENGTH_BITS : convert_length[s-1];
       convert_lbcd[s]   <= lbcd;
     end
   end
