@@ -41,6 +41,7 @@ module kvp_line_carry (
   output logic [2:0]   w0_mode,
   output logic [24:0]  w0_payload,
   output logic [15:0]  w0_seq,
+  output logic [3:0]   w0_offset,
   output logic         w1_valid,
   output logic [127:0] w1_data,
   output logic [15:0]  w1_sep,
@@ -91,6 +92,7 @@ module kvp_line_carry (
     logic [2:0]   mode;
     logic [24:0]  payload;
     logic [15:0]  seq;
+    logic [3:0]   offset;
   } entry_t;
 
   // ---------------------------------------------------------------------------
@@ -98,7 +100,8 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // The scanner register never stalls, so word_ready is given only while the
   // queue can take both the word in the scanner and one more. The third entry
-  // keeps a single-cycle stall from costing an input bubble.
+  // keeps a single-cycle stall from costing an input bubble, and two words
+  // can leave at once, so that the queue drains after a stall.
   word_t      scanned;
   word_t      queue [3];
   logic [1:0] queue_count;
@@ -108,15 +111,24 @@ module kvp_line_carry (
   word_t      head;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       head_pop;
+  logic       pair_take;
+  logic       second_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t      second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] taken;
+  logic [1:0] queue_pop;
   logic       queue_push;
-  logic       queue_pop;
 
-  assign scanned    = '{in_data, in_sep, in_lf, in_bytes, in_first, in_last, in_conn};
-  assign head_valid = queue_count != 2'd0 || in_valid;
-  assign head       = queue_count != 2'd0 ? queue[0] : scanned;
-  assign queue_pop  = head_pop && queue_count != 2'd0;
-  assign queue_push = in_valid && !(queue_count == 2'd0 && head_pop);
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+  assign scanned      = '{in_data, in_sep, in_lf, in_bytes, in_first, in_last, in_conn};
+  assign head_valid   = queue_count != 2'd0 || in_valid;
+  assign head         = queue_count != 2'd0 ? queue[0] : scanned;
+  assign second_valid = queue_count[1] || (queue_count == 2'd1 && in_valid);
+  assign second       = queue_count[1] ? queue[1] : scanned;
+  assign taken        = pair_take ? 2'd2 : 2'(head_pop);
+  assign queue_pop    = taken > queue_count ? queue_count : taken;
+  assign queue_push   = in_valid && taken <= queue_count;
+  assign queue_count_next = queue_count + 2'(queue_push) - queue_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,12 +141,14 @@ module kvp_line_carry (
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (queue_pop == 2'd1) begin
       queue[0] <= queue[1];
       queue[1] <= queue[2];
+    end else if (queue_pop == 2'd2) begin
+      queue[0] <= queue[2];
     end
     if (queue_push) begin
-      queue[queue_count - 2'(queue_pop)] <= scanned;
+      queue[queue_count - queue_pop] <= scanned;
     end
   end
 
@@ -242,6 +256,7 @@ module kvp_line_carry (
   logic         next_valid;
   logic [3:0]   rows_total;
   logic [4:0]   last_row_bytes;
+  logic [3:0]   row_offset;
   logic [3:0]   present_index;
   logic [2:0]   feed_mode;
   logic [24:0]  feed_payload;
@@ -270,6 +285,15 @@ module kvp_line_carry (
   assign merge      = feed_state == FEED_PASS && !next_valid && merge_valid && merge_conn == head.conn;
   assign merge_take = merge && head_valid && head.last && packer_take;
 
+  // Two full words of a packet pass at once while the window has room for
+  // both and the packer holds nothing.
+  logic pair;
+
+  assign pair = feed_state == FEED_PASS && fill == 4'd0 && !window_count[1] && second_valid
+             && head.bytes == 5'd16 && !head.last && (second.bytes == 5'd16 || second.last)
+             && !(second.last && merge_valid);
+  assign pair_take = pair && packer_take;
+
   // carried separators need their classes again
   logic [15:0] row_sep;
   logic [15:0] row_lf;
@@ -286,7 +310,7 @@ module kvp_line_carry (
   always_comb begin
     feed_valid = 1'b0;
     feed_entry = '{head.data, head.sep, head.lf, head.bytes, 1'b0, head.last, head.conn,
-                   feed_mode, feed_payload, feed_seq};
+                   feed_mode, feed_payload, feed_seq, 4'd0};
     ctx_ready  = latch;
     head_pop   = 1'b0;
     case (feed_state)
@@ -310,7 +334,7 @@ module kvp_line_carry (
         feed_entry = '{feed_row_data[present_macro], row_sep, row_lf,
                        last_row ? last_row_bytes : 5'd16,
                        present_index == 4'd0, 1'b0, feed_conn,
-                       feed_mode, feed_payload, feed_seq};
+                       feed_mode, feed_payload, feed_seq, row_offset};
       end
       default: begin
         feed_valid = head_valid;
@@ -371,7 +395,7 @@ module kvp_line_carry (
           end
         end
         default: begin
-          if (packer_take && head.last && !merge) begin
+          if ((packer_take && head.last && !merge) || (pair_take && second.last)) begin
             feed_state <= next_valid && rows_total != 4'd0 ? FEED_ROWS : FEED_IDLE;
           end
         end
@@ -386,7 +410,9 @@ module kvp_line_carry (
       feed_payload   <= ctx_payload;
       feed_seq       <= ctx_seq;
       rows_total     <= 4'((9'(carry_length) + 9'd15) >> 4);
-      last_row_bytes <= 5'(4'(carry_length - 8'd1)) + 5'd1;
+      // One carried row ends in lane 15, longer carries start in lane 0.
+      last_row_bytes <= carry_length <= 8'd16 ? 5'd16 : 5'(4'(carry_length - 8'd1)) + 5'd1;
+      row_offset     <= carry_length <= 8'd16 ? 4'(8'd16 - carry_length) : 4'd0;
     end
   end
 
@@ -433,7 +459,7 @@ module kvp_line_carry (
   always_comb begin
     push_valid = 1'b0;
     push_entry = '{hold_data, hold_sep, hold_lf, 5'(fill), 1'b0, 1'b1, hold_conn,
-                   pending_mode, pending_payload, pending_seq};
+                   pending_mode, pending_payload, pending_seq, 4'd0};
     if (flush_pending) begin
       push_valid = window_space;
     end else if (packer_take && emit) begin
@@ -448,6 +474,7 @@ module kvp_line_carry (
       push_entry.mode    = feed_entry.first ? feed_entry.mode : pending_mode;
       push_entry.payload = feed_entry.first ? feed_entry.payload : pending_payload;
       push_entry.seq     = feed_entry.first ? feed_entry.seq : pending_seq;
+      push_entry.offset  = feed_entry.first ? feed_entry.offset : 4'd0;
     end
   end
 
@@ -497,20 +524,23 @@ module kvp_line_carry (
   // Window queue
   // ---------------------------------------------------------------------------
   // Entries stay in place and a read pointer moves, so the late pop of the
-  // token walk loads two pointer bits instead of every entry. The class
-  // masks are cut to the valid lanes before they are stored.
+  // token walk loads two pointer bits instead of every entry.
   entry_t      window [3];
-  logic [15:0] window_text [3];
   logic [1:0]  read_pointer;
   logic [1:0]  second_pointer;
   logic [2:0]  write_sum;
   logic [1:0]  write_slot;
   logic [15:0] push_lanes;
+  logic [15:0] pair_lanes;
+  entry_t      pair_entry;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       push_lanes[lane] = 5'(lane) < push_entry.bytes;
+      pair_lanes[lane] = 5'(lane) < second.bytes;
     end
+    pair_entry = '{second.data, second.sep, second.lf, second.bytes, 1'b0, second.last, second.conn,
+                   feed_mode, feed_payload, feed_seq, 4'd0};
     write_sum  = 3'(read_pointer) + 3'(window_count);
     write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
     second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
@@ -521,7 +551,7 @@ module kvp_line_carry (
       window_count <= 2'd0;
       read_pointer <= 2'd0;
     end else begin
-      window_count <= window_count - window_pop + 2'(push_valid);
+      window_count <= window_count - window_pop + 2'(push_valid) + 2'(pair_take);
       if (window_pop == 2'd1) begin
         read_pointer <= second_pointer;
       end else if (window_pop == 2'd2) begin
@@ -532,31 +562,74 @@ module kvp_line_carry (
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      window[write_slot]      <= push_entry;
-      window[write_slot].sep  <= push_entry.sep & push_lanes;
-      window[write_slot].lf   <= push_entry.lf & push_lanes;
-      window_text[write_slot] <= ~push_entry.sep & push_lanes;
+      window[write_slot] <= push_entry;
     end
+    if (pair_take) begin
+      window[write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1] <= pair_entry;
+    end
+  end
+
+  // The class masks, lengths and ends that start the token walk also sit in
+  // a shifting copy, which the walk reads without the pointer multiplexer.
+  typedef struct packed {
+    logic [15:0] sep;
+    logic [15:0] lf;
+    logic [15:0] text;
+    logic [4:0]  bytes;
+    logic        last;
+    logic [3:0]  offset;
+  } shape_t;
+
+  shape_t     shape [3];
+  shape_t     shape_next [3];
+  shape_t     push_shape;
+  logic [1:0] push_slot;
+
+  always_comb begin
+    push_shape = '{push_entry.sep & push_lanes, push_entry.lf & push_lanes, ~push_entry.sep & push_lanes,
+                   push_entry.bytes, push_entry.last, push_entry.offset};
+    push_slot  = window_count - window_pop;
+    for (int i = 0; i < 3; i++) begin
+      shape_next[i] = shape[i];
+      if (window_pop == 2'd1 && i < 2) begin
+        shape_next[i] = shape[i + 1];
+      end
+      if (window_pop == 2'd2 && i < 1) begin
+        shape_next[i] = shape[i + 2];
+      end
+      if (push_valid && push_slot == 2'(i)) begin
+        shape_next[i] = push_shape;
+      end
+      if (pair_take && push_slot + 2'd1 == 2'(i)) begin
+        shape_next[i] = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
+                          second.bytes, second.last, 4'd0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shape <= shape_next;
   end
 
   assign w0_valid   = window_count != 2'd0;
   assign w0_data    = window[read_pointer].data;
-  assign w0_sep     = window[read_pointer].sep;
-  assign w0_lf      = window[read_pointer].lf;
-  assign w0_text    = window_text[read_pointer];
-  assign w0_bytes   = window[read_pointer].bytes;
+  assign w0_sep     = shape[0].sep;
+  assign w0_lf      = shape[0].lf;
+  assign w0_text    = shape[0].text;
+  assign w0_bytes   = shape[0].bytes;
   assign w0_first   = window[read_pointer].first;
-  assign w0_last    = window[read_pointer].last;
+  assign w0_last    = shape[0].last;
   assign w0_conn    = window[read_pointer].conn;
   assign w0_mode    = window[read_pointer].mode;
   assign w0_payload = window[read_pointer].payload;
   assign w0_seq     = window[read_pointer].seq;
+  assign w0_offset  = shape[0].offset;
   assign w1_valid   = window_count[1];
   assign w1_data    = window[second_pointer].data;
-  assign w1_sep     = window[second_pointer].sep;
-  assign w1_lf      = window[second_pointer].lf;
-  assign w1_text    = window_text[second_pointer];
-  assign w1_bytes   = window[second_pointer].bytes;
-  assign w1_last    = window[second_pointer].last;
+  assign w1_sep     = shape[1].sep;
+  assign w1_lf      = shape[1].lf;
+  assign w1_text    = shape[1].text;
+  assign w1_bytes   = shape[1].bytes;
+  assign w1_last    = shape[1].last;
 
 endmodule
