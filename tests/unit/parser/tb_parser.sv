@@ -240,6 +240,16 @@ module tb_parser;
     punt_ready <= rst_n && ($urandom_range(99) < punt_ready_percent);
   end
 
+  // Outputs stay idle from the third cycle of a reset, as the parser copies
+  // its reset once for fan-out.
+  logic [1:0] reset_seen;
+
+  always @(posedge clk) begin
+    reset_seen <= {reset_seen[0], !rst_n};
+    if (!rst_n && reset_seen == 2'b11 && (get_valid || punt_valid || fence_set || word_ready || pkt_ready))
+      fail("output active during reset");
+  end
+
   always @(posedge clk) begin
     if (rst_n && get_valid && get_ready) begin
       last_output_cycle = cycle;
@@ -643,10 +653,11 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
-  localparam int PHASES = 18;
+  localparam int PHASES = 19;
   localparam int PHASE_LATENCY = 15;
   localparam int PHASE_LATENCY_LOADED = 16;
   localparam int PHASE_WORKLOAD = 17;
+  localparam int PHASE_PUNT_RATE = 18;
 
   int    conns[$];
   int    max_packet;
@@ -702,6 +713,19 @@ module tb_parser;
               text = {text, " ", key, spaces(31 - key.len())};
             end
             put_text(c, {text, "\r\n"});
+          end
+        end
+        max_packet = 1536;
+      end
+      PHASE_PUNT_RATE: begin
+        phase_name = "punt rate";
+        for (int c = 30; c < 38; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 8; n++) begin
+            string data;
+            data = random_word(200);
+            put_text(c, {"set ", random_word(10), " 0 0 200\r\n", data, "\r\n"});
+            put_text(c, {"delete ", random_word(40), "\r\n"});
           end
         end
         max_packet = 1536;
@@ -781,13 +805,41 @@ module tb_parser;
         $display("FIGURE %0s %0d", phase == PHASE_LATENCY ? "key_latency_cycles" : "key_latency_cycles_line_rate", worst);
         if (worst > 5) fail($sformatf("key latency %0d cycles over 5", worst));
       end
+      if (phase == PHASE_PUNT_RATE) begin
+        $display("FIGURE punt_words_per_cycle %0.3f", rate);
+        if (rate < 0.99) fail($sformatf("punted traffic at %0.3f words per cycle, under one", rate));
+      end
       if (phase == PHASE_WORKLOAD) begin
         $display("FIGURE words_per_cycle %0.3f", rate);
         $display("FIGURE keys_per_cycle %0.3f", real'(keys_seen) / real'(figure_words) * rate);
-        if (rate < 0.9) fail("workload below 0.9 words per cycle");
+        if (rate < 0.99) fail($sformatf("workload at %0.3f words per cycle, under one", rate));
       end
       clear_all();
     end
+
+    // core reset in mid-traffic, then traffic from the first cycle after it
+    build_phase(4);
+    send_phase(conns, max_packet, allow_open);
+    repeat (150) @(posedge clk);
+    if (words.size() == 0) fail("reset test: traffic ended before the reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    words.delete();
+    headers.delete();
+    for (int conn = 0; conn < 64; conn++) begin
+      parsed_to[conn] = stream[conn].size();
+      model_seq[conn] = 0;
+      key_open[conn] = 1'b0;
+      punt_open[conn] = 1'b0;
+    end
+    clear_all();
+    build_phase(5);
+    send_phase(conns, max_packet, allow_open);
+    @(negedge clk);
+    rst_n = 1'b1;
+    drain(40000);
+    check_phase("after reset");
 
     $display("tb_parser: %0d errors", errors);
     if (errors == 0) $display("PASS tb_parser");
