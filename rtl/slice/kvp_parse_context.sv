@@ -26,6 +26,11 @@ module kvp_parse_context (
   input  logic [24:0] wb_payload,
   input  logic [15:0] wb_seq,
 
+  // joining a packet to the previous one of its connection
+  output logic        merge_valid,
+  output logic [5:0]  merge_conn,
+  input  logic        merge_take,
+
   output logic        conn_open,
   output logic [5:0]  conn_open_conn
 );
@@ -38,15 +43,25 @@ module kvp_parse_context (
   logic       header_open;
   logic       issue;
 
-  assign pkt_ready = !header_valid;
+  // pkt_ready is a register of its own, low in reset
+  logic header_valid_next;
+
+  always_comb begin
+    header_valid_next = header_valid;
+    if (pkt_valid && pkt_ready) begin
+      header_valid_next = 1'b1;
+    end else if (issue || merge_take) begin
+      header_valid_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
-    end else if (pkt_valid && pkt_ready) begin
-      header_valid <= 1'b1;
-    end else if (issue) begin
-      header_valid <= 1'b0;
+      pkt_ready    <= 1'b0;
+    end else begin
+      header_valid <= header_valid_next;
+      pkt_ready    <= !header_valid_next;
     end
   end
 
@@ -56,6 +71,10 @@ module kvp_parse_context (
       header_open <= pkt_open;
     end
   end
+
+  // The busy flag of the waiting header is kept in its own register, so the
+  // issue does not wait on a 64-way lookup.
+  logic header_blocked;
 
   // ---------------------------------------------------------------------------
   // Connection flags
@@ -71,8 +90,7 @@ module kvp_parse_context (
   // ---------------------------------------------------------------------------
   logic        stage1_valid;
   logic [5:0]  stage1_conn;
-  logic        stage1_use_sram;
-  logic [15:0] stage1_seq;
+  logic        stage1_open;
   logic        stage2_valid;
   logic [5:0]  stage2_conn;
   logic        stage2_use_sram;
@@ -85,7 +103,20 @@ module kvp_parse_context (
   logic [2:0]  queued_or_pending;
 
   assign queued_or_pending = 3'(queue_count) + 3'(stage1_valid) + 3'(stage2_valid);
-  assign issue = header_valid && !busy[header_conn] && !wb_valid && queued_or_pending < 3'd2;
+
+  // A header of a connection that is still being parsed, with no other
+  // packet before it, may continue that packet without a context read.
+  assign merge_valid = header_valid && !header_open && header_blocked && queued_or_pending == 3'd0;
+  assign merge_conn  = header_conn;
+  assign issue = header_valid && !header_blocked && !wb_valid && queued_or_pending < 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (pkt_valid && pkt_ready) begin
+      header_blocked <= busy[pkt_conn] && !(wb_valid && wb_conn == pkt_conn);
+    end else if (wb_valid && wb_conn == header_conn) begin
+      header_blocked <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,16 +128,17 @@ module kvp_parse_context (
     end
   end
 
+  // The flags and the sequence number are read one cycle after the issue,
+  // which is safe because the connection stays busy until its write-back.
   always_ff @(posedge clk) begin
     if (issue) begin
-      stage1_conn     <= header_conn;
-      stage1_use_sram <= !header_open && state_valid[header_conn];
-      stage1_seq      <= (header_open || !state_valid[header_conn]) ? 16'd0 : sequence_number[header_conn];
+      stage1_conn <= header_conn;
+      stage1_open <= header_open;
     end
     if (stage1_valid) begin
       stage2_conn     <= stage1_conn;
-      stage2_use_sram <= stage1_use_sram;
-      stage2_seq      <= stage1_seq;
+      stage2_use_sram <= !stage1_open && state_valid[stage1_conn];
+      stage2_seq      <= (stage1_open || !state_valid[stage1_conn]) ? 16'd0 : sequence_number[stage1_conn];
       stage2_state    <= sram_rdata;
     end
   end
