@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# slice.mk  Stages of the slice, from synthesis to detailed placement
+# ----------------------------------------------------------------------------
+
+SLICE_BUILD  := build/kvp_slice
+SLICE_DESIGN := designs/kvp_slice.json
+SLICE_SDC    := constraints/kvp_slice.sdc
+SLICE_FILES  ?= $(call design_files,$(SLICE_DESIGN))
+
+# Settings for every layout stage of the slice
+slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
+            FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS)" FLOW_MACRO_LEFS="$(SRAM_LEFS)" \
+            FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=8 FLOW_CHAIN_LENGTH=1200
+
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-early slice-equivalence
+
+$(SLICE_BUILD):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# 1 Synthesis
+# ----------------------------------------------------------------------------
+$(SLICE_BUILD)/1_synth.v: $(SLICE_FILES) $(SLICE_SDC) tools/synth.tcl | $(SLICE_BUILD)
+	SYNTH_TOP=kvp_slice SYNTH_OUT=$(SLICE_BUILD)/1_synth SYNTH_SDC=$(SLICE_SDC) \
+	SYNTH_FILES="$(SLICE_FILES)" SYNTH_BLACKBOXES="" SYNTH_LIBS="$(SRAM_LIBS)" \
+	  $(RUN_SYNTHESIS) > $(SLICE_BUILD)/1_synth.log 2>&1 || (tail -30 $(SLICE_BUILD)/1_synth.log; false)
+	cp $(SLICE_BUILD)/1_synth/synth.v $@
+	grep -E "^(cells|registers|area|worst slack) " $(SLICE_BUILD)/1_synth.log
+slice-synth: $(SLICE_BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# 2 Floorplan
+# ----------------------------------------------------------------------------
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.v flow/scripts/outline.py flow/scripts/slice_pins.py \
+                                flow/scripts/floorplan.tcl flow/scripts/slice_macros.tcl
+	python3 flow/scripts/outline.py --netlist $< --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  --utilization 0.54 --aspect 2 --tcl $(SLICE_BUILD)/2_outline.tcl --json $(SLICE_BUILD)/2_outline.json
+	python3 flow/scripts/slice_pins.py --netlist $< --top kvp_slice --outline $(SLICE_BUILD)/2_outline.json \
+	  --tcl $(SLICE_BUILD)/2_pins.tcl --json $(SLICE_BUILD)/2_pins.json
+	$(slice_env) $(RUN_LAYOUT) flow/scripts/floorplan.tcl > $(SLICE_BUILD)/2_floorplan.log 2>&1 \
+	  || (tail -30 $(SLICE_BUILD)/2_floorplan.log; false)
+slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# 3 Power grid, 4 scan swap, 5 global placement, 6 scan stitch, 7 detailed placement
+# ----------------------------------------------------------------------------
+define slice_layout
+	$(slice_env) FLOW_IN=$(word 1,$^) FLOW_STAGE=$(basename $(notdir $@)) $(RUN_LAYOUT) $(word 2,$^) \
+	  > $(@:.odb=.log) 2>&1 || (tail -30 $(@:.odb=.log); false)
+endef
+
+$(SLICE_BUILD)/3_grid.odb: $(SLICE_BUILD)/2_floorplan.odb flow/scripts/grid.tcl
+	$(slice_layout)
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_grid.odb flow/scripts/scan_swap.tcl
+	$(slice_layout)
+$(SLICE_BUILD)/5_global.odb: $(SLICE_BUILD)/4_scan.odb flow/scripts/global_place.tcl
+	$(slice_layout)
+$(SLICE_BUILD)/6_stitch.odb: $(SLICE_BUILD)/5_global.odb flow/scripts/scan_stitch.tcl
+	$(slice_layout)
+$(SLICE_BUILD)/7_place.odb: $(SLICE_BUILD)/6_stitch.odb flow/scripts/detail_place.tcl
+	$(slice_layout)
+
+slice-place: $(SLICE_BUILD)/7_place.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+$(SLICE_BUILD)/7_place.timing.rpt: $(SLICE_BUILD)/7_place.odb flow/scripts/report.tcl
+	$(slice_env) FLOW_IN=$< FLOW_REPORT=$@ $(RUN_LAYOUT) flow/scripts/report.tcl > $(SLICE_BUILD)/7_report.log 2>&1 \
+	  || (tail -30 $(SLICE_BUILD)/7_report.log; false)
+$(SLICE_BUILD)/7_place.png: $(SLICE_BUILD)/7_place.odb flow/scripts/picture.tcl
+	FLOW_DEF=$(SLICE_BUILD)/7_place.def FLOW_IMAGE=$@ FLOW_LEFS="$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)" \
+	  $(RUN_PICTURE) flow/scripts/picture.tcl > $(SLICE_BUILD)/7_picture.log 2>&1 \
+	  || (tail -30 $(SLICE_BUILD)/7_picture.log; false)
+slice-report: $(SLICE_BUILD)/7_place.timing.rpt $(SLICE_BUILD)/7_place.png
+
+slice-check: $(SLICE_BUILD)/7_place.odb
+	python3 scripts/check_targets.py --level slice --build $(SLICE_BUILD) --settings flow/slice.mk
+
+slice-early: $(SLICE_BUILD)/7_place.odb
+	signoff run signoff/kvp_slice.toml --early $(SLICE_BUILD)/7_place.def --out $(SLICE_BUILD)/early -j $(FLOW_THREADS)
+
+slice-equivalence: $(SLICE_BUILD)/7_place.odb
+	$(RUN_EQUIVALENCE) kvp_slice $(SLICE_BUILD) "$(SLICE_FILES)"
