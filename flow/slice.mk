@@ -7,12 +7,23 @@ SLICE_DESIGN := designs/kvp_slice.json
 SLICE_SDC    := constraints/kvp_slice.sdc
 SLICE_FILES  ?= $(call design_files,$(SLICE_DESIGN))
 
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+SLICE_UTILIZATION   := 0.54
+SLICE_ASPECT        := 2
+SLICE_LAYERS        := M1-M6
+SLICE_CHAINS        := 8
+SLICE_CHAIN_LENGTH  := 1200
+SLICE_SYNCHRONIZERS :=
+
 # Settings for every layout stage of the slice
 slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
             FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS)" FLOW_MACRO_LEFS="$(SRAM_LEFS)" \
-            FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=8 FLOW_CHAIN_LENGTH=1200
+            FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=$(SLICE_CHAINS) FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) \
+            FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-early slice-equivalence
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-check-cases slice-early slice-equivalence
 
 $(SLICE_BUILD):
 	mkdir -p $@
@@ -34,7 +45,7 @@ slice-synth: $(SLICE_BUILD)/1_synth.v
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.v flow/scripts/outline.py flow/scripts/slice_pins.py \
                                 flow/scripts/floorplan.tcl flow/scripts/slice_macros.tcl
 	python3 flow/scripts/outline.py --netlist $< --lef $(CELL_LEFS) $(SRAM_LEFS) \
-	  --utilization 0.54 --aspect 2 --tcl $(SLICE_BUILD)/2_outline.tcl --json $(SLICE_BUILD)/2_outline.json
+	  --utilization $(SLICE_UTILIZATION) --aspect $(SLICE_ASPECT) --tcl $(SLICE_BUILD)/2_outline.tcl --json $(SLICE_BUILD)/2_outline.json
 	python3 flow/scripts/slice_pins.py --netlist $< --top kvp_slice --outline $(SLICE_BUILD)/2_outline.json \
 	  --tcl $(SLICE_BUILD)/2_pins.tcl --json $(SLICE_BUILD)/2_pins.json
 	$(slice_env) $(RUN_LAYOUT) flow/scripts/floorplan.tcl > $(SLICE_BUILD)/2_floorplan.log 2>&1 \
@@ -75,10 +86,17 @@ $(SLICE_BUILD)/7_place.png: $(SLICE_BUILD)/7_place.odb flow/scripts/picture.tcl
 slice-report: $(SLICE_BUILD)/7_place.timing.rpt $(SLICE_BUILD)/7_place.png
 
 slice-check: $(SLICE_BUILD)/7_place.odb
-	python3 scripts/check_targets.py --level slice --build $(SLICE_BUILD) --settings flow/slice.mk
+	python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings flow/slice.mk \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS)
+
+# The check must fail on settings that route above M6
+slice-check-cases: $(SLICE_BUILD)/7_place.odb
+	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings tests/cases/check_targets/layers_m7.mk \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases.log
+	grep -q "MISS routing layers M1-M7" $(SLICE_BUILD)/check_cases.log
 
 slice-early: $(SLICE_BUILD)/7_place.odb
 	signoff run signoff/kvp_slice.toml --early $(SLICE_BUILD)/7_place.def --out $(SLICE_BUILD)/early -j $(FLOW_THREADS)
 
 slice-equivalence: $(SLICE_BUILD)/7_place.odb
-	$(RUN_EQUIVALENCE) kvp_slice $(SLICE_BUILD) "$(SLICE_FILES)"
+	$(slice_env) $(RUN_EQUIVALENCE) kvp_slice $(SLICE_BUILD) "$(SLICE_FILES)" "$(SS_LIBS) $(SRAM_LIBS)"

@@ -5,7 +5,9 @@ source [file dirname [info script]]/load.tcl
 read_db $::env(FLOW_IN)
 read_constraints
 set_layout_dont_use
-set_routing_layers -signal M2-M6 -clock M2-M6
+# M1 holds the cells' own pins only, so signals route from M2 up
+regexp {^M(\d+)-M(\d+)$} $::env(FLOW_LAYERS) -> lowest highest
+set_routing_layers -signal M[expr {max(2, $lowest)}]-M$highest -clock M[expr {max(2, $lowest)}]-M$highest
 
 # ----------------------------------------------------------------------------
 # Placement

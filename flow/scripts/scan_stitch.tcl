@@ -36,8 +36,10 @@ foreach inst [$block getInsts] {
 }
 set count [llength $flops]
 set length [expr {($count + $chains - 1) / $chains}]
+# The chain count is fixed by the scan ports, so chains over the limit are
+# still stitched; the floorplan check fails them
 if {$length > $limit} {
-  error "scan_stitch: $count flops need chains of $length, over the limit of $limit"
+  puts "scan_stitch: $count flops need chains of $length, over the limit of $limit"
 }
 set flops [lsort -integer -index 1 $flops]
 
