@@ -23,7 +23,8 @@ slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
             FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=$(SLICE_CHAINS) FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) \
             FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-check-cases slice-early slice-equivalence
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-check-cases slice-early slice-equivalence \
+        slice-views
 
 $(SLICE_BUILD):
 	mkdir -p $@
@@ -100,3 +101,15 @@ slice-early: $(SLICE_BUILD)/7_place.odb
 
 slice-equivalence: $(SLICE_BUILD)/7_place.odb
 	$(slice_env) $(RUN_EQUIVALENCE) kvp_slice $(SLICE_BUILD) "$(SLICE_FILES)" "$(SS_LIBS) $(SRAM_LIBS)"
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# The placed slice gives the first abstract and SS timing view, with ideal
+# clocks; the routed slice replaces them.
+SLICE_VIEWS := $(SLICE_BUILD)/views
+
+$(SLICE_VIEWS)/kvp_slice.lef: $(SLICE_BUILD)/7_place.odb flow/scripts/abstract.tcl
+	$(slice_env) FLOW_IN=$< FLOW_VIEWS=$(SLICE_VIEWS) $(RUN_LAYOUT) flow/scripts/abstract.tcl \
+	  > $(SLICE_BUILD)/views.log 2>&1 || (tail -30 $(SLICE_BUILD)/views.log; false)
+slice-views: $(SLICE_VIEWS)/kvp_slice.lef

@@ -6,6 +6,6 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(FLOW_DEF)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(FLOW_IMAGE)
+# Cells and macros only: the grid's straps would hide the placement
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(FLOW_IMAGE)
