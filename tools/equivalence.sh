@@ -21,8 +21,6 @@ mkdir -p "$work/in"
 # ----------------------------------------------------------------------------
 FLOW_IN=$build/7_place.odb FLOW_NETLIST=$work/in/net.v \
   laypnr -threads "$FLOW_THREADS" -no_splash -exit flow/scripts/write_netlist.tcl > "$work/netlist.log" 2>&1
-gatesyn ref --top "$top" --remove-port scan_out --findings "$work/in/findings.txt" \
-  -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1
 cp -r "$(realpath "$build/1_synth/hints")" "$work/in/hints"
 for library in $libraries; do
   case $library in
@@ -30,6 +28,12 @@ for library in $libraries; do
     *)    cp "$library" "$work/in/" ;;
   esac
 done
+references=()
+for library in "$work"/in/*.lib; do
+  references+=(--lib "$library")
+done
+gatesyn ref --top "$top" "${references[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
+  -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1
 
 # x and undriven findings make an x of the reference a free choice
 golden_x=free
@@ -41,7 +45,9 @@ fi
 # Job
 # ----------------------------------------------------------------------------
 {
-  echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: '$top'"
   echo "verilog_design2_top: '$top'"
   echo -n "liberty_files: ["
@@ -60,6 +66,8 @@ fi
   echo "hints: ['in/hints']"
   echo "threads: $FLOW_THREADS"
   echo "budget_wall_s: 3600"
+  # keys that the synthesis hints ask for
+  sed -n 's/^# the job needs \([a-z_]*\): \(.*\)$/\1: \2/p' "$work/in/hints/hints.lec"
 } > "$work/job.yaml"
 
 cd "$work"
