@@ -8,3 +8,4 @@
 include tools/tools.mk
 include flow/common.mk
 include flow/slice.mk
+include flow/top.mk

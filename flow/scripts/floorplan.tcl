@@ -37,5 +37,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Pins
 # ----------------------------------------------------------------------------
 source $build/2_pins.tcl
+if {[info exists ::env(FLOW_REGION_SCRIPT)]} {
+  source $::env(FLOW_REGION_SCRIPT)
+}
 
 write_stage 2_floorplan
