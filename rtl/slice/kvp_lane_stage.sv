@@ -4,11 +4,11 @@
 module kvp_lane_stage #(
   parameter int WIDTH        = 512,
   parameter bit INJECT       = 1'b0,
-  parameter bit FLOW_CONTROL = 1'b1,
-  parameter int LOCAL_PERIOD = 4
+  parameter bit FLOW_CONTROL = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -29,8 +29,6 @@ module kvp_lane_stage #(
   input  logic [WIDTH-1:0] local_data
 );
 
-  localparam int WAIT_W = $clog2(LOCAL_PERIOD);
-
   // --------------------------------------------------------------------------
   // Take lane without flow control
   // --------------------------------------------------------------------------
@@ -50,12 +48,19 @@ module kvp_lane_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        beat_local <= (in_hops == 2'd0);
-        beat_hops  <= in_hops - 2'd1;
-        beat_data  <= in_data;
-      end
+    logic beat_clk;
+
+    kvp_clock_gate u_beat_gate (
+      .clk     (clk),
+      .enable  (in_valid),
+      .scan_en (scan_en),
+      .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_local <= (in_hops == 2'd0);
+      beat_hops  <= in_hops - 2'd1;
+      beat_data  <= in_data;
     end
 
     assign in_ready    = 1'b1;
@@ -105,23 +110,44 @@ module kvp_lane_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!main_valid || pop) begin
-        if (skid_valid) begin
-          main_local <= skid_local;
-          main_hops  <= skid_hops;
-          main_data  <= skid_data;
-        end else if (push) begin
-          main_local <= (in_hops == 2'd0);
-          main_hops  <= in_hops - 2'd1;
-          main_data  <= in_data;
-        end
+    logic main_load;
+    logic skid_load;
+    logic main_clk;
+    logic skid_clk;
+
+    assign main_load = (~main_valid | pop) & (skid_valid | push);
+    assign skid_load = push & main_valid & ~pop;
+
+    kvp_clock_gate u_main_gate (
+      .clk     (clk),
+      .enable  (main_load),
+      .scan_en (scan_en),
+      .gclk    (main_clk)
+    );
+
+    kvp_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (skid_load),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      if (skid_valid) begin
+        main_local <= skid_local;
+        main_hops  <= skid_hops;
+        main_data  <= skid_data;
+      end else begin
+        main_local <= (in_hops == 2'd0);
+        main_hops  <= in_hops - 2'd1;
+        main_data  <= in_data;
       end
-      if (push && main_valid && !pop) begin
-        skid_local <= (in_hops == 2'd0);
-        skid_hops  <= in_hops - 2'd1;
-        skid_data  <= in_data;
-      end
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_local <= (in_hops == 2'd0);
+      skid_hops  <= in_hops - 2'd1;
+      skid_data  <= in_data;
     end
 
     assign in_ready    = ~skid_valid;
@@ -132,6 +158,7 @@ module kvp_lane_stage #(
     assign out_hops    = main_hops;
     assign local_ready = 1'b0;
 
+    // a take lane has no local beats
     logic unused_take;
     assign unused_take = &{1'b0, local_valid, local_data};
 
@@ -152,7 +179,8 @@ module kvp_lane_stage #(
     logic              load;
     logic              grant_local;
     logic              grant_through;
-    logic [WAIT_W-1:0] local_waits;
+    logic [1:0]        local_waits;
+    logic [1:0]        upstream_hops;
 
     // A through beat goes to the output register directly, or waits in the
     // skid register while a local beat takes the slot. The output register
@@ -160,10 +188,12 @@ module kvp_lane_stage #(
     assign push          = in_valid & ~skid_valid;
     assign through_valid = skid_valid | push;
 
-    // Through beats go first, but once the local beat has lost
-    // LOCAL_PERIOD-1 slots in a row it takes the next one.
+    // Through beats go first, but the local beat takes the slot after it
+    // has lost one more slot in a row than the farthest hops seen so far.
+    // At column c that is 3-c slots, so each column keeps a quarter of a
+    // full lane and no column gets less than one slot in four.
     assign load          = ~beat_valid | out_ready;
-    assign grant_local   = load & local_valid & (~through_valid | (local_waits == WAIT_W'(LOCAL_PERIOD - 1)));
+    assign grant_local   = load & local_valid & (~through_valid | (local_waits > upstream_hops) | (&local_waits));
     assign grant_through = load & through_valid & ~grant_local;
 
     always_ff @(posedge clk) begin
@@ -176,11 +206,26 @@ module kvp_lane_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push && !grant_through) begin
-        skid_hops <= in_hops + 2'd1;
-        skid_data <= in_data;
-      end
+    logic skid_clk;
+    logic beat_clk;
+
+    kvp_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (push & ~grant_through),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    kvp_clock_gate u_beat_gate (
+      .clk     (clk),
+      .enable  (grant_local | grant_through),
+      .scan_en (scan_en),
+      .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_hops <= in_hops + 2'd1;
+      skid_data <= in_data;
     end
 
     always_ff @(posedge clk) begin
@@ -189,7 +234,15 @@ module kvp_lane_stage #(
       end else if (grant_local) begin
         local_waits <= '0;
       end else if (grant_through && local_valid) begin
-        local_waits <= local_waits + WAIT_W'(1);
+        local_waits <= local_waits + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upstream_hops <= '0;
+      end else if (push && in_hops > upstream_hops) begin
+        upstream_hops <= in_hops;
       end
     end
 
@@ -202,11 +255,11 @@ module kvp_lane_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge beat_clk) begin
       if (grant_local) begin
         beat_hops <= 2'd0;
         beat_data <= local_data;
-      end else if (grant_through) begin
+      end else begin
         beat_hops <= skid_valid ? skid_hops : in_hops + 2'd1;
         beat_data <= skid_valid ? skid_data : in_data;
       end
@@ -220,6 +273,7 @@ module kvp_lane_stage #(
     assign take_valid  = 1'b0;
     assign take_data   = '0;
 
+    // an inject lane takes nothing
     logic unused_inject;
     assign unused_inject = &{1'b0, take_ready};
 

@@ -4,6 +4,7 @@
 module kvp_punt_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         punt_valid,
   output logic         punt_ready,
@@ -50,54 +51,105 @@ module kvp_punt_path (
     logic [15:0]  wait_count;
   } chunk_t;
 
+  chunk_t incoming;
   chunk_t main_chunk;
+  chunk_t skid_chunk;
   logic   main_valid;
+  logic   skid_valid;
   logic   main_released;
+  logic   skid_released;
   logic   push;
   logic   pop;
+  logic   main_load;
+  logic   skid_load;
   logic   output_load;
 
   logic [15:0] incoming_lag;
   logic [15:0] main_lag;
+  logic [15:0] skid_lag;
   logic        incoming_released;
   logic        main_reached;
+  logic        skid_reached;
+
+  assign incoming.data       = punt_data;
+  assign incoming.bytes      = punt_bytes;
+  assign incoming.last       = punt_last;
+  assign incoming.conn       = punt_conn;
+  assign incoming.seq        = punt_seq;
+  assign incoming.wait_count = punt_wait;
 
   // Only a command's first chunk waits for earlier keys. The difference is
   // taken as signed 16 bits, so the counters may wrap.
   assign incoming_lag      = keys_done - punt_wait;
   assign main_lag          = keys_done - main_chunk.wait_count;
+  assign skid_lag          = keys_done - skid_chunk.wait_count;
   assign incoming_released = ~punt_first | ~incoming_lag[15];
   assign main_reached      = ~main_lag[15];
+  assign skid_reached      = ~skid_lag[15];
 
   // only the sign of each difference is used
   logic unused_lag;
-  assign unused_lag = &{1'b0, incoming_lag[14:0], main_lag[14:0]};
+  assign unused_lag = &{1'b0, incoming_lag[14:0], main_lag[14:0], skid_lag[14:0]};
 
+  // Two entries keep punt_ready registered, so the gearbox's ready does not
+  // reach the parser in the same cycle.
+  assign punt_ready  = ~skid_valid;
+  assign push        = punt_valid & ~skid_valid;
   assign output_load = ~pch_valid | pch_ready;
   assign pop         = main_valid & main_released & output_load;
-  assign punt_ready  = ~main_valid | pop;
-  assign push        = punt_valid & punt_ready;
+  assign main_load   = (~main_valid | pop) & (skid_valid | push);
+  assign skid_load   = push & main_valid & ~pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-    end else if (punt_ready) begin
-      main_valid <= punt_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!main_valid || pop) begin
+        main_valid <= skid_valid | push;
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
-  // release flag follows keys_done while the chunk waits
+  logic main_clk;
+  logic skid_clk;
+
+  kvp_clock_gate u_main_gate (
+    .clk     (clk),
+    .enable  (main_load),
+    .scan_en (scan_en),
+    .gclk    (main_clk)
+  );
+
+  kvp_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_chunk <= skid_valid ? skid_chunk : incoming;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_chunk <= incoming;
+  end
+
+  // release flags follow keys_done while a chunk waits
   always_ff @(posedge clk) begin
-    if (push) begin
-      main_chunk.data       <= punt_data;
-      main_chunk.bytes      <= punt_bytes;
-      main_chunk.last       <= punt_last;
-      main_chunk.conn       <= punt_conn;
-      main_chunk.seq        <= punt_seq;
-      main_chunk.wait_count <= punt_wait;
-      main_released         <= incoming_released;
+    if (main_load) begin
+      main_released <= skid_valid ? (skid_released | skid_reached) : incoming_released;
     end else begin
       main_released <= main_released | main_reached;
+    end
+    if (skid_load) begin
+      skid_released <= incoming_released;
+    end else begin
+      skid_released <= skid_released | skid_reached;
     end
   end
 
@@ -110,14 +162,21 @@ module kvp_punt_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      pch_data  <= main_chunk.data;
-      pch_bytes <= main_chunk.bytes;
-      pch_last  <= main_chunk.last;
-      pch_conn  <= main_chunk.conn;
-      pch_seq   <= main_chunk.seq;
-    end
+  logic pch_clk;
+
+  kvp_clock_gate u_pch_gate (
+    .clk     (clk),
+    .enable  (pop),
+    .scan_en (scan_en),
+    .gclk    (pch_clk)
+  );
+
+  always_ff @(posedge pch_clk) begin
+    pch_data  <= main_chunk.data;
+    pch_bytes <= main_chunk.bytes;
+    pch_last  <= main_chunk.last;
+    pch_conn  <= main_chunk.conn;
+    pch_seq   <= main_chunk.seq;
   end
 
   // ==========================================================================
@@ -145,11 +204,18 @@ module kvp_punt_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fence_clear_valid) begin
-      clear_conn <= fence_clear_conn;
-      clear_seq  <= fence_clear_seq;
-    end
+  logic clear_clk;
+
+  kvp_clock_gate u_clear_gate (
+    .clk     (clk),
+    .enable  (fence_clear_valid),
+    .scan_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    clear_conn <= fence_clear_conn;
+    clear_seq  <= fence_clear_seq;
   end
 
   // Read the table entry, and note a set for the same connection in this
@@ -162,14 +228,21 @@ module kvp_punt_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear_valid) begin
-      read_conn     <= clear_conn;
-      read_seq      <= clear_seq;
-      read_recorded <= recorded_seq[clear_conn];
-      read_fenced   <= fenced[clear_conn];
-      read_raced    <= fence_set && (fence_set_conn == clear_conn);
-    end
+  logic read_clk;
+
+  kvp_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (clear_valid),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_conn     <= clear_conn;
+    read_seq      <= clear_seq;
+    read_recorded <= recorded_seq[clear_conn];
+    read_fenced   <= fenced[clear_conn];
+    read_raced    <= fence_set && (fence_set_conn == clear_conn);
   end
 
   // compare and lift, a set in this cycle wins as well
@@ -190,12 +263,24 @@ module kvp_punt_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int conn = 0; conn < 64; conn++) begin
-      if (fence_set && fence_set_conn == 6'(conn)) begin
-        recorded_seq[conn] <= fence_set_seq;
-      end
+  // one clock gate per recorded sequence number
+  for (genvar conn = 0; conn < 64; conn++) begin : g_recorded
+    logic recorded_clk;
+
+    kvp_clock_gate u_recorded_gate (
+      .clk     (clk),
+      .enable  (fence_set && fence_set_conn == 6'(conn)),
+      .scan_en (scan_en),
+      .gclk    (recorded_clk)
+    );
+
+    logic [15:0] seq;
+
+    always_ff @(posedge recorded_clk) begin
+      seq <= fence_set_seq;
     end
+
+    assign recorded_seq[conn] = seq;
   end
 
   // answer

@@ -40,6 +40,9 @@ module tb_egress_gearbox;
   logic [5:0]   beat_conn;
   logic [15:0]  beat_seq;
 
+  logic scan_en;
+  assign scan_en = 1'b0;
+
   kvp_egress_gearbox u_dut (.*);
 
   // ==========================================================================
@@ -88,6 +91,11 @@ module tb_egress_gearbox;
     end
     if (last) model_emit(held.size(), 1'b1);
   endtask
+
+  // no control output is unknown once reset has been applied
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({rep_ready, beat_valid})) fail("gearbox control output unknown");
+  end
 
   // ==========================================================================
   // Monitor

@@ -38,6 +38,9 @@ module tb_punt_gearbox;
   logic [5:0]   beat_conn;
   logic [15:0]  beat_seq;
 
+  logic scan_en;
+  assign scan_en = 1'b0;
+
   kvp_punt_gearbox u_dut (.*);
 
   // ==========================================================================
@@ -76,6 +79,11 @@ module tb_punt_gearbox;
     if (held.size() > 32 || (held.size() == 32 && !last)) model_emit(32, 1'b0);
     if (last) model_emit(held.size(), 1'b1);
   endtask
+
+  // no control output is unknown once reset has been applied
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({pch_ready, beat_valid})) fail("gearbox control output unknown");
+  end
 
   // ==========================================================================
   // Monitor

@@ -50,7 +50,7 @@ run_mutant tag_reset kvp_apb_regs tb_fence_clear \
 run_mutant no_drain kvp_apb_regs tb_fence_clear \
   '/CLEAR_DRAIN: begin/,/end else begin/ s/if (request_sync) begin/if (1'"'"'b0) begin/' || status=1
 run_mutant no_drop_mark kvp_apb_regs tb_fence_clear \
-  's/if (request_sync \& request_drop) begin/if (1'"'"'b0) begin/' || status=1
+  's/if (clear_drop) begin/if (1'"'"'b0) begin/' || status=1
 run_mutant no_tag_check kvp_apb_regs tb_fence_clear \
   's/assign ack_match = request \& ack_sync \& (ack_tag_sync == request_tag);/assign ack_match = request \& ack_sync;/' || status=1
 run_mutant busy_ignored kvp_apb_regs tb_fence_clear \
@@ -60,7 +60,7 @@ run_mutant gated_setup kvp_apb_regs tb_fence_clear \
 
 # ports
 run_mutant keep_count kvp_ingress_port tb_ports \
-  's/keep_count\[j\] = keep_count\[j\] | pin_keep\[k \* (1 << j) - 1\];/keep_count[j] = keep_count[j];/' || status=1
+  's/keep_count\[j\] = keep_count\[j\] | tkeep\[k \* (1 << j) - 1\];/keep_count[j] = keep_count[j];/' || status=1
 run_mutant credit_in_reset kvp_ingress_port tb_ports \
   's/credit <= .0;/credit <= slice_credit;/' || status=1
 run_mutant egress_row kvp_egress_port tb_ports \
