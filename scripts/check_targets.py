@@ -207,33 +207,45 @@ def check_chains(design, settings, misses):
     limit = int(settings["SLICE_CHAIN_LENGTH"])
     synchronizers = settings.get("SLICE_SYNCHRONIZERS", "").split()
     masters = {unescape(name): master for name, (master, _) in design["components"].items()}
-    by_net = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            by_net.setdefault((unescape(inst), pin), net)
+    net_of = {}
     readers = {}
     for net, connections in design["nets"].items():
         readers[net] = [(unescape(inst), pin) for inst, pin in connections]
+        for inst, pin in readers[net]:
+            net_of[(inst, pin)] = net
+
+    # repair may put buffers or inverter pairs into the scan path
+    def reached(net):
+        found = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in readers.get(current, []):
+                if inst == "PIN" or pin == "SI":
+                    found.append((inst, pin))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                    stack.append(net_of.get((inst, "Y")))
+        return found
+
     for chain in range(chains):
-        net = by_net.get(("PIN", f"scan_in[{chain}]"))
+        targets = [item for item in reached(net_of.get(("PIN", f"scan_in[{chain}]"))) if item[1] == "SI"]
         length = 0
         last = None
         seen = set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            scan_pins = [(inst, pin) for inst, pin in readers[net] if pin == "SI"]
-            if len(scan_pins) != 1:
-                break
-            last = scan_pins[0][0]
+        while len(targets) == 1 and targets[0][0] not in seen:
+            last = targets[0][0]
+            seen.add(last)
             length += 1
-            net = by_net.get((last, "QN"))
-        out = by_net.get(("PIN", f"scan_out[{chain}]"))
-        ends = net is not None and any(inst == "PIN" and pin == f"scan_out[{chain}]"
-                                       for inst, pin in readers.get(net, []))
-        ends = ends or (out is not None and any(
-            by_net.get((inst, "A")) == net for inst, pin in readers.get(out, []) if inst != "PIN"))
+            targets = [item for item in reached(net_of.get((last, "QN"))) if item[1] == "SI"]
+        ends = last is not None and ("PIN", f"scan_out[{chain}]") in reached(net_of.get((last, "QN")))
         if length == 0:
             misses.append(f"chain {chain}: no scan flop behind scan_in[{chain}]")
+        elif len(targets) > 1:
+            misses.append(f"chain {chain}: {last} feeds {len(targets)} scan inputs")
         elif not ends:
             misses.append(f"chain {chain}: does not reach scan_out[{chain}]")
         if length > limit:

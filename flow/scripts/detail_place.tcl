@@ -11,6 +11,9 @@ set_layout_dont_use
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+
+# Setup only: hold waits for the clock tree
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
