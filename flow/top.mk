@@ -7,7 +7,8 @@
 TOP_BUILD    := build/ballast_kvp
 TOP_DESIGN   := designs/ballast_kvp.json
 TOP_SDC      := constraints/ballast_kvp.sdc
-TOP_FILES    ?= $(filter-out rtl/slice/% rtl/common/kvp_sram_%,$(call design_files,$(TOP_DESIGN)))
+TOP_FILES    ?= $(filter-out rtl/slice/% rtl/common/kvp_sram_%,$(call design_files,$(TOP_DESIGN))) \
+                rtl/slice/kvp_slice.sv
 
 # ----------------------------------------------------------------------------
 # Floorplan targets
@@ -19,6 +20,7 @@ TOP_LAYERS   := M1-M7
 
 SLICE_LEF    := $(SLICE_VIEWS)/kvp_slice.lef
 SLICE_LIB    := $(SLICE_VIEWS)/kvp_slice_SS.lib
+$(SLICE_LIB): $(SLICE_LEF)
 
 top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
           FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SRAM_LEFS) $(SLICE_LEF)" \
@@ -33,11 +35,13 @@ $(TOP_BUILD):
 # ----------------------------------------------------------------------------
 # 1 Synthesis
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/1_synth.v: $(TOP_FILES) $(TOP_SDC) $(SLICE_LIB) tools/synth.tcl | $(TOP_BUILD)
+# The slice is a black box of its own ports here, because the top sets its
+# parameter, which a Liberty cell cannot take; layout links it to the view.
+$(TOP_BUILD)/1_synth.v: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl | $(TOP_BUILD)
 	SYNTH_TOP=ballast_kvp SYNTH_OUT=$(TOP_BUILD)/1_synth SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_FILES="$(TOP_FILES)" SYNTH_BLACKBOXES="" SYNTH_LIBS="$(SRAM_LIBS) $(SLICE_LIB)" \
+	SYNTH_FILES="$(TOP_FILES)" SYNTH_BLACKBOXES="kvp_slice" SYNTH_LIBS="$(SRAM_LIBS)" \
 	  $(RUN_SYNTHESIS) > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -30 $(TOP_BUILD)/1_synth.log; false)
-	cp $(TOP_BUILD)/1_synth/synth.v $@
+	sed -E 's/kvp_slice #\(\.PENDING_ENTRIES\([^)]*\)\)/kvp_slice/' $(TOP_BUILD)/1_synth/synth.v > $@
 	grep -E "^(cells|registers|area|worst slack) " $(TOP_BUILD)/1_synth.log
 top-synth: $(TOP_BUILD)/1_synth.v
 

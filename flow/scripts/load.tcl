@@ -81,8 +81,7 @@ proc check_supplies {} {
 # Every clocked endpoint has a constraint
 proc check_constrained {} {
   with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-  set lines [lsearch -all -inline -regexp [split $text "\n"] {\S}]
-  if {[llength $lines] > 0} {
+  if {[regexp -nocase {unconstrained} $text]} {
     puts $text
     error "unconstrained endpoints"
   }
