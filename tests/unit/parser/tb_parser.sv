@@ -233,6 +233,12 @@ module tb_parser;
   int    punt_seq_open [64];
   bit    punt_open [64];
   int    keys_seen = 0;
+  int    key_total = 0;
+  int    key_ordinal [64][$];
+  int    key_line [64][$];
+  int    punt_line [64][$];
+  int    punt_waits [64][$];
+  int    fence_seqs [64][$];
   int    last_output_cycle = 0;
 
   always @(posedge clk) begin
@@ -262,6 +268,9 @@ module tb_parser;
         key_open[get_conn] = !get_last;
         key_seq[get_conn] = get_seq;
         if (get_last) begin
+          key_total++;
+          key_ordinal[get_conn].push_back(key_total);
+          key_line[get_conn].push_back(get_seq);
           received[get_conn].push_back($sformatf("G%0d:K:%s", get_seq, key_text[get_conn]));
           received_cycle[get_conn].push_back(cycle);
           keys_seen++;
@@ -278,6 +287,8 @@ module tb_parser;
       if (punt_first && punt_open[punt_conn]) fail("punt first inside a command");
       if (!punt_first && !punt_open[punt_conn]) fail("punt chunk without a first chunk");
       if (punt_first) begin
+        punt_line[punt_conn].push_back(punt_seq);
+        punt_waits[punt_conn].push_back(punt_wait);
         punt_text[punt_conn] = "";
         punt_seq_open[punt_conn] = punt_seq;
         if (punt_wait > keys_emitted + 16'(get_valid && get_last && get_kind == 2'd0))
@@ -290,6 +301,10 @@ module tb_parser;
         received[punt_conn].push_back($sformatf("P%0d:%s", punt_seq, punt_text[punt_conn]));
       end
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && fence_set) fence_seqs[fence_set_conn].push_back(fence_set_seq);
   end
 
   // ---------------------------------------------------------------------------
@@ -542,6 +557,37 @@ module tb_parser;
           end
         end
       end
+    end
+    // key count, punt wait and fence against the transfers seen
+    if (keys_emitted != 16'(key_total)) begin
+      fail($sformatf("%s: keys_emitted %0d, %0d keys seen", name, keys_emitted, key_total));
+    end
+    for (int conn = 0; conn < 64; conn++) begin
+      foreach (punt_line[conn][i]) begin
+        int needed = 0;
+        foreach (key_line[conn][k]) begin
+          if (key_line[conn][k] < punt_line[conn][i]) needed = key_ordinal[conn][k];
+        end
+        if ($signed(16'(punt_waits[conn][i] - needed)) < 0) begin
+          fail($sformatf("%s: connection %0d punt %0d waits for %0d keys, %0d came before it", name, conn,
+                         punt_line[conn][i], punt_waits[conn][i], needed));
+        end
+      end
+      if (fence_seqs[conn].size() != punt_line[conn].size()) begin
+        fail($sformatf("%s: connection %0d %0d fence sets for %0d punts", name, conn,
+                       fence_seqs[conn].size(), punt_line[conn].size()));
+      end
+      foreach (fence_seqs[conn][i]) begin
+        if (i < punt_line[conn].size() && fence_seqs[conn][i] != punt_line[conn][i]) begin
+          fail($sformatf("%s: connection %0d fence set with %0d for punt %0d", name, conn,
+                         fence_seqs[conn][i], punt_line[conn][i]));
+        end
+      end
+      key_ordinal[conn].delete();
+      key_line[conn].delete();
+      punt_line[conn].delete();
+      punt_waits[conn].delete();
+      fence_seqs[conn].delete();
     end
     $display("%s: %0d errors so far", name, errors);
   endtask
@@ -832,7 +878,13 @@ module tb_parser;
       model_seq[conn] = 0;
       key_open[conn] = 1'b0;
       punt_open[conn] = 1'b0;
+      key_ordinal[conn].delete();
+      key_line[conn].delete();
+      punt_line[conn].delete();
+      punt_waits[conn].delete();
+      fence_seqs[conn].delete();
     end
+    key_total = 0;
     clear_all();
     build_phase(5);
     send_phase(conns, max_packet, allow_open);
