@@ -6,7 +6,8 @@ module kvp_decimal_length (
   input  logic        rst_n,
 
   input  logic        in_valid,
-  input  logic [55:0] in_digits,
+  input  logic [127:0] in_chunk,
+  input  logic [3:0]  in_offset,
   input  logic [4:0]  in_length,
 
   output logic        out_valid,
@@ -19,12 +20,15 @@ module kvp_decimal_length (
   // ---------------------------------------------------------------------------
   // Stage 1: digit check and right alignment
   // ---------------------------------------------------------------------------
+  // The digits may follow separators in the chunk, from lane in_offset.
+  logic [55:0] in_digits;
   logic [3:0] digit [7];
   logic [6:0] is_digit;
   logic [3:0] aligned [7];
   logic       digits_ok;
 
   always_comb begin
+    in_digits = 56'({8'd0, in_chunk} >> (8 * in_offset));
     for (int i = 0; i < 7; i++) begin
       digit[i]    = 4'(in_digits[8*i +: 8] - 8'h30);
       is_digit[i] = in_digits[8*i +: 8] >= 8'h30 && in_digits[8*i +: 8] <= 8'h39;

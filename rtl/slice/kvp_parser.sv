@@ -245,7 +245,8 @@ module kvp_parser (
   // Token walk and outputs
   // ---------------------------------------------------------------------------
   logic        decimal_valid;
-  logic [55:0] decimal_digits;
+  logic [127:0] decimal_digits;
+  logic [3:0]  decimal_offset;
   logic [4:0]  decimal_length;
   logic        decimal_done;
   logic        decimal_ok;
@@ -288,6 +289,7 @@ module kvp_parser (
     .readback_take       (readback_take),
     .decimal_valid       (decimal_valid),
     .decimal_digits      (decimal_digits),
+    .decimal_offset      (decimal_offset),
     .decimal_length      (decimal_length),
     .decimal_done        (decimal_done),
     .decimal_ok          (decimal_ok),
@@ -325,7 +327,8 @@ module kvp_parser (
     .clk             (clk),
     .rst_n           (reset_n),
     .in_valid        (decimal_valid),
-    .in_digits       (decimal_digits),
+    .in_chunk        (decimal_digits),
+    .in_offset       (decimal_offset),
     .in_length       (decimal_length),
     .out_valid       (decimal_done),
     .out_ok          (decimal_ok),

@@ -45,7 +45,8 @@ module kvp_token_align (
 
   // data-block length
   output logic         decimal_valid,
-  output logic [55:0]  decimal_digits,
+  output logic [127:0] decimal_digits,
+  output logic [3:0]   decimal_offset,
   output logic [4:0]   decimal_length,
   input  logic         decimal_done,
   input  logic         decimal_ok,
@@ -303,6 +304,7 @@ module kvp_token_align (
   logic        put_row;
   logic [2:0]  put_row_index;
   logic        put_decimal;
+  logic [3:0]  put_digit_offset;
   logic        put_fence;
   logic [5:0]  put_shift;
   logic [5:0]  put_end;
@@ -360,6 +362,7 @@ module kvp_token_align (
     put_row       = 1'b0;
     put_row_index = cur_key_length[6:4];
     put_decimal   = 1'b0;
+    put_digit_offset = 4'd0;
     put_fence     = 1'b0;
     put_shift     = here;
     put_end       = raw_end;
@@ -553,7 +556,18 @@ module kvp_token_align (
             new_mode = MODE_COMMAND;
           end
         end else if (cur_token_count == 3'd4 && new_token) begin
-          if (start > here) begin
+          if (start > here && stop_found && stop <= here + 6'd16) begin
+            // separators and the fifth token in one chunk
+            step_ok             = 1'b1;
+            put_punt            = 1'b1;
+            put_end             = stop;
+            put_decimal         = 1'b1;
+            put_digit_offset    = 4'(start - here);
+            consume             = stop;
+            new_token_count     = 3'd5;
+            new_mode            = MODE_LENGTH;
+            new_decimal_pending = 1'b1;
+          end else if (start > here) begin
             step_ok      = 1'b1;
             put_punt     = 1'b1;
             chunk_end    = start < here + 6'd16 ? start : here + 6'd16;
@@ -761,6 +775,7 @@ module kvp_token_align (
   logic         stage_row;
   logic [2:0]   stage_row_index;
   logic         stage_decimal;
+  logic [3:0]   stage_digit_offset;
   logic         stage_writeback;
   logic [2:0]   stage_wb_mode;
   logic [24:0]  stage_wb_payload;
@@ -798,6 +813,7 @@ module kvp_token_align (
       stage_row        <= put_row;
       stage_row_index  <= put_row_index;
       stage_decimal    <= put_decimal;
+      stage_digit_offset <= put_digit_offset;
       stage_fence      <= put_fence;
       stage_writeback  <= packet_done;
       stage_wb_mode    <= new_mode;
@@ -926,8 +942,9 @@ module kvp_token_align (
       row_write_conn  <= stage_conn;
       row_write_index <= stage_row_index;
       row_write_data  <= chunk;
-      decimal_digits  <= chunk[55:0];
-      decimal_length  <= stage_length;
+      decimal_digits  <= chunk;
+      decimal_offset  <= stage_digit_offset;
+      decimal_length  <= stage_length - 5'(stage_digit_offset);
       fence_set_conn  <= stage_conn;
       fence_set_seq   <= stage_seq;
       wb_conn         <= stage_conn;

@@ -8,7 +8,8 @@ module tb_decimal_length;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        in_valid;
-  logic [55:0] in_digits;
+  logic [127:0] in_chunk;
+  logic [3:0]  in_offset;
   logic [4:0]  in_length;
   logic        out_valid;
   logic        out_ok;
@@ -20,7 +21,8 @@ module tb_decimal_length;
     .clk             (clk),
     .rst_n           (rst_n),
     .in_valid        (in_valid),
-    .in_digits       (in_digits),
+    .in_chunk        (in_chunk),
+    .in_offset       (in_offset),
     .in_length       (in_length),
     .out_valid       (out_valid),
     .out_ok          (out_ok),
@@ -53,10 +55,12 @@ module tb_decimal_length;
   task automatic send(string text);
     int value = 0;
     bit ok = text.len() >= 1 && text.len() <= 7;
+    int offset = $urandom_range(16 - (text.len() > 7 ? 7 : text.len()));
     @(negedge clk);
-    in_digits = '0;
+    in_chunk = {16{8'h20}};
+    in_offset = 4'(offset > 15 ? 15 : offset);
     for (int i = 0; i < text.len(); i++) begin
-      if (i < 7) in_digits[8*i +: 8] = text[i];
+      if (i < 7 && in_offset + i < 16) in_chunk[8*(in_offset + i) +: 8] = text[i];
       if (text[i] < "0" || text[i] > "9") ok = 1'b0;
       value = value * 10 + (text[i] - "0");
     end
