@@ -254,6 +254,8 @@ module kvp_line_carry (
 
   feed_state_t  feed_state;
   logic         next_valid;
+  logic [1:0]   window_count;
+  logic [3:0]   fill;
   logic [3:0]   rows_total;
   logic [4:0]   last_row_bytes;
   logic [3:0]   row_offset;
@@ -419,12 +421,10 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Packer: joins partial words into full words
   // ---------------------------------------------------------------------------
-  logic [1:0]   window_count;
   logic         window_space;
   logic [127:0] hold_data;
   logic [15:0]  hold_sep;
   logic [15:0]  hold_lf;
-  logic [3:0]   fill;
   logic [5:0]   hold_conn;
   logic         flush_pending;
   logic         pending_first;
@@ -525,22 +525,29 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Entries stay in place and a read pointer moves, so the late pop of the
   // token walk loads two pointer bits instead of every entry.
-  entry_t      window [3];
+  // data and context of each entry, the shape copy holds the rest
+  typedef struct packed {
+    logic [127:0] data;
+    logic         first;
+    logic [5:0]   conn;
+    logic [2:0]   mode;
+    logic [24:0]  payload;
+    logic [15:0]  seq;
+  } stored_t;
+
+  stored_t     window [3];
   logic [1:0]  read_pointer;
   logic [1:0]  second_pointer;
   logic [2:0]  write_sum;
   logic [1:0]  write_slot;
   logic [15:0] push_lanes;
   logic [15:0] pair_lanes;
-  entry_t      pair_entry;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       push_lanes[lane] = 5'(lane) < push_entry.bytes;
       pair_lanes[lane] = 5'(lane) < second.bytes;
     end
-    pair_entry = '{second.data, second.sep, second.lf, second.bytes, 1'b0, second.last, second.conn,
-                   feed_mode, feed_payload, feed_seq, 4'd0};
     write_sum  = 3'(read_pointer) + 3'(window_count);
     write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
     second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
@@ -562,10 +569,12 @@ module kvp_line_carry (
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      window[write_slot] <= push_entry;
+      window[write_slot] <= '{push_entry.data, push_entry.first, push_entry.conn, push_entry.mode,
+                              push_entry.payload, push_entry.seq};
     end
     if (pair_take) begin
-      window[write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1] <= pair_entry;
+      window[write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1] <= '{second.data, 1'b0, second.conn,
+                                                                 feed_mode, feed_payload, feed_seq};
     end
   end
 
@@ -611,21 +620,40 @@ module kvp_line_carry (
     shape <= shape_next;
   end
 
+  stored_t head_entry;
+  // only the data of the second word is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  stored_t second_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    case (read_pointer)
+      2'd0:    head_entry = window[0];
+      2'd1:    head_entry = window[1];
+      default: head_entry = window[2];
+    endcase
+    case (second_pointer)
+      2'd0:    second_entry = window[0];
+      2'd1:    second_entry = window[1];
+      default: second_entry = window[2];
+    endcase
+  end
+
   assign w0_valid   = window_count != 2'd0;
-  assign w0_data    = window[read_pointer].data;
+  assign w0_data    = head_entry.data;
   assign w0_sep     = shape[0].sep;
   assign w0_lf      = shape[0].lf;
   assign w0_text    = shape[0].text;
   assign w0_bytes   = shape[0].bytes;
-  assign w0_first   = window[read_pointer].first;
+  assign w0_first   = head_entry.first;
   assign w0_last    = shape[0].last;
-  assign w0_conn    = window[read_pointer].conn;
-  assign w0_mode    = window[read_pointer].mode;
-  assign w0_payload = window[read_pointer].payload;
-  assign w0_seq     = window[read_pointer].seq;
+  assign w0_conn    = head_entry.conn;
+  assign w0_mode    = head_entry.mode;
+  assign w0_payload = head_entry.payload;
+  assign w0_seq     = head_entry.seq;
   assign w0_offset  = shape[0].offset;
   assign w1_valid   = window_count[1];
-  assign w1_data    = window[second_pointer].data;
+  assign w1_data    = second_entry.data;
   assign w1_sep     = shape[1].sep;
   assign w1_lf      = shape[1].lf;
   assign w1_text    = shape[1].text;
