@@ -431,9 +431,12 @@ module kvp_line_carry (
   logic [2:0]   pending_mode;
   logic [24:0]  pending_payload;
   logic [15:0]  pending_seq;
-  logic [255:0] wide_data;
-  logic [31:0]  wide_sep;
-  logic [31:0]  wide_lf;
+  logic [127:0] rotated_data;
+  logic [15:0]  rotated_sep;
+  logic [15:0]  rotated_lf;
+  logic [127:0] joined_data;
+  logic [15:0]  joined_sep;
+  logic [15:0]  joined_lf;
   logic [15:0]  hold_mask;
   logic [127:0] hold_byte_mask;
   logic [5:0]   total;
@@ -447,13 +450,22 @@ module kvp_line_carry (
   assign emit         = total >= 6'd16 || feed_entry.last;
 
   always_comb begin
-    wide_data = {128'd0, feed_entry.data} << (8 * fill);
-    wide_sep  = {16'd0, feed_entry.sep} << fill;
-    wide_lf   = {16'd0, feed_entry.lf} << fill;
+    // One rotation by the fill gives both the joined word, above the held
+    // lanes, and the remainder, in the held lanes.
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [3:0] source;
+      source                    = 4'(lane) - fill;
+      rotated_data[8*lane +: 8] = feed_entry.data[8*source +: 8];
+      rotated_sep[lane]         = feed_entry.sep[source];
+      rotated_lf[lane]          = feed_entry.lf[source];
+    end
     hold_mask = ~(16'hffff << fill);
     for (int lane = 0; lane < 16; lane++) begin
       hold_byte_mask[8*lane +: 8] = {8{hold_mask[lane]}};
     end
+    joined_data = (rotated_data & ~hold_byte_mask) | (hold_data & hold_byte_mask);
+    joined_sep  = (rotated_sep & ~hold_mask) | (hold_sep & hold_mask);
+    joined_lf   = (rotated_lf & ~hold_mask) | (hold_lf & hold_mask);
   end
 
   always_comb begin
@@ -464,9 +476,9 @@ module kvp_line_carry (
       push_valid = window_space;
     end else if (packer_take && emit) begin
       push_valid         = 1'b1;
-      push_entry.data    = wide_data[127:0] | (hold_data & hold_byte_mask);
-      push_entry.sep     = wide_sep[15:0] | (hold_sep & hold_mask);
-      push_entry.lf      = wide_lf[15:0] | (hold_lf & hold_mask);
+      push_entry.data    = joined_data;
+      push_entry.sep     = joined_sep;
+      push_entry.lf      = joined_lf;
       push_entry.bytes   = total >= 6'd16 ? 5'd16 : 5'(total);
       push_entry.first   = pending_first || feed_entry.first;
       push_entry.last    = feed_entry.last && total <= 6'd16;
@@ -504,13 +516,13 @@ module kvp_line_carry (
     if (packer_take) begin
       hold_conn <= feed_entry.conn;
       if (emit) begin
-        hold_data <= wide_data[255:128];
-        hold_sep  <= wide_sep[31:16];
-        hold_lf   <= wide_lf[31:16];
+        hold_data <= rotated_data;
+        hold_sep  <= rotated_sep;
+        hold_lf   <= rotated_lf;
       end else begin
-        hold_data <= wide_data[127:0] | (hold_data & hold_byte_mask);
-        hold_sep  <= wide_sep[15:0] | (hold_sep & hold_mask);
-        hold_lf   <= wide_lf[15:0] | (hold_lf & hold_mask);
+        hold_data <= joined_data;
+        hold_sep  <= joined_sep;
+        hold_lf   <= joined_lf;
       end
       if (feed_entry.first) begin
         pending_mode    <= feed_entry.mode;
