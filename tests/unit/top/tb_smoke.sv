@@ -294,8 +294,8 @@ module tb_smoke;
   function automatic string shown(input string text);
     string out = "";
     for (int i = 0; i < text.len(); i++) begin
-      if (text[i] == "\r") begin
-        out = {out, "\\r"};
+      if (text[i] == "\015") begin
+        out = {out, "\\015"};
       end else if (text[i] == "\n") begin
         out = {out, "\\n"};
       end else begin
@@ -335,7 +335,7 @@ module tb_smoke;
 
   // The core reset reaches the port registers two clk edges after rst_n falls
   // and leaves them two edges after the synchronizer releases.
-  logic [2:0] rst_history = '0;
+  logic [2:0] rst_history = '1;
 
   always @(posedge clk) begin
     rst_history <= {rst_history[1:0], rst_n};
@@ -346,6 +346,20 @@ module tb_smoke;
       if (egress_tvalid[0] || egress_tvalid[1] || punt_tvalid || lookup_req_valid != '0 || ingress_credit != '0) begin
         fail("a valid or credit is high while the core is in reset");
       end
+    end
+  end
+
+  // no control output is unknown once the resets have been applied
+  logic resets_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && presetn) begin
+      resets_applied <= 1'b1;
+    end
+    if (resets_applied && $isunknown({ingress_tready[0], ingress_tready[1], ingress_credit, egress_tvalid[0],
+                                      egress_tvalid[1], lookup_req_valid, value_rready[0], value_rready[1],
+                                      punt_tvalid, apb_pready, apb_pslverr, apb_prdata, scan_out})) begin
+      fail("a control output is unknown after reset");
     end
   end
 
@@ -370,16 +384,16 @@ module tb_smoke;
     repeat (10) @(posedge clk);
 
     for (int s = 0; s < 8; s++) begin
-      send(s, 6'd1, "get foo\r\n");
-      send(s, 6'd2, "get bar\r\n");
-      send(s, 6'd3, "set k 0 0 1\r\nx\r\n");
+      send(s, 6'd1, "get foo\015\n");
+      send(s, 6'd2, "get bar\015\n");
+      send(s, 6'd3, "set k 0 0 1\015\nx\015\n");
     end
     repeat (1500) @(posedge clk);
 
     for (int s = 0; s < 8; s++) begin
-      expect_reply(s, 6'd1, "END\r\n");
-      expect_reply(s, 6'd2, "VALUE bar 7 3\r\nabc\r\nEND\r\n");
-      expect_punt(s, 6'd3, "set k 0 0 1\r\nx\r\n");
+      expect_reply(s, 6'd1, "END\015\n");
+      expect_reply(s, 6'd2, "VALUE bar 7 3\015\nabc\015\nEND\015\n");
+      expect_punt(s, 6'd3, "set k 0 0 1\015\nx\015\n");
     end
 
     // core reset in mid-traffic, then the same commands on new connections
@@ -387,8 +401,8 @@ module tb_smoke;
     fork
       begin
         for (int s = 0; s < 8; s++) begin
-          send(s, 6'd1, "get foo\r\n");
-          send(s, 6'd2, "get bar\r\n");
+          send(s, 6'd1, "get foo\015\n");
+          send(s, 6'd2, "get bar\015\n");
         end
       end
       begin
@@ -411,15 +425,15 @@ module tb_smoke;
     #1;
     rst_n = 1'b1;
     for (int s = 0; s < 8; s++) begin
-      send(s, 6'd4, "get foo\r\n");
-      send(s, 6'd5, "get bar\r\n");
-      send(s, 6'd6, "set k 0 0 1\r\nx\r\n");
+      send(s, 6'd4, "get foo\015\n");
+      send(s, 6'd5, "get bar\015\n");
+      send(s, 6'd6, "set k 0 0 1\015\nx\015\n");
     end
     repeat (1500) @(posedge clk);
     for (int s = 0; s < 8; s++) begin
-      expect_reply(s, 6'd4, "END\r\n");
-      expect_reply(s, 6'd5, "VALUE bar 7 3\r\nabc\r\nEND\r\n");
-      expect_punt(s, 6'd6, "set k 0 0 1\r\nx\r\n");
+      expect_reply(s, 6'd4, "END\015\n");
+      expect_reply(s, 6'd5, "VALUE bar 7 3\015\nabc\015\nEND\015\n");
+      expect_punt(s, 6'd6, "set k 0 0 1\015\nx\015\n");
     end
 
     if (errors == 0) begin
