@@ -62,8 +62,15 @@ module kvp_egress_gearbox (
 
   // Two entries keep rep_ready registered, so the lane's ready and the
   // packing decision do not reach the reply path in the same cycle.
-  assign rep_ready = ~skid_valid;
-  assign push      = rep_valid & ~skid_valid;
+  logic accepting;
+
+  // no transfer is taken while the stage is in reset
+  always_ff @(posedge clk) begin
+    accepting <= rst_n;
+  end
+
+  assign rep_ready = accepting & ~skid_valid;
+  assign push      = rep_valid & rep_ready;
   assign main_load = (~main_valid | pop) & (skid_valid | push);
   assign skid_load = push & main_valid & ~pop;
 

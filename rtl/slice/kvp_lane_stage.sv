@@ -93,8 +93,15 @@ module kvp_lane_stage #(
     logic             pop;
 
     // head goes to the slice or on east
+    logic             accepting;
+
+    // no transfer is taken while the stage is in reset
+    always_ff @(posedge clk) begin
+      accepting <= rst_n;
+    end
+
     assign pop  = main_valid & (main_local ? take_ready : out_ready);
-    assign push = in_valid & ~skid_valid;
+    assign push = in_valid & accepting & ~skid_valid;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -150,7 +157,7 @@ module kvp_lane_stage #(
       skid_data  <= in_data;
     end
 
-    assign in_ready    = ~skid_valid;
+    assign in_ready    = accepting & ~skid_valid;
     assign take_valid  = main_valid & main_local;
     assign take_data   = main_data;
     assign out_valid   = main_valid & ~main_local;
@@ -185,7 +192,14 @@ module kvp_lane_stage #(
     // A through beat goes to the output register directly, or waits in the
     // skid register while a local beat takes the slot. The output register
     // and the skid register give a registered in_ready at full rate.
-    assign push          = in_valid & ~skid_valid;
+    logic              accepting;
+
+    // no transfer is taken while the stage is in reset
+    always_ff @(posedge clk) begin
+      accepting <= rst_n;
+    end
+
+    assign push          = in_valid & accepting & ~skid_valid;
     assign through_valid = skid_valid | push;
 
     // Through beats go first, but the local beat takes the slot after it
@@ -265,7 +279,7 @@ module kvp_lane_stage #(
       end
     end
 
-    assign in_ready    = ~skid_valid;
+    assign in_ready    = accepting & ~skid_valid;
     assign local_ready = grant_local;
     assign out_valid   = beat_valid;
     assign out_data    = beat_data;

@@ -93,8 +93,15 @@ module kvp_punt_path (
 
   // Two entries keep punt_ready registered, so the gearbox's ready does not
   // reach the parser in the same cycle.
-  assign punt_ready  = ~skid_valid;
-  assign push        = punt_valid & ~skid_valid;
+  logic accepting;
+
+  // no transfer is taken while the stage is in reset
+  always_ff @(posedge clk) begin
+    accepting <= rst_n;
+  end
+
+  assign punt_ready  = accepting & ~skid_valid;
+  assign push        = punt_valid & punt_ready;
   assign output_load = ~pch_valid | pch_ready;
   assign pop         = main_valid & main_released & output_load;
   assign main_load   = (~main_valid | pop) & (skid_valid | push);

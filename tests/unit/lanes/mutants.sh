@@ -31,6 +31,8 @@ mutants=(
   "rtl/slice/kvp_punt_path.sv@s/~(fence_set \&\& fence_set_conn == read_conn)/1'b1/@tb_punt_path"
   "rtl/slice/kvp_punt_path.sv@s/assign incoming_released = ~punt_first | ~incoming_lag\[15\];/assign incoming_released = 1'b1;/@tb_slice"
   "rtl/slice/kvp_slice.sv@s/assign value_in_hops  = val_n_valid ? val_n_hops : val_w_hops;/assign value_in_hops  = val_w_hops;/@tb_slice"
+  "rtl/slice/kvp_lane_stage.sv@s/    assign in_ready    = accepting \& ~skid_valid;/    assign in_ready    = ~skid_valid;/@tb_lane_stage"
+  "rtl/slice/kvp_punt_path.sv@s/assign punt_ready  = accepting \& ~skid_valid;/assign punt_ready  = ~skid_valid;/@tb_punt_path"
   "rtl/models/fakeram_256x128.sv@s/memory\[addr_in\] <= wd_in;/memory[addr_in] <= wd_in | memory[addr_in];/@tb_wrappers"
   "rtl/common/kvp_reset_sync.sv@s/assign rst_n = test_mode ? arst_n : stage\[1\];/assign rst_n = stage[1];/@tb_wrappers"
 )

@@ -221,6 +221,8 @@ module tb_egress_gearbox;
     end
     repeat (4) @(posedge clk);
     @(negedge clk);
+    // no transfer is taken in reset
+    if (rep_ready !== 1'b0) fail("rep_ready high in reset");
     rst_n = 1'b1;
 
     // interleaved replies of up to four connections

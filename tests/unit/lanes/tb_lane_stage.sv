@@ -396,6 +396,8 @@ module tb_lane_stage;
     take_ready_percent = 60;
     repeat (4) @(posedge clk);
     @(negedge clk);
+    // no transfer is taken in reset
+    if (val_in_ready !== 1'b0 || inj_in_ready !== 1'b0) fail("lane stage ready high in reset");
     rst_n = 1'b1;
 
     // random traffic and stalls

@@ -247,6 +247,8 @@ module tb_punt_path;
     idle_fence();
     repeat (4) @(posedge clk);
     @(negedge clk);
+    // no transfer is taken in reset
+    if (punt_ready !== 1'b0) fail("punt_ready high in reset");
     rst_n = 1'b1;
     @(negedge clk);
     if (fenced !== '0) fail("fences standing after reset");

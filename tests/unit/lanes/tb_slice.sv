@@ -600,6 +600,8 @@ module tb_slice;
     fence_clear_seq     = '0;
     repeat (4) @(posedge clk);
     @(negedge clk);
+    // no transfer is taken in reset
+    if ({val_w_ready, val_n_ready, eg_e_ready, pu_e_ready} !== 4'b0000) fail("slice ready high in reset");
     rst_n = 1'b1;
 
     // commands on a few connections, mixed with traffic for other slices
