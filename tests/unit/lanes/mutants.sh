@@ -15,7 +15,7 @@ mutants=(
   "rtl/slice/kvp_lane_stage.sv@s/main_hops  <= in_hops - 2'd1;/main_hops  <= in_hops;/@tb_lane_stage"
   "rtl/slice/kvp_lane_stage.sv@s/(local_waits > upstream_hops)/(local_waits > 2'd2)/@tb_lane_stage"
   "rtl/slice/kvp_lane_stage.sv@s/(local_waits > upstream_hops)/(local_waits > 2'd1)/@tb_lane_stage"
-  "rtl/slice/kvp_lane_stage.sv@s/assign in_ready    = ~skid_valid;/assign in_ready    = 1'b1;/@tb_lane_stage"
+  "rtl/slice/kvp_lane_stage.sv@s/assign in_ready    = accepting \& ~skid_valid;/assign in_ready    = accepting;/@tb_lane_stage"
   "rtl/slice/kvp_lane_stage.sv@s/beat_local <= (in_hops == 2'd0);/beat_local <= (in_hops == 2'd1);/@tb_lane_stage"
   "rtl/slice/kvp_ingress_gearbox.sv@s/tail_bytes <= {1'b0, bytes_minus_one\[3:0\]} + 5'd1;/tail_bytes <= {1'b0, bytes_minus_one[3:0]};/@tb_ingress_gearbox"
   "rtl/slice/kvp_ingress_gearbox.sv@s/& ~header_pending\[read_index\] //@tb_ingress_gearbox"
