@@ -24,12 +24,16 @@ module kvp_line_carry (
   input  logic [2:0]   ctx_mode,
   input  logic [24:0]  ctx_payload,
   input  logic [15:0]  ctx_seq,
+  input  logic         merge_valid,
+  input  logic [5:0]   merge_conn,
+  output logic         merge_take,
 
   // two-word window
   output logic         w0_valid,
   output logic [127:0] w0_data,
   output logic [15:0]  w0_sep,
   output logic [15:0]  w0_lf,
+  output logic [15:0]  w0_text,
   output logic [4:0]   w0_bytes,
   output logic         w0_first,
   output logic         w0_last,
@@ -37,10 +41,12 @@ module kvp_line_carry (
   output logic [2:0]   w0_mode,
   output logic [24:0]  w0_payload,
   output logic [15:0]  w0_seq,
+  output logic [3:0]   w0_offset,
   output logic         w1_valid,
   output logic [127:0] w1_data,
   output logic [15:0]  w1_sep,
   output logic [15:0]  w1_lf,
+  output logic [15:0]  w1_text,
   output logic [4:0]   w1_bytes,
   output logic         w1_last,
   input  logic [1:0]   window_pop,
@@ -86,6 +92,7 @@ module kvp_line_carry (
     logic [2:0]   mode;
     logic [24:0]  payload;
     logic [15:0]  seq;
+    logic [3:0]   offset;
   } entry_t;
 
   // ---------------------------------------------------------------------------
@@ -93,7 +100,8 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // The scanner register never stalls, so word_ready is given only while the
   // queue can take both the word in the scanner and one more. The third entry
-  // keeps a single-cycle stall from costing an input bubble.
+  // keeps a single-cycle stall from costing an input bubble, and two words
+  // can leave at once, so that the queue drains after a stall.
   word_t      scanned;
   word_t      queue [3];
   logic [1:0] queue_count;
@@ -103,15 +111,24 @@ module kvp_line_carry (
   word_t      head;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       head_pop;
+  logic       pair_take;
+  logic       second_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t      second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] taken;
+  logic [1:0] queue_pop;
   logic       queue_push;
-  logic       queue_pop;
 
-  assign scanned    = '{in_data, in_sep, in_lf, in_bytes, in_first, in_last, in_conn};
-  assign head_valid = queue_count != 2'd0 || in_valid;
-  assign head       = queue_count != 2'd0 ? queue[0] : scanned;
-  assign queue_pop  = head_pop && queue_count != 2'd0;
-  assign queue_push = in_valid && !(queue_count == 2'd0 && head_pop);
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+  assign scanned      = '{in_data, in_sep, in_lf, in_bytes, in_first, in_last, in_conn};
+  assign head_valid   = queue_count != 2'd0 || in_valid;
+  assign head         = queue_count != 2'd0 ? queue[0] : scanned;
+  assign second_valid = queue_count[1] || (queue_count == 2'd1 && in_valid);
+  assign second       = queue_count[1] ? queue[1] : scanned;
+  assign taken        = pair_take ? 2'd2 : 2'(head_pop);
+  assign queue_pop    = taken > queue_count ? queue_count : taken;
+  assign queue_push   = in_valid && taken <= queue_count;
+  assign queue_count_next = queue_count + 2'(queue_push) - queue_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,12 +141,14 @@ module kvp_line_carry (
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (queue_pop == 2'd1) begin
       queue[0] <= queue[1];
       queue[1] <= queue[2];
+    end else if (queue_pop == 2'd2) begin
+      queue[0] <= queue[2];
     end
     if (queue_push) begin
-      queue[queue_count - 2'(queue_pop)] <= scanned;
+      queue[queue_count - queue_pop] <= scanned;
     end
   end
 
@@ -229,25 +248,53 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Feed: carried rows, then the packet words
   // ---------------------------------------------------------------------------
+  // The context of the next packet is taken while the current one passes,
+  // so that its carried rows are read before its first word is due.
   typedef enum logic [1:0] {FEED_IDLE, FEED_ROWS, FEED_PASS} feed_state_t;
 
   feed_state_t  feed_state;
+  logic         next_valid;
+  logic [1:0]   window_count;
+  logic [3:0]   fill;
   logic [3:0]   rows_total;
   logic [4:0]   last_row_bytes;
+  logic [3:0]   row_offset;
   logic [3:0]   present_index;
   logic [2:0]   feed_mode;
   logic [24:0]  feed_payload;
   logic [15:0]  feed_seq;
   logic [7:0]   carry_length;
+  logic         direct;
+  logic         latch;
   logic         feed_valid;
   entry_t       feed_entry;
   logic         packer_take;
   logic         present_macro;
+  logic         last_row;
 
   assign carry_length = (ctx_mode == MODE_COMMAND || ctx_mode == MODE_KEYS || ctx_mode == MODE_WALK)
                       ? ctx_payload[7:0] : 8'd0;
-  assign feed_wants_read = feed_state == FEED_ROWS && issue_index < rows_total;
+  assign direct          = feed_state == FEED_IDLE && !next_valid && ctx_valid && carry_length == 8'd0;
+  assign latch           = feed_state != FEED_ROWS && !next_valid && ctx_valid && !direct;
+  assign feed_wants_read = next_valid && issue_index < rows_total;
   assign present_macro   = present_index[0];
+  assign last_row        = present_index == rows_total - 4'd1;
+
+  // A next packet of the same connection continues the word stream, so it
+  // needs no write-back, context read or carried rows.
+  logic merge;
+
+  assign merge      = feed_state == FEED_PASS && !next_valid && merge_valid && merge_conn == head.conn;
+  assign merge_take = merge && head_valid && head.last && packer_take;
+
+  // Two full words of a packet pass at once while the window has room for
+  // both and the packer holds nothing.
+  logic pair;
+
+  assign pair = feed_state == FEED_PASS && fill == 4'd0 && !window_count[1] && second_valid
+             && head.bytes == 5'd16 && !head.last && (second.bytes == 5'd16 || second.last)
+             && !(second.last && merge_valid);
+  assign pair_take = pair && packer_take;
 
   // carried separators need their classes again
   logic [15:0] row_sep;
@@ -265,30 +312,38 @@ module kvp_line_carry (
   always_comb begin
     feed_valid = 1'b0;
     feed_entry = '{head.data, head.sep, head.lf, head.bytes, 1'b0, head.last, head.conn,
-                   ctx_mode, ctx_payload, ctx_seq};
-    ctx_ready  = 1'b0;
+                   feed_mode, feed_payload, feed_seq, 4'd0};
+    ctx_ready  = latch;
     head_pop   = 1'b0;
     case (feed_state)
       FEED_IDLE: begin
-        if (head_valid && ctx_valid && carry_length == 8'd0) begin
-          feed_valid       = 1'b1;
+        if (direct) begin
+          feed_valid         = head_valid;
+          feed_entry.first   = 1'b1;
+          feed_entry.mode    = ctx_mode;
+          feed_entry.payload = ctx_payload;
+          feed_entry.seq     = ctx_seq;
+          ctx_ready          = packer_take;
+          head_pop           = packer_take;
+        end else if (next_valid && rows_total == 4'd0) begin
+          feed_valid       = head_valid;
           feed_entry.first = 1'b1;
-          ctx_ready        = packer_take;
           head_pop         = packer_take;
-        end else if (head_valid && ctx_valid) begin
-          ctx_ready = 1'b1;
         end
       end
       FEED_ROWS: begin
         feed_valid = feed_row_valid[present_macro];
         feed_entry = '{feed_row_data[present_macro], row_sep, row_lf,
-                       (present_index == rows_total - 4'd1) ? last_row_bytes : 5'd16,
+                       last_row ? last_row_bytes : 5'd16,
                        present_index == 4'd0, 1'b0, feed_conn,
-                       feed_mode, feed_payload, feed_seq};
+                       feed_mode, feed_payload, feed_seq, row_offset};
       end
       default: begin
         feed_valid = head_valid;
         head_pop   = packer_take;
+        if (head.last && merge) begin
+          feed_entry.last = 1'b0;
+        end
       end
     endcase
   end
@@ -296,6 +351,7 @@ module kvp_line_carry (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feed_state     <= FEED_IDLE;
+      next_valid     <= 1'b0;
       feed_row_valid <= 2'b00;
       issue_index    <= 4'd0;
       present_index  <= 4'd0;
@@ -308,30 +364,41 @@ module kvp_line_carry (
       if (feed_issue_ok != 2'b00) begin
         issue_index <= issue_index + 4'd1;
       end
+      if (latch) begin
+        next_valid    <= 1'b1;
+        issue_index   <= 4'd0;
+        present_index <= 4'd0;
+      end
       case (feed_state)
         FEED_IDLE: begin
-          if (head_valid && ctx_valid && carry_length == 8'd0) begin
+          if (direct) begin
             if (packer_take && !head.last) begin
               feed_state <= FEED_PASS;
             end
-          end else if (head_valid && ctx_valid) begin
-            feed_state    <= FEED_ROWS;
-            issue_index   <= 4'd0;
-            present_index <= 4'd0;
+          end else if (next_valid && rows_total == 4'd0) begin
+            if (packer_take) begin
+              next_valid <= 1'b0;
+              if (!head.last) begin
+                feed_state <= FEED_PASS;
+              end
+            end
+          end else if (next_valid) begin
+            feed_state <= FEED_ROWS;
           end
         end
         FEED_ROWS: begin
           if (packer_take) begin
             feed_row_valid[present_macro] <= 1'b0;
             present_index                 <= present_index + 4'd1;
-            if (present_index == rows_total - 4'd1) begin
+            if (last_row) begin
               feed_state <= FEED_PASS;
+              next_valid <= 1'b0;
             end
           end
         end
         default: begin
-          if (packer_take && head.last) begin
-            feed_state <= FEED_IDLE;
+          if ((packer_take && head.last && !merge) || (pair_take && second.last)) begin
+            feed_state <= next_valid && rows_total != 4'd0 ? FEED_ROWS : FEED_IDLE;
           end
         end
       endcase
@@ -339,34 +406,37 @@ module kvp_line_carry (
   end
 
   always_ff @(posedge clk) begin
-    if (feed_state == FEED_IDLE && ctx_valid && ctx_ready) begin
+    if (latch) begin
       feed_conn      <= ctx_conn;
       feed_mode      <= ctx_mode;
       feed_payload   <= ctx_payload;
       feed_seq       <= ctx_seq;
       rows_total     <= 4'((9'(carry_length) + 9'd15) >> 4);
-      last_row_bytes <= 5'(4'(carry_length - 8'd1)) + 5'd1;
+      // One carried row ends in lane 15, longer carries start in lane 0.
+      last_row_bytes <= carry_length <= 8'd16 ? 5'd16 : 5'(4'(carry_length - 8'd1)) + 5'd1;
+      row_offset     <= carry_length <= 8'd16 ? 4'(8'd16 - carry_length) : 4'd0;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Packer: joins partial words into full words
   // ---------------------------------------------------------------------------
-  logic [1:0]   window_count;
   logic         window_space;
   logic [127:0] hold_data;
   logic [15:0]  hold_sep;
   logic [15:0]  hold_lf;
-  logic [3:0]   fill;
   logic [5:0]   hold_conn;
   logic         flush_pending;
   logic         pending_first;
   logic [2:0]   pending_mode;
   logic [24:0]  pending_payload;
   logic [15:0]  pending_seq;
-  logic [255:0] wide_data;
-  logic [31:0]  wide_sep;
-  logic [31:0]  wide_lf;
+  logic [127:0] rotated_data;
+  logic [15:0]  rotated_sep;
+  logic [15:0]  rotated_lf;
+  logic [127:0] joined_data;
+  logic [15:0]  joined_sep;
+  logic [15:0]  joined_lf;
   logic [15:0]  hold_mask;
   logic [127:0] hold_byte_mask;
   logic [5:0]   total;
@@ -380,26 +450,35 @@ module kvp_line_carry (
   assign emit         = total >= 6'd16 || feed_entry.last;
 
   always_comb begin
-    wide_data = {128'd0, feed_entry.data} << (8 * fill);
-    wide_sep  = {16'd0, feed_entry.sep} << fill;
-    wide_lf   = {16'd0, feed_entry.lf} << fill;
+    // One rotation by the fill gives both the joined word, above the held
+    // lanes, and the remainder, in the held lanes.
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [3:0] source;
+      source                    = 4'(lane) - fill;
+      rotated_data[8*lane +: 8] = feed_entry.data[8*source +: 8];
+      rotated_sep[lane]         = feed_entry.sep[source];
+      rotated_lf[lane]          = feed_entry.lf[source];
+    end
     hold_mask = ~(16'hffff << fill);
     for (int lane = 0; lane < 16; lane++) begin
       hold_byte_mask[8*lane +: 8] = {8{hold_mask[lane]}};
     end
+    joined_data = (rotated_data & ~hold_byte_mask) | (hold_data & hold_byte_mask);
+    joined_sep  = (rotated_sep & ~hold_mask) | (hold_sep & hold_mask);
+    joined_lf   = (rotated_lf & ~hold_mask) | (hold_lf & hold_mask);
   end
 
   always_comb begin
     push_valid = 1'b0;
     push_entry = '{hold_data, hold_sep, hold_lf, 5'(fill), 1'b0, 1'b1, hold_conn,
-                   pending_mode, pending_payload, pending_seq};
+                   pending_mode, pending_payload, pending_seq, 4'd0};
     if (flush_pending) begin
       push_valid = window_space;
     end else if (packer_take && emit) begin
       push_valid         = 1'b1;
-      push_entry.data    = wide_data[127:0] | (hold_data & hold_byte_mask);
-      push_entry.sep     = wide_sep[15:0] | (hold_sep & hold_mask);
-      push_entry.lf      = wide_lf[15:0] | (hold_lf & hold_mask);
+      push_entry.data    = joined_data;
+      push_entry.sep     = joined_sep;
+      push_entry.lf      = joined_lf;
       push_entry.bytes   = total >= 6'd16 ? 5'd16 : 5'(total);
       push_entry.first   = pending_first || feed_entry.first;
       push_entry.last    = feed_entry.last && total <= 6'd16;
@@ -407,6 +486,7 @@ module kvp_line_carry (
       push_entry.mode    = feed_entry.first ? feed_entry.mode : pending_mode;
       push_entry.payload = feed_entry.first ? feed_entry.payload : pending_payload;
       push_entry.seq     = feed_entry.first ? feed_entry.seq : pending_seq;
+      push_entry.offset  = feed_entry.first ? feed_entry.offset : 4'd0;
     end
   end
 
@@ -436,13 +516,13 @@ module kvp_line_carry (
     if (packer_take) begin
       hold_conn <= feed_entry.conn;
       if (emit) begin
-        hold_data <= wide_data[255:128];
-        hold_sep  <= wide_sep[31:16];
-        hold_lf   <= wide_lf[31:16];
+        hold_data <= rotated_data;
+        hold_sep  <= rotated_sep;
+        hold_lf   <= rotated_lf;
       end else begin
-        hold_data <= wide_data[127:0] | (hold_data & hold_byte_mask);
-        hold_sep  <= wide_sep[15:0] | (hold_sep & hold_mask);
-        hold_lf   <= wide_lf[15:0] | (hold_lf & hold_mask);
+        hold_data <= joined_data;
+        hold_sep  <= joined_sep;
+        hold_lf   <= joined_lf;
       end
       if (feed_entry.first) begin
         pending_mode    <= feed_entry.mode;
@@ -455,54 +535,141 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Window queue
   // ---------------------------------------------------------------------------
-  entry_t     window [3];
-  entry_t     window_next [3];
-  logic [1:0] kept;
+  // Entries stay in place and a read pointer moves, so the late pop of the
+  // token walk loads two pointer bits instead of every entry.
+  // data and context of each entry, the shape copy holds the rest
+  typedef struct packed {
+    logic [127:0] data;
+    logic         first;
+    logic [5:0]   conn;
+    logic [2:0]   mode;
+    logic [24:0]  payload;
+    logic [15:0]  seq;
+  } stored_t;
+
+  stored_t     window [3];
+  logic [1:0]  read_pointer;
+  logic [1:0]  second_pointer;
+  logic [2:0]  write_sum;
+  logic [1:0]  write_slot;
+  logic [15:0] push_lanes;
+  logic [15:0] pair_lanes;
 
   always_comb begin
-    kept = window_count - window_pop;
-    for (int i = 0; i < 3; i++) begin
-      window_next[i] = window[i];
-      if (window_pop == 2'd1 && i < 2) begin
-        window_next[i] = window[i + 1];
-      end
-      if (window_pop == 2'd2 && i < 1) begin
-        window_next[i] = window[i + 2];
-      end
-      if (push_valid && 2'(i) == kept) begin
-        window_next[i] = push_entry;
-      end
+    for (int lane = 0; lane < 16; lane++) begin
+      push_lanes[lane] = 5'(lane) < push_entry.bytes;
+      pair_lanes[lane] = 5'(lane) < second.bytes;
     end
+    write_sum  = 3'(read_pointer) + 3'(window_count);
+    write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
+    second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_count <= 2'd0;
+      read_pointer <= 2'd0;
     end else begin
-      window_count <= kept + 2'(push_valid);
+      window_count <= window_count - window_pop + 2'(push_valid) + 2'(pair_take);
+      if (window_pop == 2'd1) begin
+        read_pointer <= second_pointer;
+      end else if (window_pop == 2'd2) begin
+        read_pointer <= read_pointer == 2'd0 ? 2'd2 : read_pointer - 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    window <= window_next;
+    if (push_valid) begin
+      window[write_slot] <= '{push_entry.data, push_entry.first, push_entry.conn, push_entry.mode,
+                              push_entry.payload, push_entry.seq};
+    end
+    if (pair_take) begin
+      window[write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1] <= '{second.data, 1'b0, second.conn,
+                                                                 feed_mode, feed_payload, feed_seq};
+    end
+  end
+
+  // The class masks, lengths and ends that start the token walk also sit in
+  // a shifting copy, which the walk reads without the pointer multiplexer.
+  typedef struct packed {
+    logic [15:0] sep;
+    logic [15:0] lf;
+    logic [15:0] text;
+    logic [4:0]  bytes;
+    logic        last;
+    logic [3:0]  offset;
+  } shape_t;
+
+  shape_t     shape [3];
+  shape_t     shape_next [3];
+  shape_t     push_shape;
+  logic [1:0] push_slot;
+
+  always_comb begin
+    push_shape = '{push_entry.sep & push_lanes, push_entry.lf & push_lanes, ~push_entry.sep & push_lanes,
+                   push_entry.bytes, push_entry.last, push_entry.offset};
+    push_slot  = window_count - window_pop;
+    for (int i = 0; i < 3; i++) begin
+      shape_next[i] = shape[i];
+      if (window_pop == 2'd1 && i < 2) begin
+        shape_next[i] = shape[i + 1];
+      end
+      if (window_pop == 2'd2 && i < 1) begin
+        shape_next[i] = shape[i + 2];
+      end
+      if (push_valid && push_slot == 2'(i)) begin
+        shape_next[i] = push_shape;
+      end
+      if (pair_take && push_slot + 2'd1 == 2'(i)) begin
+        shape_next[i] = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
+                          second.bytes, second.last, 4'd0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shape <= shape_next;
+  end
+
+  stored_t head_entry;
+  // only the data of the second word is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  stored_t second_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    case (read_pointer)
+      2'd0:    head_entry = window[0];
+      2'd1:    head_entry = window[1];
+      default: head_entry = window[2];
+    endcase
+    case (second_pointer)
+      2'd0:    second_entry = window[0];
+      2'd1:    second_entry = window[1];
+      default: second_entry = window[2];
+    endcase
   end
 
   assign w0_valid   = window_count != 2'd0;
-  assign w0_data    = window[0].data;
-  assign w0_sep     = window[0].sep;
-  assign w0_lf      = window[0].lf;
-  assign w0_bytes   = window[0].bytes;
-  assign w0_first   = window[0].first;
-  assign w0_last    = window[0].last;
-  assign w0_conn    = window[0].conn;
-  assign w0_mode    = window[0].mode;
-  assign w0_payload = window[0].payload;
-  assign w0_seq     = window[0].seq;
+  assign w0_data    = head_entry.data;
+  assign w0_sep     = shape[0].sep;
+  assign w0_lf      = shape[0].lf;
+  assign w0_text    = shape[0].text;
+  assign w0_bytes   = shape[0].bytes;
+  assign w0_first   = head_entry.first;
+  assign w0_last    = shape[0].last;
+  assign w0_conn    = head_entry.conn;
+  assign w0_mode    = head_entry.mode;
+  assign w0_payload = head_entry.payload;
+  assign w0_seq     = head_entry.seq;
+  assign w0_offset  = shape[0].offset;
   assign w1_valid   = window_count[1];
-  assign w1_data    = window[1].data;
-  assign w1_sep     = window[1].sep;
-  assign w1_lf      = window[1].lf;
-  assign w1_bytes   = window[1].bytes;
-  assign w1_last    = window[1].last;
+  assign w1_data    = second_entry.data;
+  assign w1_sep     = shape[1].sep;
+  assign w1_lf      = shape[1].lf;
+  assign w1_text    = shape[1].text;
+  assign w1_bytes   = shape[1].bytes;
+  assign w1_last    = shape[1].last;
 
 endmodule

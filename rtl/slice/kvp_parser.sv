@@ -56,6 +56,13 @@ module kvp_parser (
   logic unused_scan_en;
   assign unused_scan_en = scan_en;
 
+  // reset copy for fan-out
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // ---------------------------------------------------------------------------
   // Scanner
   // ---------------------------------------------------------------------------
@@ -79,7 +86,7 @@ module kvp_parser (
 
   kvp_scanner u_scanner (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (word_accept),
     .in_data         (word_data),
     .in_bytes        (word_bytes),
@@ -113,10 +120,13 @@ module kvp_parser (
   logic [2:0]  wb_mode;
   logic [24:0] wb_payload;
   logic [15:0] wb_seq;
+  logic        merge_valid;
+  logic [5:0]  merge_conn;
+  logic        merge_take;
 
   kvp_parse_context u_context (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .pkt_valid      (pkt_valid),
     .pkt_ready      (pkt_ready),
     .pkt_conn       (pkt_conn),
@@ -132,6 +142,9 @@ module kvp_parser (
     .wb_mode        (wb_mode),
     .wb_payload     (wb_payload),
     .wb_seq         (wb_seq),
+    .merge_valid    (merge_valid),
+    .merge_conn     (merge_conn),
+    .merge_take     (merge_take),
     .conn_open      (conn_open),
     .conn_open_conn (conn_open_conn)
   );
@@ -143,6 +156,7 @@ module kvp_parser (
   logic [127:0] w0_data;
   logic [15:0]  w0_sep;
   logic [15:0]  w0_lf;
+  logic [15:0]  w0_text;
   logic [4:0]   w0_bytes;
   logic         w0_first;
   logic         w0_last;
@@ -150,10 +164,12 @@ module kvp_parser (
   logic [2:0]   w0_mode;
   logic [24:0]  w0_payload;
   logic [15:0]  w0_seq;
+  logic [3:0]   w0_offset;
   logic         w1_valid;
   logic [127:0] w1_data;
   logic [15:0]  w1_sep;
   logic [15:0]  w1_lf;
+  logic [15:0]  w1_text;
   logic [4:0]   w1_bytes;
   logic         w1_last;
   logic [1:0]   window_pop;
@@ -171,7 +187,7 @@ module kvp_parser (
 
   kvp_line_carry u_line_carry (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .in_valid         (scan_valid),
     .in_data          (scan_data),
     .in_bytes         (scan_bytes),
@@ -188,10 +204,14 @@ module kvp_parser (
     .ctx_mode         (ctx_mode),
     .ctx_payload      (ctx_payload),
     .ctx_seq          (ctx_seq),
+    .merge_valid      (merge_valid),
+    .merge_conn       (merge_conn),
+    .merge_take       (merge_take),
     .w0_valid         (w0_valid),
     .w0_data          (w0_data),
     .w0_sep           (w0_sep),
     .w0_lf            (w0_lf),
+    .w0_text          (w0_text),
     .w0_bytes         (w0_bytes),
     .w0_first         (w0_first),
     .w0_last          (w0_last),
@@ -199,10 +219,12 @@ module kvp_parser (
     .w0_mode          (w0_mode),
     .w0_payload       (w0_payload),
     .w0_seq           (w0_seq),
+    .w0_offset        (w0_offset),
     .w1_valid         (w1_valid),
     .w1_data          (w1_data),
     .w1_sep           (w1_sep),
     .w1_lf            (w1_lf),
+    .w1_text          (w1_text),
     .w1_bytes         (w1_bytes),
     .w1_last          (w1_last),
     .window_pop       (window_pop),
@@ -223,7 +245,8 @@ module kvp_parser (
   // Token walk and outputs
   // ---------------------------------------------------------------------------
   logic        decimal_valid;
-  logic [55:0] decimal_digits;
+  logic [127:0] decimal_digits;
+  logic [3:0]  decimal_offset;
   logic [4:0]  decimal_length;
   logic        decimal_done;
   logic        decimal_ok;
@@ -231,11 +254,12 @@ module kvp_parser (
 
   kvp_token_align u_token_align (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .w0_valid            (w0_valid),
     .w0_data             (w0_data),
     .w0_sep              (w0_sep),
     .w0_lf               (w0_lf),
+    .w0_text             (w0_text),
     .w0_bytes            (w0_bytes),
     .w0_first            (w0_first),
     .w0_last             (w0_last),
@@ -243,10 +267,12 @@ module kvp_parser (
     .w0_mode             (w0_mode),
     .w0_payload          (w0_payload),
     .w0_seq              (w0_seq),
+    .w0_offset           (w0_offset),
     .w1_valid            (w1_valid),
     .w1_data             (w1_data),
     .w1_sep              (w1_sep),
     .w1_lf               (w1_lf),
+    .w1_text             (w1_text),
     .w1_bytes            (w1_bytes),
     .w1_last             (w1_last),
     .window_pop          (window_pop),
@@ -263,6 +289,7 @@ module kvp_parser (
     .readback_take       (readback_take),
     .decimal_valid       (decimal_valid),
     .decimal_digits      (decimal_digits),
+    .decimal_offset      (decimal_offset),
     .decimal_length      (decimal_length),
     .decimal_done        (decimal_done),
     .decimal_ok          (decimal_ok),
@@ -298,9 +325,10 @@ module kvp_parser (
 
   kvp_decimal_length u_decimal_length (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (decimal_valid),
-    .in_digits       (decimal_digits),
+    .in_chunk        (decimal_digits),
+    .in_offset       (decimal_offset),
     .in_length       (decimal_length),
     .out_valid       (decimal_done),
     .out_ok          (decimal_ok),

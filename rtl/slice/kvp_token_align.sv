@@ -10,6 +10,7 @@ module kvp_token_align (
   input  logic [127:0] w0_data,
   input  logic [15:0]  w0_sep,
   input  logic [15:0]  w0_lf,
+  input  logic [15:0]  w0_text,
   input  logic [4:0]   w0_bytes,
   input  logic         w0_first,
   input  logic         w0_last,
@@ -19,10 +20,12 @@ module kvp_token_align (
   input  logic [24:0]  w0_payload,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  w0_seq,
+  input  logic [3:0]   w0_offset,
   input  logic         w1_valid,
   input  logic [127:0] w1_data,
   input  logic [15:0]  w1_sep,
   input  logic [15:0]  w1_lf,
+  input  logic [15:0]  w1_text,
   input  logic [4:0]   w1_bytes,
   input  logic         w1_last,
   output logic [1:0]   window_pop,
@@ -42,7 +45,8 @@ module kvp_token_align (
 
   // data-block length
   output logic         decimal_valid,
-  output logic [55:0]  decimal_digits,
+  output logic [127:0] decimal_digits,
+  output logic [3:0]   decimal_offset,
   output logic [4:0]   decimal_length,
   input  logic         decimal_done,
   input  logic         decimal_ok,
@@ -142,9 +146,10 @@ module kvp_token_align (
       cur_key_length      = key_length;
       cur_token_count     = token_count;
       cur_in_token        = in_token;
-      cur_remaining       = remaining;
-      cur_length_ok       = length_ok;
-      cur_decimal_pending = decimal_pending;
+      // a length that arrives now is used in the same cycle
+      cur_remaining       = decimal_done ? decimal_block_bytes : remaining;
+      cur_length_ok       = decimal_done ? decimal_ok : length_ok;
+      cur_decimal_pending = decimal_pending && !decimal_done;
       cur_seq             = seq;
       cur_conn            = conn;
       cur_readback_done   = readback_done;
@@ -167,13 +172,10 @@ module kvp_token_align (
   // Window masks and positions
   // ---------------------------------------------------------------------------
   logic         next_in_window;
-  logic [15:0]  cur_lanes;
-  logic [15:0]  next_lanes;
   logic [31:0]  sep_mask;
   logic [31:0]  lf_mask;
   logic [31:0]  text_mask;
   logic [31:0]  from_offset;
-  logic [31:0]  after_start;
   logic [255:0] window_data;
   logic [5:0]   window_end;
   logic         packet_end_here;
@@ -187,19 +189,17 @@ module kvp_token_align (
 
   assign next_in_window  = w1_valid && !w0_last;
   assign window_data     = {w1_data, w0_data};
-  assign window_end      = 6'(w0_bytes) + (next_in_window ? 6'(w1_bytes) : 6'd0);
+  // a word followed by one of the same packet is always full
+  assign window_end      = next_in_window ? 6'd16 + 6'(w1_bytes) : 6'(w0_bytes);
   assign packet_end_here = w0_last || (next_in_window && w1_last);
-  assign here            = 6'(offset);
+  // a packet starts at the offset of its carried row
+  assign here            = active ? 6'(offset) : 6'(w0_offset);
 
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      cur_lanes[lane]  = 5'(lane) < w0_bytes;
-      next_lanes[lane] = next_in_window && 5'(lane) < w1_bytes;
-    end
-    sep_mask    = {w1_sep & next_lanes, w0_sep & cur_lanes};
-    lf_mask     = {w1_lf & next_lanes, w0_lf & cur_lanes};
-    text_mask   = {next_lanes, cur_lanes} & ~sep_mask;
-    from_offset = {16'hffff, 16'hffff << offset};
+    sep_mask    = {next_in_window ? w1_sep : 16'd0, w0_sep};
+    lf_mask     = {next_in_window ? w1_lf : 16'd0, w0_lf};
+    text_mask   = {next_in_window ? w1_text : 16'd0, w0_text};
+    from_offset = {16'hffff, 16'hffff << here[3:0]};
   end
 
   // first text byte at or after the offset, and the first LF
@@ -220,25 +220,34 @@ module kvp_token_align (
     end
   end
 
-  // positions from which the window holds only spaces and CRs
-  logic [31:0] quiet_from;
+  // Whether anything but spaces and CRs follows the first token is found
+  // from the runs of text, in parallel with the search for the token end.
+  logic [31:0] text_from_offset;
+  logic [31:0] text_before;
+  logic        second_token;
+  logic        quiet_after_token;
 
   always_comb begin
-    logic quiet;
-    quiet = 1'b1;
-    for (int lane = 31; lane >= 0; lane--) begin
-      quiet            = quiet && !(text_mask[lane] || lf_mask[lane]);
-      quiet_from[lane] = quiet;
+    logic seen;
+    text_from_offset = text_mask & from_offset;
+    seen             = 1'b0;
+    second_token     = 1'b0;
+    for (int lane = 0; lane < 32; lane++) begin
+      text_before[lane] = seen;
+      if (text_from_offset[lane] && seen && !text_from_offset[(lane + 31) % 32]) begin
+        second_token = 1'b1;
+      end
+      seen = seen || text_from_offset[lane];
     end
+    quiet_after_token = !second_token && !line_end_found;
   end
 
-  // first separator after the token start
+  // first separator after the token start, that is after any text
   always_comb begin
-    after_start = 32'hffff_fffe << start[4:0];
     stop_found  = 1'b0;
     stop        = 6'd0;
     for (int lane = 31; lane >= 0; lane--) begin
-      if (sep_mask[lane] && after_start[lane]) begin
+      if (sep_mask[lane] && text_before[lane]) begin
         stop_found = 1'b1;
         stop       = 6'(lane);
       end
@@ -295,6 +304,7 @@ module kvp_token_align (
   logic        put_row;
   logic [2:0]  put_row_index;
   logic        put_decimal;
+  logic [3:0]  put_digit_offset;
   logic        put_fence;
   logic [5:0]  put_shift;
   logic [5:0]  put_end;
@@ -310,6 +320,7 @@ module kvp_token_align (
   logic        new_decimal_pending;
   logic [15:0] new_seq;
   logic        new_readback_done;
+  logic        carry_right;
 
   logic        line_first;
   logic [5:0]  raw_end;
@@ -351,6 +362,7 @@ module kvp_token_align (
     put_row       = 1'b0;
     put_row_index = cur_key_length[6:4];
     put_decimal   = 1'b0;
+    put_digit_offset = 4'd0;
     put_fence     = 1'b0;
     put_shift     = here;
     put_end       = raw_end;
@@ -460,8 +472,9 @@ module kvp_token_align (
           new_seq  = cur_seq + 16'd1;
           new_mode = MODE_COMMAND;
         end else if (!start_found || start >= 6'd16) begin
+          // A window of padding alone is passed in one step.
           step_ok = 1'b1;
-          consume = 6'(w0_bytes);
+          consume = !start_found && !line_end_found ? window_end : 6'(w0_bytes);
         end else if (stop_found && stop <= start + 6'd16) begin
           if (cur_key_length == 8'd0 || cur_readback_done) begin
             step_ok           = 1'b1;
@@ -473,7 +486,7 @@ module kvp_token_align (
             new_key_length    = 8'd0;
             new_readback_done = 1'b0;
             // Padding after the key is skipped in the same step.
-            consume           = quiet_from[stop[4:0]] ? window_end : stop;
+            consume           = quiet_after_token ? window_end : stop;
           end else begin
             want_readback = 1'b1;
           end
@@ -508,7 +521,7 @@ module kvp_token_align (
           new_seq  = cur_seq + 16'd1;
           new_mode = MODE_COMMAND;
         end else begin
-          consume = 6'(w0_bytes);
+          consume = line_end_found ? 6'(w0_bytes) : window_end;
         end
       end
 
@@ -543,7 +556,18 @@ module kvp_token_align (
             new_mode = MODE_COMMAND;
           end
         end else if (cur_token_count == 3'd4 && new_token) begin
-          if (start > here) begin
+          if (start > here && stop_found && stop <= here + 6'd16) begin
+            // separators and the fifth token in one chunk
+            step_ok             = 1'b1;
+            put_punt            = 1'b1;
+            put_end             = stop;
+            put_decimal         = 1'b1;
+            put_digit_offset    = 4'(start - here);
+            consume             = stop;
+            new_token_count     = 3'd5;
+            new_mode            = MODE_LENGTH;
+            new_decimal_pending = 1'b1;
+          end else if (start > here) begin
             step_ok      = 1'b1;
             put_punt     = 1'b1;
             chunk_end    = start < here + 6'd16 ? start : here + 6'd16;
@@ -614,6 +638,12 @@ module kvp_token_align (
         end
       end
     endcase
+  end
+
+  // A carry of one row is written with its last byte in lane 15, so the next
+  // packet follows it without a shift.
+  always_comb begin
+    carry_right = put_row && carry_length != 8'd0 && carry_length <= 8'd16;
   end
 
   // ---------------------------------------------------------------------------
@@ -745,6 +775,7 @@ module kvp_token_align (
   logic         stage_row;
   logic [2:0]   stage_row_index;
   logic         stage_decimal;
+  logic [3:0]   stage_digit_offset;
   logic         stage_writeback;
   logic [2:0]   stage_wb_mode;
   logic [24:0]  stage_wb_payload;
@@ -769,8 +800,10 @@ module kvp_token_align (
     end
   end
 
+  // The stage loads whenever it is free, not only on a step, so the late
+  // step decision drives only the valid bit and the context.
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (stage_free) begin
       stage_get        <= put_get;
       stage_kind       <= put_kind;
       stage_key_last   <= put_key_last;
@@ -780,6 +813,7 @@ module kvp_token_align (
       stage_row        <= put_row;
       stage_row_index  <= put_row_index;
       stage_decimal    <= put_decimal;
+      stage_digit_offset <= put_digit_offset;
       stage_fence      <= put_fence;
       stage_writeback  <= packet_done;
       stage_wb_mode    <= new_mode;
@@ -790,6 +824,18 @@ module kvp_token_align (
       stage_shift      <= put_shift[3:0];
       stage_length     <= 5'(put_end - put_shift);
       stage_window     <= window_data;
+      if (carry_right) begin
+        stage_length <= 5'd16;
+        if (window_end == 6'd32) begin
+          stage_shift  <= 4'd0;
+          stage_window <= {w1_data, w1_data};
+        end else if (window_end >= 6'd16) begin
+          stage_shift <= 4'(window_end - 6'd16);
+        end else begin
+          stage_shift  <= 4'(window_end);
+          stage_window <= {w0_data, 128'd0};
+        end
+      end
     end
   end
 
@@ -896,8 +942,9 @@ module kvp_token_align (
       row_write_conn  <= stage_conn;
       row_write_index <= stage_row_index;
       row_write_data  <= chunk;
-      decimal_digits  <= chunk[55:0];
-      decimal_length  <= stage_length;
+      decimal_digits  <= chunk;
+      decimal_offset  <= stage_digit_offset;
+      decimal_length  <= stage_length - 5'(stage_digit_offset);
       fence_set_conn  <= stage_conn;
       fence_set_seq   <= stage_seq;
       wb_conn         <= stage_conn;

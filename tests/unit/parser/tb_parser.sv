@@ -233,11 +233,27 @@ module tb_parser;
   int    punt_seq_open [64];
   bit    punt_open [64];
   int    keys_seen = 0;
+  int    key_total = 0;
+  int    key_ordinal [64][$];
+  int    key_line [64][$];
+  int    punt_line [64][$];
+  int    punt_waits [64][$];
+  int    fence_seqs [64][$];
   int    last_output_cycle = 0;
 
   always @(posedge clk) begin
     get_ready  <= rst_n && ($urandom_range(99) < get_ready_percent);
     punt_ready <= rst_n && ($urandom_range(99) < punt_ready_percent);
+  end
+
+  // Outputs stay idle from the third cycle of a reset, as the parser copies
+  // its reset once for fan-out.
+  logic [1:0] reset_seen;
+
+  always @(posedge clk) begin
+    reset_seen <= {reset_seen[0], !rst_n};
+    if (!rst_n && reset_seen == 2'b11 && (get_valid || punt_valid || fence_set || word_ready || pkt_ready))
+      fail("output active during reset");
   end
 
   always @(posedge clk) begin
@@ -252,6 +268,9 @@ module tb_parser;
         key_open[get_conn] = !get_last;
         key_seq[get_conn] = get_seq;
         if (get_last) begin
+          key_total++;
+          key_ordinal[get_conn].push_back(key_total);
+          key_line[get_conn].push_back(get_seq);
           received[get_conn].push_back($sformatf("G%0d:K:%s", get_seq, key_text[get_conn]));
           received_cycle[get_conn].push_back(cycle);
           keys_seen++;
@@ -268,6 +287,8 @@ module tb_parser;
       if (punt_first && punt_open[punt_conn]) fail("punt first inside a command");
       if (!punt_first && !punt_open[punt_conn]) fail("punt chunk without a first chunk");
       if (punt_first) begin
+        punt_line[punt_conn].push_back(punt_seq);
+        punt_waits[punt_conn].push_back(punt_wait);
         punt_text[punt_conn] = "";
         punt_seq_open[punt_conn] = punt_seq;
         if (punt_wait > keys_emitted + 16'(get_valid && get_last && get_kind == 2'd0))
@@ -280,6 +301,10 @@ module tb_parser;
         received[punt_conn].push_back($sformatf("P%0d:%s", punt_seq, punt_text[punt_conn]));
       end
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && fence_set) fence_seqs[fence_set_conn].push_back(fence_set_seq);
   end
 
   // ---------------------------------------------------------------------------
@@ -533,6 +558,37 @@ module tb_parser;
         end
       end
     end
+    // key count, punt wait and fence against the transfers seen
+    if (keys_emitted != 16'(key_total)) begin
+      fail($sformatf("%s: keys_emitted %0d, %0d keys seen", name, keys_emitted, key_total));
+    end
+    for (int conn = 0; conn < 64; conn++) begin
+      foreach (punt_line[conn][i]) begin
+        int needed = 0;
+        foreach (key_line[conn][k]) begin
+          if (key_line[conn][k] < punt_line[conn][i]) needed = key_ordinal[conn][k];
+        end
+        if ($signed(16'(punt_waits[conn][i] - needed)) < 0) begin
+          fail($sformatf("%s: connection %0d punt %0d waits for %0d keys, %0d came before it", name, conn,
+                         punt_line[conn][i], punt_waits[conn][i], needed));
+        end
+      end
+      if (fence_seqs[conn].size() != punt_line[conn].size()) begin
+        fail($sformatf("%s: connection %0d %0d fence sets for %0d punts", name, conn,
+                       fence_seqs[conn].size(), punt_line[conn].size()));
+      end
+      foreach (fence_seqs[conn][i]) begin
+        if (i < punt_line[conn].size() && fence_seqs[conn][i] != punt_line[conn][i]) begin
+          fail($sformatf("%s: connection %0d fence set with %0d for punt %0d", name, conn,
+                         fence_seqs[conn][i], punt_line[conn][i]));
+        end
+      end
+      key_ordinal[conn].delete();
+      key_line[conn].delete();
+      punt_line[conn].delete();
+      punt_waits[conn].delete();
+      fence_seqs[conn].delete();
+    end
     $display("%s: %0d errors so far", name, errors);
   endtask
 
@@ -643,10 +699,11 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
-  localparam int PHASES = 18;
+  localparam int PHASES = 19;
   localparam int PHASE_LATENCY = 15;
   localparam int PHASE_LATENCY_LOADED = 16;
   localparam int PHASE_WORKLOAD = 17;
+  localparam int PHASE_PUNT_RATE = 18;
 
   int    conns[$];
   int    max_packet;
@@ -702,6 +759,19 @@ module tb_parser;
               text = {text, " ", key, spaces(31 - key.len())};
             end
             put_text(c, {text, "\r\n"});
+          end
+        end
+        max_packet = 1536;
+      end
+      PHASE_PUNT_RATE: begin
+        phase_name = "punt rate";
+        for (int c = 30; c < 38; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 8; n++) begin
+            string data;
+            data = random_word(200);
+            put_text(c, {"set ", random_word(10), " 0 0 200\r\n", data, "\r\n"});
+            put_text(c, {"delete ", random_word(40), "\r\n"});
           end
         end
         max_packet = 1536;
@@ -781,13 +851,47 @@ module tb_parser;
         $display("FIGURE %0s %0d", phase == PHASE_LATENCY ? "key_latency_cycles" : "key_latency_cycles_line_rate", worst);
         if (worst > 5) fail($sformatf("key latency %0d cycles over 5", worst));
       end
+      if (phase == PHASE_PUNT_RATE) begin
+        $display("FIGURE punt_words_per_cycle %0.3f", rate);
+        if (rate < 0.99) fail($sformatf("punted traffic at %0.3f words per cycle, under one", rate));
+      end
       if (phase == PHASE_WORKLOAD) begin
         $display("FIGURE words_per_cycle %0.3f", rate);
         $display("FIGURE keys_per_cycle %0.3f", real'(keys_seen) / real'(figure_words) * rate);
-        if (rate < 0.9) fail("workload below 0.9 words per cycle");
+        if (rate < 0.99) fail($sformatf("workload at %0.3f words per cycle, under one", rate));
       end
       clear_all();
     end
+
+    // core reset in mid-traffic, then traffic from the first cycle after it
+    build_phase(4);
+    send_phase(conns, max_packet, allow_open);
+    repeat (150) @(posedge clk);
+    if (words.size() == 0) fail("reset test: traffic ended before the reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    words.delete();
+    headers.delete();
+    for (int conn = 0; conn < 64; conn++) begin
+      parsed_to[conn] = stream[conn].size();
+      model_seq[conn] = 0;
+      key_open[conn] = 1'b0;
+      punt_open[conn] = 1'b0;
+      key_ordinal[conn].delete();
+      key_line[conn].delete();
+      punt_line[conn].delete();
+      punt_waits[conn].delete();
+      fence_seqs[conn].delete();
+    end
+    key_total = 0;
+    clear_all();
+    build_phase(5);
+    send_phase(conns, max_packet, allow_open);
+    @(negedge clk);
+    rst_n = 1'b1;
+    drain(40000);
+    check_phase("after reset");
 
     $display("tb_parser: %0d errors", errors);
     if (errors == 0) $display("PASS tb_parser");
