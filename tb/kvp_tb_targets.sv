@@ -3,215 +3,249 @@
 // ----------------------------------------------------------------------------
 // These checks name nets inside the design, so they are bound into the
 // testbench only where the design keeps its hierarchy (RTL runs).
-module kvp_tb_targets;
+module kvp_tb_slice_probe #(
+  parameter int SLICE = 0
+) (
+  input  logic         clk,
+  input  logic         word_valid,
+  input  logic         word_ready,
+  input  logic [127:0] word_data,
+  input  logic [4:0]   word_bytes,
+  input  logic         word_first,
+  input  logic         word_last,
+  input  logic [5:0]   word_conn,
+  input  logic         eol_valid,
+  input  logic [3:0]   eol_lane,
+  input  logic         eol_cr,
+  input  logic         req_valid,
+  input  logic         req_ready,
+  input  logic         req_last
+);
 
-  localparam int SLICES        = 8;
   localparam int LATENCY_LIMIT = 8;
+  localparam int n = SLICE;
+
+  wire word_take = word_valid & word_ready;
+
+  // scanner expectation of the word taken on the last edge
+  bit pending;
+  bit pending_found;
+  int pending_lane;
+  int pending_cr;
+  bit previous_cr;
+
+  // position in the slice's packets of the running phase
+  int tracked_phase;
+  int slice_packets [$];
+  int slice_keys [$];
+  int timed_keys [$];
+  int cursor_packet;
+  int cursor_offset;
+  int timed_next;
+  longint entry_time [int];
+
+  // lookup requests at the slice edge
+  int     issued;
+  bit     seen;
+  longint first_seen;
+  longint last_issue;
+  longint ready_low;
+  longint word_stall;
+
+  initial begin
+    pending = 0;
+    previous_cr = 0;
+    tracked_phase = -1;
+    issued = 0;
+    seen = 0;
+    first_seen = 0;
+    last_issue = -10;
+    ready_low = -10;
+    word_stall = -10;
+  end
+
+  function automatic void track_phase();
+    tracked_phase = kvp_tb.phase;
+    slice_packets.delete();
+    slice_keys.delete();
+    timed_keys.delete();
+    foreach (kvp_tb.packets[i])
+      if (kvp_tb.packets[i].phase == tracked_phase && kvp_tb.packets[i].slice == n) slice_packets.push_back(i);
+    foreach (kvp_tb.lookups[i])
+      if (kvp_tb.lookups[i].phase == tracked_phase && kvp_tb.lookups[i].slice == n) begin
+        if (kvp_tb.lookups[i].same_packet != 0) timed_keys.push_back(slice_keys.size());
+        slice_keys.push_back(i);
+      end
+    cursor_packet = 0;
+    cursor_offset = 0;
+    timed_next = 0;
+    issued = 0;
+    seen = 0;
+    entry_time.delete();
+  endfunction
+
+  // The word must be the next bytes of the slice's packets, in order.
+  function automatic void check_word();
+    int start;
+    int length;
+    int conn;
+    if (cursor_packet >= slice_packets.size()) begin
+      kvp_tb.fail($sformatf("slice %0d scanner took a word after the last packet", n));
+      return;
+    end
+    length = kvp_tb.packets[slice_packets[cursor_packet]].length;
+    conn = kvp_tb.packets[slice_packets[cursor_packet]].conn;
+    start = kvp_tb.beat_offset[kvp_tb.packets[slice_packets[cursor_packet]].first_beat] + cursor_offset;
+    if (word_first != (cursor_offset == 0) || int'(word_conn) != conn ||
+        word_bytes == 0 || cursor_offset + int'(word_bytes) > length ||
+        word_last != (cursor_offset + int'(word_bytes) == length)) begin
+      kvp_tb.fail($sformatf("slice %0d scanner word of %0d bytes (first %0d last %0d connection %0d) at byte %0d of a %0d-byte packet of connection %0d",
+                            n, word_bytes, word_first, word_last, word_conn, cursor_offset, length, conn));
+      return;
+    end
+    for (int i = 0; i < int'(word_bytes); i++)
+      if (word_data[8 * i +: 8] != kvp_tb.pool[start + i]) begin
+        kvp_tb.fail($sformatf("slice %0d scanner word byte %0d differs from packet byte %0d", n, i, cursor_offset + i));
+        return;
+      end
+
+    // arm the keys whose last byte is in this word
+    while (timed_next < timed_keys.size()) begin
+      int key_packet;
+      int key_byte;
+      key_packet = kvp_tb.lookups[slice_keys[timed_keys[timed_next]]].packet;
+      key_byte = kvp_tb.lookups[slice_keys[timed_keys[timed_next]]].last_byte;
+      if (key_packet > cursor_packet || (key_packet == cursor_packet && key_byte >= cursor_offset + int'(word_bytes)))
+        break;
+      if (key_packet == cursor_packet && key_byte >= cursor_offset) entry_time[timed_keys[timed_next]] = kvp_tb.cycle;
+      timed_next++;
+    end
+
+    cursor_offset += int'(word_bytes);
+    if (cursor_offset == length) begin
+      cursor_packet++;
+      cursor_offset = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!kvp_tb.rst_n) begin
+      pending = 0;
+      tracked_phase = -1;
+    end else begin
+
+      // scanner answer, one cycle after the word
+      if (pending) begin
+        kvp_tb.u_targets.words_checked++;
+        if (eol_valid != pending_found)
+          kvp_tb.fail($sformatf("slice %0d scanner first_eol_valid %0d, expected %0d", n, eol_valid, pending_found));
+        else if (pending_found && int'(eol_lane) != pending_lane)
+          kvp_tb.fail($sformatf("slice %0d scanner first_eol_lane %0d, expected %0d", n, eol_lane, pending_lane));
+        else if (pending_found && pending_cr >= 0 && int'(eol_cr) != pending_cr)
+          kvp_tb.fail($sformatf("slice %0d scanner first_eol_cr %0d at lane %0d, expected %0d", n, eol_cr, eol_lane,
+                                pending_cr));
+      end else if (eol_valid) begin
+        kvp_tb.fail($sformatf("slice %0d scanner reports a line end with no word", n));
+      end
+      pending = 0;
+
+      if (word_take) begin
+        if (tracked_phase != kvp_tb.phase) track_phase();
+        pending = 1;
+        pending_found = 0;
+        pending_lane = 0;
+        pending_cr = 0;
+        for (int lane = 0; lane < int'(word_bytes) && lane < 16; lane++) begin
+          if (word_data[8 * lane +: 8] == 8'h0a) begin
+            pending_found = 1;
+            pending_lane = lane;
+            // a CR before lane 0 is carried from the previous word of the
+            // same packet; at a packet's first word it is not checked
+            if (lane > 0) pending_cr = (word_data[8 * lane - 8 +: 8] == 8'h0d);
+            else pending_cr = word_first ? -1 : int'(previous_cr);
+            break;
+          end
+        end
+        previous_cr = (word_bytes != 0) && word_data[8 * (int'(word_bytes) - 1) +: 8] == 8'h0d;
+        check_word();
+      end
+
+      // lookup requests: the first cycle of each key's last beat
+      // a key counts as contended when the parser or the lookup port
+      // stalled between its word and its request
+      if (req_valid && !req_ready) ready_low = kvp_tb.cycle;
+      if (word_valid && !word_ready) word_stall = kvp_tb.cycle;
+      if (req_valid && req_last && !seen) begin
+        seen = 1;
+        first_seen = kvp_tb.cycle;
+      end
+      if (req_valid && req_ready && req_last) begin
+        if (entry_time.exists(issued)) begin
+          longint latency;
+          bit contended;
+          latency = first_seen - entry_time[issued];
+          // the port was busy when the previous key's last beat left right
+          // before this key's beats
+          contended = ready_low >= entry_time[issued] || word_stall >= entry_time[issued] ||
+                      last_issue >= first_seen - (kvp_tb.lookups[slice_keys[issued]].length + 15) / 16 ||
+                      kvp_tb.outstanding[n] >= kvp_tb.PENDING_ENTRIES - 2;
+          if (latency > kvp_tb.u_targets.latency_max_any) kvp_tb.u_targets.latency_max_any = int'(latency);
+          if (!contended) begin
+            kvp_tb.u_targets.keys_checked++;
+            if (latency > kvp_tb.u_targets.latency_max) kvp_tb.u_targets.latency_max = int'(latency);
+            if (latency > LATENCY_LIMIT)
+              kvp_tb.fail($sformatf("slice %0d lookup %0d (%0d bytes, last byte at %0d of packet %0d) left %0d cycles after its last byte reached the scanner",
+                                    n, issued, kvp_tb.lookups[slice_keys[issued]].length,
+                                    kvp_tb.lookups[slice_keys[issued]].last_byte,
+                                    kvp_tb.lookups[slice_keys[issued]].packet, latency));
+          end
+          entry_time.delete(issued);
+        end
+        issued++;
+        seen = 0;
+        last_issue = kvp_tb.cycle;
+      end
+    end
+  end
+
+endmodule
+
+module kvp_tb_targets;
 
   int latency_max = 0;
   int latency_max_any = 0;
   int keys_checked = 0;
   int words_checked = 0;
 
-  for (genvar n = 0; n < SLICES; n++) begin : g_slice
+  `define KVP_TB_PROBE(N) \
+    kvp_tb_slice_probe #( \
+      .SLICE (N) \
+    ) u_probe_``N ( \
+      .clk        (kvp_tb.clk), \
+      .word_valid (kvp_tb.dut.u_slice_``N.u_parser.word_valid), \
+      .word_ready (kvp_tb.dut.u_slice_``N.u_parser.word_ready), \
+      .word_data  (kvp_tb.dut.u_slice_``N.u_parser.word_data), \
+      .word_bytes (kvp_tb.dut.u_slice_``N.u_parser.word_bytes), \
+      .word_first (kvp_tb.dut.u_slice_``N.u_parser.word_first), \
+      .word_last  (kvp_tb.dut.u_slice_``N.u_parser.word_last), \
+      .word_conn  (kvp_tb.dut.u_slice_``N.u_parser.word_conn), \
+      .eol_valid  (kvp_tb.dut.u_slice_``N.u_parser.u_scanner.first_eol_valid), \
+      .eol_lane   (kvp_tb.dut.u_slice_``N.u_parser.u_scanner.first_eol_lane), \
+      .eol_cr     (kvp_tb.dut.u_slice_``N.u_parser.u_scanner.first_eol_cr), \
+      .req_valid  (kvp_tb.dut.u_slice_``N.lookup_req_valid), \
+      .req_ready  (kvp_tb.dut.u_slice_``N.lookup_req_ready), \
+      .req_last   (kvp_tb.dut.u_slice_``N.lookup_req_last) \
+    );
 
-    // taps
-    wire         word_valid = kvp_tb.dut.g_slice[n].u_slice.u_parser.word_valid;
-    wire         word_ready = kvp_tb.dut.g_slice[n].u_slice.u_parser.word_ready;
-    wire         word_take  = word_valid & word_ready;
-    wire [127:0] word_data  = kvp_tb.dut.g_slice[n].u_slice.u_parser.word_data;
-    wire [4:0]   word_bytes = kvp_tb.dut.g_slice[n].u_slice.u_parser.word_bytes;
-    wire         word_first = kvp_tb.dut.g_slice[n].u_slice.u_parser.word_first;
-    wire         word_last  = kvp_tb.dut.g_slice[n].u_slice.u_parser.word_last;
-    wire [5:0]   word_conn  = kvp_tb.dut.g_slice[n].u_slice.u_parser.word_conn;
-    wire         eol_valid  = kvp_tb.dut.g_slice[n].u_slice.u_parser.u_scanner.first_eol_valid;
-    wire [3:0]   eol_lane   = kvp_tb.dut.g_slice[n].u_slice.u_parser.u_scanner.first_eol_lane;
-    wire         eol_cr     = kvp_tb.dut.g_slice[n].u_slice.u_parser.u_scanner.first_eol_cr;
-    wire         req_valid  = kvp_tb.dut.g_slice[n].u_slice.lookup_req_valid;
-    wire         req_ready  = kvp_tb.dut.g_slice[n].u_slice.lookup_req_ready;
-    wire         req_last   = kvp_tb.dut.g_slice[n].u_slice.lookup_req_last;
-
-    // scanner expectation of the word taken on the last edge
-    bit pending;
-    bit pending_found;
-    int pending_lane;
-    int pending_cr;
-    bit previous_cr;
-
-    // position in the slice's packets of the running phase
-    int tracked_phase;
-    int slice_packets [$];
-    int slice_keys [$];
-    int timed_keys [$];
-    int cursor_packet;
-    int cursor_offset;
-    int timed_next;
-    longint entry_time [int];
-
-    // lookup requests at the slice edge
-    int     issued;
-    bit     seen;
-    longint first_seen;
-    longint last_issue;
-    longint ready_low;
-    longint word_stall;
-
-    initial begin
-      pending = 0;
-      previous_cr = 0;
-      tracked_phase = -1;
-      issued = 0;
-      seen = 0;
-      first_seen = 0;
-      last_issue = -10;
-      ready_low = -10;
-      word_stall = -10;
-    end
-
-    function automatic void track_phase();
-      tracked_phase = kvp_tb.phase;
-      slice_packets.delete();
-      slice_keys.delete();
-      timed_keys.delete();
-      foreach (kvp_tb.packets[i])
-        if (kvp_tb.packets[i].phase == tracked_phase && kvp_tb.packets[i].slice == n) slice_packets.push_back(i);
-      foreach (kvp_tb.lookups[i])
-        if (kvp_tb.lookups[i].phase == tracked_phase && kvp_tb.lookups[i].slice == n) begin
-          if (kvp_tb.lookups[i].same_packet != 0) timed_keys.push_back(slice_keys.size());
-          slice_keys.push_back(i);
-        end
-      cursor_packet = 0;
-      cursor_offset = 0;
-      timed_next = 0;
-      issued = 0;
-      seen = 0;
-      entry_time.delete();
-    endfunction
-
-    // The word must be the next bytes of the slice's packets, in order.
-    function automatic void check_word();
-      int start;
-      int length;
-      int conn;
-      if (cursor_packet >= slice_packets.size()) begin
-        kvp_tb.fail($sformatf("slice %0d scanner took a word after the last packet", n));
-        return;
-      end
-      length = kvp_tb.packets[slice_packets[cursor_packet]].length;
-      conn = kvp_tb.packets[slice_packets[cursor_packet]].conn;
-      start = kvp_tb.beat_offset[kvp_tb.packets[slice_packets[cursor_packet]].first_beat] + cursor_offset;
-      if (word_first != (cursor_offset == 0) || int'(word_conn) != conn ||
-          word_bytes == 0 || cursor_offset + int'(word_bytes) > length ||
-          word_last != (cursor_offset + int'(word_bytes) == length)) begin
-        kvp_tb.fail($sformatf("slice %0d scanner word of %0d bytes (first %0d last %0d connection %0d) at byte %0d of a %0d-byte packet of connection %0d",
-                              n, word_bytes, word_first, word_last, word_conn, cursor_offset, length, conn));
-        return;
-      end
-      for (int i = 0; i < int'(word_bytes); i++)
-        if (word_data[8 * i +: 8] != kvp_tb.pool[start + i]) begin
-          kvp_tb.fail($sformatf("slice %0d scanner word byte %0d differs from packet byte %0d", n, i, cursor_offset + i));
-          return;
-        end
-
-      // arm the keys whose last byte is in this word
-      while (timed_next < timed_keys.size()) begin
-        int key_packet;
-        int key_byte;
-        key_packet = kvp_tb.lookups[slice_keys[timed_keys[timed_next]]].packet;
-        key_byte = kvp_tb.lookups[slice_keys[timed_keys[timed_next]]].last_byte;
-        if (key_packet > cursor_packet || (key_packet == cursor_packet && key_byte >= cursor_offset + int'(word_bytes)))
-          break;
-        if (key_packet == cursor_packet && key_byte >= cursor_offset) entry_time[timed_keys[timed_next]] = kvp_tb.cycle;
-        timed_next++;
-      end
-
-      cursor_offset += int'(word_bytes);
-      if (cursor_offset == length) begin
-        cursor_packet++;
-        cursor_offset = 0;
-      end
-    endfunction
-
-    always @(posedge kvp_tb.clk) begin
-      if (!kvp_tb.rst_n) begin
-        pending = 0;
-        tracked_phase = -1;
-      end else begin
-
-        // scanner answer, one cycle after the word
-        if (pending) begin
-          words_checked++;
-          if (eol_valid != pending_found)
-            kvp_tb.fail($sformatf("slice %0d scanner first_eol_valid %0d, expected %0d", n, eol_valid, pending_found));
-          else if (pending_found && int'(eol_lane) != pending_lane)
-            kvp_tb.fail($sformatf("slice %0d scanner first_eol_lane %0d, expected %0d", n, eol_lane, pending_lane));
-          else if (pending_found && pending_cr >= 0 && int'(eol_cr) != pending_cr)
-            kvp_tb.fail($sformatf("slice %0d scanner first_eol_cr %0d at lane %0d, expected %0d", n, eol_cr, eol_lane,
-                                  pending_cr));
-        end else if (eol_valid) begin
-          kvp_tb.fail($sformatf("slice %0d scanner reports a line end with no word", n));
-        end
-        pending = 0;
-
-        if (word_take) begin
-          if (tracked_phase != kvp_tb.phase) track_phase();
-          pending = 1;
-          pending_found = 0;
-          pending_lane = 0;
-          pending_cr = 0;
-          for (int lane = 0; lane < int'(word_bytes) && lane < 16; lane++) begin
-            if (word_data[8 * lane +: 8] == 8'h0a) begin
-              pending_found = 1;
-              pending_lane = lane;
-              // a CR before lane 0 is carried from the previous word of the
-              // same packet; at a packet's first word it is not checked
-              if (lane > 0) pending_cr = (word_data[8 * lane - 8 +: 8] == 8'h0d);
-              else pending_cr = word_first ? -1 : int'(previous_cr);
-              break;
-            end
-          end
-          previous_cr = (word_bytes != 0) && word_data[8 * (int'(word_bytes) - 1) +: 8] == 8'h0d;
-          check_word();
-        end
-
-        // lookup requests: the first cycle of each key's last beat
-        // a key counts as contended when the parser or the lookup port
-        // stalled between its word and its request
-        if (req_valid && !req_ready) ready_low = kvp_tb.cycle;
-        if (word_valid && !word_ready) word_stall = kvp_tb.cycle;
-        if (req_valid && req_last && !seen) begin
-          seen = 1;
-          first_seen = kvp_tb.cycle;
-        end
-        if (req_valid && req_ready && req_last) begin
-          if (entry_time.exists(issued)) begin
-            longint latency;
-            bit contended;
-            latency = first_seen - entry_time[issued];
-            // the port was busy when the previous key's last beat left right
-            // before this key's beats
-            contended = ready_low >= entry_time[issued] || word_stall >= entry_time[issued] ||
-                        last_issue >= first_seen - (kvp_tb.lookups[slice_keys[issued]].length + 15) / 16 ||
-                        kvp_tb.outstanding[n] >= kvp_tb.PENDING_ENTRIES - 2;
-            if (latency > latency_max_any) latency_max_any = int'(latency);
-            if (!contended) begin
-              keys_checked++;
-              if (latency > latency_max) latency_max = int'(latency);
-              if (latency > LATENCY_LIMIT)
-                kvp_tb.fail($sformatf("slice %0d lookup %0d (%0d bytes, last byte at %0d of packet %0d) left %0d cycles after its last byte reached the scanner",
-                                      n, issued, kvp_tb.lookups[slice_keys[issued]].length,
-                                      kvp_tb.lookups[slice_keys[issued]].last_byte,
-                                      kvp_tb.lookups[slice_keys[issued]].packet, latency));
-            end
-            entry_time.delete(issued);
-          end
-          issued++;
-          seen = 0;
-          last_issue = kvp_tb.cycle;
-        end
-      end
-    end
-  end
+  `KVP_TB_PROBE(0)
+  `KVP_TB_PROBE(1)
+  `KVP_TB_PROBE(2)
+  `KVP_TB_PROBE(3)
+  `KVP_TB_PROBE(4)
+  `KVP_TB_PROBE(5)
+  `KVP_TB_PROBE(6)
+  `KVP_TB_PROBE(7)
+  `undef KVP_TB_PROBE
 
   initial begin
     @(kvp_tb.run_ending);
