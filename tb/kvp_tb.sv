@@ -519,6 +519,11 @@ module kvp_tb;
       end
     end else begin
       reset_edges <= 0;
+
+      // the two-flop synchronizer lets the ports leave reset within a few edges
+      if (cycle - reset_release_cycle == 6)
+        for (int r = 0; r < 2; r++)
+          if (ing_tready[r] !== 1'b1) fail($sformatf("ingress%0d_tready still low 6 cycles after rst_n rose", r));
     end
   end
 
@@ -1651,6 +1656,7 @@ module kvp_tb;
     apb_core_reset_after = 0;
     core_reset_clear_ready = 0;
     core_resets = 0;
+    reset_release_cycle = 0;
     clears_done = 0;
     egress_beats = 0;
     punt_beats = 0;
