@@ -58,7 +58,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "kvp_tb",
+    "files": [
+      "tb/kvp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=linerate",
+      "+test=fabric",
+      "+test=misses",
+      "+test=fence",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=edge",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/kvp_model.py",
   "macros": [

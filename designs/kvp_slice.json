@@ -24,14 +24,72 @@
     "rtl/slice/kvp_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kvp_tb",
+    "files": [
+      "rtl/common/kvp_sync.sv",
+      "rtl/common/kvp_reset_sync.sv",
+      "rtl/top/kvp_skid_buffer.sv",
+      "rtl/top/kvp_ingress_port.sv",
+      "rtl/top/kvp_egress_port.sv",
+      "rtl/top/kvp_value_port.sv",
+      "rtl/top/kvp_punt_merge.sv",
+      "rtl/top/kvp_lookup_regs.sv",
+      "rtl/top/kvp_apb_regs.sv",
+      "rtl/top/ballast_kvp.sv",
+      "tb/kvp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=linerate",
+      "+test=fabric",
+      "+test=misses",
+      "+test=fence",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=edge",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/kvp_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice.mk", "sdc": ["constraints/kvp_slice.sdc"]},
-  "goal": {"figure": "bench_slice_keys_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice.mk",
+    "sdc": [
+      "constraints/kvp_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_keys_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
