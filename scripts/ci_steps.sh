@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci_steps.sh  Continuous integration steps, two groups side by side
+# ----------------------------------------------------------------------------
+# Group one runs the models' tests, the unit benches and the bench at both
+# levels through the sign-off command; group two runs the slice's layout
+# through placement with its checks, then the early runs. Every step runs even
+# after a failure. A failing step whose name stands as a key without a colon in
+# signoff/pending is a listed miss, printed as such; any other failure fails CI.
+set -u
+mkdir -p build/ci
+JOBS=${JOBS:-4}
+
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > build/ci/$name.log 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" >> build/ci/results.$group
+  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    echo "MISS $name ($((SECONDS - start)) s), listed in signoff/pending" >> build/ci/results.$group
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)" >> build/ci/results.$group
+  fi
+  tail -1 build/ci/results.$group
+  case $(tail -1 build/ci/results.$group) in
+    PASS*) ;;
+    *) tail -25 build/ci/$name.log ;;
+  esac
+}
+
+# functional group
+functional() {
+  group=functional
+  run_step model-test   make model-test
+  run_step unit-parser  make -C tests/unit/parser
+  run_step unit-reply   make -C tests/unit/reply
+  run_step unit-lanes   make -C tests/unit/lanes
+  run_step unit-top     make -C tests/unit/top
+  run_step bench-top    make bench-top JOBS=$JOBS
+  run_step bench-slice  make bench-slice JOBS=$JOBS
+}
+
+# layout group
+layout() {
+  group=layout
+  run_step slice-place        make slice-report
+  run_step slice-check        make slice-check
+  run_step slice-check-cases  make slice-check-cases
+  run_step slice-equivalence  make slice-equivalence
+  run_step slice-early        make slice-early
+  run_step top-early          make top-early
+}
+
+rm -f build/ci/results.*
+functional &
+first=$!
+layout &
+second=$!
+wait $first $second
+
+cat build/ci/results.functional build/ci/results.layout > build/ci/results.txt
+echo "---- summary"
+cat build/ci/results.txt
+passed=$(grep -c '^PASS' build/ci/results.txt)
+missed=$(grep -c '^MISS' build/ci/results.txt)
+failed=$(grep -c '^FAIL' build/ci/results.txt)
+echo "ci: $passed steps passed, $missed listed misses, $failed unlisted failures"
+[ "$failed" -eq 0 ]
