@@ -51,21 +51,27 @@ module kvp_punt_gearbox (
   // Beat decisions
   // --------------------------------------------------------------------------
   logic beat_free;
+  logic switch_conn;
+  logic flush;
   logic place;
   logic place_sends;
   logic place_spills;
   logic emit;
 
-  // Commands arrive whole and in order, so only a command end closes a beat
-  // early. A chunk that closes a beat waits for an empty output register
-  // rather than for beat_ready, so the lane's ready does not reach the punt
-  // path in the same cycle.
+  // A command that runs past a packet end is followed by other connections'
+  // commands before its next chunk. Held bytes of another connection are sent
+  // as a beat of their own before the chunk is placed, so that a beat never
+  // mixes two commands. A chunk that closes a beat waits for an empty output
+  // register rather than for beat_ready, so the lane's ready does not reach
+  // the punt path in the same cycle.
   assign beat_free    = ~beat_valid | beat_ready;
-  assign place        = ~tail_pending & pch_valid;
+  assign switch_conn  = (held_bytes != 5'd0) & (pch_conn != held_conn);
+  assign flush        = ~tail_pending & pch_valid & switch_conn;
+  assign place        = ~tail_pending & pch_valid & ~switch_conn;
   assign place_sends  = pch_last | total[5];
   assign place_spills = total > 6'd32;
   assign pch_ready    = place & (~place_sends | ~beat_valid);
-  assign emit         = (beat_free & tail_pending) | (pch_ready & place_sends);
+  assign emit         = (beat_free & (tail_pending | flush)) | (pch_ready & place_sends);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,7 +82,7 @@ module kvp_punt_gearbox (
       if (beat_free) begin
         beat_valid <= emit;
       end
-      if (beat_free && tail_pending) begin
+      if (beat_free && (tail_pending || flush)) begin
         held_bytes   <= '0;
         tail_pending <= 1'b0;
       end else if (pch_ready) begin
@@ -110,10 +116,10 @@ module kvp_punt_gearbox (
   end
 
   always_ff @(posedge beat_clk) begin
-    if (tail_pending) begin
+    if (tail_pending || flush) begin
       beat_data  <= held_data;
       beat_bytes <= {1'b0, held_bytes};
-      beat_last  <= 1'b1;
+      beat_last  <= tail_pending;
       beat_conn  <= held_conn;
       beat_seq   <= held_seq;
     end else begin

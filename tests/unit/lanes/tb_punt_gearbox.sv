@@ -70,9 +70,11 @@ module tb_punt_gearbox;
     beats_expected.push_back(beat);
   endtask
 
-  // Send every full beat and close on the command end.
+  // Send every full beat and close on the command end. Bytes held for
+  // another connection leave first as a beat of their own.
   task automatic model_word(input logic [127:0] data, input int bytes, input logic last,
                             input logic [5:0] conn, input logic [15:0] seq);
+    if (held.size() != 0 && conn != held_conn) model_emit(held.size(), 1'b0);
     for (int index = 0; index < bytes; index++) held.push_back(data[index*8 +: 8]);
     held_conn = conn;
     held_seq  = seq;
@@ -100,6 +102,9 @@ module tb_punt_gearbox;
       end
       if (beat_valid && beat_ready) begin
         beat_t expected;
+        // the held bytes may leave while the other connection's chunk waits
+        if (beats_expected.size() == 0 && held.size() != 0 && pch_valid && pch_conn != held_conn)
+          model_emit(held.size(), 1'b0);
         if (beats_expected.size() == 0) fail("beat without words");
         else begin
           expected  = beats_expected.pop_front();
@@ -129,6 +134,7 @@ module tb_punt_gearbox;
   int          ready_percent;
   int          valid_percent;
   bit          full_words;
+  bit          interleave;
   bit          taken;
   logic [5:0]  command_conn [4];
   logic [15:0] command_seq  [4];
@@ -164,7 +170,7 @@ module tb_punt_gearbox;
     words_pending.push_back(word);
     if (last) begin
       command_seq[command]  = command_seq[command] + 16'd1;
-      command_conn[command] = 6'($urandom);
+      command_conn[command] = interleave ? 6'(command * 16 + $urandom_range(15)) : 6'($urandom);
     end
   endtask
 
@@ -189,6 +195,7 @@ module tb_punt_gearbox;
     ready_percent  = 70;
     valid_percent  = 80;
     full_words     = 1'b0;
+    interleave     = 1'b0;
     rst_n          = 1'b0;
     pch_valid      = 1'b0;
     taken          = 1'b0;
@@ -217,6 +224,19 @@ module tb_punt_gearbox;
     wait_sent();
     repeat (50) @(posedge clk);
     if (beats_expected.size() != 0) fail($sformatf("%0d beats missing", beats_expected.size()));
+
+    // commands of four connections cut at word boundaries, as packets end
+    interleave = 1'b1;
+    for (int index = 0; index < 4; index++) command_conn[index] = 6'(index * 16);
+    for (int word = 0; word < WORDS; word++) begin
+      queue_word(command, ($urandom_range(5) == 0));
+      if ($urandom_range(2) == 0) command = $urandom_range(3);
+    end
+    for (int index = 0; index < 4; index++) queue_word(index, 1'b1);
+    wait_sent();
+    repeat (50) @(posedge clk);
+    if (beats_expected.size() != 0) fail($sformatf("%0d beats missing after interleaved commands", beats_expected.size()));
+    interleave = 1'b0;
 
     // full words of one command go at one word per cycle
     ready_percent = 100;
