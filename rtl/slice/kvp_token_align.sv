@@ -487,6 +487,14 @@ module kvp_token_align (
           end else begin
             want_readback = 1'b1;
           end
+        end else if (stop_found && cur_key_length == 8'd0) begin
+          // A key of 17 to 31 bytes that ends in the window goes out as two
+          // chunks without the carry rows, so it costs no readback.
+          step_ok   = 1'b1;
+          put_get   = 1'b1;
+          put_shift = start;
+          put_end   = start + 6'd16;
+          consume   = start + 6'd16;
         end else if (stop_found || start + 6'd16 < window_end) begin
           step_ok = 1'b1;
           consume = start + 6'd16;
@@ -845,7 +853,7 @@ module kvp_token_align (
     end else begin
       if (stage_go && stage_get) begin
         get_valid <= 1'b1;
-        if (stage_kind == KIND_KEY) begin
+        if (stage_kind == KIND_KEY && stage_key_last) begin
           keys_made <= keys_made + 16'd1;
         end
       end else if (readback_load) begin
