@@ -453,6 +453,7 @@ module kvp_tb;
   int  punts_done   [SLICES][CONNS];
   int  lifts_done   [SLICES][CONNS];
   int  last_punt    [SLICES][CONNS];
+  int  clears_open  [SLICES][CONNS];
   longint last_packet_end [SLICES][CONNS];
   int  phase_packets [SLICES];
   int  phase_keys    [SLICES];
@@ -474,6 +475,7 @@ module kvp_tb;
         lifts_done[s][c] = 0;
         last_punt[s][c] = -1;
         last_packet_end[s][c] = 0;
+        clears_open[s][c] = 0;
       end
     end
     foreach (packets[i]) if (packets[i].phase == number) packet_queue[packets[i].slice].push_back(i);
@@ -517,6 +519,11 @@ module kvp_tb;
       end
     end else begin
       reset_edges <= 0;
+
+      // the two-flop synchronizer lets the ports leave reset within a few edges
+      if (cycle - reset_release_cycle == 6)
+        for (int r = 0; r < 2; r++)
+          if (ing_tready[r] !== 1'b1) fail($sformatf("ingress%0d_tready still low 6 cycles after rst_n rose", r));
     end
   end
 
@@ -538,6 +545,10 @@ module kvp_tb;
   function automatic bit gate_open(int s, int index);
     packet_t packet;
     packet = packets[index];
+
+    // the host ends every clear of a connection before its index is reused,
+    // or a late clear could meet the new connection's fence
+    if (packet.open != 0 && clears_open[s][packet.conn] != 0) return 0;
     return replies_done[s][packet.gate_conn] >= packet.wait_replies
         && punts_done[s][packet.gate_conn] >= packet.wait_punts
         && lifts_done[s][packet.gate_conn] >= packet.wait_lifts;
@@ -945,6 +956,7 @@ module kvp_tb;
     item.seq = seq;
     item.code = code;
     item.not_before = cycle + (random_ready ? $urandom_range(200) : $urandom_range(8));
+    clears_open[s][c]++;
     if (code == CLEAR_CORE_RESET) begin
       core_reset_clear = item;
       core_reset_clear_ready = 1;
@@ -1198,6 +1210,11 @@ module kvp_tb;
     if (item.code == CLEAR_LIFT || item.code == CLEAR_APB_RESET) lifts_done[item.slice][item.conn]++;
   endtask
 
+  task automatic host_clear(input clear_t item);
+    fence_clear(item, item.code == CLEAR_APB_RESET);
+    if (clears_open[item.slice][item.conn] > 0) clears_open[item.slice][item.conn]--;
+  endtask
+
   initial begin
     host_idle = 1;
     forever begin
@@ -1206,7 +1223,7 @@ module kvp_tb;
         clear_t item;
         item = clear_queue.pop_front();
         host_idle = 0;
-        fence_clear(item, item.code == CLEAR_APB_RESET);
+        host_clear(item);
         host_idle = 1;
       end
     end
@@ -1398,7 +1415,7 @@ module kvp_tb;
         continue;
       end
       keys = key_rate(s, first, last, bytes);
-      $display("slice %0d: packets %0d to %0d, %0d cycles, %.4f keys per cycle, %.3f bytes per cycle, %0d cycles without a credit",
+      $display("slice %0d: packets %0d to %0d, %0d cycles, %.4f keys per cycle, %.3f bytes per cycle, %0d cycles with a beat waiting for a credit",
                s, first, last, packet_times[s][last] - packet_times[s][first], keys, bytes, credit_starved[s]);
       if (keys < lowest_keys) lowest_keys = keys;
       if (bytes < lowest_bytes) lowest_bytes = bytes;
@@ -1458,7 +1475,7 @@ module kvp_tb;
       bytes = 0;
       for (int i = first; i < last; i++) bytes += beat_sizes[s][i];
       rate = real'(bytes) / real'(beat_times[s][last] - beat_times[s][first]);
-      $display("slice %0d: beats %0d to %0d, %0d bytes in %0d cycles, %.3f bytes per cycle, %0d cycles without a credit",
+      $display("slice %0d: beats %0d to %0d, %0d bytes in %0d cycles, %.3f bytes per cycle, %0d cycles with a beat waiting for a credit",
                s, first, last, bytes, beat_times[s][last] - beat_times[s][first], rate, credit_starved[s]);
       if (rate < lowest) lowest = rate;
       if (rate < 16.0) fail($sformatf("slice %0d took %.3f bytes per cycle, below 16", s, rate));
@@ -1623,14 +1640,66 @@ module kvp_tb;
   endtask
 
   // ==========================================================================
+  // Start state of the testbench's own variables
+  // ==========================================================================
+  // Set explicitly, because netlist runs may start every variable at random.
+  function automatic void init_state();
+    errors = 0;
+    cycle = 0;
+    reset_edges = 0;
+    phase = 0;
+    phase_active = 0;
+    ingress_hold = 0;
+    random_ready = 0;
+    host_pause = 0;
+    apb_lock = 0;
+    apb_core_reset_after = 0;
+    core_reset_clear_ready = 0;
+    core_resets = 0;
+    reset_release_cycle = 0;
+    clears_done = 0;
+    egress_beats = 0;
+    punt_beats = 0;
+    outstanding_max = 0;
+    reply_latency_max = 0;
+    reply_latency_bound = 0;
+    value_stall_max = 0;
+    value_stall_check = 0;
+    value_stall_bound = 0;
+    last_progress = 0;
+    punt_held = 0;
+    for (int i = 0; i < 8; i++) mark_seen[i] = 0;
+    for (int r = 0; r < 2; r++) begin
+      presenting[r] = 0;
+      presented_slice[r] = 0;
+      round[r] = 0;
+      value_presenting[r] = 0;
+      value_slice[r] = 0;
+      value_round[r] = 0;
+      value_stall_run[r] = 0;
+      egress_block[r] = 0;
+      egress_block_until[r] = 0;
+      egress_held[r] = 0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      credits[s] = 4;
+      beat_index[s] = 0;
+      credit_starved[s] = 0;
+      outstanding[s] = 0;
+      key_done_prefix[s] = 0;
+      keys_issued[s] = 0;
+      value_beat[s] = 0;
+    end
+  endfunction
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
     string case_name;
     string path;
-    errors = 0;
+    init_state();
     max_errors = 1;
-    cycle = 0;
     seed = 1;
     rst_n = 1'b0;
     presetn = 1'b0;
