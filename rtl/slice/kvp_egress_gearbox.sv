@@ -36,6 +36,7 @@ module kvp_egress_gearbox (
     logic [5:0]   conn;
     logic [15:0]  seq;
     logic         same;
+    logic [15:0]  lanes;
   } word_t;
 
   word_t       incoming;
@@ -59,6 +60,12 @@ module kvp_egress_gearbox (
   assign incoming.conn  = rep_conn;
   assign incoming.seq   = rep_seq;
   assign incoming.same  = (rep_conn == previous_conn) && (rep_seq == previous_seq);
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      incoming.lanes[lane] = (5'(lane) < rep_bytes);
+    end
+  end
 
   // Two entries keep rep_ready registered, so the lane's ready and the
   // packing decision do not reach the reply path in the same cycle.
@@ -134,6 +141,7 @@ module kvp_egress_gearbox (
   logic [63:0]  held_lanes;
   logic [5:0]   held_next;
   logic [63:0]  lanes_next;
+  logic [79:0]  shifted_lanes;
   logic         held_error;
   logic [5:0]   held_conn;
   logic [15:0]  held_seq;
@@ -179,14 +187,13 @@ module kvp_egress_gearbox (
   assign emit         = (beat_free & (send_tail | send_flush)) | (pop & place_sends);
 
   // The lanes already held are kept as a mask beside the count, so the
-  // merge does not decode the count behind its wide fan-out.
-  assign held_next = (total[6] || !main_word.last) ? total[5:0] : 6'd0;
-
-  always_comb begin
-    for (int lane = 0; lane < 64; lane++) begin
-      lanes_next[lane] = (6'(lane) < held_next);
-    end
-  end
+  // merge does not decode the count behind its wide fan-out. The next mask
+  // shifts the word's own lane mask like its data, rather than decoding
+  // the sum.
+  assign held_next     = (total[6] || !main_word.last) ? total[5:0] : 6'd0;
+  assign shifted_lanes = {64'b0, main_word.lanes} << held_bytes;
+  assign lanes_next    = total[6] ? {48'b0, shifted_lanes[79:64]} :
+                         (main_word.last ? 64'b0 : (held_lanes | shifted_lanes[63:0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,6 +216,9 @@ module kvp_egress_gearbox (
       end
     end
   end
+
+  held_lanes_match_count : assert property (@(posedge clk) disable iff (!rst_n)
+    held_lanes == ((64'd1 << held_bytes) - 64'd1));
 
   logic held_clk;
   logic beat_clk;

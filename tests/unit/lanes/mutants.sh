@@ -23,6 +23,7 @@ mutants=(
   "rtl/slice/kvp_egress_gearbox.sv@s/& ~main_word.same;/;/@tb_egress_gearbox"
   "rtl/slice/kvp_egress_gearbox.sv@s/tail_pending <= main_word.last \& place_spills;/tail_pending <= 1'b0;/@tb_egress_gearbox"
   "rtl/slice/kvp_egress_gearbox.sv@s/held_error <= total\[6\] ? main_word.error :/held_error <= total[6] ? 1'b0 :/@tb_egress_gearbox"
+  "rtl/slice/kvp_egress_gearbox.sv@s/(main_word.last ? 64'b0 : (held_lanes | shifted_lanes\[63:0\]))/(main_word.last ? 64'b0 : shifted_lanes[63:0])/@tb_egress_gearbox"
   "rtl/slice/kvp_punt_gearbox.sv@s/assign place_spills = total > 6'd32;/assign place_spills = total >= 6'd32;/@tb_punt_gearbox"
   "rtl/slice/kvp_punt_path.sv@s/assign incoming_released = ~punt_first | ~incoming_lag\[15\];/assign incoming_released = 1'b1;/@tb_punt_path"
   "rtl/slice/kvp_punt_path.sv@s/main_released <= main_released | main_reached;/main_released <= main_released;/@tb_punt_path"
