@@ -121,10 +121,13 @@ module kvp_get_fanout #(
     s1_seq   <= get_seq;
   end
 
-  assign chunk_valid = s1_key;
-  assign chunk_data  = s1_data;
-  assign chunk_bytes = s1_bytes;
-  assign chunk_last  = s1_last;
+  // The lookup port takes a key chunk in the cycle of its transfer, from the
+  // parser's output register, so the request leaves a cycle earlier. The
+  // credit is taken in the same cycle, so the port's queue keeps its bound.
+  assign chunk_valid = get_xfer && get_is_key;
+  assign chunk_data  = get_data;
+  assign chunk_bytes = get_bytes;
+  assign chunk_last  = get_last;
 
   // ---------------------------------------------------------------------------
   // Key table and end queue
