@@ -298,6 +298,7 @@ module kvp_token_align (
   logic        put_get;
   logic [1:0]  put_kind;
   logic        put_key_last;
+  logic        put_prefix;
   logic        put_punt;
   logic        put_first;
   logic        put_last;
@@ -356,6 +357,7 @@ module kvp_token_align (
     put_get       = 1'b0;
     put_kind      = KIND_KEY;
     put_key_last  = 1'b0;
+    put_prefix    = 1'b0;
     put_punt      = 1'b0;
     put_first     = 1'b0;
     put_last      = 1'b0;
@@ -476,10 +478,13 @@ module kvp_token_align (
           step_ok = 1'b1;
           consume = !start_found && !line_end_found ? window_end : 6'(w0_bytes);
         end else if (stop_found && stop <= start + 6'd16) begin
-          if (cur_key_length == 8'd0 || cur_readback_done) begin
+          // A key with one row written goes out behind that row, which the
+          // output stage still holds, so it needs no readback either.
+          if (cur_key_length == 8'd0 || cur_key_length == 8'd16 || cur_readback_done) begin
             step_ok           = 1'b1;
             put_get           = 1'b1;
             put_key_last      = 1'b1;
+            put_prefix        = cur_key_length == 8'd16 && !cur_readback_done;
             put_shift         = start;
             put_end           = stop;
             new_has_key       = 1'b1;
@@ -777,6 +782,8 @@ module kvp_token_align (
   logic         stage_get;
   logic [1:0]   stage_kind;
   logic         stage_key_last;
+  logic         stage_prefix;
+  logic         prefix_go;
   logic         stage_punt;
   logic         stage_first;
   logic         stage_last;
@@ -796,7 +803,9 @@ module kvp_token_align (
 
   assign get_free  = !get_valid || get_ready;
   assign punt_free = !punt_valid || punt_ready;
-  assign stage_go  = stage_valid && (!stage_get || get_free) && (!stage_punt || punt_free);
+  // A key's held first row leaves from the row register before the stage.
+  assign prefix_go = stage_valid && stage_prefix && get_free;
+  assign stage_go  = stage_valid && !stage_prefix && (!stage_get || get_free) && (!stage_punt || punt_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -815,6 +824,7 @@ module kvp_token_align (
       stage_get        <= put_get;
       stage_kind       <= put_kind;
       stage_key_last   <= put_key_last;
+      stage_prefix     <= put_prefix;
       stage_punt       <= put_punt;
       stage_first      <= put_first;
       stage_last       <= put_last;
@@ -844,6 +854,8 @@ module kvp_token_align (
           stage_window <= {w0_data, 128'd0};
         end
       end
+    end else if (prefix_go) begin
+      stage_prefix <= 1'b0;
     end
   end
 
@@ -872,7 +884,7 @@ module kvp_token_align (
         if (stage_kind == KIND_KEY && stage_key_last) begin
           keys_made <= keys_made + 16'd1;
         end
-      end else if (readback_load) begin
+      end else if (readback_load || prefix_go) begin
         get_valid <= 1'b1;
       end else if (get_ready) begin
         get_valid <= 1'b0;
@@ -898,6 +910,13 @@ module kvp_token_align (
       get_last  <= 1'b0;
       get_conn  <= conn;
       get_seq   <= seq;
+    end else if (prefix_go) begin
+      get_kind  <= KIND_KEY;
+      get_data  <= row_write_data;
+      get_bytes <= 5'd16;
+      get_last  <= 1'b0;
+      get_conn  <= stage_conn;
+      get_seq   <= stage_seq;
     end
   end
 
