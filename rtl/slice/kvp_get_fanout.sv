@@ -61,7 +61,8 @@ module kvp_get_fanout #(
   output logic [2:0]   text_length_digits,
   input  logic         text_credit,
 
-  output logic [15:0]  keys_done
+  output logic [15:0]  keys_done,
+  output logic         key_store_wait
 );
 
   // The key table holds every key from its last chunk until both its reply
@@ -252,22 +253,93 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Key store
   // ---------------------------------------------------------------------------
-  logic [8:0]   store_write;
-  logic [8:0]   store_read;
-  logic         store_ce;
-  logic [7:0]   store_addr;
-  logic [127:0] store_rdata;
-  logic         filter_row;
+  // Header reads take the port first. A key row that meets a read waits in
+  // the write buffer and is written in the next cycle without a read. Only a
+  // row arriving at a full buffer makes a read wait, because the oldest row
+  // must then be written. A read also waits for its own row to leave the
+  // buffer, which the count of written rows not yet freed shows.
+  localparam int WRITE_SLOTS = 2;
+  localparam int SLOT_W      = 1;
 
-  assign store_ce   = s1_key || filter_row;
-  assign store_addr = s1_key ? store_write[7:0] : store_read[7:0];
+  logic [8:0]        store_write;
+  logic [8:0]        store_read;
+  logic              store_ce;
+  logic              store_we;
+  logic [7:0]        store_addr;
+  logic [127:0]      store_wdata;
+  logic [127:0]      store_rdata;
+  logic              filter_row;
+  logic              filter_read_due;
+  logic [8:0]        store_free;
+
+  logic [127:0]      buffer_data [WRITE_SLOTS];
+  logic [7:0]        buffer_addr [WRITE_SLOTS];
+  logic [SLOT_W-1:0] buffer_head;
+  logic [SLOT_W-1:0] buffer_tail;
+  logic [SLOT_W:0]   buffer_count;
+  logic              buffer_drain;
+  logic              buffer_bypass;
+  logic              buffer_push;
+  logic              write_forced;
+  logic [9:0]        rows_readable;
+  logic              row_in_store;
+
+  assign write_forced  = (buffer_count == (SLOT_W+1)'(WRITE_SLOTS)) && s1_key;
+  assign buffer_drain  = (buffer_count != '0) && !filter_row;
+  assign buffer_bypass = (buffer_count == '0) && s1_key && !filter_row;
+  assign buffer_push   = s1_key && !buffer_bypass;
+  assign row_in_store  = !rows_readable[9] && (rows_readable != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_head   <= '0;
+      buffer_tail   <= '0;
+      buffer_count  <= '0;
+      rows_readable <= '0;
+    end else begin
+      if (buffer_drain) begin
+        buffer_head <= buffer_head + 1'b1;
+      end
+      if (buffer_push) begin
+        buffer_tail <= buffer_tail + 1'b1;
+      end
+      buffer_count  <= buffer_count + (SLOT_W+1)'(buffer_push) - (SLOT_W+1)'(buffer_drain);
+      rows_readable <= rows_readable + 10'(buffer_drain || buffer_bypass) - 10'(store_free);
+    end
+  end
+
+  for (genvar b = 0; b < WRITE_SLOTS; b++) begin : g_write_slot
+    logic         slot_clock;
+    logic [127:0] data;
+    logic [7:0]   addr;
+
+    kvp_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (buffer_push && (buffer_tail == SLOT_W'(b))),
+      .scan_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data <= s1_data;
+      addr <= store_write[7:0];
+    end
+
+    assign buffer_data[b] = data;
+    assign buffer_addr[b] = addr;
+  end
+
+  assign store_ce    = filter_row || buffer_drain || buffer_bypass;
+  assign store_we    = !filter_row;
+  assign store_addr  = filter_row ? store_read[7:0] : (buffer_drain ? buffer_addr[buffer_head] : store_write[7:0]);
+  assign store_wdata = buffer_drain ? buffer_data[buffer_head] : s1_data;
 
   kvp_sram_256x128 u_key_store (
     .clk   (clk),
     .ce    (store_ce),
-    .we    (s1_key),
+    .we    (store_we),
     .addr  (store_addr),
-    .wdata (s1_data),
+    .wdata (store_wdata),
     .rdata (store_rdata)
   );
 
@@ -643,7 +715,6 @@ module kvp_get_fanout #(
   logic             filter_skip;
   logic [2:0]       filter_row_index;
   logic             filter_row_last;
-  logic [8:0]       store_free;
 
   assign credit_ok = (item_credits != 4'd0);
 
@@ -681,9 +752,11 @@ module kvp_get_fanout #(
   assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
   assign filter_key_ready = !filter_end_here && (key_filter != key_response);
   assign filter_skip      = filter_key_ready && !filter_hit;
-  assign filter_row       = filter_key_ready && filter_hit && credit_ok && !s1_key;
+  assign filter_read_due  = filter_key_ready && filter_hit && credit_ok;
+  assign filter_row       = filter_read_due && !write_forced && row_in_store;
   assign filter_row_last  = (filter_row_index == filter_rows);
   assign store_free       = filter_skip ? 9'(filter_rows) + 9'd1 : 9'(filter_row);
+  assign key_store_wait   = filter_read_due && !filter_row;
 
   // Table entry at the filter, registered. Both candidates are read before
   // the filter decides, and a response arriving for it is taken directly.
@@ -878,6 +951,8 @@ module kvp_get_fanout #(
     rsp_valid |-> (key_response != key_write));
   text_limit : assert property (@(posedge clk) disable iff (!rst_n)
     text_reserved <= 4'(TEXT_CREDITS));
+  write_room : assert property (@(posedge clk) disable iff (!rst_n)
+    buffer_push |-> ((buffer_count != (SLOT_W+1)'(WRITE_SLOTS)) || buffer_drain));
   completion_expected : assert property (@(posedge clk) disable iff (!rst_n)
     value_done |-> (done_count != 3'(FEED_AHEAD)));
 

@@ -47,7 +47,8 @@ module kvp_reply_path #(
   output logic [5:0]   rep_conn,
   output logic [15:0]  rep_seq,
 
-  output logic [15:0]  keys_done
+  output logic [15:0]  keys_done,
+  output logic         key_store_wait
 );
 
   localparam int QUEUE_ROWS = 8;
@@ -159,7 +160,8 @@ module kvp_reply_path #(
     .text_length        (text_length),
     .text_length_digits (text_length_digits),
     .text_credit        (text_credit),
-    .keys_done          (keys_done)
+    .keys_done          (keys_done),
+    .key_store_wait     (key_store_wait)
   );
 
   // ---------------------------------------------------------------------------

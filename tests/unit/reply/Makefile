@@ -11,9 +11,9 @@ RTL := $(ROOT)/rtl/slice/kvp_lookup_port.sv \
        $(ROOT)/rtl/slice/kvp_response_assembler.sv \
        $(ROOT)/rtl/slice/kvp_reply_path.sv
 
-# wrappers from rtl/common once they exist, the local models until then
-SRAM := $(firstword $(wildcard $(ROOT)/rtl/common/kvp_sram_256x128.sv) stubs/kvp_sram_256x128.sv) \
-        $(firstword $(wildcard $(ROOT)/rtl/common/kvp_clock_gate.sv) stubs/kvp_clock_gate.sv)
+# common wrappers with the macro and cell models
+SRAM := $(ROOT)/rtl/common/kvp_sram_256x128.sv $(ROOT)/rtl/common/kvp_clock_gate.sv \
+        $(ROOT)/rtl/models/fakeram_256x128.sv $(ROOT)/rtl/models/ICGx1_ASAP7_75t_R.sv
 
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 

@@ -24,7 +24,8 @@ mutant() {
     return
   fi
   verilator --binary --timing --assert --timescale 1ns/1ps -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-    -Mdir "$build/$name/obj" --top-module tb_reply_path stubs/kvp_sram_256x128.sv stubs/kvp_clock_gate.sv \
+    -Mdir "$build/$name/obj" --top-module tb_reply_path "$root"/rtl/common/kvp_sram_256x128.sv "$root"/rtl/common/kvp_clock_gate.sv \
+    "$root"/rtl/models/fakeram_256x128.sv "$root"/rtl/models/ICGx1_ASAP7_75t_R.sv \
     "$build/$name"/rtl/kvp_lookup_port.sv "$build/$name"/rtl/kvp_value_gather.sv \
     "$build/$name"/rtl/kvp_get_fanout.sv "$build/$name"/rtl/kvp_response_assembler.sv \
     "$build/$name"/rtl/kvp_reply_path.sv tb_reply_path.sv > "$build/$name/build.log" 2>&1
@@ -34,7 +35,8 @@ mutant() {
     return
   fi
   killed=0
-  for args in "+mode=0 +seed=1 +lines=200" "+mode=0 +seed=2 +lines=200" "+mode=1 +seed=3 +lines=200 +saturate"; do
+  for args in "+mode=0 +seed=1 +lines=200" "+mode=0 +seed=2 +lines=200" "+mode=1 +seed=3 +lines=200 +saturate" \
+              "+mode=1 +seed=4 +lines=200 +end_free +no_store_wait" "+mode=0 +seed=11 +lines=200 +lookup_latency=3 +value_latency=0"; do
     if ! "$build/$name/obj/Vtb_reply_path" $args 2>&1 | grep -q '^PASS$'; then
       killed=1
       break
@@ -56,5 +58,7 @@ mutant error_kept     kvp_get_fanout.sv         's/reply_error\[effect_conn\] <=
 mutant rows_truncated kvp_value_gather.sv       's/ + 3'"'"'(remaining\[3:0\] != 4'"'"'d0)//'
 mutant pending_over   kvp_lookup_port.sv        's/(pending_if_sent < 6'"'"'(PENDING_ENTRIES))/(pending_if_sent <= 6'"'"'(PENDING_ENTRIES))/'
 mutant last_row_bytes kvp_get_fanout.sv         's/item_bytes         <= p1_last ? table_bytes\[p1_key_slot\] : 5'"'"'d16;/item_bytes <= 5'"'"'d16;/'
+mutant reads_yield    kvp_get_fanout.sv         's/filter_read_due \&\& !write_forced \&\& row_in_store;/filter_read_due \&\& !s1_key \&\& row_in_store;/'
+mutant row_unwritten  kvp_get_fanout.sv         's/filter_read_due \&\& !write_forced \&\& row_in_store;/filter_read_due \&\& !write_forced;/'
 
 exit $survived

@@ -10,7 +10,7 @@ run() {
   shift
   output=$("$binary" "$@" 2>&1)
   if echo "$output" | grep -q '^PASS$'; then
-    echo "pass  $name  $(echo "$output" | grep -E 'FIGURE|latency worst' | tr '\n' ' ')"
+    echo "pass  $name  $(echo "$output" | grep -E 'FIGURE|latency worst|store waits' | tr '\n' ' ')"
   else
     echo "FAIL  $name"
     echo "$output" | tail -25
@@ -22,11 +22,14 @@ for seed in 1 2 3 4 5 6 7 8; do
   run "random seed $seed" +mode=0 +seed=$seed +lines=300
 done
 run "random, short lookup loop" +mode=0 +seed=11 +lines=300 +lookup_latency=3 +value_latency=0
-run "workload at line rate" +mode=1 +seed=21 +lines=600
-run "workload, one key a get" +mode=1 +seed=24 +lines=1200 +keys_low=1 +keys_high=1
-run "workload, two keys a get" +mode=1 +seed=25 +lines=800 +keys_low=2 +keys_high=2
+run "workload at line rate" +mode=1 +seed=21 +lines=600 +no_store_wait
+run "workload at 0.5 keys a cycle" +mode=1 +seed=26 +lines=600 +end_free +no_store_wait
+run "workload at 0.5 keys a cycle, lookup loop of the top" +mode=1 +seed=28 +lines=600 +end_free +no_store_wait +lookup_latency=50
+run "workload, one key a get" +mode=1 +seed=24 +lines=1200 +keys_low=1 +keys_high=1 +no_store_wait
+run "workload, two keys a get" +mode=1 +seed=25 +lines=800 +keys_low=2 +keys_high=2 +no_store_wait
 run "workload, saturated input" +mode=1 +seed=22 +lines=600 +saturate
 run "workload, short lookup loop" +mode=1 +seed=23 +lines=600 +saturate +lookup_latency=10
+run "workload, saturated, lookup loop of the top" +mode=1 +seed=27 +lines=600 +saturate +lookup_latency=50
 run "idle latency" +mode=2 +seed=31 +lines=40
 run "egress stalled for 1,500 cycles in 3,000" +mode=0 +seed=51 +lines=400 +stall_egress
 run "workload with egress stalls" +mode=1 +seed=52 +lines=600 +saturate +stall_egress

@@ -18,6 +18,8 @@ module tb_reply_path;
   bit          stall_egress;
   int          keys_high;
   bit          trace;
+  bit          no_store_wait;
+  bit          end_free;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -33,6 +35,8 @@ module tb_reply_path;
     trace      = $test$plusargs("trace");
     saturate   = $test$plusargs("saturate");
     stall_egress = $test$plusargs("stall_egress");
+    no_store_wait = $test$plusargs("no_store_wait");
+    end_free     = $test$plusargs("end_free");
   end
 
   // xorshift generator
@@ -86,6 +90,7 @@ module tb_reply_path;
   logic [5:0]   rep_conn;
   logic [15:0]  rep_seq;
   logic [15:0]  keys_done;
+  logic         key_store_wait;
 
   kvp_reply_path #(
     .PENDING_ENTRIES (28)
@@ -124,7 +129,8 @@ module tb_reply_path;
     .rep_error         (rep_error),
     .rep_conn          (rep_conn),
     .rep_seq           (rep_seq),
-    .keys_done         (keys_done)
+    .keys_done         (keys_done),
+    .key_store_wait    (key_store_wait)
   );
 
   initial clk = 1'b0;
@@ -346,6 +352,7 @@ module tb_reply_path;
   int     window_keys;
   longint window_start;
   int     line_budget;
+  int     store_waits;
   bit     saturate;
 
   task automatic fail(input string message);
@@ -437,6 +444,7 @@ module tb_reply_path;
     replies_done     = 0;
     latency_worst    = 0;
     window_keys      = 0;
+    store_waits      = 0;
   end
 
   // Reset in mid-traffic, then a new stream from the first cycle after it.
@@ -518,7 +526,7 @@ module tb_reply_path;
         // "get " and the line end charged to the end item
         if (mode == 1 && offer) begin
           int cost;
-          if (item_kind[item_next] != 0) cost = 6;
+          if (item_kind[item_next] != 0) cost = end_free ? 0 : 6;
           else if (16 * (item_chunk[item_next] + 1) >= key_length[item_key[item_next]]) cost = 32;
           else cost = 16;
           offer = (line_budget >= cost);
@@ -650,6 +658,11 @@ module tb_reply_path;
         fail($sformatf("keys_done %0d ahead of completed keys %0d", keys_done, completed_keys));
       end
 
+      // key store port schedule
+      if (key_store_wait) store_waits++;
+      store_never_waits : assert (!(no_store_wait && key_store_wait))
+        else fail("a key store access waited for the port");
+
       // reply bytes
       if (rep_valid && rep_ready) begin
         int key;
@@ -702,6 +715,7 @@ module tb_reply_path;
                    last_key_cycle - window_start);
         end
         $display("lookup latency worst %0d cycles after the last chunk", latency_worst);
+        $display("key store waits %0d cycles", store_waits);
         $display("%0d replies, %0d keys in %0d cycles", replies_done, key_start.size(), cycle);
         if (errors == 0) $display("PASS");
         else $display("FAIL: %0d errors", errors);
