@@ -401,6 +401,34 @@ module kvp_get_fanout #(
     end
   end
 
+  // Table read, then three flags bits and two length bits per stage, most
+  // significant first. The length starts one stage later, so that both end
+  // in the last stage.
+  localparam int LENGTH_BITS  = 2;
+  localparam int LENGTH_START = STAGES - 20 / LENGTH_BITS + 1;
+
+  // decimal digits of the largest number of so many bits
+  function automatic int digits_of(input int bits);
+    longint largest;
+    int     count;
+    largest = (longint'(1) << bits) - 1;
+    count   = 0;
+    while (largest != 0) begin
+      largest = largest / 10;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int flags_done(input int stage);
+    return (STAGE_BITS * stage < 32) ? STAGE_BITS * stage : 32;
+  endfunction
+
+  function automatic int length_done(input int stage);
+    return (stage < LENGTH_START) ? 0 : LENGTH_BITS * (stage - LENGTH_START + 1);
+  endfunction
+
+  // full-width views of the stage registers, unconverted bits at the top
   logic        convert_valid  [STAGES+1];
   logic [31:0] convert_flags  [STAGES+1];
   logic [39:0] convert_fbcd   [STAGES+1];
@@ -420,20 +448,27 @@ module kvp_get_fanout #(
     end
   end
 
-  // Table read, then three flags bits and two length bits per stage, most
-  // significant first. The length starts one stage later, so that both end
-  // in the last stage.
-  localparam int LENGTH_BITS  = 2;
-  localparam int LENGTH_START = STAGES - 20 / LENGTH_BITS + 1;
-
   always_ff @(posedge clk) begin
+    convert_flags[0]  <= table_flags[key_convert[KEY_W-1:0]];
+    convert_length[0] <= table_length[key_convert[KEY_W-1:0]];
+  end
+
+  assign convert_fbcd[0] = '0;
+  assign convert_lbcd[0] = '0;
+
+  // Each stage keeps only the digits that its converted bits can reach and
+  // the bits still to convert.
+  for (genvar s = 1; s <= STAGES; s++) begin : g_convert_stage
+    localparam int FLAGS_LEFT  = 32 - flags_done(s);
+    localparam int LENGTH_LEFT = 20 - length_done(s);
+    localparam int FBCD_W      = 4 * digits_of(flags_done(s));
+    localparam int LBCD_W      = 4 * digits_of(length_done(s));
+    localparam int LENGTH_STEP = (s >= LENGTH_START) ? LENGTH_BITS : 0;
+
     logic [39:0] fbcd;
     logic [39:0] lbcd;
-    convert_flags[0]  <= table_flags[key_convert[KEY_W-1:0]];
-    convert_fbcd[0]   <= '0;
-    convert_length[0] <= table_length[key_convert[KEY_W-1:0]];
-    convert_lbcd[0]   <= '0;
-    for (int s = 1; s <= STAGES; s++) begin
+
+    always_comb begin
       fbcd = convert_fbcd[s-1];
       lbcd = convert_lbcd[s-1];
       for (int b = 0; b < STAGE_BITS; b++) begin
@@ -446,10 +481,50 @@ module kvp_get_fanout #(
           lbcd = dabble(lbcd, convert_length[s-1][19-b]);
         end
       end
-      convert_flags[s]  <= convert_flags[s-1] << STAGE_BITS;
-      convert_fbcd[s]   <= fbcd;
-      convert_length[s] <= (s >= LENGTH_START) ? convert_length[s-1] << LENGTH_BITS : convert_length[s-1];
-      convert_lbcd[s]   <= lbcd;
+    end
+
+    logic [FBCD_W-1:0] fbcd_q;
+
+    always_ff @(posedge clk) begin
+      fbcd_q <= fbcd[FBCD_W-1:0];
+    end
+
+    assign convert_fbcd[s] = 40'(fbcd_q);
+
+    if (LBCD_W > 0) begin : g_lbcd
+      logic [LBCD_W-1:0] lbcd_q;
+
+      always_ff @(posedge clk) begin
+        lbcd_q <= lbcd[LBCD_W-1:0];
+      end
+
+      assign convert_lbcd[s] = 40'(lbcd_q);
+    end else begin : g_no_lbcd
+      assign convert_lbcd[s] = '0;
+    end
+
+    if (FLAGS_LEFT > 0) begin : g_flags
+      logic [FLAGS_LEFT-1:0] flags_q;
+
+      always_ff @(posedge clk) begin
+        flags_q <= convert_flags[s-1][31-STAGE_BITS -: FLAGS_LEFT];
+      end
+
+      assign convert_flags[s] = {flags_q, {(32-FLAGS_LEFT){1'b0}}};
+    end else begin : g_no_flags
+      assign convert_flags[s] = '0;
+    end
+
+    if (LENGTH_LEFT > 0) begin : g_length
+      logic [LENGTH_LEFT-1:0] length_q;
+
+      always_ff @(posedge clk) begin
+        length_q <= convert_length[s-1][19-LENGTH_STEP -: LENGTH_LEFT];
+      end
+
+      assign convert_length[s] = {length_q, {(20-LENGTH_LEFT){1'b0}}};
+    end else begin : g_no_length
+      assign convert_length[s] = '0;
     end
   end
 
