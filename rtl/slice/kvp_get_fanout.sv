@@ -66,16 +66,33 @@ module kvp_get_fanout #(
 );
 
   // The key table holds every key from its last chunk until both its reply
-  // item has left and its completion is counted. It is deeper than the
-  // pending lookups so that hits waiting for their values do not throttle
-  // the lookup loop.
-  localparam int KEYS       = 64;
+  // item has left and its completion is counted. It holds the pending
+  // lookups, the keys queued for the lookup port and the hits waiting for
+  // their values or their reply items, which at 0.5 keys a cycle reached 41
+  // keys in the testbench.
+  localparam int KEYS       = 48;
   localparam int KEY_W      = 6;
   localparam int ENDS       = 32;
   localparam int END_W      = 5;
   localparam int FEED_AHEAD = 4;
 
   localparam logic [1:0] KIND_KEY = 2'd0;
+
+  // Key pointers run from 0 to KEYS-1 with a lap bit on top, so that a full
+  // table and an empty one differ.
+  function automatic logic [KEY_W:0] key_next(input logic [KEY_W:0] key);
+    if (key[KEY_W-1:0] == KEY_W'(KEYS - 1)) begin
+      return {!key[KEY_W], KEY_W'(0)};
+    end
+    return key + 1'b1;
+  endfunction
+
+  function automatic logic [KEY_W:0] key_span(input logic [KEY_W:0] later, input logic [KEY_W:0] earlier);
+    if (later[KEY_W] == earlier[KEY_W]) begin
+      return (KEY_W+1)'(later[KEY_W-1:0]) - (KEY_W+1)'(earlier[KEY_W-1:0]);
+    end
+    return (KEY_W+1)'(later[KEY_W-1:0]) + (KEY_W+1)'(KEYS) - (KEY_W+1)'(earlier[KEY_W-1:0]);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Get stream register
@@ -166,7 +183,7 @@ module kvp_get_fanout #(
         row_count <= s1_last ? 3'd0 : row_count + 3'd1;
       end
       if (s1_key && s1_last) begin
-        key_write <= key_write + 1'b1;
+        key_write <= key_next(key_write);
       end
       if (s1_end) begin
         end_write <= end_write + 1'b1;
@@ -375,7 +392,7 @@ module kvp_get_fanout #(
     if (!rst_n) begin
       key_response <= '0;
     end else if (rsp_valid) begin
-      key_response <= key_response + 1'b1;
+      key_response <= key_next(key_response);
     end
   end
 
@@ -395,7 +412,7 @@ module kvp_get_fanout #(
       text_reserved <= '0;
     end else begin
       if (convert_skip || convert_start) begin
-        key_convert <= key_convert + 1'b1;
+        key_convert <= key_next(key_convert);
       end
       text_reserved <= text_reserved + 4'(convert_start) - 4'(text_credit);
     end
@@ -603,7 +620,7 @@ module kvp_get_fanout #(
   logic       feed_push;
   logic [KEY_W:0] feed_ahead;
 
-  assign feed_ahead    = key_feed - key_walk;
+  assign feed_ahead    = key_span(key_feed, key_walk);
   assign feed_room     = (feed_ahead < (KEY_W+1)'(FEED_AHEAD));
   assign feed_ready    = (key_feed != key_response) && feed_room;
   assign feed_hit      = table_hit[key_feed[KEY_W-1:0]];
@@ -617,7 +634,7 @@ module kvp_get_fanout #(
       hit_valid <= 1'b0;
     end else begin
       if (feed_skip || feed_push) begin
-        key_feed <= key_feed + 1'b1;
+        key_feed <= key_next(key_feed);
       end
       if (feed_out_free) begin
         hit_valid <= feed_push;
@@ -696,7 +713,7 @@ module kvp_get_fanout #(
     end else begin
       done_count <= done_count + 3'(value_done) - 3'(walk_take);
       if (walk_go) begin
-        key_walk <= key_walk + 1'b1;
+        key_walk <= key_next(key_walk);
       end
       if (walk_end) begin
         end_walk <= end_walk + 1'b1;
@@ -868,8 +885,8 @@ module kvp_get_fanout #(
         end_filter <= end_filter + 1'b1;
       end
       if (filter_advance) begin
-        key_filter   <= key_filter + 1'b1;
-        filter_after <= filter_after + 1'b1;
+        key_filter   <= key_next(key_filter);
+        filter_after <= key_next(filter_after);
       end
       if (filter_row) begin
         filter_row_index <= filter_row_last ? 3'd0 : filter_row_index + 3'd1;
@@ -965,9 +982,9 @@ module kvp_get_fanout #(
   assign store_base  = store_reserved - store_freed;
   assign credit_base = lookup_credits + 5'(chunk_credit);
 
-  assign walk_span            = key_accepted - key_walk;
-  assign filter_span          = key_accepted - key_filter;
-  assign convert_span         = key_accepted - key_convert;
+  assign walk_span            = key_span(key_accepted, key_walk);
+  assign filter_span          = key_span(key_accepted, key_filter);
+  assign convert_span         = key_span(key_accepted, key_convert);
   assign end_span             = end_accepted - end_filter;
   assign keys_room            = (walk_span < (KEY_W+1)'(KEYS)) && (filter_span < (KEY_W+1)'(KEYS)) &&
                                 (convert_span < (KEY_W+1)'(KEYS));
@@ -996,7 +1013,7 @@ module kvp_get_fanout #(
       lookup_credits <= accept_key ? credit_base - 5'd1 : credit_base;
       store_freed    <= store_free;
       if (accept_last) begin
-        key_accepted <= key_accepted + 1'b1;
+        key_accepted <= key_next(key_accepted);
       end
       if (accept_end) begin
         end_accepted <= end_accepted + 1'b1;
