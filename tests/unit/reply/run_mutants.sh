@@ -36,7 +36,8 @@ mutant() {
   fi
   killed=0
   for args in "+mode=0 +seed=1 +lines=200" "+mode=0 +seed=2 +lines=200" "+mode=1 +seed=3 +lines=200 +saturate" \
-              "+mode=1 +seed=4 +lines=200 +end_free +no_store_wait" "+mode=0 +seed=11 +lines=200 +lookup_latency=3 +value_latency=0"; do
+              "+mode=1 +seed=4 +lines=200 +end_free +no_store_wait" "+mode=0 +seed=11 +lines=200 +lookup_latency=3 +value_latency=0" \
+              "+mode=0 +seed=12 +lines=200 +lookup_latency=0 +value_latency=0 +all_hits"; do
     if ! "$build/$name/obj/Vtb_reply_path" $args 2>&1 | grep -q '^PASS$'; then
       killed=1
       break

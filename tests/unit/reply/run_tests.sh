@@ -22,6 +22,8 @@ for seed in 1 2 3 4 5 6 7 8; do
   run "random seed $seed" +mode=0 +seed=$seed +lines=300
 done
 run "random, short lookup loop" +mode=0 +seed=11 +lines=300 +lookup_latency=3 +value_latency=0
+run "random, all hits, no lookup delay" +mode=0 +seed=12 +lines=300 +lookup_latency=0 +value_latency=0 +all_hits
+run "keys of 97 to 128 bytes, all hits" +mode=0 +seed=13 +lines=200 +lookup_latency=0 +value_latency=0 +long_keys
 run "workload at line rate" +mode=1 +seed=21 +lines=600 +no_store_wait
 run "workload at 0.5 keys a cycle" +mode=1 +seed=26 +lines=600 +end_free +no_store_wait
 run "workload at 0.5 keys a cycle, lookup loop of the top" +mode=1 +seed=28 +lines=600 +end_free +no_store_wait +lookup_latency=50

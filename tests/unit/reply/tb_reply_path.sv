@@ -20,6 +20,8 @@ module tb_reply_path;
   bit          trace;
   bit          no_store_wait;
   bit          end_free;
+  bit          long_keys;
+  bit          all_hits;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -37,6 +39,8 @@ module tb_reply_path;
     stall_egress = $test$plusargs("stall_egress");
     no_store_wait = $test$plusargs("no_store_wait");
     end_free     = $test$plusargs("end_free");
+    long_keys    = $test$plusargs("long_keys");
+    all_hits     = $test$plusargs("all_hits");
   end
 
   // xorshift generator
@@ -223,12 +227,13 @@ module tb_reply_path;
       int length;
       index  = key_start.size();
       length = (mode == 1) ? 16 : (range(0, 9) == 0 ? range(17, 128) : range(1, 24));
+      if (long_keys) length = range(97, 128);
       key_start.push_back(key_pool.size());
       key_length.push_back(length);
       for (int b = 0; b < length; b++) begin
         key_pool.push_back(byte'(range(33, 126)));
       end
-      key_hit.push_back((mode == 1) ? (index % 2 == 0) : (range(0, 2) != 0));
+      key_hit.push_back(long_keys || all_hits || ((mode == 1) ? (index % 2 == 0) : (range(0, 2) != 0)));
       key_flags.push_back((mode == 1) ? unsigned'(range(0, 99999)) : pick_flags());
       key_value.push_back(pick_length());
       key_error.push_back((mode == 0) && (range(0, 30) == 0));
