@@ -74,7 +74,11 @@ module kvp_get_fanout #(
   localparam int KEY_W      = 6;
   localparam int ENDS       = 32;
   localparam int END_W      = 5;
-  localparam int FEED_AHEAD = 4;
+  // Keys that the hit feed may run ahead of the completion walk. Four held
+  // the walk, and so the whole reply path, to 0.50 keys a cycle.
+  localparam int FEED_AHEAD = 8;
+  localparam int AHEAD_W    = $clog2(FEED_AHEAD + 1);
+  localparam int SLOT_AHEAD = $clog2(FEED_AHEAD);
 
   localparam logic [1:0] KIND_KEY = 2'd0;
 
@@ -655,7 +659,7 @@ module kvp_get_fanout #(
   // the gather reports its value. The walk stays behind the feed, and ends
   // capture the reply's error flag here.
   logic [FEED_AHEAD-1:0] done_errors;
-  logic [2:0]            done_count;
+  logic [AHEAD_W-1:0]    done_count;
   logic                  walk_end;
   logic                  walk_key;
   logic                  walk_hit;
@@ -674,18 +678,18 @@ module kvp_get_fanout #(
   assign walk_end      = walk_head_valid && (walk_head_key == key_walk);
   // hit flags of the keys between walk and feed, in key order
   logic [FEED_AHEAD-1:0] walk_hits;
-  logic [2:0]            walk_hit_count;
+  logic [AHEAD_W-1:0]    walk_hit_count;
   logic                  feed_pass;
 
   assign feed_pass = feed_skip || feed_push;
-  assign walk_key  = !walk_end && (walk_hit_count != 3'd0);
+  assign walk_key  = !walk_end && (walk_hit_count != '0);
   assign walk_hit  = walk_hits[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_hit_count <= '0;
     end else begin
-      walk_hit_count <= walk_hit_count + 3'(feed_pass) - 3'(walk_go);
+      walk_hit_count <= walk_hit_count + AHEAD_W'(feed_pass) - AHEAD_W'(walk_go);
     end
   end
 
@@ -693,11 +697,11 @@ module kvp_get_fanout #(
     logic [FEED_AHEAD-1:0] hits;
     hits = walk_go ? (walk_hits >> 1) : walk_hits;
     if (feed_pass) begin
-      hits[2'(walk_hit_count - 3'(walk_go))] = feed_push;
+      hits[SLOT_AHEAD'(walk_hit_count - AHEAD_W'(walk_go))] = feed_push;
     end
     walk_hits <= hits;
   end
-  assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
+  assign walk_go       = walk_key && (!walk_hit || (done_count != '0));
   assign walk_take     = walk_go && walk_hit;
 
   assign end_write_next = end_write + (END_W+1)'(s1_end);
@@ -711,7 +715,7 @@ module kvp_get_fanout #(
       done_count      <= '0;
       walk_head_valid <= 1'b0;
     end else begin
-      done_count <= done_count + 3'(value_done) - 3'(walk_take);
+      done_count <= done_count + AHEAD_W'(value_done) - AHEAD_W'(walk_take);
       if (walk_go) begin
         key_walk <= key_next(key_walk);
       end
@@ -783,7 +787,7 @@ module kvp_get_fanout #(
     logic [FEED_AHEAD-1:0] errors;
     errors = walk_take ? (done_errors >> 1) : done_errors;
     if (value_done) begin
-      errors[2'(done_count - 3'(walk_take))] = value_error;
+      errors[SLOT_AHEAD'(done_count - AHEAD_W'(walk_take))] = value_error;
     end
     done_errors <= errors;
   end
@@ -1046,6 +1050,6 @@ module kvp_get_fanout #(
   write_room : assert property (@(posedge clk) disable iff (!rst_n)
     buffer_push |-> ((buffer_count != (SLOT_W+1)'(WRITE_SLOTS)) || buffer_drain));
   completion_expected : assert property (@(posedge clk) disable iff (!rst_n)
-    value_done |-> (done_count != 3'(FEED_AHEAD)));
+    value_done |-> (done_count != AHEAD_W'(FEED_AHEAD)));
 
 endmodule
