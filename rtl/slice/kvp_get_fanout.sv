@@ -350,6 +350,15 @@ module kvp_get_fanout #(
     assign buffer_addr[b] = addr;
   end
 
+  // a header read that was due and did not get the port, one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_store_wait <= 1'b0;
+    end else begin
+      key_store_wait <= filter_read_due && !filter_row;
+    end
+  end
+
   assign store_ce    = filter_row || buffer_drain || buffer_bypass;
   assign store_we    = !filter_row;
   assign store_addr  = filter_row ? store_read[7:0] : (buffer_drain ? buffer_addr[buffer_head] : store_write[7:0]);
@@ -852,7 +861,6 @@ module kvp_get_fanout #(
   assign filter_row       = filter_read_due && !write_forced && row_in_store;
   assign filter_row_last  = (filter_row_index == filter_rows);
   assign store_free       = filter_skip ? 9'(filter_rows) + 9'd1 : 9'(filter_row);
-  assign key_store_wait   = filter_read_due && !filter_row;
 
   // Table entry at the filter, registered. Both candidates are read before
   // the filter decides, and a response arriving for it is taken directly.
