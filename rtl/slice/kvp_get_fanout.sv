@@ -21,11 +21,7 @@ module kvp_get_fanout #(
   input  logic [15:0]  get_seq,
   input  logic [15:0]  keys_emitted,
 
-  // lookup rows and responses
-  output logic         chunk_valid,
-  output logic [127:0] chunk_data,
-  output logic [4:0]   chunk_bytes,
-  output logic         chunk_last,
+  // lookup credits and responses
   input  logic         chunk_credit,
   input  logic         rsp_valid,
   input  logic         rsp_hit,
@@ -143,10 +139,6 @@ module kvp_get_fanout #(
     s1_seq   <= get_seq;
   end
 
-  assign chunk_valid = s1_key;
-  assign chunk_data  = s1_data;
-  assign chunk_bytes = s1_bytes;
-  assign chunk_last  = s1_last;
 
   // ---------------------------------------------------------------------------
   // Key table and end queue

@@ -9,11 +9,13 @@ module kvp_lookup_port #(
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // key rows from the fan-out
-  input  logic         chunk_valid,
-  input  logic [127:0] chunk_data,
-  input  logic [4:0]   chunk_bytes,
-  input  logic         chunk_last,
+  // key chunks of the get stream
+  input  logic         get_valid,
+  input  logic         get_ready,
+  input  logic [1:0]   get_kind,
+  input  logic [127:0] get_data,
+  input  logic [4:0]   get_bytes,
+  input  logic         get_last,
   output logic         chunk_credit,
 
   // slice lookup port
@@ -41,6 +43,12 @@ module kvp_lookup_port #(
   // ---------------------------------------------------------------------------
   // Row queue
   // ---------------------------------------------------------------------------
+  // Key chunks are taken in the cycle that the get stream transfers them,
+  // beside the fan-out's own register, to keep the lookup latency short.
+  logic chunk_valid;
+
+  assign chunk_valid = get_valid && get_ready && (get_kind == 2'd0);
+
   logic [127:0]       queue_data  [QUEUE_ROWS];
   logic [4:0]         queue_bytes [QUEUE_ROWS];
   logic               queue_last  [QUEUE_ROWS];
@@ -100,9 +108,9 @@ module kvp_lookup_port #(
     );
 
     always_ff @(posedge row_clock) begin
-      data  <= chunk_data;
-      bytes <= chunk_bytes;
-      last  <= chunk_last;
+      data  <= get_data;
+      bytes <= get_bytes;
+      last  <= get_last;
     end
 
     assign queue_data[r]  = data;
@@ -136,10 +144,16 @@ module kvp_lookup_port #(
     .gclk    (request_clock)
   );
 
+  // A bypass happens only with the queue empty, so the data select needs
+  // the queue count alone and stays off the pending check.
+  logic queue_filled;
+
+  assign queue_filled = (queue_count != '0);
+
   always_ff @(posedge request_clock) begin
-    lookup_req_key   <= from_queue ? queue_data[read_index]  : chunk_data;
-    lookup_req_bytes <= from_queue ? queue_bytes[read_index] : chunk_bytes;
-    lookup_req_last  <= from_queue ? queue_last[read_index]  : chunk_last;
+    lookup_req_key   <= queue_filled ? queue_data[read_index]  : get_data;
+    lookup_req_bytes <= queue_filled ? queue_bytes[read_index] : get_bytes;
+    lookup_req_last  <= queue_filled ? queue_last[read_index]  : get_last;
   end
 
   // ---------------------------------------------------------------------------

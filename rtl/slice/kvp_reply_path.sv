@@ -68,10 +68,6 @@ module kvp_reply_path #(
   // ---------------------------------------------------------------------------
   // Unit connections
   // ---------------------------------------------------------------------------
-  logic         chunk_valid;
-  logic [127:0] chunk_data;
-  logic [4:0]   chunk_bytes;
-  logic         chunk_last;
   logic         chunk_credit;
   logic         rsp_valid;
   logic         rsp_hit;
@@ -128,10 +124,6 @@ module kvp_reply_path #(
     .get_conn           (get_conn),
     .get_seq            (get_seq),
     .keys_emitted       (keys_emitted),
-    .chunk_valid        (chunk_valid),
-    .chunk_data         (chunk_data),
-    .chunk_bytes        (chunk_bytes),
-    .chunk_last         (chunk_last),
     .chunk_credit       (chunk_credit),
     .rsp_valid          (rsp_valid),
     .rsp_hit            (rsp_hit),
@@ -174,10 +166,12 @@ module kvp_reply_path #(
     .clk               (clk),
     .rst_n             (reset_n),
     .scan_en           (scan_en),
-    .chunk_valid       (chunk_valid),
-    .chunk_data        (chunk_data),
-    .chunk_bytes       (chunk_bytes),
-    .chunk_last        (chunk_last),
+    .get_valid         (get_valid),
+    .get_ready         (get_ready),
+    .get_kind          (get_kind),
+    .get_data          (get_data),
+    .get_bytes         (get_bytes),
+    .get_last          (get_last),
     .chunk_credit      (chunk_credit),
     .lookup_req_valid  (lookup_req_valid),
     .lookup_req_ready  (lookup_req_ready),

@@ -589,7 +589,7 @@ module tb_reply_path;
             int latency;
             latency = int'(cycle) - last_chunk_cycle[request_key];
             if (latency > latency_worst) latency_worst = latency;
-            if (mode == 2 && latency > 2) fail($sformatf("key %0d left %0d cycles after its last chunk", request_key, latency));
+            if (mode == 2 && latency > 1) fail($sformatf("key %0d left %0d cycles after its last chunk", request_key, latency));
             response_due.push_back(int'(cycle) + lookup_latency);
             if (response_due.size() > 28) fail($sformatf("%0d lookups awaiting a response", response_due.size()));
             request_key++;
