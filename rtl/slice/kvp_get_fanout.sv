@@ -21,11 +21,7 @@ module kvp_get_fanout #(
   input  logic [15:0]  get_seq,
   input  logic [15:0]  keys_emitted,
 
-  // lookup rows and responses
-  output logic         chunk_valid,
-  output logic [127:0] chunk_data,
-  output logic [4:0]   chunk_bytes,
-  output logic         chunk_last,
+  // lookup credits and responses
   input  logic         chunk_credit,
   input  logic         rsp_valid,
   input  logic         rsp_hit,
@@ -61,20 +57,42 @@ module kvp_get_fanout #(
   output logic [2:0]   text_length_digits,
   input  logic         text_credit,
 
-  output logic [15:0]  keys_done
+  output logic [15:0]  keys_done,
+  output logic         key_store_wait
 );
 
   // The key table holds every key from its last chunk until both its reply
-  // item has left and its completion is counted. It is deeper than the
-  // pending lookups so that hits waiting for their values do not throttle
-  // the lookup loop.
-  localparam int KEYS       = 64;
+  // item has left and its completion is counted. It holds the pending
+  // lookups, the keys queued for the lookup port and the hits waiting for
+  // their values or their reply items, which at 0.5 keys a cycle reached 41
+  // keys in the testbench.
+  localparam int KEYS       = 48;
   localparam int KEY_W      = 6;
   localparam int ENDS       = 32;
   localparam int END_W      = 5;
-  localparam int FEED_AHEAD = 4;
+  // Keys that the hit feed may run ahead of the completion walk. Four held
+  // the walk, and so the whole reply path, to 0.50 keys a cycle.
+  localparam int FEED_AHEAD = 8;
+  localparam int AHEAD_W    = $clog2(FEED_AHEAD + 1);
+  localparam int SLOT_AHEAD = $clog2(FEED_AHEAD);
 
   localparam logic [1:0] KIND_KEY = 2'd0;
+
+  // Key pointers run from 0 to KEYS-1 with a lap bit on top, so that a full
+  // table and an empty one differ.
+  function automatic logic [KEY_W:0] key_next(input logic [KEY_W:0] key);
+    if (key[KEY_W-1:0] == KEY_W'(KEYS - 1)) begin
+      return {!key[KEY_W], KEY_W'(0)};
+    end
+    return key + 1'b1;
+  endfunction
+
+  function automatic logic [KEY_W:0] key_span(input logic [KEY_W:0] later, input logic [KEY_W:0] earlier);
+    if (later[KEY_W] == earlier[KEY_W]) begin
+      return (KEY_W+1)'(later[KEY_W-1:0]) - (KEY_W+1)'(earlier[KEY_W-1:0]);
+    end
+    return (KEY_W+1)'(later[KEY_W-1:0]) + (KEY_W+1)'(KEYS) - (KEY_W+1)'(earlier[KEY_W-1:0]);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Get stream register
@@ -121,14 +139,6 @@ module kvp_get_fanout #(
     s1_seq   <= get_seq;
   end
 
-  // The lookup port takes a key chunk in the cycle of its transfer, from the
-  // parser's output register, so the request leaves a cycle earlier. The
-  // credit is taken in the same cycle, so the port's queue keeps its bound.
-  assign chunk_valid = get_xfer && get_is_key;
-  assign chunk_data  = get_data;
-  assign chunk_bytes = get_bytes;
-  assign chunk_last  = get_last;
-
   // ---------------------------------------------------------------------------
   // Key table and end queue
   // ---------------------------------------------------------------------------
@@ -168,7 +178,7 @@ module kvp_get_fanout #(
         row_count <= s1_last ? 3'd0 : row_count + 3'd1;
       end
       if (s1_key && s1_last) begin
-        key_write <= key_write + 1'b1;
+        key_write <= key_next(key_write);
       end
       if (s1_end) begin
         end_write <= end_write + 1'b1;
@@ -255,22 +265,102 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Key store
   // ---------------------------------------------------------------------------
-  logic [8:0]   store_write;
-  logic [8:0]   store_read;
-  logic         store_ce;
-  logic [7:0]   store_addr;
-  logic [127:0] store_rdata;
-  logic         filter_row;
+  // Header reads take the port first. A key row that meets a read waits in
+  // the write buffer and is written in the next cycle without a read. Only a
+  // row arriving at a full buffer makes a read wait, because the oldest row
+  // must then be written. A read also waits for its own row to leave the
+  // buffer, which the count of written rows not yet freed shows.
+  localparam int WRITE_SLOTS = 2;
+  localparam int SLOT_W      = 1;
 
-  assign store_ce   = s1_key || filter_row;
-  assign store_addr = s1_key ? store_write[7:0] : store_read[7:0];
+  logic [8:0]        store_write;
+  logic [8:0]        store_read;
+  logic              store_ce;
+  logic              store_we;
+  logic [7:0]        store_addr;
+  logic [127:0]      store_wdata;
+  logic [127:0]      store_rdata;
+  logic              filter_row;
+  logic              filter_read_due;
+  logic [8:0]        store_free;
+
+  logic [127:0]      buffer_data [WRITE_SLOTS];
+  logic [7:0]        buffer_addr [WRITE_SLOTS];
+  logic [SLOT_W-1:0] buffer_head;
+  logic [SLOT_W-1:0] buffer_tail;
+  logic [SLOT_W:0]   buffer_count;
+  logic              buffer_drain;
+  logic              buffer_bypass;
+  logic              buffer_push;
+  logic              write_forced;
+  logic [9:0]        rows_readable;
+  logic              row_in_store;
+
+  assign write_forced  = (buffer_count == (SLOT_W+1)'(WRITE_SLOTS)) && s1_key;
+  assign buffer_drain  = (buffer_count != '0) && !filter_row;
+  assign buffer_bypass = (buffer_count == '0) && s1_key && !filter_row;
+  assign buffer_push   = s1_key && !buffer_bypass;
+  assign row_in_store  = !rows_readable[9] && (rows_readable != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_head   <= '0;
+      buffer_tail   <= '0;
+      buffer_count  <= '0;
+      rows_readable <= '0;
+    end else begin
+      if (buffer_drain) begin
+        buffer_head <= buffer_head + 1'b1;
+      end
+      if (buffer_push) begin
+        buffer_tail <= buffer_tail + 1'b1;
+      end
+      buffer_count  <= buffer_count + (SLOT_W+1)'(buffer_push) - (SLOT_W+1)'(buffer_drain);
+      rows_readable <= rows_readable + 10'(buffer_drain || buffer_bypass) - 10'(store_free);
+    end
+  end
+
+  for (genvar b = 0; b < WRITE_SLOTS; b++) begin : g_write_slot
+    logic         slot_clock;
+    logic [127:0] data;
+    logic [7:0]   addr;
+
+    kvp_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (buffer_push && (buffer_tail == SLOT_W'(b))),
+      .scan_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data <= s1_data;
+      addr <= store_write[7:0];
+    end
+
+    assign buffer_data[b] = data;
+    assign buffer_addr[b] = addr;
+  end
+
+  // a header read that was due and did not get the port, one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_store_wait <= 1'b0;
+    end else begin
+      key_store_wait <= filter_read_due && !filter_row;
+    end
+  end
+
+  assign store_ce    = filter_row || buffer_drain || buffer_bypass;
+  assign store_we    = !filter_row;
+  assign store_addr  = filter_row ? store_read[7:0] : (buffer_drain ? buffer_addr[buffer_head] : store_write[7:0]);
+  assign store_wdata = buffer_drain ? buffer_data[buffer_head] : s1_data;
 
   kvp_sram_256x128 u_key_store (
     .clk   (clk),
     .ce    (store_ce),
-    .we    (s1_key),
+    .we    (store_we),
     .addr  (store_addr),
-    .wdata (s1_data),
+    .wdata (store_wdata),
     .rdata (store_rdata)
   );
 
@@ -306,7 +396,7 @@ module kvp_get_fanout #(
     if (!rst_n) begin
       key_response <= '0;
     end else if (rsp_valid) begin
-      key_response <= key_response + 1'b1;
+      key_response <= key_next(key_response);
     end
   end
 
@@ -326,12 +416,40 @@ module kvp_get_fanout #(
       text_reserved <= '0;
     end else begin
       if (convert_skip || convert_start) begin
-        key_convert <= key_convert + 1'b1;
+        key_convert <= key_next(key_convert);
       end
       text_reserved <= text_reserved + 4'(convert_start) - 4'(text_credit);
     end
   end
 
+  // Table read, then three flags bits and two length bits per stage, most
+  // significant first. The length starts one stage later, so that both end
+  // in the last stage.
+  localparam int LENGTH_BITS  = 2;
+  localparam int LENGTH_START = STAGES - 20 / LENGTH_BITS + 1;
+
+  // decimal digits of the largest number of so many bits
+  function automatic int digits_of(input int bits);
+    longint largest;
+    int     count;
+    largest = (longint'(1) << bits) - 1;
+    count   = 0;
+    while (largest != 0) begin
+      largest = largest / 10;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int flags_done(input int stage);
+    return (STAGE_BITS * stage < 32) ? STAGE_BITS * stage : 32;
+  endfunction
+
+  function automatic int length_done(input int stage);
+    return (stage < LENGTH_START) ? 0 : LENGTH_BITS * (stage - LENGTH_START + 1);
+  endfunction
+
+  // full-width views of the stage registers, unconverted bits at the top
   logic        convert_valid  [STAGES+1];
   logic [31:0] convert_flags  [STAGES+1];
   logic [39:0] convert_fbcd   [STAGES+1];
@@ -351,20 +469,27 @@ module kvp_get_fanout #(
     end
   end
 
-  // Table read, then three flags bits and two length bits per stage, most
-  // significant first. The length starts one stage later, so that both end
-  // in the last stage.
-  localparam int LENGTH_BITS  = 2;
-  localparam int LENGTH_START = STAGES - 20 / LENGTH_BITS + 1;
-
   always_ff @(posedge clk) begin
+    convert_flags[0]  <= table_flags[key_convert[KEY_W-1:0]];
+    convert_length[0] <= table_length[key_convert[KEY_W-1:0]];
+  end
+
+  assign convert_fbcd[0] = '0;
+  assign convert_lbcd[0] = '0;
+
+  // Each stage keeps only the digits that its converted bits can reach and
+  // the bits still to convert.
+  for (genvar s = 1; s <= STAGES; s++) begin : g_convert_stage
+    localparam int FLAGS_LEFT  = 32 - flags_done(s);
+    localparam int LENGTH_LEFT = 20 - length_done(s);
+    localparam int FBCD_W      = 4 * digits_of(flags_done(s));
+    localparam int LBCD_W      = 4 * digits_of(length_done(s));
+    localparam int LENGTH_STEP = (s >= LENGTH_START) ? LENGTH_BITS : 0;
+
     logic [39:0] fbcd;
     logic [39:0] lbcd;
-    convert_flags[0]  <= table_flags[key_convert[KEY_W-1:0]];
-    convert_fbcd[0]   <= '0;
-    convert_length[0] <= table_length[key_convert[KEY_W-1:0]];
-    convert_lbcd[0]   <= '0;
-    for (int s = 1; s <= STAGES; s++) begin
+
+    always_comb begin
       fbcd = convert_fbcd[s-1];
       lbcd = convert_lbcd[s-1];
       for (int b = 0; b < STAGE_BITS; b++) begin
@@ -377,10 +502,50 @@ module kvp_get_fanout #(
           lbcd = dabble(lbcd, convert_length[s-1][19-b]);
         end
       end
-      convert_flags[s]  <= convert_flags[s-1] << STAGE_BITS;
-      convert_fbcd[s]   <= fbcd;
-      convert_length[s] <= (s >= LENGTH_START) ? convert_length[s-1] << LENGTH_BITS : convert_length[s-1];
-      convert_lbcd[s]   <= lbcd;
+    end
+
+    logic [FBCD_W-1:0] fbcd_q;
+
+    always_ff @(posedge clk) begin
+      fbcd_q <= fbcd[FBCD_W-1:0];
+    end
+
+    assign convert_fbcd[s] = 40'(fbcd_q);
+
+    if (LBCD_W > 0) begin : g_lbcd
+      logic [LBCD_W-1:0] lbcd_q;
+
+      always_ff @(posedge clk) begin
+        lbcd_q <= lbcd[LBCD_W-1:0];
+      end
+
+      assign convert_lbcd[s] = 40'(lbcd_q);
+    end else begin : g_no_lbcd
+      assign convert_lbcd[s] = '0;
+    end
+
+    if (FLAGS_LEFT > 0) begin : g_flags
+      logic [FLAGS_LEFT-1:0] flags_q;
+
+      always_ff @(posedge clk) begin
+        flags_q <= convert_flags[s-1][31-STAGE_BITS -: FLAGS_LEFT];
+      end
+
+      assign convert_flags[s] = {flags_q, {(32-FLAGS_LEFT){1'b0}}};
+    end else begin : g_no_flags
+      assign convert_flags[s] = '0;
+    end
+
+    if (LENGTH_LEFT > 0) begin : g_length
+      logic [LENGTH_LEFT-1:0] length_q;
+
+      always_ff @(posedge clk) begin
+        length_q <= convert_length[s-1][19-LENGTH_STEP -: LENGTH_LEFT];
+      end
+
+      assign convert_length[s] = {length_q, {(20-LENGTH_LEFT){1'b0}}};
+    end else begin : g_no_length
+      assign convert_length[s] = '0;
     end
   end
 
@@ -459,7 +624,7 @@ module kvp_get_fanout #(
   logic       feed_push;
   logic [KEY_W:0] feed_ahead;
 
-  assign feed_ahead    = key_feed - key_walk;
+  assign feed_ahead    = key_span(key_feed, key_walk);
   assign feed_room     = (feed_ahead < (KEY_W+1)'(FEED_AHEAD));
   assign feed_ready    = (key_feed != key_response) && feed_room;
   assign feed_hit      = table_hit[key_feed[KEY_W-1:0]];
@@ -473,7 +638,7 @@ module kvp_get_fanout #(
       hit_valid <= 1'b0;
     end else begin
       if (feed_skip || feed_push) begin
-        key_feed <= key_feed + 1'b1;
+        key_feed <= key_next(key_feed);
       end
       if (feed_out_free) begin
         hit_valid <= feed_push;
@@ -494,7 +659,7 @@ module kvp_get_fanout #(
   // the gather reports its value. The walk stays behind the feed, and ends
   // capture the reply's error flag here.
   logic [FEED_AHEAD-1:0] done_errors;
-  logic [2:0]            done_count;
+  logic [AHEAD_W-1:0]    done_count;
   logic                  walk_end;
   logic                  walk_key;
   logic                  walk_hit;
@@ -513,18 +678,18 @@ module kvp_get_fanout #(
   assign walk_end      = walk_head_valid && (walk_head_key == key_walk);
   // hit flags of the keys between walk and feed, in key order
   logic [FEED_AHEAD-1:0] walk_hits;
-  logic [2:0]            walk_hit_count;
+  logic [AHEAD_W-1:0]    walk_hit_count;
   logic                  feed_pass;
 
   assign feed_pass = feed_skip || feed_push;
-  assign walk_key  = !walk_end && (walk_hit_count != 3'd0);
+  assign walk_key  = !walk_end && (walk_hit_count != '0);
   assign walk_hit  = walk_hits[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_hit_count <= '0;
     end else begin
-      walk_hit_count <= walk_hit_count + 3'(feed_pass) - 3'(walk_go);
+      walk_hit_count <= walk_hit_count + AHEAD_W'(feed_pass) - AHEAD_W'(walk_go);
     end
   end
 
@@ -532,11 +697,11 @@ module kvp_get_fanout #(
     logic [FEED_AHEAD-1:0] hits;
     hits = walk_go ? (walk_hits >> 1) : walk_hits;
     if (feed_pass) begin
-      hits[2'(walk_hit_count - 3'(walk_go))] = feed_push;
+      hits[SLOT_AHEAD'(walk_hit_count - AHEAD_W'(walk_go))] = feed_push;
     end
     walk_hits <= hits;
   end
-  assign walk_go       = walk_key && (!walk_hit || (done_count != 3'd0));
+  assign walk_go       = walk_key && (!walk_hit || (done_count != '0));
   assign walk_take     = walk_go && walk_hit;
 
   assign end_write_next = end_write + (END_W+1)'(s1_end);
@@ -550,9 +715,9 @@ module kvp_get_fanout #(
       done_count      <= '0;
       walk_head_valid <= 1'b0;
     end else begin
-      done_count <= done_count + 3'(value_done) - 3'(walk_take);
+      done_count <= done_count + AHEAD_W'(value_done) - AHEAD_W'(walk_take);
       if (walk_go) begin
-        key_walk <= key_walk + 1'b1;
+        key_walk <= key_next(key_walk);
       end
       if (walk_end) begin
         end_walk <= end_walk + 1'b1;
@@ -622,7 +787,7 @@ module kvp_get_fanout #(
     logic [FEED_AHEAD-1:0] errors;
     errors = walk_take ? (done_errors >> 1) : done_errors;
     if (value_done) begin
-      errors[2'(done_count - 3'(walk_take))] = value_error;
+      errors[SLOT_AHEAD'(done_count - AHEAD_W'(walk_take))] = value_error;
     end
     done_errors <= errors;
   end
@@ -646,7 +811,6 @@ module kvp_get_fanout #(
   logic             filter_skip;
   logic [2:0]       filter_row_index;
   logic             filter_row_last;
-  logic [8:0]       store_free;
 
   assign credit_ok = (item_credits != 4'd0);
 
@@ -684,7 +848,8 @@ module kvp_get_fanout #(
   assign filter_end_go    = filter_end_here && (end_filter != end_walk) && credit_ok;
   assign filter_key_ready = !filter_end_here && (key_filter != key_response);
   assign filter_skip      = filter_key_ready && !filter_hit;
-  assign filter_row       = filter_key_ready && filter_hit && credit_ok && !s1_key;
+  assign filter_read_due  = filter_key_ready && filter_hit && credit_ok;
+  assign filter_row       = filter_read_due && !write_forced && row_in_store;
   assign filter_row_last  = (filter_row_index == filter_rows);
   assign store_free       = filter_skip ? 9'(filter_rows) + 9'd1 : 9'(filter_row);
 
@@ -723,8 +888,8 @@ module kvp_get_fanout #(
         end_filter <= end_filter + 1'b1;
       end
       if (filter_advance) begin
-        key_filter   <= key_filter + 1'b1;
-        filter_after <= filter_after + 1'b1;
+        key_filter   <= key_next(key_filter);
+        filter_after <= key_next(filter_after);
       end
       if (filter_row) begin
         filter_row_index <= filter_row_last ? 3'd0 : filter_row_index + 3'd1;
@@ -820,9 +985,9 @@ module kvp_get_fanout #(
   assign store_base  = store_reserved - store_freed;
   assign credit_base = lookup_credits + 5'(chunk_credit);
 
-  assign walk_span            = key_accepted - key_walk;
-  assign filter_span          = key_accepted - key_filter;
-  assign convert_span         = key_accepted - key_convert;
+  assign walk_span            = key_span(key_accepted, key_walk);
+  assign filter_span          = key_span(key_accepted, key_filter);
+  assign convert_span         = key_span(key_accepted, key_convert);
   assign end_span             = end_accepted - end_filter;
   assign keys_room            = (walk_span < (KEY_W+1)'(KEYS)) && (filter_span < (KEY_W+1)'(KEYS)) &&
                                 (convert_span < (KEY_W+1)'(KEYS));
@@ -851,7 +1016,7 @@ module kvp_get_fanout #(
       lookup_credits <= accept_key ? credit_base - 5'd1 : credit_base;
       store_freed    <= store_free;
       if (accept_last) begin
-        key_accepted <= key_accepted + 1'b1;
+        key_accepted <= key_next(key_accepted);
       end
       if (accept_end) begin
         end_accepted <= end_accepted + 1'b1;
@@ -881,7 +1046,9 @@ module kvp_get_fanout #(
     rsp_valid |-> (key_response != key_write));
   text_limit : assert property (@(posedge clk) disable iff (!rst_n)
     text_reserved <= 4'(TEXT_CREDITS));
+  write_room : assert property (@(posedge clk) disable iff (!rst_n)
+    buffer_push |-> ((buffer_count != (SLOT_W+1)'(WRITE_SLOTS)) || buffer_drain));
   completion_expected : assert property (@(posedge clk) disable iff (!rst_n)
-    value_done |-> (done_count != 3'(FEED_AHEAD)));
+    value_done |-> (done_count != AHEAD_W'(FEED_AHEAD)));
 
 endmodule

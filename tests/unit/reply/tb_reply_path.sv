@@ -18,6 +18,10 @@ module tb_reply_path;
   bit          stall_egress;
   int          keys_high;
   bit          trace;
+  bit          no_store_wait;
+  bit          end_free;
+  bit          long_keys;
+  bit          all_hits;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -33,6 +37,10 @@ module tb_reply_path;
     trace      = $test$plusargs("trace");
     saturate   = $test$plusargs("saturate");
     stall_egress = $test$plusargs("stall_egress");
+    no_store_wait = $test$plusargs("no_store_wait");
+    end_free     = $test$plusargs("end_free");
+    long_keys    = $test$plusargs("long_keys");
+    all_hits     = $test$plusargs("all_hits");
   end
 
   // xorshift generator
@@ -86,6 +94,7 @@ module tb_reply_path;
   logic [5:0]   rep_conn;
   logic [15:0]  rep_seq;
   logic [15:0]  keys_done;
+  logic         key_store_wait;
 
   kvp_reply_path #(
     .PENDING_ENTRIES (28)
@@ -124,7 +133,8 @@ module tb_reply_path;
     .rep_error         (rep_error),
     .rep_conn          (rep_conn),
     .rep_seq           (rep_seq),
-    .keys_done         (keys_done)
+    .keys_done         (keys_done),
+    .key_store_wait    (key_store_wait)
   );
 
   initial clk = 1'b0;
@@ -217,12 +227,13 @@ module tb_reply_path;
       int length;
       index  = key_start.size();
       length = (mode == 1) ? 16 : (range(0, 9) == 0 ? range(17, 128) : range(1, 24));
+      if (long_keys) length = range(97, 128);
       key_start.push_back(key_pool.size());
       key_length.push_back(length);
       for (int b = 0; b < length; b++) begin
         key_pool.push_back(byte'(range(33, 126)));
       end
-      key_hit.push_back((mode == 1) ? (index % 2 == 0) : (range(0, 2) != 0));
+      key_hit.push_back(long_keys || all_hits || ((mode == 1) ? (index % 2 == 0) : (range(0, 2) != 0)));
       key_flags.push_back((mode == 1) ? unsigned'(range(0, 99999)) : pick_flags());
       key_value.push_back(pick_length());
       key_error.push_back((mode == 0) && (range(0, 30) == 0));
@@ -346,6 +357,7 @@ module tb_reply_path;
   int     window_keys;
   longint window_start;
   int     line_budget;
+  int     store_waits;
   bit     saturate;
 
   task automatic fail(input string message);
@@ -437,6 +449,7 @@ module tb_reply_path;
     replies_done     = 0;
     latency_worst    = 0;
     window_keys      = 0;
+    store_waits      = 0;
   end
 
   // Reset in mid-traffic, then a new stream from the first cycle after it.
@@ -518,7 +531,7 @@ module tb_reply_path;
         // "get " and the line end charged to the end item
         if (mode == 1 && offer) begin
           int cost;
-          if (item_kind[item_next] != 0) cost = 6;
+          if (item_kind[item_next] != 0) cost = end_free ? 0 : 6;
           else if (16 * (item_chunk[item_next] + 1) >= key_length[item_key[item_next]]) cost = 32;
           else cost = 16;
           offer = (line_budget >= cost);
@@ -650,6 +663,11 @@ module tb_reply_path;
         fail($sformatf("keys_done %0d ahead of completed keys %0d", keys_done, completed_keys));
       end
 
+      // key store port schedule
+      if (key_store_wait) store_waits++;
+      store_never_waits : assert (!(no_store_wait && key_store_wait))
+        else fail("a key store access waited for the port");
+
       // reply bytes
       if (rep_valid && rep_ready) begin
         int key;
@@ -702,6 +720,7 @@ module tb_reply_path;
                    last_key_cycle - window_start);
         end
         $display("lookup latency worst %0d cycles after the last chunk", latency_worst);
+        $display("key store waits %0d cycles", store_waits);
         $display("%0d replies, %0d keys in %0d cycles", replies_done, key_start.size(), cycle);
         if (errors == 0) $display("PASS");
         else $display("FAIL: %0d errors", errors);
