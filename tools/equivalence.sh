@@ -63,6 +63,8 @@ fi
   echo "coarse_cells: true"
   echo "clock: ['clk']"
   echo "constants: {scan_en: 0, test_mode: 0}"
+  echo "reset: {rst_n: 0}"
+  echo "reset_cycles: 4"
   echo "hints: ['in/hints']"
   echo "threads: $FLOW_THREADS"
   echo "budget_wall_s: 3600"
