@@ -24,7 +24,7 @@ slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
             FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-check-cases slice-early slice-equivalence \
-        slice-views
+        slice-views slice-layout slice-constraints slice-flow-cases
 
 $(SLICE_BUILD):
 	mkdir -p $@
@@ -113,3 +113,29 @@ $(SLICE_VIEWS)/kvp_slice.lef: $(SLICE_BUILD)/7_place.odb flow/scripts/abstract.t
 	$(slice_env) FLOW_IN=$< FLOW_VIEWS=$(SLICE_VIEWS) $(RUN_LAYOUT) flow/scripts/abstract.tcl \
 	  > $(SLICE_BUILD)/views.log 2>&1 || (tail -30 $(SLICE_BUILD)/views.log; false)
 slice-views: $(SLICE_VIEWS)/kvp_slice.lef
+
+# ----------------------------------------------------------------------------
+# Flow checks and their failing cases
+# ----------------------------------------------------------------------------
+slice-layout: $(SLICE_BUILD)/7_place.odb flow/scripts/check_layout.tcl
+	$(slice_env) FLOW_IN=$< $(RUN_LAYOUT) flow/scripts/check_layout.tcl > $(SLICE_BUILD)/layout.log 2>&1 \
+	  || (tail -30 $(SLICE_BUILD)/layout.log; false)
+
+slice-constraints: $(SLICE_BUILD)/7_place.odb flow/scripts/check_constraints.tcl
+	$(slice_env) FLOW_IN=$< $(RUN_LAYOUT) flow/scripts/check_constraints.tcl > $(SLICE_BUILD)/constraints.log 2>&1 \
+	  || (tail -30 $(SLICE_BUILD)/constraints.log; false)
+
+# Each case must stop the check with its own message
+slice-flow-cases: $(SLICE_BUILD)/7_place.odb flow/scripts/check_constraints.tcl flow/scripts/check_layout.tcl
+	! $(slice_env) FLOW_SDC=tests/cases/flow/unmatched_port.sdc FLOW_IN=$< \
+	  $(RUN_LAYOUT) flow/scripts/check_constraints.tcl > $(SLICE_BUILD)/case_unmatched_port.log 2>&1
+	grep -q "constraint matches nothing: get_ports ing_w_payload" $(SLICE_BUILD)/case_unmatched_port.log
+	! $(slice_env) FLOW_SDC=tests/cases/flow/unconstrained_output.sdc FLOW_IN=$< \
+	  $(RUN_LAYOUT) flow/scripts/check_constraints.tcl > $(SLICE_BUILD)/case_unconstrained_output.log 2>&1
+	grep -q "unconstrained endpoints" $(SLICE_BUILD)/case_unconstrained_output.log
+	! $(slice_env) FLOW_EDIT=tests/cases/flow/macro_overlap.tcl FLOW_IN=$< \
+	  $(RUN_LAYOUT) flow/scripts/check_layout.tcl > $(SLICE_BUILD)/case_macro_overlap.log 2>&1
+	grep -q "overlap" $(SLICE_BUILD)/case_macro_overlap.log
+	! $(slice_env) FLOW_EDIT=tests/cases/flow/supply_open.tcl FLOW_IN=$< \
+	  $(RUN_LAYOUT) flow/scripts/check_layout.tcl > $(SLICE_BUILD)/case_supply_open.log 2>&1
+	grep -q "supply pins are not connected" $(SLICE_BUILD)/case_supply_open.log

@@ -15,12 +15,15 @@ SPANS = [
     (r"(ingress0_|egress0_)",          "west",  (0.030, 0.470)),
     (r"ingress_credit",                "west",  (0.470, 0.500)),
     (r"(ingress1_|egress1_)",          "west",  (0.530, 0.970)),
-    (r"(value0_|value1_)",             "north", (0.010, 0.240)),
-    (r"lookup_",                       "north", (0.250, 0.990)),
+    (r"(value0_|value1_)",             "north", None),
+    (r"lookup_",                       "north", None),
     (r"punt_",                         "south", (0.020, 0.450)),
     (r"(pclk|presetn|apb_)",           "south", (0.460, 0.600)),
     (r"(rst_n|scan_en|test_mode|scan_in|scan_out)", "south", (0.610, 0.990)),
 ]
+# Lookup ports sit above their slice's column, slices s and s + 4 together;
+# the value ports take the western half of column 0
+LOOKUP_WIDTHS = {"lookup_req_key": 128, "lookup_req_bytes": 5, "lookup_rsp_flags": 32, "lookup_rsp_length": 20}
 LAYERS = {"west": ["M4", "M6"], "east": ["M4", "M6"], "north": ["M5", "M7"], "south": ["M5", "M7"]}
 TRACKS.setdefault("M7", (0.016, 0.064))
 WIDTHS.setdefault("M7", 0.032)
@@ -47,15 +50,28 @@ def main():
         else:
             raise SystemExit(f"top_pins: no edge for port {pin}")
 
-    places = {}
-    for index, (pattern, edge, (start, end)) in enumerate(SPANS):
+    width, _ = outline["slice"]
+    channel = outline["channel"]
+    stretches = []
+    for index, (pattern, edge, span) in enumerate(SPANS):
         pins = sorted(groups[index], key=lambda pin: (base_name(pin), bit_index(pin)))
+        length = (y_high - y_low) if edge in ("west", "east") else (x_high - x_low)
+        if span:
+            stretches.append((edge, pins, length * span[0] + 1.0, length * span[1] - 1.0))
+        elif pattern.startswith("(value"):
+            stretches.append((edge, pins, channel, channel + width / 2 - 1.0))
+        else:
+            for column in range(4):
+                mine = [pin for pin in pins
+                        if bit_index(pin) // LOOKUP_WIDTHS.get(base_name(pin), 1) % 4 == column]
+                low = column * (width + channel) + (channel + width / 2 if column == 0 else channel)
+                stretches.append((edge, mine, low, (column + 1) * (width + channel) - 1.0))
+
+    places = {}
+    for edge, pins, low, high in stretches:
         if not pins:
             continue
-        length = (y_high - y_low) if edge in ("west", "east") else (x_high - x_low)
-        low = length * start + 1.0
-        high = length * end - 1.0
-        for pin, (layer, position) in zip(pins, spread(slots(low, high, 0.192, LAYERS[edge]), len(pins))):
+        for pin, (layer, position) in zip(pins, spread(slots(low, high, 0.192 if edge in ("west", "east") else 0.128, LAYERS[edge]), len(pins))):
             if edge == "west":
                 places[pin] = (edge, layer, x_low, position)
             elif edge == "east":

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 # Each group of port registers is fenced into the channel next to its pins:
 # each row's stream ports into the west channel beside that row, the value
-# ports into the north channel above column 0, the lookup registers into the
-# north channel, and APB and the punt merge into the south channel.
+# ports into the north channel above the western half of column 0, the lookup
+# registers into the north channel above their slices' column, and APB and the
+# punt merge into the south channel.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -18,10 +19,16 @@ set column_width [expr {($die_x1 - $die_x0 - $channel) / 4}]
 set regions [list \
   west_row0   {u_ingress_0.* u_egress_0.*}   [list 0 $channel $channel $middle_y] \
   west_row1   {u_ingress_1.* u_egress_1.*}   [list 0 [expr {$middle_y + $channel}] $channel $north_y] \
-  north_value {u_value_0.* u_value_1.*}      [list 0 $north_y [expr {$channel + $column_width}] $die_y1] \
-  north       {g_slice*u_lookup.*}           [list [expr {$channel + $column_width}] $north_y $die_x1 $die_y1] \
+  north_value {u_value_0.* u_value_1.*}      [list 0 $north_y [expr {$channel + $column_width / 2}] $die_y1] \
   south       {u_punt.* u_apb.*}             [list 0 0 $die_x1 $channel] \
 ]
+
+# lookup registers above the column of their slices
+for {set column 0} {$column < 4} {incr column} {
+  set low [expr {$column == 0 ? $channel + $column_width / 2 : $column * $column_width}]
+  lappend regions north_$column [list "g_slice\\\[$column\\\].u_lookup.*" "g_slice\\\[[expr {$column + 4}]\\\].u_lookup.*"] \
+    [list $low $north_y [expr {($column + 1) * $column_width + $channel}] $die_y1]
+}
 
 foreach {name patterns box} $regions {
   set region [odb::dbRegion_create $block $name]
