@@ -17,6 +17,7 @@ TOP_COLUMNS  := 4
 TOP_ROWS     := 2
 TOP_CHANNEL  := 12
 TOP_LAYERS   := M1-M7
+TOP_REGIONS  ?= flow/scripts/top_regions.tcl
 
 SLICE_LEF    := $(SLICE_VIEWS)/kvp_slice.lef
 SLICE_LIB    := $(SLICE_VIEWS)/kvp_slice_SS.lib
@@ -24,7 +25,7 @@ $(SLICE_LIB): $(SLICE_LEF)
 
 top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
           FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SRAM_LEFS) $(SLICE_LEF)" \
-          FLOW_MACRO_SCRIPT=flow/scripts/top_macros.tcl FLOW_REGION_SCRIPT=flow/scripts/top_regions.tcl \
+          FLOW_MACRO_SCRIPT=flow/scripts/top_macros.tcl FLOW_REGION_SCRIPT=$(TOP_REGIONS) \
           FLOW_CHANNEL=$(TOP_CHANNEL) FLOW_LAYERS=$(TOP_LAYERS)
 
 .PHONY: top-synth top-floorplan top-place top-route
