@@ -35,7 +35,7 @@ functional() {
   run_step model-test   make model-test
   run_step unit-parser  make -C tests/unit/parser
   run_step unit-reply   make -C tests/unit/reply
-  run_step unit-lanes   make -C tests/unit/lanes
+  run_step unit-lanes   bash tests/unit/lanes/run.sh
   run_step unit-top     make -C tests/unit/top
   run_step bench-top    make bench-top JOBS=$JOBS
   run_step bench-slice  make bench-slice JOBS=$JOBS

@@ -312,6 +312,12 @@ module kvp_slice #(
   logic [5:0]   rep_conn;
   logic [15:0]  rep_seq;
 
+  // read by the testbench's key-store assertion only
+  logic         key_store_wait;
+  logic         unused_probe;
+
+  assign unused_probe = key_store_wait;
+
   kvp_reply_path #(
     .PENDING_ENTRIES (PENDING_ENTRIES)
   ) u_reply_path (
@@ -349,7 +355,8 @@ module kvp_slice #(
     .rep_error         (rep_error),
     .rep_conn          (rep_conn),
     .rep_seq           (rep_seq),
-    .keys_done         (keys_done)
+    .keys_done         (keys_done),
+    .key_store_wait    (key_store_wait)
   );
 
   // ==========================================================================
