@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# top_regions.tcl  Port units held beside their pins
+# ----------------------------------------------------------------------------
+# Sourced by top_floorplan.tcl after the pins. Each port unit is found by its
+# instance name and kept in a region of the channel that its pins face.
+
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set die_x    [lindex $die_area 2]
+set die_y    [lindex $die_area 3]
+set north_y  [expr {$die_y - $channel_y}]
+set column_0 [lindex $column_x 0]
+set column_1 [lindex $column_x 1]
+set column_2 [lindex $column_x 2]
+set half     [expr {$channel_x / 2}]
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# name, instance patterns, box in um
+set regions [list \
+  west_row_0  {u_ingress_0.* u_egress_0.*} \
+    [list 0 [lindex $row_y 0] $channel_x [expr {[lindex $row_y 0] + $slice_height}]] \
+  west_row_1  {u_ingress_1.* u_egress_1.*} \
+    [list 0 [lindex $row_y 1] $channel_x [expr {[lindex $row_y 1] + $slice_height}]] \
+  north_value_1 {u_value_1.*} \
+    [list 0 $north_y [expr {$column_0 + $slice_width / 2}] $die_y] \
+  north_value_0 {u_value_0.*} \
+    [list [expr {$column_0 + $slice_width / 2}] $north_y [expr {$column_1 - $half}] $die_y] \
+  south_punt  {u_punt.*} \
+    [list 0 0 [expr {$column_1 - $half}] $channel_y] \
+  south_apb   {u_apb.*} \
+    [list [expr {$column_1 - $half}] 0 [expr {$column_2 + $slice_width}] $channel_y] \
+]
+for {set column 0} {$column < 4} {incr column} {
+  set low  [expr {$column == 0 ? 0 : [lindex $column_x $column] - $half}]
+  set high [expr {$column == 3 ? $die_x : [lindex $column_x $column] + $slice_width + $half}]
+  set upper [expr {$column + 4}]
+  lappend regions north_lookup_$column [list "g_slice\\\[$column\\\].u_lookup.*" "g_slice\\\[$upper\\\].u_lookup.*"] \
+    [list $low $north_y $high $die_y]
+}
+
+# ----------------------------------------------------------------------------
+# Members and fill
+# ----------------------------------------------------------------------------
+set report [open $build/2_regions.rpt w]
+puts $report [format "%-16s %8s %10s %10s %6s" region cells "cells um2" "box um2" fill]
+foreach {name patterns box} $regions {
+  set members {}
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {[llength $members] == 0} { error "region $name: no instance matches $patterns" }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  set box_area [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu) / $dbu}]
+  set fill [expr {$area / $box_area}]
+  puts $report [format "%-16s %8d %10.1f %10.1f %5.1f%%" $name [llength $members] $area $box_area [expr {100 * $fill}]]
+
+  # The scan swap and repair still add cells, so a region starts half full at most
+  if {$fill > 0.5} { error "region $name is [format %.0f [expr {100 * $fill}]]% full before placement" }
+}
+close $report
+puts [read [open $build/2_regions.rpt]]
