@@ -13,7 +13,8 @@ SLICE_LIB  ?= build/kvp_slice/kvp_slice_SS.lib
 
 # Settings for every layout stage of the top
 top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
-          FLOW_LIBS="$(SS_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SLICE_LEF)"
+          FLOW_LIBS="$(SS_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SLICE_LEF)" \
+          FLOW_TOP_CHAINS="clk 64 8 pclk 72 1" FLOW_CHAIN_LENGTH=1200
 
 .PHONY: top-synth top-floorplan top-place top-route top-picture top-report
 
@@ -35,7 +36,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # 2 Floorplan
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(SLICE_LEF) flow/scripts/top_floorplan.tcl \
-                              flow/scripts/top_pins.py flow/scripts/top_regions.tcl
+                              flow/scripts/top_pins.py
 	python3 flow/scripts/top_pins.py --netlist $< --top ballast_kvp --slice-lef $(SLICE_LEF) \
 	  --tcl $(TOP_BUILD)/2_pins.tcl --json $(TOP_BUILD)/2_pins.json
 	$(top_env) FLOW_STAGE=2_floorplan $(RUN_LAYOUT) flow/scripts/top_floorplan.tcl \
@@ -43,7 +44,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(SLICE_LEF) flow/scripts/t
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
 # ----------------------------------------------------------------------------
-# 3 Power grid, 4 scan swap, 5 global placement, 6 detailed placement
+# 3 Power grid, 4 scan swap, 5 global placement, 6 scan stitch, 7 detailed placement
 # ----------------------------------------------------------------------------
 define top_layout
 	$(top_env) FLOW_IN=$(word 1,$^) FLOW_STAGE=$(basename $(notdir $@)) $(RUN_LAYOUT) $(word 2,$^) \
@@ -54,34 +55,36 @@ $(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_grid.tcl
 	$(top_layout)
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_grid.odb flow/scripts/scan_swap.tcl
 	$(top_layout)
-$(TOP_BUILD)/5_global.odb: $(TOP_BUILD)/4_scan.odb flow/scripts/top_global_place.tcl
+$(TOP_BUILD)/5_global.odb: $(TOP_BUILD)/4_scan.odb flow/scripts/top_global_place.tcl flow/scripts/top_regions.tcl
 	$(top_layout)
-$(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/5_global.odb flow/scripts/top_detail_place.tcl
+$(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_global.odb flow/scripts/top_scan_stitch.tcl
 	$(top_layout)
-top-place: $(TOP_BUILD)/6_place.odb
+$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_stitch.odb flow/scripts/top_detail_place.tcl
+	$(top_layout)
+top-place: $(TOP_BUILD)/7_place.odb
 
 # ----------------------------------------------------------------------------
-# 7 Global route and channel use
+# 8 Global route and channel use
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_place.odb flow/scripts/top_global_route.tcl
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_place.odb flow/scripts/top_global_route.tcl
 	$(top_layout)
-$(TOP_BUILD)/7_channels.rpt: $(TOP_BUILD)/7_route.odb flow/scripts/top_channels.py
-	python3 flow/scripts/top_channels.py --guides $(TOP_BUILD)/7_route.guide --def $(TOP_BUILD)/7_route.def \
-	  --lef $(LEF)/asap7_tech_1x_201209.lef --slice-lef $(SLICE_LEF) --log $(TOP_BUILD)/7_route.log > $@ \
-	  || (rm -f $@; false)
+$(TOP_BUILD)/8_channels.rpt: $(TOP_BUILD)/8_route.odb flow/scripts/top_channels.py
+	python3 flow/scripts/top_channels.py --guides $(TOP_BUILD)/8_route.guide --outline $(TOP_BUILD)/2_pins.json \
+	  --log $(TOP_BUILD)/8_route.log > $@.new || (cat $@.new; false)
+	mv $@.new $@
 	cat $@
-top-route: $(TOP_BUILD)/7_channels.rpt
+top-route: $(TOP_BUILD)/8_channels.rpt
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/6_place.timing.rpt: $(TOP_BUILD)/6_place.odb flow/scripts/report.tcl
-	$(top_env) FLOW_IN=$< FLOW_REPORT=$@ $(RUN_LAYOUT) flow/scripts/report.tcl > $(TOP_BUILD)/6_report.log 2>&1 \
-	  || (tail -30 $(TOP_BUILD)/6_report.log; false)
-$(TOP_BUILD)/7_route.png: $(TOP_BUILD)/7_route.odb flow/scripts/top_picture.tcl
-	FLOW_DEF=$(TOP_BUILD)/7_route.def FLOW_IMAGE=$@ \
+$(TOP_BUILD)/7_place.timing.rpt: $(TOP_BUILD)/7_place.odb flow/scripts/report.tcl
+	$(top_env) FLOW_IN=$< FLOW_REPORT=$@ $(RUN_LAYOUT) flow/scripts/report.tcl > $(TOP_BUILD)/7_report.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/7_report.log; false)
+$(TOP_BUILD)/8_route.png: $(TOP_BUILD)/8_route.odb flow/scripts/top_picture.tcl
+	FLOW_DEF=$(TOP_BUILD)/8_route.def FLOW_IMAGE=$@ \
 	FLOW_LEFS="$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_LEF)" \
-	  $(RUN_PICTURE) flow/scripts/top_picture.tcl > $(TOP_BUILD)/7_picture.log 2>&1 \
-	  || (tail -30 $(TOP_BUILD)/7_picture.log; false)
-top-picture: $(TOP_BUILD)/7_route.png
-top-report: $(TOP_BUILD)/6_place.timing.rpt $(TOP_BUILD)/7_channels.rpt $(TOP_BUILD)/7_route.png
+	  $(RUN_PICTURE) flow/scripts/top_picture.tcl > $(TOP_BUILD)/8_picture.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/8_picture.log; false)
+top-picture: $(TOP_BUILD)/8_route.png
+top-report: $(TOP_BUILD)/7_place.timing.rpt $(TOP_BUILD)/8_channels.rpt $(TOP_BUILD)/8_route.png

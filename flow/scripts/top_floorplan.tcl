@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top_floorplan.tcl  Top outline, slice places, taps, pins and port regions
+# top_floorplan.tcl  Top outline, slice places, taps and pins
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/load.tcl
 
@@ -62,10 +62,5 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Pins
 # ----------------------------------------------------------------------------
 place_port_pins
-
-# ----------------------------------------------------------------------------
-# Port register regions
-# ----------------------------------------------------------------------------
-source [file dirname [info script]]/top_regions.tcl
 
 write_stage $::env(FLOW_STAGE)

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # top_regions.tcl  Port units held beside their pins
 # ----------------------------------------------------------------------------
-# Sourced by top_floorplan.tcl after the pins. Each port unit is found by its
-# instance name and kept in a region of the channel that its pins face.
+# Sourced by top_global_place.tcl. Each port unit is found by its instance
+# name and kept in a region of the channel that its pins face.
 
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
@@ -43,7 +43,7 @@ for {set column 0} {$column < 4} {incr column} {
 # ----------------------------------------------------------------------------
 # Members and fill
 # ----------------------------------------------------------------------------
-set report [open $build/2_regions.rpt w]
+set report [open $build/5_regions.rpt w]
 puts $report [format "%-16s %8s %10s %10s %6s" region cells "cells um2" "box um2" fill]
 foreach {name patterns box} $regions {
   set members {}
@@ -77,4 +77,4 @@ foreach {name patterns box} $regions {
   if {$fill > 0.5} { error "region $name is [format %.0f [expr {100 * $fill}]]% full before placement" }
 }
 close $report
-puts [read [open $build/2_regions.rpt]]
+puts [read [open $build/5_regions.rpt]]

@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# top_detail_place.tcl  Legal placement of the channel cells and its checks
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+read_db $::env(FLOW_IN)
+read_constraints
+set_layout_dont_use
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Port units inside their regions
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set outside 0
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set count 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr count
+      set bbox [$inst getBBox]
+      if {[$bbox xMin] < [$box xMin] || [$bbox yMin] < [$box yMin] || [$bbox xMax] > [$box xMax] || [$bbox yMax] > [$box yMax]} {
+        incr outside
+        if {$outside <= 10} { puts "outside region [$region getName]: [$inst getName]" }
+      }
+    }
+  }
+  puts [format "region %-16s %6d cells" [$region getName] $count]
+}
+if {$outside > 0} { error "$outside port cells lie outside their regions" }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_macros
+check_supplies
+check_constrained
+
+write_stage $::env(FLOW_STAGE)
