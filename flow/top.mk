@@ -84,7 +84,7 @@ $(TOP_BUILD)/7_place.timing.rpt: $(TOP_BUILD)/7_place.odb flow/scripts/report.tc
 $(TOP_BUILD)/8_route.png: $(TOP_BUILD)/8_route.odb flow/scripts/top_picture.tcl
 	FLOW_DEF=$(TOP_BUILD)/8_route.def FLOW_IMAGE=$@ \
 	FLOW_LEFS="$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_LEF)" \
-	  $(RUN_PICTURE) flow/scripts/top_picture.tcl > $(TOP_BUILD)/8_picture.log 2>&1 \
+	  $(RUN_PICTURE) -gui flow/scripts/top_picture.tcl > $(TOP_BUILD)/8_picture.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/8_picture.log; false)
 top-picture: $(TOP_BUILD)/8_route.png
 top-report: $(TOP_BUILD)/7_place.timing.rpt $(TOP_BUILD)/8_channels.rpt $(TOP_BUILD)/8_route.png

@@ -57,6 +57,92 @@ def slice_size(lef, macro):
     raise SystemExit(f"top_pins: no SIZE of {macro} in {lef}")
 
 
+def slice_pin_places(lef, macro):
+    # centre and layer of the first shape of every signal pin
+    places = {}
+    inside = pin = layer = None
+    with open(lef) as text:
+        for line in text:
+            words = line.split()
+            if words[:2] == ["MACRO", macro]:
+                inside = True
+            elif inside and words[:1] == ["PIN"]:
+                pin, layer = words[1], None
+            elif inside and pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif inside and pin and words[:1] == ["RECT"] and pin not in places:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                places[pin] = (layer, (x0 + x1) / 2, (y0 + y1) / 2)
+            elif inside and words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif inside and words[:2] == ["END", macro]:
+                break
+    return places
+
+
+def partner(pin):
+    # slice and slice pin that a top port bit feeds or is fed by
+    name, bit = base_name(pin), bit_index(pin)
+    match = re.fullmatch(r"(ingress|egress)(\d)_t(\w+)", name)
+    if match:
+        lane = "ing" if match.group(1) == "ingress" else "eg"
+        row, field = int(match.group(2)), match.group(3)
+        fields = {"data": f"data[{bit}]", "keep": f"bytes[{max(bit, 0) * 7 // 64}]", "valid": "valid",
+                  "ready": "valid", "last": "last", "user": "open" if lane == "ing" else f"seq[{bit}]",
+                  "dest": f"hops[{min(bit, 1)}]",
+                  "id": f"conn[{bit}]" if lane == "ing" or bit < 6 else f"hops[{min(bit - 6, 1)}]"}
+        target = fields[field]
+        if lane == "eg" and field == "user" and bit == 16:
+            target = "error"
+        return row * COLUMNS, f"{lane}_w_{target}"
+    if name == "ingress_credit":
+        return bit - bit % COLUMNS, "ing_w_valid"
+    match = re.fullmatch(r"value0_r(\w+)", name)
+    if match:
+        fields = {"data": f"data[{bit}]", "valid": "valid", "ready": "valid", "last": "last",
+                  "resp": "error", "id": f"hops[{min(bit, 1)}]"}
+        return 0, f"val_n_{fields[match.group(1)]}"
+    widths = {"lookup_req_key": 128, "lookup_req_bytes": 5, "lookup_rsp_flags": 32, "lookup_rsp_length": 20}
+    if name in widths:
+        return bit // widths[name], f"{name}[{bit % widths[name]}]"
+    if name.startswith("lookup_"):
+        return bit, name
+    return None
+
+
+def legalize(items, low, high, allowed):
+    # in target order, each pin on the allowed layer that lands it nearest its
+    # target, two tracks after the pin before it on that layer
+    items = sorted(items, key=lambda item: item[1])
+    free = {}
+    places = []
+    for pin, target, layers in items:
+        best = None
+        for layer in layers:
+            offset, pitch = TRACKS[layer]
+            start = max(target, free.get(layer, low))
+            position = round(offset + math.ceil((start - offset) / pitch - 1e-9) * pitch, 4)
+            if best is None or position < best[1]:
+                best = (layer, position)
+        layer, position = best
+        free[layer] = position + 2 * TRACKS[layer][1]
+        places.append([pin, layer, position])
+
+    # pushed back from the far end where the row of pins runs over it
+    limit = {}
+    for place in reversed(places):
+        pin, layer, position = place
+        offset, pitch = TRACKS[layer]
+        top = limit.get(layer, high)
+        if position > top:
+            position = round(offset + math.floor((top - offset) / pitch + 1e-9) * pitch, 4)
+            place[2] = position
+        limit[layer] = position - 2 * pitch
+        if position < low:
+            raise SystemExit(f"top_pins: {len(items)} pins do not fit between {low} and {high} on {allowed}")
+    return [tuple(place) for place in places]
+
+
 def bit_index(pin):
     return int(pin.split("[")[1][:-1]) if "[" in pin else -1
 
@@ -93,12 +179,6 @@ def pick(ports, patterns):
                                            base_name(pin), bit_index(pin)))
 
 
-def lookup_slice(pin):
-    # per-slice bits of the lookup buses
-    widths = {"lookup_req_key": 128, "lookup_req_bytes": 5, "lookup_rsp_flags": 32, "lookup_rsp_length": 20}
-    return bit_index(pin) // widths.get(base_name(pin), 1)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -128,40 +208,46 @@ def main():
     placed = []
 
     # ------------------------------------------------------------------------
+    # Targets across from the slice pins
+    # ------------------------------------------------------------------------
+    # A port bit sits level with, or above, the slice pin that its register
+    # feeds, so the channel wires run straight. Row 1 is mirrored about x.
+    slice_places = slice_pin_places(args.slice_lef, "kvp_slice")
+
+    def target(pin, axis):
+        found = partner(pin)
+        if found is None:
+            return None
+        index, slice_pin = found
+        if slice_pin not in slice_places:
+            raise SystemExit(f"top_pins: slice pin {slice_pin} of {pin} is not in {args.slice_lef}")
+        _, x, y = slice_places[slice_pin]
+        row, column = divmod(index, COLUMNS)
+        if axis == "x":
+            return column_x[column] + x
+        return row_y[row] + (y if row == 0 else height - y)
+
+    # ------------------------------------------------------------------------
     # West, each stream beside its row
     # ------------------------------------------------------------------------
-    # Ingress sits toward the middle channel and egress toward the outer edge,
-    # as on the slices' own west edges
     for row in range(ROWS):
-        inner = [f"ingress{row}_t.*"]
-        outer = [f"egress{row}_t.*"]
-        ingress = pick(ports, inner)
-        credits = [f"ingress_credit[{bit}]" for bit in range(row * COLUMNS, (row + 1) * COLUMNS)]
-        egress = pick(ports, outer)
-        side = egress + credits + ingress
-        if row == 1:
-            side.reverse()
-        low, high = row_y[row] + 1.0, row_y[row] + height - 1.0
-        placed += [("west", pin, layer, 0.0, y) for pin, layer, y in spread(side, low, high, SIDE_LAYERS)]
+        side = pick(ports, [f"ingress{row}_t.*", f"egress{row}_t.*"])
+        side += [f"ingress_credit[{bit}]" for bit in range(row * COLUMNS, (row + 1) * COLUMNS)]
+        items = [(pin, target(pin, "y"), SIDE_LAYERS) for pin in side]
+        low, high = row_y[row] + 0.5, row_y[row] + height - 0.5
+        placed += [("west", pin, layer, 0.0, y) for pin, layer, y in legalize(items, low, high, SIDE_LAYERS)]
 
     # ------------------------------------------------------------------------
     # North, value channels above column 0 and lookup above each column
     # ------------------------------------------------------------------------
-    # Channel 1 turns down the west channel into slice 4, so it takes the
-    # western end, and channel 0 crosses slice 4 to slice 0's inner edge
-    for column in range(COLUMNS):
-        low = 1.0 if column == 0 else column_x[column] - channel_x / 2
-        high = die_x - 1.0 if column == COLUMNS - 1 else column_x[column] + width + channel_x / 2
-        edge = []
-        if column == 0:
-            edge += pick(ports, ["value1_r.*"]) + pick(ports, ["value0_r.*"])
-        for slice_index in (column + COLUMNS, column):
-            lookup = [pin for pin in pick(ports, ["lookup_req_valid", "lookup_req_ready", "lookup_req_last",
-                                                  "lookup_req_bytes", "lookup_req_key", "lookup_rsp_valid",
-                                                  "lookup_rsp_hit", "lookup_rsp_length", "lookup_rsp_flags"])
-                      if lookup_slice(pin) == slice_index]
-            edge += lookup
-        placed += [("north", pin, layer, x, die_y) for pin, layer, x in spread(edge, low, high, END_LAYERS)]
+    # Channel 1 turns down the west channel into slice 4 on M3 from the
+    # corner. Channel 0 and the lookup bits go straight down over the slices
+    # of row 1 on M7, or on M5 to the north channel registers.
+    value_1 = pick(ports, ["value1_r.*"])
+    items = [(pin, 1.0 + 0.072 * index, ["M3"]) for index, pin in enumerate(value_1)]
+    north = pick(ports, ["value0_r.*", "lookup_.*"])
+    items += [(pin, target(pin, "x"), END_LAYERS) for pin in north]
+    placed += [("north", pin, layer, x, die_y) for pin, layer, x in legalize(items, 0.5, die_x - 0.5, END_LAYERS)]
 
     # ------------------------------------------------------------------------
     # South, clock at the corner, punt above column 0, then APB and scan

@@ -9,7 +9,6 @@ set dbu      [$block getDbUnitsPerMicron]
 set die_x    [lindex $die_area 2]
 set die_y    [lindex $die_area 3]
 set north_y  [expr {$die_y - $channel_y}]
-set column_0 [lindex $column_x 0]
 set column_1 [lindex $column_x 1]
 set column_2 [lindex $column_x 2]
 set half     [expr {$channel_x / 2}]
@@ -17,16 +16,15 @@ set half     [expr {$channel_x / 2}]
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
-# name, instance patterns, box in um
+# Value channel 1 turns down the west channel into slice 4's west edge, so
+# its port shares the west channel of row 1. Value channel 0 crosses slice 4
+# on M7 to slice 0's inner edge from the north channel above column 0.
+# Each entry holds the name, the instance patterns and the box in um.
 set regions [list \
   west_row_0  {u_ingress_0.* u_egress_0.*} \
     [list 0 [lindex $row_y 0] $channel_x [expr {[lindex $row_y 0] + $slice_height}]] \
-  west_row_1  {u_ingress_1.* u_egress_1.*} \
+  west_row_1  {u_ingress_1.* u_egress_1.* u_value_1.*} \
     [list 0 [lindex $row_y 1] $channel_x [expr {[lindex $row_y 1] + $slice_height}]] \
-  north_value_1 {u_value_1.*} \
-    [list 0 $north_y [expr {$column_0 + $slice_width / 2}] $die_y] \
-  north_value_0 {u_value_0.*} \
-    [list [expr {$column_0 + $slice_width / 2}] $north_y [expr {$column_1 - $half}] $die_y] \
   south_punt  {u_punt.*} \
     [list 0 0 [expr {$column_1 - $half}] $channel_y] \
   south_apb   {u_apb.*} \
@@ -36,8 +34,9 @@ for {set column 0} {$column < 4} {incr column} {
   set low  [expr {$column == 0 ? 0 : [lindex $column_x $column] - $half}]
   set high [expr {$column == 3 ? $die_x : [lindex $column_x $column] + $slice_width + $half}]
   set upper [expr {$column + 4}]
-  lappend regions north_lookup_$column [list "g_slice\\\[$column\\\].u_lookup.*" "g_slice\\\[$upper\\\].u_lookup.*"] \
-    [list $low $north_y $high $die_y]
+  set patterns [list "g_slice\\\[$column\\\].u_lookup.*" "g_slice\\\[$upper\\\].u_lookup.*"]
+  if {$column == 0} { lappend patterns u_value_0.* }
+  lappend regions north_column_$column $patterns [list $low $north_y $high $die_y]
 }
 
 # ----------------------------------------------------------------------------
