@@ -5,16 +5,20 @@
 TOP_BUILD  := build/ballast_kvp
 TOP_DESIGN := designs/ballast_kvp.json
 TOP_SDC    := constraints/ballast_kvp.sdc
-TOP_FILES  ?= $(call design_files,$(TOP_DESIGN))
 
-# The slice enters as a hardened block, by the views of its placed database
-SLICE_LEF  ?= build/kvp_slice/kvp_slice.lef
-SLICE_LIB  ?= build/kvp_slice/kvp_slice_SS.lib
+# The slice enters as a hardened block, by the views of its placed database.
+# Its Liberty cell takes the place of its RTL, so synthesis reads none of it.
+SLICE_LEF  ?= build/kvp_slice/views/kvp_slice.lef
+SLICE_LIB  ?= build/kvp_slice/views/kvp_slice_SS.lib
+TOP_FILES  ?= $(filter-out rtl/slice/%,$(call design_files,$(TOP_DESIGN)))
 
 # Settings for every layout stage of the top
 top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
-          FLOW_LIBS="$(SS_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SLICE_LEF)" \
+          FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SLICE_LEF)" \
           FLOW_TOP_CHAINS="clk 64 8 pclk 72 1" FLOW_CHAIN_LENGTH=1200
+
+# The slice's abstract and timing view are written together
+$(SLICE_LIB): $(SLICE_LEF)
 
 .PHONY: top-synth top-floorplan top-place top-route top-picture top-report
 
