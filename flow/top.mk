@@ -7,10 +7,11 @@ TOP_DESIGN := designs/ballast_kvp.json
 TOP_SDC    := constraints/ballast_kvp.sdc
 
 # The slice enters as a hardened block, by the views of its placed database.
-# Its Liberty cell takes the place of its RTL, so synthesis reads none of it.
+# Its Liberty cell takes the place of its RTL, so synthesis reads only the
+# slice's own module, for its parameter.
 SLICE_LEF  ?= build/kvp_slice/views/kvp_slice.lef
 SLICE_LIB  ?= build/kvp_slice/views/kvp_slice_SS.lib
-TOP_FILES  ?= $(filter-out rtl/slice/%,$(call design_files,$(TOP_DESIGN)))
+TOP_FILES  ?= $(foreach file,$(call design_files,$(TOP_DESIGN)),$(if $(filter rtl/slice/%,$(file)),$(filter rtl/slice/kvp_slice.sv,$(file)),$(file)))
 
 # Settings for every layout stage of the top
 top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \

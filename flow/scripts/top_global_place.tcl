@@ -28,8 +28,10 @@ repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # Placement
 # ----------------------------------------------------------------------------
 # The channels are about a fifth of the die, so the target density is set
-# for them and not for the whole die, which the slices fill
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# for them and not for the whole die, which the slices fill. Placement keeps
+# the netlist as it is: its own buffering put thousands of buffers into the
+# narrow channels, which pulled wires that cross a slice on M7 down into them.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Repair
