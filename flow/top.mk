@@ -75,7 +75,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_place.odb flow/scripts/top_global_route
 	$(top_layout)
 $(TOP_BUILD)/8_channels.rpt: $(TOP_BUILD)/8_route.odb flow/scripts/top_channels.py
 	python3 flow/scripts/top_channels.py --guides $(TOP_BUILD)/8_route.guide --outline $(TOP_BUILD)/2_pins.json \
-	  --log $(TOP_BUILD)/8_route.log > $@.new || (cat $@.new; false)
+	  --def $(TOP_BUILD)/8_route.def --log $(TOP_BUILD)/8_route.log > $@.new || (cat $@.new; false)
 	mv $@.new $@
 	cat $@
 top-route: $(TOP_BUILD)/8_channels.rpt

@@ -18,7 +18,7 @@ M2_PER_UM = 7 / 0.27
 CUT_STEP = 2.0
 
 
-def read_guides(path):
+def read_guides(path, dbu):
     guides = {}
     with open(path) as text:
         net = None
@@ -32,7 +32,7 @@ def read_guides(path):
                 net = None
                 continue
             if len(words) == 5 and net is not None:
-                x0, y0, x1, y1 = (float(value) for value in words[:4])
+                x0, y0, x1, y1 = (int(value) / dbu for value in words[:4])
                 guides[net].append((x0, y0, x1, y1, words[4]))
             elif len(words) == 1:
                 net = words[0]
@@ -93,13 +93,25 @@ def usage(pieces, cut):
     return len({net for net, start, end in pieces if start < cut < end})
 
 
+def def_units(path):
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"^\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                return int(match.group(1))
+            if line.startswith("COMPONENTS"):
+                break
+    raise SystemExit(f"top_channels: no units in {path}")
+
+
 def overflow(log):
+    # the last column of the final congestion table's total line
     total = None
     with open(log) as text:
         for line in text:
-            match = re.match(r"^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", line)
+            match = re.match(r"^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", line)
             if match:
-                total = sum(int(value) for value in match.groups())
+                total = int(match.group(1))
     if total is None:
         raise SystemExit(f"top_channels: no overflow total in {log}")
     return total
@@ -109,12 +121,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--guides", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--log", required=True)
     args = parser.parse_args()
 
     with open(args.outline) as text:
         outline = json.load(text)
-    guides = read_guides(args.guides)
+    guides = read_guides(args.guides, def_units(args.def_file))
     if not guides:
         raise SystemExit(f"top_channels: no guides in {args.guides}")
 

@@ -36,6 +36,26 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# A point-to-point net on a slice pin is a lane link, a tie or a port
+# register wire. It keeps the slice's own port driver and load: a buffer on it
+# could only stand in a channel, where it pulls wires that cross a slice on M7
+# down into the channel tracks. Clock and scan enable nets fan out and are
+# left to the tree and the repair.
+set block [ord::get_db_block]
+set kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kvp_slice"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "point-to-point slice nets kept whole: $kept"
+
 estimate_parasitics -placement
 repair_design
 check_supplies
