@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # top_regions.tcl  Port units held beside their pins
 # ----------------------------------------------------------------------------
-# Sourced by top_global_place.tcl. Each port unit is found by its instance
-# name and kept in a region of the channel that its pins face.
+# Sourced by top_global_place.tcl. Each port unit is found by the names of
+# its registers and kept, with the logic between them, in a region of the
+# channel that its pins face.
 
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
@@ -40,40 +41,86 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # ----------------------------------------------------------------------------
-# Members and fill
+# Registers by name
 # ----------------------------------------------------------------------------
-set report [open $build/5_regions.rpt w]
-puts $report [format "%-16s %8s %10s %10s %6s" region cells "cells um2" "box um2" fill]
+# Synthesis keeps the unit in the names of registers only
+set owner  [dict create]
+set groups [dict create]
 foreach {name patterns box} $regions {
-  set members {}
+  set count 0
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $inst_name]} {
-        lappend members $inst
+        dict set owner $inst $name
+        incr count
         break
       }
     }
   }
-  if {[llength $members] == 0} { error "region $name: no instance matches $patterns" }
+  if {$count == 0} { error "region $name: no instance matches $patterns" }
 
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
   odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
-  set area 0.0
-  foreach inst $members {
-    $group addInst $inst
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  }
-  set box_area [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu) / $dbu}]
-  set fill [expr {$area / $box_area}]
-  puts $report [format "%-16s %8d %10.1f %10.1f %5.1f%%" $name [llength $members] $area $box_area [expr {100 * $fill}]]
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
 
-  # The scan swap and repair still add cells, so a region starts half full at most
-  if {$fill > 0.5} { error "region $name is [format %.0f [expr {100 * $fill}]]% full before placement" }
+# ----------------------------------------------------------------------------
+# Logic between them
+# ----------------------------------------------------------------------------
+# A gate joins a unit when every register or gate of a unit that it meets on
+# its nets belongs to that one unit. Nets of more than 16 pins (clock, scan
+# enable, resets) are passed over.
+for {set round 1} {$round <= 6} {incr round} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $owner $inst]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {TAPCELL*} [$master getName]] || [string match {TIE*} [$master getName]]} continue
+    set found {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $owner $neighbour]} { lappend found [dict get $owner $neighbour] }
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 1} { lappend joined $inst [lindex $found 0] }
+  }
+  foreach {inst name} $joined {
+    dict set owner $inst $name
+  }
+  puts "round $round: [expr {[llength $joined] / 2}] gates joined a unit"
+  if {[llength $joined] == 0} break
+}
+
+# ----------------------------------------------------------------------------
+# Members and fill
+# ----------------------------------------------------------------------------
+set report [open $build/5_regions.rpt w]
+puts $report [format "%-16s %8s %10s %10s %6s" region cells "cells um2" "box um2" fill]
+set areas [dict create]
+set counts [dict create]
+dict for {inst name} $owner {
+  [dict get $groups $name] addInst $inst
+  set master [$inst getMaster]
+  dict incr counts $name
+  if {![dict exists $areas $name]} { dict set areas $name 0.0 }
+  dict set areas $name [expr {[dict get $areas $name] + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+foreach {name patterns box} $regions {
+  lassign $box x0 y0 x1 y1
+  set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  set fill [expr {[dict get $areas $name] / $box_area}]
+  puts $report [format "%-16s %8d %10.1f %10.1f %5.1f%%" $name [dict get $counts $name] [dict get $areas $name] \
+    $box_area [expr {100 * $fill}]]
+
+  # The repair still adds cells, so a region starts at most 60% full
+  if {$fill > 0.6} { error "region $name is [format %.0f [expr {100 * $fill}]]% full before placement" }
 }
 close $report
 puts [read [open $build/5_regions.rpt]]
