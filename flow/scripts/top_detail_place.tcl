@@ -11,6 +11,8 @@ set_layout_dont_use
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+source [file dirname [info script]]/top_region_join.tcl
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -58,6 +58,8 @@ puts "point-to-point slice nets kept whole: $kept"
 
 estimate_parasitics -placement
 repair_design
+source [file dirname [info script]]/top_region_join.tcl
+join_regions
 check_supplies
 
 write_stage $::env(FLOW_STAGE)
