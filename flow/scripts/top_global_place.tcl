@@ -36,11 +36,12 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# A point-to-point net on a slice pin is a lane link, a tie or a port
-# register wire. It keeps the slice's own port driver and load: a buffer on it
-# could only stand in a channel, where it pulls wires that cross a slice on M7
-# down into the channel tracks. Clock and scan enable nets fan out and are
-# left to the tree and the repair.
+# A net of up to four pins on a slice pin is a lane link, a tie or a port
+# register wire. It keeps the slice's own port driver: a buffer on it could
+# only stand in a channel, where it pins down a wire that may instead cross a
+# slice on M7. Clock, scan enable and reset nets fan out wider and are left to
+# the tree and the repair. The slew and load of the nets kept whole are for
+# the slice views and the planned buffers to meet.
 set block [ord::get_db_block]
 set kept 0
 foreach inst [$block getInsts] {
@@ -48,13 +49,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 4} {
       $net setDoNotTouch 1
       incr kept
     }
   }
 }
-puts "point-to-point slice nets kept whole: $kept"
+puts "slice nets kept whole: $kept"
 
 estimate_parasitics -placement
 repair_design

@@ -17,27 +17,33 @@ set half     [expr {$channel_x / 2}]
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
-# Value channel 1 turns down the west channel into slice 4's west edge, so
-# its port shares the west channel of row 1. Value channel 0 crosses slice 4
-# on M7 to slice 0's inner edge from the north channel above column 0.
-# Each entry holds the name, the instance patterns and the box in um.
+# Both value ports stand in the north-west corner beside their pins: channel
+# 0 crosses slice 4 on M7 to slice 0's inner edge, and channel 1 turns down
+# the west channel into slice 4's west edge, or crosses slice 4 and comes up
+# from the middle channel. Each entry holds the name, the instance patterns
+# and the boxes in um.
+set top_y [expr {[lindex $row_y 1] + $slice_height}]
 set regions [list \
   west_row_0  {u_ingress_0.* u_egress_0.*} \
-    [list 0 [lindex $row_y 0] $channel_x [expr {[lindex $row_y 0] + $slice_height}]] \
-  west_row_1  {u_ingress_1.* u_egress_1.* u_value_1.*} \
-    [list 0 [lindex $row_y 1] $channel_x [expr {[lindex $row_y 1] + $slice_height}]] \
+    [list [list 0 [lindex $row_y 0] $channel_x [expr {[lindex $row_y 0] + $slice_height}]]] \
+  west_row_1  {u_ingress_1.* u_egress_1.*} \
+    [list [list 0 [lindex $row_y 1] $channel_x [expr {$top_y - 60}]]] \
   south_punt  {u_punt.*} \
-    [list 0 0 [expr {$column_1 - $half}] $channel_y] \
+    [list [list 0 0 [expr {$column_1 - $half}] $channel_y]] \
   south_apb   {u_apb.*} \
-    [list [expr {$column_1 - $half}] 0 [expr {$column_2 + $slice_width}] $channel_y] \
+    [list [list [expr {$column_1 - $half}] 0 [expr {$column_2 + $slice_width}] $channel_y]] \
 ]
 for {set column 0} {$column < 4} {incr column} {
   set low  [expr {$column == 0 ? 0 : [lindex $column_x $column] - $half}]
   set high [expr {$column == 3 ? $die_x : [lindex $column_x $column] + $slice_width + $half}]
   set upper [expr {$column + 4}]
   set patterns [list "g_slice\\\[$column\\\].u_lookup.*" "g_slice\\\[$upper\\\].u_lookup.*"]
-  if {$column == 0} { lappend patterns u_value_0.* }
-  lappend regions north_column_$column $patterns [list $low $north_y $high $die_y]
+  set boxes [list [list $low $north_y $high $die_y]]
+  if {$column == 0} {
+    lappend patterns u_value_0.* u_value_1.*
+    lappend boxes [list 0 [expr {$top_y - 60}] $channel_x $north_y]
+  }
+  lappend regions north_column_$column $patterns $boxes
 }
 
 # ----------------------------------------------------------------------------
@@ -46,7 +52,7 @@ for {set column 0} {$column < 4} {incr column} {
 # Synthesis keeps the unit in the names of registers only
 set owner  [dict create]
 set groups [dict create]
-foreach {name patterns box} $regions {
+foreach {name patterns boxes} $regions {
   set count 0
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ ""} [$inst getName]]
@@ -62,8 +68,10 @@ foreach {name patterns box} $regions {
 
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
   dict set groups $name [odb::dbGroup_create $region $name]
 }
 
@@ -112,9 +120,12 @@ dict for {inst name} $owner {
   if {![dict exists $areas $name]} { dict set areas $name 0.0 }
   dict set areas $name [expr {[dict get $areas $name] + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
-foreach {name patterns box} $regions {
-  lassign $box x0 y0 x1 y1
-  set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+foreach {name patterns boxes} $regions {
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
   set fill [expr {[dict get $areas $name] / $box_area}]
   puts $report [format "%-16s %8d %10.1f %10.1f %5.1f%%" $name [dict get $counts $name] [dict get $areas $name] \
     $box_area [expr {100 * $fill}]]
