@@ -23,13 +23,18 @@ check_placement -verbose
 set block [ord::get_db_block]
 set outside 0
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
   set count 0
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       incr count
       set bbox [$inst getBBox]
-      if {[$bbox xMin] < [$box xMin] || [$bbox yMin] < [$box yMin] || [$bbox xMax] > [$box xMax] || [$bbox yMax] > [$box yMax]} {
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if {[$bbox xMin] >= [$box xMin] && [$bbox yMin] >= [$box yMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMax] <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
         incr outside
         if {$outside <= 10} { puts "outside region [$region getName]: [$inst getName]" }
       }

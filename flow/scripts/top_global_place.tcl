@@ -23,6 +23,8 @@ source [file dirname [info script]]/top_regions.tcl
 # off a few long nets.
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+source [file dirname [info script]]/top_region_join.tcl
+join_regions 2.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -59,7 +61,6 @@ puts "slice nets kept whole: $kept"
 
 estimate_parasitics -placement
 repair_design
-source [file dirname [info script]]/top_region_join.tcl
 join_regions
 check_supplies
 

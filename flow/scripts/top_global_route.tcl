@@ -15,4 +15,15 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -verbose -allow_congestion -congestion_report_file $build/8_route.congestion.rpt
 write_guides $build/8_route.guide
 
+# ----------------------------------------------------------------------------
+# Timing on the routes
+# ----------------------------------------------------------------------------
+# Clocks are still ideal, so these figures only rank the channel wires
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts "slew violations: [sta::max_slew_violation_count]"
+puts "capacitance violations: [sta::max_capacitance_violation_count]"
+
 write_stage $::env(FLOW_STAGE)

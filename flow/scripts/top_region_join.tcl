@@ -1,18 +1,21 @@
 # ----------------------------------------------------------------------------
 # top_region_join.tcl  New cells join the region they stand in
 # ----------------------------------------------------------------------------
-# Repair buffers and tie cells belong to no group, and the legalizer keeps
-# every cell of no group out of all regions. One that stands in a region
-# joins that region's group, so that it is not carried off to the nearest
-# free channel.
-proc join_regions {} {
+# Repair buffers and tie cells belong to no group, and the placers keep every
+# cell of no group out of all regions. One that stands in a region, or within
+# the margin (um) of one, joins that region's group, so that it is not
+# carried off to the nearest free channel. A tie set beside a slice pin on the
+# edge of a region needs the margin.
+proc join_regions {{margin 0}} {
   set block [ord::get_db_block]
+  set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
   set boxes {}
   foreach region [$block getRegions] {
     set groups [$region getGroups]
     if {[llength $groups] == 0} continue
     foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] \
+        [expr {[$box yMax] + $grow}] [lindex $groups 0]]
     }
   }
   set joined 0
