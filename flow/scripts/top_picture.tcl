@@ -13,5 +13,5 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::fit
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -resolution 0.3 -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }] \
+save_image -resolution 0.15 -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }] \
   $::env(FLOW_IMAGE)
