@@ -250,17 +250,19 @@ def main():
     placed += [("north", pin, layer, x, die_y) for pin, layer, x in legalize(items, 0.5, die_x - 0.5, END_LAYERS)]
 
     # ------------------------------------------------------------------------
-    # South, clock at the corner, punt above column 0, then APB and scan
+    # South, clock at the corner, punt toward column 1, then APB and scan
     # ------------------------------------------------------------------------
     clock_x = on_track("M5", channel_x / 2)
     placed.append(("south", "clk", "M5", clock_x, 0.0))
+    # The punt stream spreads to the middle of column 1, so that the merge's
+    # outputs do not crowd the south channel beside the corner
+    punt_end = column_x[1] + width / 2
     punt = pick(ports, ["punt_t.*"])
     placed += [("south", pin, layer, x, 0.0)
-               for pin, layer, x in spread(punt, channel_x, column_x[0] + width + channel_x / 2, END_LAYERS)]
+               for pin, layer, x in spread(punt, channel_x, punt_end, END_LAYERS)]
     control = pick(ports, ["pclk", "presetn", "apb_p.*", "rst_n", "scan_en", "test_mode", "scan_in", "scan_out"])
     placed += [("south", pin, layer, x, 0.0)
-               for pin, layer, x in spread(control, column_x[1] - channel_x / 2, column_x[2] + width,
-                                           END_LAYERS)]
+               for pin, layer, x in spread(control, punt_end + 1.0, column_x[2] + width, END_LAYERS)]
 
     names = [pin for _, pin, _, _, _ in placed]
     missing = sorted(set(ports) - set(names))

@@ -23,15 +23,16 @@ set half     [expr {$channel_x / 2}]
 # from the middle channel. Each entry holds the name, the instance patterns
 # and the boxes in um.
 set top_y [expr {[lindex $row_y 1] + $slice_height}]
+set punt_end [expr {$column_1 + $slice_width / 2}]
 set regions [list \
   west_row_0  {u_ingress_0.* u_egress_0.*} \
     [list [list 0 [lindex $row_y 0] $channel_x [expr {[lindex $row_y 0] + $slice_height}]]] \
   west_row_1  {u_ingress_1.* u_egress_1.*} \
     [list [list 0 [lindex $row_y 1] $channel_x [expr {$top_y - 60}]]] \
   south_punt  {u_punt.*} \
-    [list [list 0 0 [expr {$column_1 - $half}] $channel_y]] \
+    [list [list 0 0 $punt_end $channel_y]] \
   south_apb   {u_apb.*} \
-    [list [list [expr {$column_1 - $half}] 0 [expr {$column_2 + $slice_width}] $channel_y]] \
+    [list [list $punt_end 0 [expr {$column_2 + $slice_width}] $channel_y]] \
 ]
 for {set column 0} {$column < 4} {incr column} {
   set low  [expr {$column == 0 ? 0 : [lindex $column_x $column] - $half}]
