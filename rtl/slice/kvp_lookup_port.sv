@@ -2,10 +2,12 @@
 // kvp_lookup_port.sv  Lookup request queue and response register
 // ----------------------------------------------------------------------------
 module kvp_lookup_port #(
-  parameter int QUEUE_ROWS = 10
+  parameter int QUEUE_ROWS      = 8,
+  parameter int PENDING_ENTRIES = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // key rows from the fan-out
   input  logic         chunk_valid,
@@ -32,6 +34,7 @@ module kvp_lookup_port #(
   output logic [19:0]  rsp_length
 );
 
+  // QUEUE_ROWS is a power of two, so the indexes wrap by themselves
   localparam int INDEX_W = $clog2(QUEUE_ROWS);
   localparam int COUNT_W = $clog2(QUEUE_ROWS + 1);
 
@@ -45,15 +48,22 @@ module kvp_lookup_port #(
   logic [INDEX_W-1:0] read_index;
   logic [COUNT_W-1:0] queue_count;
 
-  logic out_load;
-  logic from_queue;
-  logic bypass;
-  logic push;
+  logic       out_free;
+  logic       out_load;
+  logic       from_queue;
+  logic       bypass;
+  logic       push;
+  logic [5:0] pending;
+  logic [5:0] pending_next;
 
-  assign out_load   = !lookup_req_valid || lookup_req_ready;
-  assign from_queue = out_load && (queue_count != '0);
-  assign bypass     = out_load && (queue_count == '0) && chunk_valid;
-  assign push       = chunk_valid && !bypass;
+  // Keys awaiting a response are counted from their last beat leaving to
+  // their registered response. No beat is loaded while all entries are in use.
+  assign pending_next = pending + 6'(lookup_req_valid && lookup_req_ready && lookup_req_last) - 6'(rsp_valid);
+  assign out_free     = !lookup_req_valid || lookup_req_ready;
+  assign out_load     = out_free && (pending_next < 6'(PENDING_ENTRIES));
+  assign from_queue   = out_load && (queue_count != '0);
+  assign bypass       = out_load && (queue_count == '0) && chunk_valid;
+  assign push         = chunk_valid && !bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,21 +72,37 @@ module kvp_lookup_port #(
       queue_count <= '0;
     end else begin
       if (push) begin
-        write_index <= (write_index == INDEX_W'(QUEUE_ROWS - 1)) ? '0 : write_index + 1'b1;
+        write_index <= write_index + 1'b1;
       end
       if (from_queue) begin
-        read_index <= (read_index == INDEX_W'(QUEUE_ROWS - 1)) ? '0 : read_index + 1'b1;
+        read_index <= read_index + 1'b1;
       end
       queue_count <= queue_count + COUNT_W'(push) - COUNT_W'(from_queue);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_data[write_index]  <= chunk_data;
-      queue_bytes[write_index] <= chunk_bytes;
-      queue_last[write_index]  <= chunk_last;
+  for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_queue_row
+    logic         row_clock;
+    logic [127:0] data;
+    logic [4:0]   bytes;
+    logic         last;
+
+    kvp_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (push && (write_index == INDEX_W'(r))),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      data  <= chunk_data;
+      bytes <= chunk_bytes;
+      last  <= chunk_last;
     end
+
+    assign queue_data[r]  = data;
+    assign queue_bytes[r] = bytes;
+    assign queue_last[r]  = last;
   end
 
   // ---------------------------------------------------------------------------
@@ -86,24 +112,29 @@ module kvp_lookup_port #(
     if (!rst_n) begin
       lookup_req_valid <= 1'b0;
       chunk_credit     <= 1'b0;
+      pending          <= '0;
     end else begin
-      if (out_load) begin
+      if (out_free) begin
         lookup_req_valid <= from_queue || bypass;
       end
+      pending <= pending_next;
       chunk_credit <= lookup_req_valid && lookup_req_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_queue) begin
-      lookup_req_key   <= queue_data[read_index];
-      lookup_req_bytes <= queue_bytes[read_index];
-      lookup_req_last  <= queue_last[read_index];
-    end else if (bypass) begin
-      lookup_req_key   <= chunk_data;
-      lookup_req_bytes <= chunk_bytes;
-      lookup_req_last  <= chunk_last;
-    end
+  logic request_clock;
+
+  kvp_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (from_queue || bypass),
+    .scan_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    lookup_req_key   <= from_queue ? queue_data[read_index]  : chunk_data;
+    lookup_req_bytes <= from_queue ? queue_bytes[read_index] : chunk_bytes;
+    lookup_req_last  <= from_queue ? queue_last[read_index]  : chunk_last;
   end
 
   // ---------------------------------------------------------------------------
@@ -122,5 +153,13 @@ module kvp_lookup_port #(
     rsp_flags  <= lookup_rsp_flags;
     rsp_length <= lookup_rsp_length;
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> ((queue_count != COUNT_W'(QUEUE_ROWS)) || from_queue));
+  pending_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    pending <= 6'(PENDING_ENTRIES));
 
 endmodule

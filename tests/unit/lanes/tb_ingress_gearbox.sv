@@ -42,6 +42,9 @@ module tb_ingress_gearbox;
   logic         pkt_open;
   logic         credit;
 
+  logic scan_en;
+  assign scan_en = 1'b0;
+
   kvp_ingress_gearbox u_dut (.*);
 
   // ==========================================================================
@@ -72,6 +75,11 @@ module tb_ingress_gearbox;
   int      pkt_ready_percent;
   bit      full_beats;
   logic [127:0] byte_mask;
+
+  // no control output is unknown once reset has been applied
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({word_valid, pkt_valid, credit})) fail("gearbox control output unknown");
+  end
 
   // words and headers leave in order and match the beats
   always @(posedge clk) begin

@@ -12,11 +12,12 @@ RTL := $(ROOT)/rtl/slice/kvp_lookup_port.sv \
        $(ROOT)/rtl/slice/kvp_reply_path.sv
 
 # wrappers from rtl/common once they exist, the local models until then
-SRAM := $(firstword $(wildcard $(ROOT)/rtl/common/kvp_sram_256x128.sv) stubs/kvp_sram_256x128.sv)
+SRAM := $(firstword $(wildcard $(ROOT)/rtl/common/kvp_sram_256x128.sv) stubs/kvp_sram_256x128.sv) \
+        $(firstword $(wildcard $(ROOT)/rtl/common/kvp_clock_gate.sv) stubs/kvp_clock_gate.sv)
 
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all lint test clean
+.PHONY: all lint test mutants clean
 
 all: lint test
 
@@ -30,6 +31,10 @@ $(BUILD)/reply/Vtb_reply_path: tb_reply_path.sv $(RTL) $(SRAM)
 # random traffic on several seeds, the workload rate and the idle latency
 test: $(BUILD)/reply/Vtb_reply_path
 	./run_tests.sh $(BUILD)/reply/Vtb_reply_path
+
+# seeded faults that the testbench must catch
+mutants:
+	./run_mutants.sh
 
 clean:
 	rm -rf $(BUILD)
