@@ -230,6 +230,11 @@ def main():
     # ------------------------------------------------------------------------
     # West, each stream beside its row
     # ------------------------------------------------------------------------
+    # The middle of the slice's value lane band parts the ingress and egress
+    # port regions beside each row
+    value_ys = [y for pin, (_, x, y) in slice_places.items() if pin.startswith("val_w_")]
+    middle = (min(value_ys) + max(value_ys)) / 2
+    value_band = [round(row_y[0] + middle, 3), round(row_y[1] + height - middle, 3)]
     for row in range(ROWS):
         side = pick(ports, [f"ingress{row}_t.*", f"egress{row}_t.*"])
         side += [f"ingress_credit[{bit}]" for bit in range(row * COLUMNS, (row + 1) * COLUMNS)]
@@ -282,6 +287,7 @@ def main():
         out.write(f"set row_y        {{{' '.join(str(y) for y in row_y)}}}\n")
         out.write(f"set channel_x    {channel_x}\n")
         out.write(f"set channel_y    {channel_y}\n")
+        out.write(f"set value_band_y {{{' '.join(str(y) for y in value_band)}}}\n")
         out.write("proc place_port_pins {} {\n")
         for edge, pin, layer, x, y in placed:
             size = f"{PIN_LENGTH} {WIDTHS[layer]}" if edge == "west" else f"{WIDTHS[layer]} {PIN_LENGTH}"

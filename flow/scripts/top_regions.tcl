@@ -17,18 +17,25 @@ set half     [expr {$channel_x / 2}]
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
-# Both value ports stand in the north-west corner beside their pins: channel
-# 0 crosses slice 4 on M7 to slice 0's inner edge, and channel 1 turns down
-# the west channel into slice 4's west edge, or crosses slice 4 and comes up
-# from the middle channel. Each entry holds the name, the instance patterns
-# and the boxes in um.
+# Beside each row the ingress port holds the part of the west channel on the
+# slice's ingress side of its value lane band, and the egress port the rest,
+# so that neither spreads over the other's pins. Both value ports stand in
+# the north-west corner beside their pins: channel 0 crosses slice 4 on M7
+# to slice 0's inner edge, and channel 1 turns down the west channel into
+# slice 4's west edge, or crosses slice 4 and comes up from the middle
+# channel. Each entry holds the name, the instance patterns and the boxes
+# in um.
 set top_y [expr {[lindex $row_y 1] + $slice_height}]
 set punt_end [expr {$column_1 + $slice_width / 2}]
 set regions [list \
-  west_row_0  {u_ingress_0.* u_egress_0.*} \
-    [list [list 0 [lindex $row_y 0] $channel_x [expr {[lindex $row_y 0] + $slice_height}]]] \
-  west_row_1  {u_ingress_1.* u_egress_1.*} \
-    [list [list 0 [lindex $row_y 1] $channel_x [expr {$top_y - 60}]]] \
+  west_ingress_0 {u_ingress_0.*} \
+    [list [list 0 [lindex $value_band_y 0] $channel_x [expr {[lindex $row_y 0] + $slice_height}]]] \
+  west_egress_0  {u_egress_0.*} \
+    [list [list 0 [lindex $row_y 0] $channel_x [lindex $value_band_y 0]]] \
+  west_ingress_1 {u_ingress_1.*} \
+    [list [list 0 [lindex $row_y 1] $channel_x [lindex $value_band_y 1]]] \
+  west_egress_1  {u_egress_1.*} \
+    [list [list 0 [lindex $value_band_y 1] $channel_x [expr {$top_y - 60}]]] \
   south_punt  {u_punt.*} \
     [list [list 0 0 $punt_end $channel_y]] \
   south_apb   {u_apb.*} \
