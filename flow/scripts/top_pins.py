@@ -230,11 +230,15 @@ def main():
     # ------------------------------------------------------------------------
     # West, each stream beside its row
     # ------------------------------------------------------------------------
-    # The middle of the slice's value lane band parts the ingress and egress
-    # port regions beside each row
-    value_ys = [y for pin, (_, x, y) in slice_places.items() if pin.startswith("val_w_")]
-    middle = (min(value_ys) + max(value_ys)) / 2
-    value_band = [round(row_y[0] + middle, 3), round(row_y[1] + height - middle, 3)]
+    # Halfway between the slice's ingress and egress lane bands the ingress
+    # and egress port regions beside each row part
+    def band_middle(prefix):
+        ys = [y for pin, (_, x, y) in slice_places.items() if pin.startswith(prefix)]
+        return (min(ys) + max(ys)) / 2
+    ingress_middle, egress_middle = band_middle("ing_w_"), band_middle("eg_w_")
+    split = (ingress_middle + egress_middle) / 2
+    port_split = [round(row_y[0] + split, 3), round(row_y[1] + height - split, 3)]
+    ingress_above = [int(ingress_middle > split), int(ingress_middle < split)]
     for row in range(ROWS):
         side = pick(ports, [f"ingress{row}_t.*", f"egress{row}_t.*"])
         side += [f"ingress_credit[{bit}]" for bit in range(row * COLUMNS, (row + 1) * COLUMNS)]
@@ -287,7 +291,8 @@ def main():
         out.write(f"set row_y        {{{' '.join(str(y) for y in row_y)}}}\n")
         out.write(f"set channel_x    {channel_x}\n")
         out.write(f"set channel_y    {channel_y}\n")
-        out.write(f"set value_band_y {{{' '.join(str(y) for y in value_band)}}}\n")
+        out.write(f"set port_split_y {{{' '.join(str(y) for y in port_split)}}}\n")
+        out.write(f"set ingress_above {{{' '.join(str(flag) for flag in ingress_above)}}}\n")
         out.write("proc place_port_pins {} {\n")
         for edge, pin, layer, x, y in placed:
             size = f"{PIN_LENGTH} {WIDTHS[layer]}" if edge == "west" else f"{WIDTHS[layer]} {PIN_LENGTH}"

@@ -17,9 +17,9 @@ set half     [expr {$channel_x / 2}]
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
-# Beside each row the ingress port holds the part of the west channel on the
-# slice's ingress side of its value lane band, and the egress port the rest,
-# so that neither spreads over the other's pins. Both value ports stand in
+# Beside each row the west channel parts halfway between the slice's ingress
+# and egress lane bands, and each port holds the side of its own band, so
+# that neither spreads over the other's pins. Both value ports stand in
 # the north-west corner beside their pins: channel 0 crosses slice 4 on M7
 # to slice 0's inner edge, and channel 1 turns down the west channel into
 # slice 4's west edge, or crosses slice 4 and comes up from the middle
@@ -27,20 +27,24 @@ set half     [expr {$channel_x / 2}]
 # in um.
 set top_y [expr {[lindex $row_y 1] + $slice_height}]
 set punt_end [expr {$column_1 + $slice_width / 2}]
-set regions [list \
-  west_ingress_0 {u_ingress_0.*} \
-    [list [list 0 [lindex $value_band_y 0] $channel_x [expr {[lindex $row_y 0] + $slice_height}]]] \
-  west_egress_0  {u_egress_0.*} \
-    [list [list 0 [lindex $row_y 0] $channel_x [lindex $value_band_y 0]]] \
-  west_ingress_1 {u_ingress_1.*} \
-    [list [list 0 [lindex $row_y 1] $channel_x [lindex $value_band_y 1]]] \
-  west_egress_1  {u_egress_1.*} \
-    [list [list 0 [lindex $value_band_y 1] $channel_x [expr {$top_y - 60}]]] \
+set regions {}
+for {set row 0} {$row < 2} {incr row} {
+  set low   [lindex $row_y $row]
+  set high  [expr {$row == 1 ? $top_y - 60 : $low + $slice_height}]
+  set split [lindex $port_split_y $row]
+  set lower [list [list 0 $low $channel_x $split]]
+  set upper [list [list 0 $split $channel_x $high]]
+  if {[lindex $ingress_above $row]} {
+    lappend regions west_ingress_$row u_ingress_$row.* $upper west_egress_$row u_egress_$row.* $lower
+  } else {
+    lappend regions west_ingress_$row u_ingress_$row.* $lower west_egress_$row u_egress_$row.* $upper
+  }
+}
+lappend regions \
   south_punt  {u_punt.*} \
     [list [list 0 0 $punt_end $channel_y]] \
   south_apb   {u_apb.*} \
-    [list [list $punt_end 0 [expr {$column_2 + $slice_width}] $channel_y]] \
-]
+    [list [list $punt_end 0 [expr {$column_2 + $slice_width}] $channel_y]]
 for {set column 0} {$column < 4} {incr column} {
   set low  [expr {$column == 0 ? 0 : [lindex $column_x $column] - $half}]
   set high [expr {$column == 3 ? $die_x : [lindex $column_x $column] + $slice_width + $half}]
