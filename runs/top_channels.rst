@@ -91,7 +91,7 @@ the slice pin script, so the trial view was not committed.
 
 Detailed routing was not run. Timing after the global route was read with
 ideal clocks only: setup WNS -1,252 ps, 11,259 slew and 1,525 capacitance
-violations. The top repair leaves the 24,646 slice nets of up to four pins
+violations. The top repair leaves the 24,648 slice nets of up to four pins
 whole, so their slew and load are not repaired; how many of the violations
 lie on them was not counted. The eight top scan chains of the core clock hold 1,255
 flops each, over the limit of 1,200. No detailed placement check beyond
