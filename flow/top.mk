@@ -1,34 +1,27 @@
 # ----------------------------------------------------------------------------
 # top.mk  Stages of the top, from synthesis to global route
 # ----------------------------------------------------------------------------
-# The slices stand as their placed abstract and SS view until the routed
-# slice replaces them.
 
-TOP_BUILD    := build/ballast_kvp
-TOP_DESIGN   := designs/ballast_kvp.json
-TOP_SDC      := constraints/ballast_kvp.sdc
-TOP_FILES    ?= $(filter-out rtl/slice/% rtl/common/kvp_sram_%,$(call design_files,$(TOP_DESIGN))) \
-                rtl/slice/kvp_slice.sv
+TOP_BUILD  := build/ballast_kvp
+TOP_DESIGN := designs/ballast_kvp.json
+TOP_SDC    := constraints/ballast_kvp.sdc
 
-# ----------------------------------------------------------------------------
-# Floorplan targets
-# ----------------------------------------------------------------------------
-TOP_COLUMNS  := 4
-TOP_ROWS     := 2
-TOP_CHANNEL  := 12
-TOP_LAYERS   := M1-M7
-TOP_REGIONS  ?= flow/scripts/top_regions.tcl
+# The slice enters as a hardened block, by the views of its placed database.
+# Its Liberty cell takes the place of its RTL, so synthesis reads only the
+# slice's own module, for its parameter.
+SLICE_LEF  ?= build/kvp_slice/views/kvp_slice.lef
+SLICE_LIB  ?= build/kvp_slice/views/kvp_slice_SS.lib
+TOP_FILES  ?= $(foreach file,$(call design_files,$(TOP_DESIGN)),$(if $(filter rtl/slice/%,$(file)),$(filter rtl/slice/kvp_slice.sv,$(file)),$(file)))
 
-SLICE_LEF    := $(SLICE_VIEWS)/kvp_slice.lef
-SLICE_LIB    := $(SLICE_VIEWS)/kvp_slice_SS.lib
+# Settings for every layout stage of the top
+top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
+          FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SLICE_LEF)" \
+          FLOW_TOP_CHAINS="clk 64 8 pclk 72 1" FLOW_CHAIN_LENGTH=1200
+
+# The slice's abstract and timing view are written together
 $(SLICE_LIB): $(SLICE_LEF)
 
-top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
-          FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SRAM_LEFS) $(SLICE_LEF)" \
-          FLOW_MACRO_SCRIPT=flow/scripts/top_macros.tcl FLOW_REGION_SCRIPT=$(TOP_REGIONS) \
-          FLOW_CHANNEL=$(TOP_CHANNEL) FLOW_LAYERS=$(TOP_LAYERS)
-
-.PHONY: top-synth top-floorplan top-place top-route
+.PHONY: top-synth top-floorplan top-place top-route top-picture top-report
 
 $(TOP_BUILD):
 	mkdir -p $@
@@ -36,31 +29,27 @@ $(TOP_BUILD):
 # ----------------------------------------------------------------------------
 # 1 Synthesis
 # ----------------------------------------------------------------------------
-# The slice is a black box of its own ports here, because the top sets its
-# parameter, which a Liberty cell cannot take; layout links it to the view.
-$(TOP_BUILD)/1_synth.v: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl | $(TOP_BUILD)
+$(TOP_BUILD)/1_synth.v: $(TOP_FILES) $(TOP_SDC) $(SLICE_LIB) tools/synth.tcl | $(TOP_BUILD)
 	SYNTH_TOP=ballast_kvp SYNTH_OUT=$(TOP_BUILD)/1_synth SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_FILES="$(TOP_FILES)" SYNTH_BLACKBOXES="kvp_slice" SYNTH_LIBS="$(SRAM_LIBS)" \
+	SYNTH_FILES="$(TOP_FILES)" SYNTH_BLACKBOXES="kvp_slice" SYNTH_LIBS="$(SLICE_LIB)" \
 	  $(RUN_SYNTHESIS) > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -30 $(TOP_BUILD)/1_synth.log; false)
-	sed -E 's/kvp_slice #\(\.PENDING_ENTRIES\([^)]*\)\)/kvp_slice/' $(TOP_BUILD)/1_synth/synth.v > $@
+	cp $(TOP_BUILD)/1_synth/synth.v $@
 	grep -E "^(cells|registers|area|worst slack) " $(TOP_BUILD)/1_synth.log
 top-synth: $(TOP_BUILD)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # 2 Floorplan
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(SLICE_LEF) flow/scripts/top_outline.py flow/scripts/top_pins.py \
-                              flow/scripts/floorplan.tcl flow/scripts/top_macros.tcl flow/scripts/top_regions.tcl
-	python3 flow/scripts/top_outline.py --slice-lef $(SLICE_LEF) --columns $(TOP_COLUMNS) --rows $(TOP_ROWS) \
-	  --channel $(TOP_CHANNEL) --tcl $(TOP_BUILD)/2_outline.tcl --json $(TOP_BUILD)/2_outline.json
-	python3 flow/scripts/top_pins.py --netlist $< --top ballast_kvp --outline $(TOP_BUILD)/2_outline.json \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(SLICE_LEF) flow/scripts/top_floorplan.tcl \
+                              flow/scripts/top_pins.py
+	python3 flow/scripts/top_pins.py --netlist $< --top ballast_kvp --slice-lef $(SLICE_LEF) \
 	  --tcl $(TOP_BUILD)/2_pins.tcl --json $(TOP_BUILD)/2_pins.json
-	$(top_env) $(RUN_LAYOUT) flow/scripts/floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1 \
-	  || (tail -30 $(TOP_BUILD)/2_floorplan.log; false)
+	$(top_env) FLOW_STAGE=2_floorplan $(RUN_LAYOUT) flow/scripts/top_floorplan.tcl \
+	  > $(TOP_BUILD)/2_floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/2_floorplan.log; false)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
 # ----------------------------------------------------------------------------
-# 3 Power grid, 4 scan swap, 5 global placement, 6 global route
+# 3 Power grid, 4 scan swap, 5 global placement, 6 scan stitch, 7 detailed placement
 # ----------------------------------------------------------------------------
 define top_layout
 	$(top_env) FLOW_IN=$(word 1,$^) FLOW_STAGE=$(basename $(notdir $@)) $(RUN_LAYOUT) $(word 2,$^) \
@@ -71,13 +60,37 @@ $(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_grid.tcl
 	$(top_layout)
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_grid.odb flow/scripts/scan_swap.tcl
 	$(top_layout)
-$(TOP_BUILD)/5_global.odb: $(TOP_BUILD)/4_scan.odb flow/scripts/global_place.tcl
+$(TOP_BUILD)/5_global.odb: $(TOP_BUILD)/4_scan.odb flow/scripts/top_global_place.tcl flow/scripts/top_regions.tcl \
+                           flow/scripts/top_region_join.tcl
 	$(top_layout)
-$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_global.odb flow/scripts/global_route.tcl
+$(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_global.odb flow/scripts/top_scan_stitch.tcl
 	$(top_layout)
-top-place: $(TOP_BUILD)/5_global.odb
+$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_stitch.odb flow/scripts/top_detail_place.tcl flow/scripts/top_region_join.tcl
+	$(top_layout)
+top-place: $(TOP_BUILD)/7_place.odb
 
-$(TOP_BUILD)/6_route.channels.rpt: $(TOP_BUILD)/6_route.odb flow/scripts/channel_tracks.py
-	python3 flow/scripts/channel_tracks.py --guides $(TOP_BUILD)/6_route.guide --outline $(TOP_BUILD)/2_outline.json \
-	  --report $@
-top-route: $(TOP_BUILD)/6_route.channels.rpt
+# ----------------------------------------------------------------------------
+# 8 Global route and channel use
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_place.odb flow/scripts/top_global_route.tcl
+	$(top_layout)
+$(TOP_BUILD)/8_channels.rpt: $(TOP_BUILD)/8_route.odb flow/scripts/top_channels.py
+	python3 flow/scripts/top_channels.py --guides $(TOP_BUILD)/8_route.guide --outline $(TOP_BUILD)/2_pins.json \
+	  --def $(TOP_BUILD)/8_route.def --log $(TOP_BUILD)/8_route.log > $@.new || (cat $@.new; false)
+	mv $@.new $@
+	cat $@
+top-route: $(TOP_BUILD)/8_channels.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/7_place.timing.rpt: $(TOP_BUILD)/7_place.odb flow/scripts/report.tcl
+	$(top_env) FLOW_IN=$< FLOW_REPORT=$@ $(RUN_LAYOUT) flow/scripts/report.tcl > $(TOP_BUILD)/7_report.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/7_report.log; false)
+$(TOP_BUILD)/8_route.png: $(TOP_BUILD)/8_route.odb flow/scripts/top_picture.tcl
+	FLOW_DEF=$(TOP_BUILD)/8_route.def FLOW_IMAGE=$@ \
+	FLOW_LEFS="$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_LEF)" \
+	  $(RUN_PICTURE) -gui flow/scripts/top_picture.tcl > $(TOP_BUILD)/8_picture.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/8_picture.log; false)
+top-picture: $(TOP_BUILD)/8_route.png
+top-report: $(TOP_BUILD)/7_place.timing.rpt $(TOP_BUILD)/8_channels.rpt $(TOP_BUILD)/8_route.png

@@ -1,54 +1,149 @@
 # ----------------------------------------------------------------------------
-# top_regions.tcl  Port register regions in the channels
+# top_regions.tcl  Port units held beside their pins
 # ----------------------------------------------------------------------------
-# Each group of port registers is fenced into the channel next to its pins:
-# each row's stream ports into the west channel beside that row, the value
-# ports into the north channel above the western half of column 0, the lookup
-# registers into the north channel above their slices' column, and APB and the
-# punt merge into the south channel.
+# Sourced by top_global_place.tcl. Each port unit is found by the names of
+# its registers and kept, with the logic between them, in a region of the
+# channel that its pins face.
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-lassign $die_area die_x0 die_y0 die_x1 die_y1
-set channel $::env(FLOW_CHANNEL)
-set slice_height [expr {($die_y1 - $die_y0 - 3 * $channel) / 2}]
-set middle_y [expr {$channel + $slice_height}]
-set north_y [expr {$die_y1 - $channel}]
-set column_width [expr {($die_x1 - $die_x0 - $channel) / 4}]
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set die_x    [lindex $die_area 2]
+set die_y    [lindex $die_area 3]
+set north_y  [expr {$die_y - $channel_y}]
+set column_1 [lindex $column_x 1]
+set column_2 [lindex $column_x 2]
+set half     [expr {$channel_x / 2}]
 
-set regions [list \
-  west_row0   {u_ingress_0.* u_egress_0.*}   [list 0 $channel $channel $middle_y] \
-  west_row1   {u_ingress_1.* u_egress_1.*}   [list 0 [expr {$middle_y + $channel}] $channel $north_y] \
-  north_value {u_value_0.* u_value_1.*}      [list 0 $north_y [expr {$channel + $column_width / 2}] $die_y1] \
-  south       {u_punt.* u_apb.*}             [list 0 0 $die_x1 $channel] \
-]
-
-# lookup registers above the column of their slices
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# Beside each row the west channel parts halfway between the slice's ingress
+# and egress lane bands, and each port holds the side of its own band, so
+# that neither spreads over the other's pins. Both value ports stand in
+# the north-west corner beside their pins: channel 0 crosses slice 4 on M7
+# to slice 0's inner edge, and channel 1 turns down the west channel into
+# slice 4's west edge, or crosses slice 4 and comes up from the middle
+# channel. Each entry holds the name, the instance patterns and the boxes
+# in um.
+set top_y [expr {[lindex $row_y 1] + $slice_height}]
+set punt_end [expr {$column_1 + $slice_width / 2}]
+set regions {}
+for {set row 0} {$row < 2} {incr row} {
+  set low   [lindex $row_y $row]
+  set high  [expr {$row == 1 ? $top_y - 60 : $low + $slice_height}]
+  set split [lindex $port_split_y $row]
+  set lower [list [list 0 $low $channel_x $split]]
+  set upper [list [list 0 $split $channel_x $high]]
+  if {[lindex $ingress_above $row]} {
+    lappend regions west_ingress_$row u_ingress_$row.* $upper west_egress_$row u_egress_$row.* $lower
+  } else {
+    lappend regions west_ingress_$row u_ingress_$row.* $lower west_egress_$row u_egress_$row.* $upper
+  }
+}
+lappend regions \
+  south_punt  {u_punt.*} \
+    [list [list 0 0 $punt_end $channel_y]] \
+  south_apb   {u_apb.*} \
+    [list [list $punt_end 0 [expr {$column_2 + $slice_width}] $channel_y]]
 for {set column 0} {$column < 4} {incr column} {
-  set low [expr {$column == 0 ? $channel + $column_width / 2 : $column * $column_width}]
-  lappend regions north_$column [list "g_slice\\\[$column\\\].u_lookup.*" "g_slice\\\[[expr {$column + 4}]\\\].u_lookup.*"] \
-    [list $low $north_y [expr {($column + 1) * $column_width + $channel}] $die_y1]
+  set low  [expr {$column == 0 ? 0 : [lindex $column_x $column] - $half}]
+  set high [expr {$column == 3 ? $die_x : [lindex $column_x $column] + $slice_width + $half}]
+  set upper [expr {$column + 4}]
+  set patterns [list "g_slice\\\[$column\\\].u_lookup.*" "g_slice\\\[$upper\\\].u_lookup.*"]
+  set boxes [list [list $low $north_y $high $die_y]]
+  if {$column == 0} {
+    lappend patterns u_value_0.* u_value_1.*
+    lappend boxes [list 0 [expr {$top_y - 60}] $channel_x $north_y]
+  }
+  lappend regions north_column_$column $patterns $boxes
 }
 
-foreach {name patterns box} $regions {
-  set region [odb::dbRegion_create $block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
+# ----------------------------------------------------------------------------
+# Registers by name
+# ----------------------------------------------------------------------------
+# Synthesis keeps the unit in the names of registers only
+set owner  [dict create]
+set groups [dict create]
+foreach {name patterns boxes} $regions {
   set count 0
   foreach inst [$block getInsts] {
-    set inst_name [string map {\\ {}} [$inst getName]]
+    set inst_name [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $inst_name]} {
-        $group addInst $inst
+        dict set owner $inst $name
         incr count
         break
       }
     }
   }
-  if {$count == 0} {
-    error "top_regions: no cell matches $patterns"
+  if {$count == 0} { error "region $name: no instance matches $patterns" }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
   }
-  puts [format "region %-12s %6d cells  %s" $name $count $box]
+  dict set groups $name [odb::dbGroup_create $region $name]
 }
+
+# ----------------------------------------------------------------------------
+# Logic between them
+# ----------------------------------------------------------------------------
+# A gate joins a unit when every register or gate of a unit that it meets on
+# its nets belongs to that one unit. Nets of more than 16 pins (clock, scan
+# enable, resets) are passed over.
+for {set round 1} {$round <= 6} {incr round} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $owner $inst]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {TAPCELL*} [$master getName]] || [string match {TIE*} [$master getName]]} continue
+    set found {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $owner $neighbour]} { lappend found [dict get $owner $neighbour] }
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 1} { lappend joined $inst [lindex $found 0] }
+  }
+  foreach {inst name} $joined {
+    dict set owner $inst $name
+  }
+  puts "round $round: [expr {[llength $joined] / 2}] gates joined a unit"
+  if {[llength $joined] == 0} break
+}
+
+# ----------------------------------------------------------------------------
+# Members and fill
+# ----------------------------------------------------------------------------
+set report [open $build/5_regions.rpt w]
+puts $report [format "%-16s %8s %10s %10s %6s" region cells "cells um2" "box um2" fill]
+set areas [dict create]
+set counts [dict create]
+dict for {inst name} $owner {
+  [dict get $groups $name] addInst $inst
+  set master [$inst getMaster]
+  dict incr counts $name
+  if {![dict exists $areas $name]} { dict set areas $name 0.0 }
+  dict set areas $name [expr {[dict get $areas $name] + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+foreach {name patterns boxes} $regions {
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set fill [expr {[dict get $areas $name] / $box_area}]
+  puts $report [format "%-16s %8d %10.1f %10.1f %5.1f%%" $name [dict get $counts $name] [dict get $areas $name] \
+    $box_area [expr {100 * $fill}]]
+
+  # The repair still adds cells, so a region starts at most 60% full
+  if {$fill > 0.6} { error "region $name is [format %.0f [expr {100 * $fill}]]% full before placement" }
+}
+close $report
+puts [read [open $build/5_regions.rpt]]

@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# top_global_place.tcl  Global placement of the channel cells and repair
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+read_db $::env(FLOW_IN)
+read_constraints
+set_layout_dont_use
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ----------------------------------------------------------------------------
+# Port unit regions
+# ----------------------------------------------------------------------------
+# Set after the scan swap, which rebuilds every flop and so would drop them
+# from their groups
+source $build/2_pins.tcl
+source [file dirname [info script]]/top_regions.tcl
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# The slices' unused value inputs and the lane ends at the east edge are
+# tied. One tie cell each, set beside its pin, keeps these thousands of loads
+# off a few long nets.
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+source [file dirname [info script]]/top_region_join.tcl
+join_regions 2.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The channels are about a fifth of the die, so the target density is set
+# for them and not for the whole die, which the slices fill. Placement keeps
+# the netlist as it is: its own buffering put thousands of buffers into the
+# narrow channels, which pulled wires that cross a slice on M7 down into them.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# A net of up to four pins on a slice pin is a lane link, a tie or a port
+# register wire. It keeps the slice's own port driver: a buffer on it could
+# only stand in a channel, where it pins down a wire that may instead cross a
+# slice on M7. Clock, scan enable and reset nets fan out wider and are left to
+# the tree and the repair. The slew and load of the nets kept whole are for
+# the slice views and the planned buffers to meet.
+set block [ord::get_db_block]
+set kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kvp_slice"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 4} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "slice nets kept whole: $kept"
+
+estimate_parasitics -placement
+repair_design
+join_regions
+check_supplies
+
+write_stage $::env(FLOW_STAGE)
