@@ -13,7 +13,13 @@ PIN_LENGTH = 0.24
 
 # Edge pairs: west and east hold the lanes in mirrored order, north the lookup
 # and control ports with the clock at mid-width, south scan and test
-LANE_GROUPS = ["ing", "val", "eg", "pu"]
+#
+# Lanes are ordered from the inner end. Row 1's punt lane runs down the west
+# channel to the south-west corner and value channel 1 enters slice 4 from the
+# north-west corner, so the punt lane sits at the inner end and the value lane
+# at the outer end; in the other order both crossed the egress band beside
+# row 1 and overflowed the west channel.
+LANE_GROUPS = ["pu", "ing", "eg", "val"]
 LANE_FIELDS = ["valid", "ready", "last", "error", "open", "hops", "bytes", "conn", "seq", "data"]
 NORTH_ORDER = ["val_n_", "rst_n", "lookup_req_", "clk", "lookup_rsp_", "fence_clear_", "ingress_credit"]
 SOUTH_ORDER = ["scan_en", "test_mode", "scan_in", "scan_out"]
