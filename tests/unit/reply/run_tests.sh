@@ -32,6 +32,7 @@ run "workload, two keys a get" +mode=1 +seed=25 +lines=800 +keys_low=2 +keys_hig
 run "workload, saturated input" +mode=1 +seed=22 +lines=600 +saturate
 run "workload, short lookup loop" +mode=1 +seed=23 +lines=600 +saturate +lookup_latency=10
 run "workload, saturated, lookup loop of the top" +mode=1 +seed=27 +lines=600 +saturate +lookup_latency=50
+run "workload, saturated, all hits, no lookup delay" +mode=1 +seed=203 +lines=300 +saturate +all_hits +lookup_latency=0 +value_latency=0
 run "idle latency" +mode=2 +seed=31 +lines=40
 run "egress stalled for 1,500 cycles in 3,000" +mode=0 +seed=51 +lines=400 +stall_egress
 run "workload with egress stalls" +mode=1 +seed=52 +lines=600 +saturate +stall_egress
