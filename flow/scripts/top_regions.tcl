@@ -49,7 +49,7 @@ for {set column 0} {$column < 4} {incr column} {
   set low  [expr {$column == 0 ? 0 : [lindex $column_x $column] - $half}]
   set high [expr {$column == 3 ? $die_x : [lindex $column_x $column] + $slice_width + $half}]
   set upper [expr {$column + 4}]
-  set patterns [list "g_slice\\\[$column\\\].u_lookup.*" "g_slice\\\[$upper\\\].u_lookup.*"]
+  set patterns [list "u_lookup_$column.*" "u_lookup_$upper.*"]
   set boxes [list [list $low $north_y $high $die_y]]
   if {$column == 0} {
     lappend patterns u_value_0.* u_value_1.*
