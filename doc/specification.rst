@@ -81,8 +81,17 @@ Source                       Slice, each       Top, own cells    Whole design
 ===========================  ================  ================  ================
 customer's requirements      26,000            15,000            223,000
 design estimate              about 36,000      about 10,000      about 298,000
-measured at first synthesis  not yet measured  not yet measured  not yet measured
+measured at first synthesis  74,716            25,506            623,234
 ===========================  ================  ================  ================
+
+The first synthesis of each level (runs slice-place-1 and the top's first global route, see the table of runs) counts
+74,716 cells and 26,667 registers in a slice and 25,506 cells and 10,163 registers of the top's own. The whole design
+then holds 8 x 74,716 + 25,506 = 623,234 cells before placement. A slice is 2.9 times the customer's estimate and 2.1
+times the design estimate. Most of the difference is registers: the lane stages with their two-entry skid buffers, the
+four-beat ingress buffer, the key table and queues of the reply path, and the sequence numbers of 64 connections hold
+about 26,700 flip-flops, each with its scan multiplexer and output inverter. The corrected planned size of a slice is
+therefore about 75,000 cells, within the sign-off bound of 1.5 times the 52,000 cells of the slice's limits. The slice
+outline follows from the measured area (section 7).
 
 The design estimate of a slice adds about 6,500 cells of lane stages and five hold buffers on each of about 590 SRAM
 inputs to the customer's 26,000. That gives 26,000 + 6,500 + 2,950 = 35,450 cells, rounded up to about 36,000 for the
@@ -368,10 +377,14 @@ traffic, and a load made only of punted commands is held to 32 bytes per cycle b
 8.2 Pending entries
 -------------------
 
-A pending entry lives from the request leaving the slice to its response. That is about 4 cycles of slice and top
-registers each way and the hash engine's 48-cycle round trip, about 56 cycles in all. By Little's law a slice needs
-0.5 x 56 = 28 entries to sustain 0.5 keys per cycle, so `PENDING_ENTRIES` is 28, inside the accepted range of 16 to
-32. The customer's 24 entries would give 24 / 56 = 0.43 keys per cycle. A slice never has more than `PENDING_ENTRIES`
+A pending entry lives from the request leaving the slice to its response. The plan estimated about 4 cycles of slice
+and top registers each way and the hash engine's 48-cycle round trip, about 56 cycles in all. Counted in the RTL, the
+loop is 53 cycles: the slice's request register, the top's lookup request register, 48 cycles in the hash engine, the
+top's response register, the slice's response register and the cycle in which the freed entry takes the next key. By
+Little's law a slice needs 0.5 x 53 = 26.5 entries to sustain 0.5 keys per cycle, and 0.52 x 53 = 27.6 to keep 4% of
+headroom, so `PENDING_ENTRIES` is 28, inside the accepted range of 16 to 32 and the nearest to the planned size that
+covers the loop. The reply path's unit bench measures 28 / 53 = 0.528 keys per cycle with saturated input over that
+loop. The customer's 24 entries would give 24 / 53 = 0.45 keys per cycle. A slice never has more than `PENDING_ENTRIES`
 keys awaiting a response.
 
 8.3 Values
