@@ -171,7 +171,7 @@ only lane that crosses between the rows, to 288 wires. The punt port then carrie
 A horizontal channel of 12 um holds 250 tracks of M4 (48 nm pitch) and 187 of M6 (64 nm pitch), about 440 in all. The
 ingress lane alone needs 529 wires, so no broadcast bus of a row fits in a channel, and the lanes must run through the
 slices. Each side edge of a slice carries 1,880 lane signals. At one pin on every second track of M4 and M6, a 226 um
-edge offers about 4,100 pin places, of which the lanes use 46%.
+edge offers about 4,100 pin places, of which the lanes use 46%, and the measured 276 um edge about 5,000.
 
 4 Slice units and ordering
 ==========================
@@ -405,6 +405,13 @@ um2 after scan insertion and repair, and the five macros take 5,706 um2 (four of
 54% the core is (8,000 + 5,706) / 0.54 = 25,380 um2, and a 1:2 rectangle of that area is 112.7 x 225.3 um, rounded to
 113 x 226 um (53.7% utilization). The outline is fixed again from the first synthesis.
 
+The first synthesis gives 74,716 cells. Placed with scan flops, they take 15,245 um2, and with the macros the core of
+(15,245 + 5,706) / 0.54 = 38,800 um2 becomes a 1:2 rectangle of 137.9 x 275.9 um (run slice-place-1, 55.05%
+utilization after placement repair). The flow computes the outline from the synthesized netlist's area at every run.
+The lanes are ordered along the west and east edges from the inner end as punt, ingress, egress and value. Row 1's
+punt lane runs down the west channel to the southwest corner and value channel 1 enters slice 4 from the northwest
+corner, so this order keeps both clear of the egress band beside row 1.
+
 In the slice's own orientation the north edge is the inner edge, facing the middle channel. Row 1 is placed mirrored
 about the x axis (MX), so every slice faces the middle channel with its north edge. The slice's pins are assigned to
 its edges as follows.
@@ -428,7 +435,7 @@ horizontally above the macros and over them on M6. Every SRAM input has room for
 -------
 
 The top is a rectangle holding the slices in two rows of four, with every channel 12 um wide, the outer ones included.
-It measures 4 x 113 + 5 x 12 = 512 um by 2 x 226 + 3 x 12 = 488 um. The west channel beside each row holds that row's
+With the plan's slice it would measure 4 x 113 + 5 x 12 = 512 um by 2 x 226 + 3 x 12 = 488 um. With the slice of run slice-place-1 and its abstract (141.2 x 280.3 um) the top's first global route used a die of 624.6 x 596.2 um. The west channel beside each row holds that row's
 port registers and lane ends. Only the punt lane of row 1 (288 wires) crosses between the rows there, because a
 channel of 12 um offers 770 vertical tracks (333 on M3, 250 on M5 and 187 on M7). Value channel 0 comes down over
 slice 4 on M7 into slice 0's inner edge, and value channel 1 enters slice 4's west edge from the northwest corner. The
