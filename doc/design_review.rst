@@ -170,7 +170,7 @@ covers it.
 |                              | with CLIENT_ERROR in place of END.           |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
 | 6 Back-to-back gets on short | The power virus pads every key of up to 16   | test=workload            | not run yet |
-| keys at 16 bytes per cycle   | bytes with spaces to 32 bytes of line, with  |                          |             |
+| keys at 16 bytes per cycle   | bytes with spaces to 31 bytes of line, with  |                          |             |
 | ask for more than 0.5 keys   | one hit in two lookups and values of 1 to 16 |                          |             |
 | per cycle                    | bytes.                                       |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+

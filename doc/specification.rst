@@ -255,9 +255,11 @@ Case                           Rule
                                get stays in the parse state. Keys already looked up are never looked up again. A key
                                over 128 bytes discards the rest of the line, and the reply ends with CLIENT_ERROR in
                                place of END.
-6 Power-virus key rate         The power virus pads every key of up to 16 bytes with spaces to 32 bytes of line, so
-                               that 16 bytes per cycle gives exactly 0.5 keys per cycle, with one hit in two lookups
-                               and values of 1 to 16 bytes.
+6 Power-virus key rate         The power virus pads every key of up to 16 bytes with spaces to 31 bytes of line, so
+                               that 16 bytes per cycle offers 16 / 31 = 0.516 keys per cycle, with one hit in two
+                               lookups and values of 1 to 16 bytes. At 32 bytes a key the line-rate run would offer
+                               exactly 0.5, and no measurement could show the target met. The run fails if any
+                               slice takes less than 16 bytes or issues less than 0.5 keys per cycle.
 =============================  =====================================================================================
 
 6 Memories

@@ -311,17 +311,20 @@ def storage_line(command: bytes, key: bytes, data: bytes, flags: int = 0) -> byt
 # ----------------------------------------------------------------------------
 # Power virus and key-rate streams
 # ----------------------------------------------------------------------------
-SLOT = 32
-SLOTS_PER_LINE = 48
-FIRST_LINE = 100
+# A key slot of 31 bytes offers 16 / 31 = 0.516 keys per cycle at line rate,
+# so the key rate can be measured above 0.5 while the slice takes 16 bytes a cycle
+SLOT = 31
+SLOTS_PER_LINE = 49
+FIRST_LINE = 3 * SLOT + 4
 
 
 def virus_streams(case: Case, slice_index: int, conns: list[int], packets_per_conn: int,
                   hit_every: int, counter: list[int]) -> dict[int, bytes]:
-    """Per connection: a 100-byte get line, then 48-key get lines of 1,536 bytes.
+    """Per connection: a 97-byte get line, then 49-key get lines of 1,519 bytes.
 
-    Every key sits at the end of its own 32-byte slot, so packets of 1,536
-    bytes all split the stream at the same place, inside a key.
+    Every key sits at the end of its own 31-byte slot, so packets of 1,536
+    bytes split the stream at a place that moves from packet to packet,
+    inside keys and padding alike.
     """
     rng = case.rng
     streams = {}
@@ -345,7 +348,7 @@ def virus_streams(case: Case, slice_index: int, conns: list[int], packets_per_co
                 end = SLOT - 2 if last else SLOT
                 text[end - len(key):end] = key
                 if last:
-                    text[30:32] = b"\r\n"
+                    text[SLOT - 2:SLOT] = b"\r\n"
                 line += text
             if line_index == 0:
                 line += b"  \r\n"
