@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/common.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/views.mk
 
 JOBS ?= 4
 
@@ -49,7 +50,7 @@ bench: bench-top bench-slice
 # ----------------------------------------------------------------------------
 slice: slice-report slice-check slice-check-cases
 
-top: top-report
+top: top-route
 
 early: slice-early top-early
 

@@ -49,8 +49,17 @@ layout() {
   run_step slice-check        make slice-check
   run_step slice-check-cases  make slice-check-cases
   run_step slice-equivalence  make slice-equivalence
-  run_step slice-early        make slice-early
+  run_step slice-views        make slice-corner-views
+  early_slice &
+  group=layout
   run_step top-early          make top-early
+  wait
+}
+
+# the slice's early run beside the top's, both on the placed slice
+early_slice() {
+  group=early
+  run_step slice-early        make slice-early
 }
 
 rm -f build/ci/results.*
@@ -60,7 +69,7 @@ layout &
 second=$!
 wait $first $second
 
-cat build/ci/results.functional build/ci/results.layout > build/ci/results.txt
+cat build/ci/results.functional build/ci/results.layout build/ci/results.early > build/ci/results.txt
 echo "---- summary"
 cat build/ci/results.txt
 passed=$(grep -c '^PASS' build/ci/results.txt)
