@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   top_channels.rst  Channel tracks of the top's first global routes
+   top-route-1.rst  Channel tracks of the top's first global routes
    ----------------------------------------------------------------------------
 
 Top global route and channel tracks

@@ -2,9 +2,9 @@
 .. top-route-2.rst  Top global route with the lane bands reordered
 .. ----------------------------------------------------------------------------
 
-=========================================================
+============================================================
 top-route-2: the top's global route with the punt band inner
-=========================================================
+============================================================
 
 Run ``make top-route`` at commit 18ad97b, 4 threads, with the slice rebuilt from synthesis at the same commit. The
 slice's west and east edges now hold the lanes from the inner end as punt, ingress, egress and value (commit ef0c6e3),
@@ -17,15 +17,15 @@ every figure is an estimate.
 The overflow fell from 36,295 to 2,449 tracks, and no channel is over its tracks at its worst cut any more. The busiest
 cuts are these.
 
-=================  ==========  ============  ==========  ==========
-Channel            Span        top-route-1   top-route-2  Tracks
-=================  ==========  ============  ==========  ==========
-west               row 0       449           728 (94.4%)  771
-west               row 1       911           703 (91.2%)  771
-south              column 0    768           627 (84.5%)  742
-north              column 0    633           663 (89.6%)  740
-middle (horiz.)    column 0    164           414 (55.9%)  740
-=================  ==========  ============  ==========  ==========
+===============  ========  ===========  ===========  ======
+Channel          Span      top-route-1  top-route-2  Tracks
+===============  ========  ===========  ===========  ======
+west             row 0     449          728          771
+west             row 1     911          703          771
+south            column 0  768          627          742
+north            column 0  633          663          740
+middle, across   column 0  164          414          740
+===============  ========  ===========  ===========  ======
 
 The remaining 2,449 tracks of overflow lie in gcells at the channels' ends and corners, which the per-channel cut
 report does not show, so the check of finding R7 still fails. The trial of top-route-1 on a scratch abstract reached
