@@ -254,7 +254,7 @@ module kvp_line_carry (
 
   feed_state_t  feed_state;
   logic         next_valid;
-  logic [1:0]   window_count;
+  logic [2:0]   window_count;
   logic [3:0]   fill;
   logic [3:0]   rows_total;
   logic [4:0]   last_row_bytes;
@@ -291,7 +291,7 @@ module kvp_line_carry (
   // both and the packer holds nothing.
   logic pair;
 
-  assign pair = feed_state == FEED_PASS && fill == 4'd0 && !window_count[1] && second_valid
+  assign pair = feed_state == FEED_PASS && fill == 4'd0 && window_count <= 3'd2 && second_valid
              && head.bytes == 5'd16 && !head.last && (second.bytes == 5'd16 || second.last)
              && !(second.last && merge_valid);
   assign pair_take = pair && packer_take;
@@ -444,7 +444,7 @@ module kvp_line_carry (
   logic         push_valid;
   entry_t       push_entry;
 
-  assign window_space = window_count != 2'd3;
+  assign window_space = !window_count[2];
   assign packer_take  = feed_valid && window_space && !flush_pending;
   assign total        = 6'(fill) + 6'(feed_entry.bytes);
   assign emit         = total >= 6'd16 || feed_entry.last;
@@ -547,10 +547,9 @@ module kvp_line_carry (
     logic [15:0]  seq;
   } stored_t;
 
-  stored_t     window [3];
+  stored_t     window [4];
   logic [1:0]  read_pointer;
   logic [1:0]  second_pointer;
-  logic [2:0]  write_sum;
   logic [1:0]  write_slot;
   logic [15:0] push_lanes;
   logic [15:0] pair_lanes;
@@ -560,22 +559,17 @@ module kvp_line_carry (
       push_lanes[lane] = 5'(lane) < push_entry.bytes;
       pair_lanes[lane] = 5'(lane) < second.bytes;
     end
-    write_sum  = 3'(read_pointer) + 3'(window_count);
-    write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
-    second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
+    write_slot     = read_pointer + window_count[1:0];
+    second_pointer = read_pointer + 2'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_count <= 2'd0;
+      window_count <= 3'd0;
       read_pointer <= 2'd0;
     end else begin
-      window_count <= window_count - window_pop + 2'(push_valid) + 2'(pair_take);
-      if (window_pop == 2'd1) begin
-        read_pointer <= second_pointer;
-      end else if (window_pop == 2'd2) begin
-        read_pointer <= read_pointer == 2'd0 ? 2'd2 : read_pointer - 2'd1;
-      end
+      window_count <= window_count - 3'(window_pop) + 3'(push_valid) + 3'(pair_take);
+      read_pointer <= read_pointer + window_pop;
     end
   end
 
@@ -585,7 +579,7 @@ module kvp_line_carry (
                               push_entry.payload, push_entry.seq};
     end
     if (pair_take) begin
-      window[write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1] <= '{second.data, 1'b0, second.conn,
+      window[write_slot + 2'd1] <= '{second.data, 1'b0, second.conn,
                                                                  feed_mode, feed_payload, feed_seq};
     end
   end
@@ -601,30 +595,36 @@ module kvp_line_carry (
     logic [3:0]  offset;
   } shape_t;
 
-  shape_t     shape [3];
-  shape_t     shape_next [3];
+  shape_t     shape [4];
+  shape_t     shape_next [4];
   shape_t     push_shape;
-  logic [1:0] push_slot;
+  shape_t     pair_shape;
+  shape_t     kept [3][4];
 
+  // The pop of the token walk arrives late, so each entry is prepared for
+  // every pop count and the pop selects among them last.
   always_comb begin
     push_shape = '{push_entry.sep & push_lanes, push_entry.lf & push_lanes, ~push_entry.sep & push_lanes,
                    push_entry.bytes, push_entry.last, push_entry.offset};
-    push_slot  = window_count - window_pop;
-    for (int i = 0; i < 3; i++) begin
-      shape_next[i] = shape[i];
-      if (window_pop == 2'd1 && i < 2) begin
-        shape_next[i] = shape[i + 1];
+    pair_shape = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
+                   second.bytes, second.last, 4'd0};
+    for (int popped = 0; popped < 3; popped++) begin
+      for (int i = 0; i < 4; i++) begin
+        kept[popped][i] = i + popped < 4 ? shape[(i + popped) % 4] : shape[i];
+        if (push_valid && window_count == 3'(i + popped)) begin
+          kept[popped][i] = push_shape;
+        end
+        if (pair_take && window_count + 3'd1 == 3'(i + popped)) begin
+          kept[popped][i] = pair_shape;
+        end
       end
-      if (window_pop == 2'd2 && i < 1) begin
-        shape_next[i] = shape[i + 2];
-      end
-      if (push_valid && push_slot == 2'(i)) begin
-        shape_next[i] = push_shape;
-      end
-      if (pair_take && push_slot + 2'd1 == 2'(i)) begin
-        shape_next[i] = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
-                          second.bytes, second.last, 4'd0};
-      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      case (window_pop)
+        2'd1:    shape_next[i] = kept[1][i];
+        2'd2:    shape_next[i] = kept[2][i];
+        default: shape_next[i] = kept[0][i];
+      endcase
     end
   end
 
@@ -639,19 +639,11 @@ module kvp_line_carry (
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    case (read_pointer)
-      2'd0:    head_entry = window[0];
-      2'd1:    head_entry = window[1];
-      default: head_entry = window[2];
-    endcase
-    case (second_pointer)
-      2'd0:    second_entry = window[0];
-      2'd1:    second_entry = window[1];
-      default: second_entry = window[2];
-    endcase
+    head_entry   = window[read_pointer];
+    second_entry = window[second_pointer];
   end
 
-  assign w0_valid   = window_count != 2'd0;
+  assign w0_valid   = window_count != 3'd0;
   assign w0_data    = head_entry.data;
   assign w0_sep     = shape[0].sep;
   assign w0_lf      = shape[0].lf;
@@ -664,7 +656,7 @@ module kvp_line_carry (
   assign w0_payload = head_entry.payload;
   assign w0_seq     = head_entry.seq;
   assign w0_offset  = shape[0].offset;
-  assign w1_valid   = window_count[1];
+  assign w1_valid   = window_count >= 3'd2;
   assign w1_data    = second_entry.data;
   assign w1_sep     = shape[1].sep;
   assign w1_lf      = shape[1].lf;
