@@ -124,6 +124,7 @@ module kvp_token_align (
   logic       readback_load;
   logic       readback_finish;
   logic       get_free;
+  logic       punt_free;
   logic       readback_active;
 
   // current context, from the registers or from a packet's first word
@@ -133,6 +134,7 @@ module kvp_token_align (
   logic [2:0]  cur_token_count;
   logic        cur_in_token;
   logic [20:0] cur_remaining;
+  logic [20:0] data_remaining;
   logic        cur_length_ok;
   logic        cur_decimal_pending;
   logic [15:0] cur_seq;
@@ -148,6 +150,7 @@ module kvp_token_align (
       cur_in_token        = in_token;
       // a length that arrives now is used in the same cycle
       cur_remaining       = decimal_done ? decimal_block_bytes : remaining;
+      data_remaining      = remaining;
       cur_length_ok       = decimal_done ? decimal_ok : length_ok;
       cur_decimal_pending = decimal_pending && !decimal_done;
       cur_seq             = seq;
@@ -160,6 +163,7 @@ module kvp_token_align (
       cur_token_count     = w0_payload[11:9];
       cur_in_token        = w0_payload[12];
       cur_remaining       = w0_payload[20:0];
+      data_remaining      = w0_payload[20:0];
       cur_length_ok       = w0_payload[21];
       cur_decimal_pending = 1'b0;
       cur_seq             = w0_seq;
@@ -385,31 +389,47 @@ module kvp_token_align (
 
       // line start: find and decode the command token
       MODE_COMMAND: begin
-        if (line_first) begin
-          // A line without tokens is punted from its first byte.
-          step_ok   = 1'b1;
-          put_punt  = 1'b1;
-          put_first = 1'b1;
-          put_last  = raw_has_lf;
-          put_fence = 1'b1;
-          consume   = raw_end;
-          if (raw_has_lf) begin
-            new_seq = cur_seq + 16'd1;
+        if (line_first || (!start_found && cur_key_length[7])) begin
+          // A line without tokens is punted from its first byte, so the rows
+          // of separators kept before this window go out first. Past 128
+          // bytes of separators the line is punted whole from its first byte.
+          if (cur_key_length != 8'd0 && !cur_readback_done) begin
+            want_readback = 1'b1;
           end else begin
-            new_mode = MODE_PLAIN;
+            step_ok           = 1'b1;
+            put_punt          = 1'b1;
+            put_first         = cur_key_length == 8'd0;
+            put_last          = raw_has_lf;
+            put_fence         = 1'b1;
+            consume           = raw_end;
+            new_key_length    = 8'd0;
+            new_readback_done = 1'b0;
+            if (raw_has_lf) begin
+              new_seq = cur_seq + 16'd1;
+            end else begin
+              new_mode = MODE_PLAIN;
+            end
           end
         end else if (!start_found && packet_end_here && window_end - here <= 6'd16) begin
           // Separators at a packet end are carried, as they may form a line.
           step_ok       = 1'b1;
           put_row       = 1'b1;
-          put_row_index = 3'd0;
           put_end       = window_end;
-          carry_length  = 8'(window_end - here);
-          consume      = window_end;
-        end else if (!start_found || start >= 6'd16) begin
-          // Wait for the next word while a line of separators may still end.
-          step_ok = start_found || next_in_window || w0_last;
-          consume = 6'(w0_bytes);
+          carry_length  = cur_key_length + 8'(window_end - here);
+          consume       = window_end;
+        end else if (!start_found) begin
+          // keep a row of separators while the line may still end
+          if (here + 6'd16 <= window_end) begin
+            step_ok        = 1'b1;
+            put_row        = 1'b1;
+            put_end        = here + 6'd16;
+            new_key_length = cur_key_length + 8'd16;
+            consume        = here + 6'd16;
+          end
+        end else if (start >= 6'd16) begin
+          step_ok        = 1'b1;
+          new_key_length = 8'd0;
+          consume        = 6'(w0_bytes);
         end else if (!stop_found && visible < 6'd8) begin
           if (packet_end_here) begin
             step_ok       = 1'b1;
@@ -427,11 +447,12 @@ module kvp_token_align (
           new_key_length = 8'd0;
           consume        = stop;
         end else begin
-          step_ok   = 1'b1;
-          put_punt  = 1'b1;
-          put_first = 1'b1;
-          put_fence = 1'b1;
-          put_shift = start;
+          step_ok        = 1'b1;
+          put_punt       = 1'b1;
+          put_first      = 1'b1;
+          put_fence      = 1'b1;
+          put_shift      = start;
+          new_key_length = 8'd0;
           if (is_store) begin
             put_end         = stop;
             new_mode        = MODE_WALK;
@@ -620,24 +641,38 @@ module kvp_token_align (
         end
       end
 
-      // data block: raw bytes by count
+      // Data block: raw bytes by count. The length arrived before the line
+      // end was passed, so the register is read without the bypass.
       default: begin
         step_ok  = 1'b1;
         put_punt = 1'b1;
         take     = available < 6'd16 ? 5'(available) : 5'd16;
-        if (cur_remaining < 21'(take)) begin
-          take = 5'(cur_remaining);
+        if (data_remaining < 21'(take)) begin
+          take = 5'(data_remaining);
         end
         put_end       = here + 6'(take);
         consume       = here + 6'(take);
-        new_remaining = cur_remaining - 21'(take);
-        if (cur_remaining == 21'(take)) begin
+        new_remaining = data_remaining - 21'(take);
+        if (data_remaining == 21'(take)) begin
           put_last = 1'b1;
           new_seq  = cur_seq + 16'd1;
           new_mode = MODE_COMMAND;
         end
       end
     endcase
+  end
+
+  // Kept separator rows belong to the line start only.
+  logic [7:0] line_key_length;
+  logic       line_readback_done;
+
+  always_comb begin
+    line_key_length    = new_key_length;
+    line_readback_done = new_readback_done;
+    if (new_mode == MODE_COMMAND && cur_mode != MODE_COMMAND) begin
+      line_key_length    = 8'd0;
+      line_readback_done = 1'b0;
+    end
   end
 
   // A carry of one row is written with its last byte in lane 15, so the next
@@ -694,7 +729,7 @@ module kvp_token_align (
         active          <= !packet_done;
         offset          <= packet_done ? 4'd0 : consume[3:0];
         decimal_pending <= new_decimal_pending;
-        readback_done   <= new_readback_done;
+        readback_done   <= line_readback_done;
       end
       if (decimal_done) begin
         decimal_pending <= 1'b0;
@@ -709,7 +744,7 @@ module kvp_token_align (
     if (step) begin
       mode        <= new_mode;
       has_key     <= new_has_key;
-      key_length  <= new_key_length;
+      key_length  <= line_key_length;
       token_count <= new_token_count;
       in_token    <= new_in_token;
       remaining   <= new_remaining;
@@ -728,12 +763,16 @@ module kvp_token_align (
   // ---------------------------------------------------------------------------
   // A key longer than 16 bytes is sent only once its end is seen, so its
   // earlier chunks are read back from the carry rows in front of the last one.
+  // The rows of a line of separators are read back the same way, to punt.
+  logic readback_punt;
+  logic readback_free;
 
   assign readback_start  = want_readback && w0_valid && !readback_active && !stage_valid
                         && !row_write_valid && !readback_done;
   assign readback_request = readback_active && !readback_waiting;
   assign readback_conn    = conn;
-  assign readback_load    = readback_active && readback_waiting && readback_valid && get_free;
+  assign readback_free    = readback_punt ? punt_free : get_free;
+  assign readback_load    = readback_active && readback_waiting && readback_valid && readback_free;
   assign readback_take    = readback_load;
   assign readback_finish  = readback_load && readback_index + 3'd1 == readback_count;
 
@@ -758,6 +797,7 @@ module kvp_token_align (
     if (readback_start) begin
       readback_index <= 3'd0;
       readback_count <= key_length[6:4];
+      readback_punt  <= mode == MODE_COMMAND;
     end else if (readback_load) begin
       readback_index <= readback_index + 3'd1;
     end
@@ -784,7 +824,6 @@ module kvp_token_align (
   logic [3:0]   stage_shift;
   logic [4:0]   stage_length;
   logic [255:0] stage_window;
-  logic         punt_free;
 
   assign get_free  = !get_valid || get_ready;
   assign punt_free = !punt_valid || punt_ready;
@@ -864,7 +903,7 @@ module kvp_token_align (
         if (stage_kind == KIND_KEY) begin
           keys_made <= keys_made + 16'd1;
         end
-      end else if (readback_load) begin
+      end else if (readback_load && !readback_punt) begin
         get_valid <= 1'b1;
       end else if (get_ready) begin
         get_valid <= 1'b0;
@@ -883,7 +922,7 @@ module kvp_token_align (
       get_last  <= stage_key_last;
       get_conn  <= stage_conn;
       get_seq   <= stage_seq;
-    end else if (readback_load) begin
+    end else if (readback_load && !readback_punt) begin
       get_kind  <= KIND_KEY;
       get_data  <= readback_data;
       get_bytes <= 5'd16;
@@ -897,7 +936,7 @@ module kvp_token_align (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       punt_valid <= 1'b0;
-    end else if (stage_go && stage_punt) begin
+    end else if ((stage_go && stage_punt) || (readback_load && readback_punt)) begin
       punt_valid <= 1'b1;
     end else if (punt_ready) begin
       punt_valid <= 1'b0;
@@ -912,6 +951,14 @@ module kvp_token_align (
       punt_last  <= stage_last;
       punt_conn  <= stage_conn;
       punt_seq   <= stage_seq;
+      punt_wait  <= keys_made;
+    end else if (readback_load && readback_punt) begin
+      punt_data  <= readback_data;
+      punt_bytes <= 5'd16;
+      punt_first <= readback_index == 3'd0;
+      punt_last  <= 1'b0;
+      punt_conn  <= conn;
+      punt_seq   <= seq;
       punt_wait  <= keys_made;
     end
   end

@@ -420,6 +420,13 @@ module tb_parser;
     return text;
   endfunction
 
+  function automatic string separators(int count);
+    /* verilator no_inline_task */
+    string text = "";
+    for (int i = 0; i < count; i++) text = {text, $urandom_range(3) == 0 ? "\r" : " "};
+    return text;
+  endfunction
+
   function automatic string line_end();
     /* verilator no_inline_task */
     return $urandom_range(3) == 0 ? "\n" : "\r\n";
@@ -699,11 +706,12 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
-  localparam int PHASES = 19;
+  localparam int PHASES = 20;
   localparam int PHASE_LATENCY = 15;
   localparam int PHASE_LATENCY_LOADED = 16;
   localparam int PHASE_WORKLOAD = 17;
   localparam int PHASE_PUNT_RATE = 18;
+  localparam int PHASE_SEPARATORS = 19;
 
   int    conns[$];
   int    max_packet;
@@ -775,6 +783,23 @@ module tb_parser;
           end
         end
         max_packet = 1536;
+      end
+      PHASE_SEPARATORS: begin
+        // Lines of separators longer than the window or split across
+        // packets, and commands behind up to 120 bytes of separators.
+        phase_name = "separator lines";
+        for (int c = 40; c < 48; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 10; n++) begin
+            int pick = $urandom_range(4);
+            if (pick == 0) put_text(c, {separators($urandom_range(16, 1)), "\n"});
+            else if (pick == 1) put_text(c, {separators($urandom_range(200, 17)), "\n"});
+            else if (pick == 2) put_text(c, {separators($urandom_range(120, 1)), "get ", random_word($urandom_range(20, 1)), line_end()});
+            else if (pick == 3) put_text(c, {separators($urandom_range(120, 1)), "delete ", random_word(5), line_end()});
+            else put_text(c, {"get ", random_word($urandom_range(8, 1)), separators($urandom_range(40)), line_end()});
+          end
+        end
+        max_packet = 40;
       end
       PHASE_WORKLOAD: begin
         phase_name = "workload";
