@@ -14,7 +14,6 @@ module kvp_line_carry (
   input  logic [5:0]   in_conn,
   input  logic [15:0]  in_sep,
   input  logic [15:0]  in_lf,
-  input  logic         in_accept,
   output logic         word_ready,
 
   // packet context
@@ -96,12 +95,12 @@ module kvp_line_carry (
   } entry_t;
 
   // ---------------------------------------------------------------------------
-  // Input queue behind the scanner
+  // Input queue beside the scanner
   // ---------------------------------------------------------------------------
-  // The scanner register never stalls, so word_ready is given only while the
-  // queue can take both the word in the scanner and one more. The third entry
-  // keeps a single-cycle stall from costing an input bubble, and two words
-  // can leave at once, so that the queue drains after a stall.
+  // An arriving word passes straight to the packer when the queue is empty
+  // and is queued otherwise. word_ready is registered, so it is given only
+  // while the queue has room for the word of the next cycle. Two words can
+  // leave at once, so that the queue drains after a stall.
   word_t      scanned;
   word_t      queue [3];
   logic [1:0] queue_count;
@@ -136,7 +135,7 @@ module kvp_line_carry (
       word_ready  <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      word_ready  <= 3'(queue_count_next) + 3'(in_accept) <= 3'd2;
+      word_ready  <= queue_count_next != 2'd3;
     end
   end
 
@@ -446,6 +445,17 @@ module kvp_line_carry (
 
   assign window_space = !window_count[2];
   assign packer_take  = feed_valid && window_space && !flush_pending;
+
+  // A word shifted by the fill leaves its last bytes held until the next word
+  // arrives. While none arrives, the held bytes are shown to the token walk as
+  // a short word at the end of the window, which the next joined word then
+  // overwrites in place.
+  logic tail_shown;
+  logic tail_push;
+  logic tail_amend;
+
+  assign tail_push = feed_state == FEED_PASS && !feed_valid && fill != 4'd0 && !flush_pending
+                  && !pending_first && !tail_shown && window_space;
   assign total        = 6'(fill) + 6'(feed_entry.bytes);
   assign emit         = total >= 6'd16 || feed_entry.last;
 
@@ -474,6 +484,9 @@ module kvp_line_carry (
                    pending_mode, pending_payload, pending_seq, 4'd0};
     if (flush_pending) begin
       push_valid = window_space;
+    end else if (tail_push) begin
+      push_valid      = 1'b1;
+      push_entry.last = 1'b0;
     end else if (packer_take && emit) begin
       push_valid         = 1'b1;
       push_entry.data    = joined_data;
@@ -487,6 +500,18 @@ module kvp_line_carry (
       push_entry.payload = feed_entry.first ? feed_entry.payload : pending_payload;
       push_entry.seq     = feed_entry.first ? feed_entry.seq : pending_seq;
       push_entry.offset  = feed_entry.first ? feed_entry.offset : 4'd0;
+    end
+  end
+
+  assign tail_amend = tail_shown && push_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_shown <= 1'b0;
+    end else if (tail_push) begin
+      tail_shown <= 1'b1;
+    end else if (packer_take && emit) begin
+      tail_shown <= 1'b0;
     end
   end
 
@@ -568,14 +593,14 @@ module kvp_line_carry (
       window_count <= 3'd0;
       read_pointer <= 2'd0;
     end else begin
-      window_count <= window_count - 3'(window_pop) + 3'(push_valid) + 3'(pair_take);
+      window_count <= window_count - 3'(window_pop) + 3'(push_valid && !tail_amend) + 3'(pair_take);
       read_pointer <= read_pointer + window_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      window[write_slot] <= '{push_entry.data, push_entry.first, push_entry.conn, push_entry.mode,
+      window[tail_amend ? write_slot - 2'd1 : write_slot] <= '{push_entry.data, push_entry.first, push_entry.conn, push_entry.mode,
                               push_entry.payload, push_entry.seq};
     end
     if (pair_take) begin
@@ -600,6 +625,9 @@ module kvp_line_carry (
   shape_t     push_shape;
   shape_t     pair_shape;
   shape_t     kept [3][4];
+  logic [2:0] push_target;
+
+  assign push_target = tail_amend ? window_count - 3'd1 : window_count;
 
   // The pop of the token walk arrives late, so each entry is prepared for
   // every pop count and the pop selects among them last.
@@ -611,7 +639,7 @@ module kvp_line_carry (
     for (int popped = 0; popped < 3; popped++) begin
       for (int i = 0; i < 4; i++) begin
         kept[popped][i] = i + popped < 4 ? shape[(i + popped) % 4] : shape[i];
-        if (push_valid && window_count == 3'(i + popped)) begin
+        if (push_valid && push_target == 3'(i + popped)) begin
           kept[popped][i] = push_shape;
         end
         if (pair_take && window_count + 3'd1 == 3'(i + popped)) begin

@@ -67,12 +67,6 @@ module kvp_parser (
   // Scanner
   // ---------------------------------------------------------------------------
   logic         word_accept;
-  logic         scan_valid;
-  logic [127:0] scan_data;
-  logic [4:0]   scan_bytes;
-  logic         scan_first;
-  logic         scan_last;
-  logic [5:0]   scan_conn;
   logic [15:0]  scan_sep;
   logic [15:0]  scan_lf;
   // The line-end outputs are observed by the testbench through the hierarchy.
@@ -91,16 +85,8 @@ module kvp_parser (
     .in_data         (word_data),
     .in_bytes        (word_bytes),
     .in_first        (word_first),
-    .in_last         (word_last),
-    .in_conn         (word_conn),
-    .out_valid       (scan_valid),
-    .out_data        (scan_data),
-    .out_bytes       (scan_bytes),
-    .out_first       (scan_first),
-    .out_last        (scan_last),
-    .out_conn        (scan_conn),
-    .out_sep         (scan_sep),
-    .out_lf          (scan_lf),
+    .lane_sep        (scan_sep),
+    .lane_lf         (scan_lf),
     .first_eol_valid (first_eol_valid),
     .first_eol_lane  (first_eol_lane),
     .first_eol_cr    (first_eol_cr)
@@ -188,15 +174,14 @@ module kvp_parser (
   kvp_line_carry u_line_carry (
     .clk              (clk),
     .rst_n            (reset_n),
-    .in_valid         (scan_valid),
-    .in_data          (scan_data),
-    .in_bytes         (scan_bytes),
-    .in_first         (scan_first),
-    .in_last          (scan_last),
-    .in_conn          (scan_conn),
+    .in_valid         (word_accept),
+    .in_data          (word_data),
+    .in_bytes         (word_bytes),
+    .in_first         (word_first),
+    .in_last          (word_last),
+    .in_conn          (word_conn),
     .in_sep           (scan_sep),
     .in_lf            (scan_lf),
-    .in_accept        (word_accept),
     .word_ready       (word_ready),
     .ctx_valid        (ctx_valid),
     .ctx_ready        (ctx_ready),

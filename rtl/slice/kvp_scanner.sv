@@ -9,17 +9,11 @@ module kvp_scanner (
   input  logic [127:0] in_data,
   input  logic [4:0]   in_bytes,
   input  logic         in_first,
-  input  logic         in_last,
-  input  logic [5:0]   in_conn,
 
-  output logic         out_valid,
-  output logic [127:0] out_data,
-  output logic [4:0]   out_bytes,
-  output logic         out_first,
-  output logic         out_last,
-  output logic [5:0]   out_conn,
-  output logic [15:0]  out_sep,
-  output logic [15:0]  out_lf,
+  // The classes go to the line carry in the cycle the word arrives, so the
+  // word reaches the token window one cycle after it is taken.
+  output logic [15:0]  lane_sep,
+  output logic [15:0]  lane_lf,
 
   output logic         first_eol_valid,
   output logic [3:0]   first_eol_lane,
@@ -72,13 +66,14 @@ module kvp_scanner (
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
+  assign lane_sep = is_space | is_cr | is_lf;
+  assign lane_lf  = is_lf;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid       <= 1'b0;
       first_eol_valid <= 1'b0;
       carry_cr        <= 1'b0;
     end else begin
-      out_valid       <= in_valid;
       first_eol_valid <= in_valid && eol_found;
       if (in_valid) begin
         carry_cr <= last_is_cr;
@@ -88,13 +83,6 @@ module kvp_scanner (
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      out_data       <= in_data;
-      out_bytes      <= in_bytes;
-      out_first      <= in_first;
-      out_last       <= in_last;
-      out_conn       <= in_conn;
-      out_sep        <= is_space | is_cr | is_lf;
-      out_lf         <= is_lf;
       first_eol_lane <= eol_lane;
       first_eol_cr   <= eol_found && eol_cr;
     end

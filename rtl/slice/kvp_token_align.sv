@@ -371,6 +371,9 @@ module kvp_token_align (
     put_shift     = here;
     put_end       = raw_end;
     carry_length  = 8'd0;
+    // A carry of one row is written with its last byte in lane 15, so the
+    // next packet follows it without a shift.
+    carry_right   = 1'b0;
     chunk_end     = raw_end;
     take          = 5'd16;
 
@@ -416,6 +419,7 @@ module kvp_token_align (
           put_row       = 1'b1;
           put_end       = window_end;
           carry_length  = cur_key_length + 8'(window_end - here);
+          carry_right   = cur_key_length == 8'd0;
           consume       = window_end;
         end else if (!start_found) begin
           // keep a row of separators while the line may still end
@@ -438,6 +442,7 @@ module kvp_token_align (
             put_shift     = start;
             put_end      = window_end;
             carry_length = 8'(visible);
+            carry_right   = 1'b1;
             consume      = window_end;
           end
         end else if (is_get && !fenced_now) begin
@@ -528,6 +533,7 @@ module kvp_token_align (
           put_shift    = start;
           put_end      = window_end;
           carry_length = cur_key_length + 8'(visible);
+          carry_right   = cur_key_length == 8'd0;
           consume      = window_end;
         end
       end
@@ -626,6 +632,7 @@ module kvp_token_align (
             put_shift     = start;
             put_end      = window_end;
             carry_length = 8'(visible);
+            carry_right   = 1'b1;
             consume      = window_end;
           end
         end else begin
@@ -675,12 +682,6 @@ module kvp_token_align (
     end
   end
 
-  // A carry of one row is written with its last byte in lane 15, so the next
-  // packet follows it without a shift.
-  always_comb begin
-    carry_right = put_row && carry_length != 8'd0 && carry_length <= 8'd16;
-  end
-
   // ---------------------------------------------------------------------------
   // Step control
   // ---------------------------------------------------------------------------
@@ -692,8 +693,9 @@ module kvp_token_align (
 
   assign stage_free  = !stage_valid || stage_go;
   assign packet_done = packet_end_here && consume == window_end;
+  // A short word at the window end that is passed whole waits for its bytes.
   assign step        = w0_valid && (active || w0_first) && step_ok && stage_free && !readback_active
-                    && !(packet_done && new_decimal_pending);
+                    && !(packet_done && new_decimal_pending) && window_end != here;
 
   always_comb begin
     if (!step) begin
