@@ -24,6 +24,7 @@ module kvp_line_carry (
   input  logic [24:0]  ctx_payload,
   input  logic [15:0]  ctx_seq,
   input  logic         merge_valid,
+  input  logic         merge_behind,
   input  logic [5:0]   merge_conn,
   output logic         merge_take,
 
@@ -280,10 +281,15 @@ module kvp_line_carry (
   assign last_row        = present_index == rows_total - 4'd1;
 
   // A next packet of the same connection continues the word stream, so it
-  // needs no write-back, context read or carried rows.
+  // needs no write-back, context read or carried rows. A packet of one word
+  // is joined as its first word passes.
+  logic merge_state;
   logic merge;
 
-  assign merge      = feed_state == FEED_PASS && !next_valid && merge_valid && merge_conn == head.conn;
+  assign merge_state = feed_state == FEED_PASS ? !next_valid && merge_valid
+                     : direct ? merge_behind
+                     : feed_state == FEED_IDLE && next_valid && rows_total == 4'd0 && merge_valid;
+  assign merge       = merge_state && merge_conn == head.conn;
   assign merge_take = merge && head_valid && head.last && packer_take;
 
   // Two full words of a packet pass at once while the window has room for
@@ -324,10 +330,16 @@ module kvp_line_carry (
           feed_entry.seq     = ctx_seq;
           ctx_ready          = packer_take;
           head_pop           = packer_take;
+          if (head.last && merge) begin
+            feed_entry.last = 1'b0;
+          end
         end else if (next_valid && rows_total == 4'd0) begin
           feed_valid       = head_valid;
           feed_entry.first = 1'b1;
           head_pop         = packer_take;
+          if (head.last && merge) begin
+            feed_entry.last = 1'b0;
+          end
         end
       end
       FEED_ROWS: begin
@@ -371,13 +383,13 @@ module kvp_line_carry (
       case (feed_state)
         FEED_IDLE: begin
           if (direct) begin
-            if (packer_take && !head.last) begin
+            if (packer_take && (!head.last || merge)) begin
               feed_state <= FEED_PASS;
             end
           end else if (next_valid && rows_total == 4'd0) begin
             if (packer_take) begin
               next_valid <= 1'b0;
-              if (!head.last) begin
+              if (!head.last || merge) begin
                 feed_state <= FEED_PASS;
               end
             end

@@ -28,6 +28,7 @@ module kvp_parse_context (
 
   // joining a packet to the previous one of its connection
   output logic        merge_valid,
+  output logic        merge_behind,
   output logic [5:0]  merge_conn,
   input  logic        merge_take,
 
@@ -105,8 +106,11 @@ module kvp_parse_context (
   assign queued_or_pending = 3'(queue_count) + 3'(stage1_valid) + 3'(stage2_valid);
 
   // A header of a connection that is still being parsed, with no other
-  // packet before it, may continue that packet without a context read.
-  assign merge_valid = header_valid && !header_open && header_blocked && queued_or_pending == 3'd0;
+  // packet before it, may continue that packet without a context read. The
+  // second form holds while that packet's own context waits in the queue.
+  assign merge_valid  = header_valid && !header_open && header_blocked && queued_or_pending == 3'd0;
+  assign merge_behind = header_valid && !header_open && header_blocked && queued_or_pending == 3'd1
+                     && queue_count == 2'd1;
   assign merge_conn  = header_conn;
   assign issue = header_valid && !header_blocked && !wb_valid && queued_or_pending < 3'd2;
 

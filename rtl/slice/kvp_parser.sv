@@ -107,6 +107,7 @@ module kvp_parser (
   logic [24:0] wb_payload;
   logic [15:0] wb_seq;
   logic        merge_valid;
+  logic        merge_behind;
   logic [5:0]  merge_conn;
   logic        merge_take;
 
@@ -129,6 +130,7 @@ module kvp_parser (
     .wb_payload     (wb_payload),
     .wb_seq         (wb_seq),
     .merge_valid    (merge_valid),
+    .merge_behind   (merge_behind),
     .merge_conn     (merge_conn),
     .merge_take     (merge_take),
     .conn_open      (conn_open),
@@ -190,6 +192,7 @@ module kvp_parser (
     .ctx_payload      (ctx_payload),
     .ctx_seq          (ctx_seq),
     .merge_valid      (merge_valid),
+    .merge_behind     (merge_behind),
     .merge_conn       (merge_conn),
     .merge_take       (merge_take),
     .w0_valid         (w0_valid),

@@ -706,12 +706,13 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
-  localparam int PHASES = 20;
+  localparam int PHASES = 21;
   localparam int PHASE_LATENCY = 15;
   localparam int PHASE_LATENCY_LOADED = 16;
   localparam int PHASE_WORKLOAD = 17;
   localparam int PHASE_PUNT_RATE = 18;
   localparam int PHASE_SEPARATORS = 19;
+  localparam int PHASE_WORKLOAD_31 = 20;
 
   int    conns[$];
   int    max_packet;
@@ -801,15 +802,17 @@ module tb_parser;
         end
         max_packet = 40;
       end
-      PHASE_WORKLOAD: begin
-        phase_name = "workload";
+      PHASE_WORKLOAD, PHASE_WORKLOAD_31: begin
+        // keys padded to 32 bytes of line, or to 30 to 32 bytes (31 on average)
+        phase_name = phase == PHASE_WORKLOAD ? "workload" : "workload at 31 bytes per key";
         for (int c = 10; c < 18; c++) begin
           conns.push_back(c);
           for (int n = 0; n < 12; n++) begin
             string text = "get";
             for (int k = 0; k < 8; k++) begin
               string key = random_word($urandom_range(16, 4));
-              text = {text, " ", key, spaces(31 - key.len())};
+              int pad = phase == PHASE_WORKLOAD ? 31 - key.len() : 29 - key.len() + $urandom_range(2);
+              text = {text, " ", key, spaces(pad)};
             end
             put_text(c, {text, "\r\n"});
           end
@@ -884,6 +887,14 @@ module tb_parser;
         $display("FIGURE words_per_cycle %0.3f", rate);
         $display("FIGURE keys_per_cycle %0.3f", real'(keys_seen) / real'(figure_words) * rate);
         if (rate < 0.99) fail($sformatf("workload at %0.3f words per cycle, under one", rate));
+      end
+      if (phase == PHASE_WORKLOAD_31) begin
+        real key_rate;
+        key_rate = real'(keys_seen) / real'(figure_words) * rate;
+        $display("FIGURE words_per_cycle_31 %0.3f", rate);
+        $display("FIGURE keys_per_cycle_31 %0.3f", key_rate);
+        // The key rate is bounded by the offered keys per word, about 0.5.
+        if (rate < 0.99) fail($sformatf("workload at 31 bytes per key at %0.3f words per cycle, under one", rate));
       end
       clear_all();
     end
