@@ -43,6 +43,7 @@ module kvp_parse_context (
   logic [5:0] header_conn;
   logic       header_open;
   logic       issue;
+  logic       forward;
 
   // pkt_ready is a register of its own, low in reset
   logic header_valid_next;
@@ -51,7 +52,7 @@ module kvp_parse_context (
     header_valid_next = header_valid;
     if (pkt_valid && pkt_ready) begin
       header_valid_next = 1'b1;
-    end else if (issue || merge_take) begin
+    end else if (issue || forward || merge_take) begin
       header_valid_next = 1'b0;
     end
   end
@@ -92,6 +93,8 @@ module kvp_parse_context (
   logic        stage1_valid;
   logic [5:0]  stage1_conn;
   logic        stage1_open;
+  logic        stage1_forward;
+  logic [27:0] stage1_state;
   logic        stage2_valid;
   logic [5:0]  stage2_conn;
   logic        stage2_use_sram;
@@ -110,9 +113,14 @@ module kvp_parse_context (
   // second form holds while that packet's own context waits in the queue.
   assign merge_valid  = header_valid && !header_open && header_blocked && queued_or_pending == 3'd0;
   assign merge_behind = header_valid && !header_open && header_blocked && queued_or_pending == 3'd1
-                     && queue_count == 2'd1;
+                     && !stage1_valid;
   assign merge_conn  = header_conn;
   assign issue = header_valid && !header_blocked && !wb_valid && queued_or_pending < 3'd2;
+
+  // A header that waits for its connection's write-back takes the written
+  // state in that cycle, in place of a read of the memory.
+  assign forward = header_valid && header_blocked && wb_valid && wb_conn == header_conn
+                && queued_or_pending < 3'd2 && !merge_take;
 
   always_ff @(posedge clk) begin
     if (pkt_valid && pkt_ready) begin
@@ -127,7 +135,7 @@ module kvp_parse_context (
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue;
+      stage1_valid <= issue || forward;
       stage2_valid <= stage1_valid;
     end
   end
@@ -135,15 +143,17 @@ module kvp_parse_context (
   // The flags and the sequence number are read one cycle after the issue,
   // which is safe because the connection stays busy until its write-back.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      stage1_conn <= header_conn;
-      stage1_open <= header_open;
+    if (issue || forward) begin
+      stage1_conn    <= header_conn;
+      stage1_open    <= header_open;
+      stage1_forward <= forward;
+      stage1_state   <= {wb_mode, wb_payload};
     end
     if (stage1_valid) begin
       stage2_conn     <= stage1_conn;
       stage2_use_sram <= !stage1_open && state_valid[stage1_conn];
       stage2_seq      <= (stage1_open || !state_valid[stage1_conn]) ? 16'd0 : sequence_number[stage1_conn];
-      stage2_state    <= sram_rdata;
+      stage2_state    <= stage1_forward ? stage1_state : sram_rdata;
     end
   end
 
@@ -168,7 +178,7 @@ module kvp_parse_context (
         state_valid[wb_conn] <= 1'b1;
         busy[wb_conn]        <= 1'b0;
       end
-      if (issue) begin
+      if (issue || forward) begin
         busy[header_conn] <= 1'b1;
         if (header_open) begin
           state_valid[header_conn] <= 1'b0;
@@ -187,12 +197,12 @@ module kvp_parse_context (
     if (!rst_n) begin
       conn_open <= 1'b0;
     end else begin
-      conn_open <= issue && header_open;
+      conn_open <= (issue || forward) && header_open;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (issue || forward) begin
       conn_open_conn <= header_conn;
     end
   end
@@ -203,8 +213,9 @@ module kvp_parse_context (
   logic [49:0] queue_entry [2];
   logic [49:0] push_entry;
 
-  assign push       = stage2_valid;
-  assign pop        = ctx_valid && ctx_ready;
+  // The context leaves from the second stage while the queue is empty.
+  assign push       = stage2_valid && !(queue_count == 2'd0 && ctx_ready);
+  assign pop        = queue_count != 2'd0 && ctx_ready;
   assign push_entry = stage2_use_sram ? {stage2_conn, stage2_state, stage2_seq}
                                       : {stage2_conn, 28'd0, stage2_seq};
 
@@ -229,7 +240,7 @@ module kvp_parse_context (
     end
   end
 
-  assign ctx_valid = queue_count != 2'd0;
-  assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_entry[0];
+  assign ctx_valid = queue_count != 2'd0 || stage2_valid;
+  assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_count != 2'd0 ? queue_entry[0] : push_entry;
 
 endmodule
