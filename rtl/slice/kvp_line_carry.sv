@@ -41,7 +41,7 @@ module kvp_line_carry (
   output logic [2:0]   w0_mode,
   output logic [24:0]  w0_payload,
   output logic [15:0]  w0_seq,
-  output logic [3:0]   w0_offset,
+  output logic [3:0]   w0_offset_next,
   output logic         w1_valid,
   output logic [127:0] w1_data,
   output logic [15:0]  w1_sep,
@@ -600,12 +600,25 @@ module kvp_line_carry (
     second_pointer = read_pointer + 2'd1;
   end
 
+  // count after the pushes, then the late pop selects
+  logic [2:0] filled_count;
+  logic [2:0] count_next;
+
+  always_comb begin
+    filled_count = window_count + 3'(push_valid && !tail_amend) + 3'(pair_take);
+    case (window_pop)
+      2'd1:    count_next = filled_count - 3'd1;
+      2'd2:    count_next = filled_count - 3'd2;
+      default: count_next = filled_count;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_count <= 3'd0;
       read_pointer <= 2'd0;
     end else begin
-      window_count <= window_count - 3'(window_pop) + 3'(push_valid && !tail_amend) + 3'(pair_take);
+      window_count <= count_next;
       read_pointer <= read_pointer + window_pop;
     end
   end
@@ -695,7 +708,7 @@ module kvp_line_carry (
   assign w0_mode    = head_entry.mode;
   assign w0_payload = head_entry.payload;
   assign w0_seq     = head_entry.seq;
-  assign w0_offset  = shape[0].offset;
+  assign w0_offset_next = shape_next[0].offset;
   assign w1_valid   = window_count >= 3'd2;
   assign w1_data    = second_entry.data;
   assign w1_sep     = shape[1].sep;

@@ -152,7 +152,7 @@ module kvp_parser (
   logic [2:0]   w0_mode;
   logic [24:0]  w0_payload;
   logic [15:0]  w0_seq;
-  logic [3:0]   w0_offset;
+  logic [3:0]   w0_offset_next;
   logic         w1_valid;
   logic [127:0] w1_data;
   logic [15:0]  w1_sep;
@@ -207,7 +207,7 @@ module kvp_parser (
     .w0_mode          (w0_mode),
     .w0_payload       (w0_payload),
     .w0_seq           (w0_seq),
-    .w0_offset        (w0_offset),
+    .w0_offset_next   (w0_offset_next),
     .w1_valid         (w1_valid),
     .w1_data          (w1_data),
     .w1_sep           (w1_sep),
@@ -255,7 +255,7 @@ module kvp_parser (
     .w0_mode             (w0_mode),
     .w0_payload          (w0_payload),
     .w0_seq              (w0_seq),
-    .w0_offset           (w0_offset),
+    .w0_offset_next      (w0_offset_next),
     .w1_valid            (w1_valid),
     .w1_data             (w1_data),
     .w1_sep              (w1_sep),

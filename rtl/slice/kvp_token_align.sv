@@ -20,7 +20,7 @@ module kvp_token_align (
   input  logic [24:0]  w0_payload,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  w0_seq,
-  input  logic [3:0]   w0_offset,
+  input  logic [3:0]   w0_offset_next,
   input  logic         w1_valid,
   input  logic [127:0] w1_data,
   input  logic [15:0]  w1_sep,
@@ -116,6 +116,7 @@ module kvp_token_align (
   logic [15:0] seq;
   logic [5:0]  conn;
   logic [3:0]  offset;
+  logic [3:0]  here_offset;
   logic        readback_done;
 
   logic       readback_waiting;
@@ -196,8 +197,9 @@ module kvp_token_align (
   // a word followed by one of the same packet is always full
   assign window_end      = next_in_window ? 6'd16 + 6'(w1_bytes) : 6'(w0_bytes);
   assign packet_end_here = w0_last || (next_in_window && w1_last);
-  // a packet starts at the offset of its carried row
-  assign here            = active ? 6'(offset) : 6'(w0_offset);
+  // A packet starts at the offset of its carried row. The position is kept
+  // in a register of its own, so the walk does not wait for the active mux.
+  assign here            = 6'(here_offset);
 
   always_comb begin
     sep_mask    = {next_in_window ? w1_sep : 16'd0, w0_sep};
@@ -751,6 +753,14 @@ module kvp_token_align (
   end
 
   always_ff @(posedge clk) begin
+    if (step ? !packet_done : active) begin
+      here_offset <= step ? consume[3:0] : offset;
+    end else begin
+      here_offset <= w0_offset_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (step) begin
       mode        <= new_mode;
       has_key     <= new_has_key;
@@ -973,17 +983,22 @@ module kvp_token_align (
     end
   end
 
-  // carry row writes, length conversion, fence and write-back
+  // The length converter takes the digits from the stage, so the length is
+  // known a cycle earlier at the line end.
+  assign decimal_valid  = stage_go && stage_decimal;
+  assign decimal_digits = chunk;
+  assign decimal_offset = stage_digit_offset;
+  assign decimal_length = stage_length - 5'(stage_digit_offset);
+
+  // carry row writes, fence and write-back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_write_valid <= 1'b0;
-      decimal_valid   <= 1'b0;
       fence_set       <= 1'b0;
       wb_valid        <= 1'b0;
       fence_hold      <= 2'd0;
     end else begin
       row_write_valid <= stage_go && stage_row;
-      decimal_valid   <= stage_go && stage_decimal;
       fence_set       <= stage_go && stage_fence;
       wb_valid        <= stage_go && stage_writeback;
       if (fence_set) begin
@@ -999,9 +1014,6 @@ module kvp_token_align (
       row_write_conn  <= stage_conn;
       row_write_index <= stage_row_index;
       row_write_data  <= chunk;
-      decimal_digits  <= chunk;
-      decimal_offset  <= stage_digit_offset;
-      decimal_length  <= stage_length - 5'(stage_digit_offset);
       fence_set_conn  <= stage_conn;
       fence_set_seq   <= stage_seq;
       wb_conn         <= stage_conn;
