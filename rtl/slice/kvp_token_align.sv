@@ -260,6 +260,25 @@ module kvp_token_align (
     end
   end
 
+  // Token starts in the row from the walk position, for a storage line. They
+  // come from registers alone, in parallel with the searches above.
+  logic [31:0] token_starts;
+  logic [31:0] after_here;
+  logic [31:0] before_row_end;
+  logic        text_at_here;
+  logic        text_at_row_end;
+  logic [4:0]  walk_starts;
+
+  always_comb begin
+    token_starts    = text_mask & ~{text_mask[30:0], 1'b0};
+    after_here      = 32'hffffffff << (here[3:0] + 5'd1);
+    before_row_end  = ~(32'hffffffff << (here[3:0] + 5'd16));
+    text_at_here    = w0_text[here[3:0]];
+    text_at_row_end = text_mask[5'(here[3:0]) + 5'd15];
+    walk_starts     = 5'($countones(token_starts & after_here & before_row_end))
+                    + 5'(text_at_here && !cur_in_token);
+  end
+
   // ---------------------------------------------------------------------------
   // Command patterns at each lane of the current word
   // ---------------------------------------------------------------------------
@@ -645,6 +664,14 @@ module kvp_token_align (
             carry_right   = 1'b1;
             consume      = window_end;
           end
+        end else if (5'(cur_token_count) + walk_starts <= 5'd4 && !raw_has_lf && here + 6'd16 <= window_end) begin
+          // a whole row whose tokens keep the count at four or less
+          step_ok         = 1'b1;
+          put_punt        = 1'b1;
+          put_end         = here + 6'd16;
+          consume         = here + 6'd16;
+          new_token_count = 3'(5'(cur_token_count) + walk_starts);
+          new_in_token    = text_at_row_end;
         end else begin
           step_ok   = 1'b1;
           put_punt  = 1'b1;

@@ -740,6 +740,12 @@ module tb_parser;
         put_text(2, "set key 0 0 5\r\nab\ncd\r\nget x\r\n");
         put_text(3, "delete k\r\nget x\r\nappend k 1 2 3\r\nxyz\r\nprepend k 1 2 0\r\n\r\n");
         put_text(4, "cas k 1 2 4 99\r\n\n\n\n\n\r\nset k 0 0 00000001\r\nget z\r\n");
+        // many short tokens after a long one, at every alignment
+        for (int i = 0; i < 16; i++) begin
+          put_text(4, {"set ", random_word(i + 1), " 0 ", random_word(20), " 5 6 7 8 9 1 2\r\nabcde\r\n"});
+          put_text(4, {"add ", random_word(i + 1), " 1 2 3 4 5 6 7 8 9\r\nxyz\r\n"});
+          put_text(4, {"cas ", random_word(i + 1), " ", random_word(17), " a b c d e f g h\r\n"});
+        end
         conns = '{2, 3, 4};
       end
       2: begin
