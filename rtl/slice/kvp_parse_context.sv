@@ -44,13 +44,17 @@ module kvp_parse_context (
   logic       header_open;
   logic       issue;
   logic       forward;
+  logic       take_direct;
+  logic       issue_any;
+  logic [5:0] issue_conn;
+  logic       issue_open;
 
   // pkt_ready is a register of its own, low in reset
   logic header_valid_next;
 
   always_comb begin
     header_valid_next = header_valid;
-    if (pkt_valid && pkt_ready) begin
+    if (pkt_valid && pkt_ready && !take_direct) begin
       header_valid_next = 1'b1;
     end else if (issue || forward || merge_take) begin
       header_valid_next = 1'b0;
@@ -122,6 +126,13 @@ module kvp_parse_context (
   assign forward = header_valid && header_blocked && wb_valid && wb_conn == header_conn
                 && queued_or_pending < 3'd2 && !merge_take;
 
+  // A header taken into the empty slot for a connection that is not being
+  // parsed issues in the same cycle, which saves a cycle after an idle input.
+  assign take_direct = pkt_valid && pkt_ready && !busy[pkt_conn] && !wb_valid && queued_or_pending < 3'd2;
+  assign issue_any   = issue || forward || take_direct;
+  assign issue_conn  = take_direct ? pkt_conn : header_conn;
+  assign issue_open  = take_direct ? pkt_open : header_open;
+
   always_ff @(posedge clk) begin
     if (pkt_valid && pkt_ready) begin
       header_blocked <= busy[pkt_conn] && !(wb_valid && wb_conn == pkt_conn);
@@ -135,7 +146,7 @@ module kvp_parse_context (
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue || forward;
+      stage1_valid <= issue_any;
       stage2_valid <= stage1_valid;
     end
   end
@@ -143,9 +154,9 @@ module kvp_parse_context (
   // The flags and the sequence number are read one cycle after the issue,
   // which is safe because the connection stays busy until its write-back.
   always_ff @(posedge clk) begin
-    if (issue || forward) begin
-      stage1_conn    <= header_conn;
-      stage1_open    <= header_open;
+    if (issue_any) begin
+      stage1_conn    <= issue_conn;
+      stage1_open    <= issue_open;
       stage1_forward <= forward;
       stage1_state   <= {wb_mode, wb_payload};
     end
@@ -159,9 +170,9 @@ module kvp_parse_context (
 
   kvp_sram_64x28 u_state (
     .clk   (clk),
-    .ce    (wb_valid || issue),
+    .ce    (wb_valid || issue || take_direct),
     .we    (wb_valid),
-    .addr  (wb_valid ? wb_conn : header_conn),
+    .addr  (wb_valid ? wb_conn : issue_conn),
     .wdata ({wb_mode, wb_payload}),
     .rdata (sram_rdata)
   );
@@ -178,10 +189,10 @@ module kvp_parse_context (
         state_valid[wb_conn] <= 1'b1;
         busy[wb_conn]        <= 1'b0;
       end
-      if (issue || forward) begin
-        busy[header_conn] <= 1'b1;
-        if (header_open) begin
-          state_valid[header_conn] <= 1'b0;
+      if (issue_any) begin
+        busy[issue_conn] <= 1'b1;
+        if (issue_open) begin
+          state_valid[issue_conn] <= 1'b0;
         end
       end
     end
@@ -197,13 +208,13 @@ module kvp_parse_context (
     if (!rst_n) begin
       conn_open <= 1'b0;
     end else begin
-      conn_open <= (issue || forward) && header_open;
+      conn_open <= issue_any && issue_open;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue || forward) begin
-      conn_open_conn <= header_conn;
+    if (issue_any) begin
+      conn_open_conn <= issue_conn;
     end
   end
 
