@@ -574,13 +574,9 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Entries stay in place and a read pointer moves, so the late pop of the
   // token walk loads two pointer bits instead of every entry.
-  // data and context of each entry, the shape copy holds the rest
+  // data and sequence number of each entry, the shape copy holds the rest
   typedef struct packed {
     logic [127:0] data;
-    logic         first;
-    logic [5:0]   conn;
-    logic [2:0]   mode;
-    logic [24:0]  payload;
     logic [15:0]  seq;
   } stored_t;
 
@@ -625,17 +621,16 @@ module kvp_line_carry (
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      window[tail_amend ? write_slot - 2'd1 : write_slot] <= '{push_entry.data, push_entry.first, push_entry.conn, push_entry.mode,
-                              push_entry.payload, push_entry.seq};
+      window[tail_amend ? write_slot - 2'd1 : write_slot] <= '{push_entry.data, push_entry.seq};
     end
     if (pair_take) begin
-      window[write_slot + 2'd1] <= '{second.data, 1'b0, second.conn,
-                                                                 feed_mode, feed_payload, feed_seq};
+      window[write_slot + 2'd1] <= '{second.data, feed_seq};
     end
   end
 
-  // The class masks, lengths and ends that start the token walk also sit in
-  // a shifting copy, which the walk reads without the pointer multiplexer.
+  // The class masks, lengths, ends and packet context that start the token
+  // walk sit in a shifting copy, which the walk reads without the pointer
+  // multiplexer.
   typedef struct packed {
     logic [15:0] sep;
     logic [15:0] lf;
@@ -643,6 +638,10 @@ module kvp_line_carry (
     logic [4:0]  bytes;
     logic        last;
     logic [3:0]  offset;
+    logic        first;
+    logic [5:0]  conn;
+    logic [2:0]  mode;
+    logic [24:0] payload;
   } shape_t;
 
   shape_t     shape [4];
@@ -658,9 +657,10 @@ module kvp_line_carry (
   // every pop count and the pop selects among them last.
   always_comb begin
     push_shape = '{push_entry.sep & push_lanes, push_entry.lf & push_lanes, ~push_entry.sep & push_lanes,
-                   push_entry.bytes, push_entry.last, push_entry.offset};
+                   push_entry.bytes, push_entry.last, push_entry.offset,
+                   push_entry.first, push_entry.conn, push_entry.mode, push_entry.payload};
     pair_shape = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
-                   second.bytes, second.last, 4'd0};
+                   second.bytes, second.last, 4'd0, 1'b0, second.conn, feed_mode, feed_payload};
     for (int popped = 0; popped < 3; popped++) begin
       for (int i = 0; i < 4; i++) begin
         kept[popped][i] = i + popped < 4 ? shape[(i + popped) % 4] : shape[i];
@@ -702,11 +702,11 @@ module kvp_line_carry (
   assign w0_lf      = shape[0].lf;
   assign w0_text    = shape[0].text;
   assign w0_bytes   = shape[0].bytes;
-  assign w0_first   = head_entry.first;
+  assign w0_first   = shape[0].first;
   assign w0_last    = shape[0].last;
-  assign w0_conn    = head_entry.conn;
-  assign w0_mode    = head_entry.mode;
-  assign w0_payload = head_entry.payload;
+  assign w0_conn    = shape[0].conn;
+  assign w0_mode    = shape[0].mode;
+  assign w0_payload = shape[0].payload;
   assign w0_seq     = head_entry.seq;
   assign w0_offset_next = shape_next[0].offset;
   assign w1_valid   = window_count >= 3'd2;
