@@ -279,6 +279,41 @@ module kvp_token_align (
                     + 5'(text_at_here && !cur_in_token);
   end
 
+  // The key behind a get at the walk position is searched from four lanes on,
+  // from the position register alone, so a line's first key can go out in
+  // the step that decodes the command.
+  logic [31:0] key_text;
+  logic [31:0] key_text_before;
+  logic [5:0]  key_start;
+  logic [5:0]  key_stop;
+  logic        key_stop_found;
+  logic        key_in_first_word;
+  logic        lf_before_key;
+
+  always_comb begin
+    logic seen;
+    key_text = text_mask & (32'hffffffff << (here[3:0] + 5'd4));
+    seen     = 1'b0;
+    for (int lane = 0; lane < 32; lane++) begin
+      key_text_before[lane] = seen;
+      seen = seen || key_text[lane];
+    end
+    key_in_first_word = key_text[15:0] != 16'd0;
+    lf_before_key     = (lf_mask & from_offset & ~key_text_before) != 32'd0;
+    key_start       = 6'd0;
+    key_stop_found  = 1'b0;
+    key_stop        = 6'd0;
+    for (int lane = 31; lane >= 0; lane--) begin
+      if (key_text[lane]) begin
+        key_start       = 6'(lane);
+      end
+      if (sep_mask[lane] && key_text_before[lane]) begin
+        key_stop_found = 1'b1;
+        key_stop       = 6'(lane);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Command patterns at each lane of the current word
   // ---------------------------------------------------------------------------
@@ -360,6 +395,11 @@ module kvp_token_align (
   logic [5:0]  token_end;
   logic [5:0]  available;
   logic [4:0]  take;
+
+  // a get token that starts at the walk position
+  logic get_here;
+
+  assign get_here = text_mask[5'(here[3:0])] && is_get_at[here[3:0]] && sep_mask[5'(here[3:0]) + 5'd3];
 
   always_comb begin
     line_first   = line_end_found && (!start_found || line_end < start);
@@ -474,6 +514,17 @@ module kvp_token_align (
           new_has_key    = 1'b0;
           new_key_length = 8'd0;
           consume        = stop;
+          if (get_here && key_in_first_word && key_stop_found && key_stop <= here + 6'd20 && !lf_before_key) begin
+            // The line's first key goes out in the same step when it starts
+            // in the first word, as the stage's alignment needs, and ends
+            // within 20 lanes of the get, so it is one chunk.
+            put_get      = 1'b1;
+            put_key_last = 1'b1;
+            put_shift    = key_start;
+            put_end      = key_stop;
+            new_has_key  = 1'b1;
+            consume      = key_stop;
+          end
         end else begin
           step_ok        = 1'b1;
           put_punt       = 1'b1;
@@ -949,19 +1000,26 @@ module kvp_token_align (
   end
 
   // get stream
+  // A made key is counted a cycle after the stage sends it, so the stage's
+  // late go signal loads one flop rather than the count, and punts read the
+  // count with that key added.
+  logic        key_made;
   logic [15:0] keys_made;
+  logic [15:0] keys_counted;
+
+  assign keys_counted = keys_made + 16'(key_made);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       get_valid    <= 1'b0;
+      key_made     <= 1'b0;
       keys_made    <= 16'd0;
       keys_emitted <= 16'd0;
     end else begin
+      key_made  <= stage_go && stage_get && stage_kind == KIND_KEY && stage_key_last;
+      keys_made <= keys_counted;
       if (stage_go && stage_get) begin
         get_valid <= 1'b1;
-        if (stage_kind == KIND_KEY && stage_key_last) begin
-          keys_made <= keys_made + 16'd1;
-        end
       end else if ((readback_load && !readback_punt) || prefix_go) begin
         get_valid <= 1'b1;
       end else if (get_ready) begin
@@ -1017,7 +1075,7 @@ module kvp_token_align (
       punt_last  <= stage_last;
       punt_conn  <= stage_conn;
       punt_seq   <= stage_seq;
-      punt_wait  <= keys_made;
+      punt_wait  <= keys_counted;
     end else if (readback_load && readback_punt) begin
       punt_data  <= readback_data;
       punt_bytes <= 5'd16;
@@ -1025,7 +1083,7 @@ module kvp_token_align (
       punt_last  <= 1'b0;
       punt_conn  <= conn;
       punt_seq   <= seq;
-      punt_wait  <= keys_made;
+      punt_wait  <= keys_counted;
     end
   end
 
