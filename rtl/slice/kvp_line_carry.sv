@@ -14,7 +14,6 @@ module kvp_line_carry (
   input  logic [5:0]   in_conn,
   input  logic [15:0]  in_sep,
   input  logic [15:0]  in_lf,
-  input  logic         in_accept,
   output logic         word_ready,
 
   // packet context
@@ -25,6 +24,7 @@ module kvp_line_carry (
   input  logic [24:0]  ctx_payload,
   input  logic [15:0]  ctx_seq,
   input  logic         merge_valid,
+  input  logic         merge_behind,
   input  logic [5:0]   merge_conn,
   output logic         merge_take,
 
@@ -41,7 +41,7 @@ module kvp_line_carry (
   output logic [2:0]   w0_mode,
   output logic [24:0]  w0_payload,
   output logic [15:0]  w0_seq,
-  output logic [3:0]   w0_offset,
+  output logic [3:0]   w0_offset_next,
   output logic         w1_valid,
   output logic [127:0] w1_data,
   output logic [15:0]  w1_sep,
@@ -96,12 +96,12 @@ module kvp_line_carry (
   } entry_t;
 
   // ---------------------------------------------------------------------------
-  // Input queue behind the scanner
+  // Input queue beside the scanner
   // ---------------------------------------------------------------------------
-  // The scanner register never stalls, so word_ready is given only while the
-  // queue can take both the word in the scanner and one more. The third entry
-  // keeps a single-cycle stall from costing an input bubble, and two words
-  // can leave at once, so that the queue drains after a stall.
+  // An arriving word passes straight to the packer when the queue is empty
+  // and is queued otherwise. word_ready is registered, so it is given only
+  // while the queue has room for the word of the next cycle. Two words can
+  // leave at once, so that the queue drains after a stall.
   word_t      scanned;
   word_t      queue [3];
   logic [1:0] queue_count;
@@ -136,7 +136,7 @@ module kvp_line_carry (
       word_ready  <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      word_ready  <= 3'(queue_count_next) + 3'(in_accept) <= 3'd2;
+      word_ready  <= queue_count_next != 2'd3;
     end
   end
 
@@ -254,7 +254,7 @@ module kvp_line_carry (
 
   feed_state_t  feed_state;
   logic         next_valid;
-  logic [1:0]   window_count;
+  logic [2:0]   window_count;
   logic [3:0]   fill;
   logic [3:0]   rows_total;
   logic [4:0]   last_row_bytes;
@@ -281,17 +281,22 @@ module kvp_line_carry (
   assign last_row        = present_index == rows_total - 4'd1;
 
   // A next packet of the same connection continues the word stream, so it
-  // needs no write-back, context read or carried rows.
+  // needs no write-back, context read or carried rows. A packet of one word
+  // is joined as its first word passes.
+  logic merge_state;
   logic merge;
 
-  assign merge      = feed_state == FEED_PASS && !next_valid && merge_valid && merge_conn == head.conn;
+  assign merge_state = feed_state == FEED_PASS ? !next_valid && merge_valid
+                     : direct ? merge_behind
+                     : feed_state == FEED_IDLE && next_valid && rows_total == 4'd0 && merge_valid;
+  assign merge       = merge_state && merge_conn == head.conn;
   assign merge_take = merge && head_valid && head.last && packer_take;
 
   // Two full words of a packet pass at once while the window has room for
   // both and the packer holds nothing.
   logic pair;
 
-  assign pair = feed_state == FEED_PASS && fill == 4'd0 && !window_count[1] && second_valid
+  assign pair = feed_state == FEED_PASS && fill == 4'd0 && window_count <= 3'd2 && second_valid
              && head.bytes == 5'd16 && !head.last && (second.bytes == 5'd16 || second.last)
              && !(second.last && merge_valid);
   assign pair_take = pair && packer_take;
@@ -325,10 +330,16 @@ module kvp_line_carry (
           feed_entry.seq     = ctx_seq;
           ctx_ready          = packer_take;
           head_pop           = packer_take;
+          if (head.last && merge) begin
+            feed_entry.last = 1'b0;
+          end
         end else if (next_valid && rows_total == 4'd0) begin
           feed_valid       = head_valid;
           feed_entry.first = 1'b1;
           head_pop         = packer_take;
+          if (head.last && merge) begin
+            feed_entry.last = 1'b0;
+          end
         end
       end
       FEED_ROWS: begin
@@ -372,13 +383,13 @@ module kvp_line_carry (
       case (feed_state)
         FEED_IDLE: begin
           if (direct) begin
-            if (packer_take && !head.last) begin
+            if (packer_take && (!head.last || merge)) begin
               feed_state <= FEED_PASS;
             end
           end else if (next_valid && rows_total == 4'd0) begin
             if (packer_take) begin
               next_valid <= 1'b0;
-              if (!head.last) begin
+              if (!head.last || merge) begin
                 feed_state <= FEED_PASS;
               end
             end
@@ -444,8 +455,19 @@ module kvp_line_carry (
   logic         push_valid;
   entry_t       push_entry;
 
-  assign window_space = window_count != 2'd3;
+  assign window_space = !window_count[2];
   assign packer_take  = feed_valid && window_space && !flush_pending;
+
+  // A word shifted by the fill leaves its last bytes held until the next word
+  // arrives. While none arrives, the held bytes are shown to the token walk as
+  // a short word at the end of the window, which the next joined word then
+  // overwrites in place.
+  logic tail_shown;
+  logic tail_push;
+  logic tail_amend;
+
+  assign tail_push = feed_state == FEED_PASS && !feed_valid && fill != 4'd0 && !flush_pending
+                  && !pending_first && !tail_shown && window_space;
   assign total        = 6'(fill) + 6'(feed_entry.bytes);
   assign emit         = total >= 6'd16 || feed_entry.last;
 
@@ -474,6 +496,9 @@ module kvp_line_carry (
                    pending_mode, pending_payload, pending_seq, 4'd0};
     if (flush_pending) begin
       push_valid = window_space;
+    end else if (tail_push) begin
+      push_valid      = 1'b1;
+      push_entry.last = 1'b0;
     end else if (packer_take && emit) begin
       push_valid         = 1'b1;
       push_entry.data    = joined_data;
@@ -487,6 +512,18 @@ module kvp_line_carry (
       push_entry.payload = feed_entry.first ? feed_entry.payload : pending_payload;
       push_entry.seq     = feed_entry.first ? feed_entry.seq : pending_seq;
       push_entry.offset  = feed_entry.first ? feed_entry.offset : 4'd0;
+    end
+  end
+
+  assign tail_amend = tail_shown && push_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_shown <= 1'b0;
+    end else if (tail_push) begin
+      tail_shown <= 1'b1;
+    end else if (packer_take && emit) begin
+      tail_shown <= 1'b0;
     end
   end
 
@@ -537,20 +574,15 @@ module kvp_line_carry (
   // ---------------------------------------------------------------------------
   // Entries stay in place and a read pointer moves, so the late pop of the
   // token walk loads two pointer bits instead of every entry.
-  // data and context of each entry, the shape copy holds the rest
+  // data and sequence number of each entry, the shape copy holds the rest
   typedef struct packed {
     logic [127:0] data;
-    logic         first;
-    logic [5:0]   conn;
-    logic [2:0]   mode;
-    logic [24:0]  payload;
     logic [15:0]  seq;
   } stored_t;
 
-  stored_t     window [3];
+  stored_t     window [4];
   logic [1:0]  read_pointer;
   logic [1:0]  second_pointer;
-  logic [2:0]  write_sum;
   logic [1:0]  write_slot;
   logic [15:0] push_lanes;
   logic [15:0] pair_lanes;
@@ -560,38 +592,45 @@ module kvp_line_carry (
       push_lanes[lane] = 5'(lane) < push_entry.bytes;
       pair_lanes[lane] = 5'(lane) < second.bytes;
     end
-    write_sum  = 3'(read_pointer) + 3'(window_count);
-    write_slot = write_sum >= 3'd3 ? 2'(write_sum - 3'd3) : 2'(write_sum);
-    second_pointer = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
+    write_slot     = read_pointer + window_count[1:0];
+    second_pointer = read_pointer + 2'd1;
+  end
+
+  // count after the pushes, then the late pop selects
+  logic [2:0] filled_count;
+  logic [2:0] count_next;
+
+  always_comb begin
+    filled_count = window_count + 3'(push_valid && !tail_amend) + 3'(pair_take);
+    case (window_pop)
+      2'd1:    count_next = filled_count - 3'd1;
+      2'd2:    count_next = filled_count - 3'd2;
+      default: count_next = filled_count;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_count <= 2'd0;
+      window_count <= 3'd0;
       read_pointer <= 2'd0;
     end else begin
-      window_count <= window_count - window_pop + 2'(push_valid) + 2'(pair_take);
-      if (window_pop == 2'd1) begin
-        read_pointer <= second_pointer;
-      end else if (window_pop == 2'd2) begin
-        read_pointer <= read_pointer == 2'd0 ? 2'd2 : read_pointer - 2'd1;
-      end
+      window_count <= count_next;
+      read_pointer <= read_pointer + window_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      window[write_slot] <= '{push_entry.data, push_entry.first, push_entry.conn, push_entry.mode,
-                              push_entry.payload, push_entry.seq};
+      window[tail_amend ? write_slot - 2'd1 : write_slot] <= '{push_entry.data, push_entry.seq};
     end
     if (pair_take) begin
-      window[write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1] <= '{second.data, 1'b0, second.conn,
-                                                                 feed_mode, feed_payload, feed_seq};
+      window[write_slot + 2'd1] <= '{second.data, feed_seq};
     end
   end
 
-  // The class masks, lengths and ends that start the token walk also sit in
-  // a shifting copy, which the walk reads without the pointer multiplexer.
+  // The class masks, lengths, ends and packet context that start the token
+  // walk sit in a shifting copy, which the walk reads without the pointer
+  // multiplexer.
   typedef struct packed {
     logic [15:0] sep;
     logic [15:0] lf;
@@ -599,32 +638,46 @@ module kvp_line_carry (
     logic [4:0]  bytes;
     logic        last;
     logic [3:0]  offset;
+    logic        first;
+    logic [5:0]  conn;
+    logic [2:0]  mode;
+    logic [24:0] payload;
   } shape_t;
 
-  shape_t     shape [3];
-  shape_t     shape_next [3];
+  shape_t     shape [4];
+  shape_t     shape_next [4];
   shape_t     push_shape;
-  logic [1:0] push_slot;
+  shape_t     pair_shape;
+  shape_t     kept [3][4];
+  logic [2:0] push_target;
 
+  assign push_target = tail_amend ? window_count - 3'd1 : window_count;
+
+  // The pop of the token walk arrives late, so each entry is prepared for
+  // every pop count and the pop selects among them last.
   always_comb begin
     push_shape = '{push_entry.sep & push_lanes, push_entry.lf & push_lanes, ~push_entry.sep & push_lanes,
-                   push_entry.bytes, push_entry.last, push_entry.offset};
-    push_slot  = window_count - window_pop;
-    for (int i = 0; i < 3; i++) begin
-      shape_next[i] = shape[i];
-      if (window_pop == 2'd1 && i < 2) begin
-        shape_next[i] = shape[i + 1];
+                   push_entry.bytes, push_entry.last, push_entry.offset,
+                   push_entry.first, push_entry.conn, push_entry.mode, push_entry.payload};
+    pair_shape = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
+                   second.bytes, second.last, 4'd0, 1'b0, second.conn, feed_mode, feed_payload};
+    for (int popped = 0; popped < 3; popped++) begin
+      for (int i = 0; i < 4; i++) begin
+        kept[popped][i] = i + popped < 4 ? shape[(i + popped) % 4] : shape[i];
+        if (push_valid && push_target == 3'(i + popped)) begin
+          kept[popped][i] = push_shape;
+        end
+        if (pair_take && window_count + 3'd1 == 3'(i + popped)) begin
+          kept[popped][i] = pair_shape;
+        end
       end
-      if (window_pop == 2'd2 && i < 1) begin
-        shape_next[i] = shape[i + 2];
-      end
-      if (push_valid && push_slot == 2'(i)) begin
-        shape_next[i] = push_shape;
-      end
-      if (pair_take && push_slot + 2'd1 == 2'(i)) begin
-        shape_next[i] = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
-                          second.bytes, second.last, 4'd0};
-      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      case (window_pop)
+        2'd1:    shape_next[i] = kept[1][i];
+        2'd2:    shape_next[i] = kept[2][i];
+        default: shape_next[i] = kept[0][i];
+      endcase
     end
   end
 
@@ -639,32 +692,24 @@ module kvp_line_carry (
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    case (read_pointer)
-      2'd0:    head_entry = window[0];
-      2'd1:    head_entry = window[1];
-      default: head_entry = window[2];
-    endcase
-    case (second_pointer)
-      2'd0:    second_entry = window[0];
-      2'd1:    second_entry = window[1];
-      default: second_entry = window[2];
-    endcase
+    head_entry   = window[read_pointer];
+    second_entry = window[second_pointer];
   end
 
-  assign w0_valid   = window_count != 2'd0;
+  assign w0_valid   = window_count != 3'd0;
   assign w0_data    = head_entry.data;
   assign w0_sep     = shape[0].sep;
   assign w0_lf      = shape[0].lf;
   assign w0_text    = shape[0].text;
   assign w0_bytes   = shape[0].bytes;
-  assign w0_first   = head_entry.first;
+  assign w0_first   = shape[0].first;
   assign w0_last    = shape[0].last;
-  assign w0_conn    = head_entry.conn;
-  assign w0_mode    = head_entry.mode;
-  assign w0_payload = head_entry.payload;
+  assign w0_conn    = shape[0].conn;
+  assign w0_mode    = shape[0].mode;
+  assign w0_payload = shape[0].payload;
   assign w0_seq     = head_entry.seq;
-  assign w0_offset  = shape[0].offset;
-  assign w1_valid   = window_count[1];
+  assign w0_offset_next = shape_next[0].offset;
+  assign w1_valid   = window_count >= 3'd2;
   assign w1_data    = second_entry.data;
   assign w1_sep     = shape[1].sep;
   assign w1_lf      = shape[1].lf;

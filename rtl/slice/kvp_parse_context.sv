@@ -28,6 +28,7 @@ module kvp_parse_context (
 
   // joining a packet to the previous one of its connection
   output logic        merge_valid,
+  output logic        merge_behind,
   output logic [5:0]  merge_conn,
   input  logic        merge_take,
 
@@ -42,15 +43,20 @@ module kvp_parse_context (
   logic [5:0] header_conn;
   logic       header_open;
   logic       issue;
+  logic       forward;
+  logic       take_direct;
+  logic       issue_any;
+  logic [5:0] issue_conn;
+  logic       issue_open;
 
   // pkt_ready is a register of its own, low in reset
   logic header_valid_next;
 
   always_comb begin
     header_valid_next = header_valid;
-    if (pkt_valid && pkt_ready) begin
+    if (pkt_valid && pkt_ready && !take_direct) begin
       header_valid_next = 1'b1;
-    end else if (issue || merge_take) begin
+    end else if (issue || forward || merge_take) begin
       header_valid_next = 1'b0;
     end
   end
@@ -91,6 +97,8 @@ module kvp_parse_context (
   logic        stage1_valid;
   logic [5:0]  stage1_conn;
   logic        stage1_open;
+  logic        stage1_forward;
+  logic [27:0] stage1_state;
   logic        stage2_valid;
   logic [5:0]  stage2_conn;
   logic        stage2_use_sram;
@@ -105,10 +113,25 @@ module kvp_parse_context (
   assign queued_or_pending = 3'(queue_count) + 3'(stage1_valid) + 3'(stage2_valid);
 
   // A header of a connection that is still being parsed, with no other
-  // packet before it, may continue that packet without a context read.
-  assign merge_valid = header_valid && !header_open && header_blocked && queued_or_pending == 3'd0;
+  // packet before it, may continue that packet without a context read. The
+  // second form holds while that packet's own context waits in the queue.
+  assign merge_valid  = header_valid && !header_open && header_blocked && queued_or_pending == 3'd0;
+  assign merge_behind = header_valid && !header_open && header_blocked && queued_or_pending == 3'd1
+                     && !stage1_valid;
   assign merge_conn  = header_conn;
   assign issue = header_valid && !header_blocked && !wb_valid && queued_or_pending < 3'd2;
+
+  // A header that waits for its connection's write-back takes the written
+  // state in that cycle, in place of a read of the memory.
+  assign forward = header_valid && header_blocked && wb_valid && wb_conn == header_conn
+                && queued_or_pending < 3'd2 && !merge_take;
+
+  // A header taken into the empty slot for a connection that is not being
+  // parsed issues in the same cycle, which saves a cycle after an idle input.
+  assign take_direct = pkt_valid && pkt_ready && !busy[pkt_conn] && !wb_valid && queued_or_pending < 3'd2;
+  assign issue_any   = issue || forward || take_direct;
+  assign issue_conn  = take_direct ? pkt_conn : header_conn;
+  assign issue_open  = take_direct ? pkt_open : header_open;
 
   always_ff @(posedge clk) begin
     if (pkt_valid && pkt_ready) begin
@@ -123,7 +146,7 @@ module kvp_parse_context (
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue;
+      stage1_valid <= issue_any;
       stage2_valid <= stage1_valid;
     end
   end
@@ -131,23 +154,25 @@ module kvp_parse_context (
   // The flags and the sequence number are read one cycle after the issue,
   // which is safe because the connection stays busy until its write-back.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      stage1_conn <= header_conn;
-      stage1_open <= header_open;
+    if (issue_any) begin
+      stage1_conn    <= issue_conn;
+      stage1_open    <= issue_open;
+      stage1_forward <= forward;
+      stage1_state   <= {wb_mode, wb_payload};
     end
     if (stage1_valid) begin
       stage2_conn     <= stage1_conn;
       stage2_use_sram <= !stage1_open && state_valid[stage1_conn];
       stage2_seq      <= (stage1_open || !state_valid[stage1_conn]) ? 16'd0 : sequence_number[stage1_conn];
-      stage2_state    <= sram_rdata;
+      stage2_state    <= stage1_forward ? stage1_state : sram_rdata;
     end
   end
 
   kvp_sram_64x28 u_state (
     .clk   (clk),
-    .ce    (wb_valid || issue),
+    .ce    (wb_valid || issue || take_direct),
     .we    (wb_valid),
-    .addr  (wb_valid ? wb_conn : header_conn),
+    .addr  (wb_valid ? wb_conn : issue_conn),
     .wdata ({wb_mode, wb_payload}),
     .rdata (sram_rdata)
   );
@@ -164,10 +189,10 @@ module kvp_parse_context (
         state_valid[wb_conn] <= 1'b1;
         busy[wb_conn]        <= 1'b0;
       end
-      if (issue) begin
-        busy[header_conn] <= 1'b1;
-        if (header_open) begin
-          state_valid[header_conn] <= 1'b0;
+      if (issue_any) begin
+        busy[issue_conn] <= 1'b1;
+        if (issue_open) begin
+          state_valid[issue_conn] <= 1'b0;
         end
       end
     end
@@ -183,13 +208,13 @@ module kvp_parse_context (
     if (!rst_n) begin
       conn_open <= 1'b0;
     end else begin
-      conn_open <= issue && header_open;
+      conn_open <= issue_any && issue_open;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      conn_open_conn <= header_conn;
+    if (issue_any) begin
+      conn_open_conn <= issue_conn;
     end
   end
 
@@ -199,8 +224,9 @@ module kvp_parse_context (
   logic [49:0] queue_entry [2];
   logic [49:0] push_entry;
 
-  assign push       = stage2_valid;
-  assign pop        = ctx_valid && ctx_ready;
+  // The context leaves from the second stage while the queue is empty.
+  assign push       = stage2_valid && !(queue_count == 2'd0 && ctx_ready);
+  assign pop        = queue_count != 2'd0 && ctx_ready;
   assign push_entry = stage2_use_sram ? {stage2_conn, stage2_state, stage2_seq}
                                       : {stage2_conn, 28'd0, stage2_seq};
 
@@ -225,7 +251,7 @@ module kvp_parse_context (
     end
   end
 
-  assign ctx_valid = queue_count != 2'd0;
-  assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_entry[0];
+  assign ctx_valid = queue_count != 2'd0 || stage2_valid;
+  assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_count != 2'd0 ? queue_entry[0] : push_entry;
 
 endmodule

@@ -20,7 +20,7 @@ module kvp_token_align (
   input  logic [24:0]  w0_payload,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  w0_seq,
-  input  logic [3:0]   w0_offset,
+  input  logic [3:0]   w0_offset_next,
   input  logic         w1_valid,
   input  logic [127:0] w1_data,
   input  logic [15:0]  w1_sep,
@@ -116,6 +116,7 @@ module kvp_token_align (
   logic [15:0] seq;
   logic [5:0]  conn;
   logic [3:0]  offset;
+  logic [3:0]  here_offset;
   logic        readback_done;
 
   logic       readback_waiting;
@@ -124,6 +125,7 @@ module kvp_token_align (
   logic       readback_load;
   logic       readback_finish;
   logic       get_free;
+  logic       punt_free;
   logic       readback_active;
 
   // current context, from the registers or from a packet's first word
@@ -133,6 +135,7 @@ module kvp_token_align (
   logic [2:0]  cur_token_count;
   logic        cur_in_token;
   logic [20:0] cur_remaining;
+  logic [20:0] data_remaining;
   logic        cur_length_ok;
   logic        cur_decimal_pending;
   logic [15:0] cur_seq;
@@ -148,6 +151,7 @@ module kvp_token_align (
       cur_in_token        = in_token;
       // a length that arrives now is used in the same cycle
       cur_remaining       = decimal_done ? decimal_block_bytes : remaining;
+      data_remaining      = remaining;
       cur_length_ok       = decimal_done ? decimal_ok : length_ok;
       cur_decimal_pending = decimal_pending && !decimal_done;
       cur_seq             = seq;
@@ -160,6 +164,7 @@ module kvp_token_align (
       cur_token_count     = w0_payload[11:9];
       cur_in_token        = w0_payload[12];
       cur_remaining       = w0_payload[20:0];
+      data_remaining      = w0_payload[20:0];
       cur_length_ok       = w0_payload[21];
       cur_decimal_pending = 1'b0;
       cur_seq             = w0_seq;
@@ -192,8 +197,9 @@ module kvp_token_align (
   // a word followed by one of the same packet is always full
   assign window_end      = next_in_window ? 6'd16 + 6'(w1_bytes) : 6'(w0_bytes);
   assign packet_end_here = w0_last || (next_in_window && w1_last);
-  // a packet starts at the offset of its carried row
-  assign here            = active ? 6'(offset) : 6'(w0_offset);
+  // A packet starts at the offset of its carried row. The position is kept
+  // in a register of its own, so the walk does not wait for the active mux.
+  assign here            = 6'(here_offset);
 
   always_comb begin
     sep_mask    = {next_in_window ? w1_sep : 16'd0, w0_sep};
@@ -250,6 +256,60 @@ module kvp_token_align (
       if (sep_mask[lane] && text_before[lane]) begin
         stop_found = 1'b1;
         stop       = 6'(lane);
+      end
+    end
+  end
+
+  // Token starts in the row from the walk position, for a storage line. They
+  // come from registers alone, in parallel with the searches above.
+  logic [31:0] token_starts;
+  logic [31:0] after_here;
+  logic [31:0] before_row_end;
+  logic        text_at_here;
+  logic        text_at_row_end;
+  logic [4:0]  walk_starts;
+
+  always_comb begin
+    token_starts    = text_mask & ~{text_mask[30:0], 1'b0};
+    after_here      = 32'hffffffff << (here[3:0] + 5'd1);
+    before_row_end  = ~(32'hffffffff << (here[3:0] + 5'd16));
+    text_at_here    = w0_text[here[3:0]];
+    text_at_row_end = text_mask[5'(here[3:0]) + 5'd15];
+    walk_starts     = 5'($countones(token_starts & after_here & before_row_end))
+                    + 5'(text_at_here && !cur_in_token);
+  end
+
+  // The key behind a get at the walk position is searched from four lanes on,
+  // from the position register alone, so a line's first key can go out in
+  // the step that decodes the command.
+  logic [31:0] key_text;
+  logic [31:0] key_text_before;
+  logic [5:0]  key_start;
+  logic [5:0]  key_stop;
+  logic        key_stop_found;
+  logic        key_in_first_word;
+  logic        lf_before_key;
+
+  always_comb begin
+    logic seen;
+    key_text = text_mask & (32'hffffffff << (here[3:0] + 5'd4));
+    seen     = 1'b0;
+    for (int lane = 0; lane < 32; lane++) begin
+      key_text_before[lane] = seen;
+      seen = seen || key_text[lane];
+    end
+    key_in_first_word = key_text[15:0] != 16'd0;
+    lf_before_key     = (lf_mask & from_offset & ~key_text_before) != 32'd0;
+    key_start       = 6'd0;
+    key_stop_found  = 1'b0;
+    key_stop        = 6'd0;
+    for (int lane = 31; lane >= 0; lane--) begin
+      if (key_text[lane]) begin
+        key_start       = 6'(lane);
+      end
+      if (sep_mask[lane] && key_text_before[lane]) begin
+        key_stop_found = 1'b1;
+        key_stop       = 6'(lane);
       end
     end
   end
@@ -336,6 +396,11 @@ module kvp_token_align (
   logic [5:0]  available;
   logic [4:0]  take;
 
+  // a get token that starts at the walk position
+  logic get_here;
+
+  assign get_here = text_mask[5'(here[3:0])] && is_get_at[here[3:0]] && sep_mask[5'(here[3:0]) + 5'd3];
+
   always_comb begin
     line_first   = line_end_found && (!start_found || line_end < start);
     raw_has_lf   = line_end_found && line_end < here + 6'd16;
@@ -369,6 +434,9 @@ module kvp_token_align (
     put_shift     = here;
     put_end       = raw_end;
     carry_length  = 8'd0;
+    // A carry of one row is written with its last byte in lane 15, so the
+    // next packet follows it without a shift.
+    carry_right   = 1'b0;
     chunk_end     = raw_end;
     take          = 5'd16;
 
@@ -387,31 +455,48 @@ module kvp_token_align (
 
       // line start: find and decode the command token
       MODE_COMMAND: begin
-        if (line_first) begin
-          // A line without tokens is punted from its first byte.
-          step_ok   = 1'b1;
-          put_punt  = 1'b1;
-          put_first = 1'b1;
-          put_last  = raw_has_lf;
-          put_fence = 1'b1;
-          consume   = raw_end;
-          if (raw_has_lf) begin
-            new_seq = cur_seq + 16'd1;
+        if (line_first || (!start_found && cur_key_length[7])) begin
+          // A line without tokens is punted from its first byte, so the rows
+          // of separators kept before this window go out first. Past 128
+          // bytes of separators the line is punted whole from its first byte.
+          if (cur_key_length != 8'd0 && !cur_readback_done) begin
+            want_readback = 1'b1;
           end else begin
-            new_mode = MODE_PLAIN;
+            step_ok           = 1'b1;
+            put_punt          = 1'b1;
+            put_first         = cur_key_length == 8'd0;
+            put_last          = raw_has_lf;
+            put_fence         = 1'b1;
+            consume           = raw_end;
+            new_key_length    = 8'd0;
+            new_readback_done = 1'b0;
+            if (raw_has_lf) begin
+              new_seq = cur_seq + 16'd1;
+            end else begin
+              new_mode = MODE_PLAIN;
+            end
           end
         end else if (!start_found && packet_end_here && window_end - here <= 6'd16) begin
           // Separators at a packet end are carried, as they may form a line.
           step_ok       = 1'b1;
           put_row       = 1'b1;
-          put_row_index = 3'd0;
           put_end       = window_end;
-          carry_length  = 8'(window_end - here);
-          consume      = window_end;
-        end else if (!start_found || start >= 6'd16) begin
-          // Wait for the next word while a line of separators may still end.
-          step_ok = start_found || next_in_window || w0_last;
-          consume = 6'(w0_bytes);
+          carry_length  = cur_key_length + 8'(window_end - here);
+          carry_right   = cur_key_length == 8'd0;
+          consume       = window_end;
+        end else if (!start_found) begin
+          // keep a row of separators while the line may still end
+          if (here + 6'd16 <= window_end) begin
+            step_ok        = 1'b1;
+            put_row        = 1'b1;
+            put_end        = here + 6'd16;
+            new_key_length = cur_key_length + 8'd16;
+            consume        = here + 6'd16;
+          end
+        end else if (start >= 6'd16) begin
+          step_ok        = 1'b1;
+          new_key_length = 8'd0;
+          consume        = 6'(w0_bytes);
         end else if (!stop_found && visible < 6'd8) begin
           if (packet_end_here) begin
             step_ok       = 1'b1;
@@ -420,6 +505,7 @@ module kvp_token_align (
             put_shift     = start;
             put_end      = window_end;
             carry_length = 8'(visible);
+            carry_right   = 1'b1;
             consume      = window_end;
           end
         end else if (is_get && !fenced_now) begin
@@ -428,12 +514,24 @@ module kvp_token_align (
           new_has_key    = 1'b0;
           new_key_length = 8'd0;
           consume        = stop;
+          if (get_here && key_in_first_word && key_stop_found && key_stop <= here + 6'd20 && !lf_before_key) begin
+            // The line's first key goes out in the same step when it starts
+            // in the first word, as the stage's alignment needs, and ends
+            // within 20 lanes of the get, so it is one chunk.
+            put_get      = 1'b1;
+            put_key_last = 1'b1;
+            put_shift    = key_start;
+            put_end      = key_stop;
+            new_has_key  = 1'b1;
+            consume      = key_stop;
+          end
         end else begin
-          step_ok   = 1'b1;
-          put_punt  = 1'b1;
-          put_first = 1'b1;
-          put_fence = 1'b1;
-          put_shift = start;
+          step_ok        = 1'b1;
+          put_punt       = 1'b1;
+          put_first      = 1'b1;
+          put_fence      = 1'b1;
+          put_shift      = start;
+          new_key_length = 8'd0;
           if (is_store) begin
             put_end         = stop;
             new_mode        = MODE_WALK;
@@ -520,6 +618,7 @@ module kvp_token_align (
           put_shift    = start;
           put_end      = window_end;
           carry_length = cur_key_length + 8'(visible);
+          carry_right   = cur_key_length == 8'd0;
           consume      = window_end;
         end
       end
@@ -618,8 +717,17 @@ module kvp_token_align (
             put_shift     = start;
             put_end      = window_end;
             carry_length = 8'(visible);
+            carry_right   = 1'b1;
             consume      = window_end;
           end
+        end else if (5'(cur_token_count) + walk_starts <= 5'd4 && !raw_has_lf && here + 6'd16 <= window_end) begin
+          // a whole row whose tokens keep the count at four or less
+          step_ok         = 1'b1;
+          put_punt        = 1'b1;
+          put_end         = here + 6'd16;
+          consume         = here + 6'd16;
+          new_token_count = 3'(5'(cur_token_count) + walk_starts);
+          new_in_token    = text_at_row_end;
         end else begin
           step_ok   = 1'b1;
           put_punt  = 1'b1;
@@ -633,18 +741,19 @@ module kvp_token_align (
         end
       end
 
-      // data block: raw bytes by count
+      // Data block: raw bytes by count. The length arrived before the line
+      // end was passed, so the register is read without the bypass.
       default: begin
         step_ok  = 1'b1;
         put_punt = 1'b1;
         take     = available < 6'd16 ? 5'(available) : 5'd16;
-        if (cur_remaining < 21'(take)) begin
-          take = 5'(cur_remaining);
+        if (data_remaining < 21'(take)) begin
+          take = 5'(data_remaining);
         end
         put_end       = here + 6'(take);
         consume       = here + 6'(take);
-        new_remaining = cur_remaining - 21'(take);
-        if (cur_remaining == 21'(take)) begin
+        new_remaining = data_remaining - 21'(take);
+        if (data_remaining == 21'(take)) begin
           put_last = 1'b1;
           new_seq  = cur_seq + 16'd1;
           new_mode = MODE_COMMAND;
@@ -653,10 +762,17 @@ module kvp_token_align (
     endcase
   end
 
-  // A carry of one row is written with its last byte in lane 15, so the next
-  // packet follows it without a shift.
+  // Kept separator rows belong to the line start only.
+  logic [7:0] line_key_length;
+  logic       line_readback_done;
+
   always_comb begin
-    carry_right = put_row && carry_length != 8'd0 && carry_length <= 8'd16;
+    line_key_length    = new_key_length;
+    line_readback_done = new_readback_done;
+    if (new_mode == MODE_COMMAND && cur_mode != MODE_COMMAND) begin
+      line_key_length    = 8'd0;
+      line_readback_done = 1'b0;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -670,8 +786,9 @@ module kvp_token_align (
 
   assign stage_free  = !stage_valid || stage_go;
   assign packet_done = packet_end_here && consume == window_end;
+  // A short word at the window end that is passed whole waits for its bytes.
   assign step        = w0_valid && (active || w0_first) && step_ok && stage_free && !readback_active
-                    && !(packet_done && new_decimal_pending);
+                    && !(packet_done && new_decimal_pending) && window_end != here;
 
   always_comb begin
     if (!step) begin
@@ -707,7 +824,7 @@ module kvp_token_align (
         active          <= !packet_done;
         offset          <= packet_done ? 4'd0 : consume[3:0];
         decimal_pending <= new_decimal_pending;
-        readback_done   <= new_readback_done;
+        readback_done   <= line_readback_done;
       end
       if (decimal_done) begin
         decimal_pending <= 1'b0;
@@ -719,10 +836,18 @@ module kvp_token_align (
   end
 
   always_ff @(posedge clk) begin
+    if (step ? !packet_done : active) begin
+      here_offset <= step ? consume[3:0] : offset;
+    end else begin
+      here_offset <= w0_offset_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (step) begin
       mode        <= new_mode;
       has_key     <= new_has_key;
-      key_length  <= new_key_length;
+      key_length  <= line_key_length;
       token_count <= new_token_count;
       in_token    <= new_in_token;
       remaining   <= new_remaining;
@@ -741,12 +866,16 @@ module kvp_token_align (
   // ---------------------------------------------------------------------------
   // A key longer than 16 bytes is sent only once its end is seen, so its
   // earlier chunks are read back from the carry rows in front of the last one.
+  // The rows of a line of separators are read back the same way, to punt.
+  logic readback_punt;
+  logic readback_free;
 
   assign readback_start  = want_readback && w0_valid && !readback_active && !stage_valid
                         && !row_write_valid && !readback_done;
   assign readback_request = readback_active && !readback_waiting;
   assign readback_conn    = conn;
-  assign readback_load    = readback_active && readback_waiting && readback_valid && get_free;
+  assign readback_free    = readback_punt ? punt_free : get_free;
+  assign readback_load    = readback_active && readback_waiting && readback_valid && readback_free;
   assign readback_take    = readback_load;
   assign readback_finish  = readback_load && readback_index + 3'd1 == readback_count;
 
@@ -771,6 +900,7 @@ module kvp_token_align (
     if (readback_start) begin
       readback_index <= 3'd0;
       readback_count <= key_length[6:4];
+      readback_punt  <= mode == MODE_COMMAND;
     end else if (readback_load) begin
       readback_index <= readback_index + 3'd1;
     end
@@ -799,7 +929,6 @@ module kvp_token_align (
   logic [3:0]   stage_shift;
   logic [4:0]   stage_length;
   logic [255:0] stage_window;
-  logic         punt_free;
 
   assign get_free  = !get_valid || get_ready;
   assign punt_free = !punt_valid || punt_ready;
@@ -871,20 +1000,27 @@ module kvp_token_align (
   end
 
   // get stream
+  // A made key is counted a cycle after the stage sends it, so the stage's
+  // late go signal loads one flop rather than the count, and punts read the
+  // count with that key added.
+  logic        key_made;
   logic [15:0] keys_made;
+  logic [15:0] keys_counted;
+
+  assign keys_counted = keys_made + 16'(key_made);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       get_valid    <= 1'b0;
+      key_made     <= 1'b0;
       keys_made    <= 16'd0;
       keys_emitted <= 16'd0;
     end else begin
+      key_made  <= stage_go && stage_get && stage_kind == KIND_KEY && stage_key_last;
+      keys_made <= keys_counted;
       if (stage_go && stage_get) begin
         get_valid <= 1'b1;
-        if (stage_kind == KIND_KEY && stage_key_last) begin
-          keys_made <= keys_made + 16'd1;
-        end
-      end else if (readback_load || prefix_go) begin
+      end else if ((readback_load && !readback_punt) || prefix_go) begin
         get_valid <= 1'b1;
       end else if (get_ready) begin
         get_valid <= 1'b0;
@@ -903,7 +1039,7 @@ module kvp_token_align (
       get_last  <= stage_key_last;
       get_conn  <= stage_conn;
       get_seq   <= stage_seq;
-    end else if (readback_load) begin
+    end else if (readback_load && !readback_punt) begin
       get_kind  <= KIND_KEY;
       get_data  <= readback_data;
       get_bytes <= 5'd16;
@@ -924,7 +1060,7 @@ module kvp_token_align (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       punt_valid <= 1'b0;
-    end else if (stage_go && stage_punt) begin
+    end else if ((stage_go && stage_punt) || (readback_load && readback_punt)) begin
       punt_valid <= 1'b1;
     end else if (punt_ready) begin
       punt_valid <= 1'b0;
@@ -939,21 +1075,34 @@ module kvp_token_align (
       punt_last  <= stage_last;
       punt_conn  <= stage_conn;
       punt_seq   <= stage_seq;
-      punt_wait  <= keys_made;
+      punt_wait  <= keys_counted;
+    end else if (readback_load && readback_punt) begin
+      punt_data  <= readback_data;
+      punt_bytes <= 5'd16;
+      punt_first <= readback_index == 3'd0;
+      punt_last  <= 1'b0;
+      punt_conn  <= conn;
+      punt_seq   <= seq;
+      punt_wait  <= keys_counted;
     end
   end
 
-  // carry row writes, length conversion, fence and write-back
+  // The length converter takes the digits from the stage, so the length is
+  // known a cycle earlier at the line end.
+  assign decimal_valid  = stage_go && stage_decimal;
+  assign decimal_digits = chunk;
+  assign decimal_offset = stage_digit_offset;
+  assign decimal_length = stage_length - 5'(stage_digit_offset);
+
+  // carry row writes, fence and write-back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_write_valid <= 1'b0;
-      decimal_valid   <= 1'b0;
       fence_set       <= 1'b0;
       wb_valid        <= 1'b0;
       fence_hold      <= 2'd0;
     end else begin
       row_write_valid <= stage_go && stage_row;
-      decimal_valid   <= stage_go && stage_decimal;
       fence_set       <= stage_go && stage_fence;
       wb_valid        <= stage_go && stage_writeback;
       if (fence_set) begin
@@ -969,9 +1118,6 @@ module kvp_token_align (
       row_write_conn  <= stage_conn;
       row_write_index <= stage_row_index;
       row_write_data  <= chunk;
-      decimal_digits  <= chunk;
-      decimal_offset  <= stage_digit_offset;
-      decimal_length  <= stage_length - 5'(stage_digit_offset);
       fence_set_conn  <= stage_conn;
       fence_set_seq   <= stage_seq;
       wb_conn         <= stage_conn;

@@ -420,6 +420,13 @@ module tb_parser;
     return text;
   endfunction
 
+  function automatic string separators(int count);
+    /* verilator no_inline_task */
+    string text = "";
+    for (int i = 0; i < count; i++) text = {text, $urandom_range(3) == 0 ? "\r" : " "};
+    return text;
+  endfunction
+
   function automatic string line_end();
     /* verilator no_inline_task */
     return $urandom_range(3) == 0 ? "\n" : "\r\n";
@@ -699,11 +706,13 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
-  localparam int PHASES = 19;
+  localparam int PHASES = 21;
   localparam int PHASE_LATENCY = 15;
   localparam int PHASE_LATENCY_LOADED = 16;
   localparam int PHASE_WORKLOAD = 17;
   localparam int PHASE_PUNT_RATE = 18;
+  localparam int PHASE_SEPARATORS = 19;
+  localparam int PHASE_WORKLOAD_31 = 20;
 
   int    conns[$];
   int    max_packet;
@@ -731,6 +740,12 @@ module tb_parser;
         put_text(2, "set key 0 0 5\r\nab\ncd\r\nget x\r\n");
         put_text(3, "delete k\r\nget x\r\nappend k 1 2 3\r\nxyz\r\nprepend k 1 2 0\r\n\r\n");
         put_text(4, "cas k 1 2 4 99\r\n\n\n\n\n\r\nset k 0 0 00000001\r\nget z\r\n");
+        // many short tokens after a long one, at every alignment
+        for (int i = 0; i < 16; i++) begin
+          put_text(4, {"set ", random_word(i + 1), " 0 ", random_word(20), " 5 6 7 8 9 1 2\r\nabcde\r\n"});
+          put_text(4, {"add ", random_word(i + 1), " 1 2 3 4 5 6 7 8 9\r\nxyz\r\n"});
+          put_text(4, {"cas ", random_word(i + 1), " ", random_word(17), " a b c d e f g h\r\n"});
+        end
         conns = '{2, 3, 4};
       end
       2: begin
@@ -776,15 +791,34 @@ module tb_parser;
         end
         max_packet = 1536;
       end
-      PHASE_WORKLOAD: begin
-        phase_name = "workload";
+      PHASE_SEPARATORS: begin
+        // Lines of separators longer than the window or split across
+        // packets, and commands behind up to 120 bytes of separators.
+        phase_name = "separator lines";
+        for (int c = 40; c < 48; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 10; n++) begin
+            int pick = $urandom_range(4);
+            if (pick == 0) put_text(c, {separators($urandom_range(16, 1)), "\n"});
+            else if (pick == 1) put_text(c, {separators($urandom_range(200, 17)), "\n"});
+            else if (pick == 2) put_text(c, {separators($urandom_range(120, 1)), "get ", random_word($urandom_range(20, 1)), line_end()});
+            else if (pick == 3) put_text(c, {separators($urandom_range(120, 1)), "delete ", random_word(5), line_end()});
+            else put_text(c, {"get ", random_word($urandom_range(8, 1)), separators($urandom_range(40)), line_end()});
+          end
+        end
+        max_packet = 40;
+      end
+      PHASE_WORKLOAD, PHASE_WORKLOAD_31: begin
+        // keys padded to 32 bytes of line, or to 30 to 32 bytes (31 on average)
+        phase_name = phase == PHASE_WORKLOAD ? "workload" : "workload at 31 bytes per key";
         for (int c = 10; c < 18; c++) begin
           conns.push_back(c);
           for (int n = 0; n < 12; n++) begin
             string text = "get";
             for (int k = 0; k < 8; k++) begin
               string key = random_word($urandom_range(16, 4));
-              text = {text, " ", key, spaces(31 - key.len())};
+              int pad = phase == PHASE_WORKLOAD ? 31 - key.len() : 29 - key.len() + $urandom_range(2);
+              text = {text, " ", key, spaces(pad)};
             end
             put_text(c, {text, "\r\n"});
           end
@@ -859,6 +893,14 @@ module tb_parser;
         $display("FIGURE words_per_cycle %0.3f", rate);
         $display("FIGURE keys_per_cycle %0.3f", real'(keys_seen) / real'(figure_words) * rate);
         if (rate < 0.99) fail($sformatf("workload at %0.3f words per cycle, under one", rate));
+      end
+      if (phase == PHASE_WORKLOAD_31) begin
+        real key_rate;
+        key_rate = real'(keys_seen) / real'(figure_words) * rate;
+        $display("FIGURE words_per_cycle_31 %0.3f", rate);
+        $display("FIGURE keys_per_cycle_31 %0.3f", key_rate);
+        // The key rate is bounded by the offered keys per word, about 0.5.
+        if (rate < 0.99) fail($sformatf("workload at 31 bytes per key at %0.3f words per cycle, under one", rate));
       end
       clear_all();
     end
