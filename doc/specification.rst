@@ -396,6 +396,15 @@ Value channel r carries the values of row r only. The two channels deliver at mo
 engine, and eight slices at 0.5 keys per cycle with one hit in two lookups ask for exactly two. The key rate of 0.5
 therefore holds for at most one hit in two lookups with values of one beat.
 
+The same bound limits the power virus. Its keys are padded to 31 bytes of line, so 16 bytes per cycle would offer
+0.516 keys per cycle to each slice, and with one hit in two the four slices of a row would ask their value channel for
+4 x 0.516 / 2 = 1.03 values per cycle, more than its one beat per cycle. A busy row therefore runs at the channel's
+rate, about 0.5 keys per cycle per slice, and a slice takes about 0.5 x 31 = 15.5 bytes per cycle. The workload run
+measures 0.5041 keys and 15.707 bytes per cycle on its slowest slice (bench-2 in the table of runs). With keys padded
+to 32 bytes instead, 16 bytes per cycle and 0.5 keys per cycle coincide exactly at the channel's bound, and no run can
+show either target met with margin. Both targets on one run at one hit in two are therefore met only at the bound, and
+the byte rate of the workload run stays an open miss of the specification's line-rate target.
+
 9 Floorplan
 ===========
 
