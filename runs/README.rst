@@ -15,6 +15,7 @@ Run                  Commit   Stage reached       WNS ps    TNS ps      Hold ps 
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 slice-place-1        5dd1929  detailed placement  +33.4     0           -9.2       \-          \-      15,245 + 5,706
 bench-1              5dd1929  RTL bench           \-        \-          \-         \-          \-      \-
+bench-2              a879903  RTL bench           \-        \-          \-         \-          \-      \-
 top-route-1          83bb6e3  global route        -1,252    \-          \-         36,295      \-      \-
 top-route-2          18ad97b  global route        -3,350.6  -9,128,768  -8.4       2,449       \-      5,837 + slices
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
