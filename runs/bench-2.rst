@@ -2,9 +2,9 @@
 .. bench-2.rst  Bench after the parser's rate work and the 31-byte virus
 .. ----------------------------------------------------------------------------
 
-====================================================
+=====================================================
 bench-2: the parser's rate work and the 31-byte virus
-====================================================
+=====================================================
 
 Run ``signoff run signoff/ballast_kvp.toml --only design,bench`` and ``scripts/rtl_targets.sh`` at commit a879903,
 4 jobs.
