@@ -1,0 +1,81 @@
+# Ballast-KVP
+
+Ballast-KVP is the memcached text-protocol offload engine of an 800G SmartNIC. It terminates the text protocol for
+the NIC's key-value offload: two 512-bit AXI4-Stream ingress streams are steered by connection hash to eight
+identical slices, each serving 64 connections at 16 bytes per cycle. A slice answers `get` commands itself, through
+the hash engine and the memory fabric, and punts every other command, with its data block, to the host. The design is
+built in ASAP7 at 1.06 GHz (943 ps): eight hardened `kvp_slice` partitions with five SRAMs each, and the top level
+`ballast_kvp`.
+
+<img src="runs/pictures/kvp_slice_placed.png" alt="placed slice" width="200">
+
+The placed slice of run slice-place-1: the four 256x128 SRAMs stand in the south, the 64x28 SRAM above them.
+
+## Status
+
+The design is **not signed off**. Both levels are built at full size from the RTL: the slice is synthesized,
+floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
+globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
+done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's timing
+(WNS -3,350.6 ps), the line rate (15.04 of 16 bytes per cycle), the lookup latency (9 cycles and more against 8) and
+the slice's scan chains (3,334 registers against 1,200).
+
+## Targets and measured results
+
+The table gives each target of the specification against the latest measured figure, with the run and the commit
+that produced it. "Not run" means that no run has measured it yet.
+
+| Target (specification) | Value | Measured | Run, commit |
+|---|---|---|---|
+| core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +33.4 ps after placement, ideal clocks | slice-place-1, 5dd1929 |
+| core clock, top, setup at SS | WNS >= 0 at 943 ps | -3,350.6 ps after global route, ideal clocks, flow constraints | top-route-2, 18ad97b |
+| hold at SS before the clock tree | repaired later | slice -9.2 ps, top -8.4 ps | slice-place-1, top-route-2 |
+| key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-2, a879903 |
+| line rate into every slice | 16 bytes per cycle | 15.038 on test=linerate, 15.707 on test=workload | bench-2, a879903 |
+| power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-2, a879903 |
+| scanner: first line end with a carried CR in one cycle | assertion | no failure on the words checked before each run stopped (all 25,024 words of the workload in bench-1) | bench-1, bench-2 |
+| lookup request after a key's last byte, no contention | <= 8 cycles | 9 cycles on most failing keys, up to 31 for keys over 32 bytes | bench-2, a879903 |
+| cells per slice at synthesis | planned 52,000, at most 1.5 times | 74,716 (26,667 registers) | slice-place-1, 5dd1929 |
+| top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
+| SLVT share | <= 28% per slice and top | slice 5.77%, top 16.56% | slice-place-1, top-route-2 |
+| slice outline | 1:2 at 54% | 137.9 x 275.9 um, 55.05% after placement | slice-place-1, 5dd1929 |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 2,449 tracks | top-route-2, 18ad97b |
+| scan chains | <= 1,200 registers, 8 chains per slice | 3,334 registers per chain | slice-place-1, 5dd1929 |
+| clock insertion delay and skew | <= 595 ps, <= 100 ps | not run: no clock tree yet | |
+| static IR drop at 1.25 x virus power | <= 3% per rail | not run | |
+| setup and hold in both modes on the final grid | closed | not run | |
+| sign-off | SIGNOFF PASS at both levels | not run as a whole; bench and early runs only | |
+
+The runs are described in `runs/`, which also holds the table of runs and the pictures.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `slice/` units, `top/` units, `common/` wrappers and package, `models/` the SRAM and clock-gate models |
+| `tb/` | the self-checking top-level testbench (`kvp_tb`) and the RTL-only target assertions |
+| `model/` | the Python reference model and case generator, and the Murphi ordering models (`model/murphi`) |
+| `tests/` | `cases/` (generated bench inputs), `model/` (reference model tests), `unit/` (unit benches) |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/*.limits.toml` are the specification's locked limits, `signoff/pending` the open items |
+| `flow/`, `scripts/` | make stages, layout scripts and checks |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
+| `doc/` | specification, interface, design review, integration notes, ordering-model findings |
+| `runs/` | the table of runs, run records and layout pictures |
+
+## Tools
+
+The sign-off command `signoff` is required: it is the project's sign-off, and only `SIGNOFF PASS` counts as signed
+off. The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`.
+Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 with pytest are also used.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the CI steps: reference model tests, unit benches, the bench at both levels through `signoff run --only lock,design,bench`, the slice's layout through placement with its target check, equivalence and `signoff run --early` on both levels |
+| `make model` | the Murphi ordering models (rumur), outside CI |
+| `make slice`, `make top` | the layout stages of each level |
+| `scripts/rtl_targets.sh` | the scanner and lookup-latency assertions on the RTL |
+
+CI (`.ci/run`) calls `make ci`.
