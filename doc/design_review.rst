@@ -16,7 +16,8 @@ with its failing case. The plan was then fixed. It is now the specification, whi
 raised six further cases, and a rule was chosen for each. A later change to the architecture is reviewed in the same
 way and added here.
 
-The Status column records the result of the covering test or run. It reads "not run yet" until that run has been made.
+The Status column records the result of the covering test or run, naming the run in the table of runs. It reads "not run
+yet" until that run has been made.
 
 2 Findings of the first review
 ==============================
@@ -26,8 +27,8 @@ The findings are listed below with the failing case, its severity, the fix and t
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
 | ID  | Failing case                   | Severity | Fix                             | Covered by         | Status      |
 +=====+================================+==========+=================================+====================+=============+
-| R1  | A get of keys a and b in slice | high     | Every value read of a slice     | test=fabric        | not run yet |
-|     | 0, both hits, with a of 1,000  |          | uses the slice's read ID, so    |                    |             |
+| R1  | A get of keys a and b in slice | high     | Every value read of a slice     | test=fabric        | passes,     |
+|     | 0, both hits, with a of 1,000  |          | uses the slice's read ID, so    |                    | bench-2     |
 |     | bytes and b of 5,000 bytes.    |          | values return in lookup order.  |                    |             |
 |     | With the pending entry as the  |          | The reorder buffer is a ring    |                    |             |
 |     | read ID the fabric may return  |          | that the head reply drains, and |                    |             |
@@ -37,35 +38,35 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | row's value lane stops and all |          | egress beat.                    |                    |             |
 |     | four slices of the row stall.  |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R2  | One key-store write per key,   | high     | The lookup request takes its    | test=workload,     | not run yet |
-|     | one read for the lookup        |          | key from the token aligner      | with an assertion  |             |
-|     | request and one for a hit's    |          | through a FIFO of flops, so the | that no key-store  |             |
-|     | header make 1.25 accesses per  |          | store sees 0.75 accesses per    | access waits       |             |
+| R2  | One key-store write per key,   | high     | The lookup request takes its    | test=workload,     | open: no    |
+|     | one read for the lookup        |          | key from the token aligner      | with an assertion  | bench       |
+|     | request and one for a hit's    |          | through a FIFO of flops, so the | that no key-store  | assertion   |
+|     | header make 1.25 accesses per  |          | store sees 0.75 accesses per    | access waits       | yet         |
 |     | cycle at 0.5 keys per cycle    |          | cycle. Every SRAM has a port    |                    |             |
 |     | and one hit in two. The        |          | budget (specification, section  |                    |             |
 |     | single-port store caps the key |          | 6.2).                           |                    |             |
 |     | rate at 0.40, and two-row keys |          |                                 |                    |             |
 |     | need 2.5 accesses.             |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R3  | With the entry as the value's  | high     | An entry is freed when its      | test=misses        | not run yet |
-|     | tag an entry lives 55 to 60    |          | lookup response arrives, and    |                    |             |
+| R3  | With the entry as the value's  | high     | An entry is freed when its      | test=misses        | passes,     |
+|     | tag an entry lives 55 to 60    |          | lookup response arrives, and    |                    | bench-2     |
 |     | cycles for a hit in column 3.  |          | values are matched by order.    |                    |             |
 |     | 24 entries then give 0.40 to   |          | PENDING_ENTRIES is set to 28    |                    |             |
 |     | 0.44 keys per cycle, and       |          | from the counted loop           |                    |             |
 |     | freeing a miss at its response |          | (specification, section 8.2).   |                    |             |
 |     | still gives only 0.47.         |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R4  | A 1,536-byte packet (24 beats) | high     | Beats of packets for different  | test=linerate      | not run yet |
-|     | to slice 3 drains at 16 bytes  |          | slices interleave on a stream   |                    |             |
-|     | per cycle behind about ten     |          | by tdest, and each slice's      |                    |             |
-|     | beats of buffer. The stream    |          | packets stay whole and in       |                    |             |
+| R4  | A 1,536-byte packet (24 beats) | high     | Beats of packets for different  | test=linerate      | fails:      |
+|     | to slice 3 drains at 16 bytes  |          | slices interleave on a stream   |                    | 15.04 B per |
+|     | per cycle behind about ten     |          | by tdest, and each slice's      |                    | cycle,      |
+|     | beats of buffer. The stream    |          | packets stay whole and in       |                    | bench-2     |
 |     | waits for it and carries about |          | order. The classifier sends     |                    |             |
 |     | 24 bytes per cycle, both       |          | against per-slice credits for a |                    |             |
 |     | streams about 48, against the  |          | four-beat ingress buffer, so    |                    |             |
 |     | 94 that 800 Gb/s needs.        |          | the ingress lane never stalls.  |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R5  | set k (sequence 10) and set k  | high     | Every punted command fences its | test=fence         | not run yet |
-|     | (sequence 11) are punted. The  |          | connection, and the slice       |                    |             |
+| R5  | set k (sequence 10) and set k  | high     | Every punted command fences its | test=fence         | passes,     |
+|     | (sequence 11) are punted. The  |          | connection, and the slice       |                    | bench-2     |
 |     | host finishes 10 and clears    |          | records the last fencing        |                    |             |
 |     | the fence while 11 is still in |          | sequence number. The APB clear  |                    |             |
 |     | the punt path, and get k       |          | names slice, connection and the |                    |             |
@@ -76,11 +77,11 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     |                                |          | reset alone loses a clear or    |                    |             |
 |     |                                |          | invents one.                    |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R6  | rst_n is pulsed while          | high     | A valid bit per connection in   | test=core_reset    | not run yet |
-|     | connection 9 is 600 bytes into |          | flops, cleared by the core      | and the four-state |             |
-|     | a data block. After the        |          | reset, marks the parse state.   | reset simulation   |             |
-|     | release its parse-state row    |          | The hash engine and the         |                    |             |
-|     | still says data block, so the  |          | fabric's read path for the      |                    |             |
+| R6  | rst_n is pulsed while          | high     | A valid bit per connection in   | test=core_reset    | bench       |
+|     | connection 9 is 600 bytes into |          | flops, cleared by the core      | and the four-state | passes,     |
+|     | a data block. After the        |          | reset, marks the parse state.   | reset simulation   | bench-2;    |
+|     | release its parse-state row    |          | The hash engine and the         |                    | four-state  |
+|     | still says data block, so the  |          | fabric's read path for the      |                    | run open    |
 |     | next get is punted as data,    |          | engine share rst_n, so nothing  |                    |             |
 |     | and after power-up the rows    |          | from before a core reset        |                    |             |
 |     | are unknown. Lookups and value |          | arrives after it.               |                    |             |
@@ -88,20 +89,20 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | arrive after it and land on    |          |                                 |                    |             |
 |     | new entries.                   |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R7  | Beside slice 0 the 12 um west  | high     | Ingress and egress stream r     | top global route   | not run yet |
-|     | channel opens only at its      |          | serve row r only. Value channel | run                |             |
-|     | ends, with 770 vertical tracks |          | 0 comes down over slice 4 on M7 |                    |             |
-|     | each. Value channel 0 from the |          | into slice 0's inner edge, and  |                    |             |
+| R7  | Beside slice 0 the 12 um west  | high     | Ingress and egress stream r     | top global route   | fails:      |
+|     | channel opens only at its      |          | serve row r only. Value channel | run                | overflow    |
+|     | ends, with 770 vertical tracks |          | 0 comes down over slice 4 on M7 |                    | 2,449,      |
+|     | each. Value channel 0 from the |          | into slice 0's inner edge, and  |                    | top-route-2 |
 |     | north edge (524 wires), the    |          | value channel 1 enters slice    |                    |             |
 |     | other row's ingress feed (530) |          | 4's west edge from the          |                    |             |
 |     | and punt lane 0 (290) need     |          | northwest corner. Only row 1's  |                    |             |
 |     | 1,344, and the port registers  |          | punt lane (288 wires) crosses   |                    |             |
 |     | need M3 for their pins.        |          | between the rows.               |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R8  | The plan said 26,000 cells per | medium   | One count per slice includes    | first synthesis    | not run yet |
-|     | slice but sized the slice for  |          | lanes, ingress buffer, hold     | cell count and the |             |
-|     | 31,000. The lane stages need   |          | buffers and entries (about      | slice placement    |             |
-|     | about 6,500 cells and about    |          | 36,000) and sizes the outline   | run                |             |
+| R8  | The plan said 26,000 cells per | medium   | One count per slice includes    | first synthesis    | measured    |
+|     | slice but sized the slice for  |          | lanes, ingress buffer, hold     | cell count and the | 74,716,     |
+|     | 31,000. The lane stages need   |          | buffers and entries (about      | slice placement    | slice-      |
+|     | about 6,500 cells and about    |          | 36,000) and sizes the outline   | run                | place-1     |
 |     | 590 SRAM inputs need five hold |          | at 113 x 226 um (specification, |                    |             |
 |     | buffers each, so a slice comes |          | section 9.1). The first         |                    |             |
 |     | to about 35,000 cells and 58%  |          | synthesis corrects it.          |                    |             |
@@ -144,35 +145,35 @@ covers it.
 +------------------------------+----------------------------------------------+--------------------------+-------------+
 | Case                         | Rule chosen                                  | Covered by               | Status      |
 +==============================+==============================================+==========================+=============+
-| 1 An unfinished get line on  | Value blocks leave in lookup order whatever  | test=edge (an unfinished | not run yet |
-| one connection while values  | their connection, replies interleave on      | get line with another    |             |
+| 1 An unfinished get line on  | Value blocks leave in lookup order whatever  | test=edge (an unfinished | passes,     |
+| one connection while values  | their connection, replies interleave on      | get line with another    | bench-2     |
 | for another connection of    | egress by tid, and a reply's END leaves when | connection's long        |             |
 | the slice arrive             | its line ends.                               | values)                  |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
-| 2 A connection index reused  | The open flag clears the connection's parse  | test=edge (open flag and | not run yet |
-| for a new connection         | state, carried bytes, sequence number and    | connection reuse)        |             |
+| 2 A connection index reused  | The open flag clears the connection's parse  | test=edge (open flag and | passes,     |
+| for a new connection         | state, carried bytes, sequence number and    | connection reuse)        | bench-2     |
 |                              | fence before the packet is parsed. The       |                          |             |
 |                              | classifier reuses an index only after its    |                          |             |
 |                              | replies and punted commands have left.       |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
-| 3 A core reset with beats in | The classifier takes rst_n and reloads 4     | test=core_reset (exactly | not run yet |
-| the ingress buffers          | credits per slice after it. No credit is     | 4 credits afterwards)    |             |
+| 3 A core reset with beats in | The classifier takes rst_n and reloads 4     | test=core_reset (exactly | passes,     |
+| the ingress buffers          | credits per slice after it. No credit is     | 4 credits afterwards)    | bench-2     |
 |                              | returned during the reset.                   |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
-| 4 A punted write after a get | The punted command leaves only after every   | test=edge (a punted      | not run yet |
-| of the slice whose values    | key of every earlier get of the slice has    | write after a get with   |             |
+| 4 A punted write after a get | The punted command leaves only after every   | test=edge (a punted      | passes,     |
+| of the slice whose values    | key of every earlier get of the slice has    | write after a get with   | bench-2     |
 | have not all arrived         | completed, counted per slice.                | egress blocked)          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
-| 5 A get line longer than the | Only the unfinished token is carried, at     | test=edge (commands      | not run yet |
-| line carry holds, split      | most 128 bytes, and the open get stays in    | split across packets,    |             |
+| 5 A get line longer than the | Only the unfinished token is carried, at     | test=edge (commands      | passes,     |
+| line carry holds, split      | most 128 bytes, and the open get stays in    | split across packets,    | bench-2     |
 | across packets               | the parse state. Keys are never looked up    | keys of 128 and 129      |             |
 |                              | twice. A key over 128 bytes ends the reply   | bytes, over-long lines)  |             |
 |                              | with CLIENT_ERROR in place of END.           |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
-| 6 Back-to-back gets on short | The power virus pads every key of up to 16   | test=workload            | not run yet |
-| keys at 16 bytes per cycle   | bytes with spaces to 31 bytes of line, with  |                          |             |
-| ask for more than 0.5 keys   | one hit in two lookups and values of 1 to 16 |                          |             |
-| per cycle                    | bytes.                                       |                          |             |
+| 6 Back-to-back gets on short | The power virus pads every key of up to 16   | test=workload            | key rate    |
+| keys at 16 bytes per cycle   | bytes with spaces to 31 bytes of line, with  |                          | met, byte   |
+| ask for more than 0.5 keys   | one hit in two lookups and values of 1 to 16 |                          | rate fails, |
+| per cycle                    | bytes.                                       |                          | bench-2     |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
 
 The random runs (test=random with seeds 1 and 2) mix commands at random with random ready throttling. In every run the
