@@ -9,11 +9,15 @@ Record format (whitespace separated, byte strings encoded as by encode()):
   C name phases
   S setting value
   T keylen flags vallen errbeat   key text, value text
-  P phase slice conn open gate_conn wait_replies wait_punts wait_lifts mark beats
+  P phase slice conn open gate_conn wait_replies wait_punts wait_lifts mark wait_clears beats
     then per beat: bytes, text
+    (wait_clears: clears of the connection's earlier use that the host must
+    have ended before an open packet goes)
   K phase slice hit keylen packet offset same_packet   key text
     (packet and offset of the key's last byte among the slice's packets of the
     phase; same_packet: the byte that ends the key is in that packet)
+  L phase slice punt packet offset
+    (the byte that ends a get line, or a punted command with its data block)
   R phase slice conn seq error bytes   text
   U phase slice conn seq wait clear bytes   text
   E
@@ -91,11 +95,14 @@ class Case:
         key = (slice_index, conn)
         gate_conn, wait_replies, wait_punts, wait_lifts = conn, 0, 0, 0
 
+        earlier_punts = 0
         if open_flag and key in phase.used:
+            # the reopen waits for the earlier use's clears (wait_clears), not for its lifts
             wait_replies = len(model.replies.get(conn, []))
             wait_punts = len(model.punts.get(conn, []))
-            wait_lifts = phase.lifts.get(key, 0)
+            phase.pending_gate.pop(key, None)
             phase.epoch_start[key] = wait_punts
+            earlier_punts = wait_punts
         if key in phase.pending_gate:
             wait_lifts = max(wait_lifts, phase.pending_gate.pop(key))
         if gate is not None:
@@ -109,7 +116,8 @@ class Case:
         phase.used.add(key)
         phase.packets.append(dict(slice=slice_index, conn=conn, open=int(open_flag),
                                   gate=(gate_conn, wait_replies, wait_punts, wait_lifts),
-                                  mark=mark, data=bytes(data), beats=list(beats)))
+                                  earlier_punts=earlier_punts, mark=mark, data=bytes(data),
+                                  beats=list(beats)))
         return len(phase.packets) - 1
 
     def lift(self, slice_index: int, conn: int, code: int = CLEAR_LIFT):
@@ -155,9 +163,11 @@ class Case:
         for number, phase in enumerate(self.phases):
             for packet in phase.packets:
                 gate = packet["gate"]
-                lines.append("P %d %d %d %d %d %d %d %d %d %d" % (
+                earlier = phase.models[packet["slice"]].punts.get(packet["conn"], [])[:packet["earlier_punts"]]
+                wait_clears = sum(1 for punt in earlier if punt.clear not in (CLEAR_NONE, CLEAR_CORE_RESET))
+                lines.append("P %d %d %d %d %d %d %d %d %d %d %d" % (
                     number, packet["slice"], packet["conn"], packet["open"], gate[0], gate[1],
-                    gate[2], gate[3], packet["mark"], len(packet["beats"])))
+                    gate[2], gate[3], packet["mark"], wait_clears, len(packet["beats"])))
                 offset = 0
                 for size in packet["beats"]:
                     lines.append("%d" % size)
@@ -169,6 +179,8 @@ class Case:
                         number, model.index, int(lookup.hit), len(lookup.key), lookup.packet,
                         lookup.offset, int(lookup.same_packet)))
                     lines += chunk_lines(lookup.key)
+                for end in model.line_ends:
+                    lines.append("L %d %d %d %d %d" % (number, model.index, int(end.punt), end.packet, end.offset))
                 for conn in sorted(model.replies):
                     for reply in model.replies[conn]:
                         lines.append("R %d %d %d %d %d %d" % (
@@ -634,9 +646,14 @@ def build_random(seed: int) -> Case:
     queues = {}
     for s in range(SLICES):
         for c in rng.sample(range(64), conns_per_slice):
-            stream = b"".join(random_commands(case, s, c, rng.randint(8, 20), hot))
+            commands = random_commands(case, s, c, rng.randint(8, 20), hot)
+            reopen = rng.random() < 0.3
+            if reopen and rng.random() < 0.7:
+                # end the old use on a punted command, so its clear is in flight at the reopen
+                commands.append(b"delete %s\r\n" % rng.choice(hot))
+            stream = b"".join(commands)
             queues[(s, c)] = [(piece, False) for piece in cut_stream(rng, stream, 1, 400)]
-            if rng.random() < 0.3:
+            if reopen:
                 # the connection closes and its index is opened again
                 stream = b"".join(random_commands(case, s, c, rng.randint(3, 8), hot))
                 pieces = cut_stream(rng, stream, 1, 400)
@@ -650,7 +667,8 @@ def build_random(seed: int) -> Case:
             data, open_flag = queues[key].pop(0)
             if not queues[key]:
                 active.remove(key)
-            if case.fenced(s, c) and case.at_line_start(s, c) and rng.random() < 0.5:
+            # the host always ends the old use's last command before a reopen
+            if case.fenced(s, c) and case.at_line_start(s, c) and (open_flag or rng.random() < 0.5):
                 case.lift(s, c)
             case.packet(s, c, data, open_flag=open_flag)
         for c in sorted({k[1] for k in queues if k[0] == s}):
@@ -767,8 +785,71 @@ def build_edge() -> Case:
     case.packet(s, 11, get_line([b"long1", b"a"]))
     replies_before = 1
     case.packet(s, 10, b" a\r\n", gate=(11, replies_before, 0, 0))
+
+    # isolated keys for the lookup latency, in a phase of their own
+    case.new_phase()
+    case.settings["latency_phase"] = len(case.phases) - 1
+    add_latency_section(case)
     case.check_closed()
     return case
+
+
+def latency_key(rng, length: int) -> bytes:
+    return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(length))
+
+
+def isolated_line(key: bytes, end: int) -> bytes:
+    """A get line whose key ends at byte end of the packet."""
+    start = end - len(key) + 1
+    assert start >= 4
+    return b"get" + b" " * (start - 3) + key + b"\r\n"
+
+
+def add_latency_section(case: Case) -> None:
+    """Keys that meet an idle parser, each sent after the reply before it.
+
+    Word lanes assume full beats, so byte b of a packet sits in lane b % 16.
+    """
+    rng = case.rng
+    items = []
+    for length in (1, 8, 16, 17, 32, 33):
+        lane0 = 16 * ((length + 3 + 15) // 16)
+        lane15 = 16 * ((length + 3 - 15 + 15) // 16) + 15
+        across = 16 * ((length + 15) // 16) + 3 if length > 4 else 7
+        for end in (lane0, lane15, across):
+            items.append([isolated_line(latency_key(rng, length), end)])
+
+    # CR at lane 15 and LF at lane 0 of the next word
+    items.append([isolated_line(latency_key(rng, 6), 14)])
+    items.append([isolated_line(latency_key(rng, 17), 30)])
+
+    # a key at the start of a packet, the get token in the packet before
+    items.append([b"get ", latency_key(rng, 8) + b"\r\n"])
+    items.append([b"get  ", latency_key(rng, 16) + b"\r\n"])
+
+    # the get token carried from the packet before
+    items.append([b"ge", b"t " + latency_key(rng, 8) + b"\r\n"])
+    items.append([b"get", b"    " + latency_key(rng, 17) + b"\r\n"])
+
+    # a key token carried from the packet before, then a second key
+    items.append([b"get " + latency_key(rng, 5), latency_key(rng, 3) + b" " + latency_key(rng, 9) + b"\r\n"])
+    items.append([b"get " + latency_key(rng, 20), b" " + latency_key(rng, 17) + b"\r\n"])
+
+    main = 48
+    helper = 49
+    for index, item in enumerate(items):
+        s = index % SLICES
+        model = case.phase.models[s]
+
+        def replies(conn):
+            return len(model.replies.get(conn, []))
+
+        case.packet(s, main, item[0], gate=(main, replies(main), 0, 0))
+        if len(item) > 1:
+            # another connection's punted line lets the parser go idle between the two packets
+            case.packet(s, helper, b"version\r\n")
+            punts = len(model.punts[helper])
+            case.packet(s, main, item[1], gate=(helper, 0, punts, 0))
 
 
 BUILDERS = {

@@ -60,6 +60,13 @@ class Lookup:
     same_packet: bool = False
 
 
+@dataclass
+class LineEnd:
+    punt: bool
+    packet: int
+    offset: int
+
+
 def value_block(key: bytes, entry: Entry) -> bytes:
     header = b"VALUE %s %d %d\r\n" % (key, entry.flags, len(entry.value))
     return header + entry.value + b"\r\n"
@@ -122,6 +129,7 @@ class SliceModel:
         self.replies: dict[int, list[Reply]] = {}
         self.punts: dict[int, list[Punt]] = {}
         self.lookups: list[Lookup] = []
+        self.line_ends: list[LineEnd] = []
         self.packet_count = 0
         self.offset = 0
 
@@ -157,6 +165,7 @@ class SliceModel:
             state.punt.data.append(byte)
             state.data_left -= 1
             if state.data_left == 0:
+                self.line_ends.append(LineEnd(True, self.packet_count, self.offset))
                 self._close_punt(conn, state)
             return
 
@@ -204,6 +213,7 @@ class SliceModel:
     def _end_line(self, conn: int, state: Connection) -> None:
         seq = state.next_seq()
         if state.kind == "get":
+            self.line_ends.append(LineEnd(False, self.packet_count, self.offset))
             self._reply(conn, state, seq)
         else:
             start = max(state.first_token_start, 0)
@@ -213,6 +223,7 @@ class SliceModel:
             state.punt = punt
             length = data_block_length(state.tokens)
             if length is None:
+                self.line_ends.append(LineEnd(True, self.packet_count, self.offset))
                 self._close_punt(conn, state)
             else:
                 state.data_left = length + 2

@@ -250,6 +250,7 @@ module kvp_tb;
     int wait_punts;
     int wait_lifts;
     int mark;
+    int wait_clears;
     int beats;
     int first_beat;
     int length;
@@ -266,6 +267,14 @@ module kvp_tb;
     int same_packet;
     int entry;
   } lookup_t;
+
+  typedef struct packed {
+    int phase;
+    int slice;
+    int punt;
+    int packet;
+    int offset;
+  } line_end_t;
 
   typedef struct packed {
     int phase;
@@ -296,6 +305,7 @@ module kvp_tb;
   int         beat_length [$];
   int         beat_offset [$];
   lookup_t    lookups [$];
+  line_end_t  line_ends [$];
   reply_t     replies [$];
   punt_t      punts [$];
   int         phases;
@@ -377,9 +387,9 @@ module kvp_tb;
         entries.push_back(entry);
       end else if (tag == "P") begin
         packet_t packet;
-        ok = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d", packet.phase, packet.slice, packet.conn,
+        ok = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d", packet.phase, packet.slice, packet.conn,
                      packet.open, packet.gate_conn, packet.wait_replies, packet.wait_punts,
-                     packet.wait_lifts, packet.mark, packet.beats);
+                     packet.wait_lifts, packet.mark, packet.wait_clears, packet.beats);
         packet.first_beat = beat_length.size();
         packet.length = 0;
         for (int b = 0; b < packet.beats; b++) begin
@@ -405,6 +415,11 @@ module kvp_tb;
           else lookup.entry = entry_of[key];
         end
         lookups.push_back(lookup);
+      end else if (tag == "L") begin
+        line_end_t line_end;
+        ok = $fscanf(fd, "%d %d %d %d %d", line_end.phase, line_end.slice, line_end.punt, line_end.packet,
+                     line_end.offset);
+        line_ends.push_back(line_end);
       end else if (tag == "R") begin
         reply_t reply;
         ok = $fscanf(fd, "%d %d %d %d %d %d", reply.phase, reply.slice, reply.conn, reply.seq,
@@ -454,6 +469,10 @@ module kvp_tb;
   int  lifts_done   [SLICES][CONNS];
   int  last_punt    [SLICES][CONNS];
   int  clears_open  [SLICES][CONNS];
+  int  clears_ended [SLICES][CONNS];
+  int  fence_opening    [SLICES][CONNS];
+  int  fence_seq    [SLICES][CONNS];
+  bit  fence_standing [SLICES][CONNS];
   longint last_packet_end [SLICES][CONNS];
   int  phase_packets [SLICES];
   int  phase_keys    [SLICES];
@@ -476,6 +495,10 @@ module kvp_tb;
         last_punt[s][c] = -1;
         last_packet_end[s][c] = 0;
         clears_open[s][c] = 0;
+        clears_ended[s][c] = 0;
+        fence_opening[s][c] = 0;
+        fence_seq[s][c] = -1;
+        fence_standing[s][c] = 0;
       end
     end
     foreach (packets[i]) if (packets[i].phase == number) packet_queue[packets[i].slice].push_back(i);
@@ -541,17 +564,26 @@ module kvp_tb;
   longint packet_times [SLICES][$];
   bit     mark_seen [8];
   int     credit_starved [SLICES];
+  bit     reopen_held [SLICES];
+  int     reopens;
+  int     reopens_held;
 
+  // A connection index is reopened only when every clear of its earlier use
+  // has ended, those the host has not queued yet included. A clear lifts any
+  // fence with its number, so a late one could lift the new use's fence.
   function automatic bit gate_open(int s, int index);
     packet_t packet;
+    bit others;
     packet = packets[index];
-
-    // the host ends every clear of a connection before its index is reused,
-    // or a late clear could meet the new connection's fence
-    if (packet.open != 0 && clears_open[s][packet.conn] != 0) return 0;
-    return replies_done[s][packet.gate_conn] >= packet.wait_replies
-        && punts_done[s][packet.gate_conn] >= packet.wait_punts
-        && lifts_done[s][packet.gate_conn] >= packet.wait_lifts;
+    others = replies_done[s][packet.gate_conn] >= packet.wait_replies
+          && punts_done[s][packet.gate_conn] >= packet.wait_punts
+          && lifts_done[s][packet.gate_conn] >= packet.wait_lifts;
+    if (packet.open == 0) return others;
+    if (clears_open[s][packet.conn] != 0 || clears_ended[s][packet.conn] < packet.wait_clears) begin
+      if (others) reopen_held[s] = 1;
+      return 0;
+    end
+    return others;
   endfunction
 
   function automatic bit slice_ready(int s);
@@ -588,6 +620,16 @@ module kvp_tb;
           beat_times[s].push_back(cycle);
           beat_sizes[s].push_back(beat_length[packet.first_beat + beat_index[s]]);
           if (beat_index[s] == 0) packet_times[s].push_back(cycle);
+          if (beat_index[s] == 0 && packet.open != 0) begin
+            if (clears_open[s][packet.conn] != 0)
+              fail($sformatf("slice %0d connection %0d reopened with a clear of its earlier use open", s, packet.conn));
+            reopens++;
+            if (reopen_held[s]) reopens_held++;
+            reopen_held[s] = 0;
+            fence_opening[s][packet.conn]++;
+            fence_standing[s][packet.conn] = 0;
+            fence_seq[s][packet.conn] = -1;
+          end
           beat_index[s]++;
           if (beat_index[s] == packet.beats) begin
             beat_index[s] = 0;
@@ -939,6 +981,7 @@ module kvp_tb;
     int     conn;
     int     seq;
     int     code;
+    int     opening;
     longint not_before;
   } clear_t;
 
@@ -955,6 +998,7 @@ module kvp_tb;
     item.conn = c;
     item.seq = seq;
     item.code = code;
+    item.opening = fence_opening[s][c];
     item.not_before = cycle + (random_ready ? $urandom_range(200) : $urandom_range(8));
     clears_open[s][c]++;
     if (code == CLEAR_CORE_RESET) begin
@@ -987,6 +1031,9 @@ module kvp_tb;
     if (int'(punt_tuser) != punt.seq)
       fail($sformatf("punt slice %0d connection %0d: sequence %0d, expected %0d", s, c, punt_tuser, punt.seq));
     if (punt_pos[s][c] == 0) begin
+      // the slice records the fence before the command's first beat leaves
+      fence_seq[s][c] = punt.seq;
+      fence_standing[s][c] = 1;
       if (key_done_prefix[s] < punt.wait_keys)
         fail($sformatf("punt slice %0d connection %0d seq %0d left after %0d keys of the slice had completed, %0d needed",
                        s, c, punt.seq, key_done_prefix[s], punt.wait_keys));
@@ -1156,8 +1203,19 @@ module kvp_tb;
     int polls;
     int resets;
     logic [31:0] value;
+    bit expect_lift;
     value = {5'b0, 3'(item.slice), 2'b0, 6'(item.conn), 16'(item.seq)};
     wait_not_busy(count_before);
+
+    // A clear lifts the fence whenever its number is the recorded one. The
+    // host writes a clear only once that outcome is settled (clear_settled).
+    if (item.opening != fence_opening[item.slice][item.conn])
+      fail($sformatf("clear slice %0d connection %0d seq %0d written after the connection was reopened", item.slice,
+                     item.conn, item.seq));
+    expect_lift = fence_standing[item.slice][item.conn] && fence_seq[item.slice][item.conn] == item.seq;
+    if ((item.code == CLEAR_LIFT || item.code == CLEAR_APB_RESET) && !expect_lift)
+      fail($sformatf("host clear slice %0d connection %0d seq %0d does not name the standing fence (seq %0d)",
+                     item.slice, item.conn, item.seq, fence_seq[item.slice][item.conn]));
     resets = core_resets;
     apb_write(ADDR_FENCE_CLEAR, value, error);
     if (error) fail($sformatf("FENCE_CLEAR write %08h with busy 0 got pslverr", value));
@@ -1190,38 +1248,46 @@ module kvp_tb;
       if (status[1] && status[2]) fail($sformatf("clear %08h across a core reset: lifted and dropped both set", value));
       return;
     end
-    case (item.code)
-      CLEAR_LIFT: begin
-        if (status[2:1] != 2'b01)
-          fail($sformatf("clear slice %0d connection %0d seq %0d: lifted %0d dropped %0d, expected the fence lifted",
-                         item.slice, item.conn, item.seq, status[1], status[2]));
-      end
-      CLEAR_APB_RESET: begin
-        if (status[2])
-          fail($sformatf("clear slice %0d connection %0d seq %0d after presetn: dropped set", item.slice, item.conn,
-                         item.seq));
-      end
-      default: begin
-        if (status[2:1] != 2'b00)
-          fail($sformatf("stale clear slice %0d connection %0d seq %0d: lifted %0d dropped %0d, expected no change",
-                         item.slice, item.conn, item.seq, status[1], status[2]));
-      end
-    endcase
+    if (item.code == CLEAR_APB_RESET) begin
+      // the first write may have lifted the fence before presetn, so the second finds none
+      if (status[2])
+        fail($sformatf("clear slice %0d connection %0d seq %0d after presetn: dropped set", item.slice, item.conn,
+                       item.seq));
+    end else if (status[2:1] != {1'b0, expect_lift}) begin
+      fail($sformatf("clear slice %0d connection %0d seq %0d (fence seq %0d, standing %0d): lifted %0d dropped %0d, expected lifted %0d",
+                     item.slice, item.conn, item.seq, fence_seq[item.slice][item.conn],
+                     fence_standing[item.slice][item.conn], status[1], status[2], expect_lift));
+    end
+    if (expect_lift) fence_standing[item.slice][item.conn] = 0;
     if (item.code == CLEAR_LIFT || item.code == CLEAR_APB_RESET) lifts_done[item.slice][item.conn]++;
   endtask
 
   task automatic host_clear(input clear_t item);
     fence_clear(item, item.code == CLEAR_APB_RESET);
     if (clears_open[item.slice][item.conn] > 0) clears_open[item.slice][item.conn]--;
+    clears_ended[item.slice][item.conn]++;
   endtask
+
+  // A clear of an older command is held until a later punt of the same use
+  // has left, because the slice may not yet have recorded that punt's fence.
+  function automatic bit clear_settled(clear_t item);
+    if (item.code == CLEAR_LIFT || item.code == CLEAR_APB_RESET) return 1;
+    return item.opening != fence_opening[item.slice][item.conn] || fence_seq[item.slice][item.conn] != item.seq;
+  endfunction
 
   initial begin
     host_idle = 1;
     forever begin
+      int pick;
       pclk_edge();
-      if (presetn && !host_pause && clear_queue.size() != 0 && clear_queue[0].not_before <= cycle) begin
+      pick = -1;
+      if (presetn && !host_pause)
+        foreach (clear_queue[i])
+          if (pick < 0 && clear_queue[i].not_before <= cycle && clear_settled(clear_queue[i])) pick = i;
+      if (pick >= 0) begin
         clear_t item;
-        item = clear_queue.pop_front();
+        item = clear_queue[pick];
+        clear_queue.delete(pick);
         host_idle = 0;
         host_clear(item);
         host_idle = 1;
@@ -1357,6 +1423,10 @@ module kvp_tb;
       key_done_prefix[s] = 0;
       key_done_flag[s].delete();
       keys_issued[s] = 0;
+      for (int c = 0; c < conn_count; c++) begin
+        fence_standing[s][c] = 0;
+        fence_seq[s][c] = -1;
+      end
     end
     clear_queue.delete();
   endfunction
@@ -1500,6 +1570,12 @@ module kvp_tb;
     join_none
     run_phase(0);
     drain(200);
+
+    // isolated keys for the lookup latency
+    for (int number = 1; number < phases; number++) begin
+      run_phase(number);
+      drain(200);
+    end
   endtask
 
   task automatic test_random();
@@ -1507,6 +1583,7 @@ module kvp_tb;
     run_phase(0);
     random_ready = 0;
     drain(300);
+    if (reopens_held == 0) fail("the random mix reopened no connection while a clear of its earlier use was open");
   endtask
 
   task automatic test_fence();
@@ -1660,6 +1737,8 @@ module kvp_tb;
     clears_done = 0;
     egress_beats = 0;
     punt_beats = 0;
+    reopens = 0;
+    reopens_held = 0;
     outstanding_max = 0;
     reply_latency_max = 0;
     reply_latency_bound = 0;
@@ -1685,6 +1764,7 @@ module kvp_tb;
       credits[s] = 4;
       beat_index[s] = 0;
       credit_starved[s] = 0;
+      reopen_held[s] = 0;
       outstanding[s] = 0;
       key_done_prefix[s] = 0;
       keys_issued[s] = 0;
@@ -1744,6 +1824,7 @@ module kvp_tb;
     #1.0;
     $display("egress beats %0d, punt beats %0d, clears %0d, lookup occupancy max %0d", egress_beats, punt_beats,
              clears_done, outstanding_max);
+    $display("reopened connections %0d, of which %0d waited for a clear of the earlier use", reopens, reopens_held);
     $display("FIGURE cycles %0d", cycle - run_start);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

@@ -221,6 +221,26 @@ def test_key_ended_by_the_next_packet_is_marked():
     assert [(l.packet, l.offset, l.same_packet) for l in model.lookups] == [(0, 5, False), (1, 2, True)]
 
 
+def test_line_ends_mark_get_lines_and_the_ends_of_punted_commands():
+    model = run([(1, b"get a\r\nset x 0 0 3\r\nab"), (2, b"version\r\n"), (1, b"c\r\n")])
+    assert [(e.punt, e.packet, e.offset) for e in model.line_ends] == [(False, 0, 6), (True, 1, 8), (True, 2, 2)]
+
+
+def test_reopen_waits_for_the_clears_of_the_earlier_use(tmp_path):
+    case = gen_cases.Case("reopen")
+    case.packet(0, 3, b"delete a\r\nversion\r\n")
+    punts = case.phase.models[0].punts[3]
+    punts[0].clear = gen_cases.CLEAR_STALE_NEXT
+    case.lift(0, 3)
+    case.packet(0, 3, b"get a\r\n", open_flag=True)
+    packet = case.phase.packets[-1]
+    assert packet["gate"] == (3, 0, 2, 0) and packet["earlier_punts"] == 2
+    path = tmp_path / "reopen.txt"
+    case.write(str(path))
+    records = [line.split() for line in path.read_text().splitlines() if line.startswith("P ")]
+    assert [int(r[10]) for r in records] == [0, 2]
+
+
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
