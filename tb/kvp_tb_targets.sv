@@ -17,6 +17,13 @@ module kvp_tb_slice_probe #(
   input  logic         eol_valid,
   input  logic [3:0]   eol_lane,
   input  logic         eol_cr,
+  input  logic         get_valid,
+  input  logic         get_ready,
+  input  logic [1:0]   get_kind,
+  input  logic         get_last,
+  input  logic         punt_valid,
+  input  logic         punt_ready,
+  input  logic         punt_last,
   input  logic         req_valid,
   input  logic         req_ready,
   input  logic         req_last
@@ -44,24 +51,35 @@ module kvp_tb_slice_probe #(
   int timed_next;
   longint entry_time [int];
 
+  // parser items (keys and line ends) in and out
+  int line_packet [$];
+  int line_offset [$];
+  int lines_before [$];
+  int keys_out;
+  int lines_out;
+  int contention [int];
+  int holds;
+  int entry_holds [int];
+
   // lookup requests at the slice edge
   int     issued;
   bit     seen;
   longint first_seen;
-  longint last_issue;
   longint ready_low;
-  longint word_stall;
+  longint get_held;
+  longint punt_held;
 
   initial begin
     pending = 0;
     previous_cr = 0;
     tracked_phase = -1;
     issued = 0;
+    holds = 0;
     seen = 0;
     first_seen = 0;
-    last_issue = -10;
     ready_low = -10;
-    word_stall = -10;
+    get_held = -10;
+    punt_held = -10;
   end
 
   function automatic void track_phase();
@@ -76,13 +94,63 @@ module kvp_tb_slice_probe #(
         if (kvp_tb.lookups[i].same_packet != 0) timed_keys.push_back(slice_keys.size());
         slice_keys.push_back(i);
       end
+    line_packet.delete();
+    line_offset.delete();
+    foreach (kvp_tb.line_ends[i])
+      if (kvp_tb.line_ends[i].phase == tracked_phase && kvp_tb.line_ends[i].slice == n) begin
+        line_packet.push_back(kvp_tb.line_ends[i].packet);
+        line_offset.push_back(kvp_tb.line_ends[i].offset);
+      end
+
+    // line ends ahead of each key in the slice's byte stream
+    lines_before.delete();
+    foreach (slice_keys[k]) begin
+      int count;
+      int key_packet;
+      int key_byte;
+      key_packet = kvp_tb.lookups[slice_keys[k]].packet;
+      key_byte = kvp_tb.lookups[slice_keys[k]].last_byte;
+      count = 0;
+      foreach (line_packet[i])
+        if (line_packet[i] < key_packet || (line_packet[i] == key_packet && line_offset[i] < key_byte)) count++;
+      lines_before.push_back(count);
+    end
     cursor_packet = 0;
     cursor_offset = 0;
     timed_next = 0;
     issued = 0;
     seen = 0;
+    keys_out = 0;
+    lines_out = 0;
     entry_time.delete();
+    contention.delete();
+    entry_holds.delete();
   endfunction
+
+  // A key is timed when its last byte and the separator that ends it are in
+  // one packet. It counts as contended, and its latency is not held to the
+  // limit, when
+  //   1 at the word holding its last byte, an earlier key or line end of the
+  //     slice has not yet left the parser's get or punt output,
+  //   2 at that word, an earlier key has not yet left the slice's lookup port,
+  //   4 from that word to its request, the reply path or the punt path held
+  //     the parser's get or punt output,
+  //   8 in that span, the hash engine held lookup_req_ready low, or
+  //  16 at the request, the pending entries were nearly all in use (the
+  //     top's registers hold up to two keys that the bench does not count).
+  // The parser's input being held does not count, because a key of two or
+  // more words holds it itself. Holds before the word arrives do not enter
+  // the latency.
+  function automatic int busy_ahead(int key);
+    return ((keys_out < key || lines_out < lines_before[key]) ? 1 : 0) | ((issued < key) ? 2 : 0);
+  endfunction
+
+  function automatic void contend(int key, int code);
+    if (code == 0) return;
+    if (contention.exists(key)) contention[key] |= code;
+    else contention[key] = code;
+  endfunction
+
 
   // The word must be the next bytes of the slice's packets, in order.
   function automatic void check_word();
@@ -117,7 +185,11 @@ module kvp_tb_slice_probe #(
       key_byte = kvp_tb.lookups[slice_keys[timed_keys[timed_next]]].last_byte;
       if (key_packet > cursor_packet || (key_packet == cursor_packet && key_byte >= cursor_offset + int'(word_bytes)))
         break;
-      if (key_packet == cursor_packet && key_byte >= cursor_offset) entry_time[timed_keys[timed_next]] = kvp_tb.cycle;
+      if (key_packet == cursor_packet && key_byte >= cursor_offset) begin
+        entry_time[timed_keys[timed_next]] = kvp_tb.cycle;
+        entry_holds[timed_keys[timed_next]] = holds;
+        contend(timed_keys[timed_next], busy_ahead(timed_keys[timed_next]));
+      end
       timed_next++;
     end
 
@@ -149,6 +221,14 @@ module kvp_tb_slice_probe #(
       end
       pending = 0;
 
+      // items leaving the parser
+      if (get_valid && get_ready) begin
+        if (get_kind == 2'd0 && get_last) keys_out++;
+        if (get_kind != 2'd0) lines_out++;
+      end
+      if (punt_valid && punt_ready && punt_last) lines_out++;
+      if (word_valid && !word_ready) holds++;
+
       if (word_take) begin
         if (tracked_phase != kvp_tb.phase) track_phase();
         pending = 1;
@@ -171,10 +251,9 @@ module kvp_tb_slice_probe #(
       end
 
       // lookup requests: the first cycle of each key's last beat
-      // a key counts as contended when the parser or the lookup port
-      // stalled between its word and its request
       if (req_valid && !req_ready) ready_low = kvp_tb.cycle;
-      if (word_valid && !word_ready) word_stall = kvp_tb.cycle;
+      if (get_valid && !get_ready) get_held = kvp_tb.cycle;
+      if (punt_valid && !punt_ready) punt_held = kvp_tb.cycle;
       if (req_valid && req_last && !seen) begin
         seen = 1;
         first_seen = kvp_tb.cycle;
@@ -183,27 +262,34 @@ module kvp_tb_slice_probe #(
         if (entry_time.exists(issued)) begin
           longint latency;
           bit contended;
+          bit section;
           latency = first_seen - entry_time[issued];
-          // the port was busy when the previous key's last beat left right
-          // before this key's beats
-          contended = ready_low >= entry_time[issued] || word_stall >= entry_time[issued] ||
-                      last_issue >= first_seen - (kvp_tb.lookups[slice_keys[issued]].length + 15) / 16 ||
-                      kvp_tb.outstanding[n] >= kvp_tb.PENDING_ENTRIES - 2;
+          contend(issued, (get_held >= entry_time[issued] || punt_held >= entry_time[issued]) ? 4 : 0);
+          contend(issued, (ready_low >= entry_time[issued]) ? 8 : 0);
+          contend(issued, (kvp_tb.outstanding[n] >= kvp_tb.PENDING_ENTRIES - 2) ? 16 : 0);
+          contended = contention.exists(issued);
+          section = tracked_phase == kvp_tb.get_setting("latency_phase", -1);
+          if (section)
+            $display("latency section: slice %0d lookup %0d (%0d bytes, last byte at %0d of packet %0d): %0d cycles, contention %0d, input held %0d cycles after",
+                     n, issued, kvp_tb.lookups[slice_keys[issued]].length, kvp_tb.lookups[slice_keys[issued]].last_byte,
+                     kvp_tb.lookups[slice_keys[issued]].packet, latency, contended ? contention[issued] : 0,
+                     holds - entry_holds[issued]);
           if (latency > kvp_tb.u_targets.latency_max_any) kvp_tb.u_targets.latency_max_any = int'(latency);
           if (!contended) begin
             kvp_tb.u_targets.keys_checked++;
+            if (section) kvp_tb.u_targets.section_keys++;
             if (latency > kvp_tb.u_targets.latency_max) kvp_tb.u_targets.latency_max = int'(latency);
             if (latency > LATENCY_LIMIT)
-              kvp_tb.fail($sformatf("slice %0d lookup %0d (%0d bytes, last byte at %0d of packet %0d) left %0d cycles after its last byte reached the scanner",
+              kvp_tb.fail($sformatf("slice %0d lookup %0d (%0d bytes, last byte at %0d of packet %0d) left %0d cycles after its last byte reached the scanner (input held %0d cycles after)",
                                     n, issued, kvp_tb.lookups[slice_keys[issued]].length,
                                     kvp_tb.lookups[slice_keys[issued]].last_byte,
-                                    kvp_tb.lookups[slice_keys[issued]].packet, latency));
+                                    kvp_tb.lookups[slice_keys[issued]].packet, latency, holds - entry_holds[issued]));
           end
           entry_time.delete(issued);
+          entry_holds.delete(issued);
         end
         issued++;
         seen = 0;
-        last_issue = kvp_tb.cycle;
       end
     end
   end
@@ -215,6 +301,7 @@ module kvp_tb_targets;
   int latency_max = 0;
   int latency_max_any = 0;
   int keys_checked = 0;
+  int section_keys = 0;
   int words_checked = 0;
 
   `define KVP_TB_PROBE(N) \
@@ -232,6 +319,13 @@ module kvp_tb_targets;
       .eol_valid  (kvp_tb.dut.u_slice_``N.u_parser.u_scanner.first_eol_valid), \
       .eol_lane   (kvp_tb.dut.u_slice_``N.u_parser.u_scanner.first_eol_lane), \
       .eol_cr     (kvp_tb.dut.u_slice_``N.u_parser.u_scanner.first_eol_cr), \
+      .get_valid  (kvp_tb.dut.u_slice_``N.u_parser.get_valid), \
+      .get_ready  (kvp_tb.dut.u_slice_``N.u_parser.get_ready), \
+      .get_kind   (kvp_tb.dut.u_slice_``N.u_parser.get_kind), \
+      .get_last   (kvp_tb.dut.u_slice_``N.u_parser.get_last), \
+      .punt_valid (kvp_tb.dut.u_slice_``N.u_parser.punt_valid), \
+      .punt_ready (kvp_tb.dut.u_slice_``N.u_parser.punt_ready), \
+      .punt_last  (kvp_tb.dut.u_slice_``N.u_parser.punt_last), \
       .req_valid  (kvp_tb.dut.u_slice_``N.lookup_req_valid), \
       .req_ready  (kvp_tb.dut.u_slice_``N.lookup_req_ready), \
       .req_last   (kvp_tb.dut.u_slice_``N.lookup_req_last) \
@@ -249,11 +343,14 @@ module kvp_tb_targets;
 
   initial begin
     @(kvp_tb.run_ending);
-    $display("scanner words checked %0d, uncontended keys timed %0d", words_checked, keys_checked);
+    $display("scanner words checked %0d, uncontended keys timed %0d, %0d of them in the latency section",
+             words_checked, keys_checked, section_keys);
+    $display("FIGURE lookup_keys_timed %0d", keys_checked);
     $display("FIGURE lookup_latency_max %0d", latency_max);
     $display("FIGURE lookup_latency_max_contended %0d", latency_max_any);
     if (words_checked == 0) kvp_tb.fail("scanner check saw no word");
-    if (kvp_tb.test_name == "workload" && keys_checked == 0) kvp_tb.fail("lookup latency check timed no key");
+    if (kvp_tb.get_setting("latency_phase", -1) >= 0 && section_keys < 20)
+      kvp_tb.fail($sformatf("lookup latency section timed %0d isolated keys, 20 needed", section_keys));
   end
 
 endmodule
