@@ -21,15 +21,19 @@ readarray -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("d
 failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
-  $out/obj/Vkvp_tb $run +period_ns=0.943 > $out/$name.log 2>&1
-  last=$(tail -1 $out/$name.log)
+  # every run goes to its end, so that it reports the keys it timed
+  $out/obj/Vkvp_tb $run +max_errors=100000 +period_ns=0.943 > $out/$name.log 2>&1
+  # the simulator's own report follows the bench's last line
+  last=$(grep -E "^BENCH (PASS|FAIL)" $out/$name.log | tail -1)
   latency=$(grep -h "FIGURE lookup_latency_max " $out/$name.log | awk '{print $3}')
-  if [ "$last" = "BENCH PASS" ]; then
-    echo "PASS $run (uncontended lookup latency max ${latency:-none})"
+  timed=$(grep -h "FIGURE lookup_keys_timed " $out/$name.log | awk '{print $3}')
+  if [ "$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error" $out/$name.log; then
+    echo "PASS $run (uncontended keys timed ${timed:-none}, latency max ${latency:-none})"
   else
     failed=$((failed + 1))
-    echo "FAIL $run (uncontended lookup latency max ${latency:-none})"
+    echo "FAIL $run (uncontended keys timed ${timed:-none}, latency max ${latency:-none})"
     grep -m 3 -E "BENCH FAIL|Error|error" $out/$name.log
+    echo "  $(grep -c 'reached the scanner' $out/$name.log) keys over the latency limit"
   fi
 done
 echo "$(( ${#runs[@]} - failed )) passed, $failed failed"
