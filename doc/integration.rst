@@ -58,7 +58,8 @@ starts a packet.
 The classifier sets `tuser` on the first packet of a newly opened connection. The flag clears the connection's parse
 state, carried bytes, sequence number and fence before the packet is parsed, so the new connection starts with
 sequence number 0. A connection index may be reused only after every reply and punted command of the old connection
-has left the egress and punt ports. Ballast-KVP does not define the framing of an old reply that is still open when
+has left the egress and punt ports and every fence clear that the host wrote for it has completed. A clear lifts any
+fence that holds its sequence number, so a late clear of the old connection could lift a fence of the new one. Ballast-KVP does not define the framing of an old reply that is still open when
 the flag arrives.
 
 3 Hash engine

@@ -260,7 +260,7 @@ and sequence number match the standing fence, and otherwise changes nothing. FEN
 
 An open flag on a packet clears the connection's parse state, carried bytes, sequence number and fence before the
 packet is parsed. The classifier sets it only on a connection index whose replies and punted commands have all left
-the engine.
+the engine and for which no fence clear is in flight.
 
 3.7 Unfinished lines
 --------------------
@@ -430,8 +430,12 @@ free, any order is correct, and the testbench must accept every one.
 | the fenced connection                | or handled. A command decided after a clear that ended with lifted 1 is      |
 |                                      | handled normally until the next punt fences the connection again.            |
 +--------------------------------------+------------------------------------------------------------------------------+
-| A fence clear against an open flag   | The open flag removes the fence, so a later clear for the old sequence       |
-|                                      | number does nothing and ends with lifted 0.                                  |
+| A fence clear against an open flag   | The open flag removes the fence. A clear lifts a fence whenever its number   |
+|                                      | equals the recorded one, so a clear for the old connection that lands after  |
+|                                      | the flag lifts a fence of the new connection with the same number and ends   |
+|                                      | with lifted 1. Otherwise it changes nothing and ends with lifted 0. The      |
+|                                      | classifier and the host avoid the first case by reopening an index only when |
+|                                      | no clear of it is in flight (section 3.6).                                   |
 +--------------------------------------+------------------------------------------------------------------------------+
 | Two writes of FENCE_CLEAR            | The second write while busy is 1 is ignored and sets pslverr. The host waits |
 |                                      | for busy to read 0 before the next clear.                                    |
