@@ -13,15 +13,17 @@ SLICE_FILES  ?= $(call design_files,$(SLICE_DESIGN))
 SLICE_UTILIZATION   := 0.54
 SLICE_ASPECT        := 2
 SLICE_LAYERS        := M1-M6
-SLICE_CHAINS        := 8
+SLICE_SCAN_PORTS    := 8
+SLICE_CHAINS        := 32
 SLICE_CHAIN_LENGTH  := 1200
+SLICE_CHAIN_BALANCE := 2
 SLICE_SYNCHRONIZERS :=
 
 # Settings for every layout stage of the slice
 slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
             FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS)" FLOW_MACRO_LEFS="$(SRAM_LEFS)" \
-            FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=$(SLICE_CHAINS) FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) \
-            FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
+            FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=$(SLICE_CHAINS) FLOW_SCAN_PORTS=$(SLICE_SCAN_PORTS) \
+            FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-check-cases slice-early slice-equivalence \
         slice-views slice-layout slice-constraints slice-flow-cases
@@ -90,11 +92,27 @@ slice-check: $(SLICE_BUILD)/7_place.odb
 	python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings flow/slice.mk \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS)
 
-# The check must fail on settings that route above M6
-slice-check-cases: $(SLICE_BUILD)/7_place.odb
-	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings tests/cases/check_targets/layers_m7.mk \
+# The check must fail on settings that route above M6, on chains stitched
+# without compression, and on chains that end on a synchronizer
+SLICE_CASES := tests/cases/check_targets
+case_setting = $(shell sed -n 's/^$(2) *:= *//p' $(SLICE_CASES)/$(1))
+
+$(SLICE_BUILD)/cases/6_stitch.odb: $(SLICE_BUILD)/5_global.odb flow/scripts/scan_stitch.tcl $(SLICE_CASES)/uncompressed.mk
+	mkdir -p $(dir $@)
+	$(slice_env) FLOW_BUILD=$(dir $@) FLOW_IN=$< FLOW_STAGE=6_stitch \
+	  FLOW_CHAINS=$(call case_setting,uncompressed.mk,SLICE_CHAINS) FLOW_SCAN_PORTS=$(call case_setting,uncompressed.mk,SLICE_SCAN_PORTS) \
+	  $(RUN_LAYOUT) flow/scripts/scan_stitch.tcl > $(@:.odb=.log) 2>&1 || (tail -30 $(@:.odb=.log); false)
+
+slice-check-cases: $(SLICE_BUILD)/7_place.odb $(SLICE_BUILD)/cases/6_stitch.odb
+	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings $(SLICE_CASES)/layers_m7.mk \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases.log
 	grep -q "MISS routing layers M1-M7" $(SLICE_BUILD)/check_cases.log
+	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/cases/6_stitch.def --settings $(SLICE_CASES)/uncompressed.mk \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases_uncompressed.log
+	grep -qE "MISS chain [0-9]+ from scan_in\[[0-9]\]: [0-9]+ flops, limit 1200" $(SLICE_BUILD)/check_cases_uncompressed.log
+	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings $(SLICE_CASES)/synchronizer_ends.mk \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases_synchronizer.log
+	grep -q "ends on synchronizer" $(SLICE_BUILD)/check_cases_synchronizer.log
 
 slice-early: $(SLICE_BUILD)/7_place.odb
 	signoff run signoff/kvp_slice.toml --early $(SLICE_BUILD)/7_place.def --out $(SLICE_BUILD)/early -j $(FLOW_THREADS)

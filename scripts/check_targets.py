@@ -203,8 +203,10 @@ def check_pins(design, core_die, settings, misses):
 
 
 def check_chains(design, settings, misses):
+    ports = int(settings["SLICE_SCAN_PORTS"])
     chains = int(settings["SLICE_CHAINS"])
     limit = int(settings["SLICE_CHAIN_LENGTH"])
+    balance = int(settings["SLICE_CHAIN_BALANCE"])
     synchronizers = settings.get("SLICE_SYNCHRONIZERS", "").split()
     masters = {unescape(name): master for name, (master, _) in design["components"].items()}
     net_of = {}
@@ -214,8 +216,16 @@ def check_chains(design, settings, misses):
         for inst, pin in readers[net]:
             net_of[(inst, pin)] = net
 
-    # repair may put buffers or inverter pairs into the scan path
-    def reached(net):
+    # Scan pins
+    pins = [unescape(name) for name in design["pins"]]
+    inputs = sorted((name for name in pins if re.fullmatch(r"scan_in\[\d+\]", name)), key=bit_of)
+    outputs = sorted((name for name in pins if re.fullmatch(r"scan_out\[\d+\]", name)), key=bit_of)
+    if len(inputs) != ports or len(outputs) != ports:
+        misses.append(f"{len(inputs)} scan inputs and {len(outputs)} scan outputs, target {ports} each")
+
+    # Buffers and inverters that repair puts into the scan path are passed,
+    # and so are the XOR cells of the spreader and the compactor
+    def reached(net, through):
         found = []
         stack = [net]
         seen = set()
@@ -227,32 +237,105 @@ def check_chains(design, settings, misses):
             for inst, pin in readers.get(current, []):
                 if inst == "PIN" or pin == "SI":
                     found.append((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                elif re.match(through, masters.get(inst, "")) and pin in ("A", "B", "C"):
                     stack.append(net_of.get((inst, "Y")))
         return found
 
-    for chain in range(chains):
-        targets = [item for item in reached(net_of.get(("PIN", f"scan_in[{chain}]"))) if item[1] == "SI"]
+    # Clock domain of a flop: the clock pin behind its gates and buffers
+    directions = {unescape(name): pin["direction"] for name, pin in design["pins"].items()}
+
+    def domain(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(64):
+            driver = None
+            for inst, pin in readers.get(net, []):
+                if inst == "PIN" and directions.get(pin) == "INPUT":
+                    return pin
+                if pin in ("GCLK", "Y"):
+                    driver = (inst, "CLK" if pin == "GCLK" else "A")
+            if driver is None:
+                return None
+            net = net_of.get(driver)
+        return None
+
+    buffers = r"(BUF|INV|HB)"
+    spreader = r"(BUF|INV|HB|XOR|XNOR)"
+    lengths = []
+    chained = set()
+    per_output = {}
+
+    # Chain heads behind the spreader, with the scan inputs that load them
+    loaded_by = {}
+    for port in inputs:
+        found = reached(net_of.get(("PIN", port)), spreader)
+        if any(inst == "PIN" and pin != port for inst, pin in found):
+            misses.append(f"{port} reaches an output pin without a scan flop")
+        heads = [inst for inst, pin in found if pin == "SI"]
+        if not heads:
+            misses.append(f"{port} loads no chain")
+        for head in heads:
+            loaded_by.setdefault(head, set()).add(port)
+    streams = {}
+    for head, sources in loaded_by.items():
+        streams.setdefault(frozenset(sources), []).append(head)
+    shared = [heads for heads in streams.values() if len(heads) > 1]
+    if shared:
+        print(f"scan: {len(shared)} input streams load more than one chain (broadcast)")
+
+    for head in sorted(loaded_by, key=lambda name: sorted(loaded_by[name], key=bit_of)):
+        port = " ^ ".join(sorted(loaded_by[head], key=bit_of))
+        chain = len(lengths)
         length = 0
         last = None
-        seen = set()
-        while len(targets) == 1 and targets[0][0] not in seen:
+        targets = [(head, "SI")]
+        domains = set()
+        while len(targets) == 1 and targets[0][0] not in chained:
             last = targets[0][0]
-            seen.add(last)
+            chained.add(last)
+            domains.add(domain(last))
             length += 1
-            targets = [item for item in reached(net_of.get((last, "QN"))) if item[1] == "SI"]
-        ends = last is not None and ("PIN", f"scan_out[{chain}]") in reached(net_of.get((last, "QN")))
-        if length == 0:
-            misses.append(f"chain {chain}: no scan flop behind scan_in[{chain}]")
-        elif len(targets) > 1:
-            misses.append(f"chain {chain}: {last} feeds {len(targets)} scan inputs")
-        elif not ends:
-            misses.append(f"chain {chain}: does not reach scan_out[{chain}]")
+            targets = [item for item in reached(net_of.get((last, "QN")), buffers) if item[1] == "SI"]
+        lengths.append(length)
+        ends = sorted(inst_pin[1] for inst_pin in reached(net_of.get((last, "QN")), spreader)
+                      if inst_pin[0] == "PIN" and inst_pin[1].startswith("scan_out"))
+        if len(targets) > 1:
+            misses.append(f"chain {chain} from {port}: {last} feeds {len(targets)} scan inputs")
+        elif targets:
+            misses.append(f"chain {chain} from {port}: runs into {targets[0][0]} of another chain")
+        if len(ends) != 1:
+            misses.append(f"chain {chain} from {port}: reaches {len(ends)} scan outputs, not one")
+        for end in ends:
+            per_output[end] = per_output.get(end, 0) + 1
         if length > limit:
-            misses.append(f"chain {chain}: {length} flops, limit {limit}")
+            misses.append(f"chain {chain} from {port}: {length} flops, limit {limit}")
+        if len(domains) != 1 or None in domains:
+            misses.append(f"chain {chain} from {port}: clock domains {sorted(map(str, domains))}, not one")
         if last and any(fnmatch.fnmatch(last, pattern) for pattern in synchronizers):
-            misses.append(f"chain {chain}: ends on synchronizer {last}")
-        print(f"chain {chain}: {length} flops, last {last}")
+            misses.append(f"chain {chain} from {port}: ends on synchronizer {last}")
+        print(f"chain {chain}: {port} to {', '.join(ends) or 'no scan output'}, {length} flops, "
+              f"clock {', '.join(map(str, domains))}, last {last}")
+
+    # Counts and balance
+    if len(lengths) != chains:
+        misses.append(f"{len(lengths)} internal chains, target {chains}")
+    for port in outputs:
+        if per_output.get(port, 0) != chains // ports:
+            misses.append(f"{port} compacts {per_output.get(port, 0)} chains, target {chains // ports}")
+    if lengths and max(lengths) - min(lengths) > balance:
+        misses.append(f"chains of {min(lengths)} to {max(lengths)} flops, more than {balance} apart")
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    plain_flops = [name for name, master in masters.items() if re.match(r"(DFF|SDF)", master) and name not in scan_flops]
+    if scan_flops - chained:
+        misses.append(f"{len(scan_flops - chained)} scan flops on no chain")
+    if plain_flops:
+        misses.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
+    if lengths:
+        print(f"scan: {len(inputs)} inputs, {len(outputs)} outputs, {len(lengths)} chains of {min(lengths)} to "
+              f"{max(lengths)} flops, {len(chained)} of {len(scan_flops)} scan flops chained")
+
+
+def bit_of(name):
+    return int(name.split("[")[1].rstrip("]"))
 
 
 def check_layers(settings, misses):

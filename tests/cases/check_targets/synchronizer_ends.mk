@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# synchronizer_ends.mk  Slice settings naming every flop a synchronizer
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+SLICE_UTILIZATION   := 0.54
+SLICE_ASPECT        := 2
+SLICE_LAYERS        := M1-M6
+SLICE_SCAN_PORTS    := 8
+SLICE_CHAINS        := 32
+SLICE_CHAIN_LENGTH  := 1200
+SLICE_CHAIN_BALANCE := 2
+SLICE_SYNCHRONIZERS := *
+
