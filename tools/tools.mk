@@ -37,3 +37,6 @@ RUN_EQUIVALENCE = bash tools/equivalence.sh
 # Simulation
 # ----------------------------------------------------------------------------
 RUN_SIMULATION = poppy sim
+
+# A placed netlist with the kit's cell models, the top module named last
+RUN_GATE_SIMULATION = poppy sim --threads $(FLOW_THREADS) --top
