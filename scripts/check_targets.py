@@ -258,8 +258,8 @@ def check_chains(design, settings, misses):
             net = net_of.get(driver)
         return None
 
-    buffers = r"(BUF|INV|HB)"
-    spreader = r"(BUF|INV|HB|XOR|XNOR)"
+    buffers = r"(CK)?(BUF|INV|HB)"
+    spreader = r"(CK)?(BUF|INV|HB)|X(N)?OR"
     lengths = []
     chained = set()
     per_output = {}
@@ -334,6 +334,44 @@ def check_chains(design, settings, misses):
               f"{max(lengths)} flops, {len(chained)} of {len(scan_flops)} scan flops chained")
 
 
+def check_clock_gates(design, misses):
+    masters = {unescape(name): master for name, (master, _) in design["components"].items()}
+    net_of = {}
+    readers = {}
+    for net, connections in design["nets"].items():
+        readers[net] = [(unescape(inst), pin) for inst, pin in connections]
+        for inst, pin in readers[net]:
+            net_of[(inst, pin)] = net
+
+    # The test enable of every gate is scan_en through buffers and inverter pairs
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            driver = None
+            for inst, pin in readers.get(net, []):
+                if inst == "PIN":
+                    return pin, inverted
+                if pin in ("Y", "L", "H"):
+                    driver = inst
+            if driver is None or not re.match(r"(CK)?(BUF|INV|HB)", masters.get(driver, "")):
+                return masters.get(driver, "nothing"), inverted
+            inverted ^= bool(re.match(r"(CK)?INV", masters[driver]))
+            net = net_of.get((driver, "A"))
+        return "a loop", inverted
+
+    gates = [name for name, master in masters.items() if master.startswith("ICG")]
+    wrong = 0
+    for gate in gates:
+        origin, inverted = source(net_of.get((gate, "SE")))
+        if origin != "scan_en" or inverted:
+            wrong += 1
+            if wrong <= 5:
+                misses.append(f"clock gate {gate} takes its test enable from {'inverted ' if inverted else ''}{origin}")
+    if wrong > 5:
+        misses.append(f"{wrong} clock gates in all without scan_en as test enable")
+    print(f"clock gates: {len(gates)}, {wrong} without scan_en as test enable")
+
+
 def bit_of(name):
     return int(name.split("[")[1].rstrip("]"))
 
@@ -366,6 +404,7 @@ def main():
     check_macros(boxes, misses)
     check_pins(design, core, settings, misses)
     check_chains(design, settings, misses)
+    check_clock_gates(design, misses)
     check_layers(settings, misses)
 
     for miss in misses:

@@ -38,6 +38,31 @@ foreach {inst drive flavour} $flops {
 }
 puts "scan flops: [expr {[llength $flops] / 3}]"
 
+# ----------------------------------------------------------------------------
+# Test enables of the clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of each clock gate that it infers low, and
+# those gates would stop their flops' shift whenever the functional enable is
+# low. Their test enables move to scan_en, which is 0 in functional mode.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $scan_enable} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+  }
+  if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+    error "clock gate [$inst getName] takes its test enable from [$net getName], neither scan_en nor a low tie"
+  }
+  $pin disconnect
+  $pin connect $scan_enable
+  incr gates
+}
+puts "clock gates moved to scan_en: $gates"
+
 # The SI pins stay open until the chains are stitched by location
 global_connect
 check_supplies
