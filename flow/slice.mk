@@ -26,7 +26,7 @@ slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
             FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-check-cases slice-early slice-equivalence \
-        slice-views slice-layout slice-constraints slice-flow-cases
+        slice-views slice-layout slice-constraints slice-flow-cases slice-scan-shift
 
 $(SLICE_BUILD):
 	mkdir -p $@
@@ -157,3 +157,27 @@ slice-flow-cases: $(SLICE_BUILD)/7_place.odb flow/scripts/check_constraints.tcl 
 	! $(slice_env) FLOW_EDIT=tests/cases/flow/supply_open.tcl FLOW_IN=$< \
 	  $(RUN_LAYOUT) flow/scripts/check_layout.tcl > $(SLICE_BUILD)/case_supply_open.log 2>&1
 	grep -q "supply pins are not connected" $(SLICE_BUILD)/case_supply_open.log
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# The kit models only its RVT cells, whose function the LVT and SLVT cells
+# share, so the netlist is simulated with the flavours renamed to RVT.
+SLICE_SCAN    := $(SLICE_BUILD)/scan_shift
+CELL_MODELS   := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SRAM_MODELS   := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x28.sv
+scan_shift     = $(RUN_GATE_SIMULATION) tb_scan_shift tests/scan/tb_scan_shift.sv $(SLICE_SCAN)/net.v \
+                 $(CELL_MODELS) $(SRAM_MODELS) +report=$(SLICE_BUILD)/6_stitch.chains +chains=$(SLICE_CHAINS)
+
+$(SLICE_SCAN)/net.v: $(SLICE_BUILD)/7_place.odb flow/scripts/write_netlist.tcl
+	mkdir -p $(dir $@)
+	$(slice_env) FLOW_IN=$< FLOW_NETLIST=$@.flavours FLOW_SCAN_OUT=keep $(RUN_LAYOUT) flow/scripts/write_netlist.tcl \
+	  > $(SLICE_SCAN)/netlist.log 2>&1 || (tail -30 $(SLICE_SCAN)/netlist.log; false)
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $@.flavours > $@
+
+# Shift random data through every chain, and fail once on a wrong chain length
+slice-scan-shift: $(SLICE_SCAN)/net.v tests/scan/tb_scan_shift.sv
+	$(scan_shift) > $(SLICE_SCAN)/shift.log 2>&1 || (tail -30 $(SLICE_SCAN)/shift.log; false)
+	grep "scan shift: [0-9]" $(SLICE_SCAN)/shift.log
+	! $(scan_shift) +skew=5 > $(SLICE_SCAN)/shift_skew.log 2>&1
+	grep -q "scan shift: FAIL" $(SLICE_SCAN)/shift_skew.log
