@@ -47,7 +47,7 @@ bench: bench-top bench-slice
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-slice: slice-report slice-check slice-check-cases
+slice: slice-report slice-check slice-check-cases slice-scan-shift
 
 top: top-report
 

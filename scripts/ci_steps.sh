@@ -48,6 +48,7 @@ layout() {
   run_step slice-check        make slice-check
   run_step slice-check-cases  make slice-check-cases
   run_step slice-equivalence  make slice-equivalence
+  run_step slice-scan-shift   make slice-scan-shift
   run_step slice-early        make slice-early
   run_step top-early          make top-early
 }
