@@ -162,7 +162,8 @@ after the third rising edge of `pclk` that follows the release of `presetn`.
 8 Test access
 =============
 
-Ballast-KVP has 73 scan chains on `scan_in` and `scan_out`: 8 for each slice (bits 8s to 8s+7), 8 for the top's core
-clock domain (bits 64 to 71) and 1 for the APB domain (bit 72). No chain holds more than 1,200 registers. In shift
-mode `scan_en` and `test_mode` are 1, the chains shift at 100 MHz on `clk` and `pclk`, and `test_mode` drives the
-resets straight from their pins, past the synchronizers.
+Ballast-KVP has 73 scan inputs and 73 scan outputs: 8 for each slice (bits 8s to 8s+7), 8 for the top's core clock
+domain (bits 64 to 71) and 1 for the APB domain (bit 72). Each slice's 8 pin pairs lead through a spreader and an XOR
+compactor to 32 internal chains of 833 or 834 registers (the specification, section 12.2), so a slice load takes 834
+shift cycles. No chain holds more than 1,200 registers. In shift mode `scan_en` and `test_mode` are 1, the chains shift
+at 100 MHz on `clk` and `pclk`, and `test_mode` drives the resets straight from their pins, past the synchronizers.

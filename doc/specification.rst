@@ -468,22 +468,63 @@ The activity comes from the power virus (test=workload), which accesses every SR
 
 Every register is a scan register, and every clock gate has a test enable driven by `scan_en`. ASAP7 scan registers
 have no asynchronous reset, so the resets are synchronous behind the synchronizers, which are bypassed in test mode.
-Chains stay in one clock domain, end on no synchronizer and hold at most 1,200 registers. The chains are brought to
-top pins as follows.
+Chains stay in one clock domain, end on no synchronizer and hold at most 1,200 registers. The scan pins are assigned as
+follows.
 
-======================  ============================  ======
-Chains                  Bits of scan_in and scan_out  Domain
-======================  ============================  ======
-8 per slice, 64 in all  8s to 8s+7 for slice s        clk
-8 of the top            64 to 71                      clk
-1 of the top            72                            pclk
-======================  ============================  ======
+======================  ============================  ======  ====================================================
+Pins                    Bits of scan_in and scan_out  Domain  Chains behind them
+======================  ============================  ======  ====================================================
+8 per slice, 64 in all  8s to 8s+7 for slice s        clk     32 internal chains per slice, through the compressor
+8 of the top            64 to 71                      clk     one chain per pin
+1 of the top            72                            pclk    one chain
+======================  ============================  ======  ====================================================
 
-That gives 73 scan inputs and 73 scan outputs. A slice holds at most 9,600 scan registers in its 8 chains, and a chain
-of 1,200 registers shifts in 12 us at 100 MHz. The scan outputs are tied to 0 in the RTL, and the chains are stitched
-by location after placement.
+That gives 73 scan inputs and 73 scan outputs. The scan outputs are tied to 0 in the RTL. The flops are swapped for
+scan flops after the floorplan, and the compressor is inserted and the chains stitched by location after the first
+global placement.
 
-12.2 Testbench runs
+12.2 Slice scan compression
+---------------------------
+
+A slice holds about 26,700 registers, more than 8 chains of 1,200 can take, so each slice has a compressor between
+its 8 scan pin pairs and 32 internal chains. Every 4 neighbouring chains form a group (g = 0 to 7) behind
+`scan_in[g]` and `scan_out[g]`. The structure is given below, with the figures of run slice-scan-1.
+
+=======================  ===================================================================================
+Part                     Content
+=======================  ===================================================================================
+internal chains          32 chains of 833 or 834 registers (26,667 in all), 4 per group
+spreader                 chain 0 of group g is loaded from `scan_in[g]` through a buffer, chain j (j = 1 to 3)
+                         through an XOR2 of `scan_in[g]` and `scan_in[(g+j) mod 8]`
+compactor                two levels of XOR2 cells per group give `scan_out[g]` as the XOR of the group's 4
+                         chain ends, through a buffer
+cells                    48 XOR2 cells (24 in the spreader, 24 in the compactor) and 16 buffers, 9.0 um2 in
+                         all
+shift                    834 cycles per load and unload, 8.34 us at 100 MHz
+=======================  ===================================================================================
+
+`SDFH`, the ASAP7 scan register, has only an inverting output, so every register of a chain inverts the shifted data.
+A chain of L registers delivers its bit from shift cycle t at cycle t + L, complemented when L is odd. A chain of 833
+registers is therefore one cycle ahead of its 834-register neighbours, and the pattern generator must model the chain
+lengths of the stitch report.
+
+The structure has these limits, which the pattern generator must model:
+
+* Load correlation. The 32 registers at one shift position are loaded from 8 input bits, so at most 8 of them can take
+  independent values. A test that needs more specified values at one position is split over several patterns or, in
+  the worst case, cannot be loaded. Without the spreader, the 4 chains of a group would hold identical data.
+* Aliasing. An even number of errors at one shift position of a group cancels in the XOR and is not seen in that
+  pattern. An odd number of errors is always seen.
+* Unknowns. An unknown value captured in any register masks its group's output for that shift cycle, and the other 3
+  registers at that position are lost. The 64x28 and 256x128 macros are not scanned, so the registers that capture
+  their read data are the main source, and the compressor has no masking logic.
+* Diagnosis. There is no bypass to the internal chains. A failing bit of `scan_out[g]` names a shift position in 4
+  chains, and the failing register is found only across several patterns.
+* Flush. With chains of equal length, `scan_out[g]` carries the XOR of `scan_in[g+1]`, `scan_in[g+2]` and
+  `scan_in[g+3]` only, because `scan_in[g]` loads all 4 chains of its group and cancels there. A flush still detects a
+  break in any one chain, and a stuck `scan_in[g]` shows at the three outputs whose groups also load it.
+
+12.3 Testbench runs
 -------------------
 
 The self-checking testbench drives the top at its ports against the reference model. Its runs are listed below.
