@@ -7,7 +7,7 @@ slice-scan-1: scan compression of the slice
 =============================================
 
 Run ``make slice-place slice-check slice-check-cases slice-equivalence slice-scan-shift slice-report`` at commit
-0618bd9, 4 threads, from an empty build folder for synthesis and the layout stages.
+0618bd9, 4 threads, from an empty build folder, and then ``make slice-early`` on its placed slice.
 
 1 Cause
 =======
@@ -53,6 +53,7 @@ The other steps of the run gave these results::
   equivalence: kvp_slice placed netlist proved equal to the RTL
   setup WNS ps  26.0, TNS 0.0, hold WNS ps -8.0 (ideal clocks, before hold repair)
   cells 79,699, utilization 55.06%
+  SIGNOFF PARTIAL kvp_slice (not signed off): 4 passed (placement, exceptions, constrained, sdc)
 
 The check's cases failed as they must: routing above M6, 8 uncompressed chains (``chain 0 from scan_in[0]: 3334
 flops, limit 1200``) and every chain ending on a synchronizer. The shift simulation failed, as it must, with the length
