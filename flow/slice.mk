@@ -13,18 +13,20 @@ SLICE_FILES  ?= $(call design_files,$(SLICE_DESIGN))
 SLICE_UTILIZATION   := 0.54
 SLICE_ASPECT        := 2
 SLICE_LAYERS        := M1-M6
-SLICE_CHAINS        := 8
+SLICE_SCAN_PORTS    := 8
+SLICE_CHAINS        := 32
 SLICE_CHAIN_LENGTH  := 1200
+SLICE_CHAIN_BALANCE := 2
 SLICE_SYNCHRONIZERS :=
 
 # Settings for every layout stage of the slice
 slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
             FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS)" FLOW_MACRO_LEFS="$(SRAM_LEFS)" \
-            FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=$(SLICE_CHAINS) FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) \
-            FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
+            FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=$(SLICE_CHAINS) FLOW_SCAN_PORTS=$(SLICE_SCAN_PORTS) \
+            FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-check-cases slice-early slice-equivalence \
-        slice-views slice-layout slice-constraints slice-flow-cases
+        slice-views slice-layout slice-constraints slice-flow-cases slice-scan-shift
 
 $(SLICE_BUILD):
 	mkdir -p $@
@@ -90,11 +92,27 @@ slice-check: $(SLICE_BUILD)/7_place.odb
 	python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings flow/slice.mk \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS)
 
-# The check must fail on settings that route above M6
-slice-check-cases: $(SLICE_BUILD)/7_place.odb
-	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings tests/cases/check_targets/layers_m7.mk \
+# The check must fail on settings that route above M6, on chains stitched
+# without compression, and on chains that end on a synchronizer
+SLICE_CASES := tests/cases/check_targets
+case_setting = $(shell sed -n 's/^$(2) *:= *//p' $(SLICE_CASES)/$(1))
+
+$(SLICE_BUILD)/cases/6_stitch.odb: $(SLICE_BUILD)/5_global.odb flow/scripts/scan_stitch.tcl $(SLICE_CASES)/uncompressed.mk
+	mkdir -p $(dir $@)
+	$(slice_env) FLOW_BUILD=$(dir $@) FLOW_IN=$< FLOW_STAGE=6_stitch \
+	  FLOW_CHAINS=$(call case_setting,uncompressed.mk,SLICE_CHAINS) FLOW_SCAN_PORTS=$(call case_setting,uncompressed.mk,SLICE_SCAN_PORTS) \
+	  $(RUN_LAYOUT) flow/scripts/scan_stitch.tcl > $(@:.odb=.log) 2>&1 || (tail -30 $(@:.odb=.log); false)
+
+slice-check-cases: $(SLICE_BUILD)/7_place.odb $(SLICE_BUILD)/cases/6_stitch.odb
+	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings $(SLICE_CASES)/layers_m7.mk \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases.log
 	grep -q "MISS routing layers M1-M7" $(SLICE_BUILD)/check_cases.log
+	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/cases/6_stitch.def --settings $(SLICE_CASES)/uncompressed.mk \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases_uncompressed.log
+	grep -qE "MISS chain [0-9]+ from scan_in\[[0-9]\]: [0-9]+ flops, limit 1200" $(SLICE_BUILD)/check_cases_uncompressed.log
+	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings $(SLICE_CASES)/synchronizer_ends.mk \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases_synchronizer.log
+	grep -q "ends on synchronizer" $(SLICE_BUILD)/check_cases_synchronizer.log
 
 slice-early: $(SLICE_BUILD)/7_place.odb
 	signoff run signoff/kvp_slice.toml --early $(SLICE_BUILD)/7_place.def --out $(SLICE_BUILD)/early -j $(FLOW_THREADS)
@@ -139,3 +157,27 @@ slice-flow-cases: $(SLICE_BUILD)/7_place.odb flow/scripts/check_constraints.tcl 
 	! $(slice_env) FLOW_EDIT=tests/cases/flow/supply_open.tcl FLOW_IN=$< \
 	  $(RUN_LAYOUT) flow/scripts/check_layout.tcl > $(SLICE_BUILD)/case_supply_open.log 2>&1
 	grep -q "supply pins are not connected" $(SLICE_BUILD)/case_supply_open.log
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# The kit models only its RVT cells, whose function the LVT and SLVT cells
+# share, so the netlist is simulated with the flavours renamed to RVT.
+SLICE_SCAN    := $(SLICE_BUILD)/scan_shift
+CELL_MODELS   := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SRAM_MODELS   := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x28.sv
+scan_shift     = $(RUN_GATE_SIMULATION) tb_scan_shift tests/scan/tb_scan_shift.sv $(SLICE_SCAN)/net.v \
+                 $(CELL_MODELS) $(SRAM_MODELS) +report=$(SLICE_BUILD)/6_stitch.chains +chains=$(SLICE_CHAINS)
+
+$(SLICE_SCAN)/net.v: $(SLICE_BUILD)/7_place.odb flow/scripts/write_netlist.tcl
+	mkdir -p $(dir $@)
+	$(slice_env) FLOW_IN=$< FLOW_NETLIST=$@.flavours FLOW_SCAN_OUT=keep $(RUN_LAYOUT) flow/scripts/write_netlist.tcl \
+	  > $(SLICE_SCAN)/netlist.log 2>&1 || (tail -30 $(SLICE_SCAN)/netlist.log; false)
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $@.flavours > $@
+
+# Shift random data through every chain, and fail once on a wrong chain length
+slice-scan-shift: $(SLICE_SCAN)/net.v tests/scan/tb_scan_shift.sv
+	$(scan_shift) > $(SLICE_SCAN)/shift.log 2>&1 || (tail -30 $(SLICE_SCAN)/shift.log; false)
+	grep "scan shift: [0-9]" $(SLICE_SCAN)/shift.log
+	! $(scan_shift) +skew=5 > $(SLICE_SCAN)/shift_skew.log 2>&1
+	grep -q "scan shift: FAIL" $(SLICE_SCAN)/shift_skew.log

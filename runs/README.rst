@@ -14,6 +14,7 @@ A dash means that the run did not reach that stage.
 Run                  Commit   Stage reached       WNS ps    TNS ps      Hold ps    Overflow    DRC     Area um2
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 slice-place-1        5dd1929  detailed placement  +33.4     0           -9.2       \-          \-      15,245 + 5,706
+slice-scan-1         0618bd9  detailed placement  +26.0     0           -8.0       \-          \-      \-
 bench-1              5dd1929  RTL bench           \-        \-          \-         \-          \-      \-
 bench-2              a879903  RTL bench           \-        \-          \-         \-          \-      \-
 top-route-1          83bb6e3  global route        -1,252    \-          \-         36,295      \-      \-

@@ -52,6 +52,7 @@ layout() {
   run_step slice-views        make slice-corner-views
   early_slice &
   group=layout
+  run_step slice-scan-shift   make slice-scan-shift
   run_step top-early          make top-early
   wait
 }
