@@ -120,6 +120,14 @@ set_input_delay {*}$core_outside -max $other_delay $control_inputs
 set_input_delay {*}$core_outside -min 0 $control_inputs
 set_output_delay {*}$core_outside -max $other_delay [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+if {$mode eq "func"} {
+  # Scan data moves only in shift mode. With scan_en held low every scan flop
+  # captures D, so nothing from a chain input reaches a register, and the
+  # chain outputs carry no data that the tester samples. Setup is waived on
+  # both, and the hold checks stay.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # ----------------------------------------------------------------------------
 # APB clock ports

@@ -21,7 +21,7 @@ top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
 # The slice's abstract and timing view are written together
 $(SLICE_LIB): $(SLICE_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-route top-picture top-report
+.PHONY: top-synth top-floorplan top-place top-route top-picture top-report top-timing
 
 $(TOP_BUILD):
 	mkdir -p $@
@@ -87,10 +87,16 @@ top-route: $(TOP_BUILD)/8_channels.rpt
 $(TOP_BUILD)/7_place.timing.rpt: $(TOP_BUILD)/7_place.odb flow/scripts/report.tcl
 	$(top_env) FLOW_IN=$< FLOW_REPORT=$@ $(RUN_LAYOUT) flow/scripts/report.tcl > $(TOP_BUILD)/7_report.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/7_report.log; false)
+# The placed top in each sign-off mode, from the constraints as sign-off reads them
+$(TOP_BUILD)/7_place.%.rpt: $(TOP_BUILD)/7_place.odb flow/scripts/top_report.tcl $(TOP_SDC)
+	$(top_env) FLOW_IN=$< FLOW_MODE=$* FLOW_REPORT=$@ $(RUN_LAYOUT) flow/scripts/top_report.tcl \
+	  > $(TOP_BUILD)/7_report.$*.log 2>&1 || (tail -30 $(TOP_BUILD)/7_report.$*.log; false)
+top-timing: $(TOP_BUILD)/7_place.func.rpt $(TOP_BUILD)/7_place.shift.rpt
+
 $(TOP_BUILD)/8_route.png: $(TOP_BUILD)/8_route.odb flow/scripts/top_picture.tcl
 	FLOW_DEF=$(TOP_BUILD)/8_route.def FLOW_IMAGE=$@ \
 	FLOW_LEFS="$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_LEF)" \
 	  $(RUN_PICTURE) -gui flow/scripts/top_picture.tcl > $(TOP_BUILD)/8_picture.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/8_picture.log; false)
 top-picture: $(TOP_BUILD)/8_route.png
-top-report: $(TOP_BUILD)/7_place.timing.rpt $(TOP_BUILD)/8_channels.rpt $(TOP_BUILD)/8_route.png
+top-report: $(TOP_BUILD)/7_place.timing.rpt top-timing $(TOP_BUILD)/8_channels.rpt $(TOP_BUILD)/8_route.png
