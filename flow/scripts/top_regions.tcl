@@ -59,6 +59,45 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset distribution
+# ----------------------------------------------------------------------------
+# The core reset synchronizer stands in the middle channel, where it meets
+# the middle column channel, so that no registered copy is more than half the
+# die away from it. Its pin sits at the south end of that column channel.
+# Each slice's copy stands beside the slice's reset pin in the middle
+# channel, because the slice's own reset tree takes about 360 ps of the
+# period behind that pin. The group copies join the port unit that they
+# reset.
+set middle_low  [expr {[lindex $row_y 0] + $slice_height}]
+set middle_high [lindex $row_y 1]
+set middle_half [expr {($middle_low + $middle_high) / 2}]
+lappend regions \
+  middle_core {u_core_reset_sync.* fence_rst_n*} \
+    [list [list [expr {$column_1 + $slice_width - 30}] $middle_low [expr {$column_2 + 30}] $middle_high]]
+for {set slice 0} {$slice < 8} {incr slice} {
+  set pin [[[$block findInst u_slice_$slice] findITerm rst_n] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  if {$slice < 4} {
+    set box [list [expr {$pin_x - 4}] $middle_low [expr {$pin_x + 4}] $middle_half]
+  } else {
+    set box [list [expr {$pin_x - 4}] $middle_half [expr {$pin_x + 4}] $middle_high]
+  }
+  lappend regions reset_slice_$slice [list "slice_rst_n\\\[$slice\\\]*"] [list $box]
+}
+foreach {name extra} {
+  west_ingress_0 {ingress_rst_n\[0\]*}  west_ingress_1 {ingress_rst_n\[1\]*}
+  west_egress_0  {egress_rst_n\[0\]*}   west_egress_1  {egress_rst_n\[1\]*}
+  south_punt     {punt_rst_n*}          south_apb      {u_apb_reset_sync.* u_core_reset_pclk_sync.*}
+  north_column_0 {lookup_rst_n\[0\]* lookup_rst_n\[4\]* value_rst_n*}
+  north_column_1 {lookup_rst_n\[1\]* lookup_rst_n\[5\]*}
+  north_column_2 {lookup_rst_n\[2\]* lookup_rst_n\[6\]*}
+  north_column_3 {lookup_rst_n\[3\]* lookup_rst_n\[7\]*}
+} {
+  set index [expr {[lsearch -exact $regions $name] + 1}]
+  lset regions $index [concat [lindex $regions $index] $extra]
+}
+
+# ----------------------------------------------------------------------------
 # Registers by name
 # ----------------------------------------------------------------------------
 # Synthesis keeps the unit in the names of registers only
@@ -86,6 +125,33 @@ foreach {name patterns boxes} $regions {
   }
   dict set groups $name [odb::dbGroup_create $region $name]
 }
+
+# ----------------------------------------------------------------------------
+# Core clock half of the APB unit
+# ----------------------------------------------------------------------------
+# The fence clear registers on the core clock drive and read the fence pins
+# of every slice, which face the middle channel, so they leave the APB
+# region for the middle one. A register's clock is traced back through its
+# clock gate.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+set moved 0
+dict for {inst name} $owner {
+  if {$name ne "south_apb"} continue
+  set clock [[$inst getMaster] findMTerm CLK]
+  if {$clock eq "NULL"} continue
+  if {[clock_root [[$inst findITerm CLK] getNet]] eq "clk"} {
+    dict set owner $inst middle_core
+    incr moved
+  }
+}
+puts "APB registers on the core clock moved to the middle: $moved"
 
 # ----------------------------------------------------------------------------
 # Logic between them
