@@ -36,6 +36,9 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+  # The tester holds the core reset released while it shifts, or the
+  # bypassed synchronizers would clear the chains
+  set_case_analysis 1 [get_ports rst_n]
 }
 
 # ----------------------------------------------------------------------------
@@ -115,11 +118,18 @@ set_output_delay {*}$core_outside -max $punt_delay $punt_outputs
 set_output_delay {*}$core_outside -min 0 $punt_outputs
 
 # core reset, scan and test, south
-set control_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+# Chains 0 to 71 shift on the core clock, chain 72 on the APB clock
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set control_inputs [get_ports [concat {rst_n scan_en test_mode} $core_scan_in]]
 set_input_delay {*}$core_outside -max $other_delay $control_inputs
 set_input_delay {*}$core_outside -min 0 $control_inputs
-set_output_delay {*}$core_outside -max $other_delay [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $other_delay [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 if {$mode eq "func"} {
   # Scan data moves only in shift mode. With scan_en held low every scan flop
   # captures D, so nothing from a chain input reaches a register, and the
@@ -133,8 +143,8 @@ if {$mode eq "func"} {
 # APB clock ports
 # ----------------------------------------------------------------------------
 set apb_outside [at_mean_arrival pclk]
-set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[72]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[72]}]
 set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
