@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/load.tcl
 read_db $::env(FLOW_IN)
+set ::SIGNOFF_MODE func
 read_constraints
 set_layout_dont_use
 
@@ -10,7 +11,7 @@ set_layout_dont_use
 # Placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 source [file dirname [info script]]/top_region_join.tcl
 join_regions
 detailed_placement

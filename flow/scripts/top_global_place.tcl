@@ -3,6 +3,11 @@
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/load.tcl
 read_db $::env(FLOW_IN)
+
+# Placement and repair time the functional mode, in which scan_en and
+# test_mode are held low. Repair still buffers their nets (-case_ports), so
+# the shift mode gets its slew.
+set ::SIGNOFF_MODE func
 read_constraints
 set_layout_dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -43,24 +48,44 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_
 # only stand in a channel, where it pins down a wire that may instead cross a
 # slice on M7. Clock, scan enable and reset nets fan out wider and are left to
 # the tree and the repair. The slew and load of the nets kept whole are for
-# the slice views and the planned buffers to meet.
+# the slice views and the planned buffers to meet. The few that run across
+# more than max_span (um) of the die, the scan ports and the credit and
+# ready returns to the far port units, are repaired like any other net:
+# unbuffered they reached a nanosecond of slew. Repairing all port register
+# wires, most of 200 to 400 um, raised the overflow twentyfold.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set max_span 400.0
 set kept 0
+set repaired 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "kvp_slice"} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 4} {
-      $net setDoNotTouch 1
-      incr kept
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 4} continue
+    set xs {}
+    set ys {}
+    foreach pin [concat [$net getITerms] [$net getBTerms]] {
+      set box [$pin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$span > $max_span} {
+      incr repaired
+      continue
+    }
+    $net setDoNotTouch 1
+    incr kept
   }
 }
-puts "slice nets kept whole: $kept"
+puts "slice nets kept whole: $kept, repaired: $repaired"
 
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 join_regions
 check_supplies
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/load.tcl
 read_db $::env(FLOW_IN)
+set ::SIGNOFF_MODE func
 read_constraints
 
 # ----------------------------------------------------------------------------
