@@ -12,6 +12,43 @@ set_layout_dont_use
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Repair sets its buffers on the straight line between pins, over the
+# slices. The legalizer would take each to the nearer column channel, left or
+# right, and a net between two of them then crosses the slice where only the
+# upright M7 is free, which the router could not resolve. A cell over a slice
+# moves up or down into the nearer row channel instead, and leaves it on M7.
+set block [ord::get_db_block]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kvp_slice"} { lappend slice_boxes [$inst getBBox] }
+}
+set snapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  set center_x [expr {$x + [$master getWidth] / 2}]
+  set center_y [expr {$y + [$master getHeight] / 2}]
+  foreach box $slice_boxes {
+    if {$center_x <= [$box xMin] || $center_x >= [$box xMax] || $center_y <= [$box yMin] || $center_y >= [$box yMax]} continue
+    if {$center_y - [$box yMin] < [$box yMax] - $center_y} {
+      set y [expr {[$box yMin] - [$master getHeight]}]
+    } else {
+      set y [$box yMax]
+    }
+    $inst setLocation $x $y
+    incr snapped
+    break
+  }
+}
+puts "cells moved off the slices into the row channels: $snapped"
+
+# Sizing alone, so that the drivers of the long slice nets grow without new
+# cells in the channels
+estimate_parasitics -placement
+repair_timing -setup -sequence size -skip_vt_swap
+
 source [file dirname [info script]]/top_region_join.tcl
 join_regions
 detailed_placement
