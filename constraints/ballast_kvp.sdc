@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # ballast_kvp.sdc  Top-level constraints for modes func and shift
 # ----------------------------------------------------------------------------
-# Units are ps and fF. Sign-off sets SIGNOFF_MODE to func or shift. The layout
-# flow leaves it unset: it then times the func clocks with scan_en and
-# test_mode free, so that shift paths get their hold repair too.
+# Units are ps and fF. Sign-off sets SIGNOFF_MODE to func or shift, and the
+# top's layout stages set func. Synthesis leaves it unset: it then times the
+# func clocks with scan_en and test_mode free.
 
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
