@@ -90,7 +90,8 @@ clock gate enables                         9          -140.4
 =========================================  =========  ========
 
 The value lane into slice 0 crosses slice 4 on M7 and the lookup keys of row 0 cross row 1 on M7, with no place for a
-buffer between. The placement estimate prices those wires at the average signal RC (32 ohm/um), where M7 has 12.5.
+buffer between. The clock gate enables are the value port's own, fed by slice 0's ``val_n_ready`` across slice 4
+(498 ps at the slice pin). The placement estimate prices those wires at the average signal RC (32 ohm/um), where M7 has 12.5.
 Repairing every port register wire instead (a span limit of 40 um, with a full setup repair) placed 9,645 buffers,
 took the router's overflow past 47,000 tracks before the run was stopped, and left -1,812.3 ps on reset copies whose
 new buffer trees were legalized far apart. It was dropped. A span limit of 300 um, with the final flow otherwise,
