@@ -17,7 +17,7 @@ The design is **not signed off**. Both levels are built at full size from the RT
 floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
 globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
 done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's timing
-(WNS -3,350.6 ps), the line rate (15.04 of 16 bytes per cycle), and the lookup latency (9 cycles and more against 8).
+(WNS -249.1 ps at placement), the line rate (15.04 of 16 bytes per cycle), and the lookup latency (9 cycles and more against 8).
 
 ## Targets and measured results
 
@@ -27,8 +27,8 @@ that produced it. "Not run" means that no run has measured it yet.
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
 | core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +33.4 ps after placement, ideal clocks | slice-place-1, 5dd1929 |
-| core clock, top, setup at SS | WNS >= 0 at 943 ps | -3,350.6 ps after global route, ideal clocks, flow constraints | top-route-2, 18ad97b |
-| hold at SS before the clock tree | repaired later | slice -9.2 ps, top -8.4 ps | slice-place-1, top-route-2 |
+| core clock, top, setup at SS | WNS >= 0 at 943 ps | -249.1 ps after placement in mode func, ideal clocks | top-place-3, 899ae5a |
+| hold at SS before the clock tree | repaired later | slice -8.0 ps, top -22.6 ps | slice-scan-1, top-place-3 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-2, a879903 |
 | line rate into every slice | 16 bytes per cycle | 15.038 on test=linerate, 15.707 on test=workload | bench-2, a879903 |
 | power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-2, a879903 |
@@ -36,9 +36,9 @@ that produced it. "Not run" means that no run has measured it yet.
 | lookup request after a key's last byte, no contention | <= 8 cycles | 9 cycles on most failing keys, up to 31 for keys over 32 bytes | bench-2, a879903 |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 74,716 (26,667 registers) | slice-place-1, 5dd1929 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 5.77%, top 16.56% | slice-place-1, top-route-2 |
+| SLVT share | <= 28% per slice and top | slice 5.77%, top 16.1% | slice-place-1, top-place-3 |
 | slice outline | 1:2 at 54% | 137.9 x 275.9 um, 55.05% after placement | slice-place-1, 5dd1929 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 2,449 tracks | top-route-2, 18ad97b |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 225 tracks | top-place-3, 899ae5a |
 | scan chains | <= 1,200 registers, 8 chain pins per slice | 32 compressed chains of 833 to 834 registers behind 8 pins; shift simulation 0 mismatches in 14,128 bits | slice-scan-1, 0618bd9 |
 | clock insertion delay and skew | <= 595 ps, <= 100 ps | not run: no clock tree yet | |
 | static IR drop at 1.25 x virus power | <= 3% per rail | not run | |
