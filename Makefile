@@ -59,3 +59,16 @@ early: slice-early top-early
 # ----------------------------------------------------------------------------
 ci:
 	bash scripts/ci_steps.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# The layout stops at placement and the top's global route today, so the
+# whole run reports the routing, GDS and IR checks as failed until those
+# stages exist.
+signoff: slice-corner-views top-route
+	signoff run signoff/kvp_slice.toml --out build/signoff/kvp_slice -j $(JOBS)
+	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(JOBS)
+
+clean:
+	rm -rf build/*
