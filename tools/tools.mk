@@ -38,5 +38,9 @@ RUN_EQUIVALENCE = bash tools/equivalence.sh
 # ----------------------------------------------------------------------------
 RUN_SIMULATION = poppy sim
 
+# RTL from power-up in four states, the caller naming the top module first
+RUN_FOUR_STATE = poppy sim --threads 2 --build-threads 2 --timescale 1ps/1ps --top
+export RUN_FOUR_STATE
+
 # A placed netlist with the kit's cell models, the top module named last
 RUN_GATE_SIMULATION = poppy sim --threads $(FLOW_THREADS) --top
