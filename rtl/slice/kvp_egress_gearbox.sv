@@ -217,7 +217,9 @@ module kvp_egress_gearbox (
     end
   end
 
-  held_lanes_match_count : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks stay off while rst_n is unknown, because it is unknown for the
+  // first edges after power-up and the state they read is not yet reset.
+  held_lanes_match_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     held_lanes == ((64'd1 << held_bytes) - 64'd1));
 
   logic held_clk;

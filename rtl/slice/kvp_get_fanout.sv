@@ -1036,19 +1036,21 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  full_chunks : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks stay off while rst_n is unknown, because it is unknown for the
+  // first edges after power-up and the state they read is not yet reset.
+  full_chunks : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (get_xfer && get_is_key && !get_last) |-> (get_bytes == 5'd16));
-  key_rows : assert property (@(posedge clk) disable iff (!rst_n)
+  key_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (s1_key && !s1_last) |-> (row_count != 3'd7));
-  no_early_done : assert property (@(posedge clk) disable iff (!rst_n)
+  no_early_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $signed(16'(keys_emitted - keys_done)) >= 0);
-  response_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  response_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rsp_valid |-> (key_response != key_write));
-  text_limit : assert property (@(posedge clk) disable iff (!rst_n)
+  text_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     text_reserved <= 4'(TEXT_CREDITS));
-  write_room : assert property (@(posedge clk) disable iff (!rst_n)
+  write_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     buffer_push |-> ((buffer_count != (SLOT_W+1)'(WRITE_SLOTS)) || buffer_drain));
-  completion_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  completion_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     value_done |-> (done_count != AHEAD_W'(FEED_AHEAD)));
 
 endmodule

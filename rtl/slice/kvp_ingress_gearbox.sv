@@ -213,8 +213,10 @@ module kvp_ingress_gearbox (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The checks stay off while rst_n is unknown, because it is unknown for the
+  // first edges after power-up and the state they read is not yet reset.
   // The classifier sends only against a credit, so a full buffer never gets a beat.
-  beat_has_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_has_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_valid |-> !occupied[write_index]);
 
   // beats hold 1 to 64 bytes, so bit 6 of bytes-1 is always clear

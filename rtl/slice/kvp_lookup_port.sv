@@ -176,9 +176,11 @@ module kvp_lookup_port #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks stay off while rst_n is unknown, because it is unknown for the
+  // first edges after power-up and the state they read is not yet reset.
+  queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> ((queue_count != COUNT_W'(QUEUE_ROWS)) || from_queue));
-  pending_limit : assert property (@(posedge clk) disable iff (!rst_n)
+  pending_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pending <= 6'(PENDING_ENTRIES));
 
 endmodule

@@ -788,11 +788,13 @@ module kvp_response_assembler #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  item_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks stay off while rst_n is unknown, because it is unknown for the
+  // first edges after power-up and the state they read is not yet reset.
+  item_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     item_valid |-> (queue_count != (ITEM_W+1)'(ITEM_DEPTH)));
-  text_room : assert property (@(posedge clk) disable iff (!rst_n)
+  text_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     text_push |-> (text_count != (TEXT_W+1)'(TEXT_DEPTH)));
-  value_room : assert property (@(posedge clk) disable iff (!rst_n)
+  value_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ring_read_valid |-> (value_count != 3'(VALUE_DEPTH)));
 
 endmodule

@@ -277,7 +277,9 @@ module kvp_slice #(
   assign val_w_ready    = value_in_ready;
   assign val_n_ready    = value_in_ready;
 
-  value_inputs_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(val_w_valid && val_n_valid));
+  // The checks stay off while rst_n is unknown, because it is unknown for the
+  // first edges after power-up and the state they read is not yet reset.
+  value_inputs_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(val_w_valid && val_n_valid));
 
   kvp_lane_stage #(
     .WIDTH        (VALUE_W),

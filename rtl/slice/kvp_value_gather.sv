@@ -228,9 +228,11 @@ module kvp_value_gather (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  ring_read_not_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks stay off while rst_n is unknown, because it is unknown for the
+  // first edges after power-up and the state they read is not yet reset.
+  ring_read_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ring_read |-> (write_pointer != read_pointer));
-  beat_has_length : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_has_length : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     accept |-> remaining_valid);
 
 endmodule
