@@ -14,7 +14,7 @@ include flow/views.mk
 
 JOBS ?= 4
 
-.PHONY: ci model model-faults model-test unit bench-slice bench-top bench slice top early signoff clean
+.PHONY: ci model model-faults model-test unit four-state bench-slice bench-top bench slice top early signoff clean
 
 # ----------------------------------------------------------------------------
 # Models
@@ -33,6 +33,10 @@ model-test:
 # ----------------------------------------------------------------------------
 unit:
 	$(MAKE) -C tests/unit
+
+# The whole engine from power-up in four states, under two minutes
+four-state:
+	bash scripts/four_state.sh
 
 # ----------------------------------------------------------------------------
 # Bench at both levels through the sign-off command
