@@ -81,7 +81,7 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | connection 9 is 600 bytes into |          | flops, cleared by the core      | and the four-state | passes,     |
 |     | a data block. After the        |          | reset, marks the parse state.   | reset simulation   | bench-2;    |
 |     | release its parse-state row    |          | The hash engine and the         |                    | four-state  |
-|     | still says data block, so the  |          | fabric's read path for the      |                    | run open    |
+|     | still says data block, so the  |          | fabric's read path for the      |                    | passes      |
 |     | next get is punted as data,    |          | engine share rst_n, so nothing  |                    |             |
 |     | and after power-up the rows    |          | from before a core reset        |                    |             |
 |     | are unknown. Lookups and value |          | arrives after it.               |                    |             |

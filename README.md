@@ -33,6 +33,7 @@ that produced it. "Not run" means that no run has measured it yet.
 | line rate into every slice | 16 bytes per cycle | 15.038 on test=linerate, 15.707 on test=workload | bench-2, a879903 |
 | power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-2, a879903 |
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on the words checked before each run stopped (all 25,024 words of the workload in bench-1) | bench-1, bench-2 |
+| four-state start-up of the whole engine | no control output unknown after reset | passes: 3,419 core and 319 APB output samples, first get and punt of every slice | make four-state, 9217418 |
 | lookup request after a key's last byte, no contention | <= 8 cycles | 9 cycles on most failing keys, up to 31 for keys over 32 bytes | bench-2, a879903 |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 74,716 (26,667 registers) | slice-place-1, 5dd1929 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
