@@ -22,7 +22,8 @@ failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   $out/obj/Vkvp_tb $run +period_ns=0.943 > $out/$name.log 2>&1
-  last=$(tail -1 $out/$name.log)
+  # the simulator's own report lines follow the bench's verdict
+  last=$(grep -v '^- ' $out/$name.log | tail -1)
   latency=$(grep -h "FIGURE lookup_latency_max " $out/$name.log | awk '{print $3}')
   if [ "$last" = "BENCH PASS" ]; then
     echo "PASS $run (uncontended lookup latency max ${latency:-none})"
