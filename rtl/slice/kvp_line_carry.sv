@@ -293,12 +293,19 @@ module kvp_line_carry (
   assign merge_take = merge && head_valid && head.last && packer_take;
 
   // Two full words of a packet pass at once while the window has room for
-  // both and the packer holds nothing.
+  // both. With bytes held, both are joined by the same rotation and the fill
+  // stays, so a queue that built up behind a stall drains in the middle of a
+  // packet too, not only at a word boundary.
   logic pair;
+  logic pair_aligned;
+  logic pair_joined;
+  logic tail_shown;
 
-  assign pair = feed_state == FEED_PASS && fill == 4'd0 && window_count <= 3'd2 && second_valid
-             && head.bytes == 5'd16 && !head.last && (second.bytes == 5'd16 || second.last)
-             && !(second.last && merge_valid);
+  assign pair_aligned = fill == 4'd0 && (second.bytes == 5'd16 || second.last)
+                     && !(second.last && merge_valid);
+  assign pair_joined  = fill != 4'd0 && second.bytes == 5'd16 && !second.last && !tail_shown;
+  assign pair = feed_state == FEED_PASS && window_count <= 3'd2 && second_valid
+             && head.bytes == 5'd16 && !head.last && (pair_aligned || pair_joined);
   assign pair_take = pair && packer_take;
 
   // carried separators need their classes again
@@ -448,6 +455,12 @@ module kvp_line_carry (
   logic [127:0] joined_data;
   logic [15:0]  joined_sep;
   logic [15:0]  joined_lf;
+  logic [127:0] second_rotated_data;
+  logic [15:0]  second_rotated_sep;
+  logic [15:0]  second_rotated_lf;
+  logic [127:0] second_joined_data;
+  logic [15:0]  second_joined_sep;
+  logic [15:0]  second_joined_lf;
   logic [15:0]  hold_mask;
   logic [127:0] hold_byte_mask;
   logic [5:0]   total;
@@ -462,7 +475,6 @@ module kvp_line_carry (
   // arrives. While none arrives, the held bytes are shown to the token walk as
   // a short word at the end of the window, which the next joined word then
   // overwrites in place.
-  logic tail_shown;
   logic tail_push;
   logic tail_amend;
 
@@ -488,6 +500,20 @@ module kvp_line_carry (
     joined_data = (rotated_data & ~hold_byte_mask) | (hold_data & hold_byte_mask);
     joined_sep  = (rotated_sep & ~hold_mask) | (hold_sep & hold_mask);
     joined_lf   = (rotated_lf & ~hold_mask) | (hold_lf & hold_mask);
+  end
+
+  // second word of a pair, above the first word's remainder
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [3:0] source;
+      source                           = 4'(lane) - fill;
+      second_rotated_data[8*lane +: 8] = second.data[8*source +: 8];
+      second_rotated_sep[lane]         = second.sep[source];
+      second_rotated_lf[lane]          = second.lf[source];
+    end
+    second_joined_data = (second_rotated_data & ~hold_byte_mask) | (rotated_data & hold_byte_mask);
+    second_joined_sep  = (second_rotated_sep & ~hold_mask) | (rotated_sep & hold_mask);
+    second_joined_lf   = (second_rotated_lf & ~hold_mask) | (rotated_lf & hold_mask);
   end
 
   always_comb begin
@@ -552,7 +578,11 @@ module kvp_line_carry (
   always_ff @(posedge clk) begin
     if (packer_take) begin
       hold_conn <= feed_entry.conn;
-      if (emit) begin
+      if (pair_take) begin
+        hold_data <= second_rotated_data;
+        hold_sep  <= second_rotated_sep;
+        hold_lf   <= second_rotated_lf;
+      end else if (emit) begin
         hold_data <= rotated_data;
         hold_sep  <= rotated_sep;
         hold_lf   <= rotated_lf;
@@ -624,7 +654,7 @@ module kvp_line_carry (
       window[tail_amend ? write_slot - 2'd1 : write_slot] <= '{push_entry.data, push_entry.seq};
     end
     if (pair_take) begin
-      window[write_slot + 2'd1] <= '{second.data, feed_seq};
+      window[write_slot + 2'd1] <= '{second_joined_data, feed_seq};
     end
   end
 
@@ -659,7 +689,7 @@ module kvp_line_carry (
     push_shape = '{push_entry.sep & push_lanes, push_entry.lf & push_lanes, ~push_entry.sep & push_lanes,
                    push_entry.bytes, push_entry.last, push_entry.offset,
                    push_entry.first, push_entry.conn, push_entry.mode, push_entry.payload};
-    pair_shape = '{second.sep & pair_lanes, second.lf & pair_lanes, ~second.sep & pair_lanes,
+    pair_shape = '{second_joined_sep & pair_lanes, second_joined_lf & pair_lanes, ~second_joined_sep & pair_lanes,
                    second.bytes, second.last, 4'd0, 1'b0, second.conn, feed_mode, feed_payload};
     for (int popped = 0; popped < 3; popped++) begin
       for (int i = 0; i < 4; i++) begin
