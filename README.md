@@ -17,7 +17,7 @@ The design is **not signed off**. Both levels are built at full size from the RT
 floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
 globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
 done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's timing
-(WNS -249.1 ps at placement), the line rate (15.04 of 16 bytes per cycle), and the lookup latency (9 cycles and more against 8).
+(WNS -249.1 ps at placement), the line rate (15.07 of 16 bytes per cycle), and the lookup latency (9 cycles and more against 8).
 
 ## Targets and measured results
 
@@ -29,12 +29,12 @@ that produced it. "Not run" means that no run has measured it yet.
 | core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +33.4 ps after placement, ideal clocks | slice-place-1, 5dd1929 |
 | core clock, top, setup at SS | WNS >= 0 at 943 ps | -249.1 ps after placement in mode func, ideal clocks | top-place-3, 899ae5a |
 | hold at SS before the clock tree | repaired later | slice -8.0 ps, top -22.6 ps | slice-scan-1, top-place-3 |
-| key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-2, a879903 |
-| line rate into every slice | 16 bytes per cycle | 15.038 on test=linerate, 15.707 on test=workload | bench-2, a879903 |
-| power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-2, a879903 |
-| scanner: first line end with a carried CR in one cycle | assertion | no failure on the words checked before each run stopped (all 25,024 words of the workload in bench-1) | bench-1, bench-2 |
+| key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-3, 1d2695c |
+| line rate into every slice | 16 bytes per cycle | 15.066 on test=linerate, 15.707 on test=workload | bench-3, 1d2695c |
+| power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-3, 1d2695c |
+| scanner: first line end with a carried CR in one cycle | assertion | no failure on any word of the ten runs (25,024 words in the workload run) | bench-3, 1d2695c |
 | four-state start-up of the whole engine | no control output unknown after reset | passes: 3,419 core and 319 APB output samples, first get and punt of every slice | make four-state, 9217418 |
-| lookup request after a key's last byte, no contention | <= 8 cycles | 9 cycles on most failing keys, up to 31 for keys over 32 bytes | bench-2, a879903 |
+| lookup request after a key's last byte, no contention | <= 8 cycles | met on 3 of 10 runs; worst 9 to 31 cycles on the others (keys over 32 bytes, keys after a carried token) | bench-3, 1d2695c |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 74,716 (26,667 registers) | slice-place-1, 5dd1929 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
 | SLVT share | <= 28% per slice and top | slice 5.77%, top 16.1% | slice-place-1, top-place-3 |
