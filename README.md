@@ -34,7 +34,7 @@ that produced it. "Not run" means that no run has measured it yet.
 | power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-3, 1d2695c |
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on any word of the ten runs (25,024 words in the workload run) | bench-3, 1d2695c |
 | four-state start-up of the whole engine | no control output unknown after reset | passes: 3,419 core and 319 APB output samples, first get and punt of every slice | make four-state, 9217418 |
-| lookup request after a key's last byte, no contention | <= 8 cycles | met on 3 of 10 runs; worst 9 to 31 cycles on the others (keys over 32 bytes, keys after a carried token) | bench-3, 1d2695c |
+| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 cycles on 5 of 10 runs; 9 to 31 cycles on core_reset, apb_reset, edge and both random runs (keys over 32 bytes, keys after a carried token) | bench-3, 1d2695c |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 74,716 (26,667 registers) | slice-place-1, 5dd1929 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
 | SLVT share | <= 28% per slice and top | slice 5.77%, top 16.1% | slice-place-1, top-place-3 |
