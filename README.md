@@ -17,7 +17,8 @@ The design is **not signed off**. Both levels are built at full size from the RT
 floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
 globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
 done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's timing
-(WNS -249.1 ps at placement), the line rate (15.07 of 16 bytes per cycle), and the lookup latency (9 cycles and more against 8).
+(WNS -249.1 ps at placement), the line rate (15.07 of 16 bytes per cycle), the virus's byte rate (15.71 of 16, bound
+by the value channels at one hit in two), and the lookup latency (up to 31 cycles against 8 on long keys).
 
 ## Targets and measured results
 
@@ -26,7 +27,7 @@ that produced it. "Not run" means that no run has measured it yet.
 
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +33.4 ps after placement, ideal clocks | slice-place-1, 5dd1929 |
+| core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +26.0 ps after placement with scan compression, ideal clocks | slice-scan-1, 0618bd9 |
 | core clock, top, setup at SS | WNS >= 0 at 943 ps | -249.1 ps after placement in mode func, ideal clocks | top-place-3, 899ae5a |
 | hold at SS before the clock tree | repaired later | slice -8.0 ps, top -22.6 ps | slice-scan-1, top-place-3 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-3, 1d2695c |
