@@ -44,6 +44,79 @@ foreach inst [$block getInsts] {
 }
 puts "cells moved off the slices into the row channels: $snapped"
 
+# ----------------------------------------------------------------------------
+# Buffers at the slice ends of the long kept nets
+# ----------------------------------------------------------------------------
+# A port register wire that crosses a slice on M7 has no place for a repeater
+# between its ends. A slice's port driver is sized for its own channel, and on
+# 300 um of wire it gave a nanosecond of slew. A slice's input setup grows
+# with the slew at its pin, by up to 250 ps. So each such net gets one buffer
+# in the channel at the slice pin: after the slice's driver, or ahead of the
+# slice's input.
+set dbu [$block getDbUnitsPerMicron]
+set end_buffer BUFx12f_ASAP7_75t_SL
+set min_end_span 100.0
+set end_gap [expr {round(0.2 * $dbu)}]
+proc pin_center {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_span {net dbu} {
+  set xs {}
+  set ys {}
+  foreach pin [concat [$net getITerms] [$net getBTerms]] {
+    lassign [pin_center $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+}
+set driver_ends 0
+set load_ends 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "kvp_slice"} continue
+  set box [$slice getBBox]
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    if {[net_span $net $dbu] < $min_end_span} continue
+
+    # Just outside the slice edge that holds the pin
+    lassign [pin_center $iterm] x y
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $edge {
+      0 { set x [expr {[$box xMin] - 2 * $end_gap - round(1.5 * $dbu)}] }
+      1 { set x [expr {[$box xMax] + $end_gap}] }
+      2 { set y [expr {[$box yMin] - $end_gap - round(0.27 * $dbu)}] }
+      3 { set y [expr {[$box yMax] + $end_gap}] }
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+    $net setDoNotTouch 0
+    set name [$iterm getName]
+    if {[$iterm isOutputSignal]} {
+      set buffer [insert_buffer -buffer_cell $end_buffer -net [get_nets [$net getName]] -location $location \
+        -buffer_name slice_end -net_name slice_end]
+      incr driver_ends
+    } else {
+      set buffer [insert_buffer -buffer_cell $end_buffer -load_pins [get_pins [string map {\\ ""} $name]] \
+        -location $location -buffer_name slice_end -net_name slice_end]
+      incr load_ends
+    }
+    $net setDoNotTouch 1
+    if {[catch {$buffer getName} buffer_name]} { set buffer_name [get_full_name $buffer] }
+    set inst [$block findInst $buffer_name]
+    foreach buffer_pin [$inst getITerms] {
+      set buffer_net [$buffer_pin getNet]
+      if {$buffer_net ne "NULL" && [$buffer_net getSigType] eq "SIGNAL"} { $buffer_net setDoNotTouch 1 }
+    }
+  }
+}
+puts "slice end buffers: $driver_ends after slice drivers, $load_ends ahead of slice inputs"
+
 # Sizing alone, so that the drivers of the long slice nets grow without new
 # cells in the channels
 estimate_parasitics -placement
