@@ -73,8 +73,28 @@ proc net_span {net dbu} {
   set ys [lsort -integer $ys]
   return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
 }
+proc buffers_before {inst} {
+  set found {}
+  for {set level 0} {$level < 4} {incr level} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match BUF* [$master getName]] || [$inst isDoNotTouch]} break
+    lappend found [$inst getName]
+  }
+  return $found
+}
 set driver_ends 0
 set load_ends 0
+set chain_buffers {}
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] ne "kvp_slice"} continue
   set box [$slice getBBox]
@@ -102,6 +122,8 @@ foreach slice [$block getInsts] {
         -buffer_name slice_end -net_name slice_end]
       incr driver_ends
     } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} { lappend chain_buffers {*}[buffers_before [$driver getInst]] }
       set buffer [insert_buffer -buffer_cell $end_buffer -load_pins [get_pins [string map {\\ ""} $name]] \
         -location $location -buffer_name slice_end -net_name slice_end]
       incr load_ends
@@ -116,6 +138,15 @@ foreach slice [$block getInsts] {
   }
 }
 puts "slice end buffers: $driver_ends after slice drivers, $load_ends ahead of slice inputs"
+
+# Repair had put slew buffers between a port register and the driver of its
+# long wire, up to 270 ps of the value lane's period. They go, and the sizing
+# below grows the register and the driver instead.
+set chain_buffers [lsort -unique $chain_buffers]
+if {[llength $chain_buffers] > 0} {
+  remove_buffers {*}[lmap name $chain_buffers { get_cells [string map {\\ ""} $name] }]
+}
+puts "buffers removed ahead of long wires: [llength $chain_buffers]"
 
 # Sizing alone, so that the drivers of the long slice nets grow without new
 # cells in the channels
