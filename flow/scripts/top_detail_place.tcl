@@ -148,10 +148,11 @@ if {[llength $chain_buffers] > 0} {
 }
 puts "buffers removed ahead of long wires: [llength $chain_buffers]"
 
-# Sizing alone, so that the drivers of the long slice nets grow without new
-# cells in the channels
+# Sizing and threshold swaps alone, so that the drivers of the long slice
+# nets and the value port's ready logic grow without new cells in the
+# channels
 estimate_parasitics -placement
-repair_timing -setup -sequence size -skip_vt_swap
+repair_timing -setup -sequence {size vt_swap}
 
 source [file dirname [info script]]/top_region_join.tcl
 join_regions
