@@ -118,6 +118,19 @@ foreach slice [$block getInsts] {
     $net setDoNotTouch 0
     set name [$iterm getName]
     if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {[[$gate getMaster] isBlock]} continue
+        foreach output [$gate getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach next [[$output getNet] getITerms] {
+            set next_inst [$next getInst]
+            if {[string match load_slew* [$next_inst getName]] && [string match BUF* [[$next_inst getMaster] getName]]} {
+              lappend chain_buffers [$next_inst getName]
+            }
+          }
+        }
+      }
       set buffer [insert_buffer -buffer_cell $end_buffer -net [get_nets [$net getName]] -location $location \
         -buffer_name slice_end -net_name slice_end]
       incr driver_ends
@@ -140,8 +153,9 @@ foreach slice [$block getInsts] {
 puts "slice end buffers: $driver_ends after slice drivers, $load_ends ahead of slice inputs"
 
 # Repair had put slew buffers between a port register and the driver of its
-# long wire, up to 270 ps of the value lane's period. They go, and the sizing
-# below grows the register and the driver instead.
+# long wire, up to 270 ps of the value lane's period, and after the first
+# gate behind a slice's long output. They go, and the sizing below grows the
+# register, the driver and the gate instead.
 set chain_buffers [lsort -unique $chain_buffers]
 if {[llength $chain_buffers] > 0} {
   remove_buffers {*}[lmap name $chain_buffers { get_cells [string map {\\ ""} $name] }]
