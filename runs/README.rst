@@ -20,7 +20,7 @@ bench-2              a879903  RTL bench           \-        \-          \-      
 top-route-1          83bb6e3  global route        -1,252    \-          \-         36,295      \-      \-
 top-route-2          18ad97b  global route        -3,350.6  -9,128,768  -8.4       2,449       \-      5,837 + slices
 top-place-3          899ae5a  global route        -249.1    -45,827     -22.6      225         \-      6,130 + slices
-top-place-4          ed6ca59  global route        -79.0     -493        -22.5      31          \-      5,936 + slices
+top-place-4          78b1103  global route        -11.6     -23         -22.5      76          \-      5,957 + slices
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of

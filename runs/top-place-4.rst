@@ -6,7 +6,7 @@
 top-place-4: the top's placed timing in func mode, second
 ===========================================================
 
-Run ``make top-route`` and ``make top-timing`` at commit ed6ca59, 4 threads, from the synthesis, floorplan, grid,
+Run ``make top-route`` and ``make top-timing`` at commit 78b1103, 4 threads, from the synthesis, floorplan, grid,
 scan and global placement stages of top-place-3 and the same slice views (the abstract and SS view of the placed
 slice of commit 18ad97b, without a clock tree), so every figure is an estimate. Only the detailed placement and the
 global route were run again. Timing is the report of ``make top-timing`` on the detailed placement: SS, ideal clocks,
@@ -16,24 +16,24 @@ reads them.
 1 Result
 ========
 
-Func setup at placement went from -249.1 ps to -79.0 ps and the overflow from 225 to 31 tracks. The target of
--47 ps and a route without overflow are not met. The figures before and after are these.
+Func setup at placement went from -249.1 ps to -11.6 ps, which meets the target of -47 ps, and the overflow from
+225 to 76 tracks, so a route without overflow is not reached. The figures before and after are these.
 
 =================================  ==================  ==================
-Figure                             top-place-3         ed6ca59
+Figure                             top-place-3         78b1103
 =================================  ==================  ==================
-func setup WNS / TNS               -249.1 / -45.8 ns   -79.0 / -0.49 ns
-func endpoints that miss           691                 12
+func setup WNS / TNS               -249.1 / -45.8 ns   -11.6 / -0.02 ns
+func endpoints that miss           691                 2
 shift setup WNS / TNS              +529.1 / 0 ns       +547.1 / 0 ns
 hold WNS (either mode)             -22.6 ps            -22.5 ps
-router's func WNS / TNS            -320.2 / -28.0 ns   -11.9 / -0.01 ns
-global route overflow              225                 31
-top cells without tap cells        33,738              36,320
+router's func WNS / TNS            -320.2 / -28.0 ns   +32.0 / 0 ns
+global route overflow              225                 76
+top cells without tap cells        33,738              36,249
 =================================  ==================  ==================
 
-The top-place-3 count of endpoints is the sum of its table of remaining paths. The cell count of ed6ca59 is taken
-from the placed DEF without tap cells (2,648 end buffers added and 66 buffers removed since top-place-3). Its cell
-area (5,936 um2 on that basis) and SLVT share (8.2% of those cells) were counted from the DEF and may not be on the
+The top-place-3 count of endpoints is the sum of its table of remaining paths. The cell count of 78b1103 is taken
+from the placed DEF without tap cells (2,648 end buffers added and 137 buffers removed since top-place-3). Its cell
+area (5,957 um2 on that basis) and SLVT share (8.0% of those cells) were counted from the DEF and may not be on the
 basis of the figures of top-place-3, so they are not compared.
 
 2 Causes and fixes
@@ -48,6 +48,7 @@ top-place-3                                 899ae5a  -249.1      -45.8        22
 buffer at the slice end of long kept nets   0ee9b6e  -104.0      -1.52        198
 no slew buffers ahead of long wires         b27212e  -96.0       -0.70        46
 threshold swaps in the sizing repair        ed6ca59  -79.0       -0.49        31
+no slew buffers behind long slice outputs   78b1103  -11.6       -0.02        76
 ==========================================  =======  ==========  ===========  ========
 
 Slice ends. The worst paths of top-place-3 were the port register wires kept whole across a slice on M7. The lookup
@@ -72,6 +73,12 @@ of its path takes 186 ps.
 Threshold swaps. The sizing repair at detailed placement may now also swap a cell to SLVT. It took the value
 port's ready logic from -96.0 ps to -79.0 ps.
 
+Ready logic. Slice 0's ``val_n_ready`` left the slice at 435 ps, crossed slice 4 (181 ps of wire) and then passed
+an OR2, a slew buffer of fanout 5, an inverter, an OA21 and an AND3 in the value port (-79.0 ps at
+``u_value_0.u_buffer.skid_valid``). Repair's slew buffers directly behind the first top gate of a long slice output
+are now removed as well (137 buffers in all with those ahead of long wires), and the sizing repair grows that gate.
+The skid buffer state then meets with +36.4 ps.
+
 A full setup repair at this step (unbuffering and buffering as well as sizing) was also run. It took buffers out of
 the reset distribution, and the reset copies of the punt and egress units missed by up to 2,693 ps, with 294 tracks of
 overflow. It was dropped.
@@ -79,8 +86,14 @@ overflow. It was dropped.
 3 Remaining paths
 =================
 
-The 12 endpoints that miss are all the value port 0's own skid buffer state and clock gate enables, fed by slice
-0's ``val_n_ready``. The worst path reads:
+Two endpoints miss, the enables of two of value port 0's clock gates, fed by slice 0's ``val_n_ready``:
+
+::
+
+   clockgate$_96/ENA   required 844.6   arrival 856.2   slack -11.6
+   clockgate$_100/ENA  required 844.6   arrival 856.2   slack -11.6
+
+Before the last step the worst of these paths read as follows (ed6ca59):
 
 ::
 
@@ -90,21 +103,22 @@ The 12 endpoints that miss are all the value port 0's own skid buffer state and 
    OR2, slew buffer, INV, OA21, AND3          965.0
    u_value_0.u_buffer.skid_valid D            required 886.1, slack -79.0
 
-The slice's registered ready takes 435 ps to leave the slice, and the top then needs 300 ps of the skid buffer's
-logic after a 300 um wire. The wire has no channel between its ends, because the value ports stand in the north
+The slice's registered ready takes 435 ps to leave the slice, and the top then needs its skid buffer's logic after
+a 300 um wire. The wire has no channel between its ends, because the value ports stand in the north
 channel and slice 0's second value input faces the middle channel. Placing value port 0 in the middle channel beside
 that input would shorten these paths, but its inputs would then cross slice 4 from the north pins against a 424 ps
 input budget, and ``value0_rvalid`` feeds the same clock gate enables. That was not tried. The slice's own figures
-(435 ps from clock to ``val_n_ready`` and up to 466 ps of setup at ``val_n_data``) are far above the registered
-ports that the contract gives each slice, and are for the slice to mend.
+(435 ps from clock to ``val_n_ready`` and up to 466 ps of setup at ``val_n_data``) are far above what a port
+with a register at its pin takes, and are for the slice to mend.
 
 4 Overflow
 ==========
 
-The channel report's busiest cuts are the north channel above column 0 (M4 258 of 247 tracks at x = 13 um, beside
-the value and lookup ports) and the south channel above column 0 (M4 245 of 248 at x = 47 um, at the punt pins).
-The punt pins were not moved or spread, so that part of the fix remains open. The global router reports 31 tracks
-of overflow, 3 at most on one edge.
+The global router reports 76 tracks of overflow (31 at ed6ca59), 3 at most on one edge. The channel report's
+busiest cuts are the north channel above column 0 (M4 257 of 247 tracks at x = 13 um, beside the value and lookup
+ports), the south channel above column 0 (M4 238 of 248 at x = 31 um, at the punt pins) and the west channel
+(M3 320 of 333). The overflow moves between these from one placement to the next by tens of tracks, and its cells
+were not traced edge by edge. The punt pins were not moved or spread, so that part of the fix remains open.
 
 5 Not checked
 =============
