@@ -16,8 +16,8 @@ The placed slice of run slice-place-1: the four 256x128 SRAMs stand in the south
 The design is **not signed off**. Both levels are built at full size from the RTL: the slice is synthesized,
 floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
 globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
-done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's timing
-(WNS -249.1 ps at placement), the line rate (15.07 of 16 bytes per cycle), the virus's byte rate (15.71 of 16, bound
+done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's route overflow
+(76 tracks), the line rate (15.07 of 16 bytes per cycle), the virus's byte rate (15.71 of 16, bound
 by the value channels at one hit in two), and the lookup latency (up to 31 cycles against 8 on long keys).
 
 ## Targets and measured results
@@ -28,8 +28,8 @@ that produced it. "Not run" means that no run has measured it yet.
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
 | core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +26.0 ps after placement with scan compression, ideal clocks | slice-scan-1, 0618bd9 |
-| core clock, top, setup at SS | WNS >= 0 at 943 ps | -249.1 ps after placement in mode func, ideal clocks | top-place-3, 899ae5a |
-| hold at SS before the clock tree | repaired later | slice -8.0 ps, top -22.6 ps | slice-scan-1, top-place-3 |
+| core clock, top, setup at SS | WNS >= 0 at 943 ps (issue target at placement: -47 ps) | -11.6 ps after placement in mode func, ideal clocks, 2 endpoints | top-place-4, 78b1103 |
+| hold at SS before the clock tree | repaired later | slice -8.0 ps, top -22.5 ps | slice-scan-1, top-place-4 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-3, 1d2695c |
 | line rate into every slice | 16 bytes per cycle | 15.066 on test=linerate, 15.707 on test=workload | bench-3, 1d2695c |
 | power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-3, 1d2695c |
@@ -40,7 +40,7 @@ that produced it. "Not run" means that no run has measured it yet.
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
 | SLVT share | <= 28% per slice and top | slice 5.77%, top 16.1% | slice-place-1, top-place-3 |
 | slice outline | 1:2 at 54% | 137.9 x 275.9 um, 55.05% after placement | slice-place-1, 5dd1929 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 225 tracks | top-place-3, 899ae5a |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 76 tracks | top-place-4, 78b1103 |
 | scan chains | <= 1,200 registers, 8 chain pins per slice | 32 compressed chains of 833 to 834 registers behind 8 pins; shift simulation 0 mismatches in 14,128 bits | slice-scan-1, 0618bd9 |
 | scan chains of the top | <= 1,200 registers per chain | 8 core-clock chains of 1,249 to 1,255 registers, not yet compressed; the APB chain holds 123 | top-place-3, 899ae5a |
 | clock insertion delay and skew | <= 595 ps, <= 100 ps | not run: no clock tree yet | |
