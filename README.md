@@ -28,7 +28,7 @@ that produced it. "Not run" means that no run has measured it yet.
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
 | core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +26.0 ps after placement with scan compression, ideal clocks | slice-scan-1, 0618bd9 |
-| core clock, top, setup at SS | WNS >= 0 at 943 ps (issue target at placement: -47 ps) | -11.6 ps after placement in mode func, ideal clocks, 2 endpoints | top-place-4, 78b1103 |
+| core clock, top, setup at SS | WNS >= 0 at 943 ps, within 5% (-47 ps) at placement | -11.6 ps after placement in mode func, ideal clocks, 2 endpoints | top-place-4, 78b1103 |
 | hold at SS before the clock tree | repaired later | slice -8.0 ps, top -22.5 ps | slice-scan-1, top-place-4 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-3, 1d2695c |
 | line rate into every slice | 16 bytes per cycle | 15.066 on test=linerate, 15.707 on test=workload | bench-3, 1d2695c |
