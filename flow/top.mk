@@ -16,7 +16,7 @@ TOP_FILES  ?= $(foreach file,$(call design_files,$(TOP_DESIGN)),$(if $(filter rt
 # Settings for every layout stage of the top
 top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
           FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SLICE_LEF)" \
-          FLOW_TOP_CHAINS="clk 64 8 pclk 72 1" FLOW_CHAIN_LENGTH=1200
+          FLOW_TOP_CHAINS="clk 64 8 16 pclk 72 1 1" FLOW_CHAIN_LENGTH=1200
 
 # The slice's abstract and timing view are written together
 $(SLICE_LIB): $(SLICE_LEF)
