@@ -514,8 +514,8 @@ That gives 73 scan inputs and 73 scan outputs. The scan outputs are tied to 0 in
 scan flops after the floorplan, and the compressor is inserted and the chains stitched by location after the first
 global placement.
 
-12.2 Slice scan compression
----------------------------
+12.2 Scan compression
+---------------------
 
 A slice holds about 26,700 registers, more than 8 chains of 1,200 can take, so each slice has a compressor between
 its 8 scan pin pairs and 32 internal chains. Every 4 neighbouring chains form a group (g = 0 to 7) behind
@@ -554,6 +554,11 @@ The structure has these limits, which the pattern generator must model:
 * Flush. With chains of equal length, `scan_out[g]` carries the XOR of `scan_in[g+1]`, `scan_in[g+2]` and
   `scan_in[g+3]` only, because `scan_in[g]` loads all 4 chains of its group and cancels there. A flush still detects a
   break in any one chain, and a stuck `scan_in[g]` shows at the three outputs whose groups also load it.
+
+The top's 10,034 core-clock registers use the same structure with 2 chains per group, 16 chains of 627 or 628
+registers behind `scan_in[64+g]` and `scan_out[64+g]` (run top-scan-5). The second chain of group g is loaded through
+an XOR2 of `scan_in[64+g]` and `scan_in[64+(g+1) mod 8]`, and one XOR2 per group forms the output, so a flush shows
+`scan_in[64+(g+1) mod 8]` at `scan_out[64+g]`. The 123 APB-clock registers form one chain without compression on bit 72.
 
 12.3 Testbench runs
 -------------------

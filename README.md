@@ -40,9 +40,9 @@ that produced it. "Not run" means that no run has measured it yet.
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
 | SLVT share | <= 28% per slice and top | slice 5.77%, top 16.1% | slice-place-1, top-place-3 |
 | slice outline | 1:2 at 54% | 137.9 x 275.9 um, 55.05% after placement | slice-place-1, 5dd1929 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 76 tracks | top-place-4, 78b1103 |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 63 tracks | top-scan-5, 1cc6710 |
 | scan chains | <= 1,200 registers, 8 chain pins per slice | 32 compressed chains of 833 to 834 registers behind 8 pins; shift simulation 0 mismatches in 14,128 bits | slice-scan-1, 0618bd9 |
-| scan chains of the top | <= 1,200 registers per chain | 8 core-clock chains of 1,249 to 1,255 registers, not yet compressed; the APB chain holds 123 | top-place-3, 899ae5a |
+| scan chains of the top | <= 1,200 registers per chain | 16 core-clock chains of 627 or 628 registers behind 8 pin pairs, compressed; the APB chain holds 123 | top-scan-5, 1cc6710 |
 | clock insertion delay and skew | <= 595 ps, <= 100 ps | not run: no clock tree yet | |
 | static IR drop at 1.25 x virus power | <= 3% per rail | not run | |
 | setup and hold in both modes on the final grid | closed | not run | |
