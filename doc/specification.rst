@@ -506,7 +506,7 @@ follows.
 Pins                    Bits of scan_in and scan_out  Domain  Chains behind them
 ======================  ============================  ======  ====================================================
 8 per slice, 64 in all  8s to 8s+7 for slice s        clk     32 internal chains per slice, through the compressor
-8 of the top            64 to 71                      clk     one chain per pin
+8 of the top            64 to 71                      clk     16 internal chains, through the compressor
 1 of the top            72                            pclk    one chain
 ======================  ============================  ======  ====================================================
 
