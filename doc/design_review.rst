@@ -91,8 +91,8 @@ The findings are listed below with the failing case, its severity, the fix and t
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
 | R7  | Beside slice 0 the 12 um west  | high     | Ingress and egress stream r     | top global route   | fails:      |
 |     | channel opens only at its      |          | serve row r only. Value channel | run                | overflow    |
-|     | ends, with 770 vertical tracks |          | 0 comes down over slice 4 on M7 |                    | 76,         |
-|     | each. Value channel 0 from the |          | into slice 0's inner edge, and  |                    | top-place-4 |
+|     | ends, with 770 vertical tracks |          | 0 comes down over slice 4 on M7 |                    | 63,         |
+|     | each. Value channel 0 from the |          | into slice 0's inner edge, and  |                    | top-scan-5  |
 |     | north edge (524 wires), the    |          | value channel 1 enters slice    |                    |             |
 |     | other row's ingress feed (530) |          | 4's west edge from the          |                    |             |
 |     | and punt lane 0 (290) need     |          | northwest corner. Only row 1's  |                    |             |

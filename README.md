@@ -17,7 +17,7 @@ The design is **not signed off**. Both levels are built at full size from the RT
 floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
 globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
 done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's route overflow
-(76 tracks), the line rate (15.07 of 16 bytes per cycle), the virus's byte rate (15.71 of 16, bound
+(63 tracks), the line rate (15.07 of 16 bytes per cycle), the virus's byte rate (15.71 of 16, bound
 by the value channels at one hit in two), and the lookup latency (up to 31 cycles against 8 on long keys).
 
 ## Targets and measured results
