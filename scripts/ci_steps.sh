@@ -47,6 +47,9 @@ functional() {
 layout() {
   group=layout
   run_step slice-place        make slice-report
+  run_step slice-constraints  make slice-constraints
+  run_step slice-layout       make slice-layout
+  run_step slice-flow-cases   make slice-flow-cases
   run_step slice-check        make slice-check
   run_step slice-check-cases  make slice-check-cases
   run_step slice-equivalence  make slice-equivalence

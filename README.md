@@ -75,7 +75,7 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions, the bench at both levels through `signoff run --only lock,design,bench`, the slice's layout through placement with its target check, equivalence, scan shift simulation, and `signoff run --early` on both levels; a failing step passes only when `signoff/pending` lists it |
+| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions, the bench at both levels through `signoff run --only lock,design,bench`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, and `signoff run --early` on both levels; a failing step passes only when `signoff/pending` lists it |
 | `make model` | the Murphi ordering models (rumur), outside CI |
 | `make four-state` | the four-state start-up run of the whole engine |
 | `make slice-scan-shift` | the scan shift simulation through every chain of the placed slice |
