@@ -14,6 +14,9 @@ include flow/views.mk
 
 JOBS ?= 4
 
+# Stages follow their inputs' content, not their dates
+CONTENT_DATES := $(shell python3 scripts/content_dates.py build/.content-dates.json)
+
 .PHONY: ci model model-faults model-test unit four-state bench-slice bench-top bench slice top early signoff clean
 
 # ----------------------------------------------------------------------------
