@@ -11,6 +11,7 @@ include flow/common.mk
 include flow/slice.mk
 include flow/top.mk
 include flow/views.mk
+include flow/scan.mk
 
 JOBS ?= 4
 
