@@ -26,8 +26,8 @@ The unknowns began at the first register behind an inferred clock gate. That dat
 made before the clock gates' test enables were moved to ``scan_en`` (06220f2): its stage log reports no moved gate,
 and the gates' test enables were still tied low, so in shift a gate passed the clock only when its functional enable
 happened to be high. The copy carried new dates, so make did not redo the stage. Make now compares the sources'
-content (``scripts/content_dates.py``), and top-scan-5's figures on timing and routing are not affected by the test
-enables, which are held low in mode ``func``.
+content (``scripts/content_dates.py``). The timing and routing figures of top-scan-5 came from that database too, and
+were not measured again here.
 
 2 Result
 ========
