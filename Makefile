@@ -38,6 +38,15 @@ unit:
 four-state:
 	bash scripts/four_state.sh
 
+# Assertions on nets inside the slices, and their failing cases
+.PHONY: rtl-targets rtl-target-cases
+
+rtl-targets:
+	bash scripts/rtl_targets.sh
+
+rtl-target-cases:
+	bash scripts/rtl_targets.sh --cases
+
 # ----------------------------------------------------------------------------
 # Bench at both levels through the sign-off command
 # ----------------------------------------------------------------------------

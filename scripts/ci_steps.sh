@@ -39,6 +39,7 @@ functional() {
   run_step unit-top     make -C tests/unit/top
   run_step four-state   make four-state
   run_step rtl-targets  bash scripts/rtl_targets.sh
+  run_step rtl-target-cases  bash scripts/rtl_targets.sh --cases
   run_step bench-top    make bench-top JOBS=$JOBS
   run_step bench-slice  make bench-slice JOBS=$JOBS
 }

@@ -1,21 +1,50 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# rtl_targets.sh  Scanner and lookup-latency assertions on the RTL
+# rtl_targets.sh  Scanner, latency and key-store assertions on the RTL
 # ----------------------------------------------------------------------------
 # The sign-off bench runs on netlists too, so it reaches no net inside the
-# design. These two targets are asserted on the RTL alone: the bench is built
+# design. These targets are asserted on the RTL alone: the bench is built
 # again with tb/kvp_tb_targets.sv bound in, and every run must end in BENCH PASS.
+# With --cases the script runs the failing cases instead, each of which must
+# fail on its own assertion.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/rtl_targets
 mkdir -p $out
 
+# build, unless the binary is newer than every source
 read -r -a files < <(python3 -c 'import json; d = json.load(open("designs/ballast_kvp.json")); print(" ".join(d["files"]))')
 models=$(ls rtl/models/*.sv)
-verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j ${JOBS:-4} --quiet-build \
-  --top-module kvp_tb -Mdir $out/obj "${files[@]}" $models tb/kvp_tb.sv tb/kvp_tb_targets.sv \
-  > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
+sources=("${files[@]}" $models tb/kvp_tb.sv tb/kvp_tb_targets.sv)
+if [ ! -x $out/obj/Vkvp_tb ] || [ -n "$(find "${sources[@]}" designs/ballast_kvp.json -newer $out/obj/Vkvp_tb)" ]; then
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j ${JOBS:-4} --quiet-build \
+    --top-module kvp_tb -Mdir $out/obj "${sources[@]}" > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
+fi
+
+# failing cases
+if [ "${1:-}" = "--cases" ]; then
+  failed=0
+
+  # Slice 0's written rows are hidden from its header reads for 100 cycles of
+  # the fence run, which passes with no wait when nothing is forced. Every
+  # failure of the run must come from the key-store assertion of slice 0.
+  log=$out/case_key_store_hold.log
+  $out/obj/Vkvp_tb +test=fence +key_store_hold=100 +key_store_hold_at=200 +max_errors=100000 +period_ns=0.943 \
+    > $log 2>&1
+  waits=$(grep -h "FIGURE key_store_waits " $log | awk '{print $3}')
+  others=$(grep "^BENCH FAIL cycle" $log | grep -vc "slice 0 key store access waited for the port")
+  if grep -q "^BENCH FAIL $waits errors" $log && [ "${waits:-0}" -gt 0 ] && [ "$others" -eq 0 ]; then
+    echo "PASS key store held: the run fails on $waits waits of slice 0 and nothing else, as expected"
+  else
+    failed=$((failed + 1))
+    echo "FAIL key store held: waits ${waits:-none}, other failures $others, last line $(grep '^BENCH' $log | tail -1)"
+  fi
+
+  echo "$(( 1 - failed )) of 1 failing cases failed as expected"
+  [ $failed -eq 0 ]
+  exit
+fi
 
 readarray -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/ballast_kvp.json"))["bench"]["plusargs"]))')
 failed=0
@@ -27,13 +56,16 @@ for run in "${runs[@]}"; do
   last=$(grep -E "^BENCH (PASS|FAIL)" $out/$name.log | tail -1)
   latency=$(grep -h "FIGURE lookup_latency_max " $out/$name.log | awk '{print $3}')
   timed=$(grep -h "FIGURE lookup_keys_timed " $out/$name.log | awk '{print $3}')
+  waits=$(grep -h "FIGURE key_store_waits " $out/$name.log | awk '{print $3}')
+  summary="uncontended keys timed ${timed:-none}, latency max ${latency:-none}, key store waits ${waits:-none}"
   if [ "$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error" $out/$name.log; then
-    echo "PASS $run (uncontended keys timed ${timed:-none}, latency max ${latency:-none})"
+    echo "PASS $run ($summary)"
   else
     failed=$((failed + 1))
-    echo "FAIL $run (uncontended keys timed ${timed:-none}, latency max ${latency:-none})"
+    echo "FAIL $run ($summary)"
     grep -m 3 -E "BENCH FAIL|Error|error" $out/$name.log
     echo "  $(grep -c 'reached the scanner' $out/$name.log) keys over the latency limit"
+    echo "  $(grep -c 'key store access waited' $out/$name.log) key store waits"
   fi
 done
 echo "$(( ${#runs[@]} - failed )) passed, $failed failed"

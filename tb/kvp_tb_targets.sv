@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// kvp_tb_targets.sv  Scanner and lookup-latency assertions inside the slices
+// kvp_tb_targets.sv  Scanner, latency and key-store assertions inside slices
 // ----------------------------------------------------------------------------
 // These checks name nets inside the design, so they are bound into the
 // testbench only where the design keeps its hierarchy (RTL runs).
@@ -26,11 +26,19 @@ module kvp_tb_slice_probe #(
   input  logic         punt_last,
   input  logic         req_valid,
   input  logic         req_ready,
-  input  logic         req_last
+  input  logic         req_last,
+  input  logic         store_wait
 );
 
   localparam int LATENCY_LIMIT = 8;
   localparam int n = SLICE;
+
+  // key store port, one access a cycle without waiting
+  no_key_store_wait : assert property (@(posedge clk) disable iff (!kvp_tb.rst_n) !store_wait)
+    else kvp_tb.fail($sformatf("slice %0d key store access waited for the port", n));
+
+  always @(posedge clk)
+    if (kvp_tb.rst_n && store_wait) kvp_tb.u_targets.store_waits++;
 
   wire word_take = word_valid & word_ready;
 
@@ -303,6 +311,7 @@ module kvp_tb_targets;
   int keys_checked = 0;
   int section_keys = 0;
   int words_checked = 0;
+  int store_waits = 0;
 
   `define KVP_TB_PROBE(N) \
     kvp_tb_slice_probe #( \
@@ -328,7 +337,8 @@ module kvp_tb_targets;
       .punt_last  (kvp_tb.dut.u_slice_``N.u_parser.punt_last), \
       .req_valid  (kvp_tb.dut.u_slice_``N.lookup_req_valid), \
       .req_ready  (kvp_tb.dut.u_slice_``N.lookup_req_ready), \
-      .req_last   (kvp_tb.dut.u_slice_``N.lookup_req_last) \
+      .req_last   (kvp_tb.dut.u_slice_``N.lookup_req_last), \
+      .store_wait (kvp_tb.dut.u_slice_``N.u_reply_path.key_store_wait) \
     );
 
   `KVP_TB_PROBE(0)
@@ -341,6 +351,23 @@ module kvp_tb_targets;
   `KVP_TB_PROBE(7)
   `undef KVP_TB_PROBE
 
+  // Failing case of the key-store assertion. With +key_store_hold=N the
+  // written-row count of slice 0 reads as empty for N cycles from cycle
+  // +key_store_hold_at (500 by default), so header reads that fall due in
+  // that window wait for the port as they would behind a late write.
+  initial begin
+    int hold_cycles;
+    int hold_at;
+    if ($value$plusargs("key_store_hold=%d", hold_cycles)) begin
+      if (!$value$plusargs("key_store_hold_at=%d", hold_at)) hold_at = 500;
+      wait (kvp_tb.cycle >= kvp_tb.run_start + hold_at);
+      $display("key store of slice 0 held for %0d cycles from cycle %0d", hold_cycles, kvp_tb.cycle);
+      force kvp_tb.dut.u_slice_0.u_reply_path.u_get_fanout.row_in_store = 1'b0;
+      repeat (hold_cycles) @(posedge kvp_tb.clk);
+      release kvp_tb.dut.u_slice_0.u_reply_path.u_get_fanout.row_in_store;
+    end
+  end
+
   initial begin
     @(kvp_tb.run_ending);
     $display("scanner words checked %0d, uncontended keys timed %0d, %0d of them in the latency section",
@@ -348,6 +375,7 @@ module kvp_tb_targets;
     $display("FIGURE lookup_keys_timed %0d", keys_checked);
     $display("FIGURE lookup_latency_max %0d", latency_max);
     $display("FIGURE lookup_latency_max_contended %0d", latency_max_any);
+    $display("FIGURE key_store_waits %0d", store_waits);
     if (words_checked == 0) kvp_tb.fail("scanner check saw no word");
     if (kvp_tb.get_setting("latency_phase", -1) >= 0 && section_keys < 20)
       kvp_tb.fail($sformatf("lookup latency section timed %0d isolated keys, 20 needed", section_keys));
