@@ -38,12 +38,12 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | row's value lane stops and all |          | egress beat.                    |                    |             |
 |     | four slices of the row stall.  |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R2  | One key-store write per key,   | high     | The lookup request takes its    | test=workload,     | open: no    |
-|     | one read for the lookup        |          | key from the token aligner      | with an assertion  | bench       |
-|     | request and one for a hit's    |          | through a FIFO of flops, so the | that no key-store  | assertion   |
-|     | header make 1.25 accesses per  |          | store sees 0.75 accesses per    | access waits       | yet         |
-|     | cycle at 0.5 keys per cycle    |          | cycle. Every SRAM has a port    |                    |             |
-|     | and one hit in two. The        |          | budget (specification, section  |                    |             |
+| R2  | One key-store write per key,   | high     | The lookup request takes its    | test=workload key  | fails: 14   |
+|     | one read for the lookup        |          | key from the token aligner      | rate, and the key- | waits on    |
+|     | request and one for a hit's    |          | through a FIFO of flops, so the | store assertion of | workload and|
+|     | header make 1.25 accesses per  |          | store sees 0.75 accesses per    | rtl-targets on     | 79 on       |
+|     | cycle at 0.5 keys per cycle    |          | cycle. Every SRAM has a port    | every run          | linerate,   |
+|     | and one hit in two. The        |          | budget (specification, section  |                    | bench-4     |
 |     | single-port store caps the key |          | 6.2).                           |                    |             |
 |     | rate at 0.40, and two-row keys |          |                                 |                    |             |
 |     | need 2.5 accesses.             |          |                                 |                    |             |
@@ -130,11 +130,13 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | the top's drop grows.          |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
 
-For R2 the workload run prints the key rate of the slowest slice as FIGURE slice_keys_per_cycle. The slice placement
-run also gives the placed utilization that the floorplan check holds to 54%. The flat timing script reports hold at FF
-and skew at SS and FF on the paths between the top and the slices. The top global route run places the slices as
-blockages with the port registers in place and reports the tracks used in each channel. The top IR run puts its
-sources on the alternating array and reports the drop per rail of every slice instance and of the top.
+For R2 the workload run prints the key rate of the slowest slice as FIGURE slice_keys_per_cycle, and on every run of the
+RTL targets an assertion in each slice fails the run when a header read of the key store waits for the port. Every wait
+in bench-4 is a read that yields to a key row forced out of the full two-row write buffer. The slice placement run also
+gives the placed utilization that the floorplan check holds to 54%. The flat timing script reports hold at FF and skew
+at SS and FF on the paths between the top and the slices. The top global route run places the slices as blockages with
+the port registers in place and reports the tracks used in each channel. The top IR run puts its sources on the
+alternating array and reports the drop per rail of every slice instance and of the top.
 
 3 Cases of the second review
 ============================
