@@ -53,12 +53,11 @@ The workload's first waits fall on slices 1, 5 and 2 within a few cycles of each
 3 Cause
 =======
 
-A build of the bench with the wait's two causes printed beside each failure (not committed) gave the same counts on
-six runs, and every wait had the write buffer full. The key store gives a header read the port ahead of its two-row
-write buffer, but a new key row that arrives at a full buffer forces the oldest row out, and the read waits a cycle.
-No wait came from a read of a row still in the buffer. The unit bench of the reply path holds the same assertion on
-its workload cases and passes, so the top's traffic (keys of two rows among the one-row keys, and bursts after the
-ingress lane) fills the buffer where the unit bench does not. The fix belongs to the reply path and is not part of this
-run. A deeper write buffer, or a read that takes the port only when the buffer has room, are the candidates.
+A build of the bench with the wait's two causes printed beside each failure (not committed) gave the same counts on the
+six failing runs, and every wait had the write buffer full. The key store gives a header read the port ahead of its two-
+row write buffer, but a new key row that arrives at a full buffer forces the oldest row out, and the read waits a cycle.
+No wait came from a read of a row still in the buffer. The unit bench of the reply path holds the same assertion on its
+four line-rate workload cases and passes. Why the top's traffic fills the buffer where the unit bench does not was not
+examined, and the reply path is unchanged by this run.
 
 The failing case ran only on slice 0 and on the fence run. The key-rate figure of the workload was not measured again.
