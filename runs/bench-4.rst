@@ -54,10 +54,10 @@ The workload's first waits fall on slices 1, 5 and 2 within a few cycles of each
 =======
 
 A build of the bench with the wait's two causes printed beside each failure (not committed) gave the same counts on the
-six failing runs, and every wait had the write buffer full. The key store gives a header read the port ahead of its two-
-row write buffer, but a new key row that arrives at a full buffer forces the oldest row out, and the read waits a cycle.
-No wait came from a read of a row still in the buffer. The unit bench of the reply path holds the same assertion on its
-four line-rate workload cases and passes. Why the top's traffic fills the buffer where the unit bench does not was not
-examined, and the reply path is unchanged by this run.
+six failing runs, and every wait had the write buffer full. The key store gives a header read the port ahead of its
+two-row write buffer, but a new key row that arrives at a full buffer forces the oldest row out, and the read waits a
+cycle. No wait came from a read of a row still in the buffer. The unit bench of the reply path holds the same assertion
+on its four line-rate workload cases and passes. Why the top's traffic fills the buffer where the unit bench does not
+was not examined, and the reply path is unchanged by this run.
 
 The failing case ran only on slice 0 and on the fence run. The key-rate figure of the workload was not measured again.
