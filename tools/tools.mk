@@ -44,3 +44,13 @@ export RUN_FOUR_STATE
 
 # A placed netlist with the kit's cell models, the top module named last
 RUN_GATE_SIMULATION = poppy sim --threads $(FLOW_THREADS) --top
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# The simulator builds no coverage counts (README.rst, section 4), so the
+# per-module report builds with Verilator, whose line coverage also counts
+# each arm of every if, case and conditional expression. Each run writes its
+# counts to the file named after COVERAGE_FILE.
+COVERAGE_BUILD = --coverage-line
+COVERAGE_FILE  = +verilator+coverage+file+
