@@ -47,6 +47,16 @@ rtl-targets:
 rtl-target-cases:
 	bash scripts/rtl_targets.sh --cases
 
+# Coverage of the top bench's runs, judged by the sign-off command, and the
+# project's own report per module over the bench and the unit benches
+.PHONY: coverage coverage-report
+
+coverage:
+	signoff run signoff/ballast_kvp.toml --only lock,design,coverage --out build/signoff/ballast_kvp.coverage -j $(JOBS)
+
+coverage-report:
+	COVERAGE_BUILD="$(COVERAGE_BUILD)" COVERAGE_FILE="$(COVERAGE_FILE)" bash scripts/coverage_report.sh
+
 # ----------------------------------------------------------------------------
 # Bench at both levels through the sign-off command
 # ----------------------------------------------------------------------------

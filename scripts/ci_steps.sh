@@ -42,6 +42,7 @@ functional() {
   run_step rtl-target-cases  bash scripts/rtl_targets.sh --cases
   run_step bench-top    make bench-top JOBS=$JOBS
   run_step bench-slice  make bench-slice JOBS=$JOBS
+  run_step coverage     make coverage JOBS=$JOBS
 }
 
 # layout group

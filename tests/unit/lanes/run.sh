@@ -22,9 +22,10 @@ for test in $tests; do
   log="$out/$test.log"
   sources=$slice
   [ "$test" = tb_slice ] && sources=$whole_slice
-  if verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -Werror-IMPLICIT -j 2 --quiet-build --top-module "$test" -Mdir "$out/$test" \
+  if verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -Werror-IMPLICIT -j 2 --quiet-build \
+       ${COVERAGE_BUILD:-} --top-module "$test" -Mdir "$out/$test" \
        $common $sources "$here/$test.sv" >"$log" 2>&1 &&
-     "$out/$test/V$test" >>"$log" 2>&1 &&
+     "$out/$test/V$test" ${COVERAGE_DIR:+${COVERAGE_FILE}$COVERAGE_DIR/lanes-$test.dat} >>"$log" 2>&1 &&
      grep -q "^$test: 1 passed, 0 failed" "$log"; then
     passed=$((passed + 1))
     echo "PASS $test"

@@ -24,14 +24,14 @@ passed=0
 failed=0
 for test in $tests; do
   log="$out/$test.log"
-  if ! verilator --binary --timing -Wno-fatal -j 2 -CFLAGS -O0 --top-module "$test" -Mdir "$out/$test" \
+  if ! verilator --binary --timing -Wno-fatal -j 2 -CFLAGS -O0 ${COVERAGE_BUILD:-} --top-module "$test" -Mdir "$out/$test" \
        $memories $slice "$here/$test.sv" >"$log" 2>&1; then
     failed=$((failed + 1))
     echo "FAIL $test (build, see $log)"
     continue
   fi
   for seed in $seeds; do
-    if "$out/$test/V$test" +seed="$seed" >"$log.$seed" 2>&1 && grep -q "^PASS $test" "$log.$seed"; then
+    if "$out/$test/V$test" +seed="$seed" ${COVERAGE_DIR:+${COVERAGE_FILE}$COVERAGE_DIR/parser-$test-$seed.dat} >"$log.$seed" 2>&1 && grep -q "^PASS $test" "$log.$seed"; then
       passed=$((passed + 1))
       echo "PASS $test seed $seed"
     else

@@ -15,7 +15,7 @@ RTL := $(ROOT)/rtl/slice/kvp_lookup_port.sv \
 SRAM := $(ROOT)/rtl/common/kvp_sram_256x128.sv $(ROOT)/rtl/common/kvp_clock_gate.sv \
         $(ROOT)/rtl/models/fakeram_256x128.sv $(ROOT)/rtl/models/ICGx1_ASAP7_75t_R.sv
 
-VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
+VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(COVERAGE_BUILD)
 
 .PHONY: all lint test mutants clean
 

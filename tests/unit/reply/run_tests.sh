@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------------
 binary=$1
 failed=0
+count=0
 
 run() {
   name=$1
   shift
-  output=$("$binary" "$@" 2>&1)
+  count=$((count + 1))
+  output=$("$binary" "$@" ${COVERAGE_DIR:+${COVERAGE_FILE}$COVERAGE_DIR/reply-$count.dat} 2>&1)
   if echo "$output" | grep -q '^PASS$'; then
     echo "pass  $name  $(echo "$output" | grep -E 'FIGURE|latency worst|store waits' | tr '\n' ' ')"
   else

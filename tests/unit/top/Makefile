@@ -2,7 +2,7 @@
 # Makefile  Lint and unit tests of the top level units
 # ----------------------------------------------------------------------------
 ROOT      := $(abspath ../../..)
-BUILD     := $(ROOT)/build/unit-top
+BUILD     ?= $(ROOT)/build/unit-top
 VERILATOR ?= verilator
 THREADS   ?= 2
 
@@ -21,7 +21,7 @@ ifeq ($(wildcard $(ROOT)/rtl/slice/kvp_reply_path.sv),)
 LINT_SRC  += $(ROOT)/tests/unit/lanes/stubs/kvp_reply_path.sv
 endif
 
-SIM_FLAGS := --binary --timing -j $(THREADS) --timescale 1ps/1ps -Wno-fatal --assert
+SIM_FLAGS := --binary --timing -j $(THREADS) --timescale 1ps/1ps -Wno-fatal --assert $(COVERAGE_BUILD)
 
 TESTS     := tb_fence_clear tb_ports tb_wiring tb_smoke
 
@@ -42,7 +42,7 @@ $(TESTS):
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) $(PKG) $(SYNC) $(EXTRA_$@) $(TOP_SRC) $@.sv --top-module $@ \
 	  --Mdir $(BUILD)/$@ -o $@ > $(BUILD)/$@.build.log 2>&1 || (cat $(BUILD)/$@.build.log; exit 1)
-	$(BUILD)/$@/$@ | tee $(BUILD)/$@.log
+	$(BUILD)/$@/$@ $(if $(COVERAGE_DIR),$(COVERAGE_FILE)$(COVERAGE_DIR)/top-$@.dat) | tee $(BUILD)/$@.log
 	grep -q "$@: PASS" $(BUILD)/$@.log
 
 mutants:
