@@ -38,7 +38,8 @@ mutant() {
   for args in "+mode=0 +seed=1 +lines=200" "+mode=0 +seed=2 +lines=200" "+mode=1 +seed=3 +lines=200 +saturate" \
               "+mode=1 +seed=4 +lines=200 +end_free +no_store_wait" "+mode=0 +seed=11 +lines=200 +lookup_latency=3 +value_latency=0" \
               "+mode=0 +seed=12 +lines=200 +lookup_latency=0 +value_latency=0 +all_hits" \
-              "+mode=1 +seed=203 +lines=300 +saturate +all_hits +lookup_latency=0 +value_latency=0"; do
+              "+mode=1 +seed=203 +lines=300 +saturate +all_hits +lookup_latency=0 +value_latency=0" \
+              "+mode=3 +seed=61 +lines=300 +lookup_latency=0 +value_latency=0"; do
     if ! "$build/$name/obj/Vtb_reply_path" $args 2>&1 | grep -q '^PASS$'; then
       killed=1
       break

@@ -42,5 +42,7 @@ run "values 200 cycles behind responses" +mode=0 +seed=53 +lines=300 +value_late
 run "reset in mid-traffic" +mode=0 +seed=41 +lines=300 +reset_at=2500
 run "reset with lookups queued" +mode=1 +seed=42 +lines=300 +saturate +reset_at=1500
 run "values up to one megabyte" +mode=0 +seed=44 +lines=40 +big +max_cycles=4000000
+run "key rows behind header reads" +mode=3 +seed=61 +lines=300 +lookup_latency=0 +value_latency=0
+run "key rows behind header reads, lookup delay 1" +mode=3 +seed=62 +lines=300 +lookup_latency=1 +value_latency=0
 
 exit $failed

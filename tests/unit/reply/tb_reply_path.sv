@@ -7,7 +7,7 @@ module tb_reply_path;
   // Settings
   // ---------------------------------------------------------------------------
   int unsigned seed;
-  int          mode;            // 0 random, 1 workload, 2 sparse latency
+  int          mode;            // 0 random, 1 workload, 2 sparse latency, 3 key-store order
   int          lines_total;
   int          lookup_latency;
   int          value_latency;
@@ -22,6 +22,8 @@ module tb_reply_path;
   bit          end_free;
   bit          long_keys;
   bit          all_hits;
+  int          pause_low;
+  int          pause_high;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -41,6 +43,8 @@ module tb_reply_path;
     end_free     = $test$plusargs("end_free");
     long_keys    = $test$plusargs("long_keys");
     all_hits     = $test$plusargs("all_hits");
+    if (!$value$plusargs("pause_low=%d", pause_low)) pause_low = 2;
+    if (!$value$plusargs("pause_high=%d", pause_high)) pause_high = 4;
   end
 
   // xorshift generator
@@ -201,7 +205,7 @@ module tb_reply_path;
   function automatic int pick_length();
     int choice;
     choice = range(0, 19);
-    if (mode == 1) return range(1, 16);
+    if (mode == 1 || mode == 3) return range(1, 16);
     case (choice)
       0: return 0;
       1: return range(4096, 9000);
@@ -228,12 +232,16 @@ module tb_reply_path;
       index  = key_start.size();
       length = (mode == 1) ? 16 : (range(0, 9) == 0 ? range(17, 128) : range(1, 24));
       if (long_keys) length = range(97, 128);
+
+      // a four-row hit, then a miss and a hit of one row each
+      if (mode == 3) length = (k == 0) ? range(49, 64) : range(1, 16);
       key_start.push_back(key_pool.size());
       key_length.push_back(length);
       for (int b = 0; b < length; b++) begin
         key_pool.push_back(byte'(range(33, 126)));
       end
-      key_hit.push_back(long_keys || all_hits || ((mode == 1) ? (index % 2 == 0) : (range(0, 2) != 0)));
+      if (mode == 3) key_hit.push_back(k != 1);
+      else key_hit.push_back(long_keys || all_hits || ((mode == 1) ? (index % 2 == 0) : (range(0, 2) != 0)));
       key_flags.push_back((mode == 1) ? unsigned'(range(0, 99999)) : pick_flags());
       key_value.push_back(pick_length());
       key_error.push_back((mode == 0) && (range(0, 30) == 0));
@@ -288,6 +296,9 @@ module tb_reply_path;
           end_kind  = 1;
         end else if (mode == 2) begin
           key_count = 1;
+          end_kind  = 1;
+        end else if (mode == 3) begin
+          key_count = 3;
           end_kind  = 1;
         end else begin
           key_count = range(0, 5);
@@ -359,6 +370,7 @@ module tb_reply_path;
   int     line_budget;
   int     store_waits;
   bit     saturate;
+  longint pause_until;
 
   task automatic fail(input string message);
     errors++;
@@ -450,6 +462,7 @@ module tb_reply_path;
     latency_worst    = 0;
     window_keys      = 0;
     store_waits      = 0;
+    pause_until      = 0;
   end
 
   // Reset in mid-traffic, then a new stream from the first cycle after it.
@@ -511,6 +524,15 @@ module tb_reply_path;
         $display("%0d req bytes %0d last %0d key %h", cycle, lookup_req_bytes, lookup_req_last, lookup_req_key);
       // get stream
       if (get_valid && get_ready) begin
+
+        // The miss and the short hit follow the four-row key by a few
+        // cycles, so that both rows wait in the key store's write buffer
+        // while that key's header reads hold the port. The reply's end is
+        // followed by a pause, so that no later row forces them out.
+        if (mode == 3 && get_kind == 2'd0 && get_last && key_length[item_key[item_next]] > 16)
+          pause_until = cycle + range(pause_low, pause_high);
+        if (mode == 3 && get_kind != 2'd0) pause_until = cycle + 12;
+
         if (get_kind == 2'd0 && get_last) begin
           keys_sent++;
           keys_emitted <= keys_emitted + 16'd1;
@@ -527,6 +549,7 @@ module tb_reply_path;
         offer = (item_next < item_kind.size());
         if (mode == 0) offer &= (range(0, 3) != 0);
         if (mode == 2) offer &= (cycle % 90 == 0) || (item_kind[item_next] != 0);
+        if (mode == 3) offer &= (cycle >= pause_until);
         // workload line rate: 16 bytes a cycle, a key padded to 32 bytes,
         // "get " and the line end charged to the end item
         if (mode == 1 && offer) begin
