@@ -362,6 +362,9 @@ The testbench measures the targets below.
 |                    | scanner to the slice's lookup request  |                                                    |
 |                    | with last                              |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
+| key store          | no header read of the key store waits  | assertion on every slice in every run              |
+|                    | for the port (section 6.2)             |                                                    |
++--------------------+----------------------------------------+----------------------------------------------------+
 | key rate           | 0.5 lookups per cycle for every slice, | FIGURE slice_keys_per_cycle (the lowest slice) on  |
 |                    | slices 3 and 7 included, in steady     | test=workload                                      |
 |                    | state                                  |                                                    |
