@@ -57,6 +57,12 @@ coverage:
 coverage-report:
 	COVERAGE_BUILD="$(COVERAGE_BUILD)" COVERAGE_FILE="$(COVERAGE_FILE)" bash scripts/coverage_report.sh
 
+# Hand-written mutants of every unit, outside CI
+.PHONY: unit-mutants
+
+unit-mutants:
+	bash scripts/unit_mutants.sh
+
 # ----------------------------------------------------------------------------
 # Bench at both levels through the sign-off command
 # ----------------------------------------------------------------------------

@@ -18,7 +18,8 @@ floorplanned, scan-stitched and placed with setup met at SS before the clock tre
 globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
 done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's route overflow
 (63 tracks), the line rate (15.07 of 16 bytes per cycle), the virus's byte rate (15.71 of 16, bound
-by the value channels at one hit in two), and the lookup latency (up to 31 cycles against 8 on long keys).
+by the value channels at one hit in two), the lookup latency (up to 31 cycles against 8 on long keys) and header reads of the key store that wait for the port
+(14 on the workload run).
 
 ## Targets and measured results
 
@@ -34,6 +35,8 @@ that produced it. "Not run" means that no run has measured it yet.
 | line rate into every slice | 16 bytes per cycle | 15.066 on test=linerate, 15.707 on test=workload | bench-3, 1d2695c |
 | power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-3, 1d2695c |
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on any word of the ten runs (25,024 words in the workload run) | bench-3, 1d2695c |
+| key store: no access waits (design review R2) | assertion | fails: 14 waits on test=workload, 79 on test=linerate, none on fabric, misses, fence and edge | bench-4, b8f3d42 |
+| line and branch coverage of the RTL | >= 90% each | 98.6% of lines and 98.5% of branches over the bench and unit benches; the sign-off check gives no figure while test=workload fails | coverage-1, dcf9bbc |
 | four-state start-up of the whole engine | no control output unknown after reset | passes: 3,419 core and 319 APB output samples, first get and punt of every slice | make four-state, 9217418 |
 | lookup request after a key's last byte, no contention | <= 8 cycles | within 8 cycles on 5 of 10 runs; 9 to 31 cycles on core_reset, apb_reset, edge and both random runs (keys over 32 bytes, keys after a carried token) | bench-3, 1d2695c |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 74,716 (26,667 registers) | slice-place-1, 5dd1929 |
@@ -75,12 +78,16 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions, the bench at both levels through `signoff run --only lock,design,bench`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, and `signoff run --early` on both levels; a failing step passes only when `signoff/pending` lists it |
+| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions and their failing case, the bench at both levels through `signoff run --only lock,design,bench`, the coverage check of the top's bench through `signoff run --only lock,design,coverage`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, and `signoff run --early` on both levels; a failing step passes only when `signoff/pending` lists it |
 | `make model` | the Murphi ordering models (rumur), outside CI |
 | `make four-state` | the four-state start-up run of the whole engine |
 | `make slice-scan-shift` | the scan shift simulation through every chain of the placed slice |
 | `make signoff` | both levels through the sign-off command; it stops at the top's global route today |
 | `make slice`, `make top` | the layout stages of each level |
-| `scripts/rtl_targets.sh` | the scanner and lookup-latency assertions on the RTL |
+| `make rtl-targets` | the scanner, lookup-latency and key-store assertions on the RTL |
+| `make rtl-target-cases` | the forced key-store wait, which must fail the bench on that assertion alone |
+| `make coverage` | the sign-off command's coverage check of the top's bench |
+| `make coverage-report` | line and branch coverage per RTL file over the bench and the unit benches, outside CI |
+| `make unit-mutants` | the hand-written mutants of every unit bench, killed or survived, outside CI |
 
 CI (`.ci/run`) calls `make ci`.
