@@ -51,6 +51,8 @@ def read_counts(paths, root):
                 if not source.startswith("rtl/") or source.startswith("rtl/models/"):
                     continue
                 page = fields.get("page", "").split("/")[0]
+                if page not in ("v_line", "v_branch"):
+                    sys.exit(f"{path}:{number}: coverage of kind {page or 'unknown'}, which the report does not count")
                 point = (source, int(fields["l"]), int(fields.get("n", 0)), page, fields.get("o", ""),
                          fields.get("S", fields["l"]))
                 points[point] += int(count)
