@@ -42,11 +42,15 @@ included, because the traffic they drive is checked byte for byte before the rat
 (``digits_of``, ``flags_done`` and ``length_done`` of ``kvp_get_fanout`` and ``text`` of
 ``kvp_response_assembler``), which run at elaboration and never in simulation. The others are listed below.
 
-* The wrap arm of ``key_next`` and the second arm of ``key_span`` in ``kvp_get_fanout`` show no count, although the
-  key pointers wrap many times in the reply cases. The cause was not examined.
-* Five arms of the storage-command length scan of ``kvp_token_align`` (lines 685 to 734 and 976), where a length token
-  crosses a row or runs over 16 bytes.
-* The ``default`` arm of the fence-clear state machine of ``kvp_apb_regs``, which no input reaches.
+* The wrap arm of ``key_next`` and the second arm of ``key_span`` in ``kvp_get_fanout`` show no count, although the key
+  pointers wrap many times in the reply cases. Both arms end in ``return``. A small module that calls a copy of
+  ``key_next`` on every clock gave the same result in Verilator 5.046: over 200 calls the pointer wrapped four times,
+  the wrap arm counted 0 and the other arm 196. The count of an arm that leaves its function by ``return`` is lost, so
+  no test can reach these four points in this report.
+* Five arms of the storage-command length scan of ``kvp_token_align`` (lines 685 to 734 and 976). The arm of line
+  693 takes a length token of more than 16 bytes. The other four were not analyzed.
+* The ``default`` arm of the fence-clear state machine of ``kvp_apb_regs``, which only the two unused state codes
+  reach.
 
 3 Sign-off check
 ================
