@@ -265,13 +265,13 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Key store
   // ---------------------------------------------------------------------------
-  // Header reads take the port first. A key row that meets a read waits in
-  // the write buffer and is written in the next cycle without a read. Only a
-  // row arriving at a full buffer makes a read wait, because the oldest row
-  // must then be written. A read also waits for its own row to leave the
-  // buffer, which the count of written rows not yet freed shows.
-  localparam int WRITE_SLOTS = 2;
-  localparam int SLOT_W      = 1;
+  // Header reads take the port first, and a key row that meets a read waits
+  // in the write buffer and is written in a later cycle without a read. The
+  // get stream stops while the buffer could fill, so a row never finds it
+  // full. A read of a row still in the buffer waits until the row is written,
+  // which the count of written rows not yet freed shows.
+  localparam int WRITE_SLOTS = 4;
+  localparam int SLOT_W      = 2;
 
   logic [8:0]        store_write;
   logic [8:0]        store_read;
@@ -292,14 +292,14 @@ module kvp_get_fanout #(
   logic              buffer_drain;
   logic              buffer_bypass;
   logic              buffer_push;
-  logic              write_forced;
+  logic              row_written;
   logic [9:0]        rows_readable;
   logic              row_in_store;
 
-  assign write_forced  = (buffer_count == (SLOT_W+1)'(WRITE_SLOTS)) && s1_key;
   assign buffer_drain  = (buffer_count != '0) && !filter_row;
   assign buffer_bypass = (buffer_count == '0) && s1_key && !filter_row;
   assign buffer_push   = s1_key && !buffer_bypass;
+  assign row_written   = buffer_drain || buffer_bypass;
   assign row_in_store  = !rows_readable[9] && (rows_readable != '0);
 
   always_ff @(posedge clk) begin
@@ -316,7 +316,7 @@ module kvp_get_fanout #(
         buffer_tail <= buffer_tail + 1'b1;
       end
       buffer_count  <= buffer_count + (SLOT_W+1)'(buffer_push) - (SLOT_W+1)'(buffer_drain);
-      rows_readable <= rows_readable + 10'(buffer_drain || buffer_bypass) - 10'(store_free);
+      rows_readable <= rows_readable + 10'(row_written) - 10'(store_free);
     end
   end
 
@@ -849,7 +849,7 @@ module kvp_get_fanout #(
   assign filter_key_ready = !filter_end_here && (key_filter != key_response);
   assign filter_skip      = filter_key_ready && !filter_hit;
   assign filter_read_due  = filter_key_ready && filter_hit && credit_ok;
-  assign filter_row       = filter_read_due && !write_forced && row_in_store;
+  assign filter_row       = filter_read_due && row_in_store;
   assign filter_row_last  = (filter_row_index == filter_rows);
   assign store_free       = filter_skip ? 9'(filter_rows) + 9'd1 : 9'(filter_row);
 
@@ -958,31 +958,35 @@ module kvp_get_fanout #(
   // late, so the registered ready never admits a chunk without room. Each
   // count and the ready are worked out for every outcome of the get stream
   // beforehand, and the transfer only selects among them.
-  logic [8:0]     store_reserved;
-  logic [8:0]     store_freed;
-  logic [4:0]     lookup_credits;
-  logic [KEY_W:0] key_accepted;
-  logic [END_W:0] end_accepted;
-  logic           accept_key;
-  logic           accept_last;
-  logic           accept_end;
-  logic [8:0]     store_base;
-  logic [4:0]     credit_base;
-  logic [KEY_W:0] walk_span;
-  logic [KEY_W:0] filter_span;
-  logic [KEY_W:0] convert_span;
-  logic [END_W:0] end_span;
-  logic           keys_room;
-  logic           keys_room_after_last;
-  logic           ready_idle;
-  logic           ready_after_key;
-  logic           ready_after_last;
-  logic           ready_after_end;
+  logic [8:0]      store_reserved;
+  logic [8:0]      store_freed;
+  logic [SLOT_W:0] write_reserved;
+  logic            write_released;
+  logic [4:0]      lookup_credits;
+  logic [KEY_W:0]  key_accepted;
+  logic [END_W:0]  end_accepted;
+  logic            accept_key;
+  logic            accept_last;
+  logic            accept_end;
+  logic [8:0]      store_base;
+  logic [SLOT_W:0] write_base;
+  logic [4:0]      credit_base;
+  logic [KEY_W:0]  walk_span;
+  logic [KEY_W:0]  filter_span;
+  logic [KEY_W:0]  convert_span;
+  logic [END_W:0]  end_span;
+  logic            keys_room;
+  logic            keys_room_after_last;
+  logic            ready_idle;
+  logic            ready_after_key;
+  logic            ready_after_last;
+  logic            ready_after_end;
 
   assign accept_key  = get_xfer && get_is_key;
   assign accept_last = accept_key && get_last;
   assign accept_end  = get_xfer && !get_is_key;
   assign store_base  = store_reserved - store_freed;
+  assign write_base  = write_reserved - (SLOT_W+1)'(write_released);
   assign credit_base = lookup_credits + 5'(chunk_credit);
 
   assign walk_span            = key_span(key_accepted, key_walk);
@@ -994,19 +998,23 @@ module kvp_get_fanout #(
   assign keys_room_after_last = (walk_span < (KEY_W+1)'(KEYS - 1)) && (filter_span < (KEY_W+1)'(KEYS - 1)) &&
                                 (convert_span < (KEY_W+1)'(KEYS - 1));
 
+  // Rows held in the s1 register and the write buffer count against the
+  // buffer, so a row that meets a read always finds a free slot.
   assign ready_idle       = (store_reserved < 9'd256) && (lookup_credits != 5'd0) && keys_room &&
-                            (end_span < (END_W+1)'(ENDS));
+                            (end_span < (END_W+1)'(ENDS)) && (write_base < (SLOT_W+1)'(WRITE_SLOTS));
   assign ready_after_key  = (store_reserved < 9'd255) && (lookup_credits > 5'd1) && keys_room &&
-                            (end_span < (END_W+1)'(ENDS));
+                            (end_span < (END_W+1)'(ENDS)) && (write_base < (SLOT_W+1)'(WRITE_SLOTS - 1));
   assign ready_after_last = (store_reserved < 9'd255) && (lookup_credits > 5'd1) && keys_room_after_last &&
-                            (end_span < (END_W+1)'(ENDS));
+                            (end_span < (END_W+1)'(ENDS)) && (write_base < (SLOT_W+1)'(WRITE_SLOTS - 1));
   assign ready_after_end  = (store_reserved < 9'd256) && (lookup_credits != 5'd0) && keys_room &&
-                            (end_span < (END_W+1)'(ENDS - 1));
+                            (end_span < (END_W+1)'(ENDS - 1)) && (write_base < (SLOT_W+1)'(WRITE_SLOTS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_reserved <= '0;
       store_freed    <= '0;
+      write_reserved <= '0;
+      write_released <= 1'b0;
       lookup_credits <= 5'(LOOKUP_CREDITS);
       key_accepted   <= '0;
       end_accepted   <= '0;
@@ -1015,6 +1023,8 @@ module kvp_get_fanout #(
       store_reserved <= accept_key ? store_base + 9'd1 : store_base;
       lookup_credits <= accept_key ? credit_base - 5'd1 : credit_base;
       store_freed    <= store_free;
+      write_reserved <= accept_key ? write_base + 1'b1 : write_base;
+      write_released <= row_written;
       if (accept_last) begin
         key_accepted <= key_next(key_accepted);
       end
@@ -1049,7 +1059,7 @@ module kvp_get_fanout #(
   text_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     text_reserved <= 4'(TEXT_CREDITS));
   write_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    buffer_push |-> ((buffer_count != (SLOT_W+1)'(WRITE_SLOTS)) || buffer_drain));
+    buffer_push |-> (buffer_count != (SLOT_W+1)'(WRITE_SLOTS)));
   completion_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     value_done |-> (done_count != AHEAD_W'(FEED_AHEAD)));
 
