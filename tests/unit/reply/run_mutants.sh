@@ -38,7 +38,8 @@ mutant() {
   for args in "+mode=0 +seed=1 +lines=200" "+mode=0 +seed=2 +lines=200" "+mode=1 +seed=3 +lines=200 +saturate" \
               "+mode=1 +seed=4 +lines=200 +end_free +no_store_wait" "+mode=0 +seed=11 +lines=200 +lookup_latency=3 +value_latency=0" \
               "+mode=0 +seed=12 +lines=200 +lookup_latency=0 +value_latency=0 +all_hits" \
-              "+mode=1 +seed=203 +lines=300 +saturate +all_hits +lookup_latency=0 +value_latency=0"; do
+              "+mode=1 +seed=203 +lines=300 +saturate +all_hits +lookup_latency=0 +value_latency=0" \
+              "+mode=1 +seed=13 +lines=300 +saturate +all_hits +key_bytes=48 +lookup_latency=0 +value_latency=0 +expect_row_waits"; do
     if ! "$build/$name/obj/Vtb_reply_path" $args 2>&1 | grep -q '^PASS$'; then
       killed=1
       break
@@ -60,7 +61,8 @@ mutant error_kept     kvp_get_fanout.sv         's/reply_error\[effect_conn\] <=
 mutant rows_truncated kvp_value_gather.sv       's/ + 3'"'"'(remaining\[3:0\] != 4'"'"'d0)//'
 mutant pending_over   kvp_lookup_port.sv        's/(pending_if_sent < 6'"'"'(PENDING_ENTRIES))/(pending_if_sent <= 6'"'"'(PENDING_ENTRIES))/'
 mutant last_row_bytes kvp_get_fanout.sv         's/item_bytes         <= p1_last ? table_bytes\[p1_key_slot\] : 5'"'"'d16;/item_bytes <= 5'"'"'d16;/'
-mutant reads_yield    kvp_get_fanout.sv         's/filter_read_due \&\& !write_forced \&\& row_in_store;/filter_read_due \&\& !s1_key \&\& row_in_store;/'
-mutant row_unwritten  kvp_get_fanout.sv         's/filter_read_due \&\& !write_forced \&\& row_in_store;/filter_read_due \&\& !write_forced;/'
+mutant reads_yield    kvp_get_fanout.sv         's/filter_read_due \&\& row_in_store;/filter_read_due \&\& !s1_key \&\& row_in_store;/'
+mutant row_unwritten  kvp_get_fanout.sv         's/filter_read_due \&\& row_in_store;/filter_read_due;/'
+mutant buffer_late    kvp_get_fanout.sv         's/(write_base < (SLOT_W+1)'"'"'(WRITE_SLOTS - 1))/(write_base < (SLOT_W+1)'"'"'(WRITE_SLOTS))/'
 
 exit $survived

@@ -22,6 +22,8 @@ module tb_reply_path;
   bit          end_free;
   bit          long_keys;
   bit          all_hits;
+  int          key_bytes;
+  bit          expect_row_waits;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -41,6 +43,8 @@ module tb_reply_path;
     end_free     = $test$plusargs("end_free");
     long_keys    = $test$plusargs("long_keys");
     all_hits     = $test$plusargs("all_hits");
+    if (!$value$plusargs("key_bytes=%d", key_bytes)) key_bytes = 16;
+    expect_row_waits = $test$plusargs("expect_row_waits");
   end
 
   // xorshift generator
@@ -226,7 +230,7 @@ module tb_reply_path;
       int index;
       int length;
       index  = key_start.size();
-      length = (mode == 1) ? 16 : (range(0, 9) == 0 ? range(17, 128) : range(1, 24));
+      length = (mode == 1) ? key_bytes : (range(0, 9) == 0 ? range(17, 128) : range(1, 24));
       if (long_keys) length = range(97, 128);
       key_start.push_back(key_pool.size());
       key_length.push_back(length);
@@ -428,6 +432,32 @@ module tb_reply_path;
   end
 
   // ---------------------------------------------------------------------------
+  // Key store read order
+  // ---------------------------------------------------------------------------
+  // A header read that is due while its row is still in the write buffer, or
+  // in the register before it, must wait until the row is written. Any other
+  // wait for the port is an error here, whatever the case.
+  int row_waits;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_get_fanout.filter_read_due && !dut.u_get_fanout.filter_row) begin
+      bit         found;
+      logic [7:0] row;
+      int         slots;
+      row   = dut.u_get_fanout.store_read[7:0];
+      slots = dut.u_get_fanout.WRITE_SLOTS;
+      found = dut.u_get_fanout.s1_key && (dut.u_get_fanout.store_write[7:0] == row);
+      for (int b = 0; b < slots; b++) begin
+        int age;
+        age = (b - int'(dut.u_get_fanout.buffer_head) + slots) % slots;
+        if (age < int'(dut.u_get_fanout.buffer_count) && dut.u_get_fanout.buffer_addr[b] == row) found = 1;
+      end
+      if (found) row_waits++;
+      else fail($sformatf("a header read of row %0d waited, and the row was not in the write buffer", row));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Drivers and monitors
   // ---------------------------------------------------------------------------
   initial begin
@@ -450,6 +480,7 @@ module tb_reply_path;
     latency_worst    = 0;
     window_keys      = 0;
     store_waits      = 0;
+    row_waits        = 0;
   end
 
   // Reset in mid-traffic, then a new stream from the first cycle after it.
@@ -721,6 +752,8 @@ module tb_reply_path;
         end
         $display("lookup latency worst %0d cycles after the last chunk", latency_worst);
         $display("key store waits %0d cycles", store_waits);
+        $display("header reads that waited for their row %0d", row_waits);
+        if (expect_row_waits && row_waits == 0) fail("no header read met its row in the write buffer");
         $display("%0d replies, %0d keys in %0d cycles", replies_done, key_start.size(), cycle);
         if (errors == 0) $display("PASS");
         else $display("FAIL: %0d errors", errors);
