@@ -442,18 +442,15 @@ module tb_reply_path;
   always @(posedge clk) begin
     if (rst_n && dut.u_get_fanout.filter_read_due && !dut.u_get_fanout.filter_row) begin
       bit         found;
-      logic [7:0] row;
-      int         slots;
-      row   = dut.u_get_fanout.store_read[7:0];
-      slots = dut.u_get_fanout.WRITE_SLOTS;
-      found = dut.u_get_fanout.s1_key && (dut.u_get_fanout.store_write[7:0] == row);
-      for (int b = 0; b < slots; b++) begin
-        int age;
-        age = (b - int'(dut.u_get_fanout.buffer_head) + slots) % slots;
-        if (age < int'(dut.u_get_fanout.buffer_count) && dut.u_get_fanout.buffer_addr[b] == row) found = 1;
-      end
+      logic [7:0] ahead;
+      int         queued;
+      // rows reach the store in order, the next one at store_write
+      ahead  = dut.u_get_fanout.store_read[7:0] - dut.u_get_fanout.store_write[7:0];
+      queued = int'(dut.u_get_fanout.buffer_count) + int'(dut.u_get_fanout.s1_key);
+      found  = int'(ahead) < queued;
       if (found) row_waits++;
-      else fail($sformatf("a header read of row %0d waited, and the row was not in the write buffer", row));
+      else fail($sformatf("a header read of row %0d waited, and the row was not in the write buffer",
+                          dut.u_get_fanout.store_read[7:0]));
     end
   end
 
