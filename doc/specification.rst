@@ -303,6 +303,20 @@ parse state     one read at a packet's start and one write at its end
 The lookup request takes its key from the token aligner through a key FIFO of flops, not from the key store. A key
 store read for each request would bring the store to 1.25 accesses per cycle and cap the key rate at 0.40.
 
+Header reads take the key store's port first, because the reply waits on them. A key row that meets a read is held in
+a write buffer of six rows and written in a later cycle without a read. The get stream stops while the rows in the
+buffer and in the register before it could fill the buffer, so a header read never gives way to a key row. A header
+read of a row that is still in the buffer waits until the row is written. At the top's lookup loop of about 56 cycles
+that needs a row to stay in the buffer for the whole loop, and none did in the ten runs of bench-5.
+
+A key of r rows takes r writes and, if it hits, r header reads, so the single port bounds the key rate at
+1 / (r (1 + h)) for a hit fraction h. One-row keys at one hit in two are bounded at 0.67 keys per cycle, above the
+target, and the buffer fills only in bursts. For two-row keys the bound is 0.333 keys per cycle at one hit in two and
+0.25 with every key a hit, and there the get stream waits for the buffer. The reply path's unit bench measures exactly
+these two rates with 32-byte keys offered every cycle and a 50-cycle lookup loop, with no header read waiting. The
+line-rate run mixes keys of one and two rows, and a buffer of four rows made the get stream wait often enough there to
+cost some slices up to 0.05 bytes per cycle. Six rows keep every slice's byte rate of that run (bench-5).
+
 7 Ports and budgets
 ===================
 
