@@ -19,6 +19,7 @@ bench-1              5dd1929  RTL bench           \-        \-          \-      
 bench-2              a879903  RTL bench           \-        \-          \-         \-          \-      \-
 bench-3              1d2695c  RTL bench           \-        \-          \-         \-          \-      \-
 bench-4              b8f3d42  RTL bench           \-        \-          \-         \-          \-      \-
+bench-5              3eddd4a  RTL bench           \-        \-          \-         \-          \-      \-
 top-route-1          83bb6e3  global route        -1,252    \-          \-         36,295      \-      \-
 top-route-2          18ad97b  global route        -3,350.6  -9,128,768  -8.4       2,449       \-      5,837 + slices
 top-place-3          899ae5a  global route        -249.1    -45,827     -22.6      225         \-      6,130 + slices
