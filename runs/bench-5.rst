@@ -140,7 +140,7 @@ stage.
 
 At 3eddd4a ``make four-state`` passes (3,419 core and 319 APB output samples), ``make slice-check`` reports its targets
 met on the new placement (32 chains of 847 to 848 flops, 27,131 scan flops), and the slice bench through the sign-off
-command (``make bench-slice JOBS=2``) passes 11 of its 13 items, the two open ones being the same byte rates. These
-three were not run at e5ff36a. Equivalence, the scan shift simulation, the early sign-off check, coverage and the
-layout stages after placement were not run. The key store cases stand in ``tests/unit/reply/run_key_store.sh`` and
+command (``make bench-slice JOBS=2``) passes 11 of its 13 items, the two open ones being the same byte rates.
+``make slice-equivalence`` proves the placed netlist equal to the RTL. These four were not run at e5ff36a. The scan
+shift simulation, the early sign-off check, coverage and the layout stages after placement were not run. The key store cases stand in ``tests/unit/reply/run_key_store.sh`` and
 are not yet called by the unit bench's make target.
