@@ -230,22 +230,44 @@ module kvp_token_align (
   // from the runs of text, in parallel with the search for the token end.
   logic [31:0] text_from_offset;
   logic [31:0] text_before;
+  logic [31:0] later_starts;
   logic        second_token;
+  logic [5:0]  second_start;
   logic        quiet_after_token;
+  logic        skip_to_second;
 
   always_comb begin
     logic seen;
     text_from_offset = text_mask & from_offset;
     seen             = 1'b0;
-    second_token     = 1'b0;
     for (int lane = 0; lane < 32; lane++) begin
       text_before[lane] = seen;
-      if (text_from_offset[lane] && seen && !text_from_offset[(lane + 31) % 32]) begin
-        second_token = 1'b1;
-      end
       seen = seen || text_from_offset[lane];
     end
+    later_starts = text_from_offset & ~{text_from_offset[30:0], 1'b0} & text_before;
+    second_token = later_starts != 32'd0;
+    second_start = 6'd0;
+    for (int lane = 31; lane >= 0; lane--) begin
+      if (later_starts[lane]) begin
+        second_start = 6'(lane);
+      end
+    end
     quiet_after_token = !second_token && !line_end_found;
+    skip_to_second    = second_token && !line_end_found;
+  end
+
+  // The line ends before any further token
+  logic [31:0] after_line_end;
+  logic        line_end_next;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int lane = 0; lane < 32; lane++) begin
+      after_line_end[lane] = seen;
+      seen = seen || (lf_mask[lane] && from_offset[lane]);
+    end
+    line_end_next = line_end_found && (later_starts & ~after_line_end) == 32'd0;
   end
 
   // first separator after the token start, that is after any text
@@ -359,10 +381,13 @@ module kvp_token_align (
   logic [1:0]  put_kind;
   logic        put_key_last;
   logic        put_prefix;
+  logic        put_release;
+  logic        row_in_get;
   logic        put_punt;
   logic        put_first;
   logic        put_last;
   logic        put_row;
+  logic        put_key_row;
   logic [2:0]  put_row_index;
   logic        put_decimal;
   logic [3:0]  put_digit_offset;
@@ -423,10 +448,12 @@ module kvp_token_align (
     put_kind      = KIND_KEY;
     put_key_last  = 1'b0;
     put_prefix    = 1'b0;
+    put_release   = 1'b0;
     put_punt      = 1'b0;
     put_first     = 1'b0;
     put_last      = 1'b0;
     put_row       = 1'b0;
+    put_key_row   = 1'b0;
     put_row_index = cur_key_length[6:4];
     put_decimal   = 1'b0;
     put_digit_offset = 4'd0;
@@ -513,7 +540,8 @@ module kvp_token_align (
           new_mode       = MODE_KEYS;
           new_has_key    = 1'b0;
           new_key_length = 8'd0;
-          consume        = stop;
+          // padding before the first key is passed in the same step
+          consume        = skip_to_second ? second_start : stop;
           if (get_here && key_in_first_word && key_stop_found && key_stop <= here + 6'd20 && !lf_before_key) begin
             // The line's first key goes out in the same step when it starts
             // in the first word, as the stage's alignment needs, and ends
@@ -576,20 +604,28 @@ module kvp_token_align (
           step_ok = 1'b1;
           consume = !start_found && !line_end_found ? window_end : 6'(w0_bytes);
         end else if (stop_found && stop <= start + 6'd16) begin
-          // A key with one row written goes out behind that row, which the
-          // output stage still holds, so it needs no readback either.
-          if (cur_key_length == 8'd0 || cur_key_length == 8'd16 || cur_readback_done) begin
+          // A key with one or two rows written goes out behind them, as the
+          // get register and the row register still hold them, so it needs
+          // no readback either.
+          if (cur_key_length == 8'd0 || cur_key_length == 8'd16 || (cur_key_length == 8'd32 && row_held)
+              || cur_readback_done) begin
             step_ok           = 1'b1;
             put_get           = 1'b1;
             put_key_last      = 1'b1;
-            put_prefix        = cur_key_length == 8'd16 && !cur_readback_done;
+            put_prefix        = !cur_readback_done
+                             && (cur_key_length == 8'd32 || (cur_key_length == 8'd16 && !row_in_get));
+            put_release       = !cur_readback_done
+                             && (cur_key_length == 8'd32 || (cur_key_length == 8'd16 && row_in_get));
             put_shift         = start;
             put_end           = stop;
             new_has_key       = 1'b1;
             new_key_length    = 8'd0;
             new_readback_done = 1'b0;
-            // Padding after the key is skipped in the same step.
-            consume           = quiet_after_token ? window_end : stop;
+            // Padding after the key is skipped in the same step, up to the
+            // next key or the line end when either is in the window.
+            consume           = quiet_after_token ? window_end
+                              : skip_to_second ? second_start
+                              : line_end_next ? line_end : stop;
           end else begin
             want_readback = 1'b1;
           end
@@ -608,6 +644,7 @@ module kvp_token_align (
             new_mode = MODE_DISCARD;
           end else begin
             put_row        = 1'b1;
+            put_key_row    = 1'b1;
             put_shift      = start;
             put_end        = start + 6'd16;
             new_key_length = cur_key_length + 8'd16;
@@ -918,6 +955,7 @@ module kvp_token_align (
   logic         stage_first;
   logic         stage_last;
   logic         stage_row;
+  logic         stage_key_row;
   logic [2:0]   stage_row_index;
   logic         stage_decimal;
   logic [3:0]   stage_digit_offset;
@@ -935,6 +973,30 @@ module kvp_token_align (
   // A key's held first row leaves from the row register before the stage.
   assign prefix_go = stage_valid && stage_prefix && get_free;
   assign stage_go  = stage_valid && !stage_prefix && (!stage_get || get_free) && (!stage_punt || punt_free);
+
+  // A key's first row is also loaded into the idle get register. When the
+  // key then ends within two more rows, that register is only made valid, and
+  // the second row follows from the row register, so the rows leave at one a
+  // cycle without a readback.
+  logic row_preload;
+  logic row_held;
+  logic row_release;
+
+  assign row_preload = stage_go && stage_key_row && stage_row_index == 3'd0 && get_free && !row_held;
+  assign row_in_get  = row_held || row_preload;
+  assign row_release = step && put_release;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_held <= 1'b0;
+    end else if (row_release || prefix_go || readback_load) begin
+      row_held <= 1'b0;
+    end else if (row_preload) begin
+      row_held <= 1'b1;
+    end else if (stage_go && !stage_key_row) begin
+      row_held <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -958,6 +1020,7 @@ module kvp_token_align (
       stage_first      <= put_first;
       stage_last       <= put_last;
       stage_row        <= put_row;
+      stage_key_row    <= put_key_row;
       stage_row_index  <= put_row_index;
       stage_decimal    <= put_decimal;
       stage_digit_offset <= put_digit_offset;
@@ -1020,7 +1083,7 @@ module kvp_token_align (
       keys_made <= keys_counted;
       if (stage_go && stage_get) begin
         get_valid <= 1'b1;
-      end else if ((readback_load && !readback_punt) || prefix_go) begin
+      end else if ((readback_load && !readback_punt) || prefix_go || row_release) begin
         get_valid <= 1'b1;
       end else if (get_ready) begin
         get_valid <= 1'b0;
@@ -1049,6 +1112,13 @@ module kvp_token_align (
     end else if (prefix_go) begin
       get_kind  <= KIND_KEY;
       get_data  <= row_write_data;
+      get_bytes <= 5'd16;
+      get_last  <= 1'b0;
+      get_conn  <= stage_conn;
+      get_seq   <= stage_seq;
+    end else if (row_preload) begin
+      get_kind  <= KIND_KEY;
+      get_data  <= chunk;
       get_bytes <= 5'd16;
       get_last  <= 1'b0;
       get_conn  <= stage_conn;

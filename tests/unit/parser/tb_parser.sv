@@ -331,6 +331,7 @@ module tb_parser;
   word_t   words [$];
   int      word_gap_percent = 0;
   bit      partial_words = 1'b0;
+  bit      beat_packets = 1'b0;
 
   function automatic void add_packet(int conn, bit open, int from, int to);
     packet_t packet;
@@ -510,7 +511,10 @@ module tb_parser;
       bit open = cursor[conn] < 0;
       int from = open ? -1 - cursor[conn] : cursor[conn];
       int size = $urandom_range(max_packet, 1);
-      int to = from + size > ends[conn] ? ends[conn] : from + size;
+      int to;
+      // whole 64-byte lane beats, as the ingress gearbox cuts them
+      if (beat_packets) size = size < 64 ? 64 : size / 64 * 64;
+      to = from + size > ends[conn] ? ends[conn] : from + size;
       add_packet(conn, open, from, to);
       cursor[conn] = to;
       if (to == ends[conn]) left.delete(index);
@@ -630,7 +634,7 @@ module tb_parser;
           if (accepted_at[conn][expected_key_end[conn][i]] > start) start = accepted_at[conn][expected_key_end[conn][i]];
           latency = received_cycle[conn][index] - start;
           latency_histogram[latency > 31 ? 31 : latency]++;
-          if (trace && latency > 8) $display("slow key conn %0d %s from %0d to %0d", conn, escaped(expected[conn][i]), start, received_cycle[conn][index]);
+          if (trace && latency > 5) $display("slow key conn %0d %s from %0d to %0d", conn, escaped(expected[conn][i]), start, received_cycle[conn][index]);
           if (latency > worst) worst = latency;
         end
         index++;
@@ -706,13 +710,15 @@ module tb_parser;
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
-  localparam int PHASES = 21;
+  localparam int PHASES = 23;
   localparam int PHASE_LATENCY = 15;
   localparam int PHASE_LATENCY_LOADED = 16;
   localparam int PHASE_WORKLOAD = 17;
   localparam int PHASE_PUNT_RATE = 18;
   localparam int PHASE_SEPARATORS = 19;
   localparam int PHASE_WORKLOAD_31 = 20;
+  localparam int PHASE_LINE_RATE = 21;
+  localparam int PHASE_LATENCY_LONG = 22;
 
   int    conns[$];
   int    max_packet;
@@ -725,6 +731,7 @@ module tb_parser;
     max_packet = 2000;
     allow_open = 1'b0;
     partial_words = 1'b0;
+    beat_packets = 1'b0;
     word_gap_percent = 0;
     get_ready_percent = 100;
     punt_ready_percent = 100;
@@ -825,6 +832,38 @@ module tb_parser;
         end
         max_packet = 1536;
       end
+      PHASE_LINE_RATE: begin
+        // get lines of 2 to 12 keys of 6 to 32 bytes, 8 to 40 spaces apart
+        phase_name = "line rate";
+        for (int c = 48; c < 60; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 6; n++) begin
+            string text = "get";
+            int keys = $urandom_range(12, 2);
+            for (int k = 0; k < keys; k++) text = {text, spaces($urandom_range(40, 8)), random_word($urandom_range(32, 6))};
+            put_text(c, {text, "\r\n"});
+          end
+        end
+        beat_packets = 1'b1;
+        max_packet = 1536;
+      end
+      PHASE_LATENCY_LONG: begin
+        // keys of 1 to 32 bytes, often split across packets
+        phase_name = "latency of keys up to 32 bytes";
+        word_gap_percent = 60;
+        for (int c = 20; c < 28; c++) begin
+          conns.push_back(c);
+          for (int n = 0; n < 6; n++) begin
+            string text = "get";
+            for (int k = 0; k < 6; k++) begin
+              string key = random_word($urandom_range(32, 1));
+              text = {text, " ", key, spaces(40 - key.len())};
+            end
+            put_text(c, {text, "\r\n"});
+          end
+        end
+        max_packet = 200;
+      end
       default: begin
         int round = phase - 4;
         phase_name = $sformatf("random round %0d", round);
@@ -873,7 +912,7 @@ module tb_parser;
       rate = real'(figure_words) / real'(cycle - figure_start);
       drain(40000);
       check_phase(phase_name);
-      if (phase == PHASE_LATENCY || phase == PHASE_LATENCY_LOADED) begin
+      if (phase == PHASE_LATENCY || phase == PHASE_LATENCY_LOADED || phase == PHASE_LATENCY_LONG) begin
         worst = 0;
         for (int l = 0; l < 32; l++) latency_histogram[l] = 0;
         foreach (conns[i]) begin
@@ -882,7 +921,8 @@ module tb_parser;
           if (conn_worst > worst) worst = conn_worst;
         end
         for (int l = 0; l < 32; l++) if (latency_histogram[l] != 0) $display("latency %0d cycles: %0d keys", l, latency_histogram[l]);
-        $display("FIGURE %0s %0d", phase == PHASE_LATENCY ? "key_latency_cycles" : "key_latency_cycles_line_rate", worst);
+        $display("FIGURE %0s %0d", phase == PHASE_LATENCY ? "key_latency_cycles"
+                                   : phase == PHASE_LATENCY_LONG ? "key_latency_cycles_32" : "key_latency_cycles_line_rate", worst);
         if (worst > 5) fail($sformatf("key latency %0d cycles over 5", worst));
       end
       if (phase == PHASE_PUNT_RATE) begin
@@ -893,6 +933,10 @@ module tb_parser;
         $display("FIGURE words_per_cycle %0.3f", rate);
         $display("FIGURE keys_per_cycle %0.3f", real'(keys_seen) / real'(figure_words) * rate);
         if (rate < 0.99) fail($sformatf("workload at %0.3f words per cycle, under one", rate));
+      end
+      if (phase == PHASE_LINE_RATE) begin
+        $display("FIGURE words_per_cycle_long_keys %0.3f", rate);
+        if (rate < 0.99) fail($sformatf("line rate with keys up to 32 bytes at %0.3f words per cycle, under one", rate));
       end
       if (phase == PHASE_WORKLOAD_31) begin
         real key_rate;
