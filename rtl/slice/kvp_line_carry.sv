@@ -23,6 +23,8 @@ module kvp_line_carry (
   input  logic [2:0]   ctx_mode,
   input  logic [24:0]  ctx_payload,
   input  logic [15:0]  ctx_seq,
+  input  logic         early_valid,
+  input  logic [5:0]   early_conn,
   input  logic         merge_valid,
   input  logic         merge_behind,
   input  logic [5:0]   merge_conn,
@@ -156,8 +158,10 @@ module kvp_line_carry (
   // Carry memories and port arbitration
   // ---------------------------------------------------------------------------
   // Row r of a connection sits in macro r[0] at {connection, r[2:1]}. Writes
-  // win, then long-key reads, then the reads of carried rows.
-  typedef enum logic [1:0] {OWNER_NONE, OWNER_FEED, OWNER_READBACK} owner_t;
+  // win, then long-key reads, then the reads of carried rows. Rows 0 and 1
+  // are read early, in the cycle before their context arrives, and kept if
+  // the context carries them.
+  typedef enum logic [1:0] {OWNER_NONE, OWNER_FEED, OWNER_READBACK, OWNER_EARLY} owner_t;
 
   logic [1:0]   macro_ce;
   logic [1:0]   macro_we;
@@ -173,6 +177,10 @@ module kvp_line_carry (
   logic [127:0] feed_row_data [2];
   logic [127:0] readback_row [2];
   logic         readback_macro;
+  logic         early_free;
+  logic [1:0]   early_keep;
+  logic [1:0]   latch_read;
+  logic [1:0]   row_ready;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -194,6 +202,14 @@ module kvp_line_carry (
         macro_ce[m]        = 1'b1;
         read_owner_next[m] = OWNER_FEED;
         feed_issue_ok[m]   = 1'b1;
+      end else if (latch_read[m]) begin
+        macro_ce[m]        = 1'b1;
+        macro_addr[m]      = {ctx_conn, 2'b00};
+        read_owner_next[m] = OWNER_FEED;
+      end else if (early_free && !feed_row_valid[m] && read_owner[m] != OWNER_FEED) begin
+        macro_ce[m]        = 1'b1;
+        macro_addr[m]      = {early_conn, 2'b00};
+        read_owner_next[m] = OWNER_EARLY;
       end
     end
     readback_grant = readback_request
@@ -222,7 +238,7 @@ module kvp_line_carry (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      if (read_owner[m] == OWNER_FEED) begin
+      if (read_owner[m] == OWNER_FEED || read_owner[m] == OWNER_EARLY) begin
         feed_row_data[m] <= macro_rdata[m];
       end
       if (read_owner[m] == OWNER_READBACK) begin
@@ -277,6 +293,22 @@ module kvp_line_carry (
   assign direct          = feed_state == FEED_IDLE && !next_valid && ctx_valid && carry_length == 8'd0;
   assign latch           = feed_state != FEED_ROWS && !next_valid && ctx_valid && !direct;
   assign feed_wants_read = next_valid && issue_index < rows_total;
+  assign early_free      = early_valid && feed_state != FEED_ROWS && !next_valid;
+  assign early_keep[0]   = latch && read_owner[0] == OWNER_EARLY && carry_length != 8'd0;
+  assign early_keep[1]   = early_keep[0] && read_owner[1] == OWNER_EARLY && carry_length > 8'd16;
+
+  // Rows 0 and 1 that were not read early are read in the cycle that takes
+  // their context, where their macro is free, so the rows reach the window
+  // in order. The feed reads of later rows go on from the first one missing.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      latch_read[m] = latch && !early_keep[m] && carry_length > 8'(16 * m)
+                   && !(row_write_valid && row_write_index[0] == 1'(m))
+                   && !(readback_request && readback_index[0] == 1'(m));
+    end
+    latch_read[1] = latch_read[1] && (early_keep[0] || latch_read[0]);
+    row_ready     = early_keep | latch_read;
+  end
   assign present_macro   = present_index[0];
   assign last_row        = present_index == rows_total - 4'd1;
 
@@ -375,7 +407,7 @@ module kvp_line_carry (
       present_index  <= 4'd0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        if (read_owner[m] == OWNER_FEED) begin
+        if (read_owner[m] == OWNER_FEED || early_keep[m]) begin
           feed_row_valid[m] <= 1'b1;
         end
       end
@@ -384,7 +416,7 @@ module kvp_line_carry (
       end
       if (latch) begin
         next_valid    <= 1'b1;
-        issue_index   <= 4'd0;
+        issue_index   <= 4'(row_ready[0]) + 4'(row_ready[0] && row_ready[1]);
         present_index <= 4'd0;
       end
       case (feed_state)
@@ -400,7 +432,7 @@ module kvp_line_carry (
                 feed_state <= FEED_PASS;
               end
             end
-          end else if (next_valid) begin
+          end else if (next_valid || latch) begin
             feed_state <= FEED_ROWS;
           end
         end

@@ -18,6 +18,8 @@ module kvp_parse_context (
   output logic [2:0]  ctx_mode,
   output logic [24:0] ctx_payload,
   output logic [15:0] ctx_seq,
+  output logic        early_valid,
+  output logic [5:0]  early_conn,
 
   // write-back at packet end
   input  logic        wb_valid,
@@ -96,7 +98,6 @@ module kvp_parse_context (
   // ---------------------------------------------------------------------------
   logic        stage1_valid;
   logic [5:0]  stage1_conn;
-  logic        stage1_open;
   logic        stage1_forward;
   logic [27:0] stage1_state;
   logic        stage2_valid;
@@ -112,6 +113,16 @@ module kvp_parse_context (
 
   assign queued_or_pending = 3'(queue_count) + 3'(stage1_valid) + 3'(stage2_valid);
 
+  // A state of a line start with nothing carried is kept as a flag per
+  // connection and never written to the memory, so its write leaves the
+  // port free and its read needs no memory access.
+  logic [63:0] trivial;
+  logic        wb_trivial;
+  logic        wb_write;
+
+  assign wb_trivial = {wb_mode, wb_payload} == 28'd0;
+  assign wb_write   = wb_valid && !wb_trivial;
+
   // A header of a connection that is still being parsed, with no other
   // packet before it, may continue that packet without a context read. The
   // second form holds while that packet's own context waits in the queue.
@@ -119,7 +130,7 @@ module kvp_parse_context (
   assign merge_behind = header_valid && !header_open && header_blocked && queued_or_pending == 3'd1
                      && !stage1_valid;
   assign merge_conn  = header_conn;
-  assign issue = header_valid && !header_blocked && !wb_valid && queued_or_pending < 3'd2;
+  assign issue = header_valid && !header_blocked && !wb_write && queued_or_pending < 3'd2;
 
   // A header that waits for its connection's write-back takes the written
   // state in that cycle, in place of a read of the memory.
@@ -128,7 +139,7 @@ module kvp_parse_context (
 
   // A header taken into the empty slot for a connection that is not being
   // parsed issues in the same cycle, which saves a cycle after an idle input.
-  assign take_direct = pkt_valid && pkt_ready && !busy[pkt_conn] && !wb_valid && queued_or_pending < 3'd2;
+  assign take_direct = pkt_valid && pkt_ready && !busy[pkt_conn] && !wb_write && queued_or_pending < 3'd2;
   assign issue_any   = issue || forward || take_direct;
   assign issue_conn  = take_direct ? pkt_conn : header_conn;
   assign issue_open  = take_direct ? pkt_open : header_open;
@@ -141,38 +152,51 @@ module kvp_parse_context (
     end
   end
 
+  // A context that needs no memory read leaves from the first stage.
+  logic        stage1_trivial;
+  logic [15:0] stage1_seq;
+  logic        stage1_bypass;
+
+  assign stage1_bypass = stage1_valid && stage1_trivial && !stage2_valid && queue_count == 2'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
       stage1_valid <= issue_any;
-      stage2_valid <= stage1_valid;
+      stage2_valid <= stage1_valid && !(stage1_bypass && ctx_ready);
     end
   end
 
-  // The flags and the sequence number are read one cycle after the issue,
-  // which is safe because the connection stays busy until its write-back.
+  // The flags and the sequence number are read in the issue cycle. A
+  // forwarded context takes them from the write-back itself.
   always_ff @(posedge clk) begin
     if (issue_any) begin
       stage1_conn    <= issue_conn;
-      stage1_open    <= issue_open;
       stage1_forward <= forward;
       stage1_state   <= {wb_mode, wb_payload};
+      if (forward) begin
+        stage1_trivial <= wb_trivial;
+        stage1_seq     <= wb_seq;
+      end else begin
+        stage1_trivial <= issue_open || !state_valid[issue_conn] || trivial[issue_conn];
+        stage1_seq     <= (issue_open || !state_valid[issue_conn]) ? 16'd0 : sequence_number[issue_conn];
+      end
     end
     if (stage1_valid) begin
       stage2_conn     <= stage1_conn;
-      stage2_use_sram <= !stage1_open && state_valid[stage1_conn];
-      stage2_seq      <= (stage1_open || !state_valid[stage1_conn]) ? 16'd0 : sequence_number[stage1_conn];
+      stage2_use_sram <= !stage1_trivial;
+      stage2_seq      <= stage1_seq;
       stage2_state    <= stage1_forward ? stage1_state : sram_rdata;
     end
   end
 
   kvp_sram_64x28 u_state (
     .clk   (clk),
-    .ce    (wb_valid || issue || take_direct),
-    .we    (wb_valid),
-    .addr  (wb_valid ? wb_conn : issue_conn),
+    .ce    (wb_write || issue || take_direct),
+    .we    (wb_write),
+    .addr  (wb_write ? wb_conn : issue_conn),
     .wdata ({wb_mode, wb_payload}),
     .rdata (sram_rdata)
   );
@@ -201,6 +225,14 @@ module kvp_parse_context (
   always_ff @(posedge clk) begin
     if (wb_valid) begin
       sequence_number[wb_conn] <= wb_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trivial <= '1;
+    end else if (wb_valid) begin
+      trivial[wb_conn] <= wb_trivial;
     end
   end
 
@@ -251,7 +283,13 @@ module kvp_parse_context (
     end
   end
 
-  assign ctx_valid = queue_count != 2'd0 || stage2_valid;
-  assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_count != 2'd0 ? queue_entry[0] : push_entry;
+  assign ctx_valid = queue_count != 2'd0 || stage2_valid || stage1_bypass;
+
+  // connection of the context that leaves in the next cycle
+  assign early_valid = stage1_valid && !stage1_trivial && !stage2_valid && queue_count == 2'd0;
+  assign early_conn  = stage1_conn;
+  assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_count != 2'd0 ? queue_entry[0]
+                                                   : stage2_valid ? push_entry
+                                                   : {stage1_conn, 28'd0, stage1_seq};
 
 endmodule

@@ -101,6 +101,8 @@ module kvp_parser (
   logic [2:0]  ctx_mode;
   logic [24:0] ctx_payload;
   logic [15:0] ctx_seq;
+  logic        early_valid;
+  logic [5:0]  early_conn;
   logic        wb_valid;
   logic [5:0]  wb_conn;
   logic [2:0]  wb_mode;
@@ -124,6 +126,8 @@ module kvp_parser (
     .ctx_mode       (ctx_mode),
     .ctx_payload    (ctx_payload),
     .ctx_seq        (ctx_seq),
+    .early_valid    (early_valid),
+    .early_conn     (early_conn),
     .wb_valid       (wb_valid),
     .wb_conn        (wb_conn),
     .wb_mode        (wb_mode),
@@ -191,6 +195,8 @@ module kvp_parser (
     .ctx_mode         (ctx_mode),
     .ctx_payload      (ctx_payload),
     .ctx_seq          (ctx_seq),
+    .early_valid      (early_valid),
+    .early_conn       (early_conn),
     .merge_valid      (merge_valid),
     .merge_behind     (merge_behind),
     .merge_conn       (merge_conn),

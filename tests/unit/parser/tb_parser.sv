@@ -697,6 +697,12 @@ module tb_parser;
                u_dut.u_line_carry.queue_count, u_dut.u_line_carry.in_valid, u_dut.u_line_carry.window_count,
                u_dut.u_line_carry.feed_state, u_dut.u_line_carry.flush_pending, u_dut.u_line_carry.ctx_valid);
     if (trace && fence_set) $display("%0d: fence_set conn %0d seq %0d", cycle, fence_set_conn, fence_set_seq);
+    if (trace && (u_dut.u_context.issue_any || u_dut.u_context.wb_valid || u_dut.u_context.ctx_valid || pkt_valid))
+      $display("%0d: context pkt %0d/%0d c%0d slot %0d c%0d b%0d q%0d issue %0d forward %0d direct %0d wb %0d c%0d ctx %0d c%0d ready %0d early %0d",
+               cycle, pkt_valid, pkt_ready, pkt_conn, u_dut.u_context.header_valid, u_dut.u_context.header_conn,
+               u_dut.u_context.header_blocked, u_dut.u_context.queued_or_pending, u_dut.u_context.issue, u_dut.u_context.forward,
+               u_dut.u_context.take_direct, u_dut.u_context.wb_valid, u_dut.u_context.wb_conn,
+               u_dut.u_context.ctx_valid, u_dut.u_context.ctx_conn, u_dut.u_context.ctx_ready, u_dut.u_context.early_valid);
     if (trace && u_dut.u_token_align.w0_valid) begin
       $display("%0d: c%0d w0=%h/%0d l%0d w1v%0d=%h off=%0d mode=%0d step=%0d ok=%0d s=%0d e=%0d lf=%0d cons=%0d pop=%0d",
                cycle, u_dut.u_token_align.cur_conn, u_dut.u_token_align.w0_data, u_dut.u_token_align.w0_bytes, u_dut.u_token_align.w0_last,
