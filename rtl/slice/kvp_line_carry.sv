@@ -66,7 +66,8 @@ module kvp_line_carry (
   output logic         readback_grant,
   output logic         readback_valid,
   output logic [127:0] readback_data,
-  input  logic         readback_take
+  input  logic         readback_take,
+  input  logic         readback_pick
 );
 
   localparam logic [2:0] MODE_COMMAND = 3'd0;
@@ -127,7 +128,7 @@ module kvp_line_carry (
   assign head         = queue_count != 2'd0 ? queue[0] : scanned;
   assign second_valid = queue_count[1] || (queue_count == 2'd1 && in_valid);
   assign second       = queue_count[1] ? queue[1] : scanned;
-  assign taken        = pair_take ? 2'd2 : 2'(head_pop);
+  assign taken        = pair_take ? 2'd2 - 2'(feed_state == FEED_ROWS) : 2'(head_pop);
   assign queue_pop    = taken > queue_count ? queue_count : taken;
   assign queue_push   = in_valid && taken <= queue_count;
   assign queue_count_next = queue_count + 2'(queue_push) - queue_pop;
@@ -176,7 +177,7 @@ module kvp_line_carry (
   logic [1:0]   feed_row_valid;
   logic [127:0] feed_row_data [2];
   logic [127:0] readback_row [2];
-  logic         readback_macro;
+  logic [1:0]   readback_held;
   logic         early_free;
   logic [1:0]   early_keep;
   logic [1:0]   latch_read;
@@ -249,17 +250,20 @@ module kvp_line_carry (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      readback_valid <= 1'b0;
-      readback_macro <= 1'b0;
-    end else if (read_owner[0] == OWNER_READBACK || read_owner[1] == OWNER_READBACK) begin
-      readback_valid <= 1'b1;
-      readback_macro <= read_owner[1] == OWNER_READBACK;
-    end else if (readback_take) begin
-      readback_valid <= 1'b0;
+      readback_held <= 2'b00;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (read_owner[m] == OWNER_READBACK) begin
+          readback_held[m] <= 1'b1;
+        end else if (readback_take && readback_pick == 1'(m)) begin
+          readback_held[m] <= 1'b0;
+        end
+      end
     end
   end
 
-  assign readback_data = readback_row[readback_macro];
+  assign readback_valid = readback_held[readback_pick];
+  assign readback_data  = readback_row[readback_pick];
 
   // ---------------------------------------------------------------------------
   // Feed: carried rows, then the packet words
@@ -328,16 +332,28 @@ module kvp_line_carry (
   // both. With bytes held, both are joined by the same rotation and the fill
   // stays, so a queue that built up behind a stall drains in the middle of a
   // packet too, not only at a word boundary.
+  // The last carried row, when full, passes together with the packet's first
+  // word, so a carried token costs no extra cycle in the window.
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t pair_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic  pair_word_valid;
+
+  assign pair_word       = feed_state == FEED_ROWS ? head : second;
+  assign pair_word_valid = feed_state == FEED_ROWS ? head_valid : second_valid;
+
   logic pair;
   logic pair_aligned;
   logic pair_joined;
   logic tail_shown;
 
-  assign pair_aligned = fill == 4'd0 && (second.bytes == 5'd16 || second.last)
-                     && !(second.last && merge_valid);
-  assign pair_joined  = fill != 4'd0 && second.bytes == 5'd16 && !second.last && !tail_shown;
-  assign pair = feed_state == FEED_PASS && window_count <= 3'd2 && second_valid
-             && head.bytes == 5'd16 && !head.last && (pair_aligned || pair_joined);
+  assign pair_aligned = fill == 4'd0 && (pair_word.bytes == 5'd16 || pair_word.last)
+                     && !(pair_word.last && merge_valid);
+  assign pair_joined  = fill != 4'd0 && pair_word.bytes == 5'd16 && !pair_word.last && !tail_shown;
+  assign pair = window_count <= 3'd2 && pair_word_valid
+             && ((feed_state == FEED_PASS && head.bytes == 5'd16 && !head.last && (pair_aligned || pair_joined))
+              || (feed_state == FEED_ROWS && last_row && last_row_bytes == 5'd16 && fill == 4'd0
+                  && pair_word.bytes == 5'd16 && !pair_word.last));
   assign pair_take = pair && packer_take;
 
   // carried separators need their classes again
@@ -447,7 +463,7 @@ module kvp_line_carry (
           end
         end
         default: begin
-          if ((packer_take && head.last && !merge) || (pair_take && second.last)) begin
+          if ((packer_take && head.last && !merge) || (pair_take && pair_word.last)) begin
             feed_state <= next_valid && rows_total != 4'd0 ? FEED_ROWS : FEED_IDLE;
           end
         end
@@ -539,9 +555,9 @@ module kvp_line_carry (
     for (int lane = 0; lane < 16; lane++) begin
       logic [3:0] source;
       source                           = 4'(lane) - fill;
-      second_rotated_data[8*lane +: 8] = second.data[8*source +: 8];
-      second_rotated_sep[lane]         = second.sep[source];
-      second_rotated_lf[lane]          = second.lf[source];
+      second_rotated_data[8*lane +: 8] = pair_word.data[8*source +: 8];
+      second_rotated_sep[lane]         = pair_word.sep[source];
+      second_rotated_lf[lane]          = pair_word.lf[source];
     end
     second_joined_data = (second_rotated_data & ~hold_byte_mask) | (rotated_data & hold_byte_mask);
     second_joined_sep  = (second_rotated_sep & ~hold_mask) | (rotated_sep & hold_mask);
@@ -652,7 +668,7 @@ module kvp_line_carry (
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       push_lanes[lane] = 5'(lane) < push_entry.bytes;
-      pair_lanes[lane] = 5'(lane) < second.bytes;
+      pair_lanes[lane] = 5'(lane) < pair_word.bytes;
     end
     write_slot     = read_pointer + window_count[1:0];
     second_pointer = read_pointer + 2'd1;
@@ -722,7 +738,7 @@ module kvp_line_carry (
                    push_entry.bytes, push_entry.last, push_entry.offset,
                    push_entry.first, push_entry.conn, push_entry.mode, push_entry.payload};
     pair_shape = '{second_joined_sep & pair_lanes, second_joined_lf & pair_lanes, ~second_joined_sep & pair_lanes,
-                   second.bytes, second.last, 4'd0, 1'b0, second.conn, feed_mode, feed_payload};
+                   pair_word.bytes, pair_word.last, 4'd0, 1'b0, pair_word.conn, feed_mode, feed_payload};
     for (int popped = 0; popped < 3; popped++) begin
       for (int i = 0; i < 4; i++) begin
         kept[popped][i] = i + popped < 4 ? shape[(i + popped) % 4] : shape[i];

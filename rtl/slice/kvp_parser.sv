@@ -176,6 +176,7 @@ module kvp_parser (
   logic         readback_valid;
   logic [127:0] readback_data;
   logic         readback_take;
+  logic         readback_pick;
 
   kvp_line_carry u_line_carry (
     .clk              (clk),
@@ -232,7 +233,8 @@ module kvp_parser (
     .readback_grant   (readback_grant),
     .readback_valid   (readback_valid),
     .readback_data    (readback_data),
-    .readback_take    (readback_take)
+    .readback_take    (readback_take),
+    .readback_pick    (readback_pick)
   );
 
   // ---------------------------------------------------------------------------
@@ -281,6 +283,7 @@ module kvp_parser (
     .readback_valid      (readback_valid),
     .readback_data       (readback_data),
     .readback_take       (readback_take),
+    .readback_pick       (readback_pick),
     .decimal_valid       (decimal_valid),
     .decimal_digits      (decimal_digits),
     .decimal_offset      (decimal_offset),

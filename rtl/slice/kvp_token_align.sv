@@ -42,6 +42,7 @@ module kvp_token_align (
   input  logic         readback_valid,
   input  logic [127:0] readback_data,
   output logic         readback_take,
+  output logic         readback_pick,
 
   // data-block length
   output logic         decimal_valid,
@@ -119,8 +120,7 @@ module kvp_token_align (
   logic [3:0]  here_offset;
   logic        readback_done;
 
-  logic       readback_waiting;
-  logic [2:0] readback_count;
+  logic [3:0] readback_count;
   logic       readback_start;
   logic       readback_load;
   logic       readback_finish;
@@ -382,6 +382,7 @@ module kvp_token_align (
   logic        put_key_last;
   logic        put_prefix;
   logic        put_release;
+  logic        put_end_after;
   logic        row_in_get;
   logic        put_punt;
   logic        put_first;
@@ -449,6 +450,7 @@ module kvp_token_align (
     put_key_last  = 1'b0;
     put_prefix    = 1'b0;
     put_release   = 1'b0;
+    put_end_after = 1'b0;
     put_punt      = 1'b0;
     put_first     = 1'b0;
     put_last      = 1'b0;
@@ -622,10 +624,16 @@ module kvp_token_align (
             new_key_length    = 8'd0;
             new_readback_done = 1'b0;
             // Padding after the key is skipped in the same step, up to the
-            // next key or the line end when either is in the window.
+            // next key when that is in the window. A line end behind the key
+            // closes the line in the same step, and END follows the key.
             consume           = quiet_after_token ? window_end
                               : skip_to_second ? second_start
-                              : line_end_next ? line_end : stop;
+                              : line_end_next ? line_end + 6'd1 : stop;
+            if (line_end_next) begin
+              put_end_after = 1'b1;
+              new_seq       = cur_seq + 16'd1;
+              new_mode      = MODE_COMMAND;
+            end
           end else begin
             want_readback = 1'b1;
           end
@@ -904,42 +912,50 @@ module kvp_token_align (
   // A key longer than 16 bytes is sent only once its end is seen, so its
   // earlier chunks are read back from the carry rows in front of the last one.
   // The rows of a line of separators are read back the same way, to punt.
-  logic readback_punt;
-  logic readback_free;
+  // Rows alternate between the macros, so a row is requested every cycle
+  // while at most two are ahead of the one being sent, one in each macro.
+  logic       readback_punt;
+  logic       readback_free;
+  logic [3:0] request_index;
+  logic [3:0] loaded_index;
+  logic [3:0] readback_ahead;
 
-  assign readback_start  = want_readback && w0_valid && !readback_active && !stage_valid
-                        && !row_write_valid && !readback_done;
-  assign readback_request = readback_active && !readback_waiting;
+  assign readback_ahead   = request_index - loaded_index;
+  assign readback_start   = want_readback && w0_valid && !readback_active && !stage_valid
+                         && !row_write_valid && !readback_done;
+  assign readback_request = readback_active && request_index != readback_count
+                         && (readback_ahead < 4'd2 || readback_load);
+  assign readback_index   = request_index[2:0];
+  assign readback_pick    = loaded_index[0];
   assign readback_conn    = conn;
   assign readback_free    = readback_punt ? punt_free : get_free;
-  assign readback_load    = readback_active && readback_waiting && readback_valid && readback_free;
+  assign readback_load    = readback_active && readback_valid && readback_free;
   assign readback_take    = readback_load;
-  assign readback_finish  = readback_load && readback_index + 3'd1 == readback_count;
+  assign readback_finish  = readback_load && loaded_index + 4'd1 == readback_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      readback_active  <= 1'b0;
-      readback_waiting <= 1'b0;
+      readback_active <= 1'b0;
     end else if (readback_start) begin
-      readback_active  <= 1'b1;
-      readback_waiting <= 1'b0;
-    end else if (readback_request && readback_grant) begin
-      readback_waiting <= 1'b1;
-    end else if (readback_load) begin
-      readback_waiting <= 1'b0;
-      if (readback_finish) begin
-        readback_active <= 1'b0;
-      end
+      readback_active <= 1'b1;
+    end else if (readback_finish) begin
+      readback_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (readback_start) begin
-      readback_index <= 3'd0;
-      readback_count <= key_length[6:4];
+      request_index  <= 4'd0;
+      loaded_index   <= 4'd0;
+      readback_count <= key_length[7:4];
       readback_punt  <= mode == MODE_COMMAND;
-    end else if (readback_load) begin
-      readback_index <= readback_index + 3'd1;
+    end else begin
+      if (readback_request && readback_grant) begin
+        request_index <= request_index + 4'd1;
+      end
+      if (readback_load) begin
+        loaded_index <= loaded_index + 4'd1;
+      end
     end
   end
 
@@ -949,6 +965,8 @@ module kvp_token_align (
   logic         stage_get;
   logic [1:0]   stage_kind;
   logic         stage_key_last;
+  logic         stage_end_after;
+  logic         end_pending;
   logic         stage_prefix;
   logic         prefix_go;
   logic         stage_punt;
@@ -968,7 +986,7 @@ module kvp_token_align (
   logic [4:0]   stage_length;
   logic [255:0] stage_window;
 
-  assign get_free  = !get_valid || get_ready;
+  assign get_free  = (!get_valid || get_ready) && !end_pending;
   assign punt_free = !punt_valid || punt_ready;
   // A key's held first row leaves from the row register before the stage.
   assign prefix_go = stage_valid && stage_prefix && get_free;
@@ -1015,6 +1033,7 @@ module kvp_token_align (
       stage_get        <= put_get;
       stage_kind       <= put_kind;
       stage_key_last   <= put_key_last;
+      stage_end_after  <= put_end_after;
       stage_prefix     <= put_prefix;
       stage_punt       <= put_punt;
       stage_first      <= put_first;
@@ -1075,6 +1094,7 @@ module kvp_token_align (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       get_valid    <= 1'b0;
+      end_pending  <= 1'b0;
       key_made     <= 1'b0;
       keys_made    <= 16'd0;
       keys_emitted <= 16'd0;
@@ -1086,7 +1106,13 @@ module kvp_token_align (
       end else if ((readback_load && !readback_punt) || prefix_go || row_release) begin
         get_valid <= 1'b1;
       end else if (get_ready) begin
-        get_valid <= 1'b0;
+        get_valid <= end_pending;
+      end
+      // END of a line that closed with its last key follows that key
+      if (stage_go && stage_get && stage_end_after) begin
+        end_pending <= 1'b1;
+      end else if (get_ready) begin
+        end_pending <= 1'b0;
       end
       if (get_valid && get_ready && get_kind == KIND_KEY && get_last) begin
         keys_emitted <= keys_emitted + 16'd1;
@@ -1095,7 +1121,11 @@ module kvp_token_align (
   end
 
   always_ff @(posedge clk) begin
-    if (stage_go && stage_get) begin
+    if (end_pending && get_ready) begin
+      get_kind  <= KIND_END;
+      get_bytes <= 5'd0;
+      get_last  <= 1'b0;
+    end else if (stage_go && stage_get) begin
       get_kind  <= stage_kind;
       get_data  <= chunk;
       get_bytes <= stage_kind == KIND_KEY ? stage_length : 5'd0;
@@ -1149,7 +1179,7 @@ module kvp_token_align (
     end else if (readback_load && readback_punt) begin
       punt_data  <= readback_data;
       punt_bytes <= 5'd16;
-      punt_first <= readback_index == 3'd0;
+      punt_first <= loaded_index == 4'd0;
       punt_last  <= 1'b0;
       punt_conn  <= conn;
       punt_seq   <= seq;
