@@ -520,9 +520,9 @@ module kvp_line_carry (
   assign packer_take  = feed_valid && window_space && !flush_pending;
 
   // A word shifted by the fill leaves its last bytes held until the next word
-  // arrives. While none arrives, the held bytes are shown to the token walk as
-  // a short word at the end of the window, which the next joined word then
-  // overwrites in place.
+  // arrives. The held bytes are shown to the token walk as a short word at the
+  // end of the window, which the next joined word then overwrites in place,
+  // so a key in short words is not held back until 16 bytes have gathered.
   logic tail_push;
   logic tail_amend;
 
@@ -573,7 +573,7 @@ module kvp_line_carry (
     end else if (tail_push) begin
       push_valid      = 1'b1;
       push_entry.last = 1'b0;
-    end else if (packer_take && emit) begin
+    end else if (packer_take) begin
       push_valid         = 1'b1;
       push_entry.data    = joined_data;
       push_entry.sep     = joined_sep;
@@ -596,8 +596,8 @@ module kvp_line_carry (
       tail_shown <= 1'b0;
     end else if (tail_push) begin
       tail_shown <= 1'b1;
-    end else if (packer_take && emit) begin
-      tail_shown <= 1'b0;
+    end else if (packer_take) begin
+      tail_shown <= !emit;
     end
   end
 
