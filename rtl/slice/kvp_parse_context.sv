@@ -116,12 +116,12 @@ module kvp_parse_context (
   // A state of a line start with nothing carried is kept as a flag per
   // connection and never written to the memory, so its write leaves the
   // port free and its read needs no memory access.
-  logic [63:0] trivial;
-  logic        wb_trivial;
+  logic [63:0] state_zero;
+  logic        wb_zero;
   logic        wb_write;
 
-  assign wb_trivial = {wb_mode, wb_payload} == 28'd0;
-  assign wb_write   = wb_valid && !wb_trivial;
+  assign wb_zero  = {wb_mode, wb_payload} == 28'd0;
+  assign wb_write = wb_valid && !wb_zero;
 
   // A header of a connection that is still being parsed, with no other
   // packet before it, may continue that packet without a context read. The
@@ -153,11 +153,11 @@ module kvp_parse_context (
   end
 
   // A context that needs no memory read leaves from the first stage.
-  logic        stage1_trivial;
+  logic        stage1_zero;
   logic [15:0] stage1_seq;
   logic        stage1_bypass;
 
-  assign stage1_bypass = stage1_valid && stage1_trivial && !stage2_valid && queue_count == 2'd0;
+  assign stage1_bypass = stage1_valid && stage1_zero && !stage2_valid && queue_count == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,16 +177,16 @@ module kvp_parse_context (
       stage1_forward <= forward;
       stage1_state   <= {wb_mode, wb_payload};
       if (forward) begin
-        stage1_trivial <= wb_trivial;
+        stage1_zero <= wb_zero;
         stage1_seq     <= wb_seq;
       end else begin
-        stage1_trivial <= issue_open || !state_valid[issue_conn] || trivial[issue_conn];
+        stage1_zero <= issue_open || !state_valid[issue_conn] || state_zero[issue_conn];
         stage1_seq     <= (issue_open || !state_valid[issue_conn]) ? 16'd0 : sequence_number[issue_conn];
       end
     end
     if (stage1_valid) begin
       stage2_conn     <= stage1_conn;
-      stage2_use_sram <= !stage1_trivial;
+      stage2_use_sram <= !stage1_zero;
       stage2_seq      <= stage1_seq;
       stage2_state    <= stage1_forward ? stage1_state : sram_rdata;
     end
@@ -230,9 +230,9 @@ module kvp_parse_context (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trivial <= '1;
+      state_zero <= '1;
     end else if (wb_valid) begin
-      trivial[wb_conn] <= wb_trivial;
+      state_zero[wb_conn] <= wb_zero;
     end
   end
 
@@ -286,7 +286,7 @@ module kvp_parse_context (
   assign ctx_valid = queue_count != 2'd0 || stage2_valid || stage1_bypass;
 
   // connection of the context that leaves in the next cycle
-  assign early_valid = stage1_valid && !stage1_trivial && !stage2_valid && queue_count == 2'd0;
+  assign early_valid = stage1_valid && !stage1_zero && !stage2_valid && queue_count == 2'd0;
   assign early_conn  = stage1_conn;
   assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_count != 2'd0 ? queue_entry[0]
                                                    : stage2_valid ? push_entry
