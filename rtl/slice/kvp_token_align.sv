@@ -914,6 +914,9 @@ module kvp_token_align (
   // The rows of a line of separators are read back the same way, to punt.
   // Rows alternate between the macros, so a row is requested every cycle
   // while at most two are ahead of the one being sent, one in each macro.
+  // The read-back starts while the key's last row is still on its way to the
+  // memory, because rows are read in order and a write wins the port, so that
+  // row is read after it was written.
   logic       readback_punt;
   logic       readback_free;
   logic [3:0] request_index;
@@ -921,8 +924,8 @@ module kvp_token_align (
   logic [3:0] readback_ahead;
 
   assign readback_ahead   = request_index - loaded_index;
-  assign readback_start   = want_readback && w0_valid && !readback_active && !stage_valid
-                         && !row_write_valid && !readback_done;
+  assign readback_start   = want_readback && w0_valid && !readback_active && !readback_done
+                         && (!stage_valid || (stage_row && !stage_get && !stage_punt));
   assign readback_request = readback_active && request_index != readback_count
                          && (readback_ahead < 4'd2 || readback_load);
   assign readback_index   = request_index[2:0];
