@@ -182,6 +182,10 @@ module kvp_line_carry (
   logic [1:0]   early_keep;
   logic [1:0]   latch_read;
   logic [1:0]   row_ready;
+  logic         recent_row_valid;
+  logic [5:0]   recent_row_conn;
+  logic [127:0] recent_row;
+  logic         row0_recent;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -242,6 +246,9 @@ module kvp_line_carry (
       if (read_owner[m] == OWNER_FEED || read_owner[m] == OWNER_EARLY) begin
         feed_row_data[m] <= macro_rdata[m];
       end
+      if (m == 0 && row0_recent) begin
+        feed_row_data[m] <= recent_row;
+      end
       if (read_owner[m] == OWNER_READBACK) begin
         readback_row[m] <= macro_rdata[m];
       end
@@ -301,6 +308,26 @@ module kvp_line_carry (
   assign early_keep[0]   = latch && read_owner[0] == OWNER_EARLY && carry_length != 8'd0;
   assign early_keep[1]   = early_keep[0] && read_owner[1] == OWNER_EARLY && carry_length > 8'd16;
 
+  // The row 0 last written is kept in flops too, and the packet of that
+  // connection takes it from there when its context is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_row_valid <= 1'b0;
+    end else if (row_write_valid && row_write_index == 3'd0) begin
+      recent_row_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_write_valid && row_write_index == 3'd0) begin
+      recent_row_conn <= row_write_conn;
+      recent_row      <= row_write_data;
+    end
+  end
+
+  assign row0_recent = latch && !early_keep[0] && carry_length != 8'd0 && recent_row_valid
+                    && recent_row_conn == ctx_conn;
+
   // Rows 0 and 1 that were not read early are read in the cycle that takes
   // their context, where their macro is free, so the rows reach the window
   // in order. The feed reads of later rows go on from the first one missing.
@@ -310,8 +337,9 @@ module kvp_line_carry (
                    && !(row_write_valid && row_write_index[0] == 1'(m))
                    && !(readback_request && readback_index[0] == 1'(m));
     end
-    latch_read[1] = latch_read[1] && (early_keep[0] || latch_read[0]);
-    row_ready     = early_keep | latch_read;
+    latch_read[0] = latch_read[0] && !row0_recent;
+    latch_read[1] = latch_read[1] && (early_keep[0] || latch_read[0] || row0_recent);
+    row_ready     = early_keep | latch_read | {1'b0, row0_recent};
   end
   assign present_macro   = present_index[0];
   assign last_row        = present_index == rows_total - 4'd1;
@@ -423,7 +451,7 @@ module kvp_line_carry (
       present_index  <= 4'd0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        if (read_owner[m] == OWNER_FEED || early_keep[m]) begin
+        if (read_owner[m] == OWNER_FEED || early_keep[m] || (m == 0 && row0_recent)) begin
           feed_row_valid[m] <= 1'b1;
         end
       end

@@ -152,12 +152,36 @@ module kvp_parse_context (
     end
   end
 
+  // The state last written to the memory is kept in flops as well, so the
+  // next packet of that connection needs no memory read either.
+  logic        recent_valid;
+  logic [5:0]  recent_conn;
+  logic [27:0] recent_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid <= 1'b0;
+    end else if (wb_write) begin
+      recent_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_write) begin
+      recent_conn  <= wb_conn;
+      recent_state <= {wb_mode, wb_payload};
+    end
+  end
+
   // A context that needs no memory read leaves from the first stage.
   logic        stage1_zero;
+  logic        stage1_recent;
   logic [15:0] stage1_seq;
+  logic        stage1_known;
   logic        stage1_bypass;
 
-  assign stage1_bypass = stage1_valid && stage1_zero && !stage2_valid && queue_count == 2'd0;
+  assign stage1_known  = stage1_zero || stage1_recent || stage1_forward;
+  assign stage1_bypass = stage1_valid && stage1_known && !stage2_valid && queue_count == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,20 +199,23 @@ module kvp_parse_context (
     if (issue_any) begin
       stage1_conn    <= issue_conn;
       stage1_forward <= forward;
-      stage1_state   <= {wb_mode, wb_payload};
       if (forward) begin
-        stage1_zero <= wb_zero;
-        stage1_seq     <= wb_seq;
+        stage1_zero   <= wb_zero;
+        stage1_recent <= 1'b0;
+        stage1_state  <= {wb_mode, wb_payload};
+        stage1_seq    <= wb_seq;
       end else begin
-        stage1_zero <= issue_open || !state_valid[issue_conn] || state_zero[issue_conn];
-        stage1_seq     <= (issue_open || !state_valid[issue_conn]) ? 16'd0 : sequence_number[issue_conn];
+        stage1_zero   <= issue_open || !state_valid[issue_conn] || state_zero[issue_conn];
+        stage1_recent <= recent_valid && recent_conn == issue_conn;
+        stage1_state  <= recent_state;
+        stage1_seq    <= (issue_open || !state_valid[issue_conn]) ? 16'd0 : sequence_number[issue_conn];
       end
     end
     if (stage1_valid) begin
       stage2_conn     <= stage1_conn;
       stage2_use_sram <= !stage1_zero;
       stage2_seq      <= stage1_seq;
-      stage2_state    <= stage1_forward ? stage1_state : sram_rdata;
+      stage2_state    <= stage1_forward || stage1_recent ? stage1_state : sram_rdata;
     end
   end
 
@@ -286,10 +313,10 @@ module kvp_parse_context (
   assign ctx_valid = queue_count != 2'd0 || stage2_valid || stage1_bypass;
 
   // connection of the context that leaves in the next cycle
-  assign early_valid = stage1_valid && !stage1_zero && !stage2_valid && queue_count == 2'd0;
+  assign early_valid = stage1_valid && !stage1_known && !stage2_valid && queue_count == 2'd0;
   assign early_conn  = stage1_conn;
   assign {ctx_conn, ctx_mode, ctx_payload, ctx_seq} = queue_count != 2'd0 ? queue_entry[0]
                                                    : stage2_valid ? push_entry
-                                                   : {stage1_conn, 28'd0, stage1_seq};
+                                                   : {stage1_conn, stage1_zero ? 28'd0 : stage1_state, stage1_seq};
 
 endmodule
