@@ -23,6 +23,8 @@ module kvp_line_carry (
   input  logic [2:0]   ctx_mode,
   input  logic [24:0]  ctx_payload,
   input  logic [15:0]  ctx_seq,
+  input  logic         early_valid,
+  input  logic [5:0]   early_conn,
   input  logic         merge_valid,
   input  logic         merge_behind,
   input  logic [5:0]   merge_conn,
@@ -64,7 +66,8 @@ module kvp_line_carry (
   output logic         readback_grant,
   output logic         readback_valid,
   output logic [127:0] readback_data,
-  input  logic         readback_take
+  input  logic         readback_take,
+  input  logic         readback_pick
 );
 
   localparam logic [2:0] MODE_COMMAND = 3'd0;
@@ -125,7 +128,7 @@ module kvp_line_carry (
   assign head         = queue_count != 2'd0 ? queue[0] : scanned;
   assign second_valid = queue_count[1] || (queue_count == 2'd1 && in_valid);
   assign second       = queue_count[1] ? queue[1] : scanned;
-  assign taken        = pair_take ? 2'd2 : 2'(head_pop);
+  assign taken        = pair_take ? 2'd2 - 2'(feed_state == FEED_ROWS) : 2'(head_pop);
   assign queue_pop    = taken > queue_count ? queue_count : taken;
   assign queue_push   = in_valid && taken <= queue_count;
   assign queue_count_next = queue_count + 2'(queue_push) - queue_pop;
@@ -156,8 +159,10 @@ module kvp_line_carry (
   // Carry memories and port arbitration
   // ---------------------------------------------------------------------------
   // Row r of a connection sits in macro r[0] at {connection, r[2:1]}. Writes
-  // win, then long-key reads, then the reads of carried rows.
-  typedef enum logic [1:0] {OWNER_NONE, OWNER_FEED, OWNER_READBACK} owner_t;
+  // win, then long-key reads, then the reads of carried rows. Rows 0 and 1
+  // are read early, in the cycle before their context arrives, and kept if
+  // the context carries them.
+  typedef enum logic [1:0] {OWNER_NONE, OWNER_FEED, OWNER_READBACK, OWNER_EARLY} owner_t;
 
   logic [1:0]   macro_ce;
   logic [1:0]   macro_we;
@@ -172,7 +177,15 @@ module kvp_line_carry (
   logic [1:0]   feed_row_valid;
   logic [127:0] feed_row_data [2];
   logic [127:0] readback_row [2];
-  logic         readback_macro;
+  logic [1:0]   readback_held;
+  logic         early_free;
+  logic [1:0]   early_keep;
+  logic [1:0]   latch_read;
+  logic [1:0]   row_ready;
+  logic         recent_row_valid;
+  logic [5:0]   recent_row_conn;
+  logic [127:0] recent_row;
+  logic         row0_recent;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -194,6 +207,14 @@ module kvp_line_carry (
         macro_ce[m]        = 1'b1;
         read_owner_next[m] = OWNER_FEED;
         feed_issue_ok[m]   = 1'b1;
+      end else if (latch_read[m]) begin
+        macro_ce[m]        = 1'b1;
+        macro_addr[m]      = {ctx_conn, 2'b00};
+        read_owner_next[m] = OWNER_FEED;
+      end else if (early_free && !feed_row_valid[m] && read_owner[m] != OWNER_FEED) begin
+        macro_ce[m]        = 1'b1;
+        macro_addr[m]      = {early_conn, 2'b00};
+        read_owner_next[m] = OWNER_EARLY;
       end
     end
     readback_grant = readback_request
@@ -222,8 +243,11 @@ module kvp_line_carry (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      if (read_owner[m] == OWNER_FEED) begin
+      if (read_owner[m] == OWNER_FEED || read_owner[m] == OWNER_EARLY) begin
         feed_row_data[m] <= macro_rdata[m];
+      end
+      if (m == 0 && row0_recent) begin
+        feed_row_data[m] <= recent_row;
       end
       if (read_owner[m] == OWNER_READBACK) begin
         readback_row[m] <= macro_rdata[m];
@@ -233,17 +257,20 @@ module kvp_line_carry (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      readback_valid <= 1'b0;
-      readback_macro <= 1'b0;
-    end else if (read_owner[0] == OWNER_READBACK || read_owner[1] == OWNER_READBACK) begin
-      readback_valid <= 1'b1;
-      readback_macro <= read_owner[1] == OWNER_READBACK;
-    end else if (readback_take) begin
-      readback_valid <= 1'b0;
+      readback_held <= 2'b00;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (read_owner[m] == OWNER_READBACK) begin
+          readback_held[m] <= 1'b1;
+        end else if (readback_take && readback_pick == 1'(m)) begin
+          readback_held[m] <= 1'b0;
+        end
+      end
     end
   end
 
-  assign readback_data = readback_row[readback_macro];
+  assign readback_valid = readback_held[readback_pick];
+  assign readback_data  = readback_row[readback_pick];
 
   // ---------------------------------------------------------------------------
   // Feed: carried rows, then the packet words
@@ -277,6 +304,43 @@ module kvp_line_carry (
   assign direct          = feed_state == FEED_IDLE && !next_valid && ctx_valid && carry_length == 8'd0;
   assign latch           = feed_state != FEED_ROWS && !next_valid && ctx_valid && !direct;
   assign feed_wants_read = next_valid && issue_index < rows_total;
+  assign early_free      = early_valid && feed_state != FEED_ROWS && !next_valid;
+  assign early_keep[0]   = latch && read_owner[0] == OWNER_EARLY && carry_length != 8'd0;
+  assign early_keep[1]   = early_keep[0] && read_owner[1] == OWNER_EARLY && carry_length > 8'd16;
+
+  // The row 0 last written is kept in flops too, and the packet of that
+  // connection takes it from there when its context is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_row_valid <= 1'b0;
+    end else if (row_write_valid && row_write_index == 3'd0) begin
+      recent_row_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_write_valid && row_write_index == 3'd0) begin
+      recent_row_conn <= row_write_conn;
+      recent_row      <= row_write_data;
+    end
+  end
+
+  assign row0_recent = latch && !early_keep[0] && carry_length != 8'd0 && recent_row_valid
+                    && recent_row_conn == ctx_conn;
+
+  // Rows 0 and 1 that were not read early are read in the cycle that takes
+  // their context, where their macro is free, so the rows reach the window
+  // in order. The feed reads of later rows go on from the first one missing.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      latch_read[m] = latch && !early_keep[m] && carry_length > 8'(16 * m)
+                   && !(row_write_valid && row_write_index[0] == 1'(m))
+                   && !(readback_request && readback_index[0] == 1'(m));
+    end
+    latch_read[0] = latch_read[0] && !row0_recent;
+    latch_read[1] = latch_read[1] && (early_keep[0] || latch_read[0] || row0_recent);
+    row_ready     = early_keep | latch_read | {1'b0, row0_recent};
+  end
   assign present_macro   = present_index[0];
   assign last_row        = present_index == rows_total - 4'd1;
 
@@ -296,16 +360,28 @@ module kvp_line_carry (
   // both. With bytes held, both are joined by the same rotation and the fill
   // stays, so a queue that built up behind a stall drains in the middle of a
   // packet too, not only at a word boundary.
+  // The last carried row, when full, passes together with the packet's first
+  // word, so a carried token costs no extra cycle in the window.
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t pair_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic  pair_word_valid;
+
+  assign pair_word       = feed_state == FEED_ROWS ? head : second;
+  assign pair_word_valid = feed_state == FEED_ROWS ? head_valid : second_valid;
+
   logic pair;
   logic pair_aligned;
   logic pair_joined;
   logic tail_shown;
 
-  assign pair_aligned = fill == 4'd0 && (second.bytes == 5'd16 || second.last)
-                     && !(second.last && merge_valid);
-  assign pair_joined  = fill != 4'd0 && second.bytes == 5'd16 && !second.last && !tail_shown;
-  assign pair = feed_state == FEED_PASS && window_count <= 3'd2 && second_valid
-             && head.bytes == 5'd16 && !head.last && (pair_aligned || pair_joined);
+  assign pair_aligned = fill == 4'd0 && (pair_word.bytes == 5'd16 || pair_word.last)
+                     && !(pair_word.last && merge_valid);
+  assign pair_joined  = fill != 4'd0 && pair_word.bytes == 5'd16 && !pair_word.last && !tail_shown;
+  assign pair = window_count <= 3'd2 && pair_word_valid
+             && ((feed_state == FEED_PASS && head.bytes == 5'd16 && !head.last && (pair_aligned || pair_joined))
+              || (feed_state == FEED_ROWS && last_row && last_row_bytes == 5'd16 && fill == 4'd0
+                  && pair_word.bytes == 5'd16 && !pair_word.last));
   assign pair_take = pair && packer_take;
 
   // carried separators need their classes again
@@ -375,7 +451,7 @@ module kvp_line_carry (
       present_index  <= 4'd0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        if (read_owner[m] == OWNER_FEED) begin
+        if (read_owner[m] == OWNER_FEED || early_keep[m] || (m == 0 && row0_recent)) begin
           feed_row_valid[m] <= 1'b1;
         end
       end
@@ -384,7 +460,7 @@ module kvp_line_carry (
       end
       if (latch) begin
         next_valid    <= 1'b1;
-        issue_index   <= 4'd0;
+        issue_index   <= 4'(row_ready[0]) + 4'(row_ready[0] && row_ready[1]);
         present_index <= 4'd0;
       end
       case (feed_state)
@@ -400,7 +476,7 @@ module kvp_line_carry (
                 feed_state <= FEED_PASS;
               end
             end
-          end else if (next_valid) begin
+          end else if (next_valid || latch) begin
             feed_state <= FEED_ROWS;
           end
         end
@@ -415,7 +491,7 @@ module kvp_line_carry (
           end
         end
         default: begin
-          if ((packer_take && head.last && !merge) || (pair_take && second.last)) begin
+          if ((packer_take && head.last && !merge) || (pair_take && pair_word.last)) begin
             feed_state <= next_valid && rows_total != 4'd0 ? FEED_ROWS : FEED_IDLE;
           end
         end
@@ -472,9 +548,9 @@ module kvp_line_carry (
   assign packer_take  = feed_valid && window_space && !flush_pending;
 
   // A word shifted by the fill leaves its last bytes held until the next word
-  // arrives. While none arrives, the held bytes are shown to the token walk as
-  // a short word at the end of the window, which the next joined word then
-  // overwrites in place.
+  // arrives. The held bytes are shown to the token walk as a short word at the
+  // end of the window, which the next joined word then overwrites in place,
+  // so a key in short words is not held back until 16 bytes have gathered.
   logic tail_push;
   logic tail_amend;
 
@@ -507,9 +583,9 @@ module kvp_line_carry (
     for (int lane = 0; lane < 16; lane++) begin
       logic [3:0] source;
       source                           = 4'(lane) - fill;
-      second_rotated_data[8*lane +: 8] = second.data[8*source +: 8];
-      second_rotated_sep[lane]         = second.sep[source];
-      second_rotated_lf[lane]          = second.lf[source];
+      second_rotated_data[8*lane +: 8] = pair_word.data[8*source +: 8];
+      second_rotated_sep[lane]         = pair_word.sep[source];
+      second_rotated_lf[lane]          = pair_word.lf[source];
     end
     second_joined_data = (second_rotated_data & ~hold_byte_mask) | (rotated_data & hold_byte_mask);
     second_joined_sep  = (second_rotated_sep & ~hold_mask) | (rotated_sep & hold_mask);
@@ -525,7 +601,7 @@ module kvp_line_carry (
     end else if (tail_push) begin
       push_valid      = 1'b1;
       push_entry.last = 1'b0;
-    end else if (packer_take && emit) begin
+    end else if (packer_take) begin
       push_valid         = 1'b1;
       push_entry.data    = joined_data;
       push_entry.sep     = joined_sep;
@@ -548,8 +624,8 @@ module kvp_line_carry (
       tail_shown <= 1'b0;
     end else if (tail_push) begin
       tail_shown <= 1'b1;
-    end else if (packer_take && emit) begin
-      tail_shown <= 1'b0;
+    end else if (packer_take) begin
+      tail_shown <= !emit;
     end
   end
 
@@ -620,7 +696,7 @@ module kvp_line_carry (
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       push_lanes[lane] = 5'(lane) < push_entry.bytes;
-      pair_lanes[lane] = 5'(lane) < second.bytes;
+      pair_lanes[lane] = 5'(lane) < pair_word.bytes;
     end
     write_slot     = read_pointer + window_count[1:0];
     second_pointer = read_pointer + 2'd1;
@@ -690,7 +766,7 @@ module kvp_line_carry (
                    push_entry.bytes, push_entry.last, push_entry.offset,
                    push_entry.first, push_entry.conn, push_entry.mode, push_entry.payload};
     pair_shape = '{second_joined_sep & pair_lanes, second_joined_lf & pair_lanes, ~second_joined_sep & pair_lanes,
-                   second.bytes, second.last, 4'd0, 1'b0, second.conn, feed_mode, feed_payload};
+                   pair_word.bytes, pair_word.last, 4'd0, 1'b0, pair_word.conn, feed_mode, feed_payload};
     for (int popped = 0; popped < 3; popped++) begin
       for (int i = 0; i < 4; i++) begin
         kept[popped][i] = i + popped < 4 ? shape[(i + popped) % 4] : shape[i];

@@ -101,6 +101,8 @@ module kvp_parser (
   logic [2:0]  ctx_mode;
   logic [24:0] ctx_payload;
   logic [15:0] ctx_seq;
+  logic        early_valid;
+  logic [5:0]  early_conn;
   logic        wb_valid;
   logic [5:0]  wb_conn;
   logic [2:0]  wb_mode;
@@ -124,6 +126,8 @@ module kvp_parser (
     .ctx_mode       (ctx_mode),
     .ctx_payload    (ctx_payload),
     .ctx_seq        (ctx_seq),
+    .early_valid    (early_valid),
+    .early_conn     (early_conn),
     .wb_valid       (wb_valid),
     .wb_conn        (wb_conn),
     .wb_mode        (wb_mode),
@@ -172,6 +176,7 @@ module kvp_parser (
   logic         readback_valid;
   logic [127:0] readback_data;
   logic         readback_take;
+  logic         readback_pick;
 
   kvp_line_carry u_line_carry (
     .clk              (clk),
@@ -191,6 +196,8 @@ module kvp_parser (
     .ctx_mode         (ctx_mode),
     .ctx_payload      (ctx_payload),
     .ctx_seq          (ctx_seq),
+    .early_valid      (early_valid),
+    .early_conn       (early_conn),
     .merge_valid      (merge_valid),
     .merge_behind     (merge_behind),
     .merge_conn       (merge_conn),
@@ -226,7 +233,8 @@ module kvp_parser (
     .readback_grant   (readback_grant),
     .readback_valid   (readback_valid),
     .readback_data    (readback_data),
-    .readback_take    (readback_take)
+    .readback_take    (readback_take),
+    .readback_pick    (readback_pick)
   );
 
   // ---------------------------------------------------------------------------
@@ -275,6 +283,7 @@ module kvp_parser (
     .readback_valid      (readback_valid),
     .readback_data       (readback_data),
     .readback_take       (readback_take),
+    .readback_pick       (readback_pick),
     .decimal_valid       (decimal_valid),
     .decimal_digits      (decimal_digits),
     .decimal_offset      (decimal_offset),
