@@ -36,7 +36,10 @@ model-test:
 # Unit benches
 # ----------------------------------------------------------------------------
 unit:
-	$(MAKE) -C tests/unit
+	$(MAKE) -C tests/unit/parser
+	$(MAKE) -C tests/unit/reply
+	bash tests/unit/lanes/run.sh
+	$(MAKE) -C tests/unit/top
 
 # The whole engine from power-up in four states, under two minutes
 four-state:

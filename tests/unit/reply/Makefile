@@ -31,6 +31,7 @@ $(BUILD)/reply/Vtb_reply_path: tb_reply_path.sv $(RTL) $(SRAM)
 # random traffic on several seeds, the workload rate and the idle latency
 test: $(BUILD)/reply/Vtb_reply_path
 	./run_tests.sh $(BUILD)/reply/Vtb_reply_path
+	./run_key_store.sh $(BUILD)/reply/Vtb_reply_path
 
 # seeded faults that the testbench must catch
 mutants:
