@@ -38,7 +38,7 @@ open flag, which forces the sequence number to zero and the state to empty. Eith
 connection from zero, because stage 1 reads the valid bit one cycle after the issue has cleared it. Removing the clear
 (in a first run of the parser list alone) or dropping the open term from the sequence (in the full run) each left every
 run unchanged. Neither survivor was proved equivalent, and the reasoning above rests on reading ``kvp_parse_context``,
-not on a proof. The list now holds a mutant whose write-back leaves the valid bit low, which the parser bench kills. If
+not on a proof. The list now holds a mutant whose write-back leaves the valid bit low, which the parser bench kills. Both survivors were later put back into the list beside it (d3ebfe5), since a survivor calls for a better test and not for another mutant: on the parser of 178f4e3 the open term of the sequence is killed and the removed clear still survives. If
 the reasoning holds, no test can kill either single guard while the other stands, so the redundancy is left to the owner
 of the parser.
 
