@@ -25,7 +25,7 @@ slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
             FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=$(SLICE_CHAINS) FLOW_SCAN_PORTS=$(SLICE_SCAN_PORTS) \
             FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-check-cases slice-early slice-equivalence \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-report slice-check slice-check-cases slice-early slice-equivalence \
         slice-views slice-layout slice-constraints slice-flow-cases slice-scan-shift
 
 $(SLICE_BUILD):
@@ -75,6 +75,50 @@ $(SLICE_BUILD)/7_place.odb: $(SLICE_BUILD)/6_stitch.odb flow/scripts/detail_plac
 	$(slice_layout)
 
 slice-place: $(SLICE_BUILD)/7_place.odb
+
+# ----------------------------------------------------------------------------
+# 8 Clock tree and post-tree repair
+# ----------------------------------------------------------------------------
+# From the tree on, every stage times SS and FF together
+SLICE_CLOCK_BUFFERS := BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+SLICE_CLOCK_SKEW    := 30
+SLICE_CLOCK_SLEW    := 50
+SLICE_HOLD_MARGIN   := 10
+
+slice_corner_env = $(slice_env) FLOW_FAST_LIBS="$(FF_LIBS) $(SRAM_LIBS)" FLOW_CLOCK_BUFFERS="$(SLICE_CLOCK_BUFFERS)" \
+                   FLOW_CLOCK_SKEW=$(SLICE_CLOCK_SKEW) FLOW_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) FLOW_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+                   FLOW_ROUTE_ADJUSTMENT=$(SLICE_ROUTE_ADJUSTMENT) FLOW_ROUTE_HOLD_MARGIN=$(SLICE_ROUTE_HOLD_MARGIN)
+
+define slice_corner_layout
+	$(slice_corner_env) FLOW_IN=$(word 1,$^) FLOW_STAGE=$(basename $(notdir $@)) $(RUN_LAYOUT) $(word 2,$^) \
+	  > $(@:.odb=.log) 2>&1 || (tail -30 $(@:.odb=.log); false)
+endef
+
+$(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/7_place.odb flow/scripts/clock_tree.tcl
+	$(slice_corner_layout)
+
+slice-cts: $(SLICE_BUILD)/8_cts.odb
+
+# ----------------------------------------------------------------------------
+# 9 Global route
+# ----------------------------------------------------------------------------
+# Signals and clocks route on M2 to M6, with a quarter of each layer held
+# back for the detailed router
+SLICE_ROUTE_ADJUSTMENT  := 0.15
+SLICE_ROUTE_HOLD_MARGIN := 5
+
+$(SLICE_BUILD)/9_groute.odb: $(SLICE_BUILD)/8_cts.odb flow/scripts/global_route.tcl
+	$(slice_corner_layout)
+
+slice-groute: $(SLICE_BUILD)/9_groute.odb
+
+# ----------------------------------------------------------------------------
+# 10 Detailed route
+# ----------------------------------------------------------------------------
+$(SLICE_BUILD)/10_route.odb: $(SLICE_BUILD)/9_groute.odb flow/scripts/detail_route.tcl
+	$(slice_corner_layout)
+
+slice-route: $(SLICE_BUILD)/10_route.odb
 
 # ----------------------------------------------------------------------------
 # Reports

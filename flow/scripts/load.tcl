@@ -19,8 +19,19 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach lef $::env(FLOW_MACRO_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# Stages from the clock tree on time SS and FF together
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -110,4 +121,48 @@ proc check_macros {} {
     lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
   puts "macros legal: [expr {[llength $boxes] / 5}]"
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+proc corner_names {} {
+  if {[info exists ::env(FLOW_FAST_LIBS)]} { return {slow fast} }
+  return {}
+}
+
+# Slack, insertion delay and skew at each corner
+proc report_stage_clocks {name} {
+  set out [open $::build/$name.clocks.rpt w]
+  foreach corner [corner_names] {
+    puts $out [format "%-6s setup WNS %8.1f  TNS %10.1f  hold WNS %8.1f  TNS %10.1f" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    with_output_to_variable text { report_clock_latency -scenes $corner -digits 1 }
+    puts $out $text
+    with_output_to_variable text { report_clock_skew -scenes $corner -digits 1 }
+    puts $out $text
+    with_output_to_variable text { report_clock_skew -hold -scenes $corner -digits 1 }
+    puts $out $text
+  }
+  close $out
+  puts [exec cat $::build/$name.clocks.rpt]
+}
+
+proc report_stage {name} {
+  report_stage_clocks $name
+  set out [open $::build/$name.timing.rpt w]
+  with_output_to_variable text { report_design_area }
+  puts $out $text
+  foreach corner [corner_names] {
+    with_output_to_variable text {
+      report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1
+      report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1
+    }
+    puts $out "==== $corner"
+    puts $out $text
+  }
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  puts $out $text
+  close $out
 }

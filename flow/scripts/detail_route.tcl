@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl  Detailed route on the global route's guides
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+regexp {^M(\d+)-M(\d+)$} $::env(FLOW_LAYERS) -> lowest highest
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+detailed_route -bottom_routing_layer M[expr {max(2, $lowest)}] -top_routing_layer M$highest \
+  -output_drc $build/$::env(FLOW_STAGE).drc.rpt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set violations [llength [regexp -all -inline -line {^violation type:} [read [open $build/$::env(FLOW_STAGE).drc.rpt]]]]
+puts "router violations: $violations"
+check_supplies
+write_stage $::env(FLOW_STAGE)
