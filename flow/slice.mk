@@ -25,7 +25,7 @@ slice_env = FLOW_TOP=kvp_slice FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) \
             FLOW_MACRO_SCRIPT=flow/scripts/slice_macros.tcl FLOW_CHAINS=$(SLICE_CHAINS) FLOW_SCAN_PORTS=$(SLICE_SCAN_PORTS) \
             FLOW_CHAIN_LENGTH=$(SLICE_CHAIN_LENGTH) FLOW_LAYERS=$(SLICE_LAYERS) FLOW_SYNCHRONIZERS="$(SLICE_SYNCHRONIZERS)"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-report slice-check slice-check-cases slice-early slice-equivalence \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-final slice-report slice-check slice-check-cases slice-early slice-equivalence \
         slice-views slice-layout slice-constraints slice-flow-cases slice-scan-shift
 
 $(SLICE_BUILD):
@@ -121,6 +121,29 @@ $(SLICE_BUILD)/10_route.odb: $(SLICE_BUILD)/9_groute.odb flow/scripts/detail_rou
 slice-route: $(SLICE_BUILD)/10_route.odb
 
 # ----------------------------------------------------------------------------
+# 11 Fillers, final views, parasitics, GDS and picture
+# ----------------------------------------------------------------------------
+PYTHON_EXE ?= python3
+SLICE_GDS_LEFS := $(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/10_route.odb flow/scripts/final.tcl
+	$(slice_corner_env) FLOW_IN=$< FLOW_STAGE=11_final $(RUN_LAYOUT) flow/scripts/final.tcl \
+	  > $(SLICE_BUILD)/11_final.log 2>&1 || (tail -30 $(SLICE_BUILD)/11_final.log; false)
+
+# The kit draws no SRAM layout, so those stay as their abstracts
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/scripts/merge_gds.py
+	$(PYTHON_EXE) flow/scripts/merge_gds.py --def $(SLICE_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(SLICE_GDS_LEFS) --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	  --allow-empty fakeram --out $@ > $(SLICE_BUILD)/11_gds.log 2>&1 || (tail -30 $(SLICE_BUILD)/11_gds.log; false)
+
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/scripts/picture.tcl
+	FLOW_DEF=$(SLICE_BUILD)/final.def FLOW_IMAGE=$@ FLOW_LEFS="$(SLICE_GDS_LEFS)" \
+	  $(RUN_PICTURE) flow/scripts/picture.tcl > $(SLICE_BUILD)/11_picture.log 2>&1 \
+	  || (tail -30 $(SLICE_BUILD)/11_picture.log; false)
+
+slice-final: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 $(SLICE_BUILD)/7_place.timing.rpt: $(SLICE_BUILD)/7_place.odb flow/scripts/report.tcl
@@ -167,13 +190,13 @@ slice-equivalence: $(SLICE_BUILD)/7_place.odb
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# The placed slice gives the first abstract and SS timing view, with ideal
-# clocks; the routed slice replaces them.
+# The routed slice gives the abstract and each corner's timing view, from its
+# extracted parasitics and with the clock tree propagated
 SLICE_VIEWS := $(SLICE_BUILD)/views
 
-$(SLICE_VIEWS)/kvp_slice.lef: $(SLICE_BUILD)/7_place.odb flow/scripts/abstract.tcl
-	$(slice_env) FLOW_IN=$< FLOW_VIEWS=$(SLICE_VIEWS) $(RUN_LAYOUT) flow/scripts/abstract.tcl \
-	  > $(SLICE_BUILD)/views.log 2>&1 || (tail -30 $(SLICE_BUILD)/views.log; false)
+$(SLICE_VIEWS)/kvp_slice.lef: $(SLICE_BUILD)/final.odb flow/scripts/abstract.tcl
+	$(slice_env) FLOW_IN=$< FLOW_SPEF=$(SLICE_BUILD)/final_SS.spef FLOW_VIEWS=$(SLICE_VIEWS) $(RUN_LAYOUT) \
+	  flow/scripts/abstract.tcl > $(SLICE_BUILD)/views.log 2>&1 || (tail -30 $(SLICE_BUILD)/views.log; false)
 slice-views: $(SLICE_VIEWS)/kvp_slice.lef
 
 # ----------------------------------------------------------------------------

@@ -23,14 +23,15 @@ FF_LIBS   := $(strip $(call corner_libs,FF))
 # SS and the abstract come from slice-views. Each corner has a session of its
 # own, and the sessions run one after another.
 define corner_view
-	$(slice_env) FLOW_LIBS="$(2) $(SRAM_LIBS)" FLOW_CORNER=$(1) FLOW_IN=$< FLOW_VIEWS=$(SLICE_VIEWS) \
+	$(slice_env) FLOW_LIBS="$(2) $(SRAM_LIBS)" FLOW_CORNER=$(1) FLOW_IN=$< FLOW_SPEF=$(SLICE_BUILD)/final_$(1).spef \
+	  FLOW_VIEWS=$(SLICE_VIEWS) \
 	  $(RUN_LAYOUT) flow/scripts/abstract.tcl > $(SLICE_BUILD)/views_$(1).log 2>&1 \
 	  || (tail -30 $(SLICE_BUILD)/views_$(1).log; false)
 endef
 
-$(SLICE_VIEWS)/kvp_slice_TT.lib: $(SLICE_BUILD)/7_place.odb flow/scripts/abstract.tcl | $(SLICE_VIEWS)/kvp_slice.lef
+$(SLICE_VIEWS)/kvp_slice_TT.lib: $(SLICE_BUILD)/final.odb flow/scripts/abstract.tcl | $(SLICE_VIEWS)/kvp_slice.lef
 	$(call corner_view,TT,$(TT_LIBS))
-$(SLICE_VIEWS)/kvp_slice_FF.lib: $(SLICE_BUILD)/7_place.odb flow/scripts/abstract.tcl | $(SLICE_VIEWS)/kvp_slice_TT.lib
+$(SLICE_VIEWS)/kvp_slice_FF.lib: $(SLICE_BUILD)/final.odb flow/scripts/abstract.tcl | $(SLICE_VIEWS)/kvp_slice_TT.lib
 	$(call corner_view,FF,$(FF_LIBS))
 
 slice-corner-views: $(SLICE_VIEWS)/kvp_slice.lef $(SLICE_VIEWS)/kvp_slice_TT.lib $(SLICE_VIEWS)/kvp_slice_FF.lib

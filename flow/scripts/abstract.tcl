@@ -11,8 +11,10 @@
 source [file dirname [info script]]/load.tcl
 read_db $::env(FLOW_IN)
 set ::env(KVP_NO_DRIVERS) 1
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_SPEF)
 
 set corner SS
 if {[info exists ::env(FLOW_CORNER)]} {
