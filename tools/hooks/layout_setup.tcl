@@ -14,3 +14,13 @@ proc layout_clock_tree {buffers skew slew} {
   clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -apply_ndr none \
     -clone_clock_gates -max_skew $skew -max_slew $slew
 }
+
+# ----------------------------------------------------------------------------
+# Repair on the routed design
+# ----------------------------------------------------------------------------
+# Each round extracts, repairs, routes the changes and is taken back if it
+# loses. The router's checker then counts what is left into the report.
+proc layout_routed_repair {hold_margin rules drc_report} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+  detailed_route -check_only -output_drc $drc_report
+}
