@@ -87,7 +87,8 @@ SLICE_HOLD_MARGIN   := 10
 
 slice_corner_env = $(slice_env) FLOW_FAST_LIBS="$(FF_LIBS) $(SRAM_LIBS)" FLOW_CLOCK_BUFFERS="$(SLICE_CLOCK_BUFFERS)" \
                    FLOW_CLOCK_SKEW=$(SLICE_CLOCK_SKEW) FLOW_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) FLOW_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
-                   FLOW_ROUTE_ADJUSTMENT=$(SLICE_ROUTE_ADJUSTMENT) FLOW_ROUTE_HOLD_MARGIN=$(SLICE_ROUTE_HOLD_MARGIN)
+                   FLOW_ROUTE_ADJUSTMENT=$(SLICE_ROUTE_ADJUSTMENT) FLOW_ROUTE_HOLD_MARGIN=$(SLICE_ROUTE_HOLD_MARGIN) \
+                   FLOW_ROUTED_HOLD_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN)
 
 define slice_corner_layout
 	$(slice_corner_env) FLOW_IN=$(word 1,$^) FLOW_STAGE=$(basename $(notdir $@)) $(RUN_LAYOUT) $(word 2,$^) \
@@ -115,6 +116,8 @@ slice-groute: $(SLICE_BUILD)/9_groute.odb
 # ----------------------------------------------------------------------------
 # 10 Detailed route
 # ----------------------------------------------------------------------------
+SLICE_ROUTED_HOLD_MARGIN := 5
+
 $(SLICE_BUILD)/10_route.odb: $(SLICE_BUILD)/9_groute.odb flow/scripts/detail_route.tcl
 	$(slice_corner_layout)
 

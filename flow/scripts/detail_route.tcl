@@ -15,9 +15,17 @@ detailed_route -bottom_routing_layer M[expr {max(2, $lowest)}] -top_routing_laye
   -output_drc $build/$::env(FLOW_STAGE).drc.rpt
 
 # ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Hold on the global routes' estimate left one fast-corner end 6 ps short
+# once extracted, so the routed design gets its own hold margin
+layout_routed_repair $::env(FLOW_ROUTED_HOLD_MARGIN) $platform/rcx_patterns.rules $build/$::env(FLOW_STAGE).drc.rpt
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 set violations [llength [regexp -all -inline -line {^violation type:} [read [open $build/$::env(FLOW_STAGE).drc.rpt]]]]
 puts "router violations: $violations"
+report_stage $::env(FLOW_STAGE)
 check_supplies
 write_stage $::env(FLOW_STAGE)

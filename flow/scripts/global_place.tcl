@@ -26,6 +26,9 @@ global_placement -timing_driven -routability_driven -density 0.65
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own, so that no port meets
+# logic directly and the neighbour's wire sees one known load
+buffer_ports
 estimate_parasitics -placement
 repair_design
 check_supplies
