@@ -64,6 +64,11 @@ macro_mw.fakeram7_64x28  = 0.3
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "chains are stitched after synthesis and rst_n arrives synchronized, so the slice reads only scan_en in test"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
