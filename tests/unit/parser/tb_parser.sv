@@ -521,6 +521,32 @@ module tb_parser;
     end
   endtask
 
+  // An unfinished line ends each connection, and a packet with the open flag
+  // follows at once, so its header waits for the first packet's write-back.
+  // A third packet of the same connection waits in turn for the opened one.
+  string unfinished [6] = '{"get fo", "get ", "   ", "set key 0 0 5", "ge", "get abc def\r"};
+
+  task automatic send_open_behind(int conns[$]);
+    foreach (conns[i]) begin
+      int conn = conns[i];
+      int from = stream[conn].size();
+      int opened;
+      int split;
+      put_text(conn, unfinished[i % 6]);
+      opened = stream[conn].size();
+      add_packet(conn, 1'b0, from, opened);
+
+      // The open flag drops the unfinished line and numbers from 0 again.
+      parsed_to[conn] = opened;
+      model_seq[conn] = 0;
+      model_fenced[conn] = 1'b0;
+      for (int n = 0; n < 6; n++) put_random_command(conn);
+      split = opened + $urandom_range(stream[conn].size() - opened - 1, 1);
+      add_packet(conn, 1'b1, opened, split);
+      add_packet(conn, 1'b0, split, stream[conn].size());
+    end
+  endtask
+
   task automatic drain(int limit);
     int start = cycle;
     while ((words.size() != 0 || headers.size() != 0 || cycle - last_output_cycle < 100)
@@ -678,6 +704,18 @@ module tb_parser;
       if (lane >= 0 && u_dut.u_scanner.first_eol_lane != 4'(lane)) fail("scanner line-end lane");
       if (lane >= 0 && u_dut.u_scanner.first_eol_cr != cr) fail("scanner carried CR");
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Context read of a busy connection
+  // ---------------------------------------------------------------------------
+  // Only a forwarded context may issue for a connection with a packet in
+  // flight. The open flag's clear of the valid bit is unobservable while
+  // this holds, so the bench checks it on every cycle.
+  always @(posedge clk) begin
+    if (rst_n && u_dut.u_context.issue_any && !u_dut.u_context.forward
+        && u_dut.u_context.busy[u_dut.u_context.issue_conn])
+      fail("context read of a connection with a packet in flight");
   end
 
   // ---------------------------------------------------------------------------
@@ -984,6 +1022,19 @@ module tb_parser;
     rst_n = 1'b1;
     drain(40000);
     check_phase("after reset");
+    clear_all();
+
+    // Open flag behind an unfinished line. It runs last, so the phases
+    // before it keep their random streams and their error lines.
+    conns = '{1, 2, 3, 4, 5, 6, 7, 9, 11, 13, 15, 17};
+    foreach (conns[i]) for (int n = 0; n < 4; n++) put_random_command(conns[i]);
+    send_phase(conns, 64, 1'b0);
+    drain(40000);
+    check_phase("before the open");
+    clear_all();
+    send_open_behind(conns);
+    drain(40000);
+    check_phase("open behind an unfinished line");
 
     $display("tb_parser: %0d errors", errors);
     if (errors == 0) $display("PASS tb_parser");
