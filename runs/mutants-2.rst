@@ -1,0 +1,147 @@
+.. ----------------------------------------------------------------------------
+.. mutants-2.rst  Parser mutants and the open flag's valid-bit clear
+.. ----------------------------------------------------------------------------
+
+==========================================================
+mutants-2: parser mutants and the open flag's valid clear
+==========================================================
+
+Run ``bash tests/unit/parser/mutants.sh`` at commit d88c162, seeds 1 and 2, 2 threads per build. The run took
+6.6 minutes and ended in ``10 passed, 1 failed``, as the script must with a survivor. The parser bench at this
+commit has a new last case (section 3) and a check on context reads (section 4).
+
+1 Result
+========
+
+Each mutant is one edited line in a copy of the RTL, built and run with the unit bench named beside it. The results
+are given below.
+
+==================  ============================================================  ==================  ==========
+File                Edit                                                          Bench               Result
+==================  ============================================================  ==================  ==========
+kvp_scanner         ``lane_sep`` without ``is_cr``                                tb_parser           killed
+kvp_scanner         ``first_eol_cr`` without ``eol_cr``                           tb_parser           killed
+kvp_scanner         ``carry_cr`` held at 0                                        tb_parser           killed
+kvp_decimal_length  ``in_length`` of 8 in place of 7                              tb_decimal_length   killed
+kvp_decimal_length  ``out_ok`` without the limit                                  tb_decimal_length   killed
+kvp_decimal_length  ``out_block_bytes`` of value plus 1                           tb_parser           killed
+kvp_parse_context   write-back leaves ``state_valid`` low                         tb_parser           killed
+kvp_parse_context   open issue leaves ``state_valid`` unchanged                   tb_parser           survived
+kvp_parse_context   ``stage1_seq`` without the ``issue_open`` term                tb_parser           killed
+kvp_token_align     ``KIND_END`` in place of ``KIND_CLIENT_ERROR``                tb_parser           killed
+kvp_line_carry      ``last_row`` one row late                                     tb_parser           killed
+==================  ============================================================  ==================  ==========
+
+The survivor is the mutant
+``s/state_valid\[issue_conn\] <= 1'b0;/state_valid[issue_conn] <= state_valid[issue_conn];/``. It stays in the list
+as a survivor, because section 2 shows that no input sequence after a reset tells it from the RTL. Its two logs match
+the RTL's line for line, apart from the source path and the run time that Verilator prints at ``$finish``.
+
+2 Why the clear cannot be observed
+==================================
+
+The argument below is written from ``kvp_parse_context`` at commit d88c162. It was not checked by a formal tool.
+
+``state_valid`` is read in two places only, both in the issue cycle of a context that is not forwarded::
+
+  stage1_zero   <= issue_open || !state_valid[issue_conn] || state_zero[issue_conn];
+  stage1_seq    <= (issue_open || !state_valid[issue_conn]) ? 16'd0 : sequence_number[issue_conn];
+
+A forwarded context takes its state and sequence number from the write-back, and no output depends on
+``state_valid`` in any other way. The read of the opened packet's own issue is masked by ``issue_open``. Note that
+this read sees the valid bit before the clear, because both happen at the same edge, so the clear was never a second
+guard for the opened packet itself. The run record mutants-1, section 2, assumed otherwise, and the ``stage1_seq``
+mutant above is killed by the random rounds for that reason.
+
+Two facts about the connection flags carry the argument. They involve neither ``state_valid`` nor the mutated line,
+so they hold in both designs.
+
+**Fact A.** A context that is not forwarded issues only for a connection whose ``busy`` bit is low. For
+``take_direct`` this is in its own term ``!busy[pkt_conn]``. For ``issue`` it follows from the invariant that a valid
+header has ``header_blocked`` equal to ``busy[header_conn]``. Reset clears ``header_valid``, so the invariant holds
+after reset. ``pkt_ready`` is registered from the same value as ``header_valid``, so a header is taken into the slot
+only while the slot is empty, and then neither ``issue`` nor ``forward`` can fire in that cycle and ``take_direct`` is
+false. ``header_blocked`` is then loaded with ``busy[pkt_conn]``, or 0 when a write-back of that connection falls in the
+same cycle, which is exactly the next value of ``busy[pkt_conn]``. While the header waits in the slot, the only
+change to either bit is a write-back of its connection, which clears both. The header leaves by ``issue``,
+``forward`` or ``merge_take``, after which the invariant holds vacuously.
+
+**Fact B.** ``busy[c]`` is cleared only by reset, which also clears both valid bits, or by a write-back of
+connection ``c``.
+
+Let ``V`` be the RTL's ``state_valid`` and ``V'`` the mutant's, and suppose every other register matches up to some
+cycle. The next value of a bit ``c`` in each design is given below.
+
+==========================================  ======================  ======================
+Event at the edge for connection c          RTL                     mutant
+==========================================  ======================  ======================
+reset                                       0                       0
+issue with the open flag                    0                       old ``V'[c]``
+write-back, no open issue of c              1                       1
+none of these                               old ``V[c]``            old ``V'[c]``
+==========================================  ======================  ======================
+
+A write-back and an open issue of the same connection in one cycle is the issue row, where the mutant keeps its old
+bit in place of the write-back's 1. So the bits can come to differ only at an open issue of ``c``, which also sets
+``busy[c]``. They stay apart at most until the next write-back of ``c``, which by Fact B is the first edge that can
+clear ``busy[c]`` again. Hence ``V[c]`` and ``V'[c]`` differ only while ``busy[c]`` is high. By Fact A, no unmasked
+read of ``state_valid[c]`` happens then, so every read returns the same value in both designs, and every other
+register and every output stays equal in the next cycle too. By induction from reset, the mutant is equivalent to the
+RTL at the module's ports for every input sequence that starts with a reset, whether or not every issued packet is
+written back. The argument does not depend on the parser around the module.
+
+3 The new bench case
+====================
+
+The parser bench now ends, after its reset test, with a case for the open flag behind a packet in flight. Twelve
+connections first send four random commands each. Then each ends with an unfinished line (for example ``get fo`` or
+``set key 0 0 5``) and sends at once a packet with the open flag, holding part of six random commands, and a third
+packet with the rest. The interface specification, section 3.6, allows this order, because the unfinished line has
+no reply or punted command that must leave first. The open header waits in the slot for the first packet's
+write-back and takes its context by forwarding, and the third packet is merged behind it. In a scratch copy of the
+bench that printed these events, all 24 open headers of the two seeds were forwarded, and 23 of the 24 third packets
+were merged. The trace of seed 1 (``+trace``) shows the forward of connection 1::
+
+  24150: context pkt 1/0 c1 slot 1 c1 b1 q0 issue 0 forward 1 direct 0 wb 1 c1 ctx 0 c1 ready 0 early 0
+
+The case fails on the RTL with both seeds, and the mutant gives the same error lines. The RTL was also run with seeds
+3 to 5 (``SEEDS="3 4 5" bash tests/unit/parser/run.sh tb_parser``). There, too, the warm-up before the open added no
+error to the rate misses, the context-read check stayed silent and the case failed. It runs last, so the earlier
+phases keep their random streams. The mutant script's reference signature thus holds the two rate misses, the first 18
+error lines of this case and the FAIL line, because the bench prints at most 20 errors.
+
+4 The context-read check
+========================
+
+Fact A is also checked in the parser bench on every cycle, through the hierarchy: a context that issues without
+forwarding for a connection whose ``busy`` bit is high is an error. It raised no error on the RTL or the mutant with
+seeds 1 and 2. It was seen to fail once on a scratch copy whose ``take_direct`` ignores ``busy``::
+
+  ERROR at cycle 129: context read of a connection with a packet in flight
+
+That copy was not committed.
+
+5 Open flag ignored on a forwarded context
+==========================================
+
+The new case found an RTL fault. The ``forward`` branch of the issue stage loads ``stage1_zero``, ``stage1_state``
+and ``stage1_seq`` from the write-back without looking at ``issue_open``. An opened packet that forwards therefore
+continues the old connection, with its carried bytes and its sequence number. From seed 1::
+
+  ERROR at cycle 24791: open behind an unfinished line: connection 1 G item 0
+    expected G0:E3
+    received G4:K:foget
+
+The carried ``get fo`` is joined to the first line of the new connection, and the numbers go on from 4 where the
+interface specification, section 3.6, asks for 0. All twelve connections failed in both seeds, as counted in the same
+scratch copy with every error printed. The case stays in the bench as a listed miss and stands on the pending list
+under unit-parser. The RTL is unchanged here. The random rounds open a connection only after the previous phase has
+drained, never with a packet of it in flight, so the bench did not see this before.
+
+6 Not done
+==========
+
+No formal proof of the equivalence in section 2 was run, by the equivalence checker or otherwise. The argument rests
+on reading the module. The mutant was run with seeds 1 and 2 only, as the mutant script uses them. The fault of
+section 5 is not mended, and the mutant lists of the other unit benches were not run again, as nothing they build
+changed.
