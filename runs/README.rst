@@ -27,7 +27,7 @@ top-route-2          18ad97b  global route        -3,350.6  -9,128,768  -8.4    
 top-place-3          899ae5a  global route        -249.1    -45,827     -22.6      225         \-      6,130 + slices
 top-place-4          78b1103  global route        -11.6     -23         -22.5      76          \-      5,957 + slices
 top-scan-5           1cc6710  global route        -11.6     -23         -22.5      63          \-      5,964 + slices
-mutants-2            d88c162  unit mutants        \-        \-          \-         \-          \-      \-
+mutants-2            6a6b7b1  unit mutants        \-        \-          \-         \-          \-      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of

@@ -6,9 +6,11 @@
 mutants-2: parser mutants and the open flag's valid clear
 ==========================================================
 
-Run ``bash tests/unit/parser/mutants.sh`` at commit d88c162, seeds 1 and 2, 2 threads per build. The run took
-6.6 minutes and ended in ``10 passed, 1 failed``, as the script must with a survivor. The parser bench at this
-commit has a new last case (section 3) and a check on context reads (section 4).
+Run ``bash tests/unit/parser/mutants.sh`` at commit 6a6b7b1, seeds 1 and 2, 2 threads per build. The run took 6
+minutes and ended in ``10 passed, 1 failed``, as the script must with a survivor. The other runs below were made on an
+earlier commit of the same RTL and tests, before the branch was moved onto the latest main, and a mutant run there
+gave the same list. The parser bench at this commit has a new last case (section 3) and a check on context reads
+(section 4).
 
 1 Result
 ========
@@ -40,7 +42,7 @@ the RTL's line for line, apart from the source path and the run time that Verila
 2 Why the clear cannot be observed
 ==================================
 
-The argument below is written from ``kvp_parse_context`` at commit d88c162. It was not checked by a formal tool.
+The argument below is written from ``kvp_parse_context`` at commit 6a6b7b1. It was not checked by a formal tool.
 
 ``state_valid`` is read in two places only, both in the issue cycle of a context that is not forwarded::
 
