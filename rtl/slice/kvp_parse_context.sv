@@ -194,16 +194,17 @@ module kvp_parse_context (
   end
 
   // The flags and the sequence number are read in the issue cycle. A
-  // forwarded context takes them from the write-back itself.
+  // forwarded context takes them from the write-back itself, and an open
+  // flag clears them on either path.
   always_ff @(posedge clk) begin
     if (issue_any) begin
       stage1_conn    <= issue_conn;
       stage1_forward <= forward;
       if (forward) begin
-        stage1_zero   <= wb_zero;
+        stage1_zero   <= issue_open || wb_zero;
         stage1_recent <= 1'b0;
         stage1_state  <= {wb_mode, wb_payload};
-        stage1_seq    <= wb_seq;
+        stage1_seq    <= issue_open ? 16'd0 : wb_seq;
       end else begin
         stage1_zero   <= issue_open || !state_valid[issue_conn] || state_zero[issue_conn];
         stage1_recent <= recent_valid && recent_conn == issue_conn;
