@@ -19,6 +19,8 @@ mutants=(
   "rtl/slice/kvp_parse_context.sv@s/state_valid\[wb_conn\] <= 1'b1;/state_valid[wb_conn] <= 1'b0;/@tb_parser"
   "rtl/slice/kvp_parse_context.sv@s/state_valid\[issue_conn\] <= 1'b0;/state_valid[issue_conn] <= state_valid[issue_conn];/@tb_parser"
   "rtl/slice/kvp_parse_context.sv@s/stage1_seq    <= (issue_open || !state_valid\[issue_conn\])/stage1_seq    <= (!state_valid[issue_conn])/@tb_parser"
+  "rtl/slice/kvp_parse_context.sv@s/stage1_zero   <= issue_open || wb_zero;/stage1_zero   <= wb_zero;/@tb_parser"
+  "rtl/slice/kvp_parse_context.sv@s/stage1_seq    <= issue_open ? 16'd0 : wb_seq;/stage1_seq    <= wb_seq;/@tb_parser"
   "rtl/slice/kvp_token_align.sv@s/          put_kind = KIND_CLIENT_ERROR;/          put_kind = KIND_END;/@tb_parser"
   "rtl/slice/kvp_line_carry.sv@s/assign last_row        = present_index == rows_total - 4'd1;/assign last_row        = present_index == rows_total;/@tb_parser"
 )
