@@ -147,3 +147,74 @@ No formal proof of the equivalence in section 2 was run, by the equivalence chec
 on reading the module. The mutant was run with seeds 1 and 2 only, as the mutant script uses them. The fault of
 section 5 is not mended, and the mutant lists of the other unit benches were not run again, as nothing they build
 changed.
+
+7 Fix of the forwarded open context
+===================================
+
+Commit 541208e mends the fault of section 5. The ``forward`` branch now honours ``issue_open`` as the branch that
+reads the memory does::
+
+  stage1_zero   <= issue_open || wb_zero;
+  stage1_seq    <= issue_open ? 16'd0 : wb_seq;
+
+No other path carries the old connection into an opened packet. The line carry chooses its carried rows, its row
+reads and the row kept in flops from the context's mode and carried length, which are now zero. A merge needs a header
+without the open flag. The early row read is made only for a context that is not already known, and a forwarded one
+is.
+
+The parser bench was run on the fix with seeds 1 to 5 (``bash tests/unit/parser/run.sh tb_parser``). The last case
+now fails only on connections 4, 6, 13 and 17, where all twelve failed before. Their unfinished lines are
+``set key 0 0 5`` and ``get abc def\r``, which send output before the packet ends, because the specification,
+section 5 case 2, carries only the unfinished token. In seed 1 the first twelve bytes of the storage line on
+connection 4 leave in five punt chunks with sequence number 4 in cycles 24291 to 24295, and the write-back that the
+open header forwards follows in cycle 24296. The get line sends the keys ``abc`` and ``def`` with the old sequence
+number in the same way. The specification, section 5 case 2, lets the classifier reuse an
+index only after such replies and punted commands have left, so the case drives an order that the specification
+excludes. The bench's model drops the unfinished line whole, so it reports the keys as extra items, the new
+connection's first punted command as a first chunk inside a command and a punt wait that counts the old line. The
+lookup latency of the specification, section 8.1, requires the keys to go out before the line ends, so no parser
+state can hold them back. The case stays in the bench as a listed miss, and its stimulus or model is not changed here.
+
+The lines of the case were counted in a scratch copy of the bench that prints every error and names the
+connection of a misplaced first punt chunk. The counts are given below.
+
+====  ======================================  ======================================
+Seed  Before the fix (6a6b7b1)                After the fix (541208e)
+====  ======================================  ======================================
+1     33 lines, all twelve connections        6 lines, connections 4, 6, 13 and 17
+2     33 lines, all twelve connections        5 lines, connections 4, 6, 13 and 17
+3     31 lines, all twelve connections        6 lines, connections 4, 6, 13 and 17
+4     28 lines, all twelve connections        5 lines, connections 4, 6, 13 and 17
+5     27 lines, all twelve connections        6 lines, connections 4, 6, 13 and 17
+====  ======================================  ======================================
+
+A scratch copy of the bench that ends its unfinished lines with ``set`` and ``get abc`` in place of those two, so
+that the old connection sends nothing before the open, passes the case with seeds 1 to 5 on the fix and fails it with
+seeds 1 and 2 on commit 6a6b7b1. Its only error lines on the fix are the two rate misses of the pending list. That
+copy was not committed.
+
+The mutant script now holds two mutants of the new terms, each of which drops ``issue_open`` from one line (commit
+9d9b3c6). Both were killed in the run of the script on the fix, which ended in ``12 passed, 1 failed`` after 9
+minutes. The survivor of section 2 stays, because its argument reads ``state_valid`` only outside the ``forward``
+branch, and that still holds.
+
+The engine's RTL targets were run on the fix (``JOBS=2 bash scripts/rtl_targets.sh``). The ten runs gave the same
+results as the pending list, with no new failure. The summary lines are given below::
+
+  PASS +test=linerate (uncontended keys timed 72, latency max 5, key store waits 0)
+  FAIL +test=core_reset (uncontended keys timed 27, latency max 9, key store waits 0)
+  FAIL +test=edge (uncontended keys timed 35, latency max 18, key store waits 0)
+  FAIL +test=random +seed=1 (uncontended keys timed 26, latency max 11, key store waits 0)
+  4 passed, 6 failed
+
+The workload run fails on its byte rate alone, at 15.714 bytes and 0.5043 keys per cycle in its slowest slice, and
+apb_reset and the second random run reach latencies of 10 and 11. The four-state start-up simulation
+(``make four-state``) passed, with 3419 core and 319 APB output samples.
+
+The fence bypass of the token walk (``fence_hold`` and the stage's fence) was read and not changed. It holds a
+fence set by the old connection for two cycles and could punt the first command of an opened packet if that set came
+from the old connection's last step, but only a punted command still in the slice can cause that, which the
+specification excludes as above. It was not simulated.
+
+The slice was placed on the fix (``make slice-place FLOW_THREADS=4``) with setup WNS +40.1 ps and hold WNS +11.0 ps
+at SS, TNS 0, and 90,195 cells, as the placed report gives them.
