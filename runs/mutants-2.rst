@@ -218,3 +218,12 @@ specification excludes as above. It was not simulated.
 
 The slice was placed on the fix (``make slice-place FLOW_THREADS=4``) with setup WNS +40.1 ps and hold WNS +11.0 ps
 at SS, TNS 0, and 90,195 cells, as the placed report gives them.
+
+8 Stimulus of the open case
+===========================
+
+Two of the case's unfinished lines (``set key 0 0 5`` and ``get abc def\r``) had already sent punt chunks or keys
+when the open flag followed, which the interface specification (section 3.6) excludes: the classifier opens a
+connection only when nothing of it is outstanding. They were replaced by ``set`` and ``get abc``, which have sent
+nothing. With the fix of 541208e every connection of the case then passes on seeds 1 to 5, and only the two listed
+rate checks fail.

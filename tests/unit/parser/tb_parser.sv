@@ -524,7 +524,9 @@ module tb_parser;
   // An unfinished line ends each connection, and a packet with the open flag
   // follows at once, so its header waits for the first packet's write-back.
   // A third packet of the same connection waits in turn for the opened one.
-  string unfinished [6] = '{"get fo", "get ", "   ", "set key 0 0 5", "ge", "get abc def\r"};
+  // None of these lines has sent a key or a punt chunk yet, because the
+  // classifier opens a connection only when nothing of it is outstanding.
+  string unfinished [6] = '{"get fo", "get ", "   ", "set", "ge", "get abc"};
 
   task automatic send_open_behind(int conns[$]);
     foreach (conns[i]) begin
