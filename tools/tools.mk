@@ -23,6 +23,9 @@ LAYOUT_HOOK   := $(CURDIR)/tools/hooks/layout_setup.tcl
 export LAYOUT_HOOK
 RUN_LAYOUT    = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 
+# Flat timing of both levels
+RUN_TIMING    = laypnr -threads 2 -no_splash -exit
+
 # Pictures come from OpenROAD itself, which reads the stage's DEF
 RUN_PICTURE   = QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_splash -exit
 
