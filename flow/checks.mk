@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Layout targets that the sign-off command does not measure
+# ----------------------------------------------------------------------------
+# Included after slice.mk and top.mk, whose build folders and views it reads.
+# Every input is a variable, so that a run can name other databases.
+
+CHECK_BUILD  := build/checks
+CHECK_CASES  := tests/cases/checks
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+CHECK_UTILIZATION_TOLERANCE := 0.02
+CHECK_CHANNEL_WIDTH         := 12
+CHECK_SLICE_COUNT           := 8
+CHECK_SLICE_ROWS            := 2
+CHECK_SLVT_SHARE            := 0.28
+CHECK_INSERTION_PS          := 595
+CHECK_SKEW_PS               := 100
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+CHECK_SLICE_DEF     ?= $(SLICE_BUILD)/final.def
+CHECK_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+CHECK_SLICE_SPEF_SS ?= $(SLICE_BUILD)/final.spef
+CHECK_SLICE_SPEF_FF ?= $(SLICE_BUILD)/final.spef
+CHECK_SLICE_LEF     ?= $(SLICE_LEF)
+CHECK_TOP_DEF       ?= $(TOP_BUILD)/final.def
+CHECK_TOP_NETLIST   ?= $(TOP_BUILD)/final.v
+CHECK_TOP_SPEF_SS   ?= $(TOP_BUILD)/final.spef
+CHECK_TOP_SPEF_FF   ?= $(TOP_BUILD)/final.spef
+
+# extracted, estimated or none; only extracted parasitics give sign-off figures
+CHECK_PARASITICS    ?= extracted
+
+# Every flavour at each corner, since repair may use any of them
+check_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+               $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) $(SRAM_LIBS)
+CHECK_LIBS_SS := $(call check_libs,SS)
+CHECK_LIBS_FF := $(call check_libs,FF)
+
+.PHONY: checks checks-cases check-slice-utilization check-top-channels check-slice-slvt check-top-slvt check-flat \
+        check-utilization-cases check-slvt-cases check-flat-cases
+
+$(CHECK_BUILD):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# 1 Utilization and channels
+# ----------------------------------------------------------------------------
+check-slice-utilization: | $(CHECK_BUILD)
+	python3 scripts/check_utilization.py slice --def $(CHECK_SLICE_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  --target $(SLICE_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE) \
+	  > $(CHECK_BUILD)/slice_utilization.rpt || (cat $(CHECK_BUILD)/slice_utilization.rpt; false)
+	cat $(CHECK_BUILD)/slice_utilization.rpt
+
+check-top-channels: | $(CHECK_BUILD)
+	python3 scripts/check_utilization.py top --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) --block kvp_slice \
+	  --count $(CHECK_SLICE_COUNT) --rows $(CHECK_SLICE_ROWS) --channel $(CHECK_CHANNEL_WIDTH) \
+	  > $(CHECK_BUILD)/top_channels.rpt || (cat $(CHECK_BUILD)/top_channels.rpt; false)
+	cat $(CHECK_BUILD)/top_channels.rpt
+
+# ----------------------------------------------------------------------------
+# 2 SLVT share
+# ----------------------------------------------------------------------------
+check-slice-slvt: | $(CHECK_BUILD)
+	python3 scripts/check_flavours.py --def $(CHECK_SLICE_DEF) --blocks fakeram_256x128 fakeram7_64x28 \
+	  --limit $(CHECK_SLVT_SHARE) \
+	  > $(CHECK_BUILD)/slice_slvt.rpt || (cat $(CHECK_BUILD)/slice_slvt.rpt; false)
+	cat $(CHECK_BUILD)/slice_slvt.rpt
+
+check-top-slvt: | $(CHECK_BUILD)
+	python3 scripts/check_flavours.py --def $(CHECK_TOP_DEF) --blocks kvp_slice --limit $(CHECK_SLVT_SHARE) \
+	  > $(CHECK_BUILD)/top_slvt.rpt || (cat $(CHECK_BUILD)/top_slvt.rpt; false)
+	cat $(CHECK_BUILD)/top_slvt.rpt
+
+# ----------------------------------------------------------------------------
+# 3 and 4 Clock insertion, skew and flat timing
+# ----------------------------------------------------------------------------
+# One session for each corner and mode, named CORNER.MODE
+FLAT_RUNS := ss.func ss.shift ff.func ff.shift
+
+flat_env = CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_LIBS="$(CHECK_LIBS_$(call upper,$(1)))" \
+           CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_TOP=ballast_kvp CHECK_SLICE=kvp_slice CHECK_SDC=$(TOP_SDC) \
+           CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+           CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(call upper,$(1))) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_$(call upper,$(1))) \
+           CHECK_INSERTION=$(CHECK_INSERTION_PS) CHECK_SKEW=$(CHECK_SKEW_PS)
+upper = $(subst s,S,$(subst f,F,$(1)))
+
+check-flat-%: | $(CHECK_BUILD)
+	$(call flat_env,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*))) CHECK_REPORT=$(CHECK_BUILD)/flat.$*.rpt \
+	  $(RUN_TIMING) flow/scripts/flat_timing.tcl > $(CHECK_BUILD)/flat.$*.log 2>&1 \
+	  || (tail -40 $(CHECK_BUILD)/flat.$*.log; false)
+	sed -n '/^1 Clock/,/^2 Setup/p' $(CHECK_BUILD)/flat.$*.rpt
+	tail -1 $(CHECK_BUILD)/flat.$*.rpt
+
+check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
+
+checks: check-slice-utilization check-top-channels check-slice-slvt check-top-slvt check-flat
+
+# ----------------------------------------------------------------------------
+# Failing cases
+# ----------------------------------------------------------------------------
+# Each check must stop with its own message on a bad input: a slice packed to
+# 76%, a channel of 14 um, a netlist with 40% SLVT cells, a slice whose first
+# clock buffer takes 400 ps, and a slice instance without parasitics.
+check-utilization-cases: | $(CHECK_BUILD)
+	! python3 scripts/check_utilization.py slice --def $(CHECK_CASES)/dense_slice.def --lef $(CELL_LEFS) \
+	  --target $(SLICE_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE) > $(CHECK_BUILD)/case_dense_slice.log
+	grep -q "MISS slice utilization 76.25%" $(CHECK_BUILD)/case_dense_slice.log
+	! python3 scripts/check_utilization.py top --def $(CHECK_CASES)/wide_channel.def --lef $(CHECK_CASES)/slice_block.lef \
+	  --block kvp_slice --count $(CHECK_SLICE_COUNT) --rows $(CHECK_SLICE_ROWS) --channel $(CHECK_CHANNEL_WIDTH) \
+	  > $(CHECK_BUILD)/case_wide_channel.log
+	grep -q "MISS channel west of u_slice_7 is 13.988 um" $(CHECK_BUILD)/case_wide_channel.log
+
+check-slvt-cases: | $(CHECK_BUILD)
+	! python3 scripts/check_flavours.py --netlist $(CHECK_CASES)/slvt_heavy.v --module slvt_heavy \
+	  --limit $(CHECK_SLVT_SHARE) > $(CHECK_BUILD)/case_slvt_heavy.log
+	grep -q "MISS SLVT share 40.00%" $(CHECK_BUILD)/case_slvt_heavy.log
+
+check-flat-cases: | $(CHECK_BUILD)
+	! $(call flat_env,ss,func) CHECK_REPORT=$(CHECK_BUILD)/case_late_slice_clock.rpt \
+	  CHECK_EDIT=$(CHECK_CASES)/late_slice_clock.tcl $(RUN_TIMING) flow/scripts/flat_timing.tcl \
+	  > $(CHECK_BUILD)/case_late_slice_clock.log 2>&1
+	grep -q "^MISS clock insertion delay .* at u_slice_5/" $(CHECK_BUILD)/case_late_slice_clock.log
+	! $(call flat_env,ss,func) CHECK_SLICE_SPEF=$(CHECK_BUILD)/missing.spef CHECK_REPORT=$(CHECK_BUILD)/case_no_spef.rpt \
+	  $(RUN_TIMING) flow/scripts/flat_timing.tcl > $(CHECK_BUILD)/case_no_spef.log 2>&1
+	grep -q "CHECK_SLICE_SPEF names no readable file" $(CHECK_BUILD)/case_no_spef.log
+
+checks-cases: check-utilization-cases check-slvt-cases check-flat-cases
