@@ -23,8 +23,8 @@ CHECK_SKEW_PS               := 100
 # ----------------------------------------------------------------------------
 CHECK_SLICE_DEF     ?= $(SLICE_BUILD)/final.def
 CHECK_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
-CHECK_SLICE_SPEF_SS ?= $(SLICE_BUILD)/final.spef
-CHECK_SLICE_SPEF_FF ?= $(SLICE_BUILD)/final.spef
+CHECK_SLICE_SPEF_SS ?= $(SLICE_BUILD)/final_SS.spef
+CHECK_SLICE_SPEF_FF ?= $(SLICE_BUILD)/final_FF.spef
 CHECK_SLICE_LEF     ?= $(SLICE_LEF)
 CHECK_TOP_DEF       ?= $(TOP_BUILD)/final.def
 CHECK_TOP_NETLIST   ?= $(TOP_BUILD)/final.v

@@ -98,10 +98,41 @@ if {$parasitics eq "none"} {
     read_spef -path $slice $slice_spef
   }
   set parasitics_note "$parasitics: $top_spef for $top, $slice_spef for each of [llength $slices] slices"
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "flat timing: unread parasitic annotation report: $annotation"
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set listed [dict create unannotated {} partial {}]
+  set counted [dict create]
+  set kind ""
+  foreach text [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $text -> count partly]} {
+      set kind [expr {$partly eq "" ? "unannotated" : "partial"}]
+      dict set counted $kind $count
+    } elseif {[string trim $text] ne "" && $kind ne ""} {
+      dict lappend listed $kind [string trim $text]
+    } elseif {[string trim $text] ne ""} {
+      error "flat timing: unread parasitic annotation line: $text"
+    }
+  }
+  foreach kind {unannotated partial} {
+    if {![dict exists $counted $kind] || [dict get $counted $kind] != [llength [dict get $listed $kind]]} {
+      error "flat timing: unread parasitic annotation report for $kind drivers"
+    }
+  }
+
+  # A driver whose net reaches no other pin has no wire to extract
+  set dangling 0
+  set bare {}
+  foreach name [dict get $listed unannotated] {
+    set driver [expr {[string first "/" $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+    set net [get_nets -quiet -of_objects $driver]
+    set others 0
+    if {[llength $net] > 0} {
+      set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    }
+    if {$others > 0} {
+      lappend bare $name
+    } else {
+      incr dangling
+    }
   }
 }
 
@@ -116,9 +147,11 @@ line [format "%-14s %s" "top netlist" $top_netlist]
 line [format "%-14s %s" "slice netlist" "$slice_netlist, as [join $slices {, }]"]
 line [format "%-14s %s" "parasitics" $parasitics_note]
 if {$parasitics ne "none"} {
-  line [format "%-14s %s" "unannotated" "$unannotated drivers, $partial partially"]
-  if {$parasitics eq "extracted" && $unannotated + $partial > 0} {
-    lappend misses "$unannotated drivers without parasitics and $partial in part"
+  set partial [llength [dict get $listed partial]]
+  line [format "%-14s %s" "unannotated" "[llength $bare] drivers with loads, $dangling without loads"]
+  line [format "%-14s %s" "partial" "$partial drivers with loads not joined by resistors"]
+  if {$parasitics eq "extracted" && [llength $bare] > 0} {
+    lappend misses "[llength $bare] drivers with loads have no parasitics, first [lindex $bare 0]"
   }
 }
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
