@@ -45,8 +45,10 @@ foreach lib [setting CHECK_LIBS] {
 }
 set slice_netlist [input_file CHECK_SLICE_NETLIST]
 set top_netlist   [input_file CHECK_TOP_NETLIST]
-read_verilog $slice_netlist
+# The slice's own netlist is read last, so that it replaces any empty
+# declaration of the slice in the top's netlist
 read_verilog $top_netlist
+read_verilog $slice_netlist
 if {![link_design $top]} {
   error "flat timing: $top does not link"
 }
@@ -246,8 +248,10 @@ if {[dict size $stopped] > 0} {
 if {[llength $lost] > 0} {
   lappend misses "[llength $lost] register clock pins see no clock, first [lindex $lost 0]"
 }
-if {![dict exists $sinks "all flop"]} {
-  error "flat timing: no flop is clocked by clk"
+foreach level [concat top $slices] {
+  if {![dict exists $sinks "$level flop"]} {
+    error "flat timing: no flop of $level is clocked by clk"
+  }
 }
 lassign [dict get $sinks "all flop"] count flop_low flop_low_pin flop_high flop_high_pin
 set latest $flop_high
