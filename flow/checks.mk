@@ -104,7 +104,8 @@ checks: check-slice-utilization check-top-channels check-slice-slvt check-top-sl
 # ----------------------------------------------------------------------------
 # Each check must stop with its own message on a bad input: a slice packed to
 # 76%, a channel of 14 um, a netlist with 40% SLVT cells, a slice whose first
-# clock buffer takes 400 ps, and a slice instance without parasitics.
+# clock buffer takes 400 ps, a slice instance without parasitics, and SRAMs
+# without a timing view.
 check-utilization-cases: | $(CHECK_BUILD)
 	! python3 scripts/check_utilization.py slice --def $(CHECK_CASES)/dense_slice.def --lef $(CELL_LEFS) \
 	  --target $(SLICE_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE) > $(CHECK_BUILD)/case_dense_slice.log
@@ -127,5 +128,9 @@ check-flat-cases: | $(CHECK_BUILD)
 	! $(call flat_env,ss,func) CHECK_SLICE_SPEF=$(CHECK_BUILD)/missing.spef CHECK_REPORT=$(CHECK_BUILD)/case_no_spef.rpt \
 	  $(RUN_TIMING) flow/scripts/flat_timing.tcl > $(CHECK_BUILD)/case_no_spef.log 2>&1
 	grep -q "CHECK_SLICE_SPEF names no readable file" $(CHECK_BUILD)/case_no_spef.log
+	! $(call flat_env,ss,func) CHECK_LIBS="$(filter-out $(SRAM_LIBS),$(CHECK_LIBS_SS))" \
+	  CHECK_REPORT=$(CHECK_BUILD)/case_no_sram_view.rpt $(RUN_TIMING) flow/scripts/flat_timing.tcl \
+	  > $(CHECK_BUILD)/case_no_sram_view.log 2>&1
+	grep -qE "instances of fakeram7?_[0-9x]+ have no timing view" $(CHECK_BUILD)/case_no_sram_view.log
 
 checks-cases: check-utilization-cases check-slvt-cases check-flat-cases

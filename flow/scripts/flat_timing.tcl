@@ -55,12 +55,14 @@ if {![link_design $top]} {
 
 # Taps and fill have no timing view and link as empty boxes. Any other cell
 # without one would leave its paths untimed, so it stops the run.
-set boxes [dict create]
-foreach cell [get_cells -hierarchical -quiet -filter "is_hierarchical == false && liberty_cell == NULL" *] {
-  dict incr boxes [get_property $cell ref_name]
+set masters [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical]} {
+    dict incr masters [get_property $cell ref_name]
+  }
 }
-dict for {master count} $boxes {
-  if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+dict for {master count} $masters {
+  if {[llength [get_lib_cells -quiet */$master]] == 0 && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     error "flat timing: $count instances of $master have no timing view"
   }
 }
