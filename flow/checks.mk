@@ -10,6 +10,8 @@ CHECK_CASES  := tests/cases/checks
 # ----------------------------------------------------------------------------
 # Targets of the specification
 # ----------------------------------------------------------------------------
+# The slice's utilization is SLICE_UTILIZATION of slice.mk, held within the
+# floorplan check's tolerance
 CHECK_UTILIZATION_TOLERANCE := 0.02
 CHECK_CHANNEL_WIDTH         := 12
 CHECK_SLICE_COUNT           := 8
