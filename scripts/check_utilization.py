@@ -10,7 +10,7 @@ from layout_files import UnreadInput, instance_box, read_def, read_lef_macros, r
 
 ROW_HEIGHT = 0.27
 
-# Fill and decap cells stand in free space and count as none of it
+# Fill and decap cells are not counted
 FILL = re.compile(r"(FILLER|DECAP)")
 
 

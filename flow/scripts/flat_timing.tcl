@@ -110,8 +110,10 @@ if {$parasitics eq "none"} {
     if {[regexp {^Found (\d+) (partially )?unannotated drivers} $text -> count partly]} {
       set kind [expr {$partly eq "" ? "unannotated" : "partial"}]
       dict set counted $kind $count
-    } elseif {[string trim $text] ne "" && $kind ne ""} {
-      dict lappend listed $kind [string trim $text]
+    } elseif {[regexp {^ (\S+)\s*$} $text -> driver] && $kind ne ""} {
+      dict lappend listed $kind $driver
+    } elseif {[regexp {^  +\S+\s*$} $text] && $kind eq "partial"} {
+      continue
     } elseif {[string trim $text] ne ""} {
       error "flat timing: unread parasitic annotation line: $text"
     }
