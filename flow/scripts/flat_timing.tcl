@@ -128,11 +128,15 @@ if {$parasitics eq "none"} {
   set dangling 0
   set bare {}
   foreach name [dict get $listed unannotated] {
-    set driver [expr {[string first "/" $name] < 0 ? [get_ports $name] : [get_pins $name]}]
-    set net [get_nets -quiet -of_objects $driver]
+    set is_port [expr {[string first "/" $name] < 0}]
+    set driver [expr {$is_port ? [get_ports $name] : [get_pins $name]}]
+    set owner [expr {$is_port ? "" : [get_full_name [get_property $driver instance]]}]
     set others 0
-    if {[llength $net] > 0} {
-      set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    foreach reached [get_fanout -from $driver -pin_levels 1 -flat] {
+      set reached_name [get_full_name $reached]
+      if {$reached_name eq $name} continue
+      if {[string first "/" $reached_name] >= 0 && [get_full_name [get_property $reached instance]] eq $owner} continue
+      incr others
     }
     if {$others > 0} {
       lappend bare $name
