@@ -100,7 +100,10 @@ Every check failed on its bad input with its own message::
 
 The top's wires were estimated from its global routes, and the top was not detailed-routed, repaired for hold or
 extracted. The top's DEF holds the placed slice's outline, while the published slice is 140.994 x 279.720 um, so the
-channel figure holds for the top's present floorplan only. The flat check was run with the layout tool's timer. The
-plain timer (sta) crashed on the first form of the check's search for cells without a timing view, and after that
-was changed it stopped on its own format of the parasitic annotation report, so no second timer has confirmed the
-figures.
+channel figure holds for the top's present floorplan only.
+
+The flat check runs on the layout tool's timer. The plain timer (sta) was tried on the same inputs to confirm the
+figures and does not run the script. It crashed on the first form of the search for cells without a timing view, and
+the script now reads both timers' forms of the parasitic annotation report, but sta has no instance property on a pin
+and crashed with a segmentation fault on a pin's ``arrival_max_rise``, which the clock arrivals use. No second timer
+has confirmed the figures.
