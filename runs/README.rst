@@ -26,15 +26,16 @@ top-scan-5           1cc6710  global route        -11.6     -23         -22.5   
 checks-1             f063812  flat, routed slice  -539.9    -1,067,276  -772.2     \-          \-      17,814 + 5,706
 checks-2             15a309d  flat, routed slice  -689.8    -1,549,570  -681.1     \-          \-      18,094 + 5,706
 checks-3             2f59f06  flat, routed slice  -842.0    -1,668,257  -975.4     \-          \-      18,094 + 5,706
+checks-4             c85c761  flat, both routed   -800.6    -1,546,689  -931.3     \-          \-      18,094 + 5,706
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
 top-route-2 the flow's report on the route database (the router's own was -1,870.5 ps); both use the flow's
 constraints with ``scan_en`` free. From top-place-3 on, the top's figures are the func mode read as sign-off reads it,
 from ``make top-timing`` on the detailed placement. The areas of top-place-4 and top-scan-5 are counted from their
-placed DEFs without tap cells. The rows of checks-1 to checks-3 are the flat timing of a routed slice under the top
-after its clock tree, mode func at SS, with the top's wires estimated, and their area is the routed slice's. The
-picture ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1, written by the flow's picture step (``make
-slice-report``) and reduced to 400 pixels wide with ImageMagick's ``convert -resize 400x``.
+placed DEFs without tap cells. The rows of checks-1 to checks-4 are the flat timing of a routed slice under the top,
+mode func at SS, with the top's wires estimated up to checks-3 and extracted in checks-4, and their area is the routed
+slice's. The picture ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1, written by the flow's picture
+step (``make slice-report``) and reduced to 400 pixels wide with ImageMagick's ``convert -resize 400x``.
 ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make top-picture``, reduced to 600 pixels wide
 the same way.
