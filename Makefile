@@ -12,6 +12,7 @@ include flow/slice.mk
 include flow/top.mk
 include flow/views.mk
 include flow/scan.mk
+include flow/checks.mk
 
 JOBS ?= 4
 
