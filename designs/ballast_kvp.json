@@ -71,6 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=virus",
       "+test=linerate",
       "+test=fabric",
       "+test=misses",

@@ -60,6 +60,7 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
+      "+test=virus",
       "+test=linerate",
       "+test=fabric",
       "+test=misses",

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# rtl_targets.sh  Scanner, latency and key-store assertions on the RTL
+# rtl_targets.sh  Assertions inside the slices, on the RTL
 # ----------------------------------------------------------------------------
 # The sign-off bench runs on netlists too, so it reaches no net inside the
 # design. These targets are asserted on the RTL alone: the bench is built
@@ -57,7 +57,9 @@ for run in "${runs[@]}"; do
   latency=$(grep -h "FIGURE lookup_latency_max " $out/$name.log | awk '{print $3}')
   timed=$(grep -h "FIGURE lookup_keys_timed " $out/$name.log | awk '{print $3}')
   waits=$(grep -h "FIGURE key_store_waits " $out/$name.log | awk '{print $3}')
+  idle=$(grep -h "FIGURE sram_idle_cycles " $out/$name.log | awk '{print $3}')
   summary="uncontended keys timed ${timed:-none}, latency max ${latency:-none}, key store waits ${waits:-none}"
+  [ -n "$idle" ] && summary="$summary, SRAM idle cycles $idle"
   if [ "$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error" $out/$name.log; then
     echo "PASS $run ($summary)"
   else
@@ -66,6 +68,7 @@ for run in "${runs[@]}"; do
     grep -m 3 -E "BENCH FAIL|Error|error" $out/$name.log
     echo "  $(grep -c 'reached the scanner' $out/$name.log) keys over the latency limit"
     echo "  $(grep -c 'key store access waited' $out/$name.log) key store waits"
+    echo "  $(grep -c 'steady cycles$' $out/$name.log) SRAMs idle in their steady state"
   fi
 done
 echo "$(( ${#runs[@]} - failed )) passed, $failed failed"

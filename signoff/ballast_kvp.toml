@@ -38,7 +38,13 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# The virus run drives the workload's traffic but only reports its byte rate,
+# so it passes on the netlist where the workload run stops on that miss.
 [power]
+workload = "test=virus"
+# Averaged over the steady state of every slice, without the ramp and the drain
+from_ns  = "virus_steady_from_ns"
+to_ns    = "virus_steady_to_ns"
 macro_mw.fakeram_256x128 = 1.4
 macro_mw.fakeram7_64x28  = 0.3
 

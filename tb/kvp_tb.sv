@@ -1472,7 +1472,7 @@ module kvp_tb;
   endfunction
 
   task automatic report_key_rates(input int first_slice, input int step, input int first, input int last,
-                                  input string figure, input string byte_figure);
+                                  input string figure, input string byte_figure, input bit byte_check = 1);
     real lowest_keys;
     real lowest_bytes;
     lowest_keys = 1.0e9;
@@ -1489,7 +1489,7 @@ module kvp_tb;
                s, first, last, packet_times[s][last] - packet_times[s][first], keys, bytes, credit_starved[s]);
       if (keys < lowest_keys) lowest_keys = keys;
       if (bytes < lowest_bytes) lowest_bytes = bytes;
-      if (bytes < 16.0) fail($sformatf("slice %0d took %.3f bytes per cycle, below 16", s, bytes));
+      if (byte_check && bytes < 16.0) fail($sformatf("slice %0d took %.3f bytes per cycle, below 16", s, bytes));
       if (keys < 0.5) fail($sformatf("slice %0d issued %.4f keys per cycle, below 0.5", s, keys));
     end
     $display("FIGURE %s %.4f", figure, lowest_keys);
@@ -1507,6 +1507,36 @@ module kvp_tb;
     first = get_setting("window_first", 4);
     last = get_setting("window_last", 28);
     report_key_rates(0, 1, first, last, "slice_keys_per_cycle", "slice_bytes_per_cycle");
+  endtask
+
+  // The power virus is the workload's traffic. Its byte rate is reported and
+  // not held to 16, so that the run can pass on the netlist and give the
+  // activity for power, while the workload run keeps the byte-rate miss.
+  task automatic test_virus();
+    int     first;
+    int     last;
+    longint start;
+    longint stop;
+    run_phase(0);
+    drain(200);
+    first = get_setting("window_first", 4);
+    last = get_setting("window_last", 28);
+    report_key_rates(0, 1, first, last, "slice_keys_per_cycle", "slice_bytes_per_cycle", 0);
+
+    // steady state common to every slice
+    start = 0;
+    stop = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      if (packet_times[s].size() <= last) continue;
+      if (packet_times[s][first] > start) start = packet_times[s][first];
+      if (packet_times[s][last] < stop) stop = packet_times[s][last];
+    end
+    if (stop <= start) fail($sformatf("virus: no steady state common to every slice (%0d to %0d)", start, stop));
+    $display("steady state of every slice: cycles %0d to %0d", start - run_start, stop - run_start);
+    $display("FIGURE virus_steady_cycles %0d", stop - start);
+    $display("FIGURE virus_steady_from_ns %.1f", (real'(start) + 0.5) * period_ns);
+    $display("FIGURE virus_steady_to_ns %.1f", (real'(stop) + 0.5) * period_ns);
+    if (cycle - run_start > 50000) fail($sformatf("virus ran %0d cycles, over 50,000", cycle - run_start));
   endtask
 
   task automatic test_misses();
@@ -1778,6 +1808,7 @@ module kvp_tb;
   initial begin
     string case_name;
     string path;
+    int    corrupt_reply;
     init_state();
     max_errors = 1;
     seed = 1;
@@ -1793,8 +1824,15 @@ module kvp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($urandom(seed));
     case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
+    if (test_name == "virus") case_name = "workload";
     path = {"tests/cases/", case_name, ".txt"};
     load_case(path);
+
+    // Failing case of the reply check: one expected reply byte is flipped
+    if ($value$plusargs("corrupt_reply=%d", corrupt_reply) && corrupt_reply >= 0 && corrupt_reply < replies.size()) begin
+      pool[replies[corrupt_reply].offset] ^= 8'h01;
+      $display("expected byte 0 of reply %0d flipped", corrupt_reply);
+    end
     watchdog_limit = get_setting("watchdog", 60000);
 
     repeat (10) @(posedge clk);
@@ -1807,6 +1845,7 @@ module kvp_tb;
 
     case (test_name)
       "workload":   test_workload();
+      "virus":      test_virus();
       "linerate":   test_linerate();
       "fabric":     test_fabric();
       "misses":     test_misses();

@@ -27,7 +27,8 @@ module kvp_tb_slice_probe #(
   input  logic         req_valid,
   input  logic         req_ready,
   input  logic         req_last,
-  input  logic         store_wait
+  input  logic         store_wait,
+  input  logic [4:0]   sram_ce
 );
 
   localparam int LATENCY_LIMIT = 8;
@@ -41,6 +42,50 @@ module kvp_tb_slice_probe #(
     if (kvp_tb.rst_n && store_wait) kvp_tb.u_targets.store_waits++;
 
   wire word_take = word_valid & word_ready;
+
+  // SRAM accesses on the power virus
+  localparam int SRAMS = 5;
+  localparam string SRAM_NAME [SRAMS] = '{"parse state", "line carry 0", "line carry 1", "key store", "reorder buffer"};
+  logic [SRAMS-1:0] idle_mask [longint];
+
+  always @(posedge clk)
+    if (kvp_tb.rst_n && sram_ce != '1) idle_mask[kvp_tb.cycle] = ~sram_ce;
+
+  // Every SRAM must be accessed in every cycle of the slice's steady state,
+  // the same packets as its key-rate window, on the workload and the virus.
+  initial begin
+    @(kvp_tb.run_ending);
+    if (kvp_tb.test_name == "workload" || kvp_tb.test_name == "virus") begin
+      int     first;
+      int     last;
+      longint start;
+      longint stop;
+      first = kvp_tb.get_setting("window_first", 4);
+      last = kvp_tb.get_setting("window_last", 28);
+      if (kvp_tb.packet_times[n].size() <= last) begin
+        kvp_tb.fail($sformatf("slice %0d SRAM check: %0d packets, the window needs %0d", n,
+                              kvp_tb.packet_times[n].size(), last + 1));
+      end else begin
+        start = kvp_tb.packet_times[n][first];
+        stop = kvp_tb.packet_times[n][last];
+        for (int m = 0; m < SRAMS; m++) begin
+          int idle;
+          idle = 0;
+          for (longint t = start; t < stop; t++)
+            if (idle_mask.exists(t) && idle_mask[t][m]) idle++;
+          $display("slice %0d %s: accessed in %0d of %0d steady cycles (%.1f%%)", n, SRAM_NAME[m],
+                   int'(stop - start) - idle, stop - start, 100.0 * real'(int'(stop - start) - idle) / real'(stop - start));
+          kvp_tb.u_targets.sram_idle += idle;
+          kvp_tb.u_targets.sram_cycles += int'(stop - start);
+          if (100.0 * real'(int'(stop - start) - idle) / real'(stop - start) < kvp_tb.u_targets.sram_access_min)
+            kvp_tb.u_targets.sram_access_min = 100.0 * real'(int'(stop - start) - idle) / real'(stop - start);
+          if (idle > 0)
+            kvp_tb.fail($sformatf("slice %0d %s idle in %0d of %0d steady cycles", n, SRAM_NAME[m], idle,
+                                  stop - start));
+        end
+      end
+    end
+  end
 
   // scanner expectation of the word taken on the last edge
   bit pending;
@@ -312,6 +357,9 @@ module kvp_tb_targets;
   int section_keys = 0;
   int words_checked = 0;
   int store_waits = 0;
+  int sram_idle = 0;
+  int sram_cycles = 0;
+  real sram_access_min = 100.0;
 
   `define KVP_TB_PROBE(N) \
     kvp_tb_slice_probe #( \
@@ -338,7 +386,12 @@ module kvp_tb_targets;
       .req_valid  (kvp_tb.dut.u_slice_``N.lookup_req_valid), \
       .req_ready  (kvp_tb.dut.u_slice_``N.lookup_req_ready), \
       .req_last   (kvp_tb.dut.u_slice_``N.lookup_req_last), \
-      .store_wait (kvp_tb.dut.u_slice_``N.u_reply_path.key_store_wait) \
+      .store_wait (kvp_tb.dut.u_slice_``N.u_reply_path.key_store_wait), \
+      .sram_ce    ({kvp_tb.dut.u_slice_``N.u_reply_path.u_value_gather.u_reorder_ram.ce, \
+                    kvp_tb.dut.u_slice_``N.u_reply_path.u_get_fanout.u_key_store.ce, \
+                    kvp_tb.dut.u_slice_``N.u_parser.u_line_carry.g_macro[1].u_carry.ce, \
+                    kvp_tb.dut.u_slice_``N.u_parser.u_line_carry.g_macro[0].u_carry.ce, \
+                    kvp_tb.dut.u_slice_``N.u_parser.u_context.u_state.ce}) \
     );
 
   `KVP_TB_PROBE(0)
@@ -376,6 +429,12 @@ module kvp_tb_targets;
     $display("FIGURE lookup_latency_max %0d", latency_max);
     $display("FIGURE lookup_latency_max_contended %0d", latency_max_any);
     $display("FIGURE key_store_waits %0d", store_waits);
+    if (kvp_tb.test_name == "workload" || kvp_tb.test_name == "virus") begin
+      #0.5;
+      $display("FIGURE sram_idle_cycles %0d", sram_idle);
+      $display("FIGURE sram_access_min_pct %.1f", sram_access_min);
+      $display("FIGURE sram_access_pct %.1f", 100.0 * real'(sram_cycles - sram_idle) / real'(sram_cycles));
+    end
     if (words_checked == 0) kvp_tb.fail("scanner check saw no word");
     if (kvp_tb.get_setting("latency_phase", -1) >= 0 && section_keys < 20)
       kvp_tb.fail($sformatf("lookup latency section timed %0d isolated keys, 20 needed", section_keys));
