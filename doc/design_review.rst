@@ -172,10 +172,11 @@ covers it.
 |                              | twice. A key over 128 bytes ends the reply   | bytes, over-long lines)  |             |
 |                              | with CLIENT_ERROR in place of END.           |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
-| 6 Back-to-back gets on short | The power virus pads every key of up to 16   | test=workload            | key rate    |
-| keys at 16 bytes per cycle   | bytes with spaces to 31 bytes of line, with  |                          | met, byte   |
-| ask for more than 0.5 keys   | one hit in two lookups and values of 1 to 16 |                          | rate fails, |
-| per cycle                    | bytes.                                       |                          | bench-2     |
+| 6 Back-to-back gets on short | The power virus pads every key of up to 16   | test=workload, and       | key rate    |
+| keys at 16 bytes per cycle   | bytes with spaces to 31 bytes of line, with  | test=virus for the same  | met, byte   |
+| ask for more than 0.5 keys   | one hit in two lookups and values of 1 to 16 | traffic with the byte    | rate fails  |
+| per cycle                    | bytes. The virus run reports the byte rate   | rate reported            | on workload,|
+|                              | and gives the activity for power.            |                          | bench-6     |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
 
 The random runs (test=random with seeds 1 and 2) mix commands at random with random ready throttling. In every run the

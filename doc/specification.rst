@@ -259,7 +259,8 @@ Case                           Rule
                                that 16 bytes per cycle offers 16 / 31 = 0.516 keys per cycle, with one hit in two
                                lookups and values of 1 to 16 bytes. At 32 bytes a key the line-rate run would offer
                                exactly 0.5, and no measurement could show the target met. The run fails if any
-                               slice takes less than 16 bytes or issues less than 0.5 keys per cycle.
+                               slice takes less than 16 bytes or issues less than 0.5 keys per cycle. The virus run
+                               drives the same traffic and reports the byte rate instead (section 8.3).
 =============================  =====================================================================================
 
 6 Memories
@@ -380,14 +381,19 @@ The testbench measures the targets below.
 |                    | for the port (section 6.2)             |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 | key rate           | 0.5 lookups per cycle for every slice, | FIGURE slice_keys_per_cycle (the lowest slice) on  |
-|                    | slices 3 and 7 included, in steady     | test=workload                                      |
+|                    | slices 3 and 7 included, in steady     | test=workload and test=virus                       |
 |                    | state                                  |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 | line rate          | 16 bytes per cycle into every slice,   | test=linerate                                      |
 |                    | with packets up to 1,536 bytes to      |                                                    |
 |                    | random slices of a row                 |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
-| power virus length | at most 50,000 cycles                  | FIGURE cycles on test=workload                     |
+| power virus length | at most 50,000 cycles                  | FIGURE cycles on test=virus, which fails above the |
+|                    |                                        | limit                                              |
++--------------------+----------------------------------------+----------------------------------------------------+
+| SRAM access        | every SRAM of every slice accessed in  | assertion on every slice in test=workload and      |
+|                    | every cycle of the slice's steady      | test=virus, RTL runs only                          |
+|                    | state on the power virus               |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 
 The punt port carries one lane beat of at most 32 bytes per cycle for both rows together. No target is set for punted
@@ -417,10 +423,35 @@ The same bound limits the power virus. Its keys are padded to 31 bytes of line, 
 0.516 keys per cycle to each slice, and with one hit in two the four slices of a row would ask their value channel for
 4 x 0.516 / 2 = 1.03 values per cycle, more than its one beat per cycle. A busy row therefore runs at the channel's
 rate, about 0.5 keys per cycle per slice, and a slice takes about 0.5 x 31 = 15.5 bytes per cycle. The workload run
-measures 0.5041 keys and 15.707 bytes per cycle on its slowest slice (bench-2 in the table of runs). With keys padded
+measures 0.5043 keys and 15.714 bytes per cycle on its slowest slice (bench-6 in the table of runs). With keys padded
 to 32 bytes instead, 16 bytes per cycle and 0.5 keys per cycle coincide exactly at the channel's bound, and no run can
 show either target met with margin. Both targets on one run at one hit in two are therefore met only at the bound, and
 the byte rate of the workload run stays an open miss of the specification's line-rate target.
+
+The power run is test=virus. It drives exactly the workload's traffic from the same case file and keeps every check of
+the workload run except the byte rate, which it reports as FIGURE slice_bytes_per_cycle. The key rate is still held to
+0.5, and the run fails above 50,000 cycles. It also reports the steady state that every slice shares (from the 5th to
+the 29th packet of each slice) as FIGURE virus_steady_from_ns and virus_steady_to_ns, and the sign-off power analysis
+averages the activity over that window, so that the ramp and the drain do not dilute it.
+
+The virus does not access every SRAM in every cycle, because the port budgets of section 6.2 give most macros far less
+than one access per cycle at this traffic. The SRAM access assertion fails on both runs, and the steady state of every
+slice gives the shares below (run bench-6).
+
+==============  ==========================  ===========================================================
+SRAM            Cycles with an access       Accesses
+==============  ==========================  ===========================================================
+key store       75.5 to 75.6%               one write per key and one header read per hit
+reorder buffer  50.0%                       one write and one read per value row
+parse state     2.0 to 2.1%                 one read at a packet's start and one write at its end
+line carry 0    1.2%                        the unfinished token at a packet's end and its read-back
+line carry 1    0.9%                        the same, on the other macro
+==============  ==========================  ===========================================================
+
+The requirement that every SRAM is accessed each cycle is therefore an open miss of the power virus. The IR analysis
+adds the full-access power of section 11 to every macro instance whatever its activity, so the macros' share of the
+drop does not depend on this miss, while the logic around the line carry and the parse state switches less than it
+would with every SRAM busy.
 
 9 Floorplan
 ===========
@@ -506,7 +537,8 @@ fakeram_256x128  1.4 mW                4, 5.6 mW  32, 44.8 mW
 fakeram7_64x28   0.3 mW                1, 0.3 mW  8, 2.4 mW
 ===============  ====================  =========  ===========
 
-The activity comes from the power virus (test=workload), which accesses every SRAM each cycle (section 5, case 6).
+The activity comes from the power virus (test=virus) over its steady state (section 8.3). It does not access every
+SRAM in every cycle, and the macro power above is added to every instance whatever its activity.
 
 12 Test
 =======
@@ -585,7 +617,9 @@ The self-checking testbench drives the top at its ports against the reference mo
 ==========================  ========================================================================================
 Run                         Content
 ==========================  ========================================================================================
-test=workload               the power virus of section 5, case 6, with the key rate and the cycle count
+test=workload               the power virus of section 5, case 6, with the key rate and the byte rate
+test=virus                  the same traffic with the byte rate only reported, the cycle count and the steady state,
+                            the run that gives the activity for power (section 8.3)
 test=linerate               packets up to 1,536 bytes to random slices of each row, bytes per cycle into every slice
 test=fabric                 a row's slices interleaved on a value channel with a 5,000-byte head value
 test=misses                 slices 3 and 7 with all misses and with one hit in two, and the entry occupancy
