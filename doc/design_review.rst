@@ -38,12 +38,12 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | row's value lane stops and all |          | egress beat.                    |                    |             |
 |     | four slices of the row stall.  |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R2  | One key-store write per key,   | high     | The lookup request takes its    | test=workload key  | fails: 14   |
-|     | one read for the lookup        |          | key from the token aligner      | rate, and the key- | waits on    |
-|     | request and one for a hit's    |          | through a FIFO of flops, so the | store assertion of | workload and|
-|     | header make 1.25 accesses per  |          | store sees 0.75 accesses per    | rtl-targets on     | 79 on       |
-|     | cycle at 0.5 keys per cycle    |          | cycle. Every SRAM has a port    | every run          | linerate,   |
-|     | and one hit in two. The        |          | budget (specification, section  |                    | bench-4     |
+| R2  | One key-store write per key,   | high     | The lookup request takes its    | test=workload key  | passes: no  |
+|     | one read for the lookup        |          | key from the token aligner      | rate, and the key- | wait on any |
+|     | request and one for a hit's    |          | through a FIFO of flops, so the | store assertion of | of the 11   |
+|     | header make 1.25 accesses per  |          | store sees 0.75 accesses per    | rtl-targets on     | runs,       |
+|     | cycle at 0.5 keys per cycle    |          | cycle. Every SRAM has a port    | every run          | bench-6     |
+|     | and one hit in two. The        |          | budget (specification, section  |                    |             |
 |     | single-port store caps the key |          | 6.2).                           |                    |             |
 |     | rate at 0.40, and two-row keys |          |                                 |                    |             |
 |     | need 2.5 accesses.             |          |                                 |                    |             |

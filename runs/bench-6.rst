@@ -61,7 +61,13 @@ The sign-off bench of the top reports::
   OPEN  bench        14 of 15 items passed, 134 s
   figures: bench_slice_keys_per_cycle=0.5043 bench_slice_bytes_per_cycle=15.714 ... bench_cycles=3495
 
-SLICE_RESULT
+The slice's configuration runs the same bench with the slice in place and gives the same figures, with the
+workload's byte rate as its one open item::
+
+  OPEN  bench        13 of 14 items passed, 146 s
+
+The eleven runs of the bench binary took 34.3 s one after another on the shared machine, of which the virus run took
+1.5 s, within the 40 s that the sign-off command allows for all runs together.
 
 The virus's slices take 15.714 to 15.761 bytes per cycle at 0.5043 to 0.5049 keys per cycle, and every slice has a
 beat waiting for a credit in 1,419 to 1,652 of its about 2,340 steady cycles, so the offered rate exceeds what the
@@ -89,6 +95,25 @@ be busy every cycle on 1,536-byte packets. The requirement that the virus access
 not met by this traffic, and it stands as a miss of the RTL targets in the pending list. The sign-off power check adds
 the full-access macro power to every SRAM instance whatever its activity, so the macro share of the IR load does not
 depend on it.
+
+The RTL targets, run on every bench run, give the results below. No key-store access waits on any run, and the
+lookup-latency failures are those already listed.
+
+=================  ==========================================  ===================
+Run                Failures                                    Result
+=================  ==========================================  ===================
+test=workload      8 byte rate, 40 SRAM access                 FAIL
+test=virus         40 SRAM access                              FAIL
+test=linerate      none                                        PASS
+test=fabric        none                                        PASS
+test=misses        none                                        PASS
+test=fence         none                                        PASS
+test=core_reset    2 lookup latency (9 cycles)                 FAIL
+test=apb_reset     2 lookup latency (10 cycles)                FAIL
+test=edge          2 lookup latency (18 cycles)                FAIL
+test=random 1      3 lookup latency (11 cycles)                FAIL
+test=random 2      5 lookup latency (11 cycles)                FAIL
+=================  ==========================================  ===================
 
 5 Failing cases
 ===============

@@ -17,9 +17,8 @@ The design is **not signed off**. Both levels are built at full size from the RT
 floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
 globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
 done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's route overflow
-(63 tracks), the line rate (15.07 of 16 bytes per cycle), the virus's byte rate (15.71 of 16, bound
-by the value channels at one hit in two), the lookup latency (up to 31 cycles against 8 on long keys) and header reads of the key store that wait for the port
-(14 on the workload run).
+(63 tracks), the workload's byte rate (15.71 of 16, bound by the value channels at one hit in two), the lookup latency
+(up to 18 cycles against 8 on long keys) and the power virus, which leaves most SRAMs idle in most cycles.
 
 ## Targets and measured results
 
@@ -31,14 +30,15 @@ that produced it. "Not run" means that no run has measured it yet.
 | core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +26.0 ps after placement with scan compression, ideal clocks | slice-scan-1, 0618bd9 |
 | core clock, top, setup at SS | WNS >= 0 at 943 ps, within 5% (-47 ps) at placement | -11.6 ps after placement in mode func, ideal clocks, 2 endpoints | top-place-4, 78b1103 |
 | hold at SS before the clock tree | repaired later | slice -8.0 ps, top -22.5 ps | slice-scan-1, top-place-4 |
-| key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-3, 1d2695c |
-| line rate into every slice | 16 bytes per cycle | 15.066 on test=linerate, 15.707 on test=workload | bench-3, 1d2695c |
-| power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-3, 1d2695c |
+| key rate, slowest slice | >= 0.5 keys per cycle | 0.5043 (`FIGURE slice_keys_per_cycle`) on test=workload and test=virus | bench-6, 81b3eaa |
+| line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate, 15.714 on test=workload | bench-6, 81b3eaa |
+| power virus length | <= 50,000 cycles | 3,495 cycles on test=virus, the power run | bench-6, 81b3eaa |
+| every SRAM accessed each cycle of the virus | assertion | fails: of the steady cycles the key store is accessed in 75.5%, the reorder buffer in 50.0%, the parse state in 2.0% and the line carry in 1.2% and 0.9% | bench-6, 81b3eaa |
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on any word of the ten runs (25,024 words in the workload run) | bench-3, 1d2695c |
-| key store: no access waits (design review R2) | assertion | fails: 14 waits on test=workload, 79 on test=linerate, none on fabric, misses, fence and edge | bench-4, b8f3d42 |
+| key store: no access waits (design review R2) | assertion | no wait on any of the 11 runs | bench-6, 81b3eaa |
 | line and branch coverage of the RTL | >= 90% each | 98.6% of lines and 98.5% of branches over the bench and unit benches; the sign-off check gives no figure while test=workload fails | coverage-1, dcf9bbc |
 | four-state start-up of the whole engine | no control output unknown after reset | passes: 3,419 core and 319 APB output samples, first get and punt of every slice | make four-state, 9217418 |
-| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 cycles on 5 of 10 runs; 9 to 31 cycles on core_reset, apb_reset, edge and both random runs (keys over 32 bytes, keys after a carried token) | bench-3, 1d2695c |
+| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 cycles on 6 of 11 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs (keys over 32 bytes, keys after a carried token) | bench-6, 81b3eaa |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 74,716 (26,667 registers) | slice-place-1, 5dd1929 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
 | SLVT share | <= 28% per slice and top | slice 5.77%, top 16.1% | slice-place-1, top-place-3 |
