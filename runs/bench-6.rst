@@ -66,7 +66,7 @@ workload's byte rate as its one open item::
 
   OPEN  bench        13 of 14 items passed, 146 s
 
-The eleven runs of the bench binary took 34.3 s one after another on the shared machine, of which the virus run took
+The eleven runs of the bench binary took 34.3 s one after another on a loaded machine, of which the virus run took
 1.5 s, within the 40 s that the sign-off command allows for all runs together.
 
 The virus's slices take 15.714 to 15.761 bytes per cycle at 0.5043 to 0.5049 keys per cycle, and every slice has a
