@@ -32,6 +32,7 @@ checks-1             f063812  flat, routed slice  -539.9    -1,067,276  -772.2  
 checks-2             15a309d  flat, routed slice  -689.8    -1,549,570  -681.1     \-          \-      18,094 + 5,706
 checks-3             2f59f06  flat, routed slice  -842.0    -1,668,257  -975.4     \-          \-      18,094 + 5,706
 checks-4             c85c761  flat, both routed   -800.6    -1,546,689  -931.3     \-          \-      18,094 + 5,706
+bench-6              81b3eaa  RTL bench           \-        \-          \-         \-          \-      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
