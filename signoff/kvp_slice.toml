@@ -4,6 +4,10 @@
 include = "signoff/kvp_slice.limits.toml"
 design  = "designs/kvp_slice.json"
 
+# The constraint audit walks some 4,500 ports, each with its own reference
+# pin, and took over an hour on the routed slice
+patience = 6
+
 [files]
 synth = "build/kvp_slice/1_synth.v"
 def   = "build/kvp_slice/final.def"
