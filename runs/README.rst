@@ -23,6 +23,7 @@ top-route-2          18ad97b  global route        -3,350.6  -9,128,768  -8.4    
 top-place-3          899ae5a  global route        -249.1    -45,827     -22.6      225         \-      6,130 + slices
 top-place-4          78b1103  global route        -11.6     -23         -22.5      76          \-      5,957 + slices
 top-scan-5           1cc6710  global route        -11.6     -23         -22.5      63          \-      5,964 + slices
+slice-route-1        456c7a4  GDS and views       +18.9     0           +22.9      23          0       17,907 + 5,706
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -31,5 +32,7 @@ constraints with ``scan_en`` free. From top-place-3 on, the top's figures are th
 from ``make top-timing`` on the detailed placement. The areas of top-place-4 and top-scan-5 are counted from their
 placed DEFs without tap cells. The picture ``pictures/kvp_slice_placed.png`` is the slice of
 slice-place-1, written by the flow's picture step (``make slice-report``) and reduced to 400 pixels wide with
-ImageMagick's ``convert -resize 400x``. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
+ImageMagick's ``convert -resize 400x``. ``pictures/kvp_slice_routed.png`` is the routed slice of slice-route-1 from
+``make slice-final``, reduced the same way. The figures of slice-route-1 are the flow's, on the final extraction with
+propagated clocks; its FF hold is +9.0 ps. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
 top-picture``, reduced to 600 pixels wide the same way.

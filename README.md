@@ -7,16 +7,17 @@ the hash engine and the memory fabric, and punts every other command, with its d
 built in ASAP7 at 1.06 GHz (943 ps): eight hardened `kvp_slice` partitions with five SRAMs each, and the top level
 `ballast_kvp`.
 
-<img src="runs/pictures/kvp_slice_placed.png" alt="placed slice" width="200">
+<img src="runs/pictures/kvp_slice_routed.png" alt="routed slice" width="200">
 
-The placed slice of run slice-place-1: the four 256x128 SRAMs stand in the south, the 64x28 SRAM above them.
+The routed slice of run slice-route-1: the four 256x128 SRAMs stand in the south, the 64x28 SRAM above them.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size from the RTL: the slice is synthesized,
-floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
-globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
-done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's route overflow
+The design is **not signed off**. Both levels are built at full size from the RTL. The slice is routed to GDS with
+its abstract and its timing views at SS, TT and FF (run slice-route-1), and its whole sign-off run passes the layout,
+DRC, LVS, slack and electrical checks but not the function, power and IR checks, whose workload stops on the byte-rate
+miss. The top is placed and routed globally on the slice's abstract; its clock tree, detailed routing, GDS and IR drop
+are not done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's route overflow
 (63 tracks), the line rate (15.07 of 16 bytes per cycle), the virus's byte rate (15.71 of 16, bound
 by the value channels at one hit in two), and the lookup latency (up to 31 cycles against 8 on long keys).
 
@@ -27,9 +28,10 @@ that produced it. "Not run" means that no run has measured it yet.
 
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +26.0 ps after placement with scan compression, ideal clocks | slice-scan-1, 0618bd9 |
+| core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +25.6 ps in sign-off, routed and extracted, clock tree propagated | slice-route-1, 456c7a4 |
 | core clock, top, setup at SS | WNS >= 0 at 943 ps, within 5% (-47 ps) at placement | -11.6 ps after placement in mode func, ideal clocks, 2 endpoints | top-place-4, 78b1103 |
-| hold at SS before the clock tree | repaired later | slice -8.0 ps, top -22.5 ps | slice-scan-1, top-place-4 |
+| hold, slice, routed | WNS >= 0 at SS, TT and FF | +21.4, +12.5 and +8.3 ps in sign-off, both modes | slice-route-1, 456c7a4 |
+| hold at SS before the clock tree, top | repaired later | -22.5 ps | top-place-4 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5041 (`FIGURE slice_keys_per_cycle`) | bench-3, 1d2695c |
 | line rate into every slice | 16 bytes per cycle | 15.066 on test=linerate, 15.707 on test=workload | bench-3, 1d2695c |
 | power virus length | <= 50,000 cycles | the run stops at cycle 3,544 on its byte-rate check, so it prints no `FIGURE cycles` | bench-3, 1d2695c |
@@ -43,10 +45,10 @@ that produced it. "Not run" means that no run has measured it yet.
 | top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 63 tracks | top-scan-5, 1cc6710 |
 | scan chains | <= 1,200 registers, 8 chain pins per slice | 32 compressed chains of 833 to 834 registers behind 8 pins; shift simulation 0 mismatches in 14,128 bits | slice-scan-1, 0618bd9 |
 | scan chains of the top | <= 1,200 registers per chain | 16 core-clock chains of 627 or 628 registers behind 8 pin pairs, compressed; the APB chain holds 123 | top-scan-5, 1cc6710 |
-| clock insertion delay and skew | <= 595 ps, <= 100 ps | not run: no clock tree yet | |
+| clock insertion delay and skew | <= 595 ps, <= 100 ps; plan: 150 ps inside a slice | slice only: 202.9 to 249.3 ps from its pin at SS without derates, 46.4 ps apart; the plan's 150 ps is missed, the top's tree is not built | slice-route-1, 456c7a4 |
 | static IR drop at 1.25 x virus power | <= 3% per rail | not run | |
-| setup and hold in both modes on the final grid | closed | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run as a whole; bench and early runs only | |
+| setup and hold in both modes on the final grid | closed | slice: met in func and shift at SS, TT and FF (36 of 36 sign-off items); top not run | slice-route-1, 456c7a4 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 15 checks passed, the constraint audit timed out and the workload-bound checks failed; top not run as a whole | slice-route-1, 456c7a4 |
 
 The runs are described in `runs/`, which also holds the table of runs and the pictures.
 
