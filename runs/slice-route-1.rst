@@ -84,15 +84,16 @@ of a 280 um slice and every gated branch is balanced against the free ones. On t
 70 ps in place of 50 gave 227 to 260 ps, and ignoring the gates' insertion delay gave 201 to 380 ps, so neither was
 kept. A trunk of our own down the slice's middle has not been tried.
 
-Skew at the reports' 46 to 71 ps includes the clock gates' pins. It drove most of the hold repair: the scan hops
-between neighbouring flops on different leaves failed a 10 ps margin on about 11,800 ends at FF before repair, in
-a trial of this tree on the placement of commit 20bb2fa.
+The spread of 46 to 71 ps at SS, against the tree builder's own 28 ps after placement, drove most of the hold
+repair: the scan hops between neighbouring flops on different leaves failed a 10 ps margin on about 11,800 ends at FF
+before repair, in a trial of this tree on the placement of commit 20bb2fa.
 
 3 Routing
 =========
 
-The global route holds a 15% reserve on each layer. At 25% it left 186 edges over; at 15% 19 to 25 remain, all
-around the pin edges of the two line-carry SRAMs near y = 84 to 98 um, where their hold buffers stand. The
+The global route holds a 15% reserve on each layer. A first try at 25% left 186 edges over; at 15% 19 to 25 remain,
+all at the top of the pin edges of the two line-carry SRAMs, near y = 83 to 98 um, where the SRAMs' address and
+control pins meet the logic above them. A reserve of 10% still left 4. The
 incremental update after repair left more overflow there than a whole second route, so the design is routed again
 after repair. The detailed router cleared 10,708 first-pass violations in eight passes. Repair on extracted wires then
 kept one round (hold +9.0 ps at FF) and the router's check found no marker left.
