@@ -67,10 +67,10 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# The layout stops at placement and the top's global route today, so the
+# The slice is routed to GDS; the top stops at its global route today, so its
 # whole run reports the routing, GDS and IR checks as failed until those
 # stages exist.
-signoff: slice-corner-views top-route
+signoff: slice-final slice-corner-views top-route
 	signoff run signoff/kvp_slice.toml --out build/signoff/kvp_slice -j $(JOBS)
 	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(JOBS)
 

@@ -81,8 +81,9 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make model` | the Murphi ordering models (rumur), outside CI |
 | `make four-state` | the four-state start-up run of the whole engine |
 | `make slice-scan-shift` | the scan shift simulation through every chain of the placed slice |
-| `make signoff` | both levels through the sign-off command; it stops at the top's global route today |
+| `make signoff` | both levels through the sign-off command; the slice is routed to GDS, the top stops at its global route today |
 | `make slice`, `make top` | the layout stages of each level |
+| `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 | `scripts/rtl_targets.sh` | the scanner and lookup-latency assertions on the RTL |
 
 CI (`.ci/run`) calls `make ci`.
