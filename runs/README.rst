@@ -33,6 +33,7 @@ checks-2             15a309d  flat, routed slice  -689.8    -1,549,570  -681.1  
 checks-3             2f59f06  flat, routed slice  -842.0    -1,668,257  -975.4     \-          \-      18,094 + 5,706
 checks-4             c85c761  flat, both routed   -800.6    -1,546,689  -931.3     \-          \-      18,094 + 5,706
 bench-6              81b3eaa  RTL bench           \-        \-          \-         \-          \-      \-
+slice-route-1        456c7a4  GDS and views       +18.9     0           +22.9      23          0       17,907 + 5,706
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -45,3 +46,9 @@ slice's. The picture ``pictures/kvp_slice_placed.png`` is the slice of slice-pla
 step (``make slice-report``) and reduced to 400 pixels wide with ImageMagick's ``convert -resize 400x``.
 ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make top-picture``, reduced to 600 pixels wide
 the same way.
+placed DEFs without tap cells. The picture ``pictures/kvp_slice_placed.png`` is the slice of
+slice-place-1, written by the flow's picture step (``make slice-report``) and reduced to 400 pixels wide with
+ImageMagick's ``convert -resize 400x``. ``pictures/kvp_slice_routed.png`` is the routed slice of slice-route-1 from
+``make slice-final``, reduced the same way. The figures of slice-route-1 are the flow's, on the final extraction with
+propagated clocks; its FF hold is +9.0 ps. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
+top-picture``, reduced to 600 pixels wide the same way.
