@@ -528,9 +528,17 @@ module kvp_response_assembler #(
         value_piece[8*i +: 8] = value_rows[value_head][8*i +: 8];
       end
     end
-    if (value_final) begin
-      value_piece[8*value_bytes +: 8]          = CR;
-      value_piece[8*(6'(value_bytes) + 1) +: 8] = LF;
+
+    // The line end is placed by a compare at each byte, not by a store at a
+    // variable offset. Yosys writes such a store out as a part-select at a
+    // negative offset, and Verilator reads that as offset zero.
+    for (int i = 0; i < 18; i++) begin
+      if (value_final && (i == 32'(value_bytes))) begin
+        value_piece[8*i +: 8] = CR;
+      end
+      if (value_final && (i == 32'(value_bytes) + 1)) begin
+        value_piece[8*i +: 8] = LF;
+      end
     end
   end
 
