@@ -28,6 +28,7 @@ top-place-3          899ae5a  global route        -249.1    -45,827     -22.6   
 top-place-4          78b1103  global route        -11.6     -23         -22.5      76          \-      5,957 + slices
 top-scan-5           1cc6710  global route        -11.6     -23         -22.5      63          \-      5,964 + slices
 mutants-2            6a6b7b1  unit mutants        \-        \-          \-         \-          \-      \-
+mutants-3            81cd43e  slice mutants       \-        \-          \-         \-          \-      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
