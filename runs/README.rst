@@ -34,6 +34,7 @@ checks-3             2f59f06  flat, routed slice  -842.0    -1,668,257  -975.4  
 checks-4             c85c761  flat, both routed   -800.6    -1,546,689  -931.3     \-          \-      18,094 + 5,706
 bench-6              81b3eaa  RTL bench           \-        \-          \-         \-          \-      \-
 slice-route-1        456c7a4  GDS and views       +18.9     0           +22.9      23          0       17,907 + 5,706
+mutants-3            81cd43e  slice mutants       \-        \-          \-         \-          \-      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
