@@ -20,7 +20,8 @@ RUN_SYNTHESIS = gatesyn --run-record $$SYNTH_OUT/synth.record.json tools/synth.t
 # One stage script per call. The hook pins the threads and sets the layout
 # tool's own options before the stage runs.
 LAYOUT_HOOK   := $(CURDIR)/tools/hooks/layout_setup.tcl
-export LAYOUT_HOOK
+ROUTE_HOOK    := $(CURDIR)/tools/hooks/route_finish.tcl
+export LAYOUT_HOOK ROUTE_HOOK
 RUN_LAYOUT    = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 
 # Pictures come from OpenROAD itself, which reads the stage's DEF
