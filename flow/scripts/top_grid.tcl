@@ -42,6 +42,82 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # ----------------------------------------------------------------------------
+# Strap drops in the row channels
+# ----------------------------------------------------------------------------
+# Each M7 strap drops onto every rail of its net through a stack of vias
+# whose M4 and M6 pads close a horizontal track at each rail. In the south
+# channel the two punt lanes cross these columns and the global route
+# overflowed there. A rail that meets three or more drops keeps every third,
+# staggered from rail to rail, so that a strap column closes a third as
+# many tracks. Rails that meet fewer keep all of theirs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set drop_share 3
+set kept 0
+set removed 0
+foreach name {VDD VSS} {
+  set stacks [dict create]
+  set pads [dict create]
+  set rails [dict create]
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      set center "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        if {$bottom >= 2 && $bottom <= 6} { dict lappend stacks $center $box }
+        continue
+      }
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level == 2} {
+        dict lappend rails [lindex $center 1] [list [$box xMin] [$box xMax]]
+      } elseif {$level >= 3 && $level <= 6} {
+        dict lappend pads $center $box
+      }
+    }
+  }
+
+  # Pads of a stack go with its vias
+  dict for {center boxes} $pads {
+    if {[dict exists $stacks $center]} { dict lappend stacks $center {*}$boxes }
+  }
+
+  # Stacks by the rail that they meet, west to east
+  set segments [dict create]
+  dict for {center boxes} $stacks {
+    lassign $center x y
+    if {![dict exists $rails $y]} continue
+    foreach span [dict get $rails $y] {
+      lassign $span low high
+      if {$x >= $low && $x <= $high} {
+        dict lappend segments "$y $low" [list $x $boxes]
+        break
+      }
+    }
+  }
+  dict for {segment members} $segments {
+    set members [lsort -integer -index 0 $members]
+    if {[llength $members] < $drop_share} {
+      incr kept [llength $members]
+      continue
+    }
+    set rail [expr {round([lindex $segment 0] / (0.54 * $dbu))}]
+    set index 0
+    foreach member $members {
+      if {($index + $rail) % $drop_share == 0} {
+        incr kept
+      } else {
+        foreach box [lindex $member 1] { odb::dbSBox_destroy $box }
+        incr removed
+      }
+      incr index
+    }
+  }
+}
+puts "strap drops onto the rails: $kept kept, $removed removed"
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check_supplies
