@@ -26,8 +26,11 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2
 add_pdn_connect -grid top -layers {M1 M2}
 
 # V6 cuts of the default arrays stand too close for the deck, so every stack
-# through V6 gets a wider cut pitch; M8 to M9 likewise for V8
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# through V6 gets a wider cut pitch; M8 to M9 likewise for V8. A drop onto
+# the rails holds two columns of cuts, not seven, so that its M3 and M5 pads
+# close a quarter of the upright tracks under the strap in the column
+# channels, where the west channel overflowed by 26.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -11,6 +11,9 @@ import re
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 CHANNEL_MAX = 12.0
+COLUMN_GRID = 0.144
+ROW_GRID = 0.192
+MIRRORED_ROW_GRID = 0.048
 COLUMNS = 4
 ROWS = 2
 
@@ -199,10 +202,21 @@ def main():
         raise SystemExit(f"top_pins: slice {width} x {height} is off the site and row grid")
     channel_x = snap_down(CHANNEL_MAX, SITE_WIDTH)
     channel_y = snap_down(CHANNEL_MAX, ROW_HEIGHT)
-    die_x = round((COLUMNS + 1) * channel_x + COLUMNS * width, 4)
-    die_y = round((ROWS + 1) * channel_y + ROWS * height, 4)
-    column_x = [round(channel_x + column * (width + channel_x), 4) for column in range(COLUMNS)]
-    row_y = [round(channel_y + row * (height + channel_y), 4) for row in range(ROWS)]
+
+    # Each slice's pins land on the top's tracks: its x on the common grid
+    # of M3 and M5, and its y on that of M4 and M6, or for a mirrored slice
+    # on that of M4 alone. A mirrored slice's M6 pins then lie half a track
+    # off, since the slice's M4 and M6 grids cannot both map onto the top's
+    # under a flip; the router reaches them from M7.
+    column_x = []
+    for column in range(COLUMNS):
+        start = 0.0 if column == 0 else column_x[-1] + width
+        column_x.append(snap_down(start + CHANNEL_MAX, COLUMN_GRID))
+    row_y = [snap_down(CHANNEL_MAX, ROW_GRID)]
+    row_y.append(snap_down(row_y[0] + height + CHANNEL_MAX, MIRRORED_ROW_GRID))
+    channel_x = column_x[0]
+    die_x = round(column_x[-1] + width + channel_x, 4)
+    die_y = round(row_y[-1] + height + channel_y, 4)
 
     ports = netlist_ports(args.netlist, args.top)
     placed = []
