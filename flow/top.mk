@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top.mk  Stages of the top, from synthesis to global route
+# top.mk  Stages of the top, from synthesis to GDS
 # ----------------------------------------------------------------------------
 
 TOP_BUILD  := build/ballast_kvp
@@ -11,6 +11,8 @@ TOP_SDC    := constraints/ballast_kvp.sdc
 # slice's own module, for its parameter.
 SLICE_LEF  ?= build/kvp_slice/views/kvp_slice.lef
 SLICE_LIB  ?= build/kvp_slice/views/kvp_slice_SS.lib
+SLICE_LIB_FF ?= build/kvp_slice/views/kvp_slice_FF.lib
+SLICE_GDS  ?= build/kvp_slice/final.gds
 TOP_FILES  ?= $(foreach file,$(call design_files,$(TOP_DESIGN)),$(if $(filter rtl/slice/%,$(file)),$(filter rtl/slice/kvp_slice.sv,$(file)),$(file)))
 
 # Settings for every layout stage of the top
@@ -18,10 +20,19 @@ top_env = FLOW_TOP=ballast_kvp FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
           FLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS) $(SLICE_LIB)" FLOW_MACRO_LEFS="$(SLICE_LEF)" \
           FLOW_TOP_CHAINS="clk 64 8 16 pclk 72 1 1" FLOW_CHAIN_LENGTH=1200
 
+# Hold is also repaired and reported at FF
+top_corner_libs = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                    $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+                  $(wildcard $(NLDM)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_*.lib)
+TOP_SS_LIBS = $(SS_LIBS) $(SRAM_LIBS) $(SLICE_LIB)
+TOP_FF_LIBS = $(call top_corner_libs,FF) $(SRAM_LIBS) $(SLICE_LIB_FF)
+CELL_GDS    = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # The slice's abstract and timing view are written together
 $(SLICE_LIB): $(SLICE_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-route top-picture top-report top-timing
+.PHONY: top-synth top-floorplan top-place top-clock top-route top-detail top-final top-picture top-report top-timing \
+        top-clock-report top-final-report top-bumps top-signoff
 
 $(TOP_BUILD):
 	mkdir -p $@
@@ -70,16 +81,48 @@ $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_stitch.odb flow/scripts/top_detail_plac
 top-place: $(TOP_BUILD)/7_place.odb
 
 # ----------------------------------------------------------------------------
-# 8 Global route and channel use
+# 8 Clock trunk, H-tree and trees, with repair at SS and FF
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_place.odb flow/scripts/top_global_route.tcl
-	$(top_layout)
-$(TOP_BUILD)/8_channels.rpt: $(TOP_BUILD)/8_route.odb flow/scripts/top_channels.py
-	python3 flow/scripts/top_channels.py --guides $(TOP_BUILD)/8_route.guide --outline $(TOP_BUILD)/2_pins.json \
-	  --def $(TOP_BUILD)/8_route.def --log $(TOP_BUILD)/8_route.log > $@.new || (cat $@.new; false)
+$(TOP_BUILD)/8_clock.odb: $(TOP_BUILD)/7_place.odb flow/scripts/top_clock.tcl flow/scripts/top_corners.tcl \
+                          flow/scripts/top_slice_view.tcl flow/scripts/top_region_join.tcl $(SLICE_LIB_FF)
+	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_IN=$< FLOW_STAGE=8_clock $(RUN_LAYOUT) flow/scripts/top_clock.tcl \
+	  > $(TOP_BUILD)/8_clock.log 2>&1 || (tail -30 $(TOP_BUILD)/8_clock.log; false)
+top-clock: $(TOP_BUILD)/8_clock.odb
+
+# ----------------------------------------------------------------------------
+# 9 Global route and channel use
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_clock.odb flow/scripts/top_global_route.tcl flow/scripts/top_corners.tcl \
+                          flow/scripts/top_slice_view.tcl
+	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_IN=$< FLOW_STAGE=9_route $(RUN_LAYOUT) \
+	  flow/scripts/top_global_route.tcl > $(TOP_BUILD)/9_route.log 2>&1 || (tail -30 $(TOP_BUILD)/9_route.log; false)
+$(TOP_BUILD)/9_channels.rpt: $(TOP_BUILD)/9_route.odb flow/scripts/top_channels.py
+	python3 flow/scripts/top_channels.py --guides $(TOP_BUILD)/9_route.guide --outline $(TOP_BUILD)/2_pins.json \
+	  --def $(TOP_BUILD)/9_route.def --log $(TOP_BUILD)/9_route.log > $@.new || (cat $@.new; false)
 	mv $@.new $@
 	cat $@
-top-route: $(TOP_BUILD)/8_channels.rpt
+top-route: $(TOP_BUILD)/9_channels.rpt
+
+# ----------------------------------------------------------------------------
+# 10 Detailed route
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/10_detail.odb: $(TOP_BUILD)/9_channels.rpt flow/scripts/top_detail_route.tcl
+	$(top_env) FLOW_IN=$(TOP_BUILD)/9_route.odb FLOW_STAGE=10_detail $(RUN_LAYOUT) \
+	  flow/scripts/top_detail_route.tcl > $(TOP_BUILD)/10_detail.log 2>&1 || (tail -30 $(TOP_BUILD)/10_detail.log; false)
+top-detail: $(TOP_BUILD)/10_detail.odb
+
+# ----------------------------------------------------------------------------
+# 11 Fill, final database, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_detail.odb flow/scripts/top_final.tcl
+	$(top_env) FLOW_IN=$< FLOW_STAGE=final $(RUN_LAYOUT) flow/scripts/top_final.tcl \
+	  > $(TOP_BUILD)/11_final.log 2>&1 || (tail -30 $(TOP_BUILD)/11_final.log; false)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/top_gds.py $(SLICE_GDS)
+	$(PYTHON_EXE) flow/scripts/top_gds.py --def $(TOP_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lefs $(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_LEF) --cell-gds $(CELL_GDS) \
+	  --slice-gds $(SLICE_GDS) --out $@ \
+	  > $(TOP_BUILD)/11_gds.log 2>&1 || (tail -30 $(TOP_BUILD)/11_gds.log; false)
+top-final: $(TOP_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -93,10 +136,34 @@ $(TOP_BUILD)/7_place.%.rpt: $(TOP_BUILD)/7_place.odb flow/scripts/top_report.tcl
 	  > $(TOP_BUILD)/7_report.$*.log 2>&1 || (tail -30 $(TOP_BUILD)/7_report.$*.log; false)
 top-timing: $(TOP_BUILD)/7_place.func.rpt $(TOP_BUILD)/7_place.shift.rpt
 
-$(TOP_BUILD)/8_route.png: $(TOP_BUILD)/8_route.odb flow/scripts/top_picture.tcl
-	FLOW_DEF=$(TOP_BUILD)/8_route.def FLOW_IMAGE=$@ \
+# Timing, latency and skew at each corner, in a session of that corner alone
+$(TOP_BUILD)/8_clock.%.rpt: $(TOP_BUILD)/8_clock.odb flow/scripts/top_corner_report.tcl $(TOP_SDC)
+	$(top_env) FLOW_LIBS="$(TOP_$*_LIBS)" FLOW_IN=$< FLOW_CORNER=$* FLOW_PARASITICS=placement FLOW_REPORT=$@ \
+	  $(RUN_LAYOUT) flow/scripts/top_corner_report.tcl > $(TOP_BUILD)/8_clock.$*.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/8_clock.$*.log; false)
+$(TOP_BUILD)/final.%.rpt: $(TOP_BUILD)/final.odb flow/scripts/top_corner_report.tcl $(TOP_SDC)
+	$(top_env) FLOW_LIBS="$(TOP_$*_LIBS)" FLOW_IN=$< FLOW_CORNER=$* FLOW_PARASITICS=$(TOP_BUILD)/final.spef \
+	  FLOW_REPORT=$@ $(RUN_LAYOUT) flow/scripts/top_corner_report.tcl > $(TOP_BUILD)/final.$*.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/final.$*.log; false)
+top-clock-report: $(TOP_BUILD)/8_clock.SS.rpt $(TOP_BUILD)/8_clock.FF.rpt
+top-final-report: $(TOP_BUILD)/final.SS.rpt $(TOP_BUILD)/final.FF.rpt
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/scripts/top_picture.tcl
+	FLOW_DEF=$(TOP_BUILD)/final.def FLOW_IMAGE=$@ \
 	FLOW_LEFS="$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_LEF)" \
-	  $(RUN_PICTURE) -gui flow/scripts/top_picture.tcl > $(TOP_BUILD)/8_picture.log 2>&1 \
-	  || (tail -30 $(TOP_BUILD)/8_picture.log; false)
-top-picture: $(TOP_BUILD)/8_route.png
-top-report: $(TOP_BUILD)/7_place.timing.rpt top-timing $(TOP_BUILD)/8_channels.rpt $(TOP_BUILD)/8_route.png
+	  $(RUN_PICTURE) -gui flow/scripts/top_picture.tcl > $(TOP_BUILD)/final_picture.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/final_picture.log; false)
+top-picture: $(TOP_BUILD)/final.png
+top-report: $(TOP_BUILD)/7_place.timing.rpt top-timing $(TOP_BUILD)/9_channels.rpt top-clock-report top-final-report \
+            $(TOP_BUILD)/final.png
+
+# ----------------------------------------------------------------------------
+# Bumps and sign-off
+# ----------------------------------------------------------------------------
+# The bump sources in the sign-off configuration are written from the grid,
+# and committed with it
+top-bumps: $(TOP_BUILD)/3_grid.odb flow/scripts/top_bumps.py
+	python3 flow/scripts/top_bumps.py --def $(TOP_BUILD)/3_grid.def --toml signoff/ballast_kvp.toml
+
+top-signoff: $(TOP_BUILD)/final.gds
+	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(FLOW_THREADS)

@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# top_final.tcl  Fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+read_db $::env(FLOW_IN)
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+puts "stage final written"
