@@ -21,7 +21,8 @@ RUN_SYNTHESIS = gatesyn --run-record $$SYNTH_OUT/synth.record.json tools/synth.t
 # tool's own options before the stage runs.
 LAYOUT_HOOK   := $(CURDIR)/tools/hooks/layout_setup.tcl
 ROUTE_HOOK    := $(CURDIR)/tools/hooks/route_finish.tcl
-export LAYOUT_HOOK ROUTE_HOOK
+EXTRACT_HOOK  := $(CURDIR)/tools/hooks/extract_faults.tcl
+export LAYOUT_HOOK ROUTE_HOOK EXTRACT_HOOK
 RUN_LAYOUT    = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 
 # Pictures come from OpenROAD itself, which reads the stage's DEF
