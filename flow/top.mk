@@ -120,7 +120,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_detail.odb flow/scripts/top_final.tcl
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/top_gds.py $(SLICE_GDS)
 	$(PYTHON_EXE) flow/scripts/top_gds.py --def $(TOP_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lefs $(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_LEF) --cell-gds $(CELL_GDS) \
-	  --slice-gds $(SLICE_GDS) --out $@ \
+	  --slice-gds $(SLICE_GDS) --allow-empty 'fakeram*' --out $@ \
 	  > $(TOP_BUILD)/11_gds.log 2>&1 || (tail -30 $(TOP_BUILD)/11_gds.log; false)
 top-final: $(TOP_BUILD)/final.gds
 

@@ -11,7 +11,9 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own fillers, which must meet its own cells
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 check_supplies
@@ -23,7 +25,14 @@ check_supplies
 # router's patches
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $build/final.v
+# The router's markers are shorts that extraction would refuse, so the
+# layout tool's own extraction runs from a hook where the flow has one
+if {[info exists ::env(EXTRACT_HOOK)]} {
+  source $::env(EXTRACT_HOOK)
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 write_spef $build/final.spef
 puts "stage final written"

@@ -3,6 +3,7 @@
 # top_gds.py  Top GDS from the final DEF and the cell and slice GDS
 # ----------------------------------------------------------------------------
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -18,6 +19,7 @@ def main():
     parser.add_argument("--slice-gds", required=True)
     parser.add_argument("--top", default="ballast_kvp")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--allow-empty", nargs="*", default=[], help="cells that may stay empty, as patterns")
     args = parser.parse_args()
 
     for path in [args.def_file, args.tech, args.slice_gds, *args.lefs, *args.cell_gds]:
@@ -53,15 +55,20 @@ def main():
     # ------------------------------------------------------------------------
     # Checks
     # ------------------------------------------------------------------------
-    # A macro that no GDS holds comes out as an empty cell
+    # A macro that no GDS holds comes out as an empty cell. The kit's SRAM
+    # models have no GDS, so the slice's GDS holds them empty.
     empty = []
+    allowed = []
     top_cell = top.cell(args.top)
     if top_cell is None:
         sys.exit(f"top_gds: no cell {args.top} in {args.def_file}")
     for index in top_cell.called_cells():
         cell = top.cell(index)
         if cell.is_empty() and cell.child_cells() == 0:
-            empty.append(cell.name)
+            if any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.allow_empty):
+                allowed.append(cell.name)
+            else:
+                empty.append(cell.name)
     if empty:
         sys.exit(f"top_gds: {len(empty)} cells have no layout, e.g. {', '.join(sorted(empty)[:8])}")
     for cell in list(top.each_cell()):
@@ -70,7 +77,7 @@ def main():
 
     top.write(args.out)
     print(f"top_gds: wrote {args.out} with {top_cell.child_instances()} instances "
-          f"and {len(list(top_cell.each_child_cell()))} child cells")
+          f"and {len(list(top_cell.each_child_cell()))} child cells, empty by leave: {', '.join(sorted(allowed)) or 'none'}")
 
 
 if __name__ == "__main__":
