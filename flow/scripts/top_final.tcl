@@ -19,6 +19,23 @@ check_placement -verbose
 check_supplies
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# The clock stage names each new net after the buffer that drives it, and a
+# Verilog reader refuses a wire and an instance of one name, so such a net
+# takes a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_out
+    incr renamed
+  }
+}
+puts "nets renamed apart from their drivers: $renamed"
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 # The database and DEF are written before extraction, which drops the
