@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top_global_route.tcl  Global route of the top and repair on its wires
+# top_global_route.tcl  Global route of the top and timing on its wires
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/top_corners.tcl
 read_db $::env(FLOW_IN)
