@@ -6,13 +6,13 @@ TOP_BUILD  := build/ballast_kvp
 TOP_DESIGN := designs/ballast_kvp.json
 TOP_SDC    := constraints/ballast_kvp.sdc
 
-# The slice enters as a hardened block, by the views of its placed database.
-# Its Liberty cell takes the place of its RTL, so synthesis reads only the
-# slice's own module, for its parameter.
-SLICE_LEF  ?= build/kvp_slice/views/kvp_slice.lef
-SLICE_LIB  ?= build/kvp_slice/views/kvp_slice_SS.lib
+# The slice enters as a hardened block, by its abstract, its timing views
+# and its GDS. Its Liberty cell takes the place of its RTL, so synthesis
+# reads only the slice's own module, for its parameter.
+SLICE_LEF    ?= build/kvp_slice/views/kvp_slice.lef
+SLICE_LIB    ?= build/kvp_slice/views/kvp_slice_SS.lib
 SLICE_LIB_FF ?= build/kvp_slice/views/kvp_slice_FF.lib
-SLICE_GDS  ?= build/kvp_slice/final.gds
+SLICE_GDS    ?= build/kvp_slice/final.gds
 TOP_FILES  ?= $(foreach file,$(call design_files,$(TOP_DESIGN)),$(if $(filter rtl/slice/%,$(file)),$(filter rtl/slice/kvp_slice.sv,$(file)),$(file)))
 
 # Settings for every layout stage of the top
