@@ -23,6 +23,7 @@ top-route-2          18ad97b  global route        -3,350.6  -9,128,768  -8.4    
 top-place-3          899ae5a  global route        -249.1    -45,827     -22.6      225         \-      6,130 + slices
 top-place-4          78b1103  global route        -11.6     -23         -22.5      76          \-      5,957 + slices
 top-scan-5           1cc6710  global route        -11.6     -23         -22.5      63          \-      5,964 + slices
+top-route-6          ba6ff6c  detailed route      -464.8    -13,541     -105.1     0           851     7,361 + slices
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -33,3 +34,10 @@ placed DEFs without tap cells. The picture ``pictures/kvp_slice_placed.png`` is 
 slice-place-1, written by the flow's picture step (``make slice-report``) and reduced to 400 pixels wide with
 ImageMagick's ``convert -resize 400x``. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
 top-picture``, reduced to 600 pixels wide the same way.
+
+From top-route-6 on, the top's timing is read from the final extraction at SS, each corner in a session of its
+own (``make top-final-report``), with propagated clocks, and the hold figure is the worse of SS and FF (-105.1 ps
+at SS, -76.9 ps at FF). Its WNS is that of the core reset's synchronizer in the APB clock domain; the worst path
+between core clock registers misses by 86.0 ps. The overflow is that of the global route (stage 9) and the DRC
+count the router's markers after its clean-up. ``pictures/ballast_kvp_final.png`` is the final top of
+top-route-6, from ``make top-picture``, reduced to 600 pixels wide the same way.
