@@ -8,8 +8,9 @@ top-route-6: the top from placement to GDS on the routed slice
 
 Run ``make top-final top-clock-report top-final-report`` and ``make top-signoff`` at commit ba6ff6c, 4 threads,
 from synthesis. The slice enters by the views and GDS of the routed slice (its stage 11, with SS, TT and FF views
-written from extracted parasitics), copied to ``build/kvp_slice/views`` and ``build/kvp_slice/final.gds``. The routed slice is 140.994 x 279.72 um, against 140.076 x 278.1 um for the placed
-slice of top-scan-5, so the top was rebuilt from its floorplan. The flow was first brought up on the placed
+written from extracted parasitics), copied to ``build/kvp_slice/views`` and ``build/kvp_slice/final.gds``.
+The routed slice is 140.994 x 279.72 um, against 140.076 x 278.1 um for the placed slice of top-scan-5, so the
+top was rebuilt from its floorplan. The flow was first brought up on the placed
 slice's views, and the figures of that part are marked as such below.
 
 1 Result
@@ -18,8 +19,9 @@ slice's views, and the figures of that part are marked as such below.
 The global route ends without overflow, and the router's detailed route ends with 851 markers, all in the
 northwest corner beside the value ports. The clock tree and its delay cells bring every register of the top and
 of the slices to within about 50 ps of each other by group means, at about 930 ps from the pin at SS, which
-misses the specification's 595 ps of insertion by about 380 ps. Hold misses by up to 77 ps at FF on the value
-ports' inputs, and setup by 86 ps at SS on the slices' punt ready inputs. The figures are below. Timing is the
+misses the specification's 595 ps of insertion by about 380 ps. Sign-off reads hold misses of up to 114 ps at
+SS and 83 ps at FF on the input ports, and a setup miss of 111 ps at SS on the punt ready into slice 0. The
+flow's own figures are below. Timing is the
 func mode, each corner with its own libraries alone (``top_corner_report.tcl``), on placement estimates for the
 tree's stage and on the final extraction for the last column.
 
@@ -83,9 +85,9 @@ The last step's channel report reads (tracks across the worst cut of the fullest
    north   horizontal  11.88 column 0 M2/M4/M6 739   682  92.3%  x = 13.0 (M2 241/307 M4 264/247 M6 177/185)
 
 The report counts a net once a layer at each cut, so a cut can read over a layer's tracks where the router's
-edges are not. The hold repair on the global routes found about 4,000 ends that missed by up to 36 ps, beyond
-the 10 ps that the tree's stage had kept on estimated wires, and its 11,300 delay cells took the overflow from
-0 to 1,237 tracks in the northwest corner. That repair was dropped, and those ends are left to the sign-off
+edges are not. The hold repair on the global routes found about 4,100 ends that missed hold on the routed
+wires, although the tree's stage had kept 10 ps on estimated wires, and its 11,300 delay cells took the
+overflow from 0 to 1,237 tracks in the northwest corner. That repair was dropped, and those ends are left to the sign-off
 figures in section 6.
 
 3 Detailed route
@@ -105,8 +107,8 @@ second route ran, but shorted the lanes between the mirrored slices to the slice
 The detailed route stage now gives M6 a second pattern of tracks from 1 um below the mirrored row to the top
 edge, aligned with those pins (4,728 tracks from 16 nm, 4,571 from 302.664 um), and moves the top's own 585 M6
 pins above that line onto it. The third route then ended after 7 rounds with 931 markers, because the count fell
-too slowly (1,152 to 1,124 in 16 passes), and the router's clean-up left 851. All but one lie in the 25 um square
-at the northwest corner (x 0 to 25 um, y 575 to 600 um), where the value channels' 1,040 input pins, both value
+too slowly (1,152 to 1,124 in 16 passes), and the router's clean-up left 851. Of the 931, 929 lie in the 25 um
+square at the northwest corner (x 0 to 25 um, y 575 to 600 um), where the value channels' 1,040 input pins, both value
 ports' registers, lookup ports 0 and 4 and the value group's clock root meet. The wiring check reports one dead
 end (``value0_rdata[24]`` on M5) and two loops. The detailed route took 10.5 minutes on 4 threads.
 
@@ -138,11 +140,12 @@ middle_0-3  2-33   nearest leg               0        beside the leg
 ==========  =====  ========================  =======  ======================
 
 The tree builder balances a group only up to its clock gates, and a gate of 512 registers gets a tree six
-levels deep, so registers of one group differed by up to 90 ps. Each branch of a group, a gate or a free leaf,
+levels deep, so registers of one group differed by up to about 90 ps at FF. Each branch of a group, a gate or a free leaf,
 now gets delay cells ahead of it until it is level with the group's latest branch (201 branches, 1,004 cells).
 The groups and the slices are then brought to the latest of them by delay cells ahead of each tap and each
 slice's leaf buffer, in three rounds of measure and pad. The value group was to lead the others by 30 ps, so
-that its input ports meet hold without delay cells; it ends 15 to 30 ps ahead. The means after the last round
+that its input ports meet hold without delay cells; it ends 10 to 22 ps ahead of the port groups at the
+tree's stage, and 9 ps behind north_3 at the final extraction. The means after the last round
 at SS (``8_taps.rpt``) are these.
 
 ===========  =========  ========  ===========  =========  ========
@@ -164,9 +167,9 @@ levelling alone. Shorter trees for the port groups (a tree per unit, and clock g
 registers) would be the next attempt. The APB clock's tree has 127 registers at 66.9 to 155.9 ps at SS.
 
 At the final extraction the group means lie between 899.9 ps (north_3) and 957.1 ps (middle_1) at SS and
-between 559.1 and 617.8 ps at FF, and the slices' registers at 933.6 and 609.7 ps. The spread of 57 ps at SS
-between group means is inside the specification's 100 ps of skew, but the latest late arrival and the earliest
-early one of the top's registers (973.1 and 770.3 ps) are 203 ps apart with the derates.
+between 559.1 and 617.8 ps at FF, and the slices' registers at 933.6 and 609.7 ps. The group means lie within
+57 ps of each other at SS. The latest late arrival and the earliest early one of the top's registers (973.1 and
+770.3 ps) are 203 ps apart with the derates.
 
 5 Power grid and bumps
 ======================
@@ -177,7 +180,7 @@ form a 12 x 12 array at a 50 um pitch centred on the die, with VDD and VSS alter
 each), and each bump is modelled as source points every 4 um along the M9 straps of its net under its 16 um pad.
 ``flow/scripts/top_bumps.py`` writes them from the grid's DEF into the ``[power]`` table of the sign-off
 configuration (``make top-bumps``). The M9 straps of one net stand 10 um apart, so a VDD bump meets one strap
-(4 points) and a VSS bump two (8 points) at this array's offset. The IR check's figures are in section 6.
+(4 points) and a VSS bump two (8 points) at this array's offset. The IR check's result is in section 6.
 
 6 Sign-off
 ==========
