@@ -35,6 +35,7 @@ checks-4             c85c761  flat, both routed   -800.6    -1,546,689  -931.3  
 bench-6              81b3eaa  RTL bench           \-        \-          \-         \-          \-      \-
 slice-route-1        456c7a4  GDS and views       +18.9     0           +22.9      23          0       17,907 + 5,706
 mutants-3            81cd43e  slice mutants       \-        \-          \-         \-          \-      \-
+top-route-6          ba6ff6c  detailed route      -464.8    -13,541     -105.1     0           851     7,361 + slices
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -53,3 +54,10 @@ ImageMagick's ``convert -resize 400x``. ``pictures/kvp_slice_routed.png`` is the
 ``make slice-final``, reduced the same way. The figures of slice-route-1 are the flow's, on the final extraction with
 propagated clocks; its FF hold is +9.0 ps. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
 top-picture``, reduced to 600 pixels wide the same way.
+
+From top-route-6 on, the top's timing is read from the final extraction at SS, each corner in a session of its
+own (``make top-final-report``), with propagated clocks, and the hold figure is the worse of SS and FF (-105.1 ps
+at SS, -76.9 ps at FF). Its WNS is that of the core reset's synchronizer in the APB clock domain; the worst path
+between core clock registers misses by 86.0 ps. The overflow is that of the global route (stage 9) and the DRC
+count the router's markers after its clean-up. ``pictures/ballast_kvp_final.png`` is the final top of
+top-route-6, from ``make top-picture``, reduced to 600 pixels wide the same way.

@@ -20,7 +20,9 @@ RUN_SYNTHESIS = gatesyn --run-record $$SYNTH_OUT/synth.record.json tools/synth.t
 # One stage script per call. The hook pins the threads and sets the layout
 # tool's own options before the stage runs.
 LAYOUT_HOOK   := $(CURDIR)/tools/hooks/layout_setup.tcl
-export LAYOUT_HOOK
+ROUTE_HOOK    := $(CURDIR)/tools/hooks/route_finish.tcl
+EXTRACT_HOOK  := $(CURDIR)/tools/hooks/extract_faults.tcl
+export LAYOUT_HOOK ROUTE_HOOK EXTRACT_HOOK
 RUN_LAYOUT    = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 
 # Flat timing of both levels
