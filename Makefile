@@ -100,12 +100,12 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# The slice is routed to GDS; the top stops at its global route today, so its
-# whole run reports the routing, GDS and IR checks as failed until those
-# stages exist.
-signoff: slice-final slice-corner-views top-route
+# Both levels to GDS, both sign-off runs, then the project's own scan shift
+# and layout checks, each run even when another fails
+signoff: slice-final slice-corner-views top-final
 	signoff run signoff/kvp_slice.toml --out build/signoff/kvp_slice -j $(JOBS)
 	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(JOBS)
+	$(MAKE) -k slice-scan-shift top-scan-shift checks checks-cases
 
 clean:
 	rm -rf build/*

@@ -2,11 +2,11 @@
 # scan.mk  Scan shift simulation of the whole top
 # ----------------------------------------------------------------------------
 
-# The top's netlist with the routed slice's netlist in each slice, flavours
+# The routed top's netlist with the routed slice's netlist in each slice, flavours
 # renamed to RVT as for the slice's own shift. Tap and filler cells have no
 # simulation model and go.
 TOP_SCAN         := $(TOP_BUILD)/scan_shift
-TOP_SCAN_DB      ?= $(TOP_BUILD)/7_place.odb
+TOP_SCAN_DB      ?= $(TOP_BUILD)/final.odb
 TOP_SCAN_DOMAINS := clk 64 8 16 pclk 72 1 1
 SLICE_NETLIST    ?= $(SLICE_BUILD)/final.v
 top_scan_shift    = $(RUN_GATE_SIMULATION) tb_top_scan_shift tests/scan/tb_top_scan_shift.sv $(TOP_SCAN)/net.v \

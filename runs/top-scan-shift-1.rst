@@ -44,3 +44,10 @@ rebuilt, +skew=260     273          129,064           873          FAIL
 =====================  ===========  ================  ===========  ========
 
 Not run: the shift on the top's routed netlist, which does not exist yet, and capture. The shift takes 34 seconds.
+
+3 Routed top
+============
+
+The same bench ran on the top's routed netlist (stage 11 of top-route-6, filler and tap cells taken out) with the
+routed slice's netlist: 273 chains, 129,064 output bits compared, 0 mismatches, in 24 seconds. ``make top-scan-shift``
+now takes the top's final database.
