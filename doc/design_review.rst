@@ -56,12 +56,12 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | freeing a miss at its response |          | (specification, section 8.2).   |                    |             |
 |     | still gives only 0.47.         |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R4  | A 1,536-byte packet (24 beats) | high     | Beats of packets for different  | test=linerate      | fails:      |
-|     | to slice 3 drains at 16 bytes  |          | slices interleave on a stream   |                    | 15.04 B per |
-|     | per cycle behind about ten     |          | by tdest, and each slice's      |                    | cycle,      |
-|     | beats of buffer. The stream    |          | packets stay whole and in       |                    | bench-2     |
-|     | waits for it and carries about |          | order. The classifier sends     |                    |             |
-|     | 24 bytes per cycle, both       |          | against per-slice credits for a |                    |             |
+| R4  | A 1,536-byte packet (24 beats) | high     | Beats of packets for different  | test=linerate      | passes:     |
+|     | to slice 3 drains at 16 bytes  |          | slices interleave on a stream   |                    | 16.000 B    |
+|     | per cycle behind about ten     |          | by tdest, and each slice's      |                    | per cycle   |
+|     | beats of buffer. The stream    |          | packets stay whole and in       |                    | into every  |
+|     | waits for it and carries about |          | order. The classifier sends     |                    | slice,      |
+|     | 24 bytes per cycle, both       |          | against per-slice credits for a |                    | bench-6     |
 |     | streams about 48, against the  |          | four-beat ingress buffer, so    |                    |             |
 |     | 94 that 800 Gb/s needs.        |          | the ingress lane never stalls.  |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
@@ -89,12 +89,12 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | arrive after it and land on    |          |                                 |                    |             |
 |     | new entries.                   |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R7  | Beside slice 0 the 12 um west  | high     | Ingress and egress stream r     | top global route   | fails:      |
-|     | channel opens only at its      |          | serve row r only. Value channel | run                | overflow    |
-|     | ends, with 770 vertical tracks |          | 0 comes down over slice 4 on M7 |                    | 63,         |
-|     | each. Value channel 0 from the |          | into slice 0's inner edge, and  |                    | top-scan-5  |
-|     | north edge (524 wires), the    |          | value channel 1 enters slice    |                    |             |
-|     | other row's ingress feed (530) |          | 4's west edge from the          |                    |             |
+| R7  | Beside slice 0 the 12 um west  | high     | Ingress and egress stream r     | top global route   | overflow 0  |
+|     | channel opens only at its      |          | serve row r only. Value channel | run                | at global   |
+|     | ends, with 770 vertical tracks |          | 0 comes down over slice 4 on M7 |                    | route, 851  |
+|     | each. Value channel 0 from the |          | into slice 0's inner edge, and  |                    | router      |
+|     | north edge (524 wires), the    |          | value channel 1 enters slice    |                    | markers,    |
+|     | other row's ingress feed (530) |          | 4's west edge from the          |                    | top-route-6 |
 |     | and punt lane 0 (290) need     |          | northwest corner. Only row 1's  |                    |             |
 |     | 1,344, and the port registers  |          | punt lane (288 wires) crosses   |                    |             |
 |     | need M3 for their pins.        |          | between the rows.               |                    |             |
@@ -109,23 +109,23 @@ The findings are listed below with the failing case, its severity, the fix and t
 |     | utilization in the planned     |          |                                 |                    |             |
 |     | outline.                       |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R9  | A slice flop gets 530 ps at SS | medium   | Each group of top registers is  | flat timing script | not run yet |
-|     | through about 650 um of trunk, |          | clocked from a tap on the       |                    |             |
-|     | of which about 110 ps is wire. |          | nearest H-tree leg, so its      |                    |             |
-|     | Top registers padded with      |          | latency follows the slices' at  |                    |             |
-|     | buffers to 530 ps lose about   |          | every corner.                   |                    |             |
-|     | 50 ps against the slices at    |          |                                 |                    |             |
+| R9  | A slice flop gets 530 ps at SS | medium   | Each group of top registers is  | flat timing script | fails:      |
+|     | through about 650 um of trunk, |          | clocked from a tap on the       |                    | insertion   |
+|     | of which about 110 ps is wire. |          | nearest H-tree leg, so its      |                    | 973 ps at   |
+|     | Top registers padded with      |          | latency follows the slices' at  |                    | SS, skew 91 |
+|     | buffers to 530 ps lose about   |          | every corner.                   |                    | ps met,     |
+|     | 50 ps against the slices at    |          |                                 |                    | checks-4    |
 |     | FF, so hold on about 2,100     |          |                                 |                    |             |
 |     | top-to-slice bits needs about  |          |                                 |                    |             |
 |     | 10,000 buffers. Balanced at FF |          |                                 |                    |             |
 |     | instead, they clock 90 ps late |          |                                 |                    |             |
 |     | at SS.                         |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
-| R10 | The top's share of 1.6% holds  | medium   | The design takes the stricter   | top IR run         | not run yet |
-|     | with each rail's bumps 50 um   |          | reading, an alternating 50 um   |                    |             |
-|     | apart. With 50 um as the pitch |          | array, and keeps the shares of  |                    |             |
-|     | of the whole array, VDD and    |          | 1.6% for the top and 0.8% for   |                    |             |
-|     | VSS alternating, each rail's   |          | each slice.                     |                    |             |
+| R10 | The top's share of 1.6% holds  | medium   | The design takes the stricter   | top IR run         | not run     |
+|     | with each rail's bumps 50 um   |          | reading, an alternating 50 um   |                    | yet: bump   |
+|     | apart. With 50 um as the pitch |          | array, and keeps the shares of  |                    | sources     |
+|     | of the whole array, VDD and    |          | 1.6% for the top and 0.8% for   |                    | set, top-   |
+|     | VSS alternating, each rail's   |          | each slice.                     |                    | route-6     |
 |     | bumps are 70.7 um apart and    |          |                                 |                    |             |
 |     | the top's drop grows.          |          |                                 |                    |             |
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+

@@ -13,46 +13,60 @@ The routed slice of run slice-route-1: the four 256x128 SRAMs stand in the south
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size from the RTL: the slice is synthesized,
-floorplanned, scan-stitched and placed with setup met at SS before the clock tree, and the top is placed and routed
-globally on the slice's abstract. The clock trees, detailed routing, GDS, IR drop and the whole sign-off run are not
-done yet. The open misses stand in `signoff/pending`, each with its figure; the main ones are the top's route overflow
-(63 tracks), the workload's byte rate (15.71 of 16, bound by the value channels at one hit in two), the lookup latency
-(up to 18 cycles against 8 on long keys) and the power virus, which leaves most SRAMs idle in most cycles.
+The design is **not signed off**. Both levels have reached GDS once at full size. The slice is routed with zero
+router violations and its whole sign-off run passes the layout, DRC, LVS, slack and electrical checks at SS, TT and FF
+(slice-route-1); the top is routed on the slice's abstract without global-route overflow but with 851 router markers
+in its northwest corner (top-route-6). The main open items, each in `signoff/pending` with its figure, are:
+
+- clock insertion delay: about 973 ps at SS from the pin to the latest register against 595 ps, while the skew of 91 ps
+  meets its 100 ps (checks-4); the slice's own tree takes 203 to 249 ps of it against the plan's 150 ps;
+- the top's timing: hold misses of up to 114 ps at its input ports and setup of -111 ps on the punt ready lane in the
+  sign-off run of top-route-6, whose tree latency the ports' budgets now carry;
+- the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.714
+  of 16 bytes per cycle while meeting the key-rate goal (0.5043); no SRAM is accessed in every cycle (parse state and
+  line carry only per packet). The run test=virus with the same traffic is the power workload, and the IR drop has
+  not been measured yet;
+- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8);
+- the slice's utilization of 61.8% after routing against 54%, and 56.4% after placement at the present RTL, so the
+  outline must be sized again from the routed area before the RTL freeze, which is not declared yet.
+
+The layout records (slice-route-1, top-route-6) were made from the RTL before 178f4e3. Later merges changed the parser
+(line rate 16 bytes per cycle), the key store (no header read waits) and two RTL faults found by tests (the open flag on
+a forwarded context, and a line end that Yosys's reading lost); the slice rebuilt from that RTL routes with +27.4 ps
+of setup and +8.7 ps of hold at FF in the flow's own report, and has not had a sign-off run.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the latest measured figure, with the run and the commit
-that produced it. "Not run" means that no run has measured it yet.
+that produced it. Records of the runs are in `runs/`.
 
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, setup at SS with 5% OCV | WNS >= 0 at 943 ps | +25.6 ps in sign-off, routed and extracted, clock tree propagated | slice-route-1, 456c7a4 |
-| core clock, top, setup at SS | WNS >= 0 at 943 ps, within 5% (-47 ps) at placement | -11.6 ps after placement in mode func, ideal clocks, 2 endpoints | top-place-4, 78b1103 |
-| hold, slice, routed | WNS >= 0 at SS, TT and FF | +21.4, +12.5 and +8.3 ps in sign-off, both modes | slice-route-1, 456c7a4 |
-| hold at SS before the clock tree, top | repaired later | -22.5 ps | top-place-4 |
-| key rate, slowest slice | >= 0.5 keys per cycle | 0.5043 (`FIGURE slice_keys_per_cycle`) on test=workload and test=virus | bench-6, 81b3eaa |
-| line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate, 15.714 on test=workload | bench-6, 81b3eaa |
-| power virus length | <= 50,000 cycles | 3,495 cycles on test=virus, the power run | bench-6, 81b3eaa |
-| every SRAM accessed each cycle of the virus | assertion | fails: of the steady cycles the key store is accessed in 75.5%, the reorder buffer in 50.0%, the parse state in 2.0% and the line carry in 1.2% and 0.9% | bench-6, 81b3eaa |
-| scanner: first line end with a carried CR in one cycle | assertion | no failure on any word of the ten runs (25,024 words in the workload run) | bench-3, 1d2695c |
-| key store: no access waits (design review R2) | assertion | no wait on any of the 11 runs | bench-6, 81b3eaa |
-| line and branch coverage of the RTL | >= 90% each | 98.6% of lines and 98.5% of branches over the bench and unit benches; the sign-off check gives no figure while test=workload fails | coverage-1, dcf9bbc |
-| four-state start-up of the whole engine | no control output unknown after reset | passes: 3,419 core and 319 APB output samples, first get and punt of every slice | make four-state, 9217418 |
-| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 cycles on 6 of 11 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs (keys over 32 bytes, keys after a carried token) | bench-6, 81b3eaa |
-| cells per slice at synthesis | planned 52,000, at most 1.5 times | 74,716 (26,667 registers) | slice-place-1, 5dd1929 |
+| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +25.6 ps in sign-off (extracted, propagated clocks), both modes | slice-route-1, 456c7a4 |
+| slice hold, routed | WNS >= 0 at SS, TT and FF | +21.4, +12.5 and +8.3 ps in sign-off, both modes | slice-route-1, 456c7a4 |
+| top setup at SS | WNS >= 0 | -111.1 ps in sign-off, punt ready into slice 0 (313 ends) | top-route-6, ba6ff6c |
+| top hold | WNS >= 0 at SS and FF | -114.4 ps at SS, -83.4 ps at FF in sign-off, input ports | top-route-6, ba6ff6c |
+| timing flat across the hierarchy (R9) | closed | func setup -800.6 ps at SS (top port paths), hold -931.3 ps (scan inputs and top ports); slice to slice -10.1 ps at SS on 8 ends; inside every slice met | checks-4, 08d0fc0 |
+| clock insertion delay | <= 595 ps | 973.1 ps at SS, 633.1 ps at FF, pin to latest register | checks-4, 08d0fc0 |
+| clock skew across the hierarchy | <= 100 ps | 91.4 ps at SS, 76.0 ps at FF | checks-4, 08d0fc0 |
+| key rate, slowest slice | >= 0.5 keys per cycle | 0.5043 on test=workload and test=virus | bench-6, 81b3eaa |
+| line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate; 15.714 on test=workload (value channel bound) | bench-6, 81b3eaa |
+| power virus length | <= 50,000 cycles | 3,495 cycles on test=virus | bench-6, 81b3eaa |
+| every SRAM accessed each cycle of the virus | assertion | fails: key store 75.5%, reorder buffer 50.0%, parse state 2.0%, line carry 1.2% and 0.9% of the steady cycles | bench-6, 81b3eaa |
+| key store: no access waits (R2) | assertion | no wait on any of the 11 runs | bench-6, 81b3eaa |
+| scanner: first line end with a carried CR in one cycle | assertion | no failure on any run | bench-6, 81b3eaa |
+| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 6 of 11 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs | bench-6, 81b3eaa |
+| line and branch coverage of the RTL | >= 90% each | 98.6% of lines and 98.5% of branches (own report); the sign-off check gives no figure while test=workload fails | coverage-1, dcf9bbc |
+| mutants | sign-off bars | unit benches: every hand-written mutant killed but one, argued unobservable; the sign-off draw stops at the workload's byte-rate miss (a trial draw without it caught 24 of 30 and 18 of 20) | mutants-2, mutants-3 |
+| four-state start-up | no control output unknown after reset | passes, 3,419 core and 319 APB output samples | make four-state, 9217418 |
+| scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
+| cells per slice at synthesis | planned 52,000, at most 1.5 times | 76,666 (slice-route-1); 78,973 at the present RTL | slice-route-1, 456c7a4 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 5.77%, top 16.1% | slice-place-1, top-place-3 |
-| slice outline | 1:2 at 54% | 137.9 x 275.9 um, 55.05% after placement | slice-place-1, 5dd1929 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | 11.99 and 11.88 um; global route overflow 63 tracks | top-scan-5, 1cc6710 |
-| scan chains | <= 1,200 registers, 8 chain pins per slice | 32 compressed chains of 833 to 834 registers behind 8 pins; shift simulation 0 mismatches in 14,128 bits | slice-scan-1, 0618bd9 |
-| scan chains of the top | <= 1,200 registers per chain | 16 core-clock chains of 627 or 628 registers behind 8 pin pairs, compressed; the APB chain holds 123 | top-scan-5, 1cc6710 |
-| clock insertion delay and skew | <= 595 ps, <= 100 ps; plan: 150 ps inside a slice | slice only: 202.9 to 249.3 ps from its pin at SS without derates, 46.4 ps apart; the plan's 150 ps is missed, the top's tree is not built | slice-route-1, 456c7a4 |
-| static IR drop at 1.25 x virus power | <= 3% per rail | not run | |
-| setup and hold in both modes on the final grid | closed | slice: met in func and shift at SS, TT and FF (36 of 36 sign-off items); top not run | slice-route-1, 456c7a4 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 15 checks passed, the constraint audit timed out and the workload-bound checks failed; top not run as a whole | slice-route-1, 456c7a4 |
-
-The runs are described in `runs/`, which also holds the table of runs and the pictures.
+| SLVT share | <= 28% per slice and top | slice 7.97%, top 6.07% | checks-4, 08d0fc0 |
+| slice outline | 1:2 at 54% | 140.994 x 279.72 um; 61.76% after routing | slice-route-1, checks-4 |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 11.976 um; global route overflow 0; 851 router markers after detailed route | top-route-6, ba6ff6c |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | not measured: the bump sources are set, and the virus has not yet run on a routed netlist | |
+| sign-off | SIGNOFF PASS at both levels | slice: FAIL (15 checks passed; the constraint audit timed out, workload-bound checks failed); top: misses listed in `signoff/pending` | slice-route-1, top-route-6 |
 
 ## Layout of the repository
 
@@ -83,13 +97,15 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make model` | the Murphi ordering models (rumur), outside CI |
 | `make four-state` | the four-state start-up run of the whole engine |
 | `make slice-scan-shift` | the scan shift simulation through every chain of the placed slice |
-| `make signoff` | both levels through the sign-off command; the slice is routed to GDS, the top stops at its global route today |
+| `make signoff` | both levels to GDS and through the sign-off command, then the scan shift simulations and the layout checks |
 | `make slice`, `make top` | the layout stages of each level |
 | `make rtl-targets` | the scanner, lookup-latency and key-store assertions on the RTL |
 | `make rtl-target-cases` | the forced key-store wait, which must fail the bench on that assertion alone |
 | `make coverage` | the sign-off command's coverage check of the top's bench |
 | `make coverage-report` | line and branch coverage per RTL file over the bench and the unit benches, outside CI |
 | `make unit-mutants` | the hand-written mutants of every unit bench, killed or survived, outside CI |
+| `make top-final`, `make top-scan-shift` | the top to its GDS on the slice's views; the scan shift through every chain of the routed top and slices |
+| `make checks`, `make checks-cases` | the layout checks that the sign-off command does not make (utilization, channels, SLVT share, flat timing with insertion delay and skew) and their failing cases |
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
 CI (`.ci/run`) calls `make ci`.
