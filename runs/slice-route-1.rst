@@ -131,7 +131,10 @@ Some lines of the report::
         error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
 
 The misses are these. The constraint audit behind clocks, sdc, constrained and exceptions did not finish in its hour,
-so none of these four was judged; the configuration now sets a patience of 6. The workload and line-rate runs stop on
+so none of these four was judged; the configuration now sets a patience of 6. A run of those four checks alone with
+that patience (``--only clocks,sdc,constrained,exceptions``) started at 06:05 UTC; its audit had walked about 2,100
+of the slice's ports in each mode after 35 minutes and was still running when this record was written, so these
+four checks stay unjudged. The workload and line-rate runs stop on
 the bench's byte-rate check, 15.754 and 15.090 of 16 bytes per cycle, which is the RTL's known miss. The synthesized and
 the routed netlist stop at the same cycles with the same figures, so gatesim fails on those two runs only, and power
 and ir have no workload to run. Coverage fails for the same reason. Mutants fail because the workload does not pass on
