@@ -32,7 +32,7 @@ puts "SRAM clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
 # ----------------------------------------------------------------------------
 # Synthesis gives every gated group one ICGx1, which needs two or three
 # buffer levels behind it. The tree may size and copy the gates instead,
-# which took about 40 ps off the slow corner's insertion delay.
+# which took about 30 ps off the slow corner's insertion delay.
 unset_dont_use {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
                 ICGx4DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 layout_clock_tree $::env(FLOW_CLOCK_BUFFERS) $::env(FLOW_CLOCK_SKEW) $::env(FLOW_CLOCK_SLEW)
