@@ -132,8 +132,8 @@ Some lines of the report::
 
 The misses are these. The constraint audit behind clocks, sdc, constrained and exceptions did not finish in its hour,
 so none of these four was judged; the configuration now sets a patience of 6. A run of those four checks alone with
-that patience (``--only clocks,sdc,constrained,exceptions``) started at 06:05 UTC; its audit had walked about 2,100
-of the slice's ports in each mode after 35 minutes and was still running when this record was written, so these
+that patience (``--only clocks,sdc,constrained,exceptions``) started at 06:05 UTC; its audit had walked about 4,000
+of the slice's ports in each mode after an hour and was stopped unfinished when this record was written, so these
 four checks stay unjudged. The workload and line-rate runs stop on
 the bench's byte-rate check, 15.754 and 15.090 of 16 bytes per cycle, which is the RTL's known miss. The synthesized and
 the routed netlist stop at the same cycles with the same figures, so gatesim fails on those two runs only, and power
