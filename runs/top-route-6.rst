@@ -214,6 +214,8 @@ electrical     FAIL      2,231 pins over slew at SS, worst ``u_slice_4/test_mode
 slack          FAIL      setup -111.1 ps at SS (313 ends), hold -114.4 ps at SS (1,247 ends) and -83.4 ps at FF
                          (3,158 ends), recovery -473.1 ps (``rst_n`` into the APB clock's reset synchronizer),
                          removal -39.8 ps (``presetn``)
+lvs            FAIL      6 of 7: 82 shorts, all on value channel nets and their neighbours in the northwest
+                         corner (the metal was traced to the cells' pins; the kit has no LVS deck)
 =============  ========  ====================================================================================
 
 The IR check could not run, because the workload that gives its activity fails the bench's rate assertion on
@@ -223,9 +225,10 @@ kind with the flow's corner reports: the hold misses are the input ports (``ingr
 test mode net to the slices, which has no buffer tree at the top, and the ports' missing buffers are a choice of
 the placement stages that keeps port registers at their pins.
 
-Routing, DRC, LVS, clocks, the SDC checks, levels, goals and record had not ended when this record was
-committed; the routing and DRC checks will fail on the router's 851 markers, and levels on the slice's own run,
-which has not passed.
+Routing, DRC, clocks, the SDC checks (sdc, constrained, exceptions), levels, goals and record had not ended
+when this record was committed, after 52 minutes of the run, so their verdicts are not given here. The router's
+851 markers and the 82 shorts of the LVS trace stand against routing and DRC, and levels needs a whole run of
+the slice that passes, which it has not had.
 
 7 Not checked
 =============
