@@ -36,6 +36,8 @@ bench-6              81b3eaa  RTL bench           \-        \-          \-      
 slice-route-1        456c7a4  GDS and views       +18.9     0           +22.9      23          0       17,907 + 5,706
 mutants-3            81cd43e  slice mutants       \-        \-          \-         \-          \-      \-
 top-route-6          ba6ff6c  detailed route      -464.8    -13,541     -105.1     0           851     7,361 + slices
+top-scan-shift-1     c3bd4f3  scan shift sim      \-        \-          \-         \-          \-      \-
+slice-ir-1           d397b97  power and IR        +27.4     0           +25.3      24          0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of

@@ -24,8 +24,9 @@ in its northwest corner (top-route-6). The main open items, each in `signoff/pen
   sign-off run of top-route-6, whose tree latency the ports' budgets now carry;
 - the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.714
   of 16 bytes per cycle while meeting the key-rate goal (0.5043); no SRAM is accessed in every cycle (parse state and
-  line carry only per packet). The run test=virus with the same traffic is the power workload, and the IR drop has
-  not been measured yet;
+  line carry only per packet). The run test=virus with the same traffic is the power workload; the slice alone takes
+  56.9 mW on it and drops 0.94% on each rail against its share of 0.8% (slice-ir-1), and the top's drop is not
+  measured yet;
 - the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8);
 - the slice's utilization of 61.8% after routing against 54%, and 56.4% after placement at the present RTL, so the
   outline must be sized again from the routed area before the RTL freeze, which is not declared yet.
@@ -65,7 +66,7 @@ that produced it. Records of the runs are in `runs/`.
 | SLVT share | <= 28% per slice and top | slice 7.97%, top 6.07% | checks-4, 08d0fc0 |
 | slice outline | 1:2 at 54% | 140.994 x 279.72 um; 61.76% after routing | slice-route-1, checks-4 |
 | top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 11.976 um; global route overflow 0; 851 router markers after detailed route | top-route-6, ba6ff6c |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | not measured: the bump sources are set, and the virus has not yet run on a routed netlist | |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at the virus power (56.9 mW): VDD 0.940%, VSS 0.944%, worst at the parse-state SRAM, so the slice share misses; the top and the slices in place not measured yet | slice-ir-1, 7d74f8c |
 | sign-off | SIGNOFF PASS at both levels | slice: FAIL (15 checks passed; the constraint audit timed out, workload-bound checks failed); top: misses listed in `signoff/pending` | slice-route-1, top-route-6 |
 
 ## Layout of the repository
