@@ -33,8 +33,9 @@ in its northwest corner (top-route-6). The main open items, each in `signoff/pen
 
 The layout records (slice-route-1, top-route-6) were made from the RTL before 178f4e3. Later merges changed the parser
 (line rate 16 bytes per cycle), the key store (no header read waits) and two RTL faults found by tests (the open flag on
-a forwarded context, and a line end that Yosys's reading lost); the slice rebuilt from that RTL routes with +27.4 ps
-of setup and +8.7 ps of hold at FF in the flow's own report, and has not had a sign-off run.
+a forwarded context, and a line end that Yosys's reading lost). The slice rebuilt at d397b97, with the new parser and
+key store but before the two fault fixes, routes with +27.4 ps of setup and +8.7 ps of hold at FF in the flow's own
+report; only its power and IR checks have been run (slice-ir-1).
 
 ## Targets and measured results
 
@@ -94,7 +95,7 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions and their failing case, the bench at both levels through `signoff run --only lock,design,bench`, the coverage check of the top's bench through `signoff run --only lock,design,coverage`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, and `signoff run --early` on both levels; a failing step passes only when `signoff/pending` lists it |
+| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions and their failing case, the bench at both levels through `signoff run --only lock,design,bench`, the coverage check of the top's bench through `signoff run --only lock,design,coverage`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, the routed slice's views for the top, and `signoff run --early` on both levels; a failing step passes only when `signoff/pending` lists it |
 | `make model` | the Murphi ordering models (rumur), outside CI |
 | `make four-state` | the four-state start-up run of the whole engine |
 | `make slice-scan-shift` | the scan shift simulation through every chain of the placed slice |
@@ -109,4 +110,5 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make checks`, `make checks-cases` | the layout checks that the sign-off command does not make (utilization, channels, SLVT share, flat timing with insertion delay and skew) and their failing cases |
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
-CI (`.ci/run`) calls `make ci`.
+CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 19.5 minutes at 19a2f42: 19 steps
+passed and 3 failed as listed misses (unit-parser, rtl-targets, slice-check).
