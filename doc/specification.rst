@@ -399,6 +399,14 @@ The testbench measures the targets below.
 The punt port carries one lane beat of at most 32 bytes per cycle for both rows together. No target is set for punted
 traffic, and a load made only of punted commands is held to 32 bytes per cycle by the punt port.
 
+The lookup latency holds for keys of up to 48 bytes that start in a free parser. Two cases exceed it in this
+micro-architecture, and bench-6 measures them. A key of 49 to 128 bytes can be sent only once its end is seen and its
+length is known, and its rows are then read back from the line carry one a cycle, so it leaves about ceil(L/16) + 8
+cycles after its last byte (15 cycles for 128 bytes). A key that follows punted lines or data blocks waits 1 to 3 cycles
+more, because the token walk emits one punt chunk of at most 16 bytes a step and regains lost cycles only in get lines.
+For the same reason punted storage traffic moves at about 0.72 words per cycle in the parser's unit bench, with a bound
+near 0.9 from the chunking and the three-cycle length conversion.
+
 8.2 Pending entries
 -------------------
 
@@ -515,6 +523,11 @@ against the 595 ps insertion limit. The farthest slice clock pin is about 650 um
 about 110 ps at SS is wire. Skew is held to 100 ps over every register of the design. The clock buffers in the middle
 channel sit beside the slices' scanners and merge funnels, where the power virus switches hardest.
 
+The first routed layouts miss this budget (slice-route-1, top-route-6, checks-4). The slice's own tree takes 203 to
+249 ps at SS from its pin, with the pin at the middle of the inner edge of a 280 um slice and every gated branch
+balanced against the free ones. The trunk and H-tree of the top take about 440 ps to the slices' pins, so the latest
+register is reached at 973 ps at SS and 633 ps at FF, while the skew over every register, 91 ps at SS, meets its limit.
+
 11 Power
 ========
 
@@ -539,6 +552,9 @@ fakeram7_64x28   0.3 mW                1, 0.3 mW  8, 2.4 mW
 
 The activity comes from the power virus (test=virus) over its steady state (section 8.3). It does not access every
 SRAM in every cycle, and the macro power above is added to every instance whatever its activity.
+
+The slice alone takes 56.9 mW on the power virus and drops 0.94% on each rail, worst at the parse-state SRAM in the
+middle of the slice, against its share of 0.8% (slice-ir-1). The top's drop has not yet been measured.
 
 12 Test
 =======
