@@ -13,6 +13,7 @@ include flow/top.mk
 include flow/views.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 JOBS ?= 4
 
@@ -102,10 +103,14 @@ ci:
 # ----------------------------------------------------------------------------
 # Both levels to GDS, both sign-off runs, then the project's own scan shift
 # and layout checks, each run even when another fails
+# Both levels and the project's checks run whatever the slice's verdict, and
+# the target fails at the end if any of them failed
 signoff: slice-final slice-corner-views top-final
-	signoff run signoff/kvp_slice.toml --out build/signoff/kvp_slice -j $(JOBS)
-	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(JOBS)
-	$(MAKE) -k slice-scan-shift top-scan-shift checks checks-cases
+	status=0; \
+	signoff run signoff/kvp_slice.toml --out build/signoff/kvp_slice -j $(JOBS) --record || status=1; \
+	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(JOBS) --record || status=1; \
+	$(MAKE) -k slice-scan-shift top-scan-shift checks checks-cases handoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -19,6 +19,8 @@ CHECK_SLICE_ROWS            := 2
 CHECK_SLVT_SHARE            := 0.28
 CHECK_INSERTION_PS          := 595
 CHECK_SKEW_PS               := 100
+# 3% per rail at 1.25 times the virus power
+CHECK_IR_PCT                := 2.4
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -32,6 +34,8 @@ CHECK_TOP_DEF       ?= $(TOP_BUILD)/final.def
 CHECK_TOP_NETLIST   ?= $(TOP_BUILD)/final.v
 CHECK_TOP_SPEF_SS   ?= $(TOP_BUILD)/final.spef
 CHECK_TOP_SPEF_FF   ?= $(TOP_BUILD)/final.spef
+CHECK_TOP_SIGNOFF   ?= build/signoff/ballast_kvp
+CHECK_SLICE_SIGNOFF ?= build/signoff/kvp_slice
 
 # extracted, estimated or none; only extracted parasitics give sign-off figures
 CHECK_PARASITICS    ?= extracted
@@ -42,6 +46,7 @@ check_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 CHECK_LIBS_SS := $(call check_libs,SS)
 CHECK_LIBS_FF := $(call check_libs,FF)
 
+.PHONY: check-ir-in-place check-ir-cases
 .PHONY: checks checks-cases check-slice-utilization check-top-channels check-slice-slvt check-top-slvt check-flat \
         check-utilization-cases check-slvt-cases check-flat-cases
 
@@ -99,15 +104,24 @@ check-flat-%: | $(CHECK_BUILD)
 
 check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
 
-checks: check-slice-utilization check-top-channels check-slice-slvt check-top-slvt check-flat
+checks: check-slice-utilization check-top-channels check-slice-slvt check-top-slvt check-flat check-ir-in-place
+
+# ----------------------------------------------------------------------------
+# 5 Static drop of each slice instance
+# ----------------------------------------------------------------------------
+# Reads the voltage tables of both levels' sign-off runs, so it runs after them
+check-ir-in-place: | $(CHECK_BUILD)
+	python3 scripts/ir_in_place.py --top $(CHECK_TOP_SIGNOFF) --slice $(CHECK_SLICE_SIGNOFF) \
+	  --limit-pct $(CHECK_IR_PCT) > $(CHECK_BUILD)/ir_in_place.rpt || (cat $(CHECK_BUILD)/ir_in_place.rpt; false)
+	cat $(CHECK_BUILD)/ir_in_place.rpt
 
 # ----------------------------------------------------------------------------
 # Failing cases
 # ----------------------------------------------------------------------------
 # Each check must stop with its own message on a bad input: a slice packed to
 # 76%, a channel of 14 um, a netlist with 40% SLVT cells, a slice whose first
-# clock buffer takes 400 ps, a slice instance without parasitics, and SRAMs
-# without a timing view.
+# clock buffer takes 400 ps, a slice instance without parasitics, SRAMs
+# without a timing view, and a slice instance whose pins sit 12 mV low.
 check-utilization-cases: | $(CHECK_BUILD)
 	! python3 scripts/check_utilization.py slice --def $(CHECK_CASES)/dense_slice.def --lef $(CELL_LEFS) \
 	  --target $(SLICE_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE) > $(CHECK_BUILD)/case_dense_slice.log
@@ -135,4 +149,10 @@ check-flat-cases: | $(CHECK_BUILD)
 	  > $(CHECK_BUILD)/case_no_sram_view.log 2>&1
 	grep -qE "instances of fakeram7?_[0-9x]+ have no timing view" $(CHECK_BUILD)/case_no_sram_view.log
 
-checks-cases: check-utilization-cases check-slvt-cases check-flat-cases
+# A top whose slice 6 sits 12 mV low, under a slice that drops 5.5 mV
+check-ir-cases: | $(CHECK_BUILD)
+	! python3 scripts/ir_in_place.py --top $(CHECK_CASES)/ir_top --slice $(CHECK_CASES)/ir_slice \
+	  --limit-pct $(CHECK_IR_PCT) > $(CHECK_BUILD)/case_ir_low_slice.log
+	grep -q "^u_slice_6 *VDD .* MISS" $(CHECK_BUILD)/case_ir_low_slice.log
+
+checks-cases: check-utilization-cases check-slvt-cases check-flat-cases check-ir-cases
