@@ -101,10 +101,9 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# Both levels to GDS, both sign-off runs, then the project's own scan shift
-# and layout checks, each run even when another fails
-# Both levels and the project's checks run whatever the slice's verdict, and
-# the target fails at the end if any of them failed
+# Both levels to GDS, both sign-off runs, then the project's own scan shift,
+# layout checks and the hand-off views. Each runs whatever the others gave,
+# and the target fails at the end if any of them failed.
 signoff: slice-final slice-corner-views top-final
 	status=0; \
 	signoff run signoff/kvp_slice.toml --out build/signoff/kvp_slice -j $(JOBS) --record || status=1; \

@@ -43,6 +43,7 @@ functional() {
   run_step bench-top    make bench-top JOBS=$JOBS
   run_step bench-slice  make bench-slice JOBS=$JOBS
   run_step coverage     make coverage JOBS=$JOBS
+  run_step check-cases  make check-utilization-cases check-slvt-cases check-ir-cases
 }
 
 # layout group
