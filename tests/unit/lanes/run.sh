@@ -22,11 +22,33 @@ for test in $tests; do
   log="$out/$test.log"
   sources=$slice
   [ "$test" = tb_slice ] && sources=$whole_slice
+
+  # The start-up test runs once from each power-up fill: three random and all ones
+  start_build=""
+  starts="none"
+  if [ "$test" = tb_slice_start ]; then
+    sources=$whole_slice
+    start_build="--x-initial unique"
+    starts="2,1 2,2 2,3 1,1"
+  fi
+
+  ran=0
   if verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -Werror-IMPLICIT -j 2 --quiet-build \
-       ${COVERAGE_BUILD:-} --top-module "$test" -Mdir "$out/$test" \
-       $common $sources "$here/$test.sv" >"$log" 2>&1 &&
-     "$out/$test/V$test" ${COVERAGE_DIR:+${COVERAGE_FILE}$COVERAGE_DIR/lanes-$test.dat} >>"$log" 2>&1 &&
-     grep -q "^$test: 1 passed, 0 failed" "$log"; then
+       ${COVERAGE_BUILD:-} $start_build --top-module "$test" -Mdir "$out/$test" \
+       $common $sources "$here/$test.sv" >"$log" 2>&1; then
+    ran=1
+    for start in $starts; do
+      fill=""
+      [ "$start" != none ] && fill="+verilator+rand+reset+${start%,*} +verilator+seed+${start#*,}"
+      echo "run $test $fill" >>"$log"
+      if ! "$out/$test/V$test" $fill ${COVERAGE_DIR:+${COVERAGE_FILE}$COVERAGE_DIR/lanes-$test.dat} >"$log.run" 2>&1 ||
+         ! grep -q "^$test: 1 passed, 0 failed" "$log.run"; then
+        ran=0
+      fi
+      cat "$log.run" >>"$log"
+    done
+  fi
+  if [ "$ran" -eq 1 ]; then
     passed=$((passed + 1))
     echo "PASS $test"
   else
