@@ -1048,21 +1048,33 @@ module kvp_get_fanout #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // The checks stay off while rst_n is unknown, because it is unknown for the
-  // first edges after power-up and the state they read is not yet reset.
-  full_chunks : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start once rst_n has been low at three edges in a row. Before
+  // that the unreset copies of rst_n hold their power-up values, and a
+  // two-state start can show 1 before any reset has acted. The bits below
+  // are two-state, so they start at 0, and only the checks read them.
+  bit [1:0] reset_edges;
+  bit       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (&reset_edges && !rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  full_chunks : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (get_xfer && get_is_key && !get_last) |-> (get_bytes == 5'd16));
-  key_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  key_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (s1_key && !s1_last) |-> (row_count != 3'd7));
-  no_early_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_early_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $signed(16'(keys_emitted - keys_done)) >= 0);
-  response_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  response_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     rsp_valid |-> (key_response != key_write));
-  text_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  text_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     text_reserved <= 4'(TEXT_CREDITS));
-  write_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     buffer_push |-> (buffer_count != (SLOT_W+1)'(WRITE_SLOTS)));
-  completion_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  completion_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     value_done |-> (done_count != AHEAD_W'(FEED_AHEAD)));
 
 endmodule

@@ -213,10 +213,22 @@ module kvp_ingress_gearbox (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  // The checks stay off while rst_n is unknown, because it is unknown for the
-  // first edges after power-up and the state they read is not yet reset.
+  // The checks start once rst_n has been low at three edges in a row. Before
+  // that the unreset copies of rst_n hold their power-up values, and a
+  // two-state start can show 1 before any reset has acted. The bits below
+  // are two-state, so they start at 0, and only the checks read them.
+  bit [1:0] reset_edges;
+  bit       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (&reset_edges && !rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The classifier sends only against a credit, so a full buffer never gets a beat.
-  beat_has_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_has_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     beat_valid |-> !occupied[write_index]);
 
   // beats hold 1 to 64 bytes, so bit 6 of bytes-1 is always clear

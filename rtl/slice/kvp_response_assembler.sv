@@ -796,13 +796,25 @@ module kvp_response_assembler #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // The checks stay off while rst_n is unknown, because it is unknown for the
-  // first edges after power-up and the state they read is not yet reset.
-  item_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start once rst_n has been low at three edges in a row. Before
+  // that the unreset copies of rst_n hold their power-up values, and a
+  // two-state start can show 1 before any reset has acted. The bits below
+  // are two-state, so they start at 0, and only the checks read them.
+  bit [1:0] reset_edges;
+  bit       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (&reset_edges && !rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  item_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     item_valid |-> (queue_count != (ITEM_W+1)'(ITEM_DEPTH)));
-  text_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  text_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     text_push |-> (text_count != (TEXT_W+1)'(TEXT_DEPTH)));
-  value_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  value_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     ring_read_valid |-> (value_count != 3'(VALUE_DEPTH)));
 
 endmodule

@@ -277,9 +277,21 @@ module kvp_slice #(
   assign val_w_ready    = value_in_ready;
   assign val_n_ready    = value_in_ready;
 
-  // The checks stay off while rst_n is unknown, because it is unknown for the
-  // first edges after power-up and the state they read is not yet reset.
-  value_inputs_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(val_w_valid && val_n_valid));
+  // The checks start once rst_n has been low at three edges in a row. Before
+  // that the unreset copies of rst_n hold their power-up values, and a
+  // two-state start can show 1 before any reset has acted. The bits below
+  // are two-state, so they start at 0, and only the checks read them.
+  bit [1:0] reset_edges;
+  bit       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (&reset_edges && !rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  value_inputs_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(val_w_valid && val_n_valid));
 
   kvp_lane_stage #(
     .WIDTH        (VALUE_W),

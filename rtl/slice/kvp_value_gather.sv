@@ -228,11 +228,23 @@ module kvp_value_gather (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // The checks stay off while rst_n is unknown, because it is unknown for the
-  // first edges after power-up and the state they read is not yet reset.
-  ring_read_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start once rst_n has been low at three edges in a row. Before
+  // that the unreset copies of rst_n hold their power-up values, and a
+  // two-state start can show 1 before any reset has acted. The bits below
+  // are two-state, so they start at 0, and only the checks read them.
+  bit [1:0] reset_edges;
+  bit       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], !rst_n};
+    if (&reset_edges && !rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  ring_read_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     ring_read |-> (write_pointer != read_pointer));
-  beat_has_length : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_has_length : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     accept |-> remaining_valid);
 
 endmodule
