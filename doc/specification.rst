@@ -655,6 +655,11 @@ In every run the testbench checks that no port accepts or offers a transfer duri
 through every chain and a four-state simulation, in which no control output is unknown after reset, run beside the
 testbench.
 
+The slice's assertions judge its state only once `rst_n` has been low at three rising edges of `clk` in a row, because
+the unreset copies of the reset in the top and in the slice can hold their power-up values for up to three edges of a
+two-state simulation. A unit test of the slice starts it from three random power-up states and from all ones, with
+`rst_n` high at the first edge, and fails on any assertion.
+
 13 Resets
 =========
 
