@@ -102,6 +102,13 @@ lint, the eight lane tests and the top's), and the four-state start-up run passe
 its two listed rate checks, as before, on RTL that this change does not touch. The simulator's two-state runs of
 test=fence on the synthesized netlist pass from all four fills after the fix (2,602 cycles).
 
+The hand-written mutants of the lane tests (``tests/unit/lanes/mutants.sh``) are all killed, 27 of 27, among them
+the four of the egress gearbox. Those of the reply path (``make -C tests/unit/reply mutants``) are killed 10 of 10,
+among them ``early_done`` and ``pending_over``. That script still ends with an error, because the edit of its
+``crlf_swapped`` mutant no longer matches the response assembler's text. The same line stands at aed90ad, so the
+mutant was stale before this change, and it was not mended here. The gate-level check was run a second time on the
+record's commit (5f6310c), with the new pending rows, and gave the same 20 of 22 items, OPEN.
+
 4 Not checked
 =============
 
