@@ -54,7 +54,7 @@ mutant() {
   fi
 }
 
-mutant crlf_swapped   kvp_response_assembler.sv 's/value_piece\[8\*value_bytes +: 8\]          = CR;/value_piece[8*value_bytes +: 8] = LF;/'
+mutant crlf_swapped   kvp_response_assembler.sv 's/value_piece\[8\*i +: 8\] = CR;/value_piece[8*i +: 8] = LF;/'
 mutant reply_any_conn kvp_response_assembler.sv 's/open_valid_next \&\& (open_conn_next == (take_value ? value_conn : prep_conn))/open_valid_next/'
 mutant digits_short   kvp_get_fanout.sv         's/for (int d = 1; d < 10; d++) begin/for (int d = 2; d < 10; d++) begin/'
 mutant early_done     kvp_get_fanout.sv         's/      if (walk_go) begin/      if (walk_key) begin/'
