@@ -15,6 +15,13 @@ proc layout_clock_tree {buffers skew slew} {
     -clone_clock_gates -max_skew $skew -max_slew $slew
 }
 
+# Trees on the nets named only: the nets behind gates and buffers on them
+# stay as they are
+proc layout_leaf_trees {nets buffers skew slew} {
+  clock_tree_synthesis -clk_nets $nets -buf_list $buffers -apply_ndr none \
+    -clone_clock_gates -max_skew $skew -max_slew $slew
+}
+
 # ----------------------------------------------------------------------------
 # Repair on the routed design
 # ----------------------------------------------------------------------------
