@@ -12,6 +12,10 @@ SLICE_FILES  ?= $(call design_files,$(SLICE_DESIGN))
 # ----------------------------------------------------------------------------
 SLICE_UTILIZATION   := 0.54
 SLICE_ASPECT        := 2
+# Frozen outline: the routed area of run slice-route-2 (cells, taps and
+# macros, 24,265.5 um2) at 54% in a 1:2 core, on the site and row grid
+SLICE_CORE_WIDTH    := 149.904
+SLICE_CORE_HEIGHT   := 299.7
 SLICE_LAYERS        := M1-M6
 SLICE_SCAN_PORTS    := 8
 SLICE_CHAINS        := 32
@@ -47,8 +51,8 @@ slice-synth: $(SLICE_BUILD)/1_synth.v
 # ----------------------------------------------------------------------------
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.v flow/scripts/outline.py flow/scripts/slice_pins.py \
                                 flow/scripts/floorplan.tcl flow/scripts/slice_macros.tcl
-	python3 flow/scripts/outline.py --netlist $< --lef $(CELL_LEFS) $(SRAM_LEFS) \
-	  --utilization $(SLICE_UTILIZATION) --aspect $(SLICE_ASPECT) --tcl $(SLICE_BUILD)/2_outline.tcl --json $(SLICE_BUILD)/2_outline.json
+	python3 flow/scripts/outline.py --width $(SLICE_CORE_WIDTH) --height $(SLICE_CORE_HEIGHT) \
+	  --tcl $(SLICE_BUILD)/2_outline.tcl --json $(SLICE_BUILD)/2_outline.json
 	python3 flow/scripts/slice_pins.py --netlist $< --top kvp_slice --outline $(SLICE_BUILD)/2_outline.json \
 	  --tcl $(SLICE_BUILD)/2_pins.tcl --json $(SLICE_BUILD)/2_pins.json
 	$(slice_env) $(RUN_LAYOUT) flow/scripts/floorplan.tcl > $(SLICE_BUILD)/2_floorplan.log 2>&1 \
@@ -85,17 +89,26 @@ SLICE_CLOCK_SKEW    := 30
 SLICE_CLOCK_SLEW    := 50
 SLICE_HOLD_MARGIN   := 10
 
+# Registers hang on the clock in clusters of at most SLICE_CLOCK_CLUSTER,
+# each behind its own gate copy or leaf buffer
+SLICE_CLOCK_CLUSTER := 20
+SLICE_CLOCK_GATE    := ICGx8DC_ASAP7_75t_SL
+SLICE_CLOCK_LEAF    := BUFx16f_ASAP7_75t_SL
+
 slice_corner_env = $(slice_env) FLOW_FAST_LIBS="$(FF_LIBS) $(SRAM_LIBS)" FLOW_CLOCK_BUFFERS="$(SLICE_CLOCK_BUFFERS)" \
                    FLOW_CLOCK_SKEW=$(SLICE_CLOCK_SKEW) FLOW_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) FLOW_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
                    FLOW_ROUTE_ADJUSTMENT=$(SLICE_ROUTE_ADJUSTMENT) FLOW_ROUTE_HOLD_MARGIN=$(SLICE_ROUTE_HOLD_MARGIN) \
-                   FLOW_ROUTED_HOLD_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN)
+                   FLOW_ROUTED_HOLD_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN) \
+                   FLOW_CLOCK_CLUSTER=$(SLICE_CLOCK_CLUSTER) FLOW_CLOCK_GATE=$(SLICE_CLOCK_GATE) \
+                   FLOW_CLOCK_LEAF=$(SLICE_CLOCK_LEAF)
 
 define slice_corner_layout
 	$(slice_corner_env) FLOW_IN=$(word 1,$^) FLOW_STAGE=$(basename $(notdir $@)) $(RUN_LAYOUT) $(word 2,$^) \
 	  > $(@:.odb=.log) 2>&1 || (tail -30 $(@:.odb=.log); false)
 endef
 
-$(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/7_place.odb flow/scripts/clock_tree.tcl
+$(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/7_place.odb flow/scripts/clock_tree.tcl flow/scripts/clock_clusters.tcl \
+                          flow/scripts/scan_order.tcl
 	$(slice_corner_layout)
 
 slice-cts: $(SLICE_BUILD)/8_cts.odb

@@ -16,101 +16,35 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins off
 # ----------------------------------------------------------------------------
 # The tree builder would put the five SRAMs on a macro branch of their own,
-# clocked far from their flops. They join the register tree after it is built.
+# clocked far from their flops. Each gets a leaf buffer of its own in the
+# trunk script instead, which the tree then balances with the flops' leaves.
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  lappend macro_clocks $pin [[$pin getNet] getName]
+  lappend macro_clocks $pin
   $pin disconnect
 }
-puts "SRAM clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
+puts "SRAM clock pins taken off: [llength $macro_clocks]"
+
+# ----------------------------------------------------------------------------
+# Register clusters
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/clock_clusters.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains in cluster order
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/scan_order.tcl
 
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-# Synthesis gives every gated group one ICGx1, which needs two or three
-# buffer levels behind it. The tree may size and copy the gates instead,
-# which took about 30 ps off the slow corner's insertion delay.
-unset_dont_use {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
-                ICGx4DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-layout_clock_tree $::env(FLOW_CLOCK_BUFFERS) $::env(FLOW_CLOCK_SKEW) $::env(FLOW_CLOCK_SLEW)
-set_layout_dont_use
+# From the pin to the cluster drivers only. The nets behind the drivers stay
+# as the cluster script made them.
+layout_leaf_trees clk $::env(FLOW_CLOCK_BUFFERS) $::env(FLOW_CLOCK_SKEW) $::env(FLOW_CLOCK_SLEW)
 
-# ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest ungated leaf buffer, so it is clocked with the
-# flops around it without loading their leaf.
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-set leaves {}
-set visit [list [$block findNet clk] 0]
-while {[llength $visit]} {
-  set visit [lassign $visit net inverted]
-  set feeds_flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set name [[[$iterm getInst] getMaster] getName]
-    if {[regexp {^(BUF|CKINV|INV)} $name]} {
-      set out [output_of [$iterm getInst]]
-      if {$out ne "" && [$out getNet] ne "NULL"} {
-        lappend visit [$out getNet] [expr {[string match *INV* $name] ? !$inverted : $inverted}]
-      }
-    } elseif {[string match SDF* $name]} {
-      set feeds_flops 1
-    }
-  }
-  if {$feeds_flops && !$inverted} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      lappend leaves [$driver getInst] [pin_point $driver]
-    }
-  }
-}
-puts "ungated leaf buffers: [expr {[llength $leaves] / 2}]"
-
-set index 0
-foreach {pin old_net} $macro_clocks {
-  lassign [pin_point $pin] x y
-  set best ""
-  set best_distance 1e30
-  foreach {leaf point} $leaves {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [output_of $buffer] connect $net
-  $pin connect $net
-  set macro_box [[$pin getInst] getBBox]
-  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    $buffer setLocation [expr {$x - 2000}] $y
-  } else {
-    $buffer setLocation [expr {$x + 1000}] $y
-  }
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s clocked by %s from %s" [[$pin getInst] getName] [$buffer getName] [$feed getName]]
-  incr index
-}
 global_connect
 detailed_placement
 
