@@ -4,9 +4,10 @@
 include = "signoff/kvp_slice.limits.toml"
 design  = "designs/kvp_slice.json"
 
-# The constraint audit walks some 4,500 ports, each with its own reference
-# pin, and took over an hour on the routed slice
-patience = 6
+# The constraint audit times a search from each of the 4,522 ports in turn.
+# One search took 0.91 s in an OpenROAD session on the routed slice, and
+# 0.76 s with the port delays given as numbers, so about 70 minutes a mode.
+patience = 8
 
 [files]
 synth = "build/kvp_slice/1_synth.v"
