@@ -472,9 +472,23 @@ um2 after scan insertion and repair, and the five macros take 5,706 um2 (four of
 54% the core is (8,000 + 5,706) / 0.54 = 25,380 um2, and a 1:2 rectangle of that area is 112.7 x 225.3 um, rounded to
 113 x 226 um (53.7% utilization). The outline is fixed again from the first synthesis.
 
-The first synthesis gives 74,716 cells. Placed with scan flops, they take 15,245 um2, and with the macros the core of
-(15,245 + 5,706) / 0.54 = 38,800 um2 becomes a 1:2 rectangle of 137.9 x 275.9 um (run slice-place-1, 55.05%
-utilization after placement repair). The flow computes the outline from the synthesized netlist's area at every run.
+The outline is frozen from a routed slice, because the clock tree, the hold buffers and the repairs add about a
+sixth to the area that synthesis gives. The RTL of run slice-route-2 was first routed with an outline still sized from
+its synthesized netlist (79,240 cells at synthesis), only to measure the routed area. The table below gives that area.
+
+=====================================  ===========
+Part                                   Area um2
+=====================================  ===========
+standard cells, taps and fillers out   18,371.0
+tap cells                              188.8
+macros                                 5,705.7
+total                                  24,265.5
+=====================================  ===========
+
+At 54% the core needs 24,265.5 / 0.54 = 44,936 um2, and a 1:2 rectangle of that area is 149.89 x 299.78 um. On the
+site width of 0.054 um and the row height of 0.27 um the core is 149.904 x 299.70 um (2,776 sites by 1,110 rows,
+44,926 um2), and with a margin of 1.08 um on every side the die is 152.064 x 301.86 um. These sizes are fixed in the
+flow's settings and no longer follow the synthesized area.
 The lanes are ordered along the west and east edges from the inner end as punt, ingress, egress and value. Row 1's
 punt lane runs down the west channel to the southwest corner and value channel 1 enters slice 4 from the northwest
 corner, so this order keeps both clear of the egress band beside row 1.
@@ -502,7 +516,8 @@ horizontally above the macros and over them on M6. Every SRAM input has room for
 -------
 
 The top is a rectangle holding the slices in two rows of four, with every channel 12 um wide, the outer ones included.
-With the plan's slice it would measure 4 x 113 + 5 x 12 = 512 um by 2 x 226 + 3 x 12 = 488 um. With the slice of run slice-place-1 and its abstract (141.2 x 280.3 um) the top's first global route used a die of 624.6 x 596.2 um. The west channel beside each row holds that row's
+With the plan's slice it would measure 4 x 113 + 5 x 12 = 512 um by 2 x 226 + 3 x 12 = 488 um. With the slice of run slice-place-1 and its abstract (141.2 x 280.3 um) the top's first global route used a die of 624.6 x 596.2 um. The frozen slice of section 9.1 (152.064 x 301.86 um)
+makes the top 4 x 152.064 + 5 x 12 = 668.3 um by 2 x 301.86 + 3 x 12 = 639.7 um. The west channel beside each row holds that row's
 port registers and lane ends. Only the punt lane of row 1 (288 wires) crosses between the rows there, because a
 channel of 12 um offers 770 vertical tracks (333 on M3, 250 on M5 and 187 on M7). Value channel 0 comes down over
 slice 4 on M7 into slice 0's inner edge, and value channel 1 enters slice 4's west edge from the northwest corner. The
