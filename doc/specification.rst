@@ -488,7 +488,8 @@ total                                  24,265.5
 At 54% the core needs 24,265.5 / 0.54 = 44,936 um2, and a 1:2 rectangle of that area is 149.89 x 299.78 um. On the
 site width of 0.054 um and the row height of 0.27 um the core is 149.904 x 299.70 um (2,776 sites by 1,110 rows,
 44,926 um2), and with a margin of 1.08 um on every side the die is 152.064 x 301.86 um. These sizes are fixed in the
-flow's settings and no longer follow the synthesized area.
+flow's settings and no longer follow the synthesized area. The routed slice of run slice-route-2 fills 53.75% of this
+core, and its placement 49.7%.
 The lanes are ordered along the west and east edges from the inner end as punt, ingress, egress and value. Row 1's
 punt lane runs down the west channel to the southwest corner and value channel 1 enters slice 4 from the northwest
 corner, so this order keeps both clear of the egress band beside row 1.
@@ -538,10 +539,16 @@ against the 595 ps insertion limit. The farthest slice clock pin is about 650 um
 about 110 ps at SS is wire. Skew is held to 100 ps over every register of the design. The clock buffers in the middle
 channel sit beside the slices' scanners and merge funnels, where the power virus switches hardest.
 
-The first routed layouts miss this budget (slice-route-1, top-route-6, checks-4). The slice's own tree takes 203 to
-249 ps at SS from its pin, with the pin at the middle of the inner edge of a 280 um slice and every gated branch
-balanced against the free ones. The trunk and H-tree of the top take about 440 ps to the slices' pins, so the latest
-register is reached at 973 ps at SS and 633 ps at FF, while the skew over every register, 91 ps at SS, meets its limit.
+Inside a slice every register hangs on a cluster driver beside it, a copy of its clock gate or a leaf buffer, with at
+most 20 registers a cluster, and each SRAM clock pin on a buffer of its own. The tree builder joins the 1,797 drivers
+to the slice's clock pin. Trunks of wide M5 and M6 wires to a grid of taps were tried and reached their taps no sooner
+than the tree builder reached the drivers (run slice-route-2).
+
+The routed layouts miss this budget. The slice's tree takes 200 to 265 ps at SS and 136 to 186 ps at FF from its pin
+without derates, against 150 ps, with the pin at the middle of the inner edge of a 300 um slice (slice-route-2). Six
+stages of 27 to 55 ps at SS lie between the pin and the farthest flops. The trunk and H-tree of the top took about
+440 ps to the slices' pins in its first layouts, so the latest register was reached at 973 ps at SS and 633 ps at FF,
+while the skew over every register, 91 ps at SS, met its limit (top-route-6, checks-4).
 
 11 Power
 ========
@@ -568,8 +575,11 @@ fakeram7_64x28   0.3 mW                1, 0.3 mW  8, 2.4 mW
 The activity comes from the power virus (test=virus) over its steady state (section 8.3). It does not access every
 SRAM in every cycle, and the macro power above is added to every instance whatever its activity.
 
-The slice alone takes 56.9 mW on the power virus and drops 0.94% on each rail, worst at the parse-state SRAM in the
-middle of the slice, against its share of 0.8% (slice-ir-1). The top's drop has not yet been measured.
+The slice's grid has M5 straps 2.7 um apart and M6 straps 5.4 um apart, with M6 straps midway between them over the
+quarter of the slice beside the inner edge and across the parse-state SRAM, whose own macro grid has an M5 strap
+every 1.08 um. The first slice drew 56.9 mW on the power virus and dropped 0.94% on each rail at the parse-state SRAM
+(slice-ir-1). On the present grid the slice draws 56.5 mW and drops 0.44% on VDD and 0.41% on VSS, within its share
+of 0.8% (slice-route-2, build B). The top's drop has not yet been measured.
 
 12 Test
 =======

@@ -38,6 +38,7 @@ mutants-3            81cd43e  slice mutants       \-        \-          \-      
 top-route-6          ba6ff6c  detailed route      -464.8    -13,541     -105.1     0           851     7,361 + slices
 top-scan-shift-1     c3bd4f3  scan shift sim      \-        \-          \-         \-          \-      \-
 slice-ir-1           d397b97  power and IR        +27.4     0           +25.3      24          0       \-
+slice-route-2        f337cb1  GDS and views       +24.8     0           +27.4      5           0       18,231 + 5,706
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -52,9 +53,9 @@ step (``make slice-report``) and reduced to 400 pixels wide with ImageMagick's `
 the same way.
 placed DEFs without tap cells. The picture ``pictures/kvp_slice_placed.png`` is the slice of
 slice-place-1, written by the flow's picture step (``make slice-report``) and reduced to 400 pixels wide with
-ImageMagick's ``convert -resize 400x``. ``pictures/kvp_slice_routed.png`` is the routed slice of slice-route-1 from
-``make slice-final``, reduced the same way. The figures of slice-route-1 are the flow's, on the final extraction with
-propagated clocks; its FF hold is +9.0 ps. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
+ImageMagick's ``convert -resize 400x``. ``pictures/kvp_slice_routed.png`` is the routed slice of slice-route-2 from
+``make slice-final``, reduced the same way. The figures of slice-route-1 and slice-route-2 are the flow's, on the final
+extraction with propagated clocks; their FF hold is +9.0 and +9.9 ps. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
 top-picture``, reduced to 600 pixels wide the same way.
 
 From top-route-6 on, the top's timing is read from the final extraction at SS, each corner in a session of its
