@@ -525,6 +525,22 @@ slice 4 on M7 into slice 0's inner edge, and value channel 1 enters slice 4's we
 lookup registers are in the north channel, and the APB, punt and scan logic in the south channel. Signals route on M1
 to M7, and M8 and M9 carry power only.
 
+9.3 Outlines at RTL freeze
+--------------------------
+
+The RTL is frozen at commit 82bec24, the last change to ``rtl/``. Later RTL changes need a reason from a report, a
+review finding or a failing test, named in their commit. The outlines of both levels are frozen with it, as given in
+the table below. The slice's outline is derived in section 9.1. The top's die holds the eight slice dies in two rows of
+four with channels of 11.952 um between and beside the columns and 11.916 um between and beside the rows, both on the
+placement grid and under the 12 um limit.
+
+=====  ==========================  ==========  ===============================================================
+Level  Die (um)                    Die (um2)   Source of the size
+=====  ==========================  ==========  ===============================================================
+slice  152.064 x 301.86            45,902.0    routed area 24,265.5 um2 at 54%, 1:2, core 149.904 x 299.70 um
+top    668.016 x 639.468           427,174.9   eight slice dies and channels under 12 um
+=====  ==========================  ==========  ===============================================================
+
 10 Clock
 ========
 
