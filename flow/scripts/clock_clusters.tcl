@@ -19,6 +19,7 @@ set clock_net [$block findNet clk]
 # gates' own trees would otherwise be built one by one, unbalanced, and up to
 # five levels deep behind the large ones.
 set cluster_size $::env(FLOW_CLOCK_CLUSTER)
+set cluster_span $::env(FLOW_CLOCK_SPAN)
 set gate_master  [[ord::get_db] findMaster $::env(FLOW_CLOCK_GATE)]
 set leaf_master  [[ord::get_db] findMaster $::env(FLOW_CLOCK_LEAF)]
 
@@ -27,14 +28,22 @@ proc pin_place {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# Halves along the longer side until no part is larger than the cluster
+# Halves along the longer side until no part holds more registers than the
+# cluster size or spans more than FLOW_CLOCK_SPAN across both sides
 proc cluster_split {iterms} {
-  if {[llength $iterms] <= $::cluster_size} { return [list $iterms] }
+  if {[llength $iterms] <= 1} { return [list $iterms] }
   set places [lmap iterm $iterms { list $iterm {*}[pin_place $iterm] }]
   set xs [lmap place $places { lindex $place 1 }]
   set ys [lmap place $places { lindex $place 2 }]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # A gate's clock pin loads its cluster as about four register pins do
+  set weight 0
+  foreach iterm $iterms {
+    incr weight [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? 4 : 1}]
+  }
+  if {$weight <= $::cluster_size && $width + $height <= $::cluster_span} { return [list $iterms] }
+  set index [expr {$width > $height ? 1 : 2}]
   set sorted [lmap place [lsort -real -index $index $places] { lindex $place 0 }]
   set middle [expr {[llength $sorted] / 2}]
   concat [cluster_split [lrange $sorted 0 $middle-1]] [cluster_split [lrange $sorted $middle end]]
