@@ -195,7 +195,53 @@ final picture reduced to 400 pixels wide.
 ==========
 
 The whole run ``signoff run signoff/kvp_slice.toml --out build/signoff/kvp_slice -j 6 --record`` started at 09:29 UTC on
-build C.
+build C and took 175 minutes. It ended::
+
+  SIGNOFF FAIL kvp_slice (not signed off): 16 passed; failed: size, clocks, electrical, sdc, constrained, exceptions,
+  record; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The constraint audit finished this time, in about 2 hours a mode, and sdc, constrained, exceptions and record failed
+only on their pending rows from slice-route-1, which are now removed. The layout checks passed (placement, macros,
+grid, routing, drc, lvs, parasitics, corners), as did slack, power, ir, equiv, rtl, structure and crossings. Some
+lines of the report::
+
+  FAIL  size         1 of 2 items passed, 79 s
+        fail cells: 78988 cells (at most 78000), buffers and ties aside; 52000 planned
+  FAIL  electrical   10 of 13 items passed, 2356 s
+        fail capacitance/func/FF: 1 pins over; worst u_punt_gearbox.u_held_gate.u_icg_copy1/GCLK 98.89 fF (at most 92.16)
+        fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_in[0], scan_in[2], scan_in[3], ...
+  FAIL  clocks       8 of 11 items passed, 9951 s
+        fail slew/func/TT: 84.88 ps (at most 60), u_punt_gearbox.held_data[255]$_DFF_P_/CLK; 16 of 27388 pins over
+  PASS  ir           2 of 2 items passed, 3851 s
+
+Sign-off's own figures are given below.
+
+==================================  ==========================================================
+Figure                              Value
+==================================  ==========================================================
+setup slack, func                   +31.7 ps at SS, +215.6 at TT, +285.1 at FF
+hold slack, func and shift          +27.0 ps at SS, +16.3 at TT, +9.5 at FF
+mean clock arrival                  235.0 ps at SS, 188.4 at TT, 165.0 at FF
+clock skew, port skew               43.9 ps, 18.6 ps
+power on the virus                  63.8 mW, 18.7 mW of it in the clock
+static IR drop                      VDD 0.36% (2.54 mV), VSS 0.37% (2.58 mV), at the parse-state SRAM
+utilization                         53.75%
+router violations                   0
+==================================  ==========================================================
+
+The clock slew and capacitance misses come from one gate copy whose cluster held 15 nested clock gates, whose clock
+pins load it far more than registers do. The port buffer miss comes from placement repair in the larger outline,
+which rebuilt the scan inputs' nets and left the scan heads on them. The size miss is the RTL's, 78,988 cells against
+78,000. The workload runs stop on the known byte-rate miss (15.761 of 16 bytes per cycle on slice 0), which blocks
+coverage, mutants and gatesim. Each miss stands in the pending list. The clock tree's power rose from 11.5 mW in
+build B to 18.7 mW, the price of the 1,797 gate copies and leaf buffers.
+
+After the run the flow was changed for the first two: a gate's clock pin now counts as four registers in a cluster,
+a cluster spans at most 30 um, and every input port's logic load goes behind a buffer after placement repair. These
+changes were built from build B's stitched placement (``make slice-final`` in a folder of its own): 10 ports were
+buffered again, the tree has 2,347 drivers, no pin is over its capacitance limit, the worst register clock slew is
+38.0 ps at SS, insertion with the derates is 192.5 to 287.2 ps at SS, setup +29.2 ps, hold +25.6 ps at SS and +9.8 ps
+at FF, and the router left no violation. They are neither published nor signed off.
 
 7 Constraint audit
 ==================
@@ -210,7 +256,8 @@ which allows the audit 160 minutes. The constraints are unchanged.
 8 Open and not checked
 ======================
 
-The clock insertion budget of 150 ps is missed by 115 ps at SS. The placed utilization misses the floorplan check's
+The clock insertion budget of 150 ps is missed by 115 ps at SS. The flow's last changes (section 6) are not in the
+published slice and have had no sign-off run. The placed utilization misses the floorplan check's
 54% +-2 points, because the outline is sized for the routed slice. The trunk trials are measured on the flow's final
 extraction only. The IR figures of build B were taken with the old clock tree, whose buffers differ from build C's.
 The SRAMs carry the requirements' power figures, so the drop is an estimate.
