@@ -9,7 +9,7 @@ built in ASAP7 at 1.06 GHz (943 ps): eight hardened `kvp_slice` partitions with 
 
 <img src="runs/pictures/kvp_slice_routed.png" alt="routed slice" width="200">
 
-The routed slice of run slice-route-1: the four 256x128 SRAMs stand in the south, the 64x28 SRAM above them.
+The routed slice of run slice-route-2: the four 256x128 SRAMs stand in the south, the 64x28 SRAM above them.
 
 ## Status
 
@@ -19,17 +19,17 @@ router violations and its whole sign-off run passes the layout, DRC, LVS, slack 
 in its northwest corner (top-route-6). The main open items, each in `signoff/pending` with its figure, are:
 
 - clock insertion delay: about 973 ps at SS from the pin to the latest register against 595 ps, while the skew of 91 ps
-  meets its 100 ps (checks-4); the slice's own tree takes 203 to 249 ps of it against the plan's 150 ps;
+  meets its 100 ps (checks-4); the slice's own tree takes 200 to 265 ps at SS against the plan's 150 ps (slice-route-2);
 - the top's timing: hold misses of up to 114 ps at its input ports and setup of -111 ps on the punt ready lane in the
   sign-off run of top-route-6, whose tree latency the ports' budgets now carry;
 - the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.714
   of 16 bytes per cycle while meeting the key-rate goal (0.5043); no SRAM is accessed in every cycle (parse state and
   line carry only per packet). The run test=virus with the same traffic is the power workload; the slice alone takes
-  56.9 mW on it and drops 0.94% on each rail against its share of 0.8% (slice-ir-1), and the top's drop is not
-  measured yet;
+  63.8 mW on it and drops 0.36% on VDD and 0.37% on VSS, within its share of 0.8% (slice-route-2), and the top's drop
+  is not measured yet;
 - the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8);
-- the slice's utilization of 61.8% after routing against 54%, and 56.4% after placement at the present RTL, so the
-  outline must be sized again from the routed area before the RTL freeze, which is not declared yet.
+- the slice's outline is frozen from the routed area (53.75% after routing), so its placement fills 49.7% against the
+  floorplan check's 54% +-2 points (slice-route-2).
 
 The layout records (slice-route-1, top-route-6) were made from the RTL before 178f4e3. Later merges changed the parser
 (line rate 16 bytes per cycle), the key store (no header read waits) and two RTL faults found by tests (the open flag on
@@ -44,8 +44,8 @@ that produced it. Records of the runs are in `runs/`.
 
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
-| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +25.6 ps in sign-off (extracted, propagated clocks), both modes | slice-route-1, 456c7a4 |
-| slice hold, routed | WNS >= 0 at SS, TT and FF | +21.4, +12.5 and +8.3 ps in sign-off, both modes | slice-route-1, 456c7a4 |
+| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +31.7 ps in sign-off (extracted, propagated clocks), both modes | slice-route-2, f337cb1 |
+| slice hold, routed | WNS >= 0 at SS, TT and FF | +27.0, +16.3 and +9.5 ps in sign-off, both modes | slice-route-2, f337cb1 |
 | top setup at SS | WNS >= 0 | -111.1 ps in sign-off, punt ready into slice 0 (313 ends) | top-route-6, ba6ff6c |
 | top hold | WNS >= 0 at SS and FF | -114.4 ps at SS, -83.4 ps at FF in sign-off, input ports | top-route-6, ba6ff6c |
 | timing flat across the hierarchy (R9) | closed | func setup -800.6 ps at SS (top port paths), hold -931.3 ps (scan inputs and top ports); slice to slice -10.1 ps at SS on 8 ends; inside every slice met | checks-4, 08d0fc0 |
@@ -65,10 +65,10 @@ that produced it. Records of the runs are in `runs/`.
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 76,666 (slice-route-1); 78,973 at the present RTL | slice-route-1, 456c7a4 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
 | SLVT share | <= 28% per slice and top | slice 7.97%, top 6.07% | checks-4, 08d0fc0 |
-| slice outline | 1:2 at 54% | 140.994 x 279.72 um; 61.76% after routing | slice-route-1, checks-4 |
+| slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 53.75% after routing, 49.7% after placement | slice-route-2, f337cb1 |
 | top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 11.976 um; global route overflow 0; 851 router markers after detailed route | top-route-6, ba6ff6c |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at the virus power (56.9 mW): VDD 0.940%, VSS 0.944%, worst at the parse-state SRAM, so the slice share misses; the top and the slices in place not measured yet | slice-ir-1, 7d74f8c |
-| sign-off | SIGNOFF PASS at both levels | slice: FAIL (15 checks passed; the constraint audit timed out, workload-bound checks failed); top: misses listed in `signoff/pending` | slice-route-1, top-route-6 |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at the virus power (63.8 mW): VDD 0.36%, VSS 0.37%, worst at the parse-state SRAM, within the slice share; the top and the slices in place not measured yet | slice-route-2, f337cb1 |
+| sign-off | SIGNOFF PASS at both levels | slice: FAIL (16 checks passed; size, one clock gate copy's load and slew, 9 unbuffered scan inputs; workload-bound checks open); top: misses listed in `signoff/pending` | slice-route-2, top-route-6 |
 
 ## Layout of the repository
 
