@@ -64,7 +64,7 @@ that produced it. Records of the runs are in `runs/`.
 | scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 76,666 (slice-route-1); 78,973 at the present RTL | slice-route-1, 456c7a4 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 7.97%, top 6.07% | checks-4, 08d0fc0 |
+| SLVT share | <= 28% per slice and top | slice 10.41% (slice-route-2), top 6.07% (checks-4) | slice-route-2, checks-4 |
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 53.75% after routing, 49.7% after placement | slice-route-2, f337cb1 |
 | top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 11.976 um; global route overflow 0; 851 router markers after detailed route | top-route-6, ba6ff6c |
 | static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at the virus power (63.8 mW): VDD 0.36%, VSS 0.37%, worst at the parse-state SRAM, within the slice share; the top and the slices in place not measured yet | slice-route-2, f337cb1 |
