@@ -18,9 +18,18 @@ set middle_y [expr {[lindex $row_y 0] + $slice_height + $channel_y / 2}]
 set center_x [expr {$die_x / 2}]
 set column_middle [lmap x $column_x { expr {$x + $slice_width / 2} }]
 
-set trunk_cell BUFx12f_ASAP7_75t_SL
-set leaf_cell  BUFx16f_ASAP7_75t_SL
-set tap_cell   BUFx8_ASAP7_75t_SL
+# Repeaters drive about 150 um of wide M6 and M7 wire each. At SS such a
+# stage costs about 27 ps per 100 um by the placement estimate, against 40 to
+# 48 ps for 75 um stages on default wires, whose slew the wire sets.
+set repeat_cell  BUFx12f_ASAP7_75t_SL
+set branch_cell  BUFx16f_ASAP7_75t_SL
+set leaf_cell    BUFx16f_ASAP7_75t_SL
+set stage_length 150.0
+set bin_span     60.0
+
+# 0.16 um is the first wide width that M6 and M7 allow
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.08}
+set wide_nets {}
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -35,11 +44,42 @@ proc add_buffer {name master x y input} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
+  set core [$block getCoreArea]
   set x0 [expr {round($x * $dbu - [$cell getWidth] / 2)}]
   set y0 [expr {round($y * $dbu - [$cell getHeight] / 2)}]
+  set x0 [expr {max([$core xMin], min([$core xMax] - [$cell getWidth], $x0))}]
+  set y0 [expr {max([$core yMin], min([$core yMax] - [$cell getHeight], $y0))}]
   $inst setLocation $x0 $y0
   $inst setPlacementStatus PLACED
   return $output
+}
+
+# Buffers at even steps along a path of points (um), the last at its end,
+# each stage no longer than stage_length. Every net of the chain but the
+# last runs on wide wires.
+proc add_repeaters {prefix master points input} {
+  set segments {}
+  set length 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend segments [list $x0 $y0 $x1 $y1 $length $part]
+    set length [expr {$length + $part}]
+  }
+  set steps [expr {max(1, int(ceil($length / $::stage_length - 1e-6)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set goal [expr {$length * $step / $steps}]
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1 start part
+      set share [expr {$part > 0 ? max(0.0, min(1.0, ($goal - $start) / $part)) : 1.0}]
+      set x [expr {$x0 + ($x1 - $x0) * $share}]
+      set y [expr {$y0 + ($y1 - $y0) * $share}]
+      if {$goal <= $start + $part + 1e-6} break
+    }
+    lappend ::wide_nets $net
+    set net [add_buffer ${prefix}_$step $master $x $y $net]
+  }
+  return $net
 }
 
 proc move_sink {iterm net} {
@@ -83,43 +123,37 @@ proc mean_arrival {pins} {
 # Trunk
 # ----------------------------------------------------------------------------
 # From the clock pin at the southwest corner up the west channel to the
-# middle channel, then east along it to the die centre. A buffer stands about
-# every 75 um, so that no stage drives more than that much wire.
+# middle channel, then east along it to the die centre, where the last
+# buffer drives both halves of the H-tree. The port's own driver takes the
+# first stage.
 set clk [$block findNet clk]
-set stage_length 75.0
-set steps [expr {int(ceil($middle_y / $stage_length))}]
-set net $clk
-set index 0
-for {set step 1} {$step <= $steps} {incr step} {
-  set net [add_buffer clk_trunk_[incr index] $trunk_cell $trunk_x [expr {$middle_y * $step / $steps}] $net]
-}
-set steps [expr {int(ceil(($center_x - $trunk_x) / $stage_length))}]
-for {set step 1} {$step <= $steps} {incr step} {
-  set x [expr {$trunk_x + ($center_x - $trunk_x) * $step / $steps}]
-  set net [add_buffer clk_trunk_[incr index] $trunk_cell $x $middle_y $net]
-}
-set trunk_end $net
-puts "trunk buffers: $index"
+set pin_box [[lindex [$clk getBTerms] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set trunk_end [add_repeaters clk_trunk $repeat_cell [list $pin_x 0.0 $trunk_x 0.0 $trunk_x $middle_y $center_x $middle_y] $clk]
+set centre [[$trunk_end getFirstOutput] getInst]
+$centre swapMaster [[ord::get_db] findMaster $branch_cell]
+puts "trunk buffers: [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clk_trunk_}]]"
 
 # ----------------------------------------------------------------------------
 # H-tree
 # ----------------------------------------------------------------------------
-# From the centre a leg runs each way to the middle of a column pair, with a
-# repeater halfway, and from there a leg to the middle of each column. Each
-# column buffer drives a leaf buffer for each of its two slices, at the clk
-# pin in the middle of the slice's inner edge. Each leg is kept as its net
-# and its ends, for the taps.
+# From the centre a leg runs each way to the middle of a column pair, each
+# driven by a buffer of its own beside the centre, and from there a leg to
+# the middle of each column. Each column buffer drives a
+# leaf buffer for each of its two slices, at the clk pin in the middle of
+# the slice's inner edge. Each leg is kept as its net and its ends, for the
+# taps.
 set legs {}
-foreach side {west east} pair {{0 1} {2 3}} {
+lappend wide_nets $trunk_end
+foreach side {west east} pair {{0 1} {2 3}} offset {-2.0 2.0} {
   set pair_x [expr {([lindex $column_middle [lindex $pair 0]] + [lindex $column_middle [lindex $pair 1]]) / 2}]
-  set repeat_x [expr {($center_x + $pair_x) / 2}]
-  set repeat [add_buffer clk_htree_${side} $trunk_cell $repeat_x $middle_y $trunk_end]
-  lappend legs $trunk_end $center_x $repeat_x
-  set pair_net [add_buffer clk_htree_${side}_pair $trunk_cell $pair_x $middle_y $repeat]
-  lappend legs $repeat $repeat_x $pair_x
+  set half_net [add_buffer clk_htree_$side $branch_cell [expr {$center_x + $offset}] $middle_y $trunk_end]
+  set pair_net [add_buffer clk_htree_${side}_pair $branch_cell $pair_x $middle_y $half_net]
+  lappend legs $half_net [expr {$center_x + $offset}] $pair_x
+  lappend wide_nets $half_net $pair_net
   foreach column $pair {
     set x [lindex $column_middle $column]
-    set column_net [add_buffer clk_htree_column_$column $trunk_cell $x $middle_y $pair_net]
+    set column_net [add_buffer clk_htree_column_$column $branch_cell $x $middle_y $pair_net]
     lappend legs $pair_net $pair_x $x
     lappend legs $column_net $x $x
     foreach row {0 1} {
@@ -136,15 +170,18 @@ foreach side {west east} pair {{0 1} {2 3}} {
 }
 
 # ----------------------------------------------------------------------------
-# Taps and risers
+# Taps, risers and bins
 # ----------------------------------------------------------------------------
 # The top's registers and clock gates form groups by the channel that holds
 # them, and each group takes a tap on the nearest point of a leg. The west
 # channel's port registers take theirs from the column 0 leg. A group more
-# than 30 um from the middle channel is reached by a riser of buffers
+# than 30 um from the middle channel is reached by a riser of repeaters
 # along the middle channel to the column channel nearest the group's middle,
-# and up or down that channel to it, so that the tree below starts beside
-# its registers. The slices are already on their leaf buffers.
+# up or down that channel, and along the edge channel to the group's middle.
+# A group longer than bin_span is cut into bins along its channel, each
+# with a buffer at its middle on the riser's last net, so that the tree
+# below a bin spans at most bin_span. The slices are already on their leaf
+# buffers.
 proc channel_group {x y} {
   foreach name {column_x row_y slice_width slice_height channel_x channel_y die_area} { upvar #0 $name $name }
   set row_0_top [expr {[lindex $row_y 0] + $slice_height}]
@@ -177,85 +214,156 @@ foreach iterm [$clk getITerms] {
   dict lappend groups $group $iterm
 }
 
-# Middle of each column channel, the west and east ones included
-set column_channels [list [expr {$channel_x / 2}]]
-foreach x [lrange $column_x 1 end] {
-  lappend column_channels [expr {$x - $channel_x / 2}]
+proc sink_point {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
-lappend column_channels [expr {$die_x - $channel_x / 2}]
+
+# A point inside a slice moves to the nearest channel beside it
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend slice_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+  }
+}
+proc to_channel {x y} {
+  foreach box $::slice_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0 + 1.5}] [expr {$x0 - 1.5}] $y] [list [expr {$x1 - $x + 1.5}] [expr {$x1 + 1.5}] $y] \
+                    [list [expr {$y - $y0 + 1.5}] $x [expr {$y0 - 1.5}]] [list [expr {$y1 - $y + 1.5}] $x [expr {$y1 + 1.5}]]]
+    return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
+  }
+  return [list $x $y]
+}
 
 set tap_nets {}
 set tap_inputs [dict create]
 set report [open $build/8_taps.rpt w]
-puts $report [format "%-12s %6s %8s %8s  %-20s %8s %8s %7s %8s %8s" group sinks "middle x" "middle y" leg "tap x" \
-  "tap y" risers "root x" "root y"]
+puts $report [format "%-10s %6s %8s %8s %13s  %-20s %7s %7s %7s %7s %7s %4s" group sinks "middle x" "middle y" \
+  span leg "tap x" "tap y" risers "root x" "root y" bins]
 dict for {group iterms} $groups {
-  set sum_x 0.0
-  set sum_y 0.0
+  set xs {}
+  set ys {}
   foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + double($x) / $dbu}]
-    set sum_y [expr {$sum_y + double($y) / $dbu}]
+    lassign [sink_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
   }
-  set mean_x [expr {$sum_x / [llength $iterms]}]
-  set mean_y [expr {$sum_y / [llength $iterms]}]
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 
-  # Column channel of the riser, and the nearest point of a leg to it
+  # The west channel's groups rise in that channel from the column 0 leg.
+  # Every other group far from the middle channel takes its tap on the leg
+  # straight below or above the middle of its span, and the tap drives a
+  # wire over the slices on M7 to the edge channel in one stage, since no
+  # buffer can stand over a slice. Repeaters then run along the edge
+  # channel to the middle of the span.
   set riser [expr {abs($mean_y - $middle_y) > 30.0}]
-  set goal_x $mean_x
-  if {$riser} {
-    set goal_x [lindex $column_channels 0]
-    foreach x $column_channels {
-      if {abs($x - $mean_x) < abs($goal_x - $mean_x)} { set goal_x $x }
-    }
-  }
+  set west [string match west_* $group]
+  set goal_x [expr {$span_x > $bin_span ? ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 : $mean_x}]
+  set goal_x [expr {max($channel_x / 2, min($die_x - $channel_x / 2, $goal_x))}]
   set best {}
   foreach {leg x0 x1} $legs {
-    if {[string match west_* $group] && [$leg getName] ne "clk_htree_west_pair"} continue
+    if {$west && [$leg getName] ne "clk_htree_west_pair"} continue
     set x [expr {max(min($x0, $x1), min(max($x0, $x1), $goal_x))}]
     if {$best eq "" || abs($x - $goal_x) < [lindex $best 0]} { set best [list [expr {abs($x - $goal_x)}] $leg $x] }
   }
   lassign $best distance leg tap_x
-  if {[string match west_* $group]} { set tap_x [lindex $column_middle 0] }
+  if {$west} { set tap_x [lindex $column_middle 0] }
   set tap_y [expr {$middle_y + ([string match *_1 $group] ? 3.0 : -3.0)}]
-  set net [add_buffer clk_tap_$group $tap_cell $tap_x $tap_y $leg]
+  set net [add_buffer clk_tap_$group [expr {$riser && !$west ? $branch_cell : $repeat_cell}] $tap_x $tap_y $leg]
   dict set tap_inputs $group clk_tap_$group
 
-  # Riser, a buffer about every 75 um of its path
   set root_x $tap_x
   set root_y $tap_y
-  set count 0
-  if {$riser} {
+  if {$riser && $west} {
+    set end_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set net [add_repeaters clk_riser_$group $repeat_cell [list $tap_x $tap_y $trunk_x $tap_y $trunk_x $end_y] $net]
+  } elseif {$riser} {
     set end_y [expr {$mean_y > $middle_y ? $die_y - $channel_y / 2 : $channel_y / 2}]
-    if {[string match west_* $group]} { set end_y $mean_y }
-    set length [expr {abs($goal_x - $tap_x) + abs($end_y - $tap_y)}]
-    set steps [expr {max(1, int(ceil($length / $stage_length)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-      set along [expr {$length * $step / $steps}]
-      set across [expr {abs($goal_x - $tap_x)}]
-      if {$along <= $across} {
-        set x [expr {$tap_x + ($goal_x > $tap_x ? $along : -$along)}]
-        set y $tap_y
-      } else {
-        set x $goal_x
-        set y [expr {$tap_y + ($end_y > $tap_y ? 1 : -1) * ($along - $across)}]
-      }
-      set net [add_buffer clk_riser_${group}_$step $trunk_cell $x $y $net]
-      set root_x $x
-      set root_y $y
-      incr count
+    lappend wide_nets $net
+    set net [add_buffer clk_riser_${group}_1 $repeat_cell $tap_x $end_y $net]
+    if {abs($goal_x - $tap_x) > 5.0} {
+      set net [add_repeaters clk_riser_${group}_edge $repeat_cell [list $tap_x $end_y $goal_x $end_y] $net]
     }
   }
-  foreach iterm $iterms {
-    move_sink $iterm $net
+  set count 0
+  if {$riser} {
+    set root [[$net getFirstOutput] getInst]
+    lassign [$root getLocation] x y
+    set root_x [expr {double($x) / $dbu}]
+    set root_y [expr {double($y) / $dbu}]
+    set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] "clk_riser_${group}_*"]]
   }
-  lappend tap_nets [$net getName]
-  puts $report [format "%-12s %6d %8.1f %8.1f  %-20s %8.1f %8.1f %7d %8.1f %8.1f" $group [llength $iterms] $mean_x \
-    $mean_y [$leg getName] $tap_x $tap_y $count $root_x $root_y]
+
+  # Bins along the longer side of the group
+  set along_x [expr {$span_x >= $span_y}]
+  set span [expr {$along_x ? $span_x : $span_y}]
+  set bins [expr {max(1, int(ceil($span / $bin_span)))}]
+  if {$bins == 1} {
+    foreach iterm $iterms {
+      move_sink $iterm $net
+    }
+    lappend tap_nets [$net getName]
+  } else {
+    lappend wide_nets $net
+    set low [expr {$along_x ? [tcl::mathfunc::min {*}$xs] : [tcl::mathfunc::min {*}$ys]}]
+    set members [dict create]
+    foreach iterm $iterms x $xs y $ys {
+      set bin [expr {min($bins - 1, int((($along_x ? $x : $y) - $low) / ($span / $bins)))}]
+      dict lappend members $bin [list $iterm $x $y]
+    }
+    # More than three bins are fed by two branch buffers, one for each half,
+    # so that no feed runs more than about two bins from its driver
+    set feeds [dict create]
+    if {$bins > 3} {
+      foreach half {0 1} {
+        set points {}
+        dict for {bin list} $members {
+          if {($bin < $bins / 2 ? 0 : 1) != $half} continue
+          foreach item $list { lappend points [lrange $item 1 2] }
+        }
+        set half_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set half_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        lassign [to_channel $half_x $half_y] half_x half_y
+        set half_net [add_buffer clk_bin_${group}_half$half $repeat_cell $half_x $half_y $net]
+        lappend wide_nets $half_net
+        dict set feeds $half $half_net
+      }
+    } else {
+      dict set feeds 0 $net
+      dict set feeds 1 $net
+    }
+    dict for {bin list} $members {
+      set bin_x [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 1}]] / [llength $list]}]
+      set bin_y [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 2}]] / [llength $list]}]
+      lassign [to_channel $bin_x $bin_y] bin_x bin_y
+      set feed [dict get $feeds [expr {$bin < $bins / 2 ? 0 : 1}]]
+      set bin_net [add_buffer clk_bin_${group}_$bin $repeat_cell $bin_x $bin_y $feed]
+      foreach item $list {
+        move_sink [lindex $item 0] $bin_net
+      }
+      lappend tap_nets [$bin_net getName]
+    }
+  }
+  puts $report [format "%-10s %6d %8.1f %8.1f %6.1f x %5.1f  %-20s %7.1f %7.1f %7d %7.1f %7.1f %4d" $group [llength $iterms] \
+    $mean_x $mean_y $span_x $span_y [$leg getName] $tap_x $tap_y $count $root_x $root_y $bins]
 }
 close $report
 puts [read [open $build/8_taps.rpt]]
 if {[llength [$clk getITerms]] != 1} { error "clk still drives [llength [$clk getITerms]] pins besides the trunk" }
+
+# Wide wires for the trunk, the H-tree, the risers and the bins' feeds
+foreach net [lsort -unique $wide_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M6-M7 [get_nets [lmap net [lsort -unique $wide_nets] {$net getName}]]
+puts "clock nets on wide M6 and M7 wires: [llength [lsort -unique $wide_nets]]"
 
 # ----------------------------------------------------------------------------
 # Trees below the taps
@@ -273,22 +381,104 @@ puts "gated branches: [llength $gated_nets]"
 # The hand-placed buffers join the port region that they stand in, if any,
 # get legal places and then stay fixed
 source [file dirname [info script]]/top_region_join.tcl
+set planned [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk|htree|slice|tap|riser|bin)_} [$inst getName]]} {
+    dict set planned [$inst getName] [$inst getLocation]
+  }
+}
 join_regions
 detailed_placement
+set moved {}
+dict for {name point} $planned {
+  lassign [[$block findInst $name] getLocation] x y
+  set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($dbu)}]
+  if {$distance > 5.0} {
+    lappend moved [format "%s %.1f um from %.1f %.1f" $name $distance {*}[lmap value $point { expr {$value / double($dbu)} }]]
+  }
+}
+puts "clock buffers moved over 5 um by legalizing: [llength $moved]"
+foreach line $moved { puts "  $line" }
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|htree|slice|tap|riser)_} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|htree|slice|tap|riser|bin)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
 }
 
+# Each clock gate drives a gated net of at most about 60 registers. The tree
+# builder sizes no gate below a named net, and builds two or three buffer
+# levels behind an ICGx1 (70 to 100 ps at SS). Every gate of the clk domain
+# is made an ICGx8DC in SLVT, a gate whose registers spread over more than
+# bin_span is copied once for each bin_span of their spread, and each gate
+# moves to the middle of its own registers, where it drives them without a
+# tree (about 35 ps at SS for 60 registers). A copy takes the same clock,
+# enable and test enable, as the tree builder's own gate copies do.
+set gate_cell [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set sized 0
+set copies 0
+set direct_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  if {[[[$inst findITerm CLK] getNet] getName] eq "pclk"} continue
+  $inst swapMaster $gate_cell
+  incr sized
+
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [concat [list $iterm] [sink_point $iterm]] }
+  }
+  if {[llength $sinks] == 0} continue
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set parts [expr {max(1, int(ceil(($span_x + $span_y) / $bin_span)))}]
+  set sinks [lsort -real -index $axis $sinks]
+  set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set members [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {[llength $members] == 0} continue
+    if {$part == 0} {
+      set gate $inst
+      set net $gated
+    } else {
+      set name [$inst getName]_copy_$part
+      set gate [odb::dbInst_create $block $gate_cell $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach member $members {
+        move_sink [lindex $member 0] $net
+      }
+      incr copies
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+    lassign [to_channel $x $y] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    lappend direct_nets [$net getName]
+  }
+}
+puts "clock gates sized to ICGx8DC: $sized, copies: $copies, gated nets without a tree: [llength $direct_nets]"
+join_regions
+detailed_placement
+set gated_nets [lmap net $gated_nets { expr {$net in $direct_nets ? [continue] : $net} }]
+
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets pclk] -apply_ndr none
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets pclk] -apply_ndr none -max_slew 60 \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 
 # Delay cells of both levelling steps
 set pad_cell  BUFx4f_ASAP7_75t_L
-set pad_delay 15.0
+set pad_delay 18.0
 set max_pads  32
 
 # ----------------------------------------------------------------------------
@@ -306,7 +496,7 @@ proc leaf_input {net registers} {
   if {$driver ne "NULL" && [llength [$net getITerms]] == [llength $registers] + 1} {
     set inst [$driver getInst]
     set input [$inst findITerm A]
-    if {$input ne "NULL" && ![regexp {^clk_(riser|tap|pad)_} [$inst getName]]} {
+    if {$input ne "NULL" && ![regexp {^clk_(riser|tap|pad|bin)_} [$inst getName]]} {
       return [list "[string map {\\ {}} [$inst getName]]/A"]
     }
   }
@@ -344,6 +534,7 @@ proc tree_branches {net} {
 estimate_parasitics -placement
 set branch_count 0
 set branch_cells 0
+set branch_report {}
 dict for {group tap} $tap_inputs {
   set branches [tree_branches [[[$block findInst $tap] findITerm Y] getNet]]
   set means [dict create]
@@ -353,6 +544,9 @@ dict for {group tap} $tap_inputs {
   }
   if {[dict size $means] < 2} continue
   set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set order [lsort -stride 2 -index 1 -real -decreasing $means]
+  lappend branch_report [format "%-10s %8d %9.1f %9.1f  %s" $group [dict size $means] \
+    [tcl::mathfunc::min {*}[dict values $means]] $latest [lindex $order 0]]
   dict for {key mean} $means {
     set inputs [lindex [dict get $branches $key] 0]
     set delays [expr {min($max_pads, int(floor(($latest - $mean) / $pad_delay)))}]
@@ -365,6 +559,12 @@ dict for {group tap} $tap_inputs {
   }
 }
 puts "branches delayed to the latest of their group: $branch_count, with $branch_cells delay cells"
+set report [open $build/8_taps.rpt a]
+puts $report ""
+puts $report "Branches of each group before levelling, mean late arrival in ps"
+puts $report [format "%-10s %8s %9s %9s  %s" group branches earliest latest "latest branch"]
+foreach line $branch_report { puts $report $line }
+close $report
 join_regions
 detailed_placement
 
@@ -410,7 +610,7 @@ if {$internal > 0} {
 }
 set pad_count [dict create]
 set report [open $build/8_taps.rpt a]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   set means [dict create]
   dict for {group pins} $group_pins {

@@ -12,6 +12,30 @@ set_propagated_clock [all_clocks]
 
 set corner $::env(FLOW_CORNER)
 set parasitics $::env(FLOW_PARASITICS)
+# The estimator prices a non-default rule only where it was made in the same
+# session, so every ruled net gets a fresh copy of its rule before the
+# estimate
+if {$parasitics in {placement global_routing}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set copies [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    set copy [$rule getName]_estimate
+    if {![dict exists $copies $copy]} {
+      set widths {}
+      set spacings {}
+      foreach layer_rule [$rule getLayerRules] {
+        set layer [[$layer_rule getLayer] getName]
+        lappend widths $layer [expr {double([$layer_rule getWidth]) / $dbu}]
+        if {[$layer_rule getSpacing] > 0} { lappend spacings $layer [expr {double([$layer_rule getSpacing]) / $dbu}] }
+      }
+      create_ndr -name $copy -width $widths -spacing $spacings
+      dict set copies $copy 1
+    }
+    assign_ndr -ndr $copy -net [$net getName]
+  }
+}
 switch $parasitics {
   placement      { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
@@ -124,7 +148,30 @@ with_output_to_variable paths {
   report_checks -path_delay max -digits 1
   report_checks -path_delay min -digits 1
 }
+# ----------------------------------------------------------------------------
+# Stages of the trunk, H-tree, taps, risers and bins
+# ----------------------------------------------------------------------------
+set stages {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clk_(trunk|htree|slice|tap|riser|bin)_} $name]} continue
+  lassign [$inst getLocation] x y
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  lappend stages [list [get_property $input arrival_max_rise] $name [get_property $inst ref_name] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] \
+    [get_property $output arrival_max_rise] [get_property $input slew_max_rise] \
+    [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]]
+}
 set out [open $::env(FLOW_REPORT) a]
+puts $out "Stages of the clock structure, late arrival in ps at each buffer's input and output"
+puts $out ""
+puts $out [format "%-28s %-22s %7s %7s %8s %8s %8s %6s" buffer cell x y input output "slew in" loads]
+foreach stage [lsort -real -index 0 $stages] {
+  lassign $stage input name cell x y output slew loads
+  puts $out [format "%-28s %-22s %7.1f %7.1f %8.1f %8.1f %8.1f %6d" $name $cell $x $y $input $output $slew $loads]
+}
+puts $out ""
 puts $out $paths
 close $out
 puts [exec head -40 $::env(FLOW_REPORT)]
