@@ -23,7 +23,6 @@ set column_middle [lmap x $column_x { expr {$x + $slice_width / 2} }]
 # 48 ps for 75 um stages on default wires, whose slew the wire sets.
 set repeat_cell  BUFx12f_ASAP7_75t_SL
 set branch_cell  BUFx16f_ASAP7_75t_SL
-set leaf_cell    BUFx16f_ASAP7_75t_SL
 set stage_length 150.0
 set bin_span     60.0
 
@@ -139,10 +138,9 @@ puts "trunk buffers: [llength [lsearch -all -regexp [lmap inst [$block getInsts]
 # ----------------------------------------------------------------------------
 # From the centre a leg runs each way to the middle of a column pair, each
 # driven by a buffer of its own beside the centre, and from there a leg to
-# the middle of each column. Each column buffer drives a
-# leaf buffer for each of its two slices, at the clk pin in the middle of
-# the slice's inner edge. Each leg is kept as its net and its ends, for the
-# taps.
+# the middle of each column. Each column buffer stands between the clk pins
+# of its two slices, in the middle of their inner edges, and drives both.
+# Each leg is kept as its net and its ends, for the taps.
 set legs {}
 lappend wide_nets $trunk_end
 foreach side {west east} pair {{0 1} {2 3}} offset {-2.0 2.0} {
@@ -157,14 +155,7 @@ foreach side {west east} pair {{0 1} {2 3}} offset {-2.0 2.0} {
     lappend legs $pair_net $pair_x $x
     lappend legs $column_net $x $x
     foreach row {0 1} {
-      set slice [$block findInst u_slice_[expr {$row * 4 + $column}]]
-      set pin [$slice findITerm clk]
-      set box [$pin getBBox]
-      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set slice_box [$slice getBBox]
-      set pin_y [expr {$row == 0 ? [$slice_box yMax] / double($dbu) + 1.0 : [$slice_box yMin] / double($dbu) - 1.0}]
-      set leaf [add_buffer clk_slice_[$slice getName] $leaf_cell $pin_x $pin_y $column_net]
-      move_sink $pin $leaf
+      move_sink [[$block findInst u_slice_[expr {$row * 4 + $column}]] findITerm clk] $column_net
     }
   }
 }
@@ -198,22 +189,6 @@ proc channel_group {x y} {
   return channel_${column}_$row
 }
 
-set groups [dict create]
-foreach iterm [$clk getITerms] {
-  set inst [$iterm getInst]
-  if {[string match clk_trunk_* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  set group [channel_group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-
-  # The value ports form a group of their own, by their registers' names
-  set name [string map {\\ {}} [$inst getName]]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set name [lindex [register_clock_pins [[$inst findITerm GCLK] getNet]] 0]
-  }
-  if {[string match u_value_* $name]} { set group value }
-  dict lappend groups $group $iterm
-}
-
 proc sink_point {iterm} {
   lassign [[$iterm getInst] getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -239,173 +214,10 @@ proc to_channel {x y} {
   return [list $x $y]
 }
 
-set tap_nets {}
-set tap_inputs [dict create]
-set report [open $build/8_taps.rpt w]
-puts $report [format "%-10s %6s %8s %8s %13s  %-20s %7s %7s %7s %7s %7s %4s" group sinks "middle x" "middle y" \
-  span leg "tap x" "tap y" risers "root x" "root y" bins]
-dict for {group iterms} $groups {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [sink_point $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-
-  # The west channel's groups rise in that channel from the column 0 leg.
-  # Every other group far from the middle channel takes its tap on the leg
-  # straight below or above the middle of its span, and the tap drives a
-  # wire over the slices on M7 to the edge channel in one stage, since no
-  # buffer can stand over a slice. Repeaters then run along the edge
-  # channel to the middle of the span.
-  set riser [expr {abs($mean_y - $middle_y) > 30.0}]
-  set west [string match west_* $group]
-  set goal_x [expr {$span_x > $bin_span ? ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 : $mean_x}]
-  set goal_x [expr {max($channel_x / 2, min($die_x - $channel_x / 2, $goal_x))}]
-  set best {}
-  foreach {leg x0 x1} $legs {
-    if {$west && [$leg getName] ne "clk_htree_west_pair"} continue
-    set x [expr {max(min($x0, $x1), min(max($x0, $x1), $goal_x))}]
-    if {$best eq "" || abs($x - $goal_x) < [lindex $best 0]} { set best [list [expr {abs($x - $goal_x)}] $leg $x] }
-  }
-  lassign $best distance leg tap_x
-  if {$west} { set tap_x [lindex $column_middle 0] }
-  set tap_y [expr {$middle_y + ([string match *_1 $group] ? 3.0 : -3.0)}]
-  set net [add_buffer clk_tap_$group [expr {$riser && !$west ? $branch_cell : $repeat_cell}] $tap_x $tap_y $leg]
-  dict set tap_inputs $group clk_tap_$group
-
-  set root_x $tap_x
-  set root_y $tap_y
-  if {$riser && $west} {
-    set end_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set net [add_repeaters clk_riser_$group $repeat_cell [list $tap_x $tap_y $trunk_x $tap_y $trunk_x $end_y] $net]
-  } elseif {$riser} {
-    set end_y [expr {$mean_y > $middle_y ? $die_y - $channel_y / 2 : $channel_y / 2}]
-    lappend wide_nets $net
-    set net [add_buffer clk_riser_${group}_1 $repeat_cell $tap_x $end_y $net]
-    if {abs($goal_x - $tap_x) > 5.0} {
-      set net [add_repeaters clk_riser_${group}_edge $repeat_cell [list $tap_x $end_y $goal_x $end_y] $net]
-    }
-  }
-  set count 0
-  if {$riser} {
-    set root [[$net getFirstOutput] getInst]
-    lassign [$root getLocation] x y
-    set root_x [expr {double($x) / $dbu}]
-    set root_y [expr {double($y) / $dbu}]
-    set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] "clk_riser_${group}_*"]]
-  }
-
-  # Bins along the longer side of the group
-  set along_x [expr {$span_x >= $span_y}]
-  set span [expr {$along_x ? $span_x : $span_y}]
-  set bins [expr {max(1, int(ceil($span / $bin_span)))}]
-  if {$bins == 1} {
-    foreach iterm $iterms {
-      move_sink $iterm $net
-    }
-    lappend tap_nets [$net getName]
-  } else {
-    lappend wide_nets $net
-    set low [expr {$along_x ? [tcl::mathfunc::min {*}$xs] : [tcl::mathfunc::min {*}$ys]}]
-    set members [dict create]
-    foreach iterm $iterms x $xs y $ys {
-      set bin [expr {min($bins - 1, int((($along_x ? $x : $y) - $low) / ($span / $bins)))}]
-      dict lappend members $bin [list $iterm $x $y]
-    }
-    # More than three bins are fed by two branch buffers, one for each half,
-    # so that no feed runs more than about two bins from its driver
-    set feeds [dict create]
-    if {$bins > 3} {
-      foreach half {0 1} {
-        set points {}
-        dict for {bin list} $members {
-          if {($bin < $bins / 2 ? 0 : 1) != $half} continue
-          foreach item $list { lappend points [lrange $item 1 2] }
-        }
-        set half_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-        set half_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-        lassign [to_channel $half_x $half_y] half_x half_y
-        set half_net [add_buffer clk_bin_${group}_half$half $repeat_cell $half_x $half_y $net]
-        lappend wide_nets $half_net
-        dict set feeds $half $half_net
-      }
-    } else {
-      dict set feeds 0 $net
-      dict set feeds 1 $net
-    }
-    dict for {bin list} $members {
-      set bin_x [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 1}]] / [llength $list]}]
-      set bin_y [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 2}]] / [llength $list]}]
-      lassign [to_channel $bin_x $bin_y] bin_x bin_y
-      set feed [dict get $feeds [expr {$bin < $bins / 2 ? 0 : 1}]]
-      set bin_net [add_buffer clk_bin_${group}_$bin $repeat_cell $bin_x $bin_y $feed]
-      foreach item $list {
-        move_sink [lindex $item 0] $bin_net
-      }
-      lappend tap_nets [$bin_net getName]
-    }
-  }
-  puts $report [format "%-10s %6d %8.1f %8.1f %6.1f x %5.1f  %-20s %7.1f %7.1f %7d %7.1f %7.1f %4d" $group [llength $iterms] \
-    $mean_x $mean_y $span_x $span_y [$leg getName] $tap_x $tap_y $count $root_x $root_y $bins]
-}
-close $report
-puts [read [open $build/8_taps.rpt]]
-if {[llength [$clk getITerms]] != 1} { error "clk still drives [llength [$clk getITerms]] pins besides the trunk" }
-
-# Wide wires for the trunk, the H-tree, the risers and the bins' feeds
-foreach net [lsort -unique $wide_nets] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-set_net_routing -layers M6-M7 [get_nets [lmap net [lsort -unique $wide_nets] {$net getName}]]
-puts "clock nets on wide M6 and M7 wires: [llength [lsort -unique $wide_nets]]"
-
 # ----------------------------------------------------------------------------
-# Trees below the taps
+# Clock gates
 # ----------------------------------------------------------------------------
-# Every gated branch is named, or it would get no tree. The APB clock gets a
-# small tree of its own from its pin.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] > 0} { lappend gated_nets [$net getName] }
-}
-puts "gated branches: [llength $gated_nets]"
-
-# The hand-placed buffers join the port region that they stand in, if any,
-# get legal places and then stay fixed
 source [file dirname [info script]]/top_region_join.tcl
-set planned [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|htree|slice|tap|riser|bin)_} [$inst getName]]} {
-    dict set planned [$inst getName] [$inst getLocation]
-  }
-}
-join_regions
-detailed_placement
-set moved {}
-dict for {name point} $planned {
-  lassign [[$block findInst $name] getLocation] x y
-  set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($dbu)}]
-  if {$distance > 5.0} {
-    lappend moved [format "%s %.1f um from %.1f %.1f" $name $distance {*}[lmap value $point { expr {$value / double($dbu)} }]]
-  }
-}
-puts "clock buffers moved over 5 um by legalizing: [llength $moved]"
-foreach line $moved { puts "  $line" }
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|htree|slice|tap|riser|bin)_} [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
-  }
-}
-
 # Each clock gate drives a gated net of at most about 60 registers. The tree
 # builder sizes no gate below a named net, and builds two or three buffer
 # levels behind an ICGx1 (70 to 100 ps at SS). Every gate of the clk domain
@@ -469,15 +281,307 @@ foreach inst [$block getInsts] {
 puts "clock gates sized to ICGx8DC: $sized, copies: $copies, gated nets without a tree: [llength $direct_nets]"
 join_regions
 detailed_placement
-set gated_nets [lmap net $gated_nets { expr {$net in $direct_nets ? [continue] : $net} }]
 
+
+set groups [dict create]
+foreach iterm [$clk getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clk_trunk_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set group [channel_group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+  # The value ports form a group of their own, by their registers' names
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set name [lindex [register_clock_pins [[$inst findITerm GCLK] getNet]] 0]
+  }
+  if {[string match u_value_* $name]} { set group value }
+  dict lappend groups $group $iterm
+}
+
+# Middle of each column channel, the west and east ones included
+set column_channels [list [expr {$channel_x / 2}]]
+foreach x [lrange $column_x 1 end] {
+  lappend column_channels [expr {$x - $channel_x / 2}]
+}
+lappend column_channels [expr {$die_x - $channel_x / 2}]
+
+set tap_nets {}
+set tap_inputs [dict create]
+set report [open $build/8_taps.rpt w]
+puts $report [format "%-10s %6s %8s %8s %13s  %-20s %7s %7s %7s %7s %7s %4s" group sinks "middle x" "middle y" \
+  span leg "tap x" "tap y" risers "root x" "root y" bins]
+dict for {group iterms} $groups {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [sink_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+
+  # The west channel's groups rise in that channel from the column 0 leg.
+  # Every other group far from the middle channel takes its tap on the leg
+  # straight below or above the middle of its span, and the tap drives a
+  # wire over the slices on M7 to the edge channel in one stage, since no
+  # buffer can stand over a slice. Repeaters then run along the edge
+  # channel to the middle of the span.
+  set riser [expr {abs($mean_y - $middle_y) > 30.0}]
+  set west [string match west_* $group]
+  set goal_x [expr {$span_x > $bin_span ? ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 : $mean_x}]
+  set goal_x [expr {max($channel_x / 2, min($die_x - $channel_x / 2, $goal_x))}]
+  set best {}
+  foreach {leg x0 x1} $legs {
+    if {$west && [$leg getName] ne "clk_htree_west_pair"} continue
+    set x [expr {max(min($x0, $x1), min(max($x0, $x1), $goal_x))}]
+    if {$best eq "" || abs($x - $goal_x) < [lindex $best 0]} { set best [list [expr {abs($x - $goal_x)}] $leg $x] }
+  }
+  # A column channel within 40 um of the middle carries the riser instead,
+  # with repeaters, clear of the value channels' wires over the slices
+  set lane_x ""
+  foreach x $column_channels {
+    if {abs($x - $goal_x) <= 40.0 && ($lane_x eq "" || abs($x - $goal_x) < abs($lane_x - $goal_x))} { set lane_x $x }
+  }
+  if {$lane_x ne "" && !$west} {
+    set best {}
+    foreach {leg x0 x1} $legs {
+      set x [expr {max(min($x0, $x1), min(max($x0, $x1), $lane_x))}]
+      if {$best eq "" || abs($x - $lane_x) < [lindex $best 0]} { set best [list [expr {abs($x - $lane_x)}] $leg $x] }
+    }
+  }
+  lassign $best distance leg tap_x
+  if {$west} { set tap_x [lindex $column_middle 0] }
+  set tap_y [expr {$middle_y + ([string match *_1 $group] ? 3.0 : -3.0)}]
+  set net [add_buffer clk_tap_$group [expr {$riser && !$west && $lane_x eq "" ? $branch_cell : $repeat_cell}] $tap_x $tap_y $leg]
+  dict set tap_inputs $group clk_tap_$group
+
+  set root_x $tap_x
+  set root_y $tap_y
+  if {$riser && $west} {
+    set end_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set net [add_repeaters clk_riser_$group $repeat_cell [list $tap_x $tap_y $trunk_x $tap_y $trunk_x $end_y] $net]
+  } elseif {$riser && $lane_x ne ""} {
+    set end_y [expr {$mean_y > $middle_y ? $die_y - $channel_y / 2 : $channel_y / 2}]
+    set net [add_repeaters clk_riser_$group $repeat_cell [list $tap_x $tap_y $lane_x $tap_y $lane_x $end_y $goal_x $end_y] $net]
+  } elseif {$riser} {
+    set end_y [expr {$mean_y > $middle_y ? $die_y - $channel_y / 2 : $channel_y / 2}]
+    lappend wide_nets $net
+    set net [add_buffer clk_riser_${group}_1 $repeat_cell $tap_x $end_y $net]
+    if {abs($goal_x - $tap_x) > 5.0} {
+      set net [add_repeaters clk_riser_${group}_edge $repeat_cell [list $tap_x $end_y $goal_x $end_y] $net]
+    }
+  }
+  set count 0
+  if {$riser} {
+    set root [[$net getFirstOutput] getInst]
+    lassign [$root getLocation] x y
+    set root_x [expr {double($x) / $dbu}]
+    set root_y [expr {double($y) / $dbu}]
+    set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] "clk_riser_${group}_*"]]
+  }
+
+  # Bins: clusters of the group's sinks, each within about bin_span, found
+  # by a few rounds of nearest-centre assignment from even cuts along the
+  # longer side, and numbered along that side
+  set along_x [expr {$span_x >= $span_y}]
+  set bins [expr {max(1, int(ceil(($span_x + $span_y) / $bin_span)))}]
+  set bins [expr {min($bins, [llength $iterms])}]
+  if {$bins == 1} {
+    foreach iterm $iterms {
+      move_sink $iterm $net
+    }
+    lappend tap_nets [$net getName]
+  } else {
+    lappend wide_nets $net
+    set items [lsort -real -index [expr {$along_x ? 1 : 2}] [lmap iterm $iterms x $xs y $ys { list $iterm $x $y }]]
+    set size [expr {double([llength $items]) / $bins}]
+    set centres {}
+    for {set bin 0} {$bin < $bins} {incr bin} {
+      set chunk [lrange $items [expr {int($bin * $size)}] [expr {int(($bin + 1) * $size) - 1}]]
+      lappend centres [list [expr {[tcl::mathop::+ {*}[lmap item $chunk {lindex $item 1}]] / [llength $chunk]}] \
+                            [expr {[tcl::mathop::+ {*}[lmap item $chunk {lindex $item 2}]] / [llength $chunk]}]]
+    }
+    for {set pass 0} {$pass <= 8} {incr pass} {
+      set lists [lrepeat [llength $centres] {}]
+      foreach item $items {
+        set best 0
+        set best_distance 1e30
+        for {set bin 0} {$bin < [llength $centres]} {incr bin} {
+          lassign [lindex $centres $bin] centre_x centre_y
+          set distance [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}]
+          if {$distance < $best_distance} {
+            set best $bin
+            set best_distance $distance
+          }
+        }
+        lset lists $best [concat [lindex $lists $best] [list $item]]
+      }
+      set lists [lsearch -all -inline -not -exact $lists {}]
+      set centres [lmap list $lists {
+        list [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 1}]] / [llength $list]}] \
+             [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 2}]] / [llength $list]}]
+      }]
+    }
+    set order [lsort -real -index [expr {$along_x ? 0 : 1}] -indices $centres]
+    set bins [llength $order]
+    set members [dict create]
+    foreach index $order bin [lsearch -all $order *] {
+      dict set members $bin [lindex $lists $index]
+    }
+    # More than three bins are fed by two branch buffers, one for each half,
+    # so that no feed runs more than about two bins from its driver
+    set feeds [dict create]
+    if {$bins > 3} {
+      foreach half {0 1} {
+        set points {}
+        dict for {bin list} $members {
+          if {($bin < $bins / 2 ? 0 : 1) != $half} continue
+          foreach item $list { lappend points [lrange $item 1 2] }
+        }
+        set half_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set half_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        lassign [to_channel $half_x $half_y] half_x half_y
+        set half_net [add_buffer clk_bin_${group}_half$half $repeat_cell $half_x $half_y $net]
+        lappend wide_nets $half_net
+        dict set feeds $half $half_net
+      }
+    } else {
+      dict set feeds 0 $net
+      dict set feeds 1 $net
+    }
+    dict for {bin list} $members {
+      set bin_x [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 1}]] / [llength $list]}]
+      set bin_y [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 2}]] / [llength $list]}]
+      lassign [to_channel $bin_x $bin_y] bin_x bin_y
+      set feed [dict get $feeds [expr {$bin < $bins / 2 ? 0 : 1}]]
+      set bin_net [add_buffer clk_bin_${group}_$bin $branch_cell $bin_x $bin_y $feed]
+      foreach item $list {
+        move_sink [lindex $item 0] $bin_net
+      }
+      lappend tap_nets [$bin_net getName]
+    }
+  }
+  puts $report [format "%-10s %6d %8.1f %8.1f %6.1f x %5.1f  %-20s %7.1f %7.1f %7d %7.1f %7.1f %4d" $group [llength $iterms] \
+    $mean_x $mean_y $span_x $span_y [$leg getName] $tap_x $tap_y $count $root_x $root_y $bins]
+}
+close $report
+puts [read [open $build/8_taps.rpt]]
+if {[llength [$clk getITerms]] != 1} { error "clk still drives [llength [$clk getITerms]] pins besides the trunk" }
+
+# Wide wires for the trunk, the H-tree, the risers and the bins' feeds
+foreach net [lsort -unique $wide_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M6-M7 [get_nets [lmap net [lsort -unique $wide_nets] {$net getName}]]
+puts "clock nets on wide M6 and M7 wires: [llength [lsort -unique $wide_nets]]"
+
+# ----------------------------------------------------------------------------
+# Trees below the taps
+# ----------------------------------------------------------------------------
+# Every gated branch is named, or it would get no tree. The APB clock gets a
+# small tree of its own from its pin.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} { lappend gated_nets [$net getName] }
+}
+set gated_nets [lmap net $gated_nets { expr {$net in $direct_nets ? [continue] : $net} }]
+puts "gated branches with a tree: [llength $gated_nets]"
+
+# The hand-placed buffers join the port region that they stand in, if any,
+# get legal places and then stay fixed
+source [file dirname [info script]]/top_region_join.tcl
+set planned [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk|htree|slice|tap|riser|bin)_} [$inst getName]]} {
+    dict set planned [$inst getName] [$inst getLocation]
+  }
+}
+join_regions
+detailed_placement
+set moved {}
+dict for {name point} $planned {
+  lassign [[$block findInst $name] getLocation] x y
+  set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($dbu)}]
+  if {$distance > 5.0} {
+    lappend moved [format "%s %.1f um from %.1f %.1f" $name $distance {*}[lmap value $point { expr {$value / double($dbu)} }]]
+  }
+}
+puts "clock buffers moved over 5 um by legalizing: [llength $moved]"
+foreach line $moved { puts "  $line" }
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk|htree|slice|tap|riser|bin)_} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leaves
+# ----------------------------------------------------------------------------
+# On each bin the clock gates stay, and the free registers are cut into
+# leaves of at most leaf_size registers and leaf_span um, each driven by a
+# buffer at its middle. The tree builder gave the same registers two or three
+# levels below the bin.
+set leaf_size 32
+set leaf_span 30.0
+set leaf_count 0
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  set free {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend free [concat [list $iterm] [sink_point $iterm]]
+  }
+  if {[llength $free] == 0} continue
+  set xs [lmap sink $free { lindex $sink 1 }]
+  set ys [lmap sink $free { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set leaves {}
+  set members {}
+  foreach sink [lsort -real -index $axis $free] {
+    if {[llength $members] >= $leaf_size ||
+        ([llength $members] > 0 && [lindex $sink $axis] - [lindex $members 0 $axis] > $leaf_span)} {
+      lappend leaves $members
+      set members {}
+    }
+    lappend members $sink
+  }
+  lappend leaves $members
+  foreach members $leaves {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+    lassign [to_channel $x $y] x y
+    set leaf_net [add_buffer clk_leaf_[incr leaf_count] $repeat_cell $x $y $net]
+    foreach member $members {
+      move_sink [lindex $member 0] $leaf_net
+    }
+  }
+}
+puts "leaf buffers of free registers: $leaf_count"
+join_regions
+detailed_placement
+
+# Only the APB clock, and gated nets wider than bin_span, get trees of the
+# tree builder
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets pclk] -apply_ndr none -max_slew 60 \
+clock_tree_synthesis -clk_nets [concat $gated_nets pclk] -apply_ndr none -max_slew 60 \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 
 # Delay cells of both levelling steps
 set pad_cell  BUFx4f_ASAP7_75t_L
+# A branch is padded only to within this much of its group's latest branch.
+# That keeps the port registers of a group well within 30 ps of their mean
+# without delaying every branch to the latest.
+set branch_tolerance 20.0
 set pad_delay 18.0
 set max_pads  32
 
@@ -531,7 +635,15 @@ proc tree_branches {net} {
   return $branches
 }
 
-estimate_parasitics -placement
+# The levelling steps time the tree on global routes. The placement estimate
+# came out 40 to 90 ps short of the extracted tree, and unevenly, most in the
+# crowded west channel; the global routes' estimate came within 2 ps of it.
+proc route_clock_estimate {} {
+  global_route -allow_congestion -congestion_iterations 30
+  estimate_parasitics -global_routing
+}
+
+route_clock_estimate
 set branch_count 0
 set branch_cells 0
 set branch_report {}
@@ -549,7 +661,7 @@ dict for {group tap} $tap_inputs {
     [tcl::mathfunc::min {*}[dict values $means]] $latest [lindex $order 0]]
   dict for {key mean} $means {
     set inputs [lindex [dict get $branches $key] 0]
-    set delays [expr {min($max_pads, int(floor(($latest - $mean) / $pad_delay)))}]
+    set delays [expr {min($max_pads, int(floor(($latest - $branch_tolerance - $mean) / $pad_delay)))}]
     for {set delay 1} {$delay <= $delays} {incr delay} {
       insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $inputs] -buffer_name clk_level_$branch_count \
         -net_name clk_level_$branch_count
@@ -595,7 +707,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "kvp_slice"} { lappend slice_pins [$inst getName]/clk }
 }
 # Each group is padded ahead of its tap, and the slices, when the top's
-# groups are later than their registers, ahead of each leaf buffer
+# groups are later than their registers, ahead of each column buffer
 set group_pins [dict create]
 set pad_points [dict create]
 dict for {group tap} $tap_inputs {
@@ -604,23 +716,28 @@ dict for {group tap} $tap_inputs {
 }
 if {$internal > 0} {
   dict set pad_points slices {}
-  foreach pin $slice_pins {
-    dict lappend pad_points slices clk_slice_[lindex [split $pin /] 0]
+  foreach column {0 1 2 3} {
+    dict lappend pad_points slices clk_htree_column_$column
   }
 }
 set pad_count [dict create]
 set report [open $build/8_taps.rpt a]
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
+# The target is the latest group of the first round. Each global route
+# moves the means by up to about 10 ps, so later rounds only fill up to
+# that target and never raise it.
+for {set round 1} {$round <= 3} {incr round} {
+  route_clock_estimate
   set means [dict create]
   dict for {group pins} $group_pins {
     dict set means $group [mean_arrival $pins]
   }
   set slice_target [expr {[mean_arrival $slice_pins] + $internal}]
-  set target 0.0
   if {$internal > 0} { dict set means slices $slice_target }
-  dict for {group mean} $means {
-    set target [expr {max($target, $mean + [lead $group])}]
+  if {$round == 1} {
+    set target 0.0
+    dict for {group mean} $means {
+      set target [expr {max($target, $mean + [lead $group])}]
+    }
   }
   puts $report ""
   puts $report [format "Round %d: slice registers %.1f ps (pins %.1f, inside %.1f), target %.1f ps" $round \
@@ -653,7 +770,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 close $report
 foreach inst [$block getInsts] {
-  if {[string match clk_pad_* [$inst getName]]} {
+  if {[regexp {^clk_(pad|leaf)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
