@@ -18,9 +18,9 @@ set middle_y [expr {[lindex $row_y 0] + $slice_height + $channel_y / 2}]
 set center_x [expr {$die_x / 2}]
 set column_middle [lmap x $column_x { expr {$x + $slice_width / 2} }]
 
-# Repeaters drive about 150 um of wide M6 and M7 wire each. At SS such a
-# stage costs about 27 ps per 100 um by the placement estimate, against 40 to
-# 48 ps for 75 um stages on default wires, whose slew the wire sets.
+# Repeaters drive at most 150 um of wide M6 and M7 wire each. At SS such a
+# stage cost about 31 ps per 100 um on the extracted trunk, against 40 to 48
+# ps for 75 um stages on default wires, whose slew the wire sets.
 set repeat_cell  BUFx12f_ASAP7_75t_SL
 set branch_cell  BUFx16f_ASAP7_75t_SL
 set stage_length 150.0
