@@ -213,7 +213,11 @@ def main():
         start = 0.0 if column == 0 else column_x[-1] + width
         column_x.append(snap_down(start + CHANNEL_MAX, COLUMN_GRID))
     row_y = [snap_down(CHANNEL_MAX, ROW_GRID)]
-    row_y.append(snap_down(row_y[0] + height + CHANNEL_MAX, MIRRORED_ROW_GRID))
+    # A mirrored slice's pin at y lands at row_y + height - y, so the row's
+    # phase on the M4 grid follows the slice's height
+    m4_offset, m4_pitch = TRACKS["M4"]
+    phase = round((row_y[0] + 2 * m4_offset - height) % m4_pitch, 4)
+    row_y.append(round(snap_down(row_y[0] + height + CHANNEL_MAX - phase, MIRRORED_ROW_GRID) + phase, 4))
     channel_x = column_x[0]
     die_x = round(column_x[-1] + width + channel_x, 4)
     die_y = round(row_y[-1] + height + channel_y, 4)
