@@ -41,6 +41,7 @@ slice-ir-1           d397b97  power and IR        +27.4     0           +25.3   
 top-gatesim-1        82bec24  gate-level sim      \-        \-          \-         \-          \-      \-
 slice-route-2        f337cb1  GDS and views       +24.8     0           +27.4      5           0       18,231 + 5,706
 top-route-7          d233cde  GDS                 -87.3     -195        +13.4      0           626     6,865 + slices
+top-route-8          95dd6eb  GDS                 -138.1    -326        +7.6       5           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -58,8 +59,8 @@ slice-place-1, written by the flow's picture step (``make slice-report``) and re
 ImageMagick's ``convert -resize 400x``. ``pictures/kvp_slice_routed.png`` is the routed slice of slice-route-2 from
 ``make slice-final``, reduced the same way. The figures of slice-route-1 and slice-route-2 are the flow's, on the final
 extraction with propagated clocks; their FF hold is +9.0 and +9.9 ps. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
-top-picture``, reduced to 600 pixels wide the same way. ``pictures/ballast_kvp_final.png`` is the routed top of top-route-7 from ``make top-picture``, reduced
-the same way; that run's TNS is in ps and its hold at FF is -7.2 ps.
+top-picture``, reduced to 600 pixels wide the same way. ``pictures/ballast_kvp_final.png`` is the routed top of top-route-8, on the frozen slice, from ``make top-picture``,
+reduced the same way. The TNS of top-route-7 and top-route-8 is in ps, and their hold at FF is -7.2 and -5.2 ps.
 
 From top-route-6 on, the top's timing is read from the final extraction at SS, each corner in a session of its
 own (``make top-final-report``), with propagated clocks, and the hold figure is the worse of SS and FF (-105.1 ps
