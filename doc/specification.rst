@@ -531,14 +531,14 @@ to M7, and M8 and M9 carry power only.
 The RTL is frozen at commit 82bec24, the last change to ``rtl/``. Later RTL changes need a reason from a report, a
 review finding or a failing test, named in their commit. The outlines of both levels are frozen with it, as given in
 the table below. The slice's outline is derived in section 9.1. The top's die holds the eight slice dies in two rows of
-four with channels of 11.952 um between and beside the columns and 11.916 um between and beside the rows, both on the
-placement grid and under the 12 um limit.
+four with channels of 11.952 um between and beside the columns, and of 11.904, 12.000 and 11.880 um from south to
+north. The middle channel's width puts the mirrored row's pins on the top's M4 tracks (run top-route-8).
 
 =====  ==========================  ==========  ===============================================================
 Level  Die (um)                    Die (um2)   Source of the size
 =====  ==========================  ==========  ===============================================================
 slice  152.064 x 301.86            45,902.0    routed area 24,265.5 um2 at 54%, 1:2, core 149.904 x 299.70 um
-top    668.016 x 639.468           427,174.9   eight slice dies and channels under 12 um
+top    668.016 x 639.504           427,198.9   eight slice dies and channels of at most 12 um
 =====  ==========================  ==========  ===============================================================
 
 10 Clock

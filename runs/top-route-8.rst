@@ -42,7 +42,7 @@ flat skew, SS / FF                  81.0 / 64.0 ps         90.7 / 70.5 ps
 flat setup WNS, func, SS / FF       -399.2 / -82.9 ps      -433.2 / -111.3 ps
 flat hold WNS, func, SS / FF        -486.2 / -318.7 ps     -522.4 / -340.0 ps
 widest channel                      11.976 um              12.000 um
-SLVT share, top / slice             not run                see check reports
+SLVT share, top / slice             not run                7.70% / 10.41%
 ==================================  =====================  =====================
 
 ::

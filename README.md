@@ -13,29 +13,28 @@ The routed slice of run slice-route-2: the four 256x128 SRAMs stand in the south
 
 ## Status
 
-The design is **not signed off**. Both levels have reached GDS once at full size. The slice is routed with zero
-router violations and its whole sign-off run passes the layout, DRC, LVS, slack and electrical checks at SS, TT and FF
-(slice-route-1); the top is routed on the slice's abstract without global-route overflow but with 851 router markers
-in its northwest corner (top-route-6). The main open items, each in `signoff/pending` with its figure, are:
+The design is **not signed off**. The RTL is frozen at 82bec24 with the outlines of both levels (specification,
+section 9.3): the slice's die is 152.064 x 301.86 um (45,902.0 um2), sized from its routed area at 54%, and the top's
+668.016 x 639.504 um (427,198.9 um2) with channels of at most 12 um. The slice of slice-route-2 is routed on that outline
+with zero router violations; its whole sign-off run passes slack at SS, TT and FF in both modes, the constraint audit,
+power, IR, DRC, LVS and routing, and fails on its cell count, one clock gate copy's load and slew, and 9 unbuffered
+scan inputs. The top's clock was rebuilt as fast repeated wires (top-route-7), and the top routes on the frozen slice
+with zero router markers (top-route-8). The main open items, each in `signoff/pending` with its figure, are:
 
-- clock insertion delay: about 973 ps at SS from the pin to the latest register against 595 ps, while the skew of 91 ps
-  meets its 100 ps (checks-4); the slice's own tree takes 200 to 265 ps at SS against the plan's 150 ps (slice-route-2);
-- the top's timing: hold misses of up to 114 ps at its input ports and setup of -111 ps on the punt ready lane in the
-  sign-off run of top-route-6, whose tree latency the ports' budgets now carry;
-- the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.714
-  of 16 bytes per cycle while meeting the key-rate goal (0.5043); no SRAM is accessed in every cycle (parse state and
-  line carry only per packet). The run test=virus with the same traffic is the power workload; the slice alone takes
-  63.8 mW on it and drops 0.36% on VDD and 0.37% on VSS, within its share of 0.8% (slice-route-2), and the top's drop
-  is not measured yet;
-- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8);
-- the slice's outline is frozen from the routed area (53.75% after routing), so its placement fills 49.7% against the
-  floorplan check's 54% +-2 points (slice-route-2).
-
-The layout records (slice-route-1, top-route-6) were made from the RTL before 178f4e3. Later merges changed the parser
-(line rate 16 bytes per cycle), the key store (no header read waits) and two RTL faults found by tests (the open flag on
-a forwarded context, and a line end that Yosys's reading lost). The slice rebuilt at d397b97, with the new parser and
-key store but before the two fault fixes, routes with +27.4 ps of setup and +8.7 ps of hold at FF in the flow's own
-report; only its power and IR checks have been run (slice-ir-1).
+- clock insertion delay: 643.9 ps at SS from the pin to the latest flop against 595 ps (432.4 ps at FF, met), with
+  skew of 90.7 ps, met (top-route-8, from 973.1 ps in checks-4); the slice's own tree takes 200 to 265 ps at SS
+  against the plan's 150 ps, and the top reaches the slice pins at about 365 ps;
+- the top's timing: its port paths and the scan inputs into the slices miss setup and hold in flat timing (setup
+  -433.2 ps, hold -522.4 ps at SS), and the top's constraint, port-buffer and pin fixes are not yet in; its last whole
+  sign-off run was that of top-route-6;
+- the top's global route on the frozen slice overflows by 5 tracks beside slice 4's west edge, so top-route-8 was
+  carried past the flow's channel check by hand;
+- the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.761
+  of 16 bytes per cycle while meeting the key-rate goal; this also stops the sign-off command's coverage and mutant
+  checks and the workload's gate-level runs. The slice alone takes 63.8 mW on test=virus and drops 0.36% on VDD and
+  0.37% on VSS, within its share of 0.8% (slice-route-2); the top's drop and the drop of each slice in place are not
+  measured yet (`make check-ir-in-place` reads both levels' sign-off runs);
+- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8).
 
 ## Targets and measured results
 
@@ -46,11 +45,11 @@ that produced it. Records of the runs are in `runs/`.
 |---|---|---|---|
 | slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +31.7 ps in sign-off (extracted, propagated clocks), both modes | slice-route-2, f337cb1 |
 | slice hold, routed | WNS >= 0 at SS, TT and FF | +27.0, +16.3 and +9.5 ps in sign-off, both modes | slice-route-2, f337cb1 |
-| top setup at SS | WNS >= 0 | -111.1 ps in sign-off, punt ready into slice 0 (313 ends) | top-route-6, ba6ff6c |
-| top hold | WNS >= 0 at SS and FF | -114.4 ps at SS, -83.4 ps at FF in sign-off, input ports | top-route-6, ba6ff6c |
-| timing flat across the hierarchy (R9) | closed | func setup -800.6 ps at SS (top port paths), hold -931.3 ps (scan inputs and top ports); slice to slice -10.1 ps at SS on 8 ends; inside every slice met | checks-4, 08d0fc0 |
-| clock insertion delay | <= 595 ps | 973.1 ps at SS, 633.1 ps at FF, pin to latest register | checks-4, 08d0fc0 |
-| clock skew across the hierarchy | <= 100 ps | 91.4 ps at SS, 76.0 ps at FF | checks-4, 08d0fc0 |
+| top setup at SS | WNS >= 0 | -111.1 ps in sign-off (top-route-6); -138.1 ps in the flow's report on the frozen slice | top-route-6, ba6ff6c; top-route-8, 95dd6eb |
+| top hold | WNS >= 0 at SS and FF | -114.4 ps at SS, -83.4 ps at FF in sign-off, input ports (top-route-6); +7.6 and -5.2 ps in the flow's report (top-route-8) | top-route-6, ba6ff6c; top-route-8, 95dd6eb |
+| timing flat across the hierarchy (R9) | closed | func setup -433.2 ps at SS (top port paths), hold -522.4 ps (scan inputs and top ports); slice to slice -0.9 ps at SS on 6 ends; inside every slice met | top-route-8, 95dd6eb |
+| clock insertion delay | <= 595 ps | 643.9 ps at SS, 432.4 ps at FF, pin to latest flop | top-route-8, 95dd6eb |
+| clock skew across the hierarchy | <= 100 ps | 90.7 ps at SS, 70.5 ps at FF | top-route-8, 95dd6eb |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5043 on test=workload and test=virus | bench-6, 81b3eaa |
 | line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate; 15.714 on test=workload (value channel bound) | bench-6, 81b3eaa |
 | power virus length | <= 50,000 cycles | 3,495 cycles on test=virus | bench-6, 81b3eaa |
@@ -64,11 +63,11 @@ that produced it. Records of the runs are in `runs/`.
 | scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 76,666 (slice-route-1); 78,973 at the present RTL | slice-route-1, 456c7a4 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 10.41% (slice-route-2), top 6.07% (checks-4) | slice-route-2, checks-4 |
+| SLVT share | <= 28% per slice and top | slice 10.41%, top 7.70% | top-route-8, 95dd6eb |
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 53.75% after routing, 49.7% after placement | slice-route-2, f337cb1 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 11.976 um; global route overflow 0; 851 router markers after detailed route | top-route-6, ba6ff6c |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 5 beside slice 4; 0 router markers after detailed route | top-route-8, 95dd6eb |
 | static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at the virus power (63.8 mW): VDD 0.36%, VSS 0.37%, worst at the parse-state SRAM, within the slice share; the top and the slices in place not measured yet | slice-route-2, f337cb1 |
-| sign-off | SIGNOFF PASS at both levels | slice: FAIL (16 checks passed; size, one clock gate copy's load and slew, 9 unbuffered scan inputs; workload-bound checks open); top: misses listed in `signoff/pending` | slice-route-2, top-route-6 |
+| sign-off | SIGNOFF PASS at both levels | slice: FAIL (16 checks passed; size, one clock gate copy's load and slew, 9 unbuffered scan inputs; workload-bound checks open); top: misses listed in `signoff/pending` from top-route-6, and a run on top-route-7 was under way at this commit | slice-route-2, top-route-6 |
 
 ## Layout of the repository
 
@@ -107,8 +106,9 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make coverage-report` | line and branch coverage per RTL file over the bench and the unit benches, outside CI |
 | `make unit-mutants` | the hand-written mutants of every unit bench, killed or survived, outside CI |
 | `make top-final`, `make top-scan-shift` | the top to its GDS on the slice's views; the scan shift through every chain of the routed top and slices |
-| `make checks`, `make checks-cases` | the layout checks that the sign-off command does not make (utilization, channels, SLVT share, flat timing with insertion delay and skew) and their failing cases |
+| `make checks`, `make checks-cases` | the layout checks that the sign-off command does not make (utilization, channels, SLVT share, flat timing with insertion delay and skew, static drop of each slice in place) and their failing cases |
+| `make handoff` | the views for chip integration: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes, with the sign-off run's activity, IR and timing outputs |
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
-CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 19.5 minutes at 19a2f42: 19 steps
+CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 18.7 minutes at 95dd6eb: 20 steps
 passed and 3 failed as listed misses (unit-parser, rtl-targets, slice-check).
