@@ -920,6 +920,68 @@ macro_mw.fakeram_256x128 = 1.4
 macro_mw.fakeram7_64x28  = 0.3
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Ports that the specification ties or leaves unread
+[[allow]]
+what   = "constant_output"
+names  = [
+  "punt_tdata[256]", "punt_tdata[257]", "punt_tdata[258]", "punt_tdata[259]", "punt_tdata[260]", "punt_tdata[261]", "punt_tdata[262]", "punt_tdata[263]",
+  "punt_tdata[264]", "punt_tdata[265]", "punt_tdata[266]", "punt_tdata[267]", "punt_tdata[268]", "punt_tdata[269]", "punt_tdata[270]", "punt_tdata[271]",
+  "punt_tdata[272]", "punt_tdata[273]", "punt_tdata[274]", "punt_tdata[275]", "punt_tdata[276]", "punt_tdata[277]", "punt_tdata[278]", "punt_tdata[279]",
+  "punt_tdata[280]", "punt_tdata[281]", "punt_tdata[282]", "punt_tdata[283]", "punt_tdata[284]", "punt_tdata[285]", "punt_tdata[286]", "punt_tdata[287]",
+  "punt_tdata[288]", "punt_tdata[289]", "punt_tdata[290]", "punt_tdata[291]", "punt_tdata[292]", "punt_tdata[293]", "punt_tdata[294]", "punt_tdata[295]",
+  "punt_tdata[296]", "punt_tdata[297]", "punt_tdata[298]", "punt_tdata[299]", "punt_tdata[300]", "punt_tdata[301]", "punt_tdata[302]", "punt_tdata[303]",
+  "punt_tdata[304]", "punt_tdata[305]", "punt_tdata[306]", "punt_tdata[307]", "punt_tdata[308]", "punt_tdata[309]", "punt_tdata[310]", "punt_tdata[311]",
+  "punt_tdata[312]", "punt_tdata[313]", "punt_tdata[314]", "punt_tdata[315]", "punt_tdata[316]", "punt_tdata[317]", "punt_tdata[318]", "punt_tdata[319]",
+  "punt_tdata[320]", "punt_tdata[321]", "punt_tdata[322]", "punt_tdata[323]", "punt_tdata[324]", "punt_tdata[325]", "punt_tdata[326]", "punt_tdata[327]",
+  "punt_tdata[328]", "punt_tdata[329]", "punt_tdata[330]", "punt_tdata[331]", "punt_tdata[332]", "punt_tdata[333]", "punt_tdata[334]", "punt_tdata[335]",
+  "punt_tdata[336]", "punt_tdata[337]", "punt_tdata[338]", "punt_tdata[339]", "punt_tdata[340]", "punt_tdata[341]", "punt_tdata[342]", "punt_tdata[343]",
+  "punt_tdata[344]", "punt_tdata[345]", "punt_tdata[346]", "punt_tdata[347]", "punt_tdata[348]", "punt_tdata[349]", "punt_tdata[350]", "punt_tdata[351]",
+  "punt_tdata[352]", "punt_tdata[353]", "punt_tdata[354]", "punt_tdata[355]", "punt_tdata[356]", "punt_tdata[357]", "punt_tdata[358]", "punt_tdata[359]",
+  "punt_tdata[360]", "punt_tdata[361]", "punt_tdata[362]", "punt_tdata[363]", "punt_tdata[364]", "punt_tdata[365]", "punt_tdata[366]", "punt_tdata[367]",
+  "punt_tdata[368]", "punt_tdata[369]", "punt_tdata[370]", "punt_tdata[371]", "punt_tdata[372]", "punt_tdata[373]", "punt_tdata[374]", "punt_tdata[375]",
+  "punt_tdata[376]", "punt_tdata[377]", "punt_tdata[378]", "punt_tdata[379]", "punt_tdata[380]", "punt_tdata[381]", "punt_tdata[382]", "punt_tdata[383]",
+  "punt_tdata[384]", "punt_tdata[385]", "punt_tdata[386]", "punt_tdata[387]", "punt_tdata[388]", "punt_tdata[389]", "punt_tdata[390]", "punt_tdata[391]",
+  "punt_tdata[392]", "punt_tdata[393]", "punt_tdata[394]", "punt_tdata[395]", "punt_tdata[396]", "punt_tdata[397]", "punt_tdata[398]", "punt_tdata[399]",
+  "punt_tdata[400]", "punt_tdata[401]", "punt_tdata[402]", "punt_tdata[403]", "punt_tdata[404]", "punt_tdata[405]", "punt_tdata[406]", "punt_tdata[407]",
+  "punt_tdata[408]", "punt_tdata[409]", "punt_tdata[410]", "punt_tdata[411]", "punt_tdata[412]", "punt_tdata[413]", "punt_tdata[414]", "punt_tdata[415]",
+  "punt_tdata[416]", "punt_tdata[417]", "punt_tdata[418]", "punt_tdata[419]", "punt_tdata[420]", "punt_tdata[421]", "punt_tdata[422]", "punt_tdata[423]",
+  "punt_tdata[424]", "punt_tdata[425]", "punt_tdata[426]", "punt_tdata[427]", "punt_tdata[428]", "punt_tdata[429]", "punt_tdata[430]", "punt_tdata[431]",
+  "punt_tdata[432]", "punt_tdata[433]", "punt_tdata[434]", "punt_tdata[435]", "punt_tdata[436]", "punt_tdata[437]", "punt_tdata[438]", "punt_tdata[439]",
+  "punt_tdata[440]", "punt_tdata[441]", "punt_tdata[442]", "punt_tdata[443]", "punt_tdata[444]", "punt_tdata[445]", "punt_tdata[446]", "punt_tdata[447]",
+  "punt_tdata[448]", "punt_tdata[449]", "punt_tdata[450]", "punt_tdata[451]", "punt_tdata[452]", "punt_tdata[453]", "punt_tdata[454]", "punt_tdata[455]",
+  "punt_tdata[456]", "punt_tdata[457]", "punt_tdata[458]", "punt_tdata[459]", "punt_tdata[460]", "punt_tdata[461]", "punt_tdata[462]", "punt_tdata[463]",
+  "punt_tdata[464]", "punt_tdata[465]", "punt_tdata[466]", "punt_tdata[467]", "punt_tdata[468]", "punt_tdata[469]", "punt_tdata[470]", "punt_tdata[471]",
+  "punt_tdata[472]", "punt_tdata[473]", "punt_tdata[474]", "punt_tdata[475]", "punt_tdata[476]", "punt_tdata[477]", "punt_tdata[478]", "punt_tdata[479]",
+  "punt_tdata[480]", "punt_tdata[481]", "punt_tdata[482]", "punt_tdata[483]", "punt_tdata[484]", "punt_tdata[485]", "punt_tdata[486]", "punt_tdata[487]",
+  "punt_tdata[488]", "punt_tdata[489]", "punt_tdata[490]", "punt_tdata[491]", "punt_tdata[492]", "punt_tdata[493]", "punt_tdata[494]", "punt_tdata[495]",
+  "punt_tdata[496]", "punt_tdata[497]", "punt_tdata[498]", "punt_tdata[499]", "punt_tdata[500]", "punt_tdata[501]", "punt_tdata[502]", "punt_tdata[503]",
+  "punt_tdata[504]", "punt_tdata[505]", "punt_tdata[506]", "punt_tdata[507]", "punt_tdata[508]", "punt_tdata[509]", "punt_tdata[510]", "punt_tdata[511]",
+
+  "punt_tkeep[32]", "punt_tkeep[33]", "punt_tkeep[34]", "punt_tkeep[35]", "punt_tkeep[36]", "punt_tkeep[37]", "punt_tkeep[38]", "punt_tkeep[39]",
+  "punt_tkeep[40]", "punt_tkeep[41]", "punt_tkeep[42]", "punt_tkeep[43]", "punt_tkeep[44]", "punt_tkeep[45]", "punt_tkeep[46]", "punt_tkeep[47]",
+  "punt_tkeep[48]", "punt_tkeep[49]", "punt_tkeep[50]", "punt_tkeep[51]", "punt_tkeep[52]", "punt_tkeep[53]", "punt_tkeep[54]", "punt_tkeep[55]",
+  "punt_tkeep[56]", "punt_tkeep[57]", "punt_tkeep[58]", "punt_tkeep[59]", "punt_tkeep[60]", "punt_tkeep[61]", "punt_tkeep[62]", "punt_tkeep[63]",
+]
+reason = "a punt beat holds at most 32 bytes, so punt_tdata[511:256] and punt_tkeep[63:32] are always 0 (the interface specification, section 1.6)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_pready"]
+reason = "the APB registers insert no wait states, so apb_pready is always 1 (the interface specification, section 1.7)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ingress0_tdest[2]", "ingress1_tdest[2]"]
+reason = "ingress stream r carries only row r's slices, so tdest[2] equals r and is not read (the interface specification, section 1.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["value0_rid[2]", "value1_rid[2]"]
+reason = "value channel c carries only row c's slices, so rid[2] equals c and is not read (the interface specification, section 1.5)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -927,6 +989,33 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "both resets assert asynchronously and are released through their synchronizers"
+
+# Fence clear request and acknowledge between the APB and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.request_tag"]
+to     = ["u_apb.u_request_sync.meta"]
+reason = "the fence clear request and its tag toggle on pclk and pass two flops on clk; the tag changes only while the request is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.ack", "u_apb.ack_tag", "u_apb.ack_lifted", "u_apb.ack_dropped"]
+to     = ["u_apb.u_ack_sync.meta"]
+reason = "the acknowledge and its result pass two flops on pclk; tag and result change only while the acknowledge is low, and the acknowledge rises a cycle after them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_slice", "u_apb.request_conn", "u_apb.request_seq", "u_apb.request_drop"]
+to     = ["u_apb.target", "u_apb.fence_clear_conn", "u_apb.fence_clear_seq", "u_apb.clear_drop"]
+reason = "the clear fields are held on pclk from the write until the acknowledge, and the core side takes them only in its idle state while the synchronized request is high"
+
+# Scan inputs of the slices in the functional mode
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+modes  = ["func"]
+reason = "scan_en is held low in func mode, so every scan flop of a slice takes its functional input and no chain input is sampled; the chains shift only in shift mode, where scan_in is timed on clk"
 
 # ----------------------------------------------------------------------------
 # Scan
