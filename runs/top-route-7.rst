@@ -133,8 +133,37 @@ value group 470.9 against 533.3 ps mean).
 
 ``signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j 4 --record`` was started at 12:03, three
 minutes after the time set for it, on this database, with ``build/kvp_slice`` linked to the slice-route-1 views and
-GDS. When this record was committed it had passed design (14 of 14), equiv (6 of 6, with the copied clock gates)
-and rtl (6 of 6), and was still running. The other checks were not read.
+GDS. The checks that had ended after 36 minutes read as follows; the run was still going when this record was
+committed, and routing, DRC, LVS, clocks, the SDC checks, levels and record had not ended.
+
+===========  ========  ==========================================================================================
+Check        Verdict   Figure or first failure
+===========  ========  ==========================================================================================
+size         PASS      2 of 2
+design       PASS      14 of 14
+equiv        PASS      6 of 6, with scan_en and test_mode at 0 and the copied clock gates
+rtl          PASS      6 of 6
+placement    PASS      4 of 4
+grid         PASS      7 of 7
+macros       PASS      7 of 7
+parasitics   PASS      3 of 3
+corners      PASS      11 of 11
+structure    OPEN      289 constant outputs and 4 unread inputs not under ``[[allow]]``
+crossings    OPEN      117 crossings with no ``[[crossing]]`` entry
+bench        OPEN      14 of 15 (the workload's byte rate)
+slack        FAIL      setup -45.2 ps at SS (2 ends), hold -11.7 / -30.8 / -39.8 ps at SS / TT / FF, recovery
+                       -135.6 ps at SS; the removal miss of top-route-6 is gone
+electrical   OPEN      2,363 pins over slew at SS (``test_mode`` into the slices), 913 ports without a buffer
+===========  ========  ==========================================================================================
+
+::
+
+  fail setup/func/SS: -0.045155 ns (at least 0), u_punt.g_row[0].u_input.in_ready$_DFF_P_/QN to u_slice_0/pu_w_ready; 2 of 34515 endpoints miss
+  fail hold/func/FF: -0.039818 ns (at least 0), u_lookup_1.u_request.skid_data[130]$_DFFE_PP_/QN to lookup_rst_n[6]$_DFF_P_/SI; 2741 of 34563 endpoints miss
+
+Against top-route-6 (setup -111.1 ps, hold -114.4 and -83.4 ps, recovery -473.1 ps, removal -39.8 ps) every slack
+figure is smaller, since the port budgets count from a mean arrival of about 565 ps in place of 930 ps. The pending
+list carries these figures; its other rows of the top still stand from top-route-6.
 
 7 Not checked
 =============
