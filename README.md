@@ -45,8 +45,8 @@ that produced it. Records of the runs are in `runs/`.
 |---|---|---|---|
 | slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +31.7 ps in sign-off (extracted, propagated clocks), both modes | slice-route-2, f337cb1 |
 | slice hold, routed | WNS >= 0 at SS, TT and FF | +27.0, +16.3 and +9.5 ps in sign-off, both modes | slice-route-2, f337cb1 |
-| top setup at SS | WNS >= 0 | -111.1 ps in sign-off (top-route-6); -138.1 ps in the flow's report on the frozen slice | top-route-6, ba6ff6c; top-route-8, 95dd6eb |
-| top hold | WNS >= 0 at SS and FF | -114.4 ps at SS, -83.4 ps at FF in sign-off, input ports (top-route-6); +7.6 and -5.2 ps in the flow's report (top-route-8) | top-route-6, ba6ff6c; top-route-8, 95dd6eb |
+| top setup at SS | WNS >= 0 | -45.2 ps in sign-off, punt ready into slice 0 (2 ends), on the slice of slice-route-1 (top-route-7); -138.1 ps in the flow's report on the frozen slice (top-route-8) | top-route-7, d233cde; top-route-8, 95dd6eb |
+| top hold | WNS >= 0 at SS and FF | -11.7, -30.8 and -39.8 ps at SS, TT and FF in sign-off (top-route-7); +7.6 and -5.2 ps at SS and FF in the flow's report (top-route-8) | top-route-7, d233cde; top-route-8, 95dd6eb |
 | timing flat across the hierarchy (R9) | closed | func setup -433.2 ps at SS (top port paths), hold -522.4 ps (scan inputs and top ports); slice to slice -0.9 ps at SS on 6 ends; inside every slice met | top-route-8, 95dd6eb |
 | clock insertion delay | <= 595 ps | 643.9 ps at SS, 432.4 ps at FF, pin to latest flop | top-route-8, 95dd6eb |
 | clock skew across the hierarchy | <= 100 ps | 90.7 ps at SS, 70.5 ps at FF | top-route-8, 95dd6eb |
