@@ -25,8 +25,9 @@ with zero router markers (top-route-8). The main open items, each in `signoff/pe
   skew of 90.7 ps, met (top-route-8, from 973.1 ps in checks-4); the slice's own tree takes 200 to 265 ps at SS
   against the plan's 150 ps, and the top reaches the slice pins at about 365 ps;
 - the top's timing: its port paths and the scan inputs into the slices miss setup and hold in flat timing (setup
-  -433.2 ps, hold -522.4 ps at SS), and the top's constraint, port-buffer and pin fixes are not yet in; its last whole
-  sign-off run was that of top-route-6;
+  -433.2 ps, hold -522.4 ps at SS), and the top's constraint, port-buffer and pin fixes are not yet in; the sign-off
+  run on top-route-7 (the earlier slice) read setup -45.2 ps, hold -39.8 ps at FF and recovery -135.6 ps before it was
+  stopped unfinished, and the last finished whole run of the top is that of top-route-6;
 - the top's global route on the frozen slice overflows by 5 tracks beside slice 4's west edge, so top-route-8 was
   carried past the flow's channel check by hand;
 - the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.761
