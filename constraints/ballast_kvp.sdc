@@ -151,6 +151,24 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # ----------------------------------------------------------------------------
+# Reset assertion
+# ----------------------------------------------------------------------------
+# rst_n and presetn assert asynchronously at the clear pins of their
+# synchronizers, and their release is taken up by the synchronizers, so their
+# budgets on clk and pclk say nothing about these pins. Each keeps a bound of
+# two periods of the clock its budget counts from, and holds no removal check.
+set core_synchronizers [get_cells {u_core_reset_sync.stage* u_core_reset_pclk_sync.stage*}]
+set apb_synchronizers  [get_cells {u_apb_reset_sync.stage*}]
+# core reset: asynchronous assertion, synchronized release
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n] -to $core_synchronizers
+# core reset: the synchronizers take up the release, so no removal check
+set_false_path -hold -from [get_ports rst_n] -to $core_synchronizers
+# APB reset: asynchronous assertion, synchronized release
+set_max_delay 20000 -ignore_clock_latency -from [get_ports presetn] -to $apb_synchronizers
+# APB reset: the synchronizer takes up the release, so no removal check
+set_false_path -hold -from [get_ports presetn] -to $apb_synchronizers
+
+# ----------------------------------------------------------------------------
 # APB to core crossing
 # ----------------------------------------------------------------------------
 # The fence clear request and its acknowledge cross through two-flop

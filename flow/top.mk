@@ -72,6 +72,7 @@ $(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_grid.tcl
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_grid.odb flow/scripts/scan_swap.tcl
 	$(top_layout)
 $(TOP_BUILD)/5_global.odb: $(TOP_BUILD)/4_scan.odb flow/scripts/top_global_place.tcl flow/scripts/top_regions.tcl \
+                           flow/scripts/top_port_buffers.tcl \
                            flow/scripts/top_region_join.tcl
 	$(top_layout)
 $(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_global.odb flow/scripts/top_scan_stitch.tcl

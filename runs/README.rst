@@ -38,6 +38,7 @@ mutants-3            81cd43e  slice mutants       \-        \-          \-      
 top-route-6          ba6ff6c  detailed route      -464.8    -13,541     -105.1     0           851     7,361 + slices
 top-scan-shift-1     c3bd4f3  scan shift sim      \-        \-          \-         \-          \-      \-
 slice-ir-1           d397b97  power and IR        +27.4     0           +25.3      24          0       \-
+top-fix-1            7e22777  detailed route      -351.8    -124,079    -156.9     2           324     \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of

@@ -2,16 +2,6 @@
 # top_corners.tcl  Top libraries at SS and FF in one session
 # ----------------------------------------------------------------------------
 # Clock and repair stages time both corners together, so hold is repaired at
-# FF as well. load.tcl then reads no library of its own.
-set slow_libs $::env(FLOW_LIBS)
-set ::env(FLOW_LIBS) ""
+# FF as well. load.tcl reads FLOW_LIBS into corner slow and FLOW_FAST_LIBS
+# into corner fast; a second define_corners here would stop the stage.
 source [file dirname [info script]]/load.tcl
-set ::env(FLOW_LIBS) $slow_libs
-
-define_corners ss ff
-foreach lib $slow_libs {
-  read_liberty -corner ss $lib
-}
-foreach lib $::env(FLOW_FAST_LIBS) {
-  read_liberty -corner ff $lib
-}

@@ -41,6 +41,11 @@ join_regions 2.0
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/top_port_buffers.tcl
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # A net of up to four pins on a slice pin is a lane link, a tie or a port
@@ -84,6 +89,12 @@ foreach inst [$block getInsts] {
 }
 puts "slice nets kept whole: $kept, repaired: $repaired"
 
+# The func mode holds scan_en and test_mode constant, and a constant net
+# gets no wire estimate, so repair would leave their nets to the slices
+# unbuffered (2.5 ns of slew at the far slices). Their case analysis is
+# lifted for this repair, which then gives them a buffer tree. Later stages
+# read the constraints afresh.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -case_ports
 join_regions

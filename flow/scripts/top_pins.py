@@ -16,6 +16,9 @@ ROW_GRID = 0.192
 MIRRORED_ROW_GRID = 0.048
 COLUMNS = 4
 ROWS = 2
+# North channel stretch (um) east of the west channel that holds value
+# channel 1's pins and registers
+VALUE_1_NORTH = 14.0
 
 # Track grids (offset, pitch) in um across the edge, and pin widths
 TRACKS = {"M3": (0.009, 0.036), "M4": (0.012, 0.048), "M5": (0.012, 0.048),
@@ -263,11 +266,16 @@ def main():
     # ------------------------------------------------------------------------
     # North, value channels above column 0 and lookup above each column
     # ------------------------------------------------------------------------
-    # Channel 1 turns down the west channel into slice 4 on M3 from the
-    # corner. Channel 0 and the lookup bits go straight down over the slices
-    # of row 1 on M7, or on M5 to the north channel registers.
+    # Channel 1 turns down the west channel into slice 4 from the corner. Its
+    # pins take M3 and M5 over the width of its registers' corner box, so
+    # that no more than every second track of a layer holds a pin and the
+    # wires turn into the channel over a short stretch. Channel 0 and the
+    # lookup bits go straight down over the slices of row 1 on M7, or on M5
+    # to the north channel registers.
     value_1 = pick(ports, ["value1_r.*"])
-    items = [(pin, 1.0 + 0.072 * index, ["M3"]) for index, pin in enumerate(value_1)]
+    value_1_end = channel_x + VALUE_1_NORTH
+    value_1_step = (value_1_end - 1.0) / len(value_1)
+    items = [(pin, 0.5 + value_1_step * index, ["M3", "M5"]) for index, pin in enumerate(value_1)]
     north = pick(ports, ["value0_r.*", "lookup_.*"])
     items += [(pin, target(pin, "x"), END_LAYERS) for pin in north]
     placed += [("north", pin, layer, x, die_y) for pin, layer, x in legalize(items, 0.5, die_x - 0.5, END_LAYERS)]
@@ -307,6 +315,7 @@ def main():
         out.write(f"set channel_y    {channel_y}\n")
         out.write(f"set port_split_y {{{' '.join(str(y) for y in port_split)}}}\n")
         out.write(f"set ingress_above {{{' '.join(str(flag) for flag in ingress_above)}}}\n")
+        out.write(f"set value_1_end  {round(value_1_end, 3)}\n")
         out.write("proc place_port_pins {} {\n")
         for edge, pin, layer, x, y in placed:
             size = f"{PIN_LENGTH} {WIDTHS[layer]}" if edge == "west" else f"{WIDTHS[layer]} {PIN_LENGTH}"

@@ -19,12 +19,15 @@ set half     [expr {$channel_x / 2}]
 # ----------------------------------------------------------------------------
 # Beside each row the west channel parts halfway between the slice's ingress
 # and egress lane bands, and each port holds the side of its own band, so
-# that neither spreads over the other's pins. Both value ports stand in
-# the north-west corner beside their pins: channel 0 crosses slice 4 on M7
-# to slice 0's inner edge, and channel 1 turns down the west channel into
-# slice 4's west edge, or crosses slice 4 and comes up from the middle
-# channel. Each entry holds the name, the instance patterns and the boxes
-# in um.
+# that neither spreads over the other's pins. Each row's punt input buffer
+# joins its ingress region, beside the punt lane's slice pins, so that its
+# registered ready reaches the slice over a short wire, and the merge's
+# round-robin register joins row 0's, so that its select reaches the row
+# multiplexers without a round trip to the south channel. Value channel 1
+# holds the corner over its pins and the top of the west channel beside
+# slice 4's west edge. Value channel 0 takes the north channel east of it,
+# above slice 0's inner edge, and lookups 0 and 4 the rest of column 0's
+# stretch. Each entry holds the name, the instance patterns and the boxes.
 set top_y [expr {[lindex $row_y 1] + $slice_height}]
 set punt_end [expr {$column_1 + $slice_width / 2}]
 set regions {}
@@ -34,10 +37,12 @@ for {set row 0} {$row < 2} {incr row} {
   set split [lindex $port_split_y $row]
   set lower [list [list 0 $low $channel_x $split]]
   set upper [list [list 0 $split $channel_x $high]]
+  set ingress [list u_ingress_$row.* "u_punt.g_row\\\[$row\\\].u_input.*"]
+  if {$row == 0} { lappend ingress u_punt.prefer* }
   if {[lindex $ingress_above $row]} {
-    lappend regions west_ingress_$row u_ingress_$row.* $upper west_egress_$row u_egress_$row.* $lower
+    lappend regions west_ingress_$row $ingress $upper west_egress_$row u_egress_$row.* $lower
   } else {
-    lappend regions west_ingress_$row u_ingress_$row.* $lower west_egress_$row u_egress_$row.* $upper
+    lappend regions west_ingress_$row $ingress $lower west_egress_$row u_egress_$row.* $upper
   }
 }
 lappend regions \
@@ -45,17 +50,24 @@ lappend regions \
     [list [list 0 0 $punt_end $channel_y]] \
   south_apb   {u_apb.*} \
     [list [list $punt_end 0 [expr {$column_2 + $slice_width}] $channel_y]]
+# Value channel 0's box ends past its last pin
+set value_0_end 0.0
+foreach pin [$block getBTerms] {
+  if {![string match value0_* [$pin getName]]} continue
+  set box [$pin getBBox]
+  set value_0_end [expr {max($value_0_end, [$box xMax] / double($dbu) + 2.0)}]
+}
+lappend regions \
+  north_value_1 {u_value_1.*} \
+    [list [list 0 [expr {$top_y - 60}] $channel_x $north_y] [list 0 $north_y $value_1_end $die_y]] \
+  north_value_0 {u_value_0.*} \
+    [list [list $value_1_end $north_y $value_0_end $die_y]]
 for {set column 0} {$column < 4} {incr column} {
-  set low  [expr {$column == 0 ? 0 : [lindex $column_x $column] - $half}]
+  set low  [expr {$column == 0 ? $value_0_end : [lindex $column_x $column] - $half}]
   set high [expr {$column == 3 ? $die_x : [lindex $column_x $column] + $slice_width + $half}]
   set upper [expr {$column + 4}]
   set patterns [list "u_lookup_$column.*" "u_lookup_$upper.*"]
-  set boxes [list [list $low $north_y $high $die_y]]
-  if {$column == 0} {
-    lappend patterns u_value_0.* u_value_1.*
-    lappend boxes [list 0 [expr {$top_y - 60}] $channel_x $north_y]
-  }
-  lappend regions north_column_$column $patterns $boxes
+  lappend regions north_column_$column $patterns [list [list $low $north_y $high $die_y]]
 }
 
 # ----------------------------------------------------------------------------
@@ -88,7 +100,8 @@ foreach {name extra} {
   west_ingress_0 {ingress_rst_n\[0\]*}  west_ingress_1 {ingress_rst_n\[1\]*}
   west_egress_0  {egress_rst_n\[0\]*}   west_egress_1  {egress_rst_n\[1\]*}
   south_punt     {punt_rst_n*}          south_apb      {u_apb_reset_sync.* u_core_reset_pclk_sync.*}
-  north_column_0 {lookup_rst_n\[0\]* lookup_rst_n\[4\]* value_rst_n*}
+  north_column_0 {lookup_rst_n\[0\]* lookup_rst_n\[4\]*}
+  north_value_0  {value_rst_n\[0\]*}    north_value_1  {value_rst_n\[1\]*}
   north_column_1 {lookup_rst_n\[1\]* lookup_rst_n\[5\]*}
   north_column_2 {lookup_rst_n\[2\]* lookup_rst_n\[6\]*}
   north_column_3 {lookup_rst_n\[3\]* lookup_rst_n\[7\]*}
@@ -101,11 +114,13 @@ foreach {name extra} {
 # Registers by name
 # ----------------------------------------------------------------------------
 # Synthesis keeps the unit in the names of registers only
+# An instance belongs to the first region whose patterns match it
 set owner  [dict create]
 set groups [dict create]
 foreach {name patterns boxes} $regions {
   set count 0
   foreach inst [$block getInsts] {
+    if {[dict exists $owner $inst]} continue
     set inst_name [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $inst_name]} {
