@@ -42,6 +42,7 @@ top-gatesim-1        82bec24  gate-level sim      \-        \-          \-      
 slice-route-2        f337cb1  GDS and views       +24.8     0           +27.4      5           0       18,231 + 5,706
 top-route-7          d233cde  GDS                 -87.3     -195        +13.4      0           626     6,865 + slices
 top-route-8          95dd6eb  GDS                 -138.1    -326        +7.6       5           0       \-
+top-fix-1            7e22777  detailed route      -351.8    -124,079    -156.9     2           324     \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
