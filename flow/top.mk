@@ -99,7 +99,7 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_clock.odb flow/scripts/top_global_route
 	  flow/scripts/top_global_route.tcl > $(TOP_BUILD)/9_route.log 2>&1 || (tail -30 $(TOP_BUILD)/9_route.log; false)
 $(TOP_BUILD)/9_channels.rpt: $(TOP_BUILD)/9_route.odb flow/scripts/top_channels.py
 	python3 flow/scripts/top_channels.py --guides $(TOP_BUILD)/9_route.guide --outline $(TOP_BUILD)/2_pins.json \
-	  --def $(TOP_BUILD)/9_route.def --log $(TOP_BUILD)/9_route.log > $@.new || (cat $@.new; false)
+	  --def $(TOP_BUILD)/9_route.def --log $(TOP_BUILD)/9_route.log --congestion $(TOP_BUILD)/9_route.congestion.rpt > $@.new || (cat $@.new; false)
 	mv $@.new $@
 	cat $@
 top-route: $(TOP_BUILD)/9_channels.rpt

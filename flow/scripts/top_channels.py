@@ -117,12 +117,42 @@ def overflow(log):
     return total
 
 
+def congestion(path):
+    # violations of the global router's congestion report
+    found = []
+    with open(path) as text:
+        lines = [line.strip() for line in text]
+    for index, line in enumerate(lines):
+        if not line.startswith("violation type:"):
+            continue
+        comment = re.match(r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)", lines[index + 2])
+        box = re.match(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", lines[index + 3])
+        if not comment or not box:
+            raise SystemExit(f"top_channels: unread violation in {path}: {lines[index:index + 4]}")
+        found.append((int(comment.group(1)), int(comment.group(2)), int(comment.group(3)),
+                      tuple(float(value) for value in box.groups()[:4]), lines[index + 1]))
+    return found
+
+
+def at_slice_edge(box, outline):
+    # a gcell that a slice's west or east edge cuts, beside that slice
+    x0, y0, x1, y1 = box
+    width, height = outline["slice"]
+    for x in outline["column_x"]:
+        for y in outline["row_y"]:
+            beside = y <= (y0 + y1) / 2 <= y + height
+            if beside and any(x0 < edge < x1 for edge in (x, x + width)):
+                return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--guides", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--log", required=True)
+    parser.add_argument("--congestion", required=True)
     args = parser.parse_args()
 
     with open(args.outline) as text:
@@ -158,10 +188,24 @@ def main():
             if worst > tracks:
                 full.append(name)
 
+    # A gcell that a slice's edge cuts has no track across that edge on the
+    # slice's blocked layers, and the global router still takes a wire there
+    # when the channel's own gcells are full. The detailed router reaches
+    # such a pin or over-slice track from the channel side, so these are
+    # listed and left to it; any other overflow stops the flow.
     total = overflow(args.log)
+    violations = congestion(args.congestion)
+    edge = [item for item in violations if item[0] == 0 and at_slice_edge(item[3], outline)]
     print()
     print(f"global route overflow: {total}")
-    if total > 0 or full:
+    for capacity_left, used, over, box, sources in edge:
+        print(f"  at a slice edge, left to the detailed router: {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} "
+              f"capacity {capacity_left} usage {used} ({sources})")
+    counted = sum(item[2] for item in violations)
+    if counted != total:
+        print(f"FAIL: the congestion report holds {counted} tracks of overflow against {total} in the log")
+        sys.exit(1)
+    if total > sum(item[2] for item in edge) or full:
         print("FAIL: the global route overflows" + (f" in {', '.join(sorted(set(full)))}" if full else ""))
         sys.exit(1)
 
