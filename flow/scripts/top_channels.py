@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -193,8 +194,12 @@ def main():
     # when the channel's own gcells are full. The detailed router reaches
     # such a pin or over-slice track from the channel side, so these are
     # listed and left to it; any other overflow stops the flow.
+    # The router writes the congestion report only when it overflows
     total = overflow(args.log)
-    violations = congestion(args.congestion)
+    if total == 0 and not os.path.exists(args.congestion):
+        violations = []
+    else:
+        violations = congestion(args.congestion)
     edge = [item for item in violations if item[0] == 0 and at_slice_edge(item[3], outline)]
     print()
     print(f"global route overflow: {total}")
