@@ -135,14 +135,13 @@ def congestion(path):
     return found
 
 
-def at_slice_edge(box, outline):
-    # a gcell that a slice's west or east edge cuts, beside that slice
+def on_slice(box, outline):
+    # a gcell over a slice or cut by a slice's west or east edge
     x0, y0, x1, y1 = box
     width, height = outline["slice"]
     for x in outline["column_x"]:
         for y in outline["row_y"]:
-            beside = y <= (y0 + y1) / 2 <= y + height
-            if beside and any(x0 < edge < x1 for edge in (x, x + width)):
+            if y <= (y0 + y1) / 2 <= y + height and x1 > x and x0 < x + width:
                 return True
     return False
 
@@ -189,22 +188,22 @@ def main():
             if worst > tracks:
                 full.append(name)
 
-    # A gcell that a slice's edge cuts has no track across that edge on the
-    # slice's blocked layers, and the global router still takes a wire there
-    # when the channel's own gcells are full. The detailed router reaches
-    # such a pin or over-slice track from the channel side, so these are
-    # listed and left to it; any other overflow stops the flow.
+    # Over a slice, and across its edge, M2 to M6 have no track, so the
+    # global router's only way onto another M7 track there is a jog of
+    # capacity 0, which it takes when the channel's gcells are full. The
+    # detailed router must then find a straight M7 track or the channel, so
+    # these are listed and left to it; any other overflow stops the flow.
     # The router writes the congestion report only when it overflows
     total = overflow(args.log)
     if total == 0 and not os.path.exists(args.congestion):
         violations = []
     else:
         violations = congestion(args.congestion)
-    edge = [item for item in violations if item[0] == 0 and at_slice_edge(item[3], outline)]
+    edge = [item for item in violations if item[0] == 0 and on_slice(item[3], outline)]
     print()
     print(f"global route overflow: {total}")
     for capacity_left, used, over, box, sources in edge:
-        print(f"  at a slice edge, left to the detailed router: {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} "
+        print(f"  over a slice, left to the detailed router: {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} "
               f"capacity {capacity_left} usage {used} ({sources})")
     counted = sum(item[2] for item in violations)
     if counted != total:
