@@ -20,12 +20,10 @@ set half     [expr {$channel_x / 2}]
 # Beside each row the west channel parts halfway between the slice's ingress
 # and egress lane bands, and each port holds the side of its own band, so
 # that neither spreads over the other's pins. Each row's punt input buffer
-# keeps only its ready register in the ingress region, beside the punt
-# lane's slice pins, so that the ready reaches the slice over a short wire.
-# Its data and the merge stay in the south channel with the output buffer:
-# with the whole input buffer beside the slices the merge's select and data
-# crossed the west channel twice (-82.1 ps, 49 router markers at row 0's
-# corner, top-route-9). Value channel 1
+# joins its ingress region, beside the punt lane's slice pins, so that its
+# registered ready reaches the slice over a short wire, and the merge's
+# round-robin register joins row 0's, so that its select reaches the row
+# multiplexers without a round trip to the south channel. Value channel 1
 # holds the corner over its pins and the top of the west channel beside
 # slice 4's west edge. Value channel 0 takes the north channel east of it,
 # above slice 0's inner edge, and lookups 0 and 4 the rest of column 0's
@@ -39,7 +37,8 @@ for {set row 0} {$row < 2} {incr row} {
   set split [lindex $port_split_y $row]
   set lower [list [list 0 $low $channel_x $split]]
   set upper [list [list 0 $split $channel_x $high]]
-  set ingress [list u_ingress_$row.* "u_punt.g_row\\\[$row\\\].u_input.in_ready*"]
+  set ingress [list u_ingress_$row.* "u_punt.g_row\\\[$row\\\].u_input.*"]
+  if {$row == 0} { lappend ingress u_punt.prefer* }
   if {[lindex $ingress_above $row]} {
     lappend regions west_ingress_$row $ingress $upper west_egress_$row u_egress_$row.* $lower
   } else {
