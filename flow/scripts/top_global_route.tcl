@@ -17,6 +17,8 @@ set stage $::env(FLOW_STAGE)
 # the channels there and M7 above them. Congestion is let through, so that the
 # channel report can show where it lies; that report fails on any overflow.
 set_routing_layers -signal M2-M7 -clock M2-M7
+# The router writes this report only when it overflows
+file delete -force $build/$stage.congestion.rpt
 global_route -verbose -allow_congestion -congestion_iterations 100 -congestion_report_file $build/$stage.congestion.rpt
 
 # ----------------------------------------------------------------------------
