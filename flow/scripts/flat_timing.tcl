@@ -81,13 +81,6 @@ foreach slice $slices {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-set ::SIGNOFF_MODE $mode
-read_sdc [input_file CHECK_SDC]
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 # The top's file covers its own nets, and every slice instance reads the
@@ -145,6 +138,17 @@ if {$parasitics eq "none"} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, which the constraints
+# measure as they are read: the clocks must then be propagated and the wires
+# read, or every port is timed from the clock's edge at the pin.
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc [input_file CHECK_SDC]
+set_propagated_clock [all_clocks]
 
 # Failing cases edit the linked design here
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
