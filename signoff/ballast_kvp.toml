@@ -916,8 +916,7 @@ sources.VSS = [
   ["M9", 582.500, 528.600],
 ]
 # End of bump sources
-macro_mw.fakeram_256x128 = 1.4
-macro_mw.fakeram7_64x28  = 0.3
+# The SRAMs stand inside the slices, whose own runs give their power
 
 # ----------------------------------------------------------------------------
 # Structure
