@@ -18,12 +18,16 @@ set middle_y [expr {[lindex $row_y 0] + $slice_height + $channel_y / 2}]
 set center_x [expr {$die_x / 2}]
 set column_middle [lmap x $column_x { expr {$x + $slice_width / 2} }]
 
-# Repeaters drive at most 150 um of wide M6 and M7 wire each. At SS such a
-# stage cost about 31 ps per 100 um on the extracted trunk, against 40 to 48
-# ps for 75 um stages on default wires, whose slew the wire sets.
+# Repeaters drive at most 150 um of wide M6 and M7 wire each, the trunk's
+# 220 um. On the extracted trunk a 130 um stage cost about 39 ps at SS, most
+# of it the buffer's own delay, and a 317 um riser stage about 55 ps, so the
+# trunk takes three long stages in place of five short ones.
 set repeat_cell  BUFx12f_ASAP7_75t_SL
 set branch_cell  BUFx16f_ASAP7_75t_SL
+set half_cell    BUFx24_ASAP7_75t_SL
 set stage_length 150.0
+set trunk_cell   BUFx16f_ASAP7_75t_SL
+set trunk_stage  220.0
 set bin_span     60.0
 
 # 0.16 um is the first wide width that M6 and M7 allow
@@ -56,7 +60,8 @@ proc add_buffer {name master x y input} {
 # Buffers at even steps along a path of points (um), the last at its end,
 # each stage no longer than stage_length. Every net of the chain but the
 # last runs on wide wires.
-proc add_repeaters {prefix master points input} {
+proc add_repeaters {prefix master points input {stage ""}} {
+  if {$stage eq ""} { set stage $::stage_length }
   set segments {}
   set length 0.0
   foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
@@ -64,7 +69,7 @@ proc add_repeaters {prefix master points input} {
     lappend segments [list $x0 $y0 $x1 $y1 $length $part]
     set length [expr {$length + $part}]
   }
-  set steps [expr {max(1, int(ceil($length / $::stage_length - 1e-6)))}]
+  set steps [expr {max(1, int(ceil($length / $stage - 1e-6)))}]
   set net $input
   for {set step 1} {$step <= $steps} {incr step} {
     set goal [expr {$length * $step / $steps}]
@@ -128,31 +133,30 @@ proc mean_arrival {pins} {
 set clk [$block findNet clk]
 set pin_box [[lindex [$clk getBTerms] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set trunk_end [add_repeaters clk_trunk $repeat_cell [list $pin_x 0.0 $trunk_x 0.0 $trunk_x $middle_y $center_x $middle_y] $clk]
-set centre [[$trunk_end getFirstOutput] getInst]
-$centre swapMaster [[ord::get_db] findMaster $branch_cell]
+set trunk_end [add_repeaters clk_trunk $trunk_cell [list $pin_x 0.0 $trunk_x 0.0 $trunk_x $middle_y $center_x $middle_y] \
+  $clk $trunk_stage]
 puts "trunk buffers: [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clk_trunk_}]]"
 
 # ----------------------------------------------------------------------------
 # H-tree
 # ----------------------------------------------------------------------------
-# From the centre a leg runs each way to the middle of a column pair, each
-# driven by a buffer of its own beside the centre, and from there a leg to
-# the middle of each column. Each column buffer stands between the clk pins
-# of its two slices, in the middle of their inner edges, and drives both.
-# Each leg is kept as its net and its ends, for the taps.
+# From the centre a leg runs each way to the middle of a column pair and on
+# to the middle of each column. A BUFx24 beside the centre drives each half,
+# with no buffer at the pair's branch point, which saved a stage of about
+# 35 ps. Each column buffer stands between the clk pins of its two slices,
+# in the middle of their inner edges, and drives both. Each leg is kept as
+# its net and its ends, for the taps.
 set legs {}
 lappend wide_nets $trunk_end
 foreach side {west east} pair {{0 1} {2 3}} offset {-2.0 2.0} {
   set pair_x [expr {([lindex $column_middle [lindex $pair 0]] + [lindex $column_middle [lindex $pair 1]]) / 2}]
-  set half_net [add_buffer clk_htree_$side $branch_cell [expr {$center_x + $offset}] $middle_y $trunk_end]
-  set pair_net [add_buffer clk_htree_${side}_pair $branch_cell $pair_x $middle_y $half_net]
+  set half_net [add_buffer clk_htree_$side $half_cell [expr {$center_x + $offset}] $middle_y $trunk_end]
   lappend legs $half_net [expr {$center_x + $offset}] $pair_x
-  lappend wide_nets $half_net $pair_net
+  lappend wide_nets $half_net
   foreach column $pair {
     set x [lindex $column_middle $column]
-    set column_net [add_buffer clk_htree_column_$column $branch_cell $x $middle_y $pair_net]
-    lappend legs $pair_net $pair_x $x
+    set column_net [add_buffer clk_htree_column_$column $branch_cell $x $middle_y $half_net]
+    lappend legs $half_net $pair_x $x
     lappend legs $column_net $x $x
     foreach row {0 1} {
       move_sink [[$block findInst u_slice_[expr {$row * 4 + $column}]] findITerm clk] $column_net
@@ -336,7 +340,7 @@ dict for {group iterms} $groups {
   set goal_x [expr {max($channel_x / 2, min($die_x - $channel_x / 2, $goal_x))}]
   set best {}
   foreach {leg x0 x1} $legs {
-    if {$west && [$leg getName] ne "clk_htree_west_pair"} continue
+    if {$west && [$leg getName] ne "clk_htree_west"} continue
     set x [expr {max(min($x0, $x1), min(max($x0, $x1), $goal_x))}]
     if {$best eq "" || abs($x - $goal_x) < [lindex $best 0]} { set best [list [expr {abs($x - $goal_x)}] $leg $x] }
   }
