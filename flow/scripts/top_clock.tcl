@@ -141,17 +141,22 @@ puts "trunk buffers: [llength [lsearch -all -regexp [lmap inst [$block getInsts]
 # H-tree
 # ----------------------------------------------------------------------------
 # From the centre a leg runs each way to the middle of a column pair and on
-# to the middle of each column. A BUFx24 beside the centre drives each half,
-# with no buffer at the pair's branch point, which saved a stage of about
-# 35 ps. Each column buffer stands between the clk pins of its two slices,
-# in the middle of their inner edges, and drives both. Each leg is kept as
-# its net and its ends, for the taps.
+# to the middle of each column. A BUFx24 half_offset from the centre drives
+# each half, with no buffer at the pair's branch point, which saved a stage
+# of about 35 ps. The offset brings the far column, whose end also holds
+# the west channel's taps, nearer its driver. Each column buffer stands
+# between the clk pins of its two slices, in the middle of their inner
+# edges, and drives both. Each leg is kept as its net and its ends, for the
+# taps.
+set half_offset 60.0
 set legs {}
 lappend wide_nets $trunk_end
-foreach side {west east} pair {{0 1} {2 3}} offset {-2.0 2.0} {
+foreach side {west east} pair {{0 1} {2 3}} offset [list [expr {-$half_offset}] $half_offset] {
   set pair_x [expr {([lindex $column_middle [lindex $pair 0]] + [lindex $column_middle [lindex $pair 1]]) / 2}]
-  set half_net [add_buffer clk_htree_$side $half_cell [expr {$center_x + $offset}] $middle_y $trunk_end]
-  lappend legs $half_net [expr {$center_x + $offset}] $pair_x
+  set half_x [expr {$center_x + $offset}]
+  set half_net [add_buffer clk_htree_$side $half_cell $half_x $middle_y $trunk_end]
+  lappend legs $trunk_end $center_x $half_x
+  lappend legs $half_net $half_x $pair_x
   lappend wide_nets $half_net
   foreach column $pair {
     set x [lindex $column_middle $column]
@@ -742,6 +747,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict for {group mean} $means {
       set target [expr {max($target, $mean + [lead $group])}]
     }
+    set slice_pads [expr {$internal > 0 ? int(floor(($target - $slice_target) / $pad_delay)) : 0}]
   }
   puts $report ""
   puts $report [format "Round %d: slice registers %.1f ps (pins %.1f, inside %.1f), target %.1f ps" $round \
@@ -750,6 +756,9 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {group points} $pad_points {
     set done [expr {[dict exists $pad_count $group] ? [dict get $pad_count $group] : 0}]
     set pads [expr {min($max_pads - $done, int(floor(($target - [lead $group] - [dict get $means $group]) / $pad_delay)))}]
+    # Nothing but the estimate's noise moves the slices between rounds, so
+    # they take no more pads than the first round asked for
+    if {$group eq "slices"} { set pads [expr {min($pads, $slice_pads - $done)}] }
     foreach point $points {
       set point_inst [$block findInst $point]
       set input [$point_inst findITerm A]
