@@ -566,15 +566,17 @@ stages of 27 to 55 ps at SS lie between the pin and the farthest flops. The trun
 440 ps to the slices' pins in its first layouts, so the latest register was reached at 973 ps at SS and 633 ps at FF,
 while the skew over every register, 91 ps at SS, met its limit (top-route-6, checks-4).
 
-The top's structure is now built as repeated wires. The trunk and the legs of the H-tree have a buffer every 120 to
-150 um on M6 and M7 at 0.16 um width, and the risers to the edge groups run in a column channel with repeaters, or
-over a slice on M7 where no channel is near. Each group's sinks are cut into bins of about 60 um with a buffer at the
-middle of each, every clock gate is sized up and copied so that it drives at most 60 um of registers beside it, and
-the free registers hang on leaf buffers of at most 32. On the slice of slice-route-1 the slices' pins are reached at
-337 ps and the latest flop at 597.6 ps at SS and 396.1 ps at FF, with 81.0 and 64.0 ps of skew (top-route-7). The
-latest flops are the slice's own. With that slice's tree of up to 260 ps at SS with the derates, the limit needs its
-pins by about 335 ps. The slice of slice-route-2, whose tree takes up to 278 ps with the derates, would need them by
-about 317 ps.
+The top's structure is now built as repeated wires on M6 and M7 at 0.16 um width. The trunk has a buffer every 216 um,
+and each half of the H-tree one buffer, 60 um from the centre, which drives both column legs of its half. The risers
+to the edge groups run in a column channel with repeaters, or over a slice on M7 where no channel is near. Each
+group's sinks are cut into bins of about 60 um with a buffer at the middle of each, every clock gate is sized up and
+copied so that it drives at most 60 um of registers beside it, and the free registers hang on leaf buffers of at most
+32. On the slice of slice-route-1 the slices' pins are reached at 337 ps and the latest flop at 597.6 ps at SS and
+396.1 ps at FF, with 81.0 and 64.0 ps of skew (top-route-7). The latest flops are the slice's own. With that slice's
+tree of up to 260 ps at SS with the derates, the limit needs its pins by about 335 ps. The slice of slice-route-2,
+whose tree takes up to 278 ps with the derates, would need them by about 317 ps. With three trunk stages and one
+driver a half, on that slice, the pins are reached at 282.7 ps, and the latest flop at 569.8 ps at SS and 395.8 ps at
+FF, with 80.2 and 70.5 ps of skew (top-clock-2).
 
 11 Power
 ========

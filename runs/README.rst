@@ -43,6 +43,7 @@ slice-route-2        f337cb1  GDS and views       +24.8     0           +27.4   
 top-route-7          d233cde  GDS                 -87.3     -195        +13.4      0           626     6,865 + slices
 top-route-8          95dd6eb  GDS                 -138.1    -326        +7.6       5           0       \-
 top-fix-1            7e22777  detailed route      -351.8    -124,079    -156.9     2           324     \-
+top-clock-2          9989002  GDS                 -71.8     -1,551      +7.2       4           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
