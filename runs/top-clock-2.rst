@@ -9,10 +9,11 @@ top-clock-2: the top's trunk and H-tree with fewer stages
 The top was built from synthesis at 2b61c36 with 4 threads, on the views and GDS of the slice of slice-route-2
 (``SLICE_LEF``, ``SLICE_LIB``, ``SLICE_LIB_FF`` and ``SLICE_GDS`` on the command line), by ``make top-clock
 top-clock-report``, and every variant of the clock then from the same detailed placement by ``make top-final
-top-final-report``. A second build of 9989002 gave every figure below again to the tenth of a picosecond. The flat figures come from ``make check-flat-ss.func
-check-flat-ff.func`` with the ``CHECK_SLICE_*`` variables naming that slice's DEF, netlist and SPEF files, as in
-top-route-8. The per-stage arrivals at global route were read by a session of the corner report that routes the
-clock stage's database first (``estimate_parasitics -global_routing``), kept outside the repository.
+top-final-report``. A second build of 9989002 gave every figure below again to the tenth of a picosecond. The flat
+figures come from ``make check-flat-ss.func check-flat-ff.func`` with the ``CHECK_SLICE_*`` variables naming that
+slice's DEF, netlist and SPEF files, as in top-route-8. The per-stage arrivals at global route were read by a session
+of the corner report that routes the clock stage's database first (``estimate_parasitics -global_routing``), kept
+outside the repository.
 
 1 Cause
 =======
@@ -42,7 +43,8 @@ changes its buffering as follows.
 * Each half of the H-tree is driven by one BUFx24, which also drives both column legs of its half. The pair
   buffers are gone. The two BUFx24 stand 60 um from the centre toward their pairs, which brings the far column, where
   the west channel's taps also hang, nearer its driver.
-* The slices take no more delay cells in a later levelling round than the first round asked for.
+* The slices take no more delay cells in a later levelling round than the first round asked for. In top-clock-2
+  no later round would have padded them, so this limit did not act there.
 
 3 Results
 =========
@@ -63,7 +65,8 @@ column buffers, outputs         354.6 to 371.0     264.0 to 300.2     264.6 to 2
 slice clock pins, mean          364.8              281.3              282.7
 slice clock pins, latest        374.0              303.1              295.3
 top registers, mean / latest    602.4 / 632.5      526.1 / 568.8      536.1 / 569.8
-delay cells of the levelling    139                not counted        104
+delay cells, groups and slices  139                not counted        104
+delay cells, branches           115                not counted        141
 ==============================  =================  =================  =================
 
 The flat timing of both levels (extracted, mode func) gives the clock figures below.
@@ -137,9 +140,11 @@ slices' latest flop. The structure's figures were therefore judged on the final 
 6 Not checked
 =============
 
-The global route overflowed on every build by 3 or 4 tracks in the gcells at x = 11.4 to 11.97 um beside a row 0
-slice's west edge (y = 217 to 275 um), as in top-route-8, where the slice leaves no horizontal track. The flow's
-channel check failed on it, and the detailed route was carried past it by hand. The detailed route of step 1 was cut
-after 7 minutes by a deadline, with 714 markers between two long signal nets over slice 5 on one M7 track, and left
-10 markers after the router's clean-up; that of top-clock-2 ran to its end with 0. The sign-off command was not run,
-and neither were the shift-mode flat runs, the scan shift or the IR check.
+The global route of step 1 and top-clock-2 overflowed by 3 and 4 tracks (0 to 4 on the builds of section 5) in the
+gcells at x = 11.4 to 11.97 um beside a row 0 slice's west edge (y = 217 to 275 um), as in top-route-8, where the
+slice leaves no horizontal track. The flow's channel check failed on it, and the detailed route was carried past it
+by hand. The first detailed route of step 1 stood at 714 markers for ten minutes, 709 of them between two long signal
+nets over slice 5 on one M7 track, and was stopped. A second one was cut after 7 minutes by a deadline and left 10
+markers after the router's clean-up. That of top-clock-2 ran to its end with 0. The flow's hold at FF fell from -5.2
+to -17.2 ps, and its setup TNS grew, with no repair after routing. The sign-off command was not run, and neither were
+the shift-mode flat runs, the scan shift or the IR check.
