@@ -646,7 +646,9 @@ proc tree_branches {net} {
 
 # The levelling steps time the tree on global routes. The placement estimate
 # came out 40 to 90 ps short of the extracted tree, and unevenly, most in the
-# crowded west channel; the global routes' estimate came within 2 ps of it.
+# crowded west channel; the global routes' estimate came within 2 ps of it
+# on 130 um trunk stages. On the 216 um stages it reads the slice pins about
+# 45 ps late, so the groups end a little after the slices once extracted.
 proc route_clock_estimate {} {
   global_route -allow_congestion -congestion_iterations 30
   estimate_parasitics -global_routing
