@@ -44,6 +44,10 @@ top-route-7          d233cde  GDS                 -87.3     -195        +13.4   
 top-route-8          95dd6eb  GDS                 -138.1    -326        +7.6       5           0       \-
 top-fix-1            7e22777  detailed route      -351.8    -124,079    -156.9     2           324     \-
 top-clock-2          9989002  GDS                 -71.8     -1,551      +7.2       4           0       \-
+slice-route-3        2b61c36  GDS and views       +29.2     0           +25.6      11          0       18,545 + 5,706
+top-route-9          0b27026  GDS, sign-off       -82.1     -596        +6.2       0           49      \-
+top-route-10         cdb3636  GDS                 -264.1    -12,336     -120.7     3           1       \-
+top-route-11         09cb068  GDS, sign-off part  -84.4     -505        +6.7       0           9       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -52,21 +56,19 @@ constraints with ``scan_en`` free. From top-place-3 on, the top's figures are th
 from ``make top-timing`` on the detailed placement. The areas of top-place-4 and top-scan-5 are counted from their
 placed DEFs without tap cells. The rows of checks-1 to checks-4 are the flat timing of a routed slice under the top,
 mode func at SS, with the top's wires estimated up to checks-3 and extracted in checks-4, and their area is the routed
-slice's. The picture ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1, written by the flow's picture
-step (``make slice-report``) and reduced to 400 pixels wide with ImageMagick's ``convert -resize 400x``.
-``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make top-picture``, reduced to 600 pixels wide
-the same way.
-placed DEFs without tap cells. The picture ``pictures/kvp_slice_placed.png`` is the slice of
-slice-place-1, written by the flow's picture step (``make slice-report``) and reduced to 400 pixels wide with
-ImageMagick's ``convert -resize 400x``. ``pictures/kvp_slice_routed.png`` is the routed slice of slice-route-2 from
-``make slice-final``, reduced the same way. The figures of slice-route-1 and slice-route-2 are the flow's, on the final
-extraction with propagated clocks; their FF hold is +9.0 and +9.9 ps. ``pictures/ballast_kvp_route.png`` is the top of top-route-2, from ``make
-top-picture``, reduced to 600 pixels wide the same way. ``pictures/ballast_kvp_final.png`` is the routed top of top-route-8, on the frozen slice, from ``make top-picture``,
-reduced the same way. The TNS of top-route-7 and top-route-8 is in ps, and their hold at FF is -7.2 and -5.2 ps.
+slice's.
 
 From top-route-6 on, the top's timing is read from the final extraction at SS, each corner in a session of its
-own (``make top-final-report``), with propagated clocks, and the hold figure is the worse of SS and FF (-105.1 ps
-at SS, -76.9 ps at FF). Its WNS is that of the core reset's synchronizer in the APB clock domain; the worst path
-between core clock registers misses by 86.0 ps. The overflow is that of the global route (stage 9) and the DRC
-count the router's markers after its clean-up. ``pictures/ballast_kvp_final.png`` is the final top of
-top-route-6, from ``make top-picture``, reduced to 600 pixels wide the same way.
+own (``make top-final-report``), with propagated clocks, and the hold figure is the worse of SS and FF where the row
+names no corner (top-route-6: -105.1 ps at SS, -76.9 ps at FF; its WNS is that of the core reset's synchronizer in
+the APB clock domain, and the worst path between core clock registers misses by 86.0 ps). The hold of top-route-7 to top-route-11 is at SS;
+their FF hold is -7.2, -5.2, -17.2 (top-clock-2), -3.9, -67.3 and -1.0 ps, and their TNS is in ps. The overflow is
+that of the global route (stage 9) and the DRC count the router's markers after its clean-up. The figures of the
+slice rows are the flow's, on the final extraction with propagated clocks; the FF hold of slice-route-1, -2 and -3
+is +9.0, +9.9 and +9.8 ps.
+
+The pictures are the flow's picture step reduced with ImageMagick's ``convert -resize``:
+``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
+``pictures/kvp_slice_routed.png`` the routed slice of slice-route-2 (``make slice-final``, 400 pixels),
+``pictures/ballast_kvp_route.png`` the top of top-route-2 and ``pictures/ballast_kvp_final.png`` the routed top of
+top-route-11 (``make top-picture``, 600 pixels).

@@ -13,15 +13,15 @@ kvp_slice,bench_slice_keys_per_cycle,0.5043
 kvp_slice,bench_virus_steady_cycles,2336
 kvp_slice,bench_virus_steady_from_ns,415.4
 kvp_slice,bench_virus_steady_to_ns,2618.2
-kvp_slice,cell_area_um2,18231.1
+kvp_slice,cell_area_um2,18544.7
 kvp_slice,core_area_um2,44926.2
 kvp_slice,die_area_um2,45902
 kvp_slice,excepted_endpoints,0
 kvp_slice,exceptions,4
-kvp_slice,hold_slack_ns,0.009488
+kvp_slice,hold_slack_ns,0.009305
 kvp_slice,period_ns,0.943
-kvp_slice,power_mw,63.8473
-kvp_slice,setup_slack_ns,0.031684
+kvp_slice,power_mw,68.7624
+kvp_slice,setup_slack_ns,0.033744
 kvp_slice,synth_cells,79235
-kvp_slice,timed_endpoints,118094
-kvp_slice,wire_length_um,1.13802e+06
+kvp_slice,timed_endpoints,119066
+kvp_slice,wire_length_um,1.12968e+06

@@ -9,33 +9,42 @@ built in ASAP7 at 1.06 GHz (943 ps): eight hardened `kvp_slice` partitions with 
 
 <img src="runs/pictures/kvp_slice_routed.png" alt="routed slice" width="200">
 
-The routed slice of run slice-route-2: the four 256x128 SRAMs stand in the south, the 64x28 SRAM above them.
+The routed slice of run slice-route-2 (slice-route-3 was rebuilt on the same outline with smaller clock clusters): the four 256x128 SRAMs stand in the south, the 64x28 SRAM above them.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at 82bec24 with the outlines of both levels (specification,
 section 9.3): the slice's die is 152.064 x 301.86 um (45,902.0 um2), sized from its routed area at 54%, and the top's
-668.016 x 639.504 um (427,198.9 um2) with channels of at most 12 um. The slice of slice-route-2 is routed on that outline
-with zero router violations; its whole sign-off run passes slack at SS, TT and FF in both modes, the constraint audit,
-power, IR, DRC, LVS and routing, and fails on its cell count, one clock gate copy's load and slew, and 9 unbuffered
-scan inputs. The top's clock was rebuilt as fast repeated wires (top-route-7), and the top routes on the frozen slice
-with zero router markers (top-route-8). The main open items, each in `signoff/pending` with its figure, are:
+668.016 x 639.504 um (427,198.9 um2) with channels of at most 12 um. Both levels have reached GDS and have been taken
+through a whole run of the sign-off command on the frozen design:
 
-- clock insertion delay: 643.9 ps at SS from the pin to the latest flop against 595 ps (432.4 ps at FF, met), with
-  skew of 90.7 ps, met (top-route-8, from 973.1 ps in checks-4); the slice's own tree takes 200 to 265 ps at SS
-  against the plan's 150 ps, and the top reaches the slice pins at about 365 ps;
-- the top's timing: its port paths and the scan inputs into the slices miss setup and hold in flat timing (setup
-  -433.2 ps, hold -522.4 ps at SS), and the top's constraint, port-buffer and pin fixes are not yet in; the sign-off
-  run on top-route-7 (the earlier slice) read setup -45.2 ps, hold -39.8 ps at FF and recovery -135.6 ps before it was
-  stopped unfinished, and the last finished whole run of the top is that of top-route-6;
-- the top's global route on the frozen slice overflows by 5 tracks beside slice 4's west edge, so top-route-8 was
-  carried past the flow's channel check by hand;
+- the slice of slice-route-3 ends SIGNOFF FAIL. It passes slack at SS, TT and FF in both modes (setup +33.7 ps, hold
+  +9.3 ps at FF), the constraint audit, power (68.8 mW on test=virus), IR (0.56% on VDD and 0.64% on VSS against its
+  0.8%), DRC, LVS and routing, and fails on its cell count (78,988 against 78,000) and on 3 scan inputs without a port
+  buffer;
+- the top of top-route-9 passes structure, crossings, equivalence, size, the constraint audit, placement and grid,
+  and misses setup by 88.1 ps on the punt merge's select, hold by 20.5 to 40.6 ps on input ports into the
+  value channel's buffer, signal slew on 1,940 pins (the lookup wires over row 1), clock slew on 8 pins at TT, 1 port
+  buffer, and routing and LVS on 49 router markers with 8 shorts at row 0's northwest corner. Its power and IR checks
+  stopped on a configuration fault, since mended. Its DRC check, which the command splits into 858 windows, had not
+  finished when this was committed; a second run of that check alone (`--only drc`) was going beside it.
+
+The top of top-route-11 (commit 09cb068) adds the faster clock trunk and H-tree of top-clock-2. Its flat clock
+insertion delay is 590.8 ps at SS, within the 595 ps limit, with skew of 86.0 ps, and its router leaves 9 markers, all
+on the wide clock wires. A partial sign-off run on it (slack, electrical, power, IR, levels) gives the figures marked
+top-route-11 below; its whole run has not been made. The main open items, each in `signoff/pending` with its figure,
+are:
+
+- the top's setup on the punt merge's select and hold at its input ports, with no repair on the routed database;
+- the top's routing at row 0's northwest corner and at the jogs of the wide clock wires;
+- the top's power grid: on test=virus (579.7 mW in all) the static drop reaches 24.1% on VDD and 22.6% on VSS
+  against the top's 1.6%, in the edge rows of the channels at the die's corners, and 10 of the 16 slice rails drop
+  more than 2.40% in place;
 - the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.761
   of 16 bytes per cycle while meeting the key-rate goal; this also stops the sign-off command's coverage and mutant
-  checks and the workload's gate-level runs. The slice alone takes 63.8 mW on test=virus and drops 0.36% on VDD and
-  0.37% on VSS, within its share of 0.8% (slice-route-2); the top's drop and the drop of each slice in place are not
-  measured yet (`make check-ir-in-place` reads both levels' sign-off runs);
-- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8).
+  checks and the workload's gate-level runs;
+- the slice's cell count and 3 unbuffered scan inputs, and the lookup latency of keys behind punted lines and of keys
+  over 48 bytes (up to 18 cycles against 8).
 
 ## Targets and measured results
 
@@ -44,13 +53,13 @@ that produced it. Records of the runs are in `runs/`.
 
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
-| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +31.7 ps in sign-off (extracted, propagated clocks), both modes | slice-route-2, f337cb1 |
-| slice hold, routed | WNS >= 0 at SS, TT and FF | +27.0, +16.3 and +9.5 ps in sign-off, both modes | slice-route-2, f337cb1 |
-| top setup at SS | WNS >= 0 | -45.2 ps in sign-off, punt ready into slice 0 (2 ends), on the slice of slice-route-1 (top-route-7); -138.1 ps in the flow's report on the frozen slice (top-route-8) | top-route-7, d233cde; top-route-8, 95dd6eb |
-| top hold | WNS >= 0 at SS and FF | -11.7, -30.8 and -39.8 ps at SS, TT and FF in sign-off (top-route-7); +7.6 and -5.2 ps at SS and FF in the flow's report (top-route-8) | top-route-7, d233cde; top-route-8, 95dd6eb |
-| timing flat across the hierarchy (R9) | closed | func setup -433.2 ps at SS (top port paths), hold -522.4 ps (scan inputs and top ports); slice to slice -0.9 ps at SS on 6 ends; inside every slice met | top-route-8, 95dd6eb |
-| clock insertion delay | <= 595 ps | 643.9 ps at SS, 432.4 ps at FF, pin to latest flop | top-route-8, 95dd6eb |
-| clock skew across the hierarchy | <= 100 ps | 90.7 ps at SS, 70.5 ps at FF | top-route-8, 95dd6eb |
+| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +33.7 ps in sign-off (extracted, propagated clocks), both modes | slice-route-3, 2b61c36 |
+| slice hold, routed | WNS >= 0 at SS, TT and FF | +25.3, +15.8 and +9.3 ps in sign-off, both modes | slice-route-3, 2b61c36 |
+| top setup at SS | WNS >= 0 | -88.1 ps in sign-off, the punt merge's select into the punt output buffer (30 ends); -95.2 ps on 23 ends in top-route-11's partial run | top-route-9, 0b27026; top-route-11, 09cb068 |
+| top hold | WNS >= 0 at SS and FF | -20.5, -32.7 and -40.6 ps at SS, TT and FF in sign-off, input ports into the value channel's buffer; -14.2, -25.0 and -37.5 ps in top-route-11 | top-route-9, 0b27026; top-route-11, 09cb068 |
+| timing flat across the hierarchy (R9) | closed | func setup -84.4 ps at SS (17 ends, the punt merge's select), slice to slice -5.3 ps on 12 ends; hold met at SS, -3.9 ps at FF on 65 lookup request outputs; inside every slice met | top-route-11, 09cb068 |
+| clock insertion delay | <= 595 ps | 590.8 ps at SS, 423.4 ps at FF, pin to latest flop (604.8 ps in top-route-9) | top-route-11, 09cb068 |
+| clock skew across the hierarchy | <= 100 ps | 86.0 ps at SS, 86.8 ps at FF | top-route-11, 09cb068 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5043 on test=workload and test=virus | bench-6, 81b3eaa |
 | line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate; 15.714 on test=workload (value channel bound) | bench-6, 81b3eaa |
 | power virus length | <= 50,000 cycles | 3,495 cycles on test=virus | bench-6, 81b3eaa |
@@ -62,13 +71,13 @@ that produced it. Records of the runs are in `runs/`.
 | mutants | sign-off bars | unit benches: every hand-written mutant killed but one, argued unobservable; the sign-off draw stops at the workload's byte-rate miss (a trial draw without it caught 24 of 30 and 18 of 20) | mutants-2, mutants-3 |
 | four-state start-up | no control output unknown after reset | passes, 3,419 core and 319 APB output samples | make four-state, 9217418 |
 | scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
-| cells per slice at synthesis | planned 52,000, at most 1.5 times | 76,666 (slice-route-1); 78,973 at the present RTL | slice-route-1, 456c7a4 |
+| cells per slice at synthesis | planned 52,000, at most 1.5 times | 78,988, over the 78,000 bar by 1.3% | slice-route-3, 2b61c36 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 10.41%, top 7.70% | top-route-8, 95dd6eb |
-| slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 53.75% after routing, 49.7% after placement | slice-route-2, f337cb1 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 5 beside slice 4; 0 router markers after detailed route | top-route-8, 95dd6eb |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at the virus power (63.8 mW): VDD 0.36%, VSS 0.37%, worst at the parse-state SRAM, within the slice share; the top and the slices in place not measured yet | slice-route-2, f337cb1 |
-| sign-off | SIGNOFF PASS at both levels | slice: FAIL (16 checks passed; size, one clock gate copy's load and slew, 9 unbuffered scan inputs; workload-bound checks open); top: misses listed in `signoff/pending` from top-route-6, and a run on top-route-7 was under way at this commit | slice-route-2, top-route-6 |
+| SLVT share | <= 28% per slice and top | slice 9.61%, top 7.53% | slice-route-3, top-route-9 |
+| slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.44% after routing, 49.7% after placement (slice-route-2) | slice-route-3, 2b61c36 |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; 9 router markers after detailed route (49 in top-route-9) | top-route-11, 09cb068 |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 24.1%, VSS 22.6%, worst in the channels' edge rows at the die's corners (top-route-11, partial run); in place, 10 of 16 slice rails over 2.40% (worst 2.89%, `make check-ir-in-place`) | slice-route-3, 2b61c36; top-route-11, 09cb068 |
+| sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open); top: whole run on top-route-9 with the misses above, its DRC still running when this commit was made; partial run on top-route-11 | slice-route-3, top-route-9, top-route-11 |
 
 ## Layout of the repository
 
