@@ -116,8 +116,8 @@ levels                                 open: the slice's run says FAIL
   fail drop/VDD: 24.111 % (at most 1.6), 169 mV at load_slew57451 (2.538, 0.27)
   fail drop/VSS: 22.566 % (at most 1.6), 158 mV at port_in53969 (0.324, 639.36)
 
-The worst drops are in the edge rows of the channels at the die's corners, which the grid reaches through its
-thinned M2 to M7 via stacks; the grid was not changed in this run. With the top's drop at their pins, 10 of the 16
+The worst drops are in the edge rows of the channels at the die's corners; their cause was not traced, and the grid
+was not changed. With the top's drop at their pins, 10 of the 16
 slice rails drop more than 2.40% in place (``make check-ir-in-place``, worst u_slice_7 on VSS at 2.89%).
 
 5 Failed or not checked
