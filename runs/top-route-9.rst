@@ -116,8 +116,10 @@ levels                                 open: the slice's run says FAIL
   fail drop/VDD: 24.111 % (at most 1.6), 169 mV at load_slew57451 (2.538, 0.27)
   fail drop/VSS: 22.566 % (at most 1.6), 158 mV at port_in53969 (0.324, 639.36)
 
-The worst drops are in the edge rows of the channels at the die's corners; their cause was not traced, and the grid
-was not changed. With the top's drop at their pins, 10 of the 16
+The worst drops are in the edge rows of the channels at the die's corners. Of the VDD pins in the voltage table,
+149,448 stand below 0.69 V (1.4% drop), most of them in the north channel (y = 627 to 639 um) along the whole width
+and at the north end of the west and east channels, above the last row of bumps (y = 572.6 um). The cause was not
+traced, and the grid was not changed. With the top's drop at their pins, 10 of the 16
 slice rails drop more than 2.40% in place (``make check-ir-in-place``, worst u_slice_7 on VSS at 2.89%).
 
 5 Failed or not checked

@@ -27,7 +27,7 @@ through a whole run of the sign-off command on the frozen design:
   value channel's buffer, signal slew on 1,940 pins (the lookup wires over row 1), clock slew on 8 pins at TT, 1 port
   buffer, and routing and LVS on 49 router markers with 8 shorts at row 0's northwest corner. Its power and IR checks
   stopped on a configuration fault, since mended. Its DRC check, which the command splits into 858 windows, had not
-  finished when this was committed; a second run of that check alone (`--only drc`) was going beside it.
+  finished when this was committed.
 
 The top of top-route-11 (commit 09cb068) adds the faster clock trunk and H-tree of top-clock-2. Its flat clock
 insertion delay is 590.8 ps at SS, within the 595 ps limit, with skew of 86.0 ps, and its router leaves 9 markers, all
