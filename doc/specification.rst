@@ -576,7 +576,9 @@ copied so that it drives at most 60 um of registers beside it, and the free regi
 tree of up to 260 ps at SS with the derates, the limit needs its pins by about 335 ps. The slice of slice-route-2,
 whose tree takes up to 278 ps with the derates, would need them by about 317 ps. With three trunk stages and one
 driver a half, on that slice, the pins are reached at 282.7 ps, and the latest flop at 569.8 ps at SS and 395.8 ps at
-FF, with 80.2 and 70.5 ps of skew (top-clock-2).
+FF, with 80.2 and 70.5 ps of skew (top-clock-2). On the slice of slice-route-3, whose tree takes up to 287 ps with
+the derates, the pins are reached at 300.4 ps and the latest flop, an SRAM clock pin of slice 0, at 590.8 ps at SS
+(423.4 ps at FF), with 86.0 ps of skew (top-route-11).
 
 11 Power
 ========

@@ -120,5 +120,5 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make handoff` | the views for chip integration: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes, with the sign-off run's activity, IR and timing outputs |
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
-CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 18.7 minutes at 95dd6eb: 20 steps
+CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 17.7 minutes at 9badc35: 20 steps
 passed and 3 failed as listed misses (unit-parser, rtl-targets, slice-check).
