@@ -22,9 +22,9 @@ The flow's channel check now lists these and leaves them to the detailed router,
 (it was seen to fail with one such gcell moved into the west channel). This build had no overflow.
 
 The project's flat timing check read the constraints before the clocks were propagated and the wires read, so the
-port budgets, which count from the mean clock arrival, were timed from the clock's edge at the pin. Every flat run
-since checks-1 showed the top's port paths some 450 to 500 ps short on that account. The check now reads the
-constraints after the wires with the tree taken as built.
+port budgets, which count from the mean clock arrival, were timed from the clock's edge at the pin. On this
+database that read the top's port paths at -474.4 ps of setup and -476.9 ps of hold at SS, near the clock's mean
+arrival of 565 ps, where the sign-off run reads -88.1 and -20.5 ps. The check now reads the constraints after the wires with the tree taken as built.
 
 A trial (top-route-10) kept only each row's punt ready register beside its slice pins and the rest of the punt
 unit in the south channel. Its router left 1 marker, but the south group's branches needed 1,234 delay cells, the
