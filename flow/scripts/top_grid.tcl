@@ -21,8 +21,12 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# M8 and M9 carry only the grid: 1.8 um straps 1.2 um apart (the deck's
+# widest strap is 2 um, and edges longer than 1 um keep 1 um apart), so that
+# each rail covers 30% of both layers and every 16 um bump pad stands over
+# two or three straps of its net
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 
 # V6 cuts of the default arrays stand too close for the deck, so every stack
@@ -50,14 +54,19 @@ pdngen
 # Each M7 strap drops onto every rail of its net through a stack of vias
 # whose M4 and M6 pads close a horizontal track at each rail. In the south
 # channel the two punt lanes cross these columns and the global route
-# overflowed there. A rail that meets three or more drops keeps every third,
-# staggered from rail to rail, so that a strap column closes a third as
-# many tracks. Rails that meet fewer keep all of theirs.
+# overflowed there. A rail that meets three or more drops keeps those of
+# every third strap, staggered from rail to rail, so that a strap column
+# closes a third as many tracks; where pdngen left a drop out, the nearest
+# one beside the gap is kept as well, so that no two kept drops stand more
+# than three strap pitches apart. Rails that meet fewer keep all of theirs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set drop_share 3
+set strap_pitch [expr {round(10.8 * $dbu)}]
+set most_apart [expr {$drop_share * $strap_pitch * 21 / 20}]
 set kept 0
 set removed 0
+set rail_drops {}
 foreach name {VDD VSS} {
   set stacks [dict create]
   set pads [dict create]
@@ -88,6 +97,9 @@ foreach name {VDD VSS} {
 
   # Stacks by the rail that they meet, west to east
   set segments [dict create]
+  dict for {rail_y spans} $rails {
+    foreach span $spans { dict set segments "$rail_y [lindex $span 0]" {} }
+  }
   dict for {center boxes} $stacks {
     lassign $center x y
     if {![dict exists $rails $y]} continue
@@ -100,25 +112,105 @@ foreach name {VDD VSS} {
     }
   }
   dict for {segment members} $segments {
-    set members [lsort -integer -index 0 $members]
-    if {[llength $members] < $drop_share} {
-      incr kept [llength $members]
-      continue
+    lassign $segment rail_y low
+    foreach span [dict get $rails $rail_y] {
+      if {[lindex $span 0] == $low} { set high [lindex $span 1] }
     }
-    set rail [expr {round([lindex $segment 0] / (0.54 * $dbu))}]
-    set index 0
-    foreach member $members {
-      if {($index + $rail) % $drop_share == 0} {
+    set members [lsort -integer -index 0 $members]
+    set count [llength $members]
+    set keep [lrepeat $count [expr {$count < $drop_share}]]
+    if {$count >= $drop_share} {
+      set rail [expr {round($rail_y / (0.54 * $dbu))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set column [expr {round([lindex $members $i 0] / double($strap_pitch))}]
+        if {($column + $rail) % $drop_share == 0} { lset keep $i 1 }
+      }
+      # Mend gaps: keep the last drop before each gap that is too wide
+      set last -1
+      for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $keep $i]} continue
+        set x [lindex $members $i 0]
+        set from [expr {$last < 0 ? $low : [lindex $members $last 0]}]
+        set limit [expr {$last < 0 ? $most_apart / 2 : $most_apart}]
+        if {$x - $from > $limit && $i > $last + 1} { lset keep [expr {$i - 1}] 1 }
+        set last $i
+      }
+      if {$last >= 0 && $high - [lindex $members $last 0] > $most_apart / 2} { lset keep end 1 }
+    }
+    set xs {}
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $keep $i]} {
         incr kept
+        lappend xs [lindex $members $i 0]
       } else {
-        foreach box [lindex $member 1] { odb::dbSBox_destroy $box }
+        foreach box [lindex $members $i 1] { odb::dbSBox_destroy $box }
         incr removed
       }
-      incr index
     }
+    lappend rail_drops [list $rail_y $low $high $xs]
   }
 }
 puts "strap drops onto the rails: $kept kept, $removed removed"
+
+# ----------------------------------------------------------------------------
+# Rows that no drop reaches
+# ----------------------------------------------------------------------------
+# Where the die's edge pins stand over a rail, pdngen drops nothing onto it,
+# and along the south and north edges such rails ran up to 256 um from their
+# nearest drop. The rows beside a rail take no cells where the rail lies
+# farther from any drop than half the widest kept spacing and a quarter of a
+# strap pitch, about 20 um.
+set reach [expr {$most_apart / 2 + $strap_pitch / 4}]
+set row_height [expr {round(0.27 * $dbu)}]
+set die [$block getDieArea]
+set blocked 0
+foreach rail $rail_drops {
+  lassign $rail rail_y low high xs
+  set spans {}
+  if {[llength $xs] == 0} {
+    lappend spans [list $low $high]
+  } else {
+    if {[lindex $xs 0] - $low > $reach} { lappend spans [list $low [expr {[lindex $xs 0] - $reach}]] }
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+      set a [lindex $xs [expr {$i - 1}]]
+      set b [lindex $xs $i]
+      if {$b - $a > 2 * $reach} { lappend spans [list [expr {$a + $reach}] [expr {$b - $reach}]] }
+    }
+    if {$high - [lindex $xs end] > $reach} { lappend spans [list [expr {[lindex $xs end] + $reach}] $high] }
+  }
+  foreach span $spans {
+    lassign $span x0 x1
+    puts [format "no cells beside the rail at y = %.3f um from x = %.3f to %.3f um" \
+      [expr {$rail_y / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+
+    # Each row beside the rail, around its taps and end caps
+    foreach {y0 y1} [list [expr {$rail_y - $row_height}] $rail_y $rail_y [expr {$rail_y + $row_height}]] {
+      if {$y0 < [$die yMin] || $y1 > [$die yMax]} continue
+      set fixed {}
+      foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+          lappend fixed [list [$box xMin] [$box xMax]]
+        }
+      }
+      set from $x0
+      foreach cell [lsort -integer -index 0 $fixed] {
+        lassign $cell left right
+        if {$left > $from} {
+          odb::dbBlockage_create $block $from $y0 $left $y1
+          incr blocked
+        }
+        set from [expr {max($from, $right)}]
+      }
+      if {$from < $x1} {
+        odb::dbBlockage_create $block $from $y0 $x1 $y1
+        incr blocked
+      }
+    }
+  }
+}
+puts "rows kept free where no drop reaches: $blocked blockages"
 
 # ----------------------------------------------------------------------------
 # Checks
