@@ -69,7 +69,7 @@ endef
 
 $(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_grid.tcl
 	$(top_layout)
-$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_grid.odb flow/scripts/scan_swap.tcl
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_grid.odb flow/scripts/scan_swap.tcl | $(TOP_BUILD)/3_bumps.ok
 	$(top_layout)
 $(TOP_BUILD)/5_global.odb: $(TOP_BUILD)/4_scan.odb flow/scripts/top_global_place.tcl flow/scripts/top_regions.tcl \
                            flow/scripts/top_port_buffers.tcl \
@@ -165,6 +165,12 @@ top-report: $(TOP_BUILD)/7_place.timing.rpt top-timing $(TOP_BUILD)/9_channels.r
 # and committed with it
 top-bumps: $(TOP_BUILD)/3_grid.odb flow/scripts/top_bumps.py
 	python3 flow/scripts/top_bumps.py --def $(TOP_BUILD)/3_grid.def --toml signoff/ballast_kvp.toml
+
+# The layout goes on from the grid only while the committed sources are the
+# grid's: a changed die or strap pattern stops it here
+$(TOP_BUILD)/3_bumps.ok: $(TOP_BUILD)/3_grid.odb flow/scripts/top_bumps.py signoff/ballast_kvp.toml
+	python3 flow/scripts/top_bumps.py --def $(TOP_BUILD)/3_grid.def --toml signoff/ballast_kvp.toml --check
+	touch $@
 
 top-signoff: $(TOP_BUILD)/final.gds
 	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(FLOW_THREADS)

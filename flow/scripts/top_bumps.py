@@ -50,6 +50,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--toml", required=True)
+    parser.add_argument("--check", action="store_true",
+                        help="change nothing; fail unless the configuration holds these sources")
     args = parser.parse_args()
 
     units, die, straps = read_def(args.def_file)
@@ -116,6 +118,13 @@ def main():
         if "\n[power]\n" not in config:
             sys.exit(f"top_bumps: no [power] table in {args.toml}")
         config = config.replace("\n[power]\n", "\n[power]\n" + "\n".join(lines) + "\n", 1)
+    if args.check:
+        with open(args.toml) as text:
+            if text.read() != config:
+                sys.exit(f"top_bumps: the bump sources in {args.toml} are not those of {args.def_file}; "
+                         f"run make top-bumps and commit the configuration")
+        print(f"top_bumps: {args.toml} holds the {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of the grid")
+        return
     with open(args.toml, "w") as text:
         text.write(config)
     print(f"top_bumps: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
