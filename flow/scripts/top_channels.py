@@ -205,8 +205,13 @@ def main():
     for capacity_left, used, over, box, sources in edge:
         print(f"  over a slice, left to the detailed router: {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} "
               f"capacity {capacity_left} usage {used} ({sources})")
+    # After layer assignment the final table can count none of these edges
+    # while the report, written from the two-dimensional route, still holds them
     counted = sum(item[2] for item in violations)
-    if counted != total:
+    at_edges = sum(item[2] for item in edge)
+    if total == 0 and counted and counted == at_edges:
+        print(f"  the log's final table counts none of these {counted} edges")
+    elif counted != total:
         print(f"FAIL: the congestion report holds {counted} tracks of overflow against {total} in the log")
         sys.exit(1)
     if total > sum(item[2] for item in edge) or full:
