@@ -54,13 +54,20 @@ pdngen
 # Each M7 strap drops onto every rail of its net through a stack of vias
 # whose M4 and M6 pads close a horizontal track at each rail. In the south
 # channel the two punt lanes cross these columns and the global route
-# overflowed there. A rail that meets three or more drops keeps those of
-# every third strap, staggered from rail to rail, so that a strap column
-# closes a third as many tracks; where pdngen left a drop out, the nearest
-# one beside the gap is kept as well, so that no two kept drops stand more
-# than three strap pitches apart. Rails that meet fewer keep all of theirs.
+# overflowed there. A south channel rail that meets three or more drops
+# keeps those of every third strap, staggered from rail to rail, so that a
+# strap column closes a third as many tracks; where pdngen left a drop out,
+# the nearest one beside the gap is kept as well, so that no two kept drops
+# stand more than three strap pitches apart. The middle and north channels
+# keep every drop, because the clock taps and the lookup registers there
+# dropped 4.5% with every third.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set south_top [$block getDieArea]
+set south_top [$south_top yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kvp_slice"} { set south_top [expr {min($south_top, [[$inst getBBox] yMin])}] }
+}
 set drop_share 3
 set strap_pitch [expr {round(10.8 * $dbu)}]
 set most_apart [expr {$drop_share * $strap_pitch * 21 / 20}]
@@ -118,8 +125,9 @@ foreach name {VDD VSS} {
     }
     set members [lsort -integer -index 0 $members]
     set count [llength $members]
-    set keep [lrepeat $count [expr {$count < $drop_share}]]
-    if {$count >= $drop_share} {
+    set thin [expr {$count >= $drop_share && $rail_y < $south_top}]
+    set keep [lrepeat $count [expr {!$thin}]]
+    if {$thin} {
       set rail [expr {round($rail_y / (0.54 * $dbu))}]
       for {set i 0} {$i < $count} {incr i} {
         set column [expr {round([lindex $members $i 0] / double($strap_pitch))}]
