@@ -20,9 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# Narrow M7 straps at half the usual pitch put two drops of each net into
-# every 12 um column channel, whose rails otherwise reached 8 um from a drop
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 # M8 and M9 carry only the grid: 1.8 um straps 1.2 um apart (the deck's
 # widest strap is 2 um, and edges longer than 1 um keep 1 um apart), so that
 # each rail covers 30% of both layers and every 16 um bump pad stands over
@@ -54,16 +52,24 @@ pdngen
 # Strap drops in the row channels
 # ----------------------------------------------------------------------------
 # Each M7 strap drops onto every rail of its net through a stack of vias
-# whose M4 and M6 pads close a horizontal track at each rail. A long rail
-# of the south, middle and north channels keeps the drops of every other
-# strap, staggered from rail to rail, so that a strap column closes half as
-# many tracks and no rail lies more than 5.4 um from a drop; where pdngen
-# left a drop out, the nearest one beside the gap is kept as well. The
-# short rails of the column channels keep all of theirs.
+# whose M4 and M6 pads close a horizontal track at each rail. In the south
+# channel the two punt lanes cross these columns and the global route
+# overflowed there. A south channel rail that meets three or more drops
+# keeps those of every third strap, staggered from rail to rail, so that a
+# strap column closes a third as many tracks; where pdngen left a drop out,
+# the nearest one beside the gap is kept as well, so that no two kept drops
+# stand more than three strap pitches apart. The middle and north channels
+# keep every drop, because the clock taps and the lookup registers there
+# dropped 4.5% with every third.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set drop_share 2
-set strap_pitch [expr {round(5.4 * $dbu)}]
+set south_top [$block getDieArea]
+set south_top [$south_top yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kvp_slice"} { set south_top [expr {min($south_top, [[$inst getBBox] yMin])}] }
+}
+set drop_share 3
+set strap_pitch [expr {round(10.8 * $dbu)}]
 set most_apart [expr {$drop_share * $strap_pitch * 21 / 20}]
 set kept 0
 set removed 0
@@ -119,7 +125,7 @@ foreach name {VDD VSS} {
     }
     set members [lsort -integer -index 0 $members]
     set count [llength $members]
-    set thin [expr {$count > 2}]
+    set thin [expr {$count >= $drop_share && $rail_y < $south_top}]
     set keep [lrepeat $count [expr {!$thin}]]
     if {$thin} {
       set rail [expr {round($rail_y / (0.54 * $dbu))}]
@@ -160,8 +166,9 @@ puts "strap drops onto the rails: $kept kept, $removed removed"
 # Where the die's edge pins stand over a rail, pdngen drops nothing onto it,
 # and along the south and north edges such rails ran up to 256 um from their
 # nearest drop. The rows beside a rail take no cells where the rail lies
-# farther than 19.7 um from any drop.
-set reach [expr {round(19.7 * $dbu)}]
+# farther from any drop than half the widest kept spacing and a quarter of a
+# strap pitch, about 20 um.
+set reach [expr {$most_apart / 2 + $strap_pitch / 4}]
 set row_height [expr {round(0.27 * $dbu)}]
 set die [$block getDieArea]
 set blocked 0
