@@ -21,11 +21,11 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-# M8 and M9 carry only the grid: 1.8 um straps 1.2 um apart (the deck's
-# widest strap is 2 um, and edges longer than 1 um keep 1 um apart), so that
-# each rail covers 30% of both layers and every 16 um bump pad stands over
-# two or three straps of its net
-add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
+# M9 carries only the grid: 1.8 um straps 1.2 um apart (the deck's widest
+# strap is 2 um, and edges longer than 1 um keep 1 um apart), so that each
+# rail covers 30% of it and every 16 um bump pad stands over two or three
+# straps of its net. M8 keeps 1.6 um straps every 10 um.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 
