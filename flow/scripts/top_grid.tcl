@@ -68,6 +68,17 @@ set south_top [$south_top yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "kvp_slice"} { set south_top [expr {min($south_top, [[$inst getBBox] yMin])}] }
 }
+set middle_low [[$block getDieArea] yMax]
+set middle_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kvp_slice"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < [[$block getDieArea] yMax] / 2} {
+    set middle_low [expr {min($middle_low, [$box yMax])}]
+  } else {
+    set middle_high [expr {max($middle_high, [$box yMin])}]
+  }
+}
 set drop_share 3
 set strap_pitch [expr {round(10.8 * $dbu)}]
 set most_apart [expr {$drop_share * $strap_pitch * 21 / 20}]
@@ -125,7 +136,7 @@ foreach name {VDD VSS} {
     }
     set members [lsort -integer -index 0 $members]
     set count [llength $members]
-    set thin [expr {$count >= $drop_share && $rail_y < $south_top}]
+    set thin [expr {$count >= $drop_share && ($rail_y < $south_top || ($rail_y > $middle_low && $rail_y < $middle_high))}]
     set keep [lrepeat $count [expr {!$thin}]]
     if {$thin} {
       set rail [expr {round($rail_y / (0.54 * $dbu))}]
