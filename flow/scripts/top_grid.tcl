@@ -21,11 +21,11 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-# M9 carries only the grid: 1.8 um straps 1.2 um apart (the deck's widest
-# strap is 2 um, and edges longer than 1 um keep 1 um apart), so that each
-# rail covers 30% of it and every 16 um bump pad stands over two or three
-# straps of its net. M8 keeps 1.6 um straps every 10 um.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# M8 and M9 carry only the grid: 1.8 um straps 1.2 um apart (the deck's
+# widest strap is 2 um, and edges longer than 1 um keep 1 um apart), so that
+# each rail covers 30% of both layers and every 16 um bump pad stands over
+# two or three straps of its net
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 
@@ -67,17 +67,6 @@ set south_top [$block getDieArea]
 set south_top [$south_top yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "kvp_slice"} { set south_top [expr {min($south_top, [[$inst getBBox] yMin])}] }
-}
-set middle_low [[$block getDieArea] yMax]
-set middle_high 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "kvp_slice"} continue
-  set box [$inst getBBox]
-  if {[$box yMin] < [[$block getDieArea] yMax] / 2} {
-    set middle_low [expr {min($middle_low, [$box yMax])}]
-  } else {
-    set middle_high [expr {max($middle_high, [$box yMin])}]
-  }
 }
 set drop_share 3
 set strap_pitch [expr {round(10.8 * $dbu)}]
@@ -136,7 +125,7 @@ foreach name {VDD VSS} {
     }
     set members [lsort -integer -index 0 $members]
     set count [llength $members]
-    set thin [expr {$count >= $drop_share && ($rail_y < $south_top || ($rail_y > $middle_low && $rail_y < $middle_high))}]
+    set thin [expr {$count >= $drop_share && $rail_y < $south_top}]
     set keep [lrepeat $count [expr {!$thin}]]
     if {$thin} {
       set rail [expr {round($rail_y / (0.54 * $dbu))}]
