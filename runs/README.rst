@@ -48,6 +48,11 @@ slice-route-3        2b61c36  GDS and views       +29.2     0           +25.6   
 top-route-9          0b27026  GDS, sign-off       -82.1     -596        +6.2       0           49      \-
 top-route-10         cdb3636  GDS                 -264.1    -12,336     -120.7     3           1       \-
 top-route-11         09cb068  GDS, sign-off part  -84.4     -505        +6.7       0           9       \-
+top-grid-1           c7d1f57  GDS, power and IR   -305.1    -69,819     +0.9       0           5       \-
+top-route-12         9ef2537  GDS, sign-off       -84.2     -1,827      +1.8       0           0       7,060 + slices
+top-grid-3           4a5fc0a  GDS, power and IR   \-        \-          \-         0           142     \-
+top-grid-4           1ee3330  GDS, power and IR   -77.9     -1,540      +4.0       0           0       \-
+top-grid-5           df1e014  GDS, power and IR   -113.9    -3,118      +5.2       0           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -61,8 +66,10 @@ slice's.
 From top-route-6 on, the top's timing is read from the final extraction at SS, each corner in a session of its
 own (``make top-final-report``), with propagated clocks, and the hold figure is the worse of SS and FF where the row
 names no corner (top-route-6: -105.1 ps at SS, -76.9 ps at FF; its WNS is that of the core reset's synchronizer in
-the APB clock domain, and the worst path between core clock registers misses by 86.0 ps). The hold of top-route-7 to top-route-11 is at SS;
-their FF hold is -7.2, -5.2, -17.2 (top-clock-2), -3.9, -67.3 and -1.0 ps, and their TNS is in ps. The overflow is
+the APB clock domain, and the worst path between core clock registers misses by 86.0 ps). The hold of top-route-7 to
+top-grid-5 is at SS; their FF hold is -7.2, -5.2, -17.2 (top-clock-2), -3.9, -67.3, -1.0, -26.7, -20.0, not read,
+-13.7 and -10.1 ps, and their TNS is in ps. The top-grid rows are trials of the power grid, taken back after their
+power and IR runs (``runs/top-route-12.rst``); the flow's timing of top-grid-3 was not read. The overflow is
 that of the global route (stage 9) and the DRC count the router's markers after its clean-up. The figures of the
 slice rows are the flow's, on the final extraction with propagated clocks; the FF hold of slice-route-1, -2 and -3
 is +9.0, +9.9 and +9.8 ps.
@@ -71,4 +78,4 @@ The pictures are the flow's picture step reduced with ImageMagick's ``convert -r
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
 ``pictures/kvp_slice_routed.png`` the routed slice of slice-route-2 (``make slice-final``, 400 pixels),
 ``pictures/ballast_kvp_route.png`` the top of top-route-2 and ``pictures/ballast_kvp_final.png`` the routed top of
-top-route-11 (``make top-picture``, 600 pixels).
+top-route-12 (``make top-picture``, 600 pixels).

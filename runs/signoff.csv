@@ -1,4 +1,31 @@
 name,figure,value
+ballast_kvp,bench_cycles,3495
+ballast_kvp,bench_fabric_reply_cycles_max,1701
+ballast_kvp,bench_fabric_value_stall_max,7
+ballast_kvp,bench_linerate_bytes_per_cycle,16
+ballast_kvp,bench_lookup_occupancy_max,26
+ballast_kvp,bench_misses_all_bytes_per_cycle,16
+ballast_kvp,bench_misses_all_keys_per_cycle,0.5137
+ballast_kvp,bench_misses_half_bytes_per_cycle,16
+ballast_kvp,bench_misses_half_keys_per_cycle,0.5137
+ballast_kvp,bench_slice_bytes_per_cycle,15.714
+ballast_kvp,bench_slice_keys_per_cycle,0.5043
+ballast_kvp,bench_virus_steady_cycles,2336
+ballast_kvp,bench_virus_steady_from_ns,415.4
+ballast_kvp,bench_virus_steady_to_ns,2618.2
+ballast_kvp,cell_area_um2,7059.71
+ballast_kvp,core_area_um2,427080
+ballast_kvp,die_area_um2,427199
+ballast_kvp,excepted_endpoints,322
+ballast_kvp,exceptions,15
+ballast_kvp,hold_slack_ns,-0.064995
+ballast_kvp,max_delays_ns,22.829
+ballast_kvp,period_ns,0.943
+ballast_kvp,power_mw,579.748
+ballast_kvp,setup_slack_ns,-0.091331
+ballast_kvp,synth_cells,25490
+ballast_kvp,timed_endpoints,74449
+ballast_kvp,wire_length_um,1.38026e+06
 kvp_slice,bench_cycles,3495
 kvp_slice,bench_fabric_reply_cycles_max,1701
 kvp_slice,bench_fabric_value_stall_max,7

@@ -7,9 +7,9 @@ the hash engine and the memory fabric, and punts every other command, with its d
 built in ASAP7 at 1.06 GHz (943 ps): eight hardened `kvp_slice` partitions with five SRAMs each, and the top level
 `ballast_kvp`.
 
-<img src="runs/pictures/kvp_slice_routed.png" alt="routed slice" width="200">
+<img src="runs/pictures/ballast_kvp_final.png" alt="routed top" width="300">
 
-The routed slice of run slice-route-2 (slice-route-3 was rebuilt on the same outline with smaller clock clusters): the four 256x128 SRAMs stand in the south, the 64x28 SRAM above them.
+The routed top of run top-route-12: eight slices in two rows of four, with 12 um channels between and around them.
 
 ## Status
 
@@ -22,24 +22,20 @@ through a whole run of the sign-off command on the frozen design:
   +9.3 ps at FF), the constraint audit, power (68.8 mW on test=virus), IR (0.56% on VDD and 0.64% on VSS against its
   0.8%), DRC, LVS and routing, and fails on its cell count (78,988 against 78,000) and on 3 scan inputs without a port
   buffer;
-- the top of top-route-9 passes structure, crossings, equivalence, size, the constraint audit, placement and grid,
-  and misses setup by 88.1 ps on the punt merge's select, hold by 20.5 to 40.6 ps on input ports into the
-  value channel's buffer, signal slew on 1,940 pins (the lookup wires over row 1), clock slew on 8 pins at TT, 1 port
-  buffer, and routing and LVS on 49 router markers with 8 shorts at row 0's northwest corner. Its power and IR checks
-  stopped on a configuration fault, since mended. Its DRC check, which the command splits into 858 windows, had not
-  finished when this was committed.
+- the top of top-route-12 (commit 9ef2537) ends SIGNOFF FAIL with 18 checks passed. DRC, LVS, routing, the grid,
+  equivalence, crossings, the constraint audit and power pass. It misses setup by 91.3 ps on the punt merge's select,
+  hold by 41.2 to 65.0 ps at the lookup response inputs, port skew on the lookup groups, signal slew on 1,910 pins (the
+  lookup wires over row 1), clock slew on 14 pins at TT, and IR drop: 2.40% on VDD and 2.72% on VSS against the top's
+  1.6%. Its levels check finds no slice run on this machine.
 
-The top of top-route-11 (commit 09cb068) adds the faster clock trunk and H-tree of top-clock-2. Its flat clock
-insertion delay is 590.8 ps at SS, within the 595 ps limit, with skew of 86.0 ps, and its router leaves 9 markers, all
-on the wide clock wires. A partial sign-off run on it (slack, electrical, power, IR, levels) gives the figures marked
-top-route-11 below; its whole run has not been made. The main open items, each in `signoff/pending` with its figure,
-are:
+Top-route-12 mends the top's power grid: the bump sources had been those of an earlier outline, and the die's edge
+rails had no drops, which gave 24.1% in top-route-11. The denser grid slows the clock's H-tree, so the flat clock
+insertion delay rose from 590.8 ps to 641.5 ps against 595 ps, and the skew to 107.1 ps. Five grids were measured
+(specification, section 11), and none meets both the drop and the clock limit. The main open items, each in
+`signoff/pending` with its figure, are:
 
-- the top's setup on the punt merge's select and hold at its input ports, with no repair on the routed database;
-- the top's routing at row 0's northwest corner and at the jogs of the wide clock wires;
-- the top's power grid: on test=virus (579.7 mW in all) the static drop reaches 24.1% on VDD and 22.6% on VSS
-  against the top's 1.6%, in the edge rows of the channels at the die's corners, and 10 of the 16 slice rails drop
-  more than 2.40% in place;
+- the top's drop against its 1.6%, and the clock insertion delay and skew that the grid costs;
+- the top's setup on the punt merge's select and hold at the lookup ports, with no repair on the routed database;
 - the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.761
   of 16 bytes per cycle while meeting the key-rate goal; this also stops the sign-off command's coverage and mutant
   checks and the workload's gate-level runs;
@@ -55,11 +51,11 @@ that produced it. Records of the runs are in `runs/`.
 |---|---|---|---|
 | slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +33.7 ps in sign-off (extracted, propagated clocks), both modes | slice-route-3, 2b61c36 |
 | slice hold, routed | WNS >= 0 at SS, TT and FF | +25.3, +15.8 and +9.3 ps in sign-off, both modes | slice-route-3, 2b61c36 |
-| top setup at SS | WNS >= 0 | -88.1 ps in sign-off, the punt merge's select into the punt output buffer (30 ends); -95.2 ps on 23 ends in top-route-11's partial run | top-route-9, 0b27026; top-route-11, 09cb068 |
-| top hold | WNS >= 0 at SS and FF | -20.5, -32.7 and -40.6 ps at SS, TT and FF in sign-off, input ports into the value channel's buffer; -14.2, -25.0 and -37.5 ps in top-route-11 | top-route-9, 0b27026; top-route-11, 09cb068 |
-| timing flat across the hierarchy (R9) | closed | func setup -84.4 ps at SS (17 ends, the punt merge's select), slice to slice -5.3 ps on 12 ends; hold met at SS, -3.9 ps at FF on 65 lookup request outputs; inside every slice met | top-route-11, 09cb068 |
-| clock insertion delay | <= 595 ps | 590.8 ps at SS, 423.4 ps at FF, pin to latest flop (604.8 ps in top-route-9) | top-route-11, 09cb068 |
-| clock skew across the hierarchy | <= 100 ps | 86.0 ps at SS, 86.8 ps at FF | top-route-11, 09cb068 |
+| top setup at SS | WNS >= 0 | -91.3 ps in sign-off, the punt merge's select into the punt output buffer (67 ends) | top-route-12, 9ef2537 |
+| top hold | WNS >= 0 at SS and FF | -41.2, -53.8 and -65.0 ps at SS, TT and FF in sign-off, the lookup response inputs into u_lookup_0; output hold -2.2 ps at FF on 17 lookup request outputs | top-route-12, 9ef2537 |
+| timing flat across the hierarchy (R9) | closed | func setup -84.2 ps at SS (50 top ends, the punt merge's select) and -29.8 ps slice to slice (46 ends, slice 3 into slice 2); hold -0.1 ps at SS, -14.1 ps at FF on 551 lookup request outputs; inside every slice met | top-route-12, 9ef2537 |
+| clock insertion delay | <= 595 ps | 641.5 ps at SS, 464.2 ps at FF, pin to latest flop; 590.8 ps in top-route-11 before the grid of top-route-12, 602.2 ps in the trial top-grid-5 | top-route-12, 9ef2537 |
+| clock skew across the hierarchy | <= 100 ps | 107.1 ps at SS, 104.6 ps at FF (86.0 ps in top-route-11) | top-route-12, 9ef2537 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5043 on test=workload and test=virus | bench-6, 81b3eaa |
 | line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate; 15.714 on test=workload (value channel bound) | bench-6, 81b3eaa |
 | power virus length | <= 50,000 cycles | 3,495 cycles on test=virus | bench-6, 81b3eaa |
@@ -73,11 +69,11 @@ that produced it. Records of the runs are in `runs/`.
 | scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
 | cells per slice at synthesis | planned 52,000, at most 1.5 times | 78,988, over the 78,000 bar by 1.3% | slice-route-3, 2b61c36 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 9.61%, top 7.53% | slice-route-3, top-route-9 |
+| SLVT share | <= 28% per slice and top | slice 9.61%, top 7.68% | slice-route-3, top-route-12 |
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.44% after routing, 49.7% after placement (slice-route-2) | slice-route-3, 2b61c36 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; 9 router markers after detailed route (49 in top-route-9) | top-route-11, 09cb068 |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 24.1%, VSS 22.6%, worst in the channels' edge rows at the die's corners (top-route-11, partial run); in place, 10 of 16 slice rails over 2.40% (worst 2.89%, `make check-ir-in-place`) | slice-route-3, 2b61c36; top-route-11, 09cb068 |
-| sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open); top: whole run on top-route-9 with the misses above, its DRC still running when this commit was made; partial run on top-route-11 | slice-route-3, top-route-9, top-route-11 |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker, and the sign-off routing, LVS and DRC checks pass | top-route-12, 9ef2537 |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.40%, VSS 2.72%, worst at hold buffers on the west edge and a clock buffer in the south channel (top-route-12); the best of five grids 2.06% and 1.87% (top-grid-3, which the router could not route); the slices' drop in place not measured on top-route-12 | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
+| sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open); top: FAIL (18 checks passed, DRC, LVS and routing among them; slack, clocks, electrical and IR miss; levels open) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
 
 ## Layout of the repository
 
