@@ -580,6 +580,13 @@ FF, with 80.2 and 70.5 ps of skew (top-clock-2). On the slice of slice-route-3, 
 the derates, the pins are reached at 300.4 ps and the latest flop, an SRAM clock pin of slice 0, at 590.8 ps at SS
 (423.4 ps at FF), with 86.0 ps of skew (top-route-11).
 
+The top's grid of section 11 costs the tree about 50 ps. The column legs of the H-tree, which run along the middle
+channel under the wider M8 straps and beside its denser drops, now reach their buffers with 118 and 163 ps of slew
+against 85 and 99 ps, so the latest flop (an SRAM clock pin of slice 3) is reached at 641.5 ps at SS and the skew is
+107.1 ps (top-route-12), both over their limits. With M8 back at 1.6 um straps every 10 um the latest flop comes at
+626.2 ps (top-grid-4), and with every third drop in the middle channel as well at 602.2 ps (top-grid-5), at the cost
+of drop and setup slack given in section 11.
+
 11 Power
 ========
 
@@ -609,7 +616,33 @@ The slice's grid has M5 straps 2.7 um apart and M6 straps 5.4 um apart, with M6 
 quarter of the slice beside the inner edge and across the parse-state SRAM, whose own macro grid has an M5 strap
 every 1.08 um. The first slice drew 56.9 mW on the power virus and dropped 0.94% on each rail at the parse-state SRAM
 (slice-ir-1). On the present grid the slice draws 56.5 mW and drops 0.44% on VDD and 0.41% on VSS, within its share
-of 0.8% (slice-route-2, build B). The top's drop has not yet been measured.
+of 0.8% (slice-route-2, build B).
+
+The top's channels have M1 and M2 rails. M7 straps of 0.544 um, one of each rail every 10.8 um, cross the die and
+drop onto the rails through via stacks. The rails of the middle and north channels and the short rails of the column
+channels keep every drop, and those of the south channel every third, where the punt lanes cross the strap columns.
+M8 and M9 carry 1.8 um straps, one of each rail every 6 um. The 13 x 13 bumps stand 50 um apart from (34.0, 19.8)
+um, and each feeds the two or three M9 straps of its rail under its pad. Along the south and north edges the edge
+pins keep the stacks off the outermost rails, and the rows beside a rail that lies more than 19.7 um from a drop
+take no cells. The table gives the top's drop at the virus power of 579.7 mW, with the slices counted at their own
+run's 68.76 mW each, for every grid that was measured.
+
+=======================================================  ========  ========  =======  ============  ============
+Top grid                                                 Drop VDD  Drop VSS  Markers  Latest flop   Run
+=======================================================  ========  ========  =======  ============  ============
+M8 and M9 1.6 um every 10 um, bumps of an older outline  24.1%     22.6%     9        590.8 ps      top-route-11
+bumps and edge rows mended, M8 and M9 1.8 um every 6 um  4.50%     5.17%     5        not measured  top-grid-1
+top-grid-1 with every drop in the middle and north       2.40%     2.72%     0        641.5 ps      top-route-12
+top-route-12 with M7 0.288 um every 5.4 um               2.06%     1.87%     142      not measured  top-grid-3
+top-route-12 with M8 1.6 um every 10 um                  2.59%     2.80%     0        626.2 ps      top-grid-4
+top-grid-4 with every third drop in the middle channel   4.84%     2.73%     0        602.2 ps      top-grid-5
+=======================================================  ========  ========  =======  ============  ============
+
+None meets the top's 1.6%. The worst cells of top-route-12 are hold buffers at the west edge, whose rails lie up to
+8 um from the nearest drop in the 12 um column channel, and a clock bin buffer in the south channel, which switches
+every cycle on rails of 18 nm. With every third drop in the middle channel, its clock taps drop 4.84%. Halving the
+M7 pitch brings every rail of a column channel within about 5 um of a drop, but its stacks crowd the west channel,
+where the router then fails.
 
 12 Test
 =======

@@ -62,7 +62,7 @@ Trial        Change from top-route-12                                Drop       
 ===========  ======================================================  ============  =======  ============  ========
 top-grid-3   M7 straps of 0.288 um every 5.4 um, every other drop    2.06 / 1.87%  142      not run       not read
 top-grid-4   M8 back to 1.6 um every 10 um                           2.59 / 2.80%  0        626.2 ps      -77.9
-top-grid-5   top-grid-4 and every third drop in the middle channel   see below     0        602.2 ps      -113.9
+top-grid-5   top-grid-4 and every third drop in the middle channel   4.84 / 2.73%  0        602.2 ps      -113.9
 ===========  ======================================================  ============  =======  ============  ========
 
 Setup is the flow's at SS in ps. Each trial was taken back (commits 4a5fc0a, 1ee3330 and df1e014, restored in
@@ -108,8 +108,11 @@ and -29.8 ps from slice 3 into slice 2) and hold (-0.1 ps at SS, -14.1 ps at FF 
 =======================
 
 The slice's own whole run was restarted on this machine but stopped after 106 minutes, with slack, power, IR, DRC,
-the constraint audit and clocks passed, so that the top's run had the memory. The first start of the top's whole
-run had been killed by the kernel for memory. The top's levels check therefore finds no slice report, and
-``make check-ir-in-place`` was not run on top-route-12. The power and IR figures of top-grid-1 and top-grid-3 to -5
-come from partial runs. The post-route hold repair, the punt select's setup and the lookup wires' slew are not
-addressed in this run. The picture ``pictures/ballast_kvp_final.png`` is top-route-12's.
+the constraint audit and clocks passed, so that the top's run had the memory. The first start of the top's whole run
+had been killed by the kernel for memory. The top's levels check therefore finds no slice report. A separate
+``signoff run signoff/kvp_slice.toml --only power,ir`` gave the slice's 68.76 mW and 3.95 and 4.50 mV again, and
+``make check-ir-in-place`` on it and on this run finds every slice rail within 2.40% in place, worst u_slice_5 on
+VDD at 1.97% (13.80 mV, of which 9.85 mV are the top's), where 10 of 16 rails were over in top-route-11. The power
+and IR figures of top-grid-1 and top-grid-3 to -5 come from partial runs. The post-route hold repair, the punt
+select's setup and the lookup wires' slew are not addressed in this run. The picture
+``pictures/ballast_kvp_final.png`` is top-route-12's.

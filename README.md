@@ -72,7 +72,7 @@ that produced it. Records of the runs are in `runs/`.
 | SLVT share | <= 28% per slice and top | slice 9.61%, top 7.68% | slice-route-3, top-route-12 |
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.44% after routing, 49.7% after placement (slice-route-2) | slice-route-3, 2b61c36 |
 | top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker, and the sign-off routing, LVS and DRC checks pass | top-route-12, 9ef2537 |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.40%, VSS 2.72%, worst at hold buffers on the west edge and a clock buffer in the south channel (top-route-12); the best of five grids 2.06% and 1.87% (top-grid-3, which the router could not route); the slices' drop in place not measured on top-route-12 | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.40%, VSS 2.72%, worst at hold buffers on the west edge and a clock buffer in the south channel (top-route-12); the best of five grids 2.06% and 1.87% (top-grid-3, which the router could not route); every slice rail in place within 2.40%, worst 1.97% (`make check-ir-in-place`) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
 | sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open); top: FAIL (18 checks passed, DRC, LVS and routing among them; slack, clocks, electrical and IR miss; levels open) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
 
 ## Layout of the repository
@@ -116,5 +116,5 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make handoff` | the views for chip integration: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes, with the sign-off run's activity, IR and timing outputs |
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
-CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 17.7 minutes at 9badc35: 20 steps
-passed and 3 failed as listed misses (unit-parser, rtl-targets, slice-check).
+CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 9.5 minutes at 9a6fa39: 20 steps passed
+and 3 failed as listed misses (unit-parser, rtl-targets, slice-check).
