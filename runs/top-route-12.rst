@@ -116,3 +116,9 @@ VDD at 1.97% (13.80 mV, of which 9.85 mV are the top's), where 10 of 16 rails we
 and IR figures of top-grid-1 and top-grid-3 to -5 come from partial runs. The post-route hold repair, the punt
 select's setup and the lookup wires' slew are not addressed in this run. The picture
 ``pictures/ballast_kvp_final.png`` is top-route-12's.
+
+Sign-off's extraction gives the 0.16 um clock wires on M6 and M7 three to four times the flow's resistance: the
+resistances of clk_tap_value_out sum to 4,173 ohm in its SS parasitics against 983 ohm in the flow's, and those of
+clk_trunk_2_out to 3,676 against 1,368 ohm. Groups behind long clock wires therefore clock later in sign-off than in
+the flow's reports, which is part of the hold and port skew misses. This was read from the two parasitics files and
+not traced further.
