@@ -86,3 +86,8 @@ min = 0.5
 [[goal]]
 figure = "bench_cycles"
 max = 50000
+
+# outline: slices in two rows of four, 12 um channels, 668.016 x 639.504 um
+[[goal]]
+figure = "die_area_um2"
+max = 427200

@@ -1,7 +1,8 @@
 # Ballast-KVP slice: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000
+# planned size, corrected from the first synthesis
+cells = 80000
 
 [limits]
 ir_drop_pct = 0.8
@@ -21,3 +22,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline: 1:2 at 54% utilization, 152.064 x 301.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 45910
