@@ -492,6 +492,12 @@ site width of 0.054 um and the row height of 0.27 um the core is 149.904 x 299.7
 44,926 um2), and with a margin of 1.08 um on every side the die is 152.064 x 301.86 um. These sizes are fixed in the
 flow's settings and no longer follow the synthesized area. The routed slice of run slice-route-2 fills 53.75% of this
 core, and its placement 49.7%.
+
+The target of 54% applies to the routed slice, and the sign-off command's utilization figure measures it there. The
+clock tree, the hold buffers and the repairs after placement add 4.1 points in slice-route-2 and 4.7 points in
+slice-route-3 (54.44% routed), so the placed slice is held to 50% with 2 points of tolerance. The placement check also
+holds the core to the frozen 149.904 x 299.70 um.
+
 The lanes are ordered along the west and east edges from the inner end as punt, ingress, egress and value. Row 1's
 punt lane runs down the west channel to the southwest corner and value channel 1 enters slice 4 from the northwest
 corner, so this order keeps both clear of the egress band beside row 1.

@@ -12,6 +12,9 @@ SLICE_FILES  ?= $(call design_files,$(SLICE_DESIGN))
 # ----------------------------------------------------------------------------
 SLICE_UTILIZATION   := 0.54
 SLICE_ASPECT        := 2
+# The routed slice is held to 54%. The tree, hold buffers and repairs after
+# placement add 4.1 to 4.7 points, so the placed slice is held to 50%.
+SLICE_PLACED_UTILIZATION := 0.50
 # Frozen outline: the routed area of run slice-route-2 (cells, taps and
 # macros, 24,265.5 um2) at 54% in a 1:2 core, on the site and row grid
 SLICE_CORE_WIDTH    := 149.904
@@ -75,7 +78,7 @@ $(SLICE_BUILD)/5_global.odb: $(SLICE_BUILD)/4_scan.odb flow/scripts/global_place
 	$(slice_layout)
 $(SLICE_BUILD)/6_stitch.odb: $(SLICE_BUILD)/5_global.odb flow/scripts/scan_stitch.tcl
 	$(slice_layout)
-$(SLICE_BUILD)/7_place.odb: $(SLICE_BUILD)/6_stitch.odb flow/scripts/detail_place.tcl
+$(SLICE_BUILD)/7_place.odb: $(SLICE_BUILD)/6_stitch.odb flow/scripts/detail_place.tcl flow/scripts/port_buffers.tcl
 	$(slice_layout)
 
 slice-place: $(SLICE_BUILD)/7_place.odb
@@ -108,7 +111,7 @@ define slice_corner_layout
 	  > $(@:.odb=.log) 2>&1 || (tail -30 $(@:.odb=.log); false)
 endef
 
-$(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/7_place.odb flow/scripts/clock_tree.tcl flow/scripts/clock_clusters.tcl \
+$(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/7_place.odb flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_clusters.tcl \
                           flow/scripts/scan_order.tcl
 	$(slice_corner_layout)
 
@@ -122,7 +125,7 @@ slice-cts: $(SLICE_BUILD)/8_cts.odb
 SLICE_ROUTE_ADJUSTMENT  := 0.15
 SLICE_ROUTE_HOLD_MARGIN := 5
 
-$(SLICE_BUILD)/9_groute.odb: $(SLICE_BUILD)/8_cts.odb flow/scripts/global_route.tcl
+$(SLICE_BUILD)/9_groute.odb: $(SLICE_BUILD)/8_cts.odb flow/scripts/global_route.tcl flow/scripts/port_buffers.tcl
 	$(slice_corner_layout)
 
 slice-groute: $(SLICE_BUILD)/9_groute.odb
@@ -132,7 +135,7 @@ slice-groute: $(SLICE_BUILD)/9_groute.odb
 # ----------------------------------------------------------------------------
 SLICE_ROUTED_HOLD_MARGIN := 5
 
-$(SLICE_BUILD)/10_route.odb: $(SLICE_BUILD)/9_groute.odb flow/scripts/detail_route.tcl
+$(SLICE_BUILD)/10_route.odb: $(SLICE_BUILD)/9_groute.odb flow/scripts/detail_route.tcl flow/scripts/port_buffers.tcl
 	$(slice_corner_layout)
 
 slice-route: $(SLICE_BUILD)/10_route.odb
@@ -197,6 +200,9 @@ slice-check-cases: $(SLICE_BUILD)/7_place.odb $(SLICE_BUILD)/cases/6_stitch.odb
 	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings $(SLICE_CASES)/synchronizer_ends.mk \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases_synchronizer.log
 	grep -q "ends on synchronizer" $(SLICE_BUILD)/check_cases_synchronizer.log
+	! python3 scripts/check_targets.py --def $(SLICE_BUILD)/7_place.def --settings $(SLICE_CASES)/wrong_outline.mk \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) > $(SLICE_BUILD)/check_cases_outline.log
+	grep -q "MISS core 149.904 x 299.700 um, frozen outline 151.200 x 299.700 um" $(SLICE_BUILD)/check_cases_outline.log
 
 slice-early: $(SLICE_BUILD)/7_place.odb
 	signoff run signoff/kvp_slice.toml --early $(SLICE_BUILD)/7_place.def --out $(SLICE_BUILD)/early -j $(FLOW_THREADS)

@@ -121,10 +121,14 @@ def check_outline(design, sizes, settings, core, misses):
             misses.append(f"no LEF size for {master}")
             continue
         area += sizes[master][0] * sizes[master][1]
+    frozen = (float(settings["SLICE_CORE_WIDTH"]), float(settings["SLICE_CORE_HEIGHT"]))
+    if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+        misses.append(f"core {width:.3f} x {height:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
     utilization = area / (width * height)
-    target = float(settings["SLICE_UTILIZATION"])
+    target = float(settings["SLICE_PLACED_UTILIZATION"])
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization {100 * utilization:.1f}%, target {100 * target:.0f}%")
+        misses.append(f"placed utilization {100 * utilization:.1f}%, placed band {100 * target:.0f}% "
+                      f"+/- {100 * UTILIZATION_TOLERANCE:.0f}")
     print(f"outline: {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, utilization {100 * utilization:.2f}%")
 
 

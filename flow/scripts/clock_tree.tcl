@@ -66,6 +66,8 @@ repair_timing -setup
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 set_layout_dont_use
+source [file dirname [info script]]/port_buffers.tcl
+buffer_port_loads
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -29,3 +29,10 @@ puts "router violations: $violations"
 report_stage $::env(FLOW_STAGE)
 check_supplies
 write_stage $::env(FLOW_STAGE)
+
+# The routed repair must leave every input port's logic behind its buffer
+source [file dirname [info script]]/port_buffers.tcl
+set unbuffered [unbuffered_port_loads]
+if {[dict size $unbuffered]} {
+  error "input ports with unbuffered logic after the routed repair: [dict keys $unbuffered]"
+}

@@ -7,6 +7,9 @@
 # ----------------------------------------------------------------------------
 SLICE_UTILIZATION   := 0.54
 SLICE_ASPECT        := 2
+SLICE_PLACED_UTILIZATION := 0.50
+SLICE_CORE_WIDTH    := 149.904
+SLICE_CORE_HEIGHT   := 299.7
 SLICE_LAYERS        := M1-M6
 SLICE_SCAN_PORTS    := 8
 SLICE_CHAINS        := 32

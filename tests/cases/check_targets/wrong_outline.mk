@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# wrong_outline.mk  Slice settings with another core outline
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+SLICE_UTILIZATION   := 0.54
+SLICE_ASPECT        := 2
+SLICE_PLACED_UTILIZATION := 0.50
+SLICE_CORE_WIDTH    := 151.2
+SLICE_CORE_HEIGHT   := 299.7
+SLICE_LAYERS        := M1-M6
+SLICE_SCAN_PORTS    := 8
+SLICE_CHAINS        := 32
+SLICE_CHAIN_LENGTH  := 1200
+SLICE_CHAIN_BALANCE := 2
+SLICE_SYNCHRONIZERS :=
+
