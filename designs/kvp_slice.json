@@ -61,6 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
+      "+test=value_bound",
       "+test=linerate",
       "+test=fabric",
       "+test=misses",

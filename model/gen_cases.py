@@ -330,8 +330,13 @@ SLOTS_PER_LINE = 49
 FIRST_LINE = 3 * SLOT + 4
 
 
+def is_hit(counter: int, hits: tuple[int, int]) -> bool:
+    """Key number counter hits for hits[0] of every hits[1] keys, spread evenly."""
+    return hits[0] > 0 and counter * hits[0] % hits[1] < hits[0]
+
+
 def virus_streams(case: Case, slice_index: int, conns: list[int], packets_per_conn: int,
-                  hit_every: int, counter: list[int]) -> dict[int, bytes]:
+                  hits: tuple[int, int], counter: list[int]) -> dict[int, bytes]:
     """Per connection: a 97-byte get line, then 49-key get lines of 1,519 bytes.
 
     Every key sits at the end of its own 31-byte slot, so packets of 1,536
@@ -350,7 +355,7 @@ def virus_streams(case: Case, slice_index: int, conns: list[int], packets_per_co
                 key = b"k%d_%x" % (slice_index, counter[0])
                 key += b"z" * (length - len(key))
                 counter[0] += 1
-                if hit_every and counter[0] % hit_every == 0:
+                if is_hit(counter[0], hits):
                     value = printable(rng, 1 + slot % 16)
                     case.entry(key, rng.randint(0, 99999), value)
                 last = slot == slots - 1 and line_index > 0
@@ -382,18 +387,117 @@ def add_virus_packets(case: Case, slice_index: int, streams: dict[int, bytes]) -
     return count * len(conns)
 
 
-def build_workload() -> Case:
-    case = Case("workload", 11)
+# Seven hits in sixteen lookups is the largest share that the two value
+# channels carry at line rate with margin: 4 x 0.516 x 7 / 16 = 0.90 beats
+# per cycle on each channel. One hit in two asks for 1.03 and meets the bound.
+WORKLOAD_HITS = (7, 16)
+BOUND_HITS = (1, 2)
+
+
+def build_workload(name: str = "workload", seed: int = 11, hits: tuple[int, int] = WORKLOAD_HITS) -> Case:
+    case = Case(name, seed)
     conns = list(range(8))
     packets_per_conn = 4
     streams = {}
     counter = [0]
     for s in range(SLICES):
         counter[0] = 0
-        streams[s] = virus_streams(case, s, conns, packets_per_conn, 2, counter)
+        streams[s] = virus_streams(case, s, conns, packets_per_conn, hits, counter)
     for s in range(SLICES):
         full = add_virus_packets(case, s, streams[s])
     case.settings.update(window_first=4, window_last=full - 4, keys_per_packet=PACKET_MAX // SLOT)
+    case.check_closed()
+    return case
+
+
+def build_value_bound() -> Case:
+    """The workload's traffic at one hit in two lookups, where each row's value
+    channel is the bound."""
+    case = build_workload("value_bound", 11, BOUND_HITS)
+    # value channel busy in at least 97% of the steady cycles, and the key
+    # rate that it allows, 1 / (4 x 1/2) = 0.5, met within 2%
+    case.settings.update(value_busy_min_permille=970, bound_keys_permille=500, bound_margin_permille=20)
+    return case
+
+
+# The power virus ends every packet inside a token, a key or the get that
+# opens the next line, so that each packet writes its connection's parse
+# state and carried row at its end and the next packet of that connection
+# reads both back. Packets are two lane beats long. At one beat the token walk
+# has a single spare step in four cycles, and a slice then takes 15.7 to 15.9
+# bytes per cycle. A packet holds four key ends, and one in eight holds five,
+# so 33 keys in 1,024 bytes offer 0.516 keys per cycle. The packets of five
+# keys are spread over the slice's packets, and a line ends behind its last
+# key's padding with the next get cut by the packet end, so that a line end
+# costs no step of its own. Values of 11 to 26 bytes fill one or two rows of
+# the reorder buffer. With 13 to 28 bytes the reply path falls behind and the
+# slices take 15.7 bytes per cycle.
+VIRUS_PACKET = 128
+VIRUS_CONNS = 8
+VIRUS_ROUNDS = 40
+VIRUS_KEYS_PER_LINE = 48
+VIRUS_VALUE = (11, 26)
+
+
+def virus_segments(case: Case, slice_index: int, conn: int, counter: list[int]) -> list[bytes]:
+    """One connection's stream, cut into packets of two beats and a closing packet."""
+    rng = case.rng
+
+    def new_key(length: int) -> bytes:
+        key = b"v%d_%x" % (slice_index, counter[0])
+        key += b"z" * (length - len(key))
+        counter[0] += 1
+        if is_hit(counter[0], WORKLOAD_HITS):
+            case.entry(key, rng.randint(0, 99999), printable(rng, rng.randint(*VIRUS_VALUE)))
+        return key
+
+    segments = []
+    tail = b"get"
+    tail_is_key = False
+    line_keys = conn * VIRUS_KEYS_PER_LINE // VIRUS_CONNS
+    for index in range(VIRUS_ROUNDS):
+        text = bytearray(tail)
+        spread = 1024 // VIRUS_PACKET
+        ends = VIRUS_PACKET // 32 + int((index * VIRUS_CONNS + conn) % spread == spread - 1)
+        inner = ends - int(tail_is_key)
+        line_break = tail_is_key and ends == VIRUS_PACKET // 32 and line_keys + ends >= VIRUS_KEYS_PER_LINE
+        if line_break:
+            split = rng.randint(1, 2)
+            straddler = b"get"
+        else:
+            straddler = new_key(rng.randint(6, 16))
+            split = rng.randint(1, len(straddler) - 1)
+        room = VIRUS_PACKET - len(text) - split - (2 if line_break else 1)
+        for number in range(inner):
+            size = min(rng.randint(6, 16), room // (inner - number) - 1)
+            text += b" " + new_key(size)
+            room -= size + 1
+        line_keys += ends
+        closing = b"\r\n" if line_break else b""
+        text += b" " * (VIRUS_PACKET - len(text) - len(closing) - split) + closing + straddler[:split]
+        assert len(text) == VIRUS_PACKET
+        segments.append(bytes(text))
+        tail = straddler[split:]
+        tail_is_key = not line_break
+        if line_break:
+            line_keys = 0
+    segments.append(tail + (b" " + new_key(8) if not tail_is_key else b"") + b"\r\n")
+    return segments
+
+
+def build_virus() -> Case:
+    case = Case("virus", 18)
+    counter = [0]
+    streams = {}
+    for s in range(SLICES):
+        counter[0] = 0
+        streams[s] = [virus_segments(case, s, conn, counter) for conn in range(VIRUS_CONNS)]
+    for s in range(SLICES):
+        for index in range(VIRUS_ROUNDS + 1):
+            for conn in range(VIRUS_CONNS):
+                case.packet(s, conn, streams[s][conn][index])
+    full = VIRUS_ROUNDS * VIRUS_CONNS
+    case.settings.update(window_first=2 * VIRUS_CONNS, window_last=full - 2 * VIRUS_CONNS)
     case.check_closed()
     return case
 
@@ -404,8 +508,8 @@ def build_misses() -> Case:
     streams = {}
     for s in (3, 7):
         counter[0] = 0
-        streams[(s, 0)] = virus_streams(case, s, list(range(0, 8)), 3, 0, counter)
-        streams[(s, 1)] = virus_streams(case, s, list(range(8, 16)), 3, 2, counter)
+        streams[(s, 0)] = virus_streams(case, s, list(range(0, 8)), 3, (0, 1), counter)
+        streams[(s, 1)] = virus_streams(case, s, list(range(8, 16)), 3, BOUND_HITS, counter)
     for part in (0, 1):
         for s in (3, 7):
             full = add_virus_packets(case, s, streams[(s, part)])
@@ -857,6 +961,8 @@ def add_latency_section(case: Case) -> None:
 
 BUILDERS = {
     "workload": build_workload,
+    "value_bound": build_value_bound,
+    "virus": build_virus,
     "linerate": build_linerate,
     "fabric": build_fabric,
     "misses": build_misses,

@@ -62,8 +62,8 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
-# The virus run drives the workload's traffic but only reports its byte rate,
-# so it passes on the netlist where the workload run stops on that miss.
+# The power virus has packets of two beats that end inside a key, so that
+# the parse state and the line carry are written and read at every packet
 [power]
 workload = "test=virus"
 # Averaged over the steady state of every slice, without the ramp and the drain

@@ -444,7 +444,11 @@ module kvp_tb;
              path, packets.size(), lookups.size(), replies.size(), punts.size(), entries.size(), phases);
   endtask
 
+  // +S_name=value replaces a setting of the case file, to show a check
+  // failing on a wrong bound
   function automatic int get_setting(string name, int fallback);
+    int value;
+    if ($value$plusargs({"S_", name, "=%d"}, value)) return value;
     if (setting.exists(name)) return setting[name];
     return fallback;
   endfunction
@@ -802,6 +806,7 @@ module kvp_tb;
   // Memory fabric: value beats per row, slices interleaved, in order per slice
   // ==========================================================================
   int  value_beat [SLICES];
+  longint value_times [2][$];
   bit  value_presenting [2];
   int  value_slice [2];
   int  value_round [2];
@@ -836,6 +841,7 @@ module kvp_tb;
         if (value_presenting[c] && val_rvalid[c] && val_rready[c]) begin
           int s;
           value_job_t job;
+          value_times[c].push_back(cycle);
           s = value_slice[c];
           job = value_jobs[s][0];
           value_beat[s]++;
@@ -1509,9 +1515,8 @@ module kvp_tb;
     report_key_rates(0, 1, first, last, "slice_keys_per_cycle", "slice_bytes_per_cycle");
   endtask
 
-  // The power virus is the workload's traffic. Its byte rate is reported and
-  // not held to 16, so that the run can pass on the netlist and give the
-  // activity for power, while the workload run keeps the byte-rate miss.
+  // The power virus is held to both rates as the workload is, and gives the
+  // activity for power over the steady state that every slice shares.
   task automatic test_virus();
     int     first;
     int     last;
@@ -1521,7 +1526,7 @@ module kvp_tb;
     drain(200);
     first = get_setting("window_first", 4);
     last = get_setting("window_last", 28);
-    report_key_rates(0, 1, first, last, "slice_keys_per_cycle", "slice_bytes_per_cycle", 0);
+    report_key_rates(0, 1, first, last, "slice_keys_per_cycle", "slice_bytes_per_cycle");
 
     // steady state common to every slice
     start = 0;
@@ -1537,6 +1542,86 @@ module kvp_tb;
     $display("FIGURE virus_steady_from_ns %.1f", (real'(start) + 0.5) * period_ns);
     $display("FIGURE virus_steady_to_ns %.1f", (real'(stop) + 0.5) * period_ns);
     if (cycle - run_start > 50000) fail($sformatf("virus ran %0d cycles, over 50,000", cycle - run_start));
+  endtask
+
+  // At one hit in two lookups each row's value channel is the bound. It
+  // carries a beat in nearly every steady cycle, and the key rate that it
+  // allows, one beat a cycle shared by four slices at one hit in two, is
+  // 0.5 per slice. Value beats are counted over the key window moved on by
+  // the lookup loop.
+  localparam int VALUE_LAG = 32 + HASH_CYCLES + 4;
+
+  task automatic test_value_bound();
+    int  first;
+    int  last;
+    real busy_min;
+    real bound;
+    real margin;
+    real target;
+    real lowest_busy;
+    real lowest_keys;
+    real highest_keys;
+    real lowest_bytes;
+    run_phase(0);
+    drain(200);
+    first = get_setting("window_first", 4);
+    last = get_setting("window_last", 28);
+    busy_min = real'(get_setting("value_busy_min_permille", 970)) / 1000.0;
+    bound = real'(get_setting("bound_keys_permille", 500)) / 1000.0;
+    margin = real'(get_setting("bound_margin_permille", 20)) / 1000.0;
+    target = real'(get_setting("keys_min_permille", 500)) / 1000.0;
+    lowest_busy = 1.0e9;
+    lowest_keys = 1.0e9;
+    highest_keys = 0.0;
+    lowest_bytes = 1.0e9;
+
+    for (int r = 0; r < 2; r++) begin
+      longint start;
+      longint stop;
+      int beats;
+      real busy;
+      start = 0;
+      stop = cycle;
+      for (int s = 4 * r; s < 4 * r + 4; s++) begin
+        if (packet_times[s].size() <= last) begin
+          fail($sformatf("slice %0d took %0d packets, the window needs %0d", s, packet_times[s].size(), last + 1));
+          continue;
+        end
+        if (packet_times[s][first] > start) start = packet_times[s][first];
+        if (packet_times[s][last] < stop) stop = packet_times[s][last];
+      end
+      if (stop <= start) begin
+        fail($sformatf("value bound: no steady state common to the slices of row %0d", r));
+        continue;
+      end
+      beats = count_between(value_times[r], start + VALUE_LAG, stop + VALUE_LAG);
+      busy = real'(beats) / real'(stop - start);
+      $display("value channel %0d: %0d beats in %0d steady cycles, %.4f beats per cycle", r, beats, stop - start,
+               busy);
+      if (busy < lowest_busy) lowest_busy = busy;
+      if (busy < busy_min)
+        fail($sformatf("value channel %0d carried %.4f beats per cycle, below %.3f, so it is not the bound", r,
+                       busy, busy_min));
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      real keys;
+      real bytes;
+      if (packet_times[s].size() <= last) continue;
+      keys = key_rate(s, first, last, bytes);
+      $display("slice %0d: %.4f keys per cycle, %.3f bytes per cycle", s, keys, bytes);
+      if (keys < lowest_keys) lowest_keys = keys;
+      if (keys > highest_keys) highest_keys = keys;
+      if (bytes < lowest_bytes) lowest_bytes = bytes;
+      if (keys < target) fail($sformatf("slice %0d issued %.4f keys per cycle, below %.3f", s, keys, target));
+      if (keys > bound * (1.0 + margin))
+        fail($sformatf("slice %0d issued %.4f keys per cycle, above the %.3f that the value channel allows", s,
+                       keys, bound));
+    end
+    $display("FIGURE value_channel_busy %.4f", lowest_busy);
+    $display("FIGURE bound_keys_per_cycle %.4f", lowest_keys);
+    $display("FIGURE bound_keys_per_cycle_max %.4f", highest_keys);
+    $display("FIGURE bound_bytes_per_cycle %.3f", lowest_bytes);
   endtask
 
   task automatic test_misses();
@@ -1824,7 +1909,6 @@ module kvp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($urandom(seed));
     case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
-    if (test_name == "virus") case_name = "workload";
     path = {"tests/cases/", case_name, ".txt"};
     load_case(path);
 
@@ -1846,6 +1930,7 @@ module kvp_tb;
     case (test_name)
       "workload":   test_workload();
       "virus":      test_virus();
+      "value_bound": test_value_bound();
       "linerate":   test_linerate();
       "fabric":     test_fabric();
       "misses":     test_misses();

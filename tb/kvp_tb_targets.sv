@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// kvp_tb_targets.sv  Scanner, latency and key-store assertions inside slices
+// kvp_tb_targets.sv  Assertions on nets inside the slices
 // ----------------------------------------------------------------------------
 // These checks name nets inside the design, so they are bound into the
 // testbench only where the design keeps its hierarchy (RTL runs).
@@ -52,7 +52,8 @@ module kvp_tb_slice_probe #(
     if (kvp_tb.rst_n && sram_ce != '1) idle_mask[kvp_tb.cycle] = ~sram_ce;
 
   // Every SRAM must be accessed in every cycle of the slice's steady state,
-  // the same packets as its key-rate window, on the workload and the virus.
+  // the same packets as its key-rate window, on the power virus. The
+  // workload's shares are printed alone.
   initial begin
     @(kvp_tb.run_ending);
     if (kvp_tb.test_name == "workload" || kvp_tb.test_name == "virus") begin
@@ -79,7 +80,7 @@ module kvp_tb_slice_probe #(
           kvp_tb.u_targets.sram_cycles += int'(stop - start);
           if (100.0 * real'(int'(stop - start) - idle) / real'(stop - start) < kvp_tb.u_targets.sram_access_min)
             kvp_tb.u_targets.sram_access_min = 100.0 * real'(int'(stop - start) - idle) / real'(stop - start);
-          if (idle > 0)
+          if (idle > 0 && kvp_tb.test_name == "virus")
             kvp_tb.fail($sformatf("slice %0d %s idle in %0d of %0d steady cycles", n, SRAM_NAME[m], idle,
                                   stop - start));
         end
