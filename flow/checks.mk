@@ -25,17 +25,21 @@ CHECK_IR_PCT                := 2.4
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-CHECK_SLICE_DEF     ?= $(SLICE_BUILD)/final.def
-CHECK_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
-CHECK_SLICE_SPEF_SS ?= $(SLICE_BUILD)/final_SS.spef
-CHECK_SLICE_SPEF_FF ?= $(SLICE_BUILD)/final_FF.spef
-CHECK_SLICE_LEF     ?= $(SLICE_LEF)
-CHECK_TOP_DEF       ?= $(TOP_BUILD)/final.def
-CHECK_TOP_NETLIST   ?= $(TOP_BUILD)/final.v
-CHECK_TOP_SPEF_SS   ?= $(TOP_BUILD)/final.spef
-CHECK_TOP_SPEF_FF   ?= $(TOP_BUILD)/final.spef
 CHECK_TOP_SIGNOFF   ?= build/signoff/ballast_kvp
 CHECK_SLICE_SIGNOFF ?= build/signoff/kvp_slice
+CHECK_SLICE_DEF     ?= $(SLICE_BUILD)/final.def
+CHECK_SLICE_LEF     ?= $(SLICE_LEF)
+CHECK_TOP_DEF       ?= $(TOP_BUILD)/final.def
+
+# Flat timing reads the netlists and parasitics of the sign-off runs, with the
+# flow's extraction of the top's wide clock nets in place of sign-off's
+CHECK_SLICE_NETLIST ?= $(CHECK_SLICE_SIGNOFF)/layout/final.v
+CHECK_SLICE_SPEF_SS ?= $(CHECK_SLICE_SIGNOFF)/parasitics/SS.spef
+CHECK_SLICE_SPEF_FF ?= $(CHECK_SLICE_SIGNOFF)/parasitics/FF.spef
+CHECK_TOP_NETLIST   ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_TOP_SPEF_SS   ?= $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
+CHECK_TOP_SPEF_FF   ?= $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
+CHECK_TOP_SPEF_NETS ?= $(CHECK_BUILD)/top_wide_clock_nets.spef
 
 # extracted, estimated or none; only extracted parasitics give sign-off figures
 CHECK_PARASITICS    ?= extracted
@@ -92,10 +96,13 @@ flat_env = CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_LIBS="$(CHECK_LIBS_$(call upp
            CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_TOP=ballast_kvp CHECK_SLICE=kvp_slice CHECK_SDC=$(TOP_SDC) \
            CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
            CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(call upper,$(1))) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_$(call upper,$(1))) \
-           CHECK_INSERTION=$(CHECK_INSERTION_PS) CHECK_SKEW=$(CHECK_SKEW_PS)
+           CHECK_TOP_SPEF_NETS=$(CHECK_TOP_SPEF_NETS) CHECK_INSERTION=$(CHECK_INSERTION_PS) CHECK_SKEW=$(CHECK_SKEW_PS)
 upper = $(subst s,S,$(subst f,F,$(1)))
 
-check-flat-%: | $(CHECK_BUILD)
+$(CHECK_BUILD)/top_wide_clock_nets.spef: $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.def flow/scripts/spef_nets.py | $(CHECK_BUILD)
+	python3 flow/scripts/spef_nets.py --spef $(TOP_BUILD)/final.spef --def $(TOP_BUILD)/final.def --out $@
+
+check-flat-%: $(CHECK_TOP_SPEF_NETS) | $(CHECK_BUILD)
 	$(call flat_env,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*))) CHECK_REPORT=$(CHECK_BUILD)/flat.$*.rpt \
 	  $(RUN_TIMING) flow/scripts/flat_timing.tcl > $(CHECK_BUILD)/flat.$*.log 2>&1 \
 	  || (tail -40 $(CHECK_BUILD)/flat.$*.log; false)

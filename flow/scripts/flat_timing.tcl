@@ -95,6 +95,14 @@ if {$parasitics eq "none"} {
     read_spef -path $slice $slice_spef
   }
   set parasitics_note "$parasitics: $top_spef for $top, $slice_spef for each of [llength $slices] slices"
+
+  # Sign-off's extraction gives a wide clock wire the resistance of a
+  # minimum-width one, so the flow's extraction stands in for those nets
+  if {[info exists ::env(CHECK_TOP_SPEF_NETS)] && $::env(CHECK_TOP_SPEF_NETS) ne ""} {
+    set nets_spef [input_file CHECK_TOP_SPEF_NETS]
+    read_spef $nets_spef
+    append parasitics_note ", and $nets_spef for the top's wide clock nets"
+  }
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set listed [dict create unannotated {} partial {}]
   set counted [dict create]
