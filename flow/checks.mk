@@ -19,8 +19,10 @@ CHECK_SLICE_ROWS            := 2
 CHECK_SLVT_SHARE            := 0.28
 CHECK_INSERTION_PS          := 595
 CHECK_SKEW_PS               := 100
-# 3% per rail at 1.25 times the virus power
+# 3% per rail at 1.25 times the virus power, shared between the levels
 CHECK_IR_PCT                := 2.4
+CHECK_IR_TOP_PCT            := 1.6
+CHECK_IR_SLICE_PCT          := 0.8
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -109,10 +111,14 @@ checks: check-slice-utilization check-top-channels check-slice-slvt check-top-sl
 # ----------------------------------------------------------------------------
 # 5 Static drop of each slice instance
 # ----------------------------------------------------------------------------
-# Reads the voltage tables of both levels' sign-off runs, so it runs after them
+# Reads the voltage tables of both levels' sign-off runs, so it runs after
+# them. Each share, their sum and the top's own cells are held to a limit.
+check_ir = python3 scripts/ir_in_place.py --limit-pct $(CHECK_IR_PCT) --top-pct $(CHECK_IR_TOP_PCT) \
+             --slice-pct $(CHECK_IR_SLICE_PCT)
+
 check-ir-in-place: | $(CHECK_BUILD)
-	python3 scripts/ir_in_place.py --top $(CHECK_TOP_SIGNOFF) --slice $(CHECK_SLICE_SIGNOFF) \
-	  --limit-pct $(CHECK_IR_PCT) > $(CHECK_BUILD)/ir_in_place.rpt || (cat $(CHECK_BUILD)/ir_in_place.rpt; false)
+	$(check_ir) --top $(CHECK_TOP_SIGNOFF) --slice $(CHECK_SLICE_SIGNOFF) --table $(CHECK_BUILD)/ir_in_place.rst \
+	  > $(CHECK_BUILD)/ir_in_place.rpt || (cat $(CHECK_BUILD)/ir_in_place.rpt; false)
 	cat $(CHECK_BUILD)/ir_in_place.rpt
 
 # ----------------------------------------------------------------------------
@@ -121,7 +127,8 @@ check-ir-in-place: | $(CHECK_BUILD)
 # Each check must stop with its own message on a bad input: a slice packed to
 # 76%, a channel of 14 um, a netlist with 40% SLVT cells, a slice whose first
 # clock buffer takes 400 ps, a slice instance without parasitics, SRAMs
-# without a timing view, and a slice instance whose pins sit 12 mV low.
+# without a timing view, a slice instance whose pins sit 12 mV low, and a
+# top cell of the top's own that drops 12 mV.
 check-utilization-cases: | $(CHECK_BUILD)
 	! python3 scripts/check_utilization.py slice --def $(CHECK_CASES)/dense_slice.def --lef $(CELL_LEFS) \
 	  --target $(SLICE_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE) > $(CHECK_BUILD)/case_dense_slice.log
@@ -149,10 +156,13 @@ check-flat-cases: | $(CHECK_BUILD)
 	  > $(CHECK_BUILD)/case_no_sram_view.log 2>&1
 	grep -qE "instances of fakeram7?_[0-9x]+ have no timing view" $(CHECK_BUILD)/case_no_sram_view.log
 
-# A top whose slice 6 sits 12 mV low, under a slice that drops 5.5 mV
+# A top whose slice 6 sits 12 mV low, under a slice that drops 5.5 mV, and
+# the same top with its own buffer 12 mV low in place of slice 6
 check-ir-cases: | $(CHECK_BUILD)
-	! python3 scripts/ir_in_place.py --top $(CHECK_CASES)/ir_top --slice $(CHECK_CASES)/ir_slice \
-	  --limit-pct $(CHECK_IR_PCT) > $(CHECK_BUILD)/case_ir_low_slice.log
-	grep -q "^u_slice_6 *VDD .* MISS" $(CHECK_BUILD)/case_ir_low_slice.log
+	! $(check_ir) --top $(CHECK_CASES)/ir_top --slice $(CHECK_CASES)/ir_slice > $(CHECK_BUILD)/case_ir_low_slice.log
+	grep -q "^u_slice_6 *VDD .* MISS top, sum$$" $(CHECK_BUILD)/case_ir_low_slice.log
+	! $(check_ir) --top $(CHECK_CASES)/ir_top_own --slice $(CHECK_CASES)/ir_slice > $(CHECK_BUILD)/case_ir_top_own.log
+	grep -q "^top's own *VDD .* MISS top  BUFx4_0 at (1.00, 1.00)$$" $(CHECK_BUILD)/case_ir_top_own.log
+	! grep -q "^u_slice.* MISS" $(CHECK_BUILD)/case_ir_top_own.log
 
 checks-cases: check-utilization-cases check-slvt-cases check-flat-cases check-ir-cases
