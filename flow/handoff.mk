@@ -78,13 +78,14 @@ HANDOFF_SESSIONS := $(addprefix $(HANDOFF_VIEWS)/,ballast_kvp_func.sdc ballast_k
 # GDS
 # ----------------------------------------------------------------------------
 # The merged GDS is the top's own, as sign-off read it. The second keeps the
-# top's layout and puts each slice's abstract in place of its layout.
+# top's layout and puts each slice's abstract in place of its layout, once
+# the slice inside the merged GDS is seen to be the slice's own GDS.
 $(HANDOFF_VIEWS)/ballast_kvp_abstract.gds: $(HANDOFF_STAMP) flow/scripts/handoff_gds.py
 	$(PYTHON_EXE) flow/scripts/handoff_gds.py --gds $(TOP_FINAL)/final.gds --block kvp_slice \
-	  --abstract $(SLICE_FINAL)/views/kvp_slice.lef --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --abstract $(SLICE_FINAL)/views/kvp_slice.lef --block-gds $(SLICE_FINAL)/final.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --tech-lef $(LEF)/asap7_tech_1x_201209.lef --out $@ > $(HANDOFF_LOGS)/ballast_kvp_abstract_gds.log 2>&1 \
 	  || (tail -30 $(HANDOFF_LOGS)/ballast_kvp_abstract_gds.log; false)
-	tail -1 $(HANDOFF_LOGS)/ballast_kvp_abstract_gds.log
+	grep "^handoff_gds" $(HANDOFF_LOGS)/ballast_kvp_abstract_gds.log
 
 handoff-views: $(HANDOFF_SESSIONS) $(HANDOFF_VIEWS)/ballast_kvp_abstract.gds
 
