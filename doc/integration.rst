@@ -168,3 +168,169 @@ domain (bits 64 to 71) and 1 for the APB domain (bit 72). Each slice's 8 pin pai
 compactor to 32 internal chains of 833 or 834 registers (the specification, section 12.2), so a slice load takes 834
 shift cycles. No chain holds more than 1,200 registers. In shift mode `scan_en` and `test_mode` are 1, the chains shift
 at 100 MHz on `clk` and `pclk`, and `test_mode` drives the resets straight from their pins, past the synchronizers.
+
+9 Hand-off views
+================
+
+9.1 Views and their runs
+------------------------
+
+``make handoff`` writes the views for chip integration into ``build/handoff`` from the final databases of both levels
+and their sign-off runs. It builds no layout. Its inputs are named by make variables (``TOP_FINAL``, ``SLICE_FINAL``,
+``TOP_SIGNOFF``, ``SLICE_SIGNOFF`` and ``SLICE_POWER_SIGNOFF``), and a missing input stops it with that input's name.
+The folder holds ``views.rst``, which lists every file with its size, checksum, run and source.
+
+The present views come from the top of top-route-12 (commit 9ef2537) and the slice of slice-route-3 (commit 2b61c36),
+with the sign-off run of each level on those databases. The slice's power and IR come from a run of those two checks
+alone on the same slice database, because the slice's later whole run was stopped before it wrote its report. Every figure below will be produced again from the final runs.
+
+The views are listed below with the way each is made.
+
+==========================  ==================================  =================================================
+View                        Files                               Made by
+==========================  ==================================  =================================================
+top GDS, merged             top/ballast_kvp.gds                 the flow's merge of the top's final DEF with the
+                                                                cells' and the slice's GDS, as the top's sign-off
+                                                                run read it
+top GDS, slice abstracts    top/ballast_kvp_abstract.gds        the merged GDS with each slice's layout replaced
+                                                                by the outline, pins and pin labels of its LEF
+slice GDS                   slice/kvp_slice.gds                 the flow's merge of the slice's final DEF with the
+                                                                cells' GDS, the SRAMs left empty
+LEF                         top/ballast_kvp.lef,                abstract of the final database, every layer in
+                            slice/kvp_slice.lef                 use blocked over the whole die
+Liberty                     LEVEL_SS.lib, LEVEL_TT.lib,         a session of one corner's libraries alone, on the
+                            LEVEL_FF.lib                        final database with its extraction, port drivers
+                                                                left out; the top's on the sign-off extraction,
+                                                                the slice's on the flow's, by the slice's flow
+netlist                     top/ballast_kvp.v,                  the flow's final netlist
+                            slice/kvp_slice.v
+SPEF                        LEVEL_SS.spef, LEVEL_TT.spef,       the sign-off run's extraction of each level
+                            LEVEL_FF.spef
+SDC                         LEVEL_func.sdc, LEVEL_shift.sdc     the project's constraints of each mode, read in a
+                                                                session of its own on the final database with the
+                                                                SS extraction and written out, each port budget
+                                                                referred to a register at the mean clock arrival
+timing reports              ``timing/LEVEL/MODE/CORNER/*.rpt``  the sign-off run's reports of setup, hold, slew,
+                                                                capacitance, fanout, pulse width, period and skew
+                                                                in modes func and shift at SS, TT and FF
+virus activity              power/LEVEL_virus_activity.tcl,     the sign-off run's activity of test=virus over
+                            power/LEVEL_virus_run.log           its window (section 9.3), and the run's log
+power                       power/virus.rst,                    ``scripts/virus_power.py`` from the sign-off
+                            power/LEVEL_instances.tsv           reports, and the power of every instance
+IR                          ir/LEVEL_RAIL.voltage.csv,          the sign-off run's voltage at every supply pin,
+                            ir/LEVEL_RAIL.png,                  a map of the worst drop per square micron of
+                            ir/drop_in_place.rst                each, and ``scripts/ir_in_place.py``'s table
+==========================  ==================================  =================================================
+
+LEVEL stands for ballast_kvp or kvp_slice, and RAIL for VDD or VSS. The kit has one set of extraction rules, so the
+three SPEF files of a level hold the same extraction. The timing reports, the SPEF and the top's Liberty rest on the
+sign-off extraction, which gives the top's wide clock wires three to four times the flow's resistance. The slice's
+Liberty was written by the slice's flow on the flow's own extraction.
+
+9.2 Consistency of the views
+----------------------------
+
+The top's final DEF and GDS, and the slice's LEF and three Liberty views, carry the checksums that the top's sign-off
+report records for its inputs. The slice's final DEF carries the checksum that the slice's power and IR run records.
+The slice's GDS was written again from the same DEF after the top's sign-off run had read an earlier copy, so its
+checksum differs from the one in that report. ``make handoff`` therefore compares the slice inside the merged top GDS
+with the slice's own GDS cell for cell, by the shapes on every layer and the placement of every child, before it
+draws the abstract, and stops on any difference. All 200 cells agree for top-route-12 and slice-route-3.
+
+In the merged top GDS, 106 of the 329 cells are second copies of standard cells, named with a suffix ``$1``. They
+come in with the slice's GDS and are used only inside the slices.
+
+9.3 Power virus
+---------------
+
+The power virus is the bench's run test=virus. The sign-off power run of each level took its activity over the window
+below, the steady state shared by every slice. The table is written by ``scripts/virus_power.py`` from the sign-off
+reports of top-route-12 (9ef2537) and slice-route-3 (2b61c36).
+
+========================  =======================  =======================
+Item                      Top                      Slice
+========================  =======================  =======================
+workload                  test=virus               test=virus
+mode, corner              func, TT                 func, TT
+window                    415.4 to 2618.2 ns       415.4 to 2618.2 ns
+steady cycles             2336                     2336
+run length                3495 cycles, 3347.95 ns  3495 cycles, 3347.95 ns
+clock in the run          1059.3 MHz               1059.3 MHz
+annotated pins and ports  184,084                  431,398
+mean toggles per cycle    0.1882                   0.1288
+========================  =======================  =======================
+
+The power that each part drew at that activity is given below, from the same reports.
+
+==============================  ========  ============================================
+Part                            Power mW  Source
+==============================  ========  ============================================
+top total                       579.75    top run, figure power_mw
+top's own cells                 29.67     top run, 1,344,884 instances
+each of 8 slice instances       68.76     top run, its blocks' power over their count
+slice alone                     68.76     slice run, figure power_mw
+slice clock                     23.72     slice run, figure clock_power_mw
+slice SRAMs (5)                 20.83     slice run, figure macro_power_mw
+of which Liberty                14.93     slice run, SRAM instances
+of which stated at full access  5.90      slice run, macro power over the Liberty part
+==============================  ========  ============================================
+
+The top's run counts each of the eight slice instances at the slice's own 68.76 mW, which the top's sign-off
+configuration states, and draws it from the slice's M6 power pins. The slice's run takes the activity of u_slice_0
+alone, so the other seven instances are not measured. In the bench the eight slices run within 0.3% of one another in
+bytes per cycle. The activity comes from a run without cell delays, so glitch power is left out.
+
+9.4 Static drop
+---------------
+
+``ir/drop_in_place.rst`` gives the drop inside each slice instance, the top's drop at its power pins plus the slice's
+own, with the top's own cells, at the virus power. The same table stands in the specification, section 11. Every
+instance meets the top's 1.6%, the slice's 0.8% and 2.4% in all. The top's own cells drop 2.40% on VDD and 2.72% on
+VSS against the top's 1.6%, so the IR target is not met.
+
+Each map shows the worst drop on one rail in every square micron of a level, from dark blue at no drop to dark red at
+the level's share of the limit (1.6% for the top, 0.8% for the slice), and dark red also where the drop is higher.
+Squares without a supply pin are black, so the slices stand black in the top's map except for the single point at
+which the top's table gives each slice's voltage.
+
+9.5 Estimates
+-------------
+
+The figures below rest on estimates, and are marked as such wherever they are quoted.
+
+========================  ===============================================================================================
+Figure                    Estimate
+========================  ===============================================================================================
+SRAM timing               The kit ships a typical view only for both SRAMs. It stands in at SS, TT and FF with twice the
+                          cell derate (0.90 and 1.10), so every path through an SRAM pin in the timing views, the
+                          constraints and the timing reports is an estimate.
+SRAM power                Each 256x128 macro counts 1.4 mW and each 64x28 macro 0.3 mW at full access, as the
+                          requirements state, added to the Liberty's own power whatever the macro's activity. That is
+                          5.90 mW of a slice's 20.83 mW of SRAM power, and 47.2 mW over the design.
+slice power at the top    Each slice instance counts 68.76 mW, taken from the slice's own run and stated in the top's
+                          configuration, so the top's power and drop rest on it.
+virus activity            The virus does not access every SRAM in every cycle (key store 75.5%, reorder buffer 50.0%,
+                          parse state 2.0%, line carry 1.2% and 0.9% of the steady cycles, bench-6). The stated SRAM
+                          power covers full access whatever the activity.
+========================  ===============================================================================================
+
+9.6 Not checked
+---------------
+
+The items below were not checked, or were checked only in part.
+
+- Neither level is signed off. The top's run of top-route-12 ends SIGNOFF FAIL. It misses setup (-91.3 ps), hold
+  (-65.0 ps at FF), port skew, signal and clock slew and IR drop, and its levels check stays open. The slice's whole
+  run of slice-route-3 ends SIGNOFF FAIL on its size, 3 unbuffered scan inputs and the workload's byte rate.
+- The slice's DRC and LVS are known only from its whole run recorded in slice-route-3. The later run from which the
+  slice's timing reports and extraction were taken was stopped before DRC and wrote no report, and the top's outputs
+  in the hand-off hold no DRC report.
+- The top's DRC ran on 858 of the die's 4,288 windows, and its 1,005,507 markers in 17 rules that stock blocks
+  break too are not judged. The kit has no LVS deck, so the top's LVS traced metal and vias to the cells' pins,
+  extracted no device and did not look inside the slices.
+- The top's Liberty views leave out those of the top's 15 path exceptions that have -through or -to, so they can be
+  too tight on those paths. They were not compared with flat timing.
+- The SDC files written here were not read back by the sign-off command.
+- The GDS with the slice abstracts was not checked by DRC. It draws no blockages, because the kit's layer map has no
+  blockage layer, while the LEF blocks M1 to M6 over each slice.
+- The top's voltage table gives one voltage per slice instance and rail, not one per power pin of the slice.

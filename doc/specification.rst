@@ -618,7 +618,8 @@ The slice's grid has M5 straps 2.7 um apart and M6 straps 5.4 um apart, with M6 
 quarter of the slice beside the inner edge and across the parse-state SRAM, whose own macro grid has an M5 strap
 every 1.08 um. The first slice drew 56.9 mW on the power virus and dropped 0.94% on each rail at the parse-state SRAM
 (slice-ir-1). On the present grid the slice draws 56.5 mW and drops 0.44% on VDD and 0.41% on VSS, within its share
-of 0.8% (slice-route-2, build B).
+of 0.8% (slice-route-2, build B). The frozen slice of slice-route-3 (2b61c36) draws 68.76 mW on the power virus,
+20.83 mW of it in its five SRAMs, and drops 0.56% on VDD and 0.64% on VSS.
 
 The top's channels have M1 and M2 rails. M7 straps of 0.544 um, one of each rail every 10.8 um, cross the die and
 drop onto the rails through via stacks. The rails of the middle and north channels and the short rails of the column
@@ -645,6 +646,40 @@ None meets the top's 1.6%. The worst cells of top-route-12 are hold buffers at t
 every cycle on rails of 18 nm. With every third drop in the middle channel, its clock taps drop 4.84%. Halving the
 M7 pitch brings every rail of a column channel within about 5 um of a drop, but its stacks crowd the west channel,
 where the router then fails.
+
+The drop inside a slice instance is the top's drop at the instance's power pins plus the slice's own worst drop,
+because the slice's own run feeds the slice on its M6 pins at the full supply. The top's share is held to 1.6%, the
+slice's to 0.8% and their sum to 2.4%, and the top's own cells to 1.6%. The table gives both shares and their sum for
+every instance and rail at the virus power, and the worst of the top's own cells, for the top of top-route-12 (9ef2537)
+over the slice of slice-route-3 (2b61c36), as ``make check-ir-in-place`` writes it. The top's voltage table holds one
+voltage per slice instance and rail.
+
+=========  ====  ======  =====  ========  =======  ======  =====  ===========  =========
+Instance   Rail  Top mV  Top %  Slice mV  Slice %  Sum mV  Sum %  Sum x1.25 %  Check
+=========  ====  ======  =====  ========  =======  ======  =====  ===========  =========
+u_slice_0  VDD   8.49    1.21   3.95      0.56     12.44   1.78   2.22         met
+u_slice_1  VDD   9.84    1.41   3.95      0.56     13.79   1.97   2.46         met
+u_slice_2  VDD   8.80    1.26   3.95      0.56     12.75   1.82   2.28         met
+u_slice_3  VDD   4.40    0.63   3.95      0.56     8.35    1.19   1.49         met
+u_slice_4  VDD   8.54    1.22   3.95      0.56     12.49   1.78   2.23         met
+u_slice_5  VDD   9.85    1.41   3.95      0.56     13.80   1.97   2.46         met
+u_slice_6  VDD   8.80    1.26   3.95      0.56     12.75   1.82   2.28         met
+u_slice_7  VDD   4.42    0.63   3.95      0.56     8.37    1.20   1.49         met
+top's own  VDD   16.82   2.40                      16.82   2.40   3.00         miss, top
+u_slice_0  VSS   6.46    0.92   4.50      0.64     10.96   1.57   1.96         met
+u_slice_1  VSS   7.38    1.05   4.50      0.64     11.88   1.70   2.12         met
+u_slice_2  VSS   8.91    1.27   4.50      0.64     13.41   1.92   2.39         met
+u_slice_3  VSS   8.71    1.24   4.50      0.64     13.21   1.89   2.36         met
+u_slice_4  VSS   6.55    0.94   4.50      0.64     11.05   1.58   1.97         met
+u_slice_5  VSS   7.42    1.06   4.50      0.64     11.92   1.70   2.13         met
+u_slice_6  VSS   8.98    1.28   4.50      0.64     13.48   1.93   2.41         met
+u_slice_7  VSS   8.76    1.25   4.50      0.64     13.26   1.89   2.37         met
+top's own  VSS   19.05   2.72                      19.05   2.72   3.40         miss, top
+=========  ====  ======  =====  ========  =======  ======  =====  ===========  =========
+
+Every slice instance meets both shares and the sum. The worst is u_slice_6 on VSS at 1.93%, which is 2.41% at 1.25
+times the virus power against 3%. The top's own cells miss the top's 1.6% on both rails, at a hold buffer on the west
+edge (VDD, 2.40%) and a clock bin buffer in the south channel (VSS, 2.72%), so the check fails.
 
 12 Test
 =======

@@ -72,8 +72,39 @@ that produced it. Records of the runs are in `runs/`.
 | SLVT share | <= 28% per slice and top | slice 9.61%, top 7.68% | slice-route-3, top-route-12 |
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.44% after routing, 49.7% after placement (slice-route-2) | slice-route-3, 2b61c36 |
 | top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker, and the sign-off routing, LVS and DRC checks pass | top-route-12, 9ef2537 |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.40%, VSS 2.72%, worst at hold buffers on the west edge and a clock buffer in the south channel (top-route-12); the best of five grids 2.06% and 1.87% (top-grid-3, which the router could not route); every slice rail in place within 2.40%, worst 1.97% (`make check-ir-in-place`) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.40%, VSS 2.72%, worst at hold buffers on the west edge and a clock buffer in the south channel (top-route-12); the best of five grids 2.06% and 1.87% (top-grid-3, which the router could not route); every slice instance in place within its shares and 2.40% in all, worst 1.97% (`make check-ir-in-place`, table below) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
 | sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open); top: FAIL (18 checks passed, DRC, LVS and routing among them; slack, clocks, electrical and IR miss; levels open) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
+
+## Static drop per slice instance
+
+The drop inside each slice instance is the top's drop at its power pins plus the slice's own worst drop, at the virus
+power of the top of top-route-12 (9ef2537) over the slice of slice-route-3 (2b61c36), from `make check-ir-in-place`.
+The limits are 1.6% for the top's share, 0.8% for the slice's and 2.4% for the sum, which is 3% at 1.25 times the
+virus power (specification, section 11).
+
+| Instance | Rail | Top mV | Top % | Slice mV | Slice % | Sum mV | Sum % | Sum x1.25 % | Check |
+|---|---|---|---|---|---|---|---|---|---|
+| u_slice_0 | VDD | 8.49 | 1.21 | 3.95 | 0.56 | 12.44 | 1.78 | 2.22 | met |
+| u_slice_1 | VDD | 9.84 | 1.41 | 3.95 | 0.56 | 13.79 | 1.97 | 2.46 | met |
+| u_slice_2 | VDD | 8.80 | 1.26 | 3.95 | 0.56 | 12.75 | 1.82 | 2.28 | met |
+| u_slice_3 | VDD | 4.40 | 0.63 | 3.95 | 0.56 | 8.35 | 1.19 | 1.49 | met |
+| u_slice_4 | VDD | 8.54 | 1.22 | 3.95 | 0.56 | 12.49 | 1.78 | 2.23 | met |
+| u_slice_5 | VDD | 9.85 | 1.41 | 3.95 | 0.56 | 13.80 | 1.97 | 2.46 | met |
+| u_slice_6 | VDD | 8.80 | 1.26 | 3.95 | 0.56 | 12.75 | 1.82 | 2.28 | met |
+| u_slice_7 | VDD | 4.42 | 0.63 | 3.95 | 0.56 | 8.37 | 1.20 | 1.49 | met |
+| top's own | VDD | 16.82 | 2.40 |   |   | 16.82 | 2.40 | 3.00 | miss, top |
+| u_slice_0 | VSS | 6.46 | 0.92 | 4.50 | 0.64 | 10.96 | 1.57 | 1.96 | met |
+| u_slice_1 | VSS | 7.38 | 1.05 | 4.50 | 0.64 | 11.88 | 1.70 | 2.12 | met |
+| u_slice_2 | VSS | 8.91 | 1.27 | 4.50 | 0.64 | 13.41 | 1.92 | 2.39 | met |
+| u_slice_3 | VSS | 8.71 | 1.24 | 4.50 | 0.64 | 13.21 | 1.89 | 2.36 | met |
+| u_slice_4 | VSS | 6.55 | 0.94 | 4.50 | 0.64 | 11.05 | 1.58 | 1.97 | met |
+| u_slice_5 | VSS | 7.42 | 1.06 | 4.50 | 0.64 | 11.92 | 1.70 | 2.13 | met |
+| u_slice_6 | VSS | 8.98 | 1.28 | 4.50 | 0.64 | 13.48 | 1.93 | 2.41 | met |
+| u_slice_7 | VSS | 8.76 | 1.25 | 4.50 | 0.64 | 13.26 | 1.89 | 2.37 | met |
+| top's own | VSS | 19.05 | 2.72 |   |   | 19.05 | 2.72 | 3.40 | miss, top |
+
+Every instance meets both shares and the sum. The top's own cells miss the top's 1.6% on both rails, so the check
+fails and stands in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -113,7 +144,7 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make unit-mutants` | the hand-written mutants of every unit bench, killed or survived, outside CI |
 | `make top-final`, `make top-scan-shift` | the top to its GDS on the slice's views; the scan shift through every chain of the routed top and slices |
 | `make checks`, `make checks-cases` | the layout checks that the sign-off command does not make (utilization, channels, SLVT share, flat timing with insertion delay and skew, static drop of each slice in place) and their failing cases |
-| `make handoff` | the views for chip integration: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes, with the sign-off run's activity, IR and timing outputs |
+| `make handoff` | the views for chip integration into `build/handoff` (or `HANDOFF`): the merged top GDS and the top GDS with the slice abstracts, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and SDC of both modes of both levels, the timing reports of both modes, the virus activity and power tables, the IR maps and voltage tables of both rails, the drop per slice instance and a list of every file with its run and checksum; it builds no layout, reads its inputs from `TOP_FINAL`, `SLICE_FINAL`, `TOP_SIGNOFF`, `SLICE_SIGNOFF` and `SLICE_POWER_SIGNOFF`, and fails naming any that is missing (integration notes, section 9) |
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
 CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 9.5 minutes at 9a6fa39: 20 steps passed
