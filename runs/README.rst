@@ -53,6 +53,7 @@ top-route-12         9ef2537  GDS, sign-off       -84.2     -1,827      +1.8    
 top-grid-3           4a5fc0a  GDS, power and IR   \-        \-          \-         0           142     \-
 top-grid-4           1ee3330  GDS, power and IR   -77.9     -1,540      +4.0       0           0       \-
 top-grid-5           df1e014  GDS, power and IR   -113.9    -3,118      +5.2       0           0       \-
+slice-route-4        28133c4  GDS, sign-off       +29.1     0           +9.5       0           0       18,525 + 5,706
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of

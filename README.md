@@ -18,10 +18,11 @@ section 9.3): the slice's die is 152.064 x 301.86 um (45,902.0 um2), sized from 
 668.016 x 639.504 um (427,198.9 um2) with channels of at most 12 um. Both levels have reached GDS and have been taken
 through a whole run of the sign-off command on the frozen design:
 
-- the slice of slice-route-3 ends SIGNOFF FAIL. It passes slack at SS, TT and FF in both modes (setup +33.7 ps, hold
-  +9.3 ps at FF), the constraint audit, power (68.8 mW on test=virus), IR (0.56% on VDD and 0.64% on VSS against its
-  0.8%), DRC, LVS and routing, and fails on 3 scan inputs without a port buffer (its cell count, 78,988 against the 78,000
-  bar of that time, now passes under the corrected planned size of 80,000);
+- the slice of slice-route-4 (commit 28133c4) ends SIGNOFF OPEN with 27 checks passed: slack at SS, TT and FF in both
+  modes (setup +29.1 ps, hold +9.5 ps at FF), the bench with the workload at 16.000 bytes per cycle, coverage (98.7% of
+  lines, 98.4% of branches), the gate-level runs, power (74.8 mW on test=virus), IR (0.57% on VDD and 0.64% on VSS
+  against its 0.8%), DRC, LVS, routing and the constraint audit. Only the mutants stay open, at 24 of 30 caught
+  against 85%;
 - the top of top-route-12 (commit 9ef2537) ends SIGNOFF FAIL with 18 checks passed. DRC, LVS, routing, the grid,
   equivalence, crossings, the constraint audit and power pass. It misses setup by 91.3 ps on the punt merge's select,
   hold by 41.2 to 65.0 ps at the lookup response inputs, port skew on the lookup groups, signal slew on 1,910 pins (the
