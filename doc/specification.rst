@@ -589,6 +589,30 @@ against 85 and 99 ps, so the latest flop (an SRAM clock pin of slice 3) is reach
 626.2 ps (top-grid-4), and with every third drop in the middle channel as well at 602.2 ps (top-grid-5), at the cost
 of drop and setup slack given in section 11.
 
+The trunk, the H-tree and the risers run on M6 and M7 at 0.16 um, the first width of the layers' width table above
+the default 0.032 um. The technology LEF states widths only. The platform's resistance per length at the default
+width, which its extraction rules repeat, is 11.862 ohm/um on M6 and 12.531 ohm/um on M7, so the sheet resistance is
+0.380 and 0.401 ohm per square, and a 0.16 um wire has 2.372 ohm/um on M6 and 2.506 ohm/um on M7. The via cuts take
+the platform's 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5 and 8.2 ohm for V6. The table compares two clock nets of
+top-route-12, computed from their routed lengths in the DEF, with both extractions. The riser clk_tap_value_out holds
+316.68 um of M7 and 0.72 um of M6 at 0.16 um, 0.22 um of M5 and 14 cuts (183.2 ohm), and clk_riser_west_0_1_out
+holds 119.1 um of M7, 2.0 um of M6 and the same cuts.
+
+The resistances are in ohm and the capacitances in fF.
+
+=======================  ============  =============  ========  ========  ================  ====================
+Net                      Kit, 0.16 um  Kit, 0.032 um  Flow      Sign-off  Flow capacitance  Sign-off capacitance
+=======================  ============  =============  ========  ========  ================  ====================
+clk_tap_value_out        982.7         4,164.3        982.5     4,173.1   64.5              36.1
+clk_riser_west_0_1_out   490.3         1,703.2        491.1     1,716.0   30.1              18.4
+=======================  ============  =============  ========  ========  ================  ====================
+
+The flow's extraction agrees with the kit's sheet resistance at the drawn width. Sign-off's extraction prices the
+0.16 um wire as a 0.032 um one, with the default width's capacitance as well, so its resistance is about five times
+the kit's on the long wires. On default-width clock nets both agree within 4% (clk_leaf_1_out 1,190.7 ohm in the flow
+and 1,208.0 ohm in sign-off). The flow's extraction therefore stands for the wide clock nets, and sign-off's clock
+figures on them are pessimistic. This stands as an open item of sign-off's clock checks.
+
 11 Power
 ========
 
