@@ -29,6 +29,8 @@ set stage_length 150.0
 set trunk_cell   BUFx16f_ASAP7_75t_SL
 set trunk_stage  220.0
 set bin_span     60.0
+# Delay cells of the column balance and both levelling steps
+set pad_cell     BUFx4f_ASAP7_75t_L
 
 # 0.16 um is the first wide width that M6 and M7 allow
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.08}
@@ -37,10 +39,59 @@ set wide_nets {}
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
+# Clock cells switch every cycle and draw the most current of the channels'
+# cells. In top-route-12 a bin buffer 4.3 um from its VDD drop in the west
+# channel and another 16 um from its VSS drop in the south channel set both
+# rails' worst drop. Every clock cell therefore stands in the nearest row
+# whose two rails both have a drop within drop_reach of it, midway between
+# the two drops.
+set drop_reach 3.0
+set row_pitch  0.27
+set rail_drops [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      set rail [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $row_pitch)}]
+      dict lappend rail_drops $rail [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+proc drop_point {x y} {
+  set best [list $x $y]
+  set best_distance 1e30
+  set rail [expr {int(floor($y / $::row_pitch))}]
+  for {set step 0} {$step <= 40} {incr step} {
+    foreach low [list [expr {$rail - $step}] [expr {$rail + $step}]] {
+      if {![dict exists $::rail_drops $low] || ![dict exists $::rail_drops [expr {$low + 1}]]} continue
+      set row_y [expr {($low + 0.5) * $::row_pitch}]
+      if {abs($row_y - $y) >= $best_distance} continue
+      foreach a [dict get $::rail_drops $low] {
+        if {abs($a - $x) > min(30.0, $best_distance + $::drop_reach)} continue
+        foreach b [dict get $::rail_drops [expr {$low + 1}]] {
+          if {abs($a - $b) > 2 * $::drop_reach} continue
+          set middle [expr {($a + $b) / 2}]
+          set distance [expr {abs($middle - $x) + abs($row_y - $y)}]
+          if {$distance < $best_distance} {
+            set best [list $middle $row_y]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best_distance < $step * $::row_pitch} break
+  }
+  return $best
+}
+
 # A buffer at x, y (um) on net input, driving a new net of the same name
 proc add_buffer {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  lassign [drop_point $x $y] x y
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell $name]
   set output [odb::dbNet_create $block $name]
@@ -133,8 +184,12 @@ proc mean_arrival {pins} {
 set clk [$block findNet clk]
 set pin_box [[lindex [$clk getBTerms] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set trunk_end [add_repeaters clk_trunk $trunk_cell [list $pin_x 0.0 $trunk_x 0.0 $trunk_x $middle_y $center_x $middle_y] \
-  $clk $trunk_stage]
+# A BUFx24 at the pin takes the first stage from the port's driver, which
+# reached the first trunk buffer 216 um away at 64 ps with 141 ps of slew
+# (top-clock-3)
+set pin_net [add_buffer clk_trunk_0 $half_cell $pin_x 1.0 $clk]
+set trunk_end [add_repeaters clk_trunk $trunk_cell [list $pin_x 1.0 $trunk_x 1.0 $trunk_x $middle_y $center_x $middle_y] \
+  $pin_net $trunk_stage]
 puts "trunk buffers: [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clk_trunk_}]]"
 
 # ----------------------------------------------------------------------------
@@ -146,8 +201,9 @@ puts "trunk buffers: [llength [lsearch -all -regexp [lmap inst [$block getInsts]
 # of about 35 ps. The offset brings the far column, whose end also holds
 # the west channel's taps, nearer its driver. Each column buffer stands
 # between the clk pins of its two slices, in the middle of their inner
-# edges, and drives both. Each leg is kept as its net and its ends, for the
-# taps.
+# edges, and drives both. A pair's buffer at its true branch point, driving
+# the four slice pins with no column buffer, reached them 30 ps later
+# (top-clock-4). Each leg is kept as its net and its ends, for the taps.
 set half_offset 60.0
 set legs {}
 lappend wide_nets $trunk_end
@@ -165,6 +221,13 @@ foreach side {west east} pair {{0 1} {2 3}} offset [list [expr {-$half_offset}] 
     lappend legs $column_net $x $x
     foreach row {0 1} {
       move_sink [[$block findInst u_slice_[expr {$row * 4 + $column}]] findITerm clk] $column_net
+    }
+    # The near column's buffer takes a delay cell ahead of it, since the near
+    # columns reached their slices 32 ps before the far ones (top-clock-3)
+    if {$column in {1 2}} {
+      set column_input [[$block findInst clk_htree_column_$column] findITerm A]
+      set delayed [add_buffer clk_pad_column_$column $pad_cell $x $middle_y $half_net]
+      move_sink $column_input $delayed
     }
   }
 }
@@ -282,7 +345,8 @@ foreach inst [$block getInsts] {
     set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
     lassign [to_channel $x $y] x y
-    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lassign [drop_point $x $y] x y
+    $gate setLocation [expr {round($x * $dbu - [$gate_cell getWidth] / 2)}] [expr {round($y * $dbu - [$gate_cell getHeight] / 2)}]
     $gate setPlacementStatus PLACED
     lappend direct_nets [$net getName]
   }
@@ -372,7 +436,7 @@ dict for {group iterms} $groups {
   set root_y $tap_y
   if {$riser && $west} {
     set end_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set net [add_repeaters clk_riser_$group $repeat_cell [list $tap_x $tap_y $trunk_x $tap_y $trunk_x $end_y] $net]
+    set net [add_repeaters clk_riser_$group $branch_cell [list $tap_x $tap_y $trunk_x $tap_y $trunk_x $end_y] $net]
   } elseif {$riser && $lane_x ne ""} {
     set end_y [expr {$mean_y > $middle_y ? $die_y - $channel_y / 2 : $channel_y / 2}]
     set net [add_repeaters clk_riser_$group $repeat_cell [list $tap_x $tap_y $lane_x $tap_y $lane_x $end_y $goal_x $end_y] $net]
@@ -441,10 +505,12 @@ dict for {group iterms} $groups {
     foreach index $order bin [lsearch -all $order *] {
       dict set members $bin [lindex $lists $index]
     }
-    # More than three bins are fed by two branch buffers, one for each half,
-    # so that no feed runs more than about two bins from its driver
+    # More than six bins are fed by two branch buffers, one for each half.
+    # The west channel's groups of six bins took a stage of about 30 ps more
+    # than the other groups with them (top-clock-3), and their riser's
+    # BUFx16f drives the 150 um either way itself.
     set feeds [dict create]
-    if {$bins > 3} {
+    if {$bins > 6} {
       foreach half {0 1} {
         set points {}
         dict for {bin list} $members {
@@ -585,8 +651,6 @@ clock_tree_synthesis -clk_nets [concat $gated_nets pclk] -apply_ndr none -max_sl
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 
-# Delay cells of both levelling steps
-set pad_cell  BUFx4f_ASAP7_75t_L
 # A branch is padded only to within this much of its group's latest branch.
 # That keeps the port registers of a group well within 30 ps of their mean
 # without delaying every branch to the latest.
@@ -646,11 +710,18 @@ proc tree_branches {net} {
 
 # The levelling steps time the tree on global routes. The placement estimate
 # came out 40 to 90 ps short of the extracted tree, and unevenly, most in the
-# crowded west channel; the global routes' estimate came within 2 ps of it
-# on 130 um trunk stages. On the 216 um stages it reads the slice pins about
-# 45 ps late, so the groups end a little after the slices once extracted.
+# crowded west channel. The global routes' estimate takes M6 and M7 at their
+# default width, five times the resistance of the 0.16 um clock wires, and
+# read the slice pins 87 ps late (top-clock-5), so the groups were levelled
+# to a late target. For these steps M6 and M7 take the 0.16 um wire's
+# resistance from the layers' sheet resistance, and 0.21 fF/um, the
+# extracted capacitance of the long risers (specification, section 10).
+# Only clock arrivals are read here, and read_constraints restores the
+# platform's values before repair.
 proc route_clock_estimate {} {
   global_route -allow_congestion -congestion_iterations 30
+  set_layer_rc -layer M6 -resistance 2.37238E-03 -capacitance 0.21
+  set_layer_rc -layer M7 -resistance 2.50622E-03 -capacitance 0.21
   estimate_parasitics -global_routing
 }
 

@@ -70,6 +70,33 @@ foreach inst [$block getInsts] {
 }
 set drop_share 3
 set strap_pitch [expr {round(10.8 * $dbu)}]
+
+# Clock corridor along the middle of the middle channel. A stack on every
+# rail closes the M6 tracks beside each rail of its net, and no M6 track
+# clears the stacks of both nets, so the 0.16 um H-tree legs jogged up to M7
+# at every strap: 136 cuts on one leg of top-route-12, about 1.3 kohm of its
+# 2.2. The five rails within corridor_half of the channel's middle drop
+# nothing between the west channel and corridor_east, a strap pitch beyond
+# the last column's middle, which leaves a band of 1.25 um for the centres of wide M6 wires,
+# room for five of them. Their drops east of it keep them on the grid, and
+# their rows take no cells where no drop reaches (below).
+set corridor_half [expr {round(0.7 * $dbu)}]
+set middle_low  [[$block getDieArea] yMax]
+set middle_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kvp_slice"} continue
+  set middle_low  [expr {min($middle_low, [[$inst getBBox] yMax])}]
+  set middle_high [expr {max($middle_high, [[$inst getBBox] yMin])}]
+}
+set corridor_middle [expr {($middle_low + $middle_high) / 2}]
+set corridor_east 0
+set corridor_west [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kvp_slice"} continue
+  set box [$inst getBBox]
+  set corridor_east [expr {max($corridor_east, ([$box xMin] + [$box xMax]) / 2 + $strap_pitch)}]
+  set corridor_west [expr {min($corridor_west, [$box xMin])}]
+}
 set most_apart [expr {$drop_share * $strap_pitch * 21 / 20}]
 set kept 0
 set removed 0
@@ -126,7 +153,14 @@ foreach name {VDD VSS} {
     set members [lsort -integer -index 0 $members]
     set count [llength $members]
     set thin [expr {$count >= $drop_share && $rail_y < $south_top}]
+    set corridor [expr {abs($rail_y - $corridor_middle) <= $corridor_half}]
     set keep [lrepeat $count [expr {!$thin}]]
+    if {$corridor} {
+      for {set i 0} {$i < $count} {incr i} {
+        set x [lindex $members $i 0]
+        lset keep $i [expr {$x < $corridor_west || $x > $corridor_east}]
+      }
+    }
     if {$thin} {
       set rail [expr {round($rail_y / (0.54 * $dbu))}]
       for {set i 0} {$i < $count} {incr i} {
@@ -159,6 +193,9 @@ foreach name {VDD VSS} {
   }
 }
 puts "strap drops onto the rails: $kept kept, $removed removed"
+puts [format "clock corridor: no drops within %.2f um of y = %.3f um from x = %.3f to %.3f um" \
+  [expr {$corridor_half / double($dbu)}] [expr {$corridor_middle / double($dbu)}] [expr {$corridor_west / double($dbu)}] \
+  [expr {$corridor_east / double($dbu)}]]
 
 # ----------------------------------------------------------------------------
 # Rows that no drop reaches
@@ -167,7 +204,8 @@ puts "strap drops onto the rails: $kept kept, $removed removed"
 # and along the south and north edges such rails ran up to 256 um from their
 # nearest drop. The rows beside a rail take no cells where the rail lies
 # farther from any drop than half the widest kept spacing and a quarter of a
-# strap pitch, about 20 um.
+# strap pitch, about 20 um. The clock corridor's rails have no drop at all,
+# so its rows and the two rows at its edges stay free.
 set reach [expr {$most_apart / 2 + $strap_pitch / 4}]
 set row_height [expr {round(0.27 * $dbu)}]
 set die [$block getDieArea]
