@@ -589,6 +589,28 @@ against 85 and 99 ps, so the latest flop (an SRAM clock pin of slice 3) is reach
 626.2 ps (top-grid-4), and with every third drop in the middle channel as well at 602.2 ps (top-grid-5), at the cost
 of drop and setup slack given in section 11.
 
+The slew came from the wires' route, not from their load. A via stack on a rail closes the M6 tracks within about
+0.19 um of that rail for a 0.16 um wire, the stacks of the two nets stand at alternate straps 5.4 um apart, and no M6
+track clears both, so the legs jogged up to M7 at every strap (136 V6 cuts on the east leg, about 1.3 kohm of its
+2.2). The middle channel therefore holds a clock corridor. The five rails within 0.7 um of the channel's centre line
+take no drop between the west channel and a strap pitch beyond the last column's middle, which leaves a band of
+1.25 um for the centres of wide M6 wires, room for five of them, and the rows beside those rails take no cells. The
+tree around it is built as follows.
+
+* A BUFx24 beside the clk pin drives the first 216 um of trunk. The port's own driver reached the first trunk buffer
+  at 64 ps with 141 ps of slew.
+* The near columns' buffers take one delay cell each, since their slices came 32 ps before the far columns'.
+* The west channel's groups feed their six bins from the riser's last BUFx16f, without the two half feeds, a stage
+  of about 30 ps that no other group had.
+* The levelling estimates M6 and M7 at the 0.16 um wire's resistance. At the default width the global routes'
+  estimate read the slice pins 87 ps late, and the groups were levelled to that late target.
+
+The slice pins are then reached at 295.8 ps (mean, flow's extraction at SS), and the latest flop at 579.1 ps at SS
+and 412.7 ps at FF, with 86.3 and 77.3 ps of skew (top-clock-6). The latest flop is a port register of the west
+channel, and the slices' latest, an SRAM clock pin, comes at 576.6 ps. A BUFx24 at each pair's branch point, driving
+its four slice pins with no column buffer, was measured and dropped. The last trunk buffer then drove 164 um of leg
+each way, and the slice pins were reached at up to 348.2 ps (top-clock-4).
+
 The trunk, the H-tree and the risers run on M6 and M7 at 0.16 um, the first width of the layers' width table above
 the default 0.032 um. The technology LEF states widths only. The platform's resistance per length at the default
 width, which its extraction rules repeat, is 11.862 ohm/um on M6 and 12.531 ohm/um on M7, so the sheet resistance is
@@ -645,30 +667,47 @@ every 1.08 um. The first slice drew 56.9 mW on the power virus and dropped 0.94%
 of 0.8% (slice-route-2, build B).
 
 The top's channels have M1 and M2 rails. M7 straps of 0.544 um, one of each rail every 10.8 um, cross the die and
-drop onto the rails through via stacks. The rails of the middle and north channels and the short rails of the column
-channels keep every drop, and those of the south channel every third, where the punt lanes cross the strap columns.
-M8 and M9 carry 1.8 um straps, one of each rail every 6 um. The 13 x 13 bumps stand 50 um apart from (34.0, 19.8)
-um, and each feeds the two or three M9 straps of its rail under its pad. Along the south and north edges the edge
-pins keep the stacks off the outermost rails, and the rows beside a rail that lies more than 19.7 um from a drop
-take no cells. The table gives the top's drop at the virus power of 579.7 mW, with the slices counted at their own
-run's 68.76 mW each, for every grid that was measured.
+drop onto the rails through via stacks of two cut columns. The rails of the middle and north channels and the short
+rails of the column channels keep every drop, and those of the south channel every third, staggered from rail to
+rail, where the punt lanes cross the strap columns. The middle channel's clock corridor (section 10) has no drop
+between the west channel and a strap pitch beyond the last column. M8 and M9 carry 1.8 um straps, one of each rail
+every 6 um. The 13 x 13 bumps stand 50 um apart from (34.0, 19.8) um, and each feeds the two or three M9 straps of its
+rail under its pad. Along the south and north edges the edge pins keep the stacks off the outermost rails, and the
+rows beside a rail that lies more than 19.7 um from a drop take no cells, the corridor's rows among them.
 
-=======================================================  ========  ========  =======  ============  ============
-Top grid                                                 Drop VDD  Drop VSS  Markers  Latest flop   Run
-=======================================================  ========  ========  =======  ============  ============
-M8 and M9 1.6 um every 10 um, bumps of an older outline  24.1%     22.6%     9        590.8 ps      top-route-11
-bumps and edge rows mended, M8 and M9 1.8 um every 6 um  4.50%     5.17%     5        not measured  top-grid-1
-top-grid-1 with every drop in the middle and north       2.40%     2.72%     0        641.5 ps      top-route-12
-top-route-12 with M7 0.288 um every 5.4 um               2.06%     1.87%     142      not measured  top-grid-3
-top-route-12 with M8 1.6 um every 10 um                  2.59%     2.80%     0        626.2 ps      top-grid-4
-top-grid-4 with every third drop in the middle channel   4.84%     2.73%     0        602.2 ps      top-grid-5
-=======================================================  ========  ========  =======  ============  ============
+The grid is derived from the cells that stand in the channels. The bumps' pitch fixes M8 and M9, which must put two
+straps of each rail under every 16 um pad. M7 must cross every M6 strap of the slices and leave the west channel's
+upright tracks to its lanes, which use up to 95% of them, so the 12 um column channels hold one strap of each rail
+and one column of stacks each. The clock cells draw the most current of the channels' cells, because they switch
+every cycle, so each clock buffer and clock gate stands in the nearest row whose two rails both have a drop within
+3 um of it, midway between those drops. The table gives the top's drop at the virus power of 579.7 mW, with the slices
+counted at their own run's 68.76 mW each, for every grid that was measured. Setup is the flow's WNS at SS.
+
+==========================================================  ========  ========  =======  ============  =========  ============
+Top grid                                                    Drop VDD  Drop VSS  Markers  Latest flop   Setup      Run
+==========================================================  ========  ========  =======  ============  =========  ============
+M8 and M9 1.6 um every 10 um, bumps of an older outline     24.1%     22.6%     9        590.8 ps      -84.4 ps   top-route-11
+bumps and edge rows mended, M8 and M9 1.8 um every 6 um     4.50%     5.17%     5        not measured  -305.1 ps  top-grid-1
+top-grid-1 with every drop in the middle and north          2.40%     2.72%     0        641.5 ps      -84.2 ps   top-route-12
+top-route-12 with M7 0.288 um every 5.4 um                  2.06%     1.87%     142      not measured  not read   top-grid-3
+top-route-12 with M8 1.6 um every 10 um                     2.59%     2.80%     0        626.2 ps      -77.9 ps   top-grid-4
+top-grid-4 with every third drop in the middle channel      4.84%     2.73%     0        602.2 ps      -113.9 ps  top-grid-5
+top-route-12 with the clock corridor, clock cells at drops  2.79%     2.14%     0        579.1 ps      -46.5 ps   top-clock-6
+==========================================================  ========  ========  =======  ============  =========  ============
 
 None meets the top's 1.6%. The worst cells of top-route-12 are hold buffers at the west edge, whose rails lie up to
 8 um from the nearest drop in the 12 um column channel, and a clock bin buffer in the south channel, which switches
 every cycle on rails of 18 nm. With every third drop in the middle channel, its clock taps drop 4.84%. Halving the
 M7 pitch brings every rail of a column channel within about 5 um of a drop, but its stacks crowd the west channel,
 where the router then fails.
+
+On the grid of top-clock-6 the south channel's worst cell, a clock gate, drops 13.79 mV on VSS against 19.1 mV in
+top-route-12, and the north channel's worst, a bin of the value group, 13.21 mV. Both are still over the 11.2 mV of
+1.6%, and both rails' worst cells lie in the west channel. A clock bin buffer and a clock gate midway between the drops at 2.7 and 8.1 um draw their
+current through 2.7 um of rail each way. The VDD rail at y = 76.41 um drops 9.0 mV at its drop and 19.0 mV at the
+bin buffer, and its cells west of it, up to 7.3 um from the drop, reach 19.55 mV (2.79%). The VSS rail below drops
+14.95 mV at 8.6 um, 5.9 um from its drop (2.14%). The slices' rails in place stay within the 2.4% of both levels
+together, the worst 1.93% at u_slice_6 on VSS (``make check-ir-in-place`` on the same run).
 
 12 Test
 =======
