@@ -39,8 +39,8 @@ The flat check on both extractions gives:
   ff.func  insertion delay   412.7 ps at u_slice_3/u_value_stage.g_take_skid.skid_data[162]$_DFF_P_/CLK
   ff.func  skew over flops    77.3 ps
   MISS setup WNS -46.5 ps, TNS -455.4 ps over 25 endpoints       (ss.func, the punt merge's select)
-  MISS hold WNS -18.6 ps, TNS -279.1 ps over 64 endpoints        (ff.func, 59 scan inputs of the punt output
-                                                                  buffer and 5 slice to top)
+  MISS hold WNS -18.6 ps, TNS -279.1 ps over 64 endpoints        (ff.func, 59 top ends, the worst a scan input of the
+                                                                  punt output buffer, and 5 slice to top)
 
 Slice to slice setup is met (+11.1 ps, -29.8 ps in top-route-12), and so is setup into and out of the slices. The
 slices' SRAM clock pins come at 572.8 to 576.6 ps, within 4 ps of each other. The table compares the stages at SS on

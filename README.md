@@ -30,11 +30,14 @@ through a whole run of the sign-off command on the frozen design:
 
 Top-route-12 mends the top's power grid: the bump sources had been those of an earlier outline, and the die's edge
 rails had no drops, which gave 24.1% in top-route-11. The denser grid slows the clock's H-tree, so the flat clock
-insertion delay rose from 590.8 ps to 641.5 ps against 595 ps, and the skew to 107.1 ps. Five grids were measured
-(specification, section 11), and none meets both the drop and the clock limit. The main open items, each in
-`signoff/pending` with its figure, are:
+insertion delay rose from 590.8 ps to 641.5 ps against 595 ps, and the skew to 107.1 ps. Top-clock-6 (commit 87bc8ca)
+gives the H-tree a corridor in the middle channel where no drop closes its wide tracks, and stands every clock cell
+between drops of both rails: the flat clock insertion delay is 579.1 ps and the skew 86.3 ps at SS, both met, and the
+top's drop 2.79% on VDD and 2.14% on VSS, now worst in the west channel. Seven grids were measured (specification,
+section 11), and none meets the top's 1.6%. Only the power, IR and clock checks of the sign-off command ran on
+top-clock-6. The main open items, each in `signoff/pending` with its figure, are:
 
-- the top's drop against its 1.6%, and the clock insertion delay and skew that the grid costs;
+- the top's drop against its 1.6%;
 - the top's setup on the punt merge's select and hold at the lookup ports, with no repair on the routed database;
 - the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.761
   of 16 bytes per cycle while meeting the key-rate goal; this also stops the sign-off command's coverage and mutant
@@ -53,9 +56,9 @@ that produced it. Records of the runs are in `runs/`.
 | slice hold, routed | WNS >= 0 at SS, TT and FF | +25.3, +15.8 and +9.3 ps in sign-off, both modes | slice-route-3, 2b61c36 |
 | top setup at SS | WNS >= 0 | -91.3 ps in sign-off, the punt merge's select into the punt output buffer (67 ends) | top-route-12, 9ef2537 |
 | top hold | WNS >= 0 at SS and FF | -41.2, -53.8 and -65.0 ps at SS, TT and FF in sign-off, the lookup response inputs into u_lookup_0; output hold -2.2 ps at FF on 17 lookup request outputs | top-route-12, 9ef2537 |
-| timing flat across the hierarchy (R9) | closed | func setup -84.2 ps at SS (50 top ends, the punt merge's select) and -29.8 ps slice to slice (46 ends, slice 3 into slice 2); hold -0.1 ps at SS, -14.1 ps at FF on 551 lookup request outputs; inside every slice met | top-route-12, 9ef2537 |
-| clock insertion delay | <= 595 ps | 641.5 ps at SS, 464.2 ps at FF, pin to latest flop; 590.8 ps in top-route-11 before the grid of top-route-12, 602.2 ps in the trial top-grid-5 | top-route-12, 9ef2537 |
-| clock skew across the hierarchy | <= 100 ps | 107.1 ps at SS, 104.6 ps at FF (86.0 ps in top-route-11) | top-route-12, 9ef2537 |
+| timing flat across the hierarchy (R9) | closed | func setup -46.5 ps at SS (25 top ends, the punt merge's select), slice to slice +11.1 ps; hold met at SS, -18.6 ps at FF on 64 ends (59 top ends, the worst a scan input of the punt output buffer, and 5 slice to top); inside every slice met | top-clock-6, 87bc8ca |
+| clock insertion delay | <= 595 ps | 579.1 ps at SS, 412.7 ps at FF, pin to latest flop (641.5 ps in top-route-12) | top-clock-6, 87bc8ca |
+| clock skew across the hierarchy | <= 100 ps | 86.3 ps at SS, 77.3 ps at FF (107.1 ps in top-route-12) | top-clock-6, 87bc8ca |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5043 on test=workload and test=virus | bench-6, 81b3eaa |
 | line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate; 15.714 on test=workload (value channel bound) | bench-6, 81b3eaa |
 | power virus length | <= 50,000 cycles | 3,495 cycles on test=virus | bench-6, 81b3eaa |
@@ -72,7 +75,7 @@ that produced it. Records of the runs are in `runs/`.
 | SLVT share | <= 28% per slice and top | slice 9.61%, top 7.68% | slice-route-3, top-route-12 |
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.44% after routing, 49.7% after placement (slice-route-2) | slice-route-3, 2b61c36 |
 | top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker, and the sign-off routing, LVS and DRC checks pass | top-route-12, 9ef2537 |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.40%, VSS 2.72%, worst at hold buffers on the west edge and a clock buffer in the south channel (top-route-12); the best of five grids 2.06% and 1.87% (top-grid-3, which the router could not route); every slice rail in place within 2.40%, worst 1.97% (`make check-ir-in-place`) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.79%, VSS 2.14%, worst in the west channel beside clock bins and gates midway between the drops (top-clock-6; 2.40% and 2.72% in top-route-12); every slice rail in place within 2.4%, worst 1.93% (`make check-ir-in-place`) | slice-route-3, 2b61c36; top-clock-6, 87bc8ca |
 | sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open); top: FAIL (18 checks passed, DRC, LVS and routing among them; slack, clocks, electrical and IR miss; levels open) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
 
 ## Layout of the repository
