@@ -202,8 +202,9 @@ puts "trunk buffers: [llength [lsearch -all -regexp [lmap inst [$block getInsts]
 # the west channel's taps, nearer its driver. Each column buffer stands
 # between the clk pins of its two slices, in the middle of their inner
 # edges, and drives both. A pair's buffer at its true branch point, driving
-# the four slice pins with no column buffer, reached them 30 ps later
-# (top-clock-4). Each leg is kept as its net and its ends, for the taps.
+# the four slice pins with no column buffer, reached them at up to 348 ps
+# against 298 ps (top-clock-4). Each leg is kept as its net and its ends,
+# for the taps.
 set half_offset 60.0
 set legs {}
 lappend wide_nets $trunk_end
@@ -223,7 +224,8 @@ foreach side {west east} pair {{0 1} {2 3}} offset [list [expr {-$half_offset}] 
       move_sink [[$block findInst u_slice_[expr {$row * 4 + $column}]] findITerm clk] $column_net
     }
     # The near column's buffer takes a delay cell ahead of it, since the near
-    # columns reached their slices 32 ps before the far ones (top-clock-3)
+    # columns' slices were clocked about 30 ps before the far ones'
+    # (top-clock-3)
     if {$column in {1 2}} {
       set column_input [[$block findInst clk_htree_column_$column] findITerm A]
       set delayed [add_buffer clk_pad_column_$column $pad_cell $x $middle_y $half_net]
