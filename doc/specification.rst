@@ -599,7 +599,7 @@ tree around it is built as follows.
 
 * A BUFx24 beside the clk pin drives the first 216 um of trunk. The port's own driver reached the first trunk buffer
   at 64 ps with 141 ps of slew.
-* The near columns' buffers take one delay cell each, since their slices came 32 ps before the far columns'.
+* The near columns' buffers take one delay cell each, since their slices came about 30 ps before the far columns'.
 * The west channel's groups feed their six bins from the riser's last BUFx16f, without the two half feeds, a stage
   of about 30 ps that no other group had.
 * The levelling estimates M6 and M7 at the 0.16 um wire's resistance. At the default width the global routes'

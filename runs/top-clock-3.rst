@@ -47,7 +47,7 @@ global routes' estimate had set late.
   skew over flops   102.4 ps, from u_slice_6/... to u_egress_0.u_buffer.skid_data[33]$_DFFE_PP_/CLK, limit 100
 
 The first trunk buffer, 216 um from the pin, was reached at 63.9 ps with 140.8 ps of slew, and the slices of the near
-columns 1 and 2 were reached about 32 ps before those of columns 0 and 3.
+columns 1 and 2 were clocked about 30 ps before those of columns 0 and 3.
 
 The global route overflowed by 23 tracks in the west channel (M3 350 of 332 at y = 306.9 um), and the router left
 3,159 markers, 2,302 of them in the west channel between y = 300 and 315 um, below the corridor's rows there. The

@@ -12,7 +12,7 @@ Built as top-clock-3, from the grid stage, on a working state that no commit hol
 =========
 
 * The H-tree of top-route-12 came back (a BUFx24 60 um each side of the centre, a BUFx16f at each column), with one
-  delay cell ahead of the near columns' buffers, which came 32 ps early in top-clock-3.
+  delay cell ahead of the near columns' buffers, whose slices were clocked about 30 ps early in top-clock-3.
 * A BUFx24 at the clk pin takes the first 216 um stage from the port's driver.
 * The west channel's groups, six bins each, lost the two half feeds, a stage of about 30 ps that the other groups
   did not have; their risers are BUFx16f.
