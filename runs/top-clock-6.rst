@@ -76,8 +76,28 @@ The global route had no overflow (the west channel at 92.2% and 95.6% of its tra
 The flow still inserts 9,382 hold buffers after the tree, 5,034 of them in the west channel, so the balance of the
 groups did not remove that cluster.
 
-3 Not checked
+3 Sign-off's clock check
+========================
+
+``signoff run signoff/ballast_kvp.toml --only clocks --out build/signoff/c.clk -j 4`` ran on the same layout
+(30 minutes) and ends OPEN on its pending rows::
+
+  fail port_skew/func/SS/clk: 0.049641 ns (at most 0.04715), u_lookup_4.u_request.out_data[0]$_DFFE_PP_/CLK at
+       0.6663, mean 0.6167; 45 of 6197 port registers over
+  pass port_skew/func/TT/clk: 0.043749 ns (at most 0.04715), u_lookup_1.slice_rsp_length[12]$_DFF_P_/CLK
+  fail port_skew/func/FF/clk: 0.051596 ns (at most 0.04715), u_lookup_1.slice_rsp_flags[19]$_DFF_P_/CLK at
+       0.4186, mean 0.4702; 144 of 6197 port registers over
+  fail slew/func/TT: 78.277 ps (at most 60), u_punt.g_row[0].u_input.out_data[30]$_DFFE_PP_/CLK; 9 of 10163 pins over
+
+Port skew was 48.6, 52.7 and 62.3 ps at SS, TT and FF in top-route-12. The late register at SS is a lookup request
+register of north_0, whose riser crosses slice 4 on a 317 um wide wire that sign-off prices at the default width. The
+early register at FF is a lookup response register of north_1, behind 9 delay cells, which shrink more from SS to FF
+than the wires of the other groups. The hold reports of the check's own timing sessions read -16.1 ps at SS (punt_tready into the punt output
+buffer) and -36.7 ps at FF (the value inputs of u_value_1, whose riser also crosses a slice), against -41.2 and
+-65.0 ps in top-route-12. Sign-off's slack check
+itself was not run.
+
+4 Not checked
 =============
 
-Sign-off's slack, electrical, routing, DRC and LVS checks were not run on this layout, nor its clocks check before
-this record was written. The port skew of sign-off is therefore not measured here.
+Sign-off's slack, electrical, routing, DRC and LVS checks were not run on this layout.

@@ -35,7 +35,8 @@ gives the H-tree a corridor in the middle channel where no drop closes its wide 
 between drops of both rails: the flat clock insertion delay is 579.1 ps and the skew 86.3 ps at SS, both met, and the
 top's drop 2.79% on VDD and 2.14% on VSS, now worst in the west channel. Seven grids were measured (specification,
 section 11), and none meets the top's 1.6%. Only the power, IR and clock checks of the sign-off command ran on
-top-clock-6. The main open items, each in `signoff/pending` with its figure, are:
+top-clock-6: port skew meets 47.15 ps at TT (43.7 ps) and misses it at SS and FF (49.6 and 51.6 ps), and clock slew
+is 78.3 ps on 9 pins at TT. The main open items, each in `signoff/pending` with its figure, are:
 
 - the top's drop against its 1.6%;
 - the top's setup on the punt merge's select and hold at the lookup ports, with no repair on the routed database;
