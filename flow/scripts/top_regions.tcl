@@ -21,9 +21,10 @@ set half     [expr {$channel_x / 2}]
 # and egress lane bands, and each port holds the side of its own band, so
 # that neither spreads over the other's pins. Each row's punt input buffer
 # joins its ingress region, beside the punt lane's slice pins, so that its
-# registered ready reaches the slice over a short wire, and the merge's
-# round-robin register joins row 0's, so that its select reaches the row
-# multiplexers without a round trip to the south channel. Value channel 1
+# registered ready reaches the slice over a short wire, with the copy of the
+# merge's round-robin register that selects the row's pop. The copies that
+# select the row multiplexers join no region, so that each stands among its
+# own group of multiplexers. Value channel 1
 # holds the corner over its pins and the top of the west channel beside
 # slice 4's west edge. Value channel 0 takes the north channel east of it,
 # above slice 0's inner edge, and lookups 0 and 4 the rest of column 0's
@@ -37,8 +38,8 @@ for {set row 0} {$row < 2} {incr row} {
   set split [lindex $port_split_y $row]
   set lower [list [list 0 $low $channel_x $split]]
   set upper [list [list 0 $split $channel_x $high]]
-  set ingress [list u_ingress_$row.* "u_punt.g_row\\\[$row\\\].u_input.*"]
-  if {$row == 0} { lappend ingress u_punt.prefer* }
+  set pop_copy [expr {8 + $row}]
+  set ingress [list u_ingress_$row.* "u_punt.g_row\\\[$row\\\].u_input.*" "u_punt.prefer\\\[$pop_copy\\\]*"]
   if {[lindex $ingress_above $row]} {
     lappend regions west_ingress_$row $ingress $upper west_egress_$row u_egress_$row.* $lower
   } else {
@@ -46,7 +47,7 @@ for {set row 0} {$row < 2} {incr row} {
   }
 }
 lappend regions \
-  south_punt  {u_punt.*} \
+  south_punt  {u_punt.u_output.*} \
     [list [list 0 0 $punt_end $channel_y]] \
   south_apb   {u_apb.*} \
     [list [list $punt_end 0 [expr {$column_2 + $slice_width}] $channel_y]]
