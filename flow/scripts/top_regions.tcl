@@ -22,9 +22,9 @@ set half     [expr {$channel_x / 2}]
 # that neither spreads over the other's pins. Each row's punt input buffer
 # joins its ingress region, beside the punt lane's slice pins, so that its
 # registered ready reaches the slice over a short wire, with the copy of the
-# merge's round-robin register that selects the row's pop. The copies that
-# select the row multiplexers join no region, so that each stands among its
-# own group of multiplexers. Value channel 1
+# merge's round-robin register that selects that row's pop. The copies that
+# select the row multiplexers join row 0's region with the multiplexers.
+# Value channel 1
 # holds the corner over its pins and the top of the west channel beside
 # slice 4's west edge. Value channel 0 takes the north channel east of it,
 # above slice 0's inner edge, and lookups 0 and 4 the rest of column 0's
@@ -38,8 +38,8 @@ for {set row 0} {$row < 2} {incr row} {
   set split [lindex $port_split_y $row]
   set lower [list [list 0 $low $channel_x $split]]
   set upper [list [list 0 $split $channel_x $high]]
-  set pop_copy [expr {8 + $row}]
-  set ingress [list u_ingress_$row.* "u_punt.g_row\\\[$row\\\].u_input.*" "u_punt.prefer\\\[$pop_copy\\\]*"]
+  set ingress [list u_ingress_$row.* "u_punt.g_row\\\[$row\\\].u_input.*"]
+  if {$row == 0} { lappend ingress {u_punt.prefer\[[0-8]\]*} } else { lappend ingress {u_punt.prefer\[9\]*} }
   if {[lindex $ingress_above $row]} {
     lappend regions west_ingress_$row $ingress $upper west_egress_$row u_egress_$row.* $lower
   } else {
@@ -47,7 +47,7 @@ for {set row 0} {$row < 2} {incr row} {
   }
 }
 lappend regions \
-  south_punt  {u_punt.u_output.*} \
+  south_punt  {u_punt.*} \
     [list [list 0 0 $punt_end $channel_y]] \
   south_apb   {u_apb.*} \
     [list [list $punt_end 0 [expr {$column_2 + $slice_width}] $channel_y]]
@@ -199,6 +199,37 @@ for {set round 1} {$round <= 6} {incr round} {
   puts "round $round: [expr {[llength $joined] / 2}] gates joined a unit"
   if {[llength $joined] == 0} break
 }
+
+# ----------------------------------------------------------------------------
+# Row multiplexers of the punt merge
+# ----------------------------------------------------------------------------
+# A gate still free that meets both rows' ingress regions, and at most the
+# punt output buffer besides, is a row multiplexer or part of the merge's
+# grant. It joins row 0's region, beside row 0's punt input buffer, so that
+# only row 1's head crosses the top of row 0's west channel. Left free, the
+# multiplexers stood in the middle channel above it, and row 0's head going
+# up and the multiplexed beat coming down overflowed that cut by 10 tracks.
+set merge_gates 0
+foreach inst [$block getInsts] {
+  if {[dict exists $owner $inst]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match {TAPCELL*} [$master getName]] || [string match {TIE*} [$master getName]]} continue
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+    foreach other [$net getITerms] {
+      if {[dict exists $owner [$other getInst]]} { lappend found [dict get $owner [$other getInst]] }
+    }
+  }
+  set found [lsort -unique $found]
+  if {"west_ingress_0" ni $found || "west_ingress_1" ni $found} continue
+  if {[llength [lsearch -all -inline -not -regexp $found {^(west_ingress_[01]|south_punt)$}]] > 0} continue
+  dict set owner $inst west_ingress_0
+  incr merge_gates
+}
+if {$merge_gates == 0} { error "no gate meets both rows' punt input buffers" }
+puts "punt merge gates in row 0's region: $merge_gates"
 
 # ----------------------------------------------------------------------------
 # Members and fill

@@ -27,28 +27,25 @@ module kvp_punt_merge
 
   localparam int LANE_WIDTH = PUNT_BYTES * 8 + PUNT_COUNT_W + 1 + CONN_W + SEQ_W + HOPS_W;
   localparam int PORT_WIDTH = PUNT_BYTES * 9 + 1 + (CONN_W + HOPS_W + 1) + SEQ_W;
-  localparam int BYTES_LSB  = HOPS_W + SEQ_W + CONN_W + 1;
-  localparam int MUX_WIDTH  = LANE_WIDTH - PUNT_COUNT_W + PUNT_BYTES;
 
   // The round-robin register is kept in equal copies, one for each group of
-  // GROUP_BITS multiplexed bits and one for each row's pop, so that no select
-  // net has to reach both rows' buffers and every row multiplexer.
+  // GROUP_BITS head bits and one for each row's pop, so that no select net
+  // has to reach both rows' buffers and every row multiplexer.
   localparam int SELECT_GROUPS = 8;
-  localparam int GROUP_BITS    = (MUX_WIDTH + SELECT_GROUPS - 1) / SELECT_GROUPS;
+  localparam int GROUP_BITS    = (LANE_WIDTH + SELECT_GROUPS - 1) / SELECT_GROUPS;
   localparam int SELECT_COPIES = SELECT_GROUPS + 2;
   localparam int POP_COPY      = SELECT_GROUPS;
 
   logic [1:0]                head_valid;
   logic [1:0]                head_pop;
   logic [LANE_WIDTH-1:0]     head_data [2];
-  logic [PUNT_BYTES-1:0]     head_keep [2];
-  logic [MUX_WIDTH-1:0]      head_fields [2];
   logic                      out_ready;
   logic [SELECT_COPIES-1:0]  prefer;
   logic [SELECT_COPIES-1:0]  grant;
-  logic [MUX_WIDTH-1:0]      grant_fields;
+  logic [LANE_WIDTH-1:0]     grant_head;
   logic                      grant_valid;
   logic [PUNT_BYTES*8-1:0]   grant_data;
+  logic [PUNT_COUNT_W-1:0]   grant_bytes;
   logic                      grant_last;
   logic [CONN_W-1:0]         grant_conn;
   logic [SEQ_W-1:0]          grant_seq;
@@ -93,26 +90,21 @@ module kvp_punt_merge
     end
   end
 
-  // Keep is decoded from the byte count in each row ahead of the
-  // multiplexers, so that the decoder's depth lies behind a register and not
-  // behind the select.
-  always_comb begin
-    for (int row = 0; row < 2; row++) begin
-      for (int i = 0; i < PUNT_BYTES; i++) begin
-        head_keep[row][i] = head_data[row][BYTES_LSB +: PUNT_COUNT_W] > PUNT_COUNT_W'(i);
-      end
-      head_fields[row] = {head_data[row][LANE_WIDTH-1 -: PUNT_BYTES*8], head_keep[row], head_data[row][BYTES_LSB-1:0]};
-    end
-  end
-
   // row multiplexers by group
   always_comb begin
-    for (int bit_index = 0; bit_index < MUX_WIDTH; bit_index++) begin
-      grant_fields[bit_index] = head_fields[grant[bit_index / GROUP_BITS]][bit_index];
+    for (int bit_index = 0; bit_index < LANE_WIDTH; bit_index++) begin
+      grant_head[bit_index] = head_data[grant[bit_index / GROUP_BITS]][bit_index];
     end
   end
 
-  assign {grant_data, grant_keep, grant_last, grant_conn, grant_seq, grant_hops} = grant_fields;
+  assign {grant_data, grant_bytes, grant_last, grant_conn, grant_seq, grant_hops} = grant_head;
+
+  // keep from byte count
+  always_comb begin
+    for (int i = 0; i < PUNT_BYTES; i++) begin
+      grant_keep[i] = grant_bytes > PUNT_COUNT_W'(i);
+    end
+  end
 
   // port buffer
   kvp_skid_buffer #(
