@@ -152,6 +152,102 @@ foreach slice [$block getInsts] {
 }
 puts "slice end buffers: $driver_ends after slice drivers, $load_ends ahead of slice inputs"
 
+# ----------------------------------------------------------------------------
+# Repeaters of the lookup wires across row 1
+# ----------------------------------------------------------------------------
+# Every slice's lookup pins face the middle channel, near the slice's east
+# edge, and its lookup registers stand in the north channel, so these wires
+# cross a whole slice of row 1 on M7. Sign-off read up to 0.82 ns of slew at
+# their far ends against 0.32 (4.8 kohm and 89 fF on one such wire). A
+# repeater cannot stand over the slice, so each wire gets two in the column
+# channel east of the slice that it crosses, a third and two thirds of the
+# way up, and no stage is longer than about 160 um. The repeaters of one
+# channel are spread over a band of rows, so that their pins do not crowd.
+set repeater_cell BUFx6f_ASAP7_75t_L
+set repeat_span   200.0
+set band_rows     40
+set row_pitch     [expr {round(0.27 * $dbu)}]
+proc add_repeater {loads x y} {
+  set buffer [insert_buffer -buffer_cell $::repeater_cell -load_pins [get_pins $loads] \
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -buffer_name lookup_repeater -net_name lookup_repeater]
+  if {[catch {$buffer getName} name]} { set name [get_full_name $buffer] }
+  return [$::block findInst $name]
+}
+proc pin_names {iterms} {
+  lmap iterm $iterms { format "%s/%s" [string map {\\ ""} [[$iterm getInst] getName]] [[$iterm getMTerm] getName] }
+}
+set die_x_max [[$block getDieArea] xMax]
+set repeated [dict create]
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "kvp_slice"} continue
+  foreach iterm [$slice getITerms] {
+    if {![string match lookup_* [[$iterm getMTerm] getName]]} continue
+    set short [$iterm getNet]
+    if {$short eq "NULL"} continue
+    set end ""
+    foreach other [$short getITerms] {
+      if {[string match slice_end* [[$other getInst] getName]]} { set end [$other getInst] }
+    }
+    if {$end eq ""} continue
+    set long [[$end findITerm [expr {[$iterm isOutputSignal] ? "Y" : "A"}]] getNet]
+    if {[net_span $long $dbu] < $repeat_span} continue
+
+    # The slice that the wire crosses, and the channel east of it
+    lassign [pin_center $iterm] pin_x pin_y
+    set ys {}
+    foreach pin [$long getITerms] {
+      lappend ys [lindex [pin_center $pin] 1]
+    }
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    set crossed ""
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] getName] ne "kvp_slice"} continue
+      set box [$other getBBox]
+      if {$pin_x > [$box xMin] && $pin_x < [$box xMax] && [$box yMin] >= $low - $row_pitch && [$box yMax] <= $high + $row_pitch} {
+        set crossed $other
+      }
+    }
+    if {$crossed eq ""} { error "no slice under the lookup wire [$long getName]" }
+    set box [$crossed getBBox]
+    set channel_end $die_x_max
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] getName] ne "kvp_slice"} continue
+      set other_x [[$other getBBox] xMin]
+      if {$other_x >= [$box xMax] && $other_x < $channel_end} { set channel_end $other_x }
+    }
+    set lane_x [expr {([$box xMax] + $channel_end) / 2}]
+    set index [dict size [dict filter $repeated value $lane_x]]
+    set offset [expr {(($index % $band_rows) - $band_rows / 2) * $row_pitch}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set lower_y [expr {[$box yMin] + $height / 3 + $offset}]
+    set upper_y [expr {[$box yMin] + 2 * $height / 3 + $offset}]
+
+    $long setDoNotTouch 0
+    if {[$iterm isOutputSignal]} {
+      set loads {}
+      foreach load [$long getITerms] {
+        if {[$load isInputSignal]} { lappend loads $load }
+      }
+      set upper [add_repeater [pin_names $loads] $lane_x $upper_y]
+      set lower [add_repeater [pin_names [list [$upper findITerm A]]] $lane_x $lower_y]
+    } else {
+      set lower [add_repeater [pin_names [list [$end findITerm A]]] $lane_x $lower_y]
+      set upper [add_repeater [pin_names [list [$lower findITerm A]]] $lane_x $upper_y]
+    }
+    foreach repeater [list $lower $upper] {
+      foreach pin [$repeater getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+      }
+    }
+    dict set repeated [$long getName] $lane_x
+  }
+}
+if {[dict size $repeated] == 0} { error "no lookup wire found across a slice" }
+puts "lookup wires with two repeaters across row 1: [dict size $repeated]"
+
 # Repair had put slew buffers between a port register and the driver of its
 # long wire, up to 270 ps of the value lane's period, and after the first
 # gate behind a slice's long output. They go, and the sizing below grows the
