@@ -105,17 +105,26 @@ $(TOP_BUILD)/9_channels.rpt: $(TOP_BUILD)/9_route.odb flow/scripts/top_channels.
 top-route: $(TOP_BUILD)/9_channels.rpt
 
 # ----------------------------------------------------------------------------
-# 10 Detailed route
+# 10 Detailed route and hold repair on the routes
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/10_detail.odb: $(TOP_BUILD)/9_channels.rpt flow/scripts/top_detail_route.tcl
 	$(top_env) FLOW_IN=$(TOP_BUILD)/9_route.odb FLOW_STAGE=10_detail $(RUN_LAYOUT) \
 	  flow/scripts/top_detail_route.tcl > $(TOP_BUILD)/10_detail.log 2>&1 || (tail -30 $(TOP_BUILD)/10_detail.log; false)
 top-detail: $(TOP_BUILD)/10_detail.odb
 
+# Hold on the extracted routes, with a margin for sign-off's extraction
+# (top_routed_hold.tcl)
+TOP_ROUTED_HOLD_MARGIN := 10
+$(TOP_BUILD)/10_hold.odb: $(TOP_BUILD)/10_detail.odb flow/scripts/top_routed_hold.tcl flow/scripts/top_corners.tcl \
+                          $(SLICE_LIB_FF)
+	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) FLOW_IN=$< \
+	  FLOW_STAGE=10_hold $(RUN_LAYOUT) flow/scripts/top_routed_hold.tcl \
+	  > $(TOP_BUILD)/10_hold.log 2>&1 || (tail -30 $(TOP_BUILD)/10_hold.log; false)
+
 # ----------------------------------------------------------------------------
 # 11 Fill, final database, netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_detail.odb flow/scripts/top_final.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_hold.odb flow/scripts/top_final.tcl
 	$(top_env) FLOW_IN=$< FLOW_STAGE=final $(RUN_LAYOUT) flow/scripts/top_final.tcl \
 	  > $(TOP_BUILD)/11_final.log 2>&1 || (tail -30 $(TOP_BUILD)/11_final.log; false)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/top_gds.py $(SLICE_GDS)
