@@ -53,6 +53,8 @@ top-route-12         9ef2537  GDS, sign-off       -84.2     -1,827      +1.8    
 top-grid-3           4a5fc0a  GDS, power and IR   \-        \-          \-         0           142     \-
 top-grid-4           1ee3330  GDS, power and IR   -77.9     -1,540      +4.0       0           0       \-
 top-grid-5           df1e014  GDS, power and IR   -113.9    -3,118      +5.2       0           0       \-
+top-time-1           9c368f1  sign-off part       -9.1      -16        +3.9       0           1       \-
+top-time-2           c2c0ba0  sign-off part       -9.1      -16        +4.8       0           2       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -68,7 +70,9 @@ own (``make top-final-report``), with propagated clocks, and the hold figure is 
 names no corner (top-route-6: -105.1 ps at SS, -76.9 ps at FF; its WNS is that of the core reset's synchronizer in
 the APB clock domain, and the worst path between core clock registers misses by 86.0 ps). The hold of top-route-7 to
 top-grid-5 is at SS; their FF hold is -7.2, -5.2, -17.2 (top-clock-2), -3.9, -67.3, -1.0, -26.7, -20.0, not read,
--13.7 and -10.1 ps, and their TNS is in ps. The top-grid rows are trials of the power grid, taken back after their
+-13.7 and -10.1 ps, and their TNS is in ps. The rows top-time-1 and top-time-2 are the flow's final reports in the
+same way (FF hold -16.6 and -6.2 ps), followed by ``signoff run --only slack,electrical``; their DRC count is the
+router's markers after the routed hold stage. The top-grid rows are trials of the power grid, taken back after their
 power and IR runs (``runs/top-route-12.rst``); the flow's timing of top-grid-3 was not read. The overflow is
 that of the global route (stage 9) and the DRC count the router's markers after its clean-up. The figures of the
 slice rows are the flow's, on the final extraction with propagated clocks; the FF hold of slice-route-1, -2 and -3
