@@ -59,6 +59,8 @@ top-clock-5          \-       final database      -155.9    -12,467     +0.8    
 top-clock-6          87bc8ca  final, power, IR    -46.5     -455        -0.1       0           0       \-
 top-clock-7          \-       final database      -77.2     -1,186      +4.9       0           0       \-
 slice-route-4        28133c4  GDS, sign-off       +29.1     0           +9.5       0           0       18,525 + 5,706
+top-time-1           9c368f1  sign-off part       -9.1      -16        +3.9       0           1       \-
+top-time-2           c2c0ba0  sign-off part       -9.1      -16        +4.8       0           2       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -76,7 +78,9 @@ the APB clock domain, and the worst path between core clock registers misses by 
 top-grid-5 is at SS; their FF hold is -7.2, -5.2, -17.2 (top-clock-2), -3.9, -67.3, -1.0, -26.7, -20.0, not read,
 -13.7 and -10.1 ps, and their TNS is in ps. The rows top-clock-3 to top-clock-7 are read the same way, with FF hold
 of -28.1, -8.7, -18.3, -18.6 and -10.0 ps. Top-clock-3 to top-clock-5 and top-clock-7 were built on working states
-of the clock and grid scripts that no commit holds, each described in its record. The top-grid rows are trials of the power grid, taken back after their
+of the clock and grid scripts that no commit holds, each described in its record. The rows top-time-1 and top-time-2 are the flow's final reports in the
+same way (FF hold -16.6 and -6.2 ps), followed by ``signoff run --only slack,electrical``; their DRC count is the
+router's markers after the routed hold stage. The top-grid rows are trials of the power grid, taken back after their
 power and IR runs (``runs/top-route-12.rst``); the flow's timing of top-grid-3 was not read. The overflow is
 that of the global route (stage 9) and the DRC count the router's markers after its clean-up. The figures of the
 slice rows are the flow's, on the final extraction with propagated clocks; the FF hold of slice-route-1, -2 and -3
