@@ -40,9 +40,9 @@ The findings are listed below with the failing case, its severity, the fix and t
 +-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
 | R2  | One key-store write per key,   | high     | The lookup request takes its    | test=workload key  | passes: no  |
 |     | one read for the lookup        |          | key from the token aligner      | rate, and the key- | wait on any |
-|     | request and one for a hit's    |          | through a FIFO of flops, so the | store assertion of | of the 11   |
+|     | request and one for a hit's    |          | through a FIFO of flops, so the | store assertion of | of the 12   |
 |     | header make 1.25 accesses per  |          | store sees 0.75 accesses per    | rtl-targets on     | runs,       |
-|     | cycle at 0.5 keys per cycle    |          | cycle. Every SRAM has a port    | every run          | bench-6     |
+|     | cycle at 0.5 keys per cycle    |          | cycle. Every SRAM has a port    | every run          | bench-7     |
 |     | and one hit in two. The        |          | budget (specification, section  |                    |             |
 |     | single-port store caps the key |          | 6.2).                           |                    |             |
 |     | rate at 0.40, and two-row keys |          |                                 |                    |             |
@@ -172,12 +172,34 @@ covers it.
 |                              | twice. A key over 128 bytes ends the reply   | bytes, over-long lines)  |             |
 |                              | with CLIENT_ERROR in place of END.           |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
-| 6 Back-to-back gets on short | The power virus pads every key of up to 16   | test=workload, and       | key rate    |
-| keys at 16 bytes per cycle   | bytes with spaces to 31 bytes of line, with  | test=virus for the same  | met, byte   |
-| ask for more than 0.5 keys   | one hit in two lookups and values of 1 to 16 | traffic with the byte    | rate fails  |
-| per cycle                    | bytes. The virus run reports the byte rate   | rate reported            | on workload,|
-|                              | and gives the activity for power.            |                          | bench-6     |
+| 6 Back-to-back gets on short | The workload pads every key of up to 16      | test=workload and        | both rates  |
+| keys at 16 bytes per cycle   | bytes with spaces to 31 bytes of line, with  | test=virus               | met on both |
+| ask for more than 0.5 keys   | 7 hits in 16 lookups (R11). The power virus  |                          | runs,       |
+| per cycle                    | offers the same 0.516 keys per cycle and     |                          | bench-7     |
+|                              | gives the activity for power.                |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
 
 The random runs (test=random with seeds 1 and 2) mix commands at random with random ready throttling. In every run the
 testbench checks that no port accepts or offers a transfer during a reset.
+
+4 Faults found after the review
+===============================
+
+Faults of the plan found later, by a run or by recomputing its figures, are listed below in the same form.
+
++-----+--------------------------------+----------+---------------------------------+--------------------+-------------+
+| ID  | Failing case                   | Severity | Fix                             | Covered by         | Status      |
++=====+================================+==========+=================================+====================+=============+
+| R11 | The plan set the workload at   | high     | The workload and the power      | test=workload and  | passes:     |
+|     | one hit in two lookups. At 0.5 |          | virus use 7 hits in 16, which   | test=virus for the | 16.000 B    |
+|     | keys per cycle that asks each  |          | asks each channel for           | two rates,         | and 0.5156  |
+|     | row's value channel for 4 x    |          | 4 x 0.516 x 7/16 = 0.90 beats   | test=value_bound   | and 0.5152  |
+|     | 0.5 / 2 = 1 beat per cycle,    |          | per cycle at 31 bytes of line a | for the bound      | keys per    |
+|     | its whole rate, so 16 bytes    |          | key (specification, section     |                    | cycle;      |
+|     | per cycle and 0.5 keys per     |          | 8.3). One run stays at one hit  |                    | bound run   |
+|     | cycle per slice can only meet  |          | in two and checks that the      |                    | 1.0000      |
+|     | at the bound. The workload     |          | channel is the bound and allows |                    | beats and   |
+|     | took 15.714 to 15.761 bytes    |          | 0.5 keys per cycle.             |                    | 0.5043 keys |
+|     | per cycle.                     |          |                                 |                    | per cycle,  |
+|     |                                |          |                                 |                    | bench-7     |
++-----+--------------------------------+----------+---------------------------------+--------------------+-------------+

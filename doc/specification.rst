@@ -257,12 +257,13 @@ Case                           Rule
                                get stays in the parse state. Keys already looked up are never looked up again. A key
                                over 128 bytes discards the rest of the line, and the reply ends with CLIENT_ERROR in
                                place of END.
-6 Power-virus key rate         The power virus pads every key of up to 16 bytes with spaces to 31 bytes of line, so
-                               that 16 bytes per cycle offers 16 / 31 = 0.516 keys per cycle, with one hit in two
+6 Power-virus key rate         The workload pads every key of up to 16 bytes with spaces to 31 bytes of line, so
+                               that 16 bytes per cycle offers 16 / 31 = 0.516 keys per cycle, with 7 hits in 16
                                lookups and values of 1 to 16 bytes. At 32 bytes a key the line-rate run would offer
                                exactly 0.5, and no measurement could show the target met. The run fails if any
-                               slice takes less than 16 bytes or issues less than 0.5 keys per cycle. The virus run
-                               drives the same traffic and reports the byte rate instead (section 8.3).
+                               slice takes less than 16 bytes or issues less than 0.5 keys per cycle. The power
+                               virus offers the same 33 keys in 1,024 bytes and is held to the same two rates
+                               (section 8.3).
 =============================  =====================================================================================
 
 6 Memories
@@ -383,18 +384,23 @@ The testbench measures the targets below.
 |                    | for the port (section 6.2)             |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 | key rate           | 0.5 lookups per cycle for every slice, | FIGURE slice_keys_per_cycle (the lowest slice) on  |
-|                    | slices 3 and 7 included, in steady     | test=workload and test=virus                       |
-|                    | state                                  |                                                    |
+|                    | slices 3 and 7 included, in steady     | test=workload and test=virus, and every slice on   |
+|                    | state                                  | test=misses and test=value_bound                   |
 +--------------------+----------------------------------------+----------------------------------------------------+
-| line rate          | 16 bytes per cycle into every slice,   | test=linerate                                      |
-|                    | with packets up to 1,536 bytes to      |                                                    |
+| line rate          | 16 bytes per cycle into every slice,   | test=linerate, and every slice on test=workload    |
+|                    | with packets up to 1,536 bytes to      | and test=virus                                     |
 |                    | random slices of a row                 |                                                    |
++--------------------+----------------------------------------+----------------------------------------------------+
+| value bound        | at one hit in two, each value channel  | test=value_bound                                   |
+|                    | busy in at least 97% of the steady     |                                                    |
+|                    | cycles, and every slice at 0.5 to 0.51 |                                                    |
+|                    | keys per cycle (section 8.3)           |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 | power virus length | at most 50,000 cycles                  | FIGURE cycles on test=virus, which fails above the |
 |                    |                                        | limit                                              |
 +--------------------+----------------------------------------+----------------------------------------------------+
-| SRAM access        | every SRAM of every slice accessed in  | assertion on every slice in test=workload and      |
-|                    | every cycle of the slice's steady      | test=virus, RTL runs only                          |
+| SRAM access        | every SRAM of every slice accessed in  | assertion on every slice in test=virus, RTL runs   |
+|                    | every cycle of the slice's steady      | only; the workload's shares are printed            |
 |                    | state on the power virus               |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 
@@ -425,43 +431,66 @@ keys awaiting a response.
 8.3 Values
 ----------
 
-Value channel r carries the values of row r only. The two channels deliver at most two short values per cycle to the
-engine, and eight slices at 0.5 keys per cycle with one hit in two lookups ask for exactly two. The key rate of 0.5
-therefore holds for at most one hit in two lookups with values of one beat.
+Value channel r carries the values of row r only, one beat of 64 bytes per cycle, and a value of up to 64 bytes takes
+one beat. The four slices of a row, each at k keys per cycle with a fraction h of hits, ask their channel for 4 k h
+beats per cycle for such values, so a busy row keeps up only while 4 k h is at most 1.
 
-The same bound limits the power virus. Its keys are padded to 31 bytes of line, so 16 bytes per cycle would offer
-0.516 keys per cycle to each slice, and with one hit in two the four slices of a row would ask their value channel for
-4 x 0.516 / 2 = 1.03 values per cycle, more than its one beat per cycle. A busy row therefore runs at the channel's
-rate, about 0.5 keys per cycle per slice, and a slice takes about 0.5 x 31 = 15.5 bytes per cycle. The workload run
-measures 0.5043 keys and 15.714 bytes per cycle on its slowest slice (bench-6 in the table of runs). With keys padded
-to 32 bytes instead, 16 bytes per cycle and 0.5 keys per cycle coincide exactly at the channel's bound, and no run can
-show either target met with margin. Both targets on one run at one hit in two are therefore met only at the bound, and
-the byte rate of the workload run stays an open miss of the specification's line-rate target.
+The workload pads every key to 31 bytes of line (section 5, case 6), so a slice at 16 bytes per cycle offers
+k = 16 / 31 = 0.516 keys per cycle, and its channel carries at most 1 / (4 x 0.516) = 0.484 hits per lookup. The
+workload and the power virus use 7 hits in 16 lookups, the largest fraction in sixteenths below that bound. They ask
+each channel for 4 x 0.516 x 7 / 16 = 0.90 beats per cycle, which leaves a tenth of the channel as margin, and both
+runs hold every slice to 16 bytes and 0.5 keys per cycle. On its slowest slice the workload measures 16.000 bytes and
+0.5156 keys per cycle, and the virus 16.000 bytes and 0.5152 keys per cycle (bench-7 in the table of runs).
 
-The power run is test=virus. It drives exactly the workload's traffic from the same case file and keeps every check of
-the workload run except the byte rate, which it reports as FIGURE slice_bytes_per_cycle. The key rate is still held to
-0.5, and the run fails above 50,000 cycles. It also reports the steady state that every slice shares (from the 5th to
-the 29th packet of each slice) as FIGURE virus_steady_from_ns and virus_steady_to_ns, and the sign-off power analysis
-averages the activity over that window, so that the ramp and the drain do not dilute it.
+At one hit in two the same traffic asks each channel for 4 x 0.516 / 2 = 1.03 beats per cycle, so the channel is the
+bound. It carries a beat in nearly every cycle and allows each slice 1 / (4 x 1/2) = 0.5 keys per cycle, at which a
+slice takes 0.5 x 31 = 15.5 bytes per cycle. The key-rate target and the line rate therefore meet only at the bound at
+one hit in two, and no run can show both met with margin there (design review, R11). The run test=value_bound drives
+the workload's traffic at one hit in two and checks that each value channel carries a beat in at least 97% of the
+steady cycles, and that every slice issues at least 0.5 keys per cycle and no more than 2% above the 0.5 that the
+channel allows. Value beats are counted over the key window moved on by 84 cycles, the lookup loop. The run measures
+1.0000 beats per cycle on both channels and 0.5043 to 0.5049 keys per cycle, and reports 15.714 to 15.761 bytes per
+cycle without holding them to 16 (bench-7).
 
-The virus does not access every SRAM in every cycle, because the port budgets of section 6.2 give most macros far less
-than one access per cycle at this traffic. The SRAM access assertion fails on both runs, and the steady state of every
-slice gives the shares below (run bench-6).
+The power run is test=virus, with traffic of its own. Every slice takes 16 bytes per cycle of back-to-back get lines
+of 48 keys of 6 to 16 bytes, from 8 connections in turn, with 7 hits in 16 lookups and values of 11 to 26 bytes.
+Every packet is two lane beats (128 bytes) long and ends inside a key, or inside the `get` that opens the next line,
+so that its connection's parse state and carried row are written at its end and read back at that connection's next
+packet. A packet holds four key ends and one packet in eight holds five, 33 keys in 1,024 bytes, so the virus offers
+0.516 keys per cycle as the workload does. The run is held to both rates and fails above 50,000 cycles. It also
+reports the steady state that every slice shares (from the 16th to the 624th packet of each slice) as FIGURE
+virus_steady_from_ns and virus_steady_to_ns, and the sign-off power analysis averages the activity over that window,
+so that the ramp and the drain do not dilute it. The virus runs 2,899 cycles, of which 2,301 are the steady state
+(bench-7).
 
-==============  ==========================  ===========================================================
-SRAM            Cycles with an access       Accesses
-==============  ==========================  ===========================================================
-key store       75.5 to 75.6%               one write per key and one header read per hit
-reorder buffer  50.0%                       one write and one read per value row
-parse state     2.0 to 2.1%                 one read at a packet's start and one write at its end
-line carry 0    1.2%                        the unfinished token at a packet's end and its read-back
-line carry 1    0.9%                        the same, on the other macro
-==============  ==========================  ===========================================================
+Shorter packets and longer values were measured and dropped. Packets of one beat would give the parse state and the
+line carry an access in every second cycle, but the token walk then has one spare step in the four cycles of a packet,
+and the slices took 15.68 to 15.94 bytes per cycle. Values of 13 to 28 bytes made the reply path fall behind, and the
+slices took 15.72 bytes per cycle.
 
-The requirement that every SRAM is accessed each cycle is therefore an open miss of the power virus. The IR analysis
-adds the full-access power of section 11 to every macro instance whatever its activity, so the macros' share of the
-drop does not depend on this miss, while the logic around the line carry and the parse state switches less than it
-would with every SRAM busy.
+The virus still does not access every SRAM in every cycle, and the SRAM access assertion fails on it. The steady state
+of every slice gives the shares below (bench-7), each near the bound that this architecture sets at line rate with
+keys of one row and values of one beat.
+
+==============  ==========================  ====================================================================
+SRAM            Cycles with an access       Accesses and their bound
+==============  ==========================  ====================================================================
+parse state     25.0%                       one read at a packet's start and one write at its end, a packet
+                                            being 8 cycles at line rate
+line carry 0    25.0%                       the carried row written at a packet's end and read ahead of the
+                                            connection's next packet
+line carry 1    12.5%                       the read ahead of row 1 for every packet whose context comes from
+                                            the memory, as a carry of one row is written to line carry 0 only
+key store       74.0 to 74.1%               one write per key and one header read per hit,
+                                            0.516 x (1 + 7/16) = 0.74 per cycle
+reorder buffer  71.9 to 73.7%               one write and one read per value row, 0.226 hits per cycle of 1.63
+                                            rows on average, 0.73 per cycle
+==============  ==========================  ====================================================================
+
+The workload's steady state gives 2.1% for the parse state, 1.2% and 0.9% for the line carry, 74.1% for the key
+store and 45.1 to 45.2% for the reorder buffer (bench-7). The requirement that every SRAM is accessed each cycle
+remains an open miss of the power virus. The IR analysis adds the full-access power of section 11 to every macro
+instance whatever its activity, so the macros' share of the drop does not depend on this miss.
 
 9 Floorplan
 ===========
@@ -612,7 +641,9 @@ fakeram7_64x28   0.3 mW                1, 0.3 mW  8, 2.4 mW
 ===============  ====================  =========  ===========
 
 The activity comes from the power virus (test=virus) over its steady state (section 8.3). It does not access every
-SRAM in every cycle, and the macro power above is added to every instance whatever its activity.
+SRAM in every cycle, and the macro power above is added to every instance whatever its activity. The power and drop
+figures below were measured on the power virus of bench-6, the workload's traffic at one hit in two, and have not
+been measured again on the virus of section 8.3.
 
 The slice's grid has M5 straps 2.7 um apart and M6 straps 5.4 um apart, with M6 straps midway between them over the
 quarter of the slice beside the inner edge and across the parse-state SRAM, whose own macro grid has an M5 strap
@@ -723,9 +754,12 @@ The self-checking testbench drives the top at its ports against the reference mo
 ==========================  ========================================================================================
 Run                         Content
 ==========================  ========================================================================================
-test=workload               the power virus of section 5, case 6, with the key rate and the byte rate
-test=virus                  the same traffic with the byte rate only reported, the cycle count and the steady state,
-                            the run that gives the activity for power (section 8.3)
+test=workload               the traffic of section 5, case 6, in packets of 1,536 bytes, with the key rate and the
+                            byte rate
+test=virus                  the power virus of section 8.3, with the key rate, the byte rate, the cycle count and
+                            the steady state, the run that gives the activity for power
+test=value_bound            the workload's traffic at one hit in two, the value channels' occupancy and the key
+                            rate that they allow (section 8.3)
 test=linerate               packets up to 1,536 bytes to random slices of each row, bytes per cycle into every slice
 test=fabric                 a row's slices interleaved on a value channel with a 5,000-byte head value
 test=misses                 slices 3 and 7 with all misses and with one hit in two, and the entry occupancy
