@@ -818,6 +818,9 @@ def build_edge() -> Case:
     many = [key_bytes(rng, 10, "n%d." % i) for i in range(40)]
     for key in many[::3]:
         case.entry(key, 3, printable(rng, 20))
+    # 15,000 bytes has 7 at bit 11 and up, so its length's decimal conversion
+    # adds three to a digit of seven in the stage of bits 11 and 10
+    case.entry(b"vast", 13, printable(rng, 15000, True))
 
     s = 0
     # a get line cut at every byte, one connection per cut point
@@ -893,12 +896,56 @@ def build_edge() -> Case:
     replies_before = 1
     case.packet(s, 10, b" a\r\n", gate=(11, replies_before, 0, 0))
 
+    # the largest key, one byte more and the longest value on every slice
+    for s in range(SLICES):
+        if s != 5:
+            case.packet(s, 40, get_line([key128, b"a"]))
+            case.packet(s, 41, get_line([b"a", key129, b"bb"]))
+            case.packet(s, 42, b"get a " + key128[:70])
+            case.packet(s, 42, key128[70:] + b" " + key129[:100])
+            case.packet(s, 42, key129[100:] + b" a\r\nget bb\r\n")
+        case.packet(s, 45, get_line([b"vast", b"a"]))
+        # a second reply on a connection after one that ended clean
+        case.packet(s, 13, b"get a\r\nget bb\r\n")
+
+    # short values that arrive while egress is blocked, so that their
+    # completions wait several deep for the reply walk
+    case.packet(3, 14, get_line([b"a", b"key16_0123456789", b"crlf", b"a", many[0], many[3], many[6], b"a",
+                                 many[9], b"key16_0123456789", b"a", many[12]]), mark=MARK_EGRESS_BLOCK)
+
     # isolated keys for the lookup latency, in a phase of their own
     case.new_phase()
     case.settings["latency_phase"] = len(case.phases) - 1
     add_latency_section(case)
+
+    # punted storage commands on every slice, more than the punt port carries
+    case.new_phase()
+    case.settings["punt_phase"] = len(case.phases) - 1
+    case.settings["punt_share_min_permille"] = 400
+    add_punt_section(case)
     case.check_closed()
     return case
+
+
+def add_punt_section(case: Case) -> None:
+    """Two connections per slice punt 12,000 bytes of storage commands.
+
+    A slice punts about 11.5 bytes per cycle and a row's lane carries 32, so
+    both rows' lanes are full and the punt port, one beat a cycle for both,
+    must alternate between them. The packets of the two connections
+    interleave and end inside data blocks.
+    """
+    rng = case.rng
+    for s in range(SLICES):
+        pieces = {}
+        for conn in (56, 57):
+            stream = b"".join(storage_line(b"set", b"p%d.%d.%d" % (s, conn, i), printable(rng, 3000, True), i)
+                              for i in range(2))
+            pieces[conn] = cut_stream(rng, stream, 100, 700)
+        while pieces[56] or pieces[57]:
+            for conn in (56, 57):
+                if pieces[conn]:
+                    case.packet(s, conn, pieces[conn].pop(0))
 
 
 def latency_key(rng, length: int) -> bytes:

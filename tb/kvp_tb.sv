@@ -992,6 +992,7 @@ module kvp_tb;
   } clear_t;
 
   clear_t clear_queue [$];
+  longint punt_times [2][$];
   bit     punt_held;
   logic [596:0] punt_last_beat;
   int     punt_beats;
@@ -1024,6 +1025,7 @@ module kvp_tb;
     c = int'(punt_tid[5:0]);
     count = keep_bytes(punt_tkeep);
     punt_beats++;
+    punt_times[s / 4].push_back(cycle);
     if (count <= 0 || count > PUNT_BYTES) begin
       fail($sformatf("punt slice %0d connection %0d: tkeep %h is not 1 to 32 bytes from byte 0", s, c, punt_tkeep));
       return;
@@ -1686,11 +1688,48 @@ module kvp_tb;
     run_phase(0);
     drain(200);
 
-    // isolated keys for the lookup latency
+    // isolated keys for the lookup latency, then the punt load
     for (int number = 1; number < phases; number++) begin
+      longint start;
+      start = cycle;
       run_phase(number);
       drain(200);
+      if (number == get_setting("punt_phase", -1)) check_punt_share(start);
     end
+  endtask
+
+  // Both rows' punt lanes are full, so the punt port must alternate between
+  // them until the first row runs out of punted commands.
+  task automatic check_punt_share(input longint start);
+    longint first;
+    longint stop;
+    int     beats [2];
+    real    share_min;
+    first = cycle;
+    stop = cycle;
+    for (int r = 0; r < 2; r++) begin
+      longint last;
+      last = 0;
+      foreach (punt_times[r][i]) begin
+        if (punt_times[r][i] < start) continue;
+        if (punt_times[r][i] < first) first = punt_times[r][i];
+        last = punt_times[r][i];
+      end
+      if (last < stop) stop = last;
+    end
+    for (int r = 0; r < 2; r++) beats[r] = count_between(punt_times[r], first, stop);
+    share_min = real'(get_setting("punt_share_min_permille", 400)) / 1000.0;
+    if (stop <= first || beats[0] + beats[1] == 0) begin
+      fail("punt share: no span in which both rows punt");
+      return;
+    end
+    $display("punt port: rows 0 and 1 take %0d and %0d beats in %0d cycles", beats[0], beats[1], stop - first);
+    $display("FIGURE punt_row_share_min %.3f", real'((beats[0] < beats[1]) ? beats[0] : beats[1]) /
+                                               real'(beats[0] + beats[1]));
+    for (int r = 0; r < 2; r++)
+      if (real'(beats[r]) < share_min * real'(beats[0] + beats[1]))
+        fail($sformatf("punt port: row %0d took %0d of %0d beats while both rows punted, below %.2f", r, beats[r],
+                       beats[0] + beats[1], share_min));
   endtask
 
   task automatic test_random();
@@ -1753,6 +1792,32 @@ module kvp_tb;
 
     run_phase(1);
     drain(200);
+
+    // A core reset of three cycles that starts after the write and before the
+    // request rises ends before the request reaches the core. The request's
+    // drop mark then makes the core answer it as dropped.
+    host_pause = 1;
+    while (!host_idle) pclk_edge();
+    pclk_edge();
+    wait_not_busy(count_before);
+    apb_core_reset_after = 1;
+    apb_write(ADDR_FENCE_CLEAR, {5'b0, 3'd2, 2'b0, 6'd9, 16'd0}, error);
+    core_resets++;
+    forget_core_state();
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    polls = 0;
+    do begin
+      pclk_edge();
+      apb_read(ADDR_FENCE_STATUS, status, error);
+      polls++;
+    end while ((status[0] || status[31:16] != count_before + 16'd1) && polls < 400);
+    if (status[0] || status[31:16] != count_before + 16'd1) fail("clear written before a short core reset never completes");
+    else if (status[2:1] != 2'b10)
+      fail($sformatf("clear cut by a short core reset: lifted %0d dropped %0d, expected dropped", status[1], status[2]));
+    host_pause = 0;
   endtask
 
   task automatic test_core_reset();
