@@ -905,13 +905,13 @@ def build_edge() -> Case:
             case.packet(s, 42, key128[70:] + b" " + key129[:100])
             case.packet(s, 42, key129[100:] + b" a\r\nget bb\r\n")
         case.packet(s, 45, get_line([b"vast", b"a"]))
-        # a second reply on a connection after one that ended clean
-        case.packet(s, 13, b"get a\r\nget bb\r\n")
+        # a clean reply after one with a value error, on one connection
+        case.packet(s, 13, b"get bad a\r\nget a\r\nget bb\r\n")
 
-    # short values that arrive while egress is blocked, so that their
-    # completions wait several deep for the reply walk
-    case.packet(3, 14, get_line([b"a", b"key16_0123456789", b"crlf", b"a", many[0], many[3], many[6], b"a",
-                                 many[9], b"key16_0123456789", b"a", many[12]]), mark=MARK_EGRESS_BLOCK)
+    # values, some with errors, that arrive while egress is blocked, more
+    # than the egress lane holds, so that their completions wait several deep
+    # for the reply walk
+    case.packet(3, 14, get_line(([b"v64"] * 3 + [b"bad"] + [b"v64"] * 4) * 5), mark=MARK_EGRESS_BLOCK)
 
     # isolated keys for the lookup latency, in a phase of their own
     case.new_phase()
