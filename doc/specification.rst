@@ -764,14 +764,17 @@ test=linerate               packets up to 1,536 bytes to random slices of each r
 test=fabric                 a row's slices interleaved on a value channel with a 5,000-byte head value
 test=misses                 slices 3 and 7 with all misses and with one hit in two, and the entry occupancy
 test=fence                  set k, set k, get k and delete k, get k, with the fence clear written while the later
-                            command is in flight, and presetn then rst_n pulsed during a clear
+                            command is in flight, presetn then rst_n pulsed during a clear, and a core reset of
+                            three cycles between a clear's write and its request, which is answered as dropped
 test=core_reset             rst_n in a data block, with lookups outstanding and beats in the ingress buffer, an
                             access in the first cycle after release, and the credits afterwards
 test=apb_reset              presetn alone in mid traffic, the register defaults, and an access in the first pclk
                             after release
 test=edge                   commands split across packets and beats, data blocks holding CR and LF, over-long lines,
-                            unknown commands, keys of 128 and 129 bytes, get with no key, value errors, and cases 1,
-                            2 and 4 of section 5
+                            unknown commands, keys of 128 and 129 bytes and a value of 15,000 bytes on every slice,
+                            get with no key, value errors, values piled up behind blocked egress, cases 1, 2 and 4
+                            of section 5, isolated keys for the lookup latency, and a punt load above the punt
+                            port's rate, in which each row must take at least 40% of the port's beats
 test=random, seeds 1 and 2  a random mix of commands with random ready throttling
 ==========================  ========================================================================================
 

@@ -53,6 +53,10 @@ top-route-12         9ef2537  GDS, sign-off       -84.2     -1,827      +1.8    
 top-grid-3           4a5fc0a  GDS, power and IR   \-        \-          \-         0           142     \-
 top-grid-4           1ee3330  GDS, power and IR   -77.9     -1,540      +4.0       0           0       \-
 top-grid-5           df1e014  GDS, power and IR   -113.9    -3,118      +5.2       0           0       \-
+bench-7              aa68e88  RTL bench           \-        \-          \-         \-          \-      \-
+coverage-2           aa68e88  RTL coverage        \-        \-          \-         \-          \-      \-
+mutants-4            aa68e88  sign-off mutants    \-        \-          \-         \-          \-      \-
+gatesim-2            d74bd3d  gate-level sim      \-        \-          \-         \-          \-      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -73,6 +77,9 @@ power and IR runs (``runs/top-route-12.rst``); the flow's timing of top-grid-3 w
 that of the global route (stage 9) and the DRC count the router's markers after its clean-up. The figures of the
 slice rows are the flow's, on the final extraction with propagated clocks; the FF hold of slice-route-1, -2 and -3
 is +9.0, +9.9 and +9.8 ps.
+
+The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
+the record ``bench-7.rst``.
 
 The pictures are the flow's picture step reduced with ImageMagick's ``convert -resize``:
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),

@@ -36,9 +36,10 @@ insertion delay rose from 590.8 ps to 641.5 ps against 595 ps, and the skew to 1
 
 - the top's drop against its 1.6%, and the clock insertion delay and skew that the grid costs;
 - the top's setup on the punt merge's select and hold at the lookup ports, with no repair on the routed database;
-- the power virus: at one hit in two the value channels bound the key rate near 0.5, so the workload run takes 15.761
-  of 16 bytes per cycle while meeting the key-rate goal; this also stops the sign-off command's coverage and mutant
-  checks and the workload's gate-level runs;
+- the power virus reaches line rate and key rate (bench-7) but not every SRAM in every cycle: its steady state gives
+  the parse state and line carry 0 25.0%, line carry 1 12.5%, the key store 74% and the reorder buffer 72 to 74% of
+  the cycles, and the power and IR figures still rest on the virus of bench-6;
+- the sign-off mutant draws, 25 of 30 at both levels against 26 (mutants-4);
 - the slice's 3 unbuffered scan inputs, and the lookup latency of keys behind punted lines and of keys
   over 48 bytes (up to 18 cycles against 8).
 
@@ -56,15 +57,16 @@ that produced it. Records of the runs are in `runs/`.
 | timing flat across the hierarchy (R9) | closed | func setup -84.2 ps at SS (50 top ends, the punt merge's select) and -29.8 ps slice to slice (46 ends, slice 3 into slice 2); hold -0.1 ps at SS, -14.1 ps at FF on 551 lookup request outputs; inside every slice met | top-route-12, 9ef2537 |
 | clock insertion delay | <= 595 ps | 641.5 ps at SS, 464.2 ps at FF, pin to latest flop; 590.8 ps in top-route-11 before the grid of top-route-12, 602.2 ps in the trial top-grid-5 | top-route-12, 9ef2537 |
 | clock skew across the hierarchy | <= 100 ps | 107.1 ps at SS, 104.6 ps at FF (86.0 ps in top-route-11) | top-route-12, 9ef2537 |
-| key rate, slowest slice | >= 0.5 keys per cycle | 0.5043 on test=workload and test=virus | bench-6, 81b3eaa |
-| line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate; 15.714 on test=workload (value channel bound) | bench-6, 81b3eaa |
-| power virus length | <= 50,000 cycles | 3,495 cycles on test=virus | bench-6, 81b3eaa |
-| every SRAM accessed each cycle of the virus | assertion | fails: key store 75.5%, reorder buffer 50.0%, parse state 2.0%, line carry 1.2% and 0.9% of the steady cycles | bench-6, 81b3eaa |
-| key store: no access waits (R2) | assertion | no wait on any of the 11 runs | bench-6, 81b3eaa |
-| scanner: first line end with a carried CR in one cycle | assertion | no failure on any run | bench-6, 81b3eaa |
-| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 6 of 11 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs | bench-6, 81b3eaa |
-| line and branch coverage of the RTL | >= 90% each | 98.6% of lines and 98.5% of branches (own report); the sign-off check gives no figure while test=workload fails | coverage-1, dcf9bbc |
-| mutants | sign-off bars | unit benches: every hand-written mutant killed but one, argued unobservable; the sign-off draw stops at the workload's byte-rate miss (a trial draw without it caught 24 of 30 and 18 of 20) | mutants-2, mutants-3 |
+| key rate, slowest slice | >= 0.5 keys per cycle | 0.5156 on test=workload and 0.5152 on test=virus at 7 hits in 16; 0.5043 on test=value_bound at one hit in two, where the value channels (1.0000 beats per cycle) are the bound (R11) | bench-7, aa68e88 |
+| line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate, test=workload and test=virus | bench-7, aa68e88 |
+| power virus length | <= 50,000 cycles | 2,899 cycles on test=virus, steady state 2,301 cycles | bench-7, aa68e88 |
+| every SRAM accessed each cycle of the virus | assertion | fails: parse state 25.0%, line carry 25.0% and 12.5%, key store 74.0 to 74.1%, reorder buffer 71.9 to 73.7% of the steady cycles | bench-7, aa68e88 |
+| key store: no access waits (R2) | assertion | no wait on any of the 12 runs | bench-7, aa68e88 |
+| scanner: first line end with a carried CR in one cycle | assertion | no failure on any run | bench-7, aa68e88 |
+| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs | bench-7, aa68e88 |
+| line and branch coverage of the RTL | >= 90% each | sign-off: top 98.708% of lines and 98.3% of branches, slice 98.685% and 98.375% | coverage-2, aa68e88 |
+| mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 25 of 30 and 16 of 20; slice: 25 of 30 and 19 of 20; survivors in runs/bench-7.rst | mutants-4, aa68e88 |
+| gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88; slice: 24 of 24 at d74bd3d | gatesim-2, d74bd3d |
 | four-state start-up | no control output unknown after reset | passes, 3,419 core and 319 APB output samples | make four-state, 9217418 |
 | scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
 | cells per slice at synthesis | planned 80,000 (corrected from the first synthesis), at most 1.5 times | 79,235 in sign-off's size check, which passes (bar 120,000) | slice-route-3, 2b61c36 |
@@ -73,7 +75,7 @@ that produced it. Records of the runs are in `runs/`.
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.44% after routing, 49.7% after placement (slice-route-2) | slice-route-3, 2b61c36 |
 | top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker, and the sign-off routing, LVS and DRC checks pass | top-route-12, 9ef2537 |
 | static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.40%, VSS 2.72%, worst at hold buffers on the west edge and a clock buffer in the south channel (top-route-12); the best of five grids 2.06% and 1.87% (top-grid-3, which the router could not route); every slice rail in place within 2.40%, worst 1.97% (`make check-ir-in-place`) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
-| sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open); top: FAIL (18 checks passed, DRC, LVS and routing among them; slack, clocks, electrical and IR miss; levels open) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
+| sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open, and since bench-7 their bench, coverage and gate-level checks pass run alone while the mutant draw stays open); top: FAIL (18 checks passed, DRC, LVS and routing among them; slack, clocks, electrical and IR miss; levels open) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
 
 ## Layout of the repository
 
@@ -117,4 +119,6 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
 CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 9.5 minutes at 9a6fa39: 20 steps passed
-and 3 failed as listed misses (unit-parser, rtl-targets, slice-check).
+and 3 failed as listed misses (unit-parser, rtl-targets, slice-check). The sign-off command's mutant checks are not in
+CI: at 4 jobs the top's draw took 743 s and the slice's 497 s (mutants-4), 20.7 minutes together, more than CI's 20
+minutes on their own.
