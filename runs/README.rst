@@ -61,6 +61,10 @@ top-clock-7          \-       final database      -77.2     -1,186      +4.9    
 slice-route-4        28133c4  GDS, sign-off       +29.1     0           +9.5       0           0       18,525 + 5,706
 top-time-1           9c368f1  sign-off part       -9.1      -16        +3.9       0           1       \-
 top-time-2           c2c0ba0  sign-off part       -9.1      -16        +4.8       0           2       \-
+bench-7              aa68e88  RTL bench           \-        \-          \-         \-          \-      \-
+coverage-2           aa68e88  RTL coverage        \-        \-          \-         \-          \-      \-
+mutants-4            aa68e88  sign-off mutants    \-        \-          \-         \-          \-      \-
+gatesim-2            d74bd3d  gate-level sim      \-        \-          \-         \-          \-      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -85,6 +89,9 @@ power and IR runs (``runs/top-route-12.rst``); the flow's timing of top-grid-3 w
 that of the global route (stage 9) and the DRC count the router's markers after its clean-up. The figures of the
 slice rows are the flow's, on the final extraction with propagated clocks; the FF hold of slice-route-1, -2 and -3
 is +9.0, +9.9 and +9.8 ps.
+
+The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
+the record ``bench-7.rst``.
 
 The pictures are the flow's picture step reduced with ImageMagick's ``convert -resize``:
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
