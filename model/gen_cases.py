@@ -913,6 +913,13 @@ def build_edge() -> Case:
     # for the reply walk
     case.packet(3, 14, get_line(([b"v64"] * 3 + [b"bad"] + [b"v64"] * 4) * 5), mark=MARK_EGRESS_BLOCK)
 
+    # Gets of one key each behind a value longer than the reorder buffer, with
+    # egress blocked. The short values then complete one every two cycles
+    # while the reply walk passes a miss and an END for each, so a clean value
+    # completes three deep behind the walk.
+    lines = [b"huge", b"miss0", b"miss1", b"miss2", b"a", b"a", b"a", b"miss3", b"bb", b"a"]
+    case.packet(0, 46, b"".join(get_line([key]) for key in lines), mark=MARK_EGRESS_BLOCK)
+
     # isolated keys for the lookup latency, in a phase of their own
     case.new_phase()
     case.settings["latency_phase"] = len(case.phases) - 1
