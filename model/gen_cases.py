@@ -586,6 +586,11 @@ def build_fabric() -> Case:
             case.entry(key, i, printable(rng, rng.choice((1, 63, 64, 65, 700))))
             small.append(key)
         missing = [key_bytes(rng, 10, "no%d.%d." % (s, i)) for i in range(3)]
+        # On slice 0 the third line is 60 bytes, so its last word holds 12
+        # bytes with the LF in lane 11. In this run that word passes the line
+        # carry in a pair with the full word before it.
+        if s == 0:
+            missing[2] = missing[2][:7]
         lines[s] = [
             (1, get_line([head, small[0], missing[0], small[1]])),
             (2, get_line([small[2], small[3], missing[1]])),
