@@ -920,9 +920,9 @@ def build_edge() -> Case:
 
     # Gets of one key each behind a value longer than the reorder buffer, with
     # egress blocked. The short values then complete one every two cycles
-    # while the reply walk passes a miss and an END for each, so a clean value
-    # completes three deep behind the walk.
-    lines = [b"huge", b"miss0", b"miss1", b"miss2", b"a", b"a", b"a", b"miss3", b"bb", b"a"]
+    # while the reply walk passes a miss and an END for each, so completions
+    # stand four deep behind the walk, the fourth a value with an error.
+    lines = [b"huge", b"miss0", b"miss1", b"miss2", b"a", b"a", b"a", b"miss3", b"bad1", b"a"]
     case.packet(0, 46, b"".join(get_line([key]) for key in lines), mark=MARK_EGRESS_BLOCK)
 
     # isolated keys for the lookup latency, in a phase of their own
