@@ -64,6 +64,7 @@ top-time-2           c2c0ba0  sign-off part       -9.1      -16        +4.8     
 bench-7              aa68e88  RTL bench           \-        \-          \-         \-          \-      \-
 coverage-2           aa68e88  RTL coverage        \-        \-          \-         \-          \-      \-
 mutants-4            aa68e88  sign-off mutants    \-        \-          \-         \-          \-      \-
+mutants-5            19b00c5  sign-off mutants    \-        \-          \-         \-          \-      \-
 gatesim-2            d74bd3d  gate-level sim      \-        \-          \-         \-          \-      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
@@ -92,6 +93,8 @@ is +9.0, +9.9 and +9.8 ps.
 
 The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
 the record ``bench-7.rst``.
+The row mutants-5 is the sign-off command's bench and mutant checks at both levels on the new edge and fabric
+lines, with the record ``mutants-5.rst``.
 
 The pictures are the flow's picture step reduced with ImageMagick's ``convert -resize``:
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),

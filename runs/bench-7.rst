@@ -142,6 +142,9 @@ arbitration after reset, a clock gate's clock polarity, the lanes of a short las
 response assembler's word-last memory, and a slot of the completion errors, which the values with errors piled up
 behind blocked egress did not reach.
 
+Mutants-5 catches the lanes of a short last word in a pair and the slot of the completion errors with new lines of
+the fabric and edge runs, and gives the survivors of both levels after them.
+
 5 What was not run
 ==================
 

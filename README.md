@@ -44,7 +44,7 @@ is 78.3 ps on 9 pins at TT. The main open items, each in `signoff/pending` with 
 - the power virus reaches line rate and key rate (bench-7) but not every SRAM in every cycle: its steady state gives
   the parse state and line carry 0 25.0%, line carry 1 12.5%, the key store 74% and the reorder buffer 72 to 74% of
   the cycles, and the power and IR figures still rest on the virus of bench-6;
-- the sign-off mutant draws, 25 of 30 at both levels against 26 (mutants-4);
+- the top's sign-off mutant draw, 24 of 30 against 26 (mutants-5); the slice's catches 27 of 30 and meets its bar;
 - the slice's 3 unbuffered scan inputs, and the lookup latency of keys behind punted lines and of keys
   over 48 bytes (up to 18 cycles against 8).
 
@@ -70,7 +70,7 @@ that produced it. Records of the runs are in `runs/`.
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on any run | bench-7, aa68e88 |
 | lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs | bench-7, aa68e88 |
 | line and branch coverage of the RTL | >= 90% each | sign-off: top 98.708% of lines and 98.3% of branches, slice 98.685% and 98.375% | coverage-2, aa68e88 |
-| mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 25 of 30 and 16 of 20; slice: 25 of 30 and 19 of 20; survivors in runs/bench-7.rst | mutants-4, aa68e88 |
+| mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 24 of 30 and 16 of 20; slice: 27 of 30 and 19 of 20; survivors in runs/mutants-5.rst | mutants-5, 19b00c5 |
 | gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88; slice: 24 of 24 at d74bd3d | gatesim-2, d74bd3d |
 | four-state start-up | no control output unknown after reset | passes, 3,419 core and 319 APB output samples | make four-state, 9217418 |
 | scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
@@ -156,5 +156,5 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 
 CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 9.5 minutes at 9a6fa39: 20 steps passed
 and 3 failed as listed misses (unit-parser, rtl-targets, slice-check). The sign-off command's mutant checks are not in
-CI: at 4 jobs the top's draw took 743 s and the slice's 497 s (mutants-4), 20.7 minutes together, more than CI's 20
+CI: at 4 jobs the top's draw took 790 s and the slice's 499 s (mutants-5), 21.5 minutes together, more than CI's 20
 minutes on their own.
