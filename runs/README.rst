@@ -59,8 +59,8 @@ top-clock-5          \-       final database      -155.9    -12,467     +0.8    
 top-clock-6          87bc8ca  final, power, IR    -46.5     -455        -0.1       0           0       \-
 top-clock-7          \-       final database      -77.2     -1,186      +4.9       0           0       \-
 slice-route-4        28133c4  GDS, sign-off       +29.1     0           +9.5       0           0       18,525 + 5,706
-top-time-1           9c368f1  sign-off part       -9.1      -16        +3.9       0           1       \-
-top-time-2           c2c0ba0  sign-off part       -9.1      -16        +4.8       0           2       \-
+top-time-1           9c368f1  sign-off part       -9.1      -16         +3.9       0           1       \-
+top-time-2           c2c0ba0  sign-off part       -9.1      -16         +4.8       0           2       \-
 bench-7              aa68e88  RTL bench           \-        \-          \-         \-          \-      \-
 coverage-2           aa68e88  RTL coverage        \-        \-          \-         \-          \-      \-
 mutants-4            aa68e88  sign-off mutants    \-        \-          \-         \-          \-      \-
