@@ -66,6 +66,7 @@ coverage-2           aa68e88  RTL coverage        \-        \-          \-      
 mutants-4            aa68e88  sign-off mutants    \-        \-          \-         \-          \-      \-
 mutants-5            19b00c5  sign-off mutants    \-        \-          \-         \-          \-      \-
 gatesim-2            d74bd3d  gate-level sim      \-        \-          \-         \-          \-      \-
+top-route-13         7ad9775  GDS, sign-off part  -2.5      -2.5        +5.1       0           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
