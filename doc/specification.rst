@@ -670,6 +670,13 @@ the kit's on the long wires. On default-width clock nets both agree within 4% (c
 and 1,208.0 ohm in sign-off). The flow's extraction therefore stands for the wide clock nets, and sign-off's clock
 figures on them are pessimistic. This stands as an open item of sign-off's clock checks.
 
+The project's flat timing check (``make check-flat``) reads both levels' netlists and parasitics from their sign-off
+runs and takes the top's 34 wide clock nets from the flow's extraction instead. Timed so, top-route-13 reaches its
+latest flop at 619.1 ps at SS and 449.0 ps at FF, with 101.0 and 113.4 ps of skew. The latest flops are u_egress_0's
+buffer registers, and the slices' latest comes at 609.0 ps in slice 0. The same check read top-route-12 at 663.4 ps,
+against 641.5 ps on the flow's parasitics alone, so sign-off's extraction of the default-width nets adds about 20 ps
+over the whole path.
+
 11 Power
 ========
 
