@@ -66,6 +66,15 @@ coverage:
 coverage-report:
 	COVERAGE_BUILD="$(COVERAGE_BUILD)" COVERAGE_FILE="$(COVERAGE_FILE)" bash scripts/coverage_report.sh
 
+# The sign-off command's mutant draws of each level
+.PHONY: mutants-slice mutants-top
+
+mutants-slice:
+	signoff run signoff/kvp_slice.toml --only lock,design,mutants --out build/signoff/kvp_slice.mutants -j $(JOBS)
+
+mutants-top:
+	signoff run signoff/ballast_kvp.toml --only lock,design,mutants --out build/signoff/ballast_kvp.mutants -j $(JOBS)
+
 # Hand-written mutants of every unit, outside CI
 .PHONY: unit-mutants
 

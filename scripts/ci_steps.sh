@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# ci_steps.sh  Continuous integration steps, two groups side by side
+# ci_steps.sh  Continuous integration steps, in groups side by side
 # ----------------------------------------------------------------------------
 # Group one runs the models' tests, the unit benches and the bench at both
 # levels through the sign-off command; group two runs the slice's layout
@@ -64,6 +64,18 @@ layout() {
   wait
 }
 
+# The sign-off command's mutant draws, one group for each level, since
+# one after the other they take over 20 minutes
+mutants_slice() {
+  group=mutants-slice
+  run_step mutants-slice      make mutants-slice JOBS=$JOBS
+}
+
+mutants_top() {
+  group=mutants-top
+  run_step mutants-top        make mutants-top JOBS=$JOBS
+}
+
 # the slice's early run beside the top's, both on the placed slice
 early_slice() {
   group=early
@@ -75,9 +87,14 @@ functional &
 first=$!
 layout &
 second=$!
-wait $first $second
+mutants_slice &
+third=$!
+mutants_top &
+fourth=$!
+wait $first $second $third $fourth
 
-cat build/ci/results.functional build/ci/results.layout build/ci/results.early > build/ci/results.txt
+cat build/ci/results.functional build/ci/results.layout build/ci/results.early build/ci/results.mutants-slice \
+  build/ci/results.mutants-top > build/ci/results.txt
 echo "---- summary"
 cat build/ci/results.txt
 passed=$(grep -c '^PASS' build/ci/results.txt)
