@@ -753,7 +753,7 @@ every instance and rail at the virus power, and the worst of the top's own cells
 over the slice of slice-route-3 (2b61c36), as ``make check-ir-in-place`` writes it. The top's voltage table holds one
 voltage per slice instance and rail.
 
-=========  ====  ======  =====  ========  =======  ======  =====  ===========  ==
+=========  ====  ======  =====  ========  =======  ======  =====  ===========  =========
 Instance   Rail  Top mV  Top %  Slice mV  Slice %  Sum mV  Sum %  Sum x1.25 %  Check
 =========  ====  ======  =====  ========  =======  ======  =====  ===========  =========
 u_slice_0  VDD   8.49    1.21   3.95      0.56     12.44   1.78   2.22         met

@@ -58,7 +58,7 @@ top-clock-4          \-       final database      -114.2    -3,188      -4.9    
 top-clock-5          \-       final database      -155.9    -12,467     +0.8       0           63      \-
 top-clock-6          87bc8ca  final, power, IR    -46.5     -455        -0.1       0           0       \-
 top-clock-7          \-       final database      -77.2     -1,186      +4.9       0           0       \-
-slice-route-4        28133c4  GDS, sign-off       +29.1     0           +9.5       0           0       18,525 + 5,706
+slice-route-4        28133c4  GDS, SIGNOFF PASS   +29.1     0           +9.5       0           0       18,525 + 5,706
 top-time-1           9c368f1  sign-off part       -9.1      -16         +3.9       0           1       \-
 top-time-2           c2c0ba0  sign-off part       -9.1      -16         +4.8       0           2       \-
 bench-7              aa68e88  RTL bench           \-        \-          \-         \-          \-      \-
@@ -101,4 +101,4 @@ The pictures are the flow's picture step reduced with ImageMagick's ``convert -r
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
 ``pictures/kvp_slice_routed.png`` the routed slice of slice-route-2 (``make slice-final``, 400 pixels),
 ``pictures/ballast_kvp_route.png`` the top of top-route-2 and ``pictures/ballast_kvp_final.png`` the routed top of
-top-route-12 (``make top-picture``, 600 pixels).
+top-route-13 (``make top-picture``, 600 pixels).

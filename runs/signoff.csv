@@ -38,6 +38,7 @@ kvp_slice,bench_misses_all_bytes_per_cycle,16
 kvp_slice,bench_misses_all_keys_per_cycle,0.5137
 kvp_slice,bench_misses_half_bytes_per_cycle,16
 kvp_slice,bench_misses_half_keys_per_cycle,0.5137
+kvp_slice,bench_punt_row_share_min,0.5
 kvp_slice,bench_slice_bytes_per_cycle,16
 kvp_slice,bench_slice_keys_per_cycle,0.5152
 kvp_slice,bench_value_channel_busy,1

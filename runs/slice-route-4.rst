@@ -35,7 +35,7 @@ cells at synthesis (bar 120,000)      78,988 (bar then 78,000)               79,
 ports without a buffer                3 scan inputs                          0
 workload, slowest slice               15.761 bytes per cycle (fail)          16.000 bytes, 0.5152 keys per cycle
 power on test=virus, TT               68.8 mW                                74.8 mW (the new virus)
-static drop, VDD / VSS (at most 0.8%) 0.56% / 0.64%                          0.57% / 0.64%
+static drop VDD / VSS (at most 0.8%)  0.56% / 0.64%                          0.57% / 0.64%
 coverage, lines / branches            not measured                           98.7% / 98.4%
 gate-level runs                       20 of 22                               24 of 24
 mutants, all / control                no draw                                24 of 30 (80%, bar 85%) / 19 of 20
@@ -53,3 +53,17 @@ markers, not judged). LVS traces the GDS's metal and vias to the cells' pins, si
   carry's pair width compare, a constant in a lane stage's wait count and an inverted clock pin on a reply row gate.
   The bench has since gained tests for the survivors of the first draws, which this run did not have.
 - frozen, antenna, rebuilt, levels and faults have nothing to judge at this level.
+
+4 Second whole run: signed off
+==============================
+
+The bench then gained the tests of mutants-5, and the slice was signed off whole again on the same layout at commit
+db7eeb3 with ``signoff run signoff/kvp_slice.toml --out build/signoff/kvp_slice -j 6 --record`` (106 minutes)::
+
+  PASS  mutants      2 of 2 items passed, 3544 s
+  SIGNOFF PASS kvp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutants: 27 of 30 over all modules (90%, bar 85%) and 19 of 20 in control logic. Coverage 98.7% of lines and 98.4% of
+branches. Every other figure equals the first run's (setup +29.1 ps, hold +9.5 ps at FF, 74.8 mW, 0.57% and 0.64%).
+The top's whole run of top-route-13 was stopped by the kernel for memory when this run started beside it; the two
+whole runs need about 55 GB together on this 47 GB machine.

@@ -11,8 +11,8 @@ stage, over the slice of slice-route-4. It was built with ``make top-final top-r
 7ad9775 (synthesis to detailed route in a trial folder of the same sources, then the hold stage and the final stage in
 the build folder), and signed off with ``signoff run signoff/ballast_kvp.toml -j 8 --record`` at 1edbd10. That run was
 stopped by the kernel for memory after 3,052 s, during DRC, when the slice's second whole run on slice-route-4 was
-started beside it. Every check up to then had ended, so DRC, routing, levels and the record of figures are not judged
-on this layout, and no report.json was written; the figures below are read from the run's log and its outputs.
+started beside it. Every check up to then had ended, so DRC, routing, levels and the record of figures were not judged
+in that run, and no report.json was written; the figures below are read from the run's log and its outputs.
 
 1 Changes
 =========
@@ -84,5 +84,7 @@ and in the west channel (VSS, an egress register), both at about y = 80 um.
 4 Not checked
 =============
 
-DRC, routing and levels were not judged on this layout, because the run was stopped. The scan shift simulation and
-the hand-off views were not run on it.
+DRC and levels were not judged on this layout, because the run was stopped. The routing check was then run alone
+(``signoff run signoff/ballast_kvp.toml --only lock,design,routing -j 2``, 1,032 s) and passed, 6 of 6, with 1.474 m of
+wire. The scan shift simulation, the in-place drop check and the hand-off views were not run on it, because the last
+two read the run's report, which the stopped run did not write.

@@ -9,44 +9,46 @@ built in ASAP7 at 1.06 GHz (943 ps): eight hardened `kvp_slice` partitions with 
 
 <img src="runs/pictures/ballast_kvp_final.png" alt="routed top" width="300">
 
-The routed top of run top-route-12: eight slices in two rows of four, with 12 um channels between and around them.
+The routed top of run top-route-13: eight slices in two rows of four, with 12 um channels between and around them.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at 82bec24 with the outlines of both levels (specification,
 section 9.3): the slice's die is 152.064 x 301.86 um (45,902.0 um2), sized from its routed area at 54%, and the top's
 668.016 x 639.504 um (427,198.9 um2) with channels of at most 12 um. Both levels have reached GDS and have been taken
-through a whole run of the sign-off command on the frozen design:
+through the sign-off command on the frozen design:
 
-- the slice of slice-route-4 (commit 28133c4) ends SIGNOFF OPEN with 27 checks passed: slack at SS, TT and FF in both
-  modes (setup +29.1 ps, hold +9.5 ps at FF), the bench with the workload at 16.000 bytes per cycle, coverage (98.7% of
-  lines, 98.4% of branches), the gate-level runs, power (74.8 mW on test=virus), IR (0.57% on VDD and 0.64% on VSS
-  against its 0.8%), DRC, LVS, routing and the constraint audit. Only the mutants stay open, at 24 of 30 caught
-  against 85%;
-- the top of top-route-12 (commit 9ef2537) ends SIGNOFF FAIL with 18 checks passed. DRC, LVS, routing, the grid,
-  equivalence, crossings, the constraint audit and power pass. It misses setup by 91.3 ps on the punt merge's select,
-  hold by 41.2 to 65.0 ps at the lookup response inputs, port skew on the lookup groups, signal slew on 1,910 pins (the
-  lookup wires over row 1), clock slew on 14 pins at TT, and IR drop: 2.40% on VDD and 2.72% on VSS against the top's
-  1.6%. Its levels check finds no slice run on this machine.
+- the slice of slice-route-4 (layout from commit 28133c4) is **signed off**: its whole run at db7eeb3 ends SIGNOFF PASS
+  with all 28 checks passed, among them slack at SS, TT and FF in both modes (setup +29.1 ps, hold +9.5 ps at FF), the
+  bench with the workload at 16.000 bytes per cycle, coverage (98.7% of lines, 98.4% of branches), mutants (27 of 30),
+  the gate-level runs, power (74.8 mW on test=virus), IR (0.57% on VDD and 0.64% on VSS against its 0.8%), DRC, LVS,
+  routing and the constraint audit;
+- the top of top-route-13 (built from commit 7ad9775) passes 20 checks, among them equivalence, crossings, the bench
+  (16 runs), coverage, the gate-level runs, power, the grid, LVS and the constraint audit. It misses setup by 52.3 ps
+  on 8 ends (the lookup request ready into the slices), hold by 16.5, 34.9 and 48.8 ps at SS, TT and FF at value
+  channel 1's inputs, signal slew on 231 pins (value channel 0's wires over slice 4), clock slew on 4 pins at TT, port
+  skew (up to 62.7 ps against 47.15), the mutant bar (24 of 30 against 26) and IR drop: 2.13% on VDD and 2.26% on VSS
+  against the top's 1.6%. The run was stopped by the kernel for memory during DRC, so DRC, routing and levels were not
+  judged on this layout (top-route-12 passed DRC, LVS and routing on the previous layout).
 
-Top-route-12 mends the top's power grid: the bump sources had been those of an earlier outline, and the die's edge
-rails had no drops, which gave 24.1% in top-route-11. The denser grid slows the clock's H-tree, so the flat clock
-insertion delay rose from 590.8 ps to 641.5 ps against 595 ps, and the skew to 107.1 ps. Top-clock-6 (commit 87bc8ca)
-gives the H-tree a corridor in the middle channel where no drop closes its wide tracks, and stands every clock cell
-between drops of both rails: the flat clock insertion delay is 579.1 ps and the skew 86.3 ps at SS, both met, and the
-top's drop 2.79% on VDD and 2.14% on VSS, now worst in the west channel. Seven grids were measured (specification,
-section 11), and none meets the top's 1.6%. Only the power, IR and clock checks of the sign-off command ran on
-top-clock-6: port skew meets 47.15 ps at TT (43.7 ps) and misses it at SS and FF (49.6 and 51.6 ps), and clock slew
-is 78.3 ps on 9 pins at TT. The main open items, each in `signoff/pending` with its figure, are:
+Sign-off's extraction gives the top's 0.16 um clock wires the resistance of 0.032 um wires (4,173 ohm against 983 ohm
+from the kit's sheet resistance at the drawn width, specification, section 10), so the groups behind long wide wires
+clock later in sign-off than in the layout. That item stands in `signoff/pending` as a fault of the tool, and the
+project's flat timing check reads sign-off's parasitics with the flow's extraction standing in for those 34 nets. On
+that basis top-route-13 reaches every flop within 619.1 ps at SS (limit 595) with a skew of 101.0 ps (limit 100);
+top-clock-6 had 579.1 ps and 86.3 ps on the flow's parasitics alone. The main open items, each in
+`signoff/pending` with its figure, are:
 
-- the top's drop against its 1.6%;
-- the top's setup on the punt merge's select and hold at the lookup ports, with no repair on the routed database;
+- the top's drop against its 1.6%, worst where the west channel's rails have one drop of each net;
+- the top's clock insertion delay and skew in the flat check, the hold and port skew that sign-off's extraction of the
+  wide clock wires adds, value channel 0's slew and the lookup ready wire's setup;
 - the power virus reaches line rate and key rate (bench-7) but not every SRAM in every cycle: its steady state gives
   the parse state and line carry 0 25.0%, line carry 1 12.5%, the key store 74% and the reorder buffer 72 to 74% of
-  the cycles, and the power and IR figures still rest on the virus of bench-6;
-- the top's sign-off mutant draw, 24 of 30 against 26 (mutants-5); the slice's catches 27 of 30 and meets its bar;
-- the slice's 3 unbuffered scan inputs, and the lookup latency of keys behind punted lines and of keys
-  over 48 bytes (up to 18 cycles against 8).
+  the cycles;
+- the top's sign-off mutant draw, 24 of 30 against 26 (mutants-5);
+- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8), which has had
+  three attempts and stays listed with its cause (specification, section 8.1), and the parser unit bench's two rate
+  checks.
 
 ## Targets and measured results
 
@@ -55,13 +57,13 @@ that produced it. Records of the runs are in `runs/`.
 
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
-| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +33.7 ps in sign-off (extracted, propagated clocks), both modes | slice-route-3, 2b61c36 |
-| slice hold, routed | WNS >= 0 at SS, TT and FF | +25.3, +15.8 and +9.3 ps in sign-off, both modes | slice-route-3, 2b61c36 |
-| top setup at SS | WNS >= 0 | -91.3 ps in sign-off, the punt merge's select into the punt output buffer (67 ends) | top-route-12, 9ef2537 |
-| top hold | WNS >= 0 at SS and FF | -41.2, -53.8 and -65.0 ps at SS, TT and FF in sign-off, the lookup response inputs into u_lookup_0; output hold -2.2 ps at FF on 17 lookup request outputs | top-route-12, 9ef2537 |
-| timing flat across the hierarchy (R9) | closed | func setup -46.5 ps at SS (25 top ends, the punt merge's select), slice to slice +11.1 ps; hold met at SS, -18.6 ps at FF on 64 ends (59 top ends, the worst a scan input of the punt output buffer, and 5 slice to top); inside every slice met | top-clock-6, 87bc8ca |
-| clock insertion delay | <= 595 ps | 579.1 ps at SS, 412.7 ps at FF, pin to latest flop (641.5 ps in top-route-12) | top-clock-6, 87bc8ca |
-| clock skew across the hierarchy | <= 100 ps | 86.3 ps at SS, 77.3 ps at FF (107.1 ps in top-route-12) | top-clock-6, 87bc8ca |
+| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +29.1 ps in sign-off (extracted, propagated clocks), both modes | slice-route-4, 28133c4 |
+| slice hold, routed | WNS >= 0 at SS, TT and FF | +26.9, +16.2 and +9.5 ps in sign-off, both modes | slice-route-4, 28133c4 |
+| top setup at SS | WNS >= 0 | -52.3 ps in sign-off on 8 ends, the lookup request ready into the slices (-91.3 ps in top-route-12) | top-route-13, 7ad9775 |
+| top hold | WNS >= 0 at SS and FF | -16.5, -34.9 and -48.8 ps at SS, TT and FF in sign-off, value channel 1's inputs into u_value_1; output hold met | top-route-13, 7ad9775 |
+| timing flat across the hierarchy (R9) | closed | on sign-off's parasitics with the flow's wide clock nets: func setup -4.7 ps at SS on 6 ends (lookup ready into the slices' request gates), slice to slice met; hold -18.1 ps at SS and -26.0 ps at FF at the ingress inputs; inside every slice met | top-route-13, 7ad9775 |
+| clock insertion delay | <= 595 ps | 619.1 ps at SS and 449.0 ps at FF in the flat check, pin to latest flop (u_egress_0's buffer registers; slices within 609.0 ps); 579.1 ps at SS on the flow's parasitics in top-clock-6 | top-route-13, 7ad9775 |
+| clock skew across the hierarchy | <= 100 ps | 101.0 ps at SS, 113.4 ps at FF in the flat check; 86.3 ps at SS on the flow's parasitics in top-clock-6 | top-route-13, 7ad9775 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5156 on test=workload and 0.5152 on test=virus at 7 hits in 16; 0.5043 on test=value_bound at one hit in two, where the value channels (1.0000 beats per cycle) are the bound (R11) | bench-7, aa68e88 |
 | line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate, test=workload and test=virus | bench-7, aa68e88 |
 | power virus length | <= 50,000 cycles | 2,899 cycles on test=virus, steady state 2,301 cycles | bench-7, aa68e88 |
@@ -74,13 +76,13 @@ that produced it. Records of the runs are in `runs/`.
 | gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88; slice: 24 of 24 at d74bd3d | gatesim-2, d74bd3d |
 | four-state start-up | no control output unknown after reset | passes, 3,419 core and 319 APB output samples | make four-state, 9217418 |
 | scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
-| cells per slice at synthesis | planned 80,000 (corrected from the first synthesis), at most 1.5 times | 79,235 in sign-off's size check, which passes (bar 120,000) | slice-route-3, 2b61c36 |
+| cells per slice at synthesis | planned 80,000 (corrected from the first synthesis), at most 1.5 times | 79,235 in sign-off's size check, which passes (bar 120,000) | slice-route-4, 28133c4 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 9.61%, top 7.68% | slice-route-3, top-route-12 |
-| slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.44% after routing, 49.7% after placement (slice-route-2) | slice-route-3, 2b61c36 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker, and the sign-off routing, LVS and DRC checks pass | top-route-12, 9ef2537 |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 68.8 mW: VDD 0.56%, VSS 0.64% (slice-route-3); top at 579.7 mW: VDD 2.79%, VSS 2.14%, worst in the west channel beside clock bins and gates midway between the drops (top-clock-6; 2.40% and 2.72% in top-route-12); every slice rail in place within 2.4%, worst 1.93% (`make check-ir-in-place`) | slice-route-3, 2b61c36; top-clock-6, 87bc8ca |
-| sign-off | SIGNOFF PASS at both levels | slice: FAIL (20 checks passed; size and 3 unbuffered scan inputs fail; the workload-bound checks open); top: FAIL (18 checks passed, DRC, LVS and routing among them; slack, clocks, electrical and IR miss; levels open) | slice-route-3, 2b61c36; top-route-12, 9ef2537 |
+| SLVT share | <= 28% per slice and top | slice 9.83%, top 7.67% | slice-route-4, top-route-13 |
+| slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.40% after routing; the placement check holds the frozen core and 50% +/- 2 after placement (49.67%) | slice-route-4, 28133c4 |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker; sign-off's routing and LVS checks pass, and DRC passed on top-route-12 and was not judged on top-route-13 | top-route-13, 7ad9775 |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 74.8 mW: VDD 0.57%, VSS 0.64% (slice-route-4); top: VDD 2.13% at a hold buffer on the west edge, VSS 2.26% at an egress register in the west channel (top-route-13; 2.40% and 2.72% in top-route-12); seven grids measured (specification, section 11) | slice-route-4, 28133c4; top-route-13, 7ad9775 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed; top: 20 checks passed and routing in a run of its own; slack, clocks, electrical, IR and mutants open; DRC and levels not judged (run stopped for memory) | slice-route-4, db7eeb3; top-route-13, 7ad9775 |
 
 ## Static drop per slice instance
 
@@ -138,7 +140,7 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions and their failing case, the bench at both levels through `signoff run --only lock,design,bench`, the coverage check of the top's bench through `signoff run --only lock,design,coverage`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, the routed slice's views for the top, and `signoff run --early` on both levels; a failing step passes only when `signoff/pending` lists it |
+| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions and their failing case, the bench at both levels through `signoff run --only lock,design,bench`, the coverage check of the top's bench through `signoff run --only lock,design,coverage`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, the routed slice's views for the top, and `signoff run --early` on both levels, and both levels' mutant draws; a failing step passes only when `signoff/pending` lists it |
 | `make model` | the Murphi ordering models (rumur), outside CI |
 | `make four-state` | the four-state start-up run of the whole engine |
 | `make slice-scan-shift` | the scan shift simulation through every chain of the placed slice |
@@ -149,12 +151,13 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make coverage` | the sign-off command's coverage check of the top's bench |
 | `make coverage-report` | line and branch coverage per RTL file over the bench and the unit benches, outside CI |
 | `make unit-mutants` | the hand-written mutants of every unit bench, killed or survived, outside CI |
+| `make mutants-slice`, `make mutants-top` | the sign-off command's mutant draw of each level, as CI runs it |
 | `make top-final`, `make top-scan-shift` | the top to its GDS on the slice's views; the scan shift through every chain of the routed top and slices |
 | `make checks`, `make checks-cases` | the layout checks that the sign-off command does not make (utilization, channels, SLVT share, flat timing with insertion delay and skew, static drop of each slice in place) and their failing cases |
 | `make handoff` | the views for chip integration into `build/handoff` (or `HANDOFF`): the merged top GDS and the top GDS with the slice abstracts, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and SDC of both modes of both levels, the timing reports of both modes, the virus activity and power tables, the IR maps and voltage tables of both rails, the drop per slice instance and a list of every file with its run and checksum; it builds no layout, reads its inputs from `TOP_FINAL`, `SLICE_FINAL`, `TOP_SIGNOFF`, `SLICE_SIGNOFF` and `SLICE_POWER_SIGNOFF`, and fails naming any that is missing (integration notes, section 9) |
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
-CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 9.5 minutes at 9a6fa39: 20 steps passed
-and 3 failed as listed misses (unit-parser, rtl-targets, slice-check). The sign-off command's mutant checks are not in
-CI: at 4 jobs the top's draw took 790 s and the slice's 499 s (mutants-5), 21.5 minutes together, more than CI's 20
-minutes on their own.
+CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 14.2 minutes at 812a6ee: 23 steps passed
+and 2 failed as listed misses (unit-parser, rtl-targets). The sign-off command's mutant draws of the slice and the top
+run in CI in groups of their own beside the other steps (530 s and 853 s at 4 jobs); the slice's passes and the top's
+ends open on its listed 24 of 30.
