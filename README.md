@@ -28,8 +28,8 @@ through the sign-off command on the frozen design:
   on 8 ends (the lookup request ready into the slices), hold by 16.5, 34.9 and 48.8 ps at SS, TT and FF at value
   channel 1's inputs, signal slew on 231 pins (value channel 0's wires over slice 4), clock slew on 4 pins at TT, port
   skew (up to 62.7 ps against 47.15), the mutant bar (24 of 30 against 26) and IR drop: 2.13% on VDD and 2.26% on VSS
-  against the top's 1.6%. The run was stopped by the kernel for memory during DRC, so DRC, routing and levels were not
-  judged on this layout (top-route-12 passed DRC, LVS and routing on the previous layout).
+  against the top's 1.6%. The run was stopped by the kernel for memory during DRC, so DRC and levels were not judged
+  on this layout (top-route-12 passed DRC on the previous layout); a run of the routing check alone passes (6 of 6).
 
 Sign-off's extraction gives the top's 0.16 um clock wires the resistance of 0.032 um wires (4,173 ohm against 983 ohm
 from the kit's sheet resistance at the drawn width, specification, section 10), so the groups behind long wide wires
