@@ -5,23 +5,90 @@
 # Group one runs the models' tests, the unit benches and the bench at both
 # levels through the sign-off command; group two runs the slice's layout
 # through placement with its checks, then the early runs. Every step runs even
-# after a failure. A failing step whose name stands as a key without a colon in
-# signoff/pending is a listed miss, printed as such; any other failure fails CI.
+# after a failure. A step with rows "STEP/CHECK FIGURE[%] ..." in signoff/pending
+# ends its log with its failing checks, "CHECK FAIL CHECK FIGURE LIMIT" each,
+# and "CHECKS N failed". It is a listed miss when every failing check has a
+# row, no figure is worse than its row's, every row's check fails and the list
+# reads whole; any other failure fails CI.
 set -u
 mkdir -p build/ci
 JOBS=${JOBS:-4}
+
+# verdict of a step against its rows in signoff/pending
+judge() {
+  awk -v step="$1" -v status="$2" '
+    function number(text) {
+      return text ~ /^-?[0-9]+(\.[0-9]+)?$/
+    }
+    FNR == NR {
+      if ($1 == step) whole = 1
+      if (index($1, step "/") == 1) {
+        rows++
+        bound = $2
+        sub(/%$/, "", bound)
+        listed[substr($1, length(step) + 2)] = bound
+      }
+      next
+    }
+    /^CHECK FAIL / {
+      failing++
+      if (NF < 5 || !number($4) || !number($5)) {
+        unparsed++
+        next
+      }
+      figure[$3] = $4 + 0
+      limit[$3] = $5 + 0
+      order[failing] = $3
+    }
+    /^CHECKS [0-9]+ failed$/ {
+      totals++
+      total = $2 + 0
+    }
+    END {
+      if (!rows && !whole) {
+        print (status == "pass" ? "PASS" : "FAIL")
+        exit
+      }
+      if (whole) problems = problems "; a row names the whole step"
+      if (totals != 1 || total != failing || unparsed) problems = problems "; the list of failing checks does not read"
+      if (status == "fail" && !failing) problems = problems "; it fails with no check named"
+      if (status == "pass" && failing) problems = problems "; it passes with failing checks named"
+      for (i = 1; i <= failing; i++) {
+        check = order[i]
+        if (check == "") continue
+        done[check] = 1
+        if (!(check in listed)) {
+          problems = problems "; " check " " figure[check] " not listed"
+        } else if (!number(listed[check])) {
+          problems = problems "; the row of " check " starts with no figure"
+        } else if ((figure[check] > limit[check] && figure[check] > listed[check] + 0) ||
+                   (figure[check] < limit[check] && figure[check] < listed[check] + 0) ||
+                   figure[check] == limit[check]) {
+          problems = problems "; " check " " figure[check] " worse than its row (" listed[check] ")"
+        } else {
+          excused = excused ", " check " " figure[check]
+        }
+      }
+      for (check in listed) if (!(check in done)) problems = problems "; " check " listed, yet it does not fail"
+      if (problems != "") print "FAIL " substr(problems, 3)
+      else print "MISS listed in signoff/pending: " substr(excused, 3)
+    }
+  ' signoff/pending build/ci/$1.log
+}
 
 run_step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > build/ci/$name.log 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)" >> build/ci/results.$group
-  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
-    echo "MISS $name ($((SECONDS - start)) s), listed in signoff/pending" >> build/ci/results.$group
-  else
-    echo "FAIL $name ($((SECONDS - start)) s)" >> build/ci/results.$group
-  fi
+  local status=fail
+  local verdict
+  "$@" > build/ci/$name.log 2>&1 && status=pass
+  verdict=$(judge $name $status)
+  case $verdict in
+    PASS | FAIL | MISS\ * | FAIL\ *) ;;
+    *) verdict="FAIL the judgement of signoff/pending did not run" ;;
+  esac
+  echo "${verdict%% *} $name ($((SECONDS - start)) s)$(echo "$verdict" | sed -n 's/^[A-Z]* /, /p')" >> build/ci/results.$group
   tail -1 build/ci/results.$group
   case $(tail -1 build/ci/results.$group) in
     PASS*) ;;
