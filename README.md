@@ -48,7 +48,8 @@ top-clock-6 had 579.1 ps and 86.3 ps on the flow's parasitics alone. The main op
 - the top's sign-off mutant draw, 24 of 30 against 26 (mutants-5);
 - the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8), which has had
   three attempts and stays listed with its cause (specification, section 8.1), and the parser unit bench's two rate
-  checks.
+  checks: punted traffic at 0.720 words per cycle against 1.0, and key latency up to 8 cycles against 5 on keys of up
+  to 32 bytes and 6 cycles at line rate on seed 3.
 
 ## Targets and measured results
 
@@ -140,7 +141,7 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions and their failing case, the bench at both levels through `signoff run --only lock,design,bench`, the coverage check of the top's bench through `signoff run --only lock,design,coverage`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, the routed slice's views for the top, and `signoff run --early` on both levels, and both levels' mutant draws; a failing step passes only when `signoff/pending` lists it |
+| `make ci` | the CI steps: reference model tests, unit benches, the four-state run, the RTL-only target assertions and their failing case, the bench at both levels through `signoff run --only lock,design,bench`, the coverage check of the top's bench through `signoff run --only lock,design,coverage`, the slice's layout through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (each shown on a bad input), with its target check, equivalence, scan shift simulation, the routed slice's views for the top, and `signoff run --early` on both levels, and both levels' mutant draws; a failing step is a listed miss only when each of its failing checks has a row in `signoff/pending` and no figure is worse than its row's |
 | `make model` | the Murphi ordering models (rumur), outside CI |
 | `make four-state` | the four-state start-up run of the whole engine |
 | `make slice-scan-shift` | the scan shift simulation through every chain of the placed slice |
@@ -157,7 +158,11 @@ Verilator, OpenROAD (pictures), rumur (the Murphi models, outside CI), Python 3 
 | `make handoff` | the views for chip integration into `build/handoff` (or `HANDOFF`): the merged top GDS and the top GDS with the slice abstracts, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and SDC of both modes of both levels, the timing reports of both modes, the virus activity and power tables, the IR maps and voltage tables of both rails, the drop per slice instance and a list of every file with its run and checksum; it builds no layout, reads its inputs from `TOP_FINAL`, `SLICE_FINAL`, `TOP_SIGNOFF`, `SLICE_SIGNOFF` and `SLICE_POWER_SIGNOFF`, and fails naming any that is missing (integration notes, section 9) |
 | `make slice-final slice-corner-views` | the slice from its placement through clock tree, global and detailed route to its GDS, SPEF, picture, abstract and Liberty at SS, TT and FF (`slice-cts`, `slice-groute`, `slice-route` stop earlier) |
 
-CI (`.ci/run`) calls `make ci`. On a clean clone with an empty HOME it took 14.2 minutes at 812a6ee: 23 steps passed
-and 2 failed as listed misses (unit-parser, rtl-targets). The sign-off command's mutant draws of the slice and the top
-run in CI in groups of their own beside the other steps (530 s and 853 s at 4 jobs); the slice's passes and the top's
-ends open on its listed 24 of 30.
+CI (`.ci/run`) calls `make ci`. The steps rtl-targets and unit-parser end their logs with their failing checks, a line
+`CHECK FAIL NAME FIGURE LIMIT` each with the worst figure and `CHECKS N failed`. A row of `signoff/pending` keyed
+`STEP/NAME` (for example `rtl-targets/edge/lookup_latency`) starts with the worst figure it excuses. Such a step is a
+listed miss when every failing check has its row, no figure is worse, every row's check fails and the list reads
+whole; otherwise it fails CI, as does a row keyed with the step's name alone. On a clean clone with an empty HOME it
+took 14.2 minutes at 812a6ee: 23 steps passed and 2 failed as listed misses (unit-parser, rtl-targets). The sign-off
+command's mutant draws of the slice and the top run in CI in groups of their own beside the other steps (530 s and 853
+s at 4 jobs); the slice's passes and the top's ends open on its listed 24 of 30.
