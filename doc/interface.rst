@@ -81,7 +81,8 @@ egress{r}_tuser   out  17     error in bit 16, meaningful on the tlast beat only
 ----------
 
 Each slice has its own lookup request and response channel to the hash engine. Slice s uses bit s of the one-bit
-signals and the field s of the wider ones.
+signals and the field s of the wider ones. Once raised, `lookup_req_valid` stays high and the beat's fields stay
+unchanged until the hash engine takes the beat.
 
 =================  ===  =======  ============================================================================
 Port               Dir  Width    Meaning
@@ -101,7 +102,9 @@ lookup_rsp_length  in   8 x 20   the value's length in bytes
 --------------
 
 Two AXI4 read-data channels of 512 bits bring the values from the memory fabric. Channel c carries the values of row
-c's slices only.
+c's slices only. A hit's first value beat may arrive from the cycle in which its lookup response is valid at the port.
+The slice takes a beat only once it holds the hit's length, so a beat that reaches it earlier waits in the row's value
+lane and holds back the beats behind it.
 
 ===============  ===  =====  ===============================================================================
 Port             Dir  Width  Meaning
@@ -174,14 +177,15 @@ FENCE_CLEAR   15:0   sequence    sequence number of the command that the host ha
 FENCE_CLEAR   21:16  connection  connection within the slice
 FENCE_CLEAR   26:24  slice       slice
 FENCE_STATUS  0      busy        a clear is in flight
-FENCE_STATUS  1      lifted      the last clear lifted the fence
-FENCE_STATUS  2      dropped     the last clear was dropped by a core reset
+FENCE_STATUS  1      lifted      the last ended clear lifted the fence
+FENCE_STATUS  2      dropped     the last ended clear was dropped by a core reset
 FENCE_STATUS  31:16  completed   number of clears ended since the APB reset, wrapping
 ============  =====  ==========  ==========================================================
 
-A write of FENCE_CLEAR starts a clear and sets busy. When the slice's answer has come back, busy returns to 0, lifted
-and dropped give the answer, and completed counts up by one, all in the same pclk cycle. A write of FENCE_CLEAR while
-busy is 1 is ignored and sets `pslverr`.
+A write of FENCE_CLEAR starts a clear and sets busy. While busy is 1, lifted and dropped keep the answer of the
+previous clear, or 0 after an APB reset. When the slice's answer has come back, busy returns to 0, lifted and dropped
+give the answer, and completed counts up by one, all in the same pclk cycle. A write of FENCE_CLEAR while busy is 1 is
+ignored and sets `pslverr`.
 
 3 Command handling
 ==================
@@ -226,8 +230,9 @@ A value beat with a nonzero `rresp` is still sent as data, and the error bit is 
 3.3 Punt
 --------
 
-A line is punted intact unless its first token is exactly `get` and a key follows, and every line of a fenced
-connection is punted. That covers `gets`, the storage and delete commands, unknown commands and lines without a token.
+A line is punted intact unless its first token is exactly `get` (a `get` without a key is answered `ERROR` by the
+slice), and every line of a fenced connection is punted. That covers `gets`, the storage and delete commands,
+unknown commands and lines without a token.
 The punted bytes run from the first byte of the first token through the LF. A line without a token, made only of
 spaces and CR, is punted from its first byte through the LF.
 
@@ -238,8 +243,8 @@ follows.
 
 A punted command leaves as one packet on the punt port, with at most 32 bytes per beat, `tid` set to the slice and
 connection and `tuser` holding its sequence number. A beat holds the bytes of one command only. A punted command
-leaves the slice only after every key of every earlier `get` of the slice has completed, that is after its miss
-response or the last beat of its value has arrived.
+leaves the slice only after every key that the slice sent for lookup ahead of the punted command, whatever its
+connection, has completed, that is after its miss response or the last beat of its value has arrived.
 
 3.4 Sequence numbers
 --------------------
@@ -311,11 +316,11 @@ one slot in four and otherwise passes through traffic first.
 5 Slice ports
 =============
 
-The slice `kvp_slice` has the parameter `PENDING_ENTRIES` (28). Port names begin with the lane and the edge, with
-`_w_` for west, `_e_` for east and `_n_` for the inner edge. Every slice output comes from a register and every slice
-input goes straight into a register. The ports of the west end of the ingress and value lanes and of the east end of
-the egress and punt lanes are listed below. The other end of each lane has the same signals in the other direction
-(`ing_e_*`, `val_e_*`, `eg_w_*`, `pu_w_*`), with its ready as an input.
+The slice `kvp_slice` has the parameter `PENDING_ENTRIES` (28). Port names begin with the lane and the edge, with `_w_`
+for west, `_e_` for east and `_n_` for the inner edge. Every slice output comes from a register, the lanes' valid and
+ready outputs through one gate that joins two registers. The ports of the west end of the ingress and value lanes and of
+the east end of the egress and punt lanes are listed below. The other end of each lane has the same signals in the other
+direction (`ing_e_*`, `val_e_*`, `eg_w_*`, `pu_w_*`), with its ready as an input.
 
 ==================  =============  ==========  =====================================================================
 Port                Dir            Width       Meaning
@@ -378,15 +383,35 @@ fence_clear_lifted  out            1           with done, the fence stood with t
 
 The top ties the unused lane ends to 0 and their ready inputs to 1.
 
+The slice inputs go straight into a register or a clock gate's enable, except those below, which pass logic first.
+
+=========================================  =====================================================================
+Inputs                                     Logic before the register or clock gate
+=========================================  =====================================================================
+lookup_req_ready                           the lookup port's load check, into the clock-gate enables of its
+                                           request register and key rows, the request valid and the entry count
+val_w_valid, val_n_valid, eg_e_valid,      the lane stage's take, pass and slot choice, into the clock-gate
+pu_e_valid, val_e_ready, eg_w_ready,       enables of its main, skid and output registers and their valid bits
+pu_w_ready
+ing_w_hops, val_w_hops, val_n_hops,        the hop compare and count, into the hop registers
+eg_e_hops, pu_e_hops
+val_w_* and val_n_* data, last and error,  a multiplexer (skid or incoming beat, own or passing beat, and the
+eg_e_* and pu_e_* payload                  inner or west value input) into the beat registers
+=========================================  =====================================================================
+
+`ing_w_valid` and `fence_clear_valid` drive clock-gate enables directly. The specification, section 7, gives the
+part of the cycle that these paths have.
+
 6 Resets at the ports
 =====================
 
 The specification, section 13, gives what each reset clears. From the third rising edge of `clk` after `rst_n` falls,
 and until the logic behind it has left reset, a port of the core accepts no transfer and offers none.
 `ingress{r}_tready` and `value{c}_rready` are low, no credit is returned, and `egress{r}_tvalid`, `punt_tvalid` and
-`lookup_req_valid` are low. A beat that transfers between the fall of `rst_n` and that edge is lost with the rest of
-the engine's state. After the release, `ingress{r}_tready` and `value{c}_rready` rise when their logic has left reset,
-and the first beat offered in that cycle is accepted.
+`lookup_req_valid` are low. A beat that transfers between the fall of `rst_n` and that edge is lost with the rest of the
+engine's state. After the release, `ingress{r}_tready` and `value{c}_rready` rise no later than the fifth rising edge of
+`clk` after `rst_n` rises (the fourth in a directed simulation of the RTL at 2d02ef6, in which `rst_n` never meets an
+edge's setup window), and the first beat offered in the cycle after that edge is accepted.
 
 The APB registers leave reset no later than the third rising edge of `pclk` after `presetn` rises. The host may start
 the setup phase of its first transfer in the cycle that follows that edge, and that transfer is performed. A transfer
@@ -404,10 +429,11 @@ free, any order is correct, and the testbench must accept every one.
 | Two keys in one get, the same key or | Both are looked up, in the order of the line, and answered in that order. A  |
 | different ones                       | key given twice is looked up twice and, when it hits, gets two VALUE blocks. |
 +--------------------------------------+------------------------------------------------------------------------------+
-| Gets of different connections in one | Lookups follow the order in which the keys reach the slice. Value blocks     |
-| slice                                | leave in lookup order whatever their connection, and each reply's END leaves |
-|                                      | when its line has ended, so beats of different connections interleave on     |
-|                                      | egress by tid.                                                               |
+| Gets of different connections in one | Lookups follow the order in which the keys reach the slice. A key reaches    |
+| slice                                | the slice with the byte that ends it, which may come in the connection's     |
+|                                      | next packet. Value blocks leave in lookup order whatever their connection,   |
+|                                      | and each reply's END leaves when its line has ended, so beats of different   |
+|                                      | connections interleave on egress by tid.                                     |
 +--------------------------------------+------------------------------------------------------------------------------+
 | Beats of different slices of a row   | The order is free. Every column gets at least a quarter of its lane, and the |
 | on egress, or of the two rows on the | punt port alternates fairly between the rows. The beats of one connection    |
@@ -416,9 +442,9 @@ free, any order is correct, and the testbench must accept every one.
 | A reply and a punted command of one  | They leave on different ports, and their order is free. The sequence numbers |
 | connection                           | order them.                                                                  |
 +--------------------------------------+------------------------------------------------------------------------------+
-| A punted command after a get of the  | The punted command leaves only after every key of the get has its miss       |
-| same slice                           | response or its value's last beat. The get's reply may still be waiting for  |
-|                                      | egress.                                                                      |
+| A punted command after a get of the  | The punted command leaves only after every key that the slice sent for       |
+| same slice                           | lookup ahead of it, whatever its connection, has its miss response or its    |
+|                                      | value's last beat. The get's reply may still be waiting for egress.          |
 +--------------------------------------+------------------------------------------------------------------------------+
 | A fence clear against a punt in      | The fence is set when the slice decides to punt a command, before its first  |
 | flight                               | beat reaches the punt port. A clear whose sequence number is not the         |
