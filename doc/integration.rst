@@ -71,22 +71,25 @@ request order per slice, with one response per cycle at most. The response has n
 any cycle. A slice never has more than 28 keys awaiting a response, so the hash engine needs no more than 28 responses
 of buffering per slice.
 
-The key rate of 0.5 keys per cycle per slice rests on a round trip of 48 cycles from the request leaving Ballast-KVP's
-port to the response arriving. A longer round trip lowers the key rate in proportion once all 28 entries are in use
-(specification, section 8.2).
+The key rate of 0.5 keys per cycle per slice rests on a round trip of at most 48 cycles, counted from the rising edge of
+`clk` that takes a key's last request beat to the edge that takes its response, so `lookup_rsp_valid` is high in the
+cycle after the 47th edge. A slice then issues up to 28 keys every 52 cycles (0.538 keys per cycle), and each cycle
+more lowers the key rate in proportion once all 28 entries are in use (specification, section 8.2).
 
 4 Memory fabric
 ===============
 
 Value channel c carries only the values of row c's slices. Every value read for slice s uses read ID s, and the fabric
-returns the values of one slice in the order of that slice's hits. Values of different slices of a row may interleave
-in any order. A hit of length L returns ceil(max(L,1)/64) beats, the data from byte 0, the last beat partial and
-`rlast` on it, so a value of length 0 still takes one beat. A nonzero `rresp` marks the beat as an error. The data is
-still forwarded, and the reply carries the error on its last beat.
+returns the values of one slice in the order of that slice's hits. Values of different slices of a row may interleave in
+any order, and the specification, section 8.1, gives the order under which the line rate was measured. A hit of length L
+returns ceil(max(L,1)/64) beats, the data from byte 0, the last beat partial and `rlast` on it, so a value of length 0
+still takes one beat. A nonzero `rresp` marks the beat as an error. The data is still forwarded, and the reply carries
+the error on its last beat.
 
-`value{c}_rready` falls when a slice of the row cannot take a beat. That happens when the slice's reorder buffer is
-full and its head reply waits for egress, so back-pressure from the packet builder can hold a whole row's value
-channel.
+`value{c}_rready` falls when a slice of the row cannot take a beat. That happens when the slice's reorder buffer is full
+and its head reply waits for egress, so back-pressure from the packet builder can hold a whole row's value channel, and
+while a beat that reached its slice before the slice held the hit's length waits there (interface specification, section
+1.5).
 
 5 Shared core reset
 ===================
@@ -165,7 +168,7 @@ after the third rising edge of `pclk` that follows the release of `presetn`.
 
 Ballast-KVP has 73 scan inputs and 73 scan outputs: 8 for each slice (bits 8s to 8s+7), 8 for the top's core clock
 domain (bits 64 to 71) and 1 for the APB domain (bit 72). Each slice's 8 pin pairs lead through a spreader and an XOR
-compactor to 32 internal chains of 833 or 834 registers (the specification, section 12.2), so a slice load takes 834
+compactor to 32 internal chains of 855 or 856 registers (the specification, section 12.2), so a slice load takes 856
 shift cycles. No chain holds more than 1,200 registers. In shift mode `scan_en` and `test_mode` are 1, the chains shift
 at 100 MHz on `clk` and `pclk`, and `test_mode` drives the resets straight from their pins, past the synchronizers.
 
