@@ -250,9 +250,9 @@ Case                           Rule
                                left.
 3 Credits across a core reset  The classifier takes rst_n, holds 4 credits per slice after it and reloads them when
                                rst_n is released. No credit is returned while rst_n is asserted.
-4 Punt after a get             A punted command leaves the slice only after every key of every earlier get of the
-                               slice has completed, that is its miss response or its value's last beat has arrived.
-                               One count per slice is used, not one per connection.
+4 Punt after a get             A punted command leaves the slice only after every key that the slice sent for lookup
+                               ahead of it, whatever its connection, has completed, that is its miss response or its
+                               value's last beat has arrived. One count per slice is used, not one per connection.
 5 Unfinished line              At a packet end only the unfinished token is carried, at most 128 bytes, and an open
                                get stays in the parse state. Keys already looked up are never looked up again. A key
                                over 128 bytes discards the rest of the line, and the reply ends with CLIENT_ERROR in
@@ -357,9 +357,16 @@ them, take 472 ps in func, and every port takes 5 ns in shift. Every input is dr
 output drives 5 fF. The clock ports are driven by `BUFx8_ASAP7_75t_L`. Each top port has a register next to its pin.
 
 The slice ports are the ends of the lane stages, the lookup and fence signals on the inner edge, and the scan pins.
-Every slice input goes straight into a register and every slice output comes from a register, so each boundary path is
-one register, a 12 um channel and the next register. The slice's port budgets split the cycle on that basis and are
-held in its sign-off configuration.
+Every slice output comes from a register, the lanes' valid and ready outputs through one gate. The ingress payload, the
+lookup response and the fence clear go straight into a register or a clock gate's enable, so their boundary path is one
+register, a 12 um channel and the next register. The lookup request ready, the lanes' valid, ready and hop inputs and
+the value, egress and punt payloads pass logic first, a load check, a slot choice or a multiplexer, which the interface
+specification, section 5, lists. The slice's port budgets, held in its sign-off configuration, leave a third of the
+period (311 ps) outside the slice for the neighbour's register and the channel, counted from the mean clock arrival. A
+path from a slice input then has 943 - 311 - 28 = 604 ps after the setup uncertainty for that logic and the setup of its
+register. Where the path ends at a clock gate's enable, as the lookup request ready and the lanes' valid and ready
+inputs do, the gate's clock pin comes ahead of the registers' by the gated branch's delay, and that delay is lost from
+the 604 ps.
 
 8 Latency and throughput
 ========================
@@ -394,7 +401,10 @@ The testbench measures the targets below.
 | value bound        | at one hit in two, each value channel  | test=value_bound                                   |
 |                    | busy in at least 97% of the steady     |                                                    |
 |                    | cycles, and every slice at 0.5 to 0.51 |                                                    |
-|                    | keys per cycle (section 8.3)           |                                                    |
+|                    | keys per cycle over its key window, a  |                                                    |
+|                    | lower bound that is met only through   |                                                    |
+|                    | keys still awaiting their values       |                                                    |
+|                    | (section 8.3)                          |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 | power virus length | at most 50,000 cycles                  | FIGURE cycles on test=virus, which fails above the |
 |                    |                                        | limit                                              |
@@ -404,29 +414,51 @@ The testbench measures the targets below.
 |                    | state on the power virus               |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 
+The lookup latency can be checked at the ports. In an idle slice of column c, the word that holds bytes 16i to 16i+15 of
+an ingress beat enters the scanner at the (5 + c + i)th rising edge of `clk` after the edge that takes the beat on
+`ingress{r}`, also when the connection carries an unfinished token. With `lookup_req_ready` high, a request shows at
+`lookup_req_valid[s]` one edge after it leaves the slice. A key whose last byte is in word i of its beat therefore meets
+the limit when `lookup_req_valid[s]` with `lookup_req_last` is high at the (14 + c + i)th edge after the beat at the
+latest. These counts come from a directed simulation of the RTL at 2d02ef6, in which a lone short key takes 4 of the 8
+cycles.
+
+The line rate of test=workload and test=virus holds with the testbench's memory fabric. It offers each hit's value so
+that its first beat can be taken at the second edge after the edge that takes the lookup response, serves the slices of
+a row in turn, one beat at a time among those with a value due, and offers a beat in every cycle in which one is due.
+The line rate was not measured under the other orders that the interface allows, such as whole values oldest first or
+slices taken at random.
+
 The punt port carries one lane beat of at most 32 bytes per cycle for both rows together. No target is set for punted
 traffic, and a load made only of punted commands is held to 32 bytes per cycle by the punt port.
 
-The lookup latency holds for keys of up to 48 bytes that start in a free parser. Two cases exceed it in this
-micro-architecture, and bench-6 measures them. A key of 49 to 128 bytes can be sent only once its end is seen and its
-length is known, and its rows are then read back from the line carry one a cycle, so it leaves about ceil(L/16) + 8
-cycles after its last byte (15 cycles for 128 bytes). A key that follows punted lines or data blocks waits 1 to 3 cycles
-more, because the token walk emits one punt chunk of at most 16 bytes a step and regains lost cycles only in get lines.
-For the same reason punted storage traffic moves at about 0.72 words per cycle in the parser's unit bench, with a bound
-near 0.9 from the chunking and the three-cycle length conversion.
+The lookup latency holds for keys of up to 32 bytes, and for keys of up to 48 bytes within one packet, that start in a
+free parser. Three cases exceed it in this micro-architecture. A key of 49 to 128 bytes can be sent only once its end is
+seen and its length is known, and its rows are then read back from the line carry, so a key of L bytes within one packet
+leaves at most ceil(L/16) + 8 cycles after the word that holds its last byte (16 cycles for 128 bytes). A key cut by a
+packet end waits for its carried rows as well and leaves at most 2 ceil(L/16) + 14 cycles after that word (30 cycles for
+128 bytes, and up to 11 for 33 to 48 bytes). Both bounds are the worst of a directed simulation of the RTL at 2d02ef6
+that timed a lone key in an idle slice at start positions across a word and at every cut, and test=edge measures 18
+cycles for its 128-byte key cut after 70 bytes (bench-7). A key that follows punted lines or data blocks waits 1 to 3
+cycles more, because the token walk emits one punt chunk of at most 16 bytes a step and regains lost cycles only in get
+lines. For the same reason punted storage traffic moves at about 0.72 words per cycle in the parser's unit bench, with a
+bound near 0.9 from the chunking and the three-cycle length conversion.
 
 8.2 Pending entries
 -------------------
 
 A pending entry lives from the request leaving the slice to its response. The plan estimated about 4 cycles of slice
-and top registers each way and the hash engine's 48-cycle round trip, about 56 cycles in all. Counted in the RTL, the
-loop is 53 cycles: the slice's request register, the top's lookup request register, 48 cycles in the hash engine, the
-top's response register, the slice's response register and the cycle in which the freed entry takes the next key. By
-Little's law a slice needs 0.5 x 53 = 26.5 entries to sustain 0.5 keys per cycle, and 0.52 x 53 = 27.6 to keep 4% of
-headroom, so `PENDING_ENTRIES` is 28, inside the accepted range of 16 to 32 and the nearest to the planned size that
-covers the loop. The reply path's unit bench measures 28 / 53 = 0.528 keys per cycle with saturated input over that
-loop. The customer's 24 entries would give 24 / 53 = 0.45 keys per cycle. A slice never has more than `PENDING_ENTRIES`
-keys awaiting a response.
+and top registers each way and the hash engine's 48-cycle round trip, about 56 cycles in all. Counted in the RTL from
+the rising edge of `clk` that takes a key's last request beat at the port, the loop is 52 cycles: 48 to the edge that
+takes the response (integration notes, section 3), then the top's response register, the slice's response register,
+the slice's request register, which the freed entry loads, and the top's request register, whose beat the next edge
+takes. By Little's law a slice needs 0.5 x 52 = 26 entries to sustain 0.5 keys per cycle, and 0.52 x 52 = 27.0 to keep
+4% of headroom, so `PENDING_ENTRIES` is 28, inside the accepted range of 16 to 32 and the nearest to the planned size
+that covers the loop. Saturated, a slice then issues 28 / 52 = 0.538 keys per cycle. The testbench's hash engine
+answers one edge later, at the 49th, a loop of 53 cycles and 28 / 53 = 0.528 keys per cycle, and every rate that the
+bench measures rests on it. A directed simulation of the RTL at 2d02ef6, with one-byte keys offered without a pause,
+gives 52 and 53 cycles between a key's request and that of the 28th key after it for the two round trips. The
+customer's 24 entries would give 24 / 52 = 0.46 keys per cycle. A slice never has more than `PENDING_ENTRIES` keys
+awaiting a response.
 
 8.3 Values
 ----------
@@ -445,22 +477,34 @@ runs hold every slice to 16 bytes and 0.5 keys per cycle. On its slowest slice t
 At one hit in two the same traffic asks each channel for 4 x 0.516 / 2 = 1.03 beats per cycle, so the channel is the
 bound. It carries a beat in nearly every cycle and allows each slice 1 / (4 x 1/2) = 0.5 keys per cycle, at which a
 slice takes 0.5 x 31 = 15.5 bytes per cycle. The key-rate target and the line rate therefore meet only at the bound at
-one hit in two, and no run can show both met with margin there (design review, R11). The run test=value_bound drives
-the workload's traffic at one hit in two and checks that each value channel carries a beat in at least 97% of the
-steady cycles, and that every slice issues at least 0.5 keys per cycle and no more than 2% above the 0.5 that the
-channel allows. Value beats are counted over the key window moved on by 84 cycles, the lookup loop. The run measures
-1.0000 beats per cycle on both channels and 0.5043 to 0.5049 keys per cycle, and reports 15.714 to 15.761 bytes per
-cycle without holding them to 16 (bench-7).
+one hit in two, and no run can show both met with margin there (design review, R11). The run test=value_bound drives the
+workload's traffic at one hit in two and checks that each value channel carries a beat in at least 97% of the steady
+cycles, and that every slice issues at least 0.5 keys per cycle and no more than 2% above the 0.5 that the channel
+allows, over its key window. Value beats are counted over the key window moved on by 84 cycles, the lookup loop. The run
+measures 1.0000 beats per cycle on both channels and 0.5043 to 0.5049 keys per cycle, and reports 15.714 to 15.761 bytes
+per cycle without holding them to 16 (bench-7). Its hits are exactly one key in two (594 of the 1,188 keys that end in
+each slice's window of the case file), and every value takes one beat, so a channel busy in every cycle carries the
+values of 0.5 keys per cycle per slice, and one busy in 97% of the cycles those of 0.485. The keys above 0.5, and the
+bytes above 15.5, are keys whose values are still due at the window's end: the number of keys that await their values
+grows through the window. The run meets its lower bound of 0.5 keys per cycle through that growth, which the slice's
+storage bounds, and not through the channel, so a longer window would read closer to 0.5.
 
-The power run is test=virus, with traffic of its own. Every slice takes 16 bytes per cycle of back-to-back get lines
-of 48 keys of 6 to 16 bytes, from 8 connections in turn, with 7 hits in 16 lookups and values of 11 to 26 bytes.
-Every packet is two lane beats (128 bytes) long and ends inside a key, or inside the `get` that opens the next line,
-so that its connection's parse state and carried row are written at its end and read back at that connection's next
-packet. A packet holds four key ends and one packet in eight holds five, 33 keys in 1,024 bytes, so the virus offers
-0.516 keys per cycle as the workload does. The run is held to both rates and fails above 50,000 cycles. It also
-reports the steady state that every slice shares (from the 16th to the 624th packet of each slice) as FIGURE
-virus_steady_from_ns and virus_steady_to_ns, and the sign-off power analysis averages the activity over that window,
-so that the ramp and the drain do not dilute it. The virus runs 2,899 cycles, of which 2,301 are the steady state
+The power run is test=virus, with traffic of its own from the case generator (``model/gen_cases.py``, case virus, seed
+18). Every slice serves 8 connections in turn, one packet of two lane beats (128 bytes) each, for 40 rounds and a short
+closing packet. A connection's stream is back-to-back get lines of keys of 6 to 16 bytes, with 7 hits in 16 lookups
+spread evenly and values of 11 to 26 bytes. A packet starts with the rest of the token that ended the connection's
+previous packet, holds its other keys each behind a single space, is padded with spaces, and ends with the first bytes
+of the next key, or with the line's CRLF and the first one or two bytes of the next line's `get`. A key is shortened
+where the packet has no room for its drawn length. The packets of the first seven connections hold four key ends each,
+and their lines hold 48 keys, except a shorter first or last line. The packets of the eighth connection hold five key
+ends each, in one line of 201 keys. That gives 33 keys in 1,024 bytes, so the virus offers 0.516 keys per cycle as the
+workload does, and every packet writes its connection's parse state and carried row at its end for that connection's
+next packet to read back. The run is held to both rates, with the fabric of section 8.1, and fails above 50,000 cycles.
+Its rates rest on this layout, and traffic of the same class laid out otherwise, with each key in a slot of its own for
+example, was not measured. The run also reports the steady state that every slice shares, from packet 16 to packet 304
+of each slice (counted from 0, 288 packets or 2,304 cycles at line rate), as FIGURE virus_steady_from_ns and
+virus_steady_to_ns, and the sign-off power analysis averages the activity over that window, so that the ramp and the
+drain do not dilute it. The virus runs 2,899 cycles, of which 2,301 are the steady state of every slice together
 (bench-7).
 
 Shorter packets and longer values were measured and dropped. Packets of one beat would give the parse state and the
@@ -699,10 +743,10 @@ fakeram_256x128  1.4 mW                4, 5.6 mW  32, 44.8 mW
 fakeram7_64x28   0.3 mW                1, 0.3 mW  8, 2.4 mW
 ===============  ====================  =========  ===========
 
-The activity comes from the power virus (test=virus) over its steady state (section 8.3). It does not access every
-SRAM in every cycle, and the macro power above is added to every instance whatever its activity. The power and drop
-figures below were measured on the power virus of bench-6, the workload's traffic at one hit in two, and have not
-been measured again on the virus of section 8.3.
+The activity comes from the power virus (test=virus) over its steady state (section 8.3). It does not access every SRAM
+in every cycle, and the macro power above is added to every instance whatever its activity. The power and drop figures
+below were measured on the power virus of bench-6, the workload's traffic at one hit in two, except those of
+top-route-13, which rest on the virus of section 8.3.
 
 The slice's grid has M5 straps 2.7 um apart and M6 straps 5.4 um apart, with M6 straps midway between them over the
 quarter of the slice beside the inner edge and across the parse-state SRAM, whose own macro grid has an M5 strap
@@ -776,17 +820,15 @@ u_slice_7  VSS   8.76    1.25   4.50      0.64     13.26   1.89   2.37         m
 top's own  VSS   19.05   2.72                      19.05   2.72   3.40         miss, top
 =========  ====  ======  =====  ========  =======  ======  =====  ===========  =========
 
-Every slice instance meets both shares and the sum. The worst is u_slice_6 on VSS at 1.93%, which is 2.41% at 1.25
-times the virus power against 3%. The top's own cells miss the top's 1.6% on both rails, at a hold buffer on the west
-edge (VDD, 2.40%) and a clock bin buffer in the south channel (VSS, 2.72%), so the check fails.
-=======
-On the grid of top-clock-6 the south channel's worst cell, a clock gate, drops 13.79 mV on VSS against 19.1 mV in
-top-route-12, and the north channel's worst, a bin of the value group, 13.21 mV. Both are still over the 11.2 mV of
-1.6%, and both rails' worst cells lie in the west channel. A clock bin buffer and a clock gate midway between the drops at 2.7 and 8.1 um draw their
-current through 2.7 um of rail each way. The VDD rail at y = 76.41 um drops 9.0 mV at its drop and 19.0 mV at the
-bin buffer, and its cells west of it, up to 7.3 um from the drop, reach 19.55 mV (2.79%). The VSS rail below drops
-14.95 mV at 8.6 um, 5.9 um from its drop (2.14%). The slices' rails in place stay within the 2.4% of both levels
-together, the worst 1.93% at u_slice_6 on VSS (``make check-ir-in-place`` on the same run).
+Every slice instance meets both shares and the sum. The worst is u_slice_6 on VSS at 1.93%, which is 2.41% at 1.25 times
+the virus power against 3%, and the same check on top-clock-6 gives the same worst. The top's own cells miss the top's
+1.6% on both rails, so the check fails. In top-route-12 they drop 2.40% on VDD at a hold buffer on the west edge and
+2.72% on VSS at a clock bin buffer in the south channel. With the clock cells between drops (top-clock-6) the south
+channel's worst cell drops 13.79 mV on VSS, and the worst of both rails lies in the west channel, 2.79% on VDD at an
+egress register west of a clock bin buffer and 2.14% on VSS at another. The routed top of top-route-13, on the virus of
+section 8.3 with the slices at 74.76 mW, drops 2.13% on VDD at a hold buffer on the west edge and 2.26% on VSS at an
+egress register in the west channel. Its in-place check was not run, because its stopped sign-off run wrote no report.
+The west channel's 12 um rails have one drop of each net, so its cells draw current through up to 9 um of 18 nm rail.
 
 12 Test
 =======
@@ -814,26 +856,27 @@ global placement.
 12.2 Scan compression
 ---------------------
 
-A slice holds about 26,700 registers, more than 8 chains of 1,200 can take, so each slice has a compressor between
-its 8 scan pin pairs and 32 internal chains. Every 4 neighbouring chains form a group (g = 0 to 7) behind
-`scan_in[g]` and `scan_out[g]`. The structure is given below, with the figures of run slice-scan-1.
+A slice holds 27,388 registers, more than 8 chains of 1,200 can take, so each slice has a compressor between its 8 scan
+pin pairs and 32 internal chains. Every 4 neighbouring chains form a group (g = 0 to 7) behind `scan_in[g]` and
+`scan_out[g]`. The structure is given below, with the chains of the frozen slice's stitch, whose register count is that
+of the synthesis in slice-route-2, and the cells of run slice-scan-1.
 
 =======================  ===================================================================================
 Part                     Content
 =======================  ===================================================================================
-internal chains          32 chains of 833 or 834 registers (26,667 in all), 4 per group
+internal chains          28 chains of 856 registers in groups 0 to 6 and 4 of 855 in group 7 (27,388 in all)
 spreader                 chain 0 of group g is loaded from `scan_in[g]` through a buffer, chain j (j = 1 to 3)
                          through an XOR2 of `scan_in[g]` and `scan_in[(g+j) mod 8]`
 compactor                two levels of XOR2 cells per group give `scan_out[g]` as the XOR of the group's 4
                          chain ends, through a buffer
 cells                    48 XOR2 cells (24 in the spreader, 24 in the compactor) and 16 buffers, 9.0 um2 in
                          all
-shift                    834 cycles per load and unload, 8.34 us at 100 MHz
+shift                    856 cycles per load and unload, 8.56 us at 100 MHz
 =======================  ===================================================================================
 
-`SDFH`, the ASAP7 scan register, has only an inverting output, so every register of a chain inverts the shifted data.
-A chain of L registers delivers its bit from shift cycle t at cycle t + L, complemented when L is odd. A chain of 833
-registers is therefore one cycle ahead of its 834-register neighbours, and the pattern generator must model the chain
+`SDFH`, the ASAP7 scan register, has only an inverting output, so every register of a chain inverts the shifted data. A
+chain of L registers delivers its bit from shift cycle t at cycle t + L, complemented when L is odd. A chain of 855
+registers is therefore one cycle ahead of the 856-register chains, and the pattern generator must model the chain
 lengths of the stitch report.
 
 The structure has these limits, which the pattern generator must model:
