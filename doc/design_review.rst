@@ -163,8 +163,8 @@ covers it.
 |                              | returned during the reset.                   |                          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
 | 4 A punted write after a get | The punted command leaves only after every   | test=edge (a punted      | passes,     |
-| of the slice whose values    | key of every earlier get of the slice has    | write after a get with   | bench-2     |
-| have not all arrived         | completed, counted per slice.                | egress blocked)          |             |
+| of the slice whose values    | key that the slice sent for lookup ahead of  | write after a get with   | bench-2     |
+| have not all arrived         | it has completed, counted per slice.         | egress blocked)          |             |
 +------------------------------+----------------------------------------------+--------------------------+-------------+
 | 5 A get line longer than the | Only the unfinished token is carried, at     | test=edge (commands      | passes,     |
 | line carry holds, split      | most 128 bytes, and the open get stays in    | split across packets,    | bench-2     |
