@@ -171,11 +171,11 @@ set_false_path -hold -from [get_ports presetn] -to $apb_synchronizers
 # ----------------------------------------------------------------------------
 # APB to core crossing
 # ----------------------------------------------------------------------------
-# The fence clear request and its acknowledge cross through two-flop
-# synchronizers, and the held clear fields are read only behind the request.
-# Each path between the clocks is bounded to one core period, so that the
-# fields settle before the synchronized request, and holds no hold check
-# because the clocks are asynchronous.
+# The fence clear request, its acknowledge and the core's copy of its reset
+# cross through two-flop synchronizers, and the held clear fields are read
+# only behind the request. Each path between the clocks is bounded to one
+# core period, so that the fields settle before the synchronized request,
+# and holds no hold check because the clocks are asynchronous.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # asynchronous clocks: the bound above replaces the hold check

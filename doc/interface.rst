@@ -445,8 +445,12 @@ free, any order is correct, and the testbench must accept every one.
 |                                      | its answer neither ends the new clear nor shows in FENCE_STATUS.             |
 +--------------------------------------+------------------------------------------------------------------------------+
 | A fence clear against a core reset   | A clear pending in the core when rst_n falls, or written while the core is   |
-|                                      | in reset, ends once the core is out of reset, with dropped 1 and lifted 0.   |
-|                                      | Busy stays 1 until then. The core reset removes every fence in any case.     |
+|                                      | in reset, ends once the core is out of reset, with dropped 1 and lifted 0,   |
+|                                      | and never acts on a slice. Busy stays 1 until then. The core reset removes   |
+|                                      | every fence in any case. A write whose access phase ends before the second   |
+|                                      | rising edge of pclk after rst_n rises counts as written in reset. At the     |
+|                                      | stated clocks, one that ends at that edge may be dropped or performed, and a |
+|                                      | later one is performed.                                                      |
 +--------------------------------------+------------------------------------------------------------------------------+
 | Credits against a core reset         | No credit is returned while the core is in reset, and a pulse in the last    |
 |                                      | cycles before the reset may be lost. The classifier takes rst_n, drops its   |

@@ -229,7 +229,8 @@ Every punted command fences its connection, and the slice records its sequence n
 command on the connection is punted, `get` included. The host lifts the fence through an APB register that names the
 slice, the connection and the sequence number it has completed, and the fence lifts only when that number matches the
 recorded one. The clear crosses to the core clock by request and acknowledge, so neither reset alone can lose a clear
-or invent one.
+or invent one. A request raised while either copy of the core reset holds carries a mark, and the core answers it as
+dropped.
 
 5 Rules for the second review's cases
 =====================================

@@ -62,7 +62,8 @@ module kvp_apb_regs
   logic [CONN_W-1:0]    request_conn;
   logic [SEQ_W-1:0]     request_seq;
   logic                 request_drop;
-  logic                 core_rst_last_n;
+  logic                 core_released_sync;
+  logic                 core_in_reset;
   logic                 ack_sync;
   logic                 ack_tag_sync;
   logic                 ack_lifted_sync;
@@ -158,15 +159,32 @@ module kvp_apb_regs
     end
   end
 
-  // A core reset that starts between the write and the rising request can end
-  // before the core side sees the request. The request then carries a mark so
-  // that the core side drops it. Later resets meet the raised request.
+  // The core's own copy of its reset, seen on pclk. It keeps sampling through
+  // an APB reset, so it is valid in the first cycle after one.
+  kvp_sync #(
+    .WIDTH (1)
+  ) u_core_release_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_released_sync)
+  );
+
+  // The core counts as in reset from the fall of core_rst_pclk_n until both
+  // core_rst_pclk_n and the core's own copy are seen released, whichever
+  // copy is released last.
+  assign core_in_reset = ~core_rst_pclk_n | ~core_released_sync;
+
+  // The drop mark is decided on the edge that raises the request and held
+  // with it. A request raised while the core is in reset can reach the core
+  // after its release, so the mark makes the core drop it. A request raised
+  // earlier stands across the reset and is drained. core_rst_pclk_n falls
+  // asynchronously, so a reset that starts at that edge can leave the mark
+  // metastable. Either value is right then, because the request stands
+  // across the reset, and the core reads the mark only after the reset.
   always_ff @(posedge pclk) begin
-    core_rst_last_n <= core_rst_pclk_n;
-    if (apb_rst_n & start_clear) begin
-      request_drop <= 1'b0;
-    end else if (busy & ~request & ~core_rst_pclk_n & core_rst_last_n) begin
-      request_drop <= 1'b1;
+    if (busy & ~request) begin
+      request_drop <= core_in_reset;
     end
   end
 
