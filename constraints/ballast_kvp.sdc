@@ -178,6 +178,14 @@ set_false_path -hold -from [get_ports presetn] -to $apb_synchronizers
 # and holds no hold check because the clocks are asynchronous.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The acknowledge's tag and result share its synchronizer and are read only
+# behind it. They change only while the acknowledge is low, at least one
+# core period before it rises. Half a core period on their paths brings them
+# to the synchronizer at least 472 ps ahead of the acknowledge, whose own
+# path takes no less than zero. The margin covers the clock skew of 100 ps
+# allowed on each clock and the setup uncertainty.
+set ack_results [get_cells {u_apb.ack_tag* u_apb.ack_lifted* u_apb.ack_dropped*}]
+set_max_delay 471 -ignore_clock_latency -from $ack_results -to [get_clocks pclk]
 # asynchronous clocks: the bound above replaces the hold check
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # asynchronous clocks: the bound above replaces the hold check

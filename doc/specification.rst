@@ -230,7 +230,7 @@ command on the connection is punted, `get` included. The host lifts the fence th
 slice, the connection and the sequence number it has completed, and the fence lifts only when that number matches the
 recorded one. The clear crosses to the core clock by request and acknowledge, so neither reset alone can lose a clear
 or invent one. A request raised while either copy of the core reset holds carries a mark, and the core answers it as
-dropped.
+dropped. The acknowledge's tag and result stay out of the core reset and change only while the acknowledge is low.
 
 5 Rules for the second review's cases
 =====================================

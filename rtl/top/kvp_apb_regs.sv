@@ -242,17 +242,15 @@ module kvp_apb_regs
 
   // Fields and the drop mark are captured from the APB side only while the
   // synchronized request is high, and the APB side holds them stable for that
-  // whole time. The tag
-  // and result change only while ack is low and ack rises a cycle later, so
-  // the APB side never samples a new tag with an old acknowledge.
+  // whole time. The tag and result change only while ack is low, and ack
+  // rises a cycle later. They are read only behind ack and stay out of the
+  // core reset, because a reset of both on one edge could pass a new result
+  // with the old ack.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= CLEAR_DRAIN;
       fence_clear_valid <= '0;
       ack               <= 1'b0;
-      ack_tag           <= 1'b0;
-      ack_lifted        <= 1'b0;
-      ack_dropped       <= 1'b0;
     end else begin
       fence_clear_valid <= '0;
       case (state)
