@@ -228,8 +228,10 @@ A value beat with a nonzero `rresp` is still sent as data, and the error bit is 
 
 A line is punted intact unless its first token is exactly `get` and a key follows, and every line of a fenced
 connection is punted. That covers `gets`, the storage and delete commands, unknown commands and lines without a token.
-The punted bytes run from the first byte of the first token through the LF. A line without a token, made only of
-spaces and CR, is punted from its first byte through the LF.
+The punted bytes run from the first byte of the first token through the LF, so separators ahead of the first token
+are never punted, however many there are. A line without a token, made only of spaces and CR, is punted from its first
+byte through the LF when at most 128 bytes come before the LF. A longer line without a token is punted as its LF alone,
+one byte, because the slice holds at most 128 bytes of a line whose first token has not been seen (section 3.7).
 
 For `set`, `add`, `replace`, `append`, `prepend` and `cas`, a data block follows the line when the line's fifth token
 is a decimal number of 1 to 7 digits whose value N is at most 1,048,576. The data block is the next N + 2 bytes after
@@ -267,6 +269,8 @@ the engine and for which no fence clear is in flight.
 
 A line may end in a later packet of its connection. At a packet end the slice carries the unfinished token, at most
 128 bytes, and an open `get` continues with the next packet. Keys already looked up are never looked up again.
+Separators that open a line are carried up to 128 bytes and dropped beyond that, and they never count against the
+token that follows them.
 
 4 Lane beat formats
 ===================
