@@ -108,6 +108,7 @@ module kvp_token_align (
   logic        active;
   logic [2:0]  mode;
   logic        has_key;
+  logic        separators_dropped;
   logic [7:0]  key_length;
   logic [2:0]  token_count;
   logic        in_token;
@@ -131,6 +132,7 @@ module kvp_token_align (
   // current context, from the registers or from a packet's first word
   logic [2:0]  cur_mode;
   logic        cur_has_key;
+  logic        cur_separators_dropped;
   logic [7:0]  cur_key_length;
   logic [2:0]  cur_token_count;
   logic        cur_in_token;
@@ -146,6 +148,7 @@ module kvp_token_align (
     if (active) begin
       cur_mode            = mode;
       cur_has_key         = has_key;
+      cur_separators_dropped = separators_dropped;
       cur_key_length      = key_length;
       cur_token_count     = token_count;
       cur_in_token        = in_token;
@@ -160,6 +163,7 @@ module kvp_token_align (
     end else begin
       cur_mode            = w0_mode;
       cur_has_key         = w0_payload[8];
+      cur_separators_dropped = w0_payload[8];
       cur_key_length      = 8'd0;
       cur_token_count     = w0_payload[11:9];
       cur_in_token        = w0_payload[12];
@@ -268,6 +272,22 @@ module kvp_token_align (
       seen = seen || (lf_mask[lane] && from_offset[lane]);
     end
     line_end_next = line_end_found && (later_starts & ~after_line_end) == 32'd0;
+  end
+
+  // A line without a token is punted whole only while the carry rows hold
+  // every byte before its LF. Kept rows count 16 bytes each, so only the LF
+  // lanes near the position are looked at.
+  logic [31:0] through_row_end;
+  logic        lf_at_here;
+  logic        lf_by_row_end;
+  logic        separators_over;
+
+  always_comb begin
+    through_row_end = ~(32'hffffffff << (6'(here[3:0]) + 6'd17));
+    lf_at_here      = w0_lf[here[3:0]];
+    lf_by_row_end   = (lf_mask & from_offset & through_row_end) != 32'd0;
+    separators_over = cur_key_length[7] ? !lf_at_here
+                    : cur_key_length[6:4] == 3'd7 && !lf_by_row_end;
   end
 
   // first separator after the token start, that is after any text
@@ -393,12 +413,14 @@ module kvp_token_align (
   logic        put_decimal;
   logic [3:0]  put_digit_offset;
   logic        put_fence;
+  logic        put_lf;
   logic [5:0]  put_shift;
   logic [5:0]  put_end;
   logic [7:0]  carry_length;
 
   logic [2:0]  new_mode;
   logic        new_has_key;
+  logic        new_separators_dropped;
   logic [7:0]  new_key_length;
   logic [2:0]  new_token_count;
   logic        new_in_token;
@@ -460,6 +482,7 @@ module kvp_token_align (
     put_decimal   = 1'b0;
     put_digit_offset = 4'd0;
     put_fence     = 1'b0;
+    put_lf        = 1'b0;
     put_shift     = here;
     put_end       = raw_end;
     carry_length  = 8'd0;
@@ -471,6 +494,7 @@ module kvp_token_align (
 
     new_mode            = cur_mode;
     new_has_key         = cur_has_key;
+    new_separators_dropped = 1'b0;
     new_key_length      = cur_key_length;
     new_token_count     = cur_token_count;
     new_in_token        = cur_in_token;
@@ -484,11 +508,29 @@ module kvp_token_align (
 
       // line start: find and decode the command token
       MODE_COMMAND: begin
-        if (line_first || (!start_found && cur_key_length[7])) begin
+        if (line_first) begin
           // A line without tokens is punted from its first byte, so the rows
-          // of separators kept before this window go out first. Past 128
-          // bytes of separators the line is punted whole from its first byte.
-          if (cur_key_length != 8'd0 && !cur_readback_done) begin
+          // of separators kept before this window go out first. A line of
+          // separators alone that outgrew the rows is punted as its LF alone.
+          if (cur_separators_dropped || separators_over) begin
+            // The stage writes the LF byte itself, as the LF may lie in
+            // the second word beyond its shift, and the step moves on as
+            // for a line kept whole.
+            step_ok           = 1'b1;
+            consume           = raw_end;
+            new_key_length    = 8'd0;
+            new_readback_done = 1'b0;
+            if (raw_has_lf) begin
+              put_punt  = 1'b1;
+              put_first = 1'b1;
+              put_last  = 1'b1;
+              put_fence = 1'b1;
+              put_lf    = 1'b1;
+              new_seq   = cur_seq + 16'd1;
+            end else begin
+              new_separators_dropped = 1'b1;
+            end
+          end else if (cur_key_length != 8'd0 && !cur_readback_done) begin
             want_readback = 1'b1;
           end else begin
             step_ok           = 1'b1;
@@ -505,17 +547,25 @@ module kvp_token_align (
               new_mode = MODE_PLAIN;
             end
           end
-        end else if (!start_found && packet_end_here && window_end - here <= 6'd16) begin
-          // Separators at a packet end are carried, as they may form a line.
-          step_ok       = 1'b1;
-          put_row       = 1'b1;
-          put_end       = window_end;
-          carry_length  = cur_key_length + 8'(window_end - here);
-          carry_right   = cur_key_length == 8'd0;
-          consume       = window_end;
         end else if (!start_found) begin
-          // keep a row of separators while the line may still end
-          if (here + 6'd16 <= window_end) begin
+          if (cur_separators_dropped || cur_key_length[7]) begin
+            // Separators past the 128 bytes that the rows hold are passed,
+            // and the kept rows are given up. Only a token or the LF decides.
+            step_ok                = 1'b1;
+            new_separators_dropped = 1'b1;
+            new_key_length         = 8'd0;
+            new_readback_done      = 1'b0;
+            consume                = window_end;
+          end else if (packet_end_here && window_end - here <= 6'd16) begin
+            // Separators at a packet end are carried, as they may form a line.
+            step_ok       = 1'b1;
+            put_row       = 1'b1;
+            put_end       = window_end;
+            carry_length  = cur_key_length + 8'(window_end - here);
+            carry_right   = cur_key_length == 8'd0;
+            consume       = window_end;
+          end else if (here + 6'd16 <= window_end) begin
+            // keep a row of separators while the line may still end
             step_ok        = 1'b1;
             put_row        = 1'b1;
             put_end        = here + 6'd16;
@@ -849,7 +899,7 @@ module kvp_token_align (
 
   always_comb begin
     case (new_mode)
-      MODE_COMMAND: new_payload = {17'd0, carry_length};
+      MODE_COMMAND: new_payload = {16'd0, new_separators_dropped, carry_length};
       MODE_KEYS:    new_payload = {16'd0, new_has_key, carry_length};
       MODE_WALK:    new_payload = {12'd0, new_in_token, new_token_count, 1'b0, carry_length};
       MODE_LENGTH:  new_payload = {3'd0, new_length_ok, new_remaining};
@@ -892,6 +942,7 @@ module kvp_token_align (
     if (step) begin
       mode        <= new_mode;
       has_key     <= new_has_key;
+      separators_dropped <= new_separators_dropped;
       key_length  <= line_key_length;
       token_count <= new_token_count;
       in_token    <= new_in_token;
@@ -975,6 +1026,7 @@ module kvp_token_align (
   logic         stage_punt;
   logic         stage_first;
   logic         stage_last;
+  logic         stage_lf;
   logic         stage_row;
   logic         stage_key_row;
   logic [2:0]   stage_row_index;
@@ -1041,6 +1093,7 @@ module kvp_token_align (
       stage_punt       <= put_punt;
       stage_first      <= put_first;
       stage_last       <= put_last;
+      stage_lf         <= put_lf;
       stage_row        <= put_row;
       stage_key_row    <= put_key_row;
       stage_row_index  <= put_row_index;
@@ -1054,7 +1107,7 @@ module kvp_token_align (
       stage_seq        <= cur_seq;
       stage_conn       <= cur_conn;
       stage_shift      <= put_shift[3:0];
-      stage_length     <= 5'(put_end - put_shift);
+      stage_length     <= put_lf ? 5'd1 : 5'(put_end - put_shift);
       stage_window     <= window_data;
       if (carry_right) begin
         stage_length <= 5'd16;
@@ -1081,6 +1134,9 @@ module kvp_token_align (
     shifted = stage_window >> (8 * stage_shift);
     for (int lane = 0; lane < 16; lane++) begin
       chunk[8*lane +: 8] = 5'(lane) < stage_length ? shifted[8*lane +: 8] : 8'h00;
+    end
+    if (stage_lf) begin
+      chunk[7:0] = 8'h0a;
     end
   end
 
