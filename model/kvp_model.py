@@ -11,6 +11,7 @@ from dataclasses import dataclass, field
 SEPARATORS = b" \r\n"
 LF = 0x0A
 KEY_MAX_BYTES = 128
+BLANK_LINE_MAX_BYTES = 128
 DATA_MAX_BYTES = 1048576
 DATA_MAX_DIGITS = 7
 SEQ_MODULUS = 1 << 16
@@ -217,6 +218,9 @@ class SliceModel:
             self._reply(conn, state, seq)
         else:
             start = max(state.first_token_start, 0)
+            # a line of separators alone past the carry keeps its LF only
+            if state.first_token_start < 0 and len(state.line) > BLANK_LINE_MAX_BYTES + 1:
+                start = len(state.line) - 1
             punt = Punt(conn, seq, bytearray(state.line[start:]), state.line_keys)
             self.punts.setdefault(conn, []).append(punt)
             state.fence = punt
