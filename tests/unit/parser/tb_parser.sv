@@ -162,8 +162,10 @@ module tb_parser;
         end
       end
       if (starts.size() == 0) begin
+        // past 128 bytes before its LF, a line of separators keeps its LF only
         expected[conn].push_back($sformatf("P%0d:%s", model_seq[conn] & 16'hffff,
-                                           bytes_text(conn, position, line_end + 1)));
+                                           bytes_text(conn, line_end - position > 128 ? line_end : position,
+                                                      line_end + 1)));
         expected_key_end[conn].push_back(-1);
         model_fenced[conn] = 1'b1;
         position = line_end + 1;
