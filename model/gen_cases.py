@@ -826,6 +826,8 @@ def build_edge() -> Case:
     # 15,000 bytes has 7 at bit 11 and up, so its length's decimal conversion
     # adds three to a digit of seven in the stage of bits 11 and 10
     case.entry(b"vast", 13, printable(rng, 15000, True))
+    for key in leading_keys():
+        case.entry(key, 0, b"hi")
 
     s = 0
     # a get line cut at every byte, one connection per cut point
@@ -935,6 +937,10 @@ def build_edge() -> Case:
     case.settings["punt_phase"] = len(case.phases) - 1
     case.settings["punt_share_min_permille"] = 400
     add_punt_section(case)
+
+    # lines behind long runs of separators, each phase after a core reset
+    case.settings["leading_first_phase"] = len(case.phases)
+    add_leading_section(case)
     case.check_closed()
     return case
 
@@ -958,6 +964,92 @@ def add_punt_section(case: Case) -> None:
             for conn in (56, 57):
                 if pieces[conn]:
                     case.packet(s, conn, pieces[conn].pop(0))
+
+
+# ----------------------------------------------------------------------------
+# Leading separators
+# ----------------------------------------------------------------------------
+LEADING_CUT_KEY_LENGTHS = (1, 2, 5, 16, 17, 20, 33, 64)
+
+
+def leading_cut_key(number: int) -> bytes:
+    length = LEADING_CUT_KEY_LENGTHS[number % len(LEADING_CUT_KEY_LENGTHS)]
+    return (b"c%d-" % number + b"abcdefghijklmnopqrstuvwxyz" * 3)[:max(length, 4)]
+
+
+def leading_keys() -> list[bytes]:
+    """Keys of the leading-separator section, each a hit of two bytes."""
+    keys = [b"q0", b"q3", b"K" + b"0123456789abcdefghi"]
+    keys += [leading_cut_key(number) for number in range(129, 201)]
+    return keys
+
+
+def separator_run(number: int, length: int) -> bytes:
+    """Spaces, CRs, or both mixed, by the case number."""
+    if number % 3 == 0:
+        return b" " * length
+    if number % 3 == 1:
+        return b"\r" * length
+    return bytes(b" \r"[(i * 7 + number) % 3 % 2] for i in range(length))
+
+
+def add_leading_section(case: Case) -> None:
+    """Lines whose first token follows more than 128 bytes of separators.
+
+    Nothing limits the separators ahead of a line's first token (Interface
+    specification, sections 3.1 and 3.3), and a cut inside them is an
+    ordinary packet end. Every phase starts after a core reset, so each
+    connection is fresh. A phase holds at most one case per slice, so the
+    testbench can tell the cases of a phase apart by slice.
+    """
+    key20 = b"K" + b"0123456789abcdefghi"
+
+    # the five inputs of the fault report, on slice 2 connection 0
+    report = [
+        [b" " * 144 + b"get q0\r\n"],
+        [b"\r" * 144 + b"delete k\r\n"],
+        [b" " * 160 + b"get q3\r\n"],
+        [b" " * 160 + b"set k 0 0 9\r\nget zzz\r\n\r\n"],
+        [b" " * 131, b" " * 5 + b"get " + key20 + b"\r\n"],
+    ]
+    for packets in report:
+        case.new_phase()
+        for data in packets:
+            case.packet(2, 0, data)
+
+    # a cut after 129 to 200 separators, then a get or a punted command and a
+    # second command for the sequence numbers
+    cases = []
+    for number in range(129, 201):
+        key = leading_cut_key(number)
+        run = separator_run(number, number + number * 7 % 6)
+        kind = number % 4
+        if kind == 0:
+            line = b"get " + key + b"\r\ndelete z\r\n"
+        elif kind == 1:
+            line = b"get " + key + b" q0\r\nget q3\r\n"
+        elif kind == 2:
+            line = b"set " + key + b" 0 0 3\r\na\r\n\r\nget q0\r\n"
+        else:
+            line = b"delete " + key + b"\r\nget q0\r\n"
+        cases.append([run[:number], run[number:] + line])
+
+    # CR and LF mixes: short blank lines, runs between lines, more than two packets
+    mix = separator_run(2, 200)
+    cases.append([b"\r\n" + mix[:150] + b"get q0\r\n"])
+    cases.append([b"get q0\r\n" + mix[:140] + b"get q3\r\n"])
+    cases.append([b"get q0\r\n" + mix[:170], mix[170:] + b"delete k\r\n"])
+    cases.append([b" \r\n\r\n" + mix[:130] + b"set k 0 0 2\r\nab\r\n"])
+    cases.append([b"\r" * 129 + b"get q0\r\n" + b" " * 128 + b"get q3\r\n"])
+    cases.append([mix[:64], mix[64:128], mix[128:190] + b"get   " + key20 + b"\r\n"])
+    cases.append([mix[:150] + b"set k 0 0 5\r\n  \r\n \r\n" + mix[:135] + b"get q0\r\n"])
+    cases.append([b"\n" + b" " * 200 + b"\r" + b"get q3\r\n"])
+
+    for index, packets in enumerate(cases):
+        if index % SLICES == 0:
+            case.new_phase()
+        for data in packets:
+            case.packet(index % SLICES, 20 + index // SLICES, data)
 
 
 def latency_key(rng, length: int) -> bytes:

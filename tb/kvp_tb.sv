@@ -197,8 +197,15 @@ module kvp_tb;
   int    errors;
   int    max_errors;
 
+  // slice whose output is being checked, so a failure counts against it
+  int    blame_slice;
+  int    slice_errors [8];
+  int    loose_errors;
+
   function automatic void fail(string reason);
     errors++;
+    if (blame_slice >= 0 && blame_slice < 8) slice_errors[blame_slice]++;
+    else loose_errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, reason);
     if (errors >= max_errors) begin
       $display("BENCH FAIL %s", reason);
@@ -754,7 +761,9 @@ module kvp_tb;
           for (int i = 0; i < count && i < 16; i++) key_buffer[s].push_back(lookup_req_key[128 * s + 8 * i +: 8]);
           if (key_buffer[s].size() > 128) fail($sformatf("slice %0d lookup key over 128 bytes", s));
           if (lookup_req_last[s]) begin
+            blame_slice = s;
             check_key(s);
+            blame_slice = -1;
             if (lookup_queue[s].size() != 0) begin
               answer_due[s].push_back(cycle + HASH_CYCLES);
               answer_lookup[s].push_back(lookup_queue[s][0]);
@@ -967,7 +976,11 @@ module kvp_tb;
       beat = {eg_tdata[r], eg_tkeep[r], eg_tlast[r], eg_tid[r], eg_tuser[r]};
       if (rst_n && egress_held[r] && (eg_tvalid[r] !== 1'b1 || beat !== egress_last_beat[r]))
         fail($sformatf("egress%0d dropped or changed a beat before it was taken", r));
-      if (rst_n && eg_tvalid[r] && eg_tready[r]) check_egress(r);
+      if (rst_n && eg_tvalid[r] && eg_tready[r]) begin
+        blame_slice = int'(eg_tid[r][8:6]);
+        check_egress(r);
+        blame_slice = -1;
+      end
       egress_held[r] = rst_n && eg_tvalid[r] && !eg_tready[r];
       egress_last_beat[r] = beat;
 
@@ -1085,7 +1098,11 @@ module kvp_tb;
     beat = {punt_tdata, punt_tkeep, punt_tlast, punt_tid, punt_tuser};
     if (rst_n && punt_held && (punt_tvalid !== 1'b1 || beat !== punt_last_beat))
       fail("punt dropped or changed a beat before it was taken");
-    if (rst_n && punt_tvalid && punt_tready) check_punt();
+    if (rst_n && punt_tvalid && punt_tready) begin
+      blame_slice = int'(punt_tid[8:6]);
+      check_punt();
+      blame_slice = -1;
+    end
     punt_held = rst_n && punt_tvalid && !punt_tready;
     punt_last_beat = beat;
     if (!rst_n) punt_tready <= 1'b0;
@@ -1689,13 +1706,109 @@ module kvp_tb;
     drain(200);
 
     // isolated keys for the lookup latency, then the punt load
-    for (int number = 1; number < phases; number++) begin
+    for (int number = 1; number < phases && number < get_setting("leading_first_phase", phases); number++) begin
       longint start;
       start = cycle;
       run_phase(number);
       drain(200);
       if (number == get_setting("punt_phase", -1)) check_punt_share(start);
     end
+    run_leading_cases();
+  endtask
+
+  // ==========================================================================
+  // Lines behind long runs of separators
+  // ==========================================================================
+  // A run of four or more spaces and CRs is shown by its bytes and length
+  function automatic string show_runs(int offset, int length);
+    string text;
+    int i;
+    text = "";
+    i = 0;
+    while (i < length) begin
+      int run;
+      bit mixed;
+      run = 0;
+      mixed = 0;
+      while (i + run < length && (pool[offset + i + run] == 8'h20 || pool[offset + i + run] == 8'h0d)) begin
+        if (pool[offset + i + run] != pool[offset + i]) mixed = 1;
+        run++;
+      end
+      if (run >= 4) begin
+        text = {text, mixed ? "<20|0d>" : show(offset + i, 1), $sformatf("*%0d", run)};
+        i += run;
+      end else begin
+        text = {text, show(offset + i, 1)};
+        i++;
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic int slice_work_left(int s);
+    int left;
+    left = packet_queue[s].size() + lookup_queue[s].size() + answer_due[s].size() + value_jobs[s].size();
+    if (credits[s] != 4) left++;
+    for (int c = 0; c < conn_count; c++) left += reply_queue[s][c].size() + punt_queue[s][c].size();
+    return left;
+  endfunction
+
+  // Each phase after the first named one starts after a core reset and holds
+  // at most one case per slice. A case fails on any failed check of its
+  // slice's outputs, or on expected work of its slice left at the end.
+  task automatic run_leading_cases();
+    int first;
+    int cases;
+    int passed;
+    int saved_max;
+    first = get_setting("leading_first_phase", phases);
+    cases = 0;
+    passed = 0;
+    saved_max = max_errors;
+    max_errors = errors + 100000;
+    for (int number = first; number < phases; number++) begin
+      int case_packet [SLICES];
+      int loose_before;
+      core_reset(8);
+      for (int s = 0; s < SLICES; s++) slice_errors[s] = 0;
+      loose_before = loose_errors;
+      load_phase(number);
+      for (int s = 0; s < SLICES; s++) case_packet[s] = (packet_queue[s].size() != 0) ? packet_queue[s][0] : -1;
+      phase_active = 1;
+      @(posedge clk);
+      while (!phase_done() && cycle - last_progress < 400) @(posedge clk);
+
+      // late beats of a case still count against it
+      repeat (100) @(posedge clk);
+      phase_active = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        int left;
+        string input_text;
+        if (case_packet[s] < 0) continue;
+        left = slice_work_left(s);
+        if (left != 0) begin
+          blame_slice = s;
+          fail($sformatf("leading separators phase %0d slice %0d: %0d expected packets, lookups, replies or punts left",
+                         number, s, left));
+          blame_slice = -1;
+        end
+        input_text = "";
+        foreach (packets[i]) begin
+          if (packets[i].phase != number || packets[i].slice != s) continue;
+          input_text = {input_text, " [", show_runs(beat_offset[packets[i].first_beat], packets[i].length), "]"};
+        end
+        cases++;
+        if (slice_errors[s] == 0 && loose_errors == loose_before) passed++;
+        $display("leading separators case %0d (phase %0d, slice %0d, connection %0d): %s, packets%s", cases, number, s,
+                 packets[case_packet[s]].conn, (slice_errors[s] == 0 && loose_errors == loose_before) ? "pass" : "FAIL",
+                 input_text);
+      end
+    end
+    core_reset(8);
+    repeat (10) @(posedge clk);
+    max_errors = saved_max;
+    $display("leading separators: %0d of %0d cases pass", passed, cases);
+    if (passed != cases) fail($sformatf("leading separators: %0d of %0d cases fail", cases - passed, cases));
   endtask
 
   // Both rows' punt lanes are full, so the punt port must alternate between
@@ -1902,6 +2015,9 @@ module kvp_tb;
   // Set explicitly, because netlist runs may start every variable at random.
   function automatic void init_state();
     errors = 0;
+    blame_slice = -1;
+    loose_errors = 0;
+    for (int s = 0; s < 8; s++) slice_errors[s] = 0;
     cycle = 0;
     reset_edges = 0;
     phase = 0;
