@@ -613,6 +613,7 @@ def build_fence() -> Case:
     case.entry(b"k", 5, b"old-value")
     case.entry(b"gone", 9, b"deleted-item")
     case.entry(b"after", 1, b"fresh")
+    case.entry(b"g", 0, b"hi")
     slice_index = 1
     big = printable(rng, 2000, True)
 
@@ -667,8 +668,42 @@ def build_fence() -> Case:
     case.packet(slice_index, 9, b"set k 0 0 2\r\nzz\r\nget k\r\n")
     case.lift(slice_index, 9)
     case.packet(slice_index, 9, b"get after\r\n")
+
+    # Clears written in the last cycles of a core reset. Each round fences a
+    # connection at 0 (phase A), then the connection's first command after
+    # the reset is a blank line, fenced at 0 again, and a get sent once that
+    # punt has left (phase B). The clear is dropped, so the get is punted.
+    case.settings["reset_sweep_phase"] = len(case.phases)
+    case.settings["reset_sweep_variants"] = len(SWEEP_PLACES)
+    for s, conn in SWEEP_PLACES:
+        case.new_phase()
+        case.packet(s, conn, b"set k 0 0 1\r\nx\r\n", open_flag=True)
+        case.new_phase()
+        case.packet(s, conn, b"\n")
+        case.packet(s, conn, b"get after\r\n", gate=(conn, 0, 1, 0))
+
+    # A clear of number 0 against the punt decision of a get (number 1). Both
+    # phases send the same packets; in the first the decision comes first and
+    # the get is punted, in the second the clear lifts first and the get is
+    # looked up. The testbench holds the get back to time it.
+    case.settings["race_sweep_phase"] = len(case.phases)
+    case.settings["race_sweep_variants"] = len(SWEEP_PLACES)
+    # the get is released 14 to 59 ns after the pclk edge whose clear ends at 30 ns
+    case.settings["race_start_ps"] = 14000
+    case.settings["watchdog"] = 90000
+    for s, conn in SWEEP_PLACES:
+        for lifted in (False, True):
+            case.new_phase()
+            case.packet(s, conn, b"delete k\r\n", open_flag=True)
+            if lifted:
+                case.lift(s, conn)
+            case.packet(s, conn, b"get g\r\n", gate=(conn, 0, 1, 0))
     case.check_closed()
     return case
+
+
+# slice and connection of the rounds of the fence sweeps
+SWEEP_PLACES = ((3, 12), (0, 40), (5, 7), (6, 63))
 
 
 # ----------------------------------------------------------------------------

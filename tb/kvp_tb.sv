@@ -570,6 +570,7 @@ module kvp_tb;
   int     presented_slice [2];
   int     round [2];
   bit     ingress_hold;
+  int     held_packet;
   longint beat_times [SLICES][$];
   int     beat_sizes [SLICES][$];
   longint packet_times [SLICES][$];
@@ -599,6 +600,7 @@ module kvp_tb;
 
   function automatic bit slice_ready(int s);
     if (!phase_active || ingress_hold || packet_queue[s].size() == 0 || credits[s] == 0) return 0;
+    if (beat_index[s] == 0 && packet_queue[s][0] == held_packet) return 0;
     if (beat_index[s] == 0 && !gate_open(s, packet_queue[s][0])) return 0;
     return 1;
   endfunction
@@ -720,6 +722,56 @@ module kvp_tb;
     end
   endfunction
 
+  // While race_capture is set, the outputs of race_slice are recorded, not
+  // checked, and judged against the legal outcomes at the end of a round.
+  bit    race_capture;
+  int    race_slice;
+  int    race_answer_phase;
+  string race_keys [$];
+  int    race_punt_seq [$];
+  string race_punt_data [$];
+  string race_punt_open;
+  int    race_reply_seq [$];
+  string race_reply_data [$];
+  string race_reply_open;
+
+  function automatic string escaped(string data);
+    string text;
+    text = "";
+    for (int i = 0; i < data.len(); i++) begin
+      if (data[i] >= 8'h21 && data[i] <= 8'h7e) text = {text, $sformatf("%c", data[i])};
+      else text = {text, $sformatf("<%02x>", data[i])};
+    end
+    return text;
+  endfunction
+
+  function automatic string bus_text(logic [511:0] data, int length);
+    string text;
+    text = "";
+    for (int i = 0; i < length; i++) text = {text, $sformatf("%c", data[8 * i +: 8])};
+    return text;
+  endfunction
+
+  // the key is answered as the round's lifted outcome answers it
+  function automatic void race_key(int s);
+    string got;
+    int    found;
+    got = "";
+    for (int i = 0; i < key_buffer[s].size(); i++) got = {got, $sformatf("%c", key_buffer[s][i])};
+    race_keys.push_back(got);
+    found = -1;
+    foreach (lookups[i])
+      if (found < 0 && lookups[i].phase == race_answer_phase && lookups[i].slice == s &&
+          key_text(lookups[i].offset, lookups[i].length) == got)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("slice %0d looked up key '%s', which no legal outcome of the round looks up", s, got));
+      return;
+    end
+    answer_due[s].push_back(cycle + HASH_CYCLES);
+    answer_lookup[s].push_back(found);
+  endfunction
+
   function automatic void check_key(int s);
     lookup_t wanted;
     bit      same;
@@ -760,7 +812,13 @@ module kvp_tb;
             fail($sformatf("slice %0d lookup beat of %0d bytes before the last", s, count));
           for (int i = 0; i < count && i < 16; i++) key_buffer[s].push_back(lookup_req_key[128 * s + 8 * i +: 8]);
           if (key_buffer[s].size() > 128) fail($sformatf("slice %0d lookup key over 128 bytes", s));
-          if (lookup_req_last[s]) begin
+          if (lookup_req_last[s] && race_capture && s == race_slice) begin
+            race_key(s);
+            lookup_times[s].push_back(cycle);
+            keys_issued[s]++;
+            outstanding[s]++;
+            key_buffer[s].delete();
+          end else if (lookup_req_last[s]) begin
             blame_slice = s;
             check_key(s);
             blame_slice = -1;
@@ -976,7 +1034,15 @@ module kvp_tb;
       beat = {eg_tdata[r], eg_tkeep[r], eg_tlast[r], eg_tid[r], eg_tuser[r]};
       if (rst_n && egress_held[r] && (eg_tvalid[r] !== 1'b1 || beat !== egress_last_beat[r]))
         fail($sformatf("egress%0d dropped or changed a beat before it was taken", r));
-      if (rst_n && eg_tvalid[r] && eg_tready[r]) begin
+      if (rst_n && eg_tvalid[r] && eg_tready[r] && race_capture && int'(eg_tid[r][8:6]) == race_slice) begin
+        egress_beats++;
+        race_reply_open = {race_reply_open, bus_text(eg_tdata[r], keep_bytes(eg_tkeep[r]))};
+        if (eg_tlast[r]) begin
+          race_reply_seq.push_back(int'(eg_tuser[r][15:0]));
+          race_reply_data.push_back(race_reply_open);
+          race_reply_open = "";
+        end
+      end else if (rst_n && eg_tvalid[r] && eg_tready[r]) begin
         blame_slice = int'(eg_tid[r][8:6]);
         check_egress(r);
         blame_slice = -1;
@@ -1098,7 +1164,16 @@ module kvp_tb;
     beat = {punt_tdata, punt_tkeep, punt_tlast, punt_tid, punt_tuser};
     if (rst_n && punt_held && (punt_tvalid !== 1'b1 || beat !== punt_last_beat))
       fail("punt dropped or changed a beat before it was taken");
-    if (rst_n && punt_tvalid && punt_tready) begin
+    if (rst_n && punt_tvalid && punt_tready && race_capture && int'(punt_tid[8:6]) == race_slice) begin
+      punt_beats++;
+      race_punt_open = {race_punt_open, bus_text(punt_tdata, keep_bytes(punt_tkeep))};
+      if (punt_tlast) begin
+        race_punt_seq.push_back(int'(punt_tuser));
+        race_punt_data.push_back(race_punt_open);
+        race_punt_open = "";
+        punts_done[race_slice][int'(punt_tid[5:0])]++;
+      end
+    end else if (rst_n && punt_tvalid && punt_tready) begin
       blame_slice = int'(punt_tid[8:6]);
       check_punt();
       blame_slice = -1;
@@ -1168,6 +1243,8 @@ module kvp_tb;
         apb_result = apb_prdata;
         apb_result_error = apb_pslverr;
         @(posedge pclk);
+        transfer_end_ns = $realtime;
+        -> apb_transfer_end;
         if (apb_core_reset_after) begin
           // rst_n falls 0.3 ns after the edge that ends the transfer, before a
           // request can pass the core's synchronizer
@@ -1179,6 +1256,28 @@ module kvp_tb;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_request = 0;
+      end
+    end
+  end
+
+  // rst_n rises release_after_ns after the edge that ends the next transfer
+  event apb_transfer_end;
+  real  transfer_end_ns;
+  real  release_after_ns;
+  real  release_ns;
+
+  initial begin
+    release_after_ns = -1.0;
+    forever begin
+      @(apb_transfer_end);
+      if (release_after_ns >= 0.0) begin
+        real delay;
+        delay = release_after_ns;
+        release_after_ns = -1.0;
+        #(delay);
+        rst_n = 1'b1;
+        reset_release_cycle = cycle;
+        release_ns = $realtime;
       end
     end
   end
@@ -1860,6 +1959,7 @@ module kvp_tb;
     bit error;
     int polls;
     bit busy_in_reset;
+    int saved_max;
 
     run_phase(0);
     if (!core_reset_clear_ready) fail("the punt whose clear meets a core reset never left");
@@ -1931,6 +2031,285 @@ module kvp_tb;
     else if (status[2:1] != 2'b10)
       fail($sformatf("clear cut by a short core reset: lifted %0d dropped %0d, expected dropped", status[1], status[2]));
     host_pause = 0;
+
+    // both sweeps run to their ends and count their failed rounds
+    saved_max = max_errors;
+    max_errors = errors + 100000;
+    reset_sweep();
+    race_sweep();
+    max_errors = saved_max;
+    if (errors >= max_errors) fail("fence sweeps failed");
+  endtask
+
+  // ==========================================================================
+  // Fence clears written in the last cycles of a core reset
+  // ==========================================================================
+  // Round k writes its clear so that the transfer ends 0.3 to 11 ns before
+  // rst_n rises, with rst_n low for 8 to 40 cycles, and at least 0.5 ns
+  // longer than that. The round passes when the clear ends with dropped 1
+  // and lifted 0, and the get sent after the reset is punted behind the
+  // standing fence of the blank line.
+  task automatic reset_sweep();
+    int first;
+    int variants;
+    int rounds;
+    int passed;
+    first = get_setting("reset_sweep_phase", -1);
+    variants = get_setting("reset_sweep_variants", 0);
+    rounds = get_setting("reset_sweep_rounds", 36);
+    if (first < 0 || variants < 1 || rounds < 2) begin
+      fail("case file holds no sweep of clears against a core reset");
+      return;
+    end
+    passed = 0;
+    host_pause = 1;
+    while (!host_idle) pclk_edge();
+    for (int k = 0; k < rounds; k++) begin
+      int          fenced_phase;
+      int          after_phase;
+      int          s;
+      int          c;
+      real         before_ns;
+      int          low_cycles;
+      real         reference_ns;
+      real         fall_ns;
+      real         write_end_ns;
+      logic [15:0] count_before;
+      logic [31:0] status;
+      logic [31:0] value;
+      bit          error;
+      int          polls;
+      int          errors_before;
+      bit          ok;
+      fenced_phase = first + 2 * (k % variants);
+      after_phase = fenced_phase + 1;
+      errors_before = errors;
+      before_ns = 0.3 + 10.7 * real'(k) / real'(rounds - 1);
+      low_cycles = 8 + (k * 11) % 33;
+      while (real'(low_cycles) * period_ns < before_ns + 0.5) low_cycles++;
+
+      // fence the connection at 0
+      run_phase(fenced_phase);
+      s = packets[packet_queue_first(fenced_phase)].slice;
+      c = packets[packet_queue_first(fenced_phase)].conn;
+      value = {5'b0, 3'(s), 2'b0, 6'(c), 16'd0};
+      wait_not_busy(count_before);
+
+      // The write is posted 2.5 ns after a pclk edge, so its transfer ends
+      // 30 ns after that edge; rst_n falls before and rises after that end.
+      @(posedge pclk);
+      reference_ns = $realtime;
+      fall_ns = 30.0 + before_ns - real'(low_cycles) * period_ns;
+      fork
+        begin
+          #(fall_ns);
+          rst_n = 1'b0;
+          core_resets++;
+          forget_core_state();
+          load_phase(after_phase);
+          phase_active = 1;
+        end
+      join_none
+      #2.5;
+      release_after_ns = before_ns;
+      apb_write(ADDR_FENCE_CLEAR, value, error);
+      write_end_ns = transfer_end_ns;
+      if (error) fail($sformatf("reset sweep round %0d: FENCE_CLEAR write got pslverr", k));
+      wait (rst_n === 1'b1);
+      if (write_end_ns - reference_ns < 29.9 || write_end_ns - reference_ns > 30.1 ||
+          reference_ns + fall_ns >= write_end_ns)
+        fail($sformatf("reset sweep round %0d: the write ended %.3f ns after the reference edge and rst_n fell at %.3f ns",
+                       k, write_end_ns - reference_ns, fall_ns));
+
+      polls = 0;
+      do begin
+        apb_read(ADDR_FENCE_STATUS, status, error);
+        polls++;
+      end while ((status[0] || status[31:16] != count_before + 16'd1) && polls < 400);
+      if (status[0] || status[31:16] != count_before + 16'd1)
+        fail($sformatf("reset sweep round %0d: clear never completes (FENCE_STATUS %08h)", k, status));
+      else if (status[2:1] != 2'b10)
+        fail($sformatf("reset sweep round %0d: clear written %.2f ns before rst_n rose, %0d cycles low: lifted %0d dropped %0d, expected dropped",
+                       k, release_ns - write_end_ns, low_cycles, status[1], status[2]));
+
+      // the blank line and the get after the reset
+      while (!phase_done() && cycle - last_progress < 400) @(posedge clk);
+      repeat (60) @(posedge clk);
+      phase_active = 0;
+      if (!phase_done()) fail($sformatf("reset sweep round %0d: expected work left:%s", k, pending_summary()));
+      ok = errors == errors_before;
+      if (ok) passed++;
+      $display("reset sweep round %0d: slice %0d connection %0d, clear written %.2f ns before rst_n rose, %0d cycles low: lifted %0d dropped %0d, %s",
+               k, s, c, release_ns - write_end_ns, low_cycles, status[1], status[2], ok ? "pass" : "FAIL");
+    end
+    core_reset(8);
+    repeat (10) @(posedge clk);
+    host_pause = 0;
+    $display("clears against a core reset: %0d of %0d rounds pass", passed, rounds);
+    if (passed != rounds) fail($sformatf("clears against a core reset: %0d of %0d rounds fail", rounds - passed, rounds));
+  endtask
+
+  function automatic int packet_queue_first(int number);
+    foreach (packets[i]) if (packets[i].phase == number) return i;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // A fence clear against the punt decision of a get
+  // ==========================================================================
+  // Does the round's record match phase number's punts, lookups and replies
+  // of slice s connection c?
+  function automatic bit race_matches(int number, int s, int c);
+    int count;
+    count = 0;
+    foreach (punts[i]) begin
+      if (punts[i].phase != number || punts[i].slice != s || punts[i].conn != c) continue;
+      if (count >= race_punt_seq.size()) return 0;
+      if (race_punt_seq[count] != punts[i].seq || race_punt_data[count] != key_text(punts[i].offset, punts[i].length))
+        return 0;
+      count++;
+    end
+    if (count != race_punt_seq.size() || race_punt_open != "") return 0;
+    count = 0;
+    foreach (lookups[i]) begin
+      if (lookups[i].phase != number || lookups[i].slice != s) continue;
+      if (count >= race_keys.size() || race_keys[count] != key_text(lookups[i].offset, lookups[i].length)) return 0;
+      count++;
+    end
+    if (count != race_keys.size()) return 0;
+    count = 0;
+    foreach (replies[i]) begin
+      if (replies[i].phase != number || replies[i].slice != s || replies[i].conn != c) continue;
+      if (count >= race_reply_seq.size()) return 0;
+      if (race_reply_seq[count] != replies[i].seq || race_reply_data[count] != key_text(replies[i].offset, replies[i].length))
+        return 0;
+      count++;
+    end
+    return count == race_reply_seq.size() && race_reply_open == "";
+  endfunction
+
+  function automatic string race_record();
+    string text;
+    text = "";
+    foreach (race_punt_seq[i]) text = {text, $sformatf(" punt %0d '%s'", race_punt_seq[i], escaped(race_punt_data[i]))};
+    foreach (race_keys[i]) text = {text, $sformatf(" lookup '%s'", race_keys[i])};
+    foreach (race_reply_seq[i]) text = {text, $sformatf(" reply %0d", race_reply_seq[i])};
+    if (race_punt_open != "") text = {text, " and a punt without tlast"};
+    if (race_reply_open != "") text = {text, " and a reply without tlast"};
+    return text;
+  endfunction
+
+  // The get is released in quarter-cycle steps against the clear's write
+  // over 48 cycles. Each round must end as one of the two legal orders:
+  // lifted 0 with the get punted, or lifted 1 with the get looked up.
+  task automatic race_sweep();
+    int  first;
+    int  variants;
+    int  rounds;
+    real start_ns;
+    int  decision_first;
+    int  clear_first;
+    int  illegal;
+    logic [31:0] status;
+    first = get_setting("race_sweep_phase", -1);
+    variants = get_setting("race_sweep_variants", 0);
+    rounds = get_setting("race_sweep_rounds", 192);
+    start_ns = real'(get_setting("race_start_ps", 0)) / 1000.0;
+    if (first < 0 || variants < 1) begin
+      fail("case file holds no sweep of clears against a punt decision");
+      return;
+    end
+    decision_first = 0;
+    clear_first = 0;
+    illegal = 0;
+    host_pause = 1;
+    while (!host_idle) pclk_edge();
+    for (int k = 0; k < rounds; k++) begin
+      int          punted_phase;
+      int          lifted_phase;
+      int          s;
+      int          c;
+      real         release_at_ns;
+      logic [15:0] count_before;
+      logic [31:0] value;
+      bit          error;
+      int          polls;
+      longint      waited;
+      punted_phase = first + 2 * (k % variants);
+      lifted_phase = punted_phase + 1;
+      s = packets[packet_queue_first(punted_phase)].slice;
+      c = packets[packet_queue_first(punted_phase)].conn;
+      race_capture = 1;
+      race_slice = s;
+      race_answer_phase = lifted_phase;
+      race_keys.delete();
+      race_punt_seq.delete();
+      race_punt_data.delete();
+      race_punt_open = "";
+      race_reply_seq.delete();
+      race_reply_data.delete();
+      race_reply_open = "";
+
+      // the delete fences the connection at 0, the get waits
+      load_phase(punted_phase);
+      held_packet = packet_queue[s][1];
+      phase_active = 1;
+      waited = cycle;
+      while (race_punt_seq.size() == 0 && cycle - waited < 2000) @(posedge clk);
+      if (k == 0) wait_not_busy(count_before);
+      else count_before = status[31:16];
+
+      // the clear's transfer ends 30 ns after the reference edge
+      @(posedge pclk);
+      release_at_ns = start_ns + real'(k) * period_ns / 4.0;
+      value = {5'b0, 3'(s), 2'b0, 6'(c), 16'd0};
+      fork
+        begin
+          #(release_at_ns);
+          held_packet = -1;
+        end
+      join_none
+      #2.5;
+      apb_write(ADDR_FENCE_CLEAR, value, error);
+      if (error) fail($sformatf("race sweep round %0d: FENCE_CLEAR write got pslverr", k));
+      polls = 0;
+      do begin
+        apb_read(ADDR_FENCE_STATUS, status, error);
+        polls++;
+      end while ((status[0] || status[31:16] != count_before + 16'd1) && polls < 400);
+      wait (held_packet == -1);
+
+      // both outcomes take the get within a few hundred cycles
+      waited = cycle;
+      while (!(packet_queue[s].size() == 0 && credits[s] == 4 && answer_due[s].size() == 0 &&
+               value_jobs[s].size() == 0 && (race_matches(punted_phase, s, c) || race_matches(lifted_phase, s, c))) &&
+             cycle - waited < 600)
+        @(posedge clk);
+      repeat (16) @(posedge clk);
+      phase_active = 0;
+
+      if (status[0] || status[31:16] != count_before + 16'd1) begin
+        illegal++;
+        fail($sformatf("race sweep round %0d: clear never completes (FENCE_STATUS %08h)", k, status));
+      end else if (status[2:1] == 2'b00 && race_matches(punted_phase, s, c)) begin
+        decision_first++;
+      end else if (status[2:1] == 2'b01 && race_matches(lifted_phase, s, c)) begin
+        clear_first++;
+      end else begin
+        illegal++;
+        fail($sformatf("race sweep round %0d: slice %0d connection %0d, get released %.2f ns after the reference edge: lifted %0d dropped %0d with%s, which neither order gives",
+                       k, s, c, release_at_ns, status[1], status[2], race_record()));
+      end
+      race_capture = 0;
+    end
+    core_reset(8);
+    repeat (10) @(posedge clk);
+    host_pause = 0;
+    $display("clear against a punt decision: %0d rounds, %0d with the decision first, %0d with the clear first, %0d in neither order",
+             rounds, decision_first, clear_first, illegal);
+    if (decision_first == 0 || clear_first == 0)
+      fail("clear against a punt decision: the sweep does not reach both orders, so it does not cross the meeting");
+    if (illegal != 0) fail($sformatf("clear against a punt decision: %0d of %0d rounds fail", illegal, rounds));
   endtask
 
   task automatic test_core_reset();
@@ -2023,6 +2402,9 @@ module kvp_tb;
     phase = 0;
     phase_active = 0;
     ingress_hold = 0;
+    held_packet = -1;
+    race_capture = 0;
+    race_slice = -1;
     random_ready = 0;
     host_pause = 0;
     apb_lock = 0;
