@@ -166,6 +166,32 @@ module tb_fence_clear;
     end
   end
 
+  // ==========================================================================
+  // Acknowledge crossing
+  // ==========================================================================
+  // ack, its tag and the result cross to pclk through one synchronizer, so
+  // the result may change only on a clk edge with ack low before and after.
+  // A change next to a high ack can reach the APB side as a high ack with a
+  // stale or cleared result.
+  logic       ack_before = 1'b0;
+  logic [1:0] result_before = '0;
+  int         result_changes = 0;
+  int         result_changes_near_ack = 0;
+
+  always @(posedge clk) begin
+    if ({dut.ack_lifted, dut.ack_dropped} !== result_before) begin
+      result_changes++;
+      if (ack_before || dut.ack) begin
+        result_changes_near_ack++;
+        errors++;
+        $display("tb_fence_clear: ERROR at %0t ps: ack result changed from lifted %b dropped %b to lifted %b dropped %b with ack %b before and %b after",
+                 $time, result_before[1], result_before[0], dut.ack_lifted, dut.ack_dropped, ack_before, dut.ack);
+      end
+    end
+    ack_before    <= dut.ack;
+    result_before <= {dut.ack_lifted, dut.ack_dropped};
+  end
+
   task automatic set_fence(input int slice, input logic [5:0] conn, input logic [15:0] seq);
     @(posedge clk);
     fence_up[slice]   = 1'b1;
@@ -428,6 +454,27 @@ module tb_fence_clear;
         apb_read(ADDR_FENCE_STATUS, data, error);
         expect_equal("case 4 defaults after presetn", data, 0);
       end
+    end
+
+    // --------------------------------------------------------------------
+    // Case 5: rst_n falls while the core side holds ack with lifted 1
+    // --------------------------------------------------------------------
+    // The APB side takes two or three pclk cycles to match the acknowledge,
+    // so the core reset meets ack high. The clear must end lifted or dropped.
+    for (int offset = 0; offset < 4; offset++) begin
+      set_fence(0, 6'd21, 16'(16'h0500 + offset));
+      apb_write(ADDR_FENCE_CLEAR, clear_word(0, 6'd21, 16'(16'h0500 + offset)), error);
+      wait (dut.ack === 1'b1);
+      repeat (offset) @(posedge clk);
+      #100;
+      pulse_rst_n(4);
+      wait_idle("case 5", status);
+      expect_equal("case 5 one of lifted and dropped", 32'(status[1] ^ status[2]), 1);
+    end
+    $display("ack result changes %0d, of which %0d next to a high ack", result_changes, result_changes_near_ack);
+    if (result_changes == 0) begin
+      $error("the ack result never changed, so the crossing check saw nothing");
+      errors++;
     end
 
     if (errors == 0) begin
