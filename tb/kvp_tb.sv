@@ -2139,6 +2139,8 @@ module kvp_tb;
       if (!phase_done()) fail($sformatf("reset sweep round %0d: expected work left:%s", k, pending_summary()));
       ok = errors == errors_before;
       if (ok) passed++;
+      // a failed round may leave a lookup that nobody answers
+      else core_reset(8);
       $display("reset sweep round %0d: slice %0d connection %0d, clear written %.2f ns before rst_n rose, %0d cycles low: lifted %0d dropped %0d, %s",
                k, s, c, release_ns - write_end_ns, low_cycles, status[1], status[2], ok ? "pass" : "FAIL");
     end
@@ -2235,6 +2237,8 @@ module kvp_tb;
       bit          error;
       int          polls;
       longint      waited;
+      int          errors_before;
+      errors_before = errors;
       punted_phase = first + 2 * (k % variants);
       lifted_phase = punted_phase + 1;
       s = packets[packet_queue_first(punted_phase)].slice;
@@ -2301,6 +2305,7 @@ module kvp_tb;
                        k, s, c, release_at_ns, status[1], status[2], race_record()));
       end
       race_capture = 0;
+      if (errors != errors_before) core_reset(8);
     end
     core_reset(8);
     repeat (10) @(posedge clk);
