@@ -2044,6 +2044,20 @@ module kvp_tb;
   // ==========================================================================
   // Fence clears written in the last cycles of a core reset
   // ==========================================================================
+  // The first edge with ready high after the release must take the round's
+  // first beat, so the blank line is sent in the cycle that ready rises.
+  bit first_beat_watch;
+  int first_beat_slice;
+
+  always @(posedge clk) begin
+    if (first_beat_watch && rst_n && ing_tready[first_beat_slice / 4] === 1'b1) begin
+      first_beat_watch <= 0;
+      if (ing_tvalid[first_beat_slice / 4] !== 1'b1 || int'(ing_tdest[first_beat_slice / 4]) != first_beat_slice)
+        fail($sformatf("reset sweep: no beat for slice %0d waits on ingress%0d when its ready rises", first_beat_slice,
+                       first_beat_slice / 4));
+    end
+  end
+
   // Round k writes its clear so that the transfer ends 0.3 to 11 ns before
   // rst_n rises, with rst_n low for 8 to 40 cycles, and at least 0.5 ns
   // longer than that. The round passes when the clear ends with dropped 1
@@ -2108,6 +2122,8 @@ module kvp_tb;
           forget_core_state();
           load_phase(after_phase);
           phase_active = 1;
+          first_beat_slice = s;
+          first_beat_watch = 1;
         end
       join_none
       #2.5;
@@ -2408,6 +2424,8 @@ module kvp_tb;
     phase_active = 0;
     ingress_hold = 0;
     held_packet = -1;
+    first_beat_watch = 0;
+    first_beat_slice = 0;
     race_capture = 0;
     race_slice = -1;
     random_ready = 0;
