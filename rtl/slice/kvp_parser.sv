@@ -48,6 +48,10 @@ module kvp_parser (
   output logic         fence_set,
   output logic [5:0]   fence_set_conn,
   output logic [15:0]  fence_set_seq,
+  output logic         stage_set,
+  output logic [5:0]   stage_set_conn,
+  output logic         step_set,
+  output logic [5:0]   step_set_conn,
   output logic         conn_open,
   output logic [5:0]   conn_open_conn
 );
@@ -313,6 +317,10 @@ module kvp_parser (
     .fence_set           (fence_set),
     .fence_set_conn      (fence_set_conn),
     .fence_set_seq       (fence_set_seq),
+    .stage_set           (stage_set),
+    .stage_set_conn      (stage_set_conn),
+    .step_set            (step_set),
+    .step_set_conn       (step_set_conn),
     .wb_valid            (wb_valid),
     .wb_conn             (wb_conn),
     .wb_mode             (wb_mode),

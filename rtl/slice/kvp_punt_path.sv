@@ -29,6 +29,10 @@ module kvp_punt_path (
   input  logic         fence_set,
   input  logic [5:0]   fence_set_conn,
   input  logic [15:0]  fence_set_seq,
+  input  logic         stage_set,
+  input  logic [5:0]   stage_set_conn,
+  input  logic         step_set,
+  input  logic [5:0]   step_set_conn,
   input  logic         conn_open,
   input  logic [5:0]   conn_open_conn,
 
@@ -200,6 +204,7 @@ module kvp_punt_path (
   logic [15:0] read_recorded;
   logic        read_fenced;
   logic        read_raced;
+  logic        lift_entry;
   logic        lift;
 
   // request register
@@ -252,9 +257,17 @@ module kvp_punt_path (
     read_raced    <= fence_set && (fence_set_conn == clear_conn);
   end
 
-  // compare and lift, a set in this cycle wins as well
-  assign lift = read_valid & read_fenced & (read_recorded == read_seq) & ~read_raced &
-                ~(fence_set && fence_set_conn == read_conn);
+  // Compare and lift. A fence that the aligner has decided but not yet set
+  // stops the lift as well, because the command behind it saw the fence
+  // standing.
+  assign lift_entry = read_valid & read_fenced & (read_recorded == read_seq) & ~read_raced &
+                      ~(fence_set && fence_set_conn == read_conn) &
+                      ~(stage_set && stage_set_conn == read_conn);
+
+  // A fence decided in this cycle comes late, so it stops only the answer.
+  // The entry is cleared all the same and set again from the aligner's
+  // stage, which the aligner reads until then.
+  assign lift = lift_entry & ~(step_set && step_set_conn == read_conn);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,7 +276,7 @@ module kvp_punt_path (
       for (int conn = 0; conn < 64; conn++) begin
         if (fence_set && fence_set_conn == 6'(conn)) begin
           fenced[conn] <= 1'b1;
-        end else if ((conn_open && conn_open_conn == 6'(conn)) || (lift && read_conn == 6'(conn))) begin
+        end else if ((conn_open && conn_open_conn == 6'(conn)) || (lift_entry && read_conn == 6'(conn))) begin
           fenced[conn] <= 1'b0;
         end
       end

@@ -213,6 +213,10 @@ module kvp_slice #(
   logic         fence_set;
   logic [5:0]   fence_set_conn;
   logic [15:0]  fence_set_seq;
+  logic         stage_set;
+  logic [5:0]   stage_set_conn;
+  logic         step_set;
+  logic [5:0]   step_set_conn;
   logic         conn_open;
   logic [5:0]   conn_open_conn;
 
@@ -253,6 +257,10 @@ module kvp_slice #(
     .fence_set      (fence_set),
     .fence_set_conn (fence_set_conn),
     .fence_set_seq  (fence_set_seq),
+    .stage_set      (stage_set),
+    .stage_set_conn (stage_set_conn),
+    .step_set       (step_set),
+    .step_set_conn  (step_set_conn),
     .conn_open      (conn_open),
     .conn_open_conn (conn_open_conn)
   );
@@ -470,6 +478,10 @@ module kvp_slice #(
     .fence_set          (fence_set),
     .fence_set_conn     (fence_set_conn),
     .fence_set_seq      (fence_set_seq),
+    .stage_set          (stage_set),
+    .stage_set_conn     (stage_set_conn),
+    .step_set           (step_set),
+    .step_set_conn      (step_set_conn),
     .conn_open          (conn_open),
     .conn_open_conn     (conn_open_conn),
     .fence_clear_valid  (fence_clear_valid),

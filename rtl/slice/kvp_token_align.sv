@@ -80,6 +80,10 @@ module kvp_token_align (
   output logic         fence_set,
   output logic [5:0]   fence_set_conn,
   output logic [15:0]  fence_set_seq,
+  output logic         stage_set,
+  output logic [5:0]   stage_set_conn,
+  output logic         step_set,
+  output logic [5:0]   step_set_conn,
 
   // context write-back
   output logic         wb_valid,
@@ -1196,6 +1200,12 @@ module kvp_token_align (
   assign decimal_digits = chunk;
   assign decimal_offset = stage_digit_offset;
   assign decimal_length = stage_length - 5'(stage_digit_offset);
+
+  // fences decided and not yet set
+  assign stage_set      = stage_valid && stage_fence;
+  assign stage_set_conn = stage_conn;
+  assign step_set       = step && put_fence;
+  assign step_set_conn  = cur_conn;
 
   // carry row writes, fence and write-back
   always_ff @(posedge clk) begin

@@ -30,6 +30,8 @@ mutants=(
   "rtl/slice/kvp_punt_path.sv@s/ \& ~read_raced \&/ \&/@tb_punt_path"
   "rtl/slice/kvp_punt_path.sv@s/ \& (read_recorded == read_seq)//@tb_punt_path"
   "rtl/slice/kvp_punt_path.sv@s/~(fence_set \&\& fence_set_conn == read_conn)/1'b1/@tb_punt_path"
+  "rtl/slice/kvp_punt_path.sv@s/~(stage_set \&\& stage_set_conn == read_conn)/1'b1/@tb_punt_path"
+  "rtl/slice/kvp_punt_path.sv@s/~(step_set \&\& step_set_conn == read_conn)/1'b1/@tb_punt_path"
   "rtl/slice/kvp_punt_path.sv@s/assign incoming_released = ~punt_first | ~incoming_lag\[15\];/assign incoming_released = 1'b1;/@tb_slice"
   "rtl/slice/kvp_slice.sv@s/assign value_in_hops  = val_n_valid ? val_n_hops : val_w_hops;/assign value_in_hops  = val_w_hops;/@tb_slice"
   "rtl/slice/kvp_lane_stage.sv@s/    assign in_ready    = accepting \& ~skid_valid;/    assign in_ready    = ~skid_valid;/@tb_lane_stage"

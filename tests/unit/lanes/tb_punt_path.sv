@@ -44,6 +44,10 @@ module tb_punt_path;
   logic         fence_set;
   logic [5:0]   fence_set_conn;
   logic [15:0]  fence_set_seq;
+  logic         stage_set;
+  logic [5:0]   stage_set_conn;
+  logic         step_set;
+  logic [5:0]   step_set_conn;
   logic         conn_open;
   logic [5:0]   conn_open_conn;
   logic         fence_clear_valid;
@@ -164,6 +168,8 @@ module tb_punt_path;
   // ==========================================================================
   task automatic idle_fence();
     fence_set         = 1'b0;
+    stage_set         = 1'b0;
+    step_set          = 1'b0;
     conn_open         = 1'b0;
     fence_clear_valid = 1'b0;
   endtask
@@ -213,12 +219,51 @@ module tb_punt_path;
     idle_fence();
   endtask
 
+  // A clear of number 40 and a fence of number 41 that the aligner decides
+  // that many cycles after it (negative: before it): step_set in the
+  // deciding cycle, stage_set while the stage holds it, then fence_set.
+  task automatic clear_with_decision(input logic [5:0] conn, input logic [5:0] decided_conn, input int delay,
+                                     input int hold, output logic done_seen, output logic lifted_seen);
+    done_seen   = 1'b0;
+    lifted_seen = 1'b0;
+    for (int step = -8; step <= 10; step++) begin
+      @(negedge clk);
+      idle_fence();
+      if (step == 0) begin
+        fence_clear_valid = 1'b1;
+        fence_clear_conn  = conn;
+        fence_clear_seq   = 16'd40;
+      end
+      if (step == delay) begin
+        step_set      = 1'b1;
+        step_set_conn = decided_conn;
+      end
+      if (step > delay && step <= delay + hold) begin
+        stage_set      = 1'b1;
+        stage_set_conn = decided_conn;
+      end
+      if (step == delay + hold + 1) begin
+        fence_set      = 1'b1;
+        fence_set_conn = decided_conn;
+        fence_set_seq  = 16'd41;
+      end
+      @(posedge clk);
+      if (fence_clear_done) begin
+        done_seen   = 1'b1;
+        lifted_seen = fence_clear_lifted;
+      end
+    end
+    @(negedge clk);
+    idle_fence();
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
   logic done_seen;
   logic lifted_seen;
   int   wait_cycles;
+  int   holds [2] = '{1, 5};
 
   initial begin
     errors            = 0;
@@ -241,6 +286,8 @@ module tb_punt_path;
     punt_wait         = '0;
     fence_set_conn    = '0;
     fence_set_seq     = '0;
+    stage_set_conn    = '0;
+    step_set_conn     = '0;
     conn_open_conn    = '0;
     fence_clear_conn  = '0;
     fence_clear_seq   = '0;
@@ -322,6 +369,30 @@ module tb_punt_path;
       if (delay >= 3 && !lifted_seen) fail($sformatf("race %0d: clear before the set did not lift", delay));
       clear_with_set(6'd20, 16'd501, NONE, 16'd0, done_seen, lifted_seen);
       if (!lifted_seen || fenced[20] !== 1'b0) fail($sformatf("race %0d: newer fence not cleared", delay));
+    end
+
+    // A fence decided by the aligner up to the compare cycle, two cycles
+    // after the request, stops the lift however long its stage holds it, and
+    // the new fence stands in either order.
+    for (int delay = -4; delay <= 4; delay++) begin
+      foreach (holds[index]) begin
+        pulse_set(6'd22, 16'd40);
+        clear_with_decision(6'd22, 6'd22, delay, holds[index], done_seen, lifted_seen);
+        if (!done_seen) fail($sformatf("decision race %0d/%0d: no answer", delay, holds[index]));
+        if (delay <= 2 && lifted_seen)
+          fail($sformatf("decision race %0d/%0d: clear lifted behind a decided fence", delay, holds[index]));
+        if (delay > 2 && !lifted_seen)
+          fail($sformatf("decision race %0d/%0d: clear before the decision did not lift", delay, holds[index]));
+        if (fenced[22] !== 1'b1) fail($sformatf("decision race %0d/%0d: new fence lost", delay, holds[index]));
+        clear_with_set(6'd22, 16'd41, NONE, 16'd0, done_seen, lifted_seen);
+        if (!lifted_seen) fail($sformatf("decision race %0d/%0d: new fence not recorded", delay, holds[index]));
+        pulse_set(6'd23, 16'd40);
+        clear_with_decision(6'd23, 6'd24, delay, holds[index], done_seen, lifted_seen);
+        if (!lifted_seen || fenced[23] !== 1'b0)
+          fail($sformatf("decision race %0d/%0d: decision on another connection stopped the lift", delay,
+                         holds[index]));
+        clear_with_set(6'd24, 16'd41, NONE, 16'd0, done_seen, lifted_seen);
+      end
     end
 
     // a set of the same sequence in the clear's cycle is seen, so it lifts

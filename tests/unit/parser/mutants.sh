@@ -23,6 +23,8 @@ mutants=(
   "rtl/slice/kvp_parse_context.sv@s/stage1_seq    <= issue_open ? 16'd0 : wb_seq;/stage1_seq    <= wb_seq;/@tb_parser"
   "rtl/slice/kvp_token_align.sv@s/          put_kind = KIND_CLIENT_ERROR;/          put_kind = KIND_END;/@tb_parser"
   "rtl/slice/kvp_line_carry.sv@s/assign last_row        = present_index == rows_total - 4'd1;/assign last_row        = present_index == rows_total;/@tb_parser"
+  "rtl/slice/kvp_token_align.sv@s/assign step_set       = step \&\& put_fence;/assign step_set       = put_fence;/@tb_parser"
+  "rtl/slice/kvp_token_align.sv@s/assign stage_set_conn = stage_conn;/assign stage_set_conn = cur_conn;/@tb_parser"
 )
 
 # A run is judged by its error lines without their cycle numbers, because

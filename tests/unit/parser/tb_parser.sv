@@ -46,6 +46,10 @@ module tb_parser;
   logic         fence_set;
   logic [5:0]   fence_set_conn;
   logic [15:0]  fence_set_seq;
+  logic         stage_set;
+  logic [5:0]   stage_set_conn;
+  logic         step_set;
+  logic [5:0]   step_set_conn;
   logic         conn_open;
   logic [5:0]   conn_open_conn;
 
@@ -86,6 +90,10 @@ module tb_parser;
     .fence_set      (fence_set),
     .fence_set_conn (fence_set_conn),
     .fence_set_seq  (fence_set_seq),
+    .stage_set      (stage_set),
+    .stage_set_conn (stage_set_conn),
+    .step_set       (step_set),
+    .step_set_conn  (step_set_conn),
     .conn_open      (conn_open),
     .conn_open_conn (conn_open_conn)
   );
@@ -305,6 +313,28 @@ module tb_parser;
 
   always @(posedge clk) begin
     if (rst_n && fence_set) fence_seqs[fence_set_conn].push_back(fence_set_seq);
+  end
+
+  // Every fence set is shown first in its deciding step, then by the output
+  // stage in every cycle until it is set.
+  int decided [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      decided.delete();
+    end else begin
+      if (fence_set) begin
+        if (decided.size() == 0 || decided[0] != int'(fence_set_conn)) begin
+          fail("fence set without its decision");
+        end else begin
+          void'(decided.pop_front());
+        end
+      end
+      if (decided.size() > 1) fail("two decided fences wait for the stage");
+      if (decided.size() != 0 && !(stage_set && int'(stage_set_conn) == decided[0])) fail("decided fence not in the stage");
+      if (decided.size() == 0 && stage_set) fail("stage holds a fence that was not decided");
+      if (step_set) decided.push_back(int'(step_set_conn));
+    end
   end
 
   // ---------------------------------------------------------------------------
