@@ -248,6 +248,105 @@ foreach slice [$block getInsts] {
 if {[dict size $repeated] == 0} { error "no lookup wire found across a slice" }
 puts "lookup wires with two repeaters across row 1: [dict size $repeated]"
 
+# ----------------------------------------------------------------------------
+# Lookup request ready into the slices
+# ----------------------------------------------------------------------------
+# The ready of a lookup request register crosses a slice of row 1 as the
+# lookup wires do, but its gate also drives the register's own enables, so
+# the net kept no slice end buffer and the repeaters above skip it. Repair's
+# slew buffers on it are sized down where the flow meets setup, and sign-off,
+# which clocks the north groups later, read it 52 ps short. The gate is
+# copied beside itself to drive the long wire alone, and the wire gets two
+# repeaters in the column channel east of the slice that it crosses. Both
+# are kept from sizing.
+set ready_inverter INVx6_ASAP7_75t_SL
+set ready_buffer   BUFx6f_ASAP7_75t_SL
+set ready_wires 0
+set slices [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq "kvp_slice"} { set inst } else continue }]
+proc column_lane {pin_x low high} {
+  set crossed ""
+  foreach other $::slices {
+    set box [$other getBBox]
+    if {$pin_x > [$box xMin] && $pin_x < [$box xMax] && [$box yMin] >= $low - $::row_pitch && [$box yMax] <= $high + $::row_pitch} {
+      set crossed $other
+    }
+  }
+  if {$crossed eq ""} { return {} }
+  set box [$crossed getBBox]
+  set channel_end $::die_x_max
+  foreach other $::slices {
+    set other_x [[$other getBBox] xMin]
+    if {$other_x >= [$box xMax] && $other_x < $channel_end} { set channel_end $other_x }
+  }
+  return [list [expr {([$box xMax] + $channel_end) / 2}] [$box yMin] [$box yMax]]
+}
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    if {![string match lookup_* [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+
+    # The gate ahead of repair's buffers
+    set slew_buffers {}
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && ![[$driver getInst] isDoNotTouch]} {
+      lappend slew_buffers [[$driver getInst] getName]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} continue
+    set gate [$driver getInst]
+    if {[[$gate getMaster] isBlock]} continue
+    if {[llength $slew_buffers] > 0} {
+      remove_buffers {*}[lmap name $slew_buffers { get_cells [string map {\\ ""} $name] }]
+    }
+    set net [$iterm getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    if {[net_span $net $dbu] < $repeat_span} continue
+    lassign [pin_center $iterm] pin_x pin_y
+    set lane [column_lane $pin_x [tcl::mathfunc::min $pin_y $gate_y] [tcl::mathfunc::max $pin_y $gate_y]]
+    if {$lane eq ""} continue
+    lassign $lane lane_x box_low box_high
+
+    # A copy of an inverter or buffer, else a buffer behind the gate
+    set gate_name [[$gate getMaster] getName]
+    set inputs [lmap pin [$gate getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+    set name [$gate getName]_ready
+    if {[llength $inputs] == 1 && [regexp {^(INV|BUF)} $gate_name kind]} {
+      set cell [expr {$kind eq "INV" ? $ready_inverter : $ready_buffer}]
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      [lindex [lmap pin [$copy getITerms] { if {[$pin isInputSignal]} { set pin } else continue }] 0] connect [[lindex $inputs 0] getNet]
+      set copy_net [odb::dbNet_create $block $name]
+      [$copy findITerm Y] connect $copy_net
+      $iterm disconnect
+      $iterm connect $copy_net
+      $copy setLocation $gate_x $gate_y
+      $copy setPlacementStatus PLACED
+    } else {
+      set copy [insert_buffer -buffer_cell $ready_buffer -load_pins [pin_names [list $iterm]] \
+        -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+        -buffer_name lookup_ready -net_name lookup_ready]
+      if {[catch {$copy getName} copy_name]} { set copy_name [get_full_name $copy] }
+      set copy [$block findInst $copy_name]
+    }
+
+    set index [dict size [dict filter $repeated value $lane_x]]
+    set offset [expr {(($index % $band_rows) - $band_rows / 2) * $row_pitch}]
+    set height [expr {$box_high - $box_low}]
+    set lower [add_repeater [pin_names [list $iterm]] $lane_x [expr {$box_low + $height / 3 + $offset}]]
+    set upper [add_repeater [pin_names [list [$lower findITerm A]]] $lane_x [expr {$box_low + 2 * $height / 3 + $offset}]]
+    foreach cell [list $copy $lower $upper] {
+      $cell setDoNotTouch 1
+      foreach pin [$cell getITerms] {
+        set pin_net [$pin getNet]
+        if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL" && [$pin isOutputSignal]} { $pin_net setDoNotTouch 1 }
+      }
+    }
+    dict set repeated [[[$lower findITerm A] getNet] getName] $lane_x
+    incr ready_wires
+  }
+}
+puts "lookup ready wires with their own driver and two repeaters: $ready_wires"
+
 # Repair had put slew buffers between a port register and the driver of its
 # long wire, up to 270 ps of the value lane's period, and after the first
 # gate behind a slice's long output. They go, and the sizing below grows the
