@@ -24,16 +24,47 @@ def nondefault_nets(def_path):
     return nets
 
 
+# A net's statement runs over several lines, its use near the end
+def clock_nets(def_path):
+    nets = []
+    with open(def_path) as source:
+        section = None
+        name = None
+        for line in source:
+            words = line.split()
+            if words[:1] == ["NETS"]:
+                section = "NETS"
+            elif words[:2] == ["END", "NETS"]:
+                break
+            elif section == "NETS":
+                if words[:1] == ["-"]:
+                    name = words[1]
+                if name is not None and "USE" in words and "CLOCK" in words:
+                    nets.append(name)
+                    name = None
+                if words[-1:] == [";"]:
+                    name = None
+    return nets
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--spef", required=True)
     parser.add_argument("--def", dest="def_path", required=True, help="nets with a non-default rule are kept")
+    parser.add_argument("--clock", action="store_true", help="keep the clock nets instead")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    wanted = set(nondefault_nets(args.def_path))
+    if args.clock:
+        wanted = set(plain(net) for net in clock_nets(args.def_path))
+    else:
+        wanted = set(plain(net) for net in nondefault_nets(args.def_path))
     if not wanted:
-        sys.exit(f"spef_nets: {args.def_path} has no net with a non-default rule")
+        sys.exit(f"spef_nets: {args.def_path} has no net of that kind")
 
     names = {}
     header = []
@@ -62,7 +93,10 @@ def main():
                 state = "other"
             if line.startswith("*D_NET"):
                 net = line.split()[1]
-                net = names.get(net[1:], net) if net.startswith("*") else net
+                net = plain(names.get(net[1:], net) if net.startswith("*") else net)
+                # The final stage renames a net that bears its driver's name
+                if args.clock and net not in wanted and net.endswith("_out") and net[:-4] in wanted:
+                    net = net[:-4]
                 block = [line] if net in wanted else None
                 if block is not None:
                     found.add(net)
