@@ -67,6 +67,7 @@ mutants-4            aa68e88  sign-off mutants    \-        \-          \-      
 mutants-5            19b00c5  sign-off mutants    \-        \-          \-         \-          \-      \-
 gatesim-2            d74bd3d  gate-level sim      \-        \-          \-         \-          \-      \-
 top-route-13         7ad9775  GDS, sign-off part  -2.5      -2.5        +5.1       0           0       \-
+top-time-3           2e0f5b5  sign-off part       -40.5     -86.2       -12.1      4           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -91,6 +92,10 @@ power and IR runs (``runs/top-route-12.rst``); the flow's timing of top-grid-3 w
 that of the global route (stage 9) and the DRC count the router's markers after its clean-up. The figures of the
 slice rows are the flow's, on the final extraction with propagated clocks; the FF hold of slice-route-1, -2 and -3
 is +9.0, +9.9 and +9.8 ps.
+
+The row top-time-3 is its pass 1, read as top-route-13 is (FF hold -12.0 ps), followed by ``signoff run --only
+lock,design,parasitics,slack,electrical``. Its overflow is four gcell edges at slice 4's west edge that the router's
+table counts and the channel report leaves to the detailed router.
 
 The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
 the record ``bench-7.rst``.
