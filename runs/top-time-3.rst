@@ -43,9 +43,13 @@ failed to legalize and was undone, and the rounds ended there::
   [WARNING RCX-0913] Round 1 failed: DPL-0038
   [INFO RCX-0912] Round 1 undone: DPL-0038.
 
-So the hold of every recent top is the clock stage's repair alone, and the raised margins have not been tried on the
-routes. The groups' cells fill 79.4% and 75.4% of the north_value_0 and north_value_1 regions, where most of the
-misses lie; which region lacks the sites was not found.
+So the hold of every recent top is the clock stage's repair alone. The groups' cells fill 79.4% and 75.4% of the
+north_value_0 and north_value_1 regions, where most of the misses lie. In a trial copy of the stage that removed the
+port units' regions from the routed database before the repair, with the measured margins of pass 2, every round was
+kept: the first took setup from -36.1 to -12.9 ps and the second to +0.9 ps, while five rounds put in about 11,800
+hold buffers and took hold TNS in the raised view from -151,913 to -110,546 ps. Its worst end stayed at -72.8 ps, a
+scan input of u_value_1's registers (out_data[502]/SI). The trial was stopped in its sixth round for time, so no
+final or sign-off run was made of it, and no commit holds it.
 
 Slew. Value channel 0 comes down 316 um over slice 4 on M7 from the north channel to slice 0's inner edge, 518 wires
 from INVx8 drivers to slice end buffers. In sign-off's parasitics these nets hold about 4.1 kohm, and the 207 of them
