@@ -49,6 +49,116 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # ----------------------------------------------------------------------------
+# Straps of the column channels
+# ----------------------------------------------------------------------------
+# The die-wide pitch leaves one M7 strap of each net in a 12 um column
+# channel wherever it happens to fall. In the west channel they stood at 2.7
+# and 8.1 um over rails that run from 0 to 9.9 um, so cells at the channel's
+# edges drew their current through up to 8 um of 18 nm rail (top-route-13:
+# 2.13% on VDD at x = 0.97 um, 2.26% on VSS at x = 8.24 um). Each channel's
+# pair moves, with its drops, to the middle of the channel's rows, side by
+# side, which brings every rail within about 5.3 um of a drop of its net.
+# A channel that holds more than one strap of a net keeps them. The count
+# of straps and stacks, and so of upright tracks they close, stays the same.
+# Shifts are whole M7 pitches, so that the straps keep their place against
+# the tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7_pitch [expr {round(0.064 * $dbu)}]
+set strap_gap [expr {round(0.096 * $dbu)}]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kvp_slice"} continue
+  lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+}
+set columns [lsort -integer -index 0 -unique $columns]
+set die [$block getDieArea]
+set channels {}
+set strap_origin [dict create]
+set from [$die xMin]
+foreach column $columns {
+  lassign $column x0 x1 y0 y1
+  if {$x0 > $from} { lappend channels [list $from $x0 $y0 $y1] }
+  set from [expr {max($from, $x1)}]
+}
+if {$from < [$die xMax]} { lappend channels [list $from [$die xMax] [lindex $columns end 2] [lindex $columns end 3]] }
+
+foreach channel $channels {
+  lassign $channel low high beside_low beside_high
+
+  # Rows of the channel beside a slice
+  set row_low $high
+  set row_high $low
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $beside_low || [$box yMax] > $beside_high} continue
+    if {[$box xMin] < $low || [$box xMax] > $high} continue
+    set row_low [expr {min($row_low, [$box xMin])}]
+    set row_high [expr {max($row_high, [$box xMax])}]
+  }
+  if {$row_low >= $row_high} continue
+
+  # One strap of each net inside the channel
+  set straps [dict create]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] != 7} continue
+        if {[$box xMin] < $low || [$box xMax] > $high} continue
+        dict lappend straps $name [list $swire $box]
+      }
+    }
+  }
+  # A channel with more straps already has a drop of each net near both ends
+  if {![dict exists $straps VDD] || ![dict exists $straps VSS]} {
+    error [format "column channel at x = %.3f um: no M7 strap of one net" [expr {$low / double($dbu)}]]
+  }
+  if {[llength [dict get $straps VDD]] + [llength [dict get $straps VSS]] > 2} {
+    puts [format "column channel at x = %.3f um: %d M7 straps, left in place" [expr {$low / double($dbu)}] \
+      [expr {[llength [dict get $straps VDD]] + [llength [dict get $straps VSS]]}]]
+    continue
+  }
+  set order [lsort -integer -index 1 [list \
+    [list VDD [[lindex [dict get $straps VDD] 0 1] xMin]] [list VSS [[lindex [dict get $straps VSS] 0 1] xMin]]]]
+  set middle [expr {($row_low + $row_high) / 2}]
+  set width [[lindex [dict get $straps VDD] 0 1] getWidth]
+  set targets [list [expr {$middle - $strap_gap / 2 - $width}] [expr {$middle + $strap_gap / 2}]]
+
+  foreach entry $order target $targets {
+    lassign $entry name strap_low
+    lassign [lindex [dict get $straps $name] 0] swire strap
+    set shift [expr {round(($target - $strap_low) / double($m7_pitch)) * $m7_pitch}]
+    set strap_high [$strap xMax]
+
+    # The strap, its stacks onto the rails and its cuts up to M8
+    set moved 0
+    foreach box [$swire getWires] {
+      if {[$box xMin] < $strap_low || [$box xMax] > $strap_high} continue
+      set type [$box getWireShapeType]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        if {$bottom < 2 || $bottom > 7} continue
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $via [expr {$x + $shift}] $y $type
+      } else {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level < 3 || $level > 7} continue
+        odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+          [expr {[$box xMax] + $shift}] [$box yMax] $type [$box getDirection] [$box getWidth]
+      }
+      odb::dbSBox_destroy $box
+      incr moved
+    }
+    dict set strap_origin [expr {$strap_low + $width / 2 + $shift}] [expr {$strap_low + $width / 2}]
+    puts [format "column channel at x = %.3f um: %s strap from %.3f to %.3f um, %d shapes moved" \
+      [expr {$low / double($dbu)}] $name [expr {($strap_low + $width / 2) / double($dbu)}] \
+      [expr {($strap_low + $width / 2 + $shift) / double($dbu)}] $moved]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Strap drops in the row channels
 # ----------------------------------------------------------------------------
 # Each M7 strap drops onto every rail of its net through a stack of vias
@@ -61,8 +171,6 @@ pdngen
 # stand more than three strap pitches apart. The middle and north channels
 # keep every drop, because the clock taps and the lookup registers there
 # dropped 4.5% with every third.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set south_top [$block getDieArea]
 set south_top [$south_top yMax]
 foreach inst [$block getInsts] {
@@ -163,8 +271,11 @@ foreach name {VDD VSS} {
     }
     if {$thin} {
       set rail [expr {round($rail_y / (0.54 * $dbu))}]
+      # A moved strap keeps the column of the die-wide pitch that it left
       for {set i 0} {$i < $count} {incr i} {
-        set column [expr {round([lindex $members $i 0] / double($strap_pitch))}]
+        set x [lindex $members $i 0]
+        if {[dict exists $strap_origin $x]} { set x [dict get $strap_origin $x] }
+        set column [expr {round($x / double($strap_pitch))}]
         if {($column + $rail) % $drop_share == 0} { lset keep $i 1 }
       }
       # Mend gaps: keep the last drop before each gap that is too wide
