@@ -20,7 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# M7 straps in pairs of both nets 0.12 um apart, so that a clock cell set
+# midway between a drop of each net stands 0.33 um from both
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.12 -pitch 10.8 -offset 4.636
 # M8 and M9 carry only the grid: 1.8 um straps 1.2 um apart (the deck's
 # widest strap is 2 um, and edges longer than 1 um keep 1 um apart), so that
 # each rail covers 30% of both layers and every 16 um bump pad stands over
@@ -65,7 +67,7 @@ pdngen
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m7_pitch [expr {round(0.064 * $dbu)}]
-set strap_gap [expr {round(0.096 * $dbu)}]
+set strap_gap [expr {round(0.12 * $dbu)}]
 set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "kvp_slice"} continue
@@ -110,24 +112,46 @@ foreach channel $channels {
     }
   }
   # A channel with more straps already has a drop of each net near both ends
-  if {![dict exists $straps VDD] || ![dict exists $straps VSS]} {
-    error [format "column channel at x = %.3f um: no M7 strap of one net" [expr {$low / double($dbu)}]]
-  }
-  if {[llength [dict get $straps VDD]] + [llength [dict get $straps VSS]] > 2} {
+  if {![dict exists $straps VDD] || ![dict exists $straps VSS] ||
+      [llength [dict get $straps VDD]] + [llength [dict get $straps VSS]] > 2} {
     puts [format "column channel at x = %.3f um: %d M7 straps, left in place" [expr {$low / double($dbu)}] \
-      [expr {[llength [dict get $straps VDD]] + [llength [dict get $straps VSS]]}]]
+      [llength [concat {*}[dict values $straps]]]]
     continue
   }
   set order [lsort -integer -index 1 [list \
     [list VDD [[lindex [dict get $straps VDD] 0 1] xMin]] [list VSS [[lindex [dict get $straps VSS] 0 1] xMin]]]]
   set middle [expr {($row_low + $row_high) / 2}]
   set width [[lindex [dict get $straps VDD] 0 1] getWidth]
-  set targets [list [expr {$middle - $strap_gap / 2 - $width}] [expr {$middle + $strap_gap / 2}]]
 
-  foreach entry $order target $targets {
+  # The west strap goes next to the middle, the east one a gap beyond it
+  lassign [lindex $order 0] name strap_low
+  set west_shift [expr {round(($middle - $strap_gap / 2 - $width - $strap_low) / double($m7_pitch)) * $m7_pitch}]
+  set west_high [expr {$strap_low + $west_shift + $width}]
+  lassign [lindex $order 1] name strap_low
+  set east_shift [expr {int(ceil(($west_high + $strap_gap - $strap_low) / double($m7_pitch))) * $m7_pitch}]
+  set shifts [list $west_shift $east_shift]
+
+  # Each strap must stay under the M8 straps of its net, which its cuts meet
+  set covered 1
+  foreach entry $order shift $shifts {
+    lassign $entry name strap_low
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] != 8} continue
+        if {$strap_low + $shift < [$box xMin] || $strap_low + $shift + $width > [$box xMax]} { set covered 0 }
+      }
+    }
+  }
+  if {!$covered} {
+    puts [format "column channel at x = %.3f um: the middle lies beyond the M8 straps, left in place" \
+      [expr {$low / double($dbu)}]]
+    continue
+  }
+
+  foreach entry $order shift $shifts {
     lassign $entry name strap_low
     lassign [lindex [dict get $straps $name] 0] swire strap
-    set shift [expr {round(($target - $strap_low) / double($m7_pitch)) * $m7_pitch}]
+    if {$shift == 0} continue
     set strap_high [$strap xMax]
 
     # The strap, its stacks onto the rails and its cuts up to M8
