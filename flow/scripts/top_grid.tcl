@@ -22,7 +22,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M7 straps in pairs of both nets 0.12 um apart, so that a clock cell set
 # midway between a drop of each net stands 0.33 um from both
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.12 -pitch 10.8 -offset 4.636
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.12 -pitch 10.8 -offset 2.7
 # M8 and M9 carry only the grid: 1.8 um straps 1.2 um apart (the deck's
 # widest strap is 2 um, and edges longer than 1 um keep 1 um apart), so that
 # each rail covers 30% of both layers and every 16 um bump pad stands over
@@ -51,138 +51,6 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # ----------------------------------------------------------------------------
-# Straps of the column channels
-# ----------------------------------------------------------------------------
-# The die-wide pitch leaves one M7 strap of each net in a 12 um column
-# channel wherever it happens to fall. In the west channel they stood at 2.7
-# and 8.1 um over rails that run from 0 to 9.9 um, so cells at the channel's
-# edges drew their current through up to 8 um of 18 nm rail (top-route-13:
-# 2.13% on VDD at x = 0.97 um, 2.26% on VSS at x = 8.24 um). Each channel's
-# pair moves, with its drops, to the middle of the channel's rows, side by
-# side, which brings every rail within about 5.3 um of a drop of its net.
-# A channel that holds more than one strap of a net keeps them. The count
-# of straps and stacks, and so of upright tracks they close, stays the same.
-# Shifts are whole M7 pitches, so that the straps keep their place against
-# the tracks.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set m7_pitch [expr {round(0.064 * $dbu)}]
-set strap_gap [expr {round(0.12 * $dbu)}]
-set columns {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "kvp_slice"} continue
-  lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
-}
-set columns [lsort -integer -index 0 -unique $columns]
-set die [$block getDieArea]
-set channels {}
-set strap_origin [dict create]
-set from [$die xMin]
-foreach column $columns {
-  lassign $column x0 x1 y0 y1
-  if {$x0 > $from} { lappend channels [list $from $x0 $y0 $y1] }
-  set from [expr {max($from, $x1)}]
-}
-if {$from < [$die xMax]} { lappend channels [list $from [$die xMax] [lindex $columns end 2] [lindex $columns end 3]] }
-
-foreach channel $channels {
-  lassign $channel low high beside_low beside_high
-
-  # Rows of the channel beside a slice
-  set row_low $high
-  set row_high $low
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $beside_low || [$box yMax] > $beside_high} continue
-    if {[$box xMin] < $low || [$box xMax] > $high} continue
-    set row_low [expr {min($row_low, [$box xMin])}]
-    set row_high [expr {max($row_high, [$box xMax])}]
-  }
-  if {$row_low >= $row_high} continue
-
-  # One strap of each net inside the channel
-  set straps [dict create]
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] != 7} continue
-        if {[$box xMin] < $low || [$box xMax] > $high} continue
-        dict lappend straps $name [list $swire $box]
-      }
-    }
-  }
-  # A channel with more straps already has a drop of each net near both ends
-  if {![dict exists $straps VDD] || ![dict exists $straps VSS] ||
-      [llength [dict get $straps VDD]] + [llength [dict get $straps VSS]] > 2} {
-    puts [format "column channel at x = %.3f um: %d M7 straps, left in place" [expr {$low / double($dbu)}] \
-      [llength [concat {*}[dict values $straps]]]]
-    continue
-  }
-  set order [lsort -integer -index 1 [list \
-    [list VDD [[lindex [dict get $straps VDD] 0 1] xMin]] [list VSS [[lindex [dict get $straps VSS] 0 1] xMin]]]]
-  set middle [expr {($row_low + $row_high) / 2}]
-  set width [[lindex [dict get $straps VDD] 0 1] getWidth]
-
-  # The west strap goes next to the middle, the east one a gap beyond it
-  lassign [lindex $order 0] name strap_low
-  set west_shift [expr {round(($middle - $strap_gap / 2 - $width - $strap_low) / double($m7_pitch)) * $m7_pitch}]
-  set west_high [expr {$strap_low + $west_shift + $width}]
-  lassign [lindex $order 1] name strap_low
-  set east_shift [expr {int(ceil(($west_high + $strap_gap - $strap_low) / double($m7_pitch))) * $m7_pitch}]
-  set shifts [list $west_shift $east_shift]
-
-  # Each strap must stay under the M8 straps of its net, which its cuts meet
-  set covered 1
-  foreach entry $order shift $shifts {
-    lassign $entry name strap_low
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] != 8} continue
-        if {$strap_low + $shift < [$box xMin] || $strap_low + $shift + $width > [$box xMax]} { set covered 0 }
-      }
-    }
-  }
-  if {!$covered} {
-    puts [format "column channel at x = %.3f um: the middle lies beyond the M8 straps, left in place" \
-      [expr {$low / double($dbu)}]]
-    continue
-  }
-
-  foreach entry $order shift $shifts {
-    lassign $entry name strap_low
-    lassign [lindex [dict get $straps $name] 0] swire strap
-    if {$shift == 0} continue
-    set strap_high [$strap xMax]
-
-    # The strap, its stacks onto the rails and its cuts up to M8
-    set moved 0
-    foreach box [$swire getWires] {
-      if {[$box xMin] < $strap_low || [$box xMax] > $strap_high} continue
-      set type [$box getWireShapeType]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getBlockVia] }
-        set bottom [[$via getBottomLayer] getRoutingLevel]
-        if {$bottom < 2 || $bottom > 7} continue
-        lassign [$box getViaXY] x y
-        odb::dbSBox_create $swire $via [expr {$x + $shift}] $y $type
-      } else {
-        set level [[$box getTechLayer] getRoutingLevel]
-        if {$level < 3 || $level > 7} continue
-        odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
-          [expr {[$box xMax] + $shift}] [$box yMax] $type [$box getDirection] [$box getWidth]
-      }
-      odb::dbSBox_destroy $box
-      incr moved
-    }
-    dict set strap_origin [expr {$strap_low + $width / 2 + $shift}] [expr {$strap_low + $width / 2}]
-    puts [format "column channel at x = %.3f um: %s strap from %.3f to %.3f um, %d shapes moved" \
-      [expr {$low / double($dbu)}] $name [expr {($strap_low + $width / 2) / double($dbu)}] \
-      [expr {($strap_low + $width / 2 + $shift) / double($dbu)}] $moved]
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Strap drops in the row channels
 # ----------------------------------------------------------------------------
 # Each M7 strap drops onto every rail of its net through a stack of vias
@@ -195,6 +63,8 @@ foreach channel $channels {
 # stand more than three strap pitches apart. The middle and north channels
 # keep every drop, because the clock taps and the lookup registers there
 # dropped 4.5% with every third.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set south_top [$block getDieArea]
 set south_top [$south_top yMax]
 foreach inst [$block getInsts] {
@@ -295,11 +165,8 @@ foreach name {VDD VSS} {
     }
     if {$thin} {
       set rail [expr {round($rail_y / (0.54 * $dbu))}]
-      # A moved strap keeps the column of the die-wide pitch that it left
       for {set i 0} {$i < $count} {incr i} {
-        set x [lindex $members $i 0]
-        if {[dict exists $strap_origin $x]} { set x [dict get $strap_origin $x] }
-        set column [expr {round($x / double($strap_pitch))}]
+        set column [expr {round([lindex $members $i 0] / double($strap_pitch))}]
         if {($column + $rail) % $drop_share == 0} { lset keep $i 1 }
       }
       # Mend gaps: keep the last drop before each gap that is too wide
