@@ -20,9 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M7 straps in pairs of both nets 0.12 um apart, so that a clock cell set
-# midway between a drop of each net stands 0.33 um from both
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.12 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 # M8 and M9 carry only the grid: 1.8 um straps 1.2 um apart (the deck's
 # widest strap is 2 um, and edges longer than 1 um keep 1 um apart), so that
 # each rail covers 30% of both layers and every 16 um bump pad stands over
