@@ -738,6 +738,10 @@ top-route-12 with M7 0.288 um every 5.4 um                  2.06%     1.87%     
 top-route-12 with M8 1.6 um every 10 um                     2.59%     2.80%     0        626.2 ps      -77.9 ps   top-grid-4
 top-grid-4 with every third drop in the middle channel      4.84%     2.73%     0        602.2 ps      -113.9 ps  top-grid-5
 top-route-12 with the clock corridor, clock cells at drops  2.79%     2.14%     0        579.1 ps      -46.5 ps   top-clock-6
+top-route-13, the clock corridor and the timing fixes       2.13%     2.26%     0        588.6 ps      -2.5 ps    top-route-13
+top-route-13, each column channel's straps in its middle    1.81%     8.82%     110      not measured  -0.9 ps    top-ir-1
+top-route-13 with M7 in pairs, single pairs in the middle   not run   not run   184      not measured  not read   top-ir-2
+top-route-13 with M7 in pairs from 2.7 um                   not run   not run   42       not measured  not read   top-ir-3
 ==========================================================  ========  ========  =======  ============  =========  ============
 
 None meets the top's 1.6%. The worst cells of top-route-12 are hold buffers at the west edge, whose rails lie up to
@@ -745,6 +749,17 @@ None meets the top's 1.6%. The worst cells of top-route-12 are hold buffers at t
 every cycle on rails of 18 nm. With every third drop in the middle channel, its clock taps drop 4.84%. Halving the
 M7 pitch brings every rail of a column channel within about 5 um of a drop, but its stacks crowd the west channel,
 where the router then fails.
+
+Top-route-13 and the top-ir trials were measured at 633.1 mW, with the slices at their own run's 74.76 mW
+(slice-route-4). In top-route-13 the worst cells of both rails stand next to clock cells. The clock stage sets each
+clock cell midway between a drop of each net, and with the nets' M7 straps 5.4 um apart that point is 2.7 um of rail
+from both drops. The west channel's clock bin buffer at x = 5.4 um draws about 105 uA through that rail, which lifts
+its VSS rail from 7.8 mV at the drop to 15.7 mV, and the north channel's bin buffer drops 15.3 mV on VSS in the same
+way. With the west channel's straps side by side in its middle (top-ir-1) the buffer stands 0.33 um from both drops,
+and the west channel's worst cells drop 1.30% on VDD and 1.49% on VSS. That trial moved a strap past the end of its
+net's M8 straps and another onto an edge pin, and the clock cells of the north and south channels still dropped up to
+12.7 mV. M7 straps in pairs of both nets put every clock cell beside both drops (top-ir-2 and top-ir-3), but the
+router left 184 and 42 markers, most on the wide clock wires beside the pairs. The grid stays that of top-route-13.
 
 The drop inside a slice instance is the top's drop at the instance's power pins plus the slice's own worst drop,
 because the slice's own run feeds the slice on its M6 pins at the full supply. The top's share is held to 1.6%, the

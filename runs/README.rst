@@ -67,6 +67,9 @@ mutants-4            aa68e88  sign-off mutants    \-        \-          \-      
 mutants-5            19b00c5  sign-off mutants    \-        \-          \-         \-          \-      \-
 gatesim-2            d74bd3d  gate-level sim      \-        \-          \-         \-          \-      \-
 top-route-13         7ad9775  GDS, sign-off part  -2.5      -2.5        +5.1       0           0       \-
+top-ir-1             e5f09c8  final, power, IR    -0.9      -0.9        -6.5       4           110     \-
+top-ir-2             2ff2053  detailed route      \-        \-          \-         0           184     \-
+top-ir-3             658130c  detailed route      \-        \-          \-         0           42      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -91,6 +94,10 @@ power and IR runs (``runs/top-route-12.rst``); the flow's timing of top-grid-3 w
 that of the global route (stage 9) and the DRC count the router's markers after its clean-up. The figures of the
 slice rows are the flow's, on the final extraction with propagated clocks; the FF hold of slice-route-1, -2 and -3
 is +9.0, +9.9 and +9.8 ps.
+
+The top-ir rows are trials of the top's M7 straps, taken back after their runs (``runs/top-ir-1.rst``). Their hold is
+at SS (top-ir-1: -22.2 ps at FF), the DRC count of top-ir-1 is the router's markers after the routed hold stage, and
+those of top-ir-2 and top-ir-3 are the markers after the detailed route, whose hold stage was not read.
 
 The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
 the record ``bench-7.rst``.
