@@ -739,9 +739,9 @@ top-route-12 with M8 1.6 um every 10 um                     2.59%     2.80%     
 top-grid-4 with every third drop in the middle channel      4.84%     2.73%     0        602.2 ps      -113.9 ps  top-grid-5
 top-route-12 with the clock corridor, clock cells at drops  2.79%     2.14%     0        579.1 ps      -46.5 ps   top-clock-6
 top-route-13, the clock corridor and the timing fixes       2.13%     2.26%     0        588.6 ps      -2.5 ps    top-route-13
-top-route-13, each column channel's straps in its middle    1.81%     8.82%     110      not measured  -0.9 ps    top-ir-1
-top-route-13 with M7 in pairs, single pairs in the middle   not run   not run   184      not measured  not read   top-ir-2
-top-route-13 with M7 in pairs from 2.7 um                   not run   not run   42       not measured  not read   top-ir-3
+top-route-13, each column channel's straps in its middle    1.81%     8.82%     110      579.0 ps      -0.9 ps    top-ir-1
+top-route-13 with M7 in pairs, single pairs in the middle   not run   not run   98       613.7 ps      -36.6 ps   top-ir-2
+top-route-13 with M7 in pairs from 2.7 um                   1.75%     2.31%     0        611.5 ps      -0.4 ps    top-ir-3
 ==========================================================  ========  ========  =======  ============  =========  ============
 
 None meets the top's 1.6%. The worst cells of top-route-12 are hold buffers at the west edge, whose rails lie up to
@@ -758,8 +758,9 @@ its VSS rail from 7.8 mV at the drop to 15.7 mV, and the north channel's bin buf
 way. With the west channel's straps side by side in its middle (top-ir-1) the buffer stands 0.33 um from both drops,
 and the west channel's worst cells drop 1.30% on VDD and 1.49% on VSS. That trial moved a strap past the end of its
 net's M8 straps and another onto an edge pin, and the clock cells of the north and south channels still dropped up to
-12.7 mV. M7 straps in pairs of both nets put every clock cell beside both drops (top-ir-2 and top-ir-3), but the
-router left 184 and 42 markers, most on the wide clock wires beside the pairs. The grid stays that of top-route-13.
+12.7 mV. M7 straps in pairs of both nets put every clock cell beside both drops. Top-ir-3 routes them clean with setup and
+hold no worse, but cells midway between two pairs are then 5.4 um of rail from either net's drop, and the north
+channel's drop 1.75% on VDD and 2.31% on VSS. The grid stays that of top-route-13.
 
 The drop inside a slice instance is the top's drop at the instance's power pins plus the slice's own worst drop,
 because the slice's own run feeds the slice on its M6 pins at the full supply. The top's share is held to 1.6%, the

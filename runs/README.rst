@@ -68,8 +68,8 @@ mutants-5            19b00c5  sign-off mutants    \-        \-          \-      
 gatesim-2            d74bd3d  gate-level sim      \-        \-          \-         \-          \-      \-
 top-route-13         7ad9775  GDS, sign-off part  -2.5      -2.5        +5.1       0           0       \-
 top-ir-1             e5f09c8  final, power, IR    -0.9      -0.9        -6.5       4           110     \-
-top-ir-2             2ff2053  detailed route      \-        \-          \-         0           184     \-
-top-ir-3             658130c  detailed route      \-        \-          \-         0           42      \-
+top-ir-2             2ff2053  final database      -36.6     -43.0       -6.5       0           98      \-
+top-ir-3             658130c  final, power, IR    -0.4      -0.4        +13.7      0           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -96,8 +96,7 @@ slice rows are the flow's, on the final extraction with propagated clocks; the F
 is +9.0, +9.9 and +9.8 ps.
 
 The top-ir rows are trials of the top's M7 straps, taken back after their runs (``runs/top-ir-1.rst``). Their hold is
-at SS (top-ir-1: -22.2 ps at FF), the DRC count of top-ir-1 is the router's markers after the routed hold stage, and
-those of top-ir-2 and top-ir-3 are the markers after the detailed route, whose hold stage was not read.
+at SS (FF: -22.2, -20.3 and -11.6 ps), and their DRC count is the router's markers after the routed hold stage.
 
 The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
 the record ``bench-7.rst``.

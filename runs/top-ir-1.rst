@@ -49,14 +49,15 @@ Figure                             top-route-13    top-ir-1           top-ir-2  
 =================================  ==============  =================  ===============  ===============
 global route overflow              0               4                  0                0
 router markers after detail route  0               13                 184              42
-router markers after hold stage    0               110                see section 3    see section 3
-flow setup SS, ps                  -2.5            -0.9               see section 3    see section 3
-flow hold SS / FF, ps              +5.1 / -13.1    -6.5 / -22.2       see section 3    see section 3
-drop VDD, worst cell               14.88 mV 2.13%  12.68 mV 1.81%     not run          not run
-drop VSS, worst cell               15.81 mV 2.26%  61.71 mV 8.82%     not run          not run
-west channel VDD / VSS, mV         14.88 / 15.81   9.10 / 10.41       not run          not run
-north channel VDD / VSS, mV        10.88 / 15.32   10.49 / 17.66      not run          not run
-south channel VDD / VSS, mV        9.74 / 10.02    12.68 / 10.64      not run          not run
+router markers after hold stage    0               110                98               0
+flow setup SS, ps                  -2.5            -0.9               -36.6            -0.4
+flow hold SS / FF, ps              +5.1 / -13.1    -6.5 / -22.2       -6.5 / -20.3     +13.7 / -11.6
+latest flop SS, flow, ps           588.6           579.0              613.7            611.5
+drop VDD, worst cell               14.88 mV 2.13%  12.68 mV 1.81%     not run          12.22 mV 1.75%
+drop VSS, worst cell               15.81 mV 2.26%  61.71 mV 8.82%     not run          16.16 mV 2.31%
+west channel VDD / VSS, mV         14.88 / 15.81   9.10 / 10.41       not run          9.66 / 12.00
+north channel VDD / VSS, mV        10.88 / 15.32   10.49 / 17.66      not run          12.22 / 16.16
+south channel VDD / VSS, mV        9.74 / 10.02    12.68 / 10.64      not run          8.87 / 9.40
 =================================  ==============  =================  ===============  ===============
 
 In top-ir-1 the west channel meets 1.6% on both rails (clk_bin_west_0_0 at 8.3 mV on VDD and 8.4 mV on VSS), but the
@@ -73,13 +74,21 @@ global route overflowed on 4 M6 edges at the west edge of slice 4, and the hold 
 ==================================
 
 Top-ir-2 and top-ir-3 route the pairs with no global route overflow. Their detailed routes left 184 and 42 markers,
-most of them Rect Only markers on the M6 and M7 shapes of the wide clock nets (the west channel's risers and the
-middle channel's H-tree legs), where top-route-13 had none. Their routed hold stages had 172 and about 200 markers
-left after their first rounds when this record was written, and their power and IR checks were not run.
+most of them Rect Only markers on the M6 and M7 shapes of the wide clock nets, which the routed hold stage cleared
+in top-ir-3 (0 markers) and not in top-ir-2 (98). Top-ir-3 keeps the flow's setup and hold no worse than
+top-route-13, but its latest flop comes 22.9 ps later (611.5 ps at SS). Its drop misses the 1.6% on both rails, worst
+in the north channel near x = 40 um, at ordinary cells (_42076_ at 12.22 mV on VDD and _42069_ at 16.16 mV on VSS),
+and the west channel's VSS reaches 12.00 mV at a value channel 1 register::
+
+  fail drop/VSS: 2.3093 % (at most 1.6), 16.2 mV at _42069_ (40.122, 630.18)
+
+The pairs take the drops of both nets to the same columns, so a cell midway between two pairs is 5.4 um of rail from
+a drop of either net, and the north channel's cells there now set the drop. The power and IR checks of top-ir-2
+were not run.
 
 4 Not checked
 =============
 
-The IR figures of top-ir-2 and top-ir-3, their final timing and their markers after the hold stage were not read.
+The IR figures of top-ir-2 were not read.
 No trial was checked for DRC, LVS, antennas or sign-off timing. The pairs of M7 straps were not tried with the clock
 risers or the H-tree legs given room beside the pairs (the clock stage's own scripts were not changed).
