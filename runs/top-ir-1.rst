@@ -9,8 +9,8 @@ top-ir-1 to top-ir-3: the top's M7 straps against the drop
 Three grids were tried on the top of top-route-13 over the slice of slice-route-4. Each was built from the grid stage
 on, with the stages before it taken from top-route-13, by ``make top-final top-report`` at 4 threads in a trial
 folder (``TOP_BUILD``), and judged by ``signoff run signoff/ballast_kvp.toml --only lock,design,grid,power,ir -j 4``.
-The same command on top-route-13 itself reproduced its drop of 2.13% on VDD and 2.26% on VSS. None of the trials
-routed clean, so the grid is back at top-route-13's (a30db6c).
+The same command on top-route-13 itself reproduced its drop of 2.13% on VDD and 2.26% on VSS. Only top-ir-3
+routed clean, and it misses the drop on both rails, so the grid is back at top-route-13's (a30db6c).
 
 1 Cause
 =======
