@@ -68,6 +68,9 @@ mutants-5            19b00c5  sign-off mutants    \-        \-          \-      
 gatesim-2            d74bd3d  gate-level sim      \-        \-          \-         \-          \-      \-
 top-route-13         7ad9775  GDS, sign-off part  -2.5      -2.5        +5.1       0           0       \-
 top-time-3           2e0f5b5  sign-off part       -40.5     -86.2       -12.1      4           0       \-
+top-ir-1             e5f09c8  final, power, IR    -0.9      -0.9        -6.5       4           110     \-
+top-ir-2             2ff2053  final database      -36.6     -43.0       -6.5       0           98      \-
+top-ir-3             658130c  final, power, IR    -0.4      -0.4        +13.7      0           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -96,6 +99,9 @@ is +9.0, +9.9 and +9.8 ps.
 The row top-time-3 is its pass 1, read as top-route-13 is (FF hold -12.0 ps), followed by ``signoff run --only
 lock,design,parasitics,slack,electrical``. Its overflow is four gcell edges at slice 4's west edge that the router's
 table counts and the channel report leaves to the detailed router.
+
+The top-ir rows are trials of the top's M7 straps, taken back after their runs (``runs/top-ir-1.rst``). Their hold is
+at SS (FF: -22.2, -20.3 and -11.6 ps), and their DRC count is the router's markers after the routed hold stage.
 
 The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
 the record ``bench-7.rst``.
