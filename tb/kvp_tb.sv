@@ -468,6 +468,7 @@ module kvp_tb;
   int  slice_count = SLICES;
   int  conn_count  = CONNS;
   int  phase;
+  int  phase_loads;
   bit  phase_active;
   int  packet_queue [SLICES][$];
   int  lookup_queue [SLICES][$];
@@ -490,6 +491,7 @@ module kvp_tb;
 
   function automatic void load_phase(int number);
     phase = number;
+    phase_loads++;
     for (int s = 0; s < slice_count; s++) begin
       packet_queue[s].delete();
       lookup_queue[s].delete();

@@ -97,6 +97,7 @@ module kvp_tb_slice_probe #(
 
   // position in the slice's packets of the running phase
   int tracked_phase;
+  int tracked_load;
   int slice_packets [$];
   int slice_keys [$];
   int timed_keys [$];
@@ -138,6 +139,7 @@ module kvp_tb_slice_probe #(
 
   function automatic void track_phase();
     tracked_phase = kvp_tb.phase;
+    tracked_load = kvp_tb.phase_loads;
     slice_packets.delete();
     slice_keys.delete();
     timed_keys.delete();
@@ -284,7 +286,7 @@ module kvp_tb_slice_probe #(
       if (word_valid && !word_ready) holds++;
 
       if (word_take) begin
-        if (tracked_phase != kvp_tb.phase) track_phase();
+        if (tracked_phase != kvp_tb.phase || tracked_load != kvp_tb.phase_loads) track_phase();
         pending = 1;
         pending_found = 0;
         pending_lane = 0;
