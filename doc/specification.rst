@@ -845,7 +845,7 @@ channel's worst cell drops 13.79 mV on VSS, and the worst of both rails lies in 
 egress register west of a clock bin buffer and 2.14% on VSS at another. The routed top of top-route-13, on the virus of
 section 8.3 with the slices at 74.76 mW, drops 2.13% on VDD at a hold buffer on the west edge and 2.26% on VSS at an
 egress register in the west channel. Its in-place check was not run, because its stopped sign-off run wrote no report.
-The west channel's 12 um rails have one drop of each net, so its cells draw current through up to 9 um of 18 nm rail.
+Its worst cells stand beside clock cells midway between drops of both nets, as the grid paragraphs above give.
 
 12 Test
 =======
@@ -873,15 +873,15 @@ global placement.
 12.2 Scan compression
 ---------------------
 
-A slice holds 27,388 registers, more than 8 chains of 1,200 can take, so each slice has a compressor between its 8 scan
+A slice holds 27,390 registers, more than 8 chains of 1,200 can take, so each slice has a compressor between its 8 scan
 pin pairs and 32 internal chains. Every 4 neighbouring chains form a group (g = 0 to 7) behind `scan_in[g]` and
-`scan_out[g]`. The structure is given below, with the chains of the frozen slice's stitch, whose register count is that
-of the synthesis in slice-route-2, and the cells of run slice-scan-1.
+`scan_out[g]`. The structure is given below, with the chains of the stitch of slice-route-5 and the cells of run
+slice-scan-1.
 
 =======================  ===================================================================================
 Part                     Content
 =======================  ===================================================================================
-internal chains          28 chains of 856 registers in groups 0 to 6 and 4 of 855 in group 7 (27,388 in all)
+internal chains          30 chains of 856 registers and 2 of 855, chains 2 and 3 of group 7 (27,390 in all)
 spreader                 chain 0 of group g is loaded from `scan_in[g]` through a buffer, chain j (j = 1 to 3)
                          through an XOR2 of `scan_in[g]` and `scan_in[(g+j) mod 8]`
 compactor                two levels of XOR2 cells per group give `scan_out[g]` as the XOR of the group's 4

@@ -71,6 +71,8 @@ top-time-3           2e0f5b5  sign-off part       -40.5     -86.2       -12.1   
 top-ir-1             e5f09c8  final, power, IR    -0.9      -0.9        -6.5       4           110     \-
 top-ir-2             2ff2053  final database      -36.6     -43.0       -6.5       0           98      \-
 top-ir-3             658130c  final, power, IR    -0.4      -0.4        +13.7      0           0       \-
+slice-route-5        614ee26  GDS, SIGNOFF PASS   +31.2     0           +6.1       0           0       18,534 + 5,706
+top-route-14         31d47fc  detailed route      +5.4      0           -16.9      0           338     \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -102,6 +104,9 @@ table counts and the channel report leaves to the detailed router.
 
 The top-ir rows are trials of the top's M7 straps, taken back after their runs (``runs/top-ir-1.rst``). Their hold is
 at SS (FF: -22.2, -20.3 and -11.6 ps), and their DRC count is the router's markers after the routed hold stage.
+
+The row top-route-14 is its trial past the flow's channel check, with the final's setup at SS and hold at FF (-21.6 ps
+at SS); both builds of the flow itself stopped at that check (``runs/top-route-14.rst``).
 
 The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
 the record ``bench-7.rst``.

@@ -45,15 +45,15 @@ kvp_slice,bench_value_channel_busy,1
 kvp_slice,bench_virus_steady_cycles,2301
 kvp_slice,bench_virus_steady_from_ns,174
 kvp_slice,bench_virus_steady_to_ns,2343.8
-kvp_slice,cell_area_um2,18525.2
+kvp_slice,cell_area_um2,18533.9
 kvp_slice,core_area_um2,44926.2
 kvp_slice,die_area_um2,45902
 kvp_slice,excepted_endpoints,0
 kvp_slice,exceptions,4
-kvp_slice,hold_slack_ns,0.009478
+kvp_slice,hold_slack_ns,0.006054
 kvp_slice,period_ns,0.943
-kvp_slice,power_mw,74.7595
-kvp_slice,setup_slack_ns,0.029149
-kvp_slice,synth_cells,79235
-kvp_slice,timed_endpoints,119066
-kvp_slice,wire_length_um,1.13025e+06
+kvp_slice,power_mw,74.5235
+kvp_slice,setup_slack_ns,0.031165
+kvp_slice,synth_cells,78885
+kvp_slice,timed_endpoints,119178
+kvp_slice,wire_length_um,1.13186e+06

@@ -13,43 +13,54 @@ The routed top of run top-route-13: eight slices in two rows of four, with 12 um
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at 82bec24 with the outlines of both levels (specification,
+The design is **not signed off**. The RTL was frozen at 82bec24 with the outlines of both levels (specification,
 section 9.3): the slice's die is 152.064 x 301.86 um (45,902.0 um2), sized from its routed area at 54%, and the top's
-668.016 x 639.504 um (427,198.9 um2) with channels of at most 12 um. Both levels have reached GDS and have been taken
-through the sign-off command on the frozen design:
+668.016 x 639.504 um (427,198.9 um2) with channels of at most 12 um. Since then it has taken four repairs found by
+tests at the engine's ports, each with a bench test that fails without it (614ee26): separators ahead of a line's
+first token no longer overflow into a punt (test=edge), a fence clear written while the core is in reset is always
+dropped, a clear that meets a punt decision ends as one order of the two allows (both in test=fence), and the fence
+acknowledge's result stays out of the core reset and leads `ack` by 472 ps (the APB registers' unit bench). The levels stand as follows:
 
-- the slice of slice-route-4 (layout from commit 28133c4) is **signed off**: its whole run at db7eeb3 ends SIGNOFF PASS
-  with all 28 checks passed, among them slack at SS, TT and FF in both modes (setup +29.1 ps, hold +9.5 ps at FF), the
-  bench with the workload at 16.000 bytes per cycle, coverage (98.7% of lines, 98.4% of branches), mutants (27 of 30),
-  the gate-level runs, power (74.8 mW on test=virus), IR (0.57% on VDD and 0.64% on VSS against its 0.8%), DRC, LVS,
-  routing and the constraint audit;
-- the top of top-route-13 (built from commit 7ad9775) passes 20 checks, among them equivalence, crossings, the bench
-  (16 runs), coverage, the gate-level runs, power, the grid, LVS and the constraint audit. It misses setup by 52.3 ps
-  on 8 ends (the lookup request ready into the slices), hold by 16.5, 34.9 and 48.8 ps at SS, TT and FF at value
-  channel 1's inputs, signal slew on 231 pins (value channel 0's wires over slice 4), clock slew on 4 pins at TT, port
-  skew (up to 62.7 ps against 47.15), the mutant bar (24 of 30 against 26) and IR drop: 2.13% on VDD and 2.26% on VSS
-  against the top's 1.6%. The run was stopped by the kernel for memory during DRC, so DRC and levels were not judged
-  on this layout (top-route-12 passed DRC on the previous layout); a run of the routing check alone passes (6 of 6).
+- the slice of the repaired RTL, slice-route-5 (layout and whole run at 614ee26), is **signed off**: its whole run
+  ends SIGNOFF PASS with all 28 checks passed, among them slack at SS, TT and FF in both modes (setup +31.2 ps, hold
+  +6.1 ps at FF), the bench with the workload at 16.000 bytes per cycle, coverage (98.0% of lines, 97.9% of branches),
+  mutants (27 of 30), the gate-level runs, power (74.5 mW on test=virus), IR (0.62% on VDD and 0.55% on VSS against
+  its 0.8%), DRC, LVS, routing and the constraint audit;
+- the top has no layout of the repaired RTL. Both builds of top-route-14 over slice-route-5 stopped at the flow's
+  channel check, with the west channel's row 1 at 100.5% and 105.1% of its tracks in the northwest corner, where the
+  clock stage's hold repair now puts more delay cells; a trial routed past the check left 338 router markers there
+  (`runs/top-route-14.rst`). On that trial's final the crossings check passes, 8 of 8, with the acknowledge's new
+  constraint. The top's bench and its mutant draw (25 of 30 against 26) are of the repaired RTL;
+- the top's layout figures are those of top-route-13 (built from commit 7ad9775, RTL before the repairs, over the
+  slice of slice-route-4). It passes 20 checks, among them equivalence, crossings, the bench, coverage, the gate-level
+  runs, power, the grid, LVS and the constraint audit, and a run of the routing check alone (6 of 6). It misses setup
+  by 52.3 ps on 8 ends (the lookup request ready into the slices, mended in the flow since: top-time-3), hold by 16.5,
+  34.9 and 48.8 ps at SS, TT and FF at value channel 1's inputs, signal slew on 231 pins (value channel 0's wires over
+  slice 4), clock slew on 4 pins at TT, port skew (up to 62.7 ps against 47.15) and IR drop: 2.13% on VDD and 2.26% on
+  VSS against the top's 1.6%. DRC and levels were not judged on it.
 
 Sign-off's extraction gives the top's 0.16 um clock wires the resistance of 0.032 um wires (4,173 ohm against 983 ohm
 from the kit's sheet resistance at the drawn width, specification, section 10), so the groups behind long wide wires
-clock later in sign-off than in the layout. That item stands in `signoff/pending` as a fault of the tool, and the
-project's flat timing check reads sign-off's parasitics with the flow's extraction standing in for those 34 nets. On
-that basis top-route-13 reaches every flop within 619.1 ps at SS (limit 595) with a skew of 101.0 ps (limit 100);
-top-clock-6 had 579.1 ps and 86.3 ps on the flow's parasitics alone. The main open items, each in
-`signoff/pending` with its figure, are:
+clock later in sign-off than in the layout. That item stands in `signoff/pending` as a fault of the tool, and reads
+the same when tried again with version 1.6d of the command (top-time-3). The project's flat timing check reads
+sign-off's parasitics with the flow's extraction standing in for those 34 nets. On that basis top-route-13 reaches
+every flop within 619.1 ps at SS (limit 595) with a skew of 101.0 ps (limit 100); top-clock-6 had 579.1 ps and 86.3 ps
+on the flow's parasitics alone. The main open items, each in `signoff/pending` with its figure, are:
 
-- the top's drop against its 1.6%, worst where the west channel's rails have one drop of each net;
+- a top layout of the repaired RTL that passes the channel check in the northwest corner (top-route-14);
+- the top's drop against its 1.6%, worst beside clock cells that stand midway between both nets' drops (top-ir-1);
 - the top's clock insertion delay and skew in the flat check, the hold and port skew that sign-off's extraction of the
-  wide clock wires adds, value channel 0's slew and the lookup ready wire's setup;
+  wide clock wires adds, value channel 0's slew and the lookup ready wire's setup (mended in the flow by top-time-3,
+  +22.4 ps on sign-off's parasitics, on no signed layout yet);
 - the power virus reaches line rate and key rate (bench-7) but not every SRAM in every cycle: its steady state gives
   the parse state and line carry 0 25.0%, line carry 1 12.5%, the key store 74% and the reorder buffer 72 to 74% of
   the cycles;
-- the top's sign-off mutant draw, 24 of 30 against 26 (mutants-5);
-- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8), which has had
-  three attempts and stays listed with its cause (specification, section 8.1), and the parser unit bench's two rate
-  checks: punted traffic at 0.720 words per cycle against 1.0, and key latency up to 8 cycles against 5 on keys of up
-  to 32 bytes and 6 cycles at line rate on seed 3.
+- the top's sign-off mutant draw, 25 of 30 against 26 (CI at 3e8556a);
+- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8 in the bench,
+  and up to 30 cycles for a 128-byte key cut by a packet end in a directed run), which has had three attempts and
+  stays listed with its cause (specification, section 8.1), and the parser unit bench's two rate checks: punted
+  traffic at 0.720 words per cycle against 1.0, and key latency up to 8 cycles against 5 on keys of up to 32 bytes and
+  6 cycles at line rate on seed 3.
 
 ## Targets and measured results
 
@@ -58,8 +69,8 @@ that produced it. Records of the runs are in `runs/`.
 
 | Target (specification) | Value | Measured | Run, commit |
 |---|---|---|---|
-| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +29.1 ps in sign-off (extracted, propagated clocks), both modes | slice-route-4, 28133c4 |
-| slice hold, routed | WNS >= 0 at SS, TT and FF | +26.9, +16.2 and +9.5 ps in sign-off, both modes | slice-route-4, 28133c4 |
+| slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +31.2 ps in sign-off (extracted, propagated clocks), both modes | slice-route-5, 614ee26 |
+| slice hold, routed | WNS >= 0 at SS, TT and FF | +21.4, +14.9 and +6.1 ps in sign-off, both modes | slice-route-5, 614ee26 |
 | top setup at SS | WNS >= 0 | -52.3 ps in sign-off on 8 ends, the lookup request ready into the slices (-91.3 ps in top-route-12) | top-route-13, 7ad9775 |
 | top hold | WNS >= 0 at SS and FF | -16.5, -34.9 and -48.8 ps at SS, TT and FF in sign-off, value channel 1's inputs into u_value_1; output hold met | top-route-13, 7ad9775 |
 | timing flat across the hierarchy (R9) | closed | on sign-off's parasitics with the flow's wide clock nets: func setup -4.7 ps at SS on 6 ends (lookup ready into the slices' request gates), slice to slice met; hold -18.1 ps at SS and -26.0 ps at FF at the ingress inputs; inside every slice met | top-route-13, 7ad9775 |
@@ -71,19 +82,19 @@ that produced it. Records of the runs are in `runs/`.
 | every SRAM accessed each cycle of the virus | assertion | fails: parse state 25.0%, line carry 25.0% and 12.5%, key store 74.0 to 74.1%, reorder buffer 71.9 to 73.7% of the steady cycles | bench-7, aa68e88 |
 | key store: no access waits (R2) | assertion | no wait on any of the 12 runs | bench-7, aa68e88 |
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on any run | bench-7, aa68e88 |
-| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs | bench-7, aa68e88 |
-| line and branch coverage of the RTL | >= 90% each | sign-off: top 98.708% of lines and 98.3% of branches, slice 98.685% and 98.375% | coverage-2, aa68e88 |
-| mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 24 of 30 and 16 of 20; slice: 27 of 30 and 19 of 20; survivors in runs/mutants-5.rst | mutants-5, 19b00c5 |
+| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs (`make rtl-targets` at 8811576); a directed run at 2d02ef6 also gave 9 to 11 cycles for keys of 33 to 48 bytes cut by a packet end and up to 30 cycles (2 x ceil(L/16) + 14) for a cut 128-byte key, which no bench run times | rtl-targets, 8811576 |
+| line and branch coverage of the RTL | >= 90% each | sign-off: top 98.068% of lines and 97.82% of branches (CI at 3e8556a), slice 97.99% and 97.856% (slice-route-5's run at 614ee26) | CI, 3e8556a; slice-route-5 |
+| mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 25 of 30 and 15 of 20 (CI at 3e8556a, the repaired RTL's draw); slice: 27 of 30 and 20 of 20 (CI at 3e8556a); survivors argued in runs/mutants-5.rst | CI, 3e8556a |
 | gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88; slice: 24 of 24 at d74bd3d | gatesim-2, d74bd3d |
 | four-state start-up | no control output unknown after reset | passes, 3,419 core and 319 APB output samples | make four-state, 9217418 |
-| scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains of 855 or 856 behind 8 pins; top: 16 of 627 or 628 and one of 123; shift through all 273 chains of the routed top, 0 mismatches | top-scan-shift-1, c3bd4f3 |
-| cells per slice at synthesis | planned 80,000 (corrected from the first synthesis), at most 1.5 times | 79,235 in sign-off's size check, which passes (bar 120,000) | slice-route-4, 28133c4 |
+| scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains behind 8 pins, 30 of 856 and 2 of 855, shifted with 0 mismatches (slice-route-5, `make slice-scan-shift` in CI at 3e8556a); top: 16 of 627 or 628 and one of 123, shift through all 273 chains of the routed top, 0 mismatches (top-scan-shift-1, c3bd4f3) | slice-route-5; top-scan-shift-1 |
+| cells per slice at synthesis | planned 80,000 (corrected from the first synthesis), at most 1.5 times | 78,885 in sign-off's size check, which passes (bar 120,000) | slice-route-5, 614ee26 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 9.83%, top 7.67% | slice-route-4, top-route-13 |
-| slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.40% after routing; the placement check holds the frozen core and 50% +/- 2 after placement (49.67%) | slice-route-4, 28133c4 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker; sign-off's routing and LVS checks pass, and DRC passed on top-route-12 and was not judged on top-route-13 | top-route-13, 7ad9775 |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 74.8 mW: VDD 0.57%, VSS 0.64% (slice-route-4); top: VDD 2.13% at a hold buffer on the west edge, VSS 2.26% at an egress register in the west channel (top-route-13; 2.40% and 2.72% in top-route-12); seven grids measured (specification, section 11) | slice-route-4, 28133c4; top-route-13, 7ad9775 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed; top: 20 checks passed and routing in a run of its own; slack, clocks, electrical, IR and mutants open; DRC and levels not judged (run stopped for memory) | slice-route-4, db7eeb3; top-route-13, 7ad9775 |
+| SLVT share | <= 28% per slice and top | slice 10.76% (`make check-slice-slvt`), top 7.67% | slice-route-5, top-route-13 |
+| slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.42% after routing; the placement check holds the frozen core and 50% +/- 2 after placement (49.6%) | slice-route-5, 614ee26 |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker; sign-off's routing and LVS checks pass, and DRC passed on top-route-12 and was not judged on top-route-13; on the repaired RTL the channel check stops the flow, with the west channel's row 1 at 100.5% of its tracks (top-route-14) | top-route-13, 7ad9775; top-route-14, 31d47fc |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 74.5 mW: VDD 0.62%, VSS 0.55% (slice-route-5); top: VDD 2.13% at a hold buffer on the west edge, VSS 2.26% at an egress register in the west channel (top-route-13; 2.40% and 2.72% in top-route-12); seven grids measured (specification, section 11) | slice-route-5, 614ee26; top-route-13, 7ad9775 |
+| sign-off | SIGNOFF PASS at both levels | slice of the repaired RTL: SIGNOFF PASS, 28 checks passed (slice-route-5, 614ee26); top: no layout of the repaired RTL (top-route-14 stopped at the channel check); top-route-13, of the RTL before the repairs: 20 checks passed and routing in a run of its own; slack, clocks, electrical, IR and mutants open; DRC and levels not judged | slice-route-5, 614ee26; top-route-13, 7ad9775 |
 
 ## Static drop per slice instance
 
@@ -163,6 +174,7 @@ CI (`.ci/run`) calls `make ci`. The steps rtl-targets and unit-parser end their 
 `STEP/NAME` (for example `rtl-targets/edge/lookup_latency`) starts with the worst figure it excuses. Such a step is a
 listed miss when every failing check has its row, no figure is worse, every row's check fails and the list reads
 whole; otherwise it fails CI, as does a row keyed with the step's name alone. On a clean clone with an empty HOME it
-took 23.7 minutes at e49a626: 23 steps passed and 2 were listed misses (unit-parser on 3 checks, rtl-targets on 10).
-The sign-off command's mutant draws of the slice and the top run in CI in groups of their own beside the other steps
-(801 s and 1,281 s at 4 jobs); the slice's passes and the top's ends open on its listed 24 of 30.
+took 24 minutes at 3e8556a, beside a whole sign-off run of the slice: 23 steps passed and 2 were listed misses
+(unit-parser on 3 checks, rtl-targets on 10). The sign-off command's mutant draws of the slice and the top run in CI
+in groups of their own beside the other steps (603 s and 991 s at 4 jobs); the slice's passes and the top's ends open
+on its listed 25 of 30.
