@@ -62,6 +62,14 @@ on the flow's parasitics alone. The main open items, each in `signoff/pending` w
   traffic at 0.720 words per cycle against 1.0, and key latency up to 8 cycles against 5 on keys of up to 32 bytes and
   6 cycles at line rate on seed 3.
 
+Known gaps in the tests, which no check reports: the case generator never cuts a packet inside the separators that
+open a line, so the random runs do not reach the leading-separator repair, which test=edge covers with fixed cases; a
+separator-only line of more than 128 bytes is checked by the parser unit bench alone; the Murphi message model drops a
+clear at a core reset by a captured reset tag rather than the RTL's level mark, and neither Murphi model holds the
+aligner's fence decision, so neither could find the clear against a punt decision; test=value_bound's lower bound of
+0.5 keys per cycle passes only because keys waiting for their values gather during its window (specification, section
+8.1).
+
 ## Targets and measured results
 
 The table gives each target of the specification against the latest measured figure, with the run and the commit
