@@ -88,8 +88,8 @@ that produced it. Records of the runs are in `runs/`.
 | line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate, test=workload and test=virus | bench-7, aa68e88 |
 | power virus length | <= 50,000 cycles | 2,899 cycles on test=virus, steady state 2,301 cycles | bench-7, aa68e88 |
 | every SRAM accessed each cycle of the virus | assertion | fails: parse state 25.0%, line carry 25.0% and 12.5%, key store 74.0 to 74.1%, reorder buffer 71.9 to 73.7% of the steady cycles | bench-7, aa68e88 |
-| key store: no access waits (R2) | assertion | no wait on any of the 12 runs | bench-7, aa68e88 |
-| scanner: first line end with a carried CR in one cycle | assertion | no failure on any run | bench-7, aa68e88 |
+| key store: no access waits (R2) | assertion | no wait on any of the 12 runs | rtl-targets, 8811576 |
+| scanner: first line end with a carried CR in one cycle | assertion | no failure on any of the 12 runs | rtl-targets, 8811576 |
 | lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs (`make rtl-targets` at 8811576); a directed run at 2d02ef6 also gave 9 to 11 cycles for keys of 33 to 48 bytes cut by a packet end and up to 30 cycles (2 x ceil(L/16) + 14) for a cut 128-byte key, which no bench run times | rtl-targets, 8811576 |
 | line and branch coverage of the RTL | >= 90% each | sign-off: top 98.068% of lines and 97.82% of branches (CI at 3e8556a), slice 97.99% and 97.856% (slice-route-5's run at 614ee26) | CI, 3e8556a; slice-route-5 |
 | mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 25 of 30 and 15 of 20 (CI at 3e8556a, the repaired RTL's draw); slice: 27 of 30 and 20 of 20 (CI at 3e8556a); survivors argued in runs/mutants-5.rst | CI, 3e8556a |
