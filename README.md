@@ -182,7 +182,6 @@ CI (`.ci/run`) calls `make ci`. The steps rtl-targets and unit-parser end their 
 `STEP/NAME` (for example `rtl-targets/edge/lookup_latency`) starts with the worst figure it excuses. Such a step is a
 listed miss when every failing check has its row, no figure is worse, every row's check fails and the list reads
 whole; otherwise it fails CI, as does a row keyed with the step's name alone. On a clean clone with an empty HOME it
-took 24 minutes at 3e8556a, beside a whole sign-off run of the slice: 23 steps passed and 2 were listed misses
-(unit-parser on 3 checks, rtl-targets on 10). The sign-off command's mutant draws of the slice and the top run in CI
-in groups of their own beside the other steps (603 s and 991 s at 4 jobs); the slice's passes and the top's ends open
-on its listed 25 of 30.
+took 16 minutes at cde9cda: 23 steps passed and 2 were listed misses (unit-parser on 3 checks, rtl-targets on 10).
+The sign-off command's mutant draws of the slice and the top run in CI in groups of their own beside the other steps
+(560 s and 938 s at 4 jobs); the slice's passes and the top's ends open on its listed 25 of 30.
