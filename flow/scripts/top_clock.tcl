@@ -780,8 +780,14 @@ set internal $::slice_internal
 # The value ports' registers take their inputs straight from the pins, and
 # their input budget counts from the mean arrival, so they are clocked a
 # little ahead of the other groups to meet hold without delay cells. Their
-# outputs go into the slices and their ready to the fabric.
-set input_lead 30.0
+# outputs go into the slices and their ready to the fabric. The lead is
+# counted on the levelling estimate, which prices the value groups' long
+# risers at the 0.16 um wire's resistance; on the placement estimate that
+# the hold repair below reads, a lead of 30 ps left them 30 to 36 ps behind
+# the other port groups at FF, and the repair put about 4,000 delay cells
+# on the value ports (top-route-14). 55 ps is as much as the first round's
+# target leaves without raising it.
+set input_lead 55.0
 proc lead {group} {
   return [expr {$group eq "value" ? $::input_lead : 0.0}]
 }
