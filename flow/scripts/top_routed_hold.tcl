@@ -138,6 +138,18 @@ if {$measured} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The port units' regions served placement alone. They are full, so the
+# legalizer refused every cell of the repair (DPL-0038) and the round was
+# undone; without them the new cells stand wherever there is room.
+set block [ord::get_db_block]
+set regions [$block getRegions]
+foreach region $regions {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+  }
+  odb::dbRegion_destroy $region
+}
+puts "placement regions removed: [llength $regions]"
 layout_routed_repair $margin $platform/rcx_patterns.rules $build/$stage.drc.rpt
 stage_figures repaired
 if {[llength $raised] > 0} {
