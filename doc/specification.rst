@@ -912,10 +912,10 @@ The structure has these limits, which the pattern generator must model:
   `scan_in[g+3]` only, because `scan_in[g]` loads all 4 chains of its group and cancels there. A flush still detects a
   break in any one chain, and a stuck `scan_in[g]` shows at the three outputs whose groups also load it.
 
-The top's 10,034 core-clock registers use the same structure with 2 chains per group, 16 chains of 627 or 628
-registers behind `scan_in[64+g]` and `scan_out[64+g]` (run top-scan-5). The second chain of group g is loaded through
+The top's 10,043 core-clock registers use the same structure with 2 chains per group, 16 chains of 627 or 628
+registers behind `scan_in[64+g]` and `scan_out[64+g]` (run top-route-15). The second chain of group g is loaded through
 an XOR2 of `scan_in[64+g]` and `scan_in[64+(g+1) mod 8]`, and one XOR2 per group forms the output, so a flush shows
-`scan_in[64+(g+1) mod 8]` at `scan_out[64+g]`. The 123 APB-clock registers form one chain without compression on bit 72.
+`scan_in[64+(g+1) mod 8]` at `scan_out[64+g]`. The 124 APB-clock registers form one chain without compression on bit 72 (run top-route-15).
 
 12.3 Testbench runs
 -------------------

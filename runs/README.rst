@@ -73,6 +73,7 @@ top-ir-2             2ff2053  final database      -36.6     -43.0       -6.5    
 top-ir-3             658130c  final, power, IR    -0.4      -0.4        +13.7      0           0       \-
 slice-route-5        614ee26  GDS, SIGNOFF PASS   +31.2     0           +6.1       0           0       18,534 + 5,706
 top-route-14         31d47fc  detailed route      +5.4      0           -16.9      0           338     \-
+top-route-15         bda7743  GDS, sign-off       +1.3      0           -3.0       4           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -108,6 +109,10 @@ at SS (FF: -22.2, -20.3 and -11.6 ps), and their DRC count is the router's marke
 The row top-route-14 is its trial past the flow's channel check, with the final's setup at SS and hold at FF (-21.6 ps
 at SS); both builds of the flow itself stopped at that check (``runs/top-route-14.rst``).
 
+The row top-route-15 is the final of bda7743 from ``make top-final-report`` (hold at FF; -2.5 ps at SS), followed by
+the top's whole sign-off run. Its overflow is four gcell edges over slice 4's west edge that the router's table
+counts and the channel report leaves to the detailed router.
+
 The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the bench alone, at both levels, and share
 the record ``bench-7.rst``.
 The row mutants-5 is the sign-off command's bench and mutant checks at both levels on the new edge and fabric
@@ -117,4 +122,4 @@ The pictures are the flow's picture step reduced with ImageMagick's ``convert -r
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
 ``pictures/kvp_slice_routed.png`` the routed slice of slice-route-2 (``make slice-final``, 400 pixels),
 ``pictures/ballast_kvp_route.png`` the top of top-route-2 and ``pictures/ballast_kvp_final.png`` the routed top of
-top-route-13 (``make top-picture``, 600 pixels).
+top-route-15 (``make top-picture``, 600 pixels).
