@@ -185,4 +185,4 @@ $(TOP_BUILD)/3_bumps.ok: $(TOP_BUILD)/3_grid.odb flow/scripts/top_bumps.py signo
 	touch $@
 
 top-signoff: $(TOP_BUILD)/final.gds
-	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(FLOW_THREADS)
+	signoff run signoff/ballast_kvp.toml --out build/signoff/ballast_kvp -j $(FLOW_THREADS) --record

@@ -9,7 +9,7 @@ built in ASAP7 at 1.06 GHz (943 ps): eight hardened `kvp_slice` partitions with 
 
 <img src="runs/pictures/ballast_kvp_final.png" alt="routed top" width="300">
 
-The routed top of run top-route-13: eight slices in two rows of four, with 12 um channels between and around them.
+The routed top of run top-route-15: eight slices in two rows of four, with 12 um channels between and around them.
 
 ## Status
 
@@ -26,32 +26,32 @@ acknowledge's result stays out of the core reset and leads `ack` by 472 ps (the 
   +6.1 ps at FF), the bench with the workload at 16.000 bytes per cycle, coverage (98.0% of lines, 97.9% of branches),
   mutants (27 of 30), the gate-level runs, power (74.5 mW on test=virus), IR (0.62% on VDD and 0.55% on VSS against
   its 0.8%), DRC, LVS, routing and the constraint audit;
-- the top has no layout of the repaired RTL. Both builds of top-route-14 over slice-route-5 stopped at the flow's
-  channel check, with the west channel's row 1 at 100.5% and 105.1% of its tracks in the northwest corner, where the
-  clock stage's hold repair now puts more delay cells; a trial routed past the check left 338 router markers there
-  (`runs/top-route-14.rst`). On that trial's final the crossings check passes, 8 of 8, with the acknowledge's new
-  constraint. The top's bench and its mutant draw (25 of 30 against 26) are of the repaired RTL;
-- the top's layout figures are those of top-route-13 (built from commit 7ad9775, RTL before the repairs, over the
-  slice of slice-route-4). It passes 20 checks, among them equivalence, crossings, the bench, coverage, the gate-level
-  runs, power, the grid, LVS and the constraint audit, and a run of the routing check alone (6 of 6). It misses setup
-  by 52.3 ps on 8 ends (the lookup request ready into the slices, mended in the flow since: top-time-3), hold by 16.5,
-  34.9 and 48.8 ps at SS, TT and FF at value channel 1's inputs, signal slew on 231 pins (value channel 0's wires over
-  slice 4), clock slew on 4 pins at TT, port skew (up to 62.7 ps against 47.15) and IR drop: 2.13% on VDD and 2.26% on
-  VSS against the top's 1.6%. DRC and levels were not judged on it.
+- the top of the repaired RTL, top-route-15 (layout at bda7743 over slice-route-5), is routed with 0 markers and
+  has had its whole sign-off run (2 h 28 min at 8 jobs): SIGNOFF FAIL, 23 checks passed. It fails on two items
+  only: the levels check's pending row, which the check's own item made stale by passing (the row is now removed),
+  and the record of figures, since the run was made without `--record` (listed in `signoff/pending`); the rest is
+  open. It passes, among others, equivalence, crossings, the bench (16 of 16), coverage, the gate-level runs (24 of
+  24), power, the grid, LVS, DRC, routing and the constraint audit, and output hold. It misses setup by 5.5 ps on one end (the punt merge's row 0 valid into the punt
+  output register), hold by 13.1, 19.2 and 29.0 ps at SS, TT and FF (66, 328 and 1,232 ends, worst at the slices'
+  egress outputs into the egress buffer registers), signal slew on 229 pins (value channel 0's wires over slice 4),
+  clock slew on 8 pins at TT (89.2 ps), port skew (up to 69.7 ps against 47.15), IR drop (2.25% on VDD and 2.18% on
+  VSS against the top's 1.6%) and the mutant bar (25 of 30 against 26). To get there, the value groups' clock lead
+  went from 30 to 55 ps on the levelling estimate, which took the northwest corner from 100.5% to 94.8% of its
+  tracks, and the routed hold stage now removes the port units' placement regions, without which its rounds had
+  been refused and undone on every recent top (`runs/top-route-15.rst`).
 
 Sign-off's extraction gives the top's 0.16 um clock wires the resistance of 0.032 um wires (4,173 ohm against 983 ohm
 from the kit's sheet resistance at the drawn width, specification, section 10), so the groups behind long wide wires
 clock later in sign-off than in the layout. That item stands in `signoff/pending` as a fault of the tool, and reads
 the same when tried again with version 1.6d of the command (top-time-3). The project's flat timing check reads
-sign-off's parasitics with the flow's extraction standing in for those 34 nets. On that basis top-route-13 reaches
-every flop within 619.1 ps at SS (limit 595) with a skew of 101.0 ps (limit 100); top-clock-6 had 579.1 ps and 86.3 ps
-on the flow's parasitics alone. The main open items, each in `signoff/pending` with its figure, are:
+sign-off's parasitics with the flow's extraction standing in for those nets. On that basis top-route-15 reaches
+every flop within 637.1 ps at SS (limit 595) with a skew of 112.1 ps (limit 100); top-route-13 had 619.1 ps and 101.0
+ps, and top-clock-6 579.1 ps and 86.3 ps on the flow's parasitics alone. The main open items, each in `signoff/pending` with its figure, are:
 
-- a top layout of the repaired RTL that passes the channel check in the northwest corner (top-route-14);
 - the top's drop against its 1.6%, worst beside clock cells that stand midway between both nets' drops (top-ir-1);
 - the top's clock insertion delay and skew in the flat check, the hold and port skew that sign-off's extraction of the
-  wide clock wires adds, value channel 0's slew and the lookup ready wire's setup (mended in the flow by top-time-3,
-  +22.4 ps on sign-off's parasitics, on no signed layout yet);
+  wide clock wires adds, the value groups' clock behind a wire stage over the slices that does not shrink from SS to
+  FF, value channel 0's slew, and one setup end in the punt merge (-5.5 ps);
 - the power virus reaches line rate and key rate (bench-7) but not every SRAM in every cycle: its steady state gives
   the parse state and line carry 0 25.0%, line carry 1 12.5%, the key store 74% and the reorder buffer 72 to 74% of
   the cycles;
@@ -79,11 +79,11 @@ that produced it. Records of the runs are in `runs/`.
 |---|---|---|---|
 | slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +31.2 ps in sign-off (extracted, propagated clocks), both modes | slice-route-5, 614ee26 |
 | slice hold, routed | WNS >= 0 at SS, TT and FF | +21.4, +14.9 and +6.1 ps in sign-off, both modes | slice-route-5, 614ee26 |
-| top setup at SS | WNS >= 0 | -52.3 ps in sign-off on 8 ends, the lookup request ready into the slices (-91.3 ps in top-route-12) | top-route-13, 7ad9775 |
-| top hold | WNS >= 0 at SS and FF | -16.5, -34.9 and -48.8 ps at SS, TT and FF in sign-off, value channel 1's inputs into u_value_1; output hold met | top-route-13, 7ad9775 |
-| timing flat across the hierarchy (R9) | closed | on sign-off's parasitics with the flow's wide clock nets: func setup -4.7 ps at SS on 6 ends (lookup ready into the slices' request gates), slice to slice met; hold -18.1 ps at SS and -26.0 ps at FF at the ingress inputs; inside every slice met | top-route-13, 7ad9775 |
-| clock insertion delay | <= 595 ps | 619.1 ps at SS and 449.0 ps at FF in the flat check, pin to latest flop (u_egress_0's buffer registers; slices within 609.0 ps); 579.1 ps at SS on the flow's parasitics in top-clock-6 | top-route-13, 7ad9775 |
-| clock skew across the hierarchy | <= 100 ps | 101.0 ps at SS, 113.4 ps at FF in the flat check; 86.3 ps at SS on the flow's parasitics in top-clock-6 | top-route-13, 7ad9775 |
+| top setup at SS | WNS >= 0 | -5.5 ps in sign-off on 1 end, the punt merge's row 0 input valid into the punt output register (-52.3 ps on 8 ends in top-route-13) | top-route-15, bda7743 |
+| top hold | WNS >= 0 at SS and FF | -13.1, -19.2 and -29.0 ps at SS, TT and FF in sign-off (66, 328 and 1,232 ends), the slices' egress outputs into the egress buffer registers; output hold met | top-route-15, bda7743 |
+| timing flat across the hierarchy (R9) | closed | on sign-off's parasitics with the flow's wide clock nets: func setup -13.0 ps at SS on 1 end (the punt merge's row 1 valid into the punt output register), slice to slice met; hold -10.9 ps at SS (22 ends) and -8.0 ps at FF (43 ends), the slices' egress outputs into u_egress_1; inside every slice met | top-route-15, bda7743 |
+| clock insertion delay | <= 595 ps | 637.1 ps at SS and 445.3 ps at FF in the flat check, pin to latest flop (u_egress_1's buffer registers; slices within 606.7 ps); 579.1 ps at SS on the flow's parasitics in top-clock-6 | top-route-15, bda7743 |
+| clock skew across the hierarchy | <= 100 ps | 112.1 ps at SS, 106.0 ps at FF in the flat check; 86.3 ps at SS on the flow's parasitics in top-clock-6 | top-route-15, bda7743 |
 | key rate, slowest slice | >= 0.5 keys per cycle | 0.5156 on test=workload and 0.5152 on test=virus at 7 hits in 16; 0.5043 on test=value_bound at one hit in two, where the value channels (1.0000 beats per cycle) are the bound (R11) | bench-7, aa68e88 |
 | line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate, test=workload and test=virus | bench-7, aa68e88 |
 | power virus length | <= 50,000 cycles | 2,899 cycles on test=virus, steady state 2,301 cycles | bench-7, aa68e88 |
@@ -91,46 +91,46 @@ that produced it. Records of the runs are in `runs/`.
 | key store: no access waits (R2) | assertion | no wait on any of the 12 runs | rtl-targets, 8811576 |
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on any of the 12 runs | rtl-targets, 8811576 |
 | lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs (`make rtl-targets` at 8811576); a directed run at 2d02ef6 also gave 9 to 11 cycles for keys of 33 to 48 bytes cut by a packet end and up to 30 cycles (2 x ceil(L/16) + 14) for a cut 128-byte key, which no bench run times | rtl-targets, 8811576 |
-| line and branch coverage of the RTL | >= 90% each | sign-off: top 98.068% of lines and 97.82% of branches (CI at 3e8556a), slice 97.99% and 97.856% (slice-route-5's run at 614ee26) | CI, 3e8556a; slice-route-5 |
+| line and branch coverage of the RTL | >= 90% each | sign-off: top 98.068% of lines and 97.82% of branches (CI at 3e8556a; the coverage check passes again in top-route-15's whole run), slice 97.99% and 97.856% (slice-route-5's run at 614ee26) | CI, 3e8556a; slice-route-5 |
 | mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 25 of 30 and 15 of 20 (CI at 3e8556a, the repaired RTL's draw); slice: 27 of 30 and 20 of 20 (CI at 3e8556a); survivors argued in runs/mutants-5.rst | CI, 3e8556a |
-| gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88; slice: 24 of 24 at d74bd3d | gatesim-2, d74bd3d |
+| gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88, and 24 of 24 in top-route-15's whole run on its final netlist; slice: 24 of 24 at d74bd3d and in slice-route-5's whole run | gatesim-2, d74bd3d; top-route-15, bda7743 |
 | four-state start-up | no control output unknown after reset | passes, 3,419 core and 319 APB output samples | make four-state, 9217418 |
-| scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains behind 8 pins, 30 of 856 and 2 of 855, shifted with 0 mismatches (slice-route-5, `make slice-scan-shift` in CI at 3e8556a); top: 16 of 627 or 628 and one of 123, shift through all 273 chains of the routed top, 0 mismatches (top-scan-shift-1, c3bd4f3) | slice-route-5; top-scan-shift-1 |
+| scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains behind 8 pins, 30 of 856 and 2 of 855, shifted with 0 mismatches (slice-route-5, `make slice-scan-shift` in CI at 3e8556a); top: 16 of 627 or 628 and one of 124, shifted through all 273 chains of the routed top and slices, 127,312 output bits with 0 mismatches, and failing as it must with 260 ps of skew between chains (`make top-scan-shift` on top-route-15) | slice-route-5; top-route-15, bda7743 |
 | cells per slice at synthesis | planned 80,000 (corrected from the first synthesis), at most 1.5 times | 78,885 in sign-off's size check, which passes (bar 120,000) | slice-route-5, 614ee26 |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,506 (10,163 registers) | top-route-2, 18ad97b |
-| SLVT share | <= 28% per slice and top | slice 10.76% (`make check-slice-slvt`), top 7.67% | slice-route-5, top-route-13 |
+| SLVT share | <= 28% per slice and top | slice 10.76% (`make check-slice-slvt`), top 7.10% (`make check-top-slvt`) | slice-route-5, top-route-15 |
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.42% after routing; the placement check holds the frozen core and 50% +/- 2 after placement (49.6%) | slice-route-5, 614ee26 |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um; global route overflow 0; no router marker; sign-off's routing and LVS checks pass, and DRC passed on top-route-12 and was not judged on top-route-13; on the repaired RTL the channel check stops the flow, with the west channel's row 1 at 100.5% of its tracks (top-route-14) | top-route-13, 7ad9775; top-route-14, 31d47fc |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 74.5 mW: VDD 0.62%, VSS 0.55% (slice-route-5); top: VDD 2.13% at a hold buffer on the west edge, VSS 2.26% at an egress register in the west channel (top-route-13; 2.40% and 2.72% in top-route-12); seven grids measured (specification, section 11) | slice-route-5, 614ee26; top-route-13, 7ad9775 |
-| sign-off | SIGNOFF PASS at both levels | slice of the repaired RTL: SIGNOFF PASS, 28 checks passed (slice-route-5, 614ee26); top: no layout of the repaired RTL (top-route-14 stopped at the channel check); top-route-13, of the RTL before the repairs: 20 checks passed and routing in a run of its own; slack, clocks, electrical, IR and mutants open; DRC and levels not judged | slice-route-5, 614ee26; top-route-13, 7ad9775 |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um (`make check-top-channels`); the flow's channel check passes with the west channel's row 1 at 94.8% of its tracks, and 4 gcell edges over slice 4's west edge are left to the detailed router; no router marker; sign-off's routing, DRC and LVS checks pass | top-route-15, bda7743 |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 74.5 mW: VDD 0.62%, VSS 0.55% (slice-route-5); top: VDD 2.25% at a clock bin buffer in the south channel, VSS 2.18% in the west channel (top-route-15; 2.13% and 2.26% in top-route-13); seven grids measured (specification, section 11) | slice-route-5, 614ee26; top-route-15, bda7743 |
+| sign-off | SIGNOFF PASS at both levels | slice of the repaired RTL: SIGNOFF PASS, 28 checks passed (slice-route-5, 614ee26); top of the repaired RTL: SIGNOFF FAIL, 23 checks passed, DRC, LVS and routing among them; failed on the stale levels row (removed; the levels item itself passed) and the unrecorded figures (listed); slack, clocks, electrical, IR and mutants open | slice-route-5, 614ee26; top-route-15, bda7743 |
 
 ## Static drop per slice instance
 
 The drop inside each slice instance is the top's drop at its power pins plus the slice's own worst drop, at the virus
-power of the top of top-route-12 (9ef2537) over the slice of slice-route-3 (2b61c36), from `make check-ir-in-place`.
+power of the top of top-route-15 (bda7743) over the slice of slice-route-5 (614ee26), from `make check-ir-in-place`.
 The limits are 1.6% for the top's share, 0.8% for the slice's and 2.4% for the sum, which is 3% at 1.25 times the
 virus power (specification, section 11).
 
 | Instance | Rail | Top mV | Top % | Slice mV | Slice % | Sum mV | Sum % | Sum x1.25 % | Check |
 |---|---|---|---|---|---|---|---|---|---|
-| u_slice_0 | VDD | 8.49 | 1.21 | 3.95 | 0.56 | 12.44 | 1.78 | 2.22 | met |
-| u_slice_1 | VDD | 9.84 | 1.41 | 3.95 | 0.56 | 13.79 | 1.97 | 2.46 | met |
-| u_slice_2 | VDD | 8.80 | 1.26 | 3.95 | 0.56 | 12.75 | 1.82 | 2.28 | met |
-| u_slice_3 | VDD | 4.40 | 0.63 | 3.95 | 0.56 | 8.35 | 1.19 | 1.49 | met |
-| u_slice_4 | VDD | 8.54 | 1.22 | 3.95 | 0.56 | 12.49 | 1.78 | 2.23 | met |
-| u_slice_5 | VDD | 9.85 | 1.41 | 3.95 | 0.56 | 13.80 | 1.97 | 2.46 | met |
-| u_slice_6 | VDD | 8.80 | 1.26 | 3.95 | 0.56 | 12.75 | 1.82 | 2.28 | met |
-| u_slice_7 | VDD | 4.42 | 0.63 | 3.95 | 0.56 | 8.37 | 1.20 | 1.49 | met |
-| top's own | VDD | 16.82 | 2.40 |   |   | 16.82 | 2.40 | 3.00 | miss, top |
-| u_slice_0 | VSS | 6.46 | 0.92 | 4.50 | 0.64 | 10.96 | 1.57 | 1.96 | met |
-| u_slice_1 | VSS | 7.38 | 1.05 | 4.50 | 0.64 | 11.88 | 1.70 | 2.12 | met |
-| u_slice_2 | VSS | 8.91 | 1.27 | 4.50 | 0.64 | 13.41 | 1.92 | 2.39 | met |
-| u_slice_3 | VSS | 8.71 | 1.24 | 4.50 | 0.64 | 13.21 | 1.89 | 2.36 | met |
-| u_slice_4 | VSS | 6.55 | 0.94 | 4.50 | 0.64 | 11.05 | 1.58 | 1.97 | met |
-| u_slice_5 | VSS | 7.42 | 1.06 | 4.50 | 0.64 | 11.92 | 1.70 | 2.13 | met |
-| u_slice_6 | VSS | 8.98 | 1.28 | 4.50 | 0.64 | 13.48 | 1.93 | 2.41 | met |
-| u_slice_7 | VSS | 8.76 | 1.25 | 4.50 | 0.64 | 13.26 | 1.89 | 2.37 | met |
-| top's own | VSS | 19.05 | 2.72 |   |   | 19.05 | 2.72 | 3.40 | miss, top |
+| u_slice_0 | VDD | 9.21 | 1.32 | 4.35 | 0.62 | 13.56 | 1.94 | 2.42 | met |
+| u_slice_1 | VDD | 10.67 | 1.52 | 4.35 | 0.62 | 15.01 | 2.14 | 2.68 | met |
+| u_slice_2 | VDD | 9.54 | 1.36 | 4.35 | 0.62 | 13.89 | 1.98 | 2.48 | met |
+| u_slice_3 | VDD | 4.77 | 0.68 | 4.35 | 0.62 | 9.12 | 1.30 | 1.63 | met |
+| u_slice_4 | VDD | 9.27 | 1.32 | 4.35 | 0.62 | 13.61 | 1.94 | 2.43 | met |
+| u_slice_5 | VDD | 10.68 | 1.53 | 4.35 | 0.62 | 15.03 | 2.15 | 2.68 | met |
+| u_slice_6 | VDD | 9.54 | 1.36 | 4.35 | 0.62 | 13.89 | 1.98 | 2.48 | met |
+| u_slice_7 | VDD | 4.80 | 0.69 | 4.35 | 0.62 | 9.15 | 1.31 | 1.63 | met |
+| top's own | VDD | 15.72 | 2.25 |  |  | 15.72 | 2.25 | 2.81 | miss, top |
+| u_slice_0 | VSS | 7.00 | 1.00 | 3.86 | 0.55 | 10.86 | 1.55 | 1.94 | met |
+| u_slice_1 | VSS | 8.00 | 1.14 | 3.86 | 0.55 | 11.86 | 1.69 | 2.12 | met |
+| u_slice_2 | VSS | 9.65 | 1.38 | 3.86 | 0.55 | 13.51 | 1.93 | 2.41 | met |
+| u_slice_3 | VSS | 9.44 | 1.35 | 3.86 | 0.55 | 13.30 | 1.90 | 2.38 | met |
+| u_slice_4 | VSS | 7.11 | 1.02 | 3.86 | 0.55 | 10.97 | 1.57 | 1.96 | met |
+| u_slice_5 | VSS | 8.05 | 1.15 | 3.86 | 0.55 | 11.91 | 1.70 | 2.13 | met |
+| u_slice_6 | VSS | 9.74 | 1.39 | 3.86 | 0.55 | 13.60 | 1.94 | 2.43 | met |
+| u_slice_7 | VSS | 9.50 | 1.36 | 3.86 | 0.55 | 13.36 | 1.91 | 2.39 | met |
+| top's own | VSS | 15.27 | 2.18 |  |  | 15.27 | 2.18 | 2.73 | miss, top |
 
 Every instance meets both shares and the sum. The top's own cells miss the top's 1.6% on both rails, so the check
 fails and stands in `signoff/pending`.
@@ -182,6 +182,7 @@ CI (`.ci/run`) calls `make ci`. The steps rtl-targets and unit-parser end their 
 `STEP/NAME` (for example `rtl-targets/edge/lookup_latency`) starts with the worst figure it excuses. Such a step is a
 listed miss when every failing check has its row, no figure is worse, every row's check fails and the list reads
 whole; otherwise it fails CI, as does a row keyed with the step's name alone. On a clean clone with an empty HOME it
-took 16 minutes at cde9cda: 23 steps passed and 2 were listed misses (unit-parser on 3 checks, rtl-targets on 10).
-The sign-off command's mutant draws of the slice and the top run in CI in groups of their own beside the other steps
-(560 s and 938 s at 4 jobs); the slice's passes and the top's ends open on its listed 25 of 30.
+took 23 minutes at bda7743, beside the top's sign-off run: 23 steps passed and 2 were listed misses (unit-parser on 3
+checks, rtl-targets on 10). The sign-off command's mutant draws of the slice and the top run in CI in groups of their
+own beside the other steps (702 s and 1,182 s at 4 jobs there, 560 s and 938 s at cde9cda on an idle machine); the
+slice's passes and the top's ends open on its listed 25 of 30.
