@@ -167,6 +167,11 @@ and 445.3 ps at FF, skew 112.1 and 106.0 ps, func setup -13.0 ps at SS on one en
 ps at SS (22 ends) and -8.0 ps at FF (43 ends) at the slices' egress outputs; every slice inside and slice to slice
 met.
 
+``make handoff`` then collected the views for chip integration from this layout and run 2 (135 files in
+build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, reports, virus power and the
+drop maps), and ``make check-ir-in-place`` met every slice instance's shares and missed the top's own cells (2.25% and
+2.18% against 1.6%), as the README's table gives.
+
 5 Diagnosis
 ===========
 

@@ -182,7 +182,7 @@ CI (`.ci/run`) calls `make ci`. The steps rtl-targets and unit-parser end their 
 `STEP/NAME` (for example `rtl-targets/edge/lookup_latency`) starts with the worst figure it excuses. Such a step is a
 listed miss when every failing check has its row, no figure is worse, every row's check fails and the list reads
 whole; otherwise it fails CI, as does a row keyed with the step's name alone. On a clean clone with an empty HOME it
-took 23 minutes at bda7743, beside the top's sign-off run: 23 steps passed and 2 were listed misses (unit-parser on 3
-checks, rtl-targets on 10). The sign-off command's mutant draws of the slice and the top run in CI in groups of their
-own beside the other steps (702 s and 1,182 s at 4 jobs there, 560 s and 938 s at cde9cda on an idle machine); the
-slice's passes and the top's ends open on its listed 25 of 30.
+took 18 minutes at 8fb9c0f: 23 steps passed and 2 were listed misses (unit-parser on 3 checks, rtl-targets on 10);
+at bda7743, beside the top's sign-off run, it took 23 minutes with the same result. The sign-off command's mutant
+draws of the slice and the top run in CI in groups of their own beside the other steps (635 s and 1,018 s at 4 jobs
+at 8fb9c0f); the slice's passes and the top's ends open on its listed 25 of 30.
