@@ -712,9 +712,15 @@ module kvp_tb;
     int     entry;
     int     key;
     longint ready_at;
+    longint answered_at;
   } value_job_t;
 
   value_job_t value_jobs [SLICES][$];
+
+  // fabric settings: serving order, and the edge of a hit's first beat
+  // counted from the edge that takes its lookup response
+  int value_order;
+  int value_first_edge;
 
   function automatic void key_complete(int s, int key);
     key_done_flag[s][key] = 1;
@@ -856,7 +862,8 @@ module kvp_tb;
             job.slice = s;
             job.entry = lookup.entry;
             job.key = key;
-            job.ready_at = cycle + 2 + (random_ready ? $urandom_range(20) : 0);
+            job.ready_at = cycle + value_first_edge + (random_ready ? $urandom_range(20) : 0);
+            job.answered_at = cycle + 1;
             value_jobs[s].push_back(job);
           end else begin
             key_complete(s, key);
@@ -872,10 +879,16 @@ module kvp_tb;
   end
 
   // ==========================================================================
-  // Memory fabric: value beats per row, slices interleaved, in order per slice
+  // Memory fabric: value beats per row, in order per slice
   // ==========================================================================
+  // serving orders among the slices of a row
+  localparam int VALUE_IN_TURN = 0;
+  localparam int VALUE_RANDOM  = 1;
+  localparam int VALUE_OLDEST  = 2;
+
   int  value_beat [SLICES];
   longint value_times [2][$];
+  longint value_blocked_times [2][$];
   bit  value_presenting [2];
   int  value_slice [2];
   int  value_round [2];
@@ -884,8 +897,68 @@ module kvp_tb;
   bit  value_stall_check;
   int  value_stall_bound;
 
+  longint value_first_gap_min;
+  longint value_first_gap_max;
+
   function automatic int value_beats(int entry);
     return (((entries[entry].length > 1) ? entries[entry].length : 1) + 63) / 64;
+  endfunction
+
+  // Head value of slice s, and whether it is due at this edge. With
+  // value_first_edge 0 a hit answered at this very edge is due, and the
+  // lookup block may not have queued it yet, so it is taken from the answer
+  // queue. Either order of the two blocks then gives the same head.
+  function automatic bit value_head(int s, output value_job_t job);
+    lookup_t lookup;
+    job = '0;
+    if (value_jobs[s].size() != 0) begin
+      job = value_jobs[s][0];
+      return job.ready_at <= cycle;
+    end
+    if (value_first_edge != 0 || random_ready || answer_due[s].size() == 0 || answer_due[s][0] > cycle) return 0;
+    lookup = lookups[answer_lookup[s][0]];
+    if (lookup.hit == 0) return 0;
+    job.slice = s;
+    job.entry = lookup.entry;
+    job.key = -1;
+    job.ready_at = cycle;
+    job.answered_at = cycle + 1;
+    return 1;
+  endfunction
+
+  // slice to serve next on row c, or -1
+  function automatic int value_pick(int c);
+    value_job_t job;
+    value_job_t oldest;
+    int picked;
+    int count;
+    picked = -1;
+    if (value_order == VALUE_RANDOM) begin
+      count = 0;
+      for (int k = 0; k < 4; k++) if (value_head(4 * c + k, job)) count++;
+      if (count != 0) begin
+        count = $urandom_range(count - 1);
+        for (int k = 0; k < 4 && picked < 0; k++)
+          if (value_head(4 * c + k, job)) begin
+            if (count == 0) picked = 4 * c + k;
+            count--;
+          end
+      end
+    end else if (value_order == VALUE_OLDEST && value_beat[value_slice[c]] != 0) begin
+      picked = value_slice[c];
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        int s;
+        s = 4 * c + (value_round[c] + k) % 4;
+        if (!value_head(s, job)) continue;
+        if (picked < 0 || value_order == VALUE_OLDEST && job.answered_at < oldest.answered_at) begin
+          picked = s;
+          oldest = job;
+        end
+        if (value_order == VALUE_IN_TURN) break;
+      end
+    end
+    return picked;
   endfunction
 
   always @(posedge clk) begin
@@ -898,6 +971,7 @@ module kvp_tb;
       for (int s = 0; s < SLICES; s++) value_beat[s] = 0;
     end else begin
       for (int c = 0; c < 2; c++) begin
+        if (!val_rready[c]) value_blocked_times[c].push_back(cycle);
         if (val_rvalid[c] && !val_rready[c]) begin
           value_stall_run[c]++;
           if (value_stall_run[c] > value_stall_max) value_stall_max = value_stall_run[c];
@@ -913,6 +987,10 @@ module kvp_tb;
           value_times[c].push_back(cycle);
           s = value_slice[c];
           job = value_jobs[s][0];
+          if (value_beat[s] == 0) begin
+            if (cycle - job.answered_at < value_first_gap_min) value_first_gap_min = cycle - job.answered_at;
+            if (cycle - job.answered_at > value_first_gap_max) value_first_gap_max = cycle - job.answered_at;
+          end
           value_beat[s]++;
           if (value_beat[s] == value_beats(job.entry)) begin
             value_beat[s] = 0;
@@ -925,29 +1003,26 @@ module kvp_tb;
         if (!value_presenting[c]) begin
           val_rvalid[c] <= 1'b0;
           if (!(random_ready && chance(20))) begin
-            for (int k = 0; k < 4; k++) begin
-              int s;
-              s = 4 * c + (value_round[c] + k) % 4;
-              if (value_jobs[s].size() != 0 && value_jobs[s][0].ready_at <= cycle) begin
-                value_job_t job;
-                entry_t entry;
-                logic [511:0] data;
-                int first;
-                job = value_jobs[s][0];
-                entry = entries[job.entry];
-                first = 64 * value_beat[s];
-                data = {64{8'h0a}};
-                for (int i = 0; i < 64 && first + i < entry.length; i++) data[8 * i +: 8] = pool[entry.offset + first + i];
-                val_rvalid[c] <= 1'b1;
-                val_rdata[c]  <= data;
-                val_rid[c]    <= 3'(s);
-                val_rlast[c]  <= (value_beat[s] == value_beats(job.entry) - 1);
-                val_rresp[c]  <= (value_beat[s] == entry.error_beat) ? 2'b10 : 2'b00;
-                value_presenting[c] = 1;
-                value_slice[c] = s;
-                value_round[c] = (value_round[c] + k + 1) % 4;
-                break;
-              end
+            int s;
+            s = value_pick(c);
+            if (s >= 0) begin
+              value_job_t job;
+              entry_t entry;
+              logic [511:0] data;
+              int first;
+              void'(value_head(s, job));
+              entry = entries[job.entry];
+              first = 64 * value_beat[s];
+              data = {64{8'h0a}};
+              for (int i = 0; i < 64 && first + i < entry.length; i++) data[8 * i +: 8] = pool[entry.offset + first + i];
+              val_rvalid[c] <= 1'b1;
+              val_rdata[c]  <= data;
+              val_rid[c]    <= 3'(s);
+              val_rlast[c]  <= (value_beat[s] == value_beats(job.entry) - 1);
+              val_rresp[c]  <= (value_beat[s] == entry.error_beat) ? 2'b10 : 2'b00;
+              value_presenting[c] = 1;
+              value_slice[c] = s;
+              value_round[c] = (s - 4 * c + 1) % 4;
             end
           end
         end
@@ -1633,6 +1708,7 @@ module kvp_tb;
     first = get_setting("window_first", 4);
     last = get_setting("window_last", 28);
     report_key_rates(0, 1, first, last, "slice_keys_per_cycle", "slice_bytes_per_cycle");
+    report_value_ready(first, last);
   endtask
 
   // The power virus is held to both rates as the workload is, and gives the
@@ -1742,6 +1818,38 @@ module kvp_tb;
     $display("FIGURE bound_keys_per_cycle %.4f", lowest_keys);
     $display("FIGURE bound_keys_per_cycle_max %.4f", highest_keys);
     $display("FIGURE bound_bytes_per_cycle %.3f", lowest_bytes);
+  endtask
+
+  // Cycles with value{c}_rready low over the row's steady window, moved on by
+  // the lookup loop as the value beats are, and the edges of the first beats
+  // after the edges that take their lookup responses
+  task automatic report_value_ready(input int first, input int last);
+    real highest;
+    highest = 0.0;
+    for (int r = 0; r < 2; r++) begin
+      longint start;
+      longint stop;
+      int low;
+      real share;
+      start = 0;
+      stop = cycle;
+      for (int s = 4 * r; s < 4 * r + 4; s++) begin
+        if (packet_times[s].size() <= last) continue;
+        if (packet_times[s][first] > start) start = packet_times[s][first];
+        if (packet_times[s][last] < stop) stop = packet_times[s][last];
+      end
+      if (stop <= start) begin
+        fail($sformatf("no steady state common to the slices of row %0d", r));
+        continue;
+      end
+      low = count_between(value_blocked_times[r], start + VALUE_LAG, stop + VALUE_LAG);
+      share = 100.0 * real'(low) / real'(stop - start);
+      $display("value channel %0d: rready low in %0d of %0d steady cycles, %.1f%%", r, low, stop - start, share);
+      if (share > highest) highest = share;
+    end
+    $display("FIGURE value_rready_low_pct %.1f", highest);
+    $display("FIGURE value_first_edge_min %0d", value_first_gap_min);
+    $display("FIGURE value_first_edge_max %0d", value_first_gap_max);
   endtask
 
   task automatic test_misses();
@@ -2448,6 +2556,10 @@ module kvp_tb;
     value_stall_max = 0;
     value_stall_check = 0;
     value_stall_bound = 0;
+    value_order = VALUE_IN_TURN;
+    value_first_edge = 2;
+    value_first_gap_min = 64'sd1 << 40;
+    value_first_gap_max = -1;
     last_progress = 0;
     punt_held = 0;
     for (int i = 0; i < 8; i++) mark_seen[i] = 0;
@@ -2456,7 +2568,7 @@ module kvp_tb;
       presented_slice[r] = 0;
       round[r] = 0;
       value_presenting[r] = 0;
-      value_slice[r] = 0;
+      value_slice[r] = 4 * r;
       value_round[r] = 0;
       value_stall_run[r] = 0;
       egress_block[r] = 0;
@@ -2506,6 +2618,8 @@ module kvp_tb;
       $display("expected byte 0 of reply %0d flipped", corrupt_reply);
     end
     watchdog_limit = get_setting("watchdog", 60000);
+    value_order = get_setting("value_order", VALUE_IN_TURN);
+    value_first_edge = get_setting("value_first_edge", 2);
 
     repeat (10) @(posedge clk);
     #(period_ns * 0.3);
