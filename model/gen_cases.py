@@ -394,10 +394,10 @@ WORKLOAD_HITS = (7, 16)
 BOUND_HITS = (1, 2)
 
 
-def build_workload(name: str = "workload", seed: int = 11, hits: tuple[int, int] = WORKLOAD_HITS) -> Case:
+def build_workload(name: str = "workload", seed: int = 11, hits: tuple[int, int] = WORKLOAD_HITS,
+                   packets_per_conn: int = 4) -> Case:
     case = Case(name, seed)
     conns = list(range(8))
-    packets_per_conn = 4
     streams = {}
     counter = [0]
     for s in range(SLICES):
