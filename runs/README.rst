@@ -74,6 +74,7 @@ top-ir-3             658130c  final, power, IR    -0.4      -0.4        +13.7   
 slice-route-5        614ee26  GDS, SIGNOFF PASS   +31.2     0           +6.1       0           0       18,534 + 5,706
 top-route-14         31d47fc  detailed route      +5.4      0           -16.9      0           338     \-
 top-route-15         bda7743  GDS, sign-off       +1.3      0           -3.0       4           0       \-
+fabric-order-1       d9c5693  RTL bench           \-        \-          \-         \-          \-      \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -117,6 +118,8 @@ The rows bench-7, coverage-2, mutants-4 and gatesim-2 are sign-off runs of the b
 the record ``bench-7.rst``.
 The row mutants-5 is the sign-off command's bench and mutant checks at both levels on the new edge and fabric
 lines, with the record ``mutants-5.rst``.
+The row fabric-order-1 is test=workload under each serving order and first-beat edge of the bench's memory fabric,
+with the record ``fabric-order-1.rst``.
 
 The pictures are the flow's picture step reduced with ImageMagick's ``convert -resize``:
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
