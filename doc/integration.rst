@@ -73,18 +73,51 @@ of buffering per slice.
 
 The key rate of 0.5 keys per cycle per slice rests on a round trip of at most 48 cycles, counted from the rising edge of
 `clk` that takes a key's last request beat to the edge that takes its response, so `lookup_rsp_valid` is high in the
-cycle after the 47th edge. A slice then issues up to 28 keys every 52 cycles (0.538 keys per cycle), and each cycle
-more lowers the key rate in proportion once all 28 entries are in use (specification, section 8.2).
+cycle after the 47th edge, and on a memory fabric that serves the values as section 4 requires. A slice then issues up
+to 28 keys every 52 cycles (0.538 keys per cycle), and each cycle more lowers the key rate in proportion once all 28
+entries are in use (specification, section 8.2).
 
 4 Memory fabric
 ===============
 
 Value channel c carries only the values of row c's slices. Every value read for slice s uses read ID s, and the fabric
-returns the values of one slice in the order of that slice's hits. Values of different slices of a row may interleave in
-any order, and the specification, section 8.1, gives the order under which the line rate was measured. A hit of length L
-returns ceil(max(L,1)/64) beats, the data from byte 0, the last beat partial and `rlast` on it, so a value of length 0
-still takes one beat. A nonzero `rresp` marks the beat as an error. The data is still forwarded, and the reply carries
-the error on its last beat.
+returns the values of one slice in the order of that slice's hits. A hit of length L returns ceil(max(L,1)/64) beats,
+the data from byte 0, the last beat partial and `rlast` on it, so a value of length 0 still takes one beat. A nonzero
+`rresp` marks the beat as an error. The data is still forwarded, and the reply carries the error on its last beat.
+
+The key rate and the line rate of the specification, section 8.1, hold when the fabric does all of the following:
+
+* It serves the slices of a row in turn, one beat at a time among the slices that have a value due, or it sends whole
+  values oldest first, by the edge that took their lookup responses, with slices answered at the same edge taken in
+  turn.
+* It offers each hit's first beat so that it can be taken no later than the sixth rising edge of `clk` after the edge
+  that takes the hit's lookup response. The earliest edge that the interface allows, the one that takes the response
+  (interface specification, section 1.5), keeps both rates.
+* It offers a beat in every cycle in which a value is due.
+
+Values of different slices of a row may also interleave in any other order, which the interface accepts at a lower
+rate. The table below gives the slowest slice of the workload (specification, section 5, case 6) over 23,040 cycles,
+with three seeds for each order and edge (fabric-order-1 in the table of runs). At random means that the fabric picks
+at random among the row's slices that have a value due. The edge is counted from the one that takes the lookup
+response, and the last column gives the share of the cycles in which `value{c}_rready` is low, on the row where that
+share is larger.
+
+=======================  =================================  ================  ================  ===================
+Order                    Hit's first beat taken at          Keys per cycle    Bytes per cycle   value{c}_rready low
+=======================  =================================  ================  ================  ===================
+in turn or oldest first  the response's edge                0.5160            16.000            9.7%
+in turn or oldest first  the second edge after it           0.5160            16.000            8.9 to 9.0%
+in turn or oldest first  the third edge after it            0.5160            16.000            4.9 to 5.1%
+in turn or oldest first  the fourth or sixth edge after it  0.5160            16.000            0.0%
+at random                the response's edge                0.4765 to 0.4815  14.776 to 14.931  14.6 to 14.9%
+at random                the second edge after it           0.4837 to 0.4908  15.001 to 15.219  13.4 to 13.5%
+at random                the third edge after it            0.4886 to 0.4966  15.151 to 15.401  12.5 to 12.8%
+at random                the fourth edge after it           0.5035 to 0.5068  15.613 to 15.729  5.2 to 7.2%
+at random                the sixth edge after it            0.5046 to 0.5127  15.648 to 15.903  3.4 to 6.2%
+=======================  =================================  ================  ================  ===================
+
+With the slices taken at random, no edge that was measured keeps the line rate, and the key rate holds at the fourth
+and sixth edges only. First beats later than the sixth edge were not measured.
 
 `value{c}_rready` falls when a slice of the row cannot take a beat. That happens when the slice's reorder buffer is full
 and its head reply waits for egress, so back-pressure from the packet builder can hold a whole row's value channel, and

@@ -104,7 +104,9 @@ lookup_rsp_length  in   8 x 20   the value's length in bytes
 Two AXI4 read-data channels of 512 bits bring the values from the memory fabric. Channel c carries the values of row
 c's slices only. A hit's first value beat may arrive from the cycle in which its lookup response is valid at the port.
 The slice takes a beat only once it holds the hit's length, so a beat that reaches it earlier waits in the row's value
-lane and holds back the beats behind it.
+lane and holds back the beats behind it. The values of different slices of a row may come in any order, but the key
+rate and the line rate hold only for the serving orders and first-beat edges that the integration notes, section 4,
+require of the fabric.
 
 ===============  ===  =====  ===============================================================================
 Port             Dir  Width  Meaning

@@ -393,11 +393,14 @@ The testbench measures the targets below.
 +--------------------+----------------------------------------+----------------------------------------------------+
 | key rate           | 0.5 lookups per cycle for every slice, | FIGURE slice_keys_per_cycle (the lowest slice) on  |
 |                    | slices 3 and 7 included, in steady     | test=workload and test=virus, and every slice on   |
-|                    | state                                  | test=misses and test=value_bound                   |
+|                    | state, with a memory fabric that       | test=misses and test=value_bound                   |
+|                    | serves the values as the integration   |                                                    |
+|                    | notes, section 4, require              |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 | line rate          | 16 bytes per cycle into every slice,   | test=linerate, and every slice on test=workload    |
 |                    | with packets up to 1,536 bytes to      | and test=virus                                     |
-|                    | random slices of a row                 |                                                    |
+|                    | random slices of a row, with the same  |                                                    |
+|                    | memory fabric                          |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 | value bound        | at one hit in two, each value channel  | test=value_bound                                   |
 |                    | busy in at least 97% of the steady     |                                                    |
@@ -423,11 +426,14 @@ the limit when `lookup_req_valid[s]` with `lookup_req_last` is high at the (14 +
 latest. These counts come from a directed simulation of the RTL at 2d02ef6, in which a lone short key takes 4 of the 8
 cycles.
 
-The line rate of test=workload and test=virus holds with the testbench's memory fabric. It offers each hit's value so
-that its first beat can be taken at the second edge after the edge that takes the lookup response, serves the slices of
-a row in turn, one beat at a time among those with a value due, and offers a beat in every cycle in which one is due.
-The line rate was not measured under the other orders that the interface allows, such as whole values oldest first or
-slices taken at random.
+The key rate and the line rate hold when the memory fabric serves the slices of a row in turn or whole values oldest
+first, and offers each hit's first beat no later than the sixth edge after the edge that takes its lookup response. The
+integration notes, section 4, state these conditions for the fabric and give the lower rates of a fabric that takes the
+slices at random, which the interface also allows. The testbench's memory fabric serves the slices of a row in turn, one
+beat at a time among those with a value due, offers a beat in every cycle in which one is due, and offers each hit's
+value so that its first beat can be taken at the second edge after the edge that takes the lookup response. Its settings
+value_order and value_first_edge select the other orders and edges, and test=workload reports the earliest edge that it
+measured as FIGURE value_first_edge_min (fabric-order-1 in the table of runs).
 
 The punt port carries one lane beat of at most 32 bytes per cycle for both rows together. No target is set for punted
 traffic, and a load made only of punted commands is held to 32 bytes per cycle by the punt port.
