@@ -863,6 +863,11 @@ def build_edge() -> Case:
     case.entry(b"vast", 13, printable(rng, 15000, True))
     for key in leading_keys():
         case.entry(key, 0, b"hi")
+    whole_lines, cut_lines = cut_key_lines()
+    for number, key in enumerate(dict.fromkeys(line_key(item) for item in whole_lines + cut_lines)):
+        # a short key could equal one of another section and turn its miss into a hit
+        if number % 3 == 0 and len(key) >= 16 and key not in case.table:
+            case.entry(key, number, b"v%d" % number)
 
     s = 0
     # a get line cut at every byte, one connection per cut point
@@ -972,6 +977,13 @@ def build_edge() -> Case:
     case.settings["punt_phase"] = len(case.phases) - 1
     case.settings["punt_share_min_permille"] = 400
     add_punt_section(case)
+
+    # keys within one packet, then the same lengths cut by a packet end
+    case.settings["cut_reference_phase"] = len(case.phases)
+    case.settings["cut_phase"] = len(case.phases) + 1
+    case.settings["cut_packet_gap"] = 40
+    case.settings["cut_beat_gap"] = 3
+    add_cut_key_section(case, whole_lines, cut_lines)
 
     # lines behind long runs of separators, each phase after a core reset
     case.settings["leading_first_phase"] = len(case.phases)
@@ -1143,6 +1155,61 @@ def add_latency_section(case: Case) -> None:
             case.packet(s, helper, b"version\r\n")
             punts = len(model.punts[helper])
             case.packet(s, main, item[1], gate=(helper, 0, punts, 0))
+
+
+# ----------------------------------------------------------------------------
+# Keys cut by a packet end
+# ----------------------------------------------------------------------------
+CUT_KEY_LENGTHS = (1, 16, 17, 20, 32, 33, 40, 48, 64, 100, 128)
+
+
+def cut_key_lines() -> tuple[list[list[bytes]], list[list[bytes]]]:
+    """Get lines of one key, as lists of packets.
+
+    Each length comes within one packet at 16 start positions across a word,
+    and cut by a packet end after "get ", after every byte of the key and
+    between CR and LF. The section draws from its own generator, so the rest
+    of the edge case does not move with it.
+    """
+    rng = random.Random(8)
+    whole = []
+    cut = []
+    for length in CUT_KEY_LENGTHS:
+        for start in range(4, 20):
+            whole.append([b"get" + b" " * (start - 3) + latency_key(rng, length) + b"\r\n"])
+        for point in range(length + 2):
+            line = get_line([latency_key(rng, length)])
+            cut.append([line[:4 + point], line[4 + point:]])
+    return whole, cut
+
+
+def line_key(packets: list[bytes]) -> bytes:
+    return b"".join(packets).split()[1]
+
+
+def add_cut_key_section(case: Case, whole: list[list[bytes]], cut: list[list[bytes]]) -> None:
+    """The packet that ends each key goes to an idle slice.
+
+    That packet waits for the reply of the slice's line before, while the
+    other packet of a cut line may go earlier. The lines are dealt to the
+    eight slices in turn, so each length from 16 bytes runs in every column.
+    The testbench spaces the packets of a slice and the beats of a packet,
+    and times each key at the ports.
+    """
+    for items, conns in ((whole, (50, 51, 52, 53)), (cut, (58, 59, 60, 61, 62, 63))):
+        case.new_phase()
+        previous = {}
+        for index, item in enumerate(items):
+            s = index % SLICES
+            model = case.phase.models[s]
+            conn = conns[index // SLICES % len(conns)]
+            ending = 0 if item[0].endswith(b"\r") else len(item) - 1
+            for number, data in enumerate(item):
+                gate = None
+                if number == ending and s in previous:
+                    gate = (previous[s], len(model.replies.get(previous[s], [])), 0, 0)
+                case.packet(s, conn, data, gate=gate)
+            previous[s] = conn
 
 
 BUILDERS = {

@@ -582,6 +582,14 @@ module kvp_tb;
   int     reopens;
   int     reopens_held;
 
+  // Idle cycles that a slice's next packet, or the next beat of a packet,
+  // waits after the slice's last beat. At a beat gap of 3 the slice's words
+  // stream without a backlog, as the port timing of an idle slice assumes.
+  int     packet_gap;
+  int     beat_gap;
+  longint slice_taken [SLICES];
+  longint beat_taken [int];
+
   // A connection index is reopened only when every clear of its earlier use
   // has ended, those the host has not queued yet included. A clear lifts any
   // fence with its number, so a late one could lift the new use's fence.
@@ -603,6 +611,7 @@ module kvp_tb;
   function automatic bit slice_ready(int s);
     if (!phase_active || ingress_hold || packet_queue[s].size() == 0 || credits[s] == 0) return 0;
     if (beat_index[s] == 0 && packet_queue[s][0] == held_packet) return 0;
+    if (cycle + 1 - slice_taken[s] <= ((beat_index[s] == 0) ? packet_gap : beat_gap)) return 0;
     if (beat_index[s] == 0 && !gate_open(s, packet_queue[s][0])) return 0;
     return 1;
   endfunction
@@ -633,6 +642,8 @@ module kvp_tb;
           s = presented_slice[r];
           packet = packets[packet_queue[s][0]];
           beat_times[s].push_back(cycle);
+          slice_taken[s] = cycle;
+          beat_taken[packet.first_beat + beat_index[s]] = cycle;
           beat_sizes[s].push_back(beat_length[packet.first_beat + beat_index[s]]);
           if (beat_index[s] == 0) packet_times[s].push_back(cycle);
           if (beat_index[s] == 0 && packet.open != 0) begin
@@ -706,6 +717,9 @@ module kvp_tb;
   int         key_done_prefix [SLICES];
   bit         key_done_flag [SLICES][int];
   int         keys_issued [SLICES];
+  bit         request_shown [SLICES];
+  longint     request_first [SLICES];
+  longint     request_edge [int];
 
   typedef struct packed {
     int     slice;
@@ -809,9 +823,15 @@ module kvp_tb;
         answer_lookup[s].delete();
         value_jobs[s].delete();
         outstanding[s] = 0;
+        request_shown[s] = 0;
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
+        if (lookup_req_valid[s] && lookup_req_last[s] && !request_shown[s]) begin
+          request_shown[s] = 1;
+          request_first[s] = cycle;
+        end
+        if (lookup_req_valid[s] && lookup_req_ready[s] && lookup_req_last[s]) request_shown[s] = 0;
         if (lookup_req_valid[s] && lookup_req_ready[s]) begin
           int count;
           count = int'(lookup_req_bytes[5 * s +: 5]);
@@ -831,6 +851,7 @@ module kvp_tb;
             check_key(s);
             blame_slice = -1;
             if (lookup_queue[s].size() != 0) begin
+              request_edge[lookup_queue[s][0]] = request_first[s];
               answer_due[s].push_back(cycle + HASH_CYCLES);
               answer_lookup[s].push_back(lookup_queue[s][0]);
               void'(lookup_queue[s].pop_front());
@@ -1914,15 +1935,227 @@ module kvp_tb;
     run_phase(0);
     drain(200);
 
-    // isolated keys for the lookup latency, then the punt load
+    // isolated keys for the lookup latency, the punt load, then keys within
+    // one packet and cut by a packet end, timed at the ports
     for (int number = 1; number < phases && number < get_setting("leading_first_phase", phases); number++) begin
       longint start;
+      bit     timed;
       start = cycle;
+      timed = number == get_setting("cut_reference_phase", -1) || number == get_setting("cut_phase", -1);
+      packet_gap = timed ? get_setting("cut_packet_gap", 40) : 0;
+      beat_gap = timed ? get_setting("cut_beat_gap", 3) : 0;
       run_phase(number);
       drain(200);
+      packet_gap = 0;
+      beat_gap = 0;
       if (number == get_setting("punt_phase", -1)) check_punt_share(start);
+      if (number == get_setting("cut_phase", -1)) check_cut_keys(get_setting("cut_reference_phase", -1), number);
     end
     run_leading_cases();
+  endtask
+
+  // ==========================================================================
+  // Keys cut by a packet end
+  // ==========================================================================
+  function automatic int slice_packet(int number, int s, int position);
+    int seen;
+    seen = 0;
+    foreach (packets[i]) begin
+      if (packets[i].phase != number || packets[i].slice != s) continue;
+      if (seen == position) return i;
+      seen++;
+    end
+    return -1;
+  endfunction
+
+  function automatic int next_packet(int index);
+    for (int i = index + 1; i < packets.size(); i++)
+      if (packets[i].phase == packets[index].phase && packets[i].slice == packets[index].slice &&
+          packets[i].conn == packets[index].conn)
+        return i;
+    return -1;
+  endfunction
+
+  // The key is timed from the beat that holds the byte ending it: its last
+  // byte, or the separator that opens the next packet where the packet ends
+  // right after the key. The cut is the number of key bytes in the packet
+  // before, with 0 for a key that opens a packet, the key's length for a cut
+  // before the CR and one more for a cut between CR and LF; -1 marks a key
+  // within one packet.
+  function automatic bit key_timing(input int index, output int cut, output int column, output int word,
+                                    output longint edges);
+    lookup_t lookup;
+    int      packet;
+    int      offset;
+    int      beat;
+    lookup = lookups[index];
+    cut = -1;
+    column = lookup.slice % 4;
+    word = 0;
+    edges = 0;
+    packet = slice_packet(lookup.phase, lookup.slice, lookup.packet);
+    if (packet < 0) return 0;
+    offset = lookup.last_byte;
+    if (lookup.same_packet == 0) begin
+      cut = lookup.length;
+      packet = next_packet(packet);
+      offset = 0;
+      if (packet < 0) return 0;
+    end else if (lookup.length > lookup.last_byte + 1) begin
+      cut = lookup.length - lookup.last_byte - 1;
+    end else if (lookup.length == lookup.last_byte + 1) begin
+      cut = 0;
+    end else if (lookup.last_byte + 2 == packets[packet].length &&
+                 pool[beat_offset[packets[packet].first_beat] + lookup.last_byte + 1] == 8'h0d) begin
+      cut = lookup.length + 1;
+    end
+
+    beat = packets[packet].first_beat;
+    while (offset >= beat_length[beat]) begin
+      offset -= beat_length[beat];
+      beat++;
+    end
+    word = offset / 16;
+    if (!beat_taken.exists(beat) || !request_edge.exists(index)) return 0;
+    edges = request_edge[index] - beat_taken[beat];
+    return 1;
+  endfunction
+
+  function automatic string cut_name(int cut, int length);
+    if (cut == 0) return "after get";
+    if (cut == length) return "before the CR";
+    if (cut == length + 1) return "between CR and LF";
+    return $sformatf("after %0d bytes", cut);
+  endfunction
+
+  // In an idle slice of column c, the word holding bytes 16i to 16i+15 of a
+  // beat enters the scanner at the (5 + c + i)th edge after the edge that
+  // takes the beat, and the key's request with last must be at the port by
+  // the (14 + c + i)th edge, 8 cycles after the word. Keys within one packet
+  // over 48 bytes are allowed ceil(L/16) + 8 cycles, and the same key cut by
+  // a packet end may take no longer than the worst of them.
+  task automatic check_cut_keys(input int reference, input int number);
+    int    whole_worst [int];
+    int    cut_worst [int];
+    string cut_where [int];
+    int    by_cut [int][int];
+    int    cut_count [int];
+    int    cut_late [int];
+    int    worst_48;
+    int    worst_all;
+    int    whole_48;
+    int    whole_all;
+    int    timed;
+    int    saved_max;
+    saved_max = max_errors;
+    max_errors = errors + 10000;
+    worst_48 = 0;
+    worst_all = 0;
+    whole_48 = 0;
+    whole_all = 0;
+    timed = 0;
+
+    // keys within one packet
+    foreach (lookups[i]) begin
+      int     cut;
+      int     column;
+      int     word;
+      longint edges;
+      int     cycles;
+      int     length;
+      if (lookups[i].phase != reference) continue;
+      length = lookups[i].length;
+      if (!key_timing(i, cut, column, word, edges)) begin
+        fail($sformatf("slice %0d key of %0d bytes within one packet: no request or beat time", lookups[i].slice,
+                       length));
+        continue;
+      end
+      cycles = int'(edges) - 6 - column - word;
+      timed++;
+      if (!whole_worst.exists(length) || cycles > whole_worst[length]) whole_worst[length] = cycles;
+      if (length <= 48 && cycles > whole_48) whole_48 = cycles;
+      if (cycles > whole_all) whole_all = cycles;
+      if (cut != -1) fail($sformatf("slice %0d key of %0d bytes in the one-packet phase reads as cut", lookups[i].slice,
+                                    length));
+      if (length <= 48 && cycles > 8) begin
+        blame_slice = lookups[i].slice;
+        fail($sformatf("slice %0d key of %0d bytes within one packet, last byte in word %0d: request at edge %0d, limit %0d",
+                       lookups[i].slice, length, word, edges, 14 + column + word));
+        blame_slice = -1;
+      end
+      if (length > 48 && cycles > (length + 15) / 16 + 8) begin
+        blame_slice = lookups[i].slice;
+        fail($sformatf("slice %0d key of %0d bytes within one packet, last byte in word %0d: %0d cycles after the word, over %0d",
+                       lookups[i].slice, length, word, cycles, (length + 15) / 16 + 8));
+        blame_slice = -1;
+      end
+    end
+
+    // the same lengths cut by a packet end
+    foreach (lookups[i]) begin
+      int     cut;
+      int     column;
+      int     word;
+      longint edges;
+      int     cycles;
+      int     length;
+      bit     late;
+      if (lookups[i].phase != number) continue;
+      length = lookups[i].length;
+      if (!key_timing(i, cut, column, word, edges) || cut < 0) begin
+        fail($sformatf("slice %0d cut key of %0d bytes: no request, beat time or cut", lookups[i].slice, length));
+        continue;
+      end
+      cycles = int'(edges) - 6 - column - word;
+      timed++;
+      if (!cut_count.exists(length)) begin
+        cut_count[length] = 0;
+        cut_late[length] = 0;
+        cut_worst[length] = cycles;
+        cut_where[length] = "";
+      end
+      cut_count[length]++;
+      by_cut[length][cut] = cycles;
+      if (cut_where[length] == "" || cycles > cut_worst[length]) begin
+        cut_worst[length] = cycles;
+        cut_where[length] = $sformatf("%s, column %0d, word %0d, edge %0d against %0d", cut_name(cut, length), column,
+                                      word, edges, 14 + column + word);
+      end
+      if (length <= 48 && cycles > worst_48) worst_48 = cycles;
+      if (cycles > worst_all) worst_all = cycles;
+      if (length <= 48) late = edges > 14 + column + word;
+      else late = !whole_worst.exists(length) || cycles > whole_worst[length];
+      if (late) cut_late[length]++;
+    end
+
+    foreach (cut_count[length]) begin
+      string reference_text;
+      string cycles_text;
+      cycles_text = "";
+      foreach (by_cut[length][cut]) cycles_text = {cycles_text, $sformatf(" %0d:%0d", cut, by_cut[length][cut])};
+      reference_text = whole_worst.exists(length) ? $sformatf("%0d", whole_worst[length]) : "none";
+      $display("cut keys of %0d bytes: worst %0d cycles after the word (%s), within one packet %s, %0d of %0d cuts late",
+               length, cut_worst[length], cut_where[length], reference_text, cut_late[length], cut_count[length]);
+      $display("  cycles by cut:%s", cycles_text);
+      if (by_cut[length].size() != length + 2)
+        fail($sformatf("cut keys of %0d bytes: %0d cut points timed, %0d expected", length, by_cut[length].size(),
+                       length + 2));
+      if (cut_late[length] != 0) begin
+        if (length <= 48)
+          fail($sformatf("cut keys of %0d bytes: %0d of %0d cuts miss the limit of 8 cycles after the word, worst %0d (%s)",
+                         length, cut_late[length], cut_count[length], cut_worst[length], cut_where[length]));
+        else
+          fail($sformatf("cut keys of %0d bytes: %0d of %0d cuts later than the key within one packet (%s cycles), worst %0d (%s)",
+                         length, cut_late[length], cut_count[length], reference_text, cut_worst[length], cut_where[length]));
+      end
+    end
+    $display("FIGURE cut_keys_timed %0d", timed);
+    $display("FIGURE cut_key_latency_max_48 %0d", worst_48);
+    $display("FIGURE cut_key_latency_max %0d", worst_all);
+    $display("FIGURE one_packet_key_latency_max_48 %0d", whole_48);
+    $display("FIGURE one_packet_key_latency_max %0d", whole_all);
+    if (cut_count.size() == 0 || whole_worst.size() == 0) fail("cut keys: no key timed");
+    max_errors = saved_max;
   endtask
 
   // ==========================================================================
@@ -2550,6 +2783,8 @@ module kvp_tb;
     punt_beats = 0;
     reopens = 0;
     reopens_held = 0;
+    packet_gap = 0;
+    beat_gap = 0;
     outstanding_max = 0;
     reply_latency_max = 0;
     reply_latency_bound = 0;
@@ -2579,6 +2814,8 @@ module kvp_tb;
       credits[s] = 4;
       beat_index[s] = 0;
       credit_starved[s] = 0;
+      slice_taken[s] = 0;
+      request_shown[s] = 0;
       reopen_held[s] = 0;
       outstanding[s] = 0;
       key_done_prefix[s] = 0;
