@@ -67,7 +67,15 @@ module kvp_line_carry (
   output logic         readback_valid,
   output logic [127:0] readback_data,
   input  logic         readback_take,
-  input  logic         readback_pick
+  input  logic         readback_pick,
+
+  // first rows of a resumed key
+  output logic         restore_pending,
+  output logic         restore_ready,
+  output logic [5:0]   restore_conn,
+  output logic [127:0] restore_row0,
+  output logic [127:0] restore_row1,
+  input  logic         restore_take
 );
 
   localparam logic [2:0] MODE_COMMAND = 3'd0;
@@ -128,7 +136,7 @@ module kvp_line_carry (
   assign head         = queue_count != 2'd0 ? queue[0] : scanned;
   assign second_valid = queue_count[1] || (queue_count == 2'd1 && in_valid);
   assign second       = queue_count[1] ? queue[1] : scanned;
-  assign taken        = pair_take ? 2'd2 - 2'(feed_state == FEED_ROWS) : 2'(head_pop);
+  assign taken        = pair_take ? 2'd2 - 2'(feed_state != FEED_PASS) : 2'(head_pop);
   assign queue_pop    = taken > queue_count ? queue_count : taken;
   assign queue_push   = in_valid && taken <= queue_count;
   assign queue_count_next = queue_count + 2'(queue_push) - queue_pop;
@@ -162,7 +170,7 @@ module kvp_line_carry (
   // win, then long-key reads, then the reads of carried rows. Rows 0 and 1
   // are read early, in the cycle before their context arrives, and kept if
   // the context carries them.
-  typedef enum logic [1:0] {OWNER_NONE, OWNER_FEED, OWNER_READBACK, OWNER_EARLY} owner_t;
+  typedef enum logic [2:0] {OWNER_NONE, OWNER_FEED, OWNER_READBACK, OWNER_EARLY, OWNER_RESTORE} owner_t;
 
   logic [1:0]   macro_ce;
   logic [1:0]   macro_we;
@@ -180,12 +188,15 @@ module kvp_line_carry (
   logic [1:0]   readback_held;
   logic         early_free;
   logic [1:0]   early_keep;
+  logic [1:0]   early_restore;
   logic [1:0]   latch_read;
-  logic [1:0]   row_ready;
+  logic [1:0]   restore_read;
+  logic         row_ready;
   logic         recent_row_valid;
   logic [5:0]   recent_row_conn;
+  logic         recent_row_macro;
   logic [127:0] recent_row;
-  logic         row0_recent;
+  logic         row_recent;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -210,7 +221,11 @@ module kvp_line_carry (
       end else if (latch_read[m]) begin
         macro_ce[m]        = 1'b1;
         macro_addr[m]      = {ctx_conn, 2'b00};
-        read_owner_next[m] = OWNER_FEED;
+        read_owner_next[m] = latch_feed[m] ? OWNER_FEED : OWNER_RESTORE;
+      end else if (restore_read[m]) begin
+        macro_ce[m]        = 1'b1;
+        macro_addr[m]      = {feed_conn, 2'b00};
+        read_owner_next[m] = OWNER_RESTORE;
       end else if (early_free && !feed_row_valid[m] && read_owner[m] != OWNER_FEED) begin
         macro_ce[m]        = 1'b1;
         macro_addr[m]      = {early_conn, 2'b00};
@@ -246,7 +261,7 @@ module kvp_line_carry (
       if (read_owner[m] == OWNER_FEED || read_owner[m] == OWNER_EARLY) begin
         feed_row_data[m] <= macro_rdata[m];
       end
-      if (m == 0 && row0_recent) begin
+      if (row_recent && recent_row_macro == 1'(m)) begin
         feed_row_data[m] <= recent_row;
       end
       if (read_owner[m] == OWNER_READBACK) begin
@@ -284,7 +299,6 @@ module kvp_line_carry (
   logic [2:0]   window_count;
   logic [3:0]   fill;
   logic [3:0]   rows_total;
-  logic [4:0]   last_row_bytes;
   logic [3:0]   row_offset;
   logic [3:0]   present_index;
   logic [2:0]   feed_mode;
@@ -298,49 +312,119 @@ module kvp_line_carry (
   logic         packer_take;
   logic         present_macro;
   logic         last_row;
+  logic [3:0]   carry_rows;
+  logic [2:0]   carry_last;
+  logic [1:0]   latch_feed;
+  logic [1:0]   latch_restore;
+  logic [1:0]   restore_wanted;
+  logic [1:0]   restore_held;
+  logic [127:0] restore_row [2];
+  logic [24:0]  latch_payload;
+  logic [3:0]   latch_offset;
+  logic         row_now;
+  logic         row_passed;
 
+  // Only the last carried row is fed, as the token walk resumes behind the
+  // rows before it, which stay in the macros. A key that can still end
+  // within three rows gets rows 0 and 1 back in the walk's get and row
+  // registers, where a key within one packet holds them, so both leave
+  // without a readback.
   assign carry_length = (ctx_mode == MODE_COMMAND || ctx_mode == MODE_KEYS || ctx_mode == MODE_WALK)
                       ? ctx_payload[7:0] : 8'd0;
+  assign carry_rows       = 4'((9'(carry_length) + 9'd15) >> 4);
+  assign carry_last       = 3'(carry_rows - 4'd1);
+  // The carry length becomes the length of the rows left in the macros,
+  // from which the token walk resumes, and the carry ends in lane 15 of
+  // its last row.
+  assign latch_payload    = carry_length != 8'd0 ? {ctx_payload[24:8], 1'b0, carry_last, 4'd0} : ctx_payload;
+  assign latch_offset     = 4'd15 - 4'(carry_length - 8'd1);
+  assign latch_feed[0]    = carry_length != 8'd0 && carry_length <= 8'd16;
+  assign latch_feed[1]    = carry_length > 8'd16 && carry_length <= 8'd32;
+  assign latch_restore[0] = ctx_mode == MODE_KEYS && carry_length > 8'd16 && carry_length <= 8'd48;
+  assign latch_restore[1] = ctx_mode == MODE_KEYS && carry_length > 8'd32 && carry_length <= 8'd48;
   assign direct          = feed_state == FEED_IDLE && !next_valid && ctx_valid && carry_length == 8'd0;
-  assign latch           = feed_state != FEED_ROWS && !next_valid && ctx_valid && !direct;
+  assign latch           = feed_state != FEED_ROWS && !next_valid && ctx_valid && !direct && !restore_pending;
   assign feed_wants_read = next_valid && issue_index < rows_total;
   assign early_free      = early_valid && feed_state != FEED_ROWS && !next_valid;
-  assign early_keep[0]   = latch && read_owner[0] == OWNER_EARLY && carry_length != 8'd0;
-  assign early_keep[1]   = early_keep[0] && read_owner[1] == OWNER_EARLY && carry_length > 8'd16;
+  assign early_keep      = {2{latch}} & latch_feed & {read_owner[1] == OWNER_EARLY, read_owner[0] == OWNER_EARLY};
+  assign early_restore   = {2{latch}} & latch_restore & {read_owner[1] == OWNER_EARLY, read_owner[0] == OWNER_EARLY};
 
-  // The row 0 last written is kept in flops too, and the packet of that
-  // connection takes it from there when its context is taken.
+  // The row last written is kept in flops too. A connection's last write
+  // before its context is taken is the last row of its carry, so its next
+  // packet takes that row from there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent_row_valid <= 1'b0;
-    end else if (row_write_valid && row_write_index == 3'd0) begin
+    end else if (row_write_valid) begin
       recent_row_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_write_valid && row_write_index == 3'd0) begin
-      recent_row_conn <= row_write_conn;
-      recent_row      <= row_write_data;
+    if (row_write_valid) begin
+      recent_row_conn  <= row_write_conn;
+      recent_row_macro <= row_write_index[0];
+      recent_row       <= row_write_data;
     end
   end
 
-  assign row0_recent = latch && !early_keep[0] && carry_length != 8'd0 && recent_row_valid
-                    && recent_row_conn == ctx_conn;
+  assign row_recent = latch && early_keep == 2'b00 && carry_length != 8'd0 && recent_row_valid
+                   && recent_row_conn == ctx_conn;
+
+  // A row from the flops passes in the cycle that takes its context when
+  // the feed is idle, as the packet's first word arrives in that cycle too.
+  assign row_now    = row_recent && feed_state == FEED_IDLE;
+  assign row_passed = row_now && packer_take;
 
   // Rows 0 and 1 that were not read early are read in the cycle that takes
-  // their context, where their macro is free, so the rows reach the window
-  // in order. The feed reads of later rows go on from the first one missing.
+  // their context, where their macro is free. A later fed row is read by
+  // the feed, and a restored row that missed its macro here by a restore
+  // read.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      latch_read[m] = latch && !early_keep[m] && carry_length > 8'(16 * m)
+      latch_read[m] = latch
+                   && ((latch_feed[m] && !early_keep[m] && !row_recent) || (latch_restore[m] && !early_restore[m]))
                    && !(row_write_valid && row_write_index[0] == 1'(m))
                    && !(readback_request && readback_index[0] == 1'(m));
+      restore_read[m] = restore_wanted[m] && !restore_held[m] && read_owner[m] != OWNER_RESTORE;
     end
-    latch_read[0] = latch_read[0] && !row0_recent;
-    latch_read[1] = latch_read[1] && (early_keep[0] || latch_read[0] || row0_recent);
-    row_ready     = early_keep | latch_read | {1'b0, row0_recent};
+    row_ready = early_keep != 2'b00 || row_recent || (latch_read & latch_feed) != 2'b00;
   end
+
+  // restored rows, held until the token walk takes them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_wanted <= 2'b00;
+      restore_held   <= 2'b00;
+    end else if (restore_take) begin
+      restore_wanted <= 2'b00;
+      restore_held   <= 2'b00;
+    end else if (latch) begin
+      restore_wanted <= latch_restore;
+      restore_held   <= early_restore;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (read_owner[m] == OWNER_RESTORE && restore_wanted[m]) begin
+          restore_held[m] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (read_owner[m] == OWNER_RESTORE || early_restore[m]) begin
+        restore_row[m] <= macro_rdata[m];
+      end
+    end
+  end
+
+  assign restore_pending = restore_wanted != 2'b00;
+  assign restore_ready   = restore_held == restore_wanted;
+  assign restore_conn    = feed_conn;
+  assign restore_row0    = restore_row[0];
+  assign restore_row1    = restore_row[1];
+
   assign present_macro   = present_index[0];
   assign last_row        = present_index == rows_total - 4'd1;
 
@@ -360,15 +444,15 @@ module kvp_line_carry (
   // both. With bytes held, both are joined by the same rotation and the fill
   // stays, so a queue that built up behind a stall drains in the middle of a
   // packet too, not only at a word boundary.
-  // The last carried row, when full, passes together with the packet's first
-  // word, so a carried token costs no extra cycle in the window.
+  // The carried row passes together with the packet's first word, so a
+  // carried token costs no extra cycle in the window.
   /* verilator lint_off UNUSEDSIGNAL */
   word_t pair_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic  pair_word_valid;
 
-  assign pair_word       = feed_state == FEED_ROWS ? head : second;
-  assign pair_word_valid = feed_state == FEED_ROWS ? head_valid : second_valid;
+  assign pair_word       = feed_state != FEED_PASS ? head : second;
+  assign pair_word_valid = feed_state != FEED_PASS ? head_valid : second_valid;
 
   logic pair;
   logic pair_aligned;
@@ -380,20 +464,26 @@ module kvp_line_carry (
   assign pair_joined  = fill != 4'd0 && pair_word.bytes == 5'd16 && !pair_word.last && !tail_shown;
   assign pair = window_count <= 3'd2 && pair_word_valid
              && ((feed_state == FEED_PASS && head.bytes == 5'd16 && !head.last && (pair_aligned || pair_joined))
-              || (feed_state == FEED_ROWS && last_row && last_row_bytes == 5'd16 && fill == 4'd0
-                  && pair_word.bytes == 5'd16 && !pair_word.last));
+              || (feed_state == FEED_ROWS && last_row && pair_aligned)
+              || (row_now && pair_aligned));
   assign pair_take = pair && packer_take;
 
   // carried separators need their classes again
   logic [15:0] row_sep;
   logic [15:0] row_lf;
+  logic [15:0] recent_sep;
+  logic [15:0] recent_lf;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       logic [7:0] row_byte;
-      row_byte      = feed_row_data[present_macro][8*lane +: 8];
-      row_lf[lane]  = row_byte == 8'h0a;
-      row_sep[lane] = row_byte == 8'h20 || row_byte == 8'h0d || row_byte == 8'h0a;
+      logic [7:0] recent_byte;
+      row_byte         = feed_row_data[present_macro][8*lane +: 8];
+      row_lf[lane]     = row_byte == 8'h0a;
+      row_sep[lane]    = row_byte == 8'h20 || row_byte == 8'h0d || row_byte == 8'h0a;
+      recent_byte      = recent_row[8*lane +: 8];
+      recent_lf[lane]  = recent_byte == 8'h0a;
+      recent_sep[lane] = recent_byte == 8'h20 || recent_byte == 8'h0d || recent_byte == 8'h0a;
     end
   end
 
@@ -423,13 +513,17 @@ module kvp_line_carry (
           if (head.last && merge) begin
             feed_entry.last = 1'b0;
           end
+        end else if (row_now) begin
+          feed_valid = 1'b1;
+          feed_entry = '{recent_row, recent_sep, recent_lf, 5'd16, 1'b1, 1'b0, ctx_conn,
+                         ctx_mode, latch_payload, ctx_seq, latch_offset};
         end
       end
       FEED_ROWS: begin
         feed_valid = feed_row_valid[present_macro];
         feed_entry = '{feed_row_data[present_macro], row_sep, row_lf,
-                       last_row ? last_row_bytes : 5'd16,
-                       present_index == 4'd0, 1'b0, feed_conn,
+                       5'd16,
+                       1'b1, 1'b0, feed_conn,
                        feed_mode, feed_payload, feed_seq, row_offset};
       end
       default: begin
@@ -451,7 +545,8 @@ module kvp_line_carry (
       present_index  <= 4'd0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        if (read_owner[m] == OWNER_FEED || early_keep[m] || (m == 0 && row0_recent)) begin
+        if (read_owner[m] == OWNER_FEED || early_keep[m]
+            || (row_recent && !row_passed && recent_row_macro == 1'(m))) begin
           feed_row_valid[m] <= 1'b1;
         end
       end
@@ -459,9 +554,9 @@ module kvp_line_carry (
         issue_index <= issue_index + 4'd1;
       end
       if (latch) begin
-        next_valid    <= 1'b1;
-        issue_index   <= 4'(row_ready[0]) + 4'(row_ready[0] && row_ready[1]);
-        present_index <= 4'd0;
+        next_valid    <= !row_passed;
+        issue_index   <= 4'(carry_last) + 4'(row_ready);
+        present_index <= 4'(carry_last);
       end
       case (feed_state)
         FEED_IDLE: begin
@@ -476,6 +571,8 @@ module kvp_line_carry (
                 feed_state <= FEED_PASS;
               end
             end
+          end else if (row_passed) begin
+            feed_state <= pair_take && pair_word.last ? FEED_IDLE : FEED_PASS;
           end else if (next_valid || latch) begin
             feed_state <= FEED_ROWS;
           end
@@ -485,7 +582,7 @@ module kvp_line_carry (
             feed_row_valid[present_macro] <= 1'b0;
             present_index                 <= present_index + 4'd1;
             if (last_row) begin
-              feed_state <= FEED_PASS;
+              feed_state <= pair_take && pair_word.last ? FEED_IDLE : FEED_PASS;
               next_valid <= 1'b0;
             end
           end
@@ -503,12 +600,10 @@ module kvp_line_carry (
     if (latch) begin
       feed_conn      <= ctx_conn;
       feed_mode      <= ctx_mode;
-      feed_payload   <= ctx_payload;
+      feed_payload   <= latch_payload;
       feed_seq       <= ctx_seq;
-      rows_total     <= 4'((9'(carry_length) + 9'd15) >> 4);
-      // One carried row ends in lane 15, longer carries start in lane 0.
-      last_row_bytes <= carry_length <= 8'd16 ? 5'd16 : 5'(4'(carry_length - 8'd1)) + 5'd1;
-      row_offset     <= carry_length <= 8'd16 ? 4'(8'd16 - carry_length) : 4'd0;
+      rows_total     <= carry_rows;
+      row_offset     <= latch_offset;
     end
   end
 

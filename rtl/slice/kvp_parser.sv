@@ -181,6 +181,12 @@ module kvp_parser (
   logic [127:0] readback_data;
   logic         readback_take;
   logic         readback_pick;
+  logic         restore_pending;
+  logic         restore_ready;
+  logic [5:0]   restore_conn;
+  logic [127:0] restore_row0;
+  logic [127:0] restore_row1;
+  logic         restore_take;
 
   kvp_line_carry u_line_carry (
     .clk              (clk),
@@ -238,7 +244,13 @@ module kvp_parser (
     .readback_valid   (readback_valid),
     .readback_data    (readback_data),
     .readback_take    (readback_take),
-    .readback_pick    (readback_pick)
+    .readback_pick    (readback_pick),
+    .restore_pending  (restore_pending),
+    .restore_ready    (restore_ready),
+    .restore_conn     (restore_conn),
+    .restore_row0     (restore_row0),
+    .restore_row1     (restore_row1),
+    .restore_take     (restore_take)
   );
 
   // ---------------------------------------------------------------------------
@@ -288,6 +300,12 @@ module kvp_parser (
     .readback_data       (readback_data),
     .readback_take       (readback_take),
     .readback_pick       (readback_pick),
+    .restore_pending     (restore_pending),
+    .restore_ready       (restore_ready),
+    .restore_conn        (restore_conn),
+    .restore_row0        (restore_row0),
+    .restore_row1        (restore_row1),
+    .restore_take        (restore_take),
     .decimal_valid       (decimal_valid),
     .decimal_digits      (decimal_digits),
     .decimal_offset      (decimal_offset),

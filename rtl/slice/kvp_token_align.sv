@@ -43,6 +43,12 @@ module kvp_token_align (
   input  logic [127:0] readback_data,
   output logic         readback_take,
   output logic         readback_pick,
+  input  logic         restore_pending,
+  input  logic         restore_ready,
+  input  logic [5:0]   restore_conn,
+  input  logic [127:0] restore_row0,
+  input  logic [127:0] restore_row1,
+  output logic         restore_take,
 
   // data-block length
   output logic         decimal_valid,
@@ -168,7 +174,8 @@ module kvp_token_align (
       cur_mode            = w0_mode;
       cur_has_key         = w0_payload[8];
       cur_separators_dropped = w0_payload[8];
-      cur_key_length      = 8'd0;
+      // a carried token resumes behind the rows already written
+      cur_key_length      = (w0_mode == MODE_COMMAND || w0_mode == MODE_KEYS) ? w0_payload[7:0] : 8'd0;
       cur_token_count     = w0_payload[11:9];
       cur_in_token        = w0_payload[12];
       cur_remaining       = w0_payload[20:0];
@@ -177,7 +184,7 @@ module kvp_token_align (
       cur_decimal_pending = 1'b0;
       cur_seq             = w0_seq;
       cur_conn            = w0_conn;
-      cur_readback_done   = 1'b0;
+      cur_readback_done   = readback_done;
     end
   end
 
@@ -408,6 +415,9 @@ module kvp_token_align (
   logic        put_release;
   logic        put_end_after;
   logic        row_in_get;
+  logic        row_first_held;
+  logic        restore_due;
+  logic        restore;
   logic        put_punt;
   logic        put_first;
   logic        put_last;
@@ -490,8 +500,8 @@ module kvp_token_align (
     put_shift     = here;
     put_end       = raw_end;
     carry_length  = 8'd0;
-    // A carry of one row is written with its last byte in lane 15, so the
-    // next packet follows it without a shift.
+    // The last row of a carry is written with its last byte in lane 15, so
+    // the next packet follows it without a shift.
     carry_right   = 1'b0;
     chunk_end     = raw_end;
     take          = 5'd16;
@@ -566,7 +576,7 @@ module kvp_token_align (
             put_row       = 1'b1;
             put_end       = window_end;
             carry_length  = cur_key_length + 8'(window_end - here);
-            carry_right   = cur_key_length == 8'd0;
+            carry_right   = 1'b1;
             consume       = window_end;
           end else if (here + 6'd16 <= window_end) begin
             // keep a row of separators while the line may still end
@@ -663,7 +673,7 @@ module kvp_token_align (
           // A key with one or two rows written goes out behind them, as the
           // get register and the row register still hold them, so it needs
           // no readback either.
-          if (cur_key_length == 8'd0 || cur_key_length == 8'd16 || (cur_key_length == 8'd32 && row_held)
+          if (cur_key_length == 8'd0 || cur_key_length == 8'd16 || (cur_key_length == 8'd32 && row_first_held)
               || cur_readback_done) begin
             step_ok           = 1'b1;
             put_get           = 1'b1;
@@ -717,7 +727,7 @@ module kvp_token_align (
           put_shift    = start;
           put_end      = window_end;
           carry_length = cur_key_length + 8'(visible);
-          carry_right   = cur_key_length == 8'd0;
+          carry_right   = 1'b1;
           consume      = window_end;
         end
       end
@@ -887,7 +897,8 @@ module kvp_token_align (
   assign packet_done = packet_end_here && consume == window_end;
   // A short word at the window end that is passed whole waits for its bytes.
   assign step        = w0_valid && (active || w0_first) && step_ok && stage_free && !readback_active
-                    && !(packet_done && new_decimal_pending) && window_end != here;
+                    && !(packet_done && new_decimal_pending) && window_end != here
+                    && !(restore_due && !restore && (put_prefix || put_release));
 
   always_comb begin
     if (!step) begin
@@ -954,6 +965,10 @@ module kvp_token_align (
       length_ok   <= new_length_ok;
       seq         <= new_seq;
       conn        <= cur_conn;
+    end else if (readback_start) begin
+      // a resumed token can be read back before its packet's first step
+      seq         <= cur_seq;
+      conn        <= cur_conn;
     end
     if (decimal_done) begin
       remaining <= decimal_block_bytes;
@@ -1005,8 +1020,8 @@ module kvp_token_align (
     if (readback_start) begin
       request_index  <= 4'd0;
       loaded_index   <= 4'd0;
-      readback_count <= key_length[7:4];
-      readback_punt  <= mode == MODE_COMMAND;
+      readback_count <= cur_key_length[7:4];
+      readback_punt  <= cur_mode == MODE_COMMAND;
     end else begin
       if (readback_request && readback_grant) begin
         request_index <= request_index + 4'd1;
@@ -1060,15 +1075,33 @@ module kvp_token_align (
   logic row_release;
 
   assign row_preload = stage_go && stage_key_row && stage_row_index == 3'd0 && get_free && !row_held;
-  assign row_in_get  = row_held || row_preload;
+  assign row_in_get  = row_held || row_preload || restore_due;
   assign row_release = step && put_release;
+
+  // A key resumed from an earlier packet gets its rows 0 and 1 back from
+  // the line carry, row 0 into the get register and row 1 into the row
+  // register, so a key of up to 48 bytes leaves as it would within one
+  // packet. Only the key's last step waits for them. A key of 17 to 32
+  // carried bytes may first write its row 1, and row 0 follows while that
+  // row passes the stage. A key that outgrows 48 bytes, or meets another
+  // packet end, is read back whole, so its restore is dropped.
+  logic restore_drop;
+
+  assign restore_due    = restore_pending && restore_conn == cur_conn && (active || (w0_valid && w0_first));
+  assign restore        = restore_due && restore_ready && get_free
+                       && (active ? !(stage_valid && (stage_get || stage_prefix)) : !stage_valid);
+  assign restore_drop   = restore_due && step && !restore
+                       && !(put_key_row && cur_key_length == 8'd16 && !packet_done);
+  // a drop clears the line carry's restore as a take does
+  assign restore_take   = restore || restore_drop;
+  assign row_first_held = row_held || restore_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_held <= 1'b0;
     end else if (row_release || prefix_go || readback_load) begin
       row_held <= 1'b0;
-    end else if (row_preload) begin
+    end else if (row_preload || restore) begin
       row_held <= 1'b1;
     end else if (stage_go && !stage_key_row) begin
       row_held <= 1'b0;
@@ -1216,6 +1249,13 @@ module kvp_token_align (
       get_last  <= 1'b0;
       get_conn  <= stage_conn;
       get_seq   <= stage_seq;
+    end else if (restore) begin
+      get_kind  <= KIND_KEY;
+      get_data  <= restore_row0;
+      get_bytes <= 5'd16;
+      get_last  <= 1'b0;
+      get_conn  <= cur_conn;
+      get_seq   <= cur_seq;
     end
   end
 
@@ -1293,6 +1333,11 @@ module kvp_token_align (
       wb_mode         <= stage_wb_mode;
       wb_payload      <= stage_wb_payload;
       wb_seq          <= stage_wb_seq;
+    end
+    // Row 1 is restored only ahead of the key's first step, as a later
+    // restore comes after the walk wrote that row itself.
+    if (restore && !active) begin
+      row_write_data <= restore_row1;
     end
     if (fence_set) begin
       fence_hold_conn <= fence_set_conn;
