@@ -27,7 +27,7 @@ proc layout_leaf_trees {nets buffers skew slew} {
 # ----------------------------------------------------------------------------
 # Each round extracts, repairs, routes the changes and is taken back if it
 # loses. The router's checker then counts what is left into the report.
-proc layout_routed_repair {hold_margin rules drc_report} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc layout_routed_repair {hold_margin rules drc_report {setup_margin 0}} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
   detailed_route -check_only -output_drc $drc_report
 }
