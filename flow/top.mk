@@ -117,10 +117,12 @@ top-detail: $(TOP_BUILD)/10_detail.odb
 # the last final where they are newer than the route; they are made after
 # this stage, so they are no prerequisite of it.
 TOP_ROUTED_HOLD_MARGIN  := 10
+TOP_ROUTED_SETUP_MARGIN := 15
 TOP_SIGNOFF_PARASITICS ?= build/signoff/par/parasitics/FF.spef
 $(TOP_BUILD)/10_hold.odb: $(TOP_BUILD)/10_detail.odb flow/scripts/top_routed_hold.tcl flow/scripts/top_corners.tcl \
                           flow/scripts/spef_nets.py $(SLICE_LIB_FF)
-	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) FLOW_IN=$< \
+	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
+	  FLOW_ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) FLOW_IN=$< \
 	  FLOW_SIGNOFF_PARASITICS=$(TOP_SIGNOFF_PARASITICS) FLOW_STAGE=10_hold $(RUN_LAYOUT) flow/scripts/top_routed_hold.tcl \
 	  > $(TOP_BUILD)/10_hold.log 2>&1 || (tail -30 $(TOP_BUILD)/10_hold.log; false)
 

@@ -300,6 +300,10 @@ source [file dirname [info script]]/top_region_join.tcl
 # moves to the middle of its own registers, where it drives them without a
 # tree (about 35 ps at SS for 60 registers). A copy takes the same clock,
 # enable and test enable, as the tree builder's own gate copies do.
+# Registers are cut into parts along the longer side wherever the part
+# would span more than bin_span. Cut into equal counts, a gate of u_egress_0
+# kept 31 registers over 107 um and gave 89 ps of clock slew at TT
+# (top-route-15).
 set gate_cell [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set sized 0
 set copies 0
@@ -321,12 +325,20 @@ foreach inst [$block getInsts] {
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set parts [expr {max(1, int(ceil(($span_x + $span_y) / $bin_span)))}]
   set sinks [lsort -real -index $axis $sinks]
-  set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
+  set cuts {}
+  set members {}
+  foreach sink $sinks {
+    if {[llength $members] > 0 && [lindex $sink $axis] - [lindex $members 0 $axis] > $bin_span} {
+      lappend cuts $members
+      set members {}
+    }
+    lappend members $sink
+  }
+  lappend cuts $members
+  set parts [llength $cuts]
   for {set part 0} {$part < $parts} {incr part} {
-    set members [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-    if {[llength $members] == 0} continue
+    set members [lindex $cuts $part]
     if {$part == 0} {
       set gate $inst
       set net $gated
@@ -812,9 +824,10 @@ if {$internal > 0} {
 }
 set pad_count [dict create]
 set report [open $build/8_taps.rpt a]
-# The target is the latest group of the first round. Each global route
-# moves the means by up to about 10 ps, so later rounds only fill up to
-# that target and never raise it.
+# The target is the latest group of each round, never above the first
+# round's. The slice pins read 26.8 ps earlier in the third round than in
+# the first (top-route-15), so a target held from the first round left the
+# top's groups later than the slices.
 for {set round 1} {$round <= 3} {incr round} {
   route_clock_estimate
   set means [dict create]
@@ -823,12 +836,15 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set slice_target [expr {[mean_arrival $slice_pins] + $internal}]
   if {$internal > 0} { dict set means slices $slice_target }
+  set latest 0.0
+  dict for {group mean} $means {
+    set latest [expr {max($latest, $mean + [lead $group])}]
+  }
   if {$round == 1} {
-    set target 0.0
-    dict for {group mean} $means {
-      set target [expr {max($target, $mean + [lead $group])}]
-    }
+    set target $latest
     set slice_pads [expr {$internal > 0 ? int(floor(($target - $slice_target) / $pad_delay)) : 0}]
+  } else {
+    set target [expr {min($target, $latest)}]
   }
   puts $report ""
   puts $report [format "Round %d: slice registers %.1f ps (pins %.1f, inside %.1f), target %.1f ps" $round \

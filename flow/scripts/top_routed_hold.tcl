@@ -6,6 +6,10 @@ read_db $::env(FLOW_IN)
 set stage  $::env(FLOW_STAGE)
 set margin $::env(FLOW_ROUTED_HOLD_MARGIN)
 
+# Setup is repaired to a margin too. The punt merge's worst end read +1.3 ps
+# in this extraction, -5.5 ps in sign-off and -13.0 ps in the flat check
+# (top-route-15).
+
 # ----------------------------------------------------------------------------
 # Figures before and after
 # ----------------------------------------------------------------------------
@@ -45,7 +49,10 @@ proc hold_slacks {pins} {
 # extraction replaces nets read from a file, so the clock nets cannot simply
 # stay read. Without such parasitics, the groups get the margins measured
 # on top-route-12: 50 ps at the column 0 lookup registers, 35 at the value
-# port registers and 10 at the others.
+# port registers and 10 at the others, and 20 ps at the egress buffer
+# registers, which missed hold by 29.0 ps at FF in sign-off where this
+# stage's extraction read 3.0 ps (top-route-15). With 30 ps there, the
+# first round inserted 12,554 cells and took 20 minutes (top-clock-8).
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 set hold_uncertainty 8.0
@@ -117,6 +124,7 @@ if {$measured} {
     u_lookup_0.*  50
     u_lookup_4.*  50
     u_value_*     35
+    u_egress_*    20
     u_lookup_*    10
     u_ingress_*   10
   } {
@@ -150,7 +158,7 @@ foreach region $regions {
   odb::dbRegion_destroy $region
 }
 puts "placement regions removed: [llength $regions]"
-layout_routed_repair $margin $platform/rcx_patterns.rules $build/$stage.drc.rpt
+layout_routed_repair $margin $platform/rcx_patterns.rules $build/$stage.drc.rpt $::env(FLOW_ROUTED_SETUP_MARGIN)
 stage_figures repaired
 if {[llength $raised] > 0} {
   set_clock_uncertainty -hold $hold_uncertainty $raised
