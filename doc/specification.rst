@@ -383,9 +383,9 @@ The testbench measures the targets below.
 | scanner            | first line end of a word, with a       | assertion on the scanner in every run              |
 |                    | carried CR, in one cycle               |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
-| lookup latency     | at most 8 cycles from the word holding | assertion in every run                             |
-|                    | the key's last byte entering the       |                                                    |
-|                    | scanner to the slice's lookup request  |                                                    |
+| lookup latency     | at most 8 cycles from the word holding | assertion in every run, and at the ports on        |
+|                    | the key's last byte entering the       | test=edge for keys within one packet and cut by a  |
+|                    | scanner to the slice's lookup request  | packet end                                         |
 |                    | with last                              |                                                    |
 +--------------------+----------------------------------------+----------------------------------------------------+
 | key store          | no header read of the key store waits  | assertion on every slice in every run              |
@@ -438,17 +438,18 @@ measured as FIGURE value_first_edge_min (fabric-order-1 in the table of runs).
 The punt port carries one lane beat of at most 32 bytes per cycle for both rows together. No target is set for punted
 traffic, and a load made only of punted commands is held to 32 bytes per cycle by the punt port.
 
-The lookup latency holds for keys of up to 32 bytes, and for keys of up to 48 bytes within one packet, that start in a
-free parser. Three cases exceed it in this micro-architecture. A key of 49 to 128 bytes can be sent only once its end is
-seen and its length is known, and its rows are then read back from the line carry, so a key of L bytes within one packet
-leaves at most ceil(L/16) + 8 cycles after the word that holds its last byte (16 cycles for 128 bytes). A key cut by a
-packet end waits for its carried rows as well and leaves at most 2 ceil(L/16) + 14 cycles after that word (30 cycles for
-128 bytes, and up to 11 for 33 to 48 bytes). Both bounds are the worst of a directed simulation of the RTL at 2d02ef6
-that timed a lone key in an idle slice at start positions across a word and at every cut, and test=edge measures 18
-cycles for its 128-byte key cut after 70 bytes (bench-7). A key that follows punted lines or data blocks waits 1 to 3
-cycles more, because the token walk emits one punt chunk of at most 16 bytes a step and regains lost cycles only in get
-lines. For the same reason punted storage traffic moves at about 0.72 words per cycle in the parser's unit bench, with a
-bound near 0.9 from the chunking and the three-cycle length conversion.
+The lookup latency holds for keys of up to 48 bytes that start in a free parser, within one packet or cut by a packet
+end. Two cases exceed it in this micro-architecture. A key of 49 to 128 bytes can be sent only once its end is seen and
+its length is known, and its rows are then read back from the line carry, so a key of L bytes leaves at most
+ceil(L/16) + 8 cycles after the word that holds its last byte (16 cycles for 128 bytes). A key cut by a packet end
+resumes behind the rows that its connection carries and leaves no later than the same key within one packet. test=edge
+times keys of 1 to 128 bytes at the ports as above, within one packet at 16 start positions and cut after the command,
+after every byte of the key and between its CR and LF, and measures 6 cycles at worst for keys of up to 48 bytes and 16
+cycles over all lengths, cut or not (FIGURE cut_key_latency_max_48 and cut_key_latency_max, slice-route-6). A key that
+follows punted lines or data blocks waits 1 to 3 cycles more, because the token walk emits one punt chunk of at most 16
+bytes a step and regains lost cycles only in get lines. For the same reason punted storage traffic moves at about 0.72
+words per cycle in the parser's unit bench, with a bound near 0.9 from the chunking and the three-cycle length
+conversion.
 
 8.2 Pending entries
 -------------------
@@ -950,8 +951,10 @@ test=apb_reset              presetn alone in mid traffic, the register defaults,
 test=edge                   commands split across packets and beats, data blocks holding CR and LF, over-long lines,
                             unknown commands, keys of 128 and 129 bytes and a value of 15,000 bytes on every slice,
                             get with no key, value errors, values piled up behind blocked egress, cases 1, 2 and 4
-                            of section 5, isolated keys for the lookup latency, and a punt load above the punt
-                            port's rate, in which each row must take at least 40% of the port's beats
+                            of section 5, isolated keys for the lookup latency, keys of 1 to 128 bytes cut by a
+                            packet end at every point and timed at the ports against the same keys within one
+                            packet, and a punt load above the punt port's rate, in which each row must take at least
+                            40% of the port's beats
 test=random, seeds 1 and 2  a random mix of commands with random ready throttling
 ==========================  ========================================================================================
 

@@ -56,11 +56,11 @@ ps, and top-clock-6 579.1 ps and 86.3 ps on the flow's parasitics alone. The mai
   the parse state and line carry 0 25.0%, line carry 1 12.5%, the key store 74% and the reorder buffer 72 to 74% of
   the cycles;
 - the top's sign-off mutant draw, 25 of 30 against 26 (CI at 3e8556a);
-- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8 in the bench,
-  and up to 30 cycles for a 128-byte key cut by a packet end in a directed run), which has had three attempts and
-  stays listed with its cause (specification, section 8.1), and the parser unit bench's two rate checks: punted
-  traffic at 0.720 words per cycle against 1.0, and key latency up to 8 cycles against 5 on keys of up to 32 bytes and
-  6 cycles at line rate on seed 3.
+- the lookup latency of keys behind punted lines and of keys over 48 bytes (up to 18 cycles against 8 in the bench),
+  which has had three attempts and stays listed with its cause (specification, section 8.1); a key cut by a packet end
+  leaves no later than the same key within one packet (6 cycles at worst up to 48 bytes in test=edge), and the parser
+  unit bench's two checks: punted traffic at 0.716 words per cycle against 1.0, and key latency up to 8 cycles against 5
+  on keys of up to 32 bytes split across packets.
 
 Known gaps in the tests, which no check reports: the case generator never cuts a packet inside the separators that
 open a line, so the random runs do not reach the leading-separator repair, which test=edge covers with fixed cases; a
@@ -90,7 +90,7 @@ that produced it. Records of the runs are in `runs/`.
 | every SRAM accessed each cycle of the virus | assertion | fails: parse state 25.0%, line carry 25.0% and 12.5%, key store 74.0 to 74.1%, reorder buffer 71.9 to 73.7% of the steady cycles | bench-7, aa68e88 |
 | key store: no access waits (R2) | assertion | no wait on any of the 12 runs | rtl-targets, 8811576 |
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on any of the 12 runs | rtl-targets, 8811576 |
-| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs (`make rtl-targets` at 8811576); a directed run at 2d02ef6 also gave 9 to 11 cycles for keys of 33 to 48 bytes cut by a packet end and up to 30 cycles (2 x ceil(L/16) + 14) for a cut 128-byte key, which no bench run times | rtl-targets, 8811576 |
+| lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs (`make rtl-targets` at 829af95), the keys over 48 bytes and those behind punted lines; at the ports on test=edge, keys of up to 48 bytes within 6 cycles and every key cut by a packet end no later than within one packet (16 cycles at worst, for 128 bytes) | rtl-targets, 829af95; slice-route-6 |
 | line and branch coverage of the RTL | >= 90% each | sign-off: top 98.068% of lines and 97.82% of branches (CI at 3e8556a; the coverage check passes again in top-route-15's whole run), slice 97.99% and 97.856% (slice-route-5's run at 614ee26) | CI, 3e8556a; slice-route-5 |
 | mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 25 of 30 and 15 of 20 (CI at 3e8556a, the repaired RTL's draw); slice: 27 of 30 and 20 of 20 (CI at 3e8556a); survivors argued in runs/mutants-5.rst | CI, 3e8556a |
 | gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88, and 24 of 24 in top-route-15's whole run on its final netlist; slice: 24 of 24 at d74bd3d and in slice-route-5's whole run | gatesim-2, d74bd3d; top-route-15, bda7743 |
