@@ -84,8 +84,8 @@ that produced it. Records of the runs are in `runs/`.
 | timing flat across the hierarchy (R9) | closed | on sign-off's parasitics with the flow's wide clock nets: func setup -13.0 ps at SS on 1 end (the punt merge's row 1 valid into the punt output register), slice to slice met; hold -10.9 ps at SS (22 ends) and -8.0 ps at FF (43 ends), the slices' egress outputs into u_egress_1; inside every slice met | top-route-15, bda7743 |
 | clock insertion delay | <= 595 ps | 637.1 ps at SS and 445.3 ps at FF in the flat check, pin to latest flop (u_egress_1's buffer registers; slices within 606.7 ps); 579.1 ps at SS on the flow's parasitics in top-clock-6 | top-route-15, bda7743 |
 | clock skew across the hierarchy | <= 100 ps | 112.1 ps at SS, 106.0 ps at FF in the flat check; 86.3 ps at SS on the flow's parasitics in top-clock-6 | top-route-15, bda7743 |
-| key rate, slowest slice | >= 0.5 keys per cycle | 0.5156 on test=workload and 0.5152 on test=virus at 7 hits in 16; 0.5043 on test=value_bound at one hit in two, where the value channels (1.0000 beats per cycle) are the bound (R11) | bench-7, aa68e88 |
-| line rate into every slice | 16 bytes per cycle | 16.000 on test=linerate, test=workload and test=virus | bench-7, aa68e88 |
+| key rate, slowest slice | >= 0.5 keys per cycle, with a memory fabric that serves a row's slices in turn or oldest first (integration notes, section 4) | 0.5156 on test=workload and 0.5152 on test=virus at 7 hits in 16; 0.5043 on test=value_bound at one hit in two, where the value channels (1.0000 beats per cycle) are the bound (R11) | bench-7, aa68e88 |
+| line rate into every slice | 16 bytes per cycle, with the same fabric | 16.000 on test=linerate, test=workload and test=virus; with the slices of a row taken at random, 14.776 to 15.903 bytes and 0.4765 to 0.5127 keys per cycle on a longer workload (fabric-order-1) | bench-7, aa68e88; fabric-order-1, d9c5693 |
 | power virus length | <= 50,000 cycles | 2,899 cycles on test=virus, steady state 2,301 cycles | bench-7, aa68e88 |
 | every SRAM accessed each cycle of the virus | assertion | fails: parse state 25.0%, line carry 25.0% and 12.5%, key store 74.0 to 74.1%, reorder buffer 71.9 to 73.7% of the steady cycles | bench-7, aa68e88 |
 | key store: no access waits (R2) | assertion | no wait on any of the 12 runs | rtl-targets, 8811576 |
