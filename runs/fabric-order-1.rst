@@ -75,7 +75,14 @@ value_first_edge_min 1). The fabric now takes a hit answered at the current edge
 block has not yet queued it, and edge 0 measures 0 in Verilator and in the simulator of tools/ (one run, oldest first,
 9.6% rready low as in Verilator).
 
-5 Not checked
+5 Again on the RTL of the cut-key mend
+======================================
+
+The script was run again, unchanged, at 0c1160a, whose slice resumes a key cut by a packet end (``JOBS=3``, 4.5
+minutes). Every row of the long case gave the same figures as the table above, and the committed case the same as
+before; the same 24 runs at random order failed the bench on the rates.
+
+6 Not checked
 =============
 
 * Values of more than 64 bytes. Every value of the workload takes one beat, so whole values oldest first and beats

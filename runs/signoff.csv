@@ -29,6 +29,9 @@ ballast_kvp,wire_length_um,1.38026e+06
 kvp_slice,bench_bound_bytes_per_cycle,15.714
 kvp_slice,bench_bound_keys_per_cycle,0.5043
 kvp_slice,bench_bound_keys_per_cycle_max,0.5049
+kvp_slice,bench_cut_key_latency_max,16
+kvp_slice,bench_cut_key_latency_max_48,6
+kvp_slice,bench_cut_keys_timed,697
 kvp_slice,bench_cycles,2899
 kvp_slice,bench_fabric_reply_cycles_max,1701
 kvp_slice,bench_fabric_value_stall_max,7
@@ -38,22 +41,27 @@ kvp_slice,bench_misses_all_bytes_per_cycle,16
 kvp_slice,bench_misses_all_keys_per_cycle,0.5137
 kvp_slice,bench_misses_half_bytes_per_cycle,16
 kvp_slice,bench_misses_half_keys_per_cycle,0.5137
+kvp_slice,bench_one_packet_key_latency_max,16
+kvp_slice,bench_one_packet_key_latency_max_48,6
 kvp_slice,bench_punt_row_share_min,0.5
 kvp_slice,bench_slice_bytes_per_cycle,16
 kvp_slice,bench_slice_keys_per_cycle,0.5152
 kvp_slice,bench_value_channel_busy,1
+kvp_slice,bench_value_first_edge_max,9
+kvp_slice,bench_value_first_edge_min,2
+kvp_slice,bench_value_rready_low_pct,8.7
 kvp_slice,bench_virus_steady_cycles,2301
 kvp_slice,bench_virus_steady_from_ns,174
 kvp_slice,bench_virus_steady_to_ns,2343.8
-kvp_slice,cell_area_um2,18533.9
+kvp_slice,cell_area_um2,18685.2
 kvp_slice,core_area_um2,44926.2
 kvp_slice,die_area_um2,45902
 kvp_slice,excepted_endpoints,0
 kvp_slice,exceptions,4
-kvp_slice,hold_slack_ns,0.006054
+kvp_slice,hold_slack_ns,0.008306
 kvp_slice,period_ns,0.943
-kvp_slice,power_mw,74.5235
-kvp_slice,setup_slack_ns,0.031165
-kvp_slice,synth_cells,78885
-kvp_slice,timed_endpoints,119178
-kvp_slice,wire_length_um,1.13186e+06
+kvp_slice,power_mw,74.7717
+kvp_slice,setup_slack_ns,0.026112
+kvp_slice,synth_cells,81104
+kvp_slice,timed_endpoints,120184
+kvp_slice,wire_length_um,1.14645e+06
