@@ -75,6 +75,9 @@ slice-route-5        614ee26  GDS, SIGNOFF PASS   +31.2     0           +6.1    
 top-route-14         31d47fc  detailed route      +5.4      0           -16.9      0           338     \-
 top-route-15         bda7743  GDS, sign-off       +1.3      0           -3.0       4           0       \-
 fabric-order-1       d9c5693  RTL bench           \-        \-          \-         \-          \-      \-
+top-clock-8          346513e  detailed route      +10.4     0           -58.1      0           0       \-
+slice-route-6        346513e  GDS, SIGNOFF PASS   +26.1     0           +8.3       0           0       18,685 + 5,706
+top-route-16         346513e  GDS, sign-off       +18.9     0           +1.5       4           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -120,9 +123,13 @@ The row mutants-5 is the sign-off command's bench and mutant checks at both leve
 lines, with the record ``mutants-5.rst``.
 The row fabric-order-1 is test=workload under each serving order and first-beat edge of the bench's memory fabric,
 with the record ``fabric-order-1.rst``.
+The row top-clock-8 is its kept variant (A) at the detailed route of a trial build, read with the flow's extraction
+(hold at FF, before the routed hold stage), with the record ``top-clock-8.rst``.
+The row top-route-16 is the final of 346513e from ``make top-final-report`` (hold at FF; +21.4 ps at SS), followed by
+the top's whole sign-off run; its overflow is read as that of top-route-15.
 
 The pictures are the flow's picture step reduced with ImageMagick's ``convert -resize``:
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
 ``pictures/kvp_slice_routed.png`` the routed slice of slice-route-2 (``make slice-final``, 400 pixels),
 ``pictures/ballast_kvp_route.png`` the top of top-route-2 and ``pictures/ballast_kvp_final.png`` the routed top of
-top-route-15 (``make top-picture``, 600 pixels).
+top-route-16 (``make top-picture``, 600 pixels).
