@@ -65,6 +65,13 @@ puts "top M6 pins moved onto the mirrored row's tracks: $moved"
 # and M9 carry the grid alone. Cell pins on M1 are reached by vias.
 set_routing_layers -signal M2-M7 -clock M2-M7
 read_guides $build/9_route.guide
+
+# The technology LEF gives V6 cuts 34 nm of spacing, and the kit's design
+# rule manual 45 nm (V6.S.1-2-3). The router took the LEF's figure, and one
+# net of top-route-16 jogged through two V6 cuts 40 nm apart. The router
+# keeps the manual's spacing once the layer carries it; the database keeps
+# it for the routed repair.
+[[ord::get_db_tech] findLayer V6] setSpacing [expr {round(0.045 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/$stage.drc.rpt -verbose 1
 
 # The router's own clean-up of markers and open rings
