@@ -84,9 +84,13 @@ top-place: $(TOP_BUILD)/7_place.odb
 # ----------------------------------------------------------------------------
 # 8 Clock trunk, H-tree and trees, with repair at SS and FF
 # ----------------------------------------------------------------------------
+# The value ports' registers are clocked TOP_VALUE_LEAD ps ahead of the
+# slice registers (top_clock.tcl)
+TOP_VALUE_LEAD := 20
 $(TOP_BUILD)/8_clock.odb: $(TOP_BUILD)/7_place.odb flow/scripts/top_clock.tcl flow/scripts/top_corners.tcl \
-                          flow/scripts/top_slice_view.tcl flow/scripts/top_region_join.tcl $(SLICE_LIB_FF)
-	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_IN=$< FLOW_STAGE=8_clock $(RUN_LAYOUT) flow/scripts/top_clock.tcl \
+                          flow/scripts/top_slice_view.tcl flow/scripts/top_region_join.tcl $(SLICE_LIB_FF) flow/top.mk
+	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_VALUE_LEAD=$(TOP_VALUE_LEAD) FLOW_IN=$< FLOW_STAGE=8_clock \
+	  $(RUN_LAYOUT) flow/scripts/top_clock.tcl \
 	  > $(TOP_BUILD)/8_clock.log 2>&1 || (tail -30 $(TOP_BUILD)/8_clock.log; false)
 top-clock: $(TOP_BUILD)/8_clock.odb
 
@@ -112,6 +116,14 @@ $(TOP_BUILD)/10_detail.odb: $(TOP_BUILD)/9_channels.rpt flow/scripts/top_detail_
 	  flow/scripts/top_detail_route.tcl > $(TOP_BUILD)/10_detail.log 2>&1 || (tail -30 $(TOP_BUILD)/10_detail.log; false)
 top-detail: $(TOP_BUILD)/10_detail.odb
 
+# The groups of top registers measured on the extracted detailed routes and
+# delayed in front of their taps (top_routed_level.tcl), with the clock
+# stage's lead for the value group
+$(TOP_BUILD)/10_level.odb: $(TOP_BUILD)/10_detail.odb flow/scripts/top_routed_level.tcl flow/scripts/top_slice_view.tcl \
+                           flow/top.mk
+	$(top_env) FLOW_VALUE_LEAD=$(TOP_VALUE_LEAD) FLOW_IN=$< FLOW_STAGE=10_level $(RUN_LAYOUT) \
+	  flow/scripts/top_routed_level.tcl > $(TOP_BUILD)/10_level.log 2>&1 || (tail -30 $(TOP_BUILD)/10_level.log; false)
+
 # Hold on the extracted routes, with a margin for sign-off's extraction
 # (top_routed_hold.tcl). The clock nets come from sign-off's parasitics of
 # the last final where they are newer than the route; they are made after
@@ -119,7 +131,7 @@ top-detail: $(TOP_BUILD)/10_detail.odb
 TOP_ROUTED_HOLD_MARGIN  := 10
 TOP_ROUTED_SETUP_MARGIN := 15
 TOP_SIGNOFF_PARASITICS ?= build/signoff/par/parasitics/FF.spef
-$(TOP_BUILD)/10_hold.odb: $(TOP_BUILD)/10_detail.odb flow/scripts/top_routed_hold.tcl flow/scripts/top_corners.tcl \
+$(TOP_BUILD)/10_hold.odb: $(TOP_BUILD)/10_level.odb flow/scripts/top_routed_hold.tcl flow/scripts/top_corners.tcl \
                           flow/scripts/spef_nets.py $(SLICE_LIB_FF)
 	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
 	  FLOW_ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) FLOW_IN=$< \

@@ -797,9 +797,14 @@ set internal $::slice_internal
 # risers at the 0.16 um wire's resistance; on the placement estimate that
 # the hold repair below reads, a lead of 30 ps left them 30 to 36 ps behind
 # the other port groups at FF, and the repair put about 4,000 delay cells
-# on the value ports (top-route-14). 55 ps is as much as the first round's
-# target leaves without raising it.
-set input_lead 55.0
+# on the value ports (top-route-14). With a lead of 55 ps the value group
+# came out 55 ps ahead of the slice registers on the detailed routes of
+# top-route-16 and set the flat check's skew; with 20 ps it came out 12 ps
+# ahead, and the west channel passed its check at 91.7%, where 35 ps left
+# 117 router markers in the northwest corner (top-clock-9). The lead comes
+# from the make files (TOP_VALUE_LEAD), since the routed levelling stage
+# (top_routed_level.tcl) keeps the same one.
+set input_lead $::env(FLOW_VALUE_LEAD)
 proc lead {group} {
   return [expr {$group eq "value" ? $::input_lead : 0.0}]
 }
