@@ -85,8 +85,11 @@ top-place: $(TOP_BUILD)/7_place.odb
 # 8 Clock trunk, H-tree and trees, with repair at SS and FF
 # ----------------------------------------------------------------------------
 # The value ports' registers are clocked TOP_VALUE_LEAD ps ahead of the
-# slice registers (top_clock.tcl)
-TOP_VALUE_LEAD := 20
+# slice registers (top_clock.tcl). With 20 ps the routed hold stage put
+# about 3,000 more delay cells on the value ports in its first round and
+# had not ended after 90 minutes and 15 rounds (top-clock-9), so the lead
+# stays at 55 ps.
+TOP_VALUE_LEAD := 55
 $(TOP_BUILD)/8_clock.odb: $(TOP_BUILD)/7_place.odb flow/scripts/top_clock.tcl flow/scripts/top_corners.tcl \
                           flow/scripts/top_slice_view.tcl flow/scripts/top_region_join.tcl $(SLICE_LIB_FF) flow/top.mk
 	$(top_env) FLOW_FAST_LIBS="$(TOP_FF_LIBS)" FLOW_VALUE_LEAD=$(TOP_VALUE_LEAD) FLOW_IN=$< FLOW_STAGE=8_clock \
