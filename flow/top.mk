@@ -86,7 +86,7 @@ top-place: $(TOP_BUILD)/7_place.odb
 # ----------------------------------------------------------------------------
 # The value ports' registers are clocked TOP_VALUE_LEAD ps ahead of the
 # slice registers (top_clock.tcl). With 20 ps the routed hold stage put
-# about 3,000 more delay cells on the value ports in its first round and
+# about 2,200 more delay cells into its first round than with 55 ps, and
 # had not ended after 90 minutes and 15 rounds (top-clock-9), so the lead
 # stays at 55 ps.
 TOP_VALUE_LEAD := 55
