@@ -78,6 +78,8 @@ fabric-order-1       d9c5693  RTL bench           \-        \-          \-      
 top-clock-8          346513e  detailed route      +10.4     0           -58.1      0           0       \-
 slice-route-6        346513e  GDS, SIGNOFF PASS   +26.1     0           +8.3       0           0       18,685 + 5,706
 top-route-16         346513e  GDS, sign-off       +18.9     0           +1.5       4           0       \-
+top-clock-9          4f0cf06  final database      -24.5     -69.0       -6.9       0           0       \-
+top-route-17         95cb6fa  GDS, sign-off       +12.1     0           -1.1       4           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -128,8 +130,14 @@ The row top-clock-8 is its kept variant (A) at the detailed route of a trial bui
 The row top-route-16 is the final of 346513e from ``make top-final-report`` (hold at FF; +21.4 ps at SS), followed by
 the top's whole sign-off run; its overflow is read as that of top-route-15.
 
+The row top-clock-9 is its lead 20 trial taken through the levelling and routed hold stages in a trial build, read
+as top-route-16 is (hold at FF; -4.0 ps at SS), with the record ``top-clock-9.rst``; it was not signed off.
+The row top-route-17 is the final of the files of 95cb6fa from ``make top-final-report`` (hold at FF; +22.1 ps at SS),
+built in a folder of its own and copied into the build folder, followed by the top's whole sign-off run; its overflow
+is read as that of top-route-15.
+
 The pictures are the flow's picture step reduced with ImageMagick's ``convert -resize``:
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
 ``pictures/kvp_slice_routed.png`` the routed slice of slice-route-2 (``make slice-final``, 400 pixels),
 ``pictures/ballast_kvp_route.png`` the top of top-route-2 and ``pictures/ballast_kvp_final.png`` the routed top of
-top-route-16 (``make top-picture``, 600 pixels).
+top-route-17 (``make top-picture``, 600 pixels).
