@@ -29,6 +29,7 @@ set stage_length 150.0
 set trunk_cell   BUFx16f_ASAP7_75t_SL
 set trunk_stage  220.0
 set bin_span     60.0
+set west_bin_span 30.0
 # Delay cells of the column balance and both levelling steps
 set pad_cell     BUFx4f_ASAP7_75t_L
 
@@ -542,11 +543,44 @@ dict for {group iterms} $groups {
       dict set feeds 0 $net
       dict set feeds 1 $net
     }
+    # The nearest-centre rounds can leave a cluster over more than bin_span
+    # where a few sinks lie far from the rest: in top-route-17 the west_0
+    # group's first bin took the punt output gates in the southwest corner
+    # together with the egress registers 60 to 130 um to the north, a net of
+    # 127 um whose far gate clocked 630.7 ps at SS, the design's latest. Such
+    # a cluster is cut along the channel wherever a part would span more than
+    # the split span, as the clock gates' registers are, and each part keeps
+    # its cluster's feed. In the west channel the split span is half of
+    # bin_span. Its bin buffers drive 14 to 20 clock gates each (70 to 90 fF)
+    # from rows whose rails meet the straps 2.7 um away, and each such row
+    # set a peak of the top's static drop (2.28% on VDD and 2.37% on VSS in
+    # top-route-17, against 0.7% on the rails beside it).
+    set split_span [expr {$west ? $west_bin_span : $bin_span}]
+    set parts {}
     dict for {bin list} $members {
+      set half [expr {$bin < $bins / 2 ? 0 : 1}]
+      set part {}
+      foreach item [lsort -real -index [expr {$along_x ? 1 : 2}] $list] {
+        if {[llength $part] > 0 && [lindex $item [expr {$along_x ? 1 : 2}]] - [lindex $part 0 [expr {$along_x ? 1 : 2}]] > $split_span} {
+          lappend parts [list $half $part]
+          set part {}
+        }
+        lappend part $item
+      }
+      lappend parts [list $half $part]
+    }
+    if {[llength $parts] > $bins} {
+      puts "group $group: [expr {[llength $parts] - $bins}] more bins, so that none spans over $split_span um"
+    }
+    set bins [llength $parts]
+    set bin -1
+    foreach part $parts {
+      lassign $part half list
+      incr bin
       set bin_x [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 1}]] / [llength $list]}]
       set bin_y [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 2}]] / [llength $list]}]
       lassign [to_channel $bin_x $bin_y] bin_x bin_y
-      set feed [dict get $feeds [expr {$bin < $bins / 2 ? 0 : 1}]]
+      set feed [dict get $feeds $half]
       set bin_net [add_buffer clk_bin_${group}_$bin $branch_cell $bin_x $bin_y $feed]
       foreach item $list {
         move_sink [lindex $item 0] $bin_net
