@@ -10,7 +10,18 @@
 # the groups on the extracted detailed routes and delays each group that is
 # ahead of the slice registers' mean, less its lead, by whole delay cells in
 # front of its tap. A group behind the slices keeps its delay, since only
-# delay cells are added.
+# delay cells are added there.
+#
+# The clock stage also levels the branches inside each group (clock gates
+# and leaf buffers) on the same estimate, and on the detailed routes of
+# top-route-17's files with the west bins cut (top-clock-10) a group's
+# branches spread over up to 57 ps at SS: branches given two delay cells came
+# out the latest of the design, and value branches without one 45 ps ahead
+# of the rest of their group. Before the groups are measured, each branch
+# is levelled again on the extracted routes against the latest branch of
+# its group that has no delay cell, which nothing can make earlier. A later
+# branch gives up delay cells, and one more than branch_tolerance earlier
+# takes them, to within half a delay cell.
 source [file dirname [info script]]/load.tcl
 read_db $::env(FLOW_IN)
 set ::SIGNOFF_MODE func
@@ -27,6 +38,7 @@ set dbu [$block getDbUnitsPerMicron]
 # in front of one tap in this stage
 set pad_cell BUFx4f_ASAP7_75t_L
 set max_pads 4
+set branch_tolerance 20.0
 
 # The detailed route's V6 spacing (top_detail_route.tcl), set again so that
 # this stage's routes keep it whatever the database holds
@@ -122,11 +134,197 @@ proc measure {when} {
 }
 
 # ----------------------------------------------------------------------------
-# Measure
+# Branches
 # ----------------------------------------------------------------------------
+# A branch is a clock gate or a leaf buffer below a tap, with the clock
+# stage's delay cells (clk_level_*) straight in front of it
+proc group_branches {tap} {
+  set branches {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} continue
+      set output [expr {[string match ICG* [$master getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      if {[string match ICG* [$master getName]] || [string match clk_leaf_* [$inst getName]]} {
+        lappend branches $inst
+      } else {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $branches
+}
+
+proc branch_pads {inst} {
+  set pads {}
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  while {1} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_level_* [[$driver getInst] getName]]} break
+    if {[llength [[$input getNet] getITerms]] != 2} break
+    lappend pads [$driver getInst]
+    set input [[$driver getInst] findITerm A]
+  }
+  return $pads
+}
+
+proc branch_registers {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  return [register_clock_pins [$output getNet]]
+}
+
 lassign [measure before] target means
 set pad [pad_delay]
 puts [format "delay cell %s: %.1f ps at SS on these routes" $pad_cell $pad]
+
+set removals {}
+set insertions {}
+set shifts [dict create]
+puts [format "%-12s %8s %11s %9s %9s %7s %6s" group branches "unpadded ps" "earliest" latest removed added]
+dict for {group tap} $taps {
+  set branches {}
+  set reference ""
+  foreach inst [group_branches $tap] {
+    set registers [branch_registers $inst]
+    if {[llength $registers] == 0} continue
+    set mean [mean_arrival $registers]
+    set pads [branch_pads $inst]
+    lappend branches [list $inst $mean $pads]
+    if {[llength $pads] == 0 && ($reference eq "" || $mean > $reference)} { set reference $mean }
+  }
+  if {$reference eq "" || [llength $branches] < 2} continue
+  set removed 0
+  set added 0
+  set shift 0.0
+  foreach branch $branches {
+    lassign $branch inst mean pads
+    set registers [llength [branch_registers $inst]]
+    if {$mean > $reference + $pad / 2} {
+      set count [expr {min([llength $pads], int(floor(($mean - $reference) / $pad + 0.5)))}]
+      foreach cell [lrange $pads 0 [expr {$count - 1}]] { lappend removals $cell }
+      incr removed $count
+      set shift [expr {$shift - $count * $pad * $registers}]
+    } elseif {$mean < $reference - $branch_tolerance} {
+      set count [expr {min($max_pads, int(floor(($reference - $branch_tolerance - $mean) / $pad + 0.5)))}]
+      if {$count > 0} {
+        lappend insertions [list $group $inst $count $registers]
+        incr added $count
+      }
+    }
+  }
+  dict set shifts $group $shift
+  set arrivals [lmap branch $branches { lindex $branch 1 }]
+  puts [format "%-12s %8d %11.1f %9.1f %9.1f %7d %6d" $group [llength $branches] $reference \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $removed $added]
+}
+
+# A removed cell's loads go back to its input net, whose wires are redone
+proc remove_pad {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $kept
+  }
+  $cell setDoNotTouch 0
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  lappend ::rerouted [$input getName]
+}
+
+# New cells are legalised with every other cell locked
+proc legalise {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $cells $inst] >= 0} continue
+    if {[$inst getPlacementStatus] in {PLACED}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_route -start_incremental
+set rerouted {}
+foreach cell $removals {
+  remove_pad $cell
+}
+set cell_master [[ord::get_db] findMaster $pad_cell]
+set added {}
+set count 0
+set branch_cells {}
+foreach insertion $insertions {
+  lassign $insertion group inst pads registers
+  set cells {}
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  set net [$input getNet]
+  lappend rerouted [$net getName]
+  lassign [$inst getLocation] x y
+  for {set step 1} {$step <= $pads} {incr step} {
+    set name clk_level_routed_[incr count]
+    set cell [odb::dbInst_create $block $cell_master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+    set net $output
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $inst setDoNotTouch $kept
+  lappend branch_cells [list $group $registers $x $y $cells]
+  lappend added {*}$cells
+}
+
+# In the full west channel legalising moved some added cells far from their
+# branch (153.5 um in a trial), whose wire then costs more than the cell
+# levels. A cell moved over reach um is taken out again.
+set reach 10.0
+legalise $added
+set taken 0
+set kept_cells {}
+foreach entry $branch_cells {
+  lassign $entry group registers x y cells
+  set kept 0
+  foreach cell $cells {
+    lassign [$cell getLocation] cell_x cell_y
+    if {(abs($cell_x - $x) + abs($cell_y - $y)) / double($dbu) > $reach} {
+      remove_pad $cell
+      incr taken
+    } else {
+      $cell setPlacementStatus FIRM
+      $cell setDoNotTouch 1
+      lappend kept_cells $cell
+      incr kept
+    }
+  }
+  dict set shifts $group [expr {[dict get $shifts $group] + $kept * $pad * $registers}]
+}
+puts "branch delay cells removed: [llength $removals], added: [llength $kept_cells], taken out again after legalising: $taken"
+set added {}
+
+# The group's mean as the tap step below sees it, by whole delay cells
+dict for {group shift} $shifts {
+  dict set means $group [expr {[dict get $means $group] + $shift / [llength [dict get $group_pins $group]]}]
+}
 set plan [dict create]
 puts [format "%-12s %9s %9s %9s %6s" group registers "mean ps" "ahead ps" pads]
 dict for {group mean} $means {
@@ -142,11 +340,7 @@ dict for {group mean} $means {
 # The cells stand at the tap; every other cell stays where it is while they
 # are legalised. The net that fed the tap loses its wires, and the global
 # and detailed routes are redone for the changed nets alone.
-set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -start_incremental
-set cell [[ord::get_db] findMaster $pad_cell]
-set added {}
-set rerouted {}
+set cell $cell_master
 dict for {group pads} $plan {
   set tap [dict get $taps $group]
   set input [$tap findITerm A]
@@ -170,27 +364,20 @@ dict for {group pads} $plan {
   $input disconnect
   $input connect $net
   $tap setDoNotTouch 1
-  lappend rerouted $leg
+  lappend rerouted [$leg getName]
 }
 puts "delay cells added in front of the taps: [llength $added] ([dict size $plan] groups)"
 
-if {[llength $added] > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] >= 0} continue
-    if {[$inst getPlacementStatus] in {PLACED}} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+if {[llength $rerouted] > 0} {
+  legalise $added
   foreach inst $added {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
   check_placement -verbose
-  foreach net $rerouted {
+  foreach name [lsort -unique $rerouted] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
