@@ -13,11 +13,11 @@
 # delay cells are added there.
 #
 # The clock stage also levels the branches inside each group (clock gates
-# and leaf buffers) on the same estimate, and on the detailed routes of
-# top-route-17's files with the west bins cut (top-clock-10) a group's
-# branches spread over up to 57 ps at SS: branches given two delay cells came
-# out the latest of the design, and value branches without one 45 ps ahead
-# of the rest of their group. Before the groups are measured, each branch
+# and leaf buffers) on the same estimate. On the detailed routes of the
+# west bins cut at 30 um (top-clock-10) the branch means of west_0 spread
+# from 515.2 to 584.0 ps at SS, its latest branches were ones that the clock
+# stage had given one to three delay cells, and its latest branch without
+# one came at 544.9 ps. Before the groups are measured, each branch
 # is levelled again on the extracted routes against the latest branch of
 # its group that has no delay cell, which nothing can make earlier. A later
 # branch gives up delay cells, and one more than branch_tolerance earlier
