@@ -80,6 +80,8 @@ slice-route-6        346513e  GDS, SIGNOFF PASS   +26.1     0           +8.3    
 top-route-16         346513e  GDS, sign-off       +18.9     0           +1.5       4           0       \-
 top-clock-9          4f0cf06  final database      -24.5     -69.0       -6.9       0           0       \-
 top-route-17         95cb6fa  GDS, sign-off       +12.1     0           -1.1       4           0       \-
+top-clock-10         5c24388  detailed route      \-        \-          \-         4           2       \-
+top-route-18         dd5d48c  GDS, sign-off       -6.9      -17.6       -3.4       0           0       \-
 ===================  =======  ==================  ========  ==========  =========  ==========  ======  ================
 
 Area is standard cells plus macros. The top's WNS of top-route-1 is the router's figure after repair, and that of
@@ -135,9 +137,13 @@ as top-route-16 is (hold at FF; -4.0 ps at SS), with the record ``top-clock-9.rs
 The row top-route-17 is the final of the files of 95cb6fa from ``make top-final-report`` (hold at FF; +22.1 ps at SS),
 built in a folder of its own and copied into the build folder, followed by the top's whole sign-off run; its overflow
 is read as that of top-route-15.
+The row top-clock-10 is its trial with every bin cut at 60 um, whose detailed route left 2 markers, with the record
+``top-clock-10.rst``; the kept variant (30 um in the west channel) went on as top-route-18.
+The row top-route-18 is the final from ``make top-final-report`` (hold at FF; +12.1 ps at SS), built in a folder of
+its own from top-route-17's placement and copied into the build folder, followed by the top's whole sign-off run.
 
 The pictures are the flow's picture step reduced with ImageMagick's ``convert -resize``:
 ``pictures/kvp_slice_placed.png`` is the slice of slice-place-1 (``make slice-report``, 400 pixels wide),
 ``pictures/kvp_slice_routed.png`` the routed slice of slice-route-2 (``make slice-final``, 400 pixels),
 ``pictures/ballast_kvp_route.png`` the top of top-route-2 and ``pictures/ballast_kvp_final.png`` the routed top of
-top-route-17 (``make top-picture``, 600 pixels).
+top-route-18 (``make top-picture``, 600 pixels).

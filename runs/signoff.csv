@@ -26,19 +26,19 @@ ballast_kvp,bench_value_rready_low_pct,8.7
 ballast_kvp,bench_virus_steady_cycles,2301
 ballast_kvp,bench_virus_steady_from_ns,174
 ballast_kvp,bench_virus_steady_to_ns,2343.8
-ballast_kvp,cell_area_um2,7993.11
+ballast_kvp,cell_area_um2,8009.83
 ballast_kvp,core_area_um2,427080
 ballast_kvp,die_area_um2,427199
 ballast_kvp,excepted_endpoints,332
 ballast_kvp,exceptions,16
-ballast_kvp,hold_slack_ns,-0.029321
+ballast_kvp,hold_slack_ns,-0.022389
 ballast_kvp,max_delays_ns,23.3
 ballast_kvp,period_ns,0.943
-ballast_kvp,power_mw,633.991
-ballast_kvp,setup_slack_ns,-0.007209
+ballast_kvp,power_mw,633.635
+ballast_kvp,setup_slack_ns,-0.018852
 ballast_kvp,synth_cells,25471
 ballast_kvp,timed_endpoints,74484
-ballast_kvp,wire_length_um,1.48152e+06
+ballast_kvp,wire_length_um,1.48343e+06
 kvp_slice,bench_bound_bytes_per_cycle,15.714
 kvp_slice,bench_bound_keys_per_cycle,0.5043
 kvp_slice,bench_bound_keys_per_cycle_max,0.5049
