@@ -658,9 +658,9 @@ while the skew over every register, 91 ps at SS, met its limit (top-route-6, che
 The top's structure is now built as repeated wires on M6 and M7 at 0.16 um width. The trunk has a buffer every 216 um,
 and each half of the H-tree one buffer, 60 um from the centre, which drives both column legs of its half. The risers
 to the edge groups run in a column channel with repeaters, or over a slice on M7 where no channel is near. Each
-group's sinks are cut into bins of about 60 um with a buffer at the middle of each, every clock gate is sized up and
-copied so that it drives at most 60 um of registers beside it, and the free registers hang on leaf buffers of at most
-32. On the slice of slice-route-1 the slices' pins are reached at 337 ps and the latest flop at 597.6 ps at SS and
+group's sinks are cut into bins of at most 60 um (30 um in the west channel) with a buffer at the middle of each,
+every clock gate is sized up and copied so that it drives at most 60 um of registers beside it, and the free registers
+hang on leaf buffers of at most 32. On the slice of slice-route-1 the slices' pins are reached at 337 ps and the latest flop at 597.6 ps at SS and
 396.1 ps at FF, with 81.0 and 64.0 ps of skew (top-route-7). The latest flops are the slice's own. With that slice's
 tree of up to 260 ps at SS with the derates, the limit needs its pins by about 335 ps. The slice of slice-route-2,
 whose tree takes up to 278 ps with the derates, would need them by about 317 ps. With three trunk stages and one
@@ -687,7 +687,7 @@ tree around it is built as follows.
 * A BUFx24 beside the clk pin drives the first 216 um of trunk. The port's own driver reached the first trunk buffer
   at 64 ps with 141 ps of slew.
 * The near columns' buffers take one delay cell each, since their slices came about 30 ps before the far columns'.
-* The west channel's groups feed their six bins from the riser's last BUFx16f, without the two half feeds, a stage
+* The west channel's groups feed their bins from the riser's last BUFx16f, without the two half feeds, a stage
   of about 30 ps that no other group had.
 * The levelling estimates M6 and M7 at the 0.16 um wire's resistance. At the default width the global routes'
   estimate read the slice pins 87 ps late, and the groups were levelled to that late target.
@@ -728,6 +728,14 @@ latest flop at 619.1 ps at SS and 449.0 ps at FF, with 101.0 and 113.4 ps of ske
 buffer registers, and the slices' latest comes at 609.0 ps in slice 0. The same check read top-route-12 at 663.4 ps,
 against 641.5 ps on the flow's parasitics alone, so sign-off's extraction of the default-width nets adds about 20 ps
 over the whole path.
+
+The clock stage's clusters once left a west bin over 127 um, whose far gate was the latest flop of top-route-17 (630.7
+ps in the same check), so every bin is now cut to its split span. After the detailed route, a stage levels the
+branches of each group against the group's latest branch without delay cells, and then each group against the slice
+registers, on the flow's extraction. Timed so, top-route-18 reaches its latest flop at 618.5 ps at SS and 442.6 ps at
+FF, with 105.7 and 98.0 ps of skew. Its latest flop is a reset register on the bin in the southwest corner, at the far
+end of that bin's feed, and its earliest are value port registers, which the value group's lead of 55 ps clocks ahead
+of the slices.
 
 11 Power
 ========
@@ -852,7 +860,10 @@ channel's worst cell drops 13.79 mV on VSS, and the worst of both rails lies in 
 egress register west of a clock bin buffer and 2.14% on VSS at another. The routed top of top-route-13, on the virus of
 section 8.3 with the slices at 74.76 mW, drops 2.13% on VDD at a hold buffer on the west edge and 2.26% on VSS at an
 egress register in the west channel. Its in-place check was not run, because its stopped sign-off run wrote no report.
-Its worst cells stand beside clock cells midway between drops of both nets, as the grid paragraphs above give.
+Its worst cells stand beside clock cells midway between drops of both nets, as the grid paragraphs above give. The west
+channel's bins are therefore cut to 30 um spans, which leaves each of their buffers 6 to 8 loads in place of 14 to 20.
+With the same grid, top-route-18 drops 1.83% on VDD in the west channel, in the row of the value group's bin buffer,
+and 2.04% on VSS in the north channel (2.28% and 2.37% in top-route-17).
 
 12 Test
 =======

@@ -9,7 +9,7 @@ built in ASAP7 at 1.06 GHz (943 ps): eight hardened `kvp_slice` partitions with 
 
 <img src="runs/pictures/ballast_kvp_final.png" alt="routed top" width="300">
 
-The routed top of run top-route-17: eight slices in two rows of four, with 12 um channels between and around them.
+The routed top of run top-route-18: eight slices in two rows of four, with 12 um channels between and around them.
 
 ## Status
 
@@ -30,40 +30,41 @@ The levels stand as follows:
   16.000 bytes per cycle, coverage (98.0% of lines, 97.8% of branches), mutants (27 of 30), the gate-level runs, power
   (74.8 mW on test=virus), IR (0.40% on VDD and 0.38% on VSS against its 0.8%), DRC, LVS, routing and the constraint
   audit;
-- the top, top-route-17 (the files of 95cb6fa over slice-route-6), is routed with 0 markers and has had its whole
-  sign-off run with `--record` (2 h 27 min at 8 jobs): SIGNOFF FAIL, 26 checks passed; failed: slack; open: IR and
-  electrical. Against top-route-16 it adds a stage that levels the groups of top registers on the extracted detailed
-  routes, and its detailed route keeps the design rule manual's V6 spacing (`runs/top-route-17.rst`). The clock checks
-  now pass, port skew among them (45.3 ps against 47.15), and DRC passes on the 858 windows that the command draws, as
-  do LVS, routing and levels. Setup at SS misses by 7.2 ps on 2 ends, the lookup ready into slice 6, whose group the
-  new stage delayed by one cell, behind a riser that sign-off prices as a 0.032 um wire; no row named it when the run
-  started, so slack failed, and it is listed now as a fault of the tool, with the flat check (setup met) standing in.
-  The rest is open and listed: hold at TT and FF (-17.2 and -29.3 ps on 211 and 1,004 ends, at the value port
-  registers; met at SS), signal slew on 184 pins and IR drop (2.28% on VDD and 2.37% on VSS against 1.6%). Against
-  top-route-16, hold, port skew, the drop and DRC improved, and setup got worse.
+- the top, top-route-18 (the scripts of dd5d48c over slice-route-6), is routed with 0 markers and has had its whole
+  sign-off run with `--record` (2 h 18 min at 8 jobs): SIGNOFF FAIL, 24 checks passed; failed: clocks and levels;
+  open: slack, IR and electrical. Against top-route-17 the clock stage cuts every bin to its span (the west channel's
+  to 30 um), and the routed levelling stage levels the branches of each group before the groups
+  (`runs/top-route-18.rst`, `runs/top-clock-10.rst`). Clocks failed on port skew at SS, 49.6 ps against 47.15 on 3
+  value port registers (45.3 ps, met, in top-route-17; 40.3 and 43.5 ps at TT and FF), which no row named when the
+  run started; it is listed now. Levels failed because a trial build had rewritten the slice's GDS file with new
+  dates (its 784 differing bytes are all timestamps) after the slice's own run; with the file that run judged put
+  back, levels passes run alone. DRC (on the 858 windows that the command draws), LVS, routing and clock slew (46.2
+  ps) pass. The top's drop fell to 1.83% on VDD and 2.04% on VSS (2.28% and 2.37%), and hold at TT and FF to -9.7
+  and -22.4 ps on 100 and 737 ends (-17.2 and -29.3 ps on 211 and 1,004), worst from slice 0's punt outputs into
+  u_punt (met at SS). Setup at SS misses by 18.9 ps on 2 ends, the lookup ready into slice 4 behind north_0's riser,
+  which sign-off prices as a 0.032 um wire (listed as a fault of the tool, with the flat check, +22.8 ps on that path,
+  standing in), and signal slew misses on 222 pins (184).
 
 Sign-off's extraction gives the top's 0.16 um clock wires the resistance of 0.032 um wires (4,158 ohm against 964 ohm
-in the flow's extraction for the value group's tap net, the same in top-route-16 and top-route-17; specification,
-section 10), so the groups behind long wide wires clock later in sign-off than in the layout; the hold misses at the
-value port registers and the setup miss into slice 6 lie behind such wires. Port skew, which that fault had made
-fail, now passes, so its `tool:` row is gone. The project's flat timing check reads sign-off's parasitics with the
-flow's extraction standing in for those nets. On that basis top-route-17 reaches every flop within 630.7 ps at SS
-(limit 595) with a skew of 117.0 ps (limit 100), from the value port registers, which the value group's lead of 55 ps
-clocks ahead of the slice registers, to the punt output register behind an overloaded bin buffer of the west channel;
-its func setup and its hold at SS are met, hold at FF misses by 8.4 ps on 86 ends. top-route-16 had 634.8 ps, 122.0
-ps and hold -1.7 and -9.9 ps, top-route-13 619.1 ps, 101.0 ps and setup -4.7 ps. A lead of 20 ps brings the value
-group to 12 ps ahead of the slices, but the routed hold stage then needed two hours and ended with setup missed by
-24.5 ps, so it was not taken (`runs/top-clock-9.rst`). The main open items, each in `signoff/pending` with its
-figure, are:
+in the flow's extraction for the value group's tap net in top-route-16 and top-route-17; specification, section 10),
+so the groups behind long wide wires clock later in sign-off than in the layout; the setup miss into slice 4 lies
+behind such a wire. The project's flat timing check reads sign-off's parasitics with the flow's extraction standing
+in for those nets. On that basis top-route-18 reaches every flop within 618.5 ps at SS (limit 595) with a skew of
+105.7 ps (limit 100), from the value port registers, which the value group's lead of 55 ps clocks ahead of the slice
+registers, to a reset register on the southwest corner's bin at the far end of its feed. Its func setup and its hold
+at SS are met, and hold at FF misses by 17.6 ps on 369 ends. top-route-17 had 630.7 ps, 117.0 ps and hold -8.4 ps on
+86 ends at FF, and top-route-13 619.1 ps, 101.0 ps and setup -4.7 ps. The main open items, each in `signoff/pending`
+with its figure, are:
 
-- the top's drop against its 1.6% (2.28% on VDD and 2.37% on VSS, at egress port registers in the west channel, whose
-  rails meet one strap of each net; three trials of added thin straps moved the channel's congestion past its check or
-  the router, top-clock-9);
-- the top's clock insertion delay and skew in the flat check (630.7 and 117.0 ps), set by the value group's lead and by
-  the registers behind one overloaded bin buffer; the hold at the value port registers (-29.3 ps at FF; -8.4 ps at FF
-  in the flat check) and the setup into slice 6 (-7.2 ps), which sign-off's extraction of the wide clock wires makes
-  worse or alone causes; signal slew at the scan outputs' port
-  buffers and value channel 0's inputs (184 pins);
+- the top's drop against its 1.6% (1.83% on VDD in the west channel, in the row of the value group's bin buffer, and
+  2.04% on VSS in the north channel; a clock buffer's current runs through the thin rails of its own row, and three
+  trials of added thin straps moved the west channel's congestion past its check or the router, top-clock-9);
+- the top's clock insertion delay and skew in the flat check (618.5 and 105.7 ps), set by the value group's lead and
+  by the corner bin at the end of its feed; port skew at SS (49.6 ps) at three value port registers on one leaf that
+  the routed levelling could not delay; the hold from the slices' punt outputs and at the value and ingress ports
+  (-22.4 ps at FF; -17.6 ps at FF in the flat check); the setup into slice 4 (-18.9 ps), which the flat check meets,
+  so that sign-off's extraction of the wide clock wires causes it; signal slew at value channel 0's inputs and the scan
+  outputs' port buffers (222 pins);
 - the power virus reaches line rate and key rate (bench-7) but not every SRAM in every cycle: its steady state gives
   the parse state and line carry 0 25.0%, line carry 1 12.5%, the key store 74% and the reorder buffer 72 to 74% of
   the cycles;
@@ -92,11 +93,11 @@ that produced it. Records of the runs are in `runs/`.
 |---|---|---|---|
 | slice setup at SS with 5% OCV, routed | WNS >= 0 at 943 ps | +26.1 ps in sign-off (extracted, propagated clocks), both modes | slice-route-6, 346513e |
 | slice hold, routed | WNS >= 0 at SS, TT and FF | +26.1, +14.6 and +8.3 ps in sign-off, both modes | slice-route-6, 346513e |
-| top setup at SS | WNS >= 0 | -7.2 ps on 2 ends in sign-off, func mode (u_lookup_6's ready into slice 6, behind a riser that sign-off prices as a 0.032 um wire; met in the flat check, +26.1 ps); shift met; +6.8 ps in top-route-16 | top-route-17, 95cb6fa |
-| top hold | WNS >= 0 at SS and FF | met at SS; -17.2 and -29.3 ps at TT and FF in sign-off (211 and 1,004 ends), worst at the value port registers; output hold met (top-route-16: -20.9 and -33.3 ps on 1,177 and 2,754 ends) | top-route-17, 95cb6fa |
-| timing flat across the hierarchy (R9) | closed | on sign-off's parasitics with the flow's wide clock nets: func setup met at SS (+26.1 ps), hold met at SS (+11.2 ps), slice to slice met; hold -8.4 ps at FF on 86 ends (egress0_tready into a clock gate's enable, and -4.0 ps on 22 ends from the slices' egress outputs into u_egress_0); inside every slice met | top-route-17, 95cb6fa |
-| clock insertion delay | <= 595 ps | 630.7 ps at SS and 440.7 ps at FF in the flat check, pin to latest flop (the punt output register behind an overloaded bin buffer; slices within 598.4 ps); 634.8 ps in top-route-16, 619.1 ps in top-route-13 | top-route-17, 95cb6fa |
-| clock skew across the hierarchy | <= 100 ps | 117.0 ps at SS (from the value port registers, 55 ps lead) and 97.1 ps at FF in the flat check; 122.0 ps in top-route-16, 101.0 ps in top-route-13 | top-route-17, 95cb6fa |
+| top setup at SS | WNS >= 0 | -18.9 ps on 2 ends in sign-off, func mode (u_lookup_4's ready into slice 4, behind a riser that sign-off prices as a 0.032 um wire; met in the flat check, +22.8 ps on that path); shift met; -7.2 ps into slice 6 in top-route-17 | top-route-18, dd5d48c |
+| top hold | WNS >= 0 at SS and FF | met at SS; -9.7 and -22.4 ps at TT and FF in sign-off (100 and 737 ends), worst from slice 0's punt outputs into u_punt; output hold met (top-route-17: -17.2 and -29.3 ps on 211 and 1,004 ends) | top-route-18, dd5d48c |
+| timing flat across the hierarchy (R9) | closed | on sign-off's parasitics with the flow's wide clock nets: func setup met at SS (+15.6 ps), hold met at SS (+2.5 ps), slice to slice met; hold -17.6 ps at FF on 369 ends (331 among the top's own paths, worst ingress0_tid[4] into u_ingress_0, and -5.8 ps on 38 from slice 0's punt outputs into u_punt); inside every slice met | top-route-18, dd5d48c |
+| clock insertion delay | <= 595 ps | 618.5 ps at SS and 442.6 ps at FF in the flat check, pin to latest flop (a reset register on the southwest corner's bin, at the far end of its feed; slices within 601.1 ps); 630.7 ps in top-route-17, 619.1 ps in top-route-13 | top-route-18, dd5d48c |
+| clock skew across the hierarchy | <= 100 ps | 105.7 ps at SS (from the value port registers, 55 ps lead) and 98.0 ps at FF in the flat check; 117.0 ps in top-route-17, 101.0 ps in top-route-13; sign-off's port skew 49.6, 40.3 and 43.5 ps at SS, TT and FF against 47.15 | top-route-18, dd5d48c |
 | key rate, slowest slice | >= 0.5 keys per cycle, with a memory fabric that serves a row's slices in turn or oldest first (integration notes, section 4) | 0.5156 on test=workload and 0.5152 on test=virus at 7 hits in 16; 0.5043 on test=value_bound at one hit in two, where the value channels (1.0000 beats per cycle) are the bound (R11) | bench-7, aa68e88 |
 | line rate into every slice | 16 bytes per cycle, with the same fabric | 16.000 on test=linerate, test=workload and test=virus; with the slices of a row taken at random, 14.776 to 15.903 bytes and 0.4765 to 0.5127 keys per cycle on a longer workload (fabric-order-1) | bench-7, aa68e88; fabric-order-1, d9c5693 |
 | power virus length | <= 50,000 cycles | 2,899 cycles on test=virus, steady state 2,301 cycles | bench-7, aa68e88 |
@@ -104,23 +105,23 @@ that produced it. Records of the runs are in `runs/`.
 | key store: no access waits (R2) | assertion | no wait on any of the 12 runs | rtl-targets, 8811576 |
 | scanner: first line end with a carried CR in one cycle | assertion | no failure on any of the 12 runs | rtl-targets, 8811576 |
 | lookup request after a key's last byte, no contention | <= 8 cycles | within 8 on 7 of 12 runs; 9 to 18 cycles on core_reset, apb_reset, edge and both random runs (`make rtl-targets` at 829af95), the keys over 48 bytes and those behind punted lines; at the ports on test=edge, keys of up to 48 bytes within 6 cycles and every key cut by a packet end no later than within one packet (16 cycles at worst, for 128 bytes) | rtl-targets, 829af95; slice-route-6 |
-| line and branch coverage of the RTL | >= 90% each | sign-off: slice 98.03% of lines and 97.80% of branches (slice-route-6); top 98.10% and 97.77% in top-route-17's whole run, whose coverage check passes | slice-route-6, top-route-17 |
-| mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 26 of 30 and 16 of 20 (CI at ed03ab5, the draw of the cut-key mend, and top-route-17's whole run); slice: 27 of 30 and 19 of 20 (CI at ed03ab5), and 27 of 30 in slice-route-6's whole run; survivors argued in runs/mutants-5.rst for the earlier draw | CI, ed03ab5; slice-route-6 |
-| gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88, and 24 of 24 in top-route-17's whole run on its final netlist; slice: 24 of 24 at d74bd3d and in slice-route-6's whole run | gatesim-2, d74bd3d; slice-route-6, top-route-17 |
+| line and branch coverage of the RTL | >= 90% each | sign-off: slice 98.03% of lines and 97.80% of branches (slice-route-6); top 98.10% and 97.77% in top-route-18's whole run, whose coverage check passes | slice-route-6, top-route-18 |
+| mutants | sign-off bars, 26 of 30 and 14 of 20 | top: 26 of 30 and 16 of 20 (CI at ed03ab5, the draw of the cut-key mend, and top-route-18's whole run); slice: 27 of 30 and 19 of 20 (CI at ed03ab5), and 27 of 30 in slice-route-6's whole run; survivors argued in runs/mutants-5.rst for the earlier draw | CI, ed03ab5; slice-route-6 |
+| gate-level runs | every run on the synthesized and final netlists | top: 24 of 24, each from three random starts and all ones, at d74bd3d and aa68e88, and 24 of 24 in top-route-18's whole run on its final netlist; slice: 24 of 24 at d74bd3d and in slice-route-6's whole run | gatesim-2, d74bd3d; slice-route-6, top-route-18 |
 | four-state start-up | no control output unknown after reset | passes, 3,419 core and 319 APB output samples | make four-state, 829af95 |
-| scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains behind 8 pins, shifted with 0 mismatches (`make slice-scan-shift` in CI at ed03ab5); top: 16 of 627 or 628 and one of 124, shifted through all 273 chains of the routed top and slices, 126,728 output bits with 0 mismatches, and failing as it must with 260 ps of skew between chains (`make top-scan-shift` on top-route-17) | CI, ed03ab5; top-route-17, 95cb6fa |
+| scan chains | <= 1,200 registers, 8 chain pins per slice | slice: 32 compressed chains behind 8 pins, shifted with 0 mismatches (`make slice-scan-shift` in CI at ed03ab5); top: 16 of 627 or 628 and one of 124, shifted through all 273 chains of the routed top and slices, 126,728 output bits with 0 mismatches, and failing as it must with 260 ps of skew between chains (`make top-scan-shift` on top-route-18) | CI, ed03ab5; top-route-18, dd5d48c |
 | cells per slice at synthesis | planned 80,000 (corrected from the first synthesis), at most 1.5 times | 80,683 in sign-off's size check, which passes (bar 120,000); 78,885 before the cut-key mend | slice-route-6, 346513e |
 | top's own cells at synthesis | planned 30,000, at most 1.5 times | 25,479 (10,173 registers) | top-route-17, 95cb6fa |
-| SLVT share | <= 28% per slice and top | slice 9.66% (`make check-slice-slvt`), top 5.35% (`make check-top-slvt`) | slice-route-6, top-route-17 |
+| SLVT share | <= 28% per slice and top | slice 9.66% (`make check-slice-slvt`), top 5.24% (`make check-top-slvt`) | slice-route-6, top-route-18 |
 | slice outline | 1:2 at 54% | frozen die 152.064 x 301.86 um; 54.76% after routing (`make check-slice-utilization`) | slice-route-6, 346513e |
-| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um (`make check-top-channels`); the flow's channel check passes with the west channel's row 1 at 95.2% of its tracks, and 4 gcell edges over slice 4's west edge are left to the detailed router; no router marker; sign-off's routing, LVS and DRC checks pass (DRC on the 858 windows that it draws) | top-route-17, 95cb6fa |
-| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 74.8 mW: VDD 0.40%, VSS 0.38% (slice-route-6); top: VDD 2.28% and VSS 2.37%, both at egress port registers in the west channel (top-route-17; 2.33% and 2.40% in top-route-16, 2.13% and 2.26% in top-route-13); seven grids measured (specification, section 11), and three more straps tried in top-clock-9 | slice-route-6; top-route-17, 95cb6fa |
-| sign-off | SIGNOFF PASS at both levels | slice of the cut-key mend: SIGNOFF PASS, 28 checks passed (slice-route-6); top: SIGNOFF FAIL, 26 checks passed, DRC, clocks (port skew 45.3 ps) and levels among them; failed on setup at SS (-7.2 ps on 2 ends, unlisted when the run started, listed now); IR and electrical open | slice-route-6; top-route-17, 95cb6fa |
+| top channels, routing on M1 to M7 (R7) | <= 12 um, no overflow | widest 12.000 um (`make check-top-channels`); the flow's channel check passes with the west channel's row 1 at 86.6% of its tracks and no overflow; no router marker; sign-off's routing, LVS and DRC checks pass (DRC on the 858 windows that it draws) | top-route-18, dd5d48c |
+| static IR drop at 1.25 x virus power (R10) | <= 3% per rail; slice 0.8%, top 1.6% | slice alone at 74.8 mW: VDD 0.40%, VSS 0.38% (slice-route-6); top: VDD 1.83% in the west channel and VSS 2.04% in the north channel (top-route-18; 2.28% and 2.37% in top-route-17, 2.13% and 2.26% in top-route-13); seven grids measured (specification, section 11), and three more straps tried in top-clock-9 | slice-route-6; top-route-18, dd5d48c |
+| sign-off | SIGNOFF PASS at both levels | slice of the cut-key mend: SIGNOFF PASS, 28 checks passed (slice-route-6); top: SIGNOFF FAIL, 24 checks passed, DRC, LVS and routing among them; failed: clocks (port skew 49.6 ps at SS, unlisted when the run started, listed now) and levels (the slice's GDS file rewritten with new dates after its run; passes run alone with that run's file); slack, IR and electrical open | slice-route-6; top-route-18, dd5d48c |
 
 ## Static drop per slice instance
 
 The drop inside each slice instance is the top's drop at its power pins plus the slice's own worst drop, at the virus
-power of the top of top-route-17 (95cb6fa) over the slice of slice-route-6, from `make check-ir-in-place`.
+power of the top of top-route-18 (dd5d48c) over the slice of slice-route-6, from `make check-ir-in-place`.
 The limits are 1.6% for the top's share, 0.8% for the slice's and 2.4% for the sum, which is 3% at 1.25 times the
 virus power (specification, section 11).
 
@@ -130,20 +131,20 @@ virus power (specification, section 11).
 | u_slice_1 | VDD | 10.70 | 1.53 | 2.78 | 0.40 | 13.48 | 1.93 | 2.41 | met |
 | u_slice_2 | VDD | 9.57 | 1.37 | 2.78 | 0.40 | 12.35 | 1.76 | 2.21 | met |
 | u_slice_3 | VDD | 4.79 | 0.68 | 2.78 | 0.40 | 7.57 | 1.08 | 1.35 | met |
-| u_slice_4 | VDD | 9.30 | 1.33 | 2.78 | 0.40 | 12.08 | 1.73 | 2.16 | met |
-| u_slice_5 | VDD | 10.72 | 1.53 | 2.78 | 0.40 | 13.50 | 1.93 | 2.41 | met |
+| u_slice_4 | VDD | 9.29 | 1.33 | 2.78 | 0.40 | 12.07 | 1.72 | 2.16 | met |
+| u_slice_5 | VDD | 10.71 | 1.53 | 2.78 | 0.40 | 13.49 | 1.93 | 2.41 | met |
 | u_slice_6 | VDD | 9.57 | 1.37 | 2.78 | 0.40 | 12.35 | 1.76 | 2.21 | met |
 | u_slice_7 | VDD | 4.81 | 0.69 | 2.78 | 0.40 | 7.59 | 1.08 | 1.36 | met |
-| top's own | VDD | 15.98 | 2.28 |  |  | 15.98 | 2.28 | 2.85 | miss, top |
+| top's own | VDD | 12.84 | 1.83 |  |  | 12.84 | 1.83 | 2.29 | miss, top |
 | u_slice_0 | VSS | 7.03 | 1.00 | 2.69 | 0.38 | 9.72 | 1.39 | 1.74 | met |
 | u_slice_1 | VSS | 8.02 | 1.15 | 2.69 | 0.38 | 10.71 | 1.53 | 1.91 | met |
 | u_slice_2 | VSS | 9.69 | 1.38 | 2.69 | 0.38 | 12.38 | 1.77 | 2.21 | met |
 | u_slice_3 | VSS | 9.48 | 1.35 | 2.69 | 0.38 | 12.17 | 1.74 | 2.17 | met |
-| u_slice_4 | VSS | 7.14 | 1.02 | 2.69 | 0.38 | 9.83 | 1.40 | 1.75 | met |
-| u_slice_5 | VSS | 8.07 | 1.15 | 2.69 | 0.38 | 10.76 | 1.54 | 1.92 | met |
-| u_slice_6 | VSS | 9.77 | 1.40 | 2.69 | 0.38 | 12.46 | 1.78 | 2.23 | met |
+| u_slice_4 | VSS | 7.13 | 1.02 | 2.69 | 0.38 | 9.82 | 1.40 | 1.75 | met |
+| u_slice_5 | VSS | 8.08 | 1.15 | 2.69 | 0.38 | 10.77 | 1.54 | 1.92 | met |
+| u_slice_6 | VSS | 9.78 | 1.40 | 2.69 | 0.38 | 12.46 | 1.78 | 2.23 | met |
 | u_slice_7 | VSS | 9.54 | 1.36 | 2.69 | 0.38 | 12.22 | 1.75 | 2.18 | met |
-| top's own | VSS | 16.58 | 2.37 |  |  | 16.58 | 2.37 | 2.96 | miss, top |
+| top's own | VSS | 14.31 | 2.04 |  |  | 14.31 | 2.04 | 2.56 | miss, top |
 
 Every instance meets both shares and the sum. The top's own cells miss the top's 1.6% on both rails, so the check
 fails and stands in `signoff/pending`.
